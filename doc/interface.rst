@@ -1,0 +1,290 @@
+Izumora-LKE interface
+=====================
+
+Izumora-LKE serializes the packets of one flow at two lock points of a
+match-action pipeline. A packet acquires a lock at the entry stage of its lock
+point and releases it at the exit stage. Each lock point has an acquire port and
+a release port, so the engine has four request channels and four response
+channels. This document gives everything that you can see at those ports and at
+the AXI4-Lite registers, and it is written so that you can verify the engine
+from it.
+
+Ports
+-----
+
+============================  =====  =====  ===================================================
+Port                          Dir    Width  Description
+============================  =====  =====  ===================================================
+``clk``                       in     1      core clock, 0.909 ns
+``axi_clk``                   in     1      AXI4-Lite clock, ``clk`` divided by 2, rising edges aligned
+``rst_n``                     in     1      core reset, active low, asynchronous assertion
+``axi_rst_n``                 in     1      AXI4-Lite reset, active low, asynchronous assertion
+``scan_en``                   in     1      scan shift enable, low in functional mode
+``scan_in``                   in     17     scan chain inputs, [15:0] on ``clk``, [16] on ``axi_clk``
+``scan_out``                  out    17     scan chain outputs
+``P_req_valid``               in     1      request valid, for P in ``acq0``, ``acq1``, ``rel0``, ``rel1``
+``P_req_ready``               out    1      request ready, driven from flip-flops
+``P_req_data``                in     44     request, see below
+``P_rsp_valid``               out    1      response valid, driven from flip-flops
+``P_rsp_data``                out    10     response, see below
+``s_axi_aw*``                 --     --     ``awvalid``, ``awready``, ``awaddr[11:0]``
+``s_axi_w*``                  --     --     ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_b*``                  --     --     ``bvalid``, ``bready``, ``bresp[1:0]``
+``s_axi_ar*``                 --     --     ``arvalid``, ``arready``, ``araddr[11:0]``
+``s_axi_r*``                  --     --     ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+============================  =====  =====  ===================================================
+
+Ports ``acq0`` and ``rel0`` belong to lock point 0, and ``acq1`` and ``rel1`` to
+lock point 1. A request transfers at a rising edge of ``clk`` at which
+``P_req_valid`` and ``P_req_ready`` are both high. The response channels have no
+ready, because the pipeline stage always takes its response, and a response is
+sampled at the rising edge of ``clk`` that follows the cycle in which
+``P_rsp_valid`` is high. The AXI4-Lite slave follows the AXI4-Lite protocol on
+``axi_clk`` and has no ``PROT`` signals.
+
+Requests and responses
+----------------------
+
+=========  ==========  ==============================================
+Bits       Field       Description
+=========  ==========  ==============================================
+[43]       lock point  0 or 1
+[42:40]    opcode      3'b001 ACQUIRE, 3'b010 TRY_ACQUIRE, 3'b011 RELEASE
+[39:32]    context     packet context, returned in every response
+[31:0]     key         flow key
+=========  ==========  ==============================================
+
+========  =======  =============================================================
+Bits      Field    Description
+========  =======  =============================================================
+[9:8]     code     2'b00 GRANT, 2'b01 DEFERRED, 2'b10 STALL, 2'b11 RECIRC
+[7:0]     context  context of the request that is answered
+========  =======  =============================================================
+
+ACQUIRE and TRY_ACQUIRE belong on acquire ports and RELEASE on release ports.
+A request is malformed when its opcode is reserved (3'b000 or 3'b100 to
+3'b111), when its opcode belongs to the other kind of port, or when its lock
+point is not the port's own. A malformed request is counted once in
+REQUEST_ERROR_COUNT and is then processed by its port, so that no packet can
+loop on it:
+
+- the port's own lock point is used;
+- on an acquire port, every opcode other than TRY_ACQUIRE is processed as
+  ACQUIRE;
+- on a release port, every opcode is processed as RELEASE.
+
+A STALL on an acquire port means that the packet is parked in a wait list. It is
+always followed later by exactly one DEFERRED with the same context on the same
+acquire port, unless a core reset comes first. GRANT, DEFERRED and RECIRC are
+final answers.
+
+Locks and hashing
+-----------------
+
+A lock is named by its lock point and a 31-bit hash ``h`` of the key. Bit ``i``
+of the hash (``i`` from 0 to 30) is the exclusive OR of the eight key bits
+``key[(i + o) mod 32]`` for ``o`` in {0, 5, 9, 14, 18, 23, 27, 31}. Two keys
+with the same hash and lock point share one lock, which serializes their
+packets and never grants one lock twice.
+
+The hash selects the bank (``h[2:0]``), the set in that bank (``h[10:3]``) and
+the tag (``h[30:11]``). Each of the eight banks holds 256 sets of four ways, and
+a way holds one lock entry with its owner context, its lock point and a waiter
+bit. Each bank also has a wait list of 32 entries shared by all its sets.
+
+Lock states
+-----------
+
+An operation finds its lock in the set when a valid way has the same tag and
+lock point. A way that failed a parity check is kept as *lost*: it holds no
+known lock, it is not free, and it belongs to the first lock of its set that is
+released without being found. The table gives the outcome of each operation.
+
+===================  ================================================  ==========  =================================================
+Request              State found                                       Response    Effect
+===================  ================================================  ==========  =================================================
+ACQUIRE, TRY         held by the same context                          GRANT       none
+ACQUIRE, TRY         not found, a lost way in the set                  RECIRC      none
+ACQUIRE, TRY         not found, a free way in the set                  GRANT       lowest free way allocated, owner is the context
+ACQUIRE, TRY         not found, no free way                            RECIRC      none
+ACQUIRE              held by another context, wait list not full       STALL       parked, waiter bit set
+ACQUIRE              held by another context, wait list full           RECIRC      none
+TRY_ACQUIRE          held by another context                           RECIRC      none
+RELEASE              held by the same context, no waiter               GRANT       entry freed
+RELEASE              held by the same context, waiter bit set          GRANT       oldest waiter becomes owner, DEFERRED to it
+RELEASE              held by another context                           GRANT       none, release error counted
+RELEASE              not found, no lost way in the set                 GRANT       none, release error counted
+RELEASE              not found, a lost way in the set                  GRANT       lowest lost way recovered, release error counted
+any                  parity error in a way of the set                  RECIRC      every failing way made lost, parity error counted
+===================  ================================================  ==========  =================================================
+
+The parity check comes first: an operation that reads a failing way gets RECIRC
+and changes nothing else, whatever its lock state. When its packet returns, the
+failing way is lost and the table applies.
+
+When a release hands a lock over, the oldest waiter of that lock becomes its
+owner and gets DEFERRED on the acquire port of the lock point. The waiter bit
+stays set while other waiters of that lock remain.
+
+When a release recovers a lost way, the lost way is taken to have held the
+released lock. If waiters of that lock are parked, the oldest becomes the owner
+of the recovered way and gets DEFERRED, and the waiter bit is set while others
+remain. Otherwise the way becomes free. Waiters are never dropped after a parity
+error: a packet parked on a lock whose entry was lost gets its DEFERRED when the
+owner's release arrives. Note that a release of a lock that was never held, in a
+set that has a lost way, recovers that way too. That needs two faults at once
+(a parity error and a bad release) and is not protected against.
+
+Parity errors can be forced for testing through PARITY_INJECT: the next entry
+write in the selected bank that leaves a valid entry (an allocation or an owner
+change) is written with its parity bit inverted.
+
+Order where requests meet
+-------------------------
+
+**Operations on one lock.** The engine never has two operations on one lock in
+flight. A request issues from its port buffer only when no issued operation of
+the same lock point and the same ``h[15:0]`` is still waiting for its response,
+so keys that differ only in ``h[30:16]`` are serialized too. Operations on one
+lock take effect in the order in which they issue.
+
+**Equal locks on several ports.** When the heads of several port buffers name
+the same lock point and the same ``h[15:0]``, only the oldest of them may issue.
+A head is older than another when it reached the head of its buffer in an
+earlier cycle. Heads that reached the head in the same cycle are ordered acq0,
+acq1, rel0, rel1, oldest first. If the oldest is held back for any reason, none
+of the others issues in its place. For example, a RELEASE that waits on
+``rel0`` while new ACQUIREs of the same key keep arriving on ``acq0`` issues
+before any ACQUIRE that reached the head of ``acq0`` after it.
+
+**A release racing an acquire.** If a RELEASE and an ACQUIRE of one lock by
+another context meet, the order above decides. When the RELEASE issues first,
+the ACQUIRE then finds the lock free (GRANT) or handed to a waiter (STALL or
+RECIRC). When the ACQUIRE issues first, it gets STALL and is granted by the
+RELEASE as the newest waiter of the lock.
+
+**Different locks of one bank.** Requests for one bank are taken one per cycle
+by a round-robin arbiter over the four ports, whose priority moves past the
+port that won. A port that loses retries in the next cycle.
+
+**Waiters.** The waiters of one lock are granted in the order in which they were
+parked. The wait list is shared by the whole bank, and a park into a full wait
+list gets RECIRC.
+
+**Deferred grants.** DEFERRED responses of an acquire port leave in the order in
+which the releases that made them were decided. An immediate response (GRANT,
+STALL or RECIRC to a request of that port) always takes the response slot, and
+a DEFERRED waits in a queue of 16 entries for a free slot. The acquire port
+leaves an issue slot empty for each queued DEFERRED that has no free response
+slot yet, so the queue never holds more than 8 grants and every DEFERRED leaves
+within the bound below.
+
+Timing at the ports
+-------------------
+
+Latency counts from the rising edge of ``clk`` at which a request transfers to
+the edge at which the pipeline samples its first response.
+
+=====================================================  ================
+Figure                                                 Value
+=====================================================  ================
+first response, no contention, every bank              9 cycles
+from transfer to issue, no contention                  1 cycle
+deferred grant, from the release's GRANT to DEFERRED   at most 8 cycles
+request at port head, until it issues                  see below
+sustained throughput, uniformly hashed flows           at least 2.8 operations per cycle
+=====================================================  ================
+
+Each port buffer holds two requests. ``P_req_ready`` is registered. It falls at
+the edge after a request is registered when the head cannot issue and a second
+request arrives, so a scoreboard stall reaches the registered ready in the cycle
+after the request is registered. All four readies are low while the core is in
+reset and until every bank has cleared its lock table after reset.
+
+A request at the head of its port buffer issues within a bounded number of
+cycles. The oldest head of a lock on a release port waits at most 7 cycles for
+the scoreboard entry of an earlier operation on its lock and 3 cycles for the
+bank arbiter, so it issues within 11 cycles. A younger head of the same lock
+issues at most 11 cycles after the older one. An acquire port also holds back
+while its deferred grants drain: it issues only while the empty issue slots of
+its last 7 cycles are at least as many as its queued DEFERREDs. Each DEFERRED
+that arrives while it holds back adds a cycle, and at most 256 waiters (32 in each of eight
+banks) can be parked on one lock point, so no request waits longer than 279
+cycles at the head of its buffer. Without parked waiters the bound is 23 cycles.
+Its first response comes 8 cycles after it issues.
+
+AXI4-Lite registers
+-------------------
+
+Addresses are byte offsets. Every register is 32 bits wide. Counters wrap at
+2^32 and are cleared by a core reset.
+
+=======  ====================  ===========  ===================================================================
+Offset   Register              Access       Contents
+=======  ====================  ===========  ===================================================================
+0x000    ID                    RO           0x4C4B4501
+0x004    STATUS                RO, W1C      [0] ready: out of reset and every bank cleared; [1] parity error seen since core reset (write 1 to clear); [2] core in reset
+0x010    PARITY_INJECT         RW           [0] arm, cleared when a bank takes the injection; [6:4] bank
+0x020    GRANT_COUNT           RO           GRANT responses at the four ports
+0x024    DEFERRED_COUNT        RO           DEFERRED responses at the acquire ports
+0x028    STALL_COUNT           RO           STALL responses
+0x02C    RECIRC_COUNT          RO           RECIRC responses
+0x030    REQUEST_ERROR_COUNT   RO           malformed requests accepted
+0x034    RELEASE_ERROR_COUNT   RO           releases of a free or foreign lock, recoveries of lost ways
+0x038    PARITY_ERROR_COUNT    RO           operations that found a parity error
+0x03C    SB_PEAK               RO           largest scoreboard occupancy since core reset
+0x040    ACCEPT_COUNT          RO           requests accepted at the four ports
+=======  ====================  ===========  ===================================================================
+
+A counter counts a response in the cycle in which ``P_rsp_valid`` is high. Other
+fields read as 0. The slave answers SLVERR, with read data 0, to an address that
+is not in the table, to an address whose bits [1:0] are not zero, and to a write
+of a read-only register. A write to STATUS clears bit 1 when ``wdata[1]`` and
+``wstrb[0]`` are set and has no other effect. A write to PARITY_INJECT with
+``wstrb[0]`` low changes nothing. The slave takes one read and one write at a
+time, and the write address and write data may arrive in either order.
+
+PARITY_INJECT and the AXI4-Lite slave are reset by ``axi_rst_n`` only. STATUS
+and the counters are reset by ``rst_n`` only. While the core is in reset the
+slave keeps working: counters read 0, STATUS reads with bit 2 set, and a write
+to STATUS has no effect.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer and a reset register in its own clock domain. The logic behind a
+port leaves reset at the third rising edge of its clock after the reset input
+rises, and a ready is the AND of its registered value and the reset register of
+every domain behind the port. No handshake completes on a port while the logic
+behind it is in reset, and no ready changes between clock edges.
+
+====================  ========================  =========================================================
+Reset                 Minimum length            Effect
+====================  ========================  =========================================================
+``rst_n`` alone       8 cycles of ``clk``       port buffers, scoreboard, banks, wait lists, deferred
+                                                queues, counters and STATUS cleared; every lock freed
+``axi_rst_n`` alone   4 cycles of ``axi_clk``   AXI4-Lite slave and PARITY_INJECT cleared
+both                  both of the above         everything
+====================  ========================  =========================================================
+
+During a core reset alone, requests in flight and parked waiters get no
+response, and the pipeline must treat the reset as cancelling them. The request
+readies are low from the first rising edge of ``clk`` after ``rst_n`` falls.
+After ``rst_n`` rises, each bank clears its lock table in 128 cycles, and the
+readies rise when every bank has finished. A packet that held a lock before the
+reset will release a free lock afterwards. That release gets GRANT and is
+counted as a release error, so the packet never loops.
+
+During an AXI4-Lite reset alone, the request ports keep working. AWREADY, WREADY
+and ARREADY are low from the first rising edge of ``axi_clk`` after
+``axi_rst_n`` falls until the slave leaves reset, and a transfer that was in
+progress is dropped. An armed injection is disarmed.
+
+Scan
+----
+
+Scan chains stay within one clock domain. In shift mode ``scan_en`` is high and
+both clocks run at 10 ns. Chains 0 to 15 hold the core-domain flip-flops of the
+spine and of the eight banks, and chain 16 holds the AXI4-Lite domain. Scan data
+is not specified beyond each chain shifting its input to its output.
