@@ -1,0 +1,420 @@
+// Lock engine reference model
+`timescale 1ns/1ps
+package lke_ref_pkg;
+
+  // Response codes
+  localparam logic [1:0] CODE_GRANT    = 2'b00;
+  localparam logic [1:0] CODE_DEFERRED = 2'b01;
+  localparam logic [1:0] CODE_STALL    = 2'b10;
+  localparam logic [1:0] CODE_RECIRC   = 2'b11;
+
+  // Request opcodes
+  localparam logic [2:0] OPCODE_ACQUIRE = 3'b001;
+  localparam logic [2:0] OPCODE_TRY     = 3'b010;
+  localparam logic [2:0] OPCODE_RELEASE = 3'b011;
+
+  // Operations as a bank carries them out
+  localparam int OP_ACQUIRE = 0;
+  localparam int OP_TRY     = 1;
+  localparam int OP_RELEASE = 2;
+
+  localparam int NUM_BANKS     = 8;
+  localparam int NUM_SETS      = 256;
+  localparam int NUM_WAYS      = 4;
+  localparam int WAIT_ENTRIES  = 32;
+
+  // Ports in age order
+  localparam int PORT_ACQ0 = 0;
+  localparam int PORT_ACQ1 = 1;
+  localparam int PORT_REL0 = 2;
+  localparam int PORT_REL1 = 3;
+
+  typedef struct packed {
+    int         op;
+    bit         lock_point;
+    bit         malformed;
+  } decoded_t;
+
+  typedef struct packed {
+    bit         lock_point;
+    bit [27:0]  lock_hash;
+    bit [7:0]   context_id;
+    int         request_id;
+  } waiter_t;
+
+  typedef struct packed {
+    bit [1:0]   code;
+    bit         release_error;
+    bit         parity_error;
+    bit         deferred;
+    bit         deferred_lock_point;
+    bit [7:0]   deferred_context;
+    int         deferred_request_id;
+    bit         inject_taken;
+    bit         inconsistent;
+  } result_t;
+
+  function automatic string code_name(bit [1:0] code);
+    case (code)
+      CODE_GRANT:    return "GRANT";
+      CODE_DEFERRED: return "DEFERRED";
+      CODE_STALL:    return "STALL";
+      default:       return "RECIRC";
+    endcase
+  endfunction
+
+  function automatic string port_name(int port);
+    case (port)
+      PORT_ACQ0: return "acq0";
+      PORT_ACQ1: return "acq1";
+      PORT_REL0: return "rel0";
+      default:   return "rel1";
+    endcase
+  endfunction
+
+  // Hash arithmetic, kept in a class so that simulators compile it once
+  class lke_hash;
+    // Fold the key into the 31-bit lock hash
+    static function bit [30:0] key_hash(bit [31:0] key);
+      int offsets [8] = '{0, 5, 9, 14, 18, 23, 27, 31};
+      bit [30:0] hash;
+      for (int i = 0; i < 31; i++) begin
+        bit value;
+        value = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+          value ^= key[(i + offsets[k]) % 32];
+        end
+        hash[i] = value;
+      end
+      return hash;
+    endfunction
+
+    // Find a key for a given hash by elimination over GF(2)
+    static function bit [31:0] key_for_hash(bit [30:0] target);
+      int offsets [8] = '{0, 5, 9, 14, 18, 23, 27, 31};
+      bit [31:0] rows [31];
+      bit [30:0] combination [31];
+      int pivot_column [31];
+      int rank;
+      bit [31:0] key;
+      for (int i = 0; i < 31; i++) begin
+        rows[i] = '0;
+        for (int k = 0; k < 8; k++) rows[i][(i + offsets[k]) % 32] = 1'b1;
+        combination[i] = '0;
+        combination[i][i] = 1'b1;
+      end
+      rank = 0;
+      for (int column = 0; column < 32 && rank < 31; column++) begin
+        int pivot;
+        pivot = -1;
+        for (int r = rank; r < 31; r++) begin
+          if (pivot < 0 && rows[r][column]) pivot = r;
+        end
+        if (pivot >= 0) begin
+          bit [31:0] row_swap;
+          bit [30:0] combination_swap;
+          row_swap = rows[rank];
+          rows[rank] = rows[pivot];
+          rows[pivot] = row_swap;
+          combination_swap = combination[rank];
+          combination[rank] = combination[pivot];
+          combination[pivot] = combination_swap;
+          for (int r = 0; r < 31; r++) begin
+            if (r != rank && rows[r][column]) begin
+              rows[r] ^= rows[rank];
+              combination[r] ^= combination[rank];
+            end
+          end
+          pivot_column[rank] = column;
+          rank++;
+        end
+      end
+      key = '0;
+      for (int r = 0; r < rank; r++) key[pivot_column[r]] = ^(combination[r] & target);
+      return key;
+    endfunction
+
+    static function bit [31:0] key_for_lock(int bank, int set, bit [19:0] tag);
+      return key_for_hash({tag, set[7:0], bank[2:0]});
+    endfunction
+  endclass
+
+  function automatic bit [30:0] key_hash(bit [31:0] key);
+    return lke_hash::key_hash(key);
+  endfunction
+
+  function automatic bit [31:0] key_for_hash(bit [30:0] target);
+    return lke_hash::key_for_hash(target);
+  endfunction
+
+  function automatic bit [31:0] key_for_lock(int bank, int set, bit [19:0] tag);
+    return lke_hash::key_for_lock(bank, set, tag);
+  endfunction
+
+  // Scoreboard name of a lock: lock point and h[15:0]
+  function automatic bit [16:0] scoreboard_key(bit lock_point, bit [31:0] key);
+    bit [30:0] hash;
+    hash = key_hash(key);
+    return {lock_point, hash[15:0]};
+  endfunction
+
+  function automatic bit is_release_port(int port);
+    return port >= PORT_REL0;
+  endfunction
+
+  function automatic bit port_lock_point(int port);
+    return port[0];
+  endfunction
+
+  // Decode a request as its port processes it
+  function automatic decoded_t decode(int port, bit [43:0] data);
+    decoded_t decoded;
+    bit [2:0] opcode;
+    opcode = data[42:40];
+    decoded.lock_point = port_lock_point(port);
+    decoded.malformed = (data[43] != decoded.lock_point);
+    if (is_release_port(port)) begin
+      decoded.op = OP_RELEASE;
+      if (opcode != OPCODE_RELEASE) decoded.malformed = 1'b1;
+    end else begin
+      decoded.op = (opcode == OPCODE_TRY) ? OP_TRY : OP_ACQUIRE;
+      if (opcode != OPCODE_ACQUIRE && opcode != OPCODE_TRY) decoded.malformed = 1'b1;
+    end
+    return decoded;
+  endfunction
+
+  function automatic bit [43:0] make_request(bit lock_point, bit [2:0] opcode, bit [7:0] context_id,
+                                             bit [31:0] key);
+    return {lock_point, opcode, context_id, key};
+  endfunction
+
+  // One bank: lock table of 256 sets by 4 ways and the shared wait list
+  class lke_bank_model;
+    bit        entry_valid    [NUM_SETS][NUM_WAYS];
+    bit        entry_waiter   [NUM_SETS][NUM_WAYS];
+    bit [19:0] entry_tag      [NUM_SETS][NUM_WAYS];
+    bit [7:0]  entry_owner    [NUM_SETS][NUM_WAYS];
+    bit        entry_point    [NUM_SETS][NUM_WAYS];
+    bit        entry_bad      [NUM_SETS][NUM_WAYS];
+    waiter_t   waiters        [$];
+    bit        inject_pending;
+
+    function new();
+      inject_pending = 1'b0;
+      clear();
+    endfunction
+
+    function void clear();
+      for (int s = 0; s < NUM_SETS; s++) begin
+        for (int w = 0; w < NUM_WAYS; w++) begin
+          write_free(s, w);
+        end
+      end
+      waiters.delete();
+    endfunction
+
+    function void write_free(int set, int way);
+      entry_valid[set][way]  = 1'b0;
+      entry_waiter[set][way] = 1'b0;
+      entry_tag[set][way]    = '0;
+      entry_owner[set][way]  = '0;
+      entry_point[set][way]  = 1'b0;
+      entry_bad[set][way]    = 1'b0;
+    endfunction
+
+    function void write_lost(int set, int way);
+      write_free(set, way);
+      entry_waiter[set][way] = 1'b1;
+    endfunction
+
+    // Write a valid entry, taking a pending parity injection
+    function void write_valid(int set, int way, bit [19:0] tag, bit [7:0] owner, bit lock_point,
+                              bit waiter, ref result_t result);
+      entry_valid[set][way]  = 1'b1;
+      entry_waiter[set][way] = waiter;
+      entry_tag[set][way]    = tag;
+      entry_owner[set][way]  = owner;
+      entry_point[set][way]  = lock_point;
+      entry_bad[set][way]    = inject_pending;
+      if (inject_pending) begin
+        result.inject_taken = 1'b1;
+        inject_pending = 1'b0;
+      end
+    endfunction
+
+    function int count_waiters(bit lock_point, bit [27:0] lock_hash);
+      int count;
+      count = 0;
+      foreach (waiters[i]) begin
+        if (waiters[i].lock_point == lock_point && waiters[i].lock_hash == lock_hash) count++;
+      end
+      return count;
+    endfunction
+
+    function int oldest_waiter(bit lock_point, bit [27:0] lock_hash);
+      foreach (waiters[i]) begin
+        if (waiters[i].lock_point == lock_point && waiters[i].lock_hash == lock_hash) return i;
+      end
+      return -1;
+    endfunction
+
+    // Hand the lock in a way over to its oldest waiter
+    function void hand_over(int set, int way, int index, bit [19:0] tag, bit lock_point,
+                            bit [27:0] lock_hash, ref result_t result);
+      waiter_t next_owner;
+      next_owner = waiters[index];
+      waiters.delete(index);
+      write_valid(set, way, tag, next_owner.context_id, lock_point,
+                  count_waiters(lock_point, lock_hash) > 0, result);
+      result.deferred = 1'b1;
+      result.deferred_lock_point = lock_point;
+      result.deferred_context = next_owner.context_id;
+      result.deferred_request_id = next_owner.request_id;
+    endfunction
+
+    // Carry out one operation in decide order
+    function result_t execute(int op, bit lock_point, bit [7:0] context_id, bit [27:0] lock_hash,
+                              int request_id);
+      result_t result;
+      int set;
+      bit [19:0] tag;
+      int found;
+      int lost;
+      int free;
+      bit parity_fail;
+
+      result.code = CODE_GRANT;
+      result.release_error = 1'b0;
+      result.parity_error = 1'b0;
+      result.deferred = 1'b0;
+      result.deferred_lock_point = 1'b0;
+      result.deferred_context = '0;
+      result.deferred_request_id = -1;
+      result.inject_taken = 1'b0;
+      result.inconsistent = 1'b0;
+      set = int'(lock_hash[7:0]);
+      tag = lock_hash[27:8];
+
+      // Check parity first
+      parity_fail = 1'b0;
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        if (entry_bad[set][w]) begin
+          parity_fail = 1'b1;
+          write_lost(set, w);
+        end
+      end
+      if (parity_fail) begin
+        result.code = CODE_RECIRC;
+        result.parity_error = 1'b1;
+        return result;
+      end
+
+      // Look up the set
+      found = -1;
+      lost = -1;
+      free = -1;
+      for (int w = NUM_WAYS - 1; w >= 0; w--) begin
+        if (entry_valid[set][w] && entry_tag[set][w] == tag && entry_point[set][w] == lock_point) found = w;
+        if (!entry_valid[set][w] && entry_waiter[set][w]) lost = w;
+        if (!entry_valid[set][w] && !entry_waiter[set][w]) free = w;
+      end
+
+      if (op == OP_RELEASE) begin
+        result.code = CODE_GRANT;
+        if (found >= 0) begin
+          if (entry_owner[set][found] != context_id) begin
+            result.release_error = 1'b1;
+          end else if (!entry_waiter[set][found]) begin
+            write_free(set, found);
+          end else begin
+            int index;
+            index = oldest_waiter(lock_point, lock_hash);
+            if (index < 0) begin
+              result.inconsistent = 1'b1;
+              write_free(set, found);
+            end else begin
+              hand_over(set, found, index, tag, lock_point, lock_hash, result);
+            end
+          end
+        end else if (lost >= 0) begin
+          int index;
+          result.release_error = 1'b1;
+          index = oldest_waiter(lock_point, lock_hash);
+          if (index < 0) begin
+            write_free(set, lost);
+          end else begin
+            hand_over(set, lost, index, tag, lock_point, lock_hash, result);
+          end
+        end else begin
+          result.release_error = 1'b1;
+        end
+        return result;
+      end
+
+      // Acquire and try-acquire
+      if (found >= 0) begin
+        if (entry_owner[set][found] == context_id) begin
+          result.code = CODE_GRANT;
+        end else if (op == OP_TRY) begin
+          result.code = CODE_RECIRC;
+        end else if (waiters.size() >= WAIT_ENTRIES) begin
+          result.code = CODE_RECIRC;
+        end else begin
+          waiter_t parked;
+          parked.lock_point = lock_point;
+          parked.lock_hash = lock_hash;
+          parked.context_id = context_id;
+          parked.request_id = request_id;
+          waiters.push_back(parked);
+          write_valid(set, found, tag, entry_owner[set][found], lock_point, 1'b1, result);
+          result.code = CODE_STALL;
+        end
+      end else if (lost >= 0) begin
+        result.code = CODE_RECIRC;
+      end else if (free >= 0) begin
+        write_valid(set, free, tag, context_id, lock_point, 1'b0, result);
+        result.code = CODE_GRANT;
+      end else begin
+        result.code = CODE_RECIRC;
+      end
+      return result;
+    endfunction
+
+    // Owner of a lock, or -1 when it has no entry
+    function int owner_of(bit lock_point, bit [27:0] lock_hash);
+      int set;
+      set = int'(lock_hash[7:0]);
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        if (entry_valid[set][w] && entry_tag[set][w] == lock_hash[27:8] && entry_point[set][w] == lock_point)
+          return int'(entry_owner[set][w]);
+      end
+      return -1;
+    endfunction
+
+    function int held_ways();
+      int count;
+      count = 0;
+      for (int s = 0; s < NUM_SETS; s++) begin
+        for (int w = 0; w < NUM_WAYS; w++) begin
+          if (entry_valid[s][w] || entry_waiter[s][w]) count++;
+        end
+      end
+      return count;
+    endfunction
+  endclass
+
+  // Counters as the AXI4-Lite registers hold them
+  typedef struct packed {
+    longint grant;
+    longint deferred;
+    longint stall;
+    longint recirc;
+    longint request_error;
+    longint release_error;
+    longint parity_error;
+    longint accept;
+    int     scoreboard_peak;
+    bit     parity_sticky;
+  } counters_t;
+
+endpackage

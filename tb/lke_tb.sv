@@ -1,0 +1,2472 @@
+// Lock engine top-level testbench
+`timescale 1ns/1ps
+
+module lke_tb;
+  import lke_ref_pkg::*;
+
+  // Figures of the interface document
+  localparam int FIRST_RESPONSE_CYCLES = 9;
+  localparam int ISSUE_TO_SAMPLE       = 8;
+  localparam int SCOREBOARD_HOLD       = 7;
+  localparam int HEAD_TO_ISSUE_MAX     = 279;
+  localparam int DEFERRED_WAIT_MAX     = 8;
+  localparam int INIT_CYCLES           = 128;
+  localparam int READY_AFTER_RESET_MAX = 160;
+  localparam int AXI_RESET_EXIT_EDGES  = 3;
+
+  // Scoreboard slice bounds for SB_ENTRIES from 24 to 48 (6 to 12 entries a port)
+  localparam int SLICE_SURE_FREE = 6;
+  localparam int SLICE_LIMIT     = 12;
+
+  localparam int MAX_REQUESTS = 65536;
+  localparam int MAX_PACKETS  = 1024;
+  localparam int RING         = 64;
+  localparam int ERROR_LIMIT  = 20;
+
+  // Register offsets
+  localparam bit [11:0] REG_ID                  = 12'h000;
+  localparam bit [11:0] REG_STATUS              = 12'h004;
+  localparam bit [11:0] REG_PARITY_INJECT       = 12'h010;
+  localparam bit [11:0] REG_GRANT_COUNT         = 12'h020;
+  localparam bit [11:0] REG_DEFERRED_COUNT      = 12'h024;
+  localparam bit [11:0] REG_STALL_COUNT         = 12'h028;
+  localparam bit [11:0] REG_RECIRC_COUNT        = 12'h02C;
+  localparam bit [11:0] REG_REQUEST_ERROR_COUNT = 12'h030;
+  localparam bit [11:0] REG_RELEASE_ERROR_COUNT = 12'h034;
+  localparam bit [11:0] REG_PARITY_ERROR_COUNT  = 12'h038;
+  localparam bit [11:0] REG_SB_PEAK             = 12'h03C;
+  localparam bit [11:0] REG_ACCEPT_COUNT        = 12'h040;
+  localparam bit [31:0] ID_VALUE                = 32'h4C4B4501;
+  localparam bit [1:0]  RESP_OKAY               = 2'b00;
+  localparam bit [1:0]  RESP_SLVERR             = 2'b10;
+
+  // Request states
+  localparam int ST_QUEUED      = 0;
+  localparam int ST_OUTSTANDING = 1;
+  localparam int ST_GRANT       = 2;
+  localparam int ST_STALL       = 3;
+  localparam int ST_DEFERRED    = 4;
+  localparam int ST_RECIRC      = 5;
+  localparam int ST_DROPPED     = 6;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+  real period_ns = 0.909;
+
+  // Request and response channels, indexed acq0, acq1, rel0, rel1
+  logic        req_valid [4];
+  logic        req_ready [4];
+  logic [43:0] req_data  [4];
+  logic        rsp_valid [4];
+  logic [9:0]  rsp_data  [4];
+
+  // AXI4-Lite
+  logic        awvalid = 1'b0;
+  logic        awready;
+  logic [11:0] awaddr = '0;
+  logic        wvalid = 1'b0;
+  logic        wready;
+  logic [31:0] wdata = '0;
+  logic [3:0]  wstrb = '0;
+  logic        bvalid;
+  logic        bready = 1'b0;
+  logic [1:0]  bresp;
+  logic        arvalid = 1'b0;
+  logic        arready;
+  logic [11:0] araddr = '0;
+  logic        rvalid;
+  logic        rready = 1'b0;
+  logic [31:0] rdata;
+  logic [1:0]  rresp;
+
+  lke_top dut (
+    .clk             (clk),
+    .axi_clk         (axi_clk),
+    .rst_n           (rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .acq0_req_valid  (req_valid[0]),
+    .acq0_req_ready  (req_ready[0]),
+    .acq0_req_data   (req_data[0]),
+    .acq0_rsp_valid  (rsp_valid[0]),
+    .acq0_rsp_data   (rsp_data[0]),
+    .acq1_req_valid  (req_valid[1]),
+    .acq1_req_ready  (req_ready[1]),
+    .acq1_req_data   (req_data[1]),
+    .acq1_rsp_valid  (rsp_valid[1]),
+    .acq1_rsp_data   (rsp_data[1]),
+    .rel0_req_valid  (req_valid[2]),
+    .rel0_req_ready  (req_ready[2]),
+    .rel0_req_data   (req_data[2]),
+    .rel0_rsp_valid  (rsp_valid[2]),
+    .rel0_rsp_data   (rsp_data[2]),
+    .rel1_req_valid  (req_valid[3]),
+    .rel1_req_ready  (req_ready[3]),
+    .rel1_req_data   (req_data[3]),
+    .rel1_rsp_valid  (rsp_valid[3]),
+    .rel1_rsp_data   (rsp_data[3]),
+    .s_axi_awvalid   (awvalid),
+    .s_axi_awready   (awready),
+    .s_axi_awaddr    (awaddr),
+    .s_axi_wvalid    (wvalid),
+    .s_axi_wready    (wready),
+    .s_axi_wdata     (wdata),
+    .s_axi_wstrb     (wstrb),
+    .s_axi_bvalid    (bvalid),
+    .s_axi_bready    (bready),
+    .s_axi_bresp     (bresp),
+    .s_axi_arvalid   (arvalid),
+    .s_axi_arready   (arready),
+    .s_axi_araddr    (araddr),
+    .s_axi_rvalid    (rvalid),
+    .s_axi_rready    (rready),
+    .s_axi_rdata     (rdata),
+    .s_axi_rresp     (rresp)
+  );
+
+  // ------------------------------------------------------------------
+  // Run state
+
+  string test_name = "latency";
+  int    seed = 1;
+  int    errors = 0;
+  int    cycle = 0;
+  int    axi_cycle = 0;
+  bit    finished = 1'b0;
+  bit [63:0] random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int permille);
+    return int'(random32() % 1000) < permille;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Request records
+
+  int        req_port       [MAX_REQUESTS];
+  bit [43:0] req_payload    [MAX_REQUESTS];
+  int        req_op         [MAX_REQUESTS];
+  bit        req_point      [MAX_REQUESTS];
+  bit        req_malformed  [MAX_REQUESTS];
+  bit [30:0] req_hash       [MAX_REQUESTS];
+  bit [16:0] req_sb_key     [MAX_REQUESTS];
+  int        req_not_before [MAX_REQUESTS];
+  int        req_accept     [MAX_REQUESTS];
+  int        req_head       [MAX_REQUESTS];
+  int        req_issue      [MAX_REQUESTS];
+  int        req_response   [MAX_REQUESTS];
+  int        req_final      [MAX_REQUESTS];
+  bit [1:0]  req_code       [MAX_REQUESTS];
+  int        req_status     [MAX_REQUESTS];
+  int        request_count = 0;
+
+  int send_queue  [4][$];
+  int driving     [4];
+  int outstanding [4][$];
+  int history     [4][$];
+  int idle_permille [4] = '{0, 0, 0, 0};
+
+  typedef struct packed {
+    bit [7:0] context_id;
+    int       request_id;
+    int       release_edge;
+  } expected_deferred_t;
+
+  expected_deferred_t expected_deferred [2][$];
+
+  lke_bank_model banks [NUM_BANKS];
+  counters_t counts;
+  bit [31:0] parity_inject_shadow = '0;
+
+  // Per-edge rings for the delayed checks
+  int        ring_issue_count [RING];
+  int        ring_port_issues [4][RING];
+  bit [16:0] ring_issue_key   [RING][4];
+  int        ring_issue_bank  [RING][4];
+  bit        ring_ready       [4][RING];
+  bit        ring_deferred_busy [2][RING];
+
+  // Core reset tracking, in edge labels
+  int  core_reset_edge = -1000000;
+  int  core_release_edge = -1000000;
+  int  core_up_from = 1000000000;
+  bit  core_in_reset = 1'b0;
+  bit  core_flushed = 1'b0;
+  bit  core_waiting_ready = 1'b0;
+  int  core_ready_rises = 0;
+  bit  accepted_at_up [4] = '{0, 0, 0, 0};
+  int  round_robin_last [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+
+  // AXI reset tracking, in axi edge labels
+  int  axi_reset_edge = -1000000;
+  int  axi_release_edge = 1000000000;
+  bit  axi_in_reset = 1'b0;
+
+  // Statistics
+  int  accepted_total = 0;
+  int  responses_total = 0;
+  int  last_progress_cycle = 0;
+  int  window_start = -1;
+  int  window_end = -1;
+  int  window_accepts = 0;
+  int  deferred_wait_max = 0;
+  int  latency_min [8];
+  int  latency_max [8];
+
+  // ------------------------------------------------------------------
+  // Clocks: axi_clk rises with every other rising edge of clk
+
+  initial begin : clock_generator
+    real half;
+    bit  axi_phase;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    half = period_ns / 2.0;
+    axi_phase = 1'b0;
+    forever begin
+      #(half);
+      clk = 1'b1;
+      axi_clk = ~axi_phase;
+      axi_phase = ~axi_phase;
+      #(half);
+      clk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Request creation
+
+  function automatic int new_request(int port, bit [43:0] data, int not_before);
+    int id;
+    decoded_t decoded;
+    if (request_count >= MAX_REQUESTS) begin
+      fail("testbench request table full");
+      return 0;
+    end
+    id = request_count;
+    request_count++;
+    decoded = decode(port, data);
+    req_port[id] = port;
+    req_payload[id] = data;
+    req_op[id] = decoded.op;
+    req_point[id] = decoded.lock_point;
+    req_malformed[id] = decoded.malformed;
+    req_hash[id] = key_hash(data[31:0]);
+    req_sb_key[id] = {decoded.lock_point, req_hash[id][15:0]};
+    req_not_before[id] = not_before;
+    req_accept[id] = -1;
+    req_head[id] = -1;
+    req_issue[id] = -1;
+    req_response[id] = -1;
+    req_final[id] = -1;
+    req_code[id] = 2'b00;
+    req_status[id] = ST_QUEUED;
+    send_queue[port].push_back(id);
+    return id;
+  endfunction
+
+  // Send a well-formed request on a port
+  function automatic int send(int port, bit [2:0] opcode, bit [7:0] context_id, bit [31:0] key,
+                              int delay = 0);
+    return new_request(port, make_request(port_lock_point(port), opcode, context_id, key), cycle + delay);
+  endfunction
+
+  function automatic bit is_final(int id);
+    return req_status[id] == ST_GRANT || req_status[id] == ST_DEFERRED ||
+           req_status[id] == ST_RECIRC || req_status[id] == ST_DROPPED;
+  endfunction
+
+  function automatic bit answered(int id);
+    return req_status[id] != ST_QUEUED && req_status[id] != ST_OUTSTANDING;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Drive phase
+
+  task automatic drive_phase();
+    traffic_step();
+    for (int p = 0; p < 4; p++) begin
+      if (driving[p] < 0 && !chance(idle_permille[p])) begin
+        for (int i = 0; i < send_queue[p].size(); i++) begin
+          if (driving[p] < 0 && req_not_before[send_queue[p][i]] <= cycle) begin
+            driving[p] = send_queue[p][i];
+            send_queue[p].delete(i);
+          end
+        end
+      end
+      req_valid[p] = driving[p] >= 0;
+      if (driving[p] >= 0) req_data[p] = req_payload[driving[p]];
+      else req_data[p] = {random32()[11:0], random32()};
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sample phase, for the values that edge "label" samples
+
+  function automatic int slot(int label);
+    return ((label % RING) + RING) % RING;
+  endfunction
+
+  function automatic void clear_ring_slot(int label);
+    int s;
+    s = slot(label);
+    ring_issue_count[s] = 0;
+    for (int p = 0; p < 4; p++) begin
+      ring_port_issues[p][s] = 0;
+      ring_issue_key[s][p] = '0;
+      ring_issue_bank[s][p] = -1;
+      ring_ready[p][s] = 1'b0;
+    end
+    ring_deferred_busy[0][s] = 1'b0;
+    ring_deferred_busy[1][s] = 1'b0;
+  endfunction
+
+  function automatic void flush_core();
+    for (int p = 0; p < 4; p++) begin
+      foreach (outstanding[p][i]) req_status[outstanding[p][i]] = ST_DROPPED;
+      outstanding[p].delete();
+      history[p].delete();
+    end
+    for (int lp = 0; lp < 2; lp++) begin
+      foreach (expected_deferred[lp][i]) req_status[expected_deferred[lp][i].request_id] = ST_DROPPED;
+      expected_deferred[lp].delete();
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      foreach (banks[b].waiters[i]) req_status[banks[b].waiters[i].request_id] = ST_DROPPED;
+      banks[b].clear();
+    end
+    counts = '0;
+    for (int i = 0; i < RING; i++) clear_ring_slot(i);
+    for (int p = 0; p < 4; p++) accepted_at_up[p] = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) round_robin_last[b] = -1;
+    core_flushed = 1'b1;
+  endfunction
+
+  // Check an operation's issue against the scoreboard, arbiter and age order
+  function automatic void check_issue(int id, int issue_edge);
+    int p;
+    p = req_port[id];
+    if (req_head[id] < 0) begin
+      fail($sformatf("%s request %0d answered before it reached the head", port_name(p), id));
+      return;
+    end
+    if (issue_edge < req_head[id] + 1)
+      fail($sformatf("%s request %0d issued at edge %0d, before its head cycle %0d ended (response too early)",
+                     port_name(p), id, issue_edge, req_head[id]));
+    if (issue_edge - req_head[id] > HEAD_TO_ISSUE_MAX)
+      fail($sformatf("%s request %0d waited %0d cycles at the head (bound %0d)",
+                     port_name(p), id, issue_edge - req_head[id], HEAD_TO_ISSUE_MAX));
+
+    // One operation per lock in flight
+    for (int back = 1; back <= SCOREBOARD_HOLD; back++) begin
+      int s;
+      s = slot(issue_edge - back);
+      for (int q = 0; q < 4; q++) begin
+        if (ring_issue_bank[s][q] >= 0 && ring_issue_key[s][q] == req_sb_key[id])
+          fail($sformatf("%s request %0d issued %0d cycles after %s on the same lock point and h[15:0]",
+                         port_name(p), id, back, port_name(q)));
+      end
+    end
+
+    // One operation per bank and edge
+    for (int q = 0; q < 4; q++) begin
+      if (q != p && ring_issue_bank[slot(issue_edge)][q] == int'(req_hash[id][2:0]))
+        fail($sformatf("%s and %s issued to bank %0d at the same edge", port_name(q), port_name(p),
+                       req_hash[id][2:0]));
+    end
+
+    // Slice occupancy
+    begin
+      int in_flight;
+      in_flight = 0;
+      for (int back = 1; back < SCOREBOARD_HOLD; back++) in_flight += ring_port_issues[p][slot(issue_edge - back)];
+      if (in_flight + 1 > SLICE_LIMIT) fail($sformatf("%s has %0d operations in flight", port_name(p), in_flight + 1));
+    end
+
+    // Age order among heads of one lock
+    for (int q = 0; q < 4; q++) begin
+      if (q != p && outstanding[q].size() > 0) begin
+        int other;
+        other = outstanding[q][0];
+        if (req_head[other] >= 0 && req_head[other] <= issue_edge - 1 && req_sb_key[other] == req_sb_key[id] &&
+            (req_head[other] < req_head[id] || (req_head[other] == req_head[id] && q < p)))
+          fail($sformatf("%s request %0d issued ahead of the older head %0d on %s with the same lock",
+                         port_name(p), id, other, port_name(q)));
+      end
+    end
+
+    // Record the issue
+    ring_issue_count[slot(issue_edge)]++;
+    ring_port_issues[p][slot(issue_edge)]++;
+    ring_issue_key[slot(issue_edge)][p] = req_sb_key[id];
+    ring_issue_bank[slot(issue_edge)][p] = int'(req_hash[id][2:0]);
+  endfunction
+
+  function automatic void count_response(bit [1:0] code);
+    case (code)
+      CODE_GRANT:    counts.grant++;
+      CODE_DEFERRED: counts.deferred++;
+      CODE_STALL:    counts.stall++;
+      default:       counts.recirc++;
+    endcase
+  endfunction
+
+  function automatic void immediate_response(int p, bit [1:0] code, bit [7:0] context_id, int label);
+    int id;
+    int issue_edge;
+    result_t result;
+    if (outstanding[p].size() == 0) begin
+      fail($sformatf("%s response %s ctx %0h with no request outstanding", port_name(p), code_name(code), context_id));
+      return;
+    end
+    id = outstanding[p].pop_front();
+    issue_edge = label - ISSUE_TO_SAMPLE;
+    req_issue[id] = issue_edge;
+    req_response[id] = label;
+    check_issue(id, issue_edge);
+    if (outstanding[p].size() > 0 && req_head[outstanding[p][0]] < 0)
+      req_head[outstanding[p][0]] = (req_accept[outstanding[p][0]] > issue_edge) ? req_accept[outstanding[p][0]] : issue_edge;
+
+    // Compare with the reference model
+    result = banks[req_hash[id][2:0]].execute(req_op[id], req_point[id], req_payload[id][39:32],
+                                              req_hash[id][30:3], id);
+    if (result.inconsistent) fail($sformatf("reference model lost the waiters of request %0d", id));
+    if (code != result.code || context_id != req_payload[id][39:32])
+      fail($sformatf("%s request %0d (op %0d key %h ctx %h bank %0d set %0d): got %s ctx %h, expected %s",
+                     port_name(p), id, req_op[id], req_payload[id][31:0], req_payload[id][39:32],
+                     req_hash[id][2:0], req_hash[id][10:3], code_name(code), context_id, code_name(result.code)));
+    req_code[id] = code;
+    case (code)
+      CODE_GRANT:  req_status[id] = ST_GRANT;
+      CODE_STALL:  req_status[id] = ST_STALL;
+      default:     req_status[id] = ST_RECIRC;
+    endcase
+    if (code != CODE_STALL) req_final[id] = label;
+    count_response(code);
+    if (result.release_error) counts.release_error++;
+    if (result.parity_error) begin
+      counts.parity_error++;
+      counts.parity_sticky = 1'b1;
+    end
+    if (result.inject_taken) parity_inject_shadow[0] = 1'b0;
+    if (result.deferred) begin
+      expected_deferred_t entry;
+      entry.context_id = result.deferred_context;
+      entry.request_id = result.deferred_request_id;
+      entry.release_edge = label;
+      expected_deferred[result.deferred_lock_point].push_back(entry);
+    end
+  endfunction
+
+  function automatic void deferred_response(int p, bit [7:0] context_id, int label);
+    expected_deferred_t entry;
+    int wait_cycles;
+    if (expected_deferred[p].size() == 0) begin
+      fail($sformatf("%s DEFERRED ctx %h that no release produced", port_name(p), context_id));
+      return;
+    end
+    entry = expected_deferred[p].pop_front();
+    if (entry.context_id != context_id)
+      fail($sformatf("%s DEFERRED ctx %h, expected ctx %h (lost or reordered grant)", port_name(p), context_id,
+                     entry.context_id));
+    wait_cycles = label - entry.release_edge;
+    if (wait_cycles > deferred_wait_max) deferred_wait_max = wait_cycles;
+    if (entry.request_id >= 0) begin
+      if (req_status[entry.request_id] != ST_STALL)
+        fail($sformatf("%s DEFERRED for request %0d that had no STALL", port_name(p), entry.request_id));
+      req_status[entry.request_id] = ST_DEFERRED;
+      req_final[entry.request_id] = label;
+    end
+    for (int e = entry.release_edge - 2; e <= label + 2; e++) ring_deferred_busy[p][slot(e)] = 1'b1;
+    count_response(CODE_DEFERRED);
+  endfunction
+
+  // Head of a port at an edge, from the records still in the history
+  function automatic int head_at(int p, int edge_label);
+    foreach (history[p][i]) begin
+      int id;
+      id = history[p][i];
+      if (req_issue[id] < 0 || req_issue[id] >= edge_label) begin
+        if (req_head[id] >= 0 && req_head[id] <= edge_label - 1) return id;
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit core_window_ok(int label);
+    if (label < core_up_from) return 1'b0;
+    if (core_reset_edge >= core_up_from && label >= core_reset_edge - 10) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Delayed checks of edge d: registered ready and work-conserving issue
+  // Whether a head at edge d is held back by its scoreboard slice, an operation in flight on its lock,
+  // another head of its lock or deferred grants of its acquire port
+  function automatic bit head_blocked(int p, int head, int d, int heads [4]);
+    int in_flight;
+    in_flight = 0;
+    for (int back = 1; back <= SCOREBOARD_HOLD; back++) begin
+      int s;
+      s = slot(d - back);
+      in_flight += ring_port_issues[p][s];
+      for (int q = 0; q < 4; q++) begin
+        if (ring_issue_bank[s][q] >= 0 && ring_issue_key[s][q] == req_sb_key[head]) return 1'b1;
+      end
+    end
+    if (in_flight >= SLICE_SURE_FREE) return 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      if (q != p && heads[q] >= 0 && req_sb_key[heads[q]] == req_sb_key[head]) return 1'b1;
+    end
+    if (p < 2) begin
+      if (ring_deferred_busy[p][slot(d)]) return 1'b1;
+      if (expected_deferred[p].size() > 0 && expected_deferred[p][0].release_edge - 2 <= d) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Work-conserving issue and round-robin order per bank at edge d
+  function automatic void check_arbitration(int d);
+    int heads [4];
+    bit free_to_go [4];
+    for (int p = 0; p < 4; p++) begin
+      heads[p] = head_at(p, d);
+      free_to_go[p] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (heads[p] >= 0) free_to_go[p] = !head_blocked(p, heads[p], d, heads);
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      int contenders;
+      bit all_free;
+      int winner;
+      contenders = 0;
+      all_free = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (heads[p] >= 0 && int'(req_hash[heads[p]][2:0]) == b) begin
+          contenders++;
+          all_free &= free_to_go[p];
+        end
+      end
+      winner = -1;
+      if (contenders == 1 && all_free) begin
+        for (int p = 0; p < 4; p++) if (heads[p] >= 0 && int'(req_hash[heads[p]][2:0]) == b) winner = p;
+      end else if (contenders > 1 && all_free && round_robin_last[b] >= 0) begin
+        for (int k = 1; k <= 4 && winner < 0; k++) begin
+          int p;
+          p = (round_robin_last[b] + k) % 4;
+          if (heads[p] >= 0 && int'(req_hash[heads[p]][2:0]) == b) winner = p;
+        end
+      end
+      if (winner >= 0 && req_issue[heads[winner]] != d)
+        fail($sformatf("%s head %0d (bank %0d) did not issue at edge %0d although %s", port_name(winner),
+                       heads[winner], b, d, contenders == 1 ? "nothing held it back" : "the round robin chose it"));
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (ring_issue_bank[slot(d)][q] >= 0) round_robin_last[ring_issue_bank[slot(d)][q]] = q;
+    end
+  endfunction
+
+  function automatic void delayed_checks(int d);
+    if (!core_window_ok(d) || !core_window_ok(d + 1)) return;
+    if (core_window_ok(d - SCOREBOARD_HOLD - 2)) check_arbitration(d);
+    else begin
+      for (int q = 0; q < 4; q++) begin
+        if (ring_issue_bank[slot(d)][q] >= 0) round_robin_last[ring_issue_bank[slot(d)][q]] = q;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      int occupancy;
+      occupancy = 0;
+      foreach (history[p][i]) begin
+        int id;
+        id = history[p][i];
+        if (req_accept[id] <= d && (req_issue[id] < 0 || req_issue[id] > d)) occupancy++;
+      end
+      if (ring_ready[p][slot(d + 1)] != (occupancy <= 1))
+        fail($sformatf("%s ready %0b after edge %0d with %0d requests in its buffer", port_name(p),
+                       ring_ready[p][slot(d + 1)], d, occupancy));
+
+      // Retire old records
+      while (history[p].size() > 0 && req_issue[history[p][0]] >= 0 && req_issue[history[p][0]] < d - 20)
+        void'(history[p].pop_front());
+    end
+  endfunction
+
+  task automatic sample_phase(int label);
+    bit ready_now [4];
+    bit rsp_now [4];
+    bit [9:0] rsp_value [4];
+
+    clear_ring_slot(label + 20);
+    for (int p = 0; p < 4; p++) begin
+      ready_now[p] = req_ready[p];
+      rsp_now[p] = rsp_valid[p];
+      rsp_value[p] = rsp_data[p];
+      if (core_flushed && !core_in_reset && label > core_reset_edge + 2) begin
+        if ($isunknown(req_ready[p]) || $isunknown(rsp_valid[p]) || (rsp_valid[p] && $isunknown(rsp_data[p])))
+          fail($sformatf("%s outputs unknown", port_name(p)));
+      end
+      ring_ready[p][slot(label)] = ready_now[p];
+    end
+
+    // Core reset state
+    if (!rst_n && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_reset_edge = label;
+      core_waiting_ready = 1'b1;
+      $display("cycle %0d: core reset asserted, reset register edge %0d", cycle, label);
+    end
+    if (rst_n && core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_release_edge = label;
+    end
+
+    // Readies during and after a core reset
+    if (core_waiting_ready && label > core_reset_edge) begin
+      bit any_ready;
+      bit all_ready;
+      any_ready = 1'b0;
+      all_ready = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        any_ready |= ready_now[p];
+        all_ready &= ready_now[p];
+      end
+      if (any_ready) begin
+        if (!all_ready) fail("request readies did not rise together after reset");
+        if (core_in_reset || label < core_release_edge + INIT_CYCLES)
+          fail($sformatf("request ready high at edge %0d, %0d edges after the reset was released",
+                         label, label - core_release_edge));
+        core_waiting_ready = 1'b0;
+        core_up_from = label;
+        core_ready_rises++;
+        $display("cycle %0d: request readies up, %0d edges after reset release", cycle, label - core_release_edge);
+      end else if (!core_in_reset && label > core_release_edge + READY_AFTER_RESET_MAX) begin
+        fail("request readies still low long after reset");
+        core_waiting_ready = 1'b0;
+      end
+    end
+
+    // Handshakes
+    for (int p = 0; p < 4; p++) begin
+      if (req_valid[p] && ready_now[p]) begin
+        int id;
+        id = driving[p];
+        driving[p] = -1;
+        if (core_waiting_ready && label > core_reset_edge) begin
+          fail($sformatf("%s handshake at edge %0d while the core is in reset", port_name(p), label));
+          req_status[id] = ST_DROPPED;
+        end else if (core_in_reset && label == core_reset_edge) begin
+          req_status[id] = ST_DROPPED;
+        end else begin
+          req_accept[id] = label;
+          req_status[id] = ST_OUTSTANDING;
+          if (label == core_up_from) accepted_at_up[p] = 1'b1;
+          req_head[id] = (outstanding[p].size() == 0) ? label : -1;
+          outstanding[p].push_back(id);
+          history[p].push_back(id);
+          accepted_total++;
+          counts.accept++;
+          if (req_malformed[id]) counts.request_error++;
+          if (label >= window_start && label < window_end) window_accepts++;
+          last_progress_cycle = cycle;
+        end
+      end
+    end
+
+    // Responses during reset
+    if (core_flushed && core_waiting_ready && label > core_reset_edge + 1) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rsp_now[p]) fail($sformatf("%s response at edge %0d while the core is in reset", port_name(p), label));
+        rsp_now[p] = 1'b0;
+      end
+    end
+
+    // Immediate responses first, then deferred grants
+    for (int p = 0; p < 4; p++) begin
+      if (rsp_now[p] && (p >= 2 || rsp_value[p][9:8] != CODE_DEFERRED)) begin
+        if (p >= 2 && rsp_value[p][9:8] == CODE_STALL)
+          fail($sformatf("%s answered %s", port_name(p), code_name(rsp_value[p][9:8])));
+        immediate_response(p, rsp_value[p][9:8], rsp_value[p][7:0], label);
+        responses_total++;
+        last_progress_cycle = cycle;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (rsp_now[p] && rsp_value[p][9:8] == CODE_DEFERRED) begin
+        deferred_response(p, rsp_value[p][7:0], label);
+        responses_total++;
+        last_progress_cycle = cycle;
+      end
+    end
+
+    // Cancel everything in flight once the reset register has acted
+    if (core_in_reset && label == core_reset_edge + 1) flush_core();
+    if (core_waiting_ready && label == core_reset_edge + 1 && !core_in_reset) flush_core();
+
+    // Bounds on grants and first responses
+    for (int lp = 0; lp < 2; lp++) begin
+      if (expected_deferred[lp].size() > 0 && label - expected_deferred[lp][0].release_edge > DEFERRED_WAIT_MAX) begin
+        fail($sformatf("%s DEFERRED ctx %h not delivered %0d cycles after its release", port_name(lp),
+                       expected_deferred[lp][0].context_id, label - expected_deferred[lp][0].release_edge));
+        void'(expected_deferred[lp].pop_front());
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (outstanding[p].size() > 0) begin
+        int id;
+        id = outstanding[p][0];
+        if (req_head[id] >= 0 && label > req_head[id] + HEAD_TO_ISSUE_MAX + ISSUE_TO_SAMPLE + 1) begin
+          fail($sformatf("%s request %0d has no first response %0d cycles after reaching the head",
+                         port_name(p), id, label - req_head[id]));
+          req_status[id] = ST_DROPPED;
+          void'(outstanding[p].pop_front());
+          if (outstanding[p].size() > 0) req_head[outstanding[p][0]] = label;
+        end
+      end
+    end
+
+    // Scoreboard occupancy after edge label - 8, once all its issues are known
+    if (core_window_ok(label - ISSUE_TO_SAMPLE)) begin
+      int occupancy;
+      occupancy = 0;
+      for (int back = 0; back < SCOREBOARD_HOLD; back++) occupancy += ring_issue_count[slot(label - ISSUE_TO_SAMPLE - back)];
+      if (occupancy > counts.scoreboard_peak) counts.scoreboard_peak = occupancy;
+    end
+
+    delayed_checks(label - 10);
+  endtask
+
+  initial begin : cycle_loop
+    for (int p = 0; p < 4; p++) begin
+      driving[p] = -1;
+      req_valid[p] = 1'b0;
+      req_data[p] = '0;
+    end
+    for (int i = 0; i < RING; i++) clear_ring_slot(i);
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(period_ns * 0.1);
+      drive_phase();
+      #(period_ns * 0.8);
+      sample_phase(cycle + 1);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master
+
+  bit        axi_write_request = 1'b0;
+  bit        axi_write_busy = 1'b0;
+  bit [11:0] axi_write_address;
+  bit [31:0] axi_write_value;
+  bit [3:0]  axi_write_strobe;
+  int        axi_write_aw_delay;
+  int        axi_write_w_delay;
+  int        axi_write_b_delay;
+  bit        axi_write_aw_done;
+  bit        axi_write_w_done;
+  int        axi_write_age;
+  int        axi_write_b_age;
+  bit        axi_write_done = 1'b0;
+  bit        axi_write_aborted;
+  bit [1:0]  axi_write_result;
+
+  bit        axi_read_request = 1'b0;
+  bit        axi_read_busy = 1'b0;
+  bit [11:0] axi_read_address;
+  int        axi_read_r_delay;
+  bit        axi_read_ar_done;
+  int        axi_read_age;
+  bit        axi_read_done = 1'b0;
+  bit        axi_read_aborted;
+  bit [1:0]  axi_read_result;
+  bit [31:0] axi_read_value;
+
+  int  axi_max_delay = 0;
+  bit  last_bvalid_stall = 1'b0;
+  bit  last_rvalid_stall = 1'b0;
+  bit [1:0]  last_bresp;
+  bit [33:0] last_r;
+
+  task automatic axi_drive();
+    // Start new transfers only outside reset
+    if (axi_write_request && !axi_write_busy && axi_rst_n) begin
+      axi_write_busy = 1'b1;
+      axi_write_request = 1'b0;
+      axi_write_aw_done = 1'b0;
+      axi_write_w_done = 1'b0;
+      axi_write_age = 0;
+      axi_write_b_age = 0;
+    end
+    if (axi_read_request && !axi_read_busy && axi_rst_n) begin
+      axi_read_busy = 1'b1;
+      axi_read_request = 1'b0;
+      axi_read_ar_done = 1'b0;
+      axi_read_age = 0;
+    end
+    awvalid = axi_write_busy && !axi_write_aw_done && axi_write_age >= axi_write_aw_delay;
+    wvalid = axi_write_busy && !axi_write_w_done && axi_write_age >= axi_write_w_delay;
+    awaddr = awvalid ? axi_write_address : 12'(random32());
+    wdata = wvalid ? axi_write_value : random32();
+    wstrb = wvalid ? axi_write_strobe : 4'(random32());
+    bready = axi_write_busy && axi_write_aw_done && axi_write_w_done && axi_write_b_age >= axi_write_b_delay;
+    arvalid = axi_read_busy && !axi_read_ar_done;
+    araddr = arvalid ? axi_read_address : 12'(random32());
+    rready = axi_read_busy && axi_read_ar_done && axi_read_age >= axi_read_r_delay;
+  endtask
+
+  task automatic axi_abort();
+    if (axi_write_busy) begin
+      axi_write_busy = 1'b0;
+      axi_write_aborted = 1'b1;
+      axi_write_done = 1'b1;
+    end
+    if (axi_read_busy) begin
+      axi_read_busy = 1'b0;
+      axi_read_aborted = 1'b1;
+      axi_read_done = 1'b1;
+    end
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    bready = 1'b0;
+    rready = 1'b0;
+  endtask
+
+  task automatic axi_sample(int label);
+    bit in_reset_window;
+    bit response_quiet;
+
+    // AXI reset state
+    if (!axi_rst_n && !axi_in_reset) begin
+      axi_in_reset = 1'b1;
+      axi_reset_edge = label;
+      axi_release_edge = 1000000000;
+      $display("cycle %0d: AXI reset asserted", cycle);
+    end
+    if (axi_rst_n && axi_in_reset) begin
+      axi_in_reset = 1'b0;
+      axi_release_edge = label;
+    end
+    in_reset_window = label > axi_reset_edge && label <= axi_release_edge + AXI_RESET_EXIT_EDGES - 1;
+    response_quiet = label > axi_reset_edge + 1 && label <= axi_release_edge + AXI_RESET_EXIT_EDGES - 1;
+
+    if (label > 2 && !in_reset_window &&
+        ($isunknown(awready) || $isunknown(wready) || $isunknown(arready) || $isunknown(bvalid) || $isunknown(rvalid)))
+      fail("AXI4-Lite outputs unknown");
+
+    if (in_reset_window && (awready || wready || arready))
+      fail($sformatf("AXI ready high at axi edge %0d during the AXI reset (awready %0b wready %0b arready %0b)",
+                     label, awready, wready, arready));
+    if (response_quiet && (bvalid || rvalid))
+      fail("AXI response valid during the AXI reset");
+
+    // Write channel
+    if (!in_reset_window || label == axi_reset_edge) begin
+      if (awvalid && awready) axi_write_aw_done = 1'b1;
+      if (wvalid && wready) axi_write_w_done = 1'b1;
+    end
+    if (bvalid && !response_quiet && label > axi_reset_edge + 1) begin
+      if (!(axi_write_busy && axi_write_aw_done && axi_write_w_done)) begin
+        fail("AXI BVALID without a write in progress");
+      end else if (last_bvalid_stall && bresp != last_bresp) begin
+        fail("AXI BRESP changed while BVALID waited for BREADY");
+      end
+      if (axi_write_busy && bready) begin
+        axi_write_result = bresp;
+        axi_write_busy = 1'b0;
+        axi_write_done = 1'b1;
+      end
+    end
+    last_bvalid_stall = bvalid && !bready;
+    last_bresp = bresp;
+    if (axi_write_busy) begin
+      axi_write_age++;
+      if (axi_write_aw_done && axi_write_w_done) axi_write_b_age++;
+      if (axi_write_age > 200) begin
+        fail("AXI write not answered");
+        axi_write_busy = 1'b0;
+        axi_write_aborted = 1'b1;
+        axi_write_done = 1'b1;
+      end
+    end
+
+    // Read channel
+    if ((!in_reset_window || label == axi_reset_edge) && arvalid && arready) axi_read_ar_done = 1'b1;
+    if (rvalid && !response_quiet && label > axi_reset_edge + 1) begin
+      if (!(axi_read_busy && axi_read_ar_done)) begin
+        fail("AXI RVALID without a read in progress");
+      end else if (last_rvalid_stall && {rresp, rdata} != last_r) begin
+        fail("AXI read data changed while RVALID waited for RREADY");
+      end
+      if (axi_read_busy && rready) begin
+        axi_read_result = rresp;
+        axi_read_value = rdata;
+        axi_read_busy = 1'b0;
+        axi_read_done = 1'b1;
+      end
+    end
+    last_rvalid_stall = rvalid && !rready;
+    last_r = {rresp, rdata};
+    if (axi_read_busy) begin
+      if (axi_read_ar_done) axi_read_age++;
+      if (axi_read_age > 200) begin
+        fail("AXI read not answered");
+        axi_read_busy = 1'b0;
+        axi_read_aborted = 1'b1;
+        axi_read_done = 1'b1;
+      end
+    end
+
+    // Transfers in progress are dropped by the AXI reset
+    if (axi_in_reset) axi_abort();
+  endtask
+
+  initial begin : axi_loop
+    forever begin
+      @(posedge axi_clk);
+      axi_cycle++;
+      #(period_ns * 0.2);
+      if (axi_rst_n) axi_drive();
+      #(period_ns * 1.6);
+      axi_sample(axi_cycle + 1);
+    end
+  end
+
+  task automatic axi_write_full(input bit [11:0] address, input bit [31:0] value, input bit [3:0] strobe,
+                                output bit [1:0] response, output bit aborted);
+    axi_write_address = address;
+    axi_write_value = value;
+    axi_write_strobe = strobe;
+    axi_write_aw_delay = random_range(0, axi_max_delay);
+    axi_write_w_delay = random_range(0, axi_max_delay);
+    axi_write_b_delay = random_range(0, axi_max_delay);
+    axi_write_done = 1'b0;
+    axi_write_aborted = 1'b0;
+    axi_write_request = 1'b1;
+    wait (axi_write_done);
+    @(posedge axi_clk);
+    response = axi_write_result;
+    aborted = axi_write_aborted;
+  endtask
+
+  task automatic axi_read_full(input bit [11:0] address, output bit [31:0] value, output bit [1:0] response,
+                               output bit aborted);
+    axi_read_address = address;
+    axi_read_r_delay = random_range(0, axi_max_delay);
+    axi_read_done = 1'b0;
+    axi_read_aborted = 1'b0;
+    axi_read_request = 1'b1;
+    wait (axi_read_done);
+    @(posedge axi_clk);
+    value = axi_read_value;
+    response = axi_read_result;
+    aborted = axi_read_aborted;
+  endtask
+
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] value, input bit [1:0] expected = RESP_OKAY,
+                           input bit [3:0] strobe = 4'hF);
+    bit [1:0] response;
+    bit aborted;
+    axi_write_full(address, value, strobe, response, aborted);
+    if (aborted) fail($sformatf("AXI write of %h dropped", address));
+    else if (response != expected)
+      fail($sformatf("AXI write of %h answered %0d, expected %0d", address, response, expected));
+    if (!aborted && address == REG_PARITY_INJECT && strobe[0] && response == RESP_OKAY) begin
+      parity_inject_shadow = value & 32'h71;
+      for (int b = 0; b < NUM_BANKS; b++) banks[b].inject_pending = 1'b0;
+      if (value[0]) banks[value[6:4]].inject_pending = 1'b1;
+    end
+    if (!aborted && address == REG_STATUS && strobe[0] && value[1] && !core_in_reset && !core_waiting_ready)
+      counts.parity_sticky = 1'b0;
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] value, input bit [1:0] expected = RESP_OKAY);
+    bit [1:0] response;
+    bit aborted;
+    axi_read_full(address, value, response, aborted);
+    if (aborted) fail($sformatf("AXI read of %h dropped", address));
+    else if (response != expected)
+      fail($sformatf("AXI read of %h answered %0d, expected %0d", address, response, expected));
+    if (!aborted && response == RESP_SLVERR && value != 0)
+      fail($sformatf("AXI read of %h with SLVERR returned %h", address, value));
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    axi_read(address, value);
+    if (value != expected) fail($sformatf("%s reads %0d (%h), expected %0d (%h)", name, value, value, expected, expected));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Waits on the request channels
+
+  // Step test code to just after the edge, once the cycle count has moved
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns * 0.05);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) next_cycle();
+  endtask
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (send_queue[p].size() > 0 || driving[p] >= 0 || outstanding[p].size() > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit all_idle();
+    return ports_idle() && expected_deferred[0].size() == 0 && expected_deferred[1].size() == 0;
+  endfunction
+
+  task automatic wait_idle(int extra = 2);
+    int start;
+    start = cycle;
+    while (!all_idle() && cycle - start < 5000) next_cycle();
+    if (!all_idle()) fail("requests still pending at the end of a step");
+    wait_cycles(extra);
+  endtask
+
+  task automatic wait_answer(int id);
+    int start;
+    start = cycle;
+    while (!answered(id) && cycle - start < 2000) next_cycle();
+    if (!answered(id)) fail($sformatf("request %0d never answered", id));
+  endtask
+
+  task automatic wait_final(int id);
+    int start;
+    start = cycle;
+    while (!is_final(id) && cycle - start < 4000) next_cycle();
+    if (!is_final(id)) fail($sformatf("request %0d never got a final answer", id));
+  endtask
+
+  task automatic expect_code(int id, bit [1:0] code, string what);
+    wait_answer(id);
+    if (req_code[id] != code || req_status[id] == ST_DROPPED)
+      fail($sformatf("%s: request %0d got %s, expected %s", what, id, code_name(req_code[id]), code_name(code)));
+  endtask
+
+  // Wait for the readies after a reset, with the first request waiting
+  task automatic wait_core_ready();
+    int start;
+    start = cycle;
+    while ((core_in_reset || core_waiting_ready) && cycle - start < 400) next_cycle();
+    if (core_in_reset || core_waiting_ready) fail("core never became ready");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset(int cycles = 8);
+    real fraction;
+    @(posedge clk);
+    fraction = 0.15 + 0.6 * real'(random32() % 1000) / 1000.0;
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+    #(period_ns * cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset(int cycles = 4);
+    real fraction;
+    @(posedge axi_clk);
+    fraction = 0.15 + 0.65 * real'(random32() % 1000) / 1000.0;
+    #(2.0 * period_ns * fraction);
+    axi_rst_n = 1'b0;
+    #(2.0 * period_ns * cycles);
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    fork
+      core_reset(8);
+      axi_reset(4);
+    join
+  endtask
+
+  // ------------------------------------------------------------------
+  // Counters and status against the model
+
+  string counter_where = "";
+  bit    counter_request = 1'b0;
+
+  task automatic check_counters(string where);
+    counter_where = where;
+    counter_request = 1'b1;
+    wait (!counter_request);
+  endtask
+
+  initial begin : counter_server
+    forever begin
+      wait (counter_request);
+      compare_counters(counter_where);
+      counter_request = 1'b0;
+    end
+  end
+
+  task automatic compare_counters(string where);
+    wait_idle(12);
+    $display("cycle %0d: checking counters (%s)", cycle, where);
+    expect_register(REG_GRANT_COUNT, 32'(counts.grant), {where, " GRANT_COUNT"});
+    expect_register(REG_DEFERRED_COUNT, 32'(counts.deferred), {where, " DEFERRED_COUNT"});
+    expect_register(REG_STALL_COUNT, 32'(counts.stall), {where, " STALL_COUNT"});
+    expect_register(REG_RECIRC_COUNT, 32'(counts.recirc), {where, " RECIRC_COUNT"});
+    expect_register(REG_REQUEST_ERROR_COUNT, 32'(counts.request_error), {where, " REQUEST_ERROR_COUNT"});
+    expect_register(REG_RELEASE_ERROR_COUNT, 32'(counts.release_error), {where, " RELEASE_ERROR_COUNT"});
+    expect_register(REG_PARITY_ERROR_COUNT, 32'(counts.parity_error), {where, " PARITY_ERROR_COUNT"});
+    expect_register(REG_SB_PEAK, 32'(counts.scoreboard_peak), {where, " SB_PEAK"});
+    expect_register(REG_ACCEPT_COUNT, 32'(counts.accept), {where, " ACCEPT_COUNT"});
+    expect_register(REG_STATUS, {29'b0, 1'b0, counts.parity_sticky, 1'b1}, {where, " STATUS"});
+    expect_register(REG_PARITY_INJECT, parity_inject_shadow, {where, " PARITY_INJECT"});
+  endtask
+
+  // ------------------------------------------------------------------
+  // Packet traffic: acquire, hold, release
+
+  localparam int PK_FREE     = 0;
+  localparam int PK_ACQUIRE  = 1;
+  localparam int PK_WAIT     = 2;
+  localparam int PK_RETRY    = 3;
+  localparam int PK_HOLD     = 4;
+  localparam int PK_RELEASE  = 5;
+
+  bit        traffic_on = 1'b0;
+  bit        traffic_new = 1'b0;
+  int        traffic_fill = 2;
+  int        traffic_hot_permille = 50;
+  int        traffic_try_permille = 50;
+  int        traffic_malformed_permille = 0;
+  int        traffic_hold_min = 4;
+  int        traffic_hold_max = 40;
+  int        traffic_key_pool = 0;
+  bit [31:0] hot_keys [2][8];
+  bit [31:0] key_pool [256];
+
+  int        packet_state   [MAX_PACKETS];
+  bit        packet_point   [MAX_PACKETS];
+  bit [31:0] packet_key     [MAX_PACKETS];
+  bit [7:0]  packet_context [MAX_PACKETS];
+  int        packet_request [MAX_PACKETS];
+  int        packet_time    [MAX_PACKETS];
+  bit        packet_try     [MAX_PACKETS];
+  bit        context_busy   [2][256];
+  int        packets_live = 0;
+  int        packets_done = 0;
+
+  function automatic bit [43:0] traffic_payload(int port, bit [2:0] opcode, bit [7:0] context_id, bit [31:0] key);
+    bit point;
+    point = port_lock_point(port);
+    if (chance(traffic_malformed_permille)) begin
+      case (random_range(0, 2))
+        0: point = ~point;
+        1: opcode = port >= 2 ? 3'(random_range(4, 7)) : 3'b000;
+        default: opcode = port >= 2 ? 3'(random_range(1, 2)) : OPCODE_RELEASE;
+      endcase
+    end
+    return make_request(point, opcode, context_id, key);
+  endfunction
+
+  function automatic bit [31:0] traffic_key(bit point);
+    if (chance(traffic_hot_permille)) return hot_keys[point][random_range(0, 7)];
+    if (traffic_key_pool > 0) return key_pool[random_range(0, traffic_key_pool - 1)];
+    return random32();
+  endfunction
+
+  function automatic void start_packet(bit point);
+    int index;
+    int context_id;
+    bit [2:0] opcode;
+    index = -1;
+    for (int i = 0; i < MAX_PACKETS && index < 0; i++) if (packet_state[i] == PK_FREE) index = i;
+    if (index < 0) return;
+    context_id = random_range(0, 255);
+    for (int k = 0; k < 256 && context_busy[point][context_id]; k++) context_id = (context_id + 1) % 256;
+    if (context_busy[point][context_id]) return;
+    context_busy[point][context_id] = 1'b1;
+    packet_point[index] = point;
+    packet_key[index] = traffic_key(point);
+    packet_context[index] = 8'(context_id);
+    packet_try[index] = chance(traffic_try_permille);
+    opcode = packet_try[index] ? OPCODE_TRY : OPCODE_ACQUIRE;
+    packet_request[index] = new_request(int'(point), traffic_payload(int'(point), opcode, 8'(context_id),
+                                                                     packet_key[index]), cycle);
+    packet_state[index] = PK_ACQUIRE;
+    packets_live++;
+  endfunction
+
+  function automatic void end_packet(int index);
+    context_busy[packet_point[index]][packet_context[index]] = 1'b0;
+    packet_state[index] = PK_FREE;
+    packets_live--;
+    packets_done++;
+  endfunction
+
+  function automatic void traffic_step();
+    if (!traffic_on) return;
+    for (int point = 0; point < 2; point++) begin
+      if (traffic_new) begin
+        int pending;
+        pending = send_queue[point].size() + (driving[point] >= 0 ? 1 : 0);
+        for (int k = pending; k < traffic_fill; k++) start_packet(point[0]);
+      end
+    end
+    for (int i = 0; i < MAX_PACKETS; i++) begin
+      int id;
+      id = packet_request[i];
+      case (packet_state[i])
+        PK_ACQUIRE, PK_WAIT: begin
+          case (req_status[id])
+            ST_GRANT, ST_DEFERRED: begin
+              packet_state[i] = PK_HOLD;
+              packet_time[i] = cycle + random_range(traffic_hold_min, traffic_hold_max);
+            end
+            ST_STALL: packet_state[i] = PK_WAIT;
+            ST_RECIRC: begin
+              if (packet_try[i] && chance(500)) begin
+                end_packet(i);
+              end else begin
+                packet_state[i] = PK_RETRY;
+                packet_time[i] = cycle + random_range(2, 12);
+              end
+            end
+            ST_DROPPED: end_packet(i);
+            default: ;
+          endcase
+        end
+        PK_RETRY: begin
+          if (cycle >= packet_time[i]) begin
+            packet_request[i] = new_request(int'(packet_point[i]),
+                                            traffic_payload(int'(packet_point[i]), OPCODE_ACQUIRE, packet_context[i],
+                                                            packet_key[i]), cycle);
+            packet_state[i] = PK_ACQUIRE;
+          end
+        end
+        PK_HOLD: begin
+          if (cycle >= packet_time[i]) begin
+            int port;
+            port = 2 + int'(packet_point[i]);
+            packet_request[i] = new_request(port, traffic_payload(port, OPCODE_RELEASE, packet_context[i],
+                                                                  packet_key[i]), cycle);
+            packet_state[i] = PK_RELEASE;
+          end
+        end
+        PK_RELEASE: begin
+          if (req_status[id] == ST_GRANT || req_status[id] == ST_DROPPED) end_packet(i);
+          else if (req_status[id] == ST_STALL || req_status[id] == ST_RECIRC) end_packet(i);
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  task automatic traffic_drain();
+    int start;
+    traffic_new = 1'b0;
+    start = cycle;
+    while (packets_live > 0 && cycle - start < 6000) next_cycle();
+    if (packets_live > 0) begin
+      fail($sformatf("%0d packets never finished", packets_live));
+      for (int i = 0; i < MAX_PACKETS; i++) begin
+        if (packet_state[i] != PK_FREE)
+          $display("  packet %0d state %0d request %0d status %0d port %s", i, packet_state[i], packet_request[i],
+                   req_status[packet_request[i]], port_name(req_port[packet_request[i]]));
+      end
+    end
+    wait_idle();
+  endtask
+
+  function automatic void init_traffic_keys();
+    for (int point = 0; point < 2; point++) begin
+      for (int k = 0; k < 8; k++) hot_keys[point][k] = random32();
+    end
+    for (int k = 0; k < 256; k++) key_pool[k] = random32();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model inspection
+
+  function automatic int held_total();
+    int count;
+    count = 0;
+    for (int b = 0; b < NUM_BANKS; b++) count += banks[b].held_ways() + banks[b].waiters.size();
+    return count;
+  endfunction
+
+  // Release every lock that the model says is held, by its owner
+  string release_where = "";
+  bit    release_request = 1'b0;
+
+  task automatic release_all(string where);
+    release_where = where;
+    release_request = 1'b1;
+    wait (!release_request);
+  endtask
+
+  initial begin : release_server
+    forever begin
+      wait (release_request);
+      release_everything(release_where);
+      release_request = 1'b0;
+    end
+  end
+
+  task automatic release_everything(string where);
+    for (int round = 0; round < 80 && held_total() > 0; round++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int s = 0; s < NUM_SETS; s++) begin
+          for (int w = 0; w < NUM_WAYS; w++) begin
+            if (banks[b].entry_valid[s][w]) begin
+              bit [31:0] key;
+              key = key_for_lock(b, s, banks[b].entry_tag[s][w]);
+              void'(send(2 + int'(banks[b].entry_point[s][w]), OPCODE_RELEASE, banks[b].entry_owner[s][w], key));
+            end
+          end
+        end
+      end
+      wait_idle();
+    end
+    if (held_total() > 0) fail($sformatf("%s: locks or waiters left in the model after releasing everything", where));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Keys and contexts
+
+  function automatic bit [31:0] lock_key(int bank, int set, int tag);
+    return key_for_lock(bank, set, 20'(tag));
+  endfunction
+
+  int next_context [2] = '{1, 1};
+
+  function automatic bit [7:0] fresh_context(bit point);
+    next_context[point] = (next_context[point] % 255) + 1;
+    return 8'(next_context[point]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Run: latency
+
+  task automatic run_latency();
+    int worst;
+    int best;
+    for (int b = 0; b < 8; b++) begin
+      latency_min[b] = 1000;
+      latency_max[b] = 0;
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int p = 0; p < 2; p++) begin
+          int acquire;
+          int release_id;
+          int tag;
+          bit [31:0] key;
+          bit [7:0] context_id;
+          tag = random_range(1, 1000000);
+          key = lock_key(b, random_range(0, 255), tag);
+          context_id = fresh_context(p[0]);
+          acquire = send(p, round == 0 ? OPCODE_ACQUIRE : OPCODE_TRY, context_id, key);
+          wait_idle();
+          expect_code(acquire, CODE_GRANT, "latency acquire");
+          release_id = send(2 + p, OPCODE_RELEASE, context_id, key);
+          wait_idle();
+          expect_code(release_id, CODE_GRANT, "latency release");
+          for (int k = 0; k < 2; k++) begin
+            int id;
+            int latency;
+            id = (k == 0) ? acquire : release_id;
+            latency = req_response[id] - req_accept[id];
+            if (latency < latency_min[b]) latency_min[b] = latency;
+            if (latency > latency_max[b]) latency_max[b] = latency;
+            if (latency != FIRST_RESPONSE_CYCLES)
+              fail($sformatf("bank %0d %s: first response after %0d cycles, expected %0d", b, port_name(req_port[id]),
+                             latency, FIRST_RESPONSE_CYCLES));
+          end
+        end
+      end
+    end
+    worst = 0;
+    best = 1000;
+    for (int b = 0; b < 8; b++) begin
+      $display("bank %0d: first response %0d to %0d cycles", b, latency_min[b], latency_max[b]);
+      if (latency_max[b] > worst) worst = latency_max[b];
+      if (latency_min[b] < best) best = latency_min[b];
+    end
+    $display("FIGURE first_response_cycles %0d", worst);
+    $display("FIGURE first_response_spread_cycles %0d", worst - best);
+    check_counters("latency");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: workload
+
+  task automatic run_workload();
+    bit [31:0] peak;
+    real ops;
+    init_traffic_keys();
+    traffic_fill = 2;
+    traffic_hot_permille = 40;
+    traffic_try_permille = 50;
+    traffic_hold_min = 4;
+    traffic_hold_max = 40;
+    traffic_on = 1'b1;
+    traffic_new = 1'b1;
+    window_start = cycle + 500;
+    window_end = window_start + 3000;
+    while (cycle < window_end) begin
+      wait_cycles(500);
+      $display("cycle %0d: %0d requests accepted, %0d packets live, %0d done", cycle, accepted_total, packets_live,
+               packets_done);
+    end
+    traffic_drain();
+    ops = real'(window_accepts) / real'(window_end - window_start);
+    $display("workload: %0d requests accepted in %0d cycles", window_accepts, window_end - window_start);
+    $display("FIGURE ops_per_cycle %0.2f", ops);
+    if (ops < 2.8) fail($sformatf("sustained throughput %0.2f operations per cycle, below 2.8", ops));
+    axi_read(REG_SB_PEAK, peak);
+    $display("FIGURE scoreboard_peak %0d", peak);
+    $display("FIGURE deferred_wait_cycles %0d", deferred_wait_max);
+    $display("FIGURE cycles %0d", cycle);
+    check_counters("workload");
+    release_all("workload");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: r1, two operations on one set at gaps of 1 to 3 cycles
+
+  // Port for an operation type of the first (lock point 0) or second (lock point 1) operation
+  function automatic int op_port(int op, int which);
+    return (op == OP_RELEASE ? 2 : 0) + which;
+  endfunction
+
+  function automatic bit [2:0] op_code(int op);
+    case (op)
+      OP_ACQUIRE: return OPCODE_ACQUIRE;
+      OP_TRY:     return OPCODE_TRY;
+      default:    return OPCODE_RELEASE;
+    endcase
+  endfunction
+
+  // Try each lock of a set from a context that owns none, then give back what was granted
+  task automatic probe_locks(int bank, int set, int tags [$]);
+    int ids [$];
+    foreach (tags[i]) begin
+      for (int point = 0; point < 2; point++) begin
+        ids.push_back(send(point, OPCODE_TRY, 8'hFE, lock_key(bank, set, tags[i])));
+      end
+    end
+    wait_idle();
+    foreach (ids[i]) begin
+      if (req_code[ids[i]] == CODE_GRANT)
+        void'(send(2 + req_port[ids[i]], OPCODE_RELEASE, 8'hFE, req_payload[ids[i]][31:0]));
+    end
+    wait_idle();
+  endtask
+
+  task automatic r1_pair(int op1, int op2, int gap, int variant);
+    int bank;
+    int set;
+    int tags [$];
+    bit [7:0] owners [5];
+    int first;
+    int second;
+    int start;
+    bit [31:0] key_x;
+    bit [31:0] key_y;
+    bank = random_range(0, 7);
+    set = random_range(0, 255);
+    tags = '{};
+    for (int i = 0; i < 5; i++) tags.push_back(random_range(1, 1000000));
+    for (int i = 0; i < 5; i++) owners[i] = fresh_context(i[0]);
+    // Locks: tags[0..2] fillers (lock points 0, 1, 0), tags[3] is X on point 0, tags[4] is Y on point 1
+    key_x = lock_key(bank, set, tags[3]);
+    key_y = lock_key(bank, set, tags[4]);
+
+    // Fill the set
+    for (int i = 0; i < 3 - variant; i++) void'(send(i % 2, OPCODE_ACQUIRE, owners[i], lock_key(bank, set, tags[i])));
+    if (op1 == OP_RELEASE) void'(send(0, OPCODE_ACQUIRE, owners[3], key_x));
+    if (op2 == OP_RELEASE) void'(send(1, OPCODE_ACQUIRE, owners[4], key_y));
+    wait_idle();
+
+    // Waiters on the released locks, for the hand-over variant
+    if (variant == 2) begin
+      if (op1 == OP_RELEASE) void'(send(0, OPCODE_ACQUIRE, fresh_context(0), key_x));
+      if (op2 == OP_RELEASE) void'(send(1, OPCODE_ACQUIRE, fresh_context(1), key_y));
+      wait_idle();
+    end
+
+    // The pair
+    start = cycle;
+    first = send(op_port(op1, 0), op_code(op1), owners[3], key_x);
+    second = send(op_port(op2, 1), op_code(op2), owners[4], key_y, gap);
+    wait_idle();
+    if (req_issue[second] - req_issue[first] != gap)
+      fail($sformatf("r1 pair issued %0d cycles apart, expected %0d", req_issue[second] - req_issue[first], gap));
+
+    probe_locks(bank, set, tags);
+    release_all("r1 pair");
+  endtask
+
+  // Fill a bank's wait list with parked waiters on other sets
+  task automatic park_waiters(int bank, int avoid_set, int count, output int lock_tags [$], output int lock_sets [$]);
+    lock_tags = '{};
+    lock_sets = '{};
+    for (int l = 0; l < 4; l++) begin
+      int set;
+      set = (avoid_set + 1 + l * 37) % 256;
+      lock_sets.push_back(set);
+      lock_tags.push_back(random_range(1, 1000000));
+      void'(send(l % 2, OPCODE_ACQUIRE, fresh_context(l[0]), lock_key(bank, set, lock_tags[l])));
+    end
+    wait_idle();
+    for (int n = 0; n < count; n++) begin
+      int l;
+      l = n % 4;
+      void'(send(l % 2, OPCODE_ACQUIRE, fresh_context(l[0]), lock_key(bank, lock_sets[l], lock_tags[l])));
+    end
+    wait_idle();
+    if (banks[bank].waiters.size() != count) fail($sformatf("wait list holds %0d, expected %0d",
+                                                            banks[bank].waiters.size(), count));
+  endtask
+
+  task automatic r1_parks(int already, int gap);
+    int bank;
+    int set;
+    int lock_tags [$];
+    int lock_sets [$];
+    int tag_x;
+    int tag_y;
+    int first;
+    int second;
+    bank = random_range(0, 7);
+    set = random_range(0, 255);
+    tag_x = random_range(1, 1000000);
+    tag_y = random_range(1, 1000000);
+    void'(send(0, OPCODE_ACQUIRE, fresh_context(0), lock_key(bank, set, tag_x)));
+    void'(send(1, OPCODE_ACQUIRE, fresh_context(1), lock_key(bank, set, tag_y)));
+    wait_idle();
+    park_waiters(bank, set, already, lock_tags, lock_sets);
+    first = send(0, OPCODE_ACQUIRE, fresh_context(0), lock_key(bank, set, tag_x));
+    second = send(1, OPCODE_ACQUIRE, fresh_context(1), lock_key(bank, set, tag_y), gap);
+    wait_idle();
+    if (req_issue[second] - req_issue[first] != gap)
+      fail($sformatf("r1 parks issued %0d cycles apart, expected %0d", req_issue[second] - req_issue[first], gap));
+    expect_code(first, CODE_STALL, "park into a wait list with room");
+    expect_code(second, already >= WAIT_ENTRIES - 1 ? CODE_RECIRC : CODE_STALL, "second back-to-back park");
+    release_all("r1 parks");
+    if (req_status[first] != ST_DEFERRED) fail("first parked waiter never got DEFERRED");
+    if (already < WAIT_ENTRIES - 1 && req_status[second] != ST_DEFERRED) fail("second parked waiter never got DEFERRED");
+  endtask
+
+  // Fill every bank's wait list twice, the second time with every lock and context bit inverted,
+  // after the owners have held their locks for longer than the table clear takes
+  task automatic r1_wait_list_sweep();
+    bit [27:0] lock_hash [8][8];
+    bit [7:0]  order [2][256];
+    for (int point = 0; point < 2; point++) begin
+      for (int i = 0; i < 256; i++) order[point][i] = 8'(i);
+      for (int i = 255; i > 0; i--) begin
+        int j;
+        bit [7:0] swap;
+        j = random_range(0, i);
+        swap = order[point][i];
+        order[point][i] = order[point][j];
+        order[point][j] = swap;
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int l = 0; l < 8; l++) lock_hash[b][l] = 28'(random32());
+    end
+    for (int fill = 0; fill < 2; fill++) begin
+      int used [2] = '{0, 0};
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int l = 0; l < 8; l++) begin
+          bit point;
+          bit [27:0] hash;
+          bit [7:0] context_id;
+          point = l[0] ^ fill[0];
+          hash = fill == 0 ? lock_hash[b][l] : ~lock_hash[b][l];
+          context_id = order[l % 2][used[l % 2]] ^ {8{fill[0]}};
+          used[l % 2]++;
+          void'(send(int'(point), OPCODE_ACQUIRE, context_id, key_for_hash({hash, 3'(b)})));
+        end
+      end
+      wait_idle();
+      wait_cycles(300);
+      for (int n = 0; n < WAIT_ENTRIES; n++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          int l;
+          bit point;
+          bit [27:0] hash;
+          bit [7:0] context_id;
+          l = (n + b) % 8;
+          point = l[0] ^ fill[0];
+          hash = fill == 0 ? lock_hash[b][l] : ~lock_hash[b][l];
+          context_id = order[l % 2][used[l % 2]] ^ {8{fill[0]}};
+          used[l % 2]++;
+          void'(send(int'(point), OPCODE_ACQUIRE, context_id, key_for_hash({hash, 3'(b)})));
+        end
+      end
+      wait_idle();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (banks[b].waiters.size() != WAIT_ENTRIES) fail($sformatf("bank %0d wait list not full", b));
+        expect_code(send(fill, OPCODE_ACQUIRE, order[0][255] ^ {8{fill[0]}},
+                         key_for_hash({fill == 0 ? lock_hash[b][0] : ~lock_hash[b][0], 3'(b)})),
+                    CODE_RECIRC, "park into a full wait list");
+      end
+      release_all("wait list sweep");
+      $display("cycle %0d: wait list sweep %0d done", cycle, fill);
+    end
+  endtask
+
+  task automatic run_r1();
+    int ops [3] = '{OP_ACQUIRE, OP_TRY, OP_RELEASE};
+    r1_wait_list_sweep();
+    for (int gap = 1; gap <= 3; gap++) begin
+      for (int i = 0; i < 3; i++) begin
+        for (int j = 0; j < 3; j++) begin
+          for (int variant = 0; variant < 3; variant++) begin
+            if (variant < 2 || ops[i] == OP_RELEASE || ops[j] == OP_RELEASE) r1_pair(ops[i], ops[j], gap, variant);
+          end
+        end
+      end
+      $display("cycle %0d: r1 opcode pairs at gap %0d done", cycle, gap);
+    end
+    for (int gap = 1; gap <= 3; gap++) begin
+      r1_parks(31, gap);
+      r1_parks(5, gap);
+      $display("cycle %0d: r1 back-to-back parks at gap %0d done", cycle, gap);
+    end
+    check_counters("r1");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: r2, equal keys on several ports
+
+  // Two requests of one key, the second "offset" cycles after the first
+  task automatic r2_race(int port_a, int port_b, int offset, bit blocked, bit use_try);
+    bit [31:0] key;
+    bit [7:0] owner [2];
+    int ids [2];
+    int ports [2];
+    int blocker;
+    ports[0] = port_a;
+    ports[1] = port_b;
+    key = random32();
+    for (int k = 0; k < 2; k++) owner[k] = fresh_context(port_lock_point(ports[k]));
+
+    // The releasing port's lock is held by its context first
+    for (int k = 0; k < 2; k++) begin
+      if (is_release_port(ports[k])) void'(send(ports[k] - 2, OPCODE_ACQUIRE, owner[k], key));
+    end
+    wait_idle();
+
+    // A same-lock operation in flight holds both heads back
+    blocker = -1;
+    if (blocked) begin
+      int blocking_port;
+      blocking_port = is_release_port(port_a) ? port_a - 2 : port_a;
+      blocker = send(blocking_port, OPCODE_TRY, 8'hFD, key);
+    end
+    for (int k = 0; k < 2; k++) begin
+      bit [2:0] opcode;
+      opcode = is_release_port(ports[k]) ? OPCODE_RELEASE : (use_try ? OPCODE_TRY : OPCODE_ACQUIRE);
+      ids[k] = send(ports[k], opcode, is_release_port(ports[k]) ? owner[k] : fresh_context(port_lock_point(ports[k])),
+                    key, (k == 1 ? offset : 0) + (blocked ? 1 : 0));
+    end
+    wait_idle();
+
+    // Same lock point: the oldest head issues first
+    if (port_lock_point(port_a) == port_lock_point(port_b)) begin
+      int older;
+      int younger;
+      if (req_head[ids[0]] < req_head[ids[1]] || (req_head[ids[0]] == req_head[ids[1]] && port_a < port_b)) begin
+        older = ids[0];
+        younger = ids[1];
+      end else begin
+        older = ids[1];
+        younger = ids[0];
+      end
+      if (req_issue[older] >= req_issue[younger])
+        fail($sformatf("r2: %s issued before the older head on %s", port_name(req_port[younger]),
+                       port_name(req_port[older])));
+    end
+    release_all("r2 race");
+  endtask
+
+  task automatic r2_starvation(bit point);
+    bit [31:0] key;
+    bit [7:0] owner;
+    int release_id;
+    int stream [$];
+    key = random32();
+    owner = fresh_context(point);
+    void'(send(int'(point), OPCODE_ACQUIRE, owner, key));
+    wait_idle();
+    for (int n = 0; n < 40; n++) stream.push_back(send(int'(point), OPCODE_ACQUIRE, fresh_context(point), key));
+    wait_cycles(20);
+    release_id = send(2 + int'(point), OPCODE_RELEASE, owner, key);
+    wait_answer(release_id);
+    foreach (stream[i]) begin
+      if (req_head[stream[i]] > req_head[release_id] && req_issue[stream[i]] >= 0 &&
+          req_issue[stream[i]] < req_issue[release_id])
+        fail($sformatf("starvation: ACQUIRE %0d that reached the head after the RELEASE issued first", stream[i]));
+    end
+    $display("cycle %0d: starvation case on point %0d, release answered %0d cycles after transfer", cycle, point,
+             req_response[release_id] - req_accept[release_id]);
+    wait_idle();
+    release_all("r2 starvation");
+  endtask
+
+  // Seven operations back to back on one port, so that the scoreboard slice fills, and one
+  // operation on the same lock as the one in position "target" from the other port of the lock point
+  task automatic r2_follower(bit point, bit release_first, int target, bit [15:0] low_hash);
+    bit [31:0] keys [7];
+    bit [7:0] owners [7];
+    int first_port;
+    int second_port;
+    for (int k = 0; k < 7; k++) begin
+      bit [15:0] low;
+      low = (k == target) ? low_hash : 16'(random32());
+      keys[k] = key_for_hash({15'(random32()), low[15:3], 3'(k)});
+      owners[k] = fresh_context(point);
+    end
+    if (release_first) begin
+      for (int k = 0; k < 7; k++) void'(send(int'(point), OPCODE_ACQUIRE, owners[k], keys[k]));
+      wait_idle();
+      first_port = 2 + int'(point);
+      second_port = int'(point);
+    end else begin
+      first_port = int'(point);
+      second_port = 2 + int'(point);
+    end
+    for (int k = 0; k < 7; k++) void'(send(first_port, is_release_port(first_port) ? OPCODE_RELEASE : OPCODE_ACQUIRE,
+                                           owners[k], keys[k]));
+    void'(send(second_port, is_release_port(second_port) ? OPCODE_RELEASE : OPCODE_ACQUIRE,
+               is_release_port(second_port) ? owners[target] : fresh_context(point), keys[target], target + 2));
+    wait_idle();
+    if (req_issue[request_count - 1] < req_issue[request_count - 8 + target] + ISSUE_TO_SAMPLE)
+      fail("r2 follower did not meet its operation in flight");
+    release_all("r2 followers");
+  endtask
+
+  task automatic run_r2();
+    for (int target = 0; target < 7; target++) begin
+      for (int point = 0; point < 2; point++) begin
+        for (int direction = 0; direction < 2; direction++) begin
+          bit [15:0] low_hash;
+          low_hash = 16'(random32());
+          r2_follower(point[0], direction[0], target, low_hash);
+          r2_follower(point[0], direction[0], target, ~low_hash);
+        end
+      end
+    end
+    $display("cycle %0d: r2 followers done", cycle);
+
+    // Hashes whose scoreboard bits are all zero or all one
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int point = 0; point < 2; point++) begin
+        bit [31:0] key;
+        bit [7:0] owner;
+        key = key_for_hash({15'(random32()), pattern == 0 ? 16'h0000 : 16'hFFFF});
+        owner = fresh_context(point[0]);
+        expect_code(send(point, OPCODE_ACQUIRE, owner, key), CODE_GRANT, "acquire with an extreme hash");
+        expect_code(send(2 + point, OPCODE_RELEASE, owner, key), CODE_GRANT, "release with an extreme hash");
+        expect_code(send(point, OPCODE_TRY, owner, key), CODE_GRANT, "try with an extreme hash");
+        expect_code(send(2 + point, OPCODE_RELEASE, owner, key), CODE_GRANT, "release with an extreme hash");
+      end
+    end
+
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (a != b) begin
+          for (int offset = 0; offset <= 1; offset++) begin
+            r2_race(a, b, offset, 1'b0, 1'b0);
+            r2_race(a, b, offset, 1'b1, 1'b0);
+          end
+          r2_race(a, b, 0, 1'b0, 1'b1);
+        end
+      end
+    end
+    $display("cycle %0d: r2 pairs done", cycle);
+
+    // All four ports with one key
+    for (int n = 0; n < 4; n++) begin
+      bit [31:0] key;
+      bit [7:0] owners [2];
+      key = random32();
+      for (int point = 0; point < 2; point++) begin
+        owners[point] = fresh_context(point[0]);
+        void'(send(point, OPCODE_ACQUIRE, owners[point], key));
+      end
+      wait_idle();
+      for (int point = 0; point < 2; point++) begin
+        void'(send(point, OPCODE_ACQUIRE, fresh_context(point[0]), key, n % 2));
+        void'(send(2 + point, OPCODE_RELEASE, owners[point], key, n / 2));
+      end
+      wait_idle();
+      release_all("r2 four ports");
+    end
+
+    // Keys that differ only in h[30:16]
+    for (int point = 0; point < 2; point++) begin
+      bit [30:0] hash;
+      bit [31:0] key_a;
+      bit [31:0] key_b;
+      hash = 31'(random32());
+      key_a = key_for_hash(hash);
+      key_b = key_for_hash(hash ^ 31'h0001_0000 << random_range(0, 14));
+      void'(send(point, OPCODE_ACQUIRE, fresh_context(point[0]), key_a));
+      void'(send(2 + point, OPCODE_RELEASE, fresh_context(point[0]), key_b));
+      void'(send(point, OPCODE_ACQUIRE, fresh_context(point[0]), key_b));
+      wait_idle();
+      release_all("r2 aliases");
+    end
+
+    r2_starvation(1'b0);
+    r2_starvation(1'b1);
+    check_counters("r2");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: r3, deferred grants behind busy acquire ports
+
+  task automatic run_r3();
+    bit [31:0] hot [2][16];
+    bit [7:0]  hot_owner [2][16];
+    int        hot_waiters [2][16][$];
+    init_traffic_keys();
+
+    // Hot locks with three waiters each
+    for (int point = 0; point < 2; point++) begin
+      for (int l = 0; l < 16; l++) begin
+        hot[point][l] = lock_key(l % 8, random_range(0, 255), random_range(1, 1000000));
+        hot_owner[point][l] = fresh_context(point[0]);
+        void'(send(point, OPCODE_ACQUIRE, hot_owner[point][l], hot[point][l]));
+      end
+    end
+    wait_idle();
+    for (int n = 0; n < 3; n++) begin
+      for (int point = 0; point < 2; point++) begin
+        for (int l = 0; l < 16; l++) begin
+          hot_waiters[point][l].push_back(send(point, OPCODE_ACQUIRE, fresh_context(point[0]), hot[point][l]));
+        end
+      end
+    end
+    wait_idle();
+    $display("cycle %0d: r3 hot locks parked with waiters", cycle);
+
+    // Acquire ports busy every cycle while releases hand the hot locks over
+    traffic_fill = 2;
+    traffic_hot_permille = 0;
+    traffic_try_permille = 0;
+    traffic_hold_min = 60;
+    traffic_hold_max = 90;
+    traffic_on = 1'b1;
+    traffic_new = 1'b1;
+    wait_cycles(20);
+    for (int point = 0; point < 2; point++) begin
+      for (int l = 0; l < 16; l++) void'(send(2 + point, OPCODE_RELEASE, hot_owner[point][l], hot[point][l]));
+    end
+
+    // Each new owner gives its lock back as soon as its grant arrives
+    for (int step = 0; step < 400; step++) begin
+      next_cycle();
+      for (int point = 0; point < 2; point++) begin
+        for (int l = 0; l < 16; l++) begin
+          if (hot_waiters[point][l].size() > 0 && req_status[hot_waiters[point][l][0]] == ST_DEFERRED) begin
+            int id;
+            id = hot_waiters[point][l].pop_front();
+            void'(send(2 + point, OPCODE_RELEASE, req_payload[id][39:32], hot[point][l]));
+          end
+        end
+      end
+      if (step == 250) traffic_new = 1'b0;
+    end
+    traffic_drain();
+    for (int point = 0; point < 2; point++) begin
+      for (int l = 0; l < 16; l++) begin
+        if (hot_waiters[point][l].size() > 0) fail("r3: a hot lock waiter never got DEFERRED");
+      end
+    end
+    release_all("r3");
+    $display("FIGURE deferred_wait_cycles %0d", deferred_wait_max);
+    if (deferred_wait_max > DEFERRED_WAIT_MAX) fail("deferred grant waited past its bound");
+    check_counters("r3");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: parity, release errors and malformed requests
+
+  task automatic arm_injection(int bank);
+    bit [31:0] value;
+    axi_write(REG_PARITY_INJECT, 32'h1 | (bank << 4));
+    expect_register(REG_PARITY_INJECT, 32'h1 | (bank << 4), "PARITY_INJECT armed");
+    wait_cycles(12);
+  endtask
+
+  task automatic run_parity();
+    int bank;
+    int set;
+    bit [31:0] key_x;
+    bit [31:0] key_y;
+    bit [31:0] value;
+    bit [7:0] c1;
+    bit [7:0] c2;
+    bit [7:0] c3;
+    bit [7:0] c4;
+    int id;
+    int w1;
+    int w2;
+
+    for (int round = 0; round < NUM_BANKS; round++) begin
+    // Held entry with waiters, injected on the hand-over
+    bank = round;
+    set = random_range(0, 255);
+    key_x = lock_key(bank, set, random_range(1, 1000000));
+    key_y = lock_key(bank, set, random_range(1, 1000000));
+    c1 = fresh_context(0);
+    c2 = fresh_context(0);
+    c3 = fresh_context(0);
+    c4 = fresh_context(0);
+    expect_code(send(0, OPCODE_ACQUIRE, c1, key_x), CODE_GRANT, "parity owner");
+    w1 = send(0, OPCODE_ACQUIRE, c2, key_x);
+    expect_code(w1, CODE_STALL, "parity first waiter");
+    w2 = send(0, OPCODE_ACQUIRE, c3, key_x);
+    expect_code(w2, CODE_STALL, "parity second waiter");
+    wait_idle();
+    arm_injection(bank);
+    expect_code(send(2, OPCODE_RELEASE, c1, key_x), CODE_GRANT, "hand-over with injection");
+    wait_idle();
+    if (req_status[w1] != ST_DEFERRED) fail("first waiter not granted by the hand-over");
+    expect_register(REG_PARITY_INJECT, bank << 4, "PARITY_INJECT after the bank took it");
+    expect_register(REG_PARITY_ERROR_COUNT, 32'(counts.parity_error), "PARITY_ERROR_COUNT before the error is read");
+
+    // The next operation on the set finds the error
+    expect_code(send(2, OPCODE_RELEASE, c2, key_x), CODE_RECIRC, "release that reads the failing way");
+    wait_idle(6);
+    expect_register(REG_PARITY_ERROR_COUNT, 32'(counts.parity_error), "PARITY_ERROR_COUNT");
+    if (counts.parity_error != 2 * round + 1) fail("parity error not found by the next operation");
+    expect_register(REG_STATUS, 32'h3, "STATUS with the parity error");
+
+    // While lost: acquires in the set recirculate
+    expect_code(send(0, OPCODE_ACQUIRE, c4, key_y), CODE_RECIRC, "acquire of a new lock in a set with a lost way");
+    expect_code(send(0, OPCODE_TRY, c4, key_y), CODE_RECIRC, "try of a new lock in a set with a lost way");
+    expect_code(send(0, OPCODE_ACQUIRE, c4, key_x), CODE_RECIRC, "acquire of the lost lock");
+
+    // The owner's release recovers the way for the oldest waiter
+    expect_code(send(2, OPCODE_RELEASE, c2, key_x), CODE_GRANT, "release that recovers the lost way");
+    wait_idle();
+    if (req_status[w2] != ST_DEFERRED) fail("second waiter not granted by the recovery");
+    expect_code(send(0, OPCODE_TRY, c4, key_x), CODE_RECIRC, "try of the recovered lock held by the waiter");
+    expect_code(send(2, OPCODE_RELEASE, c3, key_x), CODE_GRANT, "release by the last waiter");
+    expect_code(send(0, OPCODE_ACQUIRE, c4, key_y), CODE_GRANT, "acquire after recovery");
+    wait_idle();
+    release_all("parity hand-over");
+    check_counters("parity hand-over");
+
+    // Injection into an allocation, found by another context's try
+    bank = (round + 3) % 8;
+    set = random_range(0, 255);
+    key_x = lock_key(bank, set, random_range(1, 1000000));
+    arm_injection(bank);
+    expect_code(send(1, OPCODE_ACQUIRE, c1, key_x), CODE_GRANT, "allocation with injection");
+    expect_register(REG_PARITY_INJECT, bank << 4, "PARITY_INJECT after allocation");
+    expect_code(send(1, OPCODE_TRY, c2, key_x), CODE_RECIRC, "try that reads the failing way");
+    expect_code(send(1, OPCODE_ACQUIRE, c2, key_x), CODE_RECIRC, "acquire in a set with a lost way");
+    expect_code(send(3, OPCODE_RELEASE, c1, key_x), CODE_GRANT, "owner release recovers the way, no waiter");
+    expect_code(send(1, OPCODE_ACQUIRE, c2, key_x), CODE_GRANT, "acquire after the way was freed");
+    wait_idle();
+    release_all("parity allocation");
+    check_counters("parity allocation");
+    end
+
+    // Clear the sticky bit
+    axi_write(REG_STATUS, 32'h2, RESP_OKAY, 4'h0);
+    expect_register(REG_STATUS, 32'h3, "STATUS after a write without strobe");
+    axi_write(REG_STATUS, 32'hFFFF_FFFD);
+    expect_register(REG_STATUS, 32'h3, "STATUS after a write of 0 to bit 1");
+    axi_write(REG_STATUS, 32'h2);
+    expect_register(REG_STATUS, 32'h1, "STATUS after clearing");
+
+    // Releases of free and foreign locks
+    for (int n = 0; n < 8; n++) begin
+      bit [31:0] key;
+      bit point;
+      point = n[0];
+      key = random32();
+      expect_code(send(2 + int'(point), OPCODE_RELEASE, c1, key), CODE_GRANT, "release of a free lock");
+      expect_code(send(int'(point), OPCODE_ACQUIRE, c1, key), CODE_GRANT, "acquire");
+      expect_code(send(2 + int'(point), OPCODE_RELEASE, c2, key), CODE_GRANT, "release of a foreign lock");
+      expect_code(send(int'(point), OPCODE_TRY, c2, key), CODE_RECIRC, "lock still held after a foreign release");
+      expect_code(send(2 + int'(point), OPCODE_RELEASE, c1, key), CODE_GRANT, "owner release");
+      expect_code(send(int'(point), OPCODE_TRY, c2, key), CODE_GRANT, "lock free after the owner's release");
+      expect_code(send(2 + int'(point), OPCODE_RELEASE, c2, key), CODE_GRANT, "release");
+    end
+    check_counters("release errors");
+
+    // Malformed requests on every port
+    for (int port = 0; port < 4; port++) begin
+      for (int opcode = 0; opcode < 8; opcode++) begin
+        for (int point = 0; point < 2; point++) begin
+          bit [31:0] key;
+          bit [7:0] owner;
+          key = random32();
+          owner = fresh_context(port_lock_point(port));
+          if (is_release_port(port)) begin
+            void'(send(port - 2, OPCODE_ACQUIRE, owner, key));
+            wait_idle();
+          end
+          id = new_request(port, make_request(point[0], 3'(opcode), owner, key), cycle);
+          wait_idle();
+          if (!is_release_port(port)) begin
+            // A second context shows whether it was taken as ACQUIRE or TRY
+            id = send(port, OPCODE_ACQUIRE, fresh_context(port_lock_point(port)), key);
+            wait_idle();
+          end
+          release_all("malformed");
+        end
+      end
+    end
+    check_counters("malformed requests");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: axi
+
+  task automatic run_axi();
+    bit [31:0] value;
+    bit [1:0] response;
+    bit aborted;
+    bit [11:0] counters [9] = '{REG_GRANT_COUNT, REG_DEFERRED_COUNT, REG_STALL_COUNT, REG_RECIRC_COUNT,
+                                REG_REQUEST_ERROR_COUNT, REG_RELEASE_ERROR_COUNT, REG_PARITY_ERROR_COUNT,
+                                REG_SB_PEAK, REG_ACCEPT_COUNT};
+    bit [11:0] unmapped [12] = '{12'h008, 12'h00C, 12'h014, 12'h018, 12'h01C, 12'h044, 12'h048, 12'h080,
+                                 12'h100, 12'h400, 12'h7FC, 12'hFFC};
+
+    // Reset values
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_STATUS, 32'h1, "STATUS after reset");
+    expect_register(REG_PARITY_INJECT, 0, "PARITY_INJECT after reset");
+    foreach (counters[i]) expect_register(counters[i], 0, $sformatf("register %h after reset", counters[i]));
+
+    // Read-only registers refuse writes
+    axi_write(REG_ID, 32'h1234_5678, RESP_SLVERR);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    foreach (counters[i]) begin
+      axi_write(counters[i], 32'hFFFF_FFFF, RESP_SLVERR);
+      expect_register(counters[i], 0, $sformatf("register %h after a write", counters[i]));
+    end
+
+    // Unmapped and misaligned addresses
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], value, RESP_SLVERR);
+      axi_write(unmapped[i], 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      axi_read(REG_ID + offset, value, RESP_SLVERR);
+      axi_read(REG_PARITY_INJECT + offset, value, RESP_SLVERR);
+      axi_read(REG_GRANT_COUNT + offset, value, RESP_SLVERR);
+      axi_write(REG_PARITY_INJECT + offset, 32'h0000_0070, RESP_SLVERR);
+      axi_write(REG_STATUS + offset, 32'h0000_0002, RESP_SLVERR);
+    end
+    expect_register(REG_PARITY_INJECT, 0, "PARITY_INJECT after misaligned writes");
+
+    // PARITY_INJECT fields and strobes
+    axi_write(REG_PARITY_INJECT, 32'hFFFF_FF7E);
+    expect_register(REG_PARITY_INJECT, 32'h70, "PARITY_INJECT bank field");
+    axi_write(REG_PARITY_INJECT, 32'h0000_0020, RESP_OKAY, 4'hE);
+    expect_register(REG_PARITY_INJECT, 32'h70, "PARITY_INJECT after a write without byte 0");
+    axi_write(REG_PARITY_INJECT, 32'h0000_0031, RESP_OKAY, 4'h1);
+    expect_register(REG_PARITY_INJECT, 32'h31, "PARITY_INJECT armed");
+    axi_write(REG_PARITY_INJECT, 32'h0000_0000);
+    expect_register(REG_PARITY_INJECT, 32'h00, "PARITY_INJECT disarmed");
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, 32'h1, "STATUS after writing ones");
+
+    // Handshake orders and back-pressure
+    for (int delay = 0; delay <= 4; delay++) begin
+      axi_max_delay = delay;
+      for (int n = 0; n < 6; n++) begin
+        bit [31:0] field;
+        field = 32'(random_range(0, 7)) << 4;
+        fork
+          axi_write(REG_PARITY_INJECT, field | (random32() & 32'hFFFF_FF8E));
+          begin
+            bit [31:0] id_value;
+            axi_read(REG_ID, id_value);
+            if (id_value != ID_VALUE) fail("ID read beside a write");
+          end
+        join
+        expect_register(REG_PARITY_INJECT, field, "PARITY_INJECT after a write beside a read");
+      end
+    end
+    axi_max_delay = 2;
+    axi_write(REG_PARITY_INJECT, 0);
+
+    // Counters against the model
+    init_traffic_keys();
+    traffic_fill = 2;
+    traffic_hot_permille = 200;
+    traffic_try_permille = 150;
+    traffic_malformed_permille = 40;
+    traffic_hold_min = 2;
+    traffic_hold_max = 30;
+    traffic_on = 1'b1;
+    traffic_new = 1'b1;
+    begin
+      bit [31:0] previous [9];
+      foreach (previous[i]) previous[i] = 0;
+      for (int n = 0; n < 30; n++) begin
+        int k;
+        k = n % 9;
+        axi_read(counters[k], value);
+        if (value < previous[k]) fail($sformatf("register %h went down from %0d to %0d", counters[k], previous[k], value));
+        previous[k] = value;
+      end
+    end
+    traffic_drain();
+    check_counters("axi traffic");
+    release_all("axi");
+    check_counters("axi after release");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: resets
+
+  task automatic start_reset_traffic();
+    traffic_fill = 2;
+    traffic_hot_permille = 100;
+    traffic_try_permille = 100;
+    traffic_malformed_permille = 10;
+    traffic_hold_min = 2;
+    traffic_hold_max = 30;
+    traffic_on = 1'b1;
+    traffic_new = 1'b1;
+  endtask
+
+  // A request in the first cycle after the readies rise
+  task automatic first_access_after_reset();
+    int ids [4];
+    bit [31:0] key;
+    traffic_new = 1'b0;
+    key = random32();
+    ids[0] = send(0, OPCODE_ACQUIRE, 8'h11, key);
+    ids[1] = send(1, OPCODE_TRY, 8'h12, key ^ 32'h5A5A_0000);
+    wait_core_ready();
+    wait_idle();
+    for (int k = 0; k < 2; k++) begin
+      if (!accepted_at_up[k]) fail($sformatf("%s request not taken at the first ready edge after reset", port_name(k)));
+      if (!is_final(ids[k]) && req_status[ids[k]] != ST_STALL) fail("request after reset not answered");
+    end
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    bit [1:0] response;
+    bit aborted;
+    init_traffic_keys();
+
+    // Core reset alone in mid-traffic, from random states
+    for (int n = 0; n < 4; n++) begin
+      start_reset_traffic();
+      axi_write(REG_PARITY_INJECT, 32'h30 + (n << 4) & 32'h70);
+      wait_cycles(random_range(20, 300));
+      fork
+        core_reset(8);
+        begin
+          wait_cycles(6);
+          expect_register(REG_STATUS, 32'h4, "STATUS in core reset");
+          expect_register(REG_ACCEPT_COUNT, 0, "ACCEPT_COUNT in core reset");
+        end
+      join
+      first_access_after_reset();
+      expect_register(REG_PARITY_INJECT, 32'h30 + (n << 4) & 32'h70, "PARITY_INJECT over a core reset");
+      traffic_new = 1'b1;
+      wait_cycles(random_range(20, 80));
+      traffic_drain();
+      check_counters("after core reset");
+      release_all("core reset");
+    end
+    $display("cycle %0d: core resets done", cycle);
+
+    // AXI reset alone in mid-traffic
+    for (int n = 0; n < 3; n++) begin
+      start_reset_traffic();
+      axi_write(REG_PARITY_INJECT, 32'h50);
+      wait_cycles(random_range(10, 100));
+      fork
+        axi_reset(4);
+        begin
+          bit [31:0] scratch;
+          bit [1:0] scratch_response;
+          bit scratch_aborted;
+          axi_read_full(REG_ID, scratch, scratch_response, scratch_aborted);
+        end
+      join
+      // An access in the first cycle after the reset ends
+      expect_register(REG_PARITY_INJECT, 0, "PARITY_INJECT after an AXI reset");
+      parity_inject_shadow = 0;
+      expect_register(REG_ID, ID_VALUE, "ID after an AXI reset");
+      traffic_drain();
+      check_counters("after AXI reset");
+    end
+    $display("cycle %0d: AXI resets done", cycle);
+
+    // Both resets together
+    for (int n = 0; n < 2; n++) begin
+      start_reset_traffic();
+      wait_cycles(random_range(20, 200));
+      both_resets();
+      parity_inject_shadow = 0;
+      first_access_after_reset();
+      expect_register(REG_ID, ID_VALUE, "ID after both resets");
+      traffic_new = 1'b1;
+      wait_cycles(50);
+      traffic_drain();
+      check_counters("after both resets");
+      release_all("both resets");
+    end
+    $display("cycle %0d: combined resets done", cycle);
+
+    // AXI reset in each cycle of a write and of a read
+    for (int k = 0; k < 6; k++) begin
+      axi_max_delay = 1;
+      fork
+        begin
+          axi_write_full(REG_PARITY_INJECT, 32'h60, 4'hF, response, aborted);
+          axi_read_full(REG_ID, value, response, aborted);
+        end
+        begin
+          repeat (k) @(posedge axi_clk);
+          axi_reset(4);
+        end
+      join
+      parity_inject_shadow = 0;
+      for (int b = 0; b < NUM_BANKS; b++) banks[b].inject_pending = 1'b0;
+      expect_register(REG_PARITY_INJECT, 0, $sformatf("PARITY_INJECT after an AXI reset in cycle %0d of a write", k));
+    end
+
+    // Core reset in each cycle of reads of core registers and of a STATUS write
+    for (int k = 0; k < 6; k++) begin
+      bit [31:0] count_before;
+      axi_max_delay = 1;
+      void'(send(0, OPCODE_ACQUIRE, 8'h21, random32()));
+      wait_idle();
+      axi_read(REG_ACCEPT_COUNT, count_before);
+      fork
+        begin
+          axi_read(REG_ACCEPT_COUNT, value);
+          if (value != count_before && value != 0) fail($sformatf("ACCEPT_COUNT read %0d across a core reset", value));
+          axi_write(REG_STATUS, 32'h2);
+        end
+        begin
+          repeat (k) @(posedge axi_clk);
+          core_reset(8);
+        end
+      join
+      first_access_after_reset();
+      check_counters($sformatf("core reset in cycle %0d of a read", k));
+      release_all("reset during read");
+    end
+
+    // Both resets in each cycle of a write
+    for (int k = 0; k < 4; k++) begin
+      fork
+        axi_write_full(REG_PARITY_INJECT, 32'h20, 4'hF, response, aborted);
+        begin
+          repeat (k) @(posedge axi_clk);
+          both_resets();
+        end
+      join
+      parity_inject_shadow = 0;
+      first_access_after_reset();
+      expect_register(REG_PARITY_INJECT, 0, "PARITY_INJECT after both resets");
+      check_counters("both resets in a write");
+      release_all("both resets in a write");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: random traffic
+
+  task automatic run_random();
+    init_traffic_keys();
+    traffic_key_pool = 48;
+    traffic_fill = random_range(1, 2);
+    traffic_hot_permille = 150;
+    traffic_try_permille = 150;
+    traffic_malformed_permille = 30;
+    traffic_hold_min = 1;
+    traffic_hold_max = 25;
+    for (int p = 0; p < 4; p++) idle_permille[p] = random_range(0, 300);
+    // Keys that crowd a few sets
+    for (int k = 0; k < 24; k++) key_pool[k] = lock_key(k % 2, 7, random_range(1, 1000000));
+    traffic_on = 1'b1;
+    traffic_new = 1'b1;
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_cycles(500);
+      $display("cycle %0d: %0d requests accepted, %0d packets live", cycle, accepted_total, packets_live);
+      if (phase == 2) for (int p = 0; p < 4; p++) idle_permille[p] = 0;
+    end
+    traffic_drain();
+    check_counters("random");
+    release_all("random");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Watchdog
+
+  initial begin : watchdog
+    forever begin
+      @(posedge clk);
+      if (!finished && cycle - last_progress_cycle > 3000 && !all_idle()) begin
+        fail("no handshake or response for 3000 cycles");
+        finish_run();
+      end
+      if (!finished && cycle > 40000) begin
+        fail("run too long");
+        finish_run();
+      end
+    end
+  end
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("run %s: %0d cycles, %0d requests, %0d responses, %0d errors", test_name, cycle, accepted_total,
+             responses_total, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // One process for each run
+
+  int run_code = 0;
+  bit run_done = 1'b0;
+
+  initial begin : latency_run
+    wait (run_code == 1);
+    run_latency();
+    run_done = 1'b1;
+  end
+
+  initial begin : workload_run
+    wait (run_code == 2);
+    run_workload();
+    run_done = 1'b1;
+  end
+
+  initial begin : r1_run
+    wait (run_code == 3);
+    run_r1();
+    run_done = 1'b1;
+  end
+
+  initial begin : r2_run
+    wait (run_code == 4);
+    run_r2();
+    run_done = 1'b1;
+  end
+
+  initial begin : r3_run
+    wait (run_code == 5);
+    run_r3();
+    run_done = 1'b1;
+  end
+
+  initial begin : parity_run
+    wait (run_code == 6);
+    run_parity();
+    run_done = 1'b1;
+  end
+
+  initial begin : resets_run
+    wait (run_code == 7);
+    run_resets();
+    run_done = 1'b1;
+  end
+
+  initial begin : axi_run
+    wait (run_code == 8);
+    run_axi();
+    run_done = 1'b1;
+  end
+
+  initial begin : random_run
+    wait (run_code == 9);
+    run_random();
+    run_done = 1'b1;
+  end
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
+    for (int k = 0; k < 4; k++) void'(random32());
+    for (int b = 0; b < NUM_BANKS; b++) banks[b] = new();
+    counts = '0;
+    for (int i = 0; i < MAX_PACKETS; i++) packet_state[i] = PK_FREE;
+    $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    // Power-up reset of both domains, asserted before the first edge
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    #(period_ns * 10.0);
+    axi_rst_n = 1'b1;
+    #(period_ns * 2.0);
+    rst_n = 1'b1;
+    wait_core_ready();
+    wait_cycles(4);
+
+    case (test_name)
+      "latency":  run_code = 1;
+      "workload": run_code = 2;
+      "r1":       run_code = 3;
+      "r2":       run_code = 4;
+      "r3":       run_code = 5;
+      "parity":   run_code = 6;
+      "resets":   run_code = 7;
+      "axi":      run_code = 8;
+      "random":   run_code = 9;
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (run_code > 0) wait (run_done);
+    wait_idle(20);
+    if (held_total() > 0) fail("locks or waiters left at the end of the run");
+    finish_run();
+  end
+
+endmodule
