@@ -1,0 +1,414 @@
+// Lock bank
+module lke_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
+  input  logic        req_valid,
+  input  logic [1:0]  req_op,
+  input  logic        req_lp,
+  input  logic [7:0]  req_ctx,
+  input  logic [27:0] req_hash,
+  input  logic [5:0]  req_tag,
+  input  logic        inject_parity,
+  output logic        rsp_valid,
+  output logic [1:0]  rsp_code,
+  output logic        rsp_release,
+  output logic        rsp_lp,
+  output logic [7:0]  rsp_ctx,
+  output logic [5:0]  rsp_tag,
+  output logic        rsp_release_error,
+  output logic        rsp_parity_error,
+  output logic        dfr_valid,
+  output logic        dfr_lp,
+  output logic [7:0]  dfr_ctx,
+  output logic        inject_taken,
+  output logic        init_done
+);
+
+  // Scan chains are stitched after placement
+  assign scan_out = 4'd0;
+
+  // Register the pins
+  logic        reset_pin_n;
+  logic        reset;
+  logic        input_valid;
+  logic [1:0]  input_operation;
+  logic        input_lock_point;
+  logic [7:0]  input_context;
+  logic [27:0] input_hash;
+  logic [5:0]  input_tag;
+  logic        inject_level;
+
+  always_ff @(posedge clk) begin
+    reset_pin_n <= rst_n;
+  end
+
+  assign reset = !reset_pin_n;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid <= 1'b0;
+      inject_level <= 1'b0;
+    end else begin
+      input_valid <= req_valid;
+      inject_level <= inject_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_operation <= req_op;
+    input_lock_point <= req_lp;
+    input_context <= req_ctx;
+    input_hash <= req_hash;
+    input_tag <= req_tag;
+  end
+
+  // Sweep the macros after reset
+  logic [7:0] sweep_count;
+  logic       sweeping;
+
+  assign sweeping = !sweep_count[7];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_count <= 8'd0;
+      init_done <= 1'b0;
+    end else begin
+      if (sweeping) begin
+        sweep_count <= sweep_count + 8'd1;
+      end
+      init_done <= sweep_count[7];
+    end
+  end
+
+  // Hold the entry writes
+  // write_* drives the macros' write port, so the macros take it at the next edge.
+  // written_data is the write the macros took at the last edge, which the read of that edge did not see.
+  logic [3:0]  write_way_enable;
+  logic [6:0]  write_address;
+  logic [1:0]  write_half;
+  logic [31:0] write_data;
+  logic        write_inject;
+  logic [31:0] written_data;
+
+  // Read the set
+  logic [3:0][63:0] way_word;
+
+  for (genvar way = 0; way < 4; way++) begin : gen_way
+    lke_sram_128x64 u_sram (
+      .clk           (clk),
+      .read_enable   (input_valid),
+      .read_address  (input_hash[7:1]),
+      .read_data     (way_word[way]),
+      .write_enable  (write_way_enable[way]),
+      .write_address (write_address),
+      .write_mask    ({{32{write_half[1]}}, {32{write_half[0]}}}),
+      .write_data    ({write_data, write_data})
+    );
+  end
+
+  // Read stage registers
+  logic        read_clk;
+  logic        read_valid;
+  logic [1:0]  read_operation;
+  logic        read_lock_point;
+  logic [7:0]  read_context;
+  logic [27:0] read_hash;
+  logic [5:0]  read_tag;
+  logic        read_forward_new_set;
+  logic [3:0]  read_forward_old;
+
+  // Compare stage state that the read stage uses
+  logic            compare_valid;
+  logic [27:0]     compare_hash;
+
+  lke_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (input_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= input_valid;
+    end
+  end
+
+  // Find the writes that the read will miss
+  // The operation now in the compare stage writes at the read edge, and the write now held lands on it.
+  // Both are matched a cycle early so that the forwarding selects come straight from registers.
+  always_ff @(posedge read_clk) begin
+    read_operation <= input_operation;
+    read_lock_point <= input_lock_point;
+    read_context <= input_context;
+    read_hash <= input_hash;
+    read_tag <= input_tag;
+    read_forward_new_set <= compare_valid && (compare_hash[7:0] == input_hash[7:0]);
+    read_forward_old <= write_way_enable & {4{(write_address == input_hash[7:1]) && write_half[input_hash[0]]}};
+  end
+
+  // Compare the ways
+  logic [3:0]      way_valid;
+  logic [3:0]      way_waiter;
+  logic [3:0]      way_lock_match;
+  logic [3:0]      way_same_owner;
+  logic [3:0]      way_parity_error;
+  logic [3:0][7:0] way_owner;
+
+  for (genvar way = 0; way < 4; way++) begin : gen_check
+    lke_bank_way u_way (
+      .read_word      (way_word[way]),
+      .upper_half     (read_hash[0]),
+      .forward_new    (read_forward_new_set && write_way_enable[way]),
+      .forward_old    (read_forward_old[way]),
+      .new_entry      (write_data),
+      .old_entry      (written_data),
+      .tag            (read_hash[27:8]),
+      .lock_point     (read_lock_point),
+      .packet_context (read_context),
+      .entry_valid    (way_valid[way]),
+      .waiter         (way_waiter[way]),
+      .lock_match     (way_lock_match[way]),
+      .same_owner     (way_same_owner[way]),
+      .parity_error   (way_parity_error[way]),
+      .owner          (way_owner[way])
+    );
+  end
+
+  // Search the wait list
+  logic [31:0] search_match;
+  logic [31:0] search_oldest;
+  logic        search_more;
+  logic [7:0]  search_oldest_context;
+  logic        wait_list_full;
+  logic        decide_park;
+  logic        decide_handoff;
+
+  // Compare stage registers
+  logic            compare_clk;
+  logic [1:0]      compare_operation;
+  logic            compare_lock_point;
+  logic [7:0]      compare_context;
+  logic [5:0]      compare_tag;
+  logic [3:0]      compare_way_valid;
+  logic [3:0]      compare_way_waiter;
+  logic [3:0]      compare_way_lock_match;
+  logic [3:0]      compare_way_same_owner;
+  logic [3:0]      compare_way_parity_error;
+  logic [3:0][7:0] compare_way_owner;
+  logic            compare_ahead_same_set;
+  logic [31:0]     compare_waiter_match;
+  logic [31:0]     compare_waiter_oldest;
+  logic            compare_has_waiters;
+  logic            compare_more_waiters;
+  logic [7:0]      compare_oldest_context;
+
+  lke_wait_list u_wait_list (
+    .clk                   (clk),
+    .reset                 (reset),
+    .scan_en               (scan_en),
+    .search_lock           ({read_lock_point, read_hash}),
+    .search_match          (search_match),
+    .search_oldest         (search_oldest),
+    .search_more           (search_more),
+    .search_oldest_context (search_oldest_context),
+    .full                  (wait_list_full),
+    .park                  (decide_park),
+    .park_lock             ({compare_lock_point, compare_hash}),
+    .park_context          (compare_context),
+    .handoff               (decide_handoff),
+    .lock_waiters          (compare_waiter_match),
+    .lock_oldest           (compare_waiter_oldest)
+  );
+
+  lke_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= read_valid;
+    end
+  end
+
+  // The operation ahead decides at the edge that loads this one, so its way writes are merged in the decide stage.
+  always_ff @(posedge compare_clk) begin
+    compare_operation <= read_operation;
+    compare_lock_point <= read_lock_point;
+    compare_context <= read_context;
+    compare_hash <= read_hash;
+    compare_tag <= read_tag;
+    compare_way_valid <= way_valid;
+    compare_way_waiter <= way_waiter;
+    compare_way_lock_match <= way_lock_match;
+    compare_way_same_owner <= way_same_owner;
+    compare_way_parity_error <= way_parity_error;
+    compare_way_owner <= way_owner;
+    compare_ahead_same_set <= compare_valid && (compare_hash[7:0] == read_hash[7:0]);
+    compare_waiter_match <= search_match;
+    compare_waiter_oldest <= search_oldest;
+    compare_has_waiters <= search_match != 32'd0;
+    compare_more_waiters <= search_more;
+    compare_oldest_context <= search_oldest_context;
+  end
+
+  // Decide the operation
+  logic [1:0]  decide_code;
+  logic        decide_release_error;
+  logic        decide_parity_error;
+  logic [3:0]  decide_way_write;
+  logic [31:0] decide_entry;
+  logic        decide_inject;
+  logic        inject_used;
+
+  lke_bank_decide u_decide (
+    .valid                  (compare_valid),
+    .operation              (compare_operation),
+    .lock_point             (compare_lock_point),
+    .packet_context         (compare_context),
+    .tag                    (compare_hash[27:8]),
+    .way_valid              (compare_way_valid),
+    .way_waiter             (compare_way_waiter),
+    .way_lock_match         (compare_way_lock_match),
+    .way_same_owner         (compare_way_same_owner),
+    .way_parity_error       (compare_way_parity_error),
+    .way_owner              (compare_way_owner),
+    .way_rewritten          ({4{compare_ahead_same_set}} & write_way_enable),
+    .rewritten_valid        (write_data[31]),
+    .rewritten_waiter       (write_data[1]),
+    .rewritten_parity_error (write_inject),
+    .has_waiters            (compare_has_waiters),
+    .more_waiters           (compare_more_waiters),
+    .oldest_waiter          (compare_oldest_context),
+    .wait_list_full         (wait_list_full),
+    .inject_pending         (inject_level && !inject_used),
+    .response_code          (decide_code),
+    .release_error          (decide_release_error),
+    .parity_error           (decide_parity_error),
+    .park                   (decide_park),
+    .handoff                (decide_handoff),
+    .entry_write            (decide_way_write),
+    .entry                  (decide_entry),
+    .inject_applied         (decide_inject)
+  );
+
+  // Take one injection per rising level
+  always_ff @(posedge clk) begin
+    if (reset || !inject_level) begin
+      inject_used <= 1'b0;
+    end else if (decide_inject) begin
+      inject_used <= 1'b1;
+    end
+  end
+
+  // Register the entry writes
+  logic write_clk;
+  logic written_clk;
+
+  lke_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (sweeping || (decide_way_write != 4'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_way_enable <= 4'd0;
+    end else if (sweeping) begin
+      write_way_enable <= 4'hf;
+    end else begin
+      write_way_enable <= decide_way_write;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (sweeping) begin
+      write_address <= sweep_count[6:0];
+      write_half <= 2'b11;
+      write_data <= 32'd0;
+      write_inject <= 1'b0;
+    end else begin
+      write_address <= compare_hash[7:1];
+      write_half <= {compare_hash[0], !compare_hash[0]};
+      write_data <= decide_entry;
+      write_inject <= decide_inject;
+    end
+  end
+
+  lke_clock_gate u_written_gate (
+    .clk       (clk),
+    .enable    (write_way_enable != 4'd0),
+    .scan_en   (scan_en),
+    .gated_clk (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    written_data <= write_data;
+  end
+
+  // Register the responses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_valid <= 1'b0;
+      rsp_code <= 2'd0;
+      rsp_release <= 1'b0;
+      rsp_lp <= 1'b0;
+      rsp_ctx <= 8'd0;
+      rsp_tag <= 6'd0;
+      rsp_release_error <= 1'b0;
+      rsp_parity_error <= 1'b0;
+      dfr_valid <= 1'b0;
+      dfr_lp <= 1'b0;
+      dfr_ctx <= 8'd0;
+      inject_taken <= 1'b0;
+    end else begin
+      rsp_valid <= compare_valid;
+      dfr_valid <= decide_handoff;
+      inject_taken <= decide_inject;
+      if (compare_valid) begin
+        rsp_code <= decide_code;
+        rsp_release <= compare_operation[1];
+        rsp_lp <= compare_lock_point;
+        rsp_ctx <= compare_context;
+        rsp_tag <= compare_tag;
+        rsp_release_error <= decide_release_error;
+        rsp_parity_error <= decide_parity_error;
+      end
+      if (decide_handoff) begin
+        dfr_lp <= compare_lock_point;
+        dfr_ctx <= compare_oldest_context;
+      end
+    end
+  end
+
+  // Check the set invariants
+  logic [3:0] compare_held;
+
+  assign compare_held = compare_way_valid & compare_way_lock_match & ~compare_way_parity_error;
+
+  one_entry_per_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    compare_valid |-> (compare_held & (compare_held - 4'd1)) == 4'd0);
+
+  ahead_is_other_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    compare_valid && compare_ahead_same_set && (write_way_enable != 4'd0) && write_data[31]
+    |-> {write_data[30:11], write_data[2]} != {compare_hash[27:8], compare_lock_point});
+
+  waiter_bit_has_waiters: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    compare_valid && ((compare_held & compare_way_waiter & ~({4{compare_ahead_same_set}} & write_way_enable)) != 4'd0)
+    |-> compare_has_waiters);
+
+  one_oldest_waiter: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    compare_valid |-> (compare_waiter_oldest & (compare_waiter_oldest - 32'd1)) == 32'd0);
+
+endmodule
