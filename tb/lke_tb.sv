@@ -14,9 +14,9 @@ module lke_tb;
   localparam int READY_AFTER_RESET_MAX = 160;
   localparam int AXI_RESET_EXIT_EDGES  = 3;
 
-  // Scoreboard slice bounds for SB_ENTRIES from 24 to 48 (6 to 12 entries a port)
-  localparam int SLICE_SURE_FREE = 6;
-  localparam int SLICE_LIMIT     = 12;
+  // Scoreboard slice of each port at SB_ENTRIES = 32
+  localparam int SLICE_SURE_FREE = 8;
+  localparam int SLICE_LIMIT     = 8;
 
   localparam int MAX_REQUESTS = 65536;
   localparam int MAX_PACKETS  = 1024;
