@@ -8,6 +8,8 @@ const
   SLICE: 2;
   QUEUE: 3;
   INJECTS: 1;
+
+  -- Wait limits in cycles, 0 for no check
   HEAD_WAIT_LIMIT: 0;
   HEAD_WAIT_REL_ONLY: true;
   DRAIN_WAIT_LIMIT: 0;
