@@ -98,14 +98,16 @@ Lock states
 An operation finds its lock in the set when a valid way has the same tag and
 lock point. A way that failed a parity check is kept as *lost*: it holds no
 known lock, it is not free, and it belongs to the first lock of its set that is
-released without being found. The table gives the outcome of each operation.
+released without being found. A lost way that no release has recovered becomes
+free again when it has been lost longer than any packet can hold a lock (see
+below). The table gives the outcome of each operation.
 
 ===================  ================================================  ==========  =================================================
 Request              State found                                       Response    Effect
 ===================  ================================================  ==========  =================================================
 ACQUIRE, TRY         held by the same context                          GRANT       none
 ACQUIRE, TRY         not found, a lost way in the set                  RECIRC      none
-ACQUIRE, TRY         not found, a free way in the set                  GRANT       lowest free way allocated, owner is the context
+ACQUIRE, TRY         not found, a free way in the set                  GRANT       lowest free way allocated, owner is the context, waiter bit set if waiters of the lock are parked
 ACQUIRE, TRY         not found, no free way                            RECIRC      none
 ACQUIRE              held by another context, wait list not full       STALL       parked, waiter bit set
 ACQUIRE              held by another context, wait list full           RECIRC      none
@@ -113,8 +115,10 @@ TRY_ACQUIRE          held by another context                           RECIRC   
 RELEASE              held by the same context, no waiter               GRANT       entry freed
 RELEASE              held by the same context, waiter bit set          GRANT       oldest waiter becomes owner, DEFERRED to it
 RELEASE              held by another context                           GRANT       none, release error counted
-RELEASE              not found, no lost way in the set                 GRANT       none, release error counted
-RELEASE              not found, a lost way in the set                  GRANT       lowest lost way recovered, release error counted
+RELEASE              not found, waiters of the lock parked             GRANT       oldest waiter becomes owner of the lowest lost way, else of the lowest free way, DEFERRED to it, release error counted
+RELEASE              not found, waiters parked, no lost or free way    RECIRC      none, release error counted
+RELEASE              not found, no waiter, a lost way in the set       GRANT       lowest lost way freed, release error counted
+RELEASE              not found, no waiter, no lost way                 GRANT       none, release error counted
 any                  parity error in a way of the set                  RECIRC      every failing way made lost, parity error counted
 ===================  ================================================  ==========  =================================================
 
@@ -126,18 +130,33 @@ When a release hands a lock over, the oldest waiter of that lock becomes its
 owner and gets DEFERRED on the acquire port of the lock point. The waiter bit
 stays set while other waiters of that lock remain.
 
-When a release recovers a lost way, the lost way is taken to have held the
-released lock. If waiters of that lock are parked, the oldest becomes the owner
-of the recovered way and gets DEFERRED, and the waiter bit is set while others
-remain. Otherwise the way becomes free. Waiters are never dropped after a parity
-error: a packet parked on a lock whose entry was lost gets its DEFERRED when the
-owner's release arrives. Note that a release of a lock that was never held, in a
-set that has a lost way, recovers that way too. That needs two faults at once
-(a parity error and a bad release) and is not protected against.
+When a release does not find its lock, the lock's entry was lost or the
+release is in error. Waiters are parked only on held locks, so if waiters of the
+released lock are parked, its entry was lost: the oldest waiter becomes the
+owner of the lowest lost way (or, if the set has none, of the lowest free way)
+and gets DEFERRED, and the waiter bit is set while others remain. If no waiter
+is parked, the lowest lost way of the set is taken to have held the released
+lock and becomes free. Waiters are never dropped after a parity error: a packet
+parked on a lock whose entry was lost gets its DEFERRED when the owner's
+release arrives. A release with waiters in a set that has neither a lost nor a
+free way gets RECIRC and is retried, which happens only when a lost way has
+expired and all four ways have been taken since.
+
+A lost way expires and then counts as a free way. Let R be the edge at which
+the RECIRC of the operation that found its parity error is sampled. An
+operation that issues less than 15,000 cycles after R still finds the way lost,
+and one that issues 16,384 cycles or more after R finds it free. The pipeline
+must release every lock within 15,000 cycles of its grant, so by then the
+packet that held the lost way has left its locked section. This
+rule also frees a way whose upset struck while it was free, which no release
+would ever recover. Note that a release of a lock that was never held, in a set
+that has a lost way, frees that way too. That needs two faults at once (a
+parity error and a bad release) and is not protected against.
 
 Parity errors can be forced for testing through PARITY_INJECT: the next entry
-write in the selected bank that leaves a valid entry (an allocation or an owner
-change) is written with its parity bit inverted.
+write in the selected bank that leaves a valid entry (an allocation, a park,
+which rewrites the entry with its waiter bit, or an owner change) is written
+with its parity bit inverted. One write of PARITY_INJECT injects one error.
 
 Order where requests meet
 -------------------------
@@ -145,8 +164,10 @@ Order where requests meet
 **Operations on one lock.** The engine never has two operations on one lock in
 flight. A request issues from its port buffer only when no issued operation of
 the same lock point and the same ``h[15:0]`` is still waiting for its response,
-so keys that differ only in ``h[30:16]`` are serialized too. Operations on one
-lock take effect in the order in which they issue.
+so keys that differ only in ``h[30:16]`` are serialized too. An operation that
+issues at edge I holds its lock until edge I+7, so the next operation on that
+lock issues at I+8 at the earliest. Operations on one lock take effect in the
+order in which they issue.
 
 **Equal locks on several ports.** When the heads of several port buffers name
 the same lock point and the same ``h[15:0]``, only the oldest of them may issue.
@@ -165,7 +186,12 @@ RELEASE as the newest waiter of the lock.
 
 **Different locks of one bank.** Requests for one bank are taken one per cycle
 by a round-robin arbiter over the four ports, whose priority moves past the
-port that won. A port that loses retries in the next cycle.
+port that won. Only heads that nothing else holds back take part. After a core
+reset the order is acq0, acq1, rel0, rel1, and after a grant the ports that
+follow the winner in that order come first. A port that loses retries in the
+next cycle. Each port allocates its scoreboard entries from its own slice of
+``SB_ENTRIES / 4`` entries. ``SB_ENTRIES`` is 32, so each port has 8, which
+is enough for one issue in every cycle.
 
 **Waiters.** The waiters of one lock are granted in the order in which they were
 parked. The wait list is shared by the whole bank, and a park into a full wait
@@ -195,11 +221,12 @@ request at port head, until it issues                  see below
 sustained throughput, uniformly hashed flows           at least 2.8 operations per cycle
 =====================================================  ================
 
-Each port buffer holds two requests. ``P_req_ready`` is registered. It falls at
-the edge after a request is registered when the head cannot issue and a second
-request arrives, so a scoreboard stall reaches the registered ready in the cycle
-after the request is registered. All four readies are low while the core is in
-reset and until every bank has cleared its lock table after reset.
+Each port buffer holds two requests. ``P_req_ready`` is registered, and it is
+high in a cycle exactly when the port buffer holds at most one request, the core
+is out of reset and every bank has cleared its lock table. It falls at the edge
+after a request is registered when the head cannot issue and a second request
+arrives, so a scoreboard stall reaches the registered ready in the cycle after
+the request is registered.
 
 A request at the head of its port buffer issues within a bounded number of
 cycles. The oldest head of a lock on a release port waits at most 7 cycles for
@@ -239,8 +266,9 @@ Offset   Register              Access       Contents
 A counter counts a response in the cycle in which ``P_rsp_valid`` is high. Other
 fields read as 0. The slave answers SLVERR, with read data 0, to an address that
 is not in the table, to an address whose bits [1:0] are not zero, and to a write
-of a read-only register. A write to STATUS clears bit 1 when ``wdata[1]`` and
-``wstrb[0]`` are set and has no other effect. A write to PARITY_INJECT with
+of a read-only register other than STATUS. A write to STATUS is answered OKAY,
+during a core reset too. It clears bit 1 when ``wdata[1]`` and ``wstrb[0]`` are
+set and has no other effect. A write to PARITY_INJECT with
 ``wstrb[0]`` low changes nothing. The slave takes one read and one write at a
 time, and the write address and write data may arrive in either order.
 
@@ -269,10 +297,13 @@ both                  both of the above         everything
 ====================  ========================  =========================================================
 
 During a core reset alone, requests in flight and parked waiters get no
-response, and the pipeline must treat the reset as cancelling them. The request
-readies are low from the first rising edge of ``clk`` after ``rst_n`` falls.
-After ``rst_n`` rises, each bank clears its lock table in 128 cycles, and the
-readies rise when every bank has finished. A packet that held a lock before the
+response, and the pipeline must treat the reset as cancelling them. Let edge R
+be the first rising edge of ``clk`` after ``rst_n`` falls. The request readies
+are low from edge R on, so the last request that can transfer does so at R, and
+it is cancelled too. A response can still be sampled at R and at R+1, and none
+is sampled from R+2 on. After ``rst_n`` rises, each bank clears its lock table
+in 128 cycles, and the four readies rise together at the 134th rising edge of
+``clk`` after ``rst_n`` rises. A packet that held a lock before the
 reset will release a free lock afterwards. That release gets GRANT and is
 counted as a release error, so the packet never loops.
 
@@ -287,4 +318,6 @@ Scan
 Scan chains stay within one clock domain. In shift mode ``scan_en`` is high and
 both clocks run at 10 ns. Chains 0 to 15 hold the core-domain flip-flops of the
 spine and of the eight banks, and chain 16 holds the AXI4-Lite domain. Scan data
-is not specified beyond each chain shifting its input to its output.
+is not specified beyond each chain shifting its input to its output. In
+functional mode ``scan_out`` is not specified, and neither is ``P_rsp_data``
+while ``P_rsp_valid`` is low.
