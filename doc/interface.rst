@@ -147,7 +147,10 @@ the RECIRC of the operation that found its parity error is sampled. An
 operation that issues less than 15,000 cycles after R still finds the way lost,
 and one that issues 16,384 cycles or more after R finds it free. The pipeline
 must release every lock within 15,000 cycles of its grant, so by then the
-packet that held the lost way has left its locked section. This
+packet that held the lost way has left its locked section. The age is measured
+modulo 2^30 cycles, so a lost way that no operation has rewritten counts as
+lost again for up to 16,384 cycles once in every 2^30 cycles. That costs
+RECIRCs and never a wrong grant. This
 rule also frees a way whose upset struck while it was free, which no release
 would ever recover. Note that a release of a lock that was never held, in a set
 that has a lost way, frees that way too. That needs two faults at once (a

@@ -85,7 +85,12 @@ operations on other locks of a set can follow each other in every cycle.
 An entry is 32 bits: valid, tag[19:0], owner context[7:0], lock point, waiter
 and even parity. SRAM ``w`` holds way ``w`` of every set, with ``set[7:1]`` as
 the address and ``set[0]`` selecting the half word, written with the word mask.
-A lost way is stored as valid low and waiter high. After reset the bank writes
+A lost way is stored as valid low and waiter high, with the bank's period
+count in its tag field. The period count advances once every 1,024 cycles, and
+the compare stage classes a lost way whose stamp is 16 or more periods old as
+free. It does so with two 16-bit equality compares on the high bits of the
+stamp and of a registered copy of the count less one, so the expiry is no
+deeper than the tag compare. After reset the bank writes
 zeros to all 128 addresses of its four SRAMs, which takes 128 cycles, and then
 raises ``init_done``.
 

@@ -83,6 +83,29 @@ module lke_bank (
     end
   end
 
+  // Count lock periods
+  // A lost entry is stamped with the period count and counts as free once the count is 16 ahead of the stamp.
+  // period_high_before holds period_count[19:4] - 1 in a register, which keeps a decrement off the read data path.
+  logic [9:0]  period_prescale;
+  logic [19:0] period_count;
+  logic [15:0] period_high_before;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      period_prescale <= 10'd0;
+      period_count <= 20'd0;
+      period_high_before <= 16'hffff;
+    end else begin
+      period_prescale <= period_prescale + 10'd1;
+      if (period_prescale == 10'h3ff) begin
+        period_count <= period_count + 20'd1;
+        if (period_count[3:0] == 4'hf) begin
+          period_high_before <= period_count[19:4];
+        end
+      end
+    end
+  end
+
   // Hold the entry writes
   // write_* drives the macros' write port, so the macros take it at the next edge.
   // written_data is the write the macros took at the last edge, which the read of that edge did not see.
@@ -158,25 +181,31 @@ module lke_bank (
   logic [3:0]      way_lock_match;
   logic [3:0]      way_same_owner;
   logic [3:0]      way_parity_error;
+  logic [3:0]      way_free;
+  logic [3:0]      way_lost;
   logic [3:0][7:0] way_owner;
 
   for (genvar way = 0; way < 4; way++) begin : gen_check
     lke_bank_way u_way (
-      .read_word      (way_word[way]),
-      .upper_half     (read_hash[0]),
-      .forward_new    (read_forward_new_set && write_way_enable[way]),
-      .forward_old    (read_forward_old[way]),
-      .new_entry      (write_data),
-      .old_entry      (written_data),
-      .tag            (read_hash[27:8]),
-      .lock_point     (read_lock_point),
-      .packet_context (read_context),
-      .entry_valid    (way_valid[way]),
-      .waiter         (way_waiter[way]),
-      .lock_match     (way_lock_match[way]),
-      .same_owner     (way_same_owner[way]),
-      .parity_error   (way_parity_error[way]),
-      .owner          (way_owner[way])
+      .read_word          (way_word[way]),
+      .upper_half         (read_hash[0]),
+      .forward_new        (read_forward_new_set && write_way_enable[way]),
+      .forward_old        (read_forward_old[way]),
+      .new_entry          (write_data),
+      .old_entry          (written_data),
+      .tag                (read_hash[27:8]),
+      .lock_point         (read_lock_point),
+      .packet_context     (read_context),
+      .period             (period_count),
+      .period_high_before (period_high_before),
+      .entry_valid        (way_valid[way]),
+      .waiter             (way_waiter[way]),
+      .lock_match         (way_lock_match[way]),
+      .same_owner         (way_same_owner[way]),
+      .parity_error       (way_parity_error[way]),
+      .free               (way_free[way]),
+      .lost               (way_lost[way]),
+      .owner              (way_owner[way])
     );
   end
 
@@ -200,6 +229,8 @@ module lke_bank (
   logic [3:0]      compare_way_lock_match;
   logic [3:0]      compare_way_same_owner;
   logic [3:0]      compare_way_parity_error;
+  logic [3:0]      compare_way_free;
+  logic [3:0]      compare_way_lost;
   logic [3:0][7:0] compare_way_owner;
   logic            compare_ahead_same_set;
   logic [31:0]     compare_waiter_match;
@@ -253,6 +284,8 @@ module lke_bank (
     compare_way_lock_match <= way_lock_match;
     compare_way_same_owner <= way_same_owner;
     compare_way_parity_error <= way_parity_error;
+    compare_way_free <= way_free;
+    compare_way_lost <= way_lost;
     compare_way_owner <= way_owner;
     compare_ahead_same_set <= compare_valid && (compare_hash[7:0] == read_hash[7:0]);
     compare_waiter_match <= search_match;
@@ -282,6 +315,8 @@ module lke_bank (
     .way_lock_match         (compare_way_lock_match),
     .way_same_owner         (compare_way_same_owner),
     .way_parity_error       (compare_way_parity_error),
+    .way_free               (compare_way_free),
+    .way_lost               (compare_way_lost),
     .way_owner              (compare_way_owner),
     .way_rewritten          ({4{compare_ahead_same_set}} & write_way_enable),
     .rewritten_valid        (write_data[31]),
@@ -292,6 +327,7 @@ module lke_bank (
     .oldest_waiter          (compare_oldest_context),
     .wait_list_full         (wait_list_full),
     .inject_pending         (inject_level && !inject_used),
+    .period                 (period_count),
     .response_code          (decide_code),
     .release_error          (decide_release_error),
     .parity_error           (decide_parity_error),
@@ -407,6 +443,15 @@ module lke_bank (
   waiter_bit_has_waiters: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     compare_valid && ((compare_held & compare_way_waiter & ~({4{compare_ahead_same_set}} & write_way_enable)) != 4'd0)
     |-> compare_has_waiters);
+
+  handoff_writes_one_way: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    decide_handoff |-> (decide_way_write != 4'd0) && ((decide_way_write & (decide_way_write - 4'd1)) == 4'd0));
+
+  entry_parity_even: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (write_way_enable != 4'd0) |-> (^write_data) == write_inject);
+
+  period_high_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    period_high_before == period_count[19:4] - 16'd1);
 
   one_oldest_waiter: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     compare_valid |-> (compare_waiter_oldest & (compare_waiter_oldest - 32'd1)) == 32'd0);

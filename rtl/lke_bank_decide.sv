@@ -10,6 +10,8 @@ module lke_bank_decide (
   input  logic [3:0]      way_lock_match,
   input  logic [3:0]      way_same_owner,
   input  logic [3:0]      way_parity_error,
+  input  logic [3:0]      way_free,
+  input  logic [3:0]      way_lost,
   input  logic [3:0][7:0] way_owner,
   input  logic [3:0]      way_rewritten,
   input  logic            rewritten_valid,
@@ -20,6 +22,7 @@ module lke_bank_decide (
   input  logic [7:0]      oldest_waiter,
   input  logic            wait_list_full,
   input  logic            inject_pending,
+  input  logic [19:0]     period,
   output logic [1:0]      response_code,
   output logic            release_error,
   output logic            parity_error,
@@ -33,10 +36,9 @@ module lke_bank_decide (
   localparam logic [1:0]  GRANT = 2'b00;
   localparam logic [1:0]  STALL = 2'b10;
   localparam logic [1:0]  RECIRC = 2'b11;
-  localparam logic [30:0] LOST_BODY = 31'h0000_0001;
 
-  logic [3:0]  valid_now;
-  logic [3:0]  waiter_now;
+  logic        rewritten_free;
+  logic        rewritten_lost;
   logic [3:0]  parity_now;
   logic [3:0]  hit;
   logic [3:0]  free;
@@ -56,22 +58,29 @@ module lke_bank_decide (
   logic        grant_again;
   logic        allocate;
   logic        owner_release;
+  logic        missing_release;
   logic        lost_release;
+  logic        free_handoff;
+  logic        release_blocked;
   logic        entry_valid;
   logic [7:0]  entry_owner;
   logic        entry_waiter;
   logic [30:0] entry_body;
+  logic        owner_parity;
+  logic        valid_parity;
+  logic        body_parity;
 
   // Merge the write of the operation just ahead
   // Its valid entries belong to another lock, so a rewritten way is never a hit.
-  assign valid_now  = (way_rewritten & {4{rewritten_valid}}) | (~way_rewritten & way_valid);
-  assign waiter_now = (way_rewritten & {4{rewritten_waiter}}) | (~way_rewritten & way_waiter);
-  assign parity_now = (way_rewritten & {4{rewritten_parity_error}}) | (~way_rewritten & way_parity_error);
-  assign hit        = ~way_rewritten & way_valid & way_lock_match;
+  // A lost entry it wrote is stamped with the current period, so it is never expired.
+  assign rewritten_free = !rewritten_valid && !rewritten_waiter;
+  assign rewritten_lost = !rewritten_valid && rewritten_waiter;
+  assign parity_now     = (way_rewritten & {4{rewritten_parity_error}}) | (~way_rewritten & way_parity_error);
+  assign free           = (way_rewritten & {4{rewritten_free}}) | (~way_rewritten & way_free);
+  assign lost           = (way_rewritten & {4{rewritten_lost}}) | (~way_rewritten & way_lost);
+  assign hit            = ~way_rewritten & way_valid & way_lock_match;
 
-  // Classify the ways
-  assign free        = ~valid_now & ~waiter_now;
-  assign lost        = ~valid_now & waiter_now;
+  // Pick the lowest ways
   assign lowest_free = free & (~free + 4'd1);
   assign lowest_lost = lost & (~lost + 4'd1);
 
@@ -96,17 +105,23 @@ module lke_bank_decide (
   assign any_free      = free != 4'd0;
 
   // Apply the lock state table
-  assign grant_again   = checked && acquire && held_same;
-  assign allocate      = checked && acquire && !held && !any_lost && any_free;
-  assign park          = checked && acquire && !try_acquire && held && !held_same && !wait_list_full;
-  assign owner_release = checked && release_op && held_same;
-  assign lost_release  = checked && release_op && !held && any_lost;
-  assign handoff       = ((owner_release && held_waiter) || lost_release) && has_waiters;
-  assign release_error = checked && release_op && !held_same;
+  // A release that finds neither its lock nor a lost way hands the lock to its waiters in a free way.
+  assign grant_again     = checked && acquire && held_same;
+  assign allocate        = checked && acquire && !held && !any_lost && any_free;
+  assign park            = checked && acquire && !try_acquire && held && !held_same && !wait_list_full;
+  assign owner_release   = checked && release_op && held_same;
+  assign missing_release = checked && release_op && !held;
+  assign lost_release    = missing_release && any_lost;
+  assign free_handoff    = missing_release && !any_lost && any_free && has_waiters;
+  assign release_blocked = missing_release && !any_lost && !any_free && has_waiters;
+  assign handoff         = ((owner_release && held_waiter) || lost_release || free_handoff) && has_waiters;
+  assign release_error   = checked && release_op && !held_same;
 
   // Choose the response
   always_comb begin
     if (parity_error) begin
+      response_code = RECIRC;
+    end else if (release_blocked) begin
       response_code = RECIRC;
     end else if (release_op || grant_again || allocate) begin
       response_code = GRANT;
@@ -121,7 +136,7 @@ module lke_bank_decide (
   always_comb begin
     if (parity_error) begin
       entry_write = parity_now;
-    end else if (allocate) begin
+    end else if (allocate || free_handoff) begin
       entry_write = lowest_free;
     end else if (lost_release) begin
       entry_write = lowest_lost;
@@ -133,14 +148,15 @@ module lke_bank_decide (
   end
 
   // Build the new entry
+  // A lost entry keeps the period count in its tag field, from which it expires.
   assign entry_valid    = allocate || park || handoff;
   assign entry_owner    = handoff ? oldest_waiter : (park ? hit_owner : packet_context);
-  assign entry_waiter   = park || (handoff && more_waiters);
+  assign entry_waiter   = park || (handoff && more_waiters) || (allocate && has_waiters);
   assign inject_applied = inject_pending && entry_valid;
 
   always_comb begin
     if (parity_error) begin
-      entry_body = LOST_BODY;
+      entry_body = {1'b0, period, 8'd0, 1'b0, 1'b1};
     end else if (entry_valid) begin
       entry_body = {1'b1, tag, entry_owner, lock_point, entry_waiter};
     end else begin
@@ -148,7 +164,22 @@ module lke_bank_decide (
     end
   end
 
+  // Compute the parity of each kind of entry
+  // Each body's parity is formed before the late selects, so the XOR tree stays off the loop through the way merge.
+  assign owner_parity = handoff ? ^oldest_waiter : (park ? ^hit_owner : ^packet_context);
+  assign valid_parity = !(^{tag, lock_point}) ^ owner_parity ^ entry_waiter;
+
+  always_comb begin
+    if (parity_error) begin
+      body_parity = !(^period);
+    end else if (entry_valid) begin
+      body_parity = valid_parity;
+    end else begin
+      body_parity = 1'b0;
+    end
+  end
+
   // Inject by inverting the even parity bit
-  assign entry = {entry_body, (^entry_body) ^ inject_applied};
+  assign entry = {entry_body, body_parity ^ inject_applied};
 
 endmodule
