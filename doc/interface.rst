@@ -139,13 +139,16 @@ is parked, the lowest lost way of the set is taken to have held the released
 lock and becomes free. Waiters are never dropped after a parity error: a packet
 parked on a lock whose entry was lost gets its DEFERRED when the owner's
 release arrives. A release with waiters in a set that has neither a lost nor a
-free way gets RECIRC and is retried, which happens only when a lost way has
-expired and all four ways have been taken since.
+free way gets RECIRC and is retried. With a single parity error in a set the
+release always finds its lock or a lost way, so the hand-over to a free way and
+this RECIRC need a second fault.
 
 A lost way expires and then counts as a free way. Let R be the edge at which
 the RECIRC of the operation that found its parity error is sampled. An
 operation that issues less than 15,000 cycles after R still finds the way lost,
-and one that issues 16,384 cycles or more after R finds it free. The pipeline
+and one that issues 16,384 cycles or more after R finds it free. A parity error
+restarts this time for every lost way of its set, so that two errors in one set
+cannot free a way while a lock granted between them is still held. The pipeline
 must release every lock within 15,000 cycles of its grant, so by then the
 packet that held the lost way has left its locked section. The age is measured
 modulo 2^30 cycles, so a lost way that no operation has rewritten counts as

@@ -133,9 +133,11 @@ module lke_bank_decide (
   end
 
   // Choose the ways to write
+  // A parity error also restamps the lost ways of its set, so that no lost way expires while a lock
+  // granted before the newest error in the set may still be held.
   always_comb begin
     if (parity_error) begin
-      entry_write = parity_now;
+      entry_write = parity_now | lost;
     end else if (allocate || free_handoff) begin
       entry_write = lowest_free;
     end else if (lost_release) begin
