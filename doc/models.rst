@@ -24,9 +24,9 @@ on any error, time-out or missing tool. The checker's full output, including
 any error trace, is in ``build/model/NAME/checker.log``.
 
 A configuration is a model with some of its constants overridden. The normal
-run checks the four passing configurations. ``scripts/run-models
---counterexamples`` runs the earlier versions of the plan, each of which must
-fail with its counterexample, and ``--all`` runs both sets. You can also name
+run checks the six passing configurations. ``scripts/run-models
+--counterexamples`` runs the earlier versions of the plan and the cases that
+the rules do not protect, each of which must fail with its counterexample, and ``--all`` runs both sets. You can also name
 configurations on the command line (for example ``scripts/run-models
 bank_no_merge``). The models run outside CI.
 
@@ -41,7 +41,17 @@ The bank takes one pending request at a time and applies the lock-state table
 of the specification atomically. Responses reach each packet in order, because
 the scoreboard keeps a release of a lock from issuing until the STALL of every
 earlier acquire of that lock has reached the hub. One parity upset may hit any
-valid entry at any time.
+entry at any time, free or valid.
+
+A lost way expires in one step that the model may take at any time, but only
+once the lock that the way held, if it held one, has no owner left in its
+locked section. This is what the time limits of the interface give: a lost
+way expires 16,384 cycles after its parity error, and its owner was granted
+before the upset and releases within 15,000 cycles of its grant. A way that
+was free when it was hit can expire at once. The model also applies the
+release rule for a lock that is not found (the oldest waiter takes the lowest
+lost way, else the lowest free way, else the release gets RECIRC) and sets
+the waiter bit when an acquire allocates a lock that has waiters.
 
 Every packet state lists the responses it expects, and any other response is
 an error (for example a DEFERRED before its STALL, or a STALL to a
@@ -58,11 +68,21 @@ TRY_ACQUIRE). The model checks:
 * no state without a move (Rumur's stuck-state check);
 * from every state each stalled packet can reach its DEFERRED, and each
   packet can reach the lock (liveness, so no packet can be forced to retry
-  forever once owners release).
+  forever once owners release);
+* with one upset, a release always finds its lock or a lost way, and an
+  acquire never allocates a lock that has waiters.
+
+The last check shows that the new rules for a release that finds neither its
+lock nor a lost way, and for an allocation behind parked waiters, come into
+play only after a second fault. The ``lock_set_timer`` configuration allows
+two upsets and lets a lost way expire only once every packet that held a
+lock when the way was lost has released, which is exactly what the time
+limits give. It checks the rule proposed in the decisions below, under which
+every parity error restarts the expiry time of all lost ways of its set.
 
 It leaves out the pipeline timing, the second lock point, packets that hold
-two locks at once, more than one upset, and release errors (a packet that
-releases a lock it does not hold is an assertion failure in this model).
+two locks at once and release errors (a packet that releases a lock it does
+not hold is an assertion failure in this model).
 
 Bank pipeline model
 -------------------
@@ -79,7 +99,17 @@ The SRAM returns old data when it reads an address on the edge that writes
 it. The compare stage forwards the registered write of the decide stage and
 the write that the SRAM took on the read edge. The decide stage merges the
 registered result of the op just ahead (the way states of the set and the
-wait-list occupancy). No other bypass or stall is modelled. Every decision is
+wait-list occupancy). No other bypass or stall is modelled. The decide stage
+applies the new rules for a release that does not find its lock and sets the
+waiter bit when it allocates a lock that has waiters.
+
+A lost way expires at any edge after the decide stage has written it. Expiry
+is not a write. The lost entry keeps the time of its parity error, and the
+decide stage, of the pipeline and of the reference alike, reads an expired
+lost way as free, including a lost way that reaches it through the merge or
+through forwarding. The bank model does not apply the lifetime guarantee,
+because it has no packets. Letting the way expire at any edge covers every
+time that the guarantee allows. Every decision is
 also applied to a reference table in decide order, and the response code, the
 deferred grant and its context, the release and parity error flags and the
 injection must be equal.
@@ -97,16 +127,20 @@ The model checks:
 * from every state the hub and the bank can drain to idle (liveness).
 
 Ops arrive at the heads with any context and key, so the model also covers
-releases of free and foreign locks. Three configurations of it are checked,
-because the full set of checks at one size would run past five minutes.
+releases of free and foreign locks, and a release of a lock that is not
+found reaches the new rules without expiry too. Four configurations of it are
+checked, because the full set of checks at one size would run past five
+minutes.
 
 =============================  =================================================
 Configuration                  Sizes and checks
 =============================  =================================================
 ``bank_pipeline``              2 keys (1-bit hash) in one set of 2 ways,
                                2 contexts, 1 wait-list slot, 2 scoreboard
-                               entries per port, one parity injection. Data,
-                               ownership and order.
+                               entries per port, one parity injection, no
+                               expiry. Data, ownership and order.
+``bank_pipeline_expiry``       As ``bank_pipeline`` with expiry and 1
+                               scoreboard entry per port.
 ``bank_pipeline_hub``          1 key, 8 scoreboard entries per port, acquires
                                to a second bank, deferred queue of 3, no
                                injection. Queue overflow, queue wait and
@@ -120,9 +154,19 @@ after they issue, which is what lets a deferred grant meet an immediate
 response. The bank never stalls, so the drain check is run on the hub
 configuration, where every head collides.
 
+With expiry and 2 scoreboard entries per port the model ran past 300 s, so
+expiry is checked with one op per port in flight. Ops of the two ports still
+reach the bank back to back and three cycles apart, so the merge and both
+forwarding sources meet an expired way. Two ops of one port in the bank at
+once are checked without expiry only. A release that finds neither its lock
+nor a lost way nor a free way, but has waiters, needs a full set without
+that lock, which 2 keys in 2 ways can't give, so its RECIRC is checked in
+the lock protocol model only.
+
 The bank pipeline model leaves out lock point 1 and its ports, the second
 entry of the port buffers, TRY_ACQUIRE (set ``TRY_OPS`` to add it), more than
-one set, the init sweep, resets and the AXI4-Lite registers. It scales the
+one set, the init sweep, resets, the AXI4-Lite registers, the length of the
+expiry time and the wrap of the counter that measures it. It scales the
 wait list from 32 slots to 1, so the order of several waiters of one lock is
 checked in the lock protocol model only. That is enough here because ranks
 need no merge (see the decisions below). The deferred queue holds a count, not
@@ -132,21 +176,26 @@ Results
 -------
 
 These figures are from one ``scripts/run-models --all`` on the shared
-15-core machine under load. On an idle machine the ``bank_pipeline`` run takes
-about 95 s.
+15-core machine under a load of 12 to 15. The ``bank_pipeline`` run is the
+closest to the limit of 300 s, so rerun it on a quieter machine before you
+read a time-out as a failure.
 
 =============================  ==========  =======  =======================================
 Configuration                  States      Time     Result
 =============================  ==========  =======  =======================================
-``lock_protocol``              24,012      1 s      pass
-``bank_pipeline``              7,434,161   170 s    pass
-``bank_pipeline_hub``          1,287,256   28 s     pass
-``bank_pipeline_hub_drain``    171,784     42 s     pass
-``lock_plan_invalidate``       267         0 s      fails: one owner per lock
+``lock_protocol``              31,224      1 s      pass
+``lock_set_timer``             110,614     4 s      pass
+``bank_pipeline``              6,806,361   262 s    pass
+``bank_pipeline_expiry``       5,573,540   145 s    pass
+``bank_pipeline_hub``          1,287,256   42 s     pass
+``bank_pipeline_hub_drain``    171,784     68 s     pass
+``lock_plan_invalidate``       933         0 s      fails: one owner per lock
 ``lock_upset_free_way``        30,652      2 s      fails: packet gets the lock (liveness)
-``bank_no_merge``              49,294      1 s      fails: SRAM holds the reference table
-``bank_no_read_edge_forward``  84,137      1 s      fails: SRAM holds the reference table
-``hub_no_empty_slot``          401,520     8 s      fails: queued grant waits too long
+``lock_two_upsets``            83,933      2 s      fails: every owner is in the table or
+                                                    behind a lost way
+``bank_no_merge``              15,076      0 s      fails: SRAM holds the reference table
+``bank_no_read_edge_forward``  25,796      0 s      fails: SRAM holds the reference table
+``hub_no_empty_slot``          281,862     8 s      fails: queued grant waits too long
 =============================  ==========  =======  =======================================
 
 For a failing configuration the state count is the number explored when the
@@ -166,11 +215,38 @@ to pass, or fixes an outcome that the testbench's reference model must follow.
    RECIRC. The first release that misses in that set claims the lowest lost
    way and hands it to the oldest waiter of the released lock, or frees it.
    Freeing the failing way instead lets two packets own one lock.
-#. A lost way that no lock owned is never claimed. An SRAM upset in a free
-   entry therefore leaves the set refusing new locks until a release of a lock
-   not in the set arrives or the core is reset. The injection register can't
-   cause this, because it only corrupts a write that leaves a valid entry. The
-   specification must state this outcome, or a different rule for it.
+#. A lost way that no lock owned is never claimed by a release, so it must
+   expire. Without expiry an SRAM upset in a free entry leaves the set
+   refusing new locks until a release of a lock not in the set arrives or the
+   core is reset. The injection register can't cause this, because it only
+   corrupts a write that leaves a valid entry.
+#. Expiry must keep to the lifetime guarantee: a lost way may expire only
+   after every packet that held a lock when the way was lost has released.
+   The limits of the interface (lost for less than 15,000 cycles, free after
+   16,384, every lock released within 15,000 cycles of its grant) give this
+   for one upset in a set.
+#. With one upset in a set, a release always finds its lock or a lost way,
+   and an acquire never allocates a lock that has waiters. The rules for a
+   release with waiters that finds no lost way (lowest free way, else RECIRC)
+   and the waiter bit on allocation apply only after a second fault. The
+   interface says that the RECIRC happens when a lost way has expired and all
+   four ways have been taken since. Under the lifetime guarantee that also
+   needs a second upset or a bad release, and the specification should say
+   so.
+#. Two upsets in one set can give two owners of one lock when each lost way
+   keeps its own expiry time (see ``lock_two_upsets``). Every parity error
+   must therefore restart the expiry time of all lost ways of its set, for
+   example by rewriting them with the new time in the same decide cycle.
+   The ``lock_set_timer`` configuration passes with this rule, and the new
+   release and allocation rules are then never used. The specification must
+   state this rule, or state that two upsets in one set within 16,384 cycles
+   are not protected against.
+#. Expiry must be applied in the decide stage, to the merged and forwarded
+   view of the set. If it were applied to the SRAM data in the compare stage,
+   the merge would carry the lost way from op to op, and a set that gets an
+   op in every cycle would keep its lost way past the limit. Once a lost way
+   has expired it must stay free, so a time stamp kept in the entry needs a
+   counter that can't wrap back into the limit before the way is rewritten.
 #. The merge in the decide stage carries the whole set as the op just ahead
    left it, with the parity state of every way it wrote. An op therefore sees
    an injected parity error in the op just ahead's write, and the op right
@@ -217,11 +293,27 @@ Two owners after a parity error (``lock_plan_invalidate``)
    same case through the ports with a waiter parked behind the owner.
 
 Set blocked by an upset in a free way (``lock_upset_free_way``)
-   P holds X in way 0 and free way 1 takes an upset. Q's acquire of Y turns
-   way 1 into a lost way and gets RECIRC. P releases X, which is found, so no
-   release ever claims way 1, and every later acquire of a new lock in the
-   set gets RECIRC. The test is ``parity_free_way_upset.txt``. It needs the
-   testbench to flip a bit in the SRAM model.
+   This is the rule before expiry. P holds X in way 0 and free way 1 takes an
+   upset. Q's acquire of Y turns way 1 into a lost way and gets RECIRC. P
+   releases X, which is found, so no release ever claims way 1, and every
+   later acquire of a new lock in the set gets RECIRC. The test is
+   ``parity_free_way_upset.txt``. It needs the testbench to flip a bit in the
+   SRAM model, and it checks that Q's acquire still gets RECIRC before the
+   limit and that Y and Z are granted after it.
+
+Two owners after two upsets in one set (``lock_two_upsets``)
+   P holds X with W parked behind it, and Q holds Y in way 1. Way 1 takes an
+   upset, and an op finds it, so way 1 is lost. P releases X, which hands X
+   to W. Way 0 (X, owned by W) takes an upset and is found too. Q releases Y,
+   which is not found and has no waiter, so it frees the lowest lost way,
+   way 0. Way 1 expires because the packets that held locks when it was lost
+   (P and Q) have both released. W still holds X, but the set has neither an
+   entry of X nor a lost way, so the next acquire of X gets GRANT. In time,
+   way 1 expires 16,384 cycles after its error while W, granted more than
+   1,384 cycles later, can hold X for 15,000 cycles. The checker stops at the
+   state in which W's lock has neither an entry nor a lost way, one step
+   before the second GRANT. The test is ``parity_two_upsets.txt``, which ends
+   with two owners of X.
 
 Back-to-back acquires without the merge (``bank_no_merge``, R1)
    P acquires X and Q acquires Y of the same empty set one cycle apart. Both

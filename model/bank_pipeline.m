@@ -23,6 +23,9 @@ const
   -- not merge the registered result of the op just ahead (R1).
   MERGE: true;
 
+  -- Set EXPIRY to false to keep lost ways until a release claims them.
+  EXPIRY: true;
+
   -- Set FORWARD_READ_EDGE to false to drop the forwarding of the write that
   -- the SRAM takes on the read edge. The SRAM model returns old data there.
   FORWARD_READ_EDGE: true;
@@ -136,6 +139,9 @@ var
   inject_armed: boolean;
   injects_left: 0..INJECTS;
 
+  -- the lost entry's time stamp is old enough (one parity error at most)
+  expired: boolean;
+
   -- reference table, updated once per op in decide order
   ref_ways: set_t;
   ref_wait_list: wait_list_t;
@@ -149,6 +155,16 @@ begin
   e.parity_ok := true;
   undefine e.tag;
   undefine e.owner;
+end;
+
+function is_lost(e: entry_t; old: boolean): boolean;
+begin
+  return !e.valid & e.waiter & !old;
+end;
+
+function is_free(e: entry_t; old: boolean): boolean;
+begin
+  return !e.valid & (!e.waiter | old);
 end;
 
 procedure clear_waiter(var w: waiter_t);
@@ -193,7 +209,7 @@ end;
 -- Apply one op to a view of the set and the wait list, as the
 -- specification's table says. Written ways are flagged in write.
 
-procedure apply_op(o: op_t; var ways: set_t; var wl: wait_list_t;
+procedure apply_op(o: op_t; old: boolean; var ways: set_t; var wl: wait_list_t;
                    var write: mask_t; var wl_write: slot_mask_t;
                    var armed: boolean; var r: result_t);
 var
@@ -280,18 +296,18 @@ begin
         endif;
         r.code := STALL;
       endif;
-    elsif exists w: way_t do !ways[w].valid & ways[w].waiter endexists then
+    elsif exists w: way_t do is_lost(ways[w], old) endexists then
       r.code := RECIRC;
     else
       for w: way_t do
-        if !have_target & !ways[w].valid & !ways[w].waiter then
+        if !have_target & is_free(ways[w], old) then
           have_target := true;
           target := w;
         endif;
       endfor;
       if have_target then
         ways[target].valid := true;
-        ways[target].waiter := false;
+        ways[target].waiter := waiters_of(wl, o.key) > 0;
         ways[target].tag := o.key;
         ways[target].owner := o.ctx;
         r.code := GRANT;
@@ -309,12 +325,24 @@ begin
         have_target := true;
       endif;
     else
+      -- not found: the lowest lost way, else for a waiter the lowest free way
       for w: way_t do
-        if !have_target & !ways[w].valid & ways[w].waiter then
+        if !have_target & is_lost(ways[w], old) then
           have_target := true;
           target := w;
         endif;
       endfor;
+      if waiters_of(wl, o.key) > 0 then
+        for w: way_t do
+          if !have_target & is_free(ways[w], old) then
+            have_target := true;
+            target := w;
+          endif;
+        endfor;
+        if !have_target then
+          r.code := RECIRC;
+        endif;
+      endif;
       r.release_error := true;
     endif;
 
@@ -527,15 +555,24 @@ begin
   endfor;
   inject_armed := false;
   injects_left := INJECTS;
+  expired := false;
+end;
+
+-- A lost way expires at an edge after the decide stage wrote it. Only one
+-- parity error can happen, so one flag covers every copy of its time stamp.
+function lost_in_table(): boolean;
+begin
+  return exists w: way_t do is_lost(ref_ways[w], false) endexists;
 end;
 
 -- One clock edge
 
-ruleset acq_choice: 0..(TRY_OPS ? 2 : 1)*CONTEXTS*KEYS + (OTHER_BANK ? 1 : 0); rel_choice: 0..CONTEXTS*KEYS; arm: boolean do
+ruleset acq_choice: 0..(TRY_OPS ? 2 : 1)*CONTEXTS*KEYS + (OTHER_BANK ? 1 : 0); rel_choice: 0..CONTEXTS*KEYS; arm: boolean; expire: boolean do
   rule "clock edge"
     (acq_choice = 0 | !head[ACQ].valid | issues(ACQ)) &
     (rel_choice = 0 | !head[REL].valid | issues(REL)) &
-    (!arm | (injects_left > 0 & !inject_armed))
+    (!arm | (injects_left > 0 & !inject_armed)) &
+    (!expire | (EXPIRY & !expired & lost_in_table()))
   ==>
   var
     issued: array [port_t] of boolean;
@@ -618,7 +655,7 @@ ruleset acq_choice: 0..(TRY_OPS ? 2 : 1)*CONTEXTS*KEYS + (OTHER_BANK ? 1 : 0); r
           endif;
         endfor;
       endif;
-      apply_op(compare.op, view_ways, view_waiters, write, wl_write, armed, result);
+      apply_op(compare.op, expired, view_ways, view_waiters, write, wl_write, armed, result);
       for s: slot_t do
         if wl_write[s] then
           wait_list[s] := view_waiters[s];
@@ -626,7 +663,7 @@ ruleset acq_choice: 0..(TRY_OPS ? 2 : 1)*CONTEXTS*KEYS + (OTHER_BANK ? 1 : 0); r
       endfor;
 
       -- check against the reference table
-      apply_op(compare.op, ref_ways, ref_wait_list, ref_write, ref_wl_write, ref_armed, ref_result);
+      apply_op(compare.op, expired, ref_ways, ref_wait_list, ref_write, ref_wl_write, ref_armed, ref_result);
       assert result.code = ref_result.code "response code differs from the reference";
       assert result.deferred = ref_result.deferred "deferred grant differs from the reference";
       if result.deferred then
@@ -653,6 +690,11 @@ ruleset acq_choice: 0..(TRY_OPS ? 2 : 1)*CONTEXTS*KEYS + (OTHER_BANK ? 1 : 0); r
     inject_armed := armed | arm;
     if arm then
       injects_left := injects_left - 1;
+    endif;
+
+    -- the time stamp of the lost way passes the limit after this edge
+    if expire then
+      expired := true;
     endif;
 
     -- compare stage, forwarding the write taken on the read edge and the

@@ -11,9 +11,22 @@ const
   -- freed and orphaned waiters get RECIRC). It lets two packets own a lock.
   PLAN_INVALIDATE: false;
 
-  -- Set UPSET_FREE_WAY to let an upset hit a free way as well. A lost way
-  -- that no lock owned is never claimed, so acquires of new locks recirculate.
-  UPSET_FREE_WAY: false;
+  -- Set UPSET_FREE_WAY to false to let upsets hit valid entries only.
+  UPSET_FREE_WAY: true;
+
+  -- Set EXPIRY to false for the rule before lost ways expired. A lost way
+  -- that no lock owned is then never claimed, so acquires of new locks in
+  -- its set recirculate for ever.
+  EXPIRY: true;
+
+  -- Set TIMED_GUARD to let a lost way expire once every packet that held a
+  -- lock when it was lost has released, which is what the time limits give.
+  -- Without it a lost way waits only for the owner of the lock it held.
+  TIMED_GUARD: false;
+
+  -- Set SET_TIMER to restart the expiry time of every lost way of the set at
+  -- each parity error, so that the lost ways of a set expire together.
+  SET_TIMER: false;
 
 type
   packet_t: scalarset(PACKETS);
@@ -61,6 +74,37 @@ var
   order: array [lock_t] of order_t;
   upsets_left: 0..UPSETS;
 
+  -- lock that each upset way held, for the expiry guard
+  held: array [way_t] of boolean;
+  held_lock: array [way_t] of lock_t;
+  pending: array [way_t] of array [packet_t] of boolean;
+
+-- Packet states
+
+function granted(p: packet_t; l: lock_t): boolean;
+begin
+  if packet[p].phase = IDLE then
+    return false;
+  endif;
+  if packet[p].lock != l then
+    return false;
+  endif;
+  if packet[p].phase = OWNER then
+    return true;
+  endif;
+  if packet[p].phase = REL_SENT then
+    return packet[p].count = 0 | packet[p].rsp[0] != GRANT;
+  endif;
+  for i: 0..1 do
+    if i < packet[p].count then
+      if packet[p].rsp[i] = GRANT | packet[p].rsp[i] = DEFERRED then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- Table helpers
 
 function is_lost(w: way_t): boolean;
@@ -104,6 +148,27 @@ begin
   return n;
 end;
 
+function in_section(p: packet_t): boolean;
+begin
+  return packet[p].phase != IDLE & granted(p, packet[p].lock);
+end;
+
+procedure forget_lock(w: way_t);
+begin
+  held[w] := false;
+  undefine held_lock[w];
+  for p: packet_t do
+    pending[w][p] := false;
+  endfor;
+end;
+
+procedure left_section(p: packet_t);
+begin
+  for w: way_t do
+    pending[w][p] := false;
+  endfor;
+end;
+
 procedure clear_entry(w: way_t);
 begin
   way[w].valid := false;
@@ -111,12 +176,41 @@ begin
   way[w].parity_ok := true;
   undefine way[w].tag;
   undefine way[w].owner;
+  forget_lock(w);
 end;
 
 procedure mark_lost(w: way_t);
+var
+  was_held: boolean;
+  lock: lock_t;
 begin
+  was_held := held[w];
+  if was_held then
+    lock := held_lock[w];
+  endif;
   clear_entry(w);
   way[w].waiter := true;
+  held[w] := was_held;
+  if was_held then
+    held_lock[w] := lock;
+  endif;
+  for v: way_t do
+    if v = w | (SET_TIMER & is_lost(v)) then
+      for p: packet_t do
+        pending[v][p] := TIMED_GUARD & in_section(p);
+      endfor;
+    endif;
+  endfor;
+end;
+
+procedure write_entry(w: way_t; l: lock_t; owner: packet_t; waiter: boolean);
+begin
+  way[w].valid := true;
+  way[w].parity_ok := true;
+  way[w].tag := l;
+  way[w].owner := owner;
+  way[w].waiter := waiter;
+  forget_lock(w);
 end;
 
 -- Response channel, one ordered queue per packet
@@ -177,11 +271,7 @@ begin
     endif;
   endfor;
 
-  way[w].valid := true;
-  way[w].parity_ok := true;
-  way[w].tag := l;
-  way[w].owner := oldest;
-  way[w].waiter := waiters_of(l) > 0;
+  write_entry(w, l, oldest, waiters_of(l) > 0);
   respond(oldest, DEFERRED);
 end;
 
@@ -292,11 +382,8 @@ begin
         endif;
       endfor;
       if have_target then
-        way[target].valid := true;
-        way[target].waiter := false;
-        way[target].parity_ok := true;
-        way[target].tag := l;
-        way[target].owner := p;
+        assert UPSETS > 1 | waiters_of(l) = 0 "allocation with parked waiters after one upset";
+        write_entry(target, l, p, waiters_of(l) > 0);
         respond(p, GRANT);
       else
         respond(p, RECIRC);
@@ -310,9 +397,11 @@ begin
       else
         clear_entry(hit_way);
       endif;
+      left_section(p);
       respond(p, GRANT);
     else
-      assert any_lost() "release of a free lock";
+      -- not found: the lowest lost way, else for a waiter the lowest free way
+      assert UPSETS > 1 | any_lost() "release finds neither its lock nor a lost way after one upset";
       have_target := false;
       for w: way_t do
         if !have_target & is_lost(w) then
@@ -321,11 +410,26 @@ begin
         endif;
       endfor;
       if waiters_of(l) > 0 then
-        hand_over(l, target);
+        for w: way_t do
+          if !have_target & is_free(w) then
+            have_target := true;
+            target := w;
+          endif;
+        endfor;
+        if have_target then
+          hand_over(l, target);
+          left_section(p);
+          respond(p, GRANT);
+        else
+          respond(p, RECIRC);
+        endif;
       else
-        clear_entry(target);
+        if have_target then
+          clear_entry(target);
+        endif;
+        left_section(p);
+        respond(p, GRANT);
       endif;
-      respond(p, GRANT);
     endif;
   endif;
 end;
@@ -462,35 +566,15 @@ ruleset w: way_t do
   ==>
   begin
     way[w].parity_ok := false;
+    if way[w].valid then
+      held[w] := true;
+      held_lock[w] := way[w].tag;
+    endif;
     upsets_left := upsets_left - 1;
   end;
 end;
 
 -- Properties
-
-function granted(p: packet_t; l: lock_t): boolean;
-begin
-  if packet[p].phase = IDLE then
-    return false;
-  endif;
-  if packet[p].lock != l then
-    return false;
-  endif;
-  if packet[p].phase = OWNER then
-    return true;
-  endif;
-  if packet[p].phase = REL_SENT then
-    return packet[p].count = 0 | packet[p].rsp[0] != GRANT;
-  endif;
-  for i: 0..1 do
-    if i < packet[p].count then
-      if packet[p].rsp[i] = GRANT | packet[p].rsp[i] = DEFERRED then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
 
 function stalled_on(p: packet_t; l: lock_t): boolean;
 begin
@@ -504,6 +588,27 @@ begin
     return packet[p].phase = WAITING;
   endif;
   return packet[p].rsp[packet[p].count - 1] = STALL;
+end;
+
+-- Expiry of a lost way
+-- The pipeline releases every lock within 15,000 cycles of its grant, and a
+-- lost way expires 16,384 cycles after its parity error. So a lost way can
+-- expire only once the lock it held, if any, has no owner left.
+
+function lock_has_owner(l: lock_t): boolean;
+begin
+  return exists p: packet_t do granted(p, l) endexists;
+end;
+
+ruleset w: way_t do
+  rule "lost way expires"
+    EXPIRY & is_lost(w) &
+    (TIMED_GUARD ? !(exists p: packet_t do pending[w][p] endexists)
+                 : (!held[w] | !lock_has_owner(held_lock[w])))
+  ==>
+  begin
+    clear_entry(w);
+  end;
 end;
 
 invariant "one owner per lock"
