@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=expiry"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began. Each
 reviewer worked concrete cases through the plan and reported only faults that
 a failing case showed. The table keeps each finding, the fix that went into the
 specification, and the test or run that covers it. A second reading of the plan
-later added cases S1 to S5.
+later added cases S1 to S5, and the protocol models found M1 and M2.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,20 @@ later added cases S1 to S5.
      - serious
      - A malformed request is counted and processed by its port.
      - Bench run ``parity`` (malformed requests) and ``axi`` (counter).
+   * - M1
+     - A parity upset in a free way leaves a lost way that no release recovers,
+       so every new lock of that set gets RECIRC forever. Found by the lock
+       protocol model after the fix of S2.
+     - serious
+     - A lost way expires once no packet can still hold its lock (16,384
+       cycles), and a release that misses its lock hands it to its waiters.
+     - Bench run ``parity`` (expiry cases); lock protocol model.
+   * - M2
+     - Two upsets in one set: the second lost way is recovered by another
+       lock's release, the first expires, and a lock granted between the two
+       errors is then held with no entry, so it can be granted twice. Found by
+       the lock protocol model.
+     - serious
+     - Each parity error restarts the expiry time of every lost way of its set.
+     - Lock protocol model (configuration with the restart); assertions in the
+       bank.

@@ -139,16 +139,20 @@ is parked, the lowest lost way of the set is taken to have held the released
 lock and becomes free. Waiters are never dropped after a parity error: a packet
 parked on a lock whose entry was lost gets its DEFERRED when the owner's
 release arrives. A release with waiters in a set that has neither a lost nor a
-free way gets RECIRC and is retried. With a single parity error in a set the
-release always finds its lock or a lost way, so the hand-over to a free way and
-this RECIRC need a second fault.
+free way gets RECIRC and is retried. With a single parity error in a set, and every
+lock released within the limit below, the release always finds its lock or a
+lost way, so the hand-over to a free way and this RECIRC need a second fault or
+a lock held past the limit. Each RECIRC of such a release counts as a release
+error, and so does its final GRANT.
 
 A lost way expires and then counts as a free way. Let R be the edge at which
 the RECIRC of the operation that found its parity error is sampled. An
 operation that issues less than 15,000 cycles after R still finds the way lost,
 and one that issues 16,384 cycles or more after R finds it free. A parity error
-restarts this time for every lost way of its set, so that two errors in one set
-cannot free a way while a lock granted between them is still held. The pipeline
+restarts this time for every way of its set that is still lost at that moment,
+so that two errors in one set cannot free a way while a lock granted between
+them is still held. A way that has become free stays free until it is written
+again, apart from the wrap of its age described below. The pipeline
 must release every lock within 15,000 cycles of its grant, so by then the
 packet that held the lost way has left its locked section. The age is measured
 modulo 2^30 cycles, so a lost way that no operation has rewritten counts as

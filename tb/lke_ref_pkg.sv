@@ -23,6 +23,10 @@ package lke_ref_pkg;
   localparam int NUM_WAYS      = 4;
   localparam int WAIT_ENTRIES  = 32;
 
+  // Age of a lost way, from the edge that samples the RECIRC that found it to an operation's issue
+  localparam int LOST_KEPT_BELOW = 15000;
+  localparam int LOST_FREE_FROM  = 16384;
+
   // Ports in age order
   localparam int PORT_ACQ0 = 0;
   localparam int PORT_ACQ1 = 1;
@@ -52,7 +56,19 @@ package lke_ref_pkg;
     int         deferred_request_id;
     bit         inject_taken;
     bit         inconsistent;
+    bit         undecided;
   } result_t;
+
+  // One way of a set, kept while both outcomes of a way in its expiry window are tried
+  typedef struct packed {
+    bit         valid;
+    bit         waiter;
+    bit [19:0]  tag;
+    bit [7:0]   owner;
+    bit         point;
+    bit         bad;
+    int         lost_edge;
+  } way_t;
 
   function automatic string code_name(bit [1:0] code);
     case (code)
@@ -196,6 +212,7 @@ package lke_ref_pkg;
     bit [7:0]  entry_owner    [NUM_SETS][NUM_WAYS];
     bit        entry_point    [NUM_SETS][NUM_WAYS];
     bit        entry_bad      [NUM_SETS][NUM_WAYS];
+    int        entry_lost_edge [NUM_SETS][NUM_WAYS];
     waiter_t   waiters        [$];
     bit        inject_pending;
 
@@ -220,11 +237,51 @@ package lke_ref_pkg;
       entry_owner[set][way]  = '0;
       entry_point[set][way]  = 1'b0;
       entry_bad[set][way]    = 1'b0;
+      entry_lost_edge[set][way] = 0;
     endfunction
 
-    function void write_lost(int set, int way);
+    // A lost way is kept as valid 0, waiter 1, stamped with the edge that sampled its RECIRC
+    function void write_lost(int set, int way, int found_edge);
       write_free(set, way);
       entry_waiter[set][way] = 1'b1;
+      entry_lost_edge[set][way] = found_edge;
+    endfunction
+
+    function bit is_lost(int set, int way);
+      return !entry_valid[set][way] && entry_waiter[set][way];
+    endfunction
+
+    function way_t get_way(int set, int way);
+      way_t value;
+      value.valid = entry_valid[set][way];
+      value.waiter = entry_waiter[set][way];
+      value.tag = entry_tag[set][way];
+      value.owner = entry_owner[set][way];
+      value.point = entry_point[set][way];
+      value.bad = entry_bad[set][way];
+      value.lost_edge = entry_lost_edge[set][way];
+      return value;
+    endfunction
+
+    function void put_way(int set, int way, way_t value);
+      entry_valid[set][way] = value.valid;
+      entry_waiter[set][way] = value.waiter;
+      entry_tag[set][way] = value.tag;
+      entry_owner[set][way] = value.owner;
+      entry_point[set][way] = value.point;
+      entry_bad[set][way] = value.bad;
+      entry_lost_edge[set][way] = value.lost_edge;
+    endfunction
+
+    // Whether the way is lost for an operation that issues at the given edge:
+    // 1 lost, 0 free, -1 either
+    function int lost_at(int set, int way, int issue_edge);
+      int age;
+      if (!is_lost(set, way)) return 0;
+      age = issue_edge - entry_lost_edge[set][way];
+      if (age < LOST_KEPT_BELOW) return 1;
+      if (age >= LOST_FREE_FROM) return 0;
+      return -1;
     endfunction
 
     // Write a valid entry, taking a pending parity injection
@@ -272,9 +329,94 @@ package lke_ref_pkg;
       result.deferred_request_id = next_owner.request_id;
     endfunction
 
-    // Carry out one operation in decide order
+    // Carry out one operation in decide order. A lost way in its expiry window may count as lost or free,
+    // so both are tried and the one that gives the response code seen at the port is kept.
     function result_t execute(int op, bit lock_point, bit [7:0] context_id, bit [27:0] lock_hash,
-                              int request_id);
+                              int request_id, int issue_edge, int response_edge, bit [1:0] seen_code);
+      int set;
+      bit [NUM_WAYS-1:0] window;
+      way_t original [NUM_WAYS];
+      way_t kept [NUM_WAYS];
+      way_t expired [NUM_WAYS];
+      waiter_t waiters_original [$];
+      waiter_t waiters_kept [$];
+      bit inject_original;
+      bit inject_kept;
+      result_t result_kept;
+      result_t result_expired;
+      bit same;
+
+      set = int'(lock_hash[7:0]);
+      window = '0;
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        case (lost_at(set, w, issue_edge))
+          0:  if (is_lost(set, w)) write_free(set, w);
+          -1: window[w] = 1'b1;
+          default: ;
+        endcase
+      end
+      if (window == '0) return decide(op, lock_point, context_id, lock_hash, request_id, response_edge);
+
+      // Try the window's ways as still lost, then as expired
+      for (int w = 0; w < NUM_WAYS; w++) original[w] = get_way(set, w);
+      waiters_original = waiters;
+      inject_original = inject_pending;
+      result_kept = decide(op, lock_point, context_id, lock_hash, request_id, response_edge);
+      for (int w = 0; w < NUM_WAYS; w++) kept[w] = get_way(set, w);
+      waiters_kept = waiters;
+      inject_kept = inject_pending;
+
+      for (int w = 0; w < NUM_WAYS; w++) put_way(set, w, original[w]);
+      waiters = waiters_original;
+      inject_pending = inject_original;
+      for (int w = 0; w < NUM_WAYS; w++) if (window[w]) write_free(set, w);
+      result_expired = decide(op, lock_point, context_id, lock_hash, request_id, response_edge);
+      for (int w = 0; w < NUM_WAYS; w++) expired[w] = get_way(set, w);
+
+      // Both give the seen code: they must leave the same locks, or the ports cannot tell them apart
+      same = (result_kept == result_expired) && same_locks(kept, expired, original, window) &&
+             (inject_kept == inject_pending) && (waiters_kept.size() == waiters.size());
+      if (same) foreach (waiters[i]) if (waiters[i] != waiters_kept[i]) same = 1'b0;
+      if (result_kept.code == seen_code && result_expired.code == seen_code && !same) result_expired.undecided = 1'b1;
+      if (result_kept.code != seen_code || (result_expired.code == seen_code && !same)) return result_expired;
+
+      // Keep the window's ways lost where the answer allows it
+      for (int w = 0; w < NUM_WAYS; w++) put_way(set, w, kept[w]);
+      waiters = waiters_kept;
+      inject_pending = inject_kept;
+      return result_kept;
+    endfunction
+
+    // Compare two outcomes of a set by the locks its ways hold, in any way order. Ways of the window that
+    // stayed lost in the first outcome, with their age not restarted, count as free.
+    function bit same_locks(way_t first [NUM_WAYS], way_t second [NUM_WAYS], way_t original [NUM_WAYS],
+                            bit [NUM_WAYS-1:0] window);
+      bit used [NUM_WAYS];
+      for (int w = 0; w < NUM_WAYS; w++) used[w] = 1'b0;
+      for (int a = 0; a < NUM_WAYS; a++) begin
+        way_t left;
+        bit matched;
+        left = first[a];
+        if (window[a] && left == original[a]) left = '0;
+        if (!left.valid && !left.waiter) left = '0;
+        matched = 1'b0;
+        for (int b = 0; b < NUM_WAYS && !matched; b++) begin
+          way_t right;
+          right = second[b];
+          if (!right.valid && !right.waiter) right = '0;
+          if (!used[b] && right == left) begin
+            used[b] = 1'b1;
+            matched = 1'b1;
+          end
+        end
+        if (!matched) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Apply the lock-state table to one operation, with every lost way taken as lost
+    function result_t decide(int op, bit lock_point, bit [7:0] context_id, bit [27:0] lock_hash,
+                             int request_id, int response_edge);
       result_t result;
       int set;
       bit [19:0] tag;
@@ -283,27 +425,22 @@ package lke_ref_pkg;
       int free;
       bit parity_fail;
 
+      result = '0;
       result.code = CODE_GRANT;
-      result.release_error = 1'b0;
-      result.parity_error = 1'b0;
-      result.deferred = 1'b0;
-      result.deferred_lock_point = 1'b0;
-      result.deferred_context = '0;
       result.deferred_request_id = -1;
-      result.inject_taken = 1'b0;
-      result.inconsistent = 1'b0;
       set = int'(lock_hash[7:0]);
       tag = lock_hash[27:8];
 
-      // Check parity first
+      // Check parity first, and restart the age of every lost way of the set on an error
       parity_fail = 1'b0;
       for (int w = 0; w < NUM_WAYS; w++) begin
         if (entry_bad[set][w]) begin
           parity_fail = 1'b1;
-          write_lost(set, w);
+          write_lost(set, w, response_edge);
         end
       end
       if (parity_fail) begin
+        for (int w = 0; w < NUM_WAYS; w++) if (is_lost(set, w)) entry_lost_edge[set][w] = response_edge;
         result.code = CODE_RECIRC;
         result.parity_error = 1'b1;
         return result;
@@ -315,11 +452,12 @@ package lke_ref_pkg;
       free = -1;
       for (int w = NUM_WAYS - 1; w >= 0; w--) begin
         if (entry_valid[set][w] && entry_tag[set][w] == tag && entry_point[set][w] == lock_point) found = w;
-        if (!entry_valid[set][w] && entry_waiter[set][w]) lost = w;
+        if (is_lost(set, w)) lost = w;
         if (!entry_valid[set][w] && !entry_waiter[set][w]) free = w;
       end
 
       if (op == OP_RELEASE) begin
+        int index;
         result.code = CODE_GRANT;
         if (found >= 0) begin
           if (entry_owner[set][found] != context_id) begin
@@ -327,7 +465,6 @@ package lke_ref_pkg;
           end else if (!entry_waiter[set][found]) begin
             write_free(set, found);
           end else begin
-            int index;
             index = oldest_waiter(lock_point, lock_hash);
             if (index < 0) begin
               result.inconsistent = 1'b1;
@@ -336,17 +473,18 @@ package lke_ref_pkg;
               hand_over(set, found, index, tag, lock_point, lock_hash, result);
             end
           end
+          return result;
+        end
+
+        // Not found: the entry was lost, or the release is in error
+        result.release_error = 1'b1;
+        index = oldest_waiter(lock_point, lock_hash);
+        if (index >= 0) begin
+          if (lost >= 0) hand_over(set, lost, index, tag, lock_point, lock_hash, result);
+          else if (free >= 0) hand_over(set, free, index, tag, lock_point, lock_hash, result);
+          else result.code = CODE_RECIRC;
         end else if (lost >= 0) begin
-          int index;
-          result.release_error = 1'b1;
-          index = oldest_waiter(lock_point, lock_hash);
-          if (index < 0) begin
-            write_free(set, lost);
-          end else begin
-            hand_over(set, lost, index, tag, lock_point, lock_hash, result);
-          end
-        end else begin
-          result.release_error = 1'b1;
+          write_free(set, lost);
         end
         return result;
       end
@@ -372,7 +510,7 @@ package lke_ref_pkg;
       end else if (lost >= 0) begin
         result.code = CODE_RECIRC;
       end else if (free >= 0) begin
-        write_valid(set, free, tag, context_id, lock_point, 1'b0, result);
+        write_valid(set, free, tag, context_id, lock_point, count_waiters(lock_point, lock_hash) > 0, result);
         result.code = CODE_GRANT;
       end else begin
         result.code = CODE_RECIRC;
@@ -391,12 +529,13 @@ package lke_ref_pkg;
       return -1;
     endfunction
 
-    function int held_ways();
+    // Valid ways, and lost ways that an operation issuing at the given edge could still find lost
+    function int held_ways(int now_edge);
       int count;
       count = 0;
       for (int s = 0; s < NUM_SETS; s++) begin
         for (int w = 0; w < NUM_WAYS; w++) begin
-          if (entry_valid[s][w] || entry_waiter[s][w]) count++;
+          if (entry_valid[s][w] || lost_at(s, w, now_edge) != 0) count++;
         end
       end
       return count;

@@ -139,6 +139,7 @@ module lke_tb;
   int    seed = 1;
   int    errors = 0;
   int    cycle = 0;
+  int    cycle_limit = 40000;
   int    axi_cycle = 0;
   bit    finished = 1'b0;
   bit [63:0] random_state = 64'h9E3779B97F4A7C15;
@@ -181,7 +182,9 @@ module lke_tb;
   int        req_final      [MAX_REQUESTS];
   bit [1:0]  req_code       [MAX_REQUESTS];
   int        req_status     [MAX_REQUESTS];
+  bit        req_probe      [MAX_REQUESTS];
   int        request_count = 0;
+  int        reserved_edges [4][$];
 
   int send_queue  [4][$];
   int driving     [4];
@@ -283,6 +286,7 @@ module lke_tb;
     req_final[id] = -1;
     req_code[id] = 2'b00;
     req_status[id] = ST_QUEUED;
+    req_probe[id] = 1'b0;
     send_queue[port].push_back(id);
     return id;
   endfunction
@@ -305,12 +309,21 @@ module lke_tb;
   // ------------------------------------------------------------------
   // Drive phase
 
+  // Whether a port is kept free for a probe that must issue on a planned edge
+  function automatic bit port_reserved(int p);
+    foreach (reserved_edges[p][i]) begin
+      if (cycle >= reserved_edges[p][i] - 20 && cycle <= reserved_edges[p][i] - 2) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic drive_phase();
     traffic_step();
     for (int p = 0; p < 4; p++) begin
       if (driving[p] < 0 && !chance(idle_permille[p])) begin
         for (int i = 0; i < send_queue[p].size(); i++) begin
-          if (driving[p] < 0 && req_not_before[send_queue[p][i]] <= cycle) begin
+          if (driving[p] < 0 && req_not_before[send_queue[p][i]] <= cycle &&
+              (req_probe[send_queue[p][i]] || !port_reserved(p))) begin
             driving[p] = send_queue[p][i];
             send_queue[p].delete(i);
           end
@@ -451,8 +464,10 @@ module lke_tb;
 
     // Compare with the reference model
     result = banks[req_hash[id][2:0]].execute(req_op[id], req_point[id], req_payload[id][39:32],
-                                              req_hash[id][30:3], id);
+                                              req_hash[id][30:3], id, issue_edge, label, code);
     if (result.inconsistent) fail($sformatf("reference model lost the waiters of request %0d", id));
+    if (result.undecided)
+      fail($sformatf("request %0d issued in the expiry window of a lost way with outcomes that look alike", id));
     if (code != result.code || context_id != req_payload[id][39:32])
       fail($sformatf("%s request %0d (op %0d key %h ctx %h bank %0d set %0d): got %s ctx %h, expected %s",
                      port_name(p), id, req_op[id], req_payload[id][31:0], req_payload[id][39:32],
@@ -1316,7 +1331,7 @@ module lke_tb;
   function automatic int held_total();
     int count;
     count = 0;
-    for (int b = 0; b < NUM_BANKS; b++) count += banks[b].held_ways() + banks[b].waiters.size();
+    for (int b = 0; b < NUM_BANKS; b++) count += banks[b].held_ways(cycle) + banks[b].waiters.size();
     return count;
   endfunction
 
@@ -1369,6 +1384,353 @@ module lke_tb;
     next_context[point] = (next_context[point] % 255) + 1;
     return 8'(next_context[point]);
   endfunction
+
+  // ------------------------------------------------------------------
+  // Directed steps
+
+  int next_tag = 1;
+
+  function automatic int fresh_tag();
+    if (next_tag == 1) next_tag = random_range(2, 500000);
+    next_tag++;
+    return next_tag;
+  endfunction
+
+  // A set of the bank with every way free in the model
+  function automatic int empty_set(int bank);
+    for (int tries = 0; tries < 1000; tries++) begin
+      int set;
+      bit empty;
+      set = random_range(0, 255);
+      empty = 1'b1;
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        if (banks[bank].entry_valid[set][w] || banks[bank].entry_waiter[set][w]) empty = 1'b0;
+      end
+      if (empty) return set;
+    end
+    fail($sformatf("bank %0d has no empty set", bank));
+    return 0;
+  endfunction
+
+  task automatic wait_until(int edge_label);
+    while (cycle < edge_label) next_cycle();
+  endtask
+
+  // Keep other requests off a port before a planned issue edge, so that a probe issues on that edge
+  function automatic void reserve_edge(int port, int issue_edge);
+    reserved_edges[port].push_back(issue_edge);
+  endfunction
+
+  // Send a request so that it issues at a given edge, and check that it did
+  task automatic probe_at(input int port, input bit [2:0] opcode, input bit [7:0] context_id, input bit [31:0] key,
+                          input int issue_edge, input bit [1:0] code, input string what, output int id);
+    wait_until(issue_edge - 2);
+    if (cycle != issue_edge - 2) fail($sformatf("%s: sent at cycle %0d, too late to issue at edge %0d", what, cycle,
+                                                issue_edge));
+    id = send(port, opcode, context_id, key);
+    req_probe[id] = 1'b1;
+    expect_code(id, code, what);
+    if (req_issue[id] != issue_edge)
+      fail($sformatf("%s: issued at edge %0d, planned for edge %0d", what, req_issue[id], issue_edge));
+  endtask
+
+  task automatic wait_deferred(int id, string what);
+    int start;
+    start = cycle;
+    while (req_status[id] != ST_DEFERRED && cycle - start < 200) next_cycle();
+    if (req_status[id] != ST_DEFERRED) fail($sformatf("%s: request %0d got no DEFERRED", what, id));
+  endtask
+
+  task automatic expect_stalled(int id, string what);
+    if (req_status[id] != ST_STALL) fail($sformatf("%s: request %0d is not parked any more", what, id));
+  endtask
+
+  // Release locks by their owners and check each GRANT
+  task automatic give_back(int port, bit [7:0] owners [$], bit [31:0] keys [$], string what);
+    int ids [$];
+    foreach (keys[i]) ids.push_back(send(port, OPCODE_RELEASE, owners[i], keys[i]));
+    foreach (ids[i]) expect_code(ids[i], CODE_GRANT, what);
+  endtask
+
+  // Take every free way of a set with new locks, check that one more gets RECIRC, then give them back
+  task automatic expect_free_ways(int bank, int set, int count, string what);
+    bit [31:0] keys [$];
+    bit [7:0] owners [$];
+    bit [7:0] owner;
+    owner = fresh_context(0);
+    for (int n = 0; n <= count; n++) begin
+      bit [31:0] key;
+      key = lock_key(bank, set, fresh_tag());
+      expect_code(send(PORT_ACQ0, OPCODE_TRY, owner, key), n < count ? CODE_GRANT : CODE_RECIRC,
+                  $sformatf("%s: new lock %0d in a set with %0d free ways", what, n + 1, count));
+      if (n < count) begin
+        keys.push_back(key);
+        owners.push_back(owner);
+      end
+    end
+    give_back(PORT_REL0, owners, keys, {what, ": release of a lock that filled the set"});
+  endtask
+
+  // Injection is armed by one case at a time, and the AXI4-Lite master serves one access at a time
+  bit injection_busy = 1'b0;
+
+  task automatic take_injection(int bank);
+    while (injection_busy) next_cycle();
+    injection_busy = 1'b1;
+    arm_injection(bank);
+  endtask
+
+  task automatic give_injection();
+    injection_busy = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed cases of the protocol models' counterexample traces
+
+  // age_order_release_wait: release head behind an older acquire head of the same key
+  task automatic trace_age_order_release_wait();
+    bit [31:0] key;
+    bit [7:0] context_q;
+    int first;
+    int acquire;
+    int second;
+    int zero;
+    key = random32();
+    context_q = fresh_context(0);
+    wait_idle();
+    first = send(PORT_REL0, OPCODE_RELEASE, fresh_context(0), key);
+    acquire = send(PORT_ACQ0, OPCODE_ACQUIRE, context_q, key, 1);
+    second = send(PORT_REL0, OPCODE_RELEASE, fresh_context(0), key, 1);
+    wait_idle();
+    zero = req_accept[first];
+    if (req_accept[acquire] != zero + 1 || req_accept[second] != zero + 1)
+      fail("age order trace: requests not accepted on the planned edges");
+    if (req_issue[acquire] != zero + 9)
+      fail($sformatf("age order trace: acquire issued at %0d, expected 9", req_issue[acquire] - zero));
+    if (req_issue[second] != zero + 17)
+      fail($sformatf("age order trace: second release issued at %0d, expected 17", req_issue[second] - zero));
+    if (req_issue[second] - req_head[second] > 16)
+      fail($sformatf("age order trace: release head waited %0d cycles", req_issue[second] - req_head[second]));
+    expect_code(first, CODE_GRANT, "age order trace: release of a free lock");
+    expect_code(acquire, CODE_GRANT, "age order trace: acquire");
+    expect_code(second, CODE_GRANT, "age order trace: release of a lock held by another context");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, context_q, key), CODE_GRANT, "age order trace: owner release");
+    wait_idle();
+    $display("cycle %0d: trace age_order_release_wait done", cycle);
+  endtask
+
+  // r3_deferred_wait: deferred grant behind an acquire stream on its own acquire port
+  task automatic trace_r3_deferred_wait();
+    int bank;
+    bit [31:0] key;
+    bit [7:0] owner;
+    bit [7:0] waiter_context;
+    bit [7:0] stream_context;
+    int first;
+    int waiter;
+    int release_id;
+    int zero;
+    bit [31:0] stream_keys [$];
+    bit [7:0] stream_owners [$];
+    bank = random_range(0, 7);
+    key = lock_key(bank, random_range(0, 255), fresh_tag());
+    owner = fresh_context(0);
+    waiter_context = fresh_context(0);
+    stream_context = fresh_context(0);
+    wait_idle();
+    first = send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key);
+    wait_answer(first);
+    zero = req_accept[first];
+    if (req_code[first] != CODE_GRANT || req_response[first] != zero + 9) fail("r3 trace: first acquire");
+    waiter = send(PORT_ACQ0, OPCODE_ACQUIRE, waiter_context, key);
+    wait_answer(waiter);
+    if (req_code[waiter] != CODE_STALL || req_response[waiter] != zero + 19)
+      fail($sformatf("r3 trace: waiter answered %s at %0d, expected STALL at 19", code_name(req_code[waiter]),
+                     req_response[waiter] - zero));
+
+    // Release, with a new lock of another bank on acq0 in every cycle that it is ready
+    release_id = send(PORT_REL0, OPCODE_RELEASE, owner, key);
+    for (int n = 0; n <= 40; n++) begin
+      stream_keys.push_back(lock_key((bank + 1 + n % 7) % 8, random_range(0, 255), fresh_tag()));
+      stream_owners.push_back(stream_context);
+      void'(send(PORT_ACQ0, OPCODE_ACQUIRE, stream_context, stream_keys[n]));
+    end
+    wait_idle();
+    if (req_accept[release_id] != zero + 20 || req_response[release_id] != zero + 29)
+      fail($sformatf("r3 trace: release accepted at %0d and answered at %0d, expected 20 and 29",
+                     req_accept[release_id] - zero, req_response[release_id] - zero));
+    if (req_status[waiter] != ST_DEFERRED || req_final[waiter] < zero + 29 || req_final[waiter] > zero + 37)
+      fail($sformatf("r3 trace: DEFERRED at %0d, expected within 29 to 37", req_final[waiter] - zero));
+    for (int id = release_id + 1; id < release_id + 42; id++) expect_code(id, CODE_GRANT, "r3 trace: stream acquire");
+    give_back(PORT_REL0, stream_owners, stream_keys, "r3 trace: stream release");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, waiter_context, key), CODE_GRANT, "r3 trace: waiter release");
+    wait_idle();
+    $display("cycle %0d: trace r3_deferred_wait done", cycle);
+  endtask
+
+  // r1_back_to_back: two acquires of different locks of one set, one cycle apart
+  task automatic trace_r1_back_to_back();
+    int bank;
+    int set;
+    bit [31:0] key_x;
+    bit [31:0] key_y;
+    bit [7:0] context_p;
+    bit [7:0] context_q;
+    int first;
+    int second;
+    int third;
+    bank = random_range(0, 7);
+    set = empty_set(bank);
+    key_x = lock_key(bank, set, fresh_tag());
+    key_y = lock_key(bank, set, fresh_tag());
+    context_p = fresh_context(0);
+    context_q = fresh_context(1);
+    wait_idle();
+    first = send(PORT_ACQ0, OPCODE_ACQUIRE, context_p, key_x);
+    second = send(PORT_ACQ1, OPCODE_ACQUIRE, context_q, key_y, 1);
+    third = send(PORT_ACQ0, OPCODE_ACQUIRE, fresh_context(0), key_x, 8);
+    wait_idle();
+    if (req_issue[second] != req_issue[first] + 1 || req_issue[third] != req_issue[first] + 8)
+      fail($sformatf("r1 trace: issued at 0, %0d and %0d, expected 0, 1 and 8", req_issue[second] - req_issue[first],
+                     req_issue[third] - req_issue[first]));
+    expect_code(first, CODE_GRANT, "r1 trace: first acquire");
+    expect_code(second, CODE_GRANT, "r1 trace: second acquire");
+    expect_code(third, CODE_STALL, "r1 trace: acquire of the first lock");
+
+    // Both entries stand in their own ways, the first with its waiter bit
+    expect_code(send(PORT_ACQ1, OPCODE_TRY, fresh_context(1), key_y), CODE_RECIRC, "r1 trace: second lock held");
+    expect_free_ways(bank, set, 2, "r1 trace");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, context_p, key_x), CODE_GRANT, "r1 trace: first owner release");
+    wait_deferred(third, "r1 trace: waiter of the first lock");
+    expect_code(send(PORT_REL1, OPCODE_RELEASE, context_q, key_y), CODE_GRANT, "r1 trace: second owner release");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, req_payload[third][39:32], key_x), CODE_GRANT,
+                "r1 trace: waiter release");
+    wait_idle();
+    $display("cycle %0d: trace r1_back_to_back done", cycle);
+  endtask
+
+  // r1_read_edge_forward: the second acquire reads the set on the edge that takes the first write
+  task automatic trace_r1_read_edge_forward();
+    int bank;
+    int set;
+    bit [31:0] key_x;
+    bit [31:0] key_y;
+    bit [7:0] context_p;
+    bit [7:0] context_q;
+    int first;
+    int second;
+    bank = random_range(0, 7);
+    set = empty_set(bank);
+    key_x = lock_key(bank, set, fresh_tag());
+    key_y = lock_key(bank, set, fresh_tag());
+    context_p = fresh_context(0);
+    context_q = fresh_context(0);
+    wait_idle();
+    first = send(PORT_ACQ0, OPCODE_ACQUIRE, context_p, key_x);
+    second = send(PORT_ACQ0, OPCODE_ACQUIRE, context_q, key_y, 3);
+    wait_idle();
+    if (req_issue[second] != req_issue[first] + 3)
+      fail($sformatf("read edge trace: issued %0d cycles apart, expected 3", req_issue[second] - req_issue[first]));
+    expect_code(first, CODE_GRANT, "read edge trace: first acquire");
+    expect_code(second, CODE_GRANT, "read edge trace: second acquire");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_x), CODE_RECIRC, "read edge trace: first lock held");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_y), CODE_RECIRC, "read edge trace: second lock held");
+    expect_free_ways(bank, set, 2, "read edge trace");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, context_p, key_x), CODE_GRANT, "read edge trace: release");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, context_q, key_y), CODE_GRANT, "read edge trace: release");
+    wait_idle();
+    $display("cycle %0d: trace r1_read_edge_forward done", cycle);
+  endtask
+
+  // r1_parity_back_to_back: operations right behind a write with an injected parity error
+  task automatic trace_r1_parity_back_to_back();
+    int bank;
+    int set;
+    bit [31:0] key_x;
+    bit [31:0] key_y;
+    bit [31:0] key_z;
+    bit [7:0] context_p;
+    bit [7:0] context_q;
+    bit [31:0] parity_before;
+    bit [31:0] release_before;
+    int first;
+    int second;
+    int third;
+    bank = random_range(0, 7);
+    set = empty_set(bank);
+    key_x = lock_key(bank, set, fresh_tag());
+    key_y = lock_key(bank, set, fresh_tag());
+    key_z = lock_key(bank, set, fresh_tag());
+    context_p = fresh_context(0);
+    context_q = fresh_context(1);
+    wait_idle();
+    if (banks[bank].waiters.size() != 0) fail("parity back-to-back trace: wait list not empty");
+    axi_read(REG_PARITY_ERROR_COUNT, parity_before);
+    axi_read(REG_RELEASE_ERROR_COUNT, release_before);
+    arm_injection(bank);
+    first = send(PORT_ACQ0, OPCODE_ACQUIRE, context_p, key_x);
+    second = send(PORT_ACQ1, OPCODE_ACQUIRE, context_q, key_y, 1);
+    third = send(PORT_ACQ0, OPCODE_ACQUIRE, fresh_context(0), key_z, 2);
+    wait_idle();
+    if (req_issue[second] != req_issue[first] + 1 || req_issue[third] != req_issue[first] + 2)
+      fail("parity back-to-back trace: acquires not issued in consecutive cycles");
+    expect_code(first, CODE_GRANT, "parity back-to-back trace: allocation with injection");
+    expect_code(second, CODE_RECIRC, "parity back-to-back trace: acquire right behind the corrupted write");
+    expect_code(third, CODE_RECIRC, "parity back-to-back trace: acquire two behind the corrupted write");
+    expect_register(REG_PARITY_INJECT, bank << 4, "parity back-to-back trace: PARITY_INJECT");
+    expect_register(REG_PARITY_ERROR_COUNT, parity_before + 1, "parity back-to-back trace: PARITY_ERROR_COUNT");
+
+    // The owner's release frees the lost way, and the second lock then gets it
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, context_p, key_x), CODE_GRANT, "parity back-to-back trace: release");
+    expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, context_q, key_y), CODE_GRANT, "parity back-to-back trace: reacquire");
+    wait_idle();
+    expect_register(REG_RELEASE_ERROR_COUNT, release_before + 1, "parity back-to-back trace: RELEASE_ERROR_COUNT");
+    expect_register(REG_PARITY_ERROR_COUNT, parity_before + 1, "parity back-to-back trace: PARITY_ERROR_COUNT");
+    expect_code(send(PORT_ACQ1, OPCODE_TRY, fresh_context(1), key_y), CODE_RECIRC,
+                "parity back-to-back trace: second lock held");
+    expect_free_ways(bank, set, 3, "parity back-to-back trace");
+    expect_code(send(PORT_REL1, OPCODE_RELEASE, context_q, key_y), CODE_GRANT, "parity back-to-back trace: release");
+    wait_idle();
+    $display("cycle %0d: trace r1_parity_back_to_back done", cycle);
+  endtask
+
+  // parity_lost_way_owner: parity error in a held lock with a waiter, then the owner's release
+  task automatic trace_parity_lost_way_owner();
+    bit [31:0] key;
+    bit [7:0] context_p;
+    bit [7:0] context_q;
+    bit [7:0] context_r;
+    bit [31:0] parity_before;
+    bit [31:0] release_before;
+    int waiter_r;
+    int waiter_q;
+    key = random32();
+    context_p = fresh_context(0);
+    context_q = fresh_context(0);
+    context_r = fresh_context(0);
+    wait_idle();
+    axi_read(REG_PARITY_ERROR_COUNT, parity_before);
+    axi_read(REG_RELEASE_ERROR_COUNT, release_before);
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, context_p, key), CODE_GRANT, "lost owner trace: owner");
+    arm_injection(int'(key_hash(key)) % 8);
+    waiter_r = send(PORT_ACQ0, OPCODE_ACQUIRE, context_r, key);
+    expect_code(waiter_r, CODE_STALL, "lost owner trace: park with injection");
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, context_q, key), CODE_RECIRC, "lost owner trace: finds the error");
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, context_q, key), CODE_RECIRC, "lost owner trace: lost way");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, context_p, key), CODE_GRANT, "lost owner trace: owner release");
+    wait_deferred(waiter_r, "lost owner trace: waiter behind the lost entry");
+    waiter_q = send(PORT_ACQ0, OPCODE_ACQUIRE, context_q, key);
+    expect_code(waiter_q, CODE_STALL, "lost owner trace: park behind the new owner");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, context_r, key), CODE_GRANT, "lost owner trace: new owner release");
+    wait_deferred(waiter_q, "lost owner trace: second waiter");
+    wait_idle();
+    expect_register(REG_PARITY_ERROR_COUNT, parity_before + 1, "lost owner trace: PARITY_ERROR_COUNT");
+    expect_register(REG_RELEASE_ERROR_COUNT, release_before + 1, "lost owner trace: RELEASE_ERROR_COUNT");
+    expect_register(REG_STATUS, 32'h3, "lost owner trace: STATUS");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, context_q, key), CODE_GRANT, "lost owner trace: last release");
+    wait_idle();
+    $display("cycle %0d: trace parity_lost_way_owner done", cycle);
+  endtask
 
   // ------------------------------------------------------------------
   // Run: latency
@@ -1647,6 +2009,8 @@ module lke_tb;
 
   task automatic run_r1();
     int ops [3] = '{OP_ACQUIRE, OP_TRY, OP_RELEASE};
+    trace_r1_back_to_back();
+    trace_r1_read_edge_forward();
     r1_wait_list_sweep();
     for (int gap = 1; gap <= 3; gap++) begin
       for (int i = 0; i < 3; i++) begin
@@ -1777,6 +2141,7 @@ module lke_tb;
   endtask
 
   task automatic run_r2();
+    trace_age_order_release_wait();
     for (int target = 0; target < 7; target++) begin
       for (int point = 0; point < 2; point++) begin
         for (int direction = 0; direction < 2; direction++) begin
@@ -1861,6 +2226,7 @@ module lke_tb;
     bit [31:0] hot [2][16];
     bit [7:0]  hot_owner [2][16];
     int        hot_waiters [2][16][$];
+    trace_r3_deferred_wait();
     init_traffic_keys();
 
     // Hot locks with three waiters each
@@ -1944,6 +2310,12 @@ module lke_tb;
     int id;
     int w1;
     int w2;
+    longint parity_base;
+
+    trace_parity_lost_way_owner();
+    trace_r1_parity_back_to_back();
+    check_counters("parity traces");
+    parity_base = counts.parity_error;
 
     for (int round = 0; round < NUM_BANKS; round++) begin
     // Held entry with waiters, injected on the hand-over
@@ -1972,7 +2344,7 @@ module lke_tb;
     expect_code(send(2, OPCODE_RELEASE, c2, key_x), CODE_RECIRC, "release that reads the failing way");
     wait_idle(6);
     expect_register(REG_PARITY_ERROR_COUNT, 32'(counts.parity_error), "PARITY_ERROR_COUNT");
-    if (counts.parity_error != 2 * round + 1) fail("parity error not found by the next operation");
+    if (counts.parity_error != parity_base + 2 * round + 1) fail("parity error not found by the next operation");
     expect_register(REG_STATUS, 32'h3, "STATUS with the parity error");
 
     // While lost: acquires in the set recirculate
@@ -1984,6 +2356,7 @@ module lke_tb;
     expect_code(send(2, OPCODE_RELEASE, c2, key_x), CODE_GRANT, "release that recovers the lost way");
     wait_idle();
     if (req_status[w2] != ST_DEFERRED) fail("second waiter not granted by the recovery");
+    expect_code(send(0, OPCODE_ACQUIRE, c4, key_y), CODE_GRANT, "acquire once the waiter took the lost way");
     expect_code(send(0, OPCODE_TRY, c4, key_x), CODE_RECIRC, "try of the recovered lock held by the waiter");
     expect_code(send(2, OPCODE_RELEASE, c3, key_x), CODE_GRANT, "release by the last waiter");
     expect_code(send(0, OPCODE_ACQUIRE, c4, key_y), CODE_GRANT, "acquire after recovery");
@@ -2314,6 +2687,413 @@ module lke_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: expiry, lost ways that no release recovers
+
+  // Corrupt the entry that the request writes, let an acquire of another lock find it, and return the edge that
+  // sampled that RECIRC. The edges on both sides of the expiry window are kept free on the probe port.
+  task automatic lose_entry(input int bank, input int probe_port, input int port, input bit [2:0] opcode,
+                            input bit [7:0] context_id,
+                            input bit [31:0] key, input bit [1:0] code, input bit [31:0] finder_key, input string what,
+                            output int id, output int found_edge);
+    int finder;
+    take_injection(bank);
+    id = send(port, opcode, context_id, key);
+    expect_code(id, code, {what, ": write with injection"});
+    finder = send(PORT_ACQ1, OPCODE_ACQUIRE, fresh_context(1), finder_key);
+    expect_code(finder, CODE_RECIRC, {what, ": acquire that finds the parity error"});
+    give_injection();
+    found_edge = req_response[finder];
+    reserve_edge(probe_port, found_edge + LOST_KEPT_BELOW - 1);
+    reserve_edge(probe_port, found_edge + LOST_FREE_FROM);
+  endtask
+
+  // Held entry lost, its owner never releases
+  task automatic expiry_owner_gone(int bank);
+    int set;
+    bit [31:0] key_kept;
+    bit [31:0] key_lost;
+    bit [31:0] key_y;
+    bit [31:0] key_z;
+    bit [31:0] key_w;
+    bit [7:0] owner_kept;
+    bit [7:0] other;
+    bit [7:0] other_lost;
+    int id;
+    int found_edge;
+    set = empty_set(bank);
+    key_kept = lock_key(bank, set, fresh_tag());
+    key_lost = lock_key(bank, set, fresh_tag());
+    key_y = lock_key(bank, set, fresh_tag());
+    key_z = lock_key(bank, set, fresh_tag());
+    key_w = lock_key(bank, set, fresh_tag());
+    owner_kept = fresh_context(0);
+    other = fresh_context(0);
+    other_lost = fresh_context(1);
+
+    // Two held locks, the second one corrupted and found
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner_kept, key_kept), CODE_GRANT, "owner gone: first lock");
+    lose_entry(bank, PORT_ACQ0, PORT_ACQ1, OPCODE_ACQUIRE, fresh_context(1), key_lost, CODE_GRANT, key_y,
+               "owner gone", id, found_edge);
+
+    // The lock beside the lost way is released without error, and the set still takes no new lock
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner_kept, key_kept), CODE_GRANT, "owner gone: release beside it");
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, other, key_y), CODE_RECIRC, "owner gone: acquire while lost");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, other, key_y), CODE_RECIRC, "owner gone: try while lost");
+    expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, other_lost, key_lost), CODE_RECIRC, "owner gone: lost lock");
+    probe_at(PORT_ACQ0, OPCODE_ACQUIRE, other, key_y, found_edge + LOST_KEPT_BELOW - 1, CODE_RECIRC,
+             "owner gone: acquire on the last edge the way is lost", id);
+    $display("cycle %0d: owner gone, way still lost %0d cycles after the parity error", cycle,
+             req_issue[id] - found_edge);
+
+    // Inside the window either answer may come, and a grant is given back at once
+    for (int k = 1; k <= 2; k++) begin
+      wait_until(found_edge + LOST_KEPT_BELOW + k * 450);
+      id = send(PORT_ACQ0, OPCODE_TRY, other, key_z);
+      wait_answer(id);
+      $display("cycle %0d: owner gone, %s %0d cycles after the parity error", cycle, code_name(req_code[id]),
+               req_issue[id] - found_edge);
+      if (req_code[id] == CODE_GRANT)
+        expect_code(send(PORT_REL0, OPCODE_RELEASE, other, key_z), CODE_GRANT, "owner gone: release in the window");
+    end
+
+    // From the first edge after expiry the set takes four locks again, the lost one among them
+    probe_at(PORT_ACQ0, OPCODE_ACQUIRE, other, key_y, found_edge + LOST_FREE_FROM, CODE_GRANT,
+             "owner gone: acquire on the first edge after expiry", id);
+    expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, other_lost, key_lost), CODE_GRANT, "owner gone: lost lock again");
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, other, key_z), CODE_GRANT, "owner gone: third lock");
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, other, key_w), CODE_GRANT, "owner gone: fourth lock");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, other, lock_key(bank, set, fresh_tag())), CODE_RECIRC,
+                "owner gone: fifth lock");
+    give_back(PORT_REL0, '{other, other, other}, '{key_y, key_z, key_w}, "owner gone: release");
+    expect_code(send(PORT_REL1, OPCODE_RELEASE, other_lost, key_lost), CODE_GRANT, "owner gone: release");
+    expect_free_ways(bank, set, 4, "owner gone");
+    $display("cycle %0d: owner gone case done", cycle);
+  endtask
+
+  // Waiters parked on a lost lock, whose owner releases only after the way expired
+  task automatic expiry_late_owner(int bank);
+    int set;
+    bit [31:0] key_x;
+    bit [31:0] key_y;
+    bit [7:0] owner;
+    bit [7:0] waiter_context [4];
+    int waiter [4];
+    int id;
+    int found_edge;
+    set = empty_set(bank);
+    key_x = lock_key(bank, set, fresh_tag());
+    key_y = lock_key(bank, set, fresh_tag());
+    owner = fresh_context(0);
+    for (int n = 0; n < 4; n++) waiter_context[n] = fresh_context(0);
+
+    // Owner, three waiters, and a fourth whose park is corrupted
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key_x), CODE_GRANT, "late owner: owner");
+    for (int n = 0; n < 3; n++) begin
+      waiter[n] = send(PORT_ACQ0, OPCODE_ACQUIRE, waiter_context[n], key_x);
+      expect_code(waiter[n], CODE_STALL, "late owner: park");
+    end
+    lose_entry(bank, PORT_ACQ0, PORT_ACQ0, OPCODE_ACQUIRE, waiter_context[3], key_x, CODE_STALL, key_y,
+               "late owner", waiter[3], found_edge);
+    probe_at(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_x, found_edge + LOST_KEPT_BELOW - 1, CODE_RECIRC,
+             "late owner: try of the lost lock on the last edge the way is lost", id);
+
+    // The release after expiry hands the lock to the oldest waiter in the free way
+    wait_until(found_edge + LOST_FREE_FROM);
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_GRANT, "late owner: owner release");
+    wait_deferred(waiter[0], "late owner: oldest waiter");
+    for (int n = 1; n < 4; n++) expect_stalled(waiter[n], "late owner: younger waiter");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_x), CODE_RECIRC, "late owner: lock held");
+
+    // The hand-over goes on in parking order
+    for (int n = 0; n < 4; n++) begin
+      expect_code(send(PORT_REL0, OPCODE_RELEASE, waiter_context[n], key_x), CODE_GRANT, "late owner: waiter release");
+      if (n < 3) begin
+        wait_deferred(waiter[n + 1], "late owner: next waiter");
+        for (int m = n + 2; m < 4; m++) expect_stalled(waiter[m], "late owner: younger waiter");
+      end
+    end
+    expect_free_ways(bank, set, 4, "late owner");
+    $display("cycle %0d: late owner case done", cycle);
+  endtask
+
+  // After expiry a new owner of a lock with parked waiters takes the waiter bit, once by ACQUIRE and once by TRY
+  task automatic expiry_new_owner(int bank);
+    int set [2];
+    bit [31:0] key_x [2];
+    bit [7:0] owner [2];
+    bit [7:0] newcomer [2];
+    bit [7:0] waiter_context [2][3];
+    int waiter [2][3];
+    int id;
+    int found_edge [2];
+    for (int k = 0; k < 2; k++) begin
+      set[k] = empty_set(bank);
+      key_x[k] = lock_key(bank, set[k], fresh_tag());
+      owner[k] = fresh_context(0);
+      newcomer[k] = fresh_context(0);
+      for (int n = 0; n < 3; n++) waiter_context[k][n] = fresh_context(0);
+      expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner[k], key_x[k]), CODE_GRANT, "new owner: first owner");
+      for (int n = 0; n < 2; n++) begin
+        waiter[k][n] = send(PORT_ACQ0, OPCODE_ACQUIRE, waiter_context[k][n], key_x[k]);
+        expect_code(waiter[k][n], CODE_STALL, "new owner: park");
+      end
+      lose_entry(bank, PORT_ACQ0, PORT_ACQ0, OPCODE_ACQUIRE, waiter_context[k][2], key_x[k], CODE_STALL,
+                 lock_key(bank, set[k], fresh_tag()), "new owner", waiter[k][2], found_edge[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      probe_at(PORT_ACQ0, k == 0 ? OPCODE_ACQUIRE : OPCODE_TRY, newcomer[k], key_x[k],
+               found_edge[k] + LOST_KEPT_BELOW - 1, CODE_RECIRC, "new owner: lock behind a lost way", id);
+    end
+
+    // The first request after expiry allocates the lock with its waiter bit
+    for (int k = 0; k < 2; k++) begin
+      probe_at(PORT_ACQ0, k == 0 ? OPCODE_ACQUIRE : OPCODE_TRY, newcomer[k], key_x[k], found_edge[k] + LOST_FREE_FROM,
+               CODE_GRANT, "new owner: allocation of a lock with parked waiters", id);
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int n = 0; n < 3; n++) expect_stalled(waiter[k][n], "new owner: waiter");
+      expect_code(send(PORT_REL0, OPCODE_RELEASE, newcomer[k], key_x[k]), CODE_GRANT, "new owner: release");
+      for (int n = 0; n < 3; n++) begin
+        wait_deferred(waiter[k][n], "new owner: waiter served after the new owner");
+        for (int m = n + 1; m < 3; m++) expect_stalled(waiter[k][m], "new owner: younger waiter");
+        expect_code(send(PORT_REL0, OPCODE_RELEASE, waiter_context[k][n], key_x[k]), CODE_GRANT,
+                    "new owner: waiter release");
+      end
+
+      // The first owner's release now finds nothing
+      expect_code(send(PORT_REL0, OPCODE_RELEASE, owner[k], key_x[k]), CODE_GRANT, "new owner: first owner release");
+      expect_free_ways(bank, set[k], 4, "new owner");
+    end
+    $display("cycle %0d: new owner case done", cycle);
+  endtask
+
+  // A release with waiters in a set that has neither a lost nor a free way
+  task automatic expiry_full_set(int bank);
+    int set;
+    bit [31:0] key_x;
+    bit [31:0] filler_key [4];
+    bit [7:0] filler_owner [4];
+    bit [7:0] owner;
+    bit [7:0] waiter_context;
+    int waiter;
+    int id;
+    int found_edge;
+    set = empty_set(bank);
+    key_x = lock_key(bank, set, fresh_tag());
+    owner = fresh_context(0);
+    waiter_context = fresh_context(0);
+    for (int n = 0; n < 4; n++) begin
+      filler_key[n] = lock_key(bank, set, fresh_tag());
+      filler_owner[n] = fresh_context(n == 1);
+    end
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key_x), CODE_GRANT, "full set: owner");
+    lose_entry(bank, PORT_ACQ0, PORT_ACQ0, OPCODE_ACQUIRE, waiter_context, key_x, CODE_STALL, filler_key[1],
+               "full set", waiter, found_edge);
+    probe_at(PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[0], filler_key[0], found_edge + LOST_KEPT_BELOW - 1, CODE_RECIRC,
+             "full set: acquire on the last edge the way is lost", id);
+
+    // Four new locks take every way after expiry
+    probe_at(PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[0], filler_key[0], found_edge + LOST_FREE_FROM, CODE_GRANT,
+             "full set: acquire on the first edge after expiry", id);
+    for (int n = 1; n < 4; n++)
+      expect_code(send(n == 1 ? PORT_ACQ1 : PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[n], filler_key[n]), CODE_GRANT,
+                  "full set: filler");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), lock_key(bank, set, fresh_tag())), CODE_RECIRC,
+                "full set: no free way");
+
+    // The owner's release has nowhere to put the waiter, and is retried after a way frees
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_RECIRC, "full set: release with waiters");
+    wait_cycles(12);
+    expect_stalled(waiter, "full set: waiter after the recirculated release");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_RECIRC, "full set: release retried too early");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, filler_owner[2], filler_key[2]), CODE_GRANT, "full set: a way frees");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_GRANT, "full set: release retried");
+    wait_deferred(waiter, "full set: waiter");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_x), CODE_RECIRC, "full set: lock held by the waiter");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, waiter_context, key_x), CODE_GRANT, "full set: waiter release");
+    give_back(PORT_REL0, '{filler_owner[0], filler_owner[3]}, '{filler_key[0], filler_key[3]}, "full set: release");
+    expect_code(send(PORT_REL1, OPCODE_RELEASE, filler_owner[1], filler_key[1]), CODE_GRANT, "full set: release");
+    expect_free_ways(bank, set, 4, "full set");
+    $display("cycle %0d: full set case done", cycle);
+  endtask
+
+  // Two upsets in one set: the second error restarts the age of the first lost way while a lock granted
+  // between them is held
+  task automatic expiry_two_upsets(int bank);
+    int set;
+    bit [31:0] key_x;
+    bit [31:0] key_y;
+    bit [31:0] key_z;
+    bit [7:0] context_p;
+    bit [7:0] context_q;
+    bit [7:0] context_w;
+    bit [7:0] context_v;
+    int waiter;
+    int id;
+    int first_edge;
+    int second_edge;
+    set = empty_set(bank);
+    key_x = lock_key(bank, set, fresh_tag());
+    key_y = lock_key(bank, set, fresh_tag());
+    key_z = lock_key(bank, set, fresh_tag());
+    context_p = fresh_context(1);
+    context_q = fresh_context(1);
+    context_w = fresh_context(1);
+    context_v = fresh_context(1);
+
+    // P holds X with W parked, Q's entry of Y is corrupted and found
+    expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, context_p, key_x), CODE_GRANT, "two upsets: P takes X");
+    waiter = send(PORT_ACQ1, OPCODE_ACQUIRE, context_w, key_x);
+    expect_code(waiter, CODE_STALL, "two upsets: W parks on X");
+    lose_entry(bank, PORT_ACQ1, PORT_ACQ1, OPCODE_ACQUIRE, context_q, key_y, CODE_GRANT, key_z, "two upsets: first",
+               id, first_edge);
+
+    // Later the hand-over of X to W is corrupted and found, and Q's release frees that lost way
+    wait_until(first_edge + 2000);
+    lose_entry(bank, PORT_ACQ1, PORT_REL1, OPCODE_RELEASE, context_p, key_x, CODE_GRANT, key_z, "two upsets: second",
+               id, second_edge);
+    if (req_status[waiter] != ST_DEFERRED) fail("two upsets: W did not get X from P's release");
+    expect_code(send(PORT_REL1, OPCODE_RELEASE, context_q, key_y), CODE_GRANT, "two upsets: Q's release");
+
+    // Past the first way's own limit it is still lost, so X is not granted while W holds it
+    reserve_edge(PORT_ACQ1, first_edge + LOST_FREE_FROM);
+    probe_at(PORT_ACQ1, OPCODE_ACQUIRE, context_v, key_x, first_edge + LOST_FREE_FROM, CODE_RECIRC,
+             "two upsets: acquire of W's lock after the first way's own limit", id);
+    if (req_issue[id] - second_edge >= LOST_KEPT_BELOW) fail("two upsets: probe not within the second error's limit");
+    $display("cycle %0d: two upsets, way lost %0d cycles after the first error and %0d after the second", cycle,
+             req_issue[id] - first_edge, req_issue[id] - second_edge);
+
+    // W releases within its hold limit, which frees the remaining lost way
+    wait_until(second_edge + 14700);
+    expect_code(send(PORT_REL1, OPCODE_RELEASE, context_w, key_x), CODE_GRANT, "two upsets: W's release");
+    expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, context_v, key_x), CODE_GRANT, "two upsets: X after W's release");
+    expect_code(send(PORT_REL1, OPCODE_RELEASE, context_v, key_x), CODE_GRANT, "two upsets: release");
+    expect_free_ways(bank, set, 4, "two upsets");
+    $display("cycle %0d: two upsets case done", cycle);
+  endtask
+
+  // Two lost ways with waiters, whose owners release late: the second error restarts the first way
+  task automatic expiry_restart(int bank);
+    int set;
+    bit [31:0] key_a;
+    bit [31:0] key_b;
+    bit [31:0] key_new;
+    bit [31:0] key_fourth;
+    bit [7:0] owner_a;
+    bit [7:0] owner_b;
+    bit [7:0] waiter_a_context;
+    bit [7:0] waiter_b_context;
+    bit [7:0] other;
+    int waiter_a;
+    int waiter_b;
+    int id;
+    int first_edge;
+    int second_edge;
+    set = empty_set(bank);
+    key_a = lock_key(bank, set, fresh_tag());
+    key_b = lock_key(bank, set, fresh_tag());
+    key_new = lock_key(bank, set, fresh_tag());
+    owner_a = fresh_context(1);
+    owner_b = fresh_context(1);
+    waiter_a_context = fresh_context(1);
+    waiter_b_context = fresh_context(1);
+    other = fresh_context(1);
+
+    // Both entries are corrupted by parks, about 2,000 cycles apart
+    expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, owner_a, key_a), CODE_GRANT, "restart: owner of A");
+    expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, owner_b, key_b), CODE_GRANT, "restart: owner of B");
+    lose_entry(bank, PORT_ACQ1, PORT_ACQ1, OPCODE_ACQUIRE, waiter_a_context, key_a, CODE_STALL, key_new,
+               "restart: first", waiter_a, first_edge);
+    wait_until(first_edge + 2000);
+    lose_entry(bank, PORT_ACQ1, PORT_ACQ1, OPCODE_ACQUIRE, waiter_b_context, key_b, CODE_STALL, key_new,
+               "restart: second", waiter_b, second_edge);
+
+    // Both ways stay lost until the second error's limit
+    reserve_edge(PORT_ACQ1, first_edge + LOST_FREE_FROM);
+    probe_at(PORT_ACQ1, OPCODE_TRY, other, key_new, first_edge + LOST_FREE_FROM, CODE_RECIRC,
+             "restart: new lock after the first way's own limit", id);
+    probe_at(PORT_ACQ1, OPCODE_TRY, other, key_new, second_edge + LOST_KEPT_BELOW - 1, CODE_RECIRC,
+             "restart: new lock on the last edge the ways are lost", id);
+    probe_at(PORT_ACQ1, OPCODE_ACQUIRE, other, key_new, second_edge + LOST_FREE_FROM, CODE_GRANT,
+             "restart: new lock on the first edge after expiry", id);
+
+    // The late owners' releases hand their locks to the waiters in free ways
+    expect_code(send(PORT_REL1, OPCODE_RELEASE, owner_a, key_a), CODE_GRANT, "restart: late release of A");
+    wait_deferred(waiter_a, "restart: waiter of A");
+    expect_code(send(PORT_REL1, OPCODE_RELEASE, owner_b, key_b), CODE_GRANT, "restart: late release of B");
+    wait_deferred(waiter_b, "restart: waiter of B");
+    key_fourth = lock_key(bank, set, fresh_tag());
+    expect_code(send(PORT_ACQ1, OPCODE_TRY, other, key_fourth), CODE_GRANT, "restart: fourth lock");
+    expect_code(send(PORT_ACQ1, OPCODE_TRY, other, lock_key(bank, set, fresh_tag())), CODE_RECIRC,
+                "restart: fifth lock");
+    give_back(PORT_REL1, '{waiter_a_context, waiter_b_context, other, other}, '{key_a, key_b, key_new, key_fourth},
+              "restart: release");
+    expect_free_ways(bank, set, 4, "restart");
+    $display("cycle %0d: restart case done", cycle);
+  endtask
+
+  // The cases run side by side, each in its own bank, so that they share one wait for expiry. Their
+  // starts are spread over a quarter of the expiry time each, so that the parity errors fall at different
+  // points of any coarse clock that measures the age of a lost way.
+  int expiry_first_bank = 0;
+  int expiry_offset [6];
+  bit expiry_start = 1'b0;
+  bit expiry_done [6] = '{0, 0, 0, 0, 0, 0};
+
+  initial begin : expiry_owner_gone_case
+    wait (expiry_start);
+    wait_cycles(expiry_offset[0]);
+    expiry_owner_gone(expiry_first_bank);
+    expiry_done[0] = 1'b1;
+  end
+
+  initial begin : expiry_late_owner_case
+    wait (expiry_start);
+    wait_cycles(expiry_offset[1]);
+    expiry_late_owner((expiry_first_bank + 1) % 8);
+    expiry_done[1] = 1'b1;
+  end
+
+  initial begin : expiry_new_owner_case
+    wait (expiry_start);
+    wait_cycles(expiry_offset[2]);
+    expiry_new_owner((expiry_first_bank + 2) % 8);
+    expiry_done[2] = 1'b1;
+  end
+
+  initial begin : expiry_full_set_case
+    wait (expiry_start);
+    wait_cycles(expiry_offset[3]);
+    expiry_full_set((expiry_first_bank + 3) % 8);
+    expiry_done[3] = 1'b1;
+  end
+
+  initial begin : expiry_two_upsets_case
+    wait (expiry_start);
+    wait_cycles(expiry_offset[4]);
+    expiry_two_upsets((expiry_first_bank + 4) % 8);
+    expiry_done[4] = 1'b1;
+  end
+
+  initial begin : expiry_restart_case
+    wait (expiry_start);
+    wait_cycles(expiry_offset[5]);
+    expiry_restart((expiry_first_bank + 5) % 8);
+    expiry_done[5] = 1'b1;
+  end
+
+  task automatic run_expiry();
+    cycle_limit = 60000;
+    expiry_first_bank = random_range(0, 7);
+    for (int k = 0; k < 4; k++) expiry_offset[k] = k * LOST_FREE_FROM / 4 + random_range(0, 1023);
+    for (int k = 4; k < 6; k++) expiry_offset[k] = LOST_FREE_FROM / 8 + random_range(0, 1023);
+    expiry_start = 1'b1;
+    wait (expiry_done[0] && expiry_done[1] && expiry_done[2] && expiry_done[3] && expiry_done[4] && expiry_done[5]);
+    check_counters("expiry");
+    release_all("expiry");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: random traffic
 
   task automatic run_random();
@@ -2350,7 +3130,7 @@ module lke_tb;
         fail("no handshake or response for 3000 cycles");
         finish_run();
       end
-      if (!finished && cycle > 40000) begin
+      if (!finished && cycle > cycle_limit) begin
         fail("run too long");
         finish_run();
       end
@@ -2427,6 +3207,12 @@ module lke_tb;
     run_done = 1'b1;
   end
 
+  initial begin : expiry_run
+    wait (run_code == 10);
+    run_expiry();
+    run_done = 1'b1;
+  end
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2461,6 +3247,7 @@ module lke_tb;
       "resets":   run_code = 7;
       "axi":      run_code = 8;
       "random":   run_code = 9;
+      "expiry":   run_code = 10;
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     if (run_code > 0) wait (run_done);
