@@ -47,6 +47,17 @@ module lke_bank (
 
   assign reset = !reset_pin_n;
 
+  // Assertion guard
+  // The checks start once the reset has been seen, because the state before it is arbitrary. Only the
+  // assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       input_valid <= 1'b0;
@@ -433,27 +444,27 @@ module lke_bank (
 
   assign compare_held = compare_way_valid & compare_way_lock_match & ~compare_way_parity_error;
 
-  one_entry_per_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_entry_per_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     compare_valid |-> (compare_held & (compare_held - 4'd1)) == 4'd0);
 
-  ahead_is_other_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  ahead_is_other_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     compare_valid && compare_ahead_same_set && (write_way_enable != 4'd0) && write_data[31]
     |-> {write_data[30:11], write_data[2]} != {compare_hash[27:8], compare_lock_point});
 
-  waiter_bit_has_waiters: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  waiter_bit_has_waiters: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     compare_valid && ((compare_held & compare_way_waiter & ~({4{compare_ahead_same_set}} & write_way_enable)) != 4'd0)
     |-> compare_has_waiters);
 
-  handoff_writes_one_way: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  handoff_writes_one_way: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     decide_handoff |-> (decide_way_write != 4'd0) && ((decide_way_write & (decide_way_write - 4'd1)) == 4'd0));
 
-  entry_parity_even: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  entry_parity_even: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     (write_way_enable != 4'd0) |-> (^write_data) == write_inject);
 
-  period_high_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  period_high_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     period_high_before == period_count[19:4] - 16'd1);
 
-  one_oldest_waiter: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_oldest_waiter: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     compare_valid |-> (compare_waiter_oldest & (compare_waiter_oldest - 32'd1)) == 32'd0);
 
 endmodule

@@ -12,6 +12,17 @@ module lke_deferred_queue (
   output logic       throttle_open
 );
 
+  // Assertion guard
+  // The checks start once the reset has been seen, because the state before it is arbitrary. Only the
+  // assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 16;
   localparam int WAIT_BOUND = 8;
 
@@ -121,10 +132,10 @@ module lke_deferred_queue (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (push && !pop) |-> (count_q < 5'(DEPTH)));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> (sequence_q[read_q] == pop_sequence_q));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !queue_empty |-> ((cycle_q - stamp_q[read_q]) <= 5'(WAIT_BOUND)));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count_q <= ({2'd0, empty_slots_q} + 5'd1));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) immediate_valid == acquire_slots_q[6]);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) (push && !pop) |-> (count_q < 5'(DEPTH)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) pop |-> (sequence_q[read_q] == pop_sequence_q));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !queue_empty |-> ((cycle_q - stamp_q[read_q]) <= 5'(WAIT_BOUND)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) count_q <= ({2'd0, empty_slots_q} + 5'd1));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) immediate_valid == acquire_slots_q[6]);
 
 endmodule

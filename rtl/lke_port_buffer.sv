@@ -22,6 +22,17 @@ module lke_port_buffer #(
   output logic        malformed
 );
 
+  // Assertion guard
+  // The checks start once the reset has been seen, because the state before it is arbitrary. Only the
+  // assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam bit ACQUIRE_PORT = (PORT < 2);
   localparam bit LOCK_POINT = PORT[0];
   localparam logic [2:0] OPCODE_ACQUIRE = 3'b001;
@@ -137,7 +148,7 @@ module lke_port_buffer #(
   assign head_hash = head_data[30:0];
 
   // Check the handshake
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> (count_q != 2'd2));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> (count_q != 2'd0));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) push |-> (count_q != 2'd2));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) pop |-> (count_q != 2'd0));
 
 endmodule

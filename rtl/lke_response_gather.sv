@@ -23,6 +23,17 @@ module lke_response_gather (
   output logic [3:0]      parity_error
 );
 
+  // Assertion guard
+  // The checks start once the reset has been seen, because the state before it is arbitrary. Only the
+  // assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] CODE_DEFERRED = 2'b01;
 
   logic [3:0]      immediate_valid;
@@ -121,11 +132,11 @@ module lke_response_gather (
 
   // Expect one response per port and one deferred grant per lock point
   for (genvar p = 0; p < 4; p++) begin : port_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (port_hit[p] & (port_hit[p] - 8'd1)) == 8'd0);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) (port_hit[p] & (port_hit[p] - 8'd1)) == 8'd0);
   end
 
   for (genvar l = 0; l < 2; l++) begin : deferred_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (deferred_hit[l] & (deferred_hit[l] - 8'd1)) == 8'd0);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) (deferred_hit[l] & (deferred_hit[l] - 8'd1)) == 8'd0);
   end
 
 endmodule

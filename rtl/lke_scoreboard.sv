@@ -16,6 +16,17 @@ module lke_scoreboard #(
   output logic [5:0]            occupancy
 );
 
+  // Assertion guard
+  // The checks start once the reset has been seen, because the state before it is arbitrary. Only the
+  // assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int SLICE = SB_ENTRIES / 4;
 
   logic [SB_ENTRIES-1:0]        entry_valid_q;
@@ -185,13 +196,13 @@ module lke_scoreboard #(
   assign entry_valid_wide = 64'(entry_valid_q);
 
   for (genvar p = 0; p < 4; p++) begin : free_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
       free_valid[p] |-> (((free_tag[p] - 6'(p * SLICE)) < 6'(SLICE))
                          && entry_valid_wide[free_tag[p]]));
   end
 
   for (genvar p = 0; p < 2; p++) begin : issue_check
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
       (issue[p] && issue[p + 2]) |-> (head_hash[p] != head_hash[p + 2]));
   end
 

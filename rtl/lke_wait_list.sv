@@ -17,6 +17,17 @@ module lke_wait_list (
   input  logic [31:0] lock_oldest
 );
 
+  // Assertion guard
+  // The checks start once the reset has been seen, because the state before it is arbitrary. Only the
+  // assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [31:0]       entry_valid;
   logic [31:0]       rank_zero;
   logic [31:0][4:0]  entry_rank;
@@ -103,16 +114,16 @@ module lke_wait_list (
   end
 
   // Check the list invariants
-  park_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  park_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     park |-> !full && (park_rank < 6'd32));
 
-  handoff_has_oldest: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  handoff_has_oldest: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     handoff |-> (lock_oldest != 32'd0) && ((lock_oldest & (lock_oldest - 32'd1)) == 32'd0));
 
-  handoff_entries_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  handoff_entries_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     handoff |-> ((lock_waiters & ~entry_valid) == 32'd0) && ((lock_oldest & ~lock_waiters) == 32'd0));
 
-  rank_stays_positive: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  rank_stays_positive: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     (advance & rank_zero) == 32'd0);
 
 endmodule
