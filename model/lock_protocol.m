@@ -105,7 +105,7 @@ begin
   return false;
 end;
 
--- Table helpers
+-- Table lookups
 
 function is_lost(w: way_t): boolean;
 begin
