@@ -1,0 +1,170 @@
+# Izumora-LKE build
+
+BUILD := build
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/flow.mk
+
+# Kit views
+# The SRAM has one typical Liberty view, which every corner takes.
+VTS := RVT LVT SLVT
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,$(VTS),$(foreach kind,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(NLDM)/asap7sc7p5t_$(kind))) \
+	$(NLDM)/fakeregfile_128x64.lib
+LIBS_SS := $(call corner_libs,SS)
+LIBS_TT := $(call corner_libs,TT)
+LIBS_FF := $(call corner_libs,FF)
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeregfile_128x64
+CORNERS := SS TT FF
+
+# Stages from the clock tree on also read the fast corner, at which they repair and report hold
+HOLD_STAGES := cts route final
+HOLD_CORNER := FF
+
+# DFFHQx4 has no scan twin, and the fractional-drive cells are barred as in the kit's flow, to ease routing.
+# Clock gates stay in RVT like the tree's buffers, so that gated and free branches scale alike between corners.
+# Synthesis also leaves out the SDFH scan flops, which are swapped in after the floorplan.
+DONT_USE_CELLS := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
+
+# Largest share of SLVT cells in percent, at each level
+SLVT_LIMIT := 35
+
+# Blocks
+# A block is a list of stages. Stage S of block B runs flow/B/S.tcl, or flow/common/S.tcl where the
+# block has none, reads the previous stage's database and writes build/B/S.odb and build/B/S.def.
+# B_LEFS, B_LIBS_SS, B_LIBS_FF and B_GDS add views of hardened blocks, and B_BLACK_BOXES names them for synthesis.
+# The equivalence check, the floorplan check and the picture take the database of B_CHECK_STAGE.
+BLOCKS := lke_bank
+lke_bank_STAGES := synth floorplan place cts route final views
+lke_bank_RTL := $(addprefix rtl/,lke_bank.sv lke_bank_decide.sv lke_bank_way.sv lke_wait_list.sv lke_clock_gate.sv lke_sram_128x64.sv)
+lke_bank_SDC := constraints/lke_bank.func.sdc
+lke_bank_CHECK_STAGE := place
+
+# Further blocks, each with its own rules
+include $(wildcard flow/*/rules.mk)
+
+.PHONY: all $(BLOCKS) FORCE
+all: $(BLOCKS)
+
+# Stage inputs, stamped by content
+# $(1) block, $(2) stage, $(3) previous stage
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1)_SS.lib,$(2).odb))
+stage_inputs = $(wildcard constraints/$(1).*.sdc) \
+	$(if $(filter synth,$(2)),tools/synth.tcl $($(1)_RTL),$(wildcard flow/common/*.tcl flow/common/*.py) \
+	$(call stage_script,$(1),$(2)) $(wildcard $(FLOW_HOOKS)/$(2).tcl) $(call stage_output,$(1),$(3))) \
+	$($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_FF)
+stage_settings = $(VTS) $(SYNTH_DONT_USE_CELLS) $(SLVT_LIMIT) $(PLATFORM_DIR) $(CORNERS) $(HOLD_STAGES) $(HOLD_CORNER)
+
+stage_env = BLOCK=$(1) STAGE=$(2) PREV_STAGE=$(3) STAGES="$($(1)_STAGES)" BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEFS) $($(1)_LEFS)" \
+	LIBERTY_FILES="$(LIBS_$(or $(4),SS)) $($(1)_LIBS_$(or $(4),SS))" CORNER=$(or $(4),SS) \
+	$(if $(filter $(2),$(HOLD_STAGES)),HOLD_CORNER=$(HOLD_CORNER) \
+	HOLD_LIBERTY_FILES="$(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_$(HOLD_CORNER))") \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
+
+# Command of each kind of stage
+stage_command = $(if $(filter synth,$(2)),$(call stage_env,$(1),synth,none) SYNTH_LIBS="$(LIBS_SS) $($(1)_LIBS_SS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$($(1)_BLACK_BOXES)" \
+		RTL_FILES="$($(1)_RTL)" $(call run_synth,$(1)),\
+	$(if $(filter views,$(2)),mkdir -p $(BUILD)/$(1)/views $(foreach corner,$(CORNERS),&& \
+		$(call stage_env,$(1),views,$(3),$(corner)) $(call run_layout,$(1),views_$(corner),$(call stage_script,$(1),views))),\
+	$(call stage_env,$(1),$(2),$(3)) $(call run_layout,$(1),$(2),$(call stage_script,$(1),$(2)))$(if $(filter final,$(2)), && \
+		$(call final_outputs,$(1)))))
+
+# GDS and picture of the final stage
+# The cells keep their own layout as instances. A cell named in GDS_ALLOW_EMPTY has no layout in the kit
+# and stays an empty cell, which sign-off takes as a black box.
+# $(1) block
+final_outputs = klayout -zz -r flow/common/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd gds_file=$(BUILD)/$(1)/final.gds \
+		-rd lefs="$(LEFS) $($(1)_LEFS)" -rd cells="$(CELL_GDS) $($(1)_GDS)" -rd layers=$(LAYER_MAP) \
+		-rd empty="$(GDS_ALLOW_EMPTY)" > $(BUILD)/$(1)/gds.log 2>&1 && \
+	BLOCK_DIR=$(BUILD)/$(1) STAGE=final LEF_FILES="$(LEFS) $($(1)_LEFS)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/$(1)/final_image.log 2>&1
+
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
+	@mkdir -p $(BUILD)/$(1)
+	@( md5sum $(call stage_inputs,$(1),$(2),$(3)); echo "$(stage_settings)" | md5sum ) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).stamp
+	@echo "== $(1) $(2), log in $(BUILD)/$(1)"
+	@$(call stage_command,$(1),$(2),$(3))
+	@touch $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(2).done
+endef
+
+# Rules of each stage, chained to the one before it
+# $(1) block, $(2) previous stage, $(3) stages left
+stage_chain = $(if $(3),$(eval $(call stage_rules,$(1),$(firstword $(3)),$(2)))$(call stage_chain,$(1),$(firstword $(3)),$(wordlist 2,999,$(3))))
+
+define block_rules
+$(call stage_chain,$(1),,$($(1)_STAGES))
+$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).done
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# Equivalence of the checked stage's netlist with the RTL, in functional mode
+# $(1) block
+define equiv_rules
+.PHONY: $(1)-equiv
+$(1)-equiv: $(BUILD)/$(1)/$($(1)_CHECK_STAGE).done
+	@rm -rf $(BUILD)/$(1)/equiv
+	@mkdir -p $(BUILD)/$(1)/equiv/inputs
+	@echo "== $(1) equivalence, log in $(BUILD)/$(1)/equiv"
+	@$(call run_reference,$(1),$(BUILD)/$(1)/equiv/inputs/reference.v)
+	@test -f $(BUILD)/$(1)/equiv/inputs/reference.v.boxes || touch $(BUILD)/$(1)/equiv/inputs/reference.v.boxes
+	@$(call stage_env,$(1),netlist,$($(1)_CHECK_STAGE)) NETLIST_FILE=$(BUILD)/$(1)/equiv/inputs/netlist.v \
+		$(call run_layout,$(1),equiv/netlist,flow/common/netlist.tcl)
+	@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/equiv/inputs/stages
+	@sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $($(1)_LIBS_SS),'$(lib)'))|" \
+		$(EQUIV_JOB) > $(BUILD)/$(1)/equiv/job.yaml
+	@$(call run_equiv,$(BUILD)/$(1)/equiv) && echo "$(1): equivalent" || { tail -5 $(BUILD)/$(1)/equiv/equiv.log 2>/dev/null; echo "$(1): equivalence FAILED"; exit 1; }
+endef
+space := $(subst ,, )
+comma := ,
+
+# Floorplan check of the placed layout
+define check_rules
+.PHONY: $(1)-check
+$(1)-check: $(BUILD)/$(1)/$($(1)_CHECK_STAGE).done
+	@echo "== $(1) floorplan check"
+	@scripts/check-floorplan $(BUILD)/$(1)/$($(1)_CHECK_STAGE).def $(foreach lef,$(LEFS),--lef $(lef)) \
+		--floorplan flow/$(1)/floorplan.tcl --rc flow/common/rc.tcl
+endef
+
+# Picture of the placed layout
+define image_rules
+.PHONY: $(1)-image
+$(1)-image: $(BUILD)/$(1)/$($(1)_CHECK_STAGE).done
+	@BLOCK_DIR=$(BUILD)/$(1) STAGE=$($(1)_CHECK_STAGE) LEF_FILES="$(LEFS) $($(1)_LEFS)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/$(1)/image.log 2>&1
+	@echo "== wrote $(BUILD)/$(1)/$($(1)_CHECK_STAGE).png"
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call equiv_rules,$(block)))$(eval $(call check_rules,$(block)))$(eval $(call image_rules,$(block))))
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
+
+# Continuous-integration checks, the test command of the README
+.PHONY: ci
+ci:
+	scripts/ci
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	scripts/run-models

@@ -1,0 +1,137 @@
+# lke_bank floorplan
+
+source flow/common/setup.tcl
+
+# Read the synthesized netlist
+read_verilog $block_dir/synth.v
+link_design $block
+read_constraints $env(SDC_FILE)
+set db [ord::get_db]
+set chip_block [ord::get_db_block]
+
+source flow/common/scan_swap.tcl
+
+# Find the SRAMs
+set srams {}
+set cell_area 0.0
+set dbu [$db getDbuPerMicron]
+foreach inst [$chip_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend srams $inst
+  } else {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+
+# Size the core from the cell area
+# Two SRAMs stand in each of two columns along the long edges, so each column blocks its SRAMs
+# and one halo on its inner side and below it.
+set utilization 0.54
+set aspect 2.0
+set halo 2.16
+set columns 2
+set per_column [expr {[llength $srams] / $columns}]
+set blocked [expr {$columns * ($sram_width + $halo) * ($per_column * $sram_height + $halo)}]
+set core_area [expr {$cell_area / $utilization + $blocked}]
+set core_width [expr {sqrt($core_area / $aspect)}]
+set site_width 0.054
+set row_height 0.270
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($aspect * $core_width / $row_height))}]
+puts [format "cell area %.1f um2, blocked %.1f um2, core %.2f x %.2f um" $cell_area $blocked \
+  [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
+source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+source flow/common/rc.tcl
+
+# Place the SRAMs in two columns at the north end, pins facing the middle
+# The west column is mirrored so that its pins, on the SRAM's left edge, face east.
+set core [$chip_block getCoreArea]
+set west [expr {double([$core xMin]) / $dbu}]
+set east [expr {double([$core xMax]) / $dbu - $sram_width}]
+set top [expr {double([$core yMax]) / $dbu}]
+set index 0
+foreach inst $srams {
+  set column [expr {$index / $per_column}]
+  set level [expr {$index % $per_column + 1}]
+  set x [expr {$column == 0 ? $west : $east}]
+  set y [expr {$top - $level * $sram_height}]
+  set orient [expr {$column == 0 ? "MY" : "R0"}]
+
+  # Put the SRAM's M4 pins on the M4 tracks, or the router can't reach them
+  # With the pins' centres 0.060 um above the edge, the edge must lie on a multiple of the 0.048 um pitch.
+  # It goes down to one, since going up would push the top SRAMs out of the core.
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "%s at %.3f %.3f %s" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
+  incr index
+}
+
+# Cut the rows around the SRAMs and insert taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Build the grid on M1, M2 and M5, with its pins on the M5 straps
+# The M5 straps run over the SRAMs and take their M4 supply bars.
+define_pdn_grid -name core -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+define_pdn_grid -name sram -macro -cells [$sram_master getName] -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# Place the signal pins on the south edge in the order of the data flow
+# Requests enter west of the clock and responses leave east of it, so that the trunk register and the
+# trunk return register of the spine each face their own half of the edge.
+set order {
+  scan_in scan_en rst_n inject_parity req_valid req_op req_lp req_tag req_ctx req_hash
+  clk
+  rsp_valid rsp_code rsp_release rsp_lp rsp_tag rsp_ctx rsp_release_error rsp_parity_error
+  dfr_valid dfr_lp dfr_ctx inject_taken init_done scan_out
+}
+set pins {}
+foreach port $order {
+  set bits [lmap bterm [$chip_block getBTerms] {
+    if {![regexp "^$port\\\[(\\d+)\\\]\$|^$port\$" [$bterm getName] -> index]} continue
+    list [expr {$index eq "" ? 0 : $index}] [$bterm getName]
+  }]
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend pins [lindex $bit 1]
+  }
+}
+set signal_ports [llength [lmap bterm [$chip_block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set bterm
+}]]
+if {[llength $pins] != $signal_ports} {
+  error "pin order names [llength $pins] of $signal_ports signal ports"
+}
+set margin 4.0
+set pitch [expr {((double([$core xMax]) - [$core xMin]) / $dbu - 2 * $margin) / ([llength $pins] - 1)}]
+set x [expr {double([$core xMin]) / $dbu + $margin}]
+foreach pin $pins {
+  place_pin -pin_name $pin -layer M3 -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+puts [format "signal pins: %d on the south edge, pitch %.3f um" [llength $pins] $pitch]
+
+# Report and save
+report_design_area
+save_stage
+run_hooks

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Setup is the worst slack at SS and hold the worst
+slack at FF, both with extracted wires once the bank is routed, and est. marks estimated wires. The
+placement's hold is at SS with ideal clocks. Overflow is the placer's for a placement and the global
+router's, in tracks over real capacity, for a route. Area is the cell area without fillers and taps.
+The records beside this file give the paths and reports behind each change.
+
+=============================  ===============  =========  ======  =========  ========  ======  ==========
+Run                            Stage reached    Setup      TNS     Hold       Overflow  DRC     Area
+=============================  ===============  =========  ======  =========  ========  ======  ==========
+lke_bank_place_1               placement        +32.9 ps   0       -5.5 ps    0.099     --      1,113 um2
+                                                                   (SS)                         (taps in)
+lke_bank_cts_1, stock tree     clock tree       +2.6 ps    0       +8.4 ps    --        --      1,204 um2
+lke_bank_cts_1, SRAMs hung     clock tree       +38.2 ps   0       +8.3 ps    --        --      1,183 um2
+lke_bank_route_1, run 1        global route     +23.5 ps   0       +9.9 ps    0         no      1,185 um2
+                                                (est.)             (est.)               access
+lke_bank_route_1, run 2        detailed route   not run    --      not run    0         272     1,185 um2
+lke_bank_route_1, run 3        final            +53.4 ps   0       +8.8 ps    0         3       1,188 um2
+lke_bank_route_1, run 4        final, views     +61.5 ps   0       +9.0 ps    0         0       1,187 um2
+lke_bank_signoff_1, run 1      sign-off         +69.1 ps   0       +8.1 ps    0         0       1,187 um2
+lke_bank_route_1, 5,889 cells  final, views     +41.9 ps   0       +9.0 ps    0         0       1,297 um2
+lke_bank_signoff_1, run 2      sign-off         +57.8 ps   0       +9.0 ps    0         0       1,297 um2
+lke_bank_signoff_1, run 3      sign-off         +64.3 ps   0       +9.3 ps    0         0       1,282 um2
+lke_top_place_1                placement        +32.9 ps   0       +65.2 ps   --        --      1,553 um2
+                                                (est.)             (SS)                         (spine)
+lke_top_sb48                   placement        +39.1 ps   0       +56.3 ps   --        --      spine of
+                                                (est.)             (SS)                         12,121 cells
+lke_top_place_2, scan flops    placement        +40.2 ps   0       +32.5 ps   --        --      spine of
+                                                (est.)             (SS)                         10,314 cells
+=============================  ===============  =========  ======  =========  ========  ======  ==========
