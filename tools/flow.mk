@@ -36,3 +36,11 @@ FLOW_HOOKS := tools/hooks
 tools-check:
 	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Simulation of the own checks, in four states, with the cells' timing paths off
+# The check appends the path of its file list.
+# $(1) top module of the testbench
+check_sim_command = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 --top $(1) -f
+
+# Timing session of the own checks on the flat design; the check appends its script
+check_timing_command = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads 4
