@@ -1,0 +1,75 @@
+# Own checks of the netlists and layouts
+
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODEL := model/fakeregfile_128x64.sv
+PLANNED_CELLS := 194000
+
+# The top's routed layout where it exists, or else its placement
+top_layout = $(firstword $(wildcard $(BUILD)/lke_top/final.$(1)) $(BUILD)/lke_top/$(2))
+flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_FF)"
+
+.PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
+	check-clock-tree check-clock-tree-bank flat-timing
+
+checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing
+
+# Scan shift through every chain of each routed netlist
+scan-shift: scan-shift-bank scan-shift-top
+
+scan-shift-bank:
+	@echo "== lke_bank scan shift, log in $(CHECKS)/scan-lke_bank"
+	@scripts/scan-shift $(BUILD)/lke_bank/final.v --top lke_bank --chains 4 --domain clk:0-3 --hold rst_n=1 \
+		--cells $(CELL_MODELS) --model $(SRAM_MODEL) --work $(CHECKS)/scan-lke_bank \
+		--simulator "$(call check_sim_command,scan_shift_tb)"
+
+scan-shift-top:
+	@echo "== lke_top scan shift, log in $(CHECKS)/scan-lke_top"
+	@scripts/scan-shift $(BUILD)/lke_top/final.v $(BUILD)/lke_bank/final.v --top lke_top --chains 17 \
+		--domain clk:0-15 --domain axi_clk:16 --hold rst_n=1 --hold axi_rst_n=1 \
+		--cells $(CELL_MODELS) --model $(SRAM_MODEL) --work $(CHECKS)/scan-lke_top \
+		--simulator "$(call check_sim_command,scan_shift_tb)"
+
+# Control outputs known after reset, on the RTL
+xcheck:
+	@echo "== unknown-value check of the RTL, log in $(CHECKS)/xcheck"
+	@scripts/xcheck --cells $(CELL_MODELS) --model $(SRAM_MODEL) --work $(CHECKS)/xcheck \
+		--simulator "$(call check_sim_command,lke_xcheck_tb)"
+
+# SLVT share at each level
+check-slvt:
+	@echo "== SLVT share of each level"
+	@scripts/check-slvt lke_bank=$(firstword $(wildcard $(BUILD)/lke_bank/final.v) $(BUILD)/lke_bank/place.def) \
+		lke_top=$(call top_layout,v,place.def) --limit $(SLVT_LIMIT)
+
+# Cells as placed over both levels
+check-cells:
+	@echo "== cells as placed"
+	@scripts/check-cells --top lke_top=$(call top_layout,v,place.def) \
+		--block lke_bank=$(firstword $(wildcard $(BUILD)/lke_bank/final.v) $(BUILD)/lke_bank/place.def) \
+		--plan $(PLANNED_CELLS)
+
+# Clock insertion and skew across both levels, and on the bank alone
+check-clock-tree:
+	@echo "== clock tree across both levels, logs in $(CHECKS)/clock-tree"
+	@$(flat_libraries) scripts/check-clock-tree --top lke_top --netlist $(BUILD)/lke_top/final.v \
+		--spef $(BUILD)/lke_top/final.spef --sdc constraints/lke_top.func.sdc \
+		--block lke_bank --block-netlist $(BUILD)/lke_bank/final.v --block-spef $(BUILD)/lke_bank/final.spef \
+		--block-sdc constraints/lke_bank.func.sdc --period clk=909 --period axi_clk=1818 \
+		--work $(CHECKS)/clock-tree --tool "$(check_timing_command)"
+
+check-clock-tree-bank:
+	@echo "== clock tree of the bank, logs in $(CHECKS)/clock-tree-lke_bank"
+	@$(flat_libraries) scripts/check-clock-tree --top lke_bank --netlist $(BUILD)/lke_bank/final.v \
+		--spef $(BUILD)/lke_bank/final.spef --sdc constraints/lke_bank.func.sdc --period clk=909 \
+		--work $(CHECKS)/clock-tree-lke_bank --tool "$(check_timing_command)"
+
+# Flat timing of both levels in both modes
+flat-timing:
+	@echo "== flat timing, logs and paths in $(CHECKS)/flat-timing"
+	@$(flat_libraries) scripts/flat-timing --top lke_top --netlist $(BUILD)/lke_top/final.v \
+		--spef $(BUILD)/lke_top/final.spef --block lke_bank --block-netlist $(BUILD)/lke_bank/final.v \
+		--block-spef $(BUILD)/lke_bank/final.spef \
+		--mode func=constraints/lke_top.func.sdc --mode shift=constraints/lke_top.shift.sdc \
+		--signoff-report $(BUILD)/signoff/lke_top/report.json \
+		--work $(CHECKS)/flat-timing --tool "$(check_timing_command)"

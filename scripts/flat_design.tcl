@@ -1,0 +1,65 @@
+# Flat design of both levels
+
+# Read the libraries of both corners
+define_corners SS FF
+foreach lef $env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $env(LIBERTY_SS) {
+  read_liberty -corner SS $lib
+}
+foreach lib $env(LIBERTY_FF) {
+  read_liberty -corner FF $lib
+}
+puts "flat: libraries read"
+
+# Read every level's netlist and link the top through the block's netlist
+foreach netlist $env(NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $env(TOP)
+puts "flat: linked $env(TOP), [llength [get_cells -hierarchical *]] instances"
+
+# Read the parasitics of the top and of each copy of the block
+# ASAP7 has one set of extraction rules, so both corners take the same files.
+proc read_parasitics {} {
+  global env
+  foreach corner {SS FF} {
+    read_spef -corner $corner $env(TOP_SPEF)
+    foreach instance $env(BLOCK_INSTANCES) {
+      read_spef -corner $corner -path $instance $env(BLOCK_SPEF)
+    }
+  }
+}
+read_parasitics
+puts "flat: parasitics read for [llength $env(BLOCK_INSTANCES)] block copies"
+
+# Read the mode's constraints behind the built tree
+# The constraints set loads after the parasitics were read, so the parasitics are read once more.
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_parasitics
+puts "flat: constraints of mode $env(MODE) read"
+
+# Count the drivers with loads that carry no parasitics
+# Outputs that drive nothing (a half adder's unused carry, a dangling repair buffer) have no wires to extract.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match {Found *} $name]} {
+    continue
+  }
+  incr unannotated
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {![llength $driver] || ([llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+    lappend loaded $name
+  }
+}
+puts "flat: annotation unannotated $unannotated loaded [llength $loaded] [lrange $loaded 0 4]"
