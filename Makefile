@@ -168,3 +168,6 @@ ci:
 .PHONY: model
 model:
 	scripts/run-models
+
+# Own checks of the layouts and netlists
+include $(wildcard checks.mk)
