@@ -2007,10 +2007,63 @@ module lke_tb;
     end
   endtask
 
+  // Two locks that differ in one bit of h[30:3], or only in the lock point, from different contexts.
+  // Both must be granted, and a third context must find each of them held.
+  task automatic r1_lock_pair(bit [30:0] hash_a, bit [30:0] hash_b, bit point_a, bit point_b, string what);
+    bit [31:0] key_a;
+    bit [31:0] key_b;
+    bit [7:0] context_a;
+    bit [7:0] context_b;
+    bit [7:0] context_c;
+    int first;
+    int second;
+    int waiter;
+    key_a = key_for_hash(hash_a);
+    key_b = key_for_hash(hash_b);
+    context_a = fresh_context(point_a);
+    context_b = fresh_context(point_b);
+    context_c = fresh_context(point_a);
+    if (key_hash(key_a) != hash_a || key_hash(key_b) != hash_b) fail($sformatf("%s: no key for the hash", what));
+
+    first = send(int'(point_a), OPCODE_ACQUIRE, context_a, key_a);
+    second = send(int'(point_b), OPCODE_ACQUIRE, context_b, key_b);
+    expect_code(first, CODE_GRANT, {what, ": first lock"});
+    expect_code(second, CODE_GRANT, {what, ": second lock"});
+    waiter = send(int'(point_a), OPCODE_ACQUIRE, context_c, key_a);
+    expect_code(waiter, CODE_STALL, {what, ": third context on the first lock"});
+    expect_code(send(int'(point_b), OPCODE_TRY, context_c, key_b), CODE_RECIRC,
+                {what, ": third context on the second lock"});
+
+    // Hand the first lock to the waiter, then give everything back
+    void'(send(2 + int'(point_a), OPCODE_RELEASE, context_a, key_a));
+    void'(send(2 + int'(point_b), OPCODE_RELEASE, context_b, key_b));
+    wait_deferred(waiter, {what, ": waiter of the first lock"});
+    expect_code(send(2 + int'(point_a), OPCODE_RELEASE, context_c, key_a), CODE_GRANT, {what, ": waiter release"});
+    wait_idle();
+  endtask
+
+  // Walk every bit of the set and the tag, and the lock point
+  task automatic r1_hash_bit_walk();
+    for (int index = 3; index <= 31; index++) begin
+      bit [30:0] hash;
+      hash = 31'(random32());
+      if (index == 31) begin
+        r1_lock_pair(hash, hash, 1'b0, 1'b1, "hash walk: lock point");
+      end else begin
+        bit point;
+        point = index[0];
+        r1_lock_pair(hash, hash ^ (31'(1) << index), point, point, $sformatf("hash walk: h[%0d]", index));
+      end
+    end
+    if (held_total() > 0) fail("hash walk: locks left in the model");
+    $display("cycle %0d: r1 hash bit walk done", cycle);
+  endtask
+
   task automatic run_r1();
     int ops [3] = '{OP_ACQUIRE, OP_TRY, OP_RELEASE};
     trace_r1_back_to_back();
     trace_r1_read_edge_forward();
+    r1_hash_bit_walk();
     r1_wait_list_sweep();
     for (int gap = 1; gap <= 3; gap++) begin
       for (int i = 0; i < 3; i++) begin
@@ -2297,6 +2350,132 @@ module lke_tb;
     wait_cycles(12);
   endtask
 
+  // Inject into the entry of a given way, written by an allocation or a park, and let the operation right
+  // behind the write (one cycle later) or a later one find it. The probe is a lock of lock point 1 that would
+  // be granted without the error: a new lock while the set has a free way, else a filler's owner again.
+  task automatic parity_in_way(int way, bit use_park, bit right_behind);
+    int bank;
+    int set;
+    bit [31:0] filler_keys [$];
+    bit [7:0] filler_owners [$];
+    bit [31:0] key_x;
+    bit [31:0] probe_key;
+    bit [7:0] context_p;
+    bit [7:0] context_w;
+    bit [7:0] probe_context;
+    bit [31:0] parity_before;
+    string writer;
+    string finder;
+    string what;
+    int first;
+    int probe;
+    writer = "an allocation";
+    if (use_park) writer = "a park";
+    finder = "later";
+    if (right_behind) finder = "right behind";
+    what = $sformatf("parity in way %0d by %s, found %s", way, writer, finder);
+    bank = random_range(0, 7);
+    set = empty_set(bank);
+    context_p = fresh_context(0);
+    context_w = fresh_context(0);
+    key_x = lock_key(bank, set, fresh_tag());
+
+    // Fill the lower ways, and place the lock of a park in its way
+    for (int w = 0; w < way; w++) begin
+      filler_keys.push_back(lock_key(bank, set, fresh_tag()));
+      filler_owners.push_back(fresh_context(w[0]));
+      expect_code(send(w % 2, OPCODE_ACQUIRE, filler_owners[w], filler_keys[w]), CODE_GRANT, {what, ": filler"});
+    end
+    if (use_park) expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, context_p, key_x), CODE_GRANT, {what, ": owner"});
+    if (way < 3) begin
+      probe_key = lock_key(bank, set, fresh_tag());
+      probe_context = fresh_context(1);
+    end else begin
+      probe_key = filler_keys[1];
+      probe_context = filler_owners[1];
+    end
+    wait_idle();
+    parity_before = 32'(counts.parity_error);
+    arm_injection(bank);
+
+    // The injected write and its probe
+    if (use_park) first = send(PORT_ACQ0, OPCODE_ACQUIRE, context_w, key_x);
+    else first = send(PORT_ACQ0, OPCODE_ACQUIRE, context_p, key_x);
+    if (right_behind) begin
+      probe = send(PORT_ACQ1, OPCODE_ACQUIRE, probe_context, probe_key, 1);
+      wait_idle();
+      if (req_issue[probe] != req_issue[first] + 1)
+        fail($sformatf("%s: probe issued %0d cycles after the write", what, req_issue[probe] - req_issue[first]));
+    end else begin
+      wait_idle();
+      probe = send(PORT_ACQ1, OPCODE_ACQUIRE, probe_context, probe_key);
+      wait_idle();
+    end
+    expect_code(first, use_park ? CODE_STALL : CODE_GRANT, {what, ": write with injection"});
+    expect_code(probe, CODE_RECIRC, {what, ": probe"});
+    expect_register(REG_PARITY_INJECT, bank << 4, {what, ": PARITY_INJECT"});
+    expect_register(REG_PARITY_ERROR_COUNT, parity_before + 1, {what, ": PARITY_ERROR_COUNT"});
+
+    // The owner's release recovers the lost way, for the waiter of a park
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, context_p, key_x), CODE_GRANT, {what, ": owner release"});
+    if (use_park) begin
+      wait_deferred(first, {what, ": waiter behind the lost entry"});
+      expect_code(send(PORT_REL0, OPCODE_RELEASE, context_w, key_x), CODE_GRANT, {what, ": waiter release"});
+    end
+    expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, probe_context, probe_key), CODE_GRANT, {what, ": probe again"});
+    wait_idle();
+    release_all(what);
+    check_counters(what);
+  endtask
+
+  // Waiters on a lock whose lost way a release of a never-held lock freed, with the set then filled.
+  // The owner's release has neither a lost nor a free way for the waiter, so it gets RECIRC until a way frees.
+  task automatic parity_blocked_release(int bank);
+    int set;
+    bit [31:0] key_x;
+    bit [31:0] filler_keys [4];
+    bit [7:0] filler_owners [4];
+    bit [7:0] owner;
+    bit [7:0] waiter_context;
+    int waiter;
+    set = empty_set(bank);
+    key_x = lock_key(bank, set, fresh_tag());
+    owner = fresh_context(0);
+    waiter_context = fresh_context(0);
+    for (int n = 0; n < 4; n++) begin
+      filler_keys[n] = lock_key(bank, set, fresh_tag());
+      filler_owners[n] = fresh_context(0);
+    end
+
+    // Lose the lock's entry on the park of its waiter
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key_x), CODE_GRANT, "blocked release: owner");
+    arm_injection(bank);
+    waiter = send(PORT_ACQ0, OPCODE_ACQUIRE, waiter_context, key_x);
+    expect_code(waiter, CODE_STALL, "blocked release: park with injection");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, filler_owners[0], filler_keys[0]), CODE_RECIRC,
+                "blocked release: try that finds the error");
+
+    // A release of a lock that was never held takes the lost way, and new locks fill the set
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, filler_owners[0], lock_key(bank, set, fresh_tag())), CODE_GRANT,
+                "blocked release: release of a lock never held");
+    foreach (filler_keys[n])
+      expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, filler_owners[n], filler_keys[n]), CODE_GRANT,
+                  "blocked release: filler");
+
+    // The owner's release waits for a free way
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_RECIRC, "blocked release: release with waiters");
+    wait_cycles(12);
+    expect_stalled(waiter, "blocked release: waiter after the recirculated release");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, filler_owners[3], filler_keys[3]), CODE_GRANT,
+                "blocked release: a way frees");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_GRANT, "blocked release: release retried");
+    wait_deferred(waiter, "blocked release: waiter");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, waiter_context, key_x), CODE_GRANT, "blocked release: waiter release");
+    wait_idle();
+    release_all("blocked release");
+    check_counters("blocked release");
+  endtask
+
   task automatic run_parity();
     int bank;
     int set;
@@ -2315,6 +2494,14 @@ module lke_tb;
     trace_parity_lost_way_owner();
     trace_r1_parity_back_to_back();
     check_counters("parity traces");
+
+    // Injections into every way of a set
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      for (int kind = 0; kind < 4; kind++) parity_in_way(way, kind[1], kind[0]);
+    end
+    $display("cycle %0d: parity in every way done", cycle);
+    for (int b = 0; b < NUM_BANKS; b++) parity_blocked_release(b);
+    $display("cycle %0d: blocked releases in every bank done", cycle);
     parity_base = counts.parity_error;
 
     for (int round = 0; round < NUM_BANKS; round++) begin
