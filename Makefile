@@ -41,6 +41,7 @@ SLVT_LIMIT := 35
 # A block is a list of stages. Stage S of block B runs flow/B/S.tcl, or flow/common/S.tcl where the
 # block has none, reads the previous stage's database and writes build/B/S.odb and build/B/S.def.
 # B_LEFS, B_LIBS_SS, B_LIBS_FF and B_GDS add views of hardened blocks, and B_BLACK_BOXES names them for synthesis.
+# B_SCRIPTS names further scripts that the block's stages source, so that a change to them reruns the stages.
 # The equivalence check, the floorplan check and the picture take the database of B_CHECK_STAGE.
 BLOCKS := lke_bank
 lke_bank_STAGES := synth floorplan place cts route final views
@@ -61,7 +62,7 @@ stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter vie
 stage_inputs = $(wildcard constraints/$(1).*.sdc) \
 	$(if $(filter synth,$(2)),tools/synth.tcl $($(1)_RTL),$(wildcard flow/common/*.tcl flow/common/*.py) \
 	$(call stage_script,$(1),$(2)) $(wildcard $(FLOW_HOOKS)/$(2).tcl) $(call stage_output,$(1),$(3))) \
-	$($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_FF)
+	$($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_SCRIPTS)
 stage_settings = $(VTS) $(SYNTH_DONT_USE_CELLS) $(SLVT_LIMIT) $(PLATFORM_DIR) $(CORNERS) $(HOLD_STAGES) $(HOLD_CORNER)
 
 stage_env = BLOCK=$(1) STAGE=$(2) PREV_STAGE=$(3) STAGES="$($(1)_STAGES)" BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
@@ -171,3 +172,8 @@ model:
 
 # Own checks of the layouts and netlists
 include $(wildcard checks.mk)
+
+# Sign-off of every level from the RTL to GDS, with the own checks
+.PHONY: signoff
+signoff:
+	scripts/run-signoff
