@@ -1396,17 +1396,24 @@ module lke_tb;
     return next_tag;
   endfunction
 
+  // Sets already given to a case, when cases that run side by side must not share one
+  bit claim_sets = 1'b0;
+  bit set_claimed [NUM_BANKS][NUM_SETS];
+
   // A set of the bank with every way free in the model
   function automatic int empty_set(int bank);
     for (int tries = 0; tries < 1000; tries++) begin
       int set;
       bit empty;
       set = random_range(0, 255);
-      empty = 1'b1;
+      empty = !(claim_sets && set_claimed[bank][set]);
       for (int w = 0; w < NUM_WAYS; w++) begin
         if (banks[bank].entry_valid[set][w] || banks[bank].entry_waiter[set][w]) empty = 1'b0;
       end
-      if (empty) return set;
+      if (empty) begin
+        if (claim_sets) set_claimed[bank][set] = 1'b1;
+        return set;
+      end
     end
     fail($sformatf("bank %0d has no empty set", bank));
     return 0;
@@ -1482,6 +1489,21 @@ module lke_tb;
 
   task automatic give_injection();
     injection_busy = 1'b0;
+  endtask
+
+  // Edges between which the case that owns a bank writes no entry in it, so that another case may inject there
+  int quiet_from [NUM_BANKS];
+  int quiet_until [NUM_BANKS];
+
+  function automatic void set_quiet(int bank, int until_edge);
+    quiet_from[bank] = cycle;
+    quiet_until[bank] = until_edge;
+  endfunction
+
+  // Wait until injection is free and the bank stays quiet for the given number of cycles, then take it
+  task automatic take_quiet_bank(int bank, int cycles);
+    while (injection_busy || cycle < quiet_from[bank] || cycle + cycles > quiet_until[bank]) next_cycle();
+    injection_busy = 1'b1;
   endtask
 
   // ------------------------------------------------------------------
@@ -2927,6 +2949,7 @@ module lke_tb;
     expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, other, key_y), CODE_RECIRC, "owner gone: acquire while lost");
     expect_code(send(PORT_ACQ0, OPCODE_TRY, other, key_y), CODE_RECIRC, "owner gone: try while lost");
     expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, other_lost, key_lost), CODE_RECIRC, "owner gone: lost lock");
+    set_quiet(bank, found_edge + LOST_KEPT_BELOW - 1);
     probe_at(PORT_ACQ0, OPCODE_ACQUIRE, other, key_y, found_edge + LOST_KEPT_BELOW - 1, CODE_RECIRC,
              "owner gone: acquire on the last edge the way is lost", id);
     $display("cycle %0d: owner gone, way still lost %0d cycles after the parity error", cycle,
@@ -2981,6 +3004,7 @@ module lke_tb;
     end
     lose_entry(bank, PORT_ACQ0, PORT_ACQ0, OPCODE_ACQUIRE, waiter_context[3], key_x, CODE_STALL, key_y,
                "late owner", waiter[3], found_edge);
+    set_quiet(bank, found_edge + LOST_KEPT_BELOW - 1);
     probe_at(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_x, found_edge + LOST_KEPT_BELOW - 1, CODE_RECIRC,
              "late owner: try of the lost lock on the last edge the way is lost", id);
 
@@ -3027,6 +3051,7 @@ module lke_tb;
       lose_entry(bank, PORT_ACQ0, PORT_ACQ0, OPCODE_ACQUIRE, waiter_context[k][2], key_x[k], CODE_STALL,
                  lock_key(bank, set[k], fresh_tag()), "new owner", waiter[k][2], found_edge[k]);
     end
+    set_quiet(bank, found_edge[0] + LOST_KEPT_BELOW - 1);
     for (int k = 0; k < 2; k++) begin
       probe_at(PORT_ACQ0, k == 0 ? OPCODE_ACQUIRE : OPCODE_TRY, newcomer[k], key_x[k],
                found_edge[k] + LOST_KEPT_BELOW - 1, CODE_RECIRC, "new owner: lock behind a lost way", id);
@@ -3076,6 +3101,7 @@ module lke_tb;
     expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key_x), CODE_GRANT, "full set: owner");
     lose_entry(bank, PORT_ACQ0, PORT_ACQ0, OPCODE_ACQUIRE, waiter_context, key_x, CODE_STALL, filler_key[1],
                "full set", waiter, found_edge);
+    set_quiet(bank, found_edge + LOST_KEPT_BELOW - 1);
     probe_at(PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[0], filler_key[0], found_edge + LOST_KEPT_BELOW - 1, CODE_RECIRC,
              "full set: acquire on the last edge the way is lost", id);
 
@@ -3134,6 +3160,7 @@ module lke_tb;
     expect_code(waiter, CODE_STALL, "two upsets: W parks on X");
     lose_entry(bank, PORT_ACQ1, PORT_ACQ1, OPCODE_ACQUIRE, context_q, key_y, CODE_GRANT, key_z, "two upsets: first",
                id, first_edge);
+    set_quiet(bank, first_edge + 2000);
 
     // Later the hand-over of X to W is corrupted and found, and Q's release frees that lost way
     wait_until(first_edge + 2000);
@@ -3141,6 +3168,7 @@ module lke_tb;
                id, second_edge);
     if (req_status[waiter] != ST_DEFERRED) fail("two upsets: W did not get X from P's release");
     expect_code(send(PORT_REL1, OPCODE_RELEASE, context_q, key_y), CODE_GRANT, "two upsets: Q's release");
+    set_quiet(bank, first_edge + LOST_FREE_FROM);
 
     // Past the first way's own limit it is still lost, so X is not granted while W holds it
     reserve_edge(PORT_ACQ1, first_edge + LOST_FREE_FROM);
@@ -3191,9 +3219,11 @@ module lke_tb;
     expect_code(send(PORT_ACQ1, OPCODE_ACQUIRE, owner_b, key_b), CODE_GRANT, "restart: owner of B");
     lose_entry(bank, PORT_ACQ1, PORT_ACQ1, OPCODE_ACQUIRE, waiter_a_context, key_a, CODE_STALL, key_new,
                "restart: first", waiter_a, first_edge);
+    set_quiet(bank, first_edge + 2000);
     wait_until(first_edge + 2000);
     lose_entry(bank, PORT_ACQ1, PORT_ACQ1, OPCODE_ACQUIRE, waiter_b_context, key_b, CODE_STALL, key_new,
                "restart: second", waiter_b, second_edge);
+    set_quiet(bank, first_edge + LOST_FREE_FROM);
 
     // Both ways stay lost until the second error's limit
     reserve_edge(PORT_ACQ1, first_edge + LOST_FREE_FROM);
@@ -3219,6 +3249,135 @@ module lke_tb;
     $display("cycle %0d: restart case done", cycle);
   endtask
 
+  // Plan a probe on one side of the expiry window: from the limit edge, step away from the window until an
+  // acquire port has no other probe near that edge. Probes of two lost ways can land on one edge, and a probe
+  // that waits behind another one misses its edge.
+  task automatic plan_probe(input int limit_edge, input int step, input string what, output int port,
+                            output int issue_edge);
+    for (int shift = 0; shift < 400; shift++) begin
+      bit near;
+      issue_edge = limit_edge + step * shift;
+      near = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        foreach (reserved_edges[p][i]) begin
+          if (reserved_edges[p][i] >= issue_edge - 2 && reserved_edges[p][i] <= issue_edge + 2) near = 1'b1;
+        end
+      end
+      if (!near) begin
+        for (port = PORT_ACQ0; port <= PORT_ACQ1; port++) begin
+          bit busy;
+          busy = 1'b0;
+          foreach (reserved_edges[port][i]) begin
+            if (reserved_edges[port][i] >= issue_edge - 24 && reserved_edges[port][i] <= issue_edge + 24) busy = 1'b1;
+          end
+          if (!busy) begin
+            reserve_edge(port, issue_edge);
+            return;
+          end
+        end
+      end
+    end
+    fail($sformatf("%s: no free edge for a probe near edge %0d", what, limit_edge));
+    port = PORT_ACQ0;
+  endtask
+
+  // A lost way in the given way of a set, whose owner never releases. The ways below hold locks while the
+  // corrupted entry is allocated and are then given back, so that the lost way alone keeps new locks out.
+  // Build the name each time, because a string local is shared by the calls that run side by side
+  function automatic string way_label(int bank, int way);
+    return $sformatf("bank %0d way %0d", bank, way);
+  endfunction
+
+  task automatic expiry_in_way(int bank, int way);
+    int set;
+    bit [31:0] filler_keys [$];
+    bit [7:0] filler_owners [$];
+    bit [31:0] key_lost;
+    bit [31:0] key_new;
+    int id;
+    int finder;
+    int found_edge;
+    int lost_port;
+    int lost_edge;
+    int free_port;
+    int free_edge;
+    bit [7:0] other;
+    set = empty_set(bank);
+    key_lost = lock_key(bank, set, fresh_tag());
+    key_new = lock_key(bank, set, fresh_tag());
+
+    // Take the ways below with locks, with no other case writing in the bank until the error is found
+    take_quiet_bank(bank, 300);
+    for (int n = 0; n < way; n++) begin
+      filler_keys.push_back(lock_key(bank, set, fresh_tag()));
+      filler_owners.push_back(fresh_context(0));
+      expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, filler_owners[n], filler_keys[n]), CODE_GRANT,
+                  {way_label(bank, way), ": lock in a way below"});
+    end
+
+    // Corrupt the allocation in the way, and let a lock of the other lock point find it
+    arm_injection(bank);
+    id = send(PORT_ACQ0, OPCODE_ACQUIRE, fresh_context(0), key_lost);
+    expect_code(id, CODE_GRANT, {way_label(bank, way), ": allocation with injection"});
+    finder = send(PORT_ACQ1, OPCODE_ACQUIRE, fresh_context(1), lock_key(bank, set, fresh_tag()));
+    expect_code(finder, CODE_RECIRC, {way_label(bank, way), ": acquire that finds the parity error"});
+    give_injection();
+    found_edge = req_response[finder];
+    plan_probe(found_edge + LOST_KEPT_BELOW - 1, -1, way_label(bank, way), lost_port, lost_edge);
+    plan_probe(found_edge + LOST_FREE_FROM, 1, way_label(bank, way), free_port, free_edge);
+    $display("cycle %0d: %s lost, probes at %0d and %0d cycles", cycle, way_label(bank, way), lost_edge - found_edge,
+             free_edge - found_edge);
+
+    // Give back the ways below, and the set still takes no new lock
+    give_back(PORT_REL0, filler_owners, filler_keys, {way_label(bank, way), ": release of a lock below"});
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_new), CODE_RECIRC,
+                {way_label(bank, way), ": new lock beside the lost way"});
+
+    // Check both sides of the window
+    other = fresh_context(port_lock_point(lost_port));
+    probe_at(lost_port, way % 2 == 1 ? OPCODE_TRY : OPCODE_ACQUIRE, other, key_new, lost_edge, CODE_RECIRC,
+             {way_label(bank, way), ": new lock on the last edge the way is lost"}, id);
+    other = fresh_context(port_lock_point(free_port));
+    probe_at(free_port, OPCODE_ACQUIRE, other, key_new, free_edge, CODE_GRANT,
+             {way_label(bank, way), ": new lock on the first edge after expiry"}, id);
+    expect_code(send(free_port == PORT_ACQ0 ? PORT_REL0 : PORT_REL1, OPCODE_RELEASE, other, key_new), CODE_GRANT,
+                {way_label(bank, way), ": release of the new lock"});
+    expect_free_ways(bank, set, 4, way_label(bank, way));
+  endtask
+
+  // Every way of every bank, twice. The first round of parity errors ends before cycle 16,384 of the run and
+  // the second starts after it, so that the stamps of one way differ in their upper bits between the rounds.
+  // Within a round, the errors are about 80 cycles apart, which spreads them over the phase of any coarse
+  // clock that measures the age of a lost way.
+  int every_way_done = 0;
+
+  task automatic expiry_every_way();
+    int order [NUM_BANKS * NUM_WAYS];
+    for (int k = 0; k < NUM_BANKS * NUM_WAYS; k++) order[k] = k;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = NUM_BANKS * NUM_WAYS - 1; k > 0; k--) begin
+        int pick;
+        int kept;
+        pick = random_range(0, k);
+        kept = order[k];
+        order[k] = order[pick];
+        order[pick] = kept;
+      end
+      for (int k = 0; k < NUM_BANKS * NUM_WAYS; k++) begin
+        automatic int bank = order[k] % NUM_BANKS;
+        automatic int way = order[k] / NUM_BANKS;
+        automatic int start = LOST_FREE_FROM + (round == 0 ? -2900 : 100) + k * 80 + random_range(0, 31);
+        fork
+          begin
+            wait_until(start);
+            expiry_in_way(bank, way);
+            every_way_done++;
+          end
+        join_none
+      end
+    end
+  endtask
+
   // The cases run side by side, each in its own bank, so that they share one wait for expiry. Their
   // starts are spread over a quarter of the expiry time each, so that the parity errors fall at different
   // points of any coarse clock that measures the age of a lost way.
@@ -3231,6 +3390,7 @@ module lke_tb;
     wait (expiry_start);
     wait_cycles(expiry_offset[0]);
     expiry_owner_gone(expiry_first_bank);
+    set_quiet((expiry_first_bank + 0) % 8, cycle_limit);
     expiry_done[0] = 1'b1;
   end
 
@@ -3238,6 +3398,7 @@ module lke_tb;
     wait (expiry_start);
     wait_cycles(expiry_offset[1]);
     expiry_late_owner((expiry_first_bank + 1) % 8);
+    set_quiet((expiry_first_bank + 1) % 8, cycle_limit);
     expiry_done[1] = 1'b1;
   end
 
@@ -3245,6 +3406,7 @@ module lke_tb;
     wait (expiry_start);
     wait_cycles(expiry_offset[2]);
     expiry_new_owner((expiry_first_bank + 2) % 8);
+    set_quiet((expiry_first_bank + 2) % 8, cycle_limit);
     expiry_done[2] = 1'b1;
   end
 
@@ -3252,6 +3414,7 @@ module lke_tb;
     wait (expiry_start);
     wait_cycles(expiry_offset[3]);
     expiry_full_set((expiry_first_bank + 3) % 8);
+    set_quiet((expiry_first_bank + 3) % 8, cycle_limit);
     expiry_done[3] = 1'b1;
   end
 
@@ -3259,6 +3422,7 @@ module lke_tb;
     wait (expiry_start);
     wait_cycles(expiry_offset[4]);
     expiry_two_upsets((expiry_first_bank + 4) % 8);
+    set_quiet((expiry_first_bank + 4) % 8, cycle_limit);
     expiry_done[4] = 1'b1;
   end
 
@@ -3266,6 +3430,7 @@ module lke_tb;
     wait (expiry_start);
     wait_cycles(expiry_offset[5]);
     expiry_restart((expiry_first_bank + 5) % 8);
+    set_quiet((expiry_first_bank + 5) % 8, cycle_limit);
     expiry_done[5] = 1'b1;
   end
 
@@ -3274,8 +3439,13 @@ module lke_tb;
     expiry_first_bank = random_range(0, 7);
     for (int k = 0; k < 4; k++) expiry_offset[k] = k * LOST_FREE_FROM / 4 + random_range(0, 1023);
     for (int k = 4; k < 6; k++) expiry_offset[k] = LOST_FREE_FROM / 8 + random_range(0, 1023);
+    claim_sets = 1'b1;
+    for (int b = 0; b < NUM_BANKS; b++) set_quiet(b, cycle_limit);
+    for (int k = 0; k < 6; k++) quiet_from[(expiry_first_bank + k) % 8] = cycle_limit;
     expiry_start = 1'b1;
+    expiry_every_way();
     wait (expiry_done[0] && expiry_done[1] && expiry_done[2] && expiry_done[3] && expiry_done[4] && expiry_done[5]);
+    wait (every_way_done == 2 * NUM_BANKS * NUM_WAYS);
     check_counters("expiry");
     release_all("expiry");
   endtask
