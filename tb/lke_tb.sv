@@ -212,21 +212,21 @@ module lke_tb;
   bit        ring_ready       [4][RING];
   bit        ring_deferred_busy [2][RING];
 
-  // Core reset tracking, in edge labels
-  int  core_reset_edge = -1000000;
+  // Core reset tracking, in edge labels, with power-up as a reset whose edge R is edge 1
+  int  core_reset_edge = 1;
   int  core_release_edge = -1000000;
   int  core_up_from = 1000000000;
-  bit  core_in_reset = 1'b0;
+  bit  core_in_reset = 1'b1;
   bit  core_flushed = 1'b0;
-  bit  core_waiting_ready = 1'b0;
+  bit  core_waiting_ready = 1'b1;
   int  core_ready_rises = 0;
   bit  accepted_at_up [4] = '{0, 0, 0, 0};
   int  round_robin_last [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
 
-  // AXI reset tracking, in axi edge labels
-  int  axi_reset_edge = -1000000;
+  // AXI reset tracking, in axi edge labels, with power-up as for the core
+  int  axi_reset_edge = 1;
   int  axi_release_edge = 1000000000;
-  bit  axi_in_reset = 1'b0;
+  bit  axi_in_reset = 1'b1;
 
   // Statistics
   int  accepted_total = 0;
@@ -709,6 +709,11 @@ module lke_tb;
           last_progress_cycle = cycle;
         end
       end
+    end
+
+    // Ignore responses from the power-up state
+    if (!core_flushed) begin
+      for (int p = 0; p < 4; p++) rsp_now[p] = 1'b0;
     end
 
     // Responses during reset
@@ -3574,6 +3579,11 @@ module lke_tb;
   // Main
 
   initial begin : main
+    // Drive both resets low at time 0 here, not in their declarations, so the
+    // synchronizers see a falling edge and assert before edge 1.
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+
     if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
@@ -3583,11 +3593,9 @@ module lke_tb;
     for (int i = 0; i < MAX_PACKETS; i++) packet_state[i] = PK_FREE;
     $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
-    // Power-up reset of both domains, asserted before the first edge
-    #(period_ns * 0.2);
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    #(period_ns * 10.0);
+    // Release the power-up resets
+    $display("cycle %0d: power-up reset asserted, reset register edge %0d", cycle, core_reset_edge);
+    #(period_ns * 10.2);
     axi_rst_n = 1'b1;
     #(period_ns * 2.0);
     rst_n = 1'b1;
