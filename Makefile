@@ -177,3 +177,7 @@ include $(wildcard checks.mk)
 .PHONY: signoff
 signoff:
 	scripts/run-signoff
+
+# Layout picture of the README, scaled down from the routed top's picture
+doc/images/lke_top.png: $(BUILD)/lke_top/final.png
+	convert $< -resize 560x $@

@@ -29,4 +29,16 @@ lke_top_sb48                   placement        +39.1 ps   0       +56.3 ps   --
                                                 (est.)             (SS)                         12,121 cells
 lke_top_place_2, scan flops    placement        +40.2 ps   0       +32.5 ps   --        --      spine of
                                                 (est.)             (SS)                         10,314 cells
+lke_top_cts_1, builder alone   clock tree       +6.2 ps    0       +10.1 ps   --        --      spine,
+                                                (est.)             (est.)                       hub region
+lke_top_cts_1, padded          clock tree       +2.3 ps    0       +8.6 ps    --        --      spine,
+                                                (est.)             (est.)                       hub region
+lke_top_route_1, run 1         global route     -1,253 ps  --      not read   --        --      +15.1%,
+                                                (est.)                                          stopped
+lke_top_route_1, run 2         detailed route   -214.2 ps  -73 ns  +4.0 ps    0         21      hub region
+                                                (est.)             (est.)
+lke_top_route_1, run 3         final            +27.3 ps   0       +0.8 ps    0         0       2,106 um2
+lke_top_route_1, ports kept    final            +11.5 ps   0       +2.0 ps    0         0       2,117 um2
+lke_top_signoff_1, run 1       sign-off         +25.3 ps   0       +0.3 ps    0         gds     2,106 um2
+lke_top_signoff_1, run 2       sign-off         +22.2 ps   0       +1.0 ps    0         0       2,117 um2
 =============================  ===============  =========  ======  =========  ========  ======  ==========

@@ -2,7 +2,7 @@
 
 source flow/common/setup.tcl
 read_constraints $env(SDC_FILE)
-source flow/common/rc.tcl
+source $rc_script
 set chip_block [ord::get_db_block]
 
 # Check the routed layout

@@ -4,4 +4,5 @@
 source $env(PLATFORM_DIR)/setRC.tcl
 
 # Keep the partition under its M5 ceiling
+set top_routing_layer M5
 set_routing_layers -signal M2-M5 -clock M2-M5

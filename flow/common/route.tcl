@@ -2,7 +2,7 @@
 
 source flow/common/setup.tcl
 read_constraints $env(SDC_FILE)
-source flow/common/rc.tcl
+source $rc_script
 set_wire_rc -clock -layer M5
 set chip_block [ord::get_db_block]
 
@@ -38,7 +38,7 @@ foreach cell [get_cells *] {
 # Route globally
 # M2 carries the cells' pin access beside its supply rails, so it keeps half of its tracks for that.
 set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M5 0.25
+set_global_routing_layer_adjustment M3-$top_routing_layer 0.25
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 report_clocks
@@ -54,8 +54,8 @@ global_route -end_incremental -congestion_report_file $report_dir/route.incremen
 estimate_parasitics -global_routing
 report_corners
 
-# Route in detail up to M5
-detailed_route -output_drc $report_dir/route.drc.rpt -top_routing_layer M5 -verbose 1
+# Route in detail up to the top routing layer
+detailed_route -output_drc $report_dir/route.drc.rpt -top_routing_layer $top_routing_layer -verbose 1
 set violations [count_violations $report_dir/route.drc.rpt]
 puts "router violations: $violations"
 puts "antenna violations: [check_antennas -report_file $report_dir/route.antenna.rpt]"

@@ -41,6 +41,9 @@ if {$env(PREV_STAGE) eq "synth"} {
 
 source flow/common/constraints.tcl
 
+# Take the block's own wire values and routing layers where it has them
+set rc_script [expr {[file exists flow/$block/rc.tcl] ? "flow/$block/rc.tcl" : "flow/common/rc.tcl"}]
+
 # Save the stage's database and its DEF
 proc save_stage {} {
   global block_dir stage

@@ -2,10 +2,7 @@
 
 source flow/common/setup.tcl
 
-# Read the bank's abstract and the netlist
-set bank_views [file dirname $block_dir]/lke_bank/views
-read_lef $bank_views/lke_bank.lef
-read_liberty $bank_views/lke_bank_$env(CORNER).lib
+# Read the netlist
 read_verilog $block_dir/synth.v
 link_design $block
 read_constraints $env(SDC_FILE)

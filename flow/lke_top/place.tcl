@@ -2,9 +2,7 @@
 
 source flow/common/setup.tcl
 
-# Read the bank's timing and the constraints
-set bank_views [file dirname $block_dir]/lke_bank/views
-read_liberty $bank_views/lke_bank_$env(CORNER).lib
+# Read the constraints
 read_constraints $env(SDC_FILE)
 source flow/lke_top/rc.tcl
 set chip_block [ord::get_db_block]
@@ -26,46 +24,191 @@ foreach instance [$chip_block getInsts] {
 }
 puts [format "lke_top place: spine band from %.3f to %.3f um" $spine_low $spine_high]
 
-# Regions steer the registers of the hub to the spine above and below c2, and
-# those of the AXI4-Lite slave to the west end of the spine. Logic between them
-# follows its registers, so only register names are matched. The trunk return
-# registers and the counters join the hub, because the response gather and the
-# counters take their outputs through deep logic, while the wire from each bank
-# to its return register has a whole cycle.
-proc make_region {name box patterns} {
-  set chip_block [ord::get_db_block]
-  set region [odb::dbRegion_create $chip_block $name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach register [all_registers -cells] {
-    set instance [$chip_block findInst [get_full_name $register]]
-    if {[[$instance getMaster] isBlock]} continue
-    foreach pattern $patterns {
-      if {[string match $pattern [$instance getName]]} {
-        $group addInst $instance
-        incr count
-        break
-      }
+# hold the AXI4-Lite slave at the west end of the spine
+# Its registers and reset synchronizer are held to the spine west of c1, next to their
+# pins. Logic follows its registers, so only register names are matched. The hub is
+# left to timing-driven placement: a region for it piled its cells against the
+# region's edges, where the router then left shorts.
+set axi_patterns {u_axi_slave.* u_axi_reset.*}
+set c1_west [lindex [dict get $bank_columns u_bank2] 0]
+set axi_region [odb::dbRegion_create $chip_block axi]
+odb::dbBox_create $axi_region 0 [ord::microns_to_dbu $spine_low] [ord::microns_to_dbu $c1_west] \
+  [ord::microns_to_dbu $spine_high]
+set axi_group [odb::dbGroup_create $axi_region axi]
+set axi_registers 0
+foreach register [all_registers -cells] {
+  set instance [$chip_block findInst [get_full_name $register]]
+  if {[[$instance getMaster] isBlock]} continue
+  foreach pattern $axi_patterns {
+    if {[string match $pattern [$instance getName]]} {
+      $axi_group addInst $instance
+      incr axi_registers
+      break
     }
   }
-  if {!$count} { error "lke_top place: no register matches the $name region" }
-  puts "lke_top place: $count registers in the $name region"
 }
-set hub_patterns {*.u_buffer.* u_scoreboard.* u_crossbar.* u_gather.* *.u_response_register.* *.u_deferred_register.* u_core_registers.*}
-set axi_patterns {u_axi_slave.* u_axi_reset.*}
-lassign [dict get $bank_columns u_bank4] c2_west c2_east
-lassign [dict get $bank_columns u_bank2] c1_west c1_east
-lassign [dict get $bank_columns u_bank6] c3_west c3_east
-set hub_box [list [expr {($c1_west + $c1_east) / 2}] $spine_low [expr {($c3_west + $c3_east) / 2}] $spine_high]
-make_region hub $hub_box $hub_patterns
-set axi_box [list 0 $spine_low $c1_west $spine_high]
-make_region axi $axi_box $axi_patterns
+if {!$axi_registers} { error "lke_top place: no register matches the axi region" }
+puts "lke_top place: $axi_registers registers in the axi region"
 
 # place globally
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Stitch the scan chains by location
+# Chains 0 to 15 are on clk. Each takes a segment of the spine's clk flops, cut west to
+# east, and then two of the chains of the bank nearest to it, in bank order, so that
+# the chains come out alike. Chain 16 takes the axi_clk flops. SDFH has QN only, so
+# every stage of a chain inverts.
+
+# Follow a clock pin back through buffers and clock gates to its port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set driver [$pin getInst]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Remove a tie cell or buffer left driving nothing, and the chain of them behind it
+proc remove_dangling {net} {
+  set chip_block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match {TIE*} [[$driver getMaster] getName]] && ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Join a pin to the net that drives it in the chain
+proc join_scan {iterm net} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  if {$old ne "NULL" && $old ne $net} {
+    remove_dangling $old
+  }
+}
+
+# Sort the spine's scan flops by clock domain and place
+# Flops run west to east and, within a segment, along bands of the spine band.
+set domain_flops {clk {} axi_clk {}}
+foreach instance [$chip_block getInsts] {
+  if {[[$instance getMaster] isBlock] || [$instance findITerm SI] eq "NULL"} continue
+  set port [clock_port [$instance findITerm CLK]]
+  if {![dict exists $domain_flops $port]} {
+    error "lke_top place: [$instance getName] is clocked from '$port'"
+  }
+  lassign [$instance getLocation] x y
+  dict lappend domain_flops $port [list $x $y $instance]
+}
+set core_flops [lsort -integer -index 0 [dict get $domain_flops clk]]
+set axi_flops [lsort -integer -index 0 [dict get $domain_flops axi_clk]]
+puts "lke_top place: [llength $core_flops] clk and [llength $axi_flops] axi_clk scan flops"
+
+# Order a segment in bands of 5.4 um, west to east and back
+proc band_order {flops} {
+  set band [ord::microns_to_dbu 5.4]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y instance
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $instance]
+  }
+  lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $flop 2 }
+}
+
+# Wire one chain: scan_in, spine flops, bank chains, scan_out
+proc stitch {chain flops bank_chains} {
+  set chip_block [ord::get_db_block]
+  set scan_in [$chip_block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $chip_block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $flops {
+    join_scan [$flop findITerm SI] $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set bank_length 0
+  foreach {bank index} $bank_chains {
+    set instance [$chip_block findInst $bank]
+    join_scan [$instance findITerm "scan_in\[$index\]"] $previous
+    set output [$instance findITerm "scan_out\[$index\]"]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $chip_block "${bank}_scan_out_$index"]
+      $output connect $previous
+    }
+    incr bank_length [dict get $::bank_chain_length $index]
+  }
+  set scan_out [$chip_block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  remove_dangling $tied
+  set length [expr {[llength $flops] + $bank_length}]
+  puts "scan chain $chain: [llength $flops] spine flops, [expr {[llength $bank_chains] / 2}] bank chains, $length flops"
+  return $length
+}
+
+# Lengths of the bank's own chains, from its placement
+set bank_chain_length {}
+set channel [open [file dirname $block_dir]/lke_bank/place.log]
+foreach {- index count} [regexp -all -inline -line {^scan chain (\d+): (\d+) flops} [read $channel]] {
+  dict set bank_chain_length $index $count
+}
+close $channel
+
+# Cut the clk flops into 16 segments and give each two chains of its bank
+set banks {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
+set chains 16
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * [llength $core_flops] / $chains}]
+  set last [expr {($chain + 1) * [llength $core_flops] / $chains - 1}]
+  set bank [lindex $banks [expr {$chain / 2}]]
+  set half [expr {2 * ($chain % 2)}]
+  lappend lengths [stitch $chain [band_order [lrange $core_flops $first $last]] \
+    [list $bank $half $bank [expr {$half + 1}]]]
+}
+
+# Chain 16 takes the axi_clk flops
+set axi_order [band_order $axi_flops]
+if {[string match *stage1* [[lindex $axi_order end] getName]]} {
+  error "lke_top place: chain 16 would end on a synchronizer's first stage"
+}
+stitch 16 $axi_order {}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts [format "lke_top place: clk chains from %d to %d flops, %.1f%% apart" $shortest $longest \
+  [expr {100.0 * ($longest - $shortest) / $shortest}]]
+if {$longest > 1.1 * $shortest} {
+  error "lke_top place: clk chains are more than 10% apart"
+}
 
 # repair and legalize
 # Setup repair runs here already, because the trunk and the port paths are set

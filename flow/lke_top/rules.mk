@@ -2,15 +2,25 @@
 
 # The top places the banks by their abstract, so its floorplan waits for the bank's views.
 BLOCKS += lke_top
-lke_top_STAGES := synth floorplan place
+lke_top_STAGES := synth floorplan place cts route final
 lke_top_RTL := $(addprefix rtl/,lke_top.sv lke_key_hash.sv lke_port_buffer.sv lke_scoreboard.sv lke_bank_arbiter.sv \
 	lke_request_crossbar.sv lke_trunk_register.sv lke_response_gather.sv lke_deferred_queue.sv lke_core_registers.sv \
 	lke_event_counter.sv lke_axi_slave.sv lke_reset_sync.sv lke_clock_gate.sv lke_bank.sv)
 lke_top_BLACK_BOXES := lke_bank
 lke_top_SDC := constraints/lke_top.func.sdc
 lke_top_MODES := func shift
+lke_top_CHECK_STAGE := place
+
+# The bank's abstract, its timing at both corners and its routed layout
+bank_views := $(BUILD)/lke_bank/views
+lke_top_LEFS := $(bank_views)/lke_bank.lef
+lke_top_LIBS_SS := $(bank_views)/lke_bank_SS.lib
+lke_top_LIBS_FF := $(bank_views)/lke_bank_FF.lib
+lke_top_GDS := $(BUILD)/lke_bank/final.gds
+lke_top_SCRIPTS := flow/lke_top/pdn.tcl flow/lke_top/rc.tcl $(FLOW_HOOKS)/settings.tcl
 
 $(BUILD)/lke_top/floorplan.done: $(BUILD)/lke_bank/views.done
+$(BUILD)/lke_top/final.done: $(BUILD)/lke_bank/final.done
 
 # Early static drop on the placed top
 .PHONY: lke_top-ir
@@ -26,9 +36,14 @@ lke_top-floorplan-check: $(BUILD)/lke_top/place.done
 	@scripts/check-top-floorplan $(BUILD)/lke_top/place.def $(foreach lef,$(LEFS) $(BUILD)/lke_bank/views/lke_bank.lef,--lef $(lef)) \
 		--rc flow/lke_top/rc.tcl
 
-# Picture of the placed top
-.PHONY: lke_top-picture
+# Pictures of the placed and the routed top, without the power mesh
+.PHONY: lke_top-picture lke_top-final-picture
 lke_top-picture: $(BUILD)/lke_top/place.done
 	@BLOCK_DIR=$(BUILD)/lke_top STAGE=place LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/lke_top/picture.log 2>&1
 	@echo "== wrote $(BUILD)/lke_top/place.png"
+
+lke_top-final-picture: $(BUILD)/lke_top/final.done
+	@BLOCK_DIR=$(BUILD)/lke_top STAGE=final LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/lke_top/final_picture.log 2>&1
+	@echo "== wrote $(BUILD)/lke_top/final.png"
