@@ -41,4 +41,8 @@ lke_top_route_1, run 3         final            +27.3 ps   0       +0.8 ps    0 
 lke_top_route_1, ports kept    final            +11.5 ps   0       +2.0 ps    0         0       2,117 um2
 lke_top_signoff_1, run 1       sign-off         +25.3 ps   0       +0.3 ps    0         gds     2,106 um2
 lke_top_signoff_1, run 2       sign-off         +22.2 ps   0       +1.0 ps    0         0       2,117 um2
+lke_bank_signoff_2             sign-off, PASS   +64.3 ps   0       +9.3 ps    0         0       1,282 um2
+lke_top_signoff_2, run 1       sign-off         +22.2 ps   0       +1.0 ps    0         0       2,117 um2
+lke_top_signoff_2, run 2       sign-off         +22.2 ps   0       +1.0 ps    0         0       2,117 um2
+lke_top_signoff_2, run 3       sign-off, OPEN   +22.2 ps   0       +1.0 ps    0         0       2,117 um2
 =============================  ===============  =========  ======  =========  ========  ======  ==========

@@ -40,8 +40,8 @@ reason = "scan flops are swapped in and stitched by location in the layout flow,
 # The registers take only the bits that the register map defines
 [[allow]]
 what = "unread_input"
-names = ["s_axi_wdata*"]
-reason = "STATUS reads write data bit 1 and PARITY_INJECT bits 0 and 6 to 4; the other bits of a write are ignored, as the register map states"
+names = ["s_axi_wdata*", "s_axi_wstrb*"]
+reason = "STATUS reads write data bit 1 and PARITY_INJECT bits 0 and 6 to 4, both in byte 0, so only wstrb[0] matters; the other bits of a write are ignored, as the register map states"
 
 [[crossing]]
 scheme = "reset"
