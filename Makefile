@@ -181,3 +181,7 @@ signoff:
 # Layout picture of the README, scaled down from the routed top's picture
 doc/images/lke_top.png: $(BUILD)/lke_top/final.png
 	convert $< -resize 560x $@
+
+# Layout picture of the routed bank, scaled down for the documents
+doc/images/lke_bank.png: $(BUILD)/lke_bank/final.png
+	convert $< -resize x560 $@

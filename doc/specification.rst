@@ -236,7 +236,12 @@ The bank is sized from its synthesized cell area at 54% utilization of the
 core less the SRAMs and their halos. Its four SRAMs stand in two stacked pairs
 at the far end from its pins, with their pins facing the middle, and every
 signal pin is on the short south edge, which faces the spine when the bank is
-placed R0 in the north row. The top's outline, bank places and orientations,
+placed R0 in the north row.
+
+.. image:: images/lke_bank.png
+   :alt: Routed lke_bank with its four SRAMs in two pairs and its pins on the south edge
+
+The top's outline, bank places and orientations,
 pins, power grid and bump map are given in the Izumora-LKE top-level floorplan
 document.
 
