@@ -1,6 +1,6 @@
 # lke_top stages and checks
 
-# The top places the banks by their abstract, so its floorplan waits for the bank's views.
+# The top synthesizes and places the banks by their views, so its first stage waits for them.
 BLOCKS += lke_top
 lke_top_STAGES := synth floorplan place cts route final
 lke_top_RTL := $(addprefix rtl/,lke_top.sv lke_key_hash.sv lke_port_buffer.sv lke_scoreboard.sv lke_bank_arbiter.sv \
@@ -19,7 +19,7 @@ lke_top_LIBS_FF := $(bank_views)/lke_bank_FF.lib
 lke_top_GDS := $(BUILD)/lke_bank/final.gds
 lke_top_SCRIPTS := flow/lke_top/pdn.tcl flow/lke_top/rc.tcl $(FLOW_HOOKS)/settings.tcl
 
-$(BUILD)/lke_top/floorplan.done: $(BUILD)/lke_bank/views.done
+$(BUILD)/lke_top/synth.stamp: $(BUILD)/lke_bank/views.done
 $(BUILD)/lke_top/final.done: $(BUILD)/lke_bank/final.done
 
 # Early static drop on the placed top
