@@ -74,8 +74,8 @@ layer width (um)  pitch (um)   role
 ===== =========== ============ ================================
 M1/M2 0.018       row          cell rails
 M5    0.12        5.4          spine and channel straps
-M6    0.288       5.4          crosses the banks' M5 straps
-M7    0.544       10.8         joins M6 to the mesh
+M6    0.288       2.7          crosses the banks' M5 straps
+M7    0.544       5.4          joins M6 to the mesh
 M8    2.0         6.0          power-only mesh
 M9    2.0         6.0          power-only mesh, bump landing
 ===== =========== ============ ================================

@@ -258,7 +258,9 @@ Power
 -----
 
 The bank routes on M1 to M5 and has its supply pins on M5 straps over its
-SRAMs. The top routes signals on M1 to M7, joins the banks' M5 straps with M6
+SRAMs. The straps are 0.504 um wide at a pitch of 2.976 um for each pair,
+because at the top a bank's whole current runs along them to the vias of the
+top's M6 straps, which stand every 2.7 um. The top routes signals on M1 to M7, joins the banks' M5 straps with M6
 straps, and carries a power-only mesh on M8 and M9, fed from bumps on M9 over
 the L and never over the notch. The static drop limit of 3% per rail is shared
 between the levels, 2.2% for the top and 0.8% for the bank, because the drops
