@@ -34,3 +34,20 @@ ps), because the top's view of a bank leaves out the paths inside it and flat
 timing joins the trunk paths across the boundary with both levels' wires. Hold
 at FF keeps 1.9 ps flat, which is thin: a later ECO should add hold margin at
 the bank's pins.
+
+After the grid change of the drop record, both levels were rebuilt and the own
+checks ran again on the new layouts. All passed.
+
+=========================  ====================  ====================
+Figure                     Before                After
+=========================  ====================  ====================
+SLVT share, bank and top   4.8%, 5.1%            1.7%, 6.7%
+cells as placed            74,651                74,685
+clk, spine and banks, SS   536.4, 544.2 ps       531.1, 543.7 ps
+port registers, SS         within 15.0 ps        within 21.9 ps
+axi_clk after clk, SS      47.7 ps               18.9 ps
+flat setup, SS             +11.5 ps              +8.4 ps
+flat hold, FF              +1.9 ps               +9.4 ps
+=========================  ====================  ====================
+
+The scan chains and the four-state simulation gave the same results as before.
