@@ -47,4 +47,5 @@ lke_top_signoff_2, run 2       sign-off         +22.2 ps   0       +1.0 ps    0 
 lke_top_signoff_2, run 3       sign-off, OPEN   +22.2 ps   0       +1.0 ps    0         0       2,117 um2
 lke_bank_signoff_2, new grid   sign-off, PASS   +51.8 ps   0       +9.6 ps    0         0       1,299 um2
 lke_top_signoff_3, new grid    sign-off         +21.8 ps   0       +7.7 ps    0         0       2,065 um2
+make signoff, clean checkout   sign-off, PASS   +21.8 ps   0       +7.7 ps    0         0       both levels
 =============================  ===============  =========  ======  =========  ========  ======  ==========
