@@ -11,15 +11,15 @@ every coordinate from the bank's size.
 Outline
 -------
 
-======================= ====================================
-item                    value (um)
-======================= ====================================
-bounding box            0, 0 to 250.344, 203.040
-notch                   155.520, 0 to 250.344, 86.400 (16.1% of the box)
-spine band              y from 86.400 to 116.640
-rows                    one row short of the notch and 0.432 west of it
-channels                6.264, and 10.152 between c2 and c3
-======================= ====================================
+=======================  ================================================
+item                     value (um)
+=======================  ================================================
+bounding box             0, 0 to 250.344, 203.040
+notch                    155.520, 0 to 250.344, 86.400 (16.1% of the box)
+spine band               y from 86.400 to 116.640
+rows                     one row short of the notch and 0.432 west of it
+channels                 6.264, and 10.152 between c2 and c3
+=======================  ================================================
 
 Column origins stay on a 0.432 um grid, the common step of the site and the M3
 and M5 tracks, so that every bank and its mirror land on track. The channel
@@ -27,18 +27,18 @@ between c2 and c3 is wider, because the acquire and release pins and their
 repeaters stand in it. Every routing layer carries an obstruction over the notch,
 and the die itself is the L polygon, so the notch holds no cell, wire or pin.
 
-============ ======= ======= =============== ===========
-instance     column  row     origin (um)     orientation
-============ ======= ======= =============== ===========
-u_bank0      c0      north   0, 116.640      R0
-u_bank1      c0      south   0, 0            MX
-u_bank2      c1      north   50.544, 116.640 R0
-u_bank3      c1      south   50.544, 0       MX
-u_bank4      c2      north   101.088, 116.640 R0
-u_bank5      c2      south   101.088, 0       MX
-u_bank6      c3      north   155.520, 116.640 R0
-u_bank7      c4      north   206.046, 116.640 MY
-============ ======= ======= =============== ===========
+============  =======  =======  ================  ===========
+instance      column   row      origin (um)       orientation
+============  =======  =======  ================  ===========
+u_bank0       c0       north    0, 116.640        R0
+u_bank1       c0       south    0, 0              MX
+u_bank2       c1       north    50.544, 116.640   R0
+u_bank3       c1       south    50.544, 0         MX
+u_bank4       c2       north    101.088, 116.640  R0
+u_bank5       c2       south    101.088, 0        MX
+u_bank6       c3       north    155.520, 116.640  R0
+u_bank7       c4       north    206.046, 116.640  MY
+============  =======  =======  ================  ===========
 
 The bank's pins are on its south edge, so the north row keeps R0 and the south
 row is mirrored about the x axis to face the spine.
@@ -46,13 +46,13 @@ row is mirrored about the x axis to face the spine.
 Pins
 ----
 
-================================================ ====== ================================
-ports                                            edge   span (um)
-================================================ ====== ================================
-``acq0_*``, ``acq1_*``                           north  x from 145.881 to 153.804
-``rel0_*``, ``rel1_*``                           south  x from 145.881 to 153.804
-``s_axi_*``, clocks, resets, ``scan_*``          west   y from 87.564 to 115.600
-================================================ ====== ================================
+================================================  ======  ================================
+ports                                             edge    span (um)
+================================================  ======  ================================
+``acq0_*``, ``acq1_*``                            north   x from 145.881 to 153.804
+``rel0_*``, ``rel1_*``                            south   x from 145.881 to 153.804
+``s_axi_*``, clocks, resets, ``scan_*``           west    y from 87.564 to 115.600
+================================================  ======  ================================
 
 No pin stands on the notch edges. Signals and clocks route on M2 to M7.
 
@@ -69,16 +69,16 @@ edges and left route violations there (see the routing record of the top).
 Power grid
 ----------
 
-===== =========== ============ ================================
-layer width (um)  pitch (um)   role
-===== =========== ============ ================================
-M1/M2 0.018       row          cell rails
-M5    0.12        5.4          spine and channel straps
-M6    0.288       2.7          crosses the banks' M5 straps
-M7    0.544       5.4          joins M6 to the mesh
-M8    2.0         6.0          power-only mesh
-M9    2.0         6.0          power-only mesh, bump landing
-===== =========== ============ ================================
+=====  ===========  ============  ================================
+layer  width (um)   pitch (um)    role
+=====  ===========  ============  ================================
+M1/M2  0.018        row           cell rails
+M5     0.12         5.4           spine and channel straps
+M6     0.288        2.7           crosses the banks' M5 straps
+M7     0.544        5.4           joins M6 to the mesh
+M8     2.0          6.0           power-only mesh
+M9     2.0          6.0           power-only mesh, bump landing
+=====  ===========  ============  ================================
 
 The vias from M6 to M7 and from M8 to M9 have an explicit cut pitch (0.078 and
 0.114 um), because the default via arrays break the kit's via spacing there.
@@ -156,13 +156,13 @@ supply of 0.7 V with the kit's sheet and via resistances (M8 and M9 taking M7's,
 because the kit gives them none). The top's share of the limit is 2.2%. These
 figures rest on the estimate, not on the workload's power.
 
-=========== ======= ============== ==============
-bump pitch  bumps   VDD drop       VSS drop
-=========== ======= ============== ==============
-50 um       13      2.44%          3.10%
-40 um       26      1.44%          1.74%
-30 um       47      1.12%          1.58%
-=========== ======= ============== ==============
+===========  =======  ==============  ==============
+bump pitch   bumps    VDD drop        VSS drop
+===========  =======  ==============  ==============
+50 um        13       2.44%           3.10%
+40 um        26       1.44%           1.74%
+30 um        47       1.12%           1.58%
+===========  =======  ==============  ==============
 
 The 30 um array is kept. Its worst point lies in the channel between c2 and the
 notch, next to the rows that no bump can stand over.

@@ -19,15 +19,15 @@ Structure
 
 The design has two levels.
 
-==============  ==========================================================  ===============
-Level           Contents                                                    Planned cells
-==============  ==========================================================  ===============
+==============  ===========================================================  ===============
+Level           Contents                                                     Planned cells
+==============  ===========================================================  ===============
 ``lke_bank``    one lock bank: 1,024 entries in four 128x64 two-port SRAMs,  22,000
                 the read-compare-write pipeline and a 32-entry wait list
-``lke_top``     the spine (port buffers, scoreboard, crossbars, trunk,      18,000
+``lke_top``     the spine (port buffers, scoreboard, crossbars, trunk,       18,000
                 response gather, AXI4-Lite slave) and ``u_bank0`` to
                 ``u_bank7``
-==============  ==========================================================  ===============
+==============  ===========================================================  ===============
 
 The bank is hardened once and placed eight times, as four mirrored pairs on
 either side of the spine, so the unique logic is about 40,000 cells and the
@@ -104,9 +104,9 @@ Pipeline and latency
 A request accepted at edge A is sampled by the pipeline with its first response
 at A+9, the same for every bank.
 
-=======  ====================================================================
+=======  ========================================================================
 Edge     Stage
-=======  ====================================================================
+=======  ========================================================================
 A        request accepted into the port buffer
 A+1      scoreboard, arbitration and allocation done; launch register of the bank
 A+2      trunk register next to the bank pair
@@ -117,7 +117,7 @@ A+6      bank decide, response at the bank's output register
 A+7      trunk return register
 A+8      hub response register, drives ``P_rsp_*``
 A+9      the pipeline samples the response
-=======  ====================================================================
+=======  ========================================================================
 
 Every bank has the same number of trunk registers, so the latency is the same
 for every bank. Nine cycles leave one cycle of margin under the limit of ten.
@@ -133,13 +133,13 @@ that moves the size most, and the accepted range is 24 to 48. It is set to 48,
 the end of the range nearest the planned size. No logic was added or removed to
 reach a count.
 
-==============================  =============  =================
+==============================  =============  ===================
 Level                           Planned cells  First synthesis
-==============================  =============  =================
+==============================  =============  ===================
 ``lke_bank`` (one copy)         22,000         see the run records
 spine of ``lke_top``            18,000         see the run records
 engine as placed                194,000        see the run records
-==============================  =============  =================
+==============================  =============  ===================
 
 Scoreboard
 ~~~~~~~~~~
