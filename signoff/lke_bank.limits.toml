@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 22,000 cells of one bank
-cells = 44000
+# ceiling at twice the bank's corrected size of 6,000 cells, as synthesized at RTL freeze
+cells = 12000
 
 [limits]
 # the 3% static drop per rail is shared: 0.8% in the bank, 2.2% at the top
@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline of the bank at the 54% starting utilization, 44.28 by 86.40 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3826

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 18,000 cells of the spine
-cells = 36000
+# ceiling at twice the spine's corrected size of 10,600 cells, as synthesized at RTL freeze
+cells = 21000
 
 [limits]
 # the 3% static drop per rail is shared: 2.2% at the top, 0.8% in the bank
@@ -72,3 +72,8 @@ max = 10
 [[goal]]
 figure = "bench_max_first_response_spread_cycles"
 max = 0
+
+# bounding box of the L, 250.34 by 203.04 um, which the bank's outline sets, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 50830
