@@ -95,19 +95,88 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source flow/lke_top/pdn.tcl
 
 # place the pins
-# Acquire pins face north and release pins face south in the c2/c3 channel,
-# the rest enter the spine band from the west. Inner notch edges get none.
-set pin_low [expr {[lindex $column_x 2] + $bank_width + 0.5}]
-set pin_high [expr {$notch_x - 0.5}]
-set west_low [expr {$spine_low + 1.0}]
-set west_high [expr {$spine_high - 1.0}]
-set acquire_pins [get_ports {acq*}]
-set release_pins [get_ports {rel*}]
-set west_pins [get_ports {s_axi_* clk axi_clk rst_n axi_rst_n scan_*}]
-set_io_pin_constraint -pin_names $acquire_pins -region top:$pin_low-$pin_high
-set_io_pin_constraint -pin_names $release_pins -region bottom:$pin_low-$pin_high
-set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7}
+# Each port's bits stand together in bit order, and the ports follow the data flow along
+# their edge: requests in, ready back, responses out. The acquire ports take the north end
+# and the release ports the south end of the c2/c3 channel, on every second M3 track. The
+# west edge takes the AXI4-Lite slave, the clocks, the resets and scan on every second M4
+# track, with clk at the middle of the spine band, where its tree starts.
+set chip_block [ord::get_db_block]
+proc port_bits {block ports} {
+  set pins {}
+  foreach port $ports {
+    set bits [lmap bterm [$block getBTerms] {
+      if {![regexp "^$port\\\[(\\d+)\\\]\$|^$port\$" [$bterm getName] -> index]} continue
+      list [expr {$index eq "" ? 0 : $index}] [$bterm getName]
+    }]
+    if {![llength $bits]} {
+      error "pin order: no port $port"
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      lappend pins [lindex $bit 1]
+    }
+  }
+  return $pins
+}
+proc stream_ports {prefix} {
+  lmap field {req_valid req_data req_ready rsp_valid rsp_data} { string cat $prefix _ $field }
+}
+set north_pins [port_bits $chip_block [concat [stream_ports acq0] [stream_ports acq1]]]
+set south_pins [port_bits $chip_block [concat [stream_ports rel0] [stream_ports rel1]]]
+set axi_ports {
+  s_axi_awvalid s_axi_awready s_axi_awaddr
+  s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
+  s_axi_bvalid s_axi_bready s_axi_bresp
+  s_axi_arvalid s_axi_arready s_axi_araddr
+  s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp
+}
+set west_low_pins [port_bits $chip_block [concat $axi_ports axi_clk]]
+set west_high_pins [port_bits $chip_block {rst_n axi_rst_n scan_en scan_in scan_out}]
+
+# Check that the order names every signal port once
+set ordered [concat $north_pins $south_pins $west_low_pins clk $west_high_pins]
+set signal_ports [lmap bterm [$chip_block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  $bterm getName
+}]
+if {[lsort $ordered] ne [lsort $signal_ports] || [llength [lsort -unique $ordered]] != [llength $ordered]} {
+  error "pin order names [llength $ordered] pins for [llength $signal_ports] signal ports"
+}
+
+# Pin positions in database units, on every second track of the pin's layer
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc track_positions {count middle offset pitch} {
+  global dbu
+  set step [expr {2 * $pitch}]
+  set first [expr {$offset + round(($middle * $dbu - $offset - ($count - 1) * $step / 2.0) / $pitch) * $pitch}]
+  set positions {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend positions [expr {($first + $index * $step) / double($dbu)}]
+  }
+  return $positions
+}
+
+# Place the acquire and release pins, centred in the channel
+set slot_middle [expr {([lindex $column_x 2] + $bank_width + $notch_x) / 2.0}]
+foreach {edge pins y} [list north $north_pins $die_height south $south_pins 0.0] {
+  set positions [track_positions [llength $pins] $slot_middle 9 36]
+  foreach pin $pins x $positions {
+    place_pin -pin_name $pin -layer M3 -location [list $x $y] -force_to_die_boundary
+  }
+  puts [format "lke_top: %d pins on the %s edge, M3 from x %.3f to %.3f um" [llength $pins] $edge \
+    [lindex $positions 0] [lindex $positions end]]
+}
+
+# Place the west pins around clk, which takes the middle of the spine band
+set west_order [concat $west_low_pins clk $west_high_pins]
+set clock_index [llength $west_low_pins]
+set spine_middle [expr {($spine_low + $spine_high) / 2.0}]
+set middle [expr {$spine_middle + (([llength $west_order] - 1) / 2.0 - $clock_index) * 0.096}]
+set positions [track_positions [llength $west_order] $middle 12 48]
+foreach pin $west_order y $positions {
+  place_pin -pin_name $pin -layer M4 -location [list 0 $y] -force_to_die_boundary
+}
+puts [format "lke_top: %d pins on the west edge, M4 from y %.3f to %.3f um, clk at %.3f um" \
+  [llength $west_order] [lindex $positions 0] [lindex $positions end] [lindex $positions $clock_index]]
 
 report_design_area
 save_stage
