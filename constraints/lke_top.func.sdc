@@ -6,7 +6,7 @@
 create_clock -name clk -period 909 [get_ports clk]
 
 # AXI4-Lite clock
-# axi_clk is clk divided by two outside the engine with rising edges aligned,
+# axi_clk is clk divided by two outside the engine with rising edges aligned at the divider,
 # so both clocks stay in one group and every crossing is timed as synchronous.
 create_clock -name axi_clk -period 1818 [get_ports axi_clk]
 
@@ -17,6 +17,17 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+
+# phase window between the clocks
+# axi_clk comes from a divider outside the engine, so its edge at the pin may lead or
+# lag the edge of clk by up to 50 ps. Chip integration must hold that window. The paths
+# between the two clocks take it on top of the margins above, and the paths inside
+# each clock keep them as they are.
+set phase_window 50
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -setup [expr {27 + $phase_window}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + $phase_window}] -from [get_clocks $from] -to [get_clocks $to]
+}
 
 # scan enable
 # Scan enable is held low in functional operation; the shift mode has its own file.

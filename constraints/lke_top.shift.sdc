@@ -3,7 +3,7 @@
 # Times in ps, loads in fF.
 
 # shift clocks
-# Both clocks shift at 100 MHz from the tester with aligned edges.
+# Both clocks shift at 100 MHz from the tester, with edges aligned at the source.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 
@@ -14,6 +14,17 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+
+# phase window between the clocks
+# axi_clk reaches its pin by its own path from outside the engine, so its edge at
+# the pin may lead or lag the edge of clk by up to 50 ps. Chip integration must hold that window. The paths
+# between the two clocks take it on top of the margins above, and the paths inside
+# each clock keep them as they are.
+set phase_window 50
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -setup [expr {27 + $phase_window}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + $phase_window}] -from [get_clocks $from] -to [get_clocks $to]
+}
 
 # scan enable
 # Scan enable is held high for the whole shift, so only the chains are timed.
