@@ -25,7 +25,7 @@ GDS_ALLOW_EMPTY := fakeregfile_128x64
 CORNERS := SS TT FF
 
 # Stages from the clock tree on also read the fast corner, at which they repair and report hold
-HOLD_STAGES := cts route final
+HOLD_STAGES := cts route eco final
 HOLD_CORNER := FF
 
 # DFFHQx4 has no scan twin, and the fractional-drive cells are barred as in the kit's flow, to ease routing.
@@ -44,7 +44,7 @@ SLVT_LIMIT := 35
 # B_SCRIPTS names further scripts that the block's stages source, so that a change to them reruns the stages.
 # The equivalence check, the floorplan check and the picture take the database of B_CHECK_STAGE.
 BLOCKS := lke_bank
-lke_bank_STAGES := synth floorplan place cts route final views
+lke_bank_STAGES := synth floorplan place cts route eco final views
 lke_bank_RTL := $(addprefix rtl/,lke_bank.sv lke_bank_decide.sv lke_bank_way.sv lke_wait_list.sv lke_clock_gate.sv lke_sram_128x64.sv)
 lke_bank_SDC := constraints/lke_bank.func.sdc
 lke_bank_CHECK_STAGE := place

@@ -45,8 +45,10 @@ report_clocks
 report_corners
 
 # Repair what the global routes cost, and route the changed nets again
+# Slew and load are repaired with 15% of margin, because a detailed route came out
+# long enough to take a net repaired on its global route 11% over the slew limit.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -2,7 +2,7 @@
 
 # The top synthesizes and places the banks by their views, so its first stage waits for them.
 BLOCKS += lke_top
-lke_top_STAGES := synth floorplan place cts route final
+lke_top_STAGES := synth floorplan place cts route eco final
 lke_top_RTL := $(addprefix rtl/,lke_top.sv lke_key_hash.sv lke_port_buffer.sv lke_scoreboard.sv lke_bank_arbiter.sv \
 	lke_request_crossbar.sv lke_trunk_register.sv lke_response_gather.sv lke_deferred_queue.sv lke_core_registers.sv \
 	lke_event_counter.sv lke_axi_slave.sv lke_reset_sync.sv lke_clock_gate.sv lke_bank.sv)
