@@ -81,11 +81,12 @@ module lke_top #(
   logic [3:0]                    push;
   logic                          port_open_next;
   logic [7:0]                    bank_init_done;
+  logic [7:0]                    trunk_init_done;
 
   assign request_valid = {rel1_req_valid, rel0_req_valid, acq1_req_valid, acq0_req_valid};
   assign request_data = {rel1_req_data, rel0_req_data, acq1_req_data, acq0_req_data};
   // Open the ports once the core is out of reset and every bank has swept
-  assign port_open_next = core_reset_next_n && (bank_init_done == 8'hFF);
+  assign port_open_next = core_reset_next_n && (trunk_init_done == 8'hFF);
   assign push = request_valid & port_ready;
 
   assign acq0_req_ready = port_ready[0];
@@ -197,6 +198,11 @@ module lke_top #(
   logic [7:0][RESPONSE_WIDTH-1:0] return_response;
   logic [7:0]                     return_deferred_valid;
   logic [7:0][DEFERRED_WIDTH-1:0] return_deferred;
+  logic [7:0]                     bank_inject_parity;
+  logic [7:0]                     bank_inject_taken;
+  logic [7:0]                     trunk_reset_n;
+  logic [7:0]                     trunk_inject_parity;
+  logic [7:0]                     trunk_inject_taken;
 
   for (genvar b = 0; b < 8; b++) begin : trunk
     lke_trunk_register #(
@@ -234,16 +240,33 @@ module lke_top #(
       .valid_out (return_deferred_valid[b]),
       .data_out  (return_deferred[b])
     );
+
+    // Register the bank's reset and injection signals beside it
+    // The central reset register and the status registers serve all eight banks, so
+    // these signals get a register stage at each bank like the requests and responses.
+    always_ff @(posedge clk) begin
+      trunk_reset_n[b] <= core_reset_n;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        trunk_inject_parity[b] <= 1'b0;
+        trunk_inject_taken[b] <= 1'b0;
+        trunk_init_done[b] <= 1'b0;
+      end else begin
+        trunk_inject_parity[b] <= bank_inject_parity[b];
+        trunk_inject_taken[b] <= bank_inject_taken[b];
+        trunk_init_done[b] <= bank_init_done[b];
+      end
+    end
   end
 
   // Lock banks
-  logic [7:0]      bank_inject_parity;
-  logic [7:0]      bank_inject_taken;
   logic [7:0][3:0] bank_scan_out;
 
   lke_bank u_bank0 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (trunk_reset_n[0]),
     .scan_en           (scan_en),
     .scan_in           (4'd0),
     .scan_out          (bank_scan_out[0]),
@@ -253,7 +276,7 @@ module lke_top #(
     .req_ctx           (bank_request[0][41:34]),
     .req_hash          (bank_request[0][33:6]),
     .req_tag           (bank_request[0][5:0]),
-    .inject_parity     (bank_inject_parity[0]),
+    .inject_parity     (trunk_inject_parity[0]),
     .rsp_valid         (bank_response_valid[0]),
     .rsp_code          (bank_response[0][19:18]),
     .rsp_release       (bank_response[0][17]),
@@ -271,7 +294,7 @@ module lke_top #(
 
   lke_bank u_bank1 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (trunk_reset_n[1]),
     .scan_en           (scan_en),
     .scan_in           (4'd0),
     .scan_out          (bank_scan_out[1]),
@@ -281,7 +304,7 @@ module lke_top #(
     .req_ctx           (bank_request[1][41:34]),
     .req_hash          (bank_request[1][33:6]),
     .req_tag           (bank_request[1][5:0]),
-    .inject_parity     (bank_inject_parity[1]),
+    .inject_parity     (trunk_inject_parity[1]),
     .rsp_valid         (bank_response_valid[1]),
     .rsp_code          (bank_response[1][19:18]),
     .rsp_release       (bank_response[1][17]),
@@ -299,7 +322,7 @@ module lke_top #(
 
   lke_bank u_bank2 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (trunk_reset_n[2]),
     .scan_en           (scan_en),
     .scan_in           (4'd0),
     .scan_out          (bank_scan_out[2]),
@@ -309,7 +332,7 @@ module lke_top #(
     .req_ctx           (bank_request[2][41:34]),
     .req_hash          (bank_request[2][33:6]),
     .req_tag           (bank_request[2][5:0]),
-    .inject_parity     (bank_inject_parity[2]),
+    .inject_parity     (trunk_inject_parity[2]),
     .rsp_valid         (bank_response_valid[2]),
     .rsp_code          (bank_response[2][19:18]),
     .rsp_release       (bank_response[2][17]),
@@ -327,7 +350,7 @@ module lke_top #(
 
   lke_bank u_bank3 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (trunk_reset_n[3]),
     .scan_en           (scan_en),
     .scan_in           (4'd0),
     .scan_out          (bank_scan_out[3]),
@@ -337,7 +360,7 @@ module lke_top #(
     .req_ctx           (bank_request[3][41:34]),
     .req_hash          (bank_request[3][33:6]),
     .req_tag           (bank_request[3][5:0]),
-    .inject_parity     (bank_inject_parity[3]),
+    .inject_parity     (trunk_inject_parity[3]),
     .rsp_valid         (bank_response_valid[3]),
     .rsp_code          (bank_response[3][19:18]),
     .rsp_release       (bank_response[3][17]),
@@ -355,7 +378,7 @@ module lke_top #(
 
   lke_bank u_bank4 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (trunk_reset_n[4]),
     .scan_en           (scan_en),
     .scan_in           (4'd0),
     .scan_out          (bank_scan_out[4]),
@@ -365,7 +388,7 @@ module lke_top #(
     .req_ctx           (bank_request[4][41:34]),
     .req_hash          (bank_request[4][33:6]),
     .req_tag           (bank_request[4][5:0]),
-    .inject_parity     (bank_inject_parity[4]),
+    .inject_parity     (trunk_inject_parity[4]),
     .rsp_valid         (bank_response_valid[4]),
     .rsp_code          (bank_response[4][19:18]),
     .rsp_release       (bank_response[4][17]),
@@ -383,7 +406,7 @@ module lke_top #(
 
   lke_bank u_bank5 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (trunk_reset_n[5]),
     .scan_en           (scan_en),
     .scan_in           (4'd0),
     .scan_out          (bank_scan_out[5]),
@@ -393,7 +416,7 @@ module lke_top #(
     .req_ctx           (bank_request[5][41:34]),
     .req_hash          (bank_request[5][33:6]),
     .req_tag           (bank_request[5][5:0]),
-    .inject_parity     (bank_inject_parity[5]),
+    .inject_parity     (trunk_inject_parity[5]),
     .rsp_valid         (bank_response_valid[5]),
     .rsp_code          (bank_response[5][19:18]),
     .rsp_release       (bank_response[5][17]),
@@ -411,7 +434,7 @@ module lke_top #(
 
   lke_bank u_bank6 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (trunk_reset_n[6]),
     .scan_en           (scan_en),
     .scan_in           (4'd0),
     .scan_out          (bank_scan_out[6]),
@@ -421,7 +444,7 @@ module lke_top #(
     .req_ctx           (bank_request[6][41:34]),
     .req_hash          (bank_request[6][33:6]),
     .req_tag           (bank_request[6][5:0]),
-    .inject_parity     (bank_inject_parity[6]),
+    .inject_parity     (trunk_inject_parity[6]),
     .rsp_valid         (bank_response_valid[6]),
     .rsp_code          (bank_response[6][19:18]),
     .rsp_release       (bank_response[6][17]),
@@ -439,7 +462,7 @@ module lke_top #(
 
   lke_bank u_bank7 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (trunk_reset_n[7]),
     .scan_en           (scan_en),
     .scan_in           (4'd0),
     .scan_out          (bank_scan_out[7]),
@@ -449,7 +472,7 @@ module lke_top #(
     .req_ctx           (bank_request[7][41:34]),
     .req_hash          (bank_request[7][33:6]),
     .req_tag           (bank_request[7][5:0]),
-    .inject_parity     (bank_inject_parity[7]),
+    .inject_parity     (trunk_inject_parity[7]),
     .rsp_valid         (bank_response_valid[7]),
     .rsp_code          (bank_response[7][19:18]),
     .rsp_release       (bank_response[7][17]),
@@ -562,8 +585,8 @@ module lke_top #(
     .accepted            (accepted),
     .malformed           (malformed),
     .occupancy           (occupancy),
-    .bank_init_done      (bank_init_done),
-    .bank_inject_taken   (bank_inject_taken),
+    .bank_init_done      (trunk_init_done),
+    .bank_inject_taken   (trunk_inject_taken),
     .status_clear        (status_clear),
     .inject_arm          (inject_arm),
     .inject_bank         (inject_bank),

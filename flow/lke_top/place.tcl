@@ -55,8 +55,8 @@ global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # Stitch the scan chains by location
 # Chains 0 to 15 are on clk. Each takes a segment of the spine's clk flops, cut west to
-# east, and then two of the chains of the bank nearest to it, in bank order, so that
-# the chains come out alike. Chain 16 takes the axi_clk flops. SDFH has QN only, so
+# east, and two of the chains of the bank nearest to it, in bank order, so that the
+# chains come out alike. Chain 16 takes the axi_clk flops. SDFH has QN only, so
 # every stage of a chain inverts.
 
 # Follow a clock pin back through buffers and clock gates to its port
@@ -140,7 +140,7 @@ proc band_order {flops} {
   lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $flop 2 }
 }
 
-# Wire one chain: scan_in, spine flops, bank chains, scan_out
+# Wire one chain: scan_in, spine flops, each bank chain and a spine flop, scan_out
 proc stitch {chain flops bank_chains} {
   set chip_block [ord::get_db_block]
   set scan_in [$chip_block findBTerm "scan_in\[$chain\]"]
@@ -149,12 +149,18 @@ proc stitch {chain flops bank_chains} {
     set previous [odb::dbNet_create $chip_block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
-  foreach flop $flops {
+  set trailing [expr {[llength $bank_chains] / 2}]
+  set leading [lrange $flops 0 end-$trailing]
+  foreach flop $leading {
     join_scan [$flop findITerm SI] $previous
     set previous [[$flop findITerm QN] getNet]
   }
+
+  # Follow each bank chain with a spine flop
+  # A bank's scan output then meets a register of the spine, and neither a port nor
+  # another bank, so the bank's port budget holds on the scan paths too.
   set bank_length 0
-  foreach {bank index} $bank_chains {
+  foreach {bank index} $bank_chains flop [lrange $flops [llength $leading] end] {
     set instance [$chip_block findInst $bank]
     join_scan [$instance findITerm "scan_in\[$index\]"] $previous
     set output [$instance findITerm "scan_out\[$index\]"]
@@ -164,6 +170,8 @@ proc stitch {chain flops bank_chains} {
       $output connect $previous
     }
     incr bank_length [dict get $::bank_chain_length $index]
+    join_scan [$flop findITerm SI] $previous
+    set previous [[$flop findITerm QN] getNet]
   }
   set scan_out [$chip_block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
@@ -208,6 +216,50 @@ puts [format "lke_top place: clk chains from %d to %d flops, %.1f%% apart" $shor
   [expr {100.0 * ($longest - $shortest) / $shortest}]]
 if {$longest > 1.1 * $shortest} {
   error "lke_top place: clk chains are more than 10% apart"
+}
+
+# place the registers of each bank's reset and injection inputs at their pins
+# Their fan-in comes from the centre of the spine with a whole cycle to spare, and
+# timing-driven placement sees the bank only through its view, so it left the register
+# of bank 7 far from it, beyond the bank's input budget. At the pin, only the pin's
+# own wire is left on the bank's side.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return "NULL"
+}
+foreach instance [$chip_block getInsts] {
+  if {![[$instance getMaster] isBlock]} continue
+  foreach pin_name {rst_n inject_parity} {
+    set pin [$instance findITerm $pin_name]
+
+    # Take the register and the inverters between it and the pin
+    # The flops have QN only, so an inverter usually stands between.
+    set cells {}
+    set driver [driver_of $pin]
+    while {$driver ne "NULL" && [$driver findITerm CLK] eq "NULL" && [$driver findITerm A] ne "NULL" \
+        && [llength [$driver getITerms]] <= 4 && [llength $cells] < 4} {
+      lappend cells $driver
+      set driver [driver_of [$driver findITerm A]]
+    }
+    if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
+      error "lke_top place: [$instance getName]/$pin_name is not driven by a register"
+    }
+    lappend cells $driver
+
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {max(min(([$box yMin] + [$box yMax]) / 2, [ord::microns_to_dbu [expr {$spine_high - 1.5}]]), \
+      [ord::microns_to_dbu [expr {$spine_low + 0.3}]])}]
+    foreach cell $cells {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    puts "lke_top place: [lmap cell $cells {$cell getName}] at [$instance getName]/$pin_name"
+  }
 }
 
 # repair and legalize
