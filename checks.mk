@@ -4,15 +4,16 @@ CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODEL := model/fakeregfile_128x64.sv
 PLANNED_CELLS := 194000
+FLAT_NETLIST := $(BUILD)/flat/lke_top_flat.v
 
 # The top's routed layout where it exists, or else its placement
 top_layout = $(firstword $(wildcard $(BUILD)/lke_top/final.$(1)) $(BUILD)/lke_top/$(2))
 flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_FF)"
 
 .PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
-	check-clock-tree check-clock-tree-bank flat-timing
+	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets
 
-checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing
+checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets
 
 # Scan shift through every chain of each routed netlist
 scan-shift: scan-shift-bank scan-shift-top
@@ -64,12 +65,28 @@ check-clock-tree-bank:
 		--spef $(BUILD)/lke_bank/final.spef --sdc constraints/lke_bank.func.sdc --period clk=909 \
 		--work $(CHECKS)/clock-tree-lke_bank --tool "$(check_timing_command)"
 
-# Flat timing of both levels in both modes
-flat-timing:
+# One netlist of both levels, which flat timing, the budget check and the hand-off read
+flat-netlist: $(FLAT_NETLIST)
+
+$(FLAT_NETLIST): $(BUILD)/lke_top/final.v $(BUILD)/lke_bank/final.v scripts/flat-netlist
+	@echo "== flat netlist of lke_top and lke_bank"
+	@LEF_FILES="$(LEFS)" scripts/flat-netlist $(BUILD)/lke_top/final.v $(BUILD)/lke_bank/final.v \
+		--top lke_top --block lke_bank $(foreach box,$(GDS_ALLOW_EMPTY),--black-box $(box)) --output $@
+
+# Flat timing of both levels in both modes, each mode and corner in a session of its own
+flat-timing: $(FLAT_NETLIST)
 	@echo "== flat timing, logs and paths in $(CHECKS)/flat-timing"
-	@$(flat_libraries) scripts/flat-timing --top lke_top --netlist $(BUILD)/lke_top/final.v \
-		--spef $(BUILD)/lke_top/final.spef --block lke_bank --block-netlist $(BUILD)/lke_bank/final.v \
-		--block-spef $(BUILD)/lke_bank/final.spef \
+	@$(flat_libraries) scripts/flat-timing --top lke_top --netlist $(FLAT_NETLIST) \
+		--spef $(BUILD)/lke_top/final.spef --block lke_bank --block-spef $(BUILD)/lke_bank/final.spef \
 		--mode func=constraints/lke_top.func.sdc --mode shift=constraints/lke_top.shift.sdc \
 		--signoff-report $(BUILD)/signoff/lke_top/report.json \
 		--work $(CHECKS)/flat-timing --tool "$(check_timing_command)"
+
+# The top's share of each path through the bank's pins, against the bank's port budgets
+check-budgets: $(FLAT_NETLIST)
+	@echo "== partition budgets, logs and tables in $(CHECKS)/budgets"
+	@$(flat_libraries) scripts/check-budgets --top lke_top --netlist $(FLAT_NETLIST) \
+		--spef $(BUILD)/lke_top/final.spef --block lke_bank --block-spef $(BUILD)/lke_bank/final.spef \
+		--mode func=constraints/lke_top.func.sdc,constraints/lke_bank.func.sdc \
+		--mode shift=constraints/lke_top.shift.sdc,constraints/lke_bank.shift.sdc \
+		--work $(CHECKS)/budgets --tool "$(check_timing_command)"

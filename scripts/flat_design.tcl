@@ -1,30 +1,40 @@
 # Flat design of both levels
 
-# Read the libraries of both corners
-define_corners SS FF
+# Read the libraries of the session's corners, SS and FF unless CORNERS names fewer
+# Flat timing and the budget check give each session one corner, because the clock latencies of several
+# corners in one session can mix.
+set corners [expr {[info exists env(CORNERS)] ? $env(CORNERS) : {SS FF}}]
+define_corners {*}$corners
 foreach lef $env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $env(LIBERTY_SS) {
-  read_liberty -corner SS $lib
+foreach corner $corners {
+  foreach lib $env(LIBERTY_$corner) {
+    read_liberty -corner $corner $lib
+  }
 }
-foreach lib $env(LIBERTY_FF) {
-  read_liberty -corner FF $lib
-}
-puts "flat: libraries read"
+puts "flat: libraries read for [join $corners {, }]"
 
-# Read every level's netlist and link the top through the block's netlist
+# Read the netlists and link the top through the block's module
 foreach netlist $env(NETLISTS) {
   read_verilog $netlist
 }
 link_design -hier $env(TOP)
 puts "flat: linked $env(TOP), [llength [get_cells -hierarchical *]] instances"
 
+# Stop where a block copy has no cells, as when its module was missing and was linked as a black box
+foreach instance $env(BLOCK_INSTANCES) {
+  if {![llength [get_cells -quiet $instance/*]]} {
+    puts "flat: error $instance holds no cells"
+    exit 1
+  }
+}
+
 # Read the parasitics of the top and of each copy of the block
 # ASAP7 has one set of extraction rules, so both corners take the same files.
 proc read_parasitics {} {
-  global env
-  foreach corner {SS FF} {
+  global env corners
+  foreach corner $corners {
     read_spef -corner $corner $env(TOP_SPEF)
     foreach instance $env(BLOCK_INSTANCES) {
       read_spef -corner $corner -path $instance $env(BLOCK_SPEF)
