@@ -172,6 +172,7 @@ model:
 
 # Own checks of the layouts and netlists
 include $(wildcard checks.mk)
+include handoff.mk
 
 # Sign-off of every level from the RTL to GDS, with the own checks
 .PHONY: signoff

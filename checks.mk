@@ -68,7 +68,7 @@ check-clock-tree-bank:
 # One netlist of both levels, which flat timing, the budget check and the hand-off read
 flat-netlist: $(FLAT_NETLIST)
 
-$(FLAT_NETLIST): $(BUILD)/lke_top/final.v $(BUILD)/lke_bank/final.v scripts/flat-netlist
+$(FLAT_NETLIST): $(BUILD)/lke_top/final.done $(BUILD)/lke_bank/final.done scripts/flat-netlist
 	@echo "== flat netlist of lke_top and lke_bank"
 	@LEF_FILES="$(LEFS)" scripts/flat-netlist $(BUILD)/lke_top/final.v $(BUILD)/lke_bank/final.v \
 		--top lke_top --block lke_bank $(foreach box,$(GDS_ALLOW_EMPTY),--black-box $(box)) --output $@

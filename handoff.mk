@@ -1,0 +1,186 @@
+# Hand-off to chip integration
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)-work
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TECH_LEF := $(firstword $(LEFS))
+HANDOFF_MODES := func shift
+
+# Largest difference of port slack between the top's view and flat timing, in ps
+# It leaves room for the few ps that the view's tables interpolate over slew and load, and stays
+# below the top's smallest hold margin at sign-off, so that a view that would hide a hold miss fails.
+VIEW_TOLERANCE := 5
+
+# The bank's view of the typical corner, beside those that the top's stages read
+lke_top_LIBS_TT := $(bank_views)/lke_bank_TT.lib
+
+.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc check-views check-gds-blocks
+
+# Layout session with its log in the work folder
+# run_layout writes its log under $(BUILD); the loop variable stands in for it here, so that
+# the layouts' folders stay untouched.
+# $(1) block, $(2) log name, $(3) script
+handoff_layout = $(foreach BUILD,$(HANDOFF_WORK),$(call run_layout,$(1),$(2),$(3)))
+
+# Inputs stamped by content, so that a session reruns only when one of them changes
+# $(1) stamp, $(2) input files, $(3) targets that make the inputs
+define handoff_stamp
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Timing views of the top, one corner a session
+# A session with several corners loaded gives the fast view the slow clock-to-output.
+# $(1) corner
+define top_view_rules
+$(eval $(call handoff_stamp,$(HANDOFF_WORK)/lke_top/views_$(1).stamp,$(BUILD)/lke_top/final.odb \
+	$(BUILD)/lke_top/final.spef $(LIBS_$(1)) $(lke_top_LIBS_$(1)) $(lke_top_SDC) flow/lke_top/views.tcl \
+	flow/lke_top/rc.tcl flow/common/setup.tcl flow/common/constraints.tcl,$(BUILD)/lke_top/final.done $(BUILD)/lke_bank/views.done))
+
+$(HANDOFF_WORK)/lke_top/lke_top_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF_WORK)/lke_top/lke_top.abstract.lef) &: \
+		$(HANDOFF_WORK)/lke_top/views_$(1).stamp
+	@echo "== lke_top view at $(1), log in $(HANDOFF_WORK)/lke_top"
+	@$(call stage_env,lke_top,views,final,$(1)) VIEW_DIR=$(HANDOFF_WORK)/lke_top SPEF_FILE=$(BUILD)/lke_top/final.spef \
+		$(call handoff_layout,lke_top,views_$(1),flow/lke_top/views.tcl)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call top_view_rules,$(corner))))
+
+# Resolved constraints of each level and mode
+# The SDC sources sign-off's procedures, which count the port budgets from the mean clock arrival of
+# the layout. The hand-off gets the constraints as write_sdc gives them on the final database with
+# the propagated clock, and a second session must time the layout alike with the written file alone.
+# $(1) block, $(2) mode
+define sdc_rules
+$(eval $(call handoff_stamp,$(HANDOFF_WORK)/$(1)/sdc_$(2).stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+	constraints/$(1).$(2).sdc $(LIBS_SS) $(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_SS) $($(1)_LIBS_$(HOLD_CORNER)) \
+	flow/common/resolved_sdc.tcl flow/common/setup.tcl flow/common/constraints.tcl,$(BUILD)/$(1)/final.done \
+	$(if $($(1)_LIBS_SS),$(BUILD)/lke_bank/views.done)))
+
+$(HANDOFF)/$(1)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(2).stamp
+	@echo "== $(1) constraints of mode $(2), logs in $(HANDOFF_WORK)/$(1)"
+	@mkdir -p $(HANDOFF_WORK)/$(1) $$(@D)
+	@$(call sdc_session,$(1),constraints/$(1).$(2).sdc) OUTPUT_SDC=$(HANDOFF_WORK)/$(1)/$(1).$(2).sdc \
+		$(call handoff_layout,$(1),sdc_$(2),flow/common/resolved_sdc.tcl)
+	@$(call sdc_session,$(1),$(HANDOFF_WORK)/$(1)/$(1).$(2).sdc) $(call handoff_layout,$(1),sdc_$(2)_check,flow/common/resolved_sdc.tcl)
+	@if grep -n -E '^\s*source|at_mean_arrival' $(HANDOFF_WORK)/$(1)/$(1).$(2).sdc; then \
+		echo "$(1) $(2): the written constraints still source sign-off's procedures"; exit 1; fi
+	@grep '^sdc: slack' $(HANDOFF_WORK)/$(1)/sdc_$(2).log > $(HANDOFF_WORK)/$(1)/sdc_$(2).slack
+	@grep '^sdc: slack' $(HANDOFF_WORK)/$(1)/sdc_$(2)_check.log > $(HANDOFF_WORK)/$(1)/sdc_$(2)_check.slack
+	@if ! cmp -s $(HANDOFF_WORK)/$(1)/sdc_$(2).slack $(HANDOFF_WORK)/$(1)/sdc_$(2)_check.slack; then \
+		diff $(HANDOFF_WORK)/$(1)/sdc_$(2).slack $(HANDOFF_WORK)/$(1)/sdc_$(2)_check.slack; \
+		echo "$(1) $(2): the written constraints time the layout differently"; exit 1; fi
+	@sed 's/^sdc: slack/$(1) $(2): worst slack/' $(HANDOFF_WORK)/$(1)/sdc_$(2)_check.slack
+	@cp $(HANDOFF_WORK)/$(1)/$(1).$(2).sdc $$@
+endef
+
+# Session on a level's final database at the slow and the hold corner
+# $(1) block, $(2) constraints
+sdc_session = $(call stage_env,$(1),sdc,final) HOLD_CORNER=$(HOLD_CORNER) \
+	HOLD_LIBERTY_FILES="$(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_$(HOLD_CORNER))" MODE_SDC=$(2) SPEF_FILE=$(BUILD)/$(1)/final.spef
+
+$(foreach block,lke_bank lke_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rules,$(block),$(mode)))))
+
+# Abstract of the top, with the notch obstructed on every routing and cut layer
+$(HANDOFF)/lke_top/lke_top.lef: $(HANDOFF_WORK)/lke_top/lke_top.abstract.lef $(BUILD)/lke_top/final.done \
+		scripts/complete-abstract
+	@echo "== lke_top abstract"
+	@mkdir -p $(@D)
+	@scripts/complete-abstract --lef $< --def $(BUILD)/lke_top/final.def --tech-lef $(TECH_LEF) --output $@.new
+	@mv $@.new $@
+
+# Files of the hand-off, each with its line in the manifest
+# $(1) file in the hand-off, $(2) level, $(3) corner or mode, $(4) target that wrote it
+define handoff_entry
+handoff_files += $(HANDOFF)/$(1)
+handoff_manifest += $(1),$(2),$(3),$(4)
+endef
+
+# Files copied from the flow's outputs
+# $(1) file in the hand-off, $(2) source, $(3) target that makes the source, $(4) level, $(5) corner or mode,
+# $(6) target that wrote the source
+define handoff_file
+$(HANDOFF)/$(1): $(3)
+	@mkdir -p $$(@D)
+	@cp $(2) $$@
+	@echo "== $$@"
+
+$(call handoff_entry,$(1),$(4),$(5),$(6))
+endef
+
+# Bank
+$(eval $(call handoff_file,lke_bank/lke_bank.gds,$(BUILD)/lke_bank/final.gds,$(BUILD)/lke_bank/final.done,lke_bank,all,lke_bank-final))
+$(eval $(call handoff_file,lke_bank/lke_bank.lef,$(bank_views)/lke_bank.lef,$(BUILD)/lke_bank/views.done,lke_bank,all,lke_bank-views))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_file,lke_bank/lke_bank_$(corner).lib,$(bank_views)/lke_bank_$(corner).lib,\
+	$(BUILD)/lke_bank/views.done,lke_bank,$(corner),lke_bank-views)))
+$(eval $(call handoff_file,lke_bank/lke_bank.v,$(BUILD)/lke_bank/final.v,$(BUILD)/lke_bank/final.done,lke_bank,all,lke_bank-final))
+$(eval $(call handoff_file,lke_bank/lke_bank.spef,$(BUILD)/lke_bank/final.spef,$(BUILD)/lke_bank/final.done,lke_bank,all,lke_bank-final))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_entry,lke_bank/lke_bank.$(mode).sdc,lke_bank,$(mode),handoff-sdc)))
+
+# Top
+$(eval $(call handoff_file,lke_top/lke_top.gds,$(BUILD)/lke_top/final.gds,$(BUILD)/lke_top/final.done,lke_top,all,lke_top-final))
+$(eval $(call handoff_entry,lke_top/lke_top.lef,lke_top,all,handoff-abstract))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_file,lke_top/lke_top_$(corner).lib,$(HANDOFF_WORK)/lke_top/lke_top_$(corner).lib,\
+	$(HANDOFF_WORK)/lke_top/lke_top_$(corner).lib,lke_top,$(corner),handoff-views)))
+$(eval $(call handoff_file,lke_top/lke_top.v,$(BUILD)/lke_top/final.v,$(BUILD)/lke_top/final.done,lke_top,all,lke_top-final))
+$(eval $(call handoff_file,lke_top/lke_top.spef,$(BUILD)/lke_top/final.spef,$(BUILD)/lke_top/final.done,lke_top,all,lke_top-final))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_entry,lke_top/lke_top.$(mode).sdc,lke_top,$(mode),handoff-sdc)))
+
+# Pin order of each level
+# The CSV files go to the hand-off, and the tables to the documents, where they are committed.
+PIN_ORDER_FILES := $(HANDOFF)/lke_top/lke_top_pins.csv $(HANDOFF)/lke_bank/lke_bank_pins.csv
+$(PIN_ORDER_FILES) &: $(BUILD)/lke_top/final.done $(BUILD)/lke_bank/final.done scripts/pin-order rtl/lke_top.sv rtl/lke_bank.sv
+	@echo "== pin order of both levels, CSV files in $(HANDOFF)"
+	@scripts/pin-order $(BUILD)/lke_top/final.def --rtl rtl/lke_top.sv \
+		--block $(BUILD)/lke_bank/final.def --block-rtl rtl/lke_bank.sv \
+		--csv-dir $(HANDOFF) --rst doc/pin_order.rst
+
+pin-order: $(PIN_ORDER_FILES)
+$(eval $(call handoff_entry,lke_top/lke_top_pins.csv,lke_top,all,pin-order))
+$(eval $(call handoff_entry,lke_bank/lke_bank_pins.csv,lke_bank,all,pin-order))
+handoff_files += $(PIN_ORDER_FILES)
+
+# Both levels flat
+$(eval $(call handoff_file,lke_top_flat.v,$(FLAT_NETLIST),$(FLAT_NETLIST),both,all,flat-netlist))
+
+# Targets of each part
+handoff-views: $(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).lib)
+handoff-abstract: $(HANDOFF)/lke_top/lke_top.lef
+handoff-sdc: $(foreach block,lke_bank lke_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(block)/$(block).$(mode).sdc))
+
+# Checks of the hand-off
+check-views: $(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).lib) $(FLAT_NETLIST)
+	@echo "== timing views of lke_top against flat timing, logs in $(HANDOFF_WORK)/check-views"
+	@$(foreach corner,$(CORNERS),LIBERTY_$(corner)="$(LIBS_$(corner))") scripts/check-views --top lke_top \
+		--netlist $(FLAT_NETLIST) --spef $(BUILD)/lke_top/final.spef --block lke_bank \
+		--block-spef $(BUILD)/lke_bank/final.spef --sdc $(lke_top_SDC) \
+		$(foreach corner,$(CORNERS),--view $(corner)=$(HANDOFF)/lke_top/lke_top_$(corner).lib) \
+		--interface acq0='acq0_*' --interface acq1='acq1_*' --interface rel0='rel0_*' --interface rel1='rel1_*' \
+		--interface s_axi='s_axi_*' --tolerance $(VIEW_TOLERANCE) --work $(HANDOFF_WORK)/check-views \
+		--tool "$(check_timing_command)"
+
+check-gds-blocks: $(HANDOFF)/lke_top/lke_top.gds $(HANDOFF)/lke_bank/lke_bank.gds
+	@echo "== banks in the top's GDS"
+	@$(HANDOFF_PYTHON) scripts/check-gds-blocks --gds $(HANDOFF)/lke_top/lke_top.gds --top lke_top \
+		--def $(BUILD)/lke_top/final.def --block lke_bank --block-gds $(HANDOFF)/lke_bank/lke_bank.gds
+
+# Manifest of the hand-off, written once every file is in place and checked
+$(HANDOFF)/MANIFEST.txt: $(handoff_files) check-views check-gds-blocks
+	@( echo "Izumora-LKE hand-off, written by make handoff"; \
+	echo "Each file was copied here from the output of the target named beside it."; \
+	echo; \
+	printf '%-28s %-9s %-12s %-17s %s\n' file level "corner/mode" target md5; \
+	$(foreach entry,$(handoff_manifest),printf '%-28s %-9s %-12s %-17s %s\n' $(subst $(comma),$(space),$(entry)) \
+		"$$(md5sum < $(HANDOFF)/$(firstword $(subst $(comma),$(space),$(entry))) | cut -c1-32)";) \
+	echo; \
+	echo "Corner 'all' marks a file that is the same at every corner, and level 'both' the flat netlist of both levels."; \
+	echo "The Liberty views are of mode func. Time them with the cell derates of the func constraints:"; \
+	echo "their clock-to-output arcs carry none of their own, while their setup and hold arcs hold them."; \
+	echo "The SDC files stand alone: each was written by write_sdc from a session on the level's final"; \
+	echo "database with that mode's constraints and the propagated clock, so the port budgets are plain"; \
+	echo "numbers against a named register clock pin, and no other file is sourced." ) > $@.new
+	@mv $@.new $@
+	@echo "== wrote $@"
+
+handoff: $(HANDOFF)/MANIFEST.txt
