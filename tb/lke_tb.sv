@@ -10,7 +10,8 @@ module lke_tb;
   localparam int SCOREBOARD_HOLD       = 7;
   localparam int HEAD_TO_ISSUE_MAX     = 279;
   localparam int DEFERRED_WAIT_MAX     = 8;
-  localparam int INIT_CYCLES           = 128;
+  // Readies rise at this clk edge after rst_n rises (Izumora-LKE interface, Resets)
+  localparam int READY_AFTER_RESET     = 136;
   localparam int READY_AFTER_RESET_MAX = 160;
   localparam int AXI_RESET_EXIT_EDGES  = 3;
 
@@ -671,9 +672,13 @@ module lke_tb;
       end
       if (any_ready) begin
         if (!all_ready) fail("request readies did not rise together after reset");
-        if (core_in_reset || label < core_release_edge + INIT_CYCLES)
-          fail($sformatf("request ready high at edge %0d, %0d edges after the reset was released",
-                         label, label - core_release_edge));
+        // The readies rose one edge before this label, and the release label is already the first
+        // edge after rst_n rises, so the difference counts edges as the specification does.
+        if (core_in_reset)
+          fail($sformatf("request ready high at edge %0d while rst_n is low", label));
+        else if (label - core_release_edge != READY_AFTER_RESET)
+          fail($sformatf("request readies rose at edge %0d after rst_n rose, expected edge %0d",
+                         label - core_release_edge, READY_AFTER_RESET));
         core_waiting_ready = 1'b0;
         core_up_from = label;
         core_ready_rises++;
