@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 
 set chip_block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set folder $block_dir/ir
+set folder [expr {[info exists ::env(IR_FOLDER)] ? $::env(IR_FOLDER) : "$block_dir/ir"}]
 file mkdir $folder
 
 # set the kit's resistances

@@ -29,6 +29,25 @@ lke_top-ir: $(BUILD)/lke_top/place.done
 	@$(call stage_env,lke_top,ir,place) $(call run_layout,lke_top,ir,flow/lke_top/ir.tcl)
 	@grep "lke_top ir" $(BUILD)/lke_top/ir.log
 
+# Sign-off's drop check of the routed top with the bumps on coarser pitches
+# Each pitch gets its own bump map and a copy of the top's configuration whose power
+# sources are that map's feed points, so the check reads the drop that the bump map
+# leaves in hand. Nothing else of the configuration changes.
+IR_MARGIN_PITCHES := 40 50
+.PHONY: lke_top-ir-margin
+lke_top-ir-margin: $(BUILD)/lke_top/place.done $(BUILD)/lke_top/final.done
+	@set -e; for pitch in $(IR_MARGIN_PITCHES); do \
+		folder=$(BUILD)/ir-margin/$$pitch; mkdir -p $$folder; \
+		echo "== lke_top drop with bumps at $$pitch um, logs in $$folder"; \
+		$(call stage_env,lke_top,ir,place) IR_BUMP_PITCH=$$pitch IR_FOLDER=$$folder \
+			$(call run_layout,lke_top,ir_$$pitch,flow/lke_top/ir.tcl); \
+		grep -v '^sources\.' signoff/lke_top.toml > $$folder/lke_top.toml; \
+		sed -i "/^\[power\]/r $$folder/sources.toml" $$folder/lke_top.toml; \
+		signoff run $$folder/lke_top.toml --only ir --out $(BUILD)/signoff/ir-margin-$$pitch \
+			> $$folder/signoff.log 2>&1 || true; \
+		grep -E '^(PASS|FAIL) +ir|fail |^SIGNOFF' $$folder/signoff.log; \
+	done
+
 # Floorplan targets of the placed top
 .PHONY: lke_top-floorplan-check
 lke_top-floorplan-check: $(BUILD)/lke_top/place.done
