@@ -179,9 +179,9 @@ include handoff.mk
 signoff:
 	scripts/run-signoff
 
-# Layout picture of the README, scaled down from the routed top's picture
-doc/images/lke_top.png: $(BUILD)/lke_top/final.png
-	convert $< -resize 560x $@
+# Layout picture of the README, scaled down from the routed top's picture without the upper straps
+doc/images/lke_top.png: lke_top-final-picture
+	convert $(BUILD)/lke_top/final.picture.png -resize 560x $@
 
 # Layout picture of the routed bank, scaled down for the documents
 doc/images/lke_bank.png: $(BUILD)/lke_bank/final.png

@@ -43,9 +43,9 @@ lke_top-ir-margin: $(BUILD)/lke_top/place.done $(BUILD)/lke_top/final.done
 			$(call run_layout,lke_top,ir_$$pitch,flow/lke_top/ir.tcl); \
 		grep -v '^sources\.' signoff/lke_top.toml > $$folder/lke_top.toml; \
 		sed -i "/^\[power\]/r $$folder/sources.toml" $$folder/lke_top.toml; \
-		signoff run $$folder/lke_top.toml --only ir --out $(BUILD)/signoff/ir-margin-$$pitch \
+		signoff run $$folder/lke_top.toml --only ir -v --out $(BUILD)/signoff/ir-margin-$$pitch \
 			> $$folder/signoff.log 2>&1 || true; \
-		grep -E '^(PASS|FAIL) +ir|fail |^SIGNOFF' $$folder/signoff.log; \
+		grep -E "^(PASS|FAIL) +ir|drop/|^SIGNOFF" $$folder/signoff.log; \
 	done
 
 # Floorplan targets of the placed top
@@ -60,9 +60,9 @@ lke_top-floorplan-check: $(BUILD)/lke_top/place.done
 lke_top-picture: $(BUILD)/lke_top/place.done
 	@BLOCK_DIR=$(BUILD)/lke_top STAGE=place LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/lke_top/picture.log 2>&1
-	@echo "== wrote $(BUILD)/lke_top/place.png"
+	@echo "== wrote $(BUILD)/lke_top/place.picture.png"
 
 lke_top-final-picture: $(BUILD)/lke_top/final.done
 	@BLOCK_DIR=$(BUILD)/lke_top STAGE=final LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/lke_top/final_picture.log 2>&1
-	@echo "== wrote $(BUILD)/lke_top/final.png"
+	@echo "== wrote $(BUILD)/lke_top/final.picture.png"
