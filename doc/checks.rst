@@ -3,8 +3,9 @@ Own checks
 
 The sign-off command judges function, logic, timing, layout and the decks at
 each level. The checks below cover what it does not measure: the scan chains,
-unknown values after reset on the RTL, the SLVT share, the size as placed, and
-timing and clock skew across the two levels. Each is a script in ``scripts/``
+unknown values after reset on the RTL, the SLVT share, the size as placed,
+timing and clock skew across the two levels, the partition's port budgets in
+every bank copy, and the hand-off. Each is a script in ``scripts/``
 with a make target. It prints its progress, ends with a line that says PASS or
 FAIL, and exits with status 0 only on a pass. A check that cannot run, because
 a file, a tool or a result is missing or a line of a report cannot be read,
@@ -22,18 +23,32 @@ Target                 Measures                                     Limit       
                        of the RTL from an unknown start
 ``check-slvt``         SLVT share of the cells at each level        35%                             final netlist, or else the
                                                                                                     placed DEF
-``check-cells``        cells as placed, eight banks and the top     reported against the planned    as above
-                                                                    194,000
+``check-cells``        cells as placed, eight banks and the top     none, the figure is reported    as above
+                                                                    beside the requirement's
+                                                                    estimate of 194,000
 ``check-clock-tree``   clock insertion at the top's and the banks'  5% of the period or 30 ps       final netlists and SPEF
                        registers, skew between the levels,          from the clock's mean, at
                        ``axi_clk`` against ``clk``                  every register at a port
-``flat-timing``        setup and hold of both levels flat, with     no negative slack               final netlists and SPEF
-                       extracted parasitics, SS and FF, both modes
+``flat-netlist``       that the final netlists of both levels make  every module defined once and   final netlists, writes
+                       one design over the kit's cells, joined      reached, every cell a kit       ``build/flat/lke_top_flat.v``
+                       into one Verilog file                        cell, a module or the SRAM
+``flat-timing``        setup and hold of both levels flat, with     no negative slack               flat netlist and SPEF
+                       extracted parasitics, SS and FF, both
+                       modes, one session per mode and corner
+``check-budgets``      the top's share of every path through        the bank's port budgets, 0 to   flat netlist, SPEF, and
+                       every pin of every bank copy, SS and FF,     300 ps on every side            the constraints of both
+                       both modes                                                                   levels
 =====================  ===========================================  ==============================  ==========================
 
-``make checks`` runs them all. ``make check-clock-tree-bank`` runs the clock
+``make checks`` runs them all, ``flat-netlist`` first because flat timing and
+the budget check read its output. ``make check-clock-tree-bank`` runs the clock
 check on the bank alone. The tool command lines come from ``tools/``, and the
 runs write to ``build/checks/``.
+
+The floorplan checks of the placed levels (``make lke_bank-check`` and
+``make lke_top-floorplan-check``, both in CI) and the checks of the hand-off
+(``make check-views`` and ``make check-gds-blocks``, run by ``make handoff``)
+are described at the end.
 
 Scan shift
 ----------
@@ -74,8 +89,10 @@ fails only when it cannot count.
 Clock tree and flat timing
 --------------------------
 
-Both checks read the top's final netlist and the bank's, link the top through
-the bank's netlist, and read the top's SPEF and the bank's SPEF for each bank
+The clock check reads the top's final netlist and the bank's and links the top
+through the bank's netlist. Flat timing and the budget check read the flat
+netlist, in which ``flat-netlist`` has joined both levels with the SRAM as the
+only black box. Each reads the top's SPEF and the bank's SPEF for each bank
 instance (``read_spef -path u_bankN``). The committed SDC of each mode is read
 as for the built tree, and a driver with loads that carries no parasitics fails
 the check. The slow corner is SS and the fast corner FF, both with the kit's
@@ -91,10 +108,66 @@ period or within 30 ps of its clock's mean, whichever is larger, which is
 45.5 ps on ``clk``. The scan ports are left out, because every flop is on a
 scan path.
 
-The flat timing check reports the worst slack and the total negative slack of
-setup and hold for each mode and corner, and writes the five worst paths of each
-to ``build/checks/flat-timing``. Where the top's sign-off report holds its own
-slack for a mode and corner, that figure stands beside the flat one. Paths
-inside a bank are timed here with the top's clock tree and the real wires at
-the bank's pins, which the top's own sign-off, timed by the bank's Liberty view,
-does not see.
+The flat timing check times each mode and corner in a session of its own. It
+reports the worst slack and the total negative slack of setup and hold for
+each, and writes the five worst paths of each check as timing reports and a list
+of the ten worst setup and hold paths to ``build/checks/flat-timing``. Where the
+top's sign-off report holds its own slack for a mode and corner, that figure
+stands beside the flat one. Paths inside a bank are timed here with the top's
+clock tree and the real wires at the bank's pins, which the top's own sign-off,
+timed by the bank's Liberty view, does not see.
+
+Partition budgets
+-----------------
+
+``check-budgets`` holds the top's share of each path through a bank pin to the
+bank's own port budgets, in every copy, at SS and FF in both modes. It reads the
+period T, the uncertainties and the port delays from the bank's constraints, and
+it fails when those delays are not counted from the mean clock arrival. M_early
+and M_late are the mean early and late clock arrival over the copy's registers
+at the corner, and the shares are:
+
+- input, max: the latest arrival at the pin's first cells in the copy less
+  M_late, at most the input's maximum delay;
+- input, min: the earliest arrival there less M_early, at least the input's
+  minimum delay;
+- output, max: T + M_early - U_setup less the setup required time at the pin's
+  driver, at most the output's maximum delay;
+- output, min: M_late + U_hold less the hold required time at the driver, at
+  least the output's minimum delay.
+
+The required time at an output is read from the top's side of the net alone, so
+it keeps the flat timing's common-path credit. A pin held constant in a mode
+(``scan_en``) is listed and not counted as a pass. The check writes a table of
+every pin to ``build/checks/budgets/budgets.csv`` and the worst share of each
+side per copy to ``budgets.txt``. The check was seen to fail, as it should, with
+a copy of the bank's constraints whose budgets were tightened to 150 ps.
+
+Floorplan checks
+----------------
+
+``make lke_bank-check`` and ``make lke_top-floorplan-check`` hold each level's
+placed DEF to its floorplan targets. They also trace every scan chain from
+``scan_in`` to ``scan_out`` through the flops and, at the top, through the
+banks' chains, and hold it to the scan targets:
+
+- as many chains as ``scan_in`` has bits in the level's RTL, each running from
+  its ``scan_in`` to its ``scan_out``;
+- every scan flop, and at the top every bank chain, on exactly one chain, and
+  no plain flop left;
+- the chains of one clock within 10% of each other in length;
+- at the top, chains 0 to 15 on ``clk`` and the ``axi_clk`` flops only on
+  chain 16, as the placement script stitches them.
+
+Hand-off checks
+---------------
+
+``make handoff`` writes ``build/handoff/`` with its ``MANIFEST.txt`` and runs two
+checks before it writes the manifest. ``check-views`` times the top's Liberty
+views at SS, TT and FF in a wrapper, one corner a session, and compares the
+worst setup and hold slack of every port arc of each interface with flat timing.
+The limit is 5 ps, and the largest difference of the current layout is 2.5 ps
+(``acq0_rsp_valid``, ``make handoff``). ``check-gds-blocks`` checks that the
+top's GDS holds the bank's layout, with as many shapes and the same extent as
+the bank's own GDS, and one instance of it at every place and in every orientation that the
+top's DEF gives.

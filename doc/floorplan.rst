@@ -3,10 +3,13 @@ Top-level floorplan and power grid
 
 The top level ``lke_top`` is an L. Its bounding box holds five bank columns
 (c0 to c4, west to east) in two rows with the spine band between them, and the
-action unit's notch takes the south row of c3 and c4. The outline follows from
-the bank's abstract, so the figures below hold for the bank of 44.28 by 86.40 um
-and move with it. The floorplan script (``flow/lke_top/floorplan.tcl``) derives
-every coordinate from the bank's size.
+action unit's notch takes the south row of c3 and c4. The floorplan script
+(``flow/lke_top/floorplan.tcl``) derives every coordinate from the bank's
+abstract of 44.28 by 86.40 um. The outline is fixed: the locked limits of
+sign-off hold the top's bounding box to at most 50,830 um2 and the bank to at
+most 3,826 um2, just above the figures below, so the bank cannot grow by a site
+column or a row without failing both goals. The figures are those of
+``build/lke_top/final.def``.
 
 Outline
 -------
@@ -18,14 +21,17 @@ bounding box             0, 0 to 250.344, 203.040
 notch                    155.520, 0 to 250.344, 86.400 (16.1% of the box)
 spine band               y from 86.400 to 116.640
 rows                     one row short of the notch and 0.432 west of it
-channels                 6.264, and 10.152 between c2 and c3
+channels                 6.264 (c0-c1, c1-c2), 10.152 (c2-c3), 6.246 (c3-c4)
 =======================  ================================================
 
-Column origins stay on a 0.432 um grid, the common step of the site and the M3
-and M5 tracks, so that every bank and its mirror land on track. The channel
-between c2 and c3 is wider, because the acquire and release pins and their
-repeaters stand in it. Every routing layer carries an obstruction over the notch,
-and the die itself is the L polygon, so the notch holds no cell, wire or pin.
+The script puts the column origins on a 0.432 um grid, the common step of the
+site and the M3 and M5 tracks. ``u_bank7`` is the exception: the placement moved
+it 0.018 um west of the 206.064 um that the script asks for, to put its mirrored
+pins on track, so its east edge stands 0.018 um inside the die and the channel
+between c3 and c4 is 6.246 um. The channel between c2 and c3 is wider, because
+the acquire and release pins and their repeaters stand in it. Every routing
+layer carries an obstruction over the notch, and the die itself is the L
+polygon, so the notch holds no cell, wire or pin.
 
 ============  =======  =======  ================  ===========
 instance      column   row      origin (um)       orientation
@@ -46,15 +52,30 @@ row is mirrored about the x axis to face the spine.
 Pins
 ----
 
-================================================  ======  ================================
-ports                                             edge    span (um)
-================================================  ======  ================================
-``acq0_*``, ``acq1_*``                            north   x from 145.881 to 153.804
-``rel0_*``, ``rel1_*``                            south   x from 145.881 to 153.804
-``s_axi_*``, clocks, resets, ``scan_*``           west    y from 87.564 to 115.600
-================================================  ======  ================================
+The pins follow the data flow along their edge, and each port's bits stand
+together in bit order. The request ports take a slot in the middle of the
+channel between c2 and c3 on every second M3 track: ``acq0`` then ``acq1`` on the
+north edge, and ``rel0`` then ``rel1`` on the south edge. Each port runs
+``req_valid``, ``req_data[0]`` to ``req_data[43]``, ``req_ready``,
+``rsp_valid``, ``rsp_data[0]`` to ``rsp_data[9]``, west to east. The west edge
+takes every second M4 track, south to north, in this order: ``s_axi_aw*``
+(``awvalid``, ``awready``, ``awaddr``), ``s_axi_w*`` (``wvalid``, ``wready``,
+``wdata``, ``wstrb``), ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``, ``axi_clk``,
+``clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in[0]`` to
+``scan_in[16]`` and ``scan_out[0]`` to ``scan_out[16]``. ``clk`` stands at the
+middle of the spine band, where its tree starts.
 
-No pin stands on the notch edges. Signals and clocks route on M2 to M7.
+=========================================  ======  ======  ==========  ===========================
+ports                                      edge    pins    layer,      span (um)
+                                                           pitch (um)
+=========================================  ======  ======  ==========  ===========================
+``acq0_*``, ``acq1_*``                     north   114     M3, 0.072   x from 146.385 to 154.521
+``rel0_*``, ``rel1_*``                     south   114     M3, 0.072   x from 146.385 to 154.521
+``s_axi_*``, clocks, resets, ``scan_*``    west    145     M4, 0.096   y from 91.260 to 105.084,
+                                                                       ``clk`` at 101.532
+=========================================  ======  ======  ==========  ===========================
+
+No pin stands on the notch edges. The generated pin tables (Pin order) give every pin of both levels as placed.
 
 Placement regions
 -----------------
@@ -62,26 +83,46 @@ Placement regions
 Only the AXI4-Lite slave and its reset synchronizer are held to a region, at the
 west end of the spine (c0). The hub (port buffers, scoreboard, crossbar, response
 gather, trunk return registers and counters) is left to timing-driven placement,
-which puts it in the spine around c2. A hub region from the middle of c1 to the
-middle of c3 was tried and dropped, because its cells piled against the region's
-edges and left route violations there (see the routing record of the top).
+which puts the port buffers and the scoreboard around the channel between c2
+and c3 and the response gather over c2. A hub region from the middle of c1 to
+the middle of c3 was tried and dropped, because its cells piled against the
+region's edges and left route violations there (run record "lke_top, routing and
+GDS").
+
+The registers that drive each bank's ``rst_n`` and ``inject_parity`` pins, with
+the inverters between them and the pin, are placed at the pin before
+legalization. Timing-driven placement sees the bank only through its view, and
+it left the register of bank 7 far beyond the bank's input budget.
 
 Power grid
 ----------
 
-=====  ===========  ============  ================================
-layer  width (um)   pitch (um)    role
-=====  ===========  ============  ================================
-M1/M2  0.018        row           cell rails
-M5     0.12         5.4           spine and channel straps
-M6     0.288        2.7           crosses the banks' M5 straps
-M7     0.544        5.4           joins M6 to the mesh
-M8     2.0          6.0           power-only mesh
-M9     2.0          6.0           power-only mesh, bump landing
-=====  ===========  ============  ================================
+Signals and clocks route on M2 to M7 at the top and on M2 to M5 in the bank. M1
+carries only the cell rails and pins, and M8 and M9 carry only power. The table
+gives the top's grid as built, with the centre of each net's first strap
+(``build/lke_top/final.def``).
 
-The vias from M6 to M7 and from M8 to M9 have an explicit cut pitch (0.078 and
-0.114 um), because the default via arrays break the kit's via spacing there.
+=====  ====  ==========  ==========  ===============  =================================  ===========
+layer  dir   width (um)  VDD-VSS     pitch (um)       first strap (um)                   straps per
+                         space (um)                                                      net
+=====  ====  ==========  ==========  ===============  =================================  ===========
+M1/M2  H     0.018                   row (0.27)       follow-pins
+M5     V     0.120       0.072       5.4, cut around  VSS 0.300, VDD 0.492                49
+                                     the banks
+M6     H     0.288       0.096       2.7              VSS 0.513, VDD 0.897                75
+M7     V     0.544                   5.4              VSS 2.0, VDD 4.7                   46
+M8     H     2.0         1.0         6.0              VDD 3.3, VSS 6.3                   34 VDD, 33 VSS
+M9     V     2.0         1.0         6.0              VSS 1.0, VDD 4.0                   42 VSS, 41 VDD
+=====  ====  ==========  ==========  ===============  =================================  ===========
+
+The M6 straps cross the banks' M5 supply straps and join them through a grid
+with a 1.0 um halo. The vias from M6 to M7 and from M8 to M9 have an explicit
+cut pitch (0.078 and 0.114 um), because the default via arrays break the kit's
+via spacing there. The supply pins are on M9.
+
+The bank has follow-pin rails on M1 and M2 and vertical M5 straps 0.504 um wide,
+0.072 um apart, at 2.976 um for each pair: 14 VDD and 14 VSS straps running over
+the SRAMs, which are its supply pins. The SRAMs' M4 supply bars are joined to M5.
 
 Bump map
 --------
@@ -93,7 +134,9 @@ no bump lies over the notch. A bump feeds its net where that net's M8 and M9
 straps cross under the pad. ``make lke_top-ir`` writes the same list as
 ``build/lke_top/ir/bumps.csv`` and the feed points as
 ``build/lke_top/ir/sources.toml``, in the form of the sign-off configuration's
-power sources. The table below was produced by that target.
+power sources. The table below was produced by that target on the current
+placement, and its feed points (144 on VDD, 207 on VSS) are the power sources of
+the top's sign-off configuration.
 
 .. csv-table::
    :header: bump, net, x (um), y (um), feed points
@@ -150,25 +193,47 @@ Static drop estimate
 --------------------
 
 The estimate takes 3 mW for each SRAM and 3.5 W/mm2 for the logic, which gives
-21.1 mW for each bank and 41.3 mW for the spine, 210 mW in all. The spine's share
-is spread over the placed cells by area, and the drop is solved at the typical
-supply of 0.7 V with the kit's sheet and via resistances (M8 and M9 taking M7's,
-because the kit gives them none). The top's share of the limit is 2.2%. These
-figures rest on the estimate, not on the workload's power.
+21.5 mW for each bank and 42.1 mW for the spine, 213.8 mW in all. The spine's
+share is spread over the placed cells by area, and the drop is solved at the
+typical supply of 0.7 V with the kit's sheet and via resistances (M8 and M9
+taking M7's, because the kit gives them none). The top's share of the limit is
+2.2%. These figures rest on the estimate, not on the workload's power. They come
+from ``make lke_top-ir`` on the current placement, with ``IR_BUMP_PITCH`` set to
+50 and 40 for the first two rows.
 
 ===========  =======  ==============  ==============
 bump pitch   bumps    VDD drop        VSS drop
 ===========  =======  ==============  ==============
-50 um        13       2.44%           3.10%
-40 um        26       1.44%           1.74%
-30 um        47       1.12%           1.58%
+50 um        13       2.42%           3.36%
+40 um        26       1.75%           1.57%
+30 um        47       1.46%           1.37%
 ===========  =======  ==============  ==============
 
-The 30 um array is kept. Its worst point lies in the channel between c2 and the
-notch, next to the rows that no bump can stand over.
+The 30 um array is kept. Its worst points lie at the row ends in the channel
+between c2 and c3.
 
-The latest run of ``make lke_top-ir`` on the routed top read 1.88% on VDD and
-1.80% on VSS with this estimate. Sign-off's drop check, with each bank counted at
-its own workload power of 38.3 mW (314 mW in all, 6.2 W/mm2 over the L), reads
-5.9% on VDD and 5.7% on VSS, so the grid and the bump map do not yet meet the
-top's share at the measured power. The item stands open in the list of misses.
+Static drop at sign-off
+-----------------------
+
+Sign-off's own drop check solves the static drop at the typical supply with
+each level's power from its workload run at the typical corner. The top is fed
+at the 144 VDD and 207 VSS feed points of its bumps, and the bank at its 14
+supply pin shapes of each net. The check passes at both levels, so the drop no
+longer stands open.
+The top draws 315.4 mW, 307.3 mW of it in the banks, which is 7.4 W/mm2 over the
+L, half again the estimate above.
+
+=========  ====  ======  ======  ====================  ========================================
+level      rail  drop    limit   worst point           source
+=========  ====  ======  ======  ====================  ========================================
+lke_top    VDD   1.75%   2.2%    ``u_bank1``, 12.2 mV  ``build/signoff/lke_top/report.json``
+lke_top    VSS   1.51%   2.2%    ``u_bank7``, 10.6 mV  ``build/signoff/lke_top/report.json``
+lke_bank   VDD   0.30%   0.8%    an SRAM, 2.09 mV      ``build/signoff/lke_bank/report.json``
+lke_bank   VSS   0.36%   0.8%    an SRAM, 2.53 mV      ``build/signoff/lke_bank/report.json``
+=========  ====  ======  ======  ====================  ========================================
+
+The drops of the two levels add, to 2.05% on VDD and 1.87% on VSS, within the
+3% of the whole. With the bumps at 40 um, sign-off's check reads 2.18% on VDD
+and 2.10% on VSS, and at 50 um it fails at 2.84% and 4.39% (``make
+lke_top-ir-margin``, run record "Release 1.0 from a clean checkout"), so the
+30 um array keeps about 0.45 point of the top's share in hand.

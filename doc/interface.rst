@@ -17,6 +17,7 @@ Port                          Dir    Width  Description
 ============================  =====  =====  ===================================================
 ``clk``                       in     1      core clock, 0.909 ns
 ``axi_clk``                   in     1      AXI4-Lite clock, ``clk`` divided by 2, rising edges aligned
+                                            within +-50 ps of those of ``clk`` at the pins
 ``rst_n``                     in     1      core reset, active low, asynchronous assertion
 ``axi_rst_n``                 in     1      AXI4-Lite reset, active low, asynchronous assertion
 ``scan_en``                   in     1      scan shift enable, low in functional mode
@@ -312,7 +313,7 @@ be the first rising edge of ``clk`` after ``rst_n`` falls. The request readies
 are low from edge R on, so the last request that can transfer does so at R, and
 it is cancelled too. A response can still be sampled at R and at R+1, and none
 is sampled from R+2 on. After ``rst_n`` rises, each bank clears its lock table
-in 128 cycles, and the four readies rise together at the 134th rising edge of
+in 128 cycles, and the four readies rise together at the 136th rising edge of
 ``clk`` after ``rst_n`` rises. A packet that held a lock before the
 reset will release a free lock afterwards. That release gets GRANT and is
 counted as a release error, so the packet never loops.

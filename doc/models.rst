@@ -38,7 +38,7 @@ of two ways, and a wait list of two slots. A packet acquires a lock with
 ACQUIRE or TRY_ACQUIRE, waits for its answer, holds the lock and releases it,
 then starts again with any lock. RECIRC makes it send the same request again.
 The bank takes one pending request at a time and applies the lock-state table
-of the specification atomically. Responses reach each packet in order, because
+of the interface atomically. Responses reach each packet in order, because
 the scoreboard keeps a release of a lock from issuing until the STALL of every
 earlier acquire of that lock has reached the hub. One parity upset may hit any
 entry at any time, free or valid.
@@ -175,10 +175,10 @@ contexts.
 Results
 -------
 
-These figures are from one ``scripts/run-models --all`` on the shared
-15-core machine under a load of 12 to 15. The ``bank_pipeline`` run is the
-closest to the limit of 300 s, so rerun it on a quieter machine before you
-read a time-out as a failure.
+These figures are from one ``scripts/run-models --all`` on a 15-core machine
+under a load of 12 to 15. The ``bank_pipeline`` run is the closest to the limit
+of 300 s, so rerun it on a quieter machine before you read a time-out as a
+failure.
 
 =============================  ==========  =======  =======================================
 Configuration                  States      Time     Result
@@ -204,11 +204,12 @@ error was found.
 The limits in the hub configuration are the tightest that pass. A head limit
 of 14 and a queue limit of 7 both fail.
 
-Decisions the specification must state
---------------------------------------
+Decisions
+---------
 
-Writing the models required these rules. Each is needed for the checks
-to pass, or fixes an outcome that the testbench's reference model must follow.
+Writing the models required these rules. Each is needed for the checks to pass,
+or fixes an outcome that the testbench's reference model must follow. The
+Izumora-LKE interface and specification state them.
 
 #. A way that fails parity is rewritten as lost (valid 0, waiter 1), never as
    free. An acquire of a lock that is not found in a set with a lost way gets
@@ -228,19 +229,15 @@ to pass, or fixes an outcome that the testbench's reference model must follow.
 #. With one upset in a set, a release always finds its lock or a lost way,
    and an acquire never allocates a lock that has waiters. The rules for a
    release with waiters that finds no lost way (lowest free way, else RECIRC)
-   and the waiter bit on allocation apply only after a second fault. The
-   interface says that the RECIRC happens when a lost way has expired and all
-   four ways have been taken since. Under the lifetime guarantee that also
-   needs a second upset or a bad release, and the specification should say
-   so.
+   and the waiter bit on allocation apply only after a second fault, or a
+   lock held past the limit, as the interface states (section Lock states).
 #. Two upsets in one set can give two owners of one lock when each lost way
    keeps its own expiry time (see ``lock_two_upsets``). Every parity error
    must therefore restart the expiry time of all lost ways of its set, for
    example by rewriting them with the new time in the same decide cycle.
    The ``lock_set_timer`` configuration passes with this rule, and the new
-   release and allocation rules are then never used. The specification must
-   state this rule, or state that two upsets in one set within 16,384 cycles
-   are not protected against.
+   release and allocation rules are then never used. The interface states the
+   restart (section Lock states).
 #. Expiry must be applied in the decide stage, to the merged and forwarded
    view of the set. If it were applied to the SRAM data in the compare stage,
    the merge would carry the lost way from op to op, and a set that gets an
@@ -272,13 +269,17 @@ to pass, or fixes an outcome that the testbench's reference model must follow.
    stages from the launch register to the trunk return register that hold no
    op of that acquire port. With this rule the queue head waited at most 8
    cycles in the model, so a deferred grant is sampled by the pipeline at most
-   8 cycles after the release's GRANT when it is first in the queue. The
-   specification must give the full-size bound with the queue position.
+   8 cycles after the release's GRANT when it is first in the queue. At full
+   size the queue never holds more than 8 grants, and every DEFERRED leaves
+   within 8 cycles (interface, section Timing at the ports; specification,
+   section Deferred-grant queue).
 #. Heads that arrive in the same cycle are ordered by port index. A release
    head then waits at most 16 cycles at the head of its buffer (one op of its
    key in flight, then one older acquire head), 15 cycles of stall in the
-   model. The full-size bound must add the losses to the round robin of a bank
-   with four ports.
+   model. The full-size bounds add the losses to the round robin of a bank
+   with four ports. The interface gives them (section Timing at the ports):
+   11 cycles for the oldest head of a lock on a release port, and 11 more for
+   each younger head of the same lock.
 
 Counterexamples
 ---------------

@@ -19,20 +19,19 @@ Structure
 
 The design has two levels.
 
-==============  ===========================================================  ===============
-Level           Contents                                                     Planned cells
-==============  ===========================================================  ===============
-``lke_bank``    one lock bank: 1,024 entries in four 128x64 two-port SRAMs,  22,000
+==============  ===========================================================
+Level           Contents
+==============  ===========================================================
+``lke_bank``    one lock bank: 1,024 entries in four 128x64 two-port SRAMs,
                 the read-compare-write pipeline and a 32-entry wait list
-``lke_top``     the spine (port buffers, scoreboard, crossbars, trunk,       18,000
+``lke_top``     the spine (port buffers, scoreboard, crossbars, trunk,
                 response gather, AXI4-Lite slave) and ``u_bank0`` to
                 ``u_bank7``
-==============  ===========================================================  ===============
+==============  ===========================================================
 
 The bank is hardened once and placed eight times, as four mirrored pairs on
-either side of the spine, so the unique logic is about 40,000 cells and the
-engine about 194,000 cells as placed. The cell counts of the first synthesis
-are in the section on sizes.
+either side of the spine. The cell counts of both levels are given in the
+section on sizes.
 
 Spine
 ~~~~~
@@ -126,20 +125,51 @@ Sizes
 -----
 
 The first synthesis of both levels, with every register kept and the scan flops
-not yet swapped in, gave the counts below. They are far below the estimates of
-the plan, mostly because the lock entries live in the SRAMs and the wait list
-and scoreboard are small. The scoreboard size ``SB_ENTRIES`` is the parameter
-that moves the size most, and the accepted range is 24 to 48. It is set to 48,
-the end of the range nearest the planned size. No logic was added or removed to
-reach a count.
+not yet swapped in, gave 5,419 cells for the bank and 10,308 for the spine (run
+records "lke_bank, first placement" and "lke_top, first placement"). The
+requirement had estimated 22,000 for the bank, 18,000 for the spine and 194,000
+for the engine as placed. The real counts are far lower, mostly because the lock
+entries live in the SRAMs and the wait list and scoreboard are small. No logic
+was added or removed to reach a count.
 
-==============================  =============  ===================
-Level                           Planned cells  First synthesis
-==============================  =============  ===================
-``lke_bank`` (one copy)         22,000         see the run records
-spine of ``lke_top``            18,000         see the run records
-engine as placed                194,000        see the run records
-==============================  =============  ===================
+The scoreboard size ``SB_ENTRIES`` is the parameter that moves the size most,
+and the accepted range is 24 to 48. It is set to 32, which gives each port 8
+entries. That covers one issue in every cycle, because an entry frees at the
+edge where the port's eighth issue allocates (see the scoreboard section below).
+A run at 48 entries reached no entry past the eighth of a slice, so the extra
+entries only added cells (run record "lke_top, scoreboard of 48 entries").
+
+The planned size of each level was corrected to its synthesis at RTL freeze,
+in round figures: 6,000 cells for the bank and 10,600 for the spine. The locked
+limits of sign-off set ``cells`` to 12,000 for the bank, twice its corrected
+size, and to 21,000 for the spine, just under twice its corrected size.
+Sign-off's size check takes that figure as the planned size, counts the
+synthesized logic cells without buffers and ties, and allows at most one and a
+half times the planned size. It counts 5,892 cells for the bank and 10,516 for
+the spine (``build/signoff/lke_*/report.json``).
+
+The counts below take the kit's logic cells and leave out the SRAMs, the banks
+and the physical-only cells (taps, fillers and decaps). The engine is eight
+banks and the spine.
+
+===========================  ========  ======  ======  ====================================================
+Count                        Bank      Spine   Engine  Source
+===========================  ========  ======  ======  ====================================================
+first synthesis              5,419     10,308          the first placement records named above
+synthesis at RTL freeze      5,897     10,564  16,461  ``synth_cells`` of the sign-off of commit 6910076
+                                               unique
+corrected planned size       6,000     10,600          locked limits, comments
+sign-off ``cells``           12,000    21,000          locked limits
+synthesis, current RTL       5,897     10,535          ``build/lke_*/synth.count.rpt``
+as placed                    6,273     13,898  64,082  ``build/lke_*/place.def``
+final                        7,793     14,725  77,069  ``build/lke_*/final.v``, and ``placed_cells`` of
+                                                       each level's sign-off
+===========================  ========  ======  ======  ====================================================
+
+The current RTL adds the trunk registers of the banks' reset and injection
+signals (see the trunk section), and its spine synthesizes to 29 cells fewer
+than at the freeze. The growth from placement to the final netlist is the clock
+tree, hold repair and the repair of slew and load on the routed wires.
 
 Scoreboard
 ~~~~~~~~~~
@@ -147,12 +177,10 @@ Scoreboard
 An entry is allocated at A+1 and freed when the response enters the hub
 register at A+8, and the freed entry can be allocated again by the issue decided
 in the next cycle, so an entry serves one operation every 8 cycles. A port that
-issues in every cycle therefore needs 8 entries. With 48 entries each port has a
-slice of 12, so the slice never limits a port, and the bank conflicts of uniform
-traffic (about 3.26 operations per cycle in a cycle model of four ports, eight
-banks and a round-robin arbiter per bank) set the throughput. At 32 entries the
-slices of 8 would still cover one operation per cycle and port. The testbench
-measures the throughput at the chosen size.
+issues in every cycle therefore needs 8 entries, and the slices of 8 never limit
+a port. The bank conflicts of uniform traffic set the throughput, which the
+testbench measures at 3.22 operations per cycle with a scoreboard peak of 28
+entries (bench ``workload``, bank sign-off, ``build/signoff/lke_bank/report.json``).
 
 Deferred-grant queue
 ~~~~~~~~~~~~~~~~~~~~
@@ -171,32 +199,88 @@ at least the releases in flight plus one, never binds. It stays as a guard.
 Trunk
 ~~~~~
 
-The hub stands in the spine at c2, so the farthest banks (c0 and c4) are about
-two columns away, near 100 um of wire each way. A buffered wire in ASAP7 covers
-that in well under half a cycle, so one trunk register in each direction is
-enough. It stands next to each bank pair, and every bank has the same depth, so
-the latency is the same for every bank.
+The hub stands in the middle of the spine, around the channel between c2 and
+c3, so the farthest banks (c0 and c4) are about two columns away, near 100 um of
+wire each way. A buffered wire in ASAP7 covers that in well under half a cycle,
+so one trunk register in each direction is enough. It stands next to each bank
+pair, and every bank has the same depth, so the latency is the same for every
+bank.
+
+The bank's reset and injection signals have trunk registers too. Each bank gets
+its own register for ``rst_n`` (``trunk_reset_n``) and ``inject_parity``
+(``trunk_inject_parity``), and its ``inject_taken`` and ``init_done`` are
+registered beside it (``trunk_inject_taken``, ``trunk_init_done``) before they
+reach the status logic. Before, the central reset and status registers drove and
+read these pins directly, and the top's share of those paths was far over the
+bank's 300 ps budgets at SS: 503 ps on ``rst_n``, 415 ps on ``inject_parity``,
+619 ps on ``inject_taken`` and 527 ps on ``init_done`` (run record "Partition
+budgets in every placed context"). Placement puts the registers of the two
+inputs at the bank's pins, because timing-driven placement sees the bank only
+through its view. With the registers the shares are 166, 165, 125 and 128 ps
+(``make check-budgets``, ``build/checks/budgets/budgets.csv``). The extra stage
+delays the bank's reset by one cycle, the readies after a core reset by two, and
+an injection and its taken pulse by one cycle each.
 
 Clocking
 --------
 
 ``clk`` clocks the core: the port buffers, scoreboard, crossbars, trunk, gather,
 counters and every bank. ``axi_clk`` is ``clk`` divided by two outside the
-engine with its rising edges aligned to those of ``clk``, so the two clocks are
+engine with its rising edges aligned at the divider, so the two clocks are
 related and every path between them is timed as a synchronous path, with no
-synchronizer. The AXI4-Lite slave and its writable registers run on
-``axi_clk``. The counters and STATUS run on ``clk`` and are read across that
-synchronous boundary.
+synchronizer. At the engine's pins the two edges are aligned only within the
+clock phase window derived below. The AXI4-Lite slave and its writable registers
+run on ``axi_clk``. The counters and STATUS run on ``clk`` and are read across
+that synchronous boundary.
 
 The spine builds one tree on ``clk`` that reaches its own registers and the
 clock pins of the eight banks, balanced with the insertion delay that the
 bank's timing view gives. ``axi_clk`` has a small tree at the west end of the
 spine, balanced to ``clk``. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
-``lke_clock_gate``, with the test enable tied to ``scan_en``. They gate the
-port-buffer entries, the trunk payload registers, the wait-list entries and the
-bank's pipeline registers, all of which load only under a valid operation.
+``lke_clock_gate`` in the RTL, and the layout resizes them within the RVT ICG
+family (x1 to x8DC in the final netlists). The test enable is tied to
+``scan_en``. They gate the port-buffer entries, the trunk payload registers, the
+wait-list entries and the bank's pipeline registers, all of which load only
+under a valid operation.
 
 In shift mode both clocks run at 10 ns with ``scan_en`` high.
+
+Clock phase window
+~~~~~~~~~~~~~~~~~~
+
+Both clocks leave the chip's clock generator. ``axi_clk`` then passes a
+divide-by-two flop and a branch of the chip's tree of its own, and chip
+integration balances that branch against the branch of ``clk`` at one corner.
+Three contributions remain at the engine's pins:
+
+=======  ==============================================================
+Window   Contribution
+=======  ==============================================================
++-12 ps  clock-to-output of the divider flop (about 45 ps at SS and
+         20 ps at FF), which the buffers of the ``clk`` branch track
+         only in part once the branches are balanced at TT
++-25 ps  on-chip variation between two separate branches of about
+         500 ps of chip-level insertion, at 5%
++-10 ps  residual skew between two balanced branches of a chip tree
++-47 ps  sum
+=======  ==============================================================
+
+The engine assumes a window of +-50 ps, and chip integration must hold it. The
+functional and shift constraints model the window as clock uncertainty added on
+the paths between the two clocks only, in both directions: 27 + 50 = 77 ps for
+setup and 8 + 50 = 58 ps for hold. Paths inside each clock keep 27 ps and 8 ps.
+
+Before repair, the window left the paths from ``clk`` into the AXI4-Lite slave
+40 ps short of hold at FF. On the final top, with the window, the paths between
+the two clocks keep the slack below (func mode, one corner per timing session;
+see the record of the release sign-off).
+
+========================  ===========  ===========
+Paths                     Setup, SS    Hold, FF
+========================  ===========  ===========
+``clk`` to ``axi_clk``    +154.0 ps    +49.2 ps
+``axi_clk`` to ``clk``    +111.0 ps    +73.1 ps
+========================  ===========  ===========
 
 Reset
 -----
@@ -207,10 +291,11 @@ reset register follows the synchronizer, and every other flip-flop of the
 domain takes it as a synchronous reset, because no ASAP7 scan flop has an
 asynchronous reset. A ready is driven from one flip-flop whose input is its
 next value ANDed with the synchronizer's output, so it falls at the same edge
-as the reset register and never changes between edges. The bank registers its
-reset at its pins. After the core reset the bank clears its SRAMs in 128
-cycles, and the spine keeps every request port not ready until all eight banks
-report done.
+as the reset register and never changes between edges. The core reset reaches
+each bank through its trunk register and is registered again at the bank's
+pins, so a bank enters and leaves reset two cycles after the spine's reset
+register. After the core reset the bank clears its SRAMs in 128 cycles, and the
+spine keeps every request port not ready until all eight banks report done.
 
 The AXI4-Lite readies depend on the AXI4-Lite reset alone. An AXI4-Lite master
 and the slave can then never disagree about a handshake when the core reset
@@ -220,14 +305,31 @@ follows a reset of another clock.
 Scan
 ----
 
-Scan chains stay within one clock domain and are balanced within 10%. The bank
-has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has sixteen
-chains on ``clk``, through the spine and the banks, and one chain on
-``axi_clk``. The scan ports stand in the RTL of both levels, with the outputs
-tied low. The layout flow swaps every flip-flop for its scan twin after the
-floorplan and stitches the chains by location after global placement. The
-ASAP7 scan flop ``SDFHx1`` has only an inverted output, so every stage of a
-chain inverts.
+Scan chains stay within one clock domain and are balanced within 10%. The scan
+ports stand in the RTL of both levels, with the outputs tied low. The layout
+flow swaps every flip-flop for its scan twin after the floorplan and stitches
+the chains by location after global placement. The ASAP7 scan flops (``SDFH``,
+x1 to x4 in the final netlists) have only an inverted output, so every stage of
+a chain inverts.
+
+The bank has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has
+sixteen chains on ``clk`` and one on ``axi_clk``. Each ``clk`` chain takes a
+segment of the spine's flops, cut west to east, and two chains of the nearest
+bank, in this order: ``scan_in``, spine flops, the first bank chain, one spine
+flop, the second bank chain, one spine flop, ``scan_out``. A bank's scan pins
+therefore meet only spine registers, never a top port or another bank, and the
+bank's port budgets hold on the scan paths too. Before this order, the ends of
+bank chains 1 and 3 went straight to top ports with a share of 534 ps (run
+record "Partition budgets in every placed context").
+
+=====================  ==========================================  ==============================
+Chains                 Length                                      Source
+=====================  ==========================================  ==============================
+bank, 0 to 3           456, 456, 456 and 454 flops                 ``build/lke_bank/place.log``
+top, 0 to 15 (clk)     1,070 to 1,073 flops, each with two bank    ``build/lke_top/place.log``
+                       chains and 160 or 161 spine flops
+top, 16 (axi_clk)      79 flops                                    ``build/lke_top/place.log``
+=====================  ==========================================  ==============================
 
 Floorplan
 ---------
@@ -241,31 +343,67 @@ placed R0 in the north row.
 .. image:: images/lke_bank.png
    :alt: Routed lke_bank with its four SRAMs in two pairs and its pins on the south edge
 
-The top's outline, bank places and orientations,
-pins, power grid and bump map are given in the Izumora-LKE top-level floorplan
-document.
+The outlines are fixed. The locked limits of sign-off hold each level's die
+area to a goal just above the outline as built, so a change that adds one site
+column or one row to the bank fails the goals of both levels, because the top's
+box follows the bank.
 
-========================  ==============  ================================
-Item                      Plan            As placed
-========================  ==============  ================================
-bank outline              55 x 110 um     43.58 x 85.05 um
-top bounding box          300 x 250 um    246.7 x 200.9 um
-notch                     a sixth         16.1% of the bounding box
-channels between banks    at most 12 um   6.0 um, 10.4 um at c2
-========================  ==============  ================================
+========================  ==============================  =================================================
+Item                      Goal or limit                   As built
+========================  ==============================  =================================================
+bank outline              die area at most 3,826 um2      44.28 x 86.40 um, 3,825.79 um2
+top bounding box          die area at most 50,830 um2     250.344 x 203.04 um, 50,829.85 um2
+notch                     about a sixth of the box        94.824 x 86.40 um, 16.1% of the bounding box
+channels between banks    at most 12 um                   6.264 (c0-c1, c1-c2), 10.152 (c2-c3), 6.246 (c3-c4)
+========================  ==============================  =================================================
+
+The outlines and areas are ``die_width_um``, ``die_height_um`` and
+``die_area_um2`` of each level's sign-off (``build/signoff/lke_*/report.json``),
+and the channels come from the bank places in ``build/lke_top/final.def``. The
+channel between c3 and c4 is 0.018 um narrower than the others, because the
+placement moved ``u_bank7`` west to put its mirrored pins on track.
+
+The top's outline, bank places and orientations, pins, power grid and bump map
+are given in "Top-level floorplan and power grid". Its pins follow the
+data flow: the acquire ports on the north edge and the release ports on the
+south edge, both centred in the channel between c2 and c3, and the AXI4-Lite
+slave, clocks, resets and scan on the west edge around the middle of the spine
+band, where the clock tree starts.
+
+Layout flow
+-----------
+
+Each level runs synthesis, floorplan, placement, clock tree, routing, an ECO
+stage and a final stage, and the bank then writes its timing views and
+abstract. The routing stage repairs slew and load with 15% margin on the global
+routes and routes in detail. The ECO stage reads the routed wires' extracted
+parasitics, repairs slew and load with 10% margin and hold with 10 ps margin on
+them, takes the wires off every net with a new, resized or moved cell, routes
+those nets again and fills the rows.
+
+The ECO stage was added because repairs judged on global routes missed on the
+detailed ones. Once the pin order and the phase window were in, the routed top
+missed hold by 0.3 ps at FF (``scan_in[16]`` to the scan input of
+``u_axi_slave.write_address_q[9]``). With a larger hold margin at the routing
+stage instead, 9 pins of the scan-enable tree, an INVx1 driving eight
+inverters, went 36 ps over the 320 ps slew limit. Both had been repaired on
+global routes (run record "Top closure with the designed pin order and the
+clock phase window").
 
 Power
 -----
 
-The bank routes on M1 to M5 and has its supply pins on M5 straps over its
-SRAMs. The straps are 0.504 um wide at a pitch of 2.976 um for each pair,
-because at the top a bank's whole current runs along them to the vias of the
-top's M6 straps, which stand every 2.7 um. The top routes signals on M1 to M7, joins the banks' M5 straps with M6
-straps, and carries a power-only mesh on M8 and M9, fed from bumps on M9 over
-the L and never over the notch. The static drop limit of 3% per rail is shared
-between the levels, 2.2% for the top and 0.8% for the bank, because the drops
-add. The early drop analysis of the floorplanned top set the bump map, which
-the floorplan document gives.
+The bank routes signals and clocks on M2 to M5 and has its supply pins on M5
+straps over its SRAMs. The straps are 0.504 um wide at a pitch of 2.976 um for
+each pair, because at the top a bank's whole current runs along them to the
+vias of the top's M6 straps, which stand every 2.7 um. The top routes signals
+and clocks on M2 to M7, joins the banks' M5 straps with M6 straps, and carries a
+power-only mesh on M8 and M9, fed from bumps on M9 over the L and never over the
+notch. At both levels M1 carries only the cell rails and pins. The static drop
+limit of 3% per rail is split between the levels, 2.2% for the top and 0.8% for
+the bank, because the drops add. The early drop analysis of the placed top set
+the bump map. "Top-level floorplan and power grid" gives the grid as built, the
+bump map and the drop figures.
 
 Port budgets of the partition
 -----------------------------
@@ -290,13 +428,15 @@ Sum                                                   150          105
 Budget (twice the sum, rounded up)                    300          300
 ====================================================  ===========  ============
 
-The 60 um cover the 30 um spine band and half of the bank's 43.6 um edge. The factor of two covers
+The 60 um cover the 30.24 um spine band and half of the bank's 44.28 um edge. The factor of two covers
 repeaters in the channels, the mirrored copies (MX in the south row, MY for bank 7, whose pin order
 is reversed) and the clock tree's spread until the top is routed.
 
 The bank is left 909 - 27 - 300 = 582 ps from its pin to its input register, and from its output
-register to its pin. After placement the longest input path takes 57 ps and the longest output path
-218 ps (a scan output whose last flop lies away from the pins), so the margin stays with the top.
+register to its pin. The bank's sign-off leaves 345.8 ps of setup slack on its worst output path at
+SS, a scan output whose last flop lies away from the pins (``scan_out[2]``,
+``build/signoff/lke_bank/report.json``), so the margin stays with the top. ``make check-budgets``
+measures the top's share of every path through every pin of every bank copy on the routed layout.
 
 ==========================  ==================  ============  ============
 Interface                   Ports               Input (ps)    Output (ps)

@@ -41,5 +41,7 @@ and M7 5.4             1.50%       1.74%       +19.6 ps
 =====================  ==========  ==========  ==========
 
 The last grid is kept. The setup slack is the flow's own at SS after routing.
+Note: the top's sign-off of commit 6910076 read 1.75% on VDD and 1.51% on VSS on the
+kept grid, so the VDD and VSS figures of the last row appear to be swapped.
 The whole sign-off of both levels then ran on it; its figures are in the run
 table.

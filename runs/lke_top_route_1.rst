@@ -1,7 +1,7 @@
 lke_top, routing and GDS
 ========================
 
-These runs took the top from the clock tree to a routed layout on M1 to M7 and a GDS with the eight
+These runs took the top from the clock tree to a routed layout on M2 to M7 and a GDS with the eight
 banks merged. Each was judged at global route before detailed routing went ahead.
 
 Run 1 stopped in the repair after global route. The layout tool's repair buffered nets against
@@ -39,8 +39,8 @@ no hub region                       +3.1 ps       0               4
 
 Each region piled its cells against its own edges. Without a region the placement also met by more
 (+64.6 ps against +42.3 ps), so the hub is left to timing-driven placement and only the AXI4-Lite
-slave keeps its region at the west end. The M8 straps now start 0.3 um above the die's edge, so no
-strap lies on the south edge.
+slave keeps its region at the west end. The M8 straps are now offset 0.3 um from the die's edge, so no
+strap lies on the south edge (the lowest is centred 3.3 um above it).
 
 Run 3 routed clean in 2.3 s of detailed routing, with 135,521 um of wire. The first sign-off found
 the four mirrored banks misplaced in the GDS. The GDS merge reads the bank's abstract, whose cell

@@ -17,8 +17,8 @@ Run 1 failed the layout checks in three places that the layout owns:
 The GDS merge had put the four mirrored banks beside their places, and bank 7 lay over bank 6, which
 gave all the FEOL markers. The merge now places such a block by its outline. The port buffers are
 now kept by the layout tool's settings. The budget entry of the configuration gave the core scan
-ports the 0.9 ns of the other west-edge ports, while the functional SDC gives them half a period as
-the acquire ports have. They now have an entry of their own with 0.45 ns in functional mode.
+ports the 0.9 ns of the other west-edge ports, while the functional SDC gives them 0.45 ns, about
+half a period. They now have an entry of their own with 0.45 ns in functional mode.
 
 Run 2 passed drc (0 markers beyond a stock block's), lvs, routing, placement, grid, macros,
 electrical, sdc, slack, clocks, crossings and power. It failed these:

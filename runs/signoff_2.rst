@@ -48,7 +48,7 @@ ir                  5.88% VDD        5.88% VDD        5.88%, listed    5.88%, li
 ==================  ===============  ===============  ===============  ===============
 
 The static drop stays open. Each bank counts at its own run's 38.3 mW, so the
-top draws 314 mW, 6.2 W/mm2 over the L, against the 210 mW of the estimate from
+top draws 314 mW, 7.4 W/mm2 over the L, against the 210 mW of the estimate from
 which the grid and the 30 um bump map were set. On that estimate the flow's own
 analysis reads 1.9%. Not checked in these runs: flat timing across both levels,
 which ``make flat-timing`` runs on the same layouts.
