@@ -1,0 +1,444 @@
+Izumora-LKE integration notes
+=============================
+
+Izumora-LKE is delivered as one hard block, ``lke_top``, for the chip's
+match-action pipeline. It is an L-shaped block in ASAP7 that holds the spine and
+eight copies of the hardened lock bank ``lke_bank``, and it runs at 1.1 GHz at
+the slow corner (SS, 0.63 V, 100 C). The notch of the L is left for the
+pipeline's action unit. What the engine does at its ports is specified in the
+Izumora-LKE interface document.
+
+Each figure below names the run or output that gave it, with paths in the
+repository's ``build/`` folder.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off to ``build/handoff/``. It copies each file
+from the output of the target that made it, runs the checks of the views and of
+the GDS, and writes ``build/handoff/MANIFEST.txt`` last, with the MD5 sum of
+every file and the target that wrote it. The manifest is written only once
+every file is in place and both checks have passed, so a hand-off without one is
+incomplete.
+
+=======================================  ==========================================  ====================
+File in ``build/handoff/``               Contents                                    Target
+=======================================  ==========================================  ====================
+``lke_top/lke_top.gds``                  layout of the top with the eight banks      ``lke_top-final``
+``lke_top/lke_top.lef``                  abstract, notch obstructed                  ``handoff-abstract``
+``lke_top/lke_top_{SS,TT,FF}.lib``       timing views of mode func                   ``handoff-views``
+``lke_top/lke_top.v``                    netlist, banks as instances                 ``lke_top-final``
+``lke_top/lke_top.spef``                 parasitics of the routed top                ``lke_top-final``
+``lke_top/lke_top.{func,shift}.sdc``     standalone constraints of each mode         ``handoff-sdc``
+``lke_top/lke_top_pins.csv``             every pin with its layer and centre         ``pin-order``
+``lke_bank/lke_bank.gds``                layout of the bank                          ``lke_bank-final``
+``lke_bank/lke_bank.lef``                abstract                                    ``lke_bank-views``
+``lke_bank/lke_bank_{SS,TT,FF}.lib``     timing views of mode func                   ``lke_bank-views``
+``lke_bank/lke_bank.v``                  netlist                                     ``lke_bank-final``
+``lke_bank/lke_bank.spef``               parasitics of the routed bank               ``lke_bank-final``
+``lke_bank/lke_bank.{func,shift}.sdc``   standalone constraints of each mode         ``handoff-sdc``
+``lke_bank/lke_bank_pins.csv``           every pin, also in each copy in the top     ``pin-order``
+``lke_top_flat.v``                       netlists of both levels in one file         ``flat-netlist``
+=======================================  ==========================================  ====================
+
+The bank's files are there for checks inside the block and for a flat run. For
+the chip you need the top's files only, since the top's GDS holds the banks and
+its views time through them. ``make check-gds-blocks`` confirms that the top's
+GDS holds eight instances of ``lke_bank`` at the places and orientations of the
+top's DEF.
+
+The SRAM ``fakeregfile_128x64`` has no layout in the kit. Both GDS files
+contain it as an empty cell of that name, which your merge must fill with the
+SRAM's layout or keep as a black box.
+
+Outline and floorplan
+---------------------
+
+The block is an L. Its bounding box is 250.344 by 203.040 um, and the action
+unit's notch takes its southeast corner from (155.520, 0) to (250.344, 86.400),
+16.1% of the box (``build/lke_top/final.def``, as ``make handoff`` reads it for
+the abstract). The notch holds no cell, wire or pin of the engine on any layer.
+
+The abstract (``lke_top.lef``) is the bounding box. It obstructs every routing
+layer from M1 to Pad over the whole box and every cut layer over the notch, so
+the chip's router keeps out of the notch on every layer
+(``scripts/complete-abstract`` in ``make handoff`` reports the notch obstructed
+on 20 of 20 routing and cut layers). The abstract carries no overlap outline of
+the L, so your tools must allow the action unit to stand inside the engine's
+bounding box and take its wires to the action unit's pins there.
+
+The banks stand in five columns (c0 to c4, west to east), in a north and a south
+row on either side of the spine band (y from 86.400 to 116.640). Every bank has
+its pins on its south edge, so the south row is mirrored to face the spine, and
+bank 7, which stands alone in c4, is mirrored about the y axis.
+``make pin-order`` and ``make check-gds-blocks`` report these places from the
+top's DEF and GDS.
+
+==========  ======  =====  ==================  ===========
+Instance    Column  Row    Origin (um)         Orientation
+==========  ======  =====  ==================  ===========
+u_bank0     c0      north  0, 116.640          R0
+u_bank1     c0      south  0, 0                MX
+u_bank2     c1      north  50.544, 116.640     R0
+u_bank3     c1      south  50.544, 0           MX
+u_bank4     c2      north  101.088, 116.640    R0
+u_bank5     c2      south  101.088, 0          MX
+u_bank6     c3      north  155.520, 116.640    R0
+u_bank7     c4      north  206.046, 116.640    MY
+==========  ======  =====  ==================  ===========
+
+The top routes signals and clocks on M2 to M7 and the bank on M2 to M5. M1
+carries only the cell rails and pins, and M8 and M9 carry only the power mesh.
+These are the routing layers of the flow (``flow/lke_top/rc.tcl``,
+``flow/common/rc.tcl``), and sign-off measured no M1 wire at either level and no
+M6 or M7 wire in the bank (``wire_length_M*_um`` in
+``build/signoff/*/report.json``).
+
+Pins
+----
+
+Every signal pin of the top stands on the north, south or west edge, and none
+on an edge of the notch. The acquire ports leave from the north edge and the
+release ports from the south edge, both in the channel between columns c2 and
+c3, and everything else leaves from the west edge of the spine band.
+
+========================================  =====  =====  ==================  ==================
+Pins                                      Edge   Layer  Pitch (um)          Span (um)
+========================================  =====  =====  ==================  ==================
+``acq0_*``, then ``acq1_*``               north  M3     0.072, see below    x 146.385 to 154.521
+``rel0_*``, then ``rel1_*``               south  M3     0.072, see below    x 146.385 to 154.521
+``s_axi_*``, clocks, resets, ``scan_*``   west   M4     0.096               y 91.260 to 105.084
+========================================  =====  =====  ==================  ==================
+
+Each acquire and release port runs in the order ``req_valid``,
+``req_data[0]`` to ``[43]``, ``req_ready``, ``rsp_valid``, ``rsp_data[0]`` to
+``[9]``. The pins take every second track of their layer (M3 pitch 0.036 um, M4
+pitch 0.048 um). Around bits 13 to 16 of ``acq1_req_data``, ``rel0_req_data``
+and ``rel1_req_data``, three bits stand on neighbouring tracks (0.036 um) and
+one gap is 0.180 um, as the pitch column of the table below shows. The CSV file
+gives each bit. ``clk`` is at y = 101.532 um, the middle of the spine band,
+where its tree starts. The pin shapes of the abstract are 0.018 by 0.038 um on
+M3 and 0.084 by 0.024 um on M4.
+
+``make pin-order`` writes the tables below from the final DEF of each level and
+the CSV files ``build/handoff/lke_top/lke_top_pins.csv`` and
+``build/handoff/lke_bank/lke_bank_pins.csv``. The bank's file gives each pin's
+edge and order in the MX and MY copies and its centre in every copy in the
+top's coordinates.
+
+.. include:: pin_order.rst
+
+Clocks
+------
+
+===========  ==================  ==============  ================================================
+Clock        Period (func)       Period (shift)  Source
+===========  ==================  ==============  ================================================
+``clk``      909 ps (1.1 GHz)    10 ns           the chip's clock generator
+``axi_clk``  1,818 ps (550 MHz)  10 ns           ``clk`` divided by two outside the engine, rising
+                                                 edges aligned with those of ``clk``
+===========  ==================  ==============  ================================================
+
+Both clocks are related, and every path between them is timed as a synchronous
+path. The engine does not see the divider, so it assumes that each rising edge
+of ``axi_clk`` reaches its pin within +-50 ps of the rising edge of ``clk`` that
+it was divided from, at every corner. You must hold that window at the engine's
+pins. The constraints of both modes model it as clock uncertainty on the paths
+between the two clocks only: 77 ps for setup (27 + 50) and 58 ps for hold
+(8 + 50), in both directions. Paths within one clock keep 27 and 8 ps. The
+window covers the divider flop's clock-to-output across corners, the variation
+between the two branches of the chip's tree and the skew left between them once
+balanced. Its derivation is in the Izumora-LKE specification, section Clock
+phase window.
+
+The window is counted at the pins. Inside the engine ``axi_clk`` reaches its
+registers later than ``clk`` does, as the table below shows, and the engine's
+own timing covers that.
+
+The views give the insertion delay of each clock pin as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the earliest and
+latest clock arrival inside the block. The table gives them for a rising edge
+at 0 ps transition, and they grow by 9 to 15 ps at a transition of 40 ps. The
+top's figures reach the registers of the spine and, through the bank's views,
+those inside the banks. The means are those that sign-off measured over each
+level's own registers, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the
+clock pin, which the views leave out. The port budgets of each level count from
+these means.
+
+======  ===========================  ==============  ==============  ==============
+Corner  Figure                       ``clk``, top    ``axi_clk``,    ``clk``, bank
+                                     (ps)            top (ps)        (ps)
+======  ===========================  ==============  ==============  ==============
+SS      view, earliest to latest     420.1 to 494.4  493.2 to 518.5  236.7 to 282.0
+SS      sign-off, mean               499.7           535.6           262.6
+TT      view, earliest to latest     295.5 to 345.9  341.3 to 358.7  162.9 to 195.1
+TT      sign-off, mean               346.2           367.1           183.9
+FF      view, earliest to latest     224.3 to 261.9  252.5 to 266.0  121.5 to 146.3
+FF      sign-off, mean               258.6           269.7           138.8
+======  ===========================  ==============  ==============  ==============
+
+The views are ``build/handoff/lke_top/lke_top_{SS,TT,FF}.lib`` and
+``build/handoff/lke_bank/lke_bank_{SS,TT,FF}.lib`` (``make handoff``). The means
+are ``clock_arrival_*_func_*`` in ``build/signoff/lke_top/report.json`` and
+``build/signoff/lke_bank/report.json``.
+
+Resets
+------
+
+=============  ========  ========================  =====================================
+Reset          Clock     Minimum length            Clears
+=============  ========  ========================  =====================================
+``rst_n``      clk       8 cycles of ``clk``       the core: port buffers, scoreboard,
+                                                   banks, counters and STATUS
+``axi_rst_n``  axi_clk   4 cycles of ``axi_clk``   the AXI4-Lite slave and PARITY_INJECT
+=============  ========  ========================  =====================================
+
+Both resets are active low. Each is asserted asynchronously into a two-flop
+synchronizer of its own clock and released through it, so its release need not
+be timed to the clock. The lengths are those of the Izumora-LKE interface,
+section Resets. The constraints bound each reset input by a maximum delay of one
+period of its clock, with the clock's insertion left out, and check no hold on
+them (see Port budgets of the top).
+
+The core reset reaches each bank through a register beside it and is registered
+again at the bank's pins, so a bank enters and leaves reset two cycles after the
+spine's reset register. After ``rst_n`` rises, each bank clears its lock table
+in 128 cycles, and the four request readies rise together at the 136th rising
+edge of ``clk``. ``make xcheck`` reports it as "request readies high 136 cycles
+after reset", after both resets and after a core reset alone. Until then no
+request is accepted. ``axi_rst_n`` alone does not hold the request ports.
+
+Scan
+----
+
+The top has 17 scan chains, each within one clock domain. Chains 0 to 15 run on
+``clk``. Each starts at its ``scan_in`` pin, passes spine flops, a bank chain,
+one spine flop, a second bank chain and one more spine flop, and ends at its
+``scan_out`` pin, so no bank's scan pin meets a top pin or another bank. Chain
+16 holds the 79 flops of the AXI4-Lite domain on ``axi_clk``. The bank's chains
+hold 456, 456, 456 and 454 flops (``build/lke_bank/place.log``).
+
+=====================================  =======  =====  ================
+Chains                                 Clock    Flops  Output
+=====================================  =======  =====  ================
+5                                      clk      1,070  as shifted in
+0, 10                                  clk      1,072  as shifted in
+1, 3, 7, 9, 11, 13, 15                 clk      1,071  inverted
+2, 4, 6, 8, 12, 14                     clk      1,073  inverted
+16                                     axi_clk  79     inverted
+=====================================  =======  =====  ================
+
+The lengths are those that ``make scan-shift-top`` measured on the final
+netlists, and the scan stitch of the placement reports the same
+(``build/lke_top/place.log``). The scan flop ``SDFH`` has only an inverted
+output, so every stage inverts, and a chain of odd length returns its pattern
+inverted.
+
+To shift, hold ``scan_en`` high and run both clocks at 10 ns (100 MHz) with
+aligned edges, and hold both resets inactive. In mode func ``scan_en`` must be
+low. Each mode's constraints hold ``scan_en`` by case analysis (0 in func, 1 in
+shift), so neither mode times the other's paths through the scan enable.
+
+Power
+-----
+
+The engine has one supply, VDD, and its ground, VSS. At the top both come in on
+the M9 straps of a power-only mesh (M8 and M9, 2.0 um wide at a 6.0 um pitch,
+``flow/lke_top/pdn.tcl``), which reaches down through M7 and M6 to the banks'
+M5 straps and the cell rails. In the abstract, VDD and VSS are pins with 41 and
+43 M9 straps over the L and none over the notch.
+
+The drop analysis assumes bumps of 16 um on a 30 um square array, VDD and VSS
+alternating like a chess board and none over the notch: 47 bumps, 24 for VDD
+with 6 feed points each and 23 for VSS with 9 each, where each bump's net has
+M8 and M9 straps crossing under the pad. The feed points are the power sources
+of the top's sign-off configuration (``[power]`` in
+``signoff/lke_top.toml``), as ``make lke_top-ir`` writes them to
+``build/lke_top/ir/sources.toml``. The bump list is in
+``build/lke_top/ir/bumps.csv`` and in the Top-level floorplan and power grid
+document, section Bump map. Your package must feed at least these points.
+
+The specification shares a static drop of 3% per rail between the levels: 2.2%
+for the top and 0.8% for the bank, because the two drops add
+(``signoff/lke_top.limits.toml``, ``signoff/lke_bank.limits.toml``). Sign-off's
+drop check reads, at the typical corner with each level's power from its
+workload run:
+
+=====  ==========  ==========  ==========  ====================================
+Level  VDD         VSS         Limit       Run
+=====  ==========  ==========  ==========  ====================================
+bank   0.30%       0.36%       0.8%        bank sign-off, ``build/signoff/lke_bank/report.json``
+top    1.75%       1.51%       2.2%        top sign-off, ``build/signoff/lke_top/report.json``
+=====  ==========  ==========  ==========  ====================================
+
+The bank's figures take its supply as ideal at its 14 M5 pin shapes of each net,
+and the top's take each bank at the 38.42 mW of the bank's own workload run.
+
+Drop at a coarser bump pitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If your package needs a coarser bump array, this table gives sign-off's own
+drop check on the routed top with the bumps of the same pattern on a coarser
+square array, each with its own feed points and the rest of the configuration
+unchanged. The 30 um row is the array of the sign-off configuration above. A
+pitch can be used only where both rails stay within the top's 2.2%, because the
+bank takes the other 0.8% of the 3%.
+
+==========  =====  ==========  ==========  ==========================
+Bump pitch  Bumps  VDD drop    VSS drop    Run
+==========  =====  ==========  ==========  ==========================
+30 um       47     1.75%       1.51%       top sign-off
+40 um       26     2.18%       2.10%       ``make lke_top-ir-margin``
+50 um       13     2.84%       4.39%       ``make lke_top-ir-margin``
+==========  =====  ==========  ==========  ==========================
+
+At 40 um both rails still pass, with less than 0.1 point in hand, and at 50 um
+both fail. Keep the 30 um array, or a denser one, to hold the drop with margin
+(run record "Release 1.0 from a clean checkout").
+
+Timing views and constraints
+----------------------------
+
+Each level has a Liberty view at three corners, all of mode func. Each corner is
+written in a layout session of its own, because a session with several corners
+loaded gives the fast view the slow clock-to-output. The views are written from
+the routed layout with its extracted parasitics and without the constraints'
+driving cells, since your drivers stand at the pins.
+
+======  ==============================  ===================================  ================================
+Corner  Process, supply, temperature    Top                                  Bank
+======  ==============================  ===================================  ================================
+SS      slow, 0.63 V, 100 C             ``lke_top/lke_top_SS.lib``           ``lke_bank/lke_bank_SS.lib``
+TT      typical, 0.70 V, 25 C           ``lke_top/lke_top_TT.lib``           ``lke_bank/lke_bank_TT.lib``
+FF      fast, 0.77 V, 0 C               ``lke_top/lke_top_FF.lib``           ``lke_bank/lke_bank_FF.lib``
+======  ==============================  ===================================  ================================
+
+The setup and hold arcs of the views hold the on-chip variation derate of the
+constraints, and their clock-to-output arcs carry none. When you time with the
+views, apply the cell derates of the func constraints (0.95 early, 1.05 late) to
+their clock-to-output arcs. The 30 inputs ``s_axi_wdata`` other than bits 0, 1
+and 4 to 6, and ``s_axi_wstrb[3:1]``, reach no register, because the register
+map ignores them, so the views give them no arc.
+
+``make check-views`` (part of ``make handoff``) times the top with its views and
+flat with both levels' netlists and parasitics, at each corner, and compares the
+slack of every port arc by interface. The largest difference was 2.5 ps
+(``acq0_rsp_valid`` at TT) against a tolerance of 5 ps, which stays below the
+top's smallest hold margin. The tables are in
+``build/handoff-work/check-views/ports_{SS,TT,FF}.tsv``.
+
+The other files for timing:
+
+- The SDC files of each level and mode stand alone. Each was written by
+  ``write_sdc`` from the level's final database with that mode's constraints
+  and the propagated clock, and ``make handoff`` times the layout a second time
+  with the written file to check that it gives the same slack. The port budgets
+  are plain numbers against the clock pin of a named register at the mean clock
+  arrival (``trunk[2].u_response_register.data_out[12]$_DFF_P_/CLK`` for
+  ``clk`` and ``u_axi_slave.read_address_q[0]$_DFFE_PP_/CLK`` for ``axi_clk``
+  at the top).
+- The SPEF files hold the parasitics of each routed level, one set for every
+  corner, since the kit has one set of extraction rules.
+- ``lke_top_flat.v`` holds the netlists of both levels in one file
+  (``make flat-netlist``), with the SRAM as the only cell without a netlist.
+  Read the top's SPEF for the top and the bank's SPEF for each ``u_bankN``.
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are input and output delays counted from the mean clock arrival at
+the engine's registers (499.7 ps after the ``clk`` pin and 535.6 ps after the
+``axi_clk`` pin at SS, see Clocks), not from the clock pin. A chip tree that
+clocks your registers at the same time as the engine's leaves you the whole
+budget. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load
+every output with 5 fF. The budgets of ``constraints/lke_top.func.sdc`` and
+``constraints/lke_top.shift.sdc`` are:
+
+===============  =================================  ========  ===================  ===================
+Interface        Ports                              Clock     Func (ps)            Shift (ps)
+===============  =================================  ========  ===================  ===================
+acquire          ``acq0_*``, ``acq1_*``             clk       0 to 400             0 to 400
+release          ``rel0_*``, ``rel1_*``             clk       0 to 500             0 to 500
+AXI4-Lite        ``s_axi_*``                        axi_clk   0 to 900             0 to 900
+core scan        ``scan_in[15:0]``,                 clk       0 to 450             0 to 2,000
+                 ``scan_out[15:0]``
+AXI4-Lite scan   ``scan_in[16]``, ``scan_out[16]``  axi_clk   0 to 900             0 to 2,000
+core reset       ``rst_n``                          clk       at most 909          at most 10,000
+AXI4-Lite reset  ``axi_rst_n``                      axi_clk   at most 1,818        at most 10,000
+scan enable      ``scan_en``                        none      held at 0            held at 1
+===============  =================================  ========  ===================  ===================
+
+Each range gives the minimum and maximum delay on both the input and the output
+side. In mode shift the pipeline and AXI4-Lite ports keep their functional
+budgets, because their outputs are still driven from registers.
+
+Partition budgets of the bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank was signed off with input and output delays of 0 to 300 ps on every
+pin, counted from the mean clock arrival at its registers, which leaves the top
+300 ps on either side. ``make check-budgets`` times the routed top flat with
+every copy of the bank at SS and FF in both modes and measures the top's share
+of every path through every bank pin. Every timed share is within 0 to 300 ps.
+The table gives the largest and smallest share of each interface of the bank's
+constraints over the eight copies, with the copy and pin where it occurs. The
+requests are ``rst_n``, ``req_*`` and ``inject_parity``, and the responses are
+``rsp_*``, ``dfr_*``, ``inject_taken`` and ``init_done``. Mode shift gives the
+same figures.
+
+==================  =====  ====================================  ====================================
+Interface, side     Share  SS (ps)                               FF (ps)
+==================  =====  ====================================  ====================================
+requests, input     max    246.1 (u_bank0, ``req_hash[25]``)     106.8 (u_bank1, ``req_ctx[3]``)
+requests, input     min    92.3 (u_bank6, ``req_hash[6]``)       37.5 (u_bank6, ``req_hash[6]``)
+responses, output   max    144.6 (u_bank7, ``rsp_valid``)        70.4 (u_bank7, ``rsp_valid``)
+responses, output   min    38.1 (u_bank0, ``rsp_parity_error``)  26.0 (u_bank7, ``rsp_parity_error``)
+scan, input         max    270.0 (u_bank3, ``scan_in[3]``)       121.8 (u_bank3, ``scan_in[0]``)
+scan, input         min    87.1 (u_bank6, ``scan_in[2]``)        34.9 (u_bank6, ``scan_in[2]``)
+scan, output        max    94.4 (u_bank2, ``scan_out[0]``)       50.1 (u_bank4, ``scan_out[0]``)
+scan, output        min    4.1 (u_bank2, ``scan_out[3]``)        2.0 (u_bank2, ``scan_out[3]``)
+==================  =====  ====================================  ====================================
+
+``scan_en`` is constant in each mode, so it has no timed path. The figures are
+in ``build/checks/budgets/budgets.txt`` and, for every pin and copy,
+``build/checks/budgets/budgets.csv``.
+
+The SRAM's typical view
+-----------------------
+
+Each bank holds four SRAMs ``fakeregfile_128x64``. The kit gives the SRAM one
+Liberty view, of the typical corner, and every corner takes it. The bank's
+constraints therefore derate the SRAM by twice the cells' derate, 0.90 early and
+1.10 late against 0.95 and 1.05 for the cells
+(``constraints/lke_bank.func.sdc``). Every figure of a path through an SRAM is an
+estimate at SS and FF. That holds for the bank's sign-off slack on those paths
+(its worst setup paths at TT and FF run from an SRAM's read data to the compare
+stage, ``build/signoff/lke_bank/report.json``) and for the bank's views, which
+hold these paths inside. The bank registers every pin, so no SRAM path reaches a
+pin of either level.
+
+The top's constraints derate the SRAM like any other cell, and flat timing and
+the budget check read only those. If you time ``lke_top_flat.v``, add the SRAM's
+derate from the bank's constraints.
+
+Known weaknesses
+----------------
+
+- Hold margins are thin: 14.5 ps at the top and 10.8 ps in the bank at FF
+  (sign-off of each level), and 11.1 ps flat at FF (``make flat-timing``). A
+  later ECO has little room.
+- Setup at SS keeps 20.4 ps at the top, on the path from ``rel0_req_data[17]``
+  to its port buffer (top sign-off), so the release ports' input budget of
+  500 ps must be held as given.
+- The SRAM has a typical view only, so every SRAM path figure is an estimate
+  (see above).
+- The top's views carry no OCV derate on their clock-to-output arcs. You must
+  apply the func constraints' cell derates to them.
+- The phase window of +-50 ps between ``clk`` and ``axi_clk`` at the pins is an
+  assumption that the chip must meet. The engine does not check it.
+- Two bank mutants survive because no port can show them (a clock-gate enable of
+  registers whose every reader is gated, and a prescaler bit that only shifts the
+  phase of the lost-way expiry), and one control mutant changes nothing in any
+  reachable state (the waiter bit of an owner's release).
+- A release of a lock that was never held, in a set with a lost way, frees that
+  way. That needs two faults at once and is not protected against.
