@@ -27,7 +27,7 @@ lke_top_place_1                placement        +32.9 ps   0       +65.2 ps   --
                                                 (est.)             (SS)                         (spine)
 lke_top_sb48                   placement        +39.1 ps   0       +56.3 ps   --        --      spine of
                                                 (est.)             (SS)                         12,121 cells
-lke_top_place_2, scan flops    placement        +40.2 ps   0       +32.5 ps   --        --      spine of
+lke_top_place_2, no record     placement        +40.2 ps   0       +32.5 ps   --        --      spine of
                                                 (est.)             (SS)                         10,314 cells
 lke_top_cts_1, builder alone   clock tree       +6.2 ps    0       +10.1 ps   --        --      spine,
                                                 (est.)             (est.)                       hub region
@@ -41,11 +41,20 @@ lke_top_route_1, run 3         final            +27.3 ps   0       +0.8 ps    0 
 lke_top_route_1, ports kept    final            +11.5 ps   0       +2.0 ps    0         0       2,117 um2
 lke_top_signoff_1, run 1       sign-off         +25.3 ps   0       +0.3 ps    0         gds     2,106 um2
 lke_top_signoff_1, run 2       sign-off         +22.2 ps   0       +1.0 ps    0         0       2,117 um2
-lke_bank_signoff_2             sign-off, PASS   +64.3 ps   0       +9.3 ps    0         0       1,282 um2
-lke_top_signoff_2, run 1       sign-off         +22.2 ps   0       +1.0 ps    0         0       2,117 um2
-lke_top_signoff_2, run 2       sign-off         +22.2 ps   0       +1.0 ps    0         0       2,117 um2
-lke_top_signoff_2, run 3       sign-off, OPEN   +22.2 ps   0       +1.0 ps    0         0       2,117 um2
-lke_bank_signoff_2, new grid   sign-off, PASS   +51.8 ps   0       +9.6 ps    0         0       1,299 um2
-lke_top_signoff_3, new grid    sign-off         +21.8 ps   0       +7.7 ps    0         0       2,065 um2
-make signoff, clean checkout   sign-off, PASS   +21.8 ps   0       +7.7 ps    0         0       both levels
+signoff_2, bank                sign-off, PASS   +64.3 ps   0       +9.3 ps    0         0       1,282 um2
+signoff_2, top run 1           sign-off         +22.2 ps   0       +1.0 ps    0         0       2,117 um2
+signoff_2, top run 2           sign-off         +22.2 ps   0       +1.0 ps    0         0       2,117 um2
+signoff_2, top run 3           sign-off, OPEN   +22.2 ps   0       +1.0 ps    0         0       2,117 um2
+lke_top_ir_1, bank, new grid   sign-off, PASS   +51.8 ps   0       +9.6 ps    0         0       1,299 um2
+lke_top_ir_1, top, new grid    sign-off         +21.8 ps   0       +7.7 ps    0         0       2,065 um2
+signoff_3, clean checkout      sign-off, PASS   +21.8 ps   0       +7.7 ps    0         0       both levels
+lke_top_route_2, run 1         sign-off timing  +18.9 ps   0       -0.3 ps    0         0       --
+lke_top_route_2, run 2         sign-off timing  +18.3 ps   0       +7.2 ps    0         0       slew fails
+lke_top_route_2, run 3         final            +0.2 ps    0       +4.4 ps    0         0       flow's own
+lke_top_route_2, run 4         sign-off timing  +19.6 ps   0       +11.4 ps   0         0       --
+lke_top_budgets_1, first       budget check     16 shares  --      --         --        --      --
+                                                over
+lke_top_budgets_1, fixed       final            +29.0 ps   0       +14.5 ps   0         0       flow's own
+release_1, bank                sign-off, PASS   +51.8 ps   0       +10.8 ps   0         0       1,314 um2
+release_1, top                 sign-off, PASS   +20.4 ps   0       +14.5 ps   0         0       2,133 um2
 =============================  ===============  =========  ======  =========  ========  ======  ==========
