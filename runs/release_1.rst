@@ -21,9 +21,10 @@ then the own checks, in 12 minutes:
    -- own checks passed in 19 s
    5 passed, 0 failed
 
-The layouts and figures equal those of the sign-off runs that recorded
-``runs/signoff.csv`` in a scratch build of the same design files, so the record
-check passed at both levels.
+``runs/signoff.csv`` was written by whole sign-off runs with ``--record`` on a
+scratch build of the same design files. Each of its 37 values equals this run's
+figure to the digits recorded, so the file holds this run's figures, and the
+record check passed at both levels.
 
 Worst paths of the bank
 ~~~~~~~~~~~~~~~~~~~~~~~
