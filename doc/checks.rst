@@ -159,6 +159,11 @@ banks' chains, and hold it to the scan targets:
 - at the top, chains 0 to 15 on ``clk`` and the ``axi_clk`` flops only on
   chain 16, as the placement script stitches them.
 
+Each of these items was seen to fail on a copy of a placed DEF with one scan
+input moved to another chain, a scan output cut, 60 flops moved from one chain
+to the next, a flop turned into a plain one, or the clock nets of two flops of
+different clocks swapped.
+
 Hand-off checks
 ---------------
 
@@ -169,5 +174,14 @@ worst setup and hold slack of every port arc of each interface with flat timing.
 The limit is 5 ps, and the largest difference of the current layout is 2.5 ps
 (``acq0_rsp_valid``, ``make handoff``). ``check-gds-blocks`` checks that the
 top's GDS holds the bank's layout, with as many shapes and the same extent as
-the bank's own GDS, and one instance of it at every place and in every orientation that the
-top's DEF gives.
+the bank's own GDS, and one instance of it at every place and in every
+orientation that the top's DEF gives. ``check-views`` was seen to fail on all
+608 arcs when the SS view was compared at FF, and ``check-gds-blocks`` on a DEF
+that gave ``u_bank7`` the wrong orientation and on a GDS whose bank cell was
+empty.
+
+``make pin-order`` writes the pin tables. It fails on a port bit without a pin,
+a pin on a notch edge or two pins that overlap on one layer, and was seen to
+fail on a DEF copy with each of these. ``make flat-netlist`` fails on a missing
+netlist, a module defined twice or a cell that is neither a kit cell, a module
+nor the SRAM, and was seen to fail on each.
