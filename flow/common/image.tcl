@@ -1,6 +1,6 @@
 # Layout picture
 
-# Read the placed DEF with its libraries
+# Read the stage's DEF with its libraries
 foreach lef $env(LEF_FILES) {
   read_lef $lef
 }

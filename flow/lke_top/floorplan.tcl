@@ -16,7 +16,8 @@ set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 puts "lke_top: bank $bank_width x $bank_height um"
 
 # Column origins stay on a 0.432 um grid, the common step of the site (0.054)
-# and the M3 and M5 tracks, so every bank and its mirror land on track.
+# and the M3 and M5 tracks. The macro placer then puts each bank's pins on
+# track, which moves the MY copy in c4 0.018 um west of its column.
 # The channel between c2 and c3 is wider because the acquire and release pins
 # and their repeaters stand in it.
 set column_grid 0.432
@@ -99,7 +100,9 @@ source flow/lke_top/pdn.tcl
 # their edge: requests in, ready back, responses out. The acquire ports take the north end
 # and the release ports the south end of the c2/c3 channel, on every second M3 track. The
 # west edge takes the AXI4-Lite slave, the clocks, the resets and scan on every second M4
-# track, with clk at the middle of the spine band, where its tree starts.
+# track, with clk at the middle of the spine band, where its tree starts. Where a
+# supply via stack stands at the edge, the pin placer moves a pin three tracks
+# aside, which keeps the order.
 set chip_block [ord::get_db_block]
 proc port_bits {block ports} {
   set pins {}

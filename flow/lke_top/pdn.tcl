@@ -14,8 +14,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.0
-# The M8 straps start 0.3 um above the die's edge. A strap lying on the south edge gets a pin
-# along the whole edge, and that pin runs on across the notch where the strap stops.
+# The M8 straps are offset so that none lies on the south edge, where its pin would run on along
+# the whole edge and across the notch where the strap stops. The lowest one is centred at 3.3 um.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.3
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
