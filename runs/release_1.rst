@@ -1,24 +1,26 @@
 Release 1.0 from a clean checkout
 =================================
 
-Commit e6da07f was cloned into an empty folder with an empty build folder, and
+Commit 5806074 was cloned into an empty folder with an empty build folder, and
 these ran one after another on 8 threads: ``make signoff``, ``make handoff``,
-``make lke_top-ir-margin`` and ``signoff run --release`` at each level.
+``make lke_top-ir-margin`` and ``signoff run --release`` at each level. The same
+sequence had run on commit e6da07f, whose layout scripts differ from 5806074
+only in three comments, and every figure below came out the same in both runs.
 
 Sign-off
 --------
 
-``make signoff`` built both levels from the RTL to GDS (36 s for the bank and
-55 s for the top), ran the whole sign-off of the bank and then of the top, and
-then the own checks, in 12 minutes:
+``make signoff`` built both levels from the RTL to GDS (30 s for the bank and
+47 s for the top), ran the whole sign-off of the bank and then of the top, and
+then the own checks, in 11 minutes:
 
 .. code-block:: text
 
    SIGNOFF PASS lke_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   -- bank sign-off passed in 220 s
+   -- bank sign-off passed in 206 s
    SIGNOFF PASS lke_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   -- top sign-off passed in 392 s
-   -- own checks passed in 19 s
+   -- top sign-off passed in 354 s
+   -- own checks passed in 20 s
    5 passed, 0 failed
 
 ``runs/signoff.csv`` was written by whole sign-off runs with ``--record`` on a
@@ -119,7 +121,7 @@ of the top's ``trunk_init_done`` register, and it is thin.
 Hand-off and drop margin
 ------------------------
 
-``make handoff`` wrote every file with its manifest in 26 s. Its checks passed:
+``make handoff`` wrote every file with its manifest in 27 s. Its checks passed:
 the top's views agree with flat timing within 2.5 ps on every sampled port arc
 at SS, TT and FF, and the top's GDS holds the eight banks at the places and
 orientations of its DEF.
@@ -143,7 +145,7 @@ the repository:
    SIGNOFF PASS lke_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lke_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The bank's run took 218 s and the top's 398 s. Every figure of both runs lay
+The bank's run took 192 s and the top's 359 s. Every figure of both runs lay
 within the record check's 2% of ``runs/signoff.csv``.
 
 Not run in this record: CI, which ran separately in a fresh clone (see the run
