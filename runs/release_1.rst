@@ -148,6 +148,12 @@ the repository:
 The bank's run took 192 s and the top's 359 s. Every figure of both runs lay
 within the record check's 2% of ``runs/signoff.csv``.
 
-Not run in this record: CI, which ran separately in a fresh clone (see the run
-table), and the protocol models (``make model``), which are outside CI and did
-not change.
+CI (``.ci/run`` with an empty HOME) ran separately in a fresh clone of commit
+cfc19f9, whose design files are those of 5806074, and passed in 243 s:
+
+.. code-block:: text
+
+   9 passed, 0 failed
+
+Not run for this record: the protocol models (``make model``), which are outside
+CI and did not change.

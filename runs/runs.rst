@@ -57,4 +57,5 @@ lke_top_budgets_1, first       budget check     16 shares  --      --         --
 lke_top_budgets_1, fixed       final            +29.0 ps   0       +14.5 ps   0         0       flow's own
 release_1, bank                sign-off, PASS   +51.8 ps   0       +10.8 ps   0         0       1,314 um2
 release_1, top                 sign-off, PASS   +20.4 ps   0       +14.5 ps   0         0       2,133 um2
+CI, fresh clone, cfc19f9       CI, 9 of 9       --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
