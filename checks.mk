@@ -8,7 +8,7 @@ FLAT_NETLIST := $(BUILD)/flat/lke_top_flat.v
 
 # The top's routed layout where it exists, or else its placement
 top_layout = $(firstword $(wildcard $(BUILD)/lke_top/final.$(1)) $(BUILD)/lke_top/$(2))
-flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_FF)"
+flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_FF)" BLOCK_SDC=constraints/lke_bank.func.sdc
 
 .PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets

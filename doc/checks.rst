@@ -113,7 +113,10 @@ reports the worst slack and the total negative slack of setup and hold for
 each, and writes the five worst paths of each check as timing reports and a list
 of the ten worst setup and hold paths to ``build/checks/flat-timing``. Where the
 top's sign-off report holds its own slack for a mode and corner, that figure
-stands beside the flat one. Paths inside a bank are timed here with the top's
+stands beside the flat one. The SRAMs inside the banks take the derate of the
+bank's constraints, which the top's constraints cannot name, and a session
+whose bank constraints derate no library cell fails (seen with the top's
+constraints in their place). Paths inside a bank are timed here with the top's
 clock tree and the real wires at the bank's pins, which the top's own sign-off,
 timed by the bank's Liberty view, does not see.
 

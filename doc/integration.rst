@@ -417,9 +417,10 @@ stage, ``build/signoff/lke_bank/report.json``) and for the bank's views, which
 hold these paths inside. The bank registers every pin, so no SRAM path reaches a
 pin of either level.
 
-The top's constraints derate the SRAM like any other cell, and flat timing and
-the budget check read only those. If you time ``lke_top_flat.v``, add the SRAM's
-derate from the bank's constraints.
+The top's constraints never name the SRAM, because the top times each bank by
+its view. Flat timing and the budget check therefore take the SRAM's derate from
+the bank's constraints. If you time ``lke_top_flat.v`` with the top's
+constraints, add that derate too.
 
 Known weaknesses
 ----------------

@@ -49,6 +49,23 @@ puts "flat: parasitics read for [llength $env(BLOCK_INSTANCES)] block copies"
 set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Derate the block's macros as the block's own constraints do
+# The top times a block by its view and never names the macros inside it, so its constraints
+# leave them at the cells' derate. Only the block's derates of library cells are taken.
+if {[info exists env(BLOCK_SDC)] && $env(BLOCK_SDC) ne ""} {
+  set channel [open $env(BLOCK_SDC)]
+  set derates [lsearch -all -inline -regexp [split [read $channel] \n] {^\s*set_timing_derate .*get_lib_cells}]
+  close $channel
+  if {![llength $derates]} {
+    puts "flat: error $env(BLOCK_SDC) derates no library cell"
+    exit 1
+  }
+  foreach derate $derates {
+    eval $derate
+  }
+  puts "flat: [llength $derates] macro derates of $env(BLOCK_SDC)"
+}
 read_parasitics
 puts "flat: constraints of mode $env(MODE) read"
 
