@@ -108,6 +108,11 @@ delays over the banks' registers too, whose late arrival is 538 ps against
 ``write_data[31]`` to ``write_data[1]/SI`` at +11.1 ps at FF, within 0.3 ps of
 the bank's own sign-off. The own check prints the sign-off figures unrounded.
 
+After this run, flat timing, the budget check and the clock check were changed
+to give the SRAMs inside the banks the derate of the bank's constraints (0.90
+and 1.10), where they had taken the cells' 0.95 and 1.05. Run again on this
+run's build, all three passed with the figures given here.
+
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
