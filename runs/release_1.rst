@@ -119,9 +119,10 @@ Partition budgets
 ``make check-budgets`` passed: every share of the top lies within 0 to 300 ps
 in all eight copies, at SS and FF in both modes. The widest input share is
 270.0 ps (``scan_in[3]`` of ``u_bank3``, SS), the narrowest 34.9 ps
-(``u_bank6``, FF), the widest output share 144.6 ps (``u_bank7``, SS) and the
-narrowest 2.0 ps (``init_done`` of ``u_bank2``, FF). The last is the hold side
-of the top's ``trunk_init_done`` register, and it is thin.
+(``scan_in[2]`` of ``u_bank6``, FF), the widest output share 144.6 ps
+(``rsp_valid`` of ``u_bank7``, SS) and the narrowest 2.0 ps (``scan_out[3]`` of
+``u_bank2``, FF). The last is the hold side of the spine flop that follows the
+bank's chain, a scan connection, and it is thin.
 
 Hand-off and drop margin
 ------------------------
