@@ -173,6 +173,7 @@ model:
 # Own checks of the layouts and netlists
 include $(wildcard checks.mk)
 include handoff.mk
+include eco.mk
 
 # Sign-off of every level from the RTL to GDS, with the own checks
 .PHONY: signoff

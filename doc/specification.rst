@@ -452,3 +452,116 @@ Scan                        scan_in, scan_out   0 to 300      0 to 300
 The minimum of 0 ps holds every input and output for hold against the mean clock arrival, so hold
 repair at the bank's pins covers the fastest trunk path. Shift mode keeps the same budgets, because it
 uses the same wires.
+
+Release 1.1: counter clear
+--------------------------
+
+Release 1.1 adds a counter clear to STATUS bit 3. Its behaviour is given in the
+interface document, section "Counter clear". The change is made as an ECO on
+release 1.0's routed top, after that top's repair stage: the banks, the top's
+pins, outline and placement stay as released, and no cell of release 1.0 is
+moved, resized or removed. The RTL, reference model, testbench and interface
+changes are a patch to release 1.0 (``eco/release_1_1.patch``), and synthesis of
+the patched RTL gives the reference netlist that the ECO's netlist must equal.
+
+Registers
+~~~~~~~~~
+
+Each new register repeats the logic of a release 1.0 register, with one of its
+inputs replaced, except the pulse register. The ECO copies the model register's
+input logic with that substitution, each copied gate beside its original, and
+places the register beside its model on the same clock net, scan-enable net and
+scan chain.
+
+=================================================  ========  ===================================================  =====================================
+Register                                           Clock     Next state                                           Model
+=================================================  ========  ===================================================  =====================================
+``u_axi_slave.write_counter_clear_q``              axi_clk   ``wdata[3]`` at the W handshake, else held           ``write_clear_q`` (``wdata[1]``)
+``u_axi_slave.counter_clear``                      axi_clk   write to STATUS with ``wstrb[0]``, bit 3, core out   ``status_clear``
+                                                             of reset, AXI4-Lite reset high
+``u_core_registers.counter_clear_seen``            clk       ``counter_clear``, 0 in core reset                   ``status_clear_seen``
+``u_core_registers.counter_clear_pulse``           clk       ``counter_clear`` and not ``counter_clear_seen``,    none
+                                                             0 in core reset
+=================================================  ========  ===================================================  =====================================
+
+``counter_clear`` is high for one cycle of ``axi_clk``, so for two cycles of
+``clk``. ``counter_clear_seen`` turns it into one pulse of one ``clk`` cycle,
+which ``counter_clear_pulse`` registers at edge B+1, so the counters clear at
+B+2. Registering the pulse keeps the path from ``axi_clk`` on two register
+inputs, away from the 262 counter and SB_PEAK bits.
+
+Counter reset
+~~~~~~~~~~~~~
+
+The eight counters and SB_PEAK have a synchronous reset, which synthesis merged
+into their input logic. Their 262 registers take the core reset at 275 gate
+pins, from 32 nets of the core reset's buffer tree, and those pins reach no
+other register. The ECO cuts each of the 275 pins from its reset net and drives
+it from one new gate per net, placed at the centre of its pins. A net that is
+low in reset gets an AND2 whose second input is the pulse register's output
+QN, which is low during the pulse. A net that is high in reset gets an OR2
+whose second input is the pulse itself, from an inverter on QN. Each gated net
+is then in its reset state during a core reset or the pulse, and only then. A counter then clears exactly as
+in a core reset, which is why the events of the clear's cycle are not counted.
+Counting them would take a gate on each of the 262 register inputs instead of
+32 on the reset nets.
+
+Nets cut
+~~~~~~~~
+
+- The 275 reset pins of the counters and SB_PEAK, from the 32 reset nets to the
+  32 gated nets.
+- The scan input of the register that follows ``write_clear_q``,
+  ``status_clear`` and ``status_clear_seen`` on their chains, which moves to the
+  new register inserted after each (``counter_clear_pulse`` follows
+  ``counter_clear_seen``). The AXI4-Lite chain grows from 79 to 81 flops, and
+  one ``clk`` chain by 2 flops, within the 10% balance.
+- Nothing else: every other new pin is a new load on an existing net (the
+  clocks, scan enables, the STATUS decode, the core reset and ``wdata[3]``,
+  which had no load in release 1.0).
+
+Timing across the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two new paths cross between the clocks, and each repeats a path of release
+1.0:
+
+- from ``counter_clear`` (``axi_clk``) to ``counter_clear_seen`` and
+  ``counter_clear_pulse`` (``clk``), like the path from ``status_clear`` to
+  ``status_clear_seen``;
+- from the core reset register ``u_core_reset.reset_register_n`` (``clk``) to
+  ``counter_clear`` (``axi_clk``), through the copied STATUS decode, like the
+  path from the same register to ``status_clear``.
+
+Both are timed as synchronous paths between related clocks, with the phase
+window of +-50 ps as inter-clock uncertainty (77 ps for setup, 58 ps for hold).
+A path from ``axi_clk`` to ``clk`` sets up at the ``clk`` edge one cycle after
+its launching edge and holds at the launching edge. A path from ``clk`` to
+``axi_clk`` launched at a ``clk`` edge between two ``axi_clk`` edges sets up at
+the next ``axi_clk`` edge, 909 ps later. The copies of the models' input logic
+keep their hold buffers. No multicycle path or exception is added. All other
+new paths lie within one clock.
+
+Size and limits of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ========  =================================================================
+Item                     Planned   Contents
+=======================  ========  =================================================================
+registers                4         the table above, SDFHx1 like their models
+copied gates             15        6 gates and 9 buffers of the models' input logic (``wdata[3]``
+                                   path, STATUS decode, hold buffers)
+pulse logic              3         an inverter and an AND3 for the pulse register's input, and the
+                                   inverter that gives the true pulse to the OR2 gates
+reset gates              32        21 AND2 and 11 OR2 (one per reset net)
+repair buffers           up to 16  slew, load and hold repair of the new nets only
+cells added              at most   sign-off goal ``cells_added``
+                         70
+nets rerouted            at most   every net with a pin of a new cell (about 110), and the nets that
+                         130       the router moves beside them; sign-off goal ``nets_rerouted``
+cells moved or resized   0         sign-off goal ``cells_moved``; every start cell is locked
+=======================  ========  =================================================================
+
+The ECO's sign-off configuration keeps ports, pins, pin order, outline,
+placement and the clock trees frozen against the start. The clock trees take
+the four new registers as new sinks, which its ``[frozen]`` table lists by name.
