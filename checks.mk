@@ -1,19 +1,37 @@
 # Own checks of the netlists and layouts
 
-CHECKS := $(BUILD)/checks
+# Top under check, release 1.0's unless given
+# SOURCE_TREE holds the RTL and testbench of the unknown-value check where it is not this tree,
+# and SOURCE_TREE_TARGET is the rule that makes it.
+TOP_BUILD ?= $(BUILD)/lke_top
+TOP_NAME ?= $(notdir $(patsubst %/,%,$(TOP_BUILD)))
+CHECKS ?= $(BUILD)/checks
+FLAT_NETLIST ?= $(BUILD)/flat/$(TOP_NAME)_flat.v
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
+SOURCE_TREE ?=
+SOURCE_TREE_TARGET ?=
+
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODEL := model/fakeregfile_128x64.sv
 PLANNED_CELLS := 194000
-FLAT_NETLIST := $(BUILD)/flat/lke_top_flat.v
+TOP_SCAN_CHAINS := --chains 17 --domain clk:0-15 --domain axi_clk:16
+
+# Timing sessions at once in flat timing and the budget check, each with the threads of its command
+CHECK_SESSIONS ?= 4
 
 # The top's routed layout where it exists, or else its placement
-top_layout = $(firstword $(wildcard $(BUILD)/lke_top/final.$(1)) $(BUILD)/lke_top/$(2))
+top_layout = $(firstword $(wildcard $(TOP_BUILD)/final.$(1)) $(TOP_BUILD)/$(2))
 flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_FF)" BLOCK_SDC=constraints/lke_bank.func.sdc
 
-.PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
-	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets
+.PHONY: checks checks-eco scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
+	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains
 
 checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets
+
+# Same checks on release 1.1's top, with the patched RTL and testbench, and its chains as routed
+checks-eco:
+	@$(MAKE) --no-print-directory checks check-scan-chains TOP_BUILD=$(BUILD)/lke_top_eco CHECKS=$(BUILD)/checks-eco \
+		SOURCE_TREE=$(BUILD)/eco/tree SOURCE_TREE_TARGET=eco-tree
 
 # Scan shift through every chain of each routed netlist
 scan-shift: scan-shift-bank scan-shift-top
@@ -25,17 +43,17 @@ scan-shift-bank:
 		--simulator "$(call check_sim_command,scan_shift_tb)"
 
 scan-shift-top:
-	@echo "== lke_top scan shift, log in $(CHECKS)/scan-lke_top"
-	@scripts/scan-shift $(BUILD)/lke_top/final.v $(BUILD)/lke_bank/final.v --top lke_top --chains 17 \
-		--domain clk:0-15 --domain axi_clk:16 --hold rst_n=1 --hold axi_rst_n=1 \
+	@echo "== $(TOP_NAME) scan shift, log in $(CHECKS)/scan-lke_top"
+	@scripts/scan-shift $(TOP_BUILD)/final.v $(BUILD)/lke_bank/final.v --top lke_top $(TOP_SCAN_CHAINS) \
+		--hold rst_n=1 --hold axi_rst_n=1 \
 		--cells $(CELL_MODELS) --model $(SRAM_MODEL) --work $(CHECKS)/scan-lke_top \
 		--simulator "$(call check_sim_command,scan_shift_tb)"
 
 # Control outputs known after reset, on the RTL
-xcheck:
-	@echo "== unknown-value check of the RTL, log in $(CHECKS)/xcheck"
-	@scripts/xcheck --cells $(CELL_MODELS) --model $(SRAM_MODEL) --work $(CHECKS)/xcheck \
-		--simulator "$(call check_sim_command,lke_xcheck_tb)"
+xcheck: $(SOURCE_TREE_TARGET)
+	@echo "== unknown-value check of the RTL$(if $(SOURCE_TREE), in $(SOURCE_TREE)), log in $(CHECKS)/xcheck"
+	@scripts/xcheck $(if $(SOURCE_TREE),--root $(SOURCE_TREE)) --cells $(CELL_MODELS) --model $(SRAM_MODEL) \
+		--work $(CHECKS)/xcheck --simulator "$(call check_sim_command,lke_xcheck_tb)"
 
 # SLVT share at each level
 check-slvt:
@@ -53,8 +71,8 @@ check-cells:
 # Clock insertion and skew across both levels, and on the bank alone
 check-clock-tree:
 	@echo "== clock tree across both levels, logs in $(CHECKS)/clock-tree"
-	@$(flat_libraries) scripts/check-clock-tree --top lke_top --netlist $(BUILD)/lke_top/final.v \
-		--spef $(BUILD)/lke_top/final.spef --sdc constraints/lke_top.func.sdc \
+	@$(flat_libraries) scripts/check-clock-tree --top lke_top --netlist $(TOP_BUILD)/final.v \
+		--spef $(TOP_BUILD)/final.spef --sdc constraints/lke_top.func.sdc \
 		--block lke_bank --block-netlist $(BUILD)/lke_bank/final.v --block-spef $(BUILD)/lke_bank/final.spef \
 		--block-sdc constraints/lke_bank.func.sdc --period clk=909 --period axi_clk=1818 \
 		--work $(CHECKS)/clock-tree --tool "$(check_timing_command)"
@@ -68,25 +86,38 @@ check-clock-tree-bank:
 # One netlist of both levels, which flat timing, the budget check and the hand-off read
 flat-netlist: $(FLAT_NETLIST)
 
-$(FLAT_NETLIST): $(BUILD)/lke_top/final.done $(BUILD)/lke_bank/final.done scripts/flat-netlist
-	@echo "== flat netlist of lke_top and lke_bank"
-	@LEF_FILES="$(LEFS)" scripts/flat-netlist $(BUILD)/lke_top/final.v $(BUILD)/lke_bank/final.v \
+$(FLAT_NETLIST): $(TOP_BUILD)/final.done $(BUILD)/lke_bank/final.done scripts/flat-netlist
+	@echo "== flat netlist of $(TOP_NAME) and lke_bank"
+	@LEF_FILES="$(LEFS)" scripts/flat-netlist $(TOP_BUILD)/final.v $(BUILD)/lke_bank/final.v \
 		--top lke_top --block lke_bank $(foreach box,$(GDS_ALLOW_EMPTY),--black-box $(box)) --output $@
+
+# Flat netlist of release 1.1's top for the hand-off, made as the checks of that top make it
+ifneq ($(TOP_NAME),lke_top_eco)
+$(BUILD)/flat/lke_top_eco_flat.v: $(BUILD)/lke_top_eco/final.done $(BUILD)/lke_bank/final.done scripts/flat-netlist
+	@$(MAKE) --no-print-directory flat-netlist TOP_BUILD=$(BUILD)/lke_top_eco
+endif
 
 # Flat timing of both levels in both modes, each mode and corner in a session of its own
 flat-timing: $(FLAT_NETLIST)
 	@echo "== flat timing, logs and paths in $(CHECKS)/flat-timing"
 	@$(flat_libraries) scripts/flat-timing --top lke_top --netlist $(FLAT_NETLIST) \
-		--spef $(BUILD)/lke_top/final.spef --block lke_bank --block-spef $(BUILD)/lke_bank/final.spef \
+		--spef $(TOP_BUILD)/final.spef --block lke_bank --block-spef $(BUILD)/lke_bank/final.spef \
 		--mode func=constraints/lke_top.func.sdc --mode shift=constraints/lke_top.shift.sdc \
-		--signoff-report $(BUILD)/signoff/lke_top/report.json \
+		--signoff-report $(TOP_SIGNOFF_REPORT) --sessions $(CHECK_SESSIONS) \
 		--work $(CHECKS)/flat-timing --tool "$(check_timing_command)"
 
 # The top's share of each path through the bank's pins, against the bank's port budgets
 check-budgets: $(FLAT_NETLIST)
 	@echo "== partition budgets, logs and tables in $(CHECKS)/budgets"
 	@$(flat_libraries) scripts/check-budgets --top lke_top --netlist $(FLAT_NETLIST) \
-		--spef $(BUILD)/lke_top/final.spef --block lke_bank --block-spef $(BUILD)/lke_bank/final.spef \
+		--spef $(TOP_BUILD)/final.spef --block lke_bank --block-spef $(BUILD)/lke_bank/final.spef \
 		--mode func=constraints/lke_top.func.sdc,constraints/lke_bank.func.sdc \
 		--mode shift=constraints/lke_top.shift.sdc,constraints/lke_bank.shift.sdc \
-		--work $(CHECKS)/budgets --tool "$(check_timing_command)"
+		--sessions $(CHECK_SESSIONS) --work $(CHECKS)/budgets --tool "$(check_timing_command)"
+
+# Scan chains of the top's layout, through every copy of the bank, against the floorplan's scan targets
+check-scan-chains:
+	@echo "== $(TOP_NAME) scan chains as laid out"
+	@scripts/check-scan-chains $(call top_layout,def,place.def) \
+		$(foreach lef,$(LEFS) $(BUILD)/lke_bank/views/lke_bank.lef,--lef $(lef)) \
+		--block-def $(firstword $(wildcard $(BUILD)/lke_bank/final.def) $(BUILD)/lke_bank/place.def) $(TOP_SCAN_CHAINS)

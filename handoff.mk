@@ -1,7 +1,17 @@
 # Hand-off to chip integration
 
+# Release of the hand-off, and the build folder and target of its top
+# Release 1.1 adds the counter clear to release 1.0's routed top by an ECO and keeps release 1.0's bank.
+# PREVIOUS_RELEASE names the hand-off that the bank's files must equal and that the top's views are compared with.
+HANDOFF_RELEASE := 1.1
+HANDOFF_GOAL := handoff
+HANDOFF_TOP := $(BUILD)/lke_top_eco
+HANDOFF_TOP_TARGET := lke_top_eco
+PREVIOUS_RELEASE := 1.0
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)-work
+HANDOFF_FLAT_NETLIST := $(BUILD)/flat/$(notdir $(HANDOFF_TOP))_flat.v
+PIN_ORDER_DOC := doc/pin_order.rst
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF := $(firstword $(LEFS))
 HANDOFF_MODES := func shift
@@ -14,13 +24,29 @@ VIEW_TOLERANCE := 5
 # The bank's view of the typical corner, beside those that the top's stages read
 lke_top_LIBS_TT := $(bank_views)/lke_bank_TT.lib
 
-.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc check-views check-gds-blocks
+.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc check-views check-gds-blocks handoff-1.0
+
+# Release 1.0's hand-off, from its own top and the same bank
+# A second run of these rules takes release 1.0's settings. Its pin tables stay in its work folder,
+# so that the documents keep those of the current release.
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 HANDOFF_GOAL=handoff-1.0 HANDOFF_TOP=$(BUILD)/lke_top \
+		HANDOFF_TOP_TARGET=lke_top-final PREVIOUS_RELEASE= HANDOFF=$(BUILD)/handoff-1.0 \
+		PIN_ORDER_DOC=$(BUILD)/handoff-1.0-work/pin_order.rst
+
+# Build folder of each level
+# $(1) block
+level_build = $(if $(filter lke_top,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
 
 # Layout session with its log in the work folder
 # run_layout writes its log under $(BUILD); the loop variable stands in for it here, so that
 # the layouts' folders stay untouched.
 # $(1) block, $(2) log name, $(3) script
 handoff_layout = $(foreach BUILD,$(HANDOFF_WORK),$(call run_layout,$(1),$(2),$(3)))
+
+# Drop the manifest before a file of the hand-off is written
+# A hand-off that is being rebuilt then reads as incomplete until its checks have passed again.
+drop_manifest = rm -f $(HANDOFF)/MANIFEST.txt
 
 # Inputs stamped by content, so that a session reruns only when one of them changes
 # $(1) stamp, $(2) input files, $(3) targets that make the inputs
@@ -32,17 +58,19 @@ $(1): $(3) FORCE
 endef
 
 # Timing views of the top, one corner a session
-# A session with several corners loaded gives the fast view the slow clock-to-output.
+# A session with several corners loaded gives the fast view the slow clock-to-output. The second BLOCK_DIR
+# takes the place of the stage's own, so that the session opens the hand-off's top.
 # $(1) corner
 define top_view_rules
-$(eval $(call handoff_stamp,$(HANDOFF_WORK)/lke_top/views_$(1).stamp,$(BUILD)/lke_top/final.odb \
-	$(BUILD)/lke_top/final.spef $(LIBS_$(1)) $(lke_top_LIBS_$(1)) $(lke_top_SDC) flow/lke_top/views.tcl \
-	flow/lke_top/rc.tcl flow/common/setup.tcl flow/common/constraints.tcl,$(BUILD)/lke_top/final.done $(BUILD)/lke_bank/views.done))
+$(eval $(call handoff_stamp,$(HANDOFF_WORK)/lke_top/views_$(1).stamp,$(HANDOFF_TOP)/final.odb \
+	$(HANDOFF_TOP)/final.spef $(LIBS_$(1)) $(lke_top_LIBS_$(1)) $(lke_top_SDC) flow/lke_top/views.tcl \
+	flow/lke_top/rc.tcl flow/common/setup.tcl flow/common/constraints.tcl,$(HANDOFF_TOP)/final.done $(BUILD)/lke_bank/views.done))
 
 $(HANDOFF_WORK)/lke_top/lke_top_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF_WORK)/lke_top/lke_top.abstract.lef) &: \
 		$(HANDOFF_WORK)/lke_top/views_$(1).stamp
 	@echo "== lke_top view at $(1), log in $(HANDOFF_WORK)/lke_top"
-	@$(call stage_env,lke_top,views,final,$(1)) VIEW_DIR=$(HANDOFF_WORK)/lke_top SPEF_FILE=$(BUILD)/lke_top/final.spef \
+	@$(call stage_env,lke_top,views,final,$(1)) BLOCK_DIR=$(HANDOFF_TOP) VIEW_DIR=$(HANDOFF_WORK)/lke_top \
+		SPEF_FILE=$(HANDOFF_TOP)/final.spef \
 		$(call handoff_layout,lke_top,views_$(1),flow/lke_top/views.tcl)
 endef
 $(foreach corner,$(CORNERS),$(eval $(call top_view_rules,$(corner))))
@@ -53,10 +81,10 @@ $(foreach corner,$(CORNERS),$(eval $(call top_view_rules,$(corner))))
 # the propagated clock, and a second session must time the layout alike with the written file alone.
 # $(1) block, $(2) mode
 define sdc_rules
-$(eval $(call handoff_stamp,$(HANDOFF_WORK)/$(1)/sdc_$(2).stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
-	constraints/$(1).$(2).sdc $(LIBS_SS) $(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_SS) $($(1)_LIBS_$(HOLD_CORNER)) \
-	flow/common/resolved_sdc.tcl flow/common/setup.tcl flow/common/constraints.tcl,$(BUILD)/$(1)/final.done \
-	$(if $($(1)_LIBS_SS),$(BUILD)/lke_bank/views.done)))
+$(eval $(call handoff_stamp,$(HANDOFF_WORK)/$(1)/sdc_$(2).stamp,$(call level_build,$(1))/final.odb \
+	$(call level_build,$(1))/final.spef constraints/$(1).$(2).sdc $(LIBS_SS) $(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_SS) \
+	$($(1)_LIBS_$(HOLD_CORNER)) flow/common/resolved_sdc.tcl flow/common/setup.tcl flow/common/constraints.tcl, \
+	$(call level_build,$(1))/final.done $(if $($(1)_LIBS_SS),$(BUILD)/lke_bank/views.done)))
 
 $(HANDOFF)/$(1)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(2).stamp
 	@echo "== $(1) constraints of mode $(2), logs in $(HANDOFF_WORK)/$(1)"
@@ -72,22 +100,25 @@ $(HANDOFF)/$(1)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(2).stamp
 		diff $(HANDOFF_WORK)/$(1)/sdc_$(2).slack $(HANDOFF_WORK)/$(1)/sdc_$(2)_check.slack; \
 		echo "$(1) $(2): the written constraints time the layout differently"; exit 1; fi
 	@sed 's/^sdc: slack/$(1) $(2): worst slack/' $(HANDOFF_WORK)/$(1)/sdc_$(2)_check.slack
+	@$(drop_manifest)
 	@cp $(HANDOFF_WORK)/$(1)/$(1).$(2).sdc $$@
 endef
 
 # Session on a level's final database at the slow and the hold corner
 # $(1) block, $(2) constraints
-sdc_session = $(call stage_env,$(1),sdc,final) HOLD_CORNER=$(HOLD_CORNER) \
-	HOLD_LIBERTY_FILES="$(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_$(HOLD_CORNER))" MODE_SDC=$(2) SPEF_FILE=$(BUILD)/$(1)/final.spef
+sdc_session = $(call stage_env,$(1),sdc,final) BLOCK_DIR=$(call level_build,$(1)) HOLD_CORNER=$(HOLD_CORNER) \
+	HOLD_LIBERTY_FILES="$(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_$(HOLD_CORNER))" MODE_SDC=$(2) \
+	SPEF_FILE=$(call level_build,$(1))/final.spef
 
 $(foreach block,lke_bank lke_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rules,$(block),$(mode)))))
 
 # Abstract of the top, with the notch obstructed on every routing and cut layer
-$(HANDOFF)/lke_top/lke_top.lef: $(HANDOFF_WORK)/lke_top/lke_top.abstract.lef $(BUILD)/lke_top/final.done \
+$(HANDOFF)/lke_top/lke_top.lef: $(HANDOFF_WORK)/lke_top/lke_top.abstract.lef $(HANDOFF_TOP)/final.done \
 		scripts/complete-abstract
 	@echo "== lke_top abstract"
 	@mkdir -p $(@D)
-	@scripts/complete-abstract --lef $< --def $(BUILD)/lke_top/final.def --tech-lef $(TECH_LEF) --output $@.new
+	@$(drop_manifest)
+	@scripts/complete-abstract --lef $< --def $(HANDOFF_TOP)/final.def --tech-lef $(TECH_LEF) --output $@.new
 	@mv $@.new $@
 
 # Files of the hand-off, each with its line in the manifest
@@ -103,6 +134,7 @@ endef
 define handoff_file
 $(HANDOFF)/$(1): $(3)
 	@mkdir -p $$(@D)
+	@$(drop_manifest)
 	@cp $(2) $$@
 	@echo "== $$@"
 
@@ -119,22 +151,23 @@ $(eval $(call handoff_file,lke_bank/lke_bank.spef,$(BUILD)/lke_bank/final.spef,$
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_entry,lke_bank/lke_bank.$(mode).sdc,lke_bank,$(mode),handoff-sdc)))
 
 # Top
-$(eval $(call handoff_file,lke_top/lke_top.gds,$(BUILD)/lke_top/final.gds,$(BUILD)/lke_top/final.done,lke_top,all,lke_top-final))
+$(eval $(call handoff_file,lke_top/lke_top.gds,$(HANDOFF_TOP)/final.gds,$(HANDOFF_TOP)/final.done,lke_top,all,$(HANDOFF_TOP_TARGET)))
 $(eval $(call handoff_entry,lke_top/lke_top.lef,lke_top,all,handoff-abstract))
 $(foreach corner,$(CORNERS),$(eval $(call handoff_file,lke_top/lke_top_$(corner).lib,$(HANDOFF_WORK)/lke_top/lke_top_$(corner).lib,\
 	$(HANDOFF_WORK)/lke_top/lke_top_$(corner).lib,lke_top,$(corner),handoff-views)))
-$(eval $(call handoff_file,lke_top/lke_top.v,$(BUILD)/lke_top/final.v,$(BUILD)/lke_top/final.done,lke_top,all,lke_top-final))
-$(eval $(call handoff_file,lke_top/lke_top.spef,$(BUILD)/lke_top/final.spef,$(BUILD)/lke_top/final.done,lke_top,all,lke_top-final))
+$(eval $(call handoff_file,lke_top/lke_top.v,$(HANDOFF_TOP)/final.v,$(HANDOFF_TOP)/final.done,lke_top,all,$(HANDOFF_TOP_TARGET)))
+$(eval $(call handoff_file,lke_top/lke_top.spef,$(HANDOFF_TOP)/final.spef,$(HANDOFF_TOP)/final.done,lke_top,all,$(HANDOFF_TOP_TARGET)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_entry,lke_top/lke_top.$(mode).sdc,lke_top,$(mode),handoff-sdc)))
 
 # Pin order of each level
 # The CSV files go to the hand-off, and the tables to the documents, where they are committed.
 PIN_ORDER_FILES := $(HANDOFF)/lke_top/lke_top_pins.csv $(HANDOFF)/lke_bank/lke_bank_pins.csv
-$(PIN_ORDER_FILES) &: $(BUILD)/lke_top/final.done $(BUILD)/lke_bank/final.done scripts/pin-order rtl/lke_top.sv rtl/lke_bank.sv
+$(PIN_ORDER_FILES) &: $(HANDOFF_TOP)/final.done $(BUILD)/lke_bank/final.done scripts/pin-order rtl/lke_top.sv rtl/lke_bank.sv
 	@echo "== pin order of both levels, CSV files in $(HANDOFF)"
-	@scripts/pin-order $(BUILD)/lke_top/final.def --rtl rtl/lke_top.sv \
+	@$(drop_manifest)
+	@scripts/pin-order $(HANDOFF_TOP)/final.def --rtl rtl/lke_top.sv \
 		--block $(BUILD)/lke_bank/final.def --block-rtl rtl/lke_bank.sv \
-		--csv-dir $(HANDOFF) --rst doc/pin_order.rst
+		--csv-dir $(HANDOFF) --rst $(PIN_ORDER_DOC)
 
 pin-order: $(PIN_ORDER_FILES)
 $(eval $(call handoff_entry,lke_top/lke_top_pins.csv,lke_top,all,pin-order))
@@ -142,7 +175,7 @@ $(eval $(call handoff_entry,lke_bank/lke_bank_pins.csv,lke_bank,all,pin-order))
 handoff_files += $(PIN_ORDER_FILES)
 
 # Both levels flat
-$(eval $(call handoff_file,lke_top_flat.v,$(FLAT_NETLIST),$(FLAT_NETLIST),both,all,flat-netlist))
+$(eval $(call handoff_file,lke_top_flat.v,$(HANDOFF_FLAT_NETLIST),$(HANDOFF_FLAT_NETLIST),both,all,flat-netlist))
 
 # Targets of each part
 handoff-views: $(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).lib)
@@ -150,10 +183,10 @@ handoff-abstract: $(HANDOFF)/lke_top/lke_top.lef
 handoff-sdc: $(foreach block,lke_bank lke_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(block)/$(block).$(mode).sdc))
 
 # Checks of the hand-off
-check-views: $(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).lib) $(FLAT_NETLIST)
+check-views: $(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).lib) $(HANDOFF_FLAT_NETLIST)
 	@echo "== timing views of lke_top against flat timing, logs in $(HANDOFF_WORK)/check-views"
 	@$(foreach corner,$(CORNERS),LIBERTY_$(corner)="$(LIBS_$(corner))") scripts/check-views --top lke_top \
-		--netlist $(FLAT_NETLIST) --spef $(BUILD)/lke_top/final.spef --block lke_bank \
+		--netlist $(HANDOFF_FLAT_NETLIST) --spef $(HANDOFF_TOP)/final.spef --block lke_bank \
 		--block-spef $(BUILD)/lke_bank/final.spef --sdc $(lke_top_SDC) \
 		$(foreach corner,$(CORNERS),--view $(corner)=$(HANDOFF)/lke_top/lke_top_$(corner).lib) \
 		--interface acq0='acq0_*' --interface acq1='acq1_*' --interface rel0='rel0_*' --interface rel1='rel1_*' \
@@ -163,11 +196,45 @@ check-views: $(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).li
 check-gds-blocks: $(HANDOFF)/lke_top/lke_top.gds $(HANDOFF)/lke_bank/lke_bank.gds
 	@echo "== banks in the top's GDS"
 	@$(HANDOFF_PYTHON) scripts/check-gds-blocks --gds $(HANDOFF)/lke_top/lke_top.gds --top lke_top \
-		--def $(BUILD)/lke_top/final.def --block lke_bank --block-gds $(HANDOFF)/lke_bank/lke_bank.gds
+		--def $(HANDOFF_TOP)/final.def --block lke_bank --block-gds $(HANDOFF)/lke_bank/lke_bank.gds
+
+# Checks against the previous release, whose hand-off is built first from the same build
+# The bank's files must equal those of the previous hand-off. Among them only the SPEF carries a date
+# stamp, its *DATE line, which is left out. The GDS files are written without time stamps.
+handoff_checks := check-views check-gds-blocks
+ifneq ($(PREVIOUS_RELEASE),)
+PREVIOUS_HANDOFF := $(BUILD)/handoff-$(PREVIOUS_RELEASE)
+.PHONY: check-bank-unchanged compare-releases
+
+check-bank-unchanged: $(filter $(HANDOFF)/lke_bank/%,$(handoff_files)) handoff-$(PREVIOUS_RELEASE) scripts/check-unchanged
+	@echo "== lke_bank files against release $(PREVIOUS_RELEASE) in $(PREVIOUS_HANDOFF)"
+	@scripts/check-unchanged --reference $(PREVIOUS_HANDOFF)/lke_bank --folder $(HANDOFF)/lke_bank --stamp '*.spef=^\*DATE '
+handoff_checks += check-bank-unchanged
+
+# Pins, outline and port timing arcs of the top against the previous release
+compare-releases: $(HANDOFF)/changes.txt
+
+$(HANDOFF)/changes.txt: $(HANDOFF)/lke_top/lke_top.lef $(HANDOFF)/lke_top/lke_top_pins.csv \
+		$(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).lib) handoff-$(PREVIOUS_RELEASE) scripts/compare-releases
+	@echo "== lke_top views of release $(HANDOFF_RELEASE) against release $(PREVIOUS_RELEASE)"
+	@$(drop_manifest)
+	@rm -f $@
+	@scripts/compare-releases --top lke_top $(foreach corner,$(CORNERS),--corner $(corner)) \
+		--old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) --output $@
+
+$(eval $(call handoff_entry,changes.txt,lke_top,all,compare-releases))
+
+# Lines of the manifest on the previous release
+previous_release_note = echo; \
+	echo "The files of lke_bank are those of release $(PREVIOUS_RELEASE), unchanged. make handoff found each one equal to"; \
+	echo "the same file of release $(PREVIOUS_RELEASE)'s hand-off, built from the same build in $(PREVIOUS_HANDOFF), byte for"; \
+	echo "byte or, for the SPEF, apart from its *DATE line. changes.txt compares the top's pins, outline and"; \
+	echo "port timing arcs at each corner with those of release $(PREVIOUS_RELEASE).";
+endif
 
 # Manifest of the hand-off, written once every file is in place and checked
-$(HANDOFF)/MANIFEST.txt: $(handoff_files) check-views check-gds-blocks
-	@( echo "Izumora-LKE hand-off, written by make handoff"; \
+$(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_checks)
+	@( echo "Izumora-LKE hand-off of release $(HANDOFF_RELEASE), written by make $(HANDOFF_GOAL)"; \
 	echo "Each file was copied here from the output of the target named beside it."; \
 	echo; \
 	printf '%-28s %-9s %-12s %-17s %s\n' file level "corner/mode" target md5; \
@@ -179,7 +246,8 @@ $(HANDOFF)/MANIFEST.txt: $(handoff_files) check-views check-gds-blocks
 	echo "their clock-to-output arcs carry none of their own, while their setup and hold arcs hold them."; \
 	echo "The SDC files stand alone: each was written by write_sdc from a session on the level's final"; \
 	echo "database with that mode's constraints and the propagated clock, so the port budgets are plain"; \
-	echo "numbers against a named register clock pin, and no other file is sourced." ) > $@.new
+	echo "numbers against a named register clock pin, and no other file is sourced."; \
+	$(previous_release_note) ) > $@.new
 	@mv $@.new $@
 	@echo "== wrote $@"
 
