@@ -40,10 +40,15 @@ Target                 Measures                                     Limit       
                        both modes                                                                   levels
 =====================  ===========================================  ==============================  ==========================
 
-``make checks`` runs them all, ``flat-netlist`` first because flat timing and
-the budget check read its output. ``make check-clock-tree-bank`` runs the clock
-check on the bank alone. The tool command lines come from ``tools/``, and the
-runs write to ``build/checks/``.
+``make checks`` runs them all on release 1.0's top, ``flat-netlist`` first
+because flat timing and the budget check read its output. ``make checks-eco``
+runs the same checks on release 1.1's top (``build/lke_top_eco/``), with the
+four-state simulation on the RTL and testbench of the patched copy in
+``build/eco/tree/``, and adds ``check-scan-chains``, which holds the top's final
+DEF to the scan targets listed under Floorplan checks. It writes to
+``build/checks-eco/`` and ``build/flat/lke_top_eco_flat.v``. ``make
+check-clock-tree-bank`` runs the clock check on the bank alone. The tool command
+lines come from ``tools/``, and the runs write to ``build/checks/``.
 
 The floorplan checks of the placed levels (``make lke_bank-check`` and
 ``make lke_top-floorplan-check``, both in CI) and the checks of the hand-off
@@ -165,7 +170,10 @@ banks' chains, and hold it to the scan targets:
 Each of these items was seen to fail on a copy of a placed DEF with one scan
 input moved to another chain, a scan output cut, 60 flops moved from one chain
 to the next, a flop turned into a plain one, or the clock nets of two flops of
-different clocks swapped.
+different clocks swapped. ``check-scan-chains`` applies the same items to a
+routed DEF, and was seen to fail on a copy of release 1.0's final DEF with one
+chain cut, with the chains given to the wrong clocks, and with a gap in the
+chain numbers.
 
 Hand-off checks
 ---------------
@@ -182,6 +190,18 @@ orientation that the top's DEF gives. ``check-views`` was seen to fail on all
 608 arcs when the SS view was compared at FF, and ``check-gds-blocks`` on a DEF
 that gave ``u_bank7`` the wrong orientation and on a GDS whose bank cell was
 empty.
+
+For release 1.1, ``make handoff`` also builds release 1.0's hand-off in
+``build/handoff-1.0/`` from the same build (``make handoff-1.0``) and runs two
+more checks. ``check-unchanged`` requires every file of the bank to equal release
+1.0's byte for byte, the SPEF apart from its ``*DATE`` line. It was seen to fail
+on an edited bank netlist, a changed GDS byte, a changed SPEF line and an extra
+or missing file. ``compare-releases`` writes ``build/handoff/changes.txt``: the
+top's pins in the LEF and in the pin table, its outline and obstructions, and
+every port timing arc of the Liberty views at each corner against release 1.0.
+It fails when a file is missing or a section cannot be read, and was seen to
+fail on a truncated Liberty view, a LEF without obstructions and a missing pin
+table.
 
 ``make pin-order`` writes the pin tables. It fails on a port bit without a pin,
 a pin on a notch edge or two pins that overlap on one layer, and was seen to

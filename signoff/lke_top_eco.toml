@@ -22,11 +22,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 70
 
 [[goal]]
 figure = "nets_rerouted"
-max = 160
+max = 130
 
 # Bump feed points on the M9 straps, from the bump map that make lke_top-ir writes
 [power]
