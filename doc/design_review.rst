@@ -129,3 +129,95 @@ later added cases S1 to S5, and the protocol models found M1 and M2.
      - Each parity error restarts the expiry time of every lost way of its set.
      - Lock protocol model (configuration with the restart); assertions in the
        bank.
+
+Release 1.1 plan
+----------------
+
+The plan of release 1.1 (specification, Release 1.1: counter clear) and the
+interface document's Counter clear section were read once by a reviewer who
+had only those two documents. The reviewer worked cases cycle by cycle and
+reported C1 to C8. The bench run ``clear`` was written from the corrected
+interface document by an engineer other than the RTL's author. It then found
+that SB_PEAK follows the scoreboard occupancy one cycle later than the
+document said, which C5 records. The fault runs are copies of the patched RTL,
+each with one deliberate fault, run against that bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``axi_rst_n`` falls in the last ``axi_clk`` cycle before B. The
+       document said both that nothing is cleared and that the clear acts,
+       and gave no rule near the edge.
+     - serious
+     - The interface states that the slave enters reset at the first
+       ``axi_clk`` edge after the fall. If that edge is before B, nothing is
+       cleared. If it is B itself, ``s_axi_bvalid`` stays low but the clear
+       acts. A fall inside an edge's setup and hold window may take effect at
+       either edge.
+     - Bench run ``clear``: writes cut by an AXI4-Lite reset at seven points.
+       The fault run with ``counter_clear`` left out of the AXI4-Lite reset
+       fails.
+   * - C2
+     - The size table's "an inverter for the OR2 gates" reads as the
+       complement of the pulse on the OR2 gates, which would hold every
+       counter in reset.
+     - serious
+     - The plan names the pins: QN of the pulse register on the 21 AND2
+       gates, and the true pulse from an inverter on the 11 OR2 gates.
+     - Sign-off's equivalence check of the ECO's netlist with the synthesized
+       patched RTL. The bench on the final netlist (gatesim).
+   * - C3
+     - The core reset register reaches ``counter_clear`` through the copied
+       STATUS decode, a ``clk`` to ``axi_clk`` path that the plan left out.
+     - minor
+     - The plan lists both crossing paths and how each is timed.
+     - Sign-off timing of the ECO's top in both modes. Worst path into
+       ``counter_clear`` +306.5 ps setup at SS, from the core reset register
+       (ECO stage timing, run record "Release 1.1 counter clear as an ECO").
+   * - C4
+     - It was not said whether a write whose B is the edge at which the core
+       leaves reset clears.
+     - minor
+     - The write clears only if the core left reset before B.
+     - Bench run ``clear``: core resets with B from two edges before to two
+       edges after the core leaves reset, and writes during the reset.
+   * - C5
+     - "The occupancy at the time of the clear" admits two readings of
+       SB_PEAK after a clear.
+     - minor
+     - SB_PEAK is defined by edges. The bench then showed that SB_PEAK follows
+       the occupancy a cycle late, so after edge B+2+k it holds the largest
+       occupancy of the cycles that begin at B+1 to B+k. The document was
+       corrected to the RTL, whose SB_PEAK has this lag in release 1.0 too.
+     - Bench run ``clear``: clears at rest with issues from B-6 to B+3.
+   * - C6
+     - The counting edge of ACCEPT_COUNT, REQUEST_ERROR_COUNT,
+       RELEASE_ERROR_COUNT and PARITY_ERROR_COUNT was not given, so an event
+       near the clear could be expected either side of it.
+     - minor
+     - The interface gives the counting cycle of each counter.
+     - Bench run ``clear``: 780 planned events, every counter with events at
+       B+1, B+2 and B+3. Fault runs with the clear one cycle early or late
+       fail.
+   * - C7
+     - A read that races the clear had no defined value.
+     - minor
+     - A read returns the value after the ``clk`` edge before the edge at
+       which ``s_axi_rvalid`` rises.
+     - Bench run ``clear``: 434 counter reads checked at that edge, with
+       ``s_axi_rvalid`` at B+2 and B+4 among them.
+   * - C8
+     - A write of bits 1 and 3 with a parity error in the clear's cycle leaves
+       STATUS bit 1 set and PARITY_ERROR_COUNT at 0, which a bench might flag.
+     - minor
+     - The interface gives the edge at which bit 1 clears (B+1) and states that
+       this outcome is correct.
+     - Bench run ``clear``: parity errors at B to B+3 with bits 1 and 3. The
+       fault run in which the clear also clears the parity bit fails.
