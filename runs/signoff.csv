@@ -36,3 +36,22 @@ lke_top,setup_slack_ns,0.020356
 lke_top,synth_cells,10535
 lke_top,timed_endpoints,11712
 lke_top,wire_length_um,140124
+lke_top_eco,bench_cycles,3719
+lke_top_eco,bench_deferred_wait_cycles,8
+lke_top_eco,bench_first_response_cycles,9
+lke_top_eco,bench_first_response_spread_cycles,0
+lke_top_eco,bench_ops_per_cycle,3.22
+lke_top_eco,bench_scoreboard_peak,28
+lke_top_eco,cell_area_um2,2138.77
+lke_top_eco,core_area_um2,50829.8
+lke_top_eco,die_area_um2,50829.8
+lke_top_eco,excepted_endpoints,16
+lke_top_eco,exceptions,10
+lke_top_eco,hold_slack_ns,0.014504
+lke_top_eco,max_delays_ns,12.727
+lke_top_eco,period_ns,0.909
+lke_top_eco,power_mw,315.377
+lke_top_eco,setup_slack_ns,0.020707
+lke_top_eco,synth_cells,10496
+lke_top_eco,timed_endpoints,11728
+lke_top_eco,wire_length_um,140724
