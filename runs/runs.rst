@@ -58,4 +58,12 @@ lke_top_budgets_1, fixed       final            +29.0 ps   0       +14.5 ps   0 
 release_1, bank                sign-off, PASS   +51.8 ps   0       +10.8 ps   0         0       1,314 um2
 release_1, top                 sign-off, PASS   +20.4 ps   0       +14.5 ps   0         0       2,133 um2
 CI, fresh clone, cfc19f9       CI, 9 of 9       --         --      --         --        --      --
+lke_top_eco_1, run 1           ECO, final       +28.9 ps   0       +14.5 ps   --        0       no reset
+                                                (flow)             (flow)                       gates
+lke_top_eco_1, run 2           ECO, final       +28.8 ps   0       +14.5 ps   --        0       60 cells
+                                                (flow)             (flow)                       added
+lke_top_eco_1, run 3           sign-off frozen  --         --      --         --        --      1 item
+lke_top_eco_1, run 4           sign-off         +20.7 ps   0       +14.5 ps   0         0       bench not
+                                                                                                built
+lke_top_eco_1, run 5           sign-off, PASS   +20.7 ps   0       +14.5 ps   0         0       2,139 um2
 =============================  ===============  =========  ======  =========  ========  ======  ==========

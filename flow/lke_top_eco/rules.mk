@@ -51,3 +51,10 @@ lke_top_eco-picture: $(ECO_DIR)/final.done
 		convert $(ECO_DIR)/$$name.png -fill none -stroke yellow -strokewidth 2 -draw "$$(tr "\n" " " < $(ECO_DIR)/$$name.boxes)" \
 			$(ECO_DIR)/$$name.boxed.png || exit 1; done
 	@echo "== wrote $(ECO_DIR)/change.picture.boxed.png and $(ECO_DIR)/change.detail.boxed.png"
+
+# Pictures of the change for the documents, scaled down
+doc/images/lke_top_eco.png: lke_top_eco-picture
+	convert $(ECO_DIR)/change.picture.boxed.png -resize 560x $@
+
+doc/images/lke_top_eco_detail.png: lke_top_eco-picture
+	convert $(ECO_DIR)/change.detail.boxed.png -resize 900x $@
