@@ -8,13 +8,15 @@ the slow corner (SS, 0.63 V, 100 C). The notch of the L is left for the
 pipeline's action unit. What the engine does at its ports is specified in the
 Izumora-LKE interface document.
 
-Each figure below names the run or output that gave it, with paths in the
-repository's ``build/`` folder.
+This is release 1.1, which adds a counter clear to release 1.0 by an ECO on its
+routed top. Release 1.1 below says what changed. Each figure names the run or
+output that gave it, with paths in the repository's ``build/`` folder.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the hand-off to ``build/handoff/``. It copies each file
+``make handoff`` writes release 1.1's hand-off to ``build/handoff/``, and ``make
+handoff-1.0`` release 1.0's to ``build/handoff-1.0/``. It copies each file
 from the output of the target that made it, runs the checks of the views and of
 the GDS, and writes ``build/handoff/MANIFEST.txt`` last, with the MD5 sum of
 every file and the target that wrote it. The manifest is written only once
@@ -24,11 +26,11 @@ incomplete.
 =======================================  ==========================================  ====================
 File in ``build/handoff/``               Contents                                    Target
 =======================================  ==========================================  ====================
-``lke_top/lke_top.gds``                  layout of the top with the eight banks      ``lke_top-final``
+``lke_top/lke_top.gds``                  layout of the top with the eight banks      ``lke_top_eco``
 ``lke_top/lke_top.lef``                  abstract, notch obstructed                  ``handoff-abstract``
 ``lke_top/lke_top_{SS,TT,FF}.lib``       timing views of mode func                   ``handoff-views``
-``lke_top/lke_top.v``                    netlist, banks as instances                 ``lke_top-final``
-``lke_top/lke_top.spef``                 parasitics of the routed top                ``lke_top-final``
+``lke_top/lke_top.v``                    netlist, banks as instances                 ``lke_top_eco``
+``lke_top/lke_top.spef``                 parasitics of the routed top                ``lke_top_eco``
 ``lke_top/lke_top.{func,shift}.sdc``     standalone constraints of each mode         ``handoff-sdc``
 ``lke_top/lke_top_pins.csv``             every pin with its layer and centre         ``pin-order``
 ``lke_bank/lke_bank.gds``                layout of the bank                          ``lke_bank-final``
@@ -39,6 +41,8 @@ File in ``build/handoff/``               Contents                               
 ``lke_bank/lke_bank.{func,shift}.sdc``   standalone constraints of each mode         ``handoff-sdc``
 ``lke_bank/lke_bank_pins.csv``           every pin, also in each copy in the top     ``pin-order``
 ``lke_top_flat.v``                       netlists of both levels in one file         ``flat-netlist``
+``changes.txt``                          the top's pins, outline and port arcs       ``compare-releases``
+                                         against release 1.0
 =======================================  ==========================================  ====================
 
 The bank's files are there for checks inside the block and for a flat run. For
@@ -316,8 +320,8 @@ FF      fast, 0.77 V, 0 C               ``lke_top/lke_top_FF.lib``           ``l
 The setup and hold arcs of the views hold the on-chip variation derate of the
 constraints, and their clock-to-output arcs carry none. When you time with the
 views, apply the cell derates of the func constraints (0.95 early, 1.05 late) to
-their clock-to-output arcs. The 30 inputs ``s_axi_wdata`` other than bits 0, 1
-and 4 to 6, and ``s_axi_wstrb[3:1]``, reach no register, because the register
+their clock-to-output arcs. The 29 inputs ``s_axi_wdata`` other than bits 0, 1,
+3 and 4 to 6, and ``s_axi_wstrb[3:1]``, reach no register, because the register
 map ignores them, so the views give them no arc.
 
 ``make check-views`` (part of ``make handoff``) times the top with its views and
@@ -421,6 +425,45 @@ The top's constraints never name the SRAM, because the top times each bank by
 its view. Flat timing and the budget check therefore take the SRAM's derate from
 the bank's constraints. If you time ``lke_top_flat.v`` with the top's
 constraints, add that derate too.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a counter clear: a write to STATUS with ``wdata[3]`` and
+``wstrb[0]`` set clears the eight event counters and SB_PEAK (interface
+document, Counter clear). Nothing else changes at the ports. The change was
+made as an ECO on release 1.0's routed top, so you can swap the top's files
+and keep the rest of your integration.
+
+============================  ==============================================================
+Item                          Release 1.1 against release 1.0
+============================  ==============================================================
+register                      STATUS bit 3, write 1 to clear the counters, reads 0
+cells of the top              60 added (4 registers, 15 copies of release 1.0 gates and
+                              buffers, 3 gates of the clear pulse, 32 gates on the core
+                              reset's nets to the counters, 6 repair buffers), none moved,
+                              resized or removed
+nets rerouted                 115
+pins and pin order            unchanged: the LEF's 375 pins and the pin table's 373 pins
+                              are equal, shape for shape
+outline and obstructions      unchanged: 250.344 by 203.04 um, the same obstructions on all
+                              30 layers, and the LEF file is equal byte for byte
+bank                          unchanged: every file of ``lke_bank/`` is equal to release
+                              1.0's
+port timing arcs              688 at each corner, of which 686 are release 1.0's; the two
+                              new ones are setup and hold of ``s_axi_wdata[3]`` to
+                              ``axi_clk``, whose pin now has 7.9 fF
+largest change of an arc      +8.9 ps at SS, +6.7 ps at TT, +4.7 ps at FF, all on the setup
+                              of ``s_axi_wvalid``; 33 arcs at SS, 18 at TT and 13 at FF
+                              change by more than 1 ps
+============================  ==============================================================
+
+The figures come from ``build/handoff/changes.txt`` (``make compare-releases``,
+part of ``make handoff``), which lists every changed arc, and from sign-off's
+frozen check of the ECO (run record "Release 1.1 counter clear as an ECO").
+Replace the top's GDS, netlist, SPEF, Liberty views and SDC files. The LEF, the
+pin table and the bank's files may stay as they are. Drive ``s_axi_wdata[3]``
+as the other write data bits, within the AXI4-Lite input budget.
 
 Known weaknesses
 ----------------
