@@ -120,5 +120,49 @@ The own checks on the ECO's top (``make checks-eco``) all passed: flat timing
 within 0 to 300 ps in all eight copies, scan chains of 1,070 to 1,073 flops on
 ``clk`` and 81 on ``axi_clk``, 77,129 cells as placed.
 
+Bench of release 1.1
+--------------------
+
+The bench run ``clear`` was written from the interface document, and its first
+version failed on the RTL as patched:
+
+.. code-block:: text
+
+   ERROR cycle 513: clear as the last entry leaves SB_PEAK reads 1 (00000001), expected 0
+   ERROR cycle 881: clear with entries leaving SB_PEAK reads 3 (00000003), expected 2
+
+SB_PEAK takes the scoreboard's registered occupancy, one cycle behind, as in
+release 1.0, so after a clear it also counts the cycle that begins at B+1. The
+interface document was corrected to the RTL and the model follows it (design
+review C5). On the patched copy the bench then passed all 12 runs in 4.3 s of
+simulation (``clear`` 0.68 s), coverage was 100% of 640 lines and 244 branches,
+and 28 of 30 mutants were caught (20 of 20 control), the two survivors being
+release 1.0's. The draw held no mutant of the new logic, so copies of the
+patched RTL, each with one fault, were run against the bench:
+
+==========================================  ========  ==========================================
+Fault                                       Result    First error
+==========================================  ========  ==========================================
+clear one cycle late                        fails     GRANT_COUNT returned 0, expected 1
+clear one cycle early                       fails     ACCEPT_COUNT returned 1, expected 0
+SB_PEAK not cleared                         fails     clear at rest SB_PEAK reads 1, expected 0
+clear also clears the parity bit            fails     STATUS reads 1, expected 3
+``counter_clear_seen`` stuck at 0           fails     as the late clear
+pulse from the second cycle                 fails     as the late clear
+no clear                                    fails     GRANT_COUNT reads 3, expected 0
+ACCEPT_COUNT not cleared                    fails     ACCEPT_COUNT returned 4, expected 0
+``wdata[3]`` ignored                        fails     GRANT_COUNT reads 107, expected 477
+``wstrb[0]`` ignored                        fails     GRANT_COUNT reads 112, expected 604
+address ignored                             fails     RECIRC_COUNT returned 0, expected 3
+``counter_clear`` out of the AXI reset      fails     cut by an AXI reset, GRANT_COUNT reads 90
+core-reset term of ``counter_clear``        survives  --
+dropped
+pulse registers without reset               survives  --
+==========================================  ========  ==========================================
+
+The two survivors act only while ``rst_n`` holds the counters at 0, and no
+event can be counted until the readies rise 136 edges after ``rst_n`` rises, so
+no port shows them. They stand in the README as known weaknesses.
+
 Not run here: the release bars and the clean-checkout build, which the release
 record of 1.1 gives.
