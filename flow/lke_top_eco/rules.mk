@@ -40,7 +40,8 @@ $(ECO_DIR)/final.done: $(ECO_DIR)/final.stamp $(BUILD)/lke_bank/final.done
 
 .PHONY: lke_top_eco lke_top_eco-change
 lke_top_eco-change: $(ECO_DIR)/change.done
-lke_top_eco: $(ECO_DIR)/final.done
+# The ECO's sign-off also reads the design description of the patched copy
+lke_top_eco: $(ECO_DIR)/final.done $(BUILD)/eco/design.json
 
 # Pictures of the change: the whole top and the part of the spine that it touches, the added cells boxed
 .PHONY: lke_top_eco-picture
