@@ -66,4 +66,8 @@ lke_top_eco_1, run 3           sign-off frozen  --         --      --         --
 lke_top_eco_1, run 4           sign-off         +20.7 ps   0       +14.5 ps   0         0       bench not
                                                                                                 built
 lke_top_eco_1, run 5           sign-off, PASS   +20.7 ps   0       +14.5 ps   0         0       2,139 um2
+release_1_1, d014223           make signoff     --         --      --         --        --      no design
+                                                                                                description
+release_1_1, ECO top           sign-off, PASS   +20.7 ps   0       +14.5 ps   0         0       2,139 um2
+CI, fresh clone, 8665cc5       CI, 13 of 13     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
