@@ -174,6 +174,7 @@ model:
 include $(wildcard checks.mk)
 include handoff.mk
 include eco.mk
+include releases.mk
 
 # Sign-off of every level from the RTL to GDS, with the own checks
 .PHONY: signoff

@@ -1,6 +1,6 @@
 # Own checks of the netlists and layouts
 
-# Top under check, release 1.0's unless given
+# Top under check, the top's own unless given
 # SOURCE_TREE holds the RTL and testbench of the unknown-value check where it is not this tree,
 # and SOURCE_TREE_TARGET is the rule that makes it.
 TOP_BUILD ?= $(BUILD)/lke_top
@@ -23,15 +23,10 @@ CHECK_SESSIONS ?= 4
 top_layout = $(firstword $(wildcard $(TOP_BUILD)/final.$(1)) $(TOP_BUILD)/$(2))
 flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_FF)" BLOCK_SDC=constraints/lke_bank.func.sdc
 
-.PHONY: checks checks-eco scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
+.PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains
 
 checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets
-
-# Same checks on release 1.1's top, with the patched RTL and testbench, and its chains as routed
-checks-eco:
-	@$(MAKE) --no-print-directory checks check-scan-chains TOP_BUILD=$(BUILD)/lke_top_eco CHECKS=$(BUILD)/checks-eco \
-		SOURCE_TREE=$(BUILD)/eco/tree SOURCE_TREE_TARGET=eco-tree
 
 # Scan shift through every chain of each routed netlist
 scan-shift: scan-shift-bank scan-shift-top
@@ -90,12 +85,6 @@ $(FLAT_NETLIST): $(TOP_BUILD)/final.done $(BUILD)/lke_bank/final.done scripts/fl
 	@echo "== flat netlist of $(TOP_NAME) and lke_bank"
 	@LEF_FILES="$(LEFS)" scripts/flat-netlist $(TOP_BUILD)/final.v $(BUILD)/lke_bank/final.v \
 		--top lke_top --block lke_bank $(foreach box,$(GDS_ALLOW_EMPTY),--black-box $(box)) --output $@
-
-# Flat netlist of release 1.1's top for the hand-off, made as the checks of that top make it
-ifneq ($(TOP_NAME),lke_top_eco)
-$(BUILD)/flat/lke_top_eco_flat.v: $(BUILD)/lke_top_eco/final.done $(BUILD)/lke_bank/final.done scripts/flat-netlist
-	@$(MAKE) --no-print-directory flat-netlist TOP_BUILD=$(BUILD)/lke_top_eco
-endif
 
 # Flat timing of both levels in both modes, each mode and corner in a session of its own
 flat-timing: $(FLAT_NETLIST)

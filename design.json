@@ -67,7 +67,8 @@
       "+test=axi",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=expiry"
+      "+test=expiry",
+      "+test=clear"
     ]
   },
   "spec": "doc/interface.rst",

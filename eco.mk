@@ -1,23 +1,32 @@
-# Release 1.1 by ECO
+# Late changes: a patch applied to a copy of the tree, and the synthesis of its top
+#
+# A late change is written as a patch against the tree and named by ECO_PATCH, as in
+#   make eco-tree eco-synth ECO_PATCH=eco/NAME.patch
+# eco-tree copies the tracked files to $(ECO_TREE), applies the patch and writes the copy's design
+# description; eco-synth synthesizes the copy's top as the top's own stage does, which gives the
+# reference netlist of an ECO on the routed top. Without ECO_PATCH, or with a patch that does not
+# exist or does not apply exactly, both fail and leave no tree.
 
 ECO := $(BUILD)/eco
 ECO_TREE := $(ECO)/tree
-ECO_PATCH ?= eco/release_1_1.patch
+ECO_PATCH ?=
 ECO_RTL := $(addprefix $(ECO_TREE)/,$(lke_top_RTL))
 
-# Registers that the counter clear adds, all named after it
-ECO_REGISTERS := 4
+.PHONY: eco-tree eco-synth eco-patch
 
-.PHONY: eco-tree eco-synth
+# The patch must be named and must exist
+eco-patch:
+	@test -n "$(ECO_PATCH)" || { echo "eco: no patch named; give ECO_PATCH=FILE"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "eco: $(ECO_PATCH) does not exist"; exit 1; }
 
 # Tracked files as they stand in the work tree, deleted ones left out
 eco_files = $(wildcard $(shell git ls-files))
 
 # Tracked files and the patch, stamped by content
-$(ECO)/tree.stamp: FORCE
+$(ECO)/tree.stamp: eco-patch FORCE
 	@mkdir -p $(@D)
 	@test -n "$(eco_files)" || { echo "eco tree: no tracked files"; exit 1; }
-	@md5sum $(sort $(eco_files) $(ECO_PATCH)) > $@.new
+	@( md5sum $(sort $(eco_files) $(ECO_PATCH)); echo "$(ECO_PATCH)" ) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco tree: inputs changed"; fi
 
 # Copy the tracked files and apply the patch
@@ -25,7 +34,7 @@ $(ECO)/tree.stamp: FORCE
 # beside the old tree and swapped in at once, because other targets may be reading the old one.
 # A patch that fails leaves no tree.
 $(ECO)/tree.done: $(ECO)/tree.stamp
-	@echo "== release 1.1 tree from $(ECO_PATCH), in $(ECO_TREE)"
+	@echo "== patched tree from $(ECO_PATCH), in $(ECO_TREE)"
 	@rm -rf $@ $(ECO_TREE).new $(ECO_TREE).old
 	@mkdir -p $(ECO_TREE).new
 	@cp -p --parents $(eco_files) $(ECO_TREE).new
@@ -53,18 +62,20 @@ $(ECO)/synth.stamp: $(ECO)/tree.done $(BUILD)/lke_bank/views.done FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco synth: inputs changed"; fi
 
 # Synthesize the patched top as the top's own stage does
-# Only the folder and the RTL differ. The log goes to the same folder.
+# Only the folder and the RTL differ. The log goes to the same folder. The registers that the
+# patch adds or removes are listed against the top's own synthesis where that exists.
 $(ECO)/synth.done: $(ECO)/synth.stamp
-	@echo "== lke_top synthesis of release 1.1, log in $(ECO)"
+	@echo "== lke_top synthesis of the patched tree, log in $(ECO)"
 	@$(call stage_env,lke_top,synth,none) BLOCK_DIR=$(ECO) SYNTH_LIBS="$(LIBS_SS) $(lke_top_LIBS_SS)" \
 		DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$(lke_top_BLACK_BOXES)" \
 		RTL_FILES="$(ECO_RTL)" $(call run_synth,eco)
-	@grep -E '^\s+(ASYNC_)?DFF\S*\s+\S*counter_clear' $(ECO)/synth.v | awk '{print "  register " $$2}' > $(ECO)/registers.txt
-	@cat $(ECO)/registers.txt
-	@test $$(wc -l < $(ECO)/registers.txt) -eq $(ECO_REGISTERS) || \
-		{ echo "eco synth: $(ECO_REGISTERS) counter clear registers expected"; exit 1; }
-	@echo "release 1.1: $$(cat $(ECO)/synth.count.rpt)"
-	@if [ -f $(BUILD)/lke_top/synth.count.rpt ]; then echo "release 1.0: $$(cat $(BUILD)/lke_top/synth.count.rpt)"; fi
+	@echo "patched: $$(cat $(ECO)/synth.count.rpt)"
+	@if [ -f $(BUILD)/lke_top/synth.v ]; then \
+		echo "current: $$(cat $(BUILD)/lke_top/synth.count.rpt)"; \
+		for netlist in $(BUILD)/lke_top/synth.v $(ECO)/synth.v; do \
+			grep -E '^\s+(ASYNC_)?DFF\S*\s' $$netlist | awk '{print $$2}' | sort > $$netlist.registers; done; \
+		comm -13 $(BUILD)/lke_top/synth.v.registers $(ECO)/synth.v.registers | sed 's/^/  added register /'; \
+		comm -23 $(BUILD)/lke_top/synth.v.registers $(ECO)/synth.v.registers | sed 's/^/  removed register /'; fi
 	@touch $@
 
-eco-synth: $(ECO)/synth.done
+eco-synth: eco-patch $(ECO)/synth.done

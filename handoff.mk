@@ -1,13 +1,15 @@
 # Hand-off to chip integration
 
 # Release of the hand-off, and the build folder and target of its top
-# Release 1.1 adds the counter clear to release 1.0's routed top by an ECO and keeps release 1.0's bank.
-# PREVIOUS_RELEASE names the hand-off that the bank's files must equal and that the top's views are compared with.
-HANDOFF_RELEASE := 1.1
+# Release 2.0 is a full base: both levels laid out again from the RTL, with spare cells.
+# PREVIOUS_RELEASE names the release whose hand-off, in PREVIOUS_HANDOFF, both levels' views are compared with;
+# make release-1.1 builds release 1.1's.
+HANDOFF_RELEASE := 2.0
 HANDOFF_GOAL := handoff
-HANDOFF_TOP := $(BUILD)/lke_top_eco
-HANDOFF_TOP_TARGET := lke_top_eco
-PREVIOUS_RELEASE := 1.0
+HANDOFF_TOP := $(BUILD)/lke_top
+HANDOFF_TOP_TARGET := lke_top-final
+PREVIOUS_RELEASE := 1.1
+PREVIOUS_HANDOFF := $(RELEASE_1_1_HANDOFF)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)-work
 HANDOFF_FLAT_NETLIST := $(BUILD)/flat/$(notdir $(HANDOFF_TOP))_flat.v
@@ -24,15 +26,7 @@ VIEW_TOLERANCE := 5
 # The bank's view of the typical corner, beside those that the top's stages read
 lke_top_LIBS_TT := $(bank_views)/lke_bank_TT.lib
 
-.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc check-views check-gds-blocks handoff-1.0
-
-# Release 1.0's hand-off, from its own top and the same bank
-# A second run of these rules takes release 1.0's settings. Its pin tables stay in its work folder,
-# so that the documents keep those of the current release.
-handoff-1.0:
-	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 HANDOFF_GOAL=handoff-1.0 HANDOFF_TOP=$(BUILD)/lke_top \
-		HANDOFF_TOP_TARGET=lke_top-final PREVIOUS_RELEASE= HANDOFF=$(BUILD)/handoff-1.0 \
-		PIN_ORDER_DOC=$(BUILD)/handoff-1.0-work/pin_order.rst
+.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc check-views check-gds-blocks
 
 # Build folder of each level
 # $(1) block
@@ -198,38 +192,39 @@ check-gds-blocks: $(HANDOFF)/lke_top/lke_top.gds $(HANDOFF)/lke_bank/lke_bank.gd
 	@$(HANDOFF_PYTHON) scripts/check-gds-blocks --gds $(HANDOFF)/lke_top/lke_top.gds --top lke_top \
 		--def $(HANDOFF_TOP)/final.def --block lke_bank --block-gds $(HANDOFF)/lke_bank/lke_bank.gds
 
-# Checks against the previous release, whose hand-off is built first from the same build
-# The bank's files must equal those of the previous hand-off. Among them only the SPEF carries a date
-# stamp, its *DATE line, which is left out. The GDS files are written without time stamps.
+# Views of both levels against the previous release's hand-off
+# Release 2.0 lays out both levels again, so the bank's files are compared, not required to be equal.
 handoff_checks := check-views check-gds-blocks
 ifneq ($(PREVIOUS_RELEASE),)
-PREVIOUS_HANDOFF := $(BUILD)/handoff-$(PREVIOUS_RELEASE)
-.PHONY: check-bank-unchanged compare-releases
+.PHONY: compare-releases previous-handoff
 
-check-bank-unchanged: $(filter $(HANDOFF)/lke_bank/%,$(handoff_files)) handoff-$(PREVIOUS_RELEASE) scripts/check-unchanged
-	@echo "== lke_bank files against release $(PREVIOUS_RELEASE) in $(PREVIOUS_HANDOFF)"
-	@scripts/check-unchanged --reference $(PREVIOUS_HANDOFF)/lke_bank --folder $(HANDOFF)/lke_bank --stamp '*.spef=^\*DATE '
-handoff_checks += check-bank-unchanged
+# The previous release's hand-off must exist and be complete
+previous-handoff:
+	@test -f $(PREVIOUS_HANDOFF)/MANIFEST.txt || { echo "handoff: release $(PREVIOUS_RELEASE)'s hand-off is not in \
+		$(PREVIOUS_HANDOFF); build it with make release-$(PREVIOUS_RELEASE)"; exit 1; }
 
-# Pins, outline and port timing arcs of the top against the previous release
+# Pins, outline and port timing arcs of each level against the previous release
 compare-releases: $(HANDOFF)/changes.txt
 
-$(HANDOFF)/changes.txt: $(HANDOFF)/lke_top/lke_top.lef $(HANDOFF)/lke_top/lke_top_pins.csv \
-		$(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).lib) handoff-$(PREVIOUS_RELEASE) scripts/compare-releases
-	@echo "== lke_top views of release $(HANDOFF_RELEASE) against release $(PREVIOUS_RELEASE)"
+$(HANDOFF)/changes.txt: $(foreach block,lke_top lke_bank,$(HANDOFF)/$(block)/$(block).lef $(HANDOFF)/$(block)/$(block)_pins.csv \
+		$(foreach corner,$(CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib)) previous-handoff scripts/compare-releases
+	@echo "== views of release $(HANDOFF_RELEASE) against release $(PREVIOUS_RELEASE) in $(PREVIOUS_HANDOFF)"
 	@$(drop_manifest)
-	@rm -f $@
-	@scripts/compare-releases --top lke_top $(foreach corner,$(CORNERS),--corner $(corner)) \
-		--old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) --output $@
+	@rm -f $@ $@.*
+	@for block in lke_top lke_bank; do \
+		scripts/compare-releases --top $$block $(foreach corner,$(CORNERS),--corner $(corner)) \
+			--old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) --output $@.$$block \
+			> /dev/null || exit 1; done
+	@cat $@.lke_top $@.lke_bank > $@
+	@rm -f $@.lke_top $@.lke_bank
+	@echo "== wrote $@"
 
-$(eval $(call handoff_entry,changes.txt,lke_top,all,compare-releases))
+$(eval $(call handoff_entry,changes.txt,both,all,compare-releases))
 
 # Lines of the manifest on the previous release
 previous_release_note = echo; \
-	echo "The files of lke_bank are those of release $(PREVIOUS_RELEASE), unchanged. make handoff found each one equal to"; \
-	echo "the same file of release $(PREVIOUS_RELEASE)'s hand-off, built from the same build in $(PREVIOUS_HANDOFF), byte for"; \
-	echo "byte or, for the SPEF, apart from its *DATE line. changes.txt compares the top's pins, outline and"; \
-	echo "port timing arcs at each corner with those of release $(PREVIOUS_RELEASE).";
+	echo "changes.txt compares the pins, outline and port timing arcs at each corner of both levels with those"; \
+	echo "of release $(PREVIOUS_RELEASE)'s hand-off, built by make release-$(PREVIOUS_RELEASE) from that release's commit.";
 endif
 
 # Manifest of the hand-off, written once every file is in place and checked

@@ -255,13 +255,14 @@ AXI4-Lite registers
 -------------------
 
 Addresses are byte offsets. Every register is 32 bits wide. Counters wrap at
-2^32 and are cleared by a core reset.
+2^32 and are cleared by a core reset and by a counter clear (see `Counter
+clear`_).
 
 =======  ====================  ===========  ===================================================================
 Offset   Register              Access       Contents
 =======  ====================  ===========  ===================================================================
 0x000    ID                    RO           0x4C4B4501
-0x004    STATUS                RO, W1C      [0] ready: out of reset and every bank cleared; [1] parity error seen since core reset (write 1 to clear); [2] core in reset
+0x004    STATUS                RO, W1C      [0] ready: out of reset and every bank cleared; [1] parity error seen since core reset (write 1 to clear); [2] core in reset; [3] reads 0, write 1 to clear the counters and SB_PEAK
 0x010    PARITY_INJECT         RW           [0] arm, cleared when a bank takes the injection; [6:4] bank
 0x020    GRANT_COUNT           RO           GRANT responses at the four ports
 0x024    DEFERRED_COUNT        RO           DEFERRED responses at the acquire ports
@@ -270,16 +271,20 @@ Offset   Register              Access       Contents
 0x030    REQUEST_ERROR_COUNT   RO           malformed requests accepted
 0x034    RELEASE_ERROR_COUNT   RO           releases of a free or foreign lock, recoveries of lost ways
 0x038    PARITY_ERROR_COUNT    RO           operations that found a parity error
-0x03C    SB_PEAK               RO           largest scoreboard occupancy since core reset
+0x03C    SB_PEAK               RO           largest scoreboard occupancy since core reset or counter clear
 0x040    ACCEPT_COUNT          RO           requests accepted at the four ports
 =======  ====================  ===========  ===================================================================
 
-A counter counts a response in the cycle in which ``P_rsp_valid`` is high. Other
-fields read as 0. The slave answers SLVERR, with read data 0, to an address that
+GRANT_COUNT, DEFERRED_COUNT, STALL_COUNT and RECIRC_COUNT count a response, and
+RELEASE_ERROR_COUNT and PARITY_ERROR_COUNT the error that a response reports, in
+the cycle in which ``P_rsp_valid`` is high. ACCEPT_COUNT counts a request, and
+REQUEST_ERROR_COUNT a malformed one, in the cycle after the edge at which it
+transfers. Other fields read as 0. The slave answers SLVERR, with read data 0, to an address that
 is not in the table, to an address whose bits [1:0] are not zero, and to a write
 of a read-only register other than STATUS. A write to STATUS is answered OKAY,
 during a core reset too. It clears bit 1 when ``wdata[1]`` and ``wstrb[0]`` are
-set and has no other effect. A write to PARITY_INJECT with
+set, clears the eight counters and SB_PEAK when ``wdata[3]`` and ``wstrb[0]``
+are set, and has no other effect. A write to PARITY_INJECT with
 ``wstrb[0]`` low changes nothing. The slave takes one read and one write at a
 time, and the write address and write data may arrive in either order.
 
@@ -287,6 +292,58 @@ PARITY_INJECT and the AXI4-Lite slave are reset by ``axi_rst_n`` only. STATUS
 and the counters are reset by ``rst_n`` only. While the core is in reset the
 slave keeps working: counters read 0, STATUS reads with bit 2 set, and a write
 to STATUS has no effect.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A counter clear is a write to STATUS with ``wdata[3]`` and ``wstrb[0]`` set. It
+sets the eight counters (0x020 to 0x038 and 0x040) and SB_PEAK to 0, and nothing
+else: locks, wait lists, requests in flight, STATUS and PARITY_INJECT are
+unchanged, and the write is answered OKAY like any write to STATUS.
+
+Let B be the rising edge of ``axi_clk`` at which ``s_axi_bvalid`` of the write
+rises, and number the rising edges of ``clk`` from B, which is one of them. An
+event is counted at the edge that ends its cycle, as given above.
+
+- The clear acts at edge B+2: the counters and SB_PEAK read 0 after it.
+- Events counted up to and including edge B+1, in every ``clk`` cycle of the
+  AXI write (address, data and response phases), are counted as usual and
+  then cleared.
+- Events of the cycle that ends at edge B+2, the cycle of the clear, at any of
+  the four ports, are not counted, because the clear takes precedence as a core
+  reset does.
+- Events from the cycle that ends at edge B+3 on are counted from 0.
+- SB_PEAK is 0 after edge B+2. It follows the scoreboard occupancy one cycle
+  late, so after edge B+2+k, for k of 1 or more, it holds the largest occupancy
+  of the cycles that begin at edges B+1 to B+k. An entry that is still in the
+  scoreboard in the cycle that begins at B+1, even one that leaves it at B+2,
+  counts. SB_PEAK reads 0 after a clear only while the scoreboard has stayed
+  empty since that cycle.
+- One write clears once. The next write to STATUS can raise ``s_axi_bvalid`` 6
+  cycles of ``clk`` later at the earliest and clears at its own B+2, so two
+  back-to-back clears each act once, and the events between them are counted
+  and then cleared by the second.
+- A read returns the value that a counter holds after the ``clk`` edge just
+  before the edge at which ``s_axi_rvalid`` rises. A read whose
+  ``s_axi_rvalid`` rises at B+4 or later returns the count since the clear, one
+  whose ``s_axi_rvalid`` rises at B+2 or earlier the value before it. A read
+  whose address transfers after the write response is always of the first kind.
+- When bit 1 is set too, the parity bit is cleared at edge B+1, unless a parity
+  error is counted at that edge, as in a write of bit 1 alone. A parity error
+  in the cycle of the clear then sets bit 1 again while PARITY_ERROR_COUNT
+  reads 0 after the clear.
+- The write clears only if the core left reset before edge B. During a core
+  reset, and when the core leaves reset at edge B itself, the write is answered
+  OKAY and nothing is cleared, and the reset holds the counters at 0. A write
+  whose edge B is the first or a later edge after the core leaves reset clears
+  normally. If the core enters reset before B+2, the reset clears everything.
+- During an AXI4-Lite reset no write transfers, so there is no clear. The slave
+  enters reset at the first rising edge of ``axi_clk`` after ``axi_rst_n`` falls
+  (a fall within the setup and hold window of an edge takes effect at that edge
+  or the next). If that edge comes before B, the write is dropped and nothing is
+  cleared. If it is B itself, ``s_axi_bvalid`` stays low, but the clear acts at
+  B+2. The first write after the slave leaves reset clears normally, also when
+  its ``s_axi_bvalid`` rises at the earliest edge that the handshakes allow.
 
 Resets
 ------

@@ -33,6 +33,7 @@ module lke_axi_slave (
   input  logic [31:0] accept_count,
   input  logic [5:0]  peak_occupancy,
   output logic        status_clear,
+  output logic        counter_clear,
   output logic        inject_arm,
   output logic [2:0]  inject_bank,
   output logic        inject_acknowledge
@@ -67,6 +68,7 @@ module lke_axi_slave (
   logic        write_byte_q;
   logic        write_arm_q;
   logic        write_clear_q;
+  logic        write_counter_clear_q;
   logic [2:0]  write_bank_q;
   logic [11:0] read_address_q;
   logic        read_pending_q;
@@ -125,6 +127,7 @@ module lke_axi_slave (
       write_byte_q <= s_axi_wstrb[0];
       write_arm_q <= s_axi_wdata[0];
       write_clear_q <= s_axi_wdata[1];
+      write_counter_clear_q <= s_axi_wdata[3];
       write_bank_q <= s_axi_wdata[6:4];
     end
   end
@@ -153,6 +156,15 @@ module lke_axi_slave (
       status_clear <= 1'b0;
     end else begin
       status_clear <= write_status && write_byte_q && write_clear_q && core_reset_n;
+    end
+  end
+
+  // Clear the counters only while the core runs
+  always_ff @(posedge axi_clk) begin
+    if (!reset_n) begin
+      counter_clear <= 1'b0;
+    end else begin
+      counter_clear <= write_status && write_byte_q && write_counter_clear_q && core_reset_n;
     end
   end
 

@@ -12,6 +12,7 @@ module lke_core_registers (
   input  logic [7:0]      bank_init_done,
   input  logic [7:0]      bank_inject_taken,
   input  logic            status_clear,
+  input  logic            counter_clear,
   input  logic            inject_arm,
   input  logic [2:0]      inject_bank,
   input  logic            inject_acknowledge,
@@ -36,6 +37,7 @@ module lke_core_registers (
   localparam logic [1:0] CODE_RECIRC = 2'b11;
 
   logic       init_done;
+  logic       counter_reset_n;
   logic [3:0] grant_event;
   logic [3:0] deferred_event;
   logic [3:0] stall_event;
@@ -53,63 +55,63 @@ module lke_core_registers (
 
   lke_event_counter u_grant_counter (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (counter_reset_n),
     .event_valid (grant_event),
     .count       (grant_count)
   );
 
   lke_event_counter u_deferred_counter (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (counter_reset_n),
     .event_valid (deferred_event),
     .count       (deferred_count)
   );
 
   lke_event_counter u_stall_counter (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (counter_reset_n),
     .event_valid (stall_event),
     .count       (stall_count)
   );
 
   lke_event_counter u_recirc_counter (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (counter_reset_n),
     .event_valid (recirc_event),
     .count       (recirc_count)
   );
 
   lke_event_counter u_request_error_counter (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (counter_reset_n),
     .event_valid (malformed),
     .count       (request_error_count)
   );
 
   lke_event_counter u_release_error_counter (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (counter_reset_n),
     .event_valid (release_error),
     .count       (release_error_count)
   );
 
   lke_event_counter u_parity_error_counter (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (counter_reset_n),
     .event_valid (parity_error),
     .count       (parity_error_count)
   );
 
   lke_event_counter u_accept_counter (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (counter_reset_n),
     .event_valid (accepted),
     .count       (accept_count)
   );
 
   // Keep the largest scoreboard occupancy
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!counter_reset_n) begin
       peak_occupancy <= 6'd0;
     end else if (occupancy > peak_occupancy) begin
       peak_occupancy <= occupancy;
@@ -143,6 +145,22 @@ module lke_core_registers (
       end
     end
   end
+
+  // Clear the counters and the peak once per write, one core cycle after the write reaches the core
+  logic counter_clear_seen;
+  logic counter_clear_pulse;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      counter_clear_seen <= 1'b0;
+      counter_clear_pulse <= 1'b0;
+    end else begin
+      counter_clear_seen <= counter_clear;
+      counter_clear_pulse <= counter_clear && !counter_clear_seen;
+    end
+  end
+
+  assign counter_reset_n = reset_n && !counter_clear_pulse;
 
   // Hold the bank's one-cycle taken pulse until the AXI side acknowledges it
   always_ff @(posedge clk) begin

@@ -556,6 +556,7 @@ module lke_top #(
   logic        parity_sticky;
   logic        inject_taken;
   logic        status_clear;
+  logic        counter_clear;
   logic        inject_arm;
   logic [2:0]  inject_bank;
   logic        inject_acknowledge;
@@ -588,6 +589,7 @@ module lke_top #(
     .bank_init_done      (trunk_init_done),
     .bank_inject_taken   (trunk_inject_taken),
     .status_clear        (status_clear),
+    .counter_clear       (counter_clear),
     .inject_arm          (inject_arm),
     .inject_bank         (inject_bank),
     .inject_acknowledge  (inject_acknowledge),
@@ -641,6 +643,7 @@ module lke_top #(
     .accept_count        (accept_count),
     .peak_occupancy      (peak_occupancy),
     .status_clear        (status_clear),
+    .counter_clear       (counter_clear),
     .inject_arm          (inject_arm),
     .inject_bank         (inject_bank),
     .inject_acknowledge  (inject_acknowledge)

@@ -556,4 +556,65 @@ package lke_ref_pkg;
     bit     parity_sticky;
   } counters_t;
 
+  // Edges of a STATUS write's effects after its BVALID edge B
+  localparam int CLEAR_AFTER_RESPONSE  = 2;
+  localparam int STICKY_AFTER_RESPONSE = 1;
+
+  // Zero the counters and SB_PEAK
+  function automatic void clear_counters(ref counters_t counts);
+    bit sticky;
+    sticky = counts.parity_sticky;
+    counts = '0;
+    counts.parity_sticky = sticky;
+  endfunction
+
+  class lke_counter_clear;
+    int pending [$];
+    int sticky_pending [$];
+    int peak_from;
+
+    function new();
+      peak_from = -1000000000;
+    endfunction
+
+    // Take a STATUS write answered at edge B, which acts only if the core left reset before B
+    function bit status_write(int response_edge, bit [31:0] value, bit [3:0] strobe, bit core_up);
+      if (!core_up || !strobe[0]) return 1'b0;
+      if (value[1]) sticky_pending.push_back(response_edge + STICKY_AFTER_RESPONSE);
+      if (value[3]) pending.push_back(response_edge + CLEAR_AFTER_RESPONSE);
+      return value[3];
+    endfunction
+
+    // Act at an edge once its events are counted, so that the clear's own edge loses them. A parity error
+    // counted at the edge of the parity bit's clear keeps the bit.
+    function bit at_edge(int label, bit parity_error_counted, ref counters_t counts);
+      bit acted;
+      while (sticky_pending.size() > 0 && sticky_pending[0] <= label) begin
+        if (sticky_pending[0] == label && !parity_error_counted) counts.parity_sticky = 1'b0;
+        void'(sticky_pending.pop_front());
+      end
+      acted = 1'b0;
+      while (pending.size() > 0 && pending[0] <= label) begin
+        if (pending[0] == label) acted = 1'b1;
+        void'(pending.pop_front());
+      end
+      if (acted) begin
+        clear_counters(counts);
+        peak_from = label - 1;
+      end
+      return acted;
+    endfunction
+
+    // SB_PEAK takes the cycles from the one before the clear's edge on, since it follows the occupancy a cycle late
+    function bit peak_counts(int cycle_start_edge);
+      return cycle_start_edge >= peak_from;
+    endfunction
+
+    // Drop clears on their way
+    function void core_reset();
+      pending.delete();
+      sticky_pending.delete();
+    endfunction
+  endclass
+
 endpackage

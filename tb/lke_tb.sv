@@ -203,6 +203,7 @@ module lke_tb;
 
   lke_bank_model banks [NUM_BANKS];
   counters_t counts;
+  lke_counter_clear clear_model;
   bit [31:0] parity_inject_shadow = '0;
 
   // Per-edge rings for the delayed checks
@@ -212,6 +213,20 @@ module lke_tb;
   int        ring_issue_bank  [RING][4];
   bit        ring_ready       [4][RING];
   bit        ring_deferred_busy [2][RING];
+
+  // Counted events by edge, for the clear reports
+  localparam int EVENT_GRANT         = 0;
+  localparam int EVENT_DEFERRED      = 1;
+  localparam int EVENT_STALL         = 2;
+  localparam int EVENT_RECIRC        = 3;
+  localparam int EVENT_REQUEST_ERROR = 4;
+  localparam int EVENT_RELEASE_ERROR = 5;
+  localparam int EVENT_PARITY_ERROR  = 6;
+  localparam int EVENT_ACCEPT        = 7;
+  int        ring_events      [RING][8];
+  bit [3:0]  ring_event_ports [RING];
+  bit        accept_due       [4] = '{0, 0, 0, 0};
+  bit        malformed_due    [4] = '{0, 0, 0, 0};
 
   // Core reset tracking, in edge labels, with power-up as a reset whose edge R is edge 1
   int  core_reset_edge = 1;
@@ -373,7 +388,11 @@ module lke_tb;
     end
     counts = '0;
     for (int i = 0; i < RING; i++) clear_ring_slot(i);
-    for (int p = 0; p < 4; p++) accepted_at_up[p] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      accepted_at_up[p] = 1'b0;
+      accept_due[p] = 1'b0;
+      malformed_due[p] = 1'b0;
+    end
     for (int b = 0; b < NUM_BANKS; b++) round_robin_last[b] = -1;
     core_flushed = 1'b1;
   endfunction
@@ -438,13 +457,19 @@ module lke_tb;
     ring_issue_bank[slot(issue_edge)][p] = int'(req_hash[id][2:0]);
   endfunction
 
-  function automatic void count_response(bit [1:0] code);
+  function automatic void note_event(int label, int kind, int port);
+    ring_events[slot(label)][kind]++;
+    ring_event_ports[slot(label)][port] = 1'b1;
+  endfunction
+
+  function automatic void count_response(bit [1:0] code, int port, int label);
     case (code)
       CODE_GRANT:    counts.grant++;
       CODE_DEFERRED: counts.deferred++;
       CODE_STALL:    counts.stall++;
       default:       counts.recirc++;
     endcase
+    note_event(label, int'(code), port);
   endfunction
 
   function automatic void immediate_response(int p, bit [1:0] code, bit [7:0] context_id, int label);
@@ -480,11 +505,15 @@ module lke_tb;
       default:     req_status[id] = ST_RECIRC;
     endcase
     if (code != CODE_STALL) req_final[id] = label;
-    count_response(code);
-    if (result.release_error) counts.release_error++;
+    count_response(code, p, label);
+    if (result.release_error) begin
+      counts.release_error++;
+      note_event(label, EVENT_RELEASE_ERROR, p);
+    end
     if (result.parity_error) begin
       counts.parity_error++;
       counts.parity_sticky = 1'b1;
+      note_event(label, EVENT_PARITY_ERROR, p);
     end
     if (result.inject_taken) parity_inject_shadow[0] = 1'b0;
     if (result.deferred) begin
@@ -516,7 +545,7 @@ module lke_tb;
       req_final[entry.request_id] = label;
     end
     for (int e = entry.release_edge - 2; e <= label + 2; e++) ring_deferred_busy[p][slot(e)] = 1'b1;
-    count_response(CODE_DEFERRED);
+    count_response(CODE_DEFERRED, p, label);
   endfunction
 
   // Head of a port at an edge, from the records still in the history
@@ -637,6 +666,8 @@ module lke_tb;
     bit [9:0] rsp_value [4];
 
     clear_ring_slot(label + 20);
+    for (int k = 0; k < 8; k++) ring_events[slot(label)][k] = 0;
+    ring_event_ports[slot(label)] = '0;
     for (int p = 0; p < 4; p++) begin
       ready_now[p] = req_ready[p];
       rsp_now[p] = rsp_valid[p];
@@ -653,6 +684,7 @@ module lke_tb;
       core_in_reset = 1'b1;
       core_reset_edge = label;
       core_waiting_ready = 1'b1;
+      clear_model.core_reset();
       $display("cycle %0d: core reset asserted, reset register edge %0d", cycle, label);
     end
     if (rst_n && core_in_reset) begin
@@ -689,6 +721,20 @@ module lke_tb;
       end
     end
 
+    // Count the requests that transferred at the edge before
+    for (int p = 0; p < 4; p++) begin
+      if (accept_due[p]) begin
+        counts.accept++;
+        note_event(label, EVENT_ACCEPT, p);
+      end
+      if (malformed_due[p]) begin
+        counts.request_error++;
+        note_event(label, EVENT_REQUEST_ERROR, p);
+      end
+      accept_due[p] = 1'b0;
+      malformed_due[p] = 1'b0;
+    end
+
     // Handshakes
     for (int p = 0; p < 4; p++) begin
       if (req_valid[p] && ready_now[p]) begin
@@ -708,8 +754,8 @@ module lke_tb;
           outstanding[p].push_back(id);
           history[p].push_back(id);
           accepted_total++;
-          counts.accept++;
-          if (req_malformed[id]) counts.request_error++;
+          accept_due[p] = 1'b1;
+          malformed_due[p] = req_malformed[id];
           if (label >= window_start && label < window_end) window_accepts++;
           last_progress_cycle = cycle;
         end
@@ -778,8 +824,11 @@ module lke_tb;
       int occupancy;
       occupancy = 0;
       for (int back = 0; back < SCOREBOARD_HOLD; back++) occupancy += ring_issue_count[slot(label - ISSUE_TO_SAMPLE - back)];
-      if (occupancy > counts.scoreboard_peak) counts.scoreboard_peak = occupancy;
+      if (occupancy > counts.scoreboard_peak && clear_model.peak_counts(label - ISSUE_TO_SAMPLE))
+        counts.scoreboard_peak = occupancy;
     end
+
+    counter_clear_phase(label);
 
     delayed_checks(label - 10);
   endtask
@@ -832,16 +881,114 @@ module lke_tb;
   bit [31:0] axi_read_value;
 
   int  axi_max_delay = 0;
+  int  axi_edge_label = 1;
+  int  axi_write_start_edge = 0;
+  int  axi_read_start_edge = 0;
   bit  last_bvalid_stall = 1'b0;
   bit  last_rvalid_stall = 1'b0;
   bit [1:0]  last_bresp;
   bit [33:0] last_r;
+
+  // Counter clears
+  bit        bvalid_before = 1'b0;
+  int        last_response_edge = 0;
+  int        clear_reports [$];
+  int        clear_coverage [3][8];
+  int        clears_all_ports = 0;
+  int        clears_seen = 0;
+  string     event_names [8] = '{"grant", "deferred", "stall", "recirc", "request error", "release error",
+                                 "parity error", "accept"};
+
+  function automatic string edge_events(int label);
+    string text;
+    text = "";
+    for (int k = 0; k < 8; k++) begin
+      if (ring_events[slot(label)][k] > 0) text = {text, $sformatf(" %s %0d", event_names[k], ring_events[slot(label)][k])};
+    end
+    if (text == "") text = " none";
+    return $sformatf("%s, ports %b", text, ring_event_ports[slot(label)]);
+  endfunction
+
+  // Core out of reset before an edge
+  function automatic bit core_up_before(int edge_label);
+    return core_reset_edge > edge_label || (!core_in_reset && edge_label > core_release_edge + 2);
+  endfunction
+
+  // Counter values after each edge
+  counters_t counter_history [RING];
+  bit        exact_reads = 1'b0;
+  bit        rvalid_before = 1'b0;
+  int        last_read_edge = 0;
+  int        last_clear_edge = -1;
+  int        exact_reads_checked = 0;
+
+  function automatic void check_read(bit [11:0] address, bit [31:0] value, int valid_edge);
+    counters_t held;
+    longint expected;
+    string name;
+    held = counter_history[slot(valid_edge - 1)];
+    case (address)
+      REG_GRANT_COUNT:         begin expected = held.grant;         name = "GRANT_COUNT"; end
+      REG_DEFERRED_COUNT:      begin expected = held.deferred;      name = "DEFERRED_COUNT"; end
+      REG_STALL_COUNT:         begin expected = held.stall;         name = "STALL_COUNT"; end
+      REG_RECIRC_COUNT:        begin expected = held.recirc;        name = "RECIRC_COUNT"; end
+      REG_REQUEST_ERROR_COUNT: begin expected = held.request_error; name = "REQUEST_ERROR_COUNT"; end
+      REG_RELEASE_ERROR_COUNT: begin expected = held.release_error; name = "RELEASE_ERROR_COUNT"; end
+      REG_PARITY_ERROR_COUNT:  begin expected = held.parity_error;  name = "PARITY_ERROR_COUNT"; end
+      REG_ACCEPT_COUNT:        begin expected = held.accept;        name = "ACCEPT_COUNT"; end
+      default: return;
+    endcase
+    exact_reads_checked++;
+    if (value != 32'(expected))
+      fail($sformatf("%s read with RVALID at edge %0d (last clear at edge %0d) returned %0d, expected %0d", name,
+                     valid_edge, last_clear_edge, value, expected));
+  endfunction
+
+  function automatic void counter_clear_phase(int label);
+    if (bvalid === 1'b1 && !bvalid_before) begin
+      last_response_edge = label - 1;
+      if (axi_write_busy && axi_write_aw_done && axi_write_w_done && axi_write_address == REG_STATUS) begin
+        if (clear_model.status_write(label - 1, axi_write_value, axi_write_strobe, core_up_before(label - 1)))
+          $display("cycle %0d: counter clear written, BVALID rose at edge %0d", cycle, label - 1);
+      end
+    end
+    bvalid_before = bvalid === 1'b1;
+
+    if (clear_model.at_edge(label, ring_events[slot(label)][EVENT_PARITY_ERROR] > 0, counts)) begin
+      clear_reports.push_back(label);
+      last_clear_edge = label;
+    end
+
+    // Report the events around a clear
+    if (clear_reports.size() > 0 && clear_reports[0] + 1 == label) begin
+      int clear_edge;
+      clear_edge = clear_reports.pop_front();
+      clears_seen++;
+      for (int d = 0; d < 3; d++) begin
+        for (int k = 0; k < 8; k++) if (ring_events[slot(clear_edge - 1 + d)][k] > 0) clear_coverage[d][k]++;
+      end
+      if (ring_event_ports[slot(clear_edge)] == 4'b1111) clears_all_ports++;
+      $display("cycle %0d: counter clear at edge %0d, B+1:%s", cycle, clear_edge, edge_events(clear_edge - 1));
+      $display("cycle %0d:   B+2 (not counted):%s", cycle, edge_events(clear_edge));
+      $display("cycle %0d:   B+3:%s", cycle, edge_events(clear_edge + 1));
+    end
+
+    // Check counter reads where RVALID rises
+    counter_history[slot(label)] = counts;
+    if (rvalid === 1'b1 && !rvalid_before) begin
+      last_read_edge = label - 1;
+      if (exact_reads && axi_read_busy && axi_read_ar_done && !core_in_reset && !core_waiting_ready)
+        check_read(axi_read_address, rdata, label - 1);
+    end
+    rvalid_before = rvalid === 1'b1;
+  endfunction
 
   task automatic axi_drive();
     // Start new transfers only outside reset
     if (axi_write_request && !axi_write_busy && axi_rst_n) begin
       axi_write_busy = 1'b1;
       axi_write_request = 1'b0;
+      axi_write_start_edge = cycle;
       axi_write_aw_done = 1'b0;
       axi_write_w_done = 1'b0;
       axi_write_age = 0;
@@ -850,6 +997,7 @@ module lke_tb;
     if (axi_read_request && !axi_read_busy && axi_rst_n) begin
       axi_read_busy = 1'b1;
       axi_read_request = 1'b0;
+      axi_read_start_edge = cycle;
       axi_read_ar_done = 1'b0;
       axi_read_age = 0;
     end
@@ -976,6 +1124,7 @@ module lke_tb;
       @(posedge axi_clk);
       axi_cycle++;
       #(period_ns * 0.2);
+      axi_edge_label = cycle;
       if (axi_rst_n) axi_drive();
       #(period_ns * 1.6);
       axi_sample(axi_cycle + 1);
@@ -1026,8 +1175,6 @@ module lke_tb;
       for (int b = 0; b < NUM_BANKS; b++) banks[b].inject_pending = 1'b0;
       if (value[0]) banks[value[6:4]].inject_pending = 1'b1;
     end
-    if (!aborted && address == REG_STATUS && strobe[0] && value[1] && !core_in_reset && !core_waiting_ready)
-      counts.parity_sticky = 1'b0;
   endtask
 
   task automatic axi_read(input bit [11:0] address, output bit [31:0] value, input bit [1:0] expected = RESP_OKAY);
@@ -3488,6 +3635,826 @@ module lke_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: clear, counter clears in mid-traffic
+
+  localparam int SLOT_IDLE          = 0;
+  localparam int SLOT_GRANT         = 1;
+  localparam int SLOT_STALL         = 2;
+  localparam int SLOT_RECIRC        = 3;
+  localparam int SLOT_DEFERRED      = 4;
+  localparam int SLOT_PARITY        = 5;
+  localparam int SLOT_RELEASE       = 6;
+  localparam int SLOT_RELEASE_ERROR = 7;
+  localparam int SLOT_HAND_OVER     = 8;
+
+  // Edges from planning a window to its clear
+  localparam int WINDOW_LEAD = 28;
+
+  int clear_write_latency = -1;
+  int clear_read_latency = -1;
+  bit [11:0] clear_counter_registers [8] = '{REG_GRANT_COUNT, REG_DEFERRED_COUNT, REG_STALL_COUNT, REG_RECIRC_COUNT,
+                                             REG_REQUEST_ERROR_COUNT, REG_RELEASE_ERROR_COUNT, REG_PARITY_ERROR_COUNT,
+                                             REG_ACCEPT_COUNT};
+  int clear_deferred_latency = -1;
+  int clear_reset_latency = -1;
+  int clear_bank = 0;
+  int clear_other_banks [7];
+  int window_count = 0;
+  int window_events = 0;
+  int window_landed = 0;
+
+  // Window plans, by port and by cycle from B+1
+  int        slot_kind      [2][4][3];
+  int        slot_request   [2][4][3];
+  bit [31:0] slot_key       [2][4][3];
+  bit [7:0]  slot_owner     [2][4][3];
+  bit [7:0]  slot_context   [2][4][3];
+  int        accept_request [2][4][3];
+  int        accept_from    [2] = '{0, 0};
+  bit [43:0] accept_payload [2][4][3];
+  bit [31:0] corrupt_key    [2];
+  bit [7:0]  corrupt_owner  [2];
+  bit        corrupt_point  [2];
+  bit        corrupt_used   [2];
+  int        corrupt_set    [2];
+
+  function automatic string slot_name(int kind);
+    case (kind)
+      SLOT_GRANT:         return "GRANT";
+      SLOT_STALL:         return "STALL";
+      SLOT_RECIRC:        return "RECIRC";
+      SLOT_DEFERRED:      return "DEFERRED";
+      SLOT_PARITY:        return "parity RECIRC";
+      SLOT_RELEASE:       return "release GRANT";
+      SLOT_RELEASE_ERROR: return "release error";
+      SLOT_HAND_OVER:     return "hand-over";
+      default:            return "idle";
+    endcase
+  endfunction
+
+  function automatic string edge_from_b(int offset);
+    return offset < 0 ? $sformatf("B-%0d", -offset) : $sformatf("B+%0d", offset);
+  endfunction
+
+  function automatic int slot_bank(int index, int port, int offset);
+    return clear_other_banks[(port + 4 * offset + index) % 7];
+  endfunction
+
+  // Spread event kinds over ports and cycles
+  function automatic void plan_window(int w, int index, int parity_port, int parity_offset);
+    int point;
+    int offset;
+    for (int p = 0; p < 4; p++) for (int j = 0; j < 3; j++) slot_kind[w][p][j] = SLOT_IDLE;
+    accept_from[w] = 0;
+    if (parity_port >= 0) slot_kind[w][parity_port][parity_offset] = SLOT_PARITY;
+
+    // Place a DEFERRED and its hand-over
+    point = index % 2;
+    offset = clear_deferred_latency + (index / 2) % (3 - clear_deferred_latency);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      if (slot_kind[w][point][offset] == SLOT_IDLE &&
+          slot_kind[w][2 + point][offset - clear_deferred_latency] == SLOT_IDLE) begin
+        slot_kind[w][point][offset] = SLOT_DEFERRED;
+        slot_kind[w][2 + point][offset - clear_deferred_latency] = SLOT_HAND_OVER;
+        break;
+      end
+      point = 1 - point;
+      if (attempt % 2 == 1) offset = clear_deferred_latency + (offset - clear_deferred_latency + 1) % (3 - clear_deferred_latency);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 3; j++) begin
+        if (slot_kind[w][p][j] == SLOT_IDLE) begin
+          if (p < 2) begin
+            case ((index + p + j) % 3)
+              0: slot_kind[w][p][j] = SLOT_GRANT;
+              1: slot_kind[w][p][j] = SLOT_STALL;
+              default: slot_kind[w][p][j] = SLOT_RECIRC;
+            endcase
+          end else begin
+            slot_kind[w][p][j] = (index + p + j) % 2 == 0 ? SLOT_RELEASE : SLOT_RELEASE_ERROR;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Set up locks and waiters in traffic
+  task automatic prepare_window(int w, int index);
+    int owners [$];
+    int waiters [$];
+    corrupt_used[w] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 3; j++) begin
+        if (slot_kind[w][p][j] == SLOT_PARITY) begin
+          corrupt_used[w] = 1'b1;
+          corrupt_point[w] = p[0];
+        end
+      end
+    end
+
+    // Corrupt the entry of a lock in the injection bank
+    if (corrupt_used[w]) begin
+      corrupt_set[w] = random_range(0, 255);
+      corrupt_key[w] = lock_key(clear_bank, corrupt_set[w], fresh_tag());
+      corrupt_owner[w] = fresh_context(corrupt_point[w]);
+      arm_injection(clear_bank);
+      expect_code(send(int'(corrupt_point[w]), OPCODE_ACQUIRE, corrupt_owner[w], corrupt_key[w]), CODE_GRANT,
+                  "clear window: allocation with injection");
+      if (banks[clear_bank].inject_pending) fail("clear window: injection not taken by the allocation");
+    end
+
+    // Acquire locks, then park waiters
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 3; j++) begin
+        bit point;
+        int bank;
+        point = p[0];
+        bank = slot_bank(index, p, j);
+        slot_request[w][p][j] = -1;
+        slot_key[w][p][j] = lock_key(bank, random_range(0, 255), fresh_tag());
+        slot_owner[w][p][j] = fresh_context(point);
+        slot_context[w][p][j] = fresh_context(point);
+        case (slot_kind[w][p][j])
+          SLOT_STALL, SLOT_RECIRC, SLOT_RELEASE, SLOT_HAND_OVER:
+            owners.push_back(send(int'(point), OPCODE_ACQUIRE, slot_owner[w][p][j], slot_key[w][p][j]));
+          SLOT_PARITY: begin
+            if (p < 2) slot_key[w][p][j] = lock_key(clear_bank, corrupt_set[w], fresh_tag());
+            else begin
+              slot_key[w][p][j] = corrupt_key[w];
+              slot_owner[w][p][j] = corrupt_owner[w];
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+    foreach (owners[i]) expect_code(owners[i], CODE_GRANT, "clear window: owner of a probed lock");
+    for (int p = 2; p < 4; p++) begin
+      for (int j = 0; j < 3; j++) begin
+        if (slot_kind[w][p][j] == SLOT_HAND_OVER) begin
+          int id;
+          id = send(p - 2, OPCODE_ACQUIRE, slot_context[w][p][j], slot_key[w][p][j]);
+          slot_request[w][p - 2][j + clear_deferred_latency] = id;
+          waiters.push_back(id);
+        end
+      end
+    end
+    foreach (waiters[i]) expect_code(waiters[i], CODE_STALL, "clear window: waiter of a hand-over");
+  endtask
+
+  function automatic int probe(int port, bit [43:0] data);
+    int id;
+    id = new_request(port, data, cycle);
+    req_probe[id] = 1'b1;
+    return id;
+  endfunction
+
+  // Send a slot's probe
+  function automatic void send_slot(int w, int p, int j);
+    bit point;
+    bit [2:0] opcode;
+    bit [7:0] context_id;
+    point = p[0];
+    opcode = OPCODE_ACQUIRE;
+    context_id = slot_context[w][p][j];
+    case (slot_kind[w][p][j])
+      SLOT_DEFERRED, SLOT_IDLE: return;
+      SLOT_RECIRC: opcode = OPCODE_TRY;
+      SLOT_PARITY: begin
+        opcode = p < 2 ? OPCODE_TRY : OPCODE_RELEASE;
+        if (p >= 2) context_id = slot_owner[w][p][j];
+      end
+      SLOT_RELEASE, SLOT_HAND_OVER: begin
+        opcode = OPCODE_RELEASE;
+        context_id = slot_owner[w][p][j];
+      end
+      SLOT_RELEASE_ERROR: opcode = OPCODE_RELEASE;
+      default: ;
+    endcase
+    slot_request[w][p][j] = probe(p, make_request(point, opcode, context_id, slot_key[w][p][j]));
+  endfunction
+
+  // Send a counted request, malformed at one port a cycle
+  function automatic void send_accept(int w, int index, int p, int j);
+    bit point;
+    bit [2:0] opcode;
+    bit [31:0] key;
+    point = p[0];
+    key = lock_key(clear_other_banks[(p + 4 * j + index + 2) % 7], random_range(0, 255), fresh_tag());
+    opcode = p < 2 ? OPCODE_TRY : OPCODE_RELEASE;
+    if ((index + j) % 4 == p) begin
+      case ((index + j) % 3)
+        0: point = ~point;
+        1: opcode = p < 2 ? 3'b000 : 3'b110;
+        default: opcode = p < 2 ? OPCODE_RELEASE : OPCODE_ACQUIRE;
+      endcase
+    end
+    accept_payload[w][p][j] = make_request(point, opcode, fresh_context(p[0]), key);
+    accept_request[w][p][j] = probe(p, accept_payload[w][p][j]);
+  endfunction
+
+  // Run a window and check its edges
+  task automatic run_window(int w, int index, int response_edge);
+    int landed;
+    int planned;
+    for (int p = 0; p < 4; p++) begin
+      reserve_edge(p, response_edge - ISSUE_TO_SAMPLE + 1);
+      reserve_edge(p, response_edge + 4);
+    end
+    if (cycle > response_edge - WINDOW_LEAD) fail($sformatf("clear window for edge %0d planned too late", response_edge));
+    for (int send_edge = response_edge - ISSUE_TO_SAMPLE - 1; send_edge <= response_edge + 2; send_edge++) begin
+      wait_until(send_edge);
+      if (cycle != send_edge) fail($sformatf("clear window: probes of edge %0d sent at %0d", send_edge, cycle));
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 0; j < 3; j++) begin
+          if (send_edge == response_edge + 1 + j - ISSUE_TO_SAMPLE - 2) send_slot(w, p, j);
+          if (send_edge == response_edge + j - 1 && j >= accept_from[w]) send_accept(w, index, p, j);
+        end
+      end
+    end
+    wait_until(response_edge + ISSUE_TO_SAMPLE + 4);
+
+    // Check planned edges
+    landed = 0;
+    planned = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 3; j++) begin
+        int id;
+        int at;
+        id = slot_request[w][p][j];
+        at = -1;
+        if (id >= 0) at = slot_kind[w][p][j] == SLOT_DEFERRED ? req_final[id] : req_response[id];
+        planned++;
+        if (at == response_edge + 1 + j) landed++;
+        else $display("cycle %0d: clear window %0d: %s %s planned for B+%0d came at %s", cycle, index, port_name(p),
+                      slot_name(slot_kind[w][p][j]), j + 1, edge_from_b(at - response_edge + 2));
+        if (j < accept_from[w]) continue;
+        planned++;
+        if (req_accept[accept_request[w][p][j]] == response_edge + j) landed++;
+        else $display("cycle %0d: clear window %0d: %s request planned to transfer at B+%0d transferred at %s", cycle,
+                      index, port_name(p), j, edge_from_b(req_accept[accept_request[w][p][j]] - response_edge + 2));
+      end
+    end
+    window_count++;
+    window_events += planned;
+    window_landed += landed;
+    $display("cycle %0d: clear window %0d around edge %0d: %0d of %0d events on their edges", cycle, index,
+             response_edge, landed, planned);
+  endtask
+
+  // Recover the corrupted lock's way
+  task automatic recover_corrupt(int w);
+    if (!corrupt_used[w]) return;
+    expect_code(send(2 + int'(corrupt_point[w]), OPCODE_RELEASE, corrupt_owner[w], corrupt_key[w]), CODE_GRANT,
+                "clear window: owner release of the corrupted lock");
+    corrupt_used[w] = 1'b0;
+  endtask
+
+  // Next axi_clk edge
+  function automatic int axi_edge_from(int label);
+    return (label - axi_edge_label) % 2 == 0 ? label : label + 1;
+  endfunction
+
+  task automatic check_status_after(string what);
+    bit [31:0] value;
+    axi_read(REG_STATUS, value);
+    if (value[3]) fail($sformatf("%s: STATUS bit 3 reads 1", what));
+    if (value != {29'b0, 1'b0, counts.parity_sticky, 1'b1})
+      fail($sformatf("%s: STATUS reads %h, expected %h", what, value, {29'b0, 1'b0, counts.parity_sticky, 1'b1}));
+  endtask
+
+  task automatic calibrate_clear();
+    bit [31:0] value;
+    bit [31:0] key;
+    bit [7:0] owner;
+    bit [7:0] waiter_context;
+    int waiter;
+    int release_id;
+    axi_max_delay = 0;
+    wait_idle();
+    wait_until(axi_edge_from(cycle + 1));
+    axi_write(REG_STATUS, 32'h0);
+    clear_write_latency = last_response_edge - axi_write_start_edge;
+    wait_until(axi_edge_from(cycle + 1));
+    axi_read(REG_ID, value);
+    clear_read_latency = last_read_edge - axi_read_start_edge;
+    key = lock_key(clear_bank, random_range(0, 255), fresh_tag());
+    owner = fresh_context(0);
+    waiter_context = fresh_context(0);
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key), CODE_GRANT, "calibration: owner");
+    waiter = send(PORT_ACQ0, OPCODE_ACQUIRE, waiter_context, key);
+    expect_code(waiter, CODE_STALL, "calibration: waiter");
+    wait_idle();
+    release_id = send(PORT_REL0, OPCODE_RELEASE, owner, key);
+    wait_deferred(waiter, "calibration: waiter");
+    clear_deferred_latency = req_final[waiter] - req_response[release_id];
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, waiter_context, key), CODE_GRANT, "calibration: waiter release");
+    wait_idle();
+    $display("cycle %0d: STATUS write answered %0d edges after it starts, read %0d edges, DEFERRED %0d edges after its release",
+             cycle, clear_write_latency, clear_read_latency, clear_deferred_latency);
+    if (clear_write_latency < 2 || clear_read_latency < 2 || clear_read_latency % 2 != 0 || clear_deferred_latency < 0 ||
+        clear_deferred_latency > 2)
+      fail("calibration: latencies outside what the clear windows can plan for");
+  endtask
+
+  // Traffic on every bank but the injection bank
+  task automatic start_clear_traffic();
+    traffic_fill = 2;
+    traffic_hot_permille = 100;
+    traffic_try_permille = 100;
+    traffic_malformed_permille = 20;
+    traffic_hold_min = 2;
+    traffic_hold_max = 30;
+    traffic_key_pool = 256;
+    traffic_on = 1'b1;
+    traffic_new = 1'b1;
+  endtask
+
+  function automatic void clear_traffic_keys();
+    for (int point = 0; point < 2; point++) begin
+      for (int k = 0; k < 8; k++)
+        hot_keys[point][k] = lock_key(clear_other_banks[random_range(0, 6)], random_range(0, 255), random_range(1, 1000000));
+    end
+    for (int k = 0; k < 256; k++)
+      key_pool[k] = lock_key(clear_other_banks[random_range(0, 6)], random_range(0, 255), random_range(1, 1000000));
+  endfunction
+
+  // Drain, compare and release
+  task automatic settle_window(string what, int windows);
+    traffic_drain();
+    check_counters(what);
+    for (int w = 0; w < windows; w++) recover_corrupt(w);
+    release_all(what);
+    traffic_new = 1'b1;
+  endtask
+
+  function automatic void forget_injection();
+    parity_inject_shadow = 0;
+    for (int b = 0; b < NUM_BANKS; b++) banks[b].inject_pending = 1'b0;
+  endfunction
+
+  // Side steps are started by flags, not by fork. The simulator splits the long inlined run into functions
+  // and can lose the join of a fork there.
+  bit        window_go [2] = '{0, 0};
+  int        window_index [2];
+  int        window_edge [2];
+
+  initial begin : clear_window_first
+    forever begin
+      wait (window_go[0]);
+      run_window(0, window_index[0], window_edge[0]);
+      window_go[0] = 1'b0;
+    end
+  end
+
+  initial begin : clear_window_second
+    forever begin
+      wait (window_go[1]);
+      run_window(1, window_index[1], window_edge[1]);
+      window_go[1] = 1'b0;
+    end
+  end
+
+  function automatic void start_window(int w, int index, int response_edge);
+    window_index[w] = index;
+    window_edge[w] = response_edge;
+    window_go[w] = 1'b1;
+  endfunction
+
+  // Planned writes, in order
+  typedef struct {
+    int        start;
+    bit [11:0] address;
+    bit [31:0] value;
+    bit [3:0]  strobe;
+    bit        second;
+    bit        cut;
+  } planned_write_t;
+
+  planned_write_t write_queue [$];
+  bit        write_answered = 1'b0;
+  int        write_first_edge;
+
+  initial begin : clear_writer
+    forever begin
+      planned_write_t planned;
+      wait (write_queue.size() > 0);
+      planned = write_queue[0];
+      wait_until(planned.start);
+      if (cycle != planned.start) fail($sformatf("STATUS write planned for edge %0d started at %0d", planned.start, cycle));
+      if (planned.cut) begin
+        bit [1:0] response;
+        bit aborted;
+        axi_write_full(planned.address, planned.value, planned.strobe, response, aborted);
+      end else begin
+        axi_write(planned.address, planned.value, planned.address == REG_STATUS ? RESP_OKAY : RESP_SLVERR,
+                  planned.strobe);
+      end
+      write_first_edge = last_response_edge;
+      write_answered = 1'b1;
+      if (planned.second) begin
+        axi_write(REG_STATUS, 32'h8);
+        $display("cycle %0d: second clear answered %0d edges after the first", cycle,
+                 last_response_edge - write_first_edge);
+        if (last_response_edge - write_first_edge < 6) fail("second STATUS write answered less than 6 edges after the first");
+      end
+      void'(write_queue.pop_front());
+    end
+  end
+
+  function automatic void start_write(int start_edge, bit [11:0] address, bit [31:0] value, bit [3:0] strobe = 4'hF,
+                                      bit second = 1'b0, bit cut = 1'b0);
+    planned_write_t planned;
+    planned.start = start_edge;
+    planned.address = address;
+    planned.value = value;
+    planned.strobe = strobe;
+    planned.second = second;
+    planned.cut = cut;
+    if (write_queue.size() == 0) write_answered = 1'b0;
+    write_queue.push_back(planned);
+  endfunction
+
+  // Planned reads, in order
+  typedef struct {
+    int        start;
+    bit        after_write;
+    bit [11:0] address;
+  } planned_read_t;
+
+  planned_read_t read_queue [$];
+
+  initial begin : clear_reader
+    forever begin
+      planned_read_t planned;
+      bit [31:0] value;
+      wait (read_queue.size() > 0);
+      planned = read_queue[0];
+      if (planned.after_write) begin
+        wait (write_answered);
+      end else begin
+        wait_until(planned.start);
+        if (cycle != planned.start) fail($sformatf("read planned for edge %0d started at %0d", planned.start, cycle));
+      end
+      axi_read(planned.address, value);
+      void'(read_queue.pop_front());
+    end
+  end
+
+  function automatic void start_read(int start_edge, bit [11:0] address, bit after_write = 1'b0);
+    planned_read_t planned;
+    planned.start = start_edge;
+    planned.after_write = after_write;
+    planned.address = address;
+    read_queue.push_back(planned);
+  endfunction
+
+  // Resets on a planned edge
+  bit  reset_go = 1'b0;
+  bit  reset_core;
+  int  reset_edge;
+  real reset_fraction = 0.45;
+
+  initial begin : clear_resetter
+    forever begin
+      wait (reset_go);
+      if (reset_core) core_reset_at(reset_edge);
+      else axi_reset_at(reset_edge, reset_fraction);
+      reset_go = 1'b0;
+    end
+  end
+
+  function automatic void start_reset(bit core, int fall_edge, real fraction = 0.45);
+    reset_fraction = fraction;
+    reset_core = core;
+    reset_edge = fall_edge;
+    reset_go = 1'b1;
+  endfunction
+
+  task automatic wait_steps();
+    wait (!window_go[0] && !window_go[1] && write_queue.size() == 0 && read_queue.size() == 0 && !reset_go);
+  endtask
+
+  // Clear in traffic, with a window around B
+  task automatic clear_in_traffic(int index, bit [11:0] address, bit [31:0] value, bit [3:0] strobe,
+                                  int parity_port, int parity_offset, bit second, string what);
+    int response_edge;
+    wait_cycles(random_range(10, 60));
+    plan_window(0, index, parity_port, parity_offset);
+    prepare_window(0, index);
+
+    // Skip the first window's accepts at B+1, which the second window's probes give
+    if (second) begin
+      accept_from[0] = 1;
+      plan_window(1, index + 1, -1, 0);
+      prepare_window(1, index + 1);
+    end
+
+    // Keep the injection armed across the clear
+    arm_injection(clear_bank);
+    response_edge = axi_edge_from(cycle + WINDOW_LEAD + 2);
+    $display("cycle %0d: %s, write answered at edge %0d", cycle, what, response_edge);
+    start_window(0, index, response_edge);
+    if (second) start_window(1, index + 1, response_edge + 3 * clear_write_latency / 2);
+    start_write(response_edge - clear_write_latency, address, value, strobe, second);
+
+    // Read at B+2 or B+4, and after the response
+    start_read(response_edge + 2 * (1 + index % 2) - clear_read_latency, clear_counter_registers[index % 8]);
+    start_read(0, REG_PARITY_ERROR_COUNT, 1'b1);
+    wait_steps();
+    if (write_first_edge != response_edge)
+      $display("cycle %0d: %s: BVALID rose at edge %0d, planned %0d", cycle, what, write_first_edge, response_edge);
+    check_status_after(what);
+    settle_window(what, second ? 2 : 1);
+  endtask
+
+  // Clear with no traffic, issues at offsets from B
+  task automatic peak_after_clear(int offsets [$], string what);
+    int response_edge;
+    int ids [$];
+    wait_idle();
+    response_edge = axi_edge_from(cycle + 20);
+    start_write(response_edge - clear_write_latency, REG_STATUS, 32'h8);
+    for (int send_edge = response_edge - 12; send_edge <= response_edge + 8; send_edge++) begin
+      wait_until(send_edge);
+      foreach (offsets[i]) begin
+        if (send_edge == response_edge + offsets[i] - 2)
+          ids.push_back(probe(i % 4, make_request(i[0], i < 2 ? OPCODE_TRY : OPCODE_RELEASE, fresh_context(i[0]),
+                                                  lock_key(clear_other_banks[i], random_range(0, 255), fresh_tag()))));
+      end
+    end
+    wait_steps();
+    wait_idle();
+    foreach (ids[i]) begin
+      if (req_issue[ids[i]] != response_edge + offsets[i])
+        fail($sformatf("%s: request issued at %s, planned %s", what, edge_from_b(req_issue[ids[i]] - response_edge),
+                       edge_from_b(offsets[i])));
+    end
+    $display("cycle %0d: %s, SB_PEAK expected %0d", cycle, what, counts.scoreboard_peak);
+    check_counters(what);
+    release_all(what);
+  endtask
+
+  // Parity bit against a parity error at B+offset
+  task automatic sticky_after_clear(int offset);
+    int response_edge;
+    int set;
+    bit [31:0] key;
+    bit [7:0] owner;
+    wait_idle();
+    set = random_range(0, 255);
+    key = lock_key(clear_bank, set, fresh_tag());
+    owner = fresh_context(0);
+    arm_injection(clear_bank);
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key), CODE_GRANT, "parity bit case: allocation with injection");
+    wait_idle();
+    response_edge = axi_edge_from(cycle + 20);
+    start_write(response_edge - clear_write_latency, REG_STATUS, 32'hA);
+    wait_until(response_edge + offset - ISSUE_TO_SAMPLE - 2);
+    void'(probe(PORT_ACQ1, make_request(1'b1, OPCODE_TRY, fresh_context(1), lock_key(clear_bank, set, fresh_tag()))));
+    wait_steps();
+    wait_idle();
+    $display("cycle %0d: parity error counted at B+%0d of a clear with wdata[1], STATUS expected %h, PARITY_ERROR_COUNT %0d",
+             cycle, offset, {30'b0, counts.parity_sticky, 1'b1}, counts.parity_error);
+    check_counters($sformatf("parity error at B+%0d of a clear with wdata[1]", offset));
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key), CODE_GRANT, "parity bit case: owner release");
+    wait_idle();
+  endtask
+
+  // Core reset whose reset register lets go at edge fall_edge + 11
+  task automatic core_reset_at(int fall_edge);
+    wait_until(fall_edge);
+    #(period_ns * 0.45);
+    rst_n = 1'b0;
+    #(period_ns * 8.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Rise half a cycle after an edge, so that the bench samples the release where the slave does
+  task automatic axi_reset_at(int fall_edge, real fraction);
+    wait_until(fall_edge);
+    #(period_ns * fraction);
+    axi_rst_n = 1'b0;
+    #(period_ns * (fraction < 0.5 ? 8.0 : 9.45 - fraction));
+    axi_rst_n = 1'b1;
+  endtask
+
+  // Clears during and right after a core reset
+  task automatic clear_around_core_reset(int offset);
+    int fall_edge;
+    int leave_edge;
+    int inside_edge;
+    fall_edge = cycle + 20;
+    if ((fall_edge + 11 + offset - axi_edge_label) % 2 != 0) fall_edge++;
+    leave_edge = fall_edge + 11;
+    inside_edge = axi_edge_from(fall_edge + 1);
+    start_reset(1'b1, fall_edge);
+    if (leave_edge + offset - inside_edge >= 6) begin
+      start_write(inside_edge - clear_write_latency, REG_STATUS, 32'hA);
+      start_write(leave_edge + offset - clear_write_latency, REG_STATUS, 32'h8);
+      wait_until(inside_edge);
+      expect_register(REG_STATUS, 32'h4, "STATUS in core reset");
+      wait (write_answered);
+      if (write_first_edge < fall_edge + 1 || write_first_edge >= leave_edge)
+        fail($sformatf("clear during a core reset answered at edge %0d, reset edges %0d to %0d", write_first_edge,
+                       fall_edge + 1, leave_edge));
+      expect_register(REG_GRANT_COUNT, 0, "GRANT_COUNT in core reset");
+    end else begin
+      start_write(leave_edge + offset - clear_write_latency, REG_STATUS, 32'h8);
+    end
+    wait_steps();
+    $display("cycle %0d: clear answered at edge %0d, core left reset at edge %0d (released at %0d)", cycle,
+             last_response_edge, leave_edge, core_release_edge + 2);
+    if (core_release_edge + 2 != leave_edge) fail("core reset did not end on the planned edge");
+    wait_core_ready();
+    traffic_drain();
+    check_counters($sformatf("clear at B = L%s after a core reset", edge_from_b(offset).substr(1, 10)));
+    start_clear_traffic();
+  endtask
+
+  // First write after an AXI4-Lite reset
+  task automatic clear_after_axi_reset(int index, bit [31:0] value, bit calibrate);
+    int fall_edge;
+    int first_edge;
+    int response_edge;
+    if (calibrate) begin
+      fall_edge = cycle + 4;
+    end else begin
+      plan_window(0, index, index % 4, 1);
+      prepare_window(0, index);
+      arm_injection(clear_bank);
+      fall_edge = cycle + WINDOW_LEAD + 2 - 9 - clear_reset_latency;
+    end
+    first_edge = axi_edge_from(fall_edge + 9);
+    response_edge = first_edge + clear_reset_latency;
+    start_reset(1'b0, fall_edge);
+    if (!calibrate) start_window(0, index, response_edge);
+    start_write(fall_edge + 1, REG_STATUS, value);
+    wait_steps();
+    forget_injection();
+    if (calibrate) begin
+      clear_reset_latency = last_response_edge - first_edge;
+      $display("cycle %0d: first write after an AXI reset answered %0d edges after the first axi_clk edge out of reset",
+               cycle, clear_reset_latency);
+      traffic_drain();
+      check_counters("write after an AXI reset");
+      traffic_new = 1'b1;
+    end else begin
+      if (last_response_edge != response_edge)
+        $display("cycle %0d: first write after the AXI reset answered at edge %0d, planned %0d", cycle,
+                 last_response_edge, response_edge);
+      check_status_after("clear after an AXI reset");
+      settle_window("clear after an AXI reset", 1);
+    end
+  endtask
+
+  // Clear cut by an AXI4-Lite reset, falling at a fraction of the cycle after edge start + fall_offset. The
+  // slave enters reset at the next axi_clk edge, and the write clears if that edge is B or later.
+  task automatic clear_cut_by_axi_reset(int index, int fall_offset, real fraction);
+    int response_edge;
+    int start_edge;
+    int enter_edge;
+    string outcome;
+    plan_window(0, index, index % 4, (index / 4) % 3);
+    prepare_window(0, index);
+    arm_injection(clear_bank);
+    response_edge = axi_edge_from(cycle + WINDOW_LEAD + 2);
+    start_edge = response_edge - clear_write_latency;
+    enter_edge = axi_edge_from(start_edge + fall_offset + 1);
+    outcome = "dropped";
+    if (enter_edge >= response_edge) begin
+      outcome = "clears";
+      void'(clear_model.status_write(response_edge, 32'h8, 4'hF, core_up_before(response_edge)));
+    end
+    start_window(0, index, response_edge);
+    start_write(start_edge, REG_STATUS, 32'h8, 4'hF, 1'b0, 1'b1);
+    start_reset(1'b0, start_edge + fall_offset, fraction);
+    wait_steps();
+    forget_injection();
+    $display("cycle %0d: AXI reset %0d.%0d edges after the start of a clear answered at edge %0d: %s", cycle,
+             fall_offset, int'(fraction * 100.0 + 5.0), response_edge, outcome);
+    settle_window($sformatf("clear cut by an AXI reset at %0d.%0d edges", fall_offset, int'(fraction * 100.0 + 5.0)), 1);
+  endtask
+
+  // Writes in traffic. A reset_offset of -100 means no core reset first.
+  typedef struct {
+    bit [11:0] address;
+    bit [31:0] value;
+    bit [3:0]  strobe;
+    int        parity_port;
+    int        parity_offset;
+    bit        second;
+    int        reset_offset;
+    string     what;
+  } clear_case_t;
+
+  clear_case_t clear_cases [21] = '{
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  0, 1, 1'b0, -100, "clear"},
+    '{REG_STATUS,      32'hFFFF_FFFD, 4'hF,  2, 1, 1'b0, -100, "clear with the other bits set"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  1, 0, 1'b1, -100, "back-to-back clears"},
+    '{REG_STATUS,      32'hFFFF_FFF7, 4'hF,  1, 0, 1'b0, -100, "write with wdata[3] low"},
+    '{REG_STATUS,      32'h0000_0008, 4'h1,  3, 2, 1'b0, -100, "clear with byte 0 alone"},
+    '{REG_STATUS,      32'hFFFF_FFFF, 4'hE,  0, 0, 1'b0, -100, "write with wstrb[0] low"},
+    '{REG_STATUS,      32'hFFFF_FFFD, 4'hF,  3, 1, 1'b1, -100, "back-to-back clears, other bits set"},
+    '{REG_STATUS,      32'h0000_000A, 4'hF,  2, 1, 1'b0, -100, "clear with wdata[1] and wdata[3]"},
+    '{REG_STATUS,      32'h0000_000A, 4'hF,  0, 0, 1'b0, -100, "clear with wdata[1] and wdata[3]"},
+    '{REG_GRANT_COUNT, 32'h0000_0008, 4'hF,  1, 1, 1'b0, -100, "bit 3 written to GRANT_COUNT"},
+    '{REG_STATUS + 1,  32'h0000_0008, 4'hF,  2, 2, 1'b0, -100, "bit 3 written to STATUS misaligned"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  1, 2, 1'b0, -100, "clear"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  2, 0, 1'b0, -100, "clear"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  0, 2, 1'b0, -100, "clear"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  2, 2, 1'b0, -100, "clear"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  3, 0, 1'b0, -100, "clear"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  0, 1, 1'b0,   -2, "clear after a core reset"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  1, 1, 1'b0,   -1, "clear after a core reset"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  2, 1, 1'b0,    0, "clear after a core reset"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  3, 1, 1'b0,    1, "clear after a core reset"},
+    '{REG_STATUS,      32'h0000_0008, 4'hF,  0, 0, 1'b1,    2, "back-to-back clears after a core reset"}
+  };
+
+  task automatic run_clear();
+    int index;
+    int other;
+    clear_bank = random_range(0, 7);
+    other = 0;
+    for (int b = 0; b < NUM_BANKS; b++) if (b != clear_bank) clear_other_banks[other++] = b;
+    calibrate_clear();
+    exact_reads = 1'b1;
+
+    // Register behaviour at rest
+    expect_register(REG_STATUS, 32'h1, "STATUS before any clear");
+    axi_write(REG_STATUS, 32'h8);
+    check_counters("clear at rest");
+    check_status_after("clear at rest");
+
+    // SB_PEAK at the clear
+    for (int n = 0; n < 7; n++) begin
+      int offsets [$];
+      string what;
+      case (n)
+        0: what = "clear with an empty scoreboard";
+        1: begin offsets = '{-5}; what = "clear as the last entry leaves"; end
+        2: begin offsets = '{-4}; what = "clear with one entry left"; end
+        3: begin offsets = '{2}; what = "clear with an entry issued on its edge"; end
+        4: begin offsets = '{-6, -5, -4, -3}; what = "clear with entries leaving"; end
+        5: begin offsets = '{1}; what = "clear with a request transferred at B"; end
+        default: begin offsets = '{3}; what = "clear with a request transferred at B+2"; end
+      endcase
+      peak_after_clear(offsets, what);
+    end
+    $display("cycle %0d: SB_PEAK cases done", cycle);
+
+    // Parity bit at the clear
+    for (int offset = 0; offset <= 3; offset++) sticky_after_clear(offset);
+    $display("cycle %0d: parity bit cases done", cycle);
+
+    // Clears in traffic
+    init_traffic_keys();
+    clear_traffic_keys();
+    start_clear_traffic();
+    wait_cycles(100);
+    index = 0;
+    foreach (clear_cases[n]) begin
+      clear_case_t c;
+      c = clear_cases[n];
+      if (c.reset_offset > -100) clear_around_core_reset(c.reset_offset);
+      clear_in_traffic(index, c.address, c.value, c.strobe, c.parity_port, c.parity_offset, c.second, c.what);
+      index += c.second ? 2 : 1;
+      if (n < $size(clear_cases) - 1 && clear_cases[n + 1].reset_offset > -100 && c.reset_offset == -100)
+        $display("cycle %0d: clears in traffic done", cycle);
+    end
+    $display("cycle %0d: clears around core resets done", cycle);
+
+    // Clears around AXI4-Lite resets
+    clear_after_axi_reset(++index, 32'h0, 1'b1);
+    for (int n = 0; n < 2; n++) clear_after_axi_reset(++index, 32'h8, 1'b0);
+    for (int fall_offset = 0; fall_offset <= clear_write_latency; fall_offset++)
+      clear_cut_by_axi_reset(++index, fall_offset, 0.45);
+
+    // Falls just before the handshake edge and just before B, with the master's valids still up
+    clear_cut_by_axi_reset(++index, clear_write_latency - 3, 0.88);
+    clear_cut_by_axi_reset(++index, clear_write_latency - 1, 0.88);
+    $display("cycle %0d: clears around AXI resets done", cycle);
+
+    traffic_drain();
+    check_counters("clear run");
+    release_all("clear run");
+
+    // Check event coverage
+    $display("cycle %0d: %0d clears, %0d windows with %0d of %0d events on their edges, %0d counter reads checked",
+             cycle, clears_seen, window_count, window_landed, window_events, exact_reads_checked);
+    for (int d = 0; d < 3; d++) begin
+      for (int k = 0; k < 8; k++) begin
+        $display("cycle %0d: %0d clears with %s events at B+%0d", cycle, clear_coverage[d][k], event_names[k], d + 1);
+        if (clear_coverage[d][k] == 0) fail($sformatf("no clear had %s events at B+%0d", event_names[k], d + 1));
+      end
+    end
+    $display("cycle %0d: %0d clears with events at all four ports at B+2", cycle, clears_all_ports);
+    if (clears_all_ports == 0) fail("no clear had events at all four ports in its cycle");
+  endtask
+
+  // ------------------------------------------------------------------
   // Watchdog
 
   initial begin : watchdog
@@ -3580,6 +4547,12 @@ module lke_tb;
     run_done = 1'b1;
   end
 
+  initial begin : clear_run
+    wait (run_code == 11);
+    run_clear();
+    run_done = 1'b1;
+  end
+
   // ------------------------------------------------------------------
   // Main
 
@@ -3594,6 +4567,7 @@ module lke_tb;
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
     for (int k = 0; k < 4; k++) void'(random32());
     for (int b = 0; b < NUM_BANKS; b++) banks[b] = new();
+    clear_model = new();
     counts = '0;
     for (int i = 0; i < MAX_PACKETS; i++) packet_state[i] = PK_FREE;
     $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
@@ -3618,6 +4592,7 @@ module lke_tb;
       "axi":      run_code = 8;
       "random":   run_code = 9;
       "expiry":   run_code = 10;
+      "clear":    run_code = 11;
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     if (run_code > 0) wait (run_done);
