@@ -172,6 +172,7 @@ model:
 
 # Own checks of the layouts and netlists
 include $(wildcard checks.mk)
+include faults.mk
 include handoff.mk
 include eco.mk
 include releases.mk

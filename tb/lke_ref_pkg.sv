@@ -617,4 +617,48 @@ package lke_ref_pkg;
     endfunction
   endclass
 
+  // SB_PEAK as it reads after each clk edge
+  // After edge E it holds the largest occupancy of the cycles that began up to edge E - 2, and a clear or a core
+  // reset that acts at E leaves 0. An occupancy that is not known, as before a core reset that cancels issues,
+  // leaves the value unknown until the next clear or reset.
+  class lke_peak_register;
+    localparam int DEPTH = 64;
+    int value [DEPTH];
+    bit known [DEPTH];
+    int peak;
+    bit peak_known;
+
+    function new();
+      peak = 0;
+      peak_known = 1'b0;
+      for (int i = 0; i < DEPTH; i++) known[i] = 1'b0;
+    endfunction
+
+    function int index(int label);
+      return ((label % DEPTH) + DEPTH) % DEPTH;
+    endfunction
+
+    // Settle edge label, edges in order, from the occupancy of the cycle that began at label - 2
+    function void settle(int label, bit zeroed, int occupancy, bit occupancy_known);
+      if (zeroed) begin
+        peak = 0;
+        peak_known = 1'b1;
+      end else if (!occupancy_known) begin
+        peak_known = 1'b0;
+      end else if (occupancy > peak) begin
+        peak = occupancy;
+      end
+      value[index(label)] = peak;
+      known[index(label)] = peak_known;
+    endfunction
+
+    function bit is_known(int label);
+      return known[index(label)];
+    endfunction
+
+    function int at(int label);
+      return value[index(label)];
+    endfunction
+  endclass
+
 endpackage

@@ -204,6 +204,7 @@ module lke_tb;
   lke_bank_model banks [NUM_BANKS];
   counters_t counts;
   lke_counter_clear clear_model;
+  lke_peak_register peak_model;
   bit [31:0] parity_inject_shadow = '0;
 
   // Per-edge rings for the delayed checks
@@ -664,6 +665,7 @@ module lke_tb;
     bit ready_now [4];
     bit rsp_now [4];
     bit [9:0] rsp_value [4];
+    int occupancy;
 
     clear_ring_slot(label + 20);
     for (int k = 0; k < 8; k++) ring_events[slot(label)][k] = 0;
@@ -820,15 +822,14 @@ module lke_tb;
     end
 
     // Scoreboard occupancy after edge label - 8, once all its issues are known
-    if (core_window_ok(label - ISSUE_TO_SAMPLE)) begin
-      int occupancy;
-      occupancy = 0;
-      for (int back = 0; back < SCOREBOARD_HOLD; back++) occupancy += ring_issue_count[slot(label - ISSUE_TO_SAMPLE - back)];
-      if (occupancy > counts.scoreboard_peak && clear_model.peak_counts(label - ISSUE_TO_SAMPLE))
-        counts.scoreboard_peak = occupancy;
-    end
+    occupancy = 0;
+    for (int back = 0; back < SCOREBOARD_HOLD; back++) occupancy += ring_issue_count[slot(label - ISSUE_TO_SAMPLE - back)];
+    if (core_window_ok(label - ISSUE_TO_SAMPLE) && occupancy > counts.scoreboard_peak &&
+        clear_model.peak_counts(label - ISSUE_TO_SAMPLE))
+      counts.scoreboard_peak = occupancy;
 
     counter_clear_phase(label);
+    settle_peak(label, occupancy);
 
     delayed_checks(label - 10);
   endtask
@@ -936,6 +937,10 @@ module lke_tb;
       REG_RELEASE_ERROR_COUNT: begin expected = held.release_error; name = "RELEASE_ERROR_COUNT"; end
       REG_PARITY_ERROR_COUNT:  begin expected = held.parity_error;  name = "PARITY_ERROR_COUNT"; end
       REG_ACCEPT_COUNT:        begin expected = held.accept;        name = "ACCEPT_COUNT"; end
+      REG_SB_PEAK: begin
+        note_peak_read(value, valid_edge - 1);
+        return;
+      end
       default: return;
     endcase
     exact_reads_checked++;
@@ -944,7 +949,63 @@ module lke_tb;
                      valid_edge, last_clear_edge, value, expected));
   endfunction
 
+  // SB_PEAK by edge
+  // An edge's value is settled once the issues of the cycle two edges before it are known, six edges after it.
+  // Reads of SB_PEAK wait until then.
+  localparam int PEAK_SETTLE = ISSUE_TO_SAMPLE - 2;
+
+  typedef struct {
+    int        read_edge;
+    bit [31:0] value;
+    int        watch_edge;
+  } peak_read_t;
+
+  bit         peak_zeroed [RING];
+  peak_read_t peak_reads [$];
+  int         peak_reads_checked = 0;
+  int         peak_reads_unknown = 0;
+  int         peak_watch_edge = -1;
+
+  function automatic void note_peak_read(bit [31:0] value, int read_edge);
+    peak_read_t read;
+    read.read_edge = read_edge;
+    read.value = value;
+    read.watch_edge = peak_watch_edge;
+    peak_reads.push_back(read);
+  endfunction
+
+  // Settle edge label - 6 from the occupancy of the cycle that began at label - 8
+  function automatic void settle_peak(int label, int occupancy);
+    int settled;
+    int cycle_start;
+    bit known;
+    settled = label - PEAK_SETTLE;
+    cycle_start = label - ISSUE_TO_SAMPLE;
+    known = !(core_reset_edge >= core_up_from && cycle_start >= core_reset_edge - 10 && cycle_start < core_reset_edge);
+    peak_model.settle(settled, peak_zeroed[slot(settled)], occupancy, known);
+
+    // Compare the reads of settled edges
+    while (peak_reads.size() > 0 && peak_reads[0].read_edge <= settled) begin
+      peak_read_t read;
+      read = peak_reads.pop_front();
+      if (!peak_model.is_known(read.read_edge)) begin
+        peak_reads_unknown++;
+        if (read.watch_edge >= 0)
+          fail($sformatf("SB_PEAK read with RVALID at edge %0d has no known value in the model", read.read_edge + 1));
+        continue;
+      end
+      peak_reads_checked++;
+      if (read.watch_edge >= 0) note_watched_read(read.read_edge - read.watch_edge, read.value);
+      if (read.value != 32'(peak_model.at(read.read_edge)))
+        fail($sformatf("SB_PEAK read with RVALID at edge %0d (%s) returned %0d, expected %0d", read.read_edge + 1,
+                       read.watch_edge >= 0 ? {"value after ", edge_from_b(read.read_edge - read.watch_edge)}
+                                            : $sformatf("last clear at edge %0d", last_clear_edge),
+                       read.value, peak_model.at(read.read_edge)));
+    end
+  endfunction
+
   function automatic void counter_clear_phase(int label);
+    bit acted;
     if (bvalid === 1'b1 && !bvalid_before) begin
       last_response_edge = label - 1;
       if (axi_write_busy && axi_write_aw_done && axi_write_w_done && axi_write_address == REG_STATUS) begin
@@ -954,10 +1015,12 @@ module lke_tb;
     end
     bvalid_before = bvalid === 1'b1;
 
-    if (clear_model.at_edge(label, ring_events[slot(label)][EVENT_PARITY_ERROR] > 0, counts)) begin
+    acted = clear_model.at_edge(label, ring_events[slot(label)][EVENT_PARITY_ERROR] > 0, counts);
+    if (acted) begin
       clear_reports.push_back(label);
       last_clear_edge = label;
     end
+    peak_zeroed[slot(label)] = acted || core_in_reset || core_waiting_ready;
 
     // Report the events around a clear
     if (clear_reports.size() > 0 && clear_reports[0] + 1 == label) begin
@@ -4196,6 +4259,47 @@ module lke_tb;
     release_all(what);
   endtask
 
+  // SB_PEAK read back to back around a clear in traffic, the first read with RVALID at B + 2 * phase
+  // A read takes three axi_clk cycles and returns the value after the clk edge before its RVALID, so the
+  // three phases together see the value after every clk edge that precedes an axi_clk edge.
+  localparam int PEAK_WATCH_EDGES = 48;
+  localparam int PEAK_WATCH_CHECKED = 40;
+
+  int peak_watch_count [PEAK_WATCH_EDGES + 2];
+  int peak_watch_nonzero [PEAK_WATCH_EDGES + 2];
+  int peak_watch_clears = 0;
+  string peak_watch_values = "";
+
+  function automatic void note_watched_read(int offset, bit [31:0] value);
+    if (offset < -1 || offset > PEAK_WATCH_EDGES) return;
+    peak_watch_count[offset + 1]++;
+    if (value != 0) peak_watch_nonzero[offset + 1]++;
+    peak_watch_values = {peak_watch_values, $sformatf(" %s:%0d", edge_from_b(offset), value)};
+  endfunction
+
+  task automatic peak_in_traffic(int phase, bit second);
+    int response_edge;
+    bit [31:0] value;
+    wait_cycles(random_range(10, 60));
+    response_edge = axi_edge_from(cycle + 20);
+    $display("cycle %0d: SB_PEAK read from RVALID at B+%0d on, write answered at edge %0d%s", cycle, 2 * phase,
+             response_edge, second ? ", second clear behind it" : "");
+    peak_watch_values = "";
+    start_write(response_edge - clear_write_latency, REG_STATUS, 32'h8, 4'hF, second);
+    peak_watch_edge = response_edge;
+    wait_until(response_edge + 2 * phase - clear_read_latency);
+    while (cycle < response_edge + PEAK_WATCH_EDGES - clear_read_latency) axi_read(REG_SB_PEAK, value);
+    wait_steps();
+    if (write_first_edge != response_edge)
+      fail($sformatf("SB_PEAK watch: BVALID rose at edge %0d, planned %0d", write_first_edge, response_edge));
+
+    // Let the last reads settle before the watch ends
+    wait_cycles(PEAK_SETTLE + 4);
+    peak_watch_edge = -1;
+    peak_watch_clears++;
+    $display("cycle %0d: SB_PEAK after the edges of the clear at B = %0d:%s", cycle, response_edge, peak_watch_values);
+  endtask
+
   // Parity bit against a parity error at B+offset
   task automatic sticky_after_clear(int offset);
     int response_edge;
@@ -4437,6 +4541,10 @@ module lke_tb;
     clear_cut_by_axi_reset(++index, clear_write_latency - 1, 0.88);
     $display("cycle %0d: clears around AXI resets done", cycle);
 
+    // SB_PEAK edge by edge after clears in traffic
+    for (int n = 0; n < 9; n++) peak_in_traffic(n % 3, n >= 6);
+    $display("cycle %0d: SB_PEAK watches done", cycle);
+
     traffic_drain();
     check_counters("clear run");
     release_all("clear run");
@@ -4452,6 +4560,20 @@ module lke_tb;
     end
     $display("cycle %0d: %0d clears with events at all four ports at B+2", cycle, clears_all_ports);
     if (clears_all_ports == 0) fail("no clear had events at all four ports in its cycle");
+
+    // Check SB_PEAK coverage by edge
+    $display("cycle %0d: %0d SB_PEAK reads checked at their edges, %0d before a known value, %0d clears watched", cycle,
+             peak_reads_checked, peak_reads_unknown, peak_watch_clears);
+    for (int offset = -1; offset <= PEAK_WATCH_CHECKED; offset += 2) begin
+      $display("cycle %0d: SB_PEAK after %s read in %0d watches, nonzero in %0d", cycle, edge_from_b(offset),
+               peak_watch_count[offset + 1], peak_watch_nonzero[offset + 1]);
+      if (peak_watch_count[offset + 1] < 2)
+        fail($sformatf("SB_PEAK after %s read in %0d watches, fewer than 2", edge_from_b(offset),
+                       peak_watch_count[offset + 1]));
+    end
+    for (int offset = 1; offset <= 5; offset += 2)
+      if (peak_watch_nonzero[offset + 1] == 0)
+        fail($sformatf("SB_PEAK after %s never read nonzero in traffic", edge_from_b(offset)));
   endtask
 
   // ------------------------------------------------------------------
@@ -4568,6 +4690,7 @@ module lke_tb;
     for (int k = 0; k < 4; k++) void'(random32());
     for (int b = 0; b < NUM_BANKS; b++) banks[b] = new();
     clear_model = new();
+    peak_model = new();
     counts = '0;
     for (int i = 0; i < MAX_PACKETS; i++) packet_state[i] = PK_FREE;
     $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
