@@ -60,7 +60,7 @@ all: $(BLOCKS)
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1)_SS.lib,$(2).odb))
 stage_inputs = $(wildcard constraints/$(1).*.sdc) \
-	$(if $(filter synth,$(2)),tools/synth.tcl $($(1)_RTL),$(wildcard flow/common/*.tcl flow/common/*.py) \
+	$(if $(filter synth,$(2)),tools/synth.tcl $($(1)_RTL),$(wildcard flow/common/*.tcl flow/common/*.py flow/common/*.json) \
 	$(call stage_script,$(1),$(2)) $(wildcard $(FLOW_HOOKS)/$(2).tcl) $(call stage_output,$(1),$(3))) \
 	$($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_SCRIPTS)
 stage_settings = $(VTS) $(SYNTH_DONT_USE_CELLS) $(SLVT_LIMIT) $(PLATFORM_DIR) $(CORNERS) $(HOLD_STAGES) $(HOLD_CORNER)

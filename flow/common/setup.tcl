@@ -41,6 +41,54 @@ if {$env(PREV_STAGE) eq "synth"} {
 
 source flow/common/constraints.tcl
 
+# Keep the spare gates and tie cells from repair, resizing, buffering and removal
+# The flops are left free, because the tree builder refuses a dont_touch flop, and they are on no
+# clock net, so nothing repairs them.
+proc protect_spares {} {
+  set chip [ord::get_db_block]
+  set kept 0
+  foreach instance [$chip getInsts] {
+    if {![string match spare_* [$instance getName]] || [$instance findITerm CLK] ne "NULL"} continue
+    set_dont_touch [get_cells [$instance getName]]
+    incr kept
+  }
+  foreach net [$chip getNets] {
+    if {[string match spare_*_zero_* [$net getName]]} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+  return $kept
+}
+
+# Drop the spare flops from a report of check_setup
+# Their clock pins are tied low, so they are the only unclocked register pins a layout may have.
+proc constraint_gaps {report} {
+  set kept {}
+  set unclocked {}
+  set in_list 0
+  foreach line [split $report \n] {
+    if {[regexp {^Warning: There (are|is) \d+ unclocked register} $line]} {
+      set in_list 1
+      continue
+    }
+    if {$in_list && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {![string match spare_*_flop_*/CLK $pin]} {
+        lappend unclocked $pin
+      }
+      continue
+    }
+    set in_list 0
+    lappend kept $line
+  }
+  if {[llength $unclocked]} {
+    lappend kept "Warning: There are [llength $unclocked] unclocked register/latch pins." {*}[lmap pin $unclocked {string cat "  " $pin}]
+  }
+  string trim [join $kept \n]
+}
+if {$env(PREV_STAGE) ne "synth"} {
+  puts "spares: [protect_spares] gates and tie cells kept from repair"
+}
+
 # Take the block's own wire values and routing layers where it has them
 set rc_script [expr {[file exists flow/$block/rc.tcl] ? "flow/$block/rc.tcl" : "flow/common/rc.tcl"}]
 

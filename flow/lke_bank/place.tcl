@@ -67,6 +67,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chain $chain: [llength $members] flops"
 }
 
+# Add the spare cells, fixed, before legalization
+source flow/common/spares.tcl
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
@@ -94,7 +97,7 @@ puts [format "timing: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %
 
 # Fail on unconstrained endpoints and other gaps in the constraints
 check_setup -verbose > $report.setup.rpt
-set gaps [string trim [read [set channel [open $report.setup.rpt]]]][close $channel]
+set gaps [constraint_gaps [read [set channel [open $report.setup.rpt]]]][close $channel]
 if {$gaps ne ""} {
   puts $gaps
   error "check_setup found gaps in the constraints, see $report.setup.rpt"

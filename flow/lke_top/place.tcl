@@ -241,7 +241,7 @@ foreach instance [$chip_block getInsts] {
     set cells {}
     set driver [driver_of $pin]
     while {$driver ne "NULL" && [$driver findITerm CLK] eq "NULL" && [$driver findITerm A] ne "NULL" \
-        && [llength [$driver getITerms]] <= 4 && [llength $cells] < 4} {
+        && [llength [$driver getITerms]] <= 4 && [llength $cells] < 8} {
       lappend cells $driver
       set driver [driver_of [$driver findITerm A]]
     }
@@ -261,6 +261,9 @@ foreach instance [$chip_block getInsts] {
     puts "lke_top place: [lmap cell $cells {$cell getName}] at [$instance getName]/$pin_name"
   }
 }
+
+# add the spare cells, fixed, before legalization
+source flow/common/spares.tcl
 
 # repair and legalize
 # Setup repair runs here already, because the trunk and the port paths are set
@@ -286,7 +289,7 @@ with_output_to_variable setup_messages {
 }
 puts -nonewline $setup_messages
 set failures {}
-if {[string trim $setup_messages] ne ""} { lappend failures "constraints are incomplete (check_setup)" }
+if {[constraint_gaps $setup_messages] ne ""} { lappend failures "constraints are incomplete (check_setup)" }
 
 # check the banks
 foreach instance [$chip_block getInsts] {
@@ -320,6 +323,7 @@ foreach instance [$chip_block getInsts] {
 if {$loose} { lappend failures "$loose supply pins are unconnected" }
 
 save_stage
+write_verilog $block_dir/place.v
 run_hooks
 
 if {[llength $failures]} {

@@ -1,0 +1,431 @@
+# Spare cells
+
+# The plan in flow/common/spares.json gives the mix of a cluster, the number of clusters of each
+# level and the logic they serve. The clusters are placed where the level's functional registers
+# are, found by query after global placement. A cluster may stand only on free sites away from
+# fixed cells, pins and channels between macros. One centre is seeded at each group of registers,
+# more at the registers farthest from any centre, and each is then moved to the median of the
+# registers nearest to it, always on the free site nearest to the point. Spares are fixed in place, their inputs tied low
+# and their outputs left open. Gates and tie cells get dont_touch; the flops do not, because the
+# tree builder refuses a design with a dont_touch flop, and they need none, being on no clock net.
+
+# Take tcllib from the system's Tcl folders where the layout tool's own path lacks it
+if {[catch {package require json}]} {
+  lappend auto_path {*}[glob -nocomplain /usr/share/tcltk /usr/lib/tcltk]
+  package require json
+}
+
+set spare_channel [open flow/common/spares.json]
+set spare_plan [json::json2dict [read $spare_channel]]
+close $spare_channel
+set level_plan [dict get $spare_plan levels $block]
+set spare_block [ord::get_db_block]
+set spare_dbu [[ord::get_db] getDbuPerMicron]
+set spare_clusters [dict get $level_plan clusters]
+
+# Collect the functional registers by group
+set register_points {}
+set group_names [lmap group [dict get $level_plan groups] {dict get $group name}]
+set group_counts [lrepeat [llength $group_names] 0]
+foreach register [all_registers -cells] {
+  set instance [$spare_block findInst [get_full_name $register]]
+  if {$instance eq "NULL" || [[$instance getMaster] isBlock]} continue
+  if {[string match ICG* [[$instance getMaster] getName]]} continue
+  set group_index -1
+  set index 0
+  foreach group [dict get $level_plan groups] {
+    foreach pattern [dict get $group patterns] {
+      if {[string match $pattern [$instance getName]]} {
+        set group_index $index
+        break
+      }
+    }
+    if {$group_index >= 0} break
+    incr index
+  }
+  if {$group_index < 0} {
+    error "spares: [$instance getName] is in no group of the plan"
+  }
+  set box [$instance getBBox]
+  lappend register_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $group_index]
+  lset group_counts $group_index [expr {[lindex $group_counts $group_index] + 1}]
+}
+puts "spares: [llength $register_points] functional registers"
+foreach name $group_names count $group_counts {
+  puts "spares: group '$name' has $count registers"
+}
+
+proc spare_distance {point center} {
+  expr {abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1])}
+}
+
+# Index of the nearest centre and its distance
+proc nearest_center {point centers} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach center $centers {
+    set distance [spare_distance $point $center]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  list $best $best_distance
+}
+
+proc farthest_register {points centers} {
+  set worst_distance -1
+  set worst {}
+  foreach point $points {
+    set distance [lindex [nearest_center $point $centers] 1]
+    if {$distance > $worst_distance} {
+      set worst_distance $distance
+      set worst $point
+    }
+  }
+  list $worst $worst_distance
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Cells of a cluster in row order
+set cluster_cells {}
+foreach entry [dict get $spare_plan cluster] {
+  set master [[ord::get_db] findMaster [dict get $entry master]]
+  if {$master eq "NULL"} {
+    error "spares: no master [dict get $entry master]"
+  }
+  lappend cluster_cells {*}[lrepeat [dict get $entry count] [list [dict get $entry kind] $master]]
+}
+set tie_master [[ord::get_db] findMaster [dict get $spare_plan tie master]]
+if {$tie_master eq "NULL"} {
+  error "spares: no master [dict get $spare_plan tie master]"
+}
+set tie_count [dict get $spare_plan tie count]
+set row_cells {}
+set slot 0
+set tie_index 0
+foreach cell $cluster_cells {
+  if {$tie_index < $tie_count && $slot == $tie_index * [llength $cluster_cells] / $tie_count} {
+    lappend row_cells [list tie $tie_master]
+    incr tie_index
+  }
+  lappend row_cells $cell
+  incr slot
+}
+set cluster_width 0
+foreach cell $row_cells {
+  incr cluster_width [[lindex $cell 1] getWidth]
+}
+
+# Keep-outs: fixed cells, blockages, pins and channels between macros
+set pin_margin [expr {int([dict get $level_plan pin_margin_um] * $spare_dbu)}]
+set channel_width [expr {int([dict get $level_plan channel_um] * $spare_dbu)}]
+set blocked {}
+foreach instance [$spare_block getInsts] {
+  if {[$instance getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$instance getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$spare_block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach bterm [$spare_block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    lappend blocked [list [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+      [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]]
+  }
+}
+set macros [lmap instance [$spare_block getInsts] {
+  if {![[$instance getMaster] isBlock]} continue
+  set box [$instance getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
+# A routing obstruction (the notch) bounds a channel as a macro does
+foreach obstruction [$spare_block getObstructions] {
+  set box [$obstruction getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach first $macros {
+  foreach second $macros {
+    lassign $first ax0 ay0 ax1 ay1
+    lassign $second bx0 by0 bx1 by1
+
+    # Side by side, facing across a narrow gap
+    if {$bx0 >= $ax1 && $bx0 - $ax1 <= $channel_width && min($ay1, $by1) > max($ay0, $by0)} {
+      lappend blocked [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+    }
+
+    # One above the other
+    if {$by0 >= $ay1 && $by0 - $ay1 <= $channel_width && min($ax1, $bx1) > max($ax0, $bx0)} {
+      lappend blocked [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+    }
+  }
+}
+
+# Free stretches of a row, snapped to its sites
+proc free_stretches {row width blocked} {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set row_x [lindex [$row getOrigin] 0]
+  set low [$box yMin]
+  set high [$box yMax]
+  set cuts {}
+  foreach keepout $blocked {
+    lassign $keepout x0 y0 x1 y1
+    if {$y1 <= $low || $y0 >= $high} continue
+    lappend cuts [list $x0 $x1]
+  }
+  set stretches {}
+  set start [$box xMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut x0 x1
+    if {$x0 > $start} {
+      lappend stretches [list $start [expr {min($x0, [$box xMax])}]]
+    }
+    set start [expr {max($start, $x1)}]
+  }
+  if {$start < [$box xMax]} {
+    lappend stretches [list $start [$box xMax]]
+  }
+  set snapped {}
+  foreach stretch $stretches {
+    lassign $stretch x0 x1
+    set x0 [expr {$row_x + int(ceil(double($x0 - $row_x) / $site)) * $site}]
+    set x1 [expr {$row_x + int(floor(double($x1 - $row_x) / $site)) * $site}]
+    if {$x1 - $x0 >= $width} {
+      lappend snapped [list $x0 $x1]
+    }
+  }
+  return $snapped
+}
+
+# Start of the run of width in a row nearest to a point
+proc free_start {row width center_x blocked} {
+  set site [[$row getSite] getWidth]
+  set row_x [lindex [$row getOrigin] 0]
+  set best {}
+  set best_distance inf
+  foreach stretch [free_stretches $row $width $blocked] {
+    lassign $stretch x0 x1
+    set x [expr {$center_x - $width / 2}]
+    set x [expr {$row_x + int(round(double($x - $row_x) / $site)) * $site}]
+    set x [expr {max($x0, min($x, $x1 - $width))}]
+    set distance [expr {abs($x + $width / 2 - $center_x)}]
+    if {$distance < $best_distance} {
+      set best $x
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
+# Sites where a cluster may stand, every two microns along the free stretches
+set candidates {}
+set candidate_step [expr {2 * $spare_dbu}]
+foreach row [$spare_block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach stretch [free_stretches $row $cluster_width $blocked] {
+    lassign $stretch x0 x1
+    for {set x [expr {$x0 + $cluster_width / 2}]} {$x <= $x1 - $cluster_width / 2} {incr x $candidate_step} {
+      lappend candidates [list $x $y]
+    }
+  }
+}
+if {![llength $candidates]} {
+  error "spares: no free site for a cluster of [expr {$cluster_width / double($spare_dbu)}] um"
+}
+puts "spares: [llength $candidates] candidate sites"
+
+proc nearest_candidate {point} {
+  lindex $::candidates [lindex [nearest_center $point $::candidates] 0]
+}
+
+# Seed a centre at the site nearest to each group's centroid
+set centers {}
+for {set index 0} {$index < [llength $group_names]} {incr index} {
+  set members [lsearch -all -inline -integer -index 2 $register_points $index]
+  if {![llength $members]} continue
+  set centroid [list [median [lmap point $members {lindex $point 0}]] [median [lmap point $members {lindex $point 1}]]]
+  set seed [lindex [lsort -integer -index 3 [lmap point $members {
+    list {*}$point [spare_distance $point $centroid]
+  }]] 0]
+  lappend centers [nearest_candidate [lrange $seed 0 1]]
+}
+if {[llength $centers] > $spare_clusters} {
+  error "spares: [llength $centers] groups with registers need more than $spare_clusters clusters"
+}
+
+# Add centres at the sites nearest to the farthest registers
+# A register whose nearest site already holds a centre is passed over, because a site is only
+# reached by registers beyond a keep-out, such as those in a channel.
+while {[llength $centers] < $spare_clusters} {
+  set ranked [lsort -integer -decreasing -index 1 [lmap point $register_points {
+    list $point [lindex [nearest_center $point $centers] 1]
+  }]]
+  set added 0
+  foreach entry $ranked {
+    set site [nearest_candidate [lrange [lindex $entry 0] 0 1]]
+    if {[lindex [nearest_center $site $centers] 1] > 4 * $spare_dbu} {
+      lappend centers $site
+      set added 1
+      break
+    }
+  }
+  if {!$added} {
+    error "spares: no site for cluster [llength $centers] away from the others"
+  }
+}
+set seeded_centers $centers
+set seeded_worst [lindex [farthest_register $register_points $centers] 1]
+
+# Move each centre to the site nearest to the median of its registers
+for {set round 0} {$round < 12} {incr round} {
+  set members [lrepeat [llength $centers] {}]
+  foreach point $register_points {
+    set index [lindex [nearest_center $point $centers] 0]
+    lset members $index [linsert [lindex $members $index] end $point]
+  }
+  set moved {}
+  foreach center $centers cluster_points $members {
+    if {![llength $cluster_points]} {
+      lappend moved $center
+      continue
+    }
+    lappend moved [nearest_candidate [list [median [lmap point $cluster_points {lindex $point 0}]] \
+      [median [lmap point $cluster_points {lindex $point 1}]]]]
+  }
+  set centers $moved
+}
+set moved_worst [lindex [farthest_register $register_points $centers] 1]
+
+# Keep the medians unless they leave a register farther out than the seeds
+if {$moved_worst > $seeded_worst} {
+  set centers $seeded_centers
+}
+puts [format "spares: farthest register %.2f um from a centre (seeds %.2f um, medians %.2f um)" \
+  [expr {min($seeded_worst, $moved_worst) / double($spare_dbu)}] [expr {$seeded_worst / double($spare_dbu)}] \
+  [expr {$moved_worst / double($spare_dbu)}]]
+
+# Group each cluster serves: the group of most of its registers
+# A group that no cluster serves then takes the cluster that holds most of its registers, if
+# that cluster's own group has another one.
+set cluster_counts [lrepeat [llength $centers] [lrepeat [llength $group_names] 0]]
+foreach point $register_points {
+  set index [lindex [nearest_center $point $centers] 0]
+  set group_index [lindex $point 2]
+  lset cluster_counts $index $group_index [expr {[lindex $cluster_counts $index $group_index] + 1}]
+}
+set cluster_groups [lmap counts $cluster_counts {
+  lindex [lsort -integer -decreasing -index 1 [lmap index [lsearch -all $group_names *] count $counts {list $index $count}]] 0 0
+}]
+for {set group_index 0} {$group_index < [llength $group_names]} {incr group_index} {
+  if {$group_index in $cluster_groups || ![lindex $group_counts $group_index]} continue
+  set best -1
+  set best_count 0
+  set index 0
+  foreach counts $cluster_counts owner $cluster_groups {
+    set count [lindex $counts $group_index]
+    if {$count > $best_count && [llength [lsearch -all $cluster_groups $owner]] > 1} {
+      set best $index
+      set best_count $count
+    }
+    incr index
+  }
+  if {$best >= 0} {
+    lset cluster_groups $best $group_index
+  }
+}
+set cluster_groups [lmap group_index $cluster_groups {lindex $group_names $group_index}]
+
+# Place and connect each cluster
+set rows [$spare_block getRows]
+set manifest [open $block_dir/spares.csv w]
+puts $manifest "name,master,kind,cluster,x_um,y_um,orient,group"
+set spare_count 0
+set spare_area 0
+set cluster 0
+foreach center $centers group $cluster_groups {
+  lassign $center center_x center_y
+
+  # Take the free run nearest to the centre
+  set best_row {}
+  set best_x {}
+  set best_distance inf
+  foreach row $rows {
+    set box [$row getBBox]
+    set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $center_y)}]
+    if {$dy >= $best_distance} continue
+    lassign [free_start $row $cluster_width $center_x $blocked] x dx
+    if {$x eq ""} continue
+    if {$dx + $dy < $best_distance} {
+      set best_row $row
+      set best_x $x
+      set best_distance [expr {$dx + $dy}]
+    }
+  }
+  if {$best_row eq ""} {
+    error "spares: no free run of [expr {$cluster_width / double($spare_dbu)}] um for cluster $cluster"
+  }
+  set y [[$best_row getBBox] yMin]
+  set orient [$best_row getOrient]
+  set tag [format %02d $cluster]
+  set x $best_x
+  set tie_nets {}
+  set kind_counts {}
+  set ties_made 0
+  foreach cell $row_cells {
+    lassign $cell kind master
+    if {$kind eq "tie"} {
+      set name spare_${tag}_tie_$ties_made
+      set net [odb::dbNet_create $spare_block spare_${tag}_zero_$ties_made]
+      incr ties_made
+    } else {
+      set index [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
+      dict set kind_counts $kind [expr {$index + 1}]
+      set name spare_${tag}_${kind}_$index
+    }
+    set instance [odb::dbInst_create $spare_block $master $name]
+    $instance setOrient $orient
+    $instance setLocation $x $y
+    $instance setPlacementStatus FIRM
+    foreach iterm [$instance getITerms] {
+      switch [$iterm getSigType] {
+        POWER { $iterm connect [$spare_block findNet VDD] }
+        GROUND { $iterm connect [$spare_block findNet VSS] }
+        default {
+          if {$kind eq "tie"} {
+            if {[$iterm isOutputSignal]} { $iterm connect $net }
+          } elseif {[$iterm isInputSignal]} {
+            $iterm connect $net
+          }
+        }
+      }
+    }
+    lappend blocked [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+    puts $manifest [format "%s,%s,%s,%d,%.3f,%.3f,%s,%s" $name [$master getName] $kind $cluster \
+      [expr {$x / double($spare_dbu)}] [expr {$y / double($spare_dbu)}] $orient $group]
+    incr spare_count
+    incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
+    set x [expr {$x + [$master getWidth]}]
+  }
+  puts [format "spares: cluster %s at %.3f %.3f um, %.2f um from its centre, serving the %s" $tag \
+    [expr {$best_x / double($spare_dbu)}] [expr {$y / double($spare_dbu)}] [expr {$best_distance / double($spare_dbu)}] $group]
+  incr cluster
+}
+close $manifest
+puts [format "spares: %d cells in %d clusters, %.2f um2" $spare_count $cluster \
+  [expr {$spare_area / double($spare_dbu) / $spare_dbu}]]
+
+puts "spares: [protect_spares] gates and tie cells kept from repair"
