@@ -24,9 +24,10 @@ top_layout = $(firstword $(wildcard $(TOP_BUILD)/final.$(1)) $(TOP_BUILD)/$(2))
 flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_FF)" BLOCK_SDC=constraints/lke_bank.func.sdc
 
 .PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
-	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains
+	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains \
+	check-spares check-spares-tests
 
-checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets
+checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets check-spares
 
 # Scan shift through every chain of each routed netlist
 scan-shift: scan-shift-bank scan-shift-top
@@ -110,3 +111,36 @@ check-scan-chains:
 	@scripts/check-scan-chains $(call top_layout,def,place.def) \
 		$(foreach lef,$(LEFS) $(BUILD)/lke_bank/views/lke_bank.lef,--lef $(lef)) \
 		--block-def $(firstword $(wildcard $(BUILD)/lke_bank/final.def) $(BUILD)/lke_bank/place.def) $(TOP_SCAN_CHAINS)
+
+# Spare cells of each level, in its routed layout where it exists, or else in its placement
+# $(1) level, $(2) its build folder
+spare_stage = $(if $(wildcard $(2)/final.def),$(2)/final,$(2)/place)
+spare_check = scripts/check-spares $(1) --def $(call spare_stage,$(1),$(2)).def --netlist $(call spare_stage,$(1),$(2)).v \
+	--csv $(2)/spares.csv --plan flow/common/spares.json $(foreach lef,$(LEFS),--lef $(lef))
+
+check-spares:
+	@echo "== spare cells of lke_bank and $(TOP_NAME)"
+	@status=0; $(call spare_check,lke_bank,$(BUILD)/lke_bank) || status=1; \
+		$(call spare_check,lke_top,$(TOP_BUILD)) || status=1; exit $$status
+
+# The spare check on its test layouts, every bad one of which must fail
+check-spares-tests:
+	@echo "== spare check on its test layouts, logs in $(CHECKS)/spares-tests"
+	@tests/spares/run $(CHECKS)/spares-tests $(LEFS)
+
+# Pictures of each level's spare clusters, boxed, on the final layout unless the placement is newer
+# $(1) block, $(2) resolution in um per pixel
+define spares_picture_rules
+.PHONY: $(1)-spares-picture
+$(1)-spares-picture:
+	@stage=$$$$(test $(BUILD)/$(1)/final.done -nt $(BUILD)/$(1)/place.done && echo final || echo place); \
+	BLOCK_DIR=$(BUILD)/$(1) STAGE=$$$$stage RESOLUTION=$(2) QT_QPA_PLATFORM=offscreen \
+		LEF_FILES="$(LEFS) $(if $(filter lke_top,$(1)),$(BUILD)/lke_bank/views/lke_bank.lef)" \
+		openroad -no_init -no_splash -exit scripts/spares_picture.tcl > $(BUILD)/$(1)/spares_picture.log 2>&1 || \
+		{ tail -5 $(BUILD)/$(1)/spares_picture.log; exit 1; }; \
+	convert $(BUILD)/$(1)/$$$$stage.spares.png -fill none -stroke yellow -strokewidth 2 \
+		-draw "$$$$(tr '\n' ' ' < $(BUILD)/$(1)/$$$$stage.spares.boxes)" $(BUILD)/$(1)/spares.png && \
+	echo "== wrote $(BUILD)/$(1)/spares.png from its $$$$stage layout"
+endef
+$(eval $(call spares_picture_rules,lke_bank,0.05))
+$(eval $(call spares_picture_rules,lke_top,0.2))

@@ -34,19 +34,18 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
-def count_instances(path, module=None):
-    """Count the instances of a netlist's module or a DEF's components by master.
+def instances(path, module=None):
+    """Name and master of every instance of a netlist's module or of a DEF's components.
 
-    Returns a dictionary from master name to count. Physical-only cells (taps, fillers and
-    decaps), which the netlists leave out, are left out of a DEF's count too.
+    Physical-only cells (taps, fillers and decaps), which the netlists leave out, are left out
+    of a DEF's list too. Escaped names lose their backslashes.
     """
     text = Path(path).read_text()
-    masters = {}
     if str(path).endswith(".def"):
         found = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
         if not found:
             raise ValueError(f"{path} has no COMPONENTS section")
-        names = re.findall(r"^\s*-\s+\S+\s+(\S+)", found.group(1), re.M)
+        pairs = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", found.group(1), re.M)
     else:
         bodies = dict(re.findall(r"^module\s+(\S+)\s*\((.*?)^endmodule", text, re.S | re.M))
         if not bodies:
@@ -55,10 +54,17 @@ def count_instances(path, module=None):
             module = next(iter(bodies))
         if module not in bodies:
             raise ValueError(f"{path} has no module {module}")
-        names = re.findall(r"^\s*([A-Za-z_]\w*)\s+\S+\s*\(", bodies[module], re.M)
-        names = [name for name in names if name not in ("input", "output", "inout", "wire", "assign")]
-    for name in names:
-        if PHYSICAL_ONLY.match(name):
-            continue
-        masters[name] = masters.get(name, 0) + 1
+        pairs = [(name, master) for master, name in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\S+)\s*\(", bodies[module], re.M)
+                 if master not in ("input", "output", "inout", "wire", "assign")]
+    return [(name.replace("\\", ""), master) for name, master in pairs if not PHYSICAL_ONLY.match(master)]
+
+
+def count_instances(path, module=None):
+    """Count the instances of a netlist's module or a DEF's components by master.
+
+    Returns a dictionary from master name to count, without the physical-only cells.
+    """
+    masters = {}
+    for _, master in instances(path, module):
+        masters[master] = masters.get(master, 0) + 1
     return masters

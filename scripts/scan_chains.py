@@ -10,6 +10,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF")
 NON_SCAN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 ASYNC_PINS = {"RESETN", "SETN", "RESET", "SET"}
+SPARE = re.compile(r"^spare_")
 
 
 def read_masters(lef_paths):
@@ -107,10 +108,15 @@ class Design:
         return inst != "PIN" and self.master(inst)["class"] == "BLOCK"
 
     def scan_flops(self):
-        return sorted(name for name, master in self.components.items() if SCAN_FLOP.match(master))
+        return sorted(name for name, master in self.components.items() if SCAN_FLOP.match(master) and not SPARE.match(name))
 
     def non_scan_flops(self):
-        return sorted(name for name, master in self.components.items() if NON_SCAN_FLOP.match(master))
+        return sorted(name for name, master in self.components.items()
+                      if NON_SCAN_FLOP.match(master) and not SPARE.match(name))
+
+    def spare_flops(self):
+        return sorted(name for name, master in self.components.items()
+                      if (SCAN_FLOP.match(master) or NON_SCAN_FLOP.match(master)) and SPARE.match(name))
 
     def has_async_pins(self, master):
         return bool(ASYNC_PINS & set(self.masters[master]["pins"]))
@@ -231,6 +237,11 @@ def shown(path):
     return str(path.relative_to(REPOSITORY)) if path.is_relative_to(REPOSITORY) else str(path)
 
 
+def is_spare(member):
+    """True for a spare flop, which no chain may take."""
+    return isinstance(member, str) and bool(SPARE.match(member))
+
+
 def member_text(member):
     return member if isinstance(member, str) else f"{member[0]} chain {member[1]}"
 
@@ -258,7 +269,8 @@ def hold_scan_targets(design, domains, check, balance=10.0, block_lengths=None, 
     traced = {}
     for chain in range(count):
         members, length, problem = design.trace_chain(chain, block_lengths)
-        flop_count = sum(isinstance(member, str) for member in members)
+        length -= sum(is_spare(member) for member in members)
+        flop_count = sum(isinstance(member, str) and not is_spare(member) for member in members)
         block_count = len(members) - flop_count
         print(f"scan chain {chain}: {flop_count} flops"
               + (f" and {block_count} block chain{'s' if block_count > 1 else ''}, {length} in all" if block_count else "")
@@ -278,8 +290,14 @@ def hold_scan_targets(design, domains, check, balance=10.0, block_lengths=None, 
     flops = design.scan_flops()
     off = [flop for flop in flops if flop not in owner]
     twice = [flop for flop in flops if len(owner.get(flop, [])) > 1]
-    check(bool(flops) and not off and not twice, f"every one of {len(flops)} scan flops is on exactly one chain"
+    check(bool(flops) and not off and not twice, f"every one of {len(flops)} functional scan flops is on exactly one chain"
           + (f" ({len(off)} on none, such as {off[0]})" if off else "") + (f" ({len(twice)} on several, such as {twice[0]})" if twice else ""))
+
+    # Keep the spare flops off the chains
+    spares = design.spare_flops()
+    chained = [flop for flop in spares if flop in owner]
+    check(not chained, f"no spare flop is on a chain ({len(spares)} spare flops counted apart)"
+          + (f" ({len(chained)} on a chain, such as {chained[0]} on chain {owner[chained[0]][0]})" if chained else ""))
     blocks = sorted(inst for inst in design.components if design.is_block(inst))
     if block_lengths and blocks:
         block_chains = [(inst, chain) for inst in blocks for chain in sorted(block_lengths)]
@@ -303,7 +321,7 @@ def hold_scan_targets(design, domains, check, balance=10.0, block_lengths=None, 
     # Trace the clock of every member back to a port
     clock_of = {}
     untraced = []
-    for member in list(owner) + [flop for flop in flops if flop not in owner]:
+    for member in [member for member in owner if not is_spare(member)] + [flop for flop in flops if flop not in owner]:
         inst, pin = (member, "CLK") if isinstance(member, str) else (member[0], block_clock)
         port, why = design.clock_source(inst, pin)
         if port is None:
@@ -325,7 +343,8 @@ def hold_scan_targets(design, domains, check, balance=10.0, block_lengths=None, 
             check(spread <= balance, f"{label} hold {min(lengths)} to {max(lengths)} flops, {apart} (at most {balance:g}%)")
         else:
             check(lengths[0] > 0, f"{label} stands alone on {clock} with {lengths[0]} flops")
-        foreign = [member for chain in chains for member in traced[chain][0] if clock_of.get(member) != clock]
+        foreign = [member for chain in chains for member in traced[chain][0]
+                   if clock_of.get(member) != clock and not is_spare(member)]
         check(not foreign, f"every flop of {label} is on {clock}"
               + (f" ({len(foreign)} not, such as {member_text(foreign[0])} on {clock_of.get(foreign[0]) or 'no port'})" if foreign else ""))
         if len(domains) > 1:
