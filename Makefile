@@ -173,6 +173,7 @@ model:
 # Own checks of the layouts and netlists
 include $(wildcard checks.mk)
 include faults.mk
+include spares.mk
 include handoff.mk
 include eco.mk
 include releases.mk

@@ -1,0 +1,19 @@
+# Spare cell figures
+
+# Wire length per leg as a multiple of the largest spare distance
+# The wires are half as long again as the distance, for routing detours and for a driver and load that are
+# not both next to the spare.
+SPARE_DETOUR := 1.5
+
+# Time each spare master between two registers for slew, setup, hold and the crossing from axi_clk to clk,
+# and sum the spares' leakage
+.PHONY: spare-reach
+spare-reach:
+	@echo "== spare reach and leakage, netlists, logs and tables in $(CHECKS)/spare-reach"
+	@LIBERTY_SS="$(LIBS_SS)" LIBERTY_TT="$(LIBS_TT)" LIBERTY_FF="$(LIBS_FF)" scripts/spare-reach \
+		--plan flow/common/spares.json --detour $(SPARE_DETOUR) \
+		--sdc lke_bank=constraints/lke_bank.func.sdc --sdc lke_top=constraints/lke_top.func.sdc \
+		--crossing constraints/lke_top.func.sdc \
+		--signoff lke_bank=$(BUILD)/signoff/lke_bank/report.json \
+		--signoff lke_top=$(BUILD)/signoff/lke_top/report.json \
+		--rc $(PLATFORM_DIR)/setRC.tcl --work $(CHECKS)/spare-reach --tool "$(check_timing_command)"
