@@ -221,3 +221,137 @@ each with one deliberate fault, run against that bench.
        this outcome is correct.
      - Bench run ``clear``: parity errors at B to B+3 with bits 1 and 3. The
        fault run in which the clear also clears the parity bit fails.
+
+Release 2.0 spare-cell plan
+---------------------------
+
+The spare-cell plan (specification, Spare cells) was read once by a reviewer
+who had only that section and the interface document, before the reach
+estimate existed. The reviewer reported P1 to P18. The plan was then changed as
+below, and the layouts of release 2.0 were built from the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan did not say how a used spare flop gets its clock, and one group
+       held the ``axi_clk`` slave with the ``clk`` core registers.
+     - serious
+     - The AXI4-Lite slave and the core registers are separate groups, and the
+       slave has two clusters among its ``axi_clk`` registers. A used flop's
+       clock pin joins the nearest leaf net of its clock, and the change times
+       the new sink.
+     - ``make check-spares``: clusters per group. ``make spare-reach``: a
+       crossing row from ``axi_clk`` to ``clk`` with the phase window.
+   * - P2
+     - A spare flop has no reset, and a reset bit with an enable used up the
+       cluster's only AND2, mux and inverters.
+     - serious
+     - The plan states that a used flop takes its reset as a synchronous term on
+       D, as the design's registers do. A third inverter, a NAND3, a NOR3 and a
+       TIEHI were added to the mix.
+     - ``make check-spares``: the count of each kind and master.
+   * - P3
+     - A used spare flop was neither stitched nor declared non-scan.
+     - serious
+     - It stays off the chains with scan-enable and scan-in tied low, a non-scan
+       cell. The plan states the cost.
+     - ``make check-scan-chains``: no spare flop on a chain.
+   * - P4
+     - Flops without dont_touch could be removed by a clean-up step.
+     - serious
+     - Not taken: the tree builder stops on a flop with dont_touch. No stage
+       removes unloaded cells, and the check finds every spare flop.
+     - ``make check-spares`` on the final netlist and DEF.
+   * - P5
+     - The top's 40 um bound was asserted, not derived, and registers in the
+       channels are the farthest.
+     - serious
+     - The bound is derived from the band and from the registers in the
+       channels, which stay free of spares because they carry the top's wires.
+     - ``make check-spares``: the farthest register of each kind against the
+       bound.
+   * - P6
+     - The timing argument took twice the distance only, SS setup only, and
+       gave no slew, hold or crossing figure.
+     - serious
+     - ``make spare-reach`` takes 1.5 times the bound for each wire and reports
+       SS setup and slew, FF hold, and the crossing between the clocks.
+     - ``make spare-reach``, which fails on a negative slack or a slew over the
+       limit.
+   * - P7
+     - The mix had no constant 1, no three-input term and too few inverters.
+     - serious
+     - TIEHIx1, NAND3x1, NOR3x1 and a third inverter were added.
+     - ``make check-spares``.
+   * - P8
+     - No revision in the ID register can be set in metal.
+     - serious
+     - Not taken: it needs an RTL change, and release 2.0 keeps release 1.1's
+       function. The plan states it.
+     - none
+   * - P9
+     - Cutting one input from a tie net may cut others behind it, and pin
+       access and antennas were not addressed.
+     - serious
+     - A change routes the tie net again with the inputs that stay tied. Pin
+       access is not reserved, which the plan states.
+     - the change's own sign-off (routing, antenna and drc checks)
+   * - P10
+     - Used spares were not tracked, and the kinds did not name the drive.
+     - minor
+     - The kinds name the drive where a kind has two (inv2, buf2, buf4). A
+       change lists the spares it used. A bank change takes the same spares in
+       all eight copies.
+     - ``make check-spares``
+   * - P11
+     - The counts mixed spares and tie cells, and the distinct count was not
+       given.
+     - minor
+     - The table gives spares and tie cells apart, and the distinct count.
+     - ``make check-cells``: spares on their own line.
+   * - P12
+     - "RVT leaks least" is wrong in this kit.
+     - minor
+     - The reason given is that a spare times like the logic around it.
+     - none
+   * - P13
+     - The cluster row was described as starting at its centre.
+     - minor
+     - The row is centred on its centre, so every spare lies within 3.1 um of
+       it.
+     - ``make check-spares``
+   * - P14
+     - The utilization figures mixed bases.
+     - minor
+     - Both figures are on the rows, with and without the spares.
+     - placement log of each run
+   * - P15
+     - "Follow the data flow" described a placement by register position.
+     - minor
+     - The plan says that the clusters follow the placed registers, grouped by
+       the data flow.
+     - none
+   * - P16
+     - The leakage table's contents were not defined.
+     - minor
+     - The table gives each level's total at TT and SS and its share of the
+       level's leakage.
+     - ``make spare-reach``
+   * - P17
+     - No spare pins between the spine and the banks.
+     - minor
+     - Not taken: the pins of both levels stay as released. The plan states it.
+     - none
+   * - P18
+     - The fallback for paths with little slack was misleading.
+     - minor
+     - The plan says that such a change may not close in metal alone and points
+       to each endpoint's slack in the sign-off reports.
+     - none

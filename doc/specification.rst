@@ -453,16 +453,252 @@ The minimum of 0 ps holds every input and output for hold against the mean clock
 repair at the bank's pins covers the fastest trunk path. Shift mode keeps the same budgets, because it
 uses the same wires.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells, so that a late change of the
+kinds below can be made in the metal and via layers alone. The spares stand in
+clusters, each with the same mix, placed next to the functional registers and
+fixed there from placement on. The plan's numbers are in
+``flow/common/spares.json``, which the layout flow, the spares check and the
+reach estimate all read.
+
+Mix of a cluster
+~~~~~~~~~~~~~~~~
+
+The mix follows the changes that a lock engine most often needs late: a term
+added to an address, opcode or state decode, a gate on an enable, one more
+register bit with its synchronous reset, a signal of the wrong polarity, a
+two-input selection, a constant, and a buffer to drive a new wire. The kit has
+no two-input mux, so an AO22 with one of the cluster's inverters on the select
+stands in for it.
+
+======  =========  =====  ===========================================================
+Kind    Master     Count  Change it serves
+======  =========  =====  ===========================================================
+inv     INVx1      2      inverted polarity, the mux's select, the flop's true output
+inv2    INVx2      1      the same with a longer wire or more loads
+buf2    BUFx2      1      a new wire, a new load on a busy net
+buf4    BUFx4      1      a long new wire
+nand2   NAND2x1    1      a decode term
+nand3   NAND3x1    1      a three-input decode term (opcode, address bits)
+nor2    NOR2x1     1      a decode term
+nor3    NOR3x1     1      a three-input decode term
+and2    AND2x2     1      a gate on an enable or a valid, a flop's synchronous reset
+or2     OR2x2      1      a set or clear term
+aoi21   AOI21x1    1      a decode term with a qualifier, in one stage
+oai21   OAI21x1    1      the same in the other polarity
+mux2    AO22x1     1      a two-input selection, with an inverter on the select
+xor2    XOR2x1     1      a controlled inversion, a parity term
+flop    SDFHx1     1      a register bit, the design's own scan flop
+one     TIEHIx1    1      a constant 1, so that no inverter is spent on one
+tie     TIELOx1    2      ties every input of the cluster low
+======  =========  =====  ===========================================================
+
+A cluster holds 17 spares and 2 tie cells, 19 cells in 2.03 um2. Every master
+is RVT, the design's main threshold voltage (95% of the bank's cells and 85% of
+the spine's in release 1.1), so that a change through a spare times like the
+logic around it. The drive strengths are the smallest that the flow allows
+(the fractional ones are barred at every stage), with a stronger inverter and
+buffer for a long wire. AND2x2 and OR2x2 are the kit's smallest AND2 and OR2.
+
+Number
+~~~~~~
+
+The plan asks for about 2% of each level's cells. Release 1.1's final netlists
+hold 7,793 cells in the bank and 14,725 in the spine.
+
+=====  ========  ======  =========  ===================  =========
+Level  Clusters  Spares  Tie cells  Spares in the level  Area
+=====  ========  ======  =========  ===================  =========
+bank   9         153     18         2.0% of 7,793        18.3 um2
+spine  18        306     36         2.1% of 14,725       36.5 um2
+=====  ========  ======  =========  ===================  =========
+
+A change in the bank is made in the bank's layout, so it takes the same spares
+in all eight copies, and a bank change can draw on the bank's 153 spares. The
+engine holds 459 distinct spares, 1,530 placed ones.
+
+The bank's starting utilization of 54% is that of its floorplan: the
+synthesized cells' area over the core less the SRAMs and their halos, from
+which the flow sizes the core. The spares are added after global placement, so
+they do not count in it, and the bank's outline stays that of release 1.1. On
+the rows, which leave out the SRAMs and their halos, the placed cells take
+56.4% without the spares, and the spares add 0.9 points.
+
+Where they stand
+~~~~~~~~~~~~~~~~
+
+The clusters follow the placed registers, grouped by the data flow, so that a
+change finds its spares next to the registers that it touches. The placement
+stage takes each level's functional registers after global placement and sorts
+them into the groups of the plan:
+
+- in the spine: the AXI4-Lite slave (``axi_clk``), the core registers, the
+  scoreboard with its arbiters, the crossbar, the response gather, the port
+  buffers and the trunk registers;
+- in the bank: the wait list, and the read-compare-write pipeline (every other
+  register).
+
+One cluster centre is seeded at each group's median, more at the registers
+left farthest from any centre, and each centre is then moved to the median of
+the registers nearest to it, as long as that does not leave a register farther
+from its centre. A centre may only stand on a free run of sites long enough
+for the cluster's row of cells: not on a tap or a macro, not within a level's
+pin margin of a signal pin (3 um in the bank, 4 um at the top), and not in a
+channel, which is a gap of at most 12 um between two macros, or between a macro
+and the notch's obstruction. Channels carry the top's wires to the banks and
+the pins, and the notch has no rows. At the top this leaves the clusters in the
+spine band and at the mouths of the channels. Each cluster is laid in one row,
+centred on its centre, so every spare lies within 3.1 um of it. A tie cell
+stands first in the row and the second before the NOR3. Each group that has
+registers is served by at least one cluster.
+
+Distance to the nearest spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cluster holds every kind, so the distance from a register to the nearest
+spare of a kind is the distance to the nearest cluster, within the half row of
+3.1 um. Distances are taken between the cells' centres as a router's wire runs,
+the sum of the x and y distances. ``make check-spares`` measures them for every
+functional register on the layout and fails above the bound.
+
+In the bank, the rows cover about 2,090 um2, so each of the 9 clusters serves
+about 230 um2, a square of 15.2 um whose corners lie 15.2 um from its centre.
+With the half row on top, a register of an evenly spread placement lies within
+18.3 um of a spare. The plan's bound is 20 um.
+
+At the top, the spine band is 250.3 by 30.24 um, so each of the 18 clusters
+serves about 420 um2 of it, a cell of 27.8 by 15.1 um in two rows of clusters,
+whose corners lie 21.5 um from their centres. The port buffers' and the
+response gather's registers also stand in the channels between the banks and
+next to the notch, near the pins they serve, where no spare may go. They lie up
+to about 30 um from a cluster at the channel's mouth, which with the half row
+gives 33 um. The plan's bound is 40 um.
+
+Timing at that distance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-reach`` times every input of every spare kind on a path from a
+register, through a wire to the spare and a wire from it to a register, at SS
+for setup and slew and at FF for hold, with the flow's signal wire values and
+the constraints' uncertainties and derates. Each wire is 1.5 times the bound,
+so that a detour, or a driver and a load on either side of the spare, are
+covered. The table gives the delay that the spare and its two wires add at SS
+and the slew at its output.
+
+======  ================  ================  ==============
+Kind    Added, bank (ps)  Added, top (ps)   Slew, top (ps)
+======  ================  ================  ==============
+inv     80.7              152.9             190.3
+inv2    59.4              112.4             123.4
+buf2    74.1              119.2             93.2
+buf4    79.5              121.6             58.9
+nand2   88.0              160.6             194.5
+nand3   95.4              168.3             200.1
+nor2    79.4              148.0             192.0
+nor3    79.4              162.0             196.6
+and2    75.9              119.6             94.7
+or2     78.3              125.2             93.1
+aoi21   83.2              151.3             192.7
+oai21   83.3              152.2             193.9
+mux2    100.4             163.4             174.6
+xor2    93.0              152.9             189.5
+======  ================  ================  ==============
+
+On a new path from register to register, the least setup slack is +606 ps in
+the bank (30 um wires) and +498 ps at the top (60 um wires), both through the
+NAND3, and +448 ps at the top when the path crosses from ``axi_clk`` to
+``clk`` with the phase window's 77 ps. The largest slew is 202 ps at the top
+against the kit's limit of 320 ps. The least hold slack at FF is +45 ps in the
+bank and +65 ps at the top within a clock, and +17 ps in the bank and +56 ps
+at the top across the phase window's 58 ps, so a spare needs no hold buffer.
+A change inserted in an existing path costs that path the added delay, up to
+168 ps at the top's bound. A change on a path with less slack than that may not
+close in metal alone, and each endpoint's slack is in the level's sign-off
+timing reports.
+
+Ties, outputs and the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied low by one of its cluster's two TIELOx1 cells:
+the first drives the inverters, buffers, NAND2, NAND3 and NOR2 (12 pins), the
+second the rest (23 pins). A tie net only reaches its cluster. Outputs are left
+open, with no net, so a change only has to connect them. To free an input, a
+change removes the tie net's wires and routes it again to the inputs that stay
+tied, which takes the metal layers alone, whatever tree the router drew.
+
+The spare flop's clock, data, scan-in and scan-enable pins are tied low too. Its
+clock pin is on a tie net and never on a clock net, so it is no sink of a clock
+tree, and it is on no scan chain. A change that uses it connects its clock pin
+to the nearest leaf net of its register's clock, ``clk`` or ``axi_clk`` (the two
+AXI4-Lite clusters stand among the ``axi_clk`` registers), and times the new
+sink with the rest of its change. Like every register of the design it has no
+asynchronous reset: a bit that the interface resets takes its reset as a
+synchronous term on its data input, through the cluster's AND2 from the reset
+net of its clock domain, as the design's own registers do. A used spare flop
+stays off the chains, with its scan-enable and scan-in pins tied low, so it is a
+non-scan cell whose logic scan reaches only through the functional paths.
+
+With every input low, the spares leak as ``make spare-reach`` gives from the
+kit's state-dependent leakage (the flop at its larger held state):
+
+============  ===========  ===========  ==================================
+Scope         TT (nW)      SS (nW)      Share of the level's leakage at TT
+============  ===========  ===========  ==================================
+cluster       2.06         25.3
+bank          18.5         228          under 0.01% (SRAMs included)
+spine         37.0         456          0.4%
+============  ===========  ===========  ==================================
+
+Keeping them
+~~~~~~~~~~~~
+
+The spares are added by the placement stage of each level after global
+placement and the scan stitch, before repair and legalization, and placed with
+a fixed status, so that detailed placement, the clock tree, repair, routing and
+the ECO stage place around them. The gates, tie cells and tie nets get
+dont_touch, which every later stage sets again as it opens the database, so no
+repair resizes, buffers or removes them. The flops get no dont_touch, because
+the tree builder stops on a flop that has one. No stage of the flow removes
+unloaded cells, and ``make check-spares`` finds every spare, flops included, in
+the final netlist and DEF with its master, at its place and fixed. The flow's
+check of the constraints takes the spare flops' clock pins as the only
+unclocked register pins allowed. Sign-off's own check of the constraints passes
+with them.
+
+The placement stage writes ``build/LEVEL/spares.csv`` with each spare's name,
+master, kind, cluster, place and the group it serves, and ``make check-spares``
+holds the final layout to it. A late change finds its spares by name:
+``spare_CC_KIND_N`` for the N-th spare of a kind in cluster CC, ``spare_CC_tie_N``
+for the tie cells and ``spare_CC_zero_N`` for their nets. It takes the free
+spare of the kind nearest to its logic and lists the spares that it used, so
+that the spares check of that release holds the rest as before.
+
+Not in the plan
+~~~~~~~~~~~~~~~
+
+A change that needs a new signal between the spine and a bank needs a new pin,
+and the pins of both levels stay as released, so such changes are out of this
+plan. The ID register's value is a constant that synthesis folds into the read
+logic, so a new revision number cannot be set in metal alone. The plan reserves
+no routing tracks over the clusters and checks no pin access on them: a change
+finds its tracks on the routed layout.
+
 Release 1.1: counter clear
 --------------------------
 
-Release 1.1 adds a counter clear to STATUS bit 3. Its behaviour is given in the
-interface document, section "Counter clear". The change is made as an ECO on
+Release 1.1 added a counter clear to STATUS bit 3. Its behaviour is given in the
+interface document, section "Counter clear". From release 2.0 on, the counter
+clear is part of the RTL and both levels are laid out from it; this section
+describes how release 1.1 made it, which ``make release-1.1`` rebuilds from that
+release's commit. The change was made as an ECO on
 release 1.0's routed top, after that top's repair stage: the banks, the top's
-pins, outline and placement stay as released, and no cell of release 1.0 is
+pins, outline and placement stayed as released, and no cell of release 1.0 was
 moved, resized or removed. The RTL, reference model, testbench and interface
-changes are a patch to release 1.0 (``eco/release_1_1.patch``), and synthesis of
-the patched RTL gives the reference netlist that the ECO's netlist must equal.
+changes were a patch to release 1.0 (``eco/release_1_1.patch`` in that commit),
+and synthesis of the patched RTL gave the reference netlist that the ECO's
+netlist had to equal.
 
 Registers
 ~~~~~~~~~
