@@ -190,3 +190,10 @@ doc/images/lke_top.png: lke_top-final-picture
 # Layout picture of the routed bank, scaled down for the documents
 doc/images/lke_bank.png: $(BUILD)/lke_bank/final.png
 	convert $< -resize x560 $@
+
+# Pictures of the spare clusters for the documents, scaled down
+doc/images/lke_top_spares.png: lke_top-spares-picture
+	convert $(BUILD)/lke_top/spares.png -resize 700x $@
+
+doc/images/lke_bank_spares.png: lke_bank-spares-picture
+	convert $(BUILD)/lke_bank/spares.png -resize x560 $@

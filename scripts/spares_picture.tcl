@@ -33,7 +33,7 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {exp
 lassign $area left - - top
 set hidden {}
 foreach layer {M2 M3 M4 M5 M6 M7 M8 M9} {
-  lappend hidden -display_option "Layers/$layer" false
+  lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -area $area -resolution $resolution {*}$hidden $env(BLOCK_DIR)/$env(STAGE).spares.png
 set channel [open $env(BLOCK_DIR)/$env(STAGE).spares.boxes w]
