@@ -174,9 +174,9 @@ model:
 include $(wildcard checks.mk)
 include faults.mk
 include spares.mk
+include releases.mk
 include handoff.mk
 include eco.mk
-include releases.mk
 
 # Sign-off of every level from the RTL to GDS, with the own checks
 .PHONY: signoff

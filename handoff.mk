@@ -200,8 +200,8 @@ ifneq ($(PREVIOUS_RELEASE),)
 
 # The previous release's hand-off must exist and be complete
 previous-handoff:
-	@test -f $(PREVIOUS_HANDOFF)/MANIFEST.txt || { echo "handoff: release $(PREVIOUS_RELEASE)'s hand-off is not in \
-		$(PREVIOUS_HANDOFF); build it with make release-$(PREVIOUS_RELEASE)"; exit 1; }
+	@test -f $(PREVIOUS_HANDOFF)/MANIFEST.txt || { echo "handoff: no hand-off of release $(PREVIOUS_RELEASE) in" \
+		"$(PREVIOUS_HANDOFF); build it with make release-$(PREVIOUS_RELEASE)"; exit 1; }
 
 # Pins, outline and port timing arcs of each level against the previous release
 compare-releases: $(HANDOFF)/changes.txt
