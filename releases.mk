@@ -12,7 +12,7 @@ RELEASE_1_1 := $(BUILD)/release-1.1
 RELEASE_1_1_TREE := $(RELEASE_1_1)/tree
 RELEASE_1_1_HANDOFF := $(RELEASE_1_1_TREE)/build/handoff
 
-.PHONY: release-1.1 release-1.1-tree
+.PHONY: release-1.1 release-1.1-tree release-1.1-verdicts
 
 # A clone at the release commit, checked to be unmodified
 release-1.1-tree:
@@ -40,9 +40,13 @@ release-1.1: release-1.1-tree
 	@cd $(RELEASE_1_1_TREE) && for name in lke_bank lke_top lke_top_eco; do \
 		signoff run signoff/$$name.toml --release --out build/signoff/release-$$name > ../release-$$name.log 2>&1; \
 		done; true
+	@$(MAKE) --no-print-directory release-1.1-verdicts
+
+# Verdict lines of the six sign-off runs, every one of which must be SIGNOFF PASS
+release-1.1-verdicts:
 	@cd $(RELEASE_1_1_TREE) && for log in build/signoff/lke_bank.log build/signoff/lke_top.log \
 		build/signoff/lke_top_eco.log ../release-lke_bank.log ../release-lke_top.log ../release-lke_top_eco.log; do \
 		echo "$$log: $$(grep '^SIGNOFF' $$log || echo 'no verdict')"; done | tee ../verdicts.txt
-	@test $$(grep -c ': SIGNOFF PASS$$' $(RELEASE_1_1)/verdicts.txt) -eq 6 || \
+	@test $$(grep -c ': SIGNOFF PASS ' $(RELEASE_1_1)/verdicts.txt) -eq 6 || \
 		{ echo "release 1.1: not every verdict is SIGNOFF PASS"; exit 1; }
 	@echo "release 1.1: signed off again from $(RELEASE_1_1_COMMIT)"

@@ -5,7 +5,7 @@ The sign-off command judges function, logic, timing, layout and the decks at
 each level. The checks below cover what it does not measure: the scan chains,
 unknown values after reset on the RTL, the SLVT share, the size as placed,
 timing and clock skew across the two levels, the partition's port budgets in
-every bank copy, and the hand-off. Each is a script in ``scripts/``
+every bank copy, the spare cells, and the hand-off. Each is a script in ``scripts/``
 with a make target. It prints its progress, ends with a line that says PASS or
 FAIL, and exits with status 0 only on a pass. A check that cannot run, because
 a file, a tool or a result is missing or a line of a report cannot be read,
@@ -38,17 +38,16 @@ Target                 Measures                                     Limit       
 ``check-budgets``      the top's share of every path through        the bank's port budgets, 0 to   flat netlist, SPEF, and
                        every pin of every bank copy, SS and FF,     300 ps on every side            the constraints of both
                        both modes                                                                   levels
+``check-spares``       each level's spares against the plan and     counts, ties and places as      final netlist and DEF, or
+                       the placement's record                       planned, the plan's distance    else the placed ones,
+                                                                    bound                           ``build/LEVEL/spares.csv``
 =====================  ===========================================  ==============================  ==========================
 
-``make checks`` runs them all on release 1.0's top, ``flat-netlist`` first
-because flat timing and the budget check read its output. ``make checks-eco``
-runs the same checks on release 1.1's top (``build/lke_top_eco/``), with the
-four-state simulation on the RTL and testbench of the patched copy in
-``build/eco/tree/``, and adds ``check-scan-chains``, which holds the top's final
-DEF to the scan targets listed under Floorplan checks. It writes to
-``build/checks-eco/`` and ``build/flat/lke_top_eco_flat.v``. ``make
-check-clock-tree-bank`` runs the clock check on the bank alone. The tool command
-lines come from ``tools/``, and the runs write to ``build/checks/``.
+``make checks`` runs them all, ``flat-netlist`` first because flat timing and
+the budget check read its output. ``make check-clock-tree-bank`` runs the clock
+check on the bank alone, and ``make check-scan-chains`` holds the top's final
+DEF to the scan targets listed under Floorplan checks. The tool command lines
+come from ``tools/``, and the runs write to ``build/checks/``.
 
 The floorplan checks of the placed levels (``make lke_bank-check`` and
 ``make lke_top-floorplan-check``, both in CI) and the checks of the hand-off
@@ -88,8 +87,40 @@ Cell counts
 Both counts take the kit's logic cells and leave out the SRAMs and the
 physical-only cells (taps, fillers and decaps). Where a level has no final
 netlist yet, its placed DEF is counted. ``check-cells`` multiplies the bank's
-count by the number of bank instances in the top. It reports the figure and
-fails only when it cannot count.
+count by the number of bank instances in the top, and gives the functional
+cells and the spares (tie cells included) on separate lines. It reports the
+figures and fails only when it cannot count. The scan checks count the spare
+flops apart too, and fail if one stands on a chain.
+
+Spare cells
+-----------
+
+``check-spares`` reads each level's netlist and DEF with the plan
+(``flow/common/spares.json``) and the record that the placement step wrote
+(``build/LEVEL/spares.csv``). It fails unless the count of each kind and master
+is the plan's and no other ``spare_*`` cell exists, every spare input is tied by
+a tie cell of its own cluster in both the netlist and the DEF, every output is
+open, every spare is fixed at the place, orientation and master of the record,
+and the farthest functional register (flop or latch, the banks at the top being
+macros) lies within the plan's bound of a spare of each kind, centre to centre
+and summing the x and y distances. It names the register and the spare at that
+distance and the clusters of each group. ``make check-spares-tests`` runs it on
+a good case and 14 bad ones in ``tests/spares/`` (an untied input in the DEF or
+the netlist, a connected output, a moved spare, a wrong master, a missing or an
+extra spare, a register too far, a spare not fixed, a tie cell driving logic or
+another cluster's inputs, and unreadable record, netlist and DEF files), each of
+which must fail on its own line. CI runs both on the placed levels.
+
+``make spare-reach`` is no check of the layout but of the plan: it times each
+spare kind on a test path at 1.5 times the plan's bound and fails on a negative
+slack or a slew over its limit (specification, Spare cells). It was seen to
+fail with a detour of 3 (slew) and of 50 (slew and setup), and on a master
+that the libraries lack.
+
+``make faults`` runs the bench's ``clear`` run on copies of the RTL with one
+fault each (``tests/faults/``). It fails if a fault listed to be caught
+survives, a listed survivor is caught, or a copy cannot be built or run, and
+was seen to fail on each of these.
 
 Clock tree and flat timing
 --------------------------
@@ -191,17 +222,15 @@ orientation that the top's DEF gives. ``check-views`` was seen to fail on all
 that gave ``u_bank7`` the wrong orientation and on a GDS whose bank cell was
 empty.
 
-For release 1.1, ``make handoff`` also builds release 1.0's hand-off in
-``build/handoff-1.0/`` from the same build (``make handoff-1.0``) and runs two
-more checks. ``check-unchanged`` requires every file of the bank to equal release
-1.0's byte for byte, the SPEF apart from its ``*DATE`` line. It was seen to fail
-on an edited bank netlist, a changed GDS byte, a changed SPEF line and an extra
-or missing file. ``compare-releases`` writes ``build/handoff/changes.txt``: the
-top's pins in the LEF and in the pin table, its outline and obstructions, and
-every port timing arc of the Liberty views at each corner against release 1.0.
-It fails when a file is missing or a section cannot be read, and was seen to
-fail on a truncated Liberty view, a LEF without obstructions and a missing pin
-table.
+``make handoff`` of release 2.0 also needs release 1.1's hand-off, which ``make
+release-1.1`` builds, and fails without it. ``compare-releases`` then writes
+``build/handoff/changes.txt``: for the top and for the bank, the pins in the
+LEF and in the pin table, the outline and obstructions, and every port timing
+arc of the Liberty views at each corner against release 1.1. It fails when a
+file is missing or a section cannot be read, and was seen to fail on a
+truncated Liberty view, a LEF without obstructions and a missing pin table.
+Release 1.1's own ``check-unchanged``, which held its bank's files equal to
+release 1.0's, has no place in release 2.0, whose bank is laid out again.
 
 ``make pin-order`` writes the pin tables. It fails on a port bit without a pin,
 a pin on a notch edge or two pins that overlap on one layer, and was seen to

@@ -8,15 +8,19 @@ the slow corner (SS, 0.63 V, 100 C). The notch of the L is left for the
 pipeline's action unit. What the engine does at its ports is specified in the
 Izumora-LKE interface document.
 
-This is release 1.1, which adds a counter clear to release 1.0 by an ECO on its
-routed top. Release 1.1 below says what changed. Each figure names the run or
-output that gave it, with paths in the repository's ``build/`` folder.
+This is release 2.0, a new base layout of both levels with release 1.1's
+counter clear in the RTL and spare cells for metal-only changes. Its pins,
+outline and bank places are those of release 1.x, so you swap the views and
+keep your floorplan. Release 2.0 below says what changed since release 1.1, and
+Release 1.1 what changed before. Each figure names the run or output that gave
+it, with paths in the repository's ``build/`` folder.
 
 Hand-off files
 --------------
 
-``make handoff`` writes release 1.1's hand-off to ``build/handoff/``, and ``make
-handoff-1.0`` release 1.0's to ``build/handoff-1.0/``. It copies each file
+``make handoff`` writes release 2.0's hand-off to ``build/handoff/``, and ``make
+release-1.1`` rebuilds release 1.1's and 1.0's from release 1.1's commit in
+``build/release-1.1/``. It copies each file
 from the output of the target that made it, runs the checks of the views and of
 the GDS, and writes ``build/handoff/MANIFEST.txt`` last, with the MD5 sum of
 every file and the target that wrote it. The manifest is written only once
@@ -26,11 +30,11 @@ incomplete.
 =======================================  ==========================================  ====================
 File in ``build/handoff/``               Contents                                    Target
 =======================================  ==========================================  ====================
-``lke_top/lke_top.gds``                  layout of the top with the eight banks      ``lke_top_eco``
+``lke_top/lke_top.gds``                  layout of the top with the eight banks      ``lke_top-final``
 ``lke_top/lke_top.lef``                  abstract, notch obstructed                  ``handoff-abstract``
 ``lke_top/lke_top_{SS,TT,FF}.lib``       timing views of mode func                   ``handoff-views``
-``lke_top/lke_top.v``                    netlist, banks as instances                 ``lke_top_eco``
-``lke_top/lke_top.spef``                 parasitics of the routed top                ``lke_top_eco``
+``lke_top/lke_top.v``                    netlist, banks as instances                 ``lke_top-final``
+``lke_top/lke_top.spef``                 parasitics of the routed top                ``lke_top-final``
 ``lke_top/lke_top.{func,shift}.sdc``     standalone constraints of each mode         ``handoff-sdc``
 ``lke_top/lke_top_pins.csv``             every pin with its layer and centre         ``pin-order``
 ``lke_bank/lke_bank.gds``                layout of the bank                          ``lke_bank-final``
@@ -41,8 +45,8 @@ File in ``build/handoff/``               Contents                               
 ``lke_bank/lke_bank.{func,shift}.sdc``   standalone constraints of each mode         ``handoff-sdc``
 ``lke_bank/lke_bank_pins.csv``           every pin, also in each copy in the top     ``pin-order``
 ``lke_top_flat.v``                       netlists of both levels in one file         ``flat-netlist``
-``changes.txt``                          the top's pins, outline and port arcs       ``compare-releases``
-                                         against release 1.0
+``changes.txt``                          both levels' pins, outline and port arcs    ``compare-releases``
+                                         against release 1.1
 =======================================  ==========================================  ====================
 
 The bank's files are there for checks inside the block and for a flat run. For
@@ -425,6 +429,49 @@ The top's constraints never name the SRAM, because the top times each bank by
 its view. Flat timing and the budget check therefore take the SRAM's derate from
 the bank's constraints. If you time ``lke_top_flat.v`` with the top's
 constraints, add that derate too.
+
+Release 2.0
+-----------
+
+Release 2.0 is a full base: both levels were laid out again from the RTL, which
+now holds release 1.1's counter clear, and each level carries spare cells for
+later metal-only changes (specification, Spare cells). The function at the
+ports and registers is release 1.1's. The pins, pin order, outline and the eight
+bank places and orientations are release 1.x's, so your floorplan stays, but
+every layer of the layout and every timing view is new.
+
+============================  ==============================================================
+Item                          Release 2.0 against release 1.1
+============================  ==============================================================
+function                      unchanged: release 1.1's RTL, bench and interface
+pins and pin order            unchanged at both levels: the top's 375 LEF pins and 373 table
+                              pins, and the bank's 93 and 91, equal shape for shape
+outline and obstructions      unchanged: 250.344 by 203.04 um with the notch obstructed on all
+                              30 layers, and the bank's 44.28 by 86.4 um
+spare cells                   9 clusters of 17 spares in each bank (153 spares, 18 tie cells)
+                              and 18 in the spine (306 spares, 36 tie cells), fixed in the
+                              rows next to the registers they serve, none in a channel, a
+                              pin area or the notch
+port timing arcs              688 at each corner at the top and 182 in the bank, none added
+                              or removed, every one changed
+largest change of an arc      top: +146.9 ps at SS, +99.3 ps at TT, +74.5 ps at FF, all on the
+                              clock-to-output of ``s_axi_rdata[7]``; bank: -101.4 ps at SS on
+                              the setup of ``req_ctx[0]``
+largest change of a pin       +6.7 fF at the top, on ``scan_out[4]``
+capacitance
+============================  ==============================================================
+
+The figures come from ``build/handoff/changes.txt`` (``make compare-releases``,
+part of ``make handoff``), which lists the largest changes at each corner.
+Replace every file of the hand-off, the LEF and the pin table included, even
+though they are equal to release 1.1's, and time the engine again with the new
+views. The spares are cells of the netlists and GDS like any other. They are
+tied and have no loaded output, so they add no timing arc. With their inputs
+low they leak 228 nW at SS in each bank and 456 nW in the spine (``make
+spare-reach``).
+
+.. image:: images/lke_top_spares.png
+   :alt: The top with its 18 spare clusters boxed in the spine band and at the channel mouths
 
 Release 1.1
 -----------

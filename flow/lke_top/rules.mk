@@ -66,3 +66,10 @@ lke_top-final-picture: $(BUILD)/lke_top/final.done
 	@BLOCK_DIR=$(BUILD)/lke_top STAGE=final LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/lke_top/final_picture.log 2>&1
 	@echo "== wrote $(BUILD)/lke_top/final.picture.png"
+
+# Worst paths between clk and axi_clk on the routed top, setup at SS and hold at FF, one corner a session
+.PHONY: lke_top-crossings
+lke_top-crossings: $(BUILD)/lke_top/final.done
+	@$(call stage_env,lke_top,crossings,final,SS) $(call run_layout,lke_top,crossings_SS,scripts/crossings.tcl)
+	@$(call stage_env,lke_top,crossings,final,FF) $(call run_layout,lke_top,crossings_FF,scripts/crossings.tcl)
+	@grep -h "^crossing" $(BUILD)/lke_top/crossings_SS.log $(BUILD)/lke_top/crossings_FF.log
