@@ -515,12 +515,15 @@ as the other write data bits, within the AXI4-Lite input budget.
 Known weaknesses
 ----------------
 
-- Hold margins are thin: 14.5 ps at the top and 10.8 ps in the bank at FF
-  (sign-off of each level), and 11.1 ps flat at FF (``make flat-timing``). A
+- Hold margins are thin: 11.5 ps at the top and 13.2 ps in the bank at FF
+  (sign-off of each level), and 12.0 ps flat at FF (``make flat-timing``). A
   later ECO has little room.
-- Setup at SS keeps 20.4 ps at the top, on the path from ``rel0_req_data[17]``
-  to its port buffer (top sign-off), so the release ports' input budget of
-  500 ps must be held as given.
+- Setup at SS keeps 18.4 ps at the top, on the acquire and release ports' input
+  paths into the port buffers (top sign-off), so the request ports' input
+  budget of 500 ps must be held as given.
+- Every port arc of release 2.0 differs from release 1.1's, by up to 146.9 ps
+  at SS (Release 2.0 above), so a timing run with release 1.1's views says
+  nothing of release 2.0.
 - The SRAM has a typical view only, so every SRAM path figure is an estimate
   (see above).
 - The top's views carry no OCV derate on their clock-to-output arcs. You must

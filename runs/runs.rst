@@ -70,4 +70,25 @@ release_1_1, d014223           make signoff     --         --      --         --
                                                                                                 description
 release_1_1, ECO top           sign-off, PASS   +20.7 ps   0       +14.5 ps   0         0       2,139 um2
 CI, fresh clone, 8665cc5       CI, 13 of 13     --         --      --         --        --      --
+spares_1, run 1                placement        --         --      --         --        --      no JSON
+                                                                                                package
+spares_1, run 2                placement        --         --      --         --        --      no free
+                                                                                                site
+spares_1, run 3                placement        --         --      --         --        --      unclocked
+                                                                                                spares
+spares_1, run 4, top           placement        +69.9 ps   0       -1.1 ps    --        --      spares in
+                                                (est.)             (SS)                         a channel
+spares_1, run 5, top           placement        --         --      --         --        --      buffer
+                                                                                                chain
+spares_1, run 6, top           check-spares     --         --      --         --        --      32.9 um
+                                                                                                over 25
+spares_1, run 7, bank          sign-off timing  +43.8 ps   0       +13.2 ps   0         --      1,339 um2
+spares_1, run 7, top           sign-off timing  +18.4 ps   0       +11.5 ps   0         --      2,175 um2
+spares_1, run 8, control bank  sign-off timing  +51.8 ps   0       +10.8 ps   0         --      no spares
+spares_1, run 8, control top   sign-off timing  +28.0 ps   0       +11.4 ps   0         --      no spares
+spares_1, run 9, bank          sign-off timing  +38.9 ps   0       +9.8 ps    0         --      dropped
+release_1_1_rebuild            sign-off, PASS   +20.7 ps   0       +14.5 ps   0         0       six PASS
+                                                                                                verdicts
+work build, bank, --record     sign-off, PASS   +43.8 ps   0       +13.2 ps   0         0       1,339 um2
+work build, top, --record      sign-off, PASS   +18.4 ps   0       +11.5 ps   0         0       2,175 um2
 =============================  ===============  =========  ======  =========  ========  ======  ==========
