@@ -213,8 +213,8 @@ Hand-off checks
 checks before it writes the manifest. ``check-views`` times the top's Liberty
 views at SS, TT and FF in a wrapper, one corner a session, and compares the
 worst setup and hold slack of every port arc of each interface with flat timing.
-The limit is 5 ps, and the largest difference of the current layout is 2.5 ps
-(``acq0_rsp_valid``, ``make handoff``). ``check-gds-blocks`` checks that the
+The limit is 5 ps, and the largest difference of the current layout is 2.6 ps
+(``acq0_rsp_data[7]``, ``make handoff``). ``check-gds-blocks`` checks that the
 top's GDS holds the bank's layout, with as many shapes and the same extent as
 the bank's own GDS, and one instance of it at every place and in every
 orientation that the top's DEF gives. ``check-views`` was seen to fail on all

@@ -330,9 +330,9 @@ map ignores them, so the views give them no arc.
 
 ``make check-views`` (part of ``make handoff``) times the top with its views and
 flat with both levels' netlists and parasitics, at each corner, and compares the
-slack of every port arc by interface. The largest difference was 2.5 ps
-(``acq0_rsp_valid`` at TT) against a tolerance of 5 ps, which stays below the
-top's smallest hold margin. The tables are in
+slack of every port arc by interface. In release 2.0 the largest difference is
+2.6 ps (``acq0_rsp_data[7]``) against a tolerance of 5 ps, which stays below
+the top's smallest hold margin. The tables are in
 ``build/handoff-work/check-views/ports_{SS,TT,FF}.tsv``.
 
 The other files for timing:

@@ -91,4 +91,7 @@ release_1_1_rebuild            sign-off, PASS   +20.7 ps   0       +14.5 ps   0 
                                                                                                 verdicts
 work build, bank, --record     sign-off, PASS   +43.8 ps   0       +13.2 ps   0         0       1,339 um2
 work build, top, --record      sign-off, PASS   +18.4 ps   0       +11.5 ps   0         0       2,175 um2
+release_2, bank                sign-off, PASS   +43.8 ps   0       +13.2 ps   0         0       1,339 um2
+release_2, top                 sign-off, PASS   +18.4 ps   0       +11.5 ps   0         0       2,175 um2
+CI, fresh clone, 7063b47       CI, 15 of 15     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
