@@ -1,16 +1,17 @@
-# Late changes: a patch applied to a copy of the tree, and the synthesis of its top
+# Late changes: a patch applied to a copy of the tree, and the synthesis of both levels
 #
 # A late change is written as a patch against the tree and named by ECO_PATCH, as in
 #   make eco-tree eco-synth ECO_PATCH=eco/NAME.patch
 # eco-tree copies the tracked files to $(ECO_TREE), applies the patch and writes the copy's design
-# description; eco-synth synthesizes the copy's top as the top's own stage does, which gives the
-# reference netlist of an ECO on the routed top. Without ECO_PATCH, or with a patch that does not
+# descriptions; eco-synth synthesizes the copy's bank and top as their own stages do, which gives the
+# reference netlists of an ECO on the routed levels. Without ECO_PATCH, or with a patch that does not
 # exist or does not apply exactly, both fail and leave no tree.
 
 ECO := $(BUILD)/eco
 ECO_TREE := $(ECO)/tree
 ECO_PATCH ?=
 ECO_RTL := $(addprefix $(ECO_TREE)/,$(lke_top_RTL))
+ECO_BANK_RTL := $(addprefix $(ECO_TREE)/,$(lke_bank_RTL))
 
 .PHONY: eco-tree eco-synth eco-patch
 
@@ -49,13 +50,33 @@ $(ECO)/tree.done: $(ECO)/tree.stamp
 	@rm -rf $(ECO_TREE).old
 	@touch $@
 
-# Design description of the tree, with paths from the project's root
+# Design descriptions of the tree, with paths from the project's root
 $(ECO)/design.json: $(ECO)/tree.done scripts/eco-design
 	@scripts/eco-design $(ECO_TREE) --output $@
 
-eco-tree: $(ECO)/tree.done $(ECO)/design.json
+$(ECO)/lke_bank.json: $(ECO)/tree.done scripts/eco-design
+	@scripts/eco-design $(ECO_TREE) --design designs/lke_bank.json --output $@
+
+eco-tree: $(ECO)/tree.done $(ECO)/design.json $(ECO)/lke_bank.json
+
+# Synthesis inputs of the bank, with the RTL of the tree
+$(ECO)/lke_bank/synth.stamp: $(ECO)/tree.done FORCE
+	@mkdir -p $(@D)
+	@( md5sum $(filter-out $(lke_bank_RTL),$(call stage_inputs,lke_bank,synth)) $(ECO_BANK_RTL); \
+		echo "$(stage_settings)" | md5sum ) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco bank synth: inputs changed"; fi
+
+# Synthesize the patched bank as the bank's own stage does
+$(ECO)/lke_bank/synth.done: $(ECO)/lke_bank/synth.stamp
+	@echo "== lke_bank synthesis of the patched tree, log in $(ECO)/lke_bank"
+	@$(call stage_env,lke_bank,synth,none) BLOCK_DIR=$(ECO)/lke_bank SYNTH_LIBS="$(LIBS_SS)" \
+		DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="" \
+		RTL_FILES="$(ECO_BANK_RTL)" $(call run_synth,eco/lke_bank)
+	@$(call list_registers,lke_bank,$(ECO)/lke_bank)
+	@touch $@
 
 # Synthesis inputs of the top, with the RTL of the tree
+# The top takes the bank as a black box with the views of its own layout, which the patch does not change.
 $(ECO)/synth.stamp: $(ECO)/tree.done $(BUILD)/lke_bank/views.done FORCE
 	@( md5sum $(filter-out $(lke_top_RTL),$(call stage_inputs,lke_top,synth)) $(ECO_RTL); \
 		echo "$(stage_settings)" | md5sum ) > $@.new
@@ -69,13 +90,17 @@ $(ECO)/synth.done: $(ECO)/synth.stamp
 	@$(call stage_env,lke_top,synth,none) BLOCK_DIR=$(ECO) SYNTH_LIBS="$(LIBS_SS) $(lke_top_LIBS_SS)" \
 		DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$(lke_top_BLACK_BOXES)" \
 		RTL_FILES="$(ECO_RTL)" $(call run_synth,eco)
-	@echo "patched: $$(cat $(ECO)/synth.count.rpt)"
-	@if [ -f $(BUILD)/lke_top/synth.v ]; then \
-		echo "current: $$(cat $(BUILD)/lke_top/synth.count.rpt)"; \
-		for netlist in $(BUILD)/lke_top/synth.v $(ECO)/synth.v; do \
-			grep -E '^\s+(ASYNC_)?DFF\S*\s' $$netlist | awk '{print $$2}' | sort > $$netlist.registers; done; \
-		comm -13 $(BUILD)/lke_top/synth.v.registers $(ECO)/synth.v.registers | sed 's/^/  added register /'; \
-		comm -23 $(BUILD)/lke_top/synth.v.registers $(ECO)/synth.v.registers | sed 's/^/  removed register /'; fi
+	@$(call list_registers,lke_top,$(ECO))
 	@touch $@
 
-eco-synth: eco-patch $(ECO)/synth.done
+# List the registers that the patch adds or removes, against the level's own synthesis where that exists
+# $(1) level, $(2) folder of the patched synthesis
+list_registers = echo "patched: $$(cat $(2)/synth.count.rpt)"; \
+	if [ -f $(BUILD)/$(1)/synth.v ]; then \
+		echo "current: $$(cat $(BUILD)/$(1)/synth.count.rpt)"; \
+		for netlist in $(BUILD)/$(1)/synth.v $(2)/synth.v; do \
+			grep -E '^\s+(ASYNC_)?DFF\S*\s' $$netlist | awk '{print $$2}' | sort > $$netlist.registers; done; \
+		comm -13 $(BUILD)/$(1)/synth.v.registers $(2)/synth.v.registers | sed 's/^/  added register /'; \
+		comm -23 $(BUILD)/$(1)/synth.v.registers $(2)/synth.v.registers | sed 's/^/  removed register /'; fi
+
+eco-synth: eco-patch $(ECO)/lke_bank/synth.done $(ECO)/synth.done
