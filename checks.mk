@@ -1,15 +1,24 @@
 # Own checks of the netlists and layouts
 
-# Top under check, the top's own unless given
+# Levels under check, the top's and the bank's own unless given
 # SOURCE_TREE holds the RTL and testbench of the unknown-value check where it is not this tree,
 # and SOURCE_TREE_TARGET is the rule that makes it.
 TOP_BUILD ?= $(BUILD)/lke_top
+BANK_BUILD ?= $(BUILD)/lke_bank
 TOP_NAME ?= $(notdir $(patsubst %/,%,$(TOP_BUILD)))
 CHECKS ?= $(BUILD)/checks
 FLAT_NETLIST ?= $(BUILD)/flat/$(TOP_NAME)_flat.v
 TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
 SOURCE_TREE ?=
 SOURCE_TREE_TARGET ?=
+
+# Spare records of the placement, and the spares that a late change used with what they now do
+TOP_SPARE_RECORD ?= $(TOP_BUILD)/spares.csv
+BANK_SPARE_RECORD ?= $(BANK_BUILD)/spares.csv
+TOP_USED_SPARES ?=
+BANK_USED_SPARES ?=
+bank_used_spares = $(if $(BANK_USED_SPARES),--used lke_bank=$(BANK_USED_SPARES))
+used_spares = $(bank_used_spares) $(if $(TOP_USED_SPARES),--used lke_top=$(TOP_USED_SPARES))
 
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODEL := model/fakeregfile_128x64.sv
@@ -25,23 +34,43 @@ flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_
 
 .PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains \
-	check-spares check-spares-tests
+	check-spares check-spares-tests checks-2.1 release-2.1-tree
 
 checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets check-spares
+
+# Same checks on release 2.1's levels, with the patched RTL and testbench, and the top's chains as routed
+# Flat timing lists the top's sign-off slack only from a report newer than the changed top, because the
+# sign-off folder of lke_top_eco may still hold release 1.1's.
+RELEASE_2_1_REPORT := $(BUILD)/signoff/lke_top_eco/report.json
+checks-2.1:
+	@$(MAKE) --no-print-directory checks check-scan-chains TOP_BUILD=$(BUILD)/lke_top_eco \
+		BANK_BUILD=$(BUILD)/lke_bank_eco CHECKS=$(BUILD)/checks-2.1 FLAT_NETLIST=$(BUILD)/flat/lke_top_2.1_flat.v \
+		TOP_SIGNOFF_REPORT=$(shell test $(RELEASE_2_1_REPORT) -nt $(BUILD)/lke_top_eco/final.done && echo $(RELEASE_2_1_REPORT)) \
+		TOP_SPARE_RECORD=$(BUILD)/lke_top/spares.csv BANK_SPARE_RECORD=$(BUILD)/lke_bank/spares.csv \
+		TOP_USED_SPARES=$(BUILD)/lke_top_eco/reports/change.spares.csv \
+		BANK_USED_SPARES=$(BUILD)/lke_bank_eco/reports/change.spares.csv \
+		SOURCE_TREE=$(BUILD)/eco/tree SOURCE_TREE_TARGET=release-2.1-tree
+
+# The patched tree of release 2.1 must exist already
+# It is not remade here, because a change to any tracked file would copy and patch it again.
+release-2.1-tree:
+	@test -f $(BUILD)/eco/tree.done && test "$$(tail -1 $(BUILD)/eco/tree.stamp)" = eco/release_2_1.patch || \
+		{ echo "checks: $(BUILD)/eco/tree is not patched with eco/release_2_1.patch;" \
+		"make eco-tree ECO_PATCH=eco/release_2_1.patch writes it"; exit 1; }
 
 # Scan shift through every chain of each routed netlist
 scan-shift: scan-shift-bank scan-shift-top
 
 scan-shift-bank:
 	@echo "== lke_bank scan shift, log in $(CHECKS)/scan-lke_bank"
-	@scripts/scan-shift $(BUILD)/lke_bank/final.v --top lke_bank --chains 4 --domain clk:0-3 --hold rst_n=1 \
+	@scripts/scan-shift $(BANK_BUILD)/final.v --top lke_bank --chains 4 --domain clk:0-3 --hold rst_n=1 $(bank_used_spares) \
 		--cells $(CELL_MODELS) --model $(SRAM_MODEL) --work $(CHECKS)/scan-lke_bank \
 		--simulator "$(call check_sim_command,scan_shift_tb)"
 
 scan-shift-top:
 	@echo "== $(TOP_NAME) scan shift, log in $(CHECKS)/scan-lke_top"
-	@scripts/scan-shift $(TOP_BUILD)/final.v $(BUILD)/lke_bank/final.v --top lke_top $(TOP_SCAN_CHAINS) \
-		--hold rst_n=1 --hold axi_rst_n=1 \
+	@scripts/scan-shift $(TOP_BUILD)/final.v $(BANK_BUILD)/final.v --top lke_top $(TOP_SCAN_CHAINS) \
+		--hold rst_n=1 --hold axi_rst_n=1 $(used_spares) \
 		--cells $(CELL_MODELS) --model $(SRAM_MODEL) --work $(CHECKS)/scan-lke_top \
 		--simulator "$(call check_sim_command,scan_shift_tb)"
 
@@ -54,53 +83,53 @@ xcheck: $(SOURCE_TREE_TARGET)
 # SLVT share at each level
 check-slvt:
 	@echo "== SLVT share of each level"
-	@scripts/check-slvt lke_bank=$(firstword $(wildcard $(BUILD)/lke_bank/final.v) $(BUILD)/lke_bank/place.def) \
+	@scripts/check-slvt lke_bank=$(firstword $(wildcard $(BANK_BUILD)/final.v) $(BANK_BUILD)/place.def) \
 		lke_top=$(call top_layout,v,place.def) --limit $(SLVT_LIMIT)
 
 # Cells as placed over both levels
 check-cells:
 	@echo "== cells as placed"
 	@scripts/check-cells --top lke_top=$(call top_layout,v,place.def) \
-		--block lke_bank=$(firstword $(wildcard $(BUILD)/lke_bank/final.v) $(BUILD)/lke_bank/place.def) \
-		--plan $(PLANNED_CELLS)
+		--block lke_bank=$(firstword $(wildcard $(BANK_BUILD)/final.v) $(BANK_BUILD)/place.def) \
+		--plan $(PLANNED_CELLS) $(used_spares)
 
 # Clock insertion and skew across both levels, and on the bank alone
 check-clock-tree:
 	@echo "== clock tree across both levels, logs in $(CHECKS)/clock-tree"
 	@$(flat_libraries) scripts/check-clock-tree --top lke_top --netlist $(TOP_BUILD)/final.v \
 		--spef $(TOP_BUILD)/final.spef --sdc constraints/lke_top.func.sdc \
-		--block lke_bank --block-netlist $(BUILD)/lke_bank/final.v --block-spef $(BUILD)/lke_bank/final.spef \
+		--block lke_bank --block-netlist $(BANK_BUILD)/final.v --block-spef $(BANK_BUILD)/final.spef \
 		--block-sdc constraints/lke_bank.func.sdc --period clk=909 --period axi_clk=1818 \
 		--work $(CHECKS)/clock-tree --tool "$(check_timing_command)"
 
 check-clock-tree-bank:
 	@echo "== clock tree of the bank, logs in $(CHECKS)/clock-tree-lke_bank"
-	@$(flat_libraries) scripts/check-clock-tree --top lke_bank --netlist $(BUILD)/lke_bank/final.v \
-		--spef $(BUILD)/lke_bank/final.spef --sdc constraints/lke_bank.func.sdc --period clk=909 \
+	@$(flat_libraries) scripts/check-clock-tree --top lke_bank --netlist $(BANK_BUILD)/final.v \
+		--spef $(BANK_BUILD)/final.spef --sdc constraints/lke_bank.func.sdc --period clk=909 \
 		--work $(CHECKS)/clock-tree-lke_bank --tool "$(check_timing_command)"
 
 # One netlist of both levels, which flat timing, the budget check and the hand-off read
 flat-netlist: $(FLAT_NETLIST)
 
-$(FLAT_NETLIST): $(TOP_BUILD)/final.done $(BUILD)/lke_bank/final.done scripts/flat-netlist
-	@echo "== flat netlist of $(TOP_NAME) and lke_bank"
-	@LEF_FILES="$(LEFS)" scripts/flat-netlist $(TOP_BUILD)/final.v $(BUILD)/lke_bank/final.v \
+$(FLAT_NETLIST): $(TOP_BUILD)/final.done $(BANK_BUILD)/final.done scripts/flat-netlist
+	@echo "== flat netlist of $(TOP_NAME) and $(notdir $(BANK_BUILD))"
+	@LEF_FILES="$(LEFS)" scripts/flat-netlist $(TOP_BUILD)/final.v $(BANK_BUILD)/final.v \
 		--top lke_top --block lke_bank $(foreach box,$(GDS_ALLOW_EMPTY),--black-box $(box)) --output $@
 
 # Flat timing of both levels in both modes, each mode and corner in a session of its own
 flat-timing: $(FLAT_NETLIST)
 	@echo "== flat timing, logs and paths in $(CHECKS)/flat-timing"
 	@$(flat_libraries) scripts/flat-timing --top lke_top --netlist $(FLAT_NETLIST) \
-		--spef $(TOP_BUILD)/final.spef --block lke_bank --block-spef $(BUILD)/lke_bank/final.spef \
+		--spef $(TOP_BUILD)/final.spef --block lke_bank --block-spef $(BANK_BUILD)/final.spef \
 		--mode func=constraints/lke_top.func.sdc --mode shift=constraints/lke_top.shift.sdc \
-		--signoff-report $(TOP_SIGNOFF_REPORT) --sessions $(CHECK_SESSIONS) \
+		$(if $(TOP_SIGNOFF_REPORT),--signoff-report $(TOP_SIGNOFF_REPORT)) --sessions $(CHECK_SESSIONS) \
 		--work $(CHECKS)/flat-timing --tool "$(check_timing_command)"
 
 # The top's share of each path through the bank's pins, against the bank's port budgets
 check-budgets: $(FLAT_NETLIST)
 	@echo "== partition budgets, logs and tables in $(CHECKS)/budgets"
 	@$(flat_libraries) scripts/check-budgets --top lke_top --netlist $(FLAT_NETLIST) \
-		--spef $(TOP_BUILD)/final.spef --block lke_bank --block-spef $(BUILD)/lke_bank/final.spef \
+		--spef $(TOP_BUILD)/final.spef --block lke_bank --block-spef $(BANK_BUILD)/final.spef \
 		--mode func=constraints/lke_top.func.sdc,constraints/lke_bank.func.sdc \
 		--mode shift=constraints/lke_top.shift.sdc,constraints/lke_bank.shift.sdc \
 		--sessions $(CHECK_SESSIONS) --work $(CHECKS)/budgets --tool "$(check_timing_command)"
@@ -109,19 +138,19 @@ check-budgets: $(FLAT_NETLIST)
 check-scan-chains:
 	@echo "== $(TOP_NAME) scan chains as laid out"
 	@scripts/check-scan-chains $(call top_layout,def,place.def) \
-		$(foreach lef,$(LEFS) $(BUILD)/lke_bank/views/lke_bank.lef,--lef $(lef)) \
-		--block-def $(firstword $(wildcard $(BUILD)/lke_bank/final.def) $(BUILD)/lke_bank/place.def) $(TOP_SCAN_CHAINS)
+		$(foreach lef,$(LEFS) $(BANK_BUILD)/views/lke_bank.lef,--lef $(lef)) \
+		--block-def $(firstword $(wildcard $(BANK_BUILD)/final.def) $(BANK_BUILD)/place.def) $(TOP_SCAN_CHAINS) $(used_spares)
 
 # Spare cells of each level, in its routed layout where it exists, or else in its placement
-# $(1) level, $(2) its build folder
+# $(1) level, $(2) its build folder, $(3) the placement's record, $(4) the spares that a change used
 spare_stage = $(if $(wildcard $(2)/final.def),$(2)/final,$(2)/place)
 spare_check = scripts/check-spares $(1) --def $(call spare_stage,$(1),$(2)).def --netlist $(call spare_stage,$(1),$(2)).v \
-	--csv $(2)/spares.csv --plan flow/common/spares.json $(foreach lef,$(LEFS),--lef $(lef))
+	--csv $(3) $(if $(4),--used $(4)) --plan flow/common/spares.json $(foreach lef,$(LEFS),--lef $(lef))
 
 check-spares:
-	@echo "== spare cells of lke_bank and $(TOP_NAME)"
-	@status=0; $(call spare_check,lke_bank,$(BUILD)/lke_bank) || status=1; \
-		$(call spare_check,lke_top,$(TOP_BUILD)) || status=1; exit $$status
+	@echo "== spare cells of $(notdir $(BANK_BUILD)) and $(TOP_NAME)"
+	@status=0; $(call spare_check,lke_bank,$(BANK_BUILD),$(BANK_SPARE_RECORD),$(BANK_USED_SPARES)) || status=1; \
+		$(call spare_check,lke_top,$(TOP_BUILD),$(TOP_SPARE_RECORD),$(TOP_USED_SPARES)) || status=1; exit $$status
 
 # The spare check on its test layouts, every bad one of which must fail
 check-spares-tests:
@@ -135,7 +164,7 @@ define spares_picture_rules
 $(1)-spares-picture:
 	@stage=$$$$(test $(BUILD)/$(1)/final.done -nt $(BUILD)/$(1)/place.done && echo final || echo place); \
 	BLOCK_DIR=$(BUILD)/$(1) STAGE=$$$$stage RESOLUTION=$(2) QT_QPA_PLATFORM=offscreen \
-		LEF_FILES="$(LEFS) $(if $(filter lke_top,$(1)),$(BUILD)/lke_bank/views/lke_bank.lef)" \
+		LEF_FILES="$(LEFS) $(if $(filter lke_top,$(1)),$(BANK_BUILD)/views/lke_bank.lef)" \
 		openroad -no_init -no_splash -exit scripts/spares_picture.tcl > $(BUILD)/$(1)/spares_picture.log 2>&1 || \
 		{ tail -5 $(BUILD)/$(1)/spares_picture.log; exit 1; }; \
 	convert $(BUILD)/$(1)/$$$$stage.spares.png -fill none -stroke yellow -strokewidth 2 \

@@ -1,5 +1,6 @@
 """Scan chains and clock sources of a placed DEF."""
 
+import csv
 import os
 import re
 from pathlib import Path
@@ -11,6 +12,8 @@ SCAN_FLOP = re.compile(r"^SDF")
 NON_SCAN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 ASYNC_PINS = {"RESETN", "SETN", "RESET", "SET"}
 SPARE = re.compile(r"^spare_")
+SPARE_NAME = re.compile(r"^spare_(\d{2,})_(\w+?)_(\d+)$")
+USED_HEADER = ["name", "kind", "cluster", "distance_um", "function"]
 
 
 def read_masters(lef_paths):
@@ -44,10 +47,50 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def read_used_spares(path):
+    """Spares that a late change used, from the change's list, keyed by name.
+
+    Each maps to its kind, cluster, distance in um and function. The function is the last field
+    and may hold commas, quoted or not.
+    """
+    with open(path, newline="") as channel:
+        rows = list(csv.reader(channel))
+    if not rows or rows[0] != USED_HEADER:
+        raise ValueError(f"{path}: the header is not {','.join(USED_HEADER)}")
+    used = {}
+    for line, row in enumerate(rows[1:], start=2):
+        if not row:
+            continue
+        if len(row) < len(USED_HEADER):
+            raise ValueError(f"{path} line {line} has {len(row)} fields")
+        name, kind, cluster, distance = (field.strip() for field in row[:4])
+        function = ",".join(row[4:]).strip()
+        found = SPARE_NAME.match(name)
+        if not found or found.group(2) != kind or not re.fullmatch(r"\d+", cluster) or int(cluster) != int(found.group(1)):
+            raise ValueError(f"{path} line {line} gives kind {kind} and cluster {cluster} to '{name}'")
+        if not re.fullmatch(r"\d+(\.\d+)?", distance) or not function:
+            raise ValueError(f"{path} line {line} has no distance or no function")
+        if name in used:
+            raise ValueError(f"{path} line {line} names {name} again")
+        used[name] = {"kind": kind, "cluster": int(cluster), "distance_um": float(distance), "function": function}
+    return used
+
+
+def used_spares_of_modules(entries):
+    """Used spares of each module from MODULE=FILE entries."""
+    used = {}
+    for entry in entries or []:
+        module, _, path = entry.partition("=")
+        if not module or not path:
+            raise ValueError(f"cannot read the used spares entry '{entry}', give MODULE=FILE")
+        used.setdefault(module, {}).update(read_used_spares(path))
+    return used
+
+
 class Design:
     """Components, ports and nets of a DEF, with the pin directions of the masters."""
 
-    def __init__(self, def_path, masters):
+    def __init__(self, def_path, masters, used=None):
         text = Path(def_path).read_text()
         self.path = str(def_path)
         self.masters = masters
@@ -55,6 +98,7 @@ class Design:
         if not design:
             raise ValueError(f"{def_path} names no design")
         self.name = design.group(1)
+        self.used = set((used or {}).get(self.name, ()))
         sections = {}
         for name in ("COMPONENTS", "PINS", "NETS"):
             found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
@@ -68,6 +112,9 @@ class Design:
         unknown = sorted({master for master in self.components.values() if master not in masters})
         if unknown:
             raise ValueError(f"no LEF describes {', '.join(unknown[:5])}")
+        absent = sorted(name for name in self.used if name not in self.components)
+        if absent:
+            raise ValueError(f"the used spare {absent[0]} is not a component of {self.name} in {def_path}")
 
         self.ports = {}
         for name, body in re.findall(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(.*?);", sections["PINS"], re.S | re.M):
@@ -107,16 +154,26 @@ class Design:
     def is_block(self, inst):
         return inst != "PIN" and self.master(inst)["class"] == "BLOCK"
 
+    def is_free_spare(self, member):
+        """True for a spare that no change has used, which no chain may take."""
+        return isinstance(member, str) and bool(SPARE.match(member)) and member not in self.used
+
+    # A spare flop that a change used is a functional flop.
     def scan_flops(self):
-        return sorted(name for name, master in self.components.items() if SCAN_FLOP.match(master) and not SPARE.match(name))
+        return sorted(name for name, master in self.components.items()
+                      if SCAN_FLOP.match(master) and not self.is_free_spare(name))
 
     def non_scan_flops(self):
         return sorted(name for name, master in self.components.items()
-                      if NON_SCAN_FLOP.match(master) and not SPARE.match(name))
+                      if NON_SCAN_FLOP.match(master) and not self.is_free_spare(name))
 
     def spare_flops(self):
         return sorted(name for name, master in self.components.items()
-                      if (SCAN_FLOP.match(master) or NON_SCAN_FLOP.match(master)) and SPARE.match(name))
+                      if (SCAN_FLOP.match(master) or NON_SCAN_FLOP.match(master)) and self.is_free_spare(name))
+
+    def used_flops(self):
+        return sorted(name for name, master in self.components.items()
+                      if (SCAN_FLOP.match(master) or NON_SCAN_FLOP.match(master)) and name in self.used)
 
     def has_async_pins(self, master):
         return bool(ASYNC_PINS & set(self.masters[master]["pins"]))
@@ -237,11 +294,6 @@ def shown(path):
     return str(path.relative_to(REPOSITORY)) if path.is_relative_to(REPOSITORY) else str(path)
 
 
-def is_spare(member):
-    """True for a spare flop, which no chain may take."""
-    return isinstance(member, str) and bool(SPARE.match(member))
-
-
 def member_text(member):
     return member if isinstance(member, str) else f"{member[0]} chain {member[1]}"
 
@@ -269,8 +321,8 @@ def hold_scan_targets(design, domains, check, balance=10.0, block_lengths=None, 
     traced = {}
     for chain in range(count):
         members, length, problem = design.trace_chain(chain, block_lengths)
-        length -= sum(is_spare(member) for member in members)
-        flop_count = sum(isinstance(member, str) and not is_spare(member) for member in members)
+        length -= sum(design.is_free_spare(member) for member in members)
+        flop_count = sum(isinstance(member, str) and not design.is_free_spare(member) for member in members)
         block_count = len(members) - flop_count
         print(f"scan chain {chain}: {flop_count} flops"
               + (f" and {block_count} block chain{'s' if block_count > 1 else ''}, {length} in all" if block_count else "")
@@ -293,10 +345,13 @@ def hold_scan_targets(design, domains, check, balance=10.0, block_lengths=None, 
     check(bool(flops) and not off and not twice, f"every one of {len(flops)} functional scan flops is on exactly one chain"
           + (f" ({len(off)} on none, such as {off[0]})" if off else "") + (f" ({len(twice)} on several, such as {twice[0]})" if twice else ""))
 
-    # Keep the spare flops off the chains
+    # Keep the free spare flops off the chains
     spares = design.spare_flops()
     chained = [flop for flop in spares if flop in owner]
-    check(not chained, f"no spare flop is on a chain ({len(spares)} spare flops counted apart)"
+    used = design.used_flops()
+    if used:
+        print(f"used spare flops counted as functional: {', '.join(used)}", flush=True)
+    check(not chained, f"no {'free ' if design.used else ''}spare flop is on a chain ({len(spares)} spare flops counted apart)"
           + (f" ({len(chained)} on a chain, such as {chained[0]} on chain {owner[chained[0]][0]})" if chained else ""))
     blocks = sorted(inst for inst in design.components if design.is_block(inst))
     if block_lengths and blocks:
@@ -321,7 +376,7 @@ def hold_scan_targets(design, domains, check, balance=10.0, block_lengths=None, 
     # Trace the clock of every member back to a port
     clock_of = {}
     untraced = []
-    for member in [member for member in owner if not is_spare(member)] + [flop for flop in flops if flop not in owner]:
+    for member in [member for member in owner if not design.is_free_spare(member)] + [flop for flop in flops if flop not in owner]:
         inst, pin = (member, "CLK") if isinstance(member, str) else (member[0], block_clock)
         port, why = design.clock_source(inst, pin)
         if port is None:
@@ -344,7 +399,7 @@ def hold_scan_targets(design, domains, check, balance=10.0, block_lengths=None, 
         else:
             check(lengths[0] > 0, f"{label} stands alone on {clock} with {lengths[0]} flops")
         foreign = [member for chain in chains for member in traced[chain][0]
-                   if clock_of.get(member) != clock and not is_spare(member)]
+                   if clock_of.get(member) != clock and not design.is_free_spare(member)]
         check(not foreign, f"every flop of {label} is on {clock}"
               + (f" ({len(foreign)} not, such as {member_text(foreign[0])} on {clock_of.get(foreign[0]) or 'no port'})" if foreign else ""))
         if len(domains) > 1:
