@@ -355,3 +355,119 @@ below, and the layouts of release 2.0 were built from the changed plan.
      - The plan says that such a change may not close in metal alone and points
        to each endpoint's slack in the sign-off reports.
      - none
+
+Release 2.1 plan
+----------------
+
+The plan of release 2.1 (specification, Release 2.1) was read once by a
+reviewer who had only that section, the interface document and the section
+Spare cells. The first runs of the change stages had been made to find the
+spares and nets that the plan names; the release's clean run came after the
+reading. The reviewer reported R1 to R13, and the plan was changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan did not say how the changed levels are held equal to the
+       patched RTL: the spare flop's name and inverted output, the scan stitch,
+       the unused spares, the top with the new bank, the layout against the
+       netlist.
+     - serious
+     - A row of the size table names sign-off's ``equiv`` and ``rtl`` checks
+       with the scan enable held at 0, and ``drc``, ``lvs`` and ``routing`` for
+       the layout. The top's sign-off reads the changed bank's views and GDS.
+     - sign-off of ``lke_bank_eco`` and ``lke_top_eco``: equiv, rtl, lvs
+   * - R2
+     - Scan: no chain lengths, the eight copies of the bank, the inversion of
+       each grown chain, shift timing of the two new links.
+     - serious
+     - A section Scan after the change gives the bank and core chain lengths,
+       the inversion and the checks; the project has no ATPG patterns.
+     - ``make scan-shift`` and ``make check-scan-chains`` in ``make
+       checks-2.1``; sign-off's shift mode
+   * - R3
+     - The top's split of 31 nets was wrong (9 new nets, 6 tie nets).
+     - minor
+     - The nets of both levels are listed by group: 22 existing and 9 new at
+       the top.
+     - ``change.nets.txt`` of each change stage
+   * - R4
+     - The allowance of two freed nets was not derived, nor what happens beyond
+       it, nor their timing.
+     - minor
+     - The plan gives the first runs' figures, the five rounds, the failing
+       goal beyond two, the freed nets in the timing table, and that the bank
+       counts once.
+     - sign-off goal ``nets_rerouted``; ``make lke_bank_eco-paths``
+   * - R5
+     - The bounds were given from the stamp, not from R, and the period
+       registers' widths were missing.
+     - minor
+     - The plan gives the widths and how the bounds stand from R. The wrap at
+       2^31 cycles is not simulated (the bench cannot reach inside the bank).
+     - bench ``expiry``: probes at R + 29,999 and R + 32,768, after a restamp
+   * - R6
+     - The function check's 2,048 read as the 11-bit prescaler; the net was not
+       shown to be a cut; the INVx1's input was not given.
+     - minor
+     - Reworded (1,024 values of the old prescaler, in and out of reset); the
+       stage stops on a shared gate other than a buffer or an inverter; the
+       INVx1 is on the INVx2 and its path is in the timing table.
+     - the change stage's own checks; ``equiv``; ``make lke_bank_eco-paths``
+   * - R7
+     - The reset nets and their polarity were not named.
+     - minor
+     - Both are named with their polarity.
+     - ``equiv``
+   * - R8
+     - Distances measured to the mean of the joined pins; no slew or load check
+       of long wires; address bits grouped by index.
+     - minor
+     - Sign-off's electrical check holds the new nets' slew and load. The
+       grouping stays: four NAND3 need four clusters whatever the grouping,
+       and the slave has two.
+     - sign-off ``electrical``; ``make lke_top_eco-paths``
+   * - R9
+     - Rows were missing from the timing table, the +63 ps hold was below the
+       estimate, and the read data's old next state crosses from ``clk``.
+     - minor
+     - Rows added; the hold explained; the crossing paths' least setup slack
+       is given and checked.
+     - ``make lke_top_eco-crossings``, ``make lke_bank_eco-paths
+       lke_top_eco-paths``
+   * - R10
+     - Only the changed nets were timed; the bank's views and the new sink
+       were not covered.
+     - minor
+     - The plan states that sign-off times every path of both levels with the
+       changed bank's views, and the own flat timing both levels together.
+     - sign-off ``slack``; ``make flat-timing`` and ``make check-clock-tree``
+       in ``make checks-2.1``
+   * - R11
+     - The spares check's rules after a change, the coverage left for the next
+       change and the dont_touch handling were not given.
+     - minor
+     - Stated in Scan after the change: free spares held as before, used ones
+       listed, the distances to free spares, dont_touch lifted per edit and set
+       again by every stage.
+     - ``make check-spares`` in ``make checks-2.1``
+   * - R12
+     - DRC, LVS and antenna were not listed, and "fill" was unclear.
+     - minor
+     - Listed in the size table; fill means the filler cells, and the kit has no
+       antenna rules.
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - R13
+     - "Read pending" was not defined, and the change is right only if it is
+       low whenever the read data holds.
+     - minor
+     - Defined: high for the one cycle after the AR handshake, when alone the
+       read data loads.
+     - ``equiv`` and ``rtl``

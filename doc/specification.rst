@@ -636,9 +636,11 @@ AXI4-Lite clusters stand among the ``axi_clk`` registers), and times the new
 sink with the rest of its change. Like every register of the design it has no
 asynchronous reset: a bit that the interface resets takes its reset as a
 synchronous term on its data input, through the cluster's AND2 from the reset
-net of its clock domain, as the design's own registers do. A used spare flop
-stays off the chains, with its scan-enable and scan-in pins tied low, so it is a
-non-scan cell whose logic scan reaches only through the functional paths.
+net of its clock domain, as the design's own registers do. A change that uses
+the flop also stitches it into the scan chain beside it: the scan input of the
+nearest chained register moves to the spare's output, and the spare takes that
+register's scan input and scan enable. The chain grows by one flop, and scan
+reaches the new register like any other.
 
 With every input low, the spares leak as ``make spare-reach`` gives from the
 kit's state-dependent leakage (the flop at its larger held state):
@@ -681,7 +683,11 @@ Not in the plan
 A change that needs a new signal between the spine and a bank needs a new pin,
 and the pins of both levels stay as released, so such changes are out of this
 plan. The ID register's value is a constant that synthesis folds into the read
-logic, so a new revision number cannot be set in metal alone. The plan reserves
+logic, so a new revision number needs the ID's address decoded again from the
+12 address bits and a gate on each data bit that changes. Release 2.1 did this
+with 9 spares from 4 clusters of the spine (see `Release 2.1`_), with wires of
+up to 44 um, because the spine has one NAND3 in each cluster. A register whose
+value is a constant would take one spare per bit. The plan reserves
 no routing tracks over the clusters and checks no pin access on them: a change
 finds its tracks on the routed layout.
 
@@ -801,3 +807,226 @@ cells moved or resized   0         sign-off goal ``cells_moved``; every start ce
 The ECO's sign-off configuration keeps ports, pins, pin order, outline,
 placement and the clock trees frozen against the start. The clock trees take
 the four new registers as new sinks, which its ``[frozen]`` table lists by name.
+
+Release 2.1
+-----------
+
+Release 2.1 lets a packet hold a lock for up to 30,000 cycles, and raises ID to
+0x4C4B4502, as the interface document gives (sections "Lock states" and
+"Registers"). Both changes are made in the metal and via layers alone, on
+release 2.0's routed bank and top, with release 2.0's spare cells. No cell is
+added, removed, moved or resized, the fill stays, and the pins and outlines of
+both levels are unchanged. The RTL, reference model, testbench and interface
+changes are a patch to release 2.0 (``eco/release_2_1.patch``). Synthesis of
+the patched RTL gives the netlists that the changed levels must equal. The
+change stage of each level finds its logic and its spares by query, so its
+script names no synthesized cell and no coordinate.
+
+Bank: lost-way expiry
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 a period is 1,024 cycles: the 10-bit prescaler
+``period_prescale`` counts every cycle, and the 36 registers of
+``period_count`` and ``period_high_before`` load when it reaches 1,023 and
+hold otherwise. A lost entry expires 16 periods after its stamp. Release 2.1
+adds an eleventh prescaler bit, so a period is 2,048 cycles and the same 16
+periods last between 30,721 and 32,768 cycles from the stamp to the compare.
+The way compare, the stamp, the restamping rule and the period registers (the
+20-bit ``period_count`` and the 16-bit ``period_high_before``, which holds
+``period_count[19:4] - 1``) are unchanged, and the age wraps at 2^20 periods,
+now 2^31 cycles. The stamp is written at or before R, and an operation reaches
+the compare a few pipeline cycles after it issues, so from R the way stays lost
+for more than 30,000 cycles, with room to spare, and is free from 32,768, the
+bounds that the interface gives. The testbench probes both sides, at R + 29,999
+and R + 32,768, after a restamp too.
+
+The synthesized bank has one net through which the prescaler reaches all 36
+period registers, high when they hold: out of reset and the prescaler below
+1,023. The change stage finds it as the common net of those registers' input
+logic nearest to them, and checks its function at all 1,024 values of release
+2.0's 10-bit prescaler, in and out of reset. Out of reset is ``reset_pin_n``,
+the registered ``rst_n``: the stage takes it from that register's output tree,
+after an odd number of inverters from its QN. With the new bit ``high``:
+
+- ``high`` takes ``!reset && (high ^ (prescaler at 1,023))``, which is
+  ``!reset && (QN ^ hold)`` with the flop's inverted output QN;
+- the new hold is ``hold || (!high && !reset)``: an AOI21 gives its complement,
+  an INVx2 on it the hold itself, and an INVx1 on the INVx2 a second complement
+  for the loads that took one through an inverter;
+- every load of the old hold, or of the inverters on it, whose logic reaches
+  only period registers moves to the new hold or its complement. The loads
+  that reach the prescaler's own bits stay, and so does the inverter that
+  feeds both. The stage stops if a gate other than a buffer or an inverter
+  reaches both kinds of register, or if any register outside the prescaler and
+  the period registers depends on the net.
+
+==================  =====  =======  =============  ==========================================
+Spare               Kind   Cluster  Distance (um)  Function
+==================  =====  =======  =============  ==========================================
+spare_08_flop_0     flop   08       6.1            ``period_prescale[10]``
+spare_08_xor2_0     xor2   08       4.1            toggle of the new bit
+spare_08_and2_0     and2   08       2.7            synchronous reset of the new bit
+spare_08_aoi21_0    aoi21  08       5.5            complement of the new hold
+spare_08_inv2_0     inv2   08       3.6            new hold, 18 loads
+spare_08_inv_1      inv    08       0.2            complement of the new hold, 6 loads
+==================  =====  =======  =============  ==========================================
+
+The distance is from the spare to the mean place of the pins that it joins.
+The flop takes its clock from the nearest leaf net of ``clk`` and becomes a
+sink of the tree there; it is the only change to the clock tree. It is stitched
+ahead of the nearest chained register, so one of the bank's four chains grows
+by one flop. Its scan enable is that register's.
+
+Top: the ID's revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+Read data bits 0 and 1 are registers whose next state, while a read is
+pending, is the selected register's bit. Only those two bits of ID change
+(0x01 to 0x02 in bits [7:0]). With ``load_id`` = read pending, AXI4-Lite reset
+released and read address 0x000, the change gives:
+
+- ``rdata_q[0]`` the old next state AND NOT ``load_id``;
+- ``rdata_q[1]`` the old next state OR ``load_id``.
+
+Every other case of the old next state is kept, the hold and the reset among
+them. ``read_pending_q`` is high for the one cycle after the AR handshake, and
+the read data registers take the selected register only then, so ``load_id`` is
+low whenever they hold. The AXI4-Lite reset register
+``u_axi_reset.reset_register_n`` is high once the reset is released, so its QN
+is high in reset. The address decode takes the complements (QN) of the 12 address
+registers: four NAND3 each find a bit set in three of them, a NOR3 ANDs the
+first three, and a second NOR3 takes the fourth with the complement of the
+pending register and the reset register's QN. A NAND2 of the two NOR3 gives
+NOT ``load_id``, which an AND2 takes with bit 0's old next state, and an AO22
+gives bit 1 as the two NOR3 outputs ANDed, ORed with the old next state on both
+of its other inputs.
+
+==================  =====  =======  =============  ==========================================
+Spare               Kind   Cluster  Distance (um)  Function
+==================  =====  =======  =============  ==========================================
+spare_00_nand3_0    nand3  00       7.6            a bit set in address bits 0 to 2
+spare_01_nand3_0    nand3  01       21.0           a bit set in bits 3 to 5
+spare_13_nand3_0    nand3  13       41.3           a bit set in bits 6 to 8
+spare_12_nand3_0    nand3  12       43.9           a bit set in bits 9 to 11
+spare_01_nor3_0     nor3   01       6.8            bits 0 to 8 all 0
+spare_00_nor3_0     nor3   00       17.8           bits 9 to 11 all 0, read pending, out of reset
+spare_00_nand2_0    nand2  00       9.3            NOT ``load_id``
+spare_00_and2_0     and2   00       1.0            next state of ``rdata_q[0]``
+spare_00_mux2_0     mux2   00       6.5            next state of ``rdata_q[1]``
+==================  =====  =======  =============  ==========================================
+
+Each NAND3 is the nearest free one to its three address registers, so the
+third and fourth come from clusters 13 and 12, beyond the plan's bound of 40
+um: the AXI4-Lite slave has two clusters, with one NAND3 each. The paths are on
+``axi_clk`` with 1,818 ps, so the distance costs nothing that matters (see the
+table below), and sign-off's electrical check holds the new nets' slew and load
+to the kit's limits.
+
+Nets rerouted
+~~~~~~~~~~~~~
+
+A net is rerouted when its pins change: the nets that a spare joins, the nets
+whose loads move, the tie nets that lose the spares' inputs, and the new nets
+on the spares' outputs.
+
+- Bank, 14 nets: the old hold, the complement from the inverter that stays,
+  ``reset_pin_n``'s net, the leaf net of ``clk``, the scan enable, the chain
+  link that the flop now takes, the two tie nets of cluster 08, and 6 new nets.
+- Top, 31 nets: the 12 address outputs, the QN of ``read_pending_q`` and of the
+  AXI4-Lite reset register, the two old next states, the 6 tie nets of clusters
+  00, 01, 12 and 13, and 9 new nets.
+
+The bank's nets count once, in the bank's layout, for all eight copies. The
+router works on a copy in which every other net is held as fixed wiring, so no
+other wire moves. Where it cannot clear a spacing violation against a held
+wire, the held nets that the violation names are freed and routed again, up to
+five rounds, and listed in ``change.free_nets.txt``; their timing is in the
+table below. The first runs freed one net in the bank and none at the top, so
+the plan allows two at each level: the sign-off goal ``nets_rerouted`` is at
+most 16 in the bank and 33 at the top. A change that needs more fails that goal
+and is not signed off until its routing is examined.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare reach estimate (`Timing at that distance`_) puts an AOI21 and an
+INVx2 at up to 143 ps on a bank path at 30 um wires, and each spine gate at up
+to 168 ps at 60 um. The table gives the worst slack through each changed or
+freed net before and after the change, at SS for setup and FF for hold, on the
+final routed and extracted layouts, from ``make lke_bank_eco-paths
+lke_top_eco-paths``. Sign-off times every path of both levels in both modes at
+every corner, and the top with the changed bank's timing views; the own flat
+timing times both levels together.
+
+=====================================  ===============  ===============  =================================
+Path                                   Setup (ps)       Hold (ps)        Note
+=====================================  ===============  ===============  =================================
+bank: prescaler to period registers    +117.6 to +33.8  +61.8 to +74.6   AOI21 and INVx2 cost 84 ps,
+through the hold                                                         below the estimate's 143
+bank: the same to the complement's     +60.9            +104.7           through the INVx1 as well
+loads
+bank: new bit to the hold's AOI21,     +418.3           +28.8            the bit's QN also feeds the
+its toggle and the next chain link                                       next chain link
+bank: toggle and reset of the new bit  +255.1           +59.7            within the cluster
+bank: ``reset_pin_n`` net              +76.4 to +63.3   +97.8 to +101.2  two new loads
+bank: chain link into the flop         +177.1 to +88.5  +14.7 to +23.7   scan-in of the flop
+bank: freed net ``_03036_``            see ``paths.csv``                 rerouted around the new wires
+top: address, pending and reset to     +1,261.5         +63.0            ``axi_clk``; least hold on the
+``rdata_q[0]`` and ``rdata_q[1]``                                        AND2's path
+top: old next state of ``rdata_q[0]``  +169.7 to        +59.8 to +73.3   takes ``clk`` counters, so a
+                                       +136.7                            crossing path: see below
+top: old next state of ``rdata_q[1]``  +265.7 to        +60.4 to +72.5
+                                       +214.2
+=====================================  ===============  ===============  =================================
+
+The least hold of a new top path, +63.0 ps, is below the reach estimate's +65
+ps because the AND2 there sits right at the register, with no wire behind it.
+The old next states of the read data take the ``clk`` counters and the core
+reset register, so the paths from ``clk`` into ``rdata_q[0]`` and
+``rdata_q[1]`` are crossing paths that the change makes longer. The least
+setup slack from ``clk`` to ``axi_clk`` falls from +169.7 to +136.7 ps, on the
+core reset register into ``rdata_q[0]``, with the phase window's 77 ps already
+in the constraints (``make lke_top_eco-crossings``). No exception is added.
+
+Frozen and size of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  =======  =======  ===================================================
+Item                     Bank     Top      Sign-off
+=======================  =======  =======  ===================================================
+function                 patched  patched  ``equiv`` against the patched RTL's synthesis,
+                         RTL      RTL      ``rtl`` against the patched RTL, scan enable held
+                                           at 0; the spare flop pairs with
+                                           ``period_prescale[10]``
+layout                   routed   routed   ``drc``, ``lvs``, ``routing`` (the kit has no
+                                           antenna rules); fill is the filler cells
+spares used              6        9        listed by ``make check-spares`` with their function
+cells added, removed,    0        0        goals ``cells_added``, ``cells_removed``,
+moved or resized                           ``cells_moved``, ``cells_resized``
+nets rerouted            14 + 2   31 + 2   goal ``nets_rerouted``
+clock tree               one new  none     ``[frozen]`` clock_tree, the bank's spare flop
+                         sink              listed as its only exception
+base layers, pins, pin   kept     kept     ``[frozen]`` base_layers, pins, pin_order, outline
+order, outline
+=======================  =======  =======  ===================================================
+
+Scan after the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The flop is stitched into the bank chain that passes ``period_prescale[2]``, so
+that chain has 457 flops and the others 454 to 456, within the 10% balance.
+Each of the eight banks gains it, so the core chains that take that bank chain
+grow by one: 1,071 to 1,074 flops, against 1,071 to 1,073 in release 2.0. The
+flop has only QN, so each such chain inverts once more from end to end. ``make
+scan-shift`` flushes every chain through the changed netlists and counts the
+used flop as a functional one, and sign-off's shift mode times both new links.
+The project writes no ATPG patterns.
+
+After the change, ``make check-spares`` holds the free spares to the plan as
+before and lists the used ones with their function. Distances to the nearest
+spare are still measured to every spare; to a free spare of the used kinds they
+grow to 23 to 29 um around cluster 08 in the bank and to 40 to 65 um around
+clusters 00, 01, 12 and 13 at the top, which a further change there would
+meet. The change stage lifts dont_touch from a spare and its tie nets only for
+each edit, and every later stage sets it again on all spare gates, used or not.
+
