@@ -83,7 +83,7 @@ lke_bank_eco: $(BANK_ECO_DIR)/views.done $(BUILD)/eco/lke_bank.json $(BUILD)/eco
 RELEASE_PATCH := eco/release_2_1.patch
 lke_bank_eco: ECO_PATCH = $(RELEASE_PATCH)
 
-# Worst setup and hold through each net of the change, on release 2.0's bank and on the changed one
+# Worst setup and hold through each net of the change and each freed net, on release 2.0's bank and on the changed one
 # A net that only the change has, or that no timed path crosses, gets an empty field.
 # $(1) reports folder
 join_paths = awk -F, 'NR == FNR { if (FNR > 1) start[$$1] = $$2 FS $$3; next } FNR == 1 { next } \
@@ -94,10 +94,11 @@ join_paths = awk -F, 'NR == FNR { if (FNR > 1) start[$$1] = $$2 FS $$3; next } F
 
 .PHONY: lke_bank_eco-paths
 lke_bank_eco-paths: $(BANK_ECO_DIR)/final.done
+	@cat $(BANK_ECO_DIR)/reports/change.nets.txt $(BANK_ECO_DIR)/change.free_nets.txt > $(BANK_ECO_DIR)/reports/paths.nets.txt
 	@$(call stage_env,lke_bank,final,eco) STAGE=paths PREV_STAGE=start STAGES="$(lke_bank_eco_STAGES)" \
-		BLOCK_DIR=$(BANK_ECO_DIR) SPEF_FILE=$(BANK_ECO_START).spef NETS_FILE=$(BANK_ECO_DIR)/reports/change.nets.txt \
+		BLOCK_DIR=$(BANK_ECO_DIR) SPEF_FILE=$(BANK_ECO_START).spef NETS_FILE=$(BANK_ECO_DIR)/reports/paths.nets.txt \
 		PATHS_FILE=$(BANK_ECO_DIR)/reports/paths.start.csv $(call run_layout,lke_bank_eco,paths_start,flow/eco/paths.tcl)
 	@$(call stage_env,lke_bank,final,eco) STAGE=paths PREV_STAGE=final STAGES="$(lke_bank_eco_STAGES)" \
-		BLOCK_DIR=$(BANK_ECO_DIR) SPEF_FILE=$(BANK_ECO_DIR)/final.spef NETS_FILE=$(BANK_ECO_DIR)/reports/change.nets.txt \
+		BLOCK_DIR=$(BANK_ECO_DIR) SPEF_FILE=$(BANK_ECO_DIR)/final.spef NETS_FILE=$(BANK_ECO_DIR)/reports/paths.nets.txt \
 		PATHS_FILE=$(BANK_ECO_DIR)/reports/paths.final.csv $(call run_layout,lke_bank_eco,paths_final,flow/eco/paths.tcl)
 	@$(call join_paths,$(BANK_ECO_DIR)/reports)

@@ -52,11 +52,23 @@ lke_top_eco-change: $(TOP_ECO_DIR)/change.done
 lke_top_eco: ECO_PATCH = $(RELEASE_PATCH)
 lke_top_eco: $(TOP_ECO_DIR)/final.done $(BUILD)/eco/design.json $(BUILD)/eco/synth.done
 
-# Worst setup and hold through each net of the change, on release 2.0's top and on the changed one
+# Worst setup and hold through each net of the change and each freed net, on release 2.0's top and on the changed one
 .PHONY: lke_top_eco-paths
 lke_top_eco-paths: $(TOP_ECO_DIR)/final.done
-	@$(call top_eco_env,paths,start) SPEF_FILE=$(TOP_ECO_START).spef NETS_FILE=$(TOP_ECO_DIR)/reports/change.nets.txt \
+	@cat $(TOP_ECO_DIR)/reports/change.nets.txt $(TOP_ECO_DIR)/change.free_nets.txt > $(TOP_ECO_DIR)/reports/paths.nets.txt
+	@$(call top_eco_env,paths,start) SPEF_FILE=$(TOP_ECO_START).spef NETS_FILE=$(TOP_ECO_DIR)/reports/paths.nets.txt \
 		PATHS_FILE=$(TOP_ECO_DIR)/reports/paths.start.csv $(call run_layout,lke_top_eco,paths_start,flow/eco/paths.tcl)
-	@$(call top_eco_env,paths,final) SPEF_FILE=$(TOP_ECO_DIR)/final.spef NETS_FILE=$(TOP_ECO_DIR)/reports/change.nets.txt \
+	@$(call top_eco_env,paths,final) SPEF_FILE=$(TOP_ECO_DIR)/final.spef NETS_FILE=$(TOP_ECO_DIR)/reports/paths.nets.txt \
 		PATHS_FILE=$(TOP_ECO_DIR)/reports/paths.final.csv $(call run_layout,lke_top_eco,paths_final,flow/eco/paths.tcl)
 	@$(call join_paths,$(TOP_ECO_DIR)/reports)
+
+# Worst paths between clk and axi_clk on the changed top, setup at SS and hold at FF, one corner a session
+# $(1) corner
+top_eco_corner_env = $(call stage_env,lke_top,crossings,final,$(1)) BLOCK_DIR=$(TOP_ECO_DIR) \
+	LEF_FILES="$(LEFS) $(lke_top_eco_LEFS)" LIBERTY_FILES="$(LIBS_$(1)) $(BANK_ECO_DIR)/views/lke_bank_$(1).lib"
+
+.PHONY: lke_top_eco-crossings
+lke_top_eco-crossings: $(TOP_ECO_DIR)/final.done
+	@$(call top_eco_corner_env,SS) $(call run_layout,lke_top_eco,crossings_SS,scripts/crossings.tcl)
+	@$(call top_eco_corner_env,FF) $(call run_layout,lke_top_eco,crossings_FF,scripts/crossings.tcl)
+	@grep -h "^crossing" $(TOP_ECO_DIR)/crossings_SS.log $(TOP_ECO_DIR)/crossings_FF.log
