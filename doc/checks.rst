@@ -47,7 +47,9 @@ Target                 Measures                                     Limit       
 the budget check read its output. ``make check-clock-tree-bank`` runs the clock
 check on the bank alone, and ``make check-scan-chains`` holds the top's final
 DEF to the scan targets listed under Floorplan checks. The tool command lines
-come from ``tools/``, and the runs write to ``build/checks/``.
+come from ``tools/``, and the runs write to ``build/checks/``. ``make
+checks-2.1`` runs the same checks on release 2.1, as described under Checks of
+a late change.
 
 The floorplan checks of the placed levels (``make lke_bank-check`` and
 ``make lke_top-floorplan-check``, both in CI) and the checks of the hand-off
@@ -90,7 +92,9 @@ netlist yet, its placed DEF is counted. ``check-cells`` multiplies the bank's
 count by the number of bank instances in the top, and gives the functional
 cells and the spares (tie cells included) on separate lines. It reports the
 figures and fails only when it cannot count. The scan checks count the spare
-flops apart too, and fail if one stands on a chain.
+flops apart too, and fail if one stands on a chain. A spare that a late change
+used is a functional cell, and a used spare flop a functional flop that must
+stand on exactly one chain (see Checks of a late change).
 
 Spare cells
 -----------
@@ -105,11 +109,16 @@ and the farthest functional register (flop or latch, the banks at the top being
 macros) lies within the plan's bound of a spare of each kind, centre to centre
 and summing the x and y distances. It names the register and the spare at that
 distance and the clusters of each group. ``make check-spares-tests`` runs it on
-a good case and 14 bad ones in ``tests/spares/`` (an untied input in the DEF or
-the netlist, a connected output, a moved spare, a wrong master, a missing or an
-extra spare, a register too far, a spare not fixed, a tie cell driving logic or
-another cluster's inputs, and unreadable record, netlist and DEF files), each of
-which must fail on its own line. CI runs both on the placed levels.
+two good cases and 23 bad ones in ``tests/spares/``, each of which must fail on
+its own line. The placed case has 14 (an untied input in the DEF or the netlist,
+a connected output, a moved spare, a wrong master, a missing or an extra spare,
+a register too far, a spare not fixed, a tie cell driving logic or another
+cluster's inputs, and unreadable record, netlist and DEF files). The changed
+case, in which a spare flop and a spare NAND2 carry logic, has 9 (a used spare
+still tied, a used input left on a tie net, a connected spare missing from the
+used list, a used output that drives nothing, a used spare moved or of another
+master, a tie cell listed as used, a kind that does not match the name, and an
+unreadable list). CI runs both on the placed levels.
 
 ``make spare-reach`` is no check of the layout but of the plan: it times each
 spare kind on a test path at 1.5 times the plan's bound and fails on a negative
@@ -121,6 +130,104 @@ that the libraries lack.
 fault each (``tests/faults/``). It fails if a fault listed to be caught
 survives, a listed survivor is caught, or a copy cannot be built or run, and
 was seen to fail on each of these.
+
+Checks of a late change
+-----------------------
+
+A late change (release 2.1) is made on the routed levels of the release before
+it with spare cells only, in ``build/lke_bank_eco`` and ``build/lke_top_eco``.
+Each change writes ``reports/change.spares.csv`` in its folder, which lists the
+spares it used with their kind, cluster, distance and new function. ``make
+checks-2.1`` runs ``make checks`` and ``check-scan-chains`` on these levels.
+You must make the patched tree first (``make eco-tree
+ECO_PATCH=eco/release_2_1.patch``), because the target fails unless
+``build/eco/tree`` holds release 2.1's patch, and it never makes the tree
+again. The inputs and outputs differ from those of ``make checks`` as follows:
+
+============================  ==================================================
+Item                          Release 2.1
+============================  ==================================================
+top and bank                  final netlist, SPEF and DEF of ``lke_top_eco`` and
+                              ``lke_bank_eco``, and the changed bank's LEF view
+unknown-value check           RTL and testbench of ``build/eco/tree``
+flat netlist                  ``build/flat/lke_top_2.1_flat.v``
+spare records                 release 2.0's ``spares.csv`` of each level, since
+                              a change moves no cell
+used spares                   ``change.spares.csv`` of each level
+top's sign-off slack          only from a sign-off report newer than the changed
+                              top, because the folder may hold release 1.1's
+results                       ``build/checks-2.1/``
+============================  ==================================================
+
+``BANK_BUILD`` names the bank's folder as ``TOP_BUILD`` names the top's, and
+``TOP_USED_SPARES`` and ``BANK_USED_SPARES`` name the lists of used spares.
+Without them, ``make checks`` reads release 2.0's levels exactly as before.
+
+Given the list (``--used``), ``check-spares`` prints every used spare with its
+function. The free spares are held to every rule above. A used spare must be a
+gate of the plan (a tie cell is not), stay at the recorded place and master, have
+every input on a net that no spare tie cell drives, and drive at least one load
+from its output, in both the netlist and the DEF. The reach bound is still taken
+over every spare, because it holds the placement to the plan. For each kind that
+the change used, a note gives the farthest register from the free spares alone,
+and says so where that distance is over the bound.
+
+The scan checks (``scan-shift``, ``check-scan-chains``) and ``check-cells`` take
+the same lists as ``--used MODULE=FILE``. A used spare flop is counted as a
+functional scan flop, so the chain lengths must still add up to the netlist's
+scan flops and the used flop must be on exactly one chain. A free spare flop on
+a chain still fails. ``check-cells`` lists the used spares of each level on a
+line of their own and counts them among the functional cells, and it gives the
+kit cells of the netlists beside the sum of the functional and free spare
+cells. Each script fails when a list cannot be read or names a cell that the
+level lacks. ``check-scan-chains`` was seen to fail on release 2.1's DEFs
+without the bank's list (the used flop counted as a free spare on chain 1) and
+with a list that named ``spare_07_flop_0`` in place of ``spare_08_flop_0``, and
+``scan-shift-bank`` on the changed bank without the list (1,823 flops on the
+chains against the netlist's 1,822).
+
+Faults judged by sign-off
+-------------------------
+
+The sign-off faults check of each level plants the project's own faults in a
+copy of the tree and its build, and each must turn a passing check into a
+failing one. The faults that the bench must catch are given as patches of the
+RTL (``tests/faults/clear_*.patch``), and each must fail the bench's ``clear``
+run. ``scripts/fault-patches tests/faults/counter_clear.toml`` writes them from
+the fault list, so the list stays the one source, and ``--check`` reports a
+patch that no longer matches it. Run it after you change the list. The two
+survivors stay in the list with their reason and have no patch.
+
+Each own check also has one bad input. ``tests/faults/damage`` spoils one built
+file or input of the copy, and the check's target must then fail and print its
+FAIL line. The top's configuration holds the checks of the top and of both
+levels, and the bank's those of the bank alone:
+
+=============================  ==================================================  ============================
+Check                          Bad input                                           Level
+=============================  ==================================================  ============================
+``check-slvt``                 every RVT cell of a final netlist made SLVT         top and bank
+``check-cells``                the banks of the top's netlist renamed              top
+``flat-netlist``               one bank cell of a master that no library has       top
+``check-scan-chains``          ``scan_out[3]`` cut from its net in the top's DEF   top
+floorplan checks               ``scan_out[3]`` cut in the placed DEF               top and bank
+``check-spares``               a spare recorded 5 um off its place                 top and bank
+``pin-order``                  ``scan_out[3]`` placed on ``scan_out[4]``           top
+``check-gds-blocks``           ``u_bank7`` turned in the top's DEF                 top
+``compare-releases``           the top's SS view cut in half                       top
+``xcheck``                     ``bvalid_q`` left without reset                     top
+``scan-shift-bank``            the first scan input tied low                       bank
+``check-clock-tree-bank``      one clock net's parasitics removed                  bank
+=============================  ==================================================  ============================
+
+The bench patches and the longer checks run only with ``--release``:
+``scan-shift-top`` (a scan input tied low), ``check-clock-tree`` (a clock
+net's parasitics removed), ``flat-timing`` (the top's constraints in place of
+the bank's), ``check-budgets`` (the bank's budgets tightened to 150 ps), ``spare-reach`` (a
+master that the libraries lack) and ``make faults`` (a caught fault listed as a survivor).
+The targets whose prerequisites are stage stamps are run with ``make -o`` on
+those stamps, because the copy lacks the large databases and would otherwise
+lay the levels out again.
 
 Clock tree and flat timing
 --------------------------

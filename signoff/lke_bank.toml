@@ -33,3 +33,40 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Bad inputs of the own checks of the bank
+# The floorplan check's stamp is taken as made (make -o), because a copy without the large databases would
+# otherwise place the bank again.
+[[fault]]
+name = "slvt_bank"
+build = "tests/faults/damage slvt build/lke_bank/final.v"
+command = "make THREADS=3 check-slvt"
+says = "FAIL  lke_bank:"
+needs = ["build/lke_top/final.v"]
+
+[[fault]]
+name = "scan_shift_cut_bank"
+build = "tests/faults/damage cut-scan-in build/lke_bank/final.v"
+command = "make THREADS=3 scan-shift-bank"
+says = "the pattern does not arrive"
+
+[[fault]]
+name = "floorplan_chain_cut_bank"
+build = "tests/faults/damage cut-scan-out build/lke_bank/place.def 'scan_out[3]'"
+command = "make THREADS=3 -o build/lke_bank/place.done lke_bank-check"
+says = "FAIL  4 chains run from scan_in to scan_out"
+needs = ["build/lke_bank/place.def"]
+
+[[fault]]
+name = "spare_moved_bank"
+build = "tests/faults/damage move-spare build/lke_bank/spares.csv spare_00_inv_0"
+command = "make THREADS=3 check-spares"
+says = "FAIL  DEF: every spare and tie cell FIXED at its recorded place"
+needs = ["build/lke_bank/final.def", "build/lke_top/final.def", "build/lke_top/final.v"]
+
+[[fault]]
+name = "clock_tree_parasitics_bank"
+build = "tests/faults/damage drop-parasitics build/lke_bank/final.spef clknet_leaf_3__02079_"
+command = "make THREADS=3 check-clock-tree-bank"
+says = "loaded drivers without parasitics"
+needs = ["build/lke_bank/final.spef"]

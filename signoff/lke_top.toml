@@ -91,3 +91,186 @@ input_ns = [0.0, 0.9]
 output_ns = [0.0, 0.9]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Faults of the counter clear, made by scripts/fault-patches from the fault list
+[[fault]]
+patch = "tests/faults/clear_clear_late.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_clear_early.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_no_clear.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_peak_not_cleared.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_peak_cleared_early.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_accept_count_kept.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_parity_bit_cleared.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_clear_seen_stuck.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_pulse_from_second_cycle.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_data_bit_ignored.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_strobe_ignored.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_address_ignored.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_axi_reset_lost.patch"
+fails = "bench:run/test=clear"
+release = true
+
+# Bad inputs of the own checks of the top and of both levels
+# Targets whose prerequisites are stage stamps run with those stamps' outputs taken as made (make -o),
+# because a copy without the large databases would otherwise lay the levels out again.
+[[fault]]
+name = "slvt_top"
+build = "tests/faults/damage slvt build/lke_top/final.v"
+command = "make THREADS=3 check-slvt"
+says = "FAIL  lke_top:"
+needs = ["build/lke_top/final.v"]
+
+[[fault]]
+name = "cells_no_bank"
+build = "tests/faults/damage rename-master build/lke_top/final.v lke_bank lke_bank_unknown"
+command = "make THREADS=3 check-cells"
+says = "holds no instance of lke_bank"
+needs = ["build/lke_top/final.v"]
+
+[[fault]]
+name = "flat_unknown_cell"
+build = "tests/faults/damage rename-master build/lke_bank/final.v INVx1_ASAP7_75t_R INVx1_UNKNOWN --count 1"
+command = "make THREADS=3 -o build/lke_top/final.done -o build/lke_bank/final.done flat-netlist"
+says = "INVx1_UNKNOWN is neither defined"
+needs = ["build/lke_top/final.v"]
+
+[[fault]]
+name = "scan_chain_cut_top"
+build = "tests/faults/damage cut-scan-out build/lke_top/final.def 'scan_out[3]'"
+command = "make THREADS=3 check-scan-chains"
+says = "FAIL  17 chains run from scan_in to scan_out"
+needs = ["build/lke_top/final.def", "build/lke_bank/final.def"]
+
+[[fault]]
+name = "floorplan_chain_cut_top"
+build = "tests/faults/damage cut-scan-out build/lke_top/place.def 'scan_out[3]'"
+command = "make THREADS=3 -o build/lke_top/place.done lke_top-floorplan-check"
+says = "FAIL  17 chains run from scan_in to scan_out"
+needs = ["build/lke_top/place.def", "build/lke_bank/place.def"]
+
+[[fault]]
+name = "spare_moved_top"
+build = "tests/faults/damage move-spare build/lke_top/spares.csv spare_00_inv_0"
+command = "make THREADS=3 check-spares"
+says = "FAIL  DEF: every spare and tie cell FIXED at its recorded place"
+needs = ["build/lke_top/final.def", "build/lke_top/final.v", "build/lke_bank/final.def"]
+
+[[fault]]
+name = "pins_overlap"
+build = "tests/faults/damage move-pin build/lke_top/final.def 'scan_out[3]' 'scan_out[4]'"
+command = "scripts/pin-order build/lke_top/final.def --rtl rtl/lke_top.sv --block build/lke_bank/final.def --block-rtl rtl/lke_bank.sv --csv-dir build/handoff --rst doc/pin_order.rst"
+says = "FAIL  no two pins of lke_top overlap"
+needs = ["build/lke_top/final.def", "build/lke_bank/final.def"]
+
+[[fault]]
+name = "gds_bank_turned"
+build = "tests/faults/damage turn-block build/lke_top/final.def u_bank7"
+command = "make THREADS=3 -o build/handoff/lke_top/lke_top.gds -o build/handoff/lke_bank/lke_bank.gds check-gds-blocks"
+says = "FAIL  u_bank7:"
+needs = ["build/lke_top/final.def", "build/handoff/lke_top/lke_top.gds", "build/handoff/lke_bank/lke_bank.gds"]
+
+[[fault]]
+name = "release_view_cut"
+build = "tests/faults/damage truncate build/handoff/lke_top/lke_top_SS.lib"
+command = "scripts/compare-releases --top lke_top --corner SS --corner TT --corner FF --old 1.1=build/release-1.1/tree/build/handoff --new 2.0=build/handoff --output build/handoff/changes.lke_top.txt"
+says = "lke_top_SS.lib: cannot read line"
+
+[[fault]]
+name = "xcheck_bvalid_unreset"
+build = "tests/faults/damage unreset rtl/lke_axi_slave.sv bvalid_q"
+command = "make THREADS=3 xcheck"
+says = "FAIL  s_axi_bvalid unknown"
+
+[[fault]]
+name = "scan_shift_cut_top"
+build = "tests/faults/damage cut-scan-in build/lke_top/final.v"
+command = "make THREADS=3 scan-shift-top"
+says = "scan-shift: FAIL"
+needs = ["build/lke_top/final.v"]
+release = true
+
+[[fault]]
+name = "clock_tree_parasitics_top"
+build = "tests/faults/damage drop-parasitics build/lke_top/final.spef clknet_leaf_0_clk"
+command = "make THREADS=3 check-clock-tree"
+says = "loaded drivers without parasitics"
+needs = ["build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.spef"]
+release = true
+
+[[fault]]
+name = "flat_timing_bank_sdc"
+build = "tests/faults/damage copy constraints/lke_top.func.sdc constraints/lke_bank.func.sdc"
+command = "make THREADS=3 CHECK_SESSIONS=1 -o build/lke_top/final.done -o build/lke_bank/final.done flat-timing"
+says = "flat-timing: FAIL"
+needs = ["build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.spef"]
+release = true
+
+[[fault]]
+name = "budgets_tightened"
+build = "tests/faults/damage tighten-budgets constraints/lke_bank.func.sdc"
+command = "make THREADS=3 CHECK_SESSIONS=1 -o build/lke_top/final.done -o build/lke_bank/final.done check-budgets"
+says = "check-budgets: FAIL"
+needs = ["build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.spef"]
+release = true
+
+[[fault]]
+name = "spare_master_unknown"
+build = "tests/faults/damage plan-master flow/common/spares.json NAND3x1_ASAP7_75t_R NAND3x9_ASAP7_75t_R"
+command = "make THREADS=3 spare-reach"
+says = "spare-reach: FAIL"
+release = true
+
+[[fault]]
+name = "clear_list_wrong"
+build = "tests/faults/damage expect-survivor tests/faults/counter_clear.toml no_clear"
+command = "make THREADS=3 faults"
+says = "failed: no_clear caught"
+release = true
