@@ -1,18 +1,25 @@
 # Hand-off to chip integration
 
-# Release of the hand-off, and the build folder and target of its top
-# Release 2.0 is a full base: both levels laid out again from the RTL, with spare cells.
-# PREVIOUS_RELEASE names the release whose hand-off, in PREVIOUS_HANDOFF, both levels' views are compared with;
-# make release-1.1 builds release 1.1's.
-HANDOFF_RELEASE := 2.0
+# Release of the hand-off, and the build folders and targets of its levels
+# Release 2.1 changes release 2.0's routed bank and top in metal only, with their spare cells.
+# PREVIOUS_RELEASE names the release whose hand-off, in PREVIOUS_HANDOFF, both levels' views are compared
+# with, and PREVIOUS_TARGET the target that builds it first. HANDOFF_METAL_ONLY also compares the GDS
+# of both levels with the previous release's, where only metal and via layers may differ.
+HANDOFF_RELEASE := 2.1
 HANDOFF_GOAL := handoff
-HANDOFF_TOP := $(BUILD)/lke_top
-HANDOFF_TOP_TARGET := lke_top-final
-PREVIOUS_RELEASE := 1.1
-PREVIOUS_HANDOFF := $(RELEASE_1_1_HANDOFF)
+HANDOFF_TOP := $(BUILD)/lke_top_eco
+HANDOFF_TOP_TARGET := lke_top_eco
+HANDOFF_BANK := $(BUILD)/lke_bank_eco
+HANDOFF_BANK_FINAL_TARGET := lke_bank_eco
+HANDOFF_BANK_VIEWS_TARGET := lke_bank_eco
+HANDOFF_METAL_ONLY := yes
+PREVIOUS_RELEASE := 2.0
+PREVIOUS_HANDOFF := $(BUILD)/handoff-2.0
+PREVIOUS_TARGET := handoff-2.0
+PREVIOUS_OPTIONAL :=
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)-work
-HANDOFF_FLAT_NETLIST := $(BUILD)/flat/$(notdir $(HANDOFF_TOP))_flat.v
+HANDOFF_FLAT_NETLIST := $(HANDOFF_WORK)/lke_top_flat.v
 PIN_ORDER_DOC := doc/pin_order.rst
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF := $(firstword $(LEFS))
@@ -23,14 +30,29 @@ HANDOFF_MODES := func shift
 # below the top's smallest hold margin at sign-off, so that a view that would hide a hold miss fails.
 VIEW_TOLERANCE := 5
 
-# The bank's view of the typical corner, beside those that the top's stages read
-lke_top_LIBS_TT := $(bank_views)/lke_bank_TT.lib
+.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc handoff-flat check-views check-gds-blocks \
+	handoff-2.0
 
-.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc check-views check-gds-blocks
+# Release 2.0's hand-off, from the base levels
+# A second run of these rules takes release 2.0's settings. Its pin tables stay in its work folder,
+# so that the documents keep those of the current release. Its comparison with release 1.1 is left
+# out where release 1.1's hand-off has not been built.
+handoff-2.0:
+	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=2.0 HANDOFF_GOAL=handoff-2.0 HANDOFF_TOP=$(BUILD)/lke_top \
+		HANDOFF_TOP_TARGET=lke_top-final HANDOFF_BANK=$(BUILD)/lke_bank HANDOFF_BANK_FINAL_TARGET=lke_bank-final \
+		HANDOFF_BANK_VIEWS_TARGET=lke_bank-views HANDOFF_METAL_ONLY= PREVIOUS_RELEASE=1.1 \
+		PREVIOUS_HANDOFF=$(RELEASE_1_1_HANDOFF) PREVIOUS_TARGET= PREVIOUS_OPTIONAL=yes HANDOFF=$(BUILD)/handoff-2.0 \
+		PIN_ORDER_DOC=$(BUILD)/handoff-2.0-work/pin_order.rst
 
-# Build folder of each level
+# Build folder of each level, and the bank's views that the top's sessions read
 # $(1) block
-level_build = $(if $(filter lke_top,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
+level_build = $(if $(filter lke_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_BANK))
+handoff_bank_views := $(HANDOFF_BANK)/views
+
+# Bank view of a corner, for the top alone
+# $(1) block, $(2) corner
+level_libs = $(if $(filter lke_top,$(1)),$(handoff_bank_views)/lke_bank_$(2).lib)
+level_lefs = $(if $(filter lke_top,$(1)),$(handoff_bank_views)/lke_bank.lef)
 
 # Layout session with its log in the work folder
 # run_layout writes its log under $(BUILD); the loop variable stands in for it here, so that
@@ -57,14 +79,16 @@ endef
 # $(1) corner
 define top_view_rules
 $(eval $(call handoff_stamp,$(HANDOFF_WORK)/lke_top/views_$(1).stamp,$(HANDOFF_TOP)/final.odb \
-	$(HANDOFF_TOP)/final.spef $(LIBS_$(1)) $(lke_top_LIBS_$(1)) $(lke_top_SDC) flow/lke_top/views.tcl \
-	flow/lke_top/rc.tcl flow/common/setup.tcl flow/common/constraints.tcl,$(HANDOFF_TOP)/final.done $(BUILD)/lke_bank/views.done))
+	$(HANDOFF_TOP)/final.spef $(LIBS_$(1)) $(call level_libs,lke_top,$(1)) $(call level_lefs,lke_top) $(lke_top_SDC) \
+	flow/lke_top/views.tcl flow/lke_top/rc.tcl flow/common/setup.tcl flow/common/constraints.tcl, \
+	$(HANDOFF_TOP)/final.done $(HANDOFF_BANK)/views.done))
 
 $(HANDOFF_WORK)/lke_top/lke_top_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF_WORK)/lke_top/lke_top.abstract.lef) &: \
 		$(HANDOFF_WORK)/lke_top/views_$(1).stamp
 	@echo "== lke_top view at $(1), log in $(HANDOFF_WORK)/lke_top"
 	@$(call stage_env,lke_top,views,final,$(1)) BLOCK_DIR=$(HANDOFF_TOP) VIEW_DIR=$(HANDOFF_WORK)/lke_top \
-		SPEF_FILE=$(HANDOFF_TOP)/final.spef \
+		SPEF_FILE=$(HANDOFF_TOP)/final.spef LEF_FILES="$(LEFS) $(call level_lefs,lke_top)" \
+		LIBERTY_FILES="$(LIBS_$(1)) $(call level_libs,lke_top,$(1))" \
 		$(call handoff_layout,lke_top,views_$(1),flow/lke_top/views.tcl)
 endef
 $(foreach corner,$(CORNERS),$(eval $(call top_view_rules,$(corner))))
@@ -76,9 +100,10 @@ $(foreach corner,$(CORNERS),$(eval $(call top_view_rules,$(corner))))
 # $(1) block, $(2) mode
 define sdc_rules
 $(eval $(call handoff_stamp,$(HANDOFF_WORK)/$(1)/sdc_$(2).stamp,$(call level_build,$(1))/final.odb \
-	$(call level_build,$(1))/final.spef constraints/$(1).$(2).sdc $(LIBS_SS) $(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_SS) \
-	$($(1)_LIBS_$(HOLD_CORNER)) flow/common/resolved_sdc.tcl flow/common/setup.tcl flow/common/constraints.tcl, \
-	$(call level_build,$(1))/final.done $(if $($(1)_LIBS_SS),$(BUILD)/lke_bank/views.done)))
+	$(call level_build,$(1))/final.spef constraints/$(1).$(2).sdc $(LIBS_SS) $(LIBS_$(HOLD_CORNER)) \
+	$(call level_libs,$(1),SS) $(call level_libs,$(1),$(HOLD_CORNER)) $(call level_lefs,$(1)) \
+	flow/common/resolved_sdc.tcl flow/common/setup.tcl flow/common/constraints.tcl, \
+	$(call level_build,$(1))/final.done $(if $(call level_libs,$(1),SS),$(HANDOFF_BANK)/views.done)))
 
 $(HANDOFF)/$(1)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1)/sdc_$(2).stamp
 	@echo "== $(1) constraints of mode $(2), logs in $(HANDOFF_WORK)/$(1)"
@@ -101,7 +126,8 @@ endef
 # Session on a level's final database at the slow and the hold corner
 # $(1) block, $(2) constraints
 sdc_session = $(call stage_env,$(1),sdc,final) BLOCK_DIR=$(call level_build,$(1)) HOLD_CORNER=$(HOLD_CORNER) \
-	HOLD_LIBERTY_FILES="$(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_$(HOLD_CORNER))" MODE_SDC=$(2) \
+	LEF_FILES="$(LEFS) $(call level_lefs,$(1))" LIBERTY_FILES="$(LIBS_SS) $(call level_libs,$(1),SS)" \
+	HOLD_LIBERTY_FILES="$(LIBS_$(HOLD_CORNER)) $(call level_libs,$(1),$(HOLD_CORNER))" MODE_SDC=$(2) \
 	SPEF_FILE=$(call level_build,$(1))/final.spef
 
 $(foreach block,lke_bank lke_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rules,$(block),$(mode)))))
@@ -119,7 +145,7 @@ $(HANDOFF)/lke_top/lke_top.lef: $(HANDOFF_WORK)/lke_top/lke_top.abstract.lef $(H
 # $(1) file in the hand-off, $(2) level, $(3) corner or mode, $(4) target that wrote it
 define handoff_entry
 handoff_files += $(HANDOFF)/$(1)
-handoff_manifest += $(1),$(2),$(3),$(4)
+handoff_manifest += $(1),$(2),$(3),$(strip $(4))
 endef
 
 # Files copied from the flow's outputs
@@ -136,12 +162,16 @@ $(call handoff_entry,$(1),$(4),$(5),$(6))
 endef
 
 # Bank
-$(eval $(call handoff_file,lke_bank/lke_bank.gds,$(BUILD)/lke_bank/final.gds,$(BUILD)/lke_bank/final.done,lke_bank,all,lke_bank-final))
-$(eval $(call handoff_file,lke_bank/lke_bank.lef,$(bank_views)/lke_bank.lef,$(BUILD)/lke_bank/views.done,lke_bank,all,lke_bank-views))
-$(foreach corner,$(CORNERS),$(eval $(call handoff_file,lke_bank/lke_bank_$(corner).lib,$(bank_views)/lke_bank_$(corner).lib,\
-	$(BUILD)/lke_bank/views.done,lke_bank,$(corner),lke_bank-views)))
-$(eval $(call handoff_file,lke_bank/lke_bank.v,$(BUILD)/lke_bank/final.v,$(BUILD)/lke_bank/final.done,lke_bank,all,lke_bank-final))
-$(eval $(call handoff_file,lke_bank/lke_bank.spef,$(BUILD)/lke_bank/final.spef,$(BUILD)/lke_bank/final.done,lke_bank,all,lke_bank-final))
+$(eval $(call handoff_file,lke_bank/lke_bank.gds,$(HANDOFF_BANK)/final.gds,$(HANDOFF_BANK)/final.done,lke_bank,all,\
+	$(HANDOFF_BANK_FINAL_TARGET)))
+$(eval $(call handoff_file,lke_bank/lke_bank.lef,$(handoff_bank_views)/lke_bank.lef,$(HANDOFF_BANK)/views.done,lke_bank,all,\
+	$(HANDOFF_BANK_VIEWS_TARGET)))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_file,lke_bank/lke_bank_$(corner).lib,$(handoff_bank_views)/lke_bank_$(corner).lib,\
+	$(HANDOFF_BANK)/views.done,lke_bank,$(corner),$(HANDOFF_BANK_VIEWS_TARGET))))
+$(eval $(call handoff_file,lke_bank/lke_bank.v,$(HANDOFF_BANK)/final.v,$(HANDOFF_BANK)/final.done,lke_bank,all,\
+	$(HANDOFF_BANK_FINAL_TARGET)))
+$(eval $(call handoff_file,lke_bank/lke_bank.spef,$(HANDOFF_BANK)/final.spef,$(HANDOFF_BANK)/final.done,lke_bank,all,\
+	$(HANDOFF_BANK_FINAL_TARGET)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_entry,lke_bank/lke_bank.$(mode).sdc,lke_bank,$(mode),handoff-sdc)))
 
 # Top
@@ -156,11 +186,11 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_entry,lke_top/lke_top.$(mo
 # Pin order of each level
 # The CSV files go to the hand-off, and the tables to the documents, where they are committed.
 PIN_ORDER_FILES := $(HANDOFF)/lke_top/lke_top_pins.csv $(HANDOFF)/lke_bank/lke_bank_pins.csv
-$(PIN_ORDER_FILES) &: $(HANDOFF_TOP)/final.done $(BUILD)/lke_bank/final.done scripts/pin-order rtl/lke_top.sv rtl/lke_bank.sv
+$(PIN_ORDER_FILES) &: $(HANDOFF_TOP)/final.done $(HANDOFF_BANK)/final.done scripts/pin-order rtl/lke_top.sv rtl/lke_bank.sv
 	@echo "== pin order of both levels, CSV files in $(HANDOFF)"
 	@$(drop_manifest)
 	@scripts/pin-order $(HANDOFF_TOP)/final.def --rtl rtl/lke_top.sv \
-		--block $(BUILD)/lke_bank/final.def --block-rtl rtl/lke_bank.sv \
+		--block $(HANDOFF_BANK)/final.def --block-rtl rtl/lke_bank.sv \
 		--csv-dir $(HANDOFF) --rst $(PIN_ORDER_DOC)
 
 pin-order: $(PIN_ORDER_FILES)
@@ -168,8 +198,15 @@ $(eval $(call handoff_entry,lke_top/lke_top_pins.csv,lke_top,all,pin-order))
 $(eval $(call handoff_entry,lke_bank/lke_bank_pins.csv,lke_bank,all,pin-order))
 handoff_files += $(PIN_ORDER_FILES)
 
-# Both levels flat
-$(eval $(call handoff_file,lke_top_flat.v,$(HANDOFF_FLAT_NETLIST),$(HANDOFF_FLAT_NETLIST),both,all,flat-netlist))
+# Both levels flat, written in the work folder from the hand-off's own levels
+$(HANDOFF_FLAT_NETLIST): $(HANDOFF_TOP)/final.done $(HANDOFF_BANK)/final.done scripts/flat-netlist
+	@echo "== flat netlist of $(notdir $(HANDOFF_TOP)) and $(notdir $(HANDOFF_BANK))"
+	@mkdir -p $(@D)
+	@LEF_FILES="$(LEFS)" scripts/flat-netlist $(HANDOFF_TOP)/final.v $(HANDOFF_BANK)/final.v \
+		--top lke_top --block lke_bank $(foreach box,$(GDS_ALLOW_EMPTY),--black-box $(box)) --output $@
+
+handoff-flat: $(HANDOFF_FLAT_NETLIST)
+$(eval $(call handoff_file,lke_top_flat.v,$(HANDOFF_FLAT_NETLIST),$(HANDOFF_FLAT_NETLIST),both,all,handoff-flat))
 
 # Targets of each part
 handoff-views: $(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).lib)
@@ -181,7 +218,7 @@ check-views: $(foreach corner,$(CORNERS),$(HANDOFF)/lke_top/lke_top_$(corner).li
 	@echo "== timing views of lke_top against flat timing, logs in $(HANDOFF_WORK)/check-views"
 	@$(foreach corner,$(CORNERS),LIBERTY_$(corner)="$(LIBS_$(corner))") scripts/check-views --top lke_top \
 		--netlist $(HANDOFF_FLAT_NETLIST) --spef $(HANDOFF_TOP)/final.spef --block lke_bank \
-		--block-spef $(BUILD)/lke_bank/final.spef --sdc $(lke_top_SDC) \
+		--block-spef $(HANDOFF_BANK)/final.spef --sdc $(lke_top_SDC) \
 		$(foreach corner,$(CORNERS),--view $(corner)=$(HANDOFF)/lke_top/lke_top_$(corner).lib) \
 		--interface acq0='acq0_*' --interface acq1='acq1_*' --interface rel0='rel0_*' --interface rel1='rel1_*' \
 		--interface s_axi='s_axi_*' --tolerance $(VIEW_TOLERANCE) --work $(HANDOFF_WORK)/check-views \
@@ -193,28 +230,50 @@ check-gds-blocks: $(HANDOFF)/lke_top/lke_top.gds $(HANDOFF)/lke_bank/lke_bank.gd
 		--def $(HANDOFF_TOP)/final.def --block lke_bank --block-gds $(HANDOFF)/lke_bank/lke_bank.gds
 
 # Views of both levels against the previous release's hand-off
-# Release 2.0 lays out both levels again, so the bank's files are compared, not required to be equal.
 handoff_checks := check-views check-gds-blocks
 ifneq ($(PREVIOUS_RELEASE),)
+ifeq ($(PREVIOUS_OPTIONAL)$(wildcard $(PREVIOUS_HANDOFF)/MANIFEST.txt),yes)
+.PHONY: previous-handoff-absent
+
+# Leave out the comparison where the previous release's hand-off is optional and absent
+previous-handoff-absent:
+	@echo "handoff: no hand-off of release $(PREVIOUS_RELEASE) in $(PREVIOUS_HANDOFF), so changes.txt is left out;" \
+		"make release-$(PREVIOUS_RELEASE) builds it"
+	@$(drop_manifest)
+	@rm -f $(HANDOFF)/changes.txt
+handoff_checks += previous-handoff-absent
+
+previous_release_note = echo; \
+	echo "This hand-off has no changes.txt. Release $(PREVIOUS_RELEASE)'s hand-off, which make release-$(PREVIOUS_RELEASE) builds,"; \
+	echo "was not found in $(PREVIOUS_HANDOFF), so the views were not compared with it.";
+else
 .PHONY: compare-releases previous-handoff
 
 # The previous release's hand-off must exist and be complete
-previous-handoff:
+previous-handoff: $(PREVIOUS_TARGET)
 	@test -f $(PREVIOUS_HANDOFF)/MANIFEST.txt || { echo "handoff: no hand-off of release $(PREVIOUS_RELEASE) in" \
-		"$(PREVIOUS_HANDOFF); build it with make release-$(PREVIOUS_RELEASE)"; exit 1; }
+		"$(PREVIOUS_HANDOFF); build it with make $(or $(PREVIOUS_TARGET),release-$(PREVIOUS_RELEASE))"; exit 1; }
 
-# Pins, outline and port timing arcs of each level against the previous release
+# Pins, outline and port timing arcs of each level against the previous release, and the GDS of a
+# metal-only release layer by layer
+# A layer that differs fails the GDS comparison unless the layer map names it a metal or via layer.
+# The failed comparison's report stays beside changes.txt.
 compare-releases: $(HANDOFF)/changes.txt
 
 $(HANDOFF)/changes.txt: $(foreach block,lke_top lke_bank,$(HANDOFF)/$(block)/$(block).lef $(HANDOFF)/$(block)/$(block)_pins.csv \
-		$(foreach corner,$(CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib)) previous-handoff scripts/compare-releases
+		$(HANDOFF)/$(block)/$(block).gds $(foreach corner,$(CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib)) \
+		previous-handoff scripts/compare-releases scripts/compare-gds
 	@echo "== views of release $(HANDOFF_RELEASE) against release $(PREVIOUS_RELEASE) in $(PREVIOUS_HANDOFF)"
 	@$(drop_manifest)
 	@rm -f $@ $@.*
 	@for block in lke_top lke_bank; do \
 		scripts/compare-releases --top $$block $(foreach corner,$(CORNERS),--corner $(corner)) \
-			--old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) --output $@.$$block \
-			> /dev/null || exit 1; done
+			$(if $(HANDOFF_METAL_ONLY),--every-arc) --old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) \
+			--new $(HANDOFF_RELEASE)=$(HANDOFF) --output $@.$$block > /dev/null || exit 1; \
+		$(if $(HANDOFF_METAL_ONLY),$(HANDOFF_PYTHON) scripts/compare-gds --top $$block --layer-map $(LAYER_MAP) \
+			--old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) --threads $(THREADS) \
+			--output $@.$$block.gds || exit 1; cat $@.$$block.gds >> $@.$$block; rm $@.$$block.gds;) \
+	done
 	@cat $@.lke_top $@.lke_bank > $@
 	@rm -f $@.lke_top $@.lke_bank
 	@echo "== wrote $@"
@@ -224,7 +283,14 @@ $(eval $(call handoff_entry,changes.txt,both,all,compare-releases))
 # Lines of the manifest on the previous release
 previous_release_note = echo; \
 	echo "changes.txt compares the pins, outline and port timing arcs at each corner of both levels with those"; \
-	echo "of release $(PREVIOUS_RELEASE)'s hand-off, built by make release-$(PREVIOUS_RELEASE) from that release's commit.";
+	echo "of release $(PREVIOUS_RELEASE)'s hand-off, built by make $(or $(PREVIOUS_TARGET),release-$(PREVIOUS_RELEASE))$(if \
+		$(PREVIOUS_TARGET), from release $(PREVIOUS_RELEASE)'s levels in the same build, from that release's commit)."; \
+	$(metal_only_note)
+ifneq ($(HANDOFF_METAL_ONLY),)
+metal_only_note = echo "It also compares the GDS of each level with release $(PREVIOUS_RELEASE)'s layer by layer, and make handoff"; \
+	echo "fails where a layer differs that is not a metal or via layer.";
+endif
+endif
 endif
 
 # Manifest of the hand-off, written once every file is in place and checked

@@ -329,15 +329,34 @@ orientation that the top's DEF gives. ``check-views`` was seen to fail on all
 that gave ``u_bank7`` the wrong orientation and on a GDS whose bank cell was
 empty.
 
-``make handoff`` of release 2.0 also needs release 1.1's hand-off, which ``make
-release-1.1`` builds, and fails without it. ``compare-releases`` then writes
-``build/handoff/changes.txt``: for the top and for the bank, the pins in the
-LEF and in the pin table, the outline and obstructions, and every port timing
-arc of the Liberty views at each corner against release 1.1. It fails when a
-file is missing or a section cannot be read, and was seen to fail on a
-truncated Liberty view, a LEF without obstructions and a missing pin table.
+``make handoff`` builds release 2.1's hand-off from the changed levels in
+``build/lke_top_eco`` and ``build/lke_bank_eco``. It first builds release 2.0's
+from the base levels with ``make handoff-2.0``, in ``build/handoff-2.0/``.
+``compare-releases`` then writes ``build/handoff/changes.txt``: for the top and
+for the bank, the pins in the LEF and in the pin table, the outline and
+obstructions, and every port timing arc of the Liberty views at each corner
+against release 2.0, with each arc that changed listed. It fails when a file is
+missing or a section cannot be read, and was seen to fail on a truncated Liberty
+view, a LEF without obstructions and a missing pin table. Release 2.0's own
+hand-off is compared in the same way with release 1.1's, which ``make
+release-1.1`` builds. Where that is absent, ``make handoff-2.0`` says so and
+leaves ``changes.txt`` out, and its manifest states that no comparison was made.
 Release 1.1's own ``check-unchanged``, which held its bank's files equal to
-release 1.0's, has no place in release 2.0, whose bank is laid out again.
+release 1.0's, has no place in releases 2.0 and 2.1, which both change the bank.
+
+``compare-gds`` adds each level's GDS to ``changes.txt``, because release 2.1
+may change only the masks that a metal respin cuts. For every layer and datatype
+in either release it counts the shapes through the whole hierarchy, takes the
+XOR of the two flattened layouts in KLayout's hierarchical mode and compares the
+texts. The top is compared with its banks as they stand, so a change of the
+bank shows at both levels. Layer names come from the kit's KLayout technology
+file, from its LEF/DEF layer map first and then from its layer properties. The
+comparison fails where a layer differs that is not M1 to M9 or V0 to V9 with
+their drawing, pin and label datatypes, and when a file, the level's cell or the
+layer map cannot be read. A failed comparison leaves its report beside
+``changes.txt``. It takes about 20 s on the bank and 2.5 minutes on the top at 4
+threads. It was seen to fail on a copy of release 2.1's bank GDS with one 0.2 by
+0.1 um box added on Active (11/0), and on a missing GDS.
 
 ``make pin-order`` writes the pin tables. It fails on a port bit without a pin,
 a pin on a notch edge or two pins that overlap on one layer, and was seen to
