@@ -8,19 +8,21 @@ the slow corner (SS, 0.63 V, 100 C). The notch of the L is left for the
 pipeline's action unit. What the engine does at its ports is specified in the
 Izumora-LKE interface document.
 
-This is release 2.0, a new base layout of both levels with release 1.1's
-counter clear in the RTL and spare cells for metal-only changes. Its pins,
-outline and bank places are those of release 1.x, so you swap the views and
-keep your floorplan. Release 2.0 below says what changed since release 1.1, and
-Release 1.1 what changed before. Each figure names the run or output that gave
+This is release 2.1, a metal-only revision of release 2.0: the lost-way expiry
+now allows a lock to be held for up to 30,000 cycles, and ID reads 0x4C4B4502.
+Release 2.0 was a new base layout of both levels with release 1.1's counter
+clear in the RTL and spare cells for metal-only changes. Pins, outline and bank
+places are those of release 1.x in both, so you swap the views and keep your
+floorplan. Release 2.1 below says what changed since release 2.0, Release 2.0
+what changed since release 1.1, and Release 1.1 what changed before. Each figure names the run or output that gave
 it, with paths in the repository's ``build/`` folder.
 
 Hand-off files
 --------------
 
-``make handoff`` writes release 2.0's hand-off to ``build/handoff/``, and ``make
-release-1.1`` rebuilds release 1.1's and 1.0's from release 1.1's commit in
-``build/release-1.1/``. It copies each file
+``make handoff`` writes release 2.1's hand-off to ``build/handoff/`` and release
+2.0's to ``build/handoff-2.0/``, and ``make release-1.1`` rebuilds release 1.1's
+and 1.0's from release 1.1's commit in ``build/release-1.1/``. It copies each file
 from the output of the target that made it, runs the checks of the views and of
 the GDS, and writes ``build/handoff/MANIFEST.txt`` last, with the MD5 sum of
 every file and the target that wrote it. The manifest is written only once
@@ -45,8 +47,8 @@ File in ``build/handoff/``               Contents                               
 ``lke_bank/lke_bank.{func,shift}.sdc``   standalone constraints of each mode         ``handoff-sdc``
 ``lke_bank/lke_bank_pins.csv``           every pin, also in each copy in the top     ``pin-order``
 ``lke_top_flat.v``                       netlists of both levels in one file         ``flat-netlist``
-``changes.txt``                          both levels' pins, outline and port arcs    ``compare-releases``
-                                         against release 1.1
+``changes.txt``                          both levels' pins, outline, port arcs and   ``compare-releases``
+                                         GDS layers against release 2.0
 =======================================  ==========================================  ====================
 
 The bank's files are there for checks inside the block and for a flat run. For
@@ -430,6 +432,55 @@ its view. Flat timing and the budget check therefore take the SRAM's derate from
 the bank's constraints. If you time ``lke_top_flat.v`` with the top's
 constraints, add that derate too.
 
+Release 2.1
+-----------
+
+Release 2.1 changes two things in the metal and via layers alone, with the
+spare cells of release 2.0 (specification, Release 2.1):
+
+- A lost way stays lost for at least 30,000 cycles and is free from 32,768 after
+  the RECIRC that found its parity error (interface document, Lock states). The
+  pipeline must now release every lock within 30,000 cycles of its grant,
+  against 15,000 before. A packet on the recirculation path may hold its lock
+  that long.
+- ID reads 0x4C4B4502. Its low byte is the revision, 0x02, by which software
+  tells release 2.1 from release 2.0 and earlier (0x01), and so which hold limit
+  applies.
+
+No cell was added, removed, moved or resized at either level, and the filler
+cells stayed. Each bank uses 6 of its spares, among them a flop that is one more
+sink of the bank's clock tree and one more flop on a scan chain. The spine uses
+9 spares.
+
+============================  ==============================================================
+Item                          Release 2.1 against release 2.0
+============================  ==============================================================
+masks                         metal and via layers only: M1 to M7 and V1 to V6 in the top's
+                              GDS, M1 to M5 and V1 to V4 in the bank's; every other layer of
+                              both GDS files is equal
+pins and pin order            unchanged at both levels: 375 LEF pins and 373 table pins at
+                              the top, 93 and 91 in the bank
+outline and obstructions      unchanged at both levels
+port timing arcs              688 at the top and 182 in the bank at each corner, none added
+                              or removed; 88 of the top's move by more than 1 ps at SS
+largest change of an arc      top: +27.8 ps at SS (+18.6 TT, +13.3 FF) on the minimum period
+                              of ``axi_clk``, and about +26 ps at SS on the clock-to-output
+                              of ``s_axi_rvalid``, ``bvalid``, ``arready``, ``wready`` and
+                              ``awready``; bank: +3.8 ps at SS on the minimum period of
+                              ``clk``
+scan                          one of each bank's chains one flop longer, so the core chains
+                              ``scan_in[15:0]`` that take it have 1,071 to 1,074 flops; every
+                              chain still shifts end to end
+============================  ==============================================================
+
+The figures come from ``build/handoff/changes.txt`` (``make handoff``), whose
+GDS comparison (``scripts/compare-gds``) compares every layer of both releases
+at each level. For a metal respin, cut the masks of the layers listed. Replace
+every file of the hand-off, since the GDS, netlists, SPEF and views of both
+levels changed, and time the engine again with the new views. The five AXI4-Lite
+outputs are later because the AXI4-Lite reset register that gates them now also
+drives the ID's decode. They stay within their budget at sign-off.
+
 Release 2.0
 -----------
 
@@ -523,7 +574,15 @@ Known weaknesses
   budget of 500 ps must be held as given.
 - Every port arc of release 2.0 differs from release 1.1's, by up to 146.9 ps
   at SS (Release 2.0 above), so a timing run with release 1.1's views says
-  nothing of release 2.0.
+  nothing of release 2.0. Release 2.1 moves the AXI4-Lite handshake outputs by
+  about 26 ps at SS against release 2.0.
+- The lock hold limit of 30,000 cycles in release 2.1 is the pipeline's to
+  keep. A lock held longer can lose its lost way's protection as before, only
+  later.
+- After release 2.1, the spares nearest the bank's period counter and the
+  spine's AXI4-Lite slave are partly used: a further change there reaches the
+  nearest free spare of those kinds at 23 to 29 um in the bank and 40 to 65 um
+  in the spine.
 - The SRAM has a typical view only, so every SRAM path figure is an estimate
   (see above).
 - The top's views carry no OCV derate on their clock-to-output arcs. You must

@@ -17,6 +17,24 @@ lke_bank,setup_slack_ns,0.043763
 lke_bank,synth_cells,5897
 lke_bank,timed_endpoints,8586
 lke_bank,wire_length_um,58477.2
+lke_bank_eco,bench_cycles,3719
+lke_bank_eco,bench_deferred_wait_cycles,8
+lke_bank_eco,bench_first_response_cycles,9
+lke_bank_eco,bench_first_response_spread_cycles,0
+lke_bank_eco,bench_ops_per_cycle,3.22
+lke_bank_eco,bench_scoreboard_peak,28
+lke_bank_eco,cell_area_um2,1338.55
+lke_bank_eco,core_area_um2,3548.19
+lke_bank_eco,die_area_um2,3825.79
+lke_bank_eco,excepted_endpoints,0
+lke_bank_eco,exceptions,2
+lke_bank_eco,hold_slack_ns,0.013048
+lke_bank_eco,period_ns,0.909
+lke_bank_eco,power_mw,38.4728
+lke_bank_eco,setup_slack_ns,0.043547
+lke_bank_eco,synth_cells,5867
+lke_bank_eco,timed_endpoints,8590
+lke_bank_eco,wire_length_um,58542.8
 lke_top,bench_cycles,3719
 lke_top,bench_deferred_wait_cycles,8
 lke_top,bench_first_response_cycles,9
@@ -36,3 +54,22 @@ lke_top,setup_slack_ns,0.018363
 lke_top,synth_cells,10451
 lke_top,timed_endpoints,11728
 lke_top,wire_length_um,137078
+lke_top_eco,bench_cycles,3719
+lke_top_eco,bench_deferred_wait_cycles,8
+lke_top_eco,bench_first_response_cycles,9
+lke_top_eco,bench_first_response_spread_cycles,0
+lke_top_eco,bench_ops_per_cycle,3.22
+lke_top_eco,bench_scoreboard_peak,28
+lke_top_eco,cell_area_um2,2175.02
+lke_top_eco,core_area_um2,50829.8
+lke_top_eco,die_area_um2,50829.8
+lke_top_eco,excepted_endpoints,16
+lke_top_eco,exceptions,10
+lke_top_eco,hold_slack_ns,0.01088
+lke_top_eco,max_delays_ns,12.727
+lke_top_eco,period_ns,0.909
+lke_top_eco,power_mw,315.772
+lke_top_eco,setup_slack_ns,0.018672
+lke_top_eco,synth_cells,10525
+lke_top_eco,timed_endpoints,11728
+lke_top_eco,wire_length_um,137536
