@@ -102,3 +102,20 @@ lke_bank_eco-paths: $(BANK_ECO_DIR)/final.done
 		BLOCK_DIR=$(BANK_ECO_DIR) SPEF_FILE=$(BANK_ECO_DIR)/final.spef NETS_FILE=$(BANK_ECO_DIR)/reports/paths.nets.txt \
 		PATHS_FILE=$(BANK_ECO_DIR)/reports/paths.final.csv $(call run_layout,lke_bank_eco,paths_final,flow/eco/paths.tcl)
 	@$(call join_paths,$(BANK_ECO_DIR)/reports)
+
+# Picture of the change around its spares, boxed, and its copy for the documents
+# $(1) level, $(2) margin in um, $(3) resolution in um per pixel, $(4) LEF files
+define eco_picture_rules
+.PHONY: $(1)-picture
+$(1)-picture: $(BUILD)/$(1)/final.done
+	@BLOCK_DIR=$(BUILD)/$(1) LEF_FILES="$(4)" MARGIN=$(2) RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/eco/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || \
+		{ tail -5 $(BUILD)/$(1)/picture.log; exit 1; }
+	@convert $(BUILD)/$(1)/change.png -fill none -stroke yellow -strokewidth 3 \
+		-draw "$$$$(tr '\n' ' ' < $(BUILD)/$(1)/change.boxes)" $(BUILD)/$(1)/change.boxed.png
+	@echo "== wrote $(BUILD)/$(1)/change.boxed.png"
+
+doc/images/$(1:_eco=)_2_1.png: $(1)-picture
+	convert $(BUILD)/$(1)/change.boxed.png -resize 800x $$@
+endef
+$(eval $(call eco_picture_rules,lke_bank_eco,6,0.02,$(LEFS)))

@@ -72,3 +72,5 @@ lke_top_eco-crossings: $(TOP_ECO_DIR)/final.done
 	@$(call top_eco_corner_env,SS) $(call run_layout,lke_top_eco,crossings_SS,scripts/crossings.tcl)
 	@$(call top_eco_corner_env,FF) $(call run_layout,lke_top_eco,crossings_FF,scripts/crossings.tcl)
 	@grep -h "^crossing" $(TOP_ECO_DIR)/crossings_SS.log $(TOP_ECO_DIR)/crossings_FF.log
+
+$(eval $(call eco_picture_rules,lke_top_eco,8,0.05,$(LEFS) $(lke_top_eco_LEFS)))
