@@ -131,6 +131,13 @@ fault each (``tests/faults/``). It fails if a fault listed to be caught
 survives, a listed survivor is caught, or a copy cannot be built or run, and
 was seen to fail on each of these.
 
+``make faults-2.1`` runs the same check on the patched tree of release 2.1
+(``build/eco/tree``, which the target makes): the faults of the expiry in
+``tests/faults/release_2_1.toml`` against the ``expiry`` run and those of the ID
+in ``tests/faults/release_2_1_id.toml`` against the ``axi`` run. The tree is a
+copy, not a git work tree, so ``scripts/run-faults --copy`` takes its files as
+they stand.
+
 Checks of a late change
 -----------------------
 
