@@ -94,4 +94,17 @@ work build, top, --record      sign-off, PASS   +18.4 ps   0       +11.5 ps   0 
 release_2, bank                sign-off, PASS   +43.8 ps   0       +13.2 ps   0         0       1,339 um2
 release_2, top                 sign-off, PASS   +18.4 ps   0       +11.5 ps   0         0       2,175 um2
 CI, fresh clone, 7063b47       CI, 15 of 15     --         --      --         --        --      --
+eco_2_1, bank run 1            change           +37.4 ps   0       +14.7 ps   0         0       equiv fails
+                                                (stage)            (stage)                      on p9
+eco_2_1, bank run 2            change           -16.3 ps   -49.7   +14.7 ps   0         0       unchanged
+                                                (stage)            (stage)
+eco_2_1, bank run 3            change           +37.3 ps   0       +14.2 ps   0         0       41 nets
+                                                (stage)            (stage)                      moved
+eco_2_1, bank run 4            change           +33.8 ps   0       +13.7 ps   0         0       15 nets
+                                                (stage)            (stage)                      moved
+eco_2_1, top run 1             change           +16.2 ps   0       +10.0 ps   0         0       31 nets
+                                                (stage)            (stage)                      moved
+work build, bank_eco, record   sign-off, PASS   +43.5 ps   0       +13.0 ps   0         0       1,339 um2
+work build, top_eco, record    sign-off, PASS   +18.7 ps   0       +10.9 ps   0         0       2,175 um2
+CI, fresh clone, ad99c0e       CI, 19 of 19     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
