@@ -229,6 +229,16 @@ check-gds-blocks: $(HANDOFF)/lke_top/lke_top.gds $(HANDOFF)/lke_bank/lke_bank.gd
 	@$(HANDOFF_PYTHON) scripts/check-gds-blocks --gds $(HANDOFF)/lke_top/lke_top.gds --top lke_top \
 		--def $(HANDOFF_TOP)/final.def --block lke_bank --block-gds $(HANDOFF)/lke_bank/lke_bank.gds
 
+# The same check on the levels' own layouts, before any hand-off is built
+# LAYOUT_TOP and LAYOUT_BANK name the levels' build folders.
+LAYOUT_TOP ?= $(HANDOFF_TOP)
+LAYOUT_BANK ?= $(HANDOFF_BANK)
+.PHONY: check-gds-blocks-layout
+check-gds-blocks-layout:
+	@echo "== banks in the top's GDS in $(LAYOUT_TOP)"
+	@$(HANDOFF_PYTHON) scripts/check-gds-blocks --gds $(LAYOUT_TOP)/final.gds --top lke_top \
+		--def $(LAYOUT_TOP)/final.def --block lke_bank --block-gds $(LAYOUT_BANK)/final.gds
+
 # Views of both levels against the previous release's hand-off
 handoff_checks := check-views check-gds-blocks
 ifneq ($(PREVIOUS_RELEASE),)

@@ -220,8 +220,8 @@ Check                          Bad input                                        
 floorplan checks               ``scan_out[3]`` cut in the placed DEF               top and bank
 ``check-spares``               a spare recorded 5 um off its place                 top and bank
 ``pin-order``                  ``scan_out[3]`` placed on ``scan_out[4]``           top
-``check-gds-blocks``           ``u_bank7`` turned in the top's DEF                 top
-``compare-releases``           the top's SS view cut in half                       top
+``check-gds-blocks``           ``u_bank7`` turned in the top's DEF, checked on     top
+                               the layout (``check-gds-blocks-layout``)
 ``xcheck``                     ``bvalid_q`` left without reset                     top
 ``scan-shift-bank``            the first scan input tied low                       bank
 ``check-clock-tree-bank``      one clock net's parasitics removed                  bank
@@ -231,7 +231,9 @@ The bench patches and the longer checks run only with ``--release``:
 ``scan-shift-top`` (a scan input tied low), ``check-clock-tree`` (a clock
 net's parasitics removed), ``flat-timing`` (the top's constraints in place of
 the bank's), ``check-budgets`` (the bank's budgets tightened to 150 ps), ``spare-reach`` (a
-master that the libraries lack) and ``make faults`` (a caught fault listed as a survivor).
+master that the libraries lack), ``make faults`` (a caught fault listed as a survivor) and
+``compare-releases`` (the top's SS view of the hand-off cut in half). That last one reads both
+releases' hand-offs, so ``make handoff`` must have run before the top's release run.
 The targets whose prerequisites are stage stamps are run with ``make -o`` on
 those stamps, because the copy lacks the large databases and would otherwise
 lay the levels out again.

@@ -213,15 +213,17 @@ needs = ["build/lke_top/final.def", "build/lke_bank/final.def"]
 [[fault]]
 name = "gds_bank_turned"
 build = "tests/faults/damage turn-block build/lke_top/final.def u_bank7"
-command = "make THREADS=3 -o build/handoff/lke_top/lke_top.gds -o build/handoff/lke_bank/lke_bank.gds check-gds-blocks"
+command = "make THREADS=3 check-gds-blocks-layout LAYOUT_TOP=build/lke_top LAYOUT_BANK=build/lke_bank"
 says = "FAIL  u_bank7:"
-needs = ["build/lke_top/final.def", "build/handoff/lke_top/lke_top.gds", "build/handoff/lke_bank/lke_bank.gds"]
+needs = ["build/lke_top/final.def", "build/lke_top/final.gds", "build/lke_bank/final.gds"]
 
+# The comparison of releases reads both hand-offs, so make handoff must have run before a release run
 [[fault]]
 name = "release_view_cut"
 build = "tests/faults/damage truncate build/handoff/lke_top/lke_top_SS.lib"
-command = "scripts/compare-releases --top lke_top --corner SS --corner TT --corner FF --old 1.1=build/release-1.1/tree/build/handoff --new 2.0=build/handoff --output build/handoff/changes.lke_top.txt"
+command = "scripts/compare-releases --top lke_top --corner SS --corner TT --corner FF --old 2.0=build/handoff-2.0 --new 2.1=build/handoff --output build/handoff/changes.lke_top.txt"
 says = "lke_top_SS.lib: cannot read line"
+release = true
 
 [[fault]]
 name = "xcheck_bvalid_unreset"
