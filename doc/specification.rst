@@ -970,7 +970,8 @@ its toggle and the next chain link                                       next ch
 bank: toggle and reset of the new bit  +255.1           +59.7            within the cluster
 bank: ``reset_pin_n`` net              +76.4 to +63.3   +97.8 to +101.2  two new loads
 bank: chain link into the flop         +177.1 to +88.5  +14.7 to +23.7   scan-in of the flop
-bank: freed net ``_03036_``            see ``paths.csv``                 rerouted around the new wires
+bank: freed net ``_03036_``            +180.1 to        +110.9 to        rerouted around the new wires
+                                       +169.6           +115.4
 top: address, pending and reset to     +1,261.5         +63.0            ``axi_clk``; least hold on the
 ``rdata_q[0]`` and ``rdata_q[1]``                                        AND2's path
 top: old next state of ``rdata_q[0]``  +169.7 to        +59.8 to +73.3   takes ``clk`` counters, so a
