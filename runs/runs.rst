@@ -107,4 +107,9 @@ eco_2_1, top run 1             change           +16.2 ps   0       +10.0 ps   0 
 work build, bank_eco, record   sign-off, PASS   +43.5 ps   0       +13.0 ps   0         0       1,339 um2
 work build, top_eco, record    sign-off, PASS   +18.7 ps   0       +10.9 ps   0         0       2,175 um2
 CI, fresh clone, ad99c0e       CI, 19 of 19     --         --      --         --        --      --
+release_2_1, bank              sign-off, PASS   +43.8 ps   0       +13.2 ps   0         0       1,339 um2
+release_2_1, top               sign-off, PASS   +18.4 ps   0       +11.5 ps   0         0       2,175 um2
+release_2_1, bank_eco          sign-off, PASS   +43.5 ps   0       +13.0 ps   0         0       1,339 um2
+release_2_1, top_eco           sign-off, PASS   +18.7 ps   0       +10.9 ps   0         0       2,175 um2
+CI, fresh clone, de046dd       CI, 19 of 19     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
