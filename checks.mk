@@ -8,7 +8,7 @@ BANK_BUILD ?= $(BUILD)/lke_bank
 TOP_NAME ?= $(notdir $(patsubst %/,%,$(TOP_BUILD)))
 CHECKS ?= $(BUILD)/checks
 FLAT_NETLIST ?= $(BUILD)/flat/$(TOP_NAME)_flat.v
-TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/lke_top_fast/report.json
 SOURCE_TREE ?=
 SOURCE_TREE_TARGET ?=
 
@@ -34,29 +34,9 @@ flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_
 
 .PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains \
-	check-spares check-spares-tests checks-2.1 release-2.1-tree
+	check-spares check-spares-tests
 
 checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets check-spares
-
-# Same checks on release 2.1's levels, with the patched RTL and testbench, and the top's chains as routed
-# Flat timing lists the top's sign-off slack only from a report newer than the changed top, because the
-# sign-off folder of lke_top_eco may still hold release 1.1's.
-RELEASE_2_1_REPORT := $(BUILD)/signoff/lke_top_eco/report.json
-checks-2.1:
-	@$(MAKE) --no-print-directory checks check-scan-chains TOP_BUILD=$(BUILD)/lke_top_eco \
-		BANK_BUILD=$(BUILD)/lke_bank_eco CHECKS=$(BUILD)/checks-2.1 FLAT_NETLIST=$(BUILD)/flat/lke_top_2.1_flat.v \
-		TOP_SIGNOFF_REPORT=$(shell test $(RELEASE_2_1_REPORT) -nt $(BUILD)/lke_top_eco/final.done && echo $(RELEASE_2_1_REPORT)) \
-		TOP_SPARE_RECORD=$(BUILD)/lke_top/spares.csv BANK_SPARE_RECORD=$(BUILD)/lke_bank/spares.csv \
-		TOP_USED_SPARES=$(BUILD)/lke_top_eco/reports/change.spares.csv \
-		BANK_USED_SPARES=$(BUILD)/lke_bank_eco/reports/change.spares.csv \
-		SOURCE_TREE=$(BUILD)/eco/tree SOURCE_TREE_TARGET=release-2.1-tree
-
-# The patched tree of release 2.1 must exist already
-# It is not remade here, because a change to any tracked file would copy and patch it again.
-release-2.1-tree:
-	@test -f $(BUILD)/eco/tree.done && test "$$(tail -1 $(BUILD)/eco/tree.stamp)" = eco/release_2_1.patch || \
-		{ echo "checks: $(BUILD)/eco/tree is not patched with eco/release_2_1.patch;" \
-		"make eco-tree ECO_PATCH=eco/release_2_1.patch writes it"; exit 1; }
 
 # Scan shift through every chain of each routed netlist
 scan-shift: scan-shift-bank scan-shift-top
@@ -99,13 +79,13 @@ check-clock-tree:
 	@$(flat_libraries) scripts/check-clock-tree --top lke_top --netlist $(TOP_BUILD)/final.v \
 		--spef $(TOP_BUILD)/final.spef --sdc constraints/lke_top.func.sdc \
 		--block lke_bank --block-netlist $(BANK_BUILD)/final.v --block-spef $(BANK_BUILD)/final.spef \
-		--block-sdc constraints/lke_bank.func.sdc --period clk=909 --period axi_clk=1818 \
+		--block-sdc constraints/lke_bank.func.sdc --period clk=833 --period axi_clk=1666 \
 		--work $(CHECKS)/clock-tree --tool "$(check_timing_command)"
 
 check-clock-tree-bank:
 	@echo "== clock tree of the bank, logs in $(CHECKS)/clock-tree-lke_bank"
 	@$(flat_libraries) scripts/check-clock-tree --top lke_bank --netlist $(BANK_BUILD)/final.v \
-		--spef $(BANK_BUILD)/final.spef --sdc constraints/lke_bank.func.sdc --period clk=909 \
+		--spef $(BANK_BUILD)/final.spef --sdc constraints/lke_bank.func.sdc --period clk=833 \
 		--work $(CHECKS)/clock-tree-lke_bank --tool "$(check_timing_command)"
 
 # One netlist of both levels, which flat timing, the budget check and the hand-off read

@@ -25,13 +25,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.818,
-      "target_ns": 1.818
+      "period_ns": 1.666,
+      "target_ns": 1.666
     }
   ],
   "reset": {

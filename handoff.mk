@@ -1,21 +1,21 @@
 # Hand-off to chip integration
 
 # Release of the hand-off, and the build folders and targets of its levels
-# Release 2.1 changes release 2.0's routed bank and top in metal only, with their spare cells.
-# PREVIOUS_RELEASE names the release whose hand-off, in PREVIOUS_HANDOFF, both levels' views are compared
-# with, and PREVIOUS_TARGET the target that builds it first. HANDOFF_METAL_ONLY also compares the GDS
-# of both levels with the previous release's, where only metal and via layers may differ.
-HANDOFF_RELEASE := 2.1
+# Release 3.0 is the 1.2 GHz grade, laid out anew from the RTL. PREVIOUS_RELEASE names the release whose
+# hand-off, in PREVIOUS_HANDOFF, both levels' views are compared with, and PREVIOUS_TARGET the target that
+# builds it first. Release 2.1's hand-off comes from make release-2.1. HANDOFF_METAL_ONLY also compares the
+# GDS of both levels with the previous release's, where only metal and via layers may differ.
+HANDOFF_RELEASE := 3.0
 HANDOFF_GOAL := handoff
-HANDOFF_TOP := $(BUILD)/lke_top_eco
-HANDOFF_TOP_TARGET := lke_top_eco
-HANDOFF_BANK := $(BUILD)/lke_bank_eco
-HANDOFF_BANK_FINAL_TARGET := lke_bank_eco
-HANDOFF_BANK_VIEWS_TARGET := lke_bank_eco
-HANDOFF_METAL_ONLY := yes
-PREVIOUS_RELEASE := 2.0
-PREVIOUS_HANDOFF := $(BUILD)/handoff-2.0
-PREVIOUS_TARGET := handoff-2.0
+HANDOFF_TOP := $(BUILD)/lke_top
+HANDOFF_TOP_TARGET := lke_top-final
+HANDOFF_BANK := $(BUILD)/lke_bank
+HANDOFF_BANK_FINAL_TARGET := lke_bank-final
+HANDOFF_BANK_VIEWS_TARGET := lke_bank-views
+HANDOFF_METAL_ONLY :=
+PREVIOUS_RELEASE := 2.1
+PREVIOUS_HANDOFF := $(BUILD)/release-2.1/tree/build/handoff
+PREVIOUS_TARGET :=
 PREVIOUS_OPTIONAL :=
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)-work
@@ -30,19 +30,7 @@ HANDOFF_MODES := func shift
 # below the top's smallest hold margin at sign-off, so that a view that would hide a hold miss fails.
 VIEW_TOLERANCE := 5
 
-.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc handoff-flat check-views check-gds-blocks \
-	handoff-2.0
-
-# Release 2.0's hand-off, from the base levels
-# A second run of these rules takes release 2.0's settings. Its pin tables stay in its work folder,
-# so that the documents keep those of the current release. Its comparison with release 1.1 is left
-# out where release 1.1's hand-off has not been built.
-handoff-2.0:
-	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=2.0 HANDOFF_GOAL=handoff-2.0 HANDOFF_TOP=$(BUILD)/lke_top \
-		HANDOFF_TOP_TARGET=lke_top-final HANDOFF_BANK=$(BUILD)/lke_bank HANDOFF_BANK_FINAL_TARGET=lke_bank-final \
-		HANDOFF_BANK_VIEWS_TARGET=lke_bank-views HANDOFF_METAL_ONLY= PREVIOUS_RELEASE=1.1 \
-		PREVIOUS_HANDOFF=$(RELEASE_1_1_HANDOFF) PREVIOUS_TARGET= PREVIOUS_OPTIONAL=yes HANDOFF=$(BUILD)/handoff-2.0 \
-		PIN_ORDER_DOC=$(BUILD)/handoff-2.0-work/pin_order.rst
+.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc handoff-flat check-views check-gds-blocks
 
 # Build folder of each level, and the bank's views that the top's sessions read
 # $(1) block

@@ -3,12 +3,12 @@
 # Times in ps, loads in fF.
 
 # core clock
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 
 # AXI4-Lite clock
 # axi_clk is clk divided by two outside the engine with rising edges aligned at the divider,
 # so both clocks stay in one group and every crossing is timed as synchronous.
-create_clock -name axi_clk -period 1818 [get_ports axi_clk]
+create_clock -name axi_clk -period 1666 [get_ports axi_clk]
 
 # margins and derates
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -81,7 +81,7 @@ set_output_delay {*}$core_clock -min 0 $scan_outputs
 # rst_n and axi_rst_n assert asynchronously into their synchronizers and reach the
 # readies through them, so a bound of one period of their own clock replaces the
 # clocked check, and there is no hold check because release is synchronized.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1818 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_max_delay 1666 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -12,8 +12,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {

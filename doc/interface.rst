@@ -148,16 +148,16 @@ error, and so does its final GRANT.
 
 A lost way expires and then counts as a free way. Let R be the edge at which
 the RECIRC of the operation that found its parity error is sampled. An
-operation that issues less than 15,000 cycles after R still finds the way lost,
-and one that issues 16,384 cycles or more after R finds it free. A parity error
+operation that issues less than 30,000 cycles after R still finds the way lost,
+and one that issues 32,768 cycles or more after R finds it free. A parity error
 restarts this time for every way of its set that is still lost at that moment,
 so that two errors in one set cannot free a way while a lock granted between
 them is still held. A way that has become free stays free until it is written
 again, apart from the wrap of its age described below. The pipeline
-must release every lock within 15,000 cycles of its grant, so by then the
+must release every lock within 30,000 cycles of its grant, so by then the
 packet that held the lost way has left its locked section. The age is measured
-modulo 2^30 cycles, so a lost way that no operation has rewritten counts as
-lost again for up to 16,384 cycles once in every 2^30 cycles. That costs
+modulo 2^31 cycles, so a lost way that no operation has rewritten counts as
+lost again for up to 32,768 cycles once in every 2^31 cycles. That costs
 RECIRCs and never a wrong grant. This
 rule also frees a way whose upset struck while it was free, which no release
 would ever recover. Note that a release of a lock that was never held, in a set
@@ -261,7 +261,7 @@ clear`_).
 =======  ====================  ===========  ===================================================================
 Offset   Register              Access       Contents
 =======  ====================  ===========  ===================================================================
-0x000    ID                    RO           0x4C4B4501
+0x000    ID                    RO           0x4C4B4502, the engine and its revision (see below)
 0x004    STATUS                RO, W1C      [0] ready: out of reset and every bank cleared; [1] parity error seen since core reset (write 1 to clear); [2] core in reset; [3] reads 0, write 1 to clear the counters and SB_PEAK
 0x010    PARITY_INJECT         RW           [0] arm, cleared when a bank takes the injection; [6:4] bank
 0x020    GRANT_COUNT           RO           GRANT responses at the four ports
@@ -279,7 +279,19 @@ GRANT_COUNT, DEFERRED_COUNT, STALL_COUNT and RECIRC_COUNT count a response, and
 RELEASE_ERROR_COUNT and PARITY_ERROR_COUNT the error that a response reports, in
 the cycle in which ``P_rsp_valid`` is high. ACCEPT_COUNT counts a request, and
 REQUEST_ERROR_COUNT a malformed one, in the cycle after the edge at which it
-transfers. Other fields read as 0. The slave answers SLVERR, with read data 0, to an address that
+transfers. Other fields read as 0.
+
+ID reads 0x4C4B45 (ASCII "LKE") in bits [31:8] and the revision in bits [7:0].
+Software can tell the revisions apart by it:
+
+========  ==========  =========================================================
+Revision  ID          Lock hold limit (see `Lock states`_)
+========  ==========  =========================================================
+0x01      0x4C4B4501  15,000 cycles; a lost way is free 16,384 cycles after R
+0x02      0x4C4B4502  30,000 cycles; a lost way is free 32,768 cycles after R
+========  ==========  =========================================================
+
+The slave answers SLVERR, with read data 0, to an address that
 is not in the table, to an address whose bits [1:0] are not zero, and to a write
 of a read-only register other than STATUS. A write to STATUS is answered OKAY,
 during a core reset too. It clears bit 1 when ``wdata[1]`` and ``wstrb[0]`` are

@@ -41,7 +41,7 @@ module lke_axi_slave (
 
   localparam logic [1:0]  RESPONSE_OKAY = 2'b00;
   localparam logic [1:0]  RESPONSE_SLVERR = 2'b10;
-  localparam logic [31:0] ENGINE_ID = 32'h4C4B4501;
+  localparam logic [31:0] ENGINE_ID = 32'h4C4B4502;
 
   localparam logic [11:0] OFFSET_ID = 12'h000;
   localparam logic [11:0] OFFSET_STATUS = 12'h004;

@@ -94,21 +94,21 @@ module lke_bank (
     end
   end
 
-  // Count lock periods
+  // Count lock periods of 2,048 cycles
   // A lost entry is stamped with the period count and counts as free once the count is 16 ahead of the stamp.
   // period_high_before holds period_count[19:4] - 1 in a register, which keeps a decrement off the read data path.
-  logic [9:0]  period_prescale;
+  logic [10:0] period_prescale;
   logic [19:0] period_count;
   logic [15:0] period_high_before;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      period_prescale <= 10'd0;
+      period_prescale <= 11'd0;
       period_count <= 20'd0;
       period_high_before <= 16'hffff;
     end else begin
-      period_prescale <= period_prescale + 10'd1;
-      if (period_prescale == 10'h3ff) begin
+      period_prescale <= period_prescale + 11'd1;
+      if (period_prescale == 11'h7ff) begin
         period_count <= period_count + 20'd1;
         if (period_count[3:0] == 4'hf) begin
           period_high_before <= period_count[19:4];

@@ -24,8 +24,8 @@ package lke_ref_pkg;
   localparam int WAIT_ENTRIES  = 32;
 
   // Age of a lost way, from the edge that samples the RECIRC that found it to an operation's issue
-  localparam int LOST_KEPT_BELOW = 15000;
-  localparam int LOST_FREE_FROM  = 16384;
+  localparam int LOST_KEPT_BELOW = 30000;
+  localparam int LOST_FREE_FROM  = 32768;
 
   // Ports in age order
   localparam int PORT_ACQ0 = 0;

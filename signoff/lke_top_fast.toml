@@ -1,5 +1,5 @@
 # Top level with the spine and eight banks
-include = "signoff/lke_top.limits.toml"
+include = "signoff/lke_top_fast.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
@@ -26,6 +26,7 @@ name = "lke_bank"
 lef = "build/lke_bank/views/lke_bank.lef"
 gds = "build/lke_bank/final.gds"
 lib = { slow = "build/lke_bank/views/lke_bank_SS.lib", fast = "build/lke_bank/views/lke_bank_FF.lib", typical = "build/lke_bank/views/lke_bank_TT.lib" }
+report = "build/signoff/lke_bank_fast/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"

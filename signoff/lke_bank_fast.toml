@@ -1,5 +1,5 @@
 # Lock bank partition
-include = "signoff/lke_bank.limits.toml"
+include = "signoff/lke_bank_fast.limits.toml"
 design = "designs/lke_bank.json"
 
 [files]
@@ -26,8 +26,17 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow"
 
 # Trunk budgets of the partition, from the top's trunk registers
+# Functional ports take a share of clk; the scan ports keep what the top's chains need in shift mode.
 [[timing.port]]
-name = ["clk", "req_*", "rst_n", "inject_parity", "scan_in*", "scan_en", "rsp_*", "dfr_*", "inject_taken", "init_done", "scan_out*"]
+name = ["clk", "req_*", "rst_n", "inject_parity", "scan_en", "rsp_*", "dfr_*", "inject_taken", "init_done"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.275]
+output_ns = [0.0, 0.275]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]

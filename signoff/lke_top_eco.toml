@@ -1,122 +1,0 @@
-# Release 2.1 top: release 2.0's routed top with the ID's revision made on its spare cells, and the changed banks
-include = "signoff/lke_top.limits.toml"
-design = "build/eco/design.json"
-related_clocks = [["clk", "axi_clk"]]
-
-[files]
-synth = "build/eco/synth.v"
-def = "build/lke_top_eco/final.def"
-gds = "build/lke_top_eco/final.gds"
-
-# Release 2.0's routed top, the database that the change starts from
-[frozen]
-start = "build/lke_top/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-
-# Size of the change, as the specification's plan of release 2.1 bounds it: no cell changes, and the nets
-# whose pins change with at most two held nets that the router frees
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 33
-
-# Bump feed points on the M9 straps, from the bump map that make lke_top-ir writes
-[power]
-sources.VDD = [["M9", 28.000, 15.300], ["M9", 28.000, 9.300], ["M9", 22.000, 15.300], ["M9", 22.000, 9.300], ["M9", 16.000, 15.300], ["M9", 16.000, 9.300], ["M9", 88.000, 15.300], ["M9", 88.000, 9.300], ["M9", 82.000, 15.300], ["M9", 82.000, 9.300], ["M9", 76.000, 15.300], ["M9", 76.000, 9.300], ["M9", 148.000, 15.300], ["M9", 148.000, 9.300], ["M9", 142.000, 15.300], ["M9", 142.000, 9.300], ["M9", 136.000, 15.300], ["M9", 136.000, 9.300], ["M9", 58.000, 45.300], ["M9", 58.000, 39.300], ["M9", 52.000, 45.300], ["M9", 52.000, 39.300], ["M9", 46.000, 45.300], ["M9", 46.000, 39.300], ["M9", 118.000, 45.300], ["M9", 118.000, 39.300], ["M9", 112.000, 45.300], ["M9", 112.000, 39.300], ["M9", 106.000, 45.300], ["M9", 106.000, 39.300], ["M9", 28.000, 75.300], ["M9", 28.000, 69.300], ["M9", 22.000, 75.300], ["M9", 22.000, 69.300], ["M9", 16.000, 75.300], ["M9", 16.000, 69.300], ["M9", 88.000, 75.300], ["M9", 88.000, 69.300], ["M9", 82.000, 75.300], ["M9", 82.000, 69.300], ["M9", 76.000, 75.300], ["M9", 76.000, 69.300], ["M9", 148.000, 75.300], ["M9", 148.000, 69.300], ["M9", 142.000, 75.300], ["M9", 142.000, 69.300], ["M9", 136.000, 75.300], ["M9", 136.000, 69.300], ["M9", 58.000, 105.300], ["M9", 58.000, 99.300], ["M9", 52.000, 105.300], ["M9", 52.000, 99.300], ["M9", 46.000, 105.300], ["M9", 46.000, 99.300], ["M9", 118.000, 105.300], ["M9", 118.000, 99.300], ["M9", 112.000, 105.300], ["M9", 112.000, 99.300], ["M9", 106.000, 105.300], ["M9", 106.000, 99.300], ["M9", 178.000, 105.300], ["M9", 178.000, 99.300], ["M9", 172.000, 105.300], ["M9", 172.000, 99.300], ["M9", 166.000, 105.300], ["M9", 166.000, 99.300], ["M9", 238.000, 105.300], ["M9", 238.000, 99.300], ["M9", 232.000, 105.300], ["M9", 232.000, 99.300], ["M9", 226.000, 105.300], ["M9", 226.000, 99.300], ["M9", 28.000, 135.300], ["M9", 28.000, 129.300], ["M9", 22.000, 135.300], ["M9", 22.000, 129.300], ["M9", 16.000, 135.300], ["M9", 16.000, 129.300], ["M9", 88.000, 135.300], ["M9", 88.000, 129.300], ["M9", 82.000, 135.300], ["M9", 82.000, 129.300], ["M9", 76.000, 135.300], ["M9", 76.000, 129.300], ["M9", 148.000, 135.300], ["M9", 148.000, 129.300], ["M9", 142.000, 135.300], ["M9", 142.000, 129.300], ["M9", 136.000, 135.300], ["M9", 136.000, 129.300], ["M9", 208.000, 135.300], ["M9", 208.000, 129.300], ["M9", 202.000, 135.300], ["M9", 202.000, 129.300], ["M9", 196.000, 135.300], ["M9", 196.000, 129.300], ["M9", 58.000, 165.300], ["M9", 58.000, 159.300], ["M9", 52.000, 165.300], ["M9", 52.000, 159.300], ["M9", 46.000, 165.300], ["M9", 46.000, 159.300], ["M9", 118.000, 165.300], ["M9", 118.000, 159.300], ["M9", 112.000, 165.300], ["M9", 112.000, 159.300], ["M9", 106.000, 165.300], ["M9", 106.000, 159.300], ["M9", 178.000, 165.300], ["M9", 178.000, 159.300], ["M9", 172.000, 165.300], ["M9", 172.000, 159.300], ["M9", 166.000, 165.300], ["M9", 166.000, 159.300], ["M9", 238.000, 165.300], ["M9", 238.000, 159.300], ["M9", 232.000, 165.300], ["M9", 232.000, 159.300], ["M9", 226.000, 165.300], ["M9", 226.000, 159.300], ["M9", 28.000, 195.300], ["M9", 28.000, 189.300], ["M9", 22.000, 195.300], ["M9", 22.000, 189.300], ["M9", 16.000, 195.300], ["M9", 16.000, 189.300], ["M9", 88.000, 195.300], ["M9", 88.000, 189.300], ["M9", 82.000, 195.300], ["M9", 82.000, 189.300], ["M9", 76.000, 195.300], ["M9", 76.000, 189.300], ["M9", 148.000, 195.300], ["M9", 148.000, 189.300], ["M9", 142.000, 195.300], ["M9", 142.000, 189.300], ["M9", 136.000, 195.300], ["M9", 136.000, 189.300], ["M9", 208.000, 195.300], ["M9", 208.000, 189.300], ["M9", 202.000, 195.300], ["M9", 202.000, 189.300], ["M9", 196.000, 195.300], ["M9", 196.000, 189.300]]
-sources.VSS = [["M9", 55.000, 18.300], ["M9", 55.000, 12.300], ["M9", 55.000, 6.300], ["M9", 49.000, 18.300], ["M9", 49.000, 12.300], ["M9", 49.000, 6.300], ["M9", 43.000, 18.300], ["M9", 43.000, 12.300], ["M9", 43.000, 6.300], ["M9", 115.000, 18.300], ["M9", 115.000, 12.300], ["M9", 115.000, 6.300], ["M9", 109.000, 18.300], ["M9", 109.000, 12.300], ["M9", 109.000, 6.300], ["M9", 103.000, 18.300], ["M9", 103.000, 12.300], ["M9", 103.000, 6.300], ["M9", 25.000, 48.300], ["M9", 25.000, 42.300], ["M9", 25.000, 36.300], ["M9", 19.000, 48.300], ["M9", 19.000, 42.300], ["M9", 19.000, 36.300], ["M9", 13.000, 48.300], ["M9", 13.000, 42.300], ["M9", 13.000, 36.300], ["M9", 85.000, 48.300], ["M9", 85.000, 42.300], ["M9", 85.000, 36.300], ["M9", 79.000, 48.300], ["M9", 79.000, 42.300], ["M9", 79.000, 36.300], ["M9", 73.000, 48.300], ["M9", 73.000, 42.300], ["M9", 73.000, 36.300], ["M9", 145.000, 48.300], ["M9", 145.000, 42.300], ["M9", 145.000, 36.300], ["M9", 139.000, 48.300], ["M9", 139.000, 42.300], ["M9", 139.000, 36.300], ["M9", 133.000, 48.300], ["M9", 133.000, 42.300], ["M9", 133.000, 36.300], ["M9", 55.000, 78.300], ["M9", 55.000, 72.300], ["M9", 55.000, 66.300], ["M9", 49.000, 78.300], ["M9", 49.000, 72.300], ["M9", 49.000, 66.300], ["M9", 43.000, 78.300], ["M9", 43.000, 72.300], ["M9", 43.000, 66.300], ["M9", 115.000, 78.300], ["M9", 115.000, 72.300], ["M9", 115.000, 66.300], ["M9", 109.000, 78.300], ["M9", 109.000, 72.300], ["M9", 109.000, 66.300], ["M9", 103.000, 78.300], ["M9", 103.000, 72.300], ["M9", 103.000, 66.300], ["M9", 25.000, 108.300], ["M9", 25.000, 102.300], ["M9", 25.000, 96.300], ["M9", 19.000, 108.300], ["M9", 19.000, 102.300], ["M9", 19.000, 96.300], ["M9", 13.000, 108.300], ["M9", 13.000, 102.300], ["M9", 13.000, 96.300], ["M9", 85.000, 108.300], ["M9", 85.000, 102.300], ["M9", 85.000, 96.300], ["M9", 79.000, 108.300], ["M9", 79.000, 102.300], ["M9", 79.000, 96.300], ["M9", 73.000, 108.300], ["M9", 73.000, 102.300], ["M9", 73.000, 96.300], ["M9", 145.000, 108.300], ["M9", 145.000, 102.300], ["M9", 145.000, 96.300], ["M9", 139.000, 108.300], ["M9", 139.000, 102.300], ["M9", 139.000, 96.300], ["M9", 133.000, 108.300], ["M9", 133.000, 102.300], ["M9", 133.000, 96.300], ["M9", 205.000, 108.300], ["M9", 205.000, 102.300], ["M9", 205.000, 96.300], ["M9", 199.000, 108.300], ["M9", 199.000, 102.300], ["M9", 199.000, 96.300], ["M9", 193.000, 108.300], ["M9", 193.000, 102.300], ["M9", 193.000, 96.300], ["M9", 55.000, 138.300], ["M9", 55.000, 132.300], ["M9", 55.000, 126.300], ["M9", 49.000, 138.300], ["M9", 49.000, 132.300], ["M9", 49.000, 126.300], ["M9", 43.000, 138.300], ["M9", 43.000, 132.300], ["M9", 43.000, 126.300], ["M9", 115.000, 138.300], ["M9", 115.000, 132.300], ["M9", 115.000, 126.300], ["M9", 109.000, 138.300], ["M9", 109.000, 132.300], ["M9", 109.000, 126.300], ["M9", 103.000, 138.300], ["M9", 103.000, 132.300], ["M9", 103.000, 126.300], ["M9", 175.000, 138.300], ["M9", 175.000, 132.300], ["M9", 175.000, 126.300], ["M9", 169.000, 138.300], ["M9", 169.000, 132.300], ["M9", 169.000, 126.300], ["M9", 163.000, 138.300], ["M9", 163.000, 132.300], ["M9", 163.000, 126.300], ["M9", 235.000, 138.300], ["M9", 235.000, 132.300], ["M9", 235.000, 126.300], ["M9", 229.000, 138.300], ["M9", 229.000, 132.300], ["M9", 229.000, 126.300], ["M9", 223.000, 138.300], ["M9", 223.000, 132.300], ["M9", 223.000, 126.300], ["M9", 25.000, 168.300], ["M9", 25.000, 162.300], ["M9", 25.000, 156.300], ["M9", 19.000, 168.300], ["M9", 19.000, 162.300], ["M9", 19.000, 156.300], ["M9", 13.000, 168.300], ["M9", 13.000, 162.300], ["M9", 13.000, 156.300], ["M9", 85.000, 168.300], ["M9", 85.000, 162.300], ["M9", 85.000, 156.300], ["M9", 79.000, 168.300], ["M9", 79.000, 162.300], ["M9", 79.000, 156.300], ["M9", 73.000, 168.300], ["M9", 73.000, 162.300], ["M9", 73.000, 156.300], ["M9", 145.000, 168.300], ["M9", 145.000, 162.300], ["M9", 145.000, 156.300], ["M9", 139.000, 168.300], ["M9", 139.000, 162.300], ["M9", 139.000, 156.300], ["M9", 133.000, 168.300], ["M9", 133.000, 162.300], ["M9", 133.000, 156.300], ["M9", 205.000, 168.300], ["M9", 205.000, 162.300], ["M9", 205.000, 156.300], ["M9", 199.000, 168.300], ["M9", 199.000, 162.300], ["M9", 199.000, 156.300], ["M9", 193.000, 168.300], ["M9", 193.000, 162.300], ["M9", 193.000, 156.300], ["M9", 55.000, 198.300], ["M9", 55.000, 192.300], ["M9", 55.000, 186.300], ["M9", 49.000, 198.300], ["M9", 49.000, 192.300], ["M9", 49.000, 186.300], ["M9", 43.000, 198.300], ["M9", 43.000, 192.300], ["M9", 43.000, 186.300], ["M9", 115.000, 198.300], ["M9", 115.000, 192.300], ["M9", 115.000, 186.300], ["M9", 109.000, 198.300], ["M9", 109.000, 192.300], ["M9", 109.000, 186.300], ["M9", 103.000, 198.300], ["M9", 103.000, 192.300], ["M9", 103.000, 186.300], ["M9", 175.000, 198.300], ["M9", 175.000, 192.300], ["M9", 175.000, 186.300], ["M9", 169.000, 198.300], ["M9", 169.000, 192.300], ["M9", 169.000, 186.300], ["M9", 163.000, 198.300], ["M9", 163.000, 192.300], ["M9", 163.000, 186.300], ["M9", 235.000, 198.300], ["M9", 235.000, 192.300], ["M9", 235.000, 186.300], ["M9", 229.000, 198.300], ["M9", 229.000, 192.300], ["M9", 229.000, 186.300], ["M9", 223.000, 198.300], ["M9", 223.000, 192.300], ["M9", 223.000, 186.300]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lke_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lke_top.shift.sdc"]
-
-# The release 2.1 bank, with its own sign-off run
-[[macro]]
-name = "lke_bank"
-lef = "build/lke_bank_eco/views/lke_bank.lef"
-gds = "build/lke_bank_eco/final.gds"
-lib = { slow = "build/lke_bank_eco/views/lke_bank_SS.lib", fast = "build/lke_bank_eco/views/lke_bank_FF.lib", typical = "build/lke_bank_eco/views/lke_bank_TT.lib" }
-report = "build/signoff/lke_bank_eco/report.json"
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["model/fakeregfile_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location in the layout flow, which also chains the banks' scan inputs that the RTL ties low"
-
-# The registers take only the bits that the register map defines
-[[allow]]
-what = "unread_input"
-names = ["s_axi_wdata*", "s_axi_wstrb*"]
-reason = "STATUS reads write data bit 1 and PARITY_INJECT bits 0 and 6 to 4, both in byte 0, so only wstrb[0] matters; the other bits of a write are ignored, as the register map states"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
-
-# Core scan chains in functional mode, half a period as for the other west-edge ports of clk
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# Clocks, resets and scan at the west edge
-[[timing.port]]
-name = ["clk", "axi_clk", "rst_n", "axi_rst_n", "scan_en", "scan_in*", "scan_out*"]
-modes = ["func", "shift"]
-input_ns = [0.0, 0.9]
-output_ns = [0.0, 0.9]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# Shift mode keeps the functional budgets of the pipeline and AXI4-Lite ports
-[[timing.port]]
-name = ["acq*"]
-modes = ["shift"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["rel*"]
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["s_axi_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.9]
-output_ns = [0.0, 0.9]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
