@@ -26,7 +26,7 @@ read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 # Synthesize and write
 file delete -force $out/synth_stages
-synthesize -stages $out/synth_stages
+synthesize -effort max -stages $out/synth_stages
 write_netlist $out/synth.v
 report_results > $out/synth.results.rpt
 report_cell_usage > $out/synth.cells.rpt
