@@ -28,23 +28,26 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
-# Size the core from the cell area
-# Two SRAMs stand in each of two columns along the long edges, so each column blocks its SRAMs
-# and one halo on its inner side and below it.
+# Keep the core of the 1.1 GHz grade
+# The outline was sized from that grade's netlist at 54% of the core less the SRAMs and their halos,
+# and stays, so that either grade drops into the same floorplan. The netlist must start at no more
+# than that utilization in it.
 set utilization 0.54
-set aspect 2.0
 set halo 2.16
 set columns 2
 set per_column [expr {[llength $srams] / $columns}]
 set blocked [expr {$columns * ($sram_width + $halo) * ($per_column * $sram_height + $halo)}]
-set core_area [expr {$cell_area / $utilization + $blocked}]
-set core_width [expr {sqrt($core_area / $aspect)}]
 set site_width 0.054
 set row_height 0.270
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($aspect * $core_width / $row_height))}]
-puts [format "cell area %.1f um2, blocked %.1f um2, core %.2f x %.2f um" $cell_area $blocked \
-  [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+set sites 780
+set rows 312
+set free_area [expr {$sites * $site_width * $rows * $row_height - $blocked}]
+set start [expr {$cell_area / $free_area}]
+puts [format "cell area %.1f um2, blocked %.1f um2, core %.2f x %.2f um, starting utilization %.2f%%" $cell_area \
+  $blocked [expr {$sites * $site_width}] [expr {$rows * $row_height}] [expr {100.0 * $start}]]
+if {$start > $utilization} {
+  error [format "the netlist starts at %.2f%% of the free core, over %.0f%%" [expr {100.0 * $start}] [expr {100.0 * $utilization}]]
+}
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source flow/common/rc.tcl
