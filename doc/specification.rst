@@ -1031,3 +1031,197 @@ clusters 00, 01, 12 and 13 at the top, which a further change there would
 meet. The change stage lifts dont_touch from a spare and its tie nets only for
 each edit, and every later stage sets it again on all spare gates, used or not.
 
+
+1.2 GHz grade
+-------------
+
+Release 3.0 is a second grade of the engine for a faster pipeline: ``clk`` at
+833 ps and ``axi_clk`` at 1,666 ps, divided by two from ``clk`` and
+synchronous to it. It has release 2.1's function cycle for cycle, the same
+pins, pin order and outlines, and the same floorplan, so that it drops into the
+chip's floorplan in place of the 1.1 GHz grade. Both levels are laid out anew
+from the RTL. The levels are ``lke_bank_fast`` (the partition, eight copies as
+four mirrored pairs, ``u_bank0`` to ``u_bank7``) and ``lke_top_fast``. The
+1.1 GHz grade stays release 2.1 and is rebuilt from its own commit.
+
+This section plans the grade from release 2.1's routed layouts. Its figures
+come from sessions on release 2.1's sign-off databases and parasitics, one
+corner a session, which reproduce that sign-off's worst slacks exactly (top
++18.67 ps setup at SS and +10.88 ps hold at FF, bank +43.55 and +13.05 ps).
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The stages outside the engine do not get faster with it, so the port delays
+stay as in the 1.1 GHz grade, and the engine's share of each port path shrinks
+by the full 76 ps. Uncertainty stays 27 ps for setup and 8 ps for hold, the
+derate 5% on cells and wires, and the clock phase window 50 ps on every path
+between the clocks.
+
+===============================  ==========  ==============================  =========  =========
+Path                             Outside     Left to the engine              0.909 ns   0.833 ns
+===============================  ==========  ==============================  =========  =========
+acquire inputs and outputs       400 ps      period - 400 - 27               482 ps     406 ps
+release inputs and outputs       500 ps      period - 500 - 27               382 ps     306 ps
+AXI4-Lite inputs and outputs     900 ps      axi_clk period - 900 - 27       891 ps     739 ps
+top scan ports, functional mode  450 ps      period - 450 - 27               432 ps     356 ps
+``clk`` to ``axi_clk`` and back  none        period - 27 - 50                832 ps     756 ps
+``rst_n``, ``axi_rst_n``         none        one period of its own clock     909 ps     833 ps
+                                                                             1,818 ps   1,666 ps
+shift mode, both clocks          none        10 ns less 27 ps                9,973 ps   9,973 ps
+===============================  ==========  ==============================  =========  =========
+
+The partition's budgets are derived again for each mode. Its functional trunk
+ports keep the share of ``clk`` that the 1.1 GHz grade gave them, 300 of
+909 ps, which is 275 ps at 833 ps. On release 2.1's routed top the largest
+share that the top takes of a functional trunk path is 266.8 ps on a request
+(``u_bank1/req_ctx[1]``) and 218.8 ps on a response (``u_bank0/rsp_valid``), so
+the new budget holds them with 8.2 ps to spare before the layout is redone.
+The bank is then left 833 - 27 - 275 = 531 ps from its pins to its registers,
+against 394.1 ps of slack on its worst such path in release 2.1. The scan
+ports keep 300 ps in both modes. They are timed at the 10 ns shift clock,
+where the chains' stitching wire and hold buffers take up to 282.1 ps
+(``u_bank3/scan_in[2]``), more than 275 ps, and in functional mode scan enable
+holds them off. Shift mode keeps the functional ports' budgets, because it
+uses the same wires.
+
+=================  ======================================  ===========  ===========
+Interface          Ports                                   Input (ps)   Output (ps)
+=================  ======================================  ===========  ===========
+Requests           req_*, rst_n, inject_parity, scan_en    0 to 275
+Responses          rsp_*, dfr_*, inject_taken, init_done                0 to 275
+Scan               scan_in, scan_out                       0 to 300     0 to 300
+=================  ======================================  ===========  ===========
+
+Paths of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst path of each class in release 2.1 at SS in
+functional mode, its slack at 909 ps, and what it needs at 833 ps if nothing
+else changes. The derate's column is the slack that the 5% derate costs the
+path, timed again without it.
+
+===================================  ========  ======  ========  ==========  ========
+Class                                Slack     Cells   Data      Derate      Needs
+                                     (ps)              (ps)      (ps)        (ps)
+===================================  ========  ======  ========  ==========  ========
+top: acquire inputs                  +18.7     8       364       72.9        58
+top: release inputs                  +18.7     7       254       67.7        58
+top: port buffer count               +53.9     23      782       54.6        23
+top: scoreboard loop                 +57.9     23      777       45.9        19
+top: event counters                  +61.2     24      765       49.4        15
+top: deferred queue                  +61.8     23      759       58.8        15
+top: bank arbiter                    +66.8     22      754       58.6        10
+top: request crossbar                +69.2     19      759       58.7        7
+top: response gather                 +127.6    13      683       49.8        none
+top: trunk to the banks' pins        +359.1    2 to 5  142-280   29 to 41    none
+top: ``clk`` to ``axi_clk``          +143.4    13      628       87.5        none
+bank: period counter                 +43.5     18      796       54.9        33
+bank: prescaler into the periods     +47.9     18      788       54.5        29
+bank: compare-ahead into write data  +47.9     16      760       57.2        29
+bank: oldest-context compare         +69.0     15      748       56.6        7
+bank: wait list                      +77.5     15      750       52.9        none
+bank: hash and lock compare          +89.6     13      721       55.4        none
+bank: SRAM read                      +120.4    8       711       43.4        none
+bank: request inputs (vs. 300 ps)    +374.5    5       139       35.4        none
+===================================  ========  ======  ========  ==========  ========
+
+On the routed top, 27 of 5,389 register endpoints and 263 of 352 acquire and
+release input endpoints have less than 76 ps of slack, and 1,127 register
+endpoints less than 244 ps, which is the slack that a fix's added delay of up to
+168 ps (the spare plan's reach) leaves.
+
+The port inputs bind first. The acquire inputs run through the key hash into
+the port buffer, 364 ps of cells, and the release inputs through the buffer's
+input logic, 254 ps. Of their slack, 73 and 68 ps go to the derate, because
+the input delay counts from the mean clock arrival at the registers, and the
+launch reference and the capturing register sit about 595 and 520 ps down a
+clock tree of nearly 600 ps insertion. The register paths of the spine run
+19 to 24 cells, 98% of it cell delay, from the port buffers' read pointers and
+entries through the scoreboard, arbiter and crossbar. The bank's worst paths
+are the period counter's 20-bit carry (18 cells), the compare-ahead into the
+write data, and the hash into the oldest-context compare, all cell delay.
+
+Levers
+~~~~~~
+
+Each class has a lever in the layout, which needs no RTL change and keeps
+every port cycle.
+
+========================================  ==================================================================
+Class                                     Lever
+========================================  ==================================================================
+acquire and release inputs                thresholds on the hash and the buffer's input logic (SLVT is
+                                          about a fifth faster than LVT and a third faster than RVT, with
+                                          the same footprint), sizing, the port buffers and hash placed
+                                          near their pins, and a shorter top-level tree, which takes 5% of
+                                          its insertion off every port path's derate
+spine register paths                      thresholds and sizing on the paths with less than 76 ps; the
+                                          synthesis at 833 ps builds them shallower
+bank period counter, compare-ahead,       thresholds and sizing; the synthesis at 833 ps at the highest
+oldest-context compare                    effort
+trunk to the farthest pair                none needed; repeaters in the channels if the share of a
+                                          functional port grows past 275 ps
+scoreboard loop                           thresholds and sizing, and the spine's registers near the hub
+SRAM read                                 none needed (+44 ps at 833 ps)
+clock trees                               the top's tree balanced to the banks' view as before; a shorter
+                                          insertion pays on every port path's derate
+========================================  ==================================================================
+
+SLVT stays at most 35% of the cells at each level (``make check-slvt``). The
+1.1 GHz grade used 1.9% in the bank and 8.1% at the top. ASAP7's thresholds
+share footprints, so a swap of threshold costs no area, and the repair stages
+choose it where a path needs it. The RTL changes only where a placed or routed
+timing report shows that the layout cannot close a path, keeps every port
+cycle, and names that report here.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outlines stay 44.28 by 86.40 um (3,825.8 um2) for the bank and 250.344 by
+203.04 um for the L, so the bank's floorplan keeps the 1.1 GHz grade's core of
+780 sites by 312 rows and no longer sizes it from the netlist. The free core,
+less the SRAMs and their halos, is 2,088.9 um2, and the netlist must start at
+no more than 54% of it, 1,128.0 um2.
+
+=====================================  ============  ==========
+Netlist                                Cell area     Starting
+                                       (um2)         utilization
+=====================================  ============  ==========
+1.1 GHz grade (release 2.0's RTL)      1,127.6       53.98%
+833 ps, default synthesis effort       1,128.8       54.04%
+833 ps, highest synthesis effort       1,116.5       53.45%
+=====================================  ============  ==========
+
+At the default effort the faster netlist did not fit. Synthesis at its highest
+effort, which also builds at the lower ones and keeps the best by its estimate,
+starts at 53.45%, and the floorplan stage now fails above 54%. The layout's
+thresholds, sizing and buffers come after the start and are not counted in it.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock, by 9.1%, and leakage with the SLVT share.
+Each SRAM counts as 3.28 mW. On release 2.1's sign-off workload the top drew
+315.8 mW with its banks, and the bank 38.5 mW with 0.52 mW of leakage. The
+static drop limit of 3% per rail is split 0.6% in the bank and 2.4% at the top.
+At 1.1 GHz the bank dropped 0.30% (VDD) and 0.36% (VSS), and the top 1.75% and
+1.51%. Drop grows with current, so at 9.1% more power and leakage that
+at most doubles on a level, the bank is expected near 0.40% and the top near
+1.9%, under their shares. The grid and bump map stay as built for the 1.1 GHz
+grade (M8 and M9 mesh, bumps at the pitch of "Top-level floorplan and power
+grid"), and ``make lke_top-ir`` checks the early drop on the placed top before
+routing. If the top came within 0.2 points of its share, the bump pitch would
+be tightened first.
+
+Spares
+~~~~~~
+
+The grade keeps the spare plan: the same mix, clusters, places and bounds. The
+delays that a spare and its wires add, their slews and their hold margins do not
+depend on the period, so only the setup slack of a new path through a spare
+shrinks, by 76 ps: to +530 ps in the bank, +422 ps at the top and +372 ps from
+``axi_clk`` to ``clk``. A change inserted in an existing path still costs up to
+168 ps at the top's bound, so a change on an endpoint with less slack than
+that may not close in metal alone, and each endpoint's slack is in the level's
+sign-off timing reports.
