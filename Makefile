@@ -29,7 +29,8 @@ HOLD_STAGES := cts route eco final
 HOLD_CORNER := FF
 
 # DFFHQx4 has no scan twin, and the fractional-drive cells are barred as in the kit's flow, to ease routing.
-# Clock gates stay in RVT like the tree's buffers, so that gated and free branches scale alike between corners.
+# Clock gates stay in RVT, while the trees' buffers are LVT. A gate is one stage of its branch, and the
+# gated and free branches stay within a few ps of each other at the fast corner.
 # Synthesis also leaves out the SDFH scan flops, which are swapped in after the floorplan.
 DONT_USE_CELLS := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*

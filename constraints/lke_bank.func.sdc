@@ -31,9 +31,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n scan_e
 set outside [at_mean_arrival clk]
 set requests [get_ports {rst_n req_* inject_parity}]
 set responses [get_ports {rsp_* dfr_* inject_taken init_done}]
-set_input_delay {*}$outside -max 275 $requests
+set_input_delay {*}$outside -max 300 $requests
 set_input_delay {*}$outside -min 0 $requests
-set_output_delay {*}$outside -max 275 $responses
+set_output_delay {*}$outside -max 300 $responses
 set_output_delay {*}$outside -min 0 $responses
 
 # Scan interface

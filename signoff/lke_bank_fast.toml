@@ -26,12 +26,14 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow"
 
 # Trunk budgets of the partition, from the top's trunk registers
-# Functional ports take a share of clk; the scan ports keep what the top's chains need in shift mode.
+# The top's share is a register and wire, which do not scale with the clock, so the functional ports keep
+# 300 ps (36% of clk) and the bank takes the shorter period. The scan ports keep what the top's chains
+# need in shift mode.
 [[timing.port]]
 name = ["clk", "req_*", "rst_n", "inject_parity", "scan_en", "rsp_*", "dfr_*", "inject_taken", "init_done"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.275]
-output_ns = [0.0, 0.275]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -34,8 +34,10 @@ foreach cell [get_cells *] {
 puts "SRAM clock pins taken off: [llength [concat {*}[dict values $sram_clocks]]]"
 
 # Build the tree with buffers only, so that every branch keeps the clock's polarity
-set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_R {*}[tool_options clock_tree_synthesis]
+# LVT buffers take about a fifth off the insertion delay of RVT ones, and with it the derate's share of
+# every path through the partition's pins.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L {*}[tool_options clock_tree_synthesis]
 
 # List the nets of the ungated tree below a net, through tree buffers only
 proc tree_nets {net} {
@@ -103,7 +105,7 @@ dict for {inst pins} $sram_clocks {
   }
   set best {}
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-    foreach buffer_cell {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
+    foreach buffer_cell {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
       set buffer [hang_sram $inst $iterms [lindex $candidate 1] $buffer_cell $location]
       estimate_parasitics -placement
       set error [expr {abs([clock_arrival $clock_pin $corner] - $target)}]

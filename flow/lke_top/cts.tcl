@@ -36,11 +36,11 @@ foreach lib [concat $env(LIBERTY_FILES) [expr {[info exists env(HOLD_LIBERTY_FIL
     [dict get $bank_insertion $lib_corner] {*}$ends]
 }
 
-# Build the trees with buffers only
+# Build the trees with LVT buffers only
 # The builder takes the banks' insertion delay from their views and clocks their pins that much
 # ahead of the spine's registers.
-set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_R {*}[tool_options clock_tree_synthesis]
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L {*}[tool_options clock_tree_synthesis]
 
 # Time the tree, and the port budgets that follow it
 set ::clock_tree_built 1
