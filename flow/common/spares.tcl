@@ -5,7 +5,8 @@
 # are, found by query after global placement. A cluster may stand only on free sites away from
 # fixed cells, pins and channels between macros. One centre is seeded at each group of registers,
 # more at the registers farthest from any centre, and each is then moved to the median of the
-# registers nearest to it, always on the free site nearest to the point. Spares are fixed in place, their inputs tied low
+# registers nearest to it, and pulled toward the farthest register while that helps, always on the
+# free site nearest to the point. Spares are fixed in place, their inputs tied low
 # and their outputs left open. Gates and tie cells get dont_touch; the flops do not, because the
 # tree builder refuses a design with a dont_touch flop, and they need none, being on no clock net.
 
@@ -86,6 +87,18 @@ proc farthest_register {points centers} {
     }
   }
   list $worst $worst_distance
+}
+
+# Farthest distance from a register to its nearest centre, and a cost that weighs the far ones most
+proc spread_cost {points centers} {
+  set worst 0
+  set cost 0.0
+  foreach point $points {
+    set distance [lindex [nearest_center $point $centers] 1]
+    set worst [expr {max($worst, $distance)}]
+    set cost [expr {$cost + pow($distance / 1000.0, 4)}]
+  }
+  list $worst $cost
 }
 
 proc median {values} {
@@ -314,9 +327,56 @@ set moved_worst [lindex [farthest_register $register_points $centers] 1]
 if {$moved_worst > $seeded_worst} {
   set centers $seeded_centers
 }
-puts [format "spares: farthest register %.2f um from a centre (seeds %.2f um, medians %.2f um)" \
-  [expr {min($seeded_worst, $moved_worst) / double($spare_dbu)}] [expr {$seeded_worst / double($spare_dbu)}] \
-  [expr {$moved_worst / double($spare_dbu)}]]
+
+# Pull one of the three centres nearest to the farthest register toward it while that brings the far
+# registers closer and leaves none farther out
+# The medians serve the bulk of the registers, and the bound is set by the outliers. Two registers
+# often lie equally far from different centres, so a move is judged by a cost that weighs each
+# distance to the fourth power, and kept only if the farthest distance does not grow.
+lassign [spread_cost $register_points $centers] pulled_worst pulled_cost
+for {set round 0} {$round < 60} {incr round} {
+  set worst [lindex [farthest_register $register_points $centers] 0]
+  set ranked [lsort -integer -index 1 [lmap center $centers {list $center [spare_distance $worst $center]}]]
+  set best {}
+  set best_cost $pulled_cost
+  set best_worst $pulled_worst
+  set trials {}
+  foreach entry [lrange $ranked 0 2] {
+    set center [lindex $entry 0]
+    set index [lsearch -exact $centers $center]
+    foreach fraction {0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8} {
+      lappend trials $index [list [expr {[lindex $center 0] + int($fraction * ([lindex $worst 0] - [lindex $center 0]))}] \
+        [expr {[lindex $center 1] + int($fraction * ([lindex $worst 1] - [lindex $center 1]))}]]
+    }
+  }
+
+  # Also step the nearest centre 1 and 3 um in each of eight directions
+  set center [lindex $ranked 0 0]
+  set index [lsearch -exact $centers $center]
+  foreach step {1 3} {
+    foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
+      lappend trials $index [list [expr {[lindex $center 0] + $dx * $step * $spare_dbu}] \
+        [expr {[lindex $center 1] + $dy * $step * $spare_dbu}]]
+    }
+  }
+  foreach {index point} $trials {
+    set trial [lreplace $centers $index $index [nearest_candidate $point]]
+    if {$trial eq $centers} continue
+    lassign [spread_cost $register_points $trial] trial_worst trial_cost
+    if {$trial_cost < $best_cost && $trial_worst <= $pulled_worst} {
+      set best $trial
+      set best_cost $trial_cost
+      set best_worst $trial_worst
+    }
+  }
+  if {![llength $best]} break
+  set centers $best
+  set pulled_cost $best_cost
+  set pulled_worst $best_worst
+}
+puts [format "spares: farthest register %.2f um from a centre (seeds %.2f um, medians %.2f um, pulled %.2f um)" \
+  [expr {$pulled_worst / double($spare_dbu)}] [expr {$seeded_worst / double($spare_dbu)}] \
+  [expr {$moved_worst / double($spare_dbu)}] [expr {$pulled_worst / double($spare_dbu)}]]
 
 # Group each cluster serves: the group of most of its registers
 # A group that no cluster serves then takes the cluster that holds most of its registers, if

@@ -53,6 +53,30 @@ puts "lke_top place: $axi_registers registers in the axi region"
 # place globally
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
+# Pull registers back to within 28 um of the spine band
+# At 833 ps the placer put the release responses' registers 76 um down the channel next to their
+# pins, beyond the reach of any spare cluster, since no spare may stand in a channel. A region for
+# them acts as a fence that pushes the hub's cells out of the band, so the strays are moved back
+# along the channel instead, before the scan chains and spares take their places.
+set register_reach 28.0
+set reach_low [ord::microns_to_dbu [expr {$spine_low - $register_reach}]]
+set reach_high [ord::microns_to_dbu [expr {$spine_high + $register_reach}]]
+set pulled_registers 0
+foreach register [all_registers -cells] {
+  set instance [$chip_block findInst [get_full_name $register]]
+  if {[[$instance getMaster] isBlock]} continue
+  lassign [$instance getLocation] x y
+  set height [[$instance getMaster] getHeight]
+  if {$y < $reach_low} {
+    $instance setLocation $x $reach_low
+    incr pulled_registers
+  } elseif {$y + $height > $reach_high} {
+    $instance setLocation $x [expr {$reach_high - $height}]
+    incr pulled_registers
+  }
+}
+puts "lke_top place: $pulled_registers registers pulled to within $register_reach um of the spine band"
+
 # Stitch the scan chains by location
 # Chains 0 to 15 are on clk. Each takes a segment of the spine's clk flops, cut west to
 # east, and two of the chains of the bank nearest to it, in bank order, so that the
