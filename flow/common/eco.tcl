@@ -12,51 +12,110 @@ foreach scene [lsort -unique [list $corner $hold_corner]] {
 }
 report_corners
 
-# Note each cell's master and place before the repair
-set before [dict create]
-foreach inst [$chip_block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Repair slew, load and hold on the extracted wires
-# The margins cover what the new wires of a repair add, which the estimate of a repaired
-# net leaves out until it is routed and extracted again.
-remove_fillers
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-$top_routing_layer 0.25
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 10
-detailed_placement
-
-# Take the wires off every net with a new, resized or moved cell
-set touched [dict create]
-foreach inst [$chip_block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+# Repair hold, and slew and load, then route again every net with a new, resized or moved cell
+# $margin is the hold slack to aim for, and $name names the round's reports.
+proc repair_and_route {name margin} {
+  global chip_block report_dir top_routing_layer
+  set before [dict create]
+  foreach inst [$chip_block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+
+  remove_fillers
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3-$top_routing_layer 0.25
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $margin
+  pad_hold_misses $margin
+  detailed_placement
+
+  # Take the wires off every net with a new, resized or moved cell
+  set touched [dict create]
+  foreach inst [$chip_block getInsts] {
+    set name_now [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name_now] && [dict get $before $name_now] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts "eco: [dict size $touched] nets to route again"
+  puts "eco $name: [dict size $touched] nets to route again"
 
-# Route the touched nets
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
-detailed_route -output_drc $report_dir/eco.drc.rpt -top_routing_layer $top_routing_layer -verbose 1
-set violations [count_violations $report_dir/eco.drc.rpt]
-puts "router violations: $violations"
-puts "antenna violations: [check_antennas -report_file $report_dir/eco.antenna.rpt]"
+  global_route -end_incremental -congestion_report_file $report_dir/$name.congestion.rpt
+  detailed_route -output_drc $report_dir/$name.drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+  set violations [count_violations $report_dir/$name.drc.rpt]
+  puts "router violations: $violations"
+  puts "antenna violations: [check_antennas -report_file $report_dir/$name.antenna.rpt]"
+  return $violations
+}
+
+# Delay each end that hold repair left short of its margin, at the input of the gate that drives it
+# Hold repair can leave an end whose early path shares its gate with a late one (RSZ-0064), such as a
+# full adder whose carry comes late and whose operand comes straight from a port. A buffer in front
+# of the gate's input on the early path delays that path alone. Each pass pads every such input
+# once, and an input whose late paths keep less than 40 ps of setup is left alone.
+proc pad_hold_misses {margin} {
+  global corner hold_corner chip_block
+  set count 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set padded [dict create]
+    set inserted 0
+    foreach path_end [find_timing_paths -path_delay min -scenes $hold_corner -slack_max [expr {$margin * 1e-12}] \
+        -group_path_count 50 -endpoint_path_count 1] {
+      set pins [[$path_end path] pins]
+      if {[get_full_name [lindex $pins 0]] ne [get_full_name [$path_end pin]]} {
+        set pins [lreverse $pins]
+      }
+      set gate_input [lindex $pins 2]
+      if {[llength $pins] < 4 || [get_property $gate_input direction] ne "input"} continue
+      set load [get_full_name $gate_input]
+      if {[dict exists $padded $load]} continue
+      dict set padded $load 1
+      set late [find_timing_paths -path_delay max -scenes $corner -through [get_pins $load]]
+      if {[llength $late] && [[lindex $late 0] slack] < 40e-12} {
+        puts [format "eco: no hold pad in front of %s, whose late path keeps %.1f ps" $load \
+          [expr {[[lindex $late 0] slack] * 1e12}]]
+        continue
+      }
+      set instance [$chip_block findInst [get_full_name [$gate_input instance]]]
+      lassign [$instance getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_pad -net_name hold_pad
+      puts [format "eco: hold pad in front of %s, end %s at %.1f ps" $load [get_full_name [$path_end pin]] \
+        [expr {[$path_end slack] * 1e12}]]
+      incr count
+      incr inserted
+    }
+    if {!$inserted} break
+  }
+  puts "eco: $count hold pads"
+}
+
+# Repair on the extracted wires
+# The margins cover what the new wires of a repair add, which the estimate of a repaired
+# net leaves out until it is routed and extracted again.
+set violations [repair_and_route eco 10]
+
+# Repair again what the new wires left short of hold
+# A second round on the extracted wires of the first mends the few ends that the new wires
+# took below zero, with a small margin so that setup keeps what it has.
+extract_corners $block_dir/eco_first
+set first_hold [sta::worst_slack_scene [sta::find_scene $hold_corner] min]
+puts [format "eco: hold at %s after the first round %.1f ps" $hold_corner [expr {$first_hold * 1e12}]]
+if {$first_hold < 2e-12} {
+  set violations [repair_and_route eco_second 4]
+}
 
 # Fill the rows again
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
