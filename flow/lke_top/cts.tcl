@@ -71,12 +71,14 @@ report_banks
 
 # Delay a branch of the tree with buffers in front of its loads, one at a time, while
 # that brings its arrival at the slow corner closer to the target
+# The buffers are LVT like the tree's, so that a branch balanced at the slow corner stays so at the
+# fast one. RVT ones left axi_clk 20 ps ahead of clk at FF, which the crossings paid in hold buffers.
 proc pad_branch {name loads location measure target} {
   set chip_block [ord::get_db_block]
   set error [expr {$target - [{*}$measure]}]
   set count 0
   while {$error > 0} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -location $location \
       -buffer_name ${name}_delay -net_name ${name}_delay]
     estimate_parasitics -placement
     set next [expr {$target - [{*}$measure]}]
