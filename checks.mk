@@ -34,7 +34,7 @@ flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_
 
 .PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains \
-	check-spares check-spares-tests
+	check-spares check-spares-bank check-spares-top check-slvt-bank check-spares-tests
 
 checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets check-spares
 
@@ -65,6 +65,10 @@ check-slvt:
 	@echo "== SLVT share of each level"
 	@scripts/check-slvt lke_bank=$(firstword $(wildcard $(BANK_BUILD)/final.v) $(BANK_BUILD)/place.def) \
 		lke_top=$(call top_layout,v,place.def) --limit $(SLVT_LIMIT)
+
+check-slvt-bank:
+	@echo "== SLVT share of the bank"
+	@scripts/check-slvt lke_bank=$(firstword $(wildcard $(BANK_BUILD)/final.v) $(BANK_BUILD)/place.def) --limit $(SLVT_LIMIT)
 
 # Cells as placed over both levels
 check-cells:
@@ -131,6 +135,15 @@ check-spares:
 	@echo "== spare cells of $(notdir $(BANK_BUILD)) and $(TOP_NAME)"
 	@status=0; $(call spare_check,lke_bank,$(BANK_BUILD),$(BANK_SPARE_RECORD),$(BANK_USED_SPARES)) || status=1; \
 		$(call spare_check,lke_top,$(TOP_BUILD),$(TOP_SPARE_RECORD),$(TOP_USED_SPARES)) || status=1; exit $$status
+
+# The same check on one level
+check-spares-bank:
+	@echo "== spare cells of $(notdir $(BANK_BUILD))"
+	@$(call spare_check,lke_bank,$(BANK_BUILD),$(BANK_SPARE_RECORD),$(BANK_USED_SPARES))
+
+check-spares-top:
+	@echo "== spare cells of $(TOP_NAME)"
+	@$(call spare_check,lke_top,$(TOP_BUILD),$(TOP_SPARE_RECORD),$(TOP_USED_SPARES))
 
 # The spare check on its test layouts, every bad one of which must fail
 check-spares-tests:

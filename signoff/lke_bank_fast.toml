@@ -45,21 +45,42 @@ output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Faults of the longer expiry, made by scripts/fault-patches from the fault list
+# The patch of prescale_top_bit_unreset is left out: sign-off's bench simulates in two states, where the
+# unreset bit starts at 0 or 1 and only moves the period's phase, so only make faults, in four states, catches it.
+[[fault]]
+patch = "tests/faults/expiry_period_of_1024.patch"
+fails = "bench:run/test=expiry"
+release = true
+
+[[fault]]
+patch = "tests/faults/expiry_period_short_in_one_half.patch"
+fails = "bench:run/test=expiry"
+release = true
+
+[[fault]]
+patch = "tests/faults/expiry_period_of_4096.patch"
+fails = "bench:run/test=expiry"
+release = true
+
 # Bad inputs of the own checks of the bank
-# The floorplan check's stamp is taken as made (make -o), because a copy without the large databases would
-# otherwise place the bank again.
+# A copy holds whatever the build folder holds, so each command must read the damaged file itself. The checks
+# write to build/checks-fault, which no real run uses, and stage stamps are taken as made (make -o), because the
+# copy would otherwise lay the bank out again. The SLVT and spare checks run on the bank alone, so that
+# the top's layout is neither needed nor judged here.
 [[fault]]
 name = "slvt_bank"
 build = "tests/faults/damage slvt build/lke_bank/final.v"
-command = "make THREADS=3 check-slvt"
+command = "make THREADS=3 check-slvt-bank"
 says = "FAIL  lke_bank:"
-needs = ["build/lke_top/final.v"]
+needs = ["build/lke_bank/final.v"]
 
 [[fault]]
 name = "scan_shift_cut_bank"
 build = "tests/faults/damage cut-scan-in build/lke_bank/final.v"
-command = "make THREADS=3 scan-shift-bank"
+command = "make THREADS=3 CHECKS=build/checks-fault scan-shift-bank"
 says = "the pattern does not arrive"
+needs = ["build/lke_bank/final.v"]
 
 [[fault]]
 name = "floorplan_chain_cut_bank"
@@ -71,13 +92,13 @@ needs = ["build/lke_bank/place.def"]
 [[fault]]
 name = "spare_moved_bank"
 build = "tests/faults/damage move-spare build/lke_bank/spares.csv spare_00_inv_0"
-command = "make THREADS=3 check-spares"
+command = "make THREADS=3 check-spares-bank"
 says = "FAIL  DEF: every spare and tie cell FIXED at its recorded place"
-needs = ["build/lke_bank/final.def", "build/lke_top/final.def", "build/lke_top/final.v"]
+needs = ["build/lke_bank/final.def", "build/lke_bank/final.v", "build/lke_bank/spares.csv"]
 
 [[fault]]
 name = "clock_tree_parasitics_bank"
-build = "tests/faults/damage drop-parasitics build/lke_bank/final.spef clknet_leaf_3__02079_"
-command = "make THREADS=3 check-clock-tree-bank"
+build = "tests/faults/damage drop-parasitics build/lke_bank/final.spef 'clknet_leaf_.*' --match"
+command = "make THREADS=3 CHECKS=build/checks-fault check-clock-tree-bank"
 says = "loaded drivers without parasitics"
-needs = ["build/lke_bank/final.spef"]
+needs = ["build/lke_bank/final.v", "build/lke_bank/final.spef"]

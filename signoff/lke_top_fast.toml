@@ -93,7 +93,8 @@ output_ns = [0.0, 0.9]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Faults of the counter clear, made by scripts/fault-patches from the fault list
+# Faults of the counter clear and the engine ID, made by scripts/fault-patches from the fault lists
+# The survivors of each list stay there with their reason and have no patch.
 [[fault]]
 patch = "tests/faults/clear_clear_late.patch"
 fails = "bench:run/test=clear"
@@ -159,55 +160,67 @@ patch = "tests/faults/clear_axi_reset_lost.patch"
 fails = "bench:run/test=clear"
 release = true
 
+[[fault]]
+patch = "tests/faults/axi_id_bit_0_old.patch"
+fails = "bench:run/test=axi"
+release = true
+
+[[fault]]
+patch = "tests/faults/axi_id_bit_1_old.patch"
+fails = "bench:run/test=axi"
+release = true
+
 # Bad inputs of the own checks of the top and of both levels
-# Targets whose prerequisites are stage stamps run with those stamps' outputs taken as made (make -o),
-# because a copy without the large databases would otherwise lay the levels out again.
+# A copy holds whatever the build folder holds, so each command must read the damaged file itself. The checks
+# write to build/checks-fault, which no real run uses, a target with a built output is remade (make -B), and
+# stage stamps are taken as made (make -o), because the copy would otherwise lay the levels out again. The
+# spare check runs on the top alone.
 [[fault]]
 name = "slvt_top"
 build = "tests/faults/damage slvt build/lke_top/final.v"
 command = "make THREADS=3 check-slvt"
 says = "FAIL  lke_top:"
-needs = ["build/lke_top/final.v"]
+needs = ["build/lke_top/final.v", "build/lke_bank/final.v"]
 
 [[fault]]
 name = "cells_no_bank"
 build = "tests/faults/damage rename-master build/lke_top/final.v lke_bank lke_bank_unknown"
 command = "make THREADS=3 check-cells"
 says = "holds no instance of lke_bank"
-needs = ["build/lke_top/final.v"]
+needs = ["build/lke_top/final.v", "build/lke_bank/final.v"]
 
 [[fault]]
 name = "flat_unknown_cell"
 build = "tests/faults/damage rename-master build/lke_bank/final.v INVx1_ASAP7_75t_R INVx1_UNKNOWN --count 1"
-command = "make THREADS=3 -o build/lke_top/final.done -o build/lke_bank/final.done flat-netlist"
+command = "make THREADS=3 -B -o build/lke_top/final.done -o build/lke_bank/final.done flat-netlist"
 says = "INVx1_UNKNOWN is neither defined"
-needs = ["build/lke_top/final.v"]
+needs = ["build/lke_top/final.v", "build/lke_bank/final.v"]
 
 [[fault]]
 name = "scan_chain_cut_top"
 build = "tests/faults/damage cut-scan-out build/lke_top/final.def 'scan_out[3]'"
 command = "make THREADS=3 check-scan-chains"
 says = "FAIL  17 chains run from scan_in to scan_out"
-needs = ["build/lke_top/final.def", "build/lke_bank/final.def"]
+needs = ["build/lke_top/final.def", "build/lke_bank/final.def", "build/lke_bank/views/lke_bank.lef"]
 
 [[fault]]
 name = "floorplan_chain_cut_top"
 build = "tests/faults/damage cut-scan-out build/lke_top/place.def 'scan_out[3]'"
 command = "make THREADS=3 -o build/lke_top/place.done lke_top-floorplan-check"
 says = "FAIL  17 chains run from scan_in to scan_out"
-needs = ["build/lke_top/place.def", "build/lke_bank/place.def"]
+needs = ["build/lke_top/place.def", "build/lke_bank/views/lke_bank.lef"]
 
 [[fault]]
 name = "spare_moved_top"
 build = "tests/faults/damage move-spare build/lke_top/spares.csv spare_00_inv_0"
-command = "make THREADS=3 check-spares"
+command = "make THREADS=3 check-spares-top"
 says = "FAIL  DEF: every spare and tie cell FIXED at its recorded place"
-needs = ["build/lke_top/final.def", "build/lke_top/final.v", "build/lke_bank/final.def"]
+needs = ["build/lke_top/final.def", "build/lke_top/final.v", "build/lke_top/spares.csv"]
 
 [[fault]]
 name = "pins_overlap"
 build = "tests/faults/damage move-pin build/lke_top/final.def 'scan_out[3]' 'scan_out[4]'"
-command = "scripts/pin-order build/lke_top/final.def --rtl rtl/lke_top.sv --block build/lke_bank/final.def --block-rtl rtl/lke_bank.sv --csv-dir build/handoff --rst doc/pin_order.rst"
+command = "make THREADS=3 -B -o build/lke_top/final.done -o build/lke_bank/final.done pin-order"
 says = "FAIL  no two pins of lke_top overlap"
 needs = ["build/lke_top/final.def", "build/lke_bank/final.def"]
 
@@ -218,62 +231,81 @@ command = "make THREADS=3 check-gds-blocks-layout LAYOUT_TOP=build/lke_top LAYOU
 says = "FAIL  u_bank7:"
 needs = ["build/lke_top/final.def", "build/lke_top/final.gds", "build/lke_bank/final.gds"]
 
-# The comparison of releases reads both hand-offs, so make handoff must have run before a release run
-[[fault]]
-name = "release_view_cut"
-build = "tests/faults/damage truncate build/handoff/lke_top/lke_top_SS.lib"
-command = "scripts/compare-releases --top lke_top --corner SS --corner TT --corner FF --old 2.0=build/handoff-2.0 --new 2.1=build/handoff --output build/handoff/changes.lke_top.txt"
-says = "lke_top_SS.lib: cannot read line"
-release = true
-
 [[fault]]
 name = "xcheck_bvalid_unreset"
 build = "tests/faults/damage unreset rtl/lke_axi_slave.sv bvalid_q"
-command = "make THREADS=3 xcheck"
+command = "make THREADS=3 CHECKS=build/checks-fault xcheck"
 says = "FAIL  s_axi_bvalid unknown"
 
 [[fault]]
+name = "spare_master_unknown"
+build = "tests/faults/damage plan-master flow/common/spares.json NAND3x1_ASAP7_75t_R NAND3x9_ASAP7_75t_R"
+command = "make THREADS=3 CHECKS=build/checks-fault spare-reach"
+says = "no cell NAND3x9_ASAP7_75t_R in the SS libraries"
+
+[[fault]]
+name = "fault_patches_stale"
+build = "tests/faults/damage expect-survivor tests/faults/release_2_1.toml period_of_1024"
+command = "scripts/fault-patches tests/faults/counter_clear.toml --run clear --check && scripts/fault-patches tests/faults/release_2_1.toml --run expiry --check && scripts/fault-patches tests/faults/release_2_1_id.toml --run axi --check"
+says = "STALE, no longer in the list"
+
+# Longer checks, and the checks of the hand-off, which need make release-2.1 and make handoff to have run
+[[fault]]
 name = "scan_shift_cut_top"
 build = "tests/faults/damage cut-scan-in build/lke_top/final.v"
-command = "make THREADS=3 scan-shift-top"
-says = "scan-shift: FAIL"
-needs = ["build/lke_top/final.v"]
+command = "make THREADS=3 CHECKS=build/checks-fault scan-shift-top"
+says = "the pattern does not arrive"
+needs = ["build/lke_top/final.v", "build/lke_bank/final.v"]
 release = true
 
 [[fault]]
 name = "clock_tree_parasitics_top"
-build = "tests/faults/damage drop-parasitics build/lke_top/final.spef clknet_leaf_0_clk"
-command = "make THREADS=3 check-clock-tree"
+build = "tests/faults/damage drop-parasitics build/lke_top/final.spef 'clknet_leaf_.*' --match"
+command = "make THREADS=3 CHECKS=build/checks-fault check-clock-tree"
 says = "loaded drivers without parasitics"
-needs = ["build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.spef"]
+needs = ["build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.v", "build/lke_bank/final.spef"]
 release = true
 
 [[fault]]
 name = "flat_timing_bank_sdc"
 build = "tests/faults/damage copy constraints/lke_top.func.sdc constraints/lke_bank.func.sdc"
-command = "make THREADS=3 CHECK_SESSIONS=1 -o build/lke_top/final.done -o build/lke_bank/final.done flat-timing"
-says = "flat-timing: FAIL"
-needs = ["build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.spef"]
+command = "make THREADS=3 CHECK_SESSIONS=1 CHECKS=build/checks-fault -B -o build/lke_top/final.done -o build/lke_bank/final.done flat-timing"
+says = "derates no library cell"
+needs = ["build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.v", "build/lke_bank/final.spef"]
 release = true
 
 [[fault]]
 name = "budgets_tightened"
-build = "tests/faults/damage tighten-budgets constraints/lke_bank.func.sdc"
-command = "make THREADS=3 CHECK_SESSIONS=1 -o build/lke_top/final.done -o build/lke_bank/final.done check-budgets"
-says = "check-budgets: FAIL"
-needs = ["build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.spef"]
-release = true
-
-[[fault]]
-name = "spare_master_unknown"
-build = "tests/faults/damage plan-master flow/common/spares.json NAND3x1_ASAP7_75t_R NAND3x9_ASAP7_75t_R"
-command = "make THREADS=3 spare-reach"
-says = "spare-reach: FAIL"
+build = "tests/faults/damage tighten-budgets constraints/lke_bank.func.sdc --delay 50"
+command = "make THREADS=3 CHECK_SESSIONS=1 CHECKS=build/checks-fault -B -o build/lke_top/final.done -o build/lke_bank/final.done check-budgets"
+says = "beyond 50 ps"
+needs = ["build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.v", "build/lke_bank/final.spef"]
 release = true
 
 [[fault]]
 name = "clear_list_wrong"
 build = "tests/faults/damage expect-survivor tests/faults/counter_clear.toml no_clear"
-command = "make THREADS=3 faults"
+command = "make THREADS=3 FAULTS=build/checks-fault/faults faults"
 says = "failed: no_clear caught"
+release = true
+
+[[fault]]
+name = "views_corner_swapped"
+build = "tests/faults/damage copy build/handoff/lke_top/lke_top_SS.lib build/handoff/lke_top/lke_top_FF.lib"
+command = "make THREADS=3 HANDOFF_WORK=build/checks-fault/handoff-work -o build/handoff/lke_top/lke_top_SS.lib -o build/handoff/lke_top/lke_top_TT.lib -o build/handoff/lke_top/lke_top_FF.lib -o build/lke_top/final.done -o build/lke_bank/final.done check-views"
+says = "beyond 5 ps"
+needs = ["build/handoff/lke_top/lke_top_SS.lib", "build/handoff/lke_top/lke_top_TT.lib", "build/handoff/lke_top/lke_top_FF.lib",
+         "build/lke_top/final.v", "build/lke_top/final.spef", "build/lke_bank/final.v", "build/lke_bank/final.spef"]
+release = true
+
+[[fault]]
+name = "release_view_cut"
+build = "tests/faults/damage truncate build/handoff/lke_top/lke_top_SS.lib"
+command = "scripts/compare-releases --top lke_top --corner SS --corner TT --corner FF --old 2.1=build/release-2.1/tree/build/handoff --new 3.0=build/handoff --output build/checks-fault/changes.lke_top.txt"
+says = "lke_top_SS.lib: cannot read line"
+needs = ["build/handoff/lke_top/lke_top.lef", "build/handoff/lke_top/lke_top_pins.csv",
+         "build/handoff/lke_top/lke_top_SS.lib", "build/handoff/lke_top/lke_top_TT.lib", "build/handoff/lke_top/lke_top_FF.lib",
+         "build/release-2.1/tree/build/handoff/lke_top/lke_top.lef", "build/release-2.1/tree/build/handoff/lke_top/lke_top_pins.csv",
+         "build/release-2.1/tree/build/handoff/lke_top/lke_top_SS.lib", "build/release-2.1/tree/build/handoff/lke_top/lke_top_TT.lib",
+         "build/release-2.1/tree/build/handoff/lke_top/lke_top_FF.lib"]
 release = true
