@@ -10,6 +10,10 @@ ID_FAULTS := tests/faults/release_2_1_id.toml
 
 .PHONY: faults
 faults:
+	@echo "== patches of the fault lists for sign-off's faults check"
+	@scripts/fault-patches $(CLEAR_FAULTS) --run clear --check
+	@scripts/fault-patches $(EXPIRY_FAULTS) --run expiry --check
+	@scripts/fault-patches $(ID_FAULTS) --run axi --check
 	@echo "== faults of the counter clear against the clear run, logs in $(FAULTS)"
 	@scripts/run-faults $(CLEAR_FAULTS) --cells $(CELL_MODELS) --model $(SRAM_MODEL) --run +test=clear \
 		--work $(FAULTS) --simulator "$(call check_sim_command,lke_tb)"
