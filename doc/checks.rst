@@ -44,12 +44,14 @@ Target                 Measures                                     Limit       
 =====================  ===========================================  ==============================  ==========================
 
 ``make checks`` runs them all, ``flat-netlist`` first because flat timing and
-the budget check read its output. ``make check-clock-tree-bank`` runs the clock
-check on the bank alone, and ``make check-scan-chains`` holds the top's final
-DEF to the scan targets listed under Floorplan checks. The tool command lines
-come from ``tools/``, and the runs write to ``build/checks/``. ``make
-checks-2.1`` runs the same checks on release 2.1, as described under Checks of
-a late change.
+the budget check read its output. ``make check-clock-tree-bank``, ``make
+check-slvt-bank``, ``make check-spares-bank`` and ``make check-spares-top`` run
+a check on one level alone, and ``make check-scan-chains`` holds the top's
+final DEF to the scan targets listed under Floorplan checks. The tool command
+lines come from ``tools/``, and the runs write to ``build/checks/`` unless
+``CHECKS`` names another folder. Release 2.1's checks of its changed levels are
+no longer in the tree. ``make release-2.1`` rebuilds that release from its
+commit in ``build/release-2.1/tree`` and runs them there.
 
 The floorplan checks of the placed levels (``make lke_bank-check`` and
 ``make lke_top-floorplan-check``, both in CI) and the checks of the hand-off
@@ -126,49 +128,25 @@ slack or a slew over its limit (specification, Spare cells). It was seen to
 fail with a detour of 3 (slew) and of 50 (slew and setup), and on a master
 that the libraries lack.
 
-``make faults`` runs the bench's ``clear`` run on copies of the RTL with one
-fault each (``tests/faults/``). It fails if a fault listed to be caught
-survives, a listed survivor is caught, or a copy cannot be built or run, and
-was seen to fail on each of these.
-
-``make faults-2.1`` runs the same check on the patched tree of release 2.1
-(``build/eco/tree``, which the target makes): the faults of the expiry in
-``tests/faults/release_2_1.toml`` against the ``expiry`` run and those of the ID
-in ``tests/faults/release_2_1_id.toml`` against the ``axi`` run. The tree is a
-copy, not a git work tree, so ``scripts/run-faults --copy`` takes its files as
-they stand.
+``make faults`` first checks that sign-off's fault patches match their fault
+lists (see Faults judged by sign-off). It then runs the bench in four states on
+copies of the RTL with one fault each, in ``build/faults/``: the counter
+clear's faults (``tests/faults/counter_clear.toml``) against the ``clear`` run,
+the expiry's (``tests/faults/release_2_1.toml``) against the ``expiry`` run and
+the ID's (``tests/faults/release_2_1_id.toml``) against the ``axi`` run. It
+fails if a patch is stale, a fault listed to be caught survives, a listed
+survivor is caught, or a copy cannot be built or run. With the counter clear's
+list it was seen to fail on each of the last three.
 
 Checks of a late change
 -----------------------
 
-A late change (release 2.1) is made on the routed levels of the release before
-it with spare cells only, in ``build/lke_bank_eco`` and ``build/lke_top_eco``.
-Each change writes ``reports/change.spares.csv`` in its folder, which lists the
-spares it used with their kind, cluster, distance and new function. ``make
-checks-2.1`` runs ``make checks`` and ``check-scan-chains`` on these levels.
-You must make the patched tree first (``make eco-tree
-ECO_PATCH=eco/release_2_1.patch``), because the target fails unless
-``build/eco/tree`` holds release 2.1's patch, and it never makes the tree
-again. The inputs and outputs differ from those of ``make checks`` as follows:
-
-============================  ==================================================
-Item                          Release 2.1
-============================  ==================================================
-top and bank                  final netlist, SPEF and DEF of ``lke_top_eco`` and
-                              ``lke_bank_eco``, and the changed bank's LEF view
-unknown-value check           RTL and testbench of ``build/eco/tree``
-flat netlist                  ``build/flat/lke_top_2.1_flat.v``
-spare records                 release 2.0's ``spares.csv`` of each level, since
-                              a change moves no cell
-used spares                   ``change.spares.csv`` of each level
-top's sign-off slack          only from a sign-off report newer than the changed
-                              top, because the folder may hold release 1.1's
-results                       ``build/checks-2.1/``
-============================  ==================================================
-
-``BANK_BUILD`` names the bank's folder as ``TOP_BUILD`` names the top's, and
-``TOP_USED_SPARES`` and ``BANK_USED_SPARES`` name the lists of used spares.
-Without them, ``make checks`` reads release 2.0's levels exactly as before.
+A late change is made on the routed levels with spare cells only, and lists the
+spares that it used with their kind, cluster, distance and new function.
+``TOP_BUILD`` and ``BANK_BUILD`` name the folders of the levels under check,
+and ``TOP_USED_SPARES`` and ``BANK_USED_SPARES`` name the lists of used spares.
+Without them, ``make checks`` reads ``build/lke_top`` and ``build/lke_bank``
+with no used spares.
 
 Given the list (``--used``), ``check-spares`` prints every used spare with its
 function. The free spares are held to every rule above. A used spare must be a
@@ -190,53 +168,90 @@ cells. Each script fails when a list cannot be read or names a cell that the
 level lacks. ``check-scan-chains`` was seen to fail on release 2.1's DEFs
 without the bank's list (the used flop counted as a free spare on chain 1) and
 with a list that named ``spare_07_flop_0`` in place of ``spare_08_flop_0``, and
-``scan-shift-bank`` on the changed bank without the list (1,823 flops on the
-chains against the netlist's 1,822).
+``scan-shift-bank`` on release 2.1's changed bank without the list (1,823 flops
+on the chains against the netlist's 1,822).
 
 Faults judged by sign-off
 -------------------------
 
-The sign-off faults check of each level plants the project's own faults in a
-copy of the tree and its build, and each must turn a passing check into a
-failing one. The faults that the bench must catch are given as patches of the
-RTL (``tests/faults/clear_*.patch``), and each must fail the bench's ``clear``
-run. ``scripts/fault-patches tests/faults/counter_clear.toml`` writes them from
-the fault list, so the list stays the one source, and ``--check`` reports a
-patch that no longer matches it. Run it after you change the list. The two
-survivors stay in the list with their reason and have no patch.
+The sign-off faults check of each level plants the project's own faults, and
+each must turn a passing check into a failing one. Sign-off runs every entry in
+a fresh copy of the project that keeps the build folder's files and their
+dates. A target whose output is already built would then find it up to date and
+never read the damage, so each command remakes its output (``make -B``), takes
+the stage stamps as made (``make -o``) because the copy would otherwise lay the
+levels out again, and writes to ``build/checks-fault``, which no real run uses.
+Each entry lists every file that it reads under ``needs``, and a net is damaged
+by pattern (the first ``clknet_leaf_`` net) rather than by a name that a new
+layout changes.
+
+The faults that the bench must catch are patches of the RTL, which
+``scripts/fault-patches LIST --run RUN`` writes from a fault list, so the list
+stays the one source. The run names both the bench run that must catch them
+and the start of each file name. ``--check`` reports a patch that no longer
+matches its list, and ``make faults`` runs it on all three lists. Write the
+patches again after you change a list. All of these entries run only with
+``--release``:
+
+===========================  ==========================================  ==========  =====
+Fault list                   Entered patches                             Bench run   Level
+===========================  ==========================================  ==========  =====
+``counter_clear.toml``       the 13 caught faults (``clear_*.patch``)    ``clear``   top
+``release_2_1_id.toml``      ``axi_id_bit_0_old``, ``axi_id_bit_1_old``  ``axi``     top
+``release_2_1.toml``         ``expiry_period_of_1024``,                  ``expiry``  bank
+                             ``expiry_period_short_in_one_half``,
+                             ``expiry_period_of_4096``
+===========================  ==========================================  ==========  =====
+
+The survivors (two of the counter clear and two of the expiry) stay in their
+lists with their reason and have no patch. The expiry copy
+``prescale_top_bit_unreset`` has a patch but is not entered. Sign-off's bench
+simulates in two states, where the unreset bit starts at 0 or 1 and only moves
+the phase of the period, so only ``make faults``, which simulates in four
+states, catches it.
 
 Each own check also has one bad input. ``tests/faults/damage`` spoils one built
-file or input of the copy, and the check's target must then fail and print its
+file or input of the copy, and the check's command must then fail and print its
 FAIL line. The top's configuration holds the checks of the top and of both
 levels, and the bank's those of the bank alone:
 
-=============================  ==================================================  ============================
-Check                          Bad input                                           Level
-=============================  ==================================================  ============================
-``check-slvt``                 every RVT cell of a final netlist made SLVT         top and bank
-``check-cells``                the banks of the top's netlist renamed              top
-``flat-netlist``               one bank cell of a master that no library has       top
-``check-scan-chains``          ``scan_out[3]`` cut from its net in the top's DEF   top
-floorplan checks               ``scan_out[3]`` cut in the placed DEF               top and bank
-``check-spares``               a spare recorded 5 um off its place                 top and bank
-``pin-order``                  ``scan_out[3]`` placed on ``scan_out[4]``           top
-``check-gds-blocks``           ``u_bank7`` turned in the top's DEF, checked on     top
-                               the layout (``check-gds-blocks-layout``)
-``xcheck``                     ``bvalid_q`` left without reset                     top
-``scan-shift-bank``            the first scan input tied low                       bank
-``check-clock-tree-bank``      one clock net's parasitics removed                  bank
-=============================  ==================================================  ============================
+==============================  ===================================================  =====  ============
+Check                           Bad input                                            Level  Runs
+==============================  ===================================================  =====  ============
+``check-slvt``                  every RVT cell of the top's final netlist made SLVT  top    every run
+``check-slvt-bank``             every RVT cell of the bank's final netlist made      bank   every run
+                                SLVT
+``check-cells``                 the master of the top's banks renamed                top    every run
+``flat-netlist``                one inverter of the bank's netlist given a master    top    every run
+                                that no library has
+``check-scan-chains``           ``scan_out[3]`` cut from its net in the top's DEF    top    every run
+floorplan checks                ``scan_out[3]`` cut in the placed DEF                both   every run
+``check-spares-top``,           ``spare_00_inv_0`` recorded 5 um off its place       both   every run
+``check-spares-bank``
+``pin-order``                   ``scan_out[3]`` placed on ``scan_out[4]``            top    every run
+``check-gds-blocks-layout``     ``u_bank7`` turned in the top's DEF                  top    every run
+``xcheck``                      ``bvalid_q`` left without reset                      top    every run
+``spare-reach``                 the plan's NAND3x1 spares given a master that the    top    every run
+                                libraries lack
+``fault-patches --check``       the expiry's ``period_of_1024`` listed as a          top    every run
+                                survivor, so that its patch is stale
+``scan-shift-bank``             the first scan input tied low                        bank   every run
+``check-clock-tree-bank``       one clock net's parasitics removed                   bank   every run
+``scan-shift-top``              the top's first scan input tied low                  top    release
+``check-clock-tree``            one clock net's parasitics removed from the top's    top    release
+                                SPEF
+``flat-timing``                 the top's constraints in place of the bank's         top    release
+``check-budgets``               every maximum port delay of the bank's functional    top    release
+                                constraints set to 50 ps
+``make faults``                 the counter clear's ``no_clear`` listed as a         top    release
+                                survivor
+``check-views``                 the top's SS view copied over its FF view            top    release
+``compare-releases``            the top's SS view of the hand-off cut in half,       top    release
+                                compared with release 2.1's
+==============================  ===================================================  =====  ============
 
-The bench patches and the longer checks run only with ``--release``:
-``scan-shift-top`` (a scan input tied low), ``check-clock-tree`` (a clock
-net's parasitics removed), ``flat-timing`` (the top's constraints in place of
-the bank's), ``check-budgets`` (the bank's budgets tightened to 150 ps), ``spare-reach`` (a
-master that the libraries lack), ``make faults`` (a caught fault listed as a survivor) and
-``compare-releases`` (the top's SS view of the hand-off cut in half). That last one reads both
-releases' hand-offs, so ``make handoff`` must have run before the top's release run.
-The targets whose prerequisites are stage stamps are run with ``make -o`` on
-those stamps, because the copy lacks the large databases and would otherwise
-lay the levels out again.
+The last two read the hand-offs, so ``make release-2.1`` and ``make handoff``
+must have run before the top's release run.
 
 Clock tree and flat timing
 --------------------------
@@ -257,8 +272,8 @@ clock is taken over the registers of both levels. A register at a port is one
 that a functional port reaches in one path, at the top or at a bank's pins
 (found on the bank alone first). Every such register must lie within 5% of the
 period or within 30 ps of its clock's mean, whichever is larger, which is
-45.5 ps on ``clk``. The scan ports are left out, because every flop is on a
-scan path.
+41.65 ps on ``clk`` (833 ps) and 83.3 ps on ``axi_clk`` (1,666 ps). The scan
+ports are left out, because every flop is on a scan path.
 
 The flat timing check times each mode and corner in a session of its own. It
 reports the worst slack and the total negative slack of setup and hold for
@@ -295,8 +310,7 @@ The required time at an output is read from the top's side of the net alone, so
 it keeps the flat timing's common-path credit. A pin held constant in a mode
 (``scan_en``) is listed and not counted as a pass. The check writes a table of
 every pin to ``build/checks/budgets/budgets.csv`` and the worst share of each
-side per copy to ``budgets.txt``. The check was seen to fail, as it should, with
-a copy of the bank's constraints whose budgets were tightened to 150 ps.
+side per copy to ``budgets.txt``.
 
 Floorplan checks
 ----------------
@@ -325,47 +339,31 @@ chain numbers.
 Hand-off checks
 ---------------
 
-``make handoff`` writes ``build/handoff/`` with its ``MANIFEST.txt`` and runs two
-checks before it writes the manifest. ``check-views`` times the top's Liberty
-views at SS, TT and FF in a wrapper, one corner a session, and compares the
-worst setup and hold slack of every port arc of each interface with flat timing.
-The limit is 5 ps, and the largest difference of the current layout is 2.6 ps
-(``acq0_rsp_data[7]``, ``make handoff``). ``check-gds-blocks`` checks that the
-top's GDS holds the bank's layout, with as many shapes and the same extent as
-the bank's own GDS, and one instance of it at every place and in every
-orientation that the top's DEF gives. ``check-views`` was seen to fail on all
-608 arcs when the SS view was compared at FF, and ``check-gds-blocks`` on a DEF
-that gave ``u_bank7`` the wrong orientation and on a GDS whose bank cell was
-empty.
+``make handoff`` writes release 3.0's hand-off from ``build/lke_top`` and
+``build/lke_bank`` to ``build/handoff/``, and runs its checks before it writes
+``MANIFEST.txt``. ``check-views`` times the top's Liberty views at SS, TT and
+FF in a wrapper, one corner a session, and compares the worst setup and hold
+slack of every port arc of each interface with flat timing. The limit is 5 ps,
+and release 2.0's hand-off came within 2.6 ps (``acq0_rsp_data[7]``).
+``check-gds-blocks`` checks that the top's GDS holds the bank's layout, with as
+many shapes and the same extent as the bank's own GDS, and one instance of it
+at every place and in every orientation that the top's DEF gives.
+``check-views`` was seen to fail on every arc when the SS view was compared at
+FF, and ``check-gds-blocks`` on a DEF that gave ``u_bank7`` the wrong
+orientation and on a GDS whose bank cell was empty.
 
-``make handoff`` builds release 2.1's hand-off from the changed levels in
-``build/lke_top_eco`` and ``build/lke_bank_eco``. It first builds release 2.0's
-from the base levels with ``make handoff-2.0``, in ``build/handoff-2.0/``.
 ``compare-releases`` then writes ``build/handoff/changes.txt``: for the top and
 for the bank, the pins in the LEF and in the pin table, the outline and
-obstructions, and every port timing arc of the Liberty views at each corner
-against release 2.0, with each arc that changed listed. It fails when a file is
-missing or a section cannot be read, and was seen to fail on a truncated Liberty
-view, a LEF without obstructions and a missing pin table. Release 2.0's own
-hand-off is compared in the same way with release 1.1's, which ``make
-release-1.1`` builds. Where that is absent, ``make handoff-2.0`` says so and
-leaves ``changes.txt`` out, and its manifest states that no comparison was made.
-Release 1.1's own ``check-unchanged``, which held its bank's files equal to
-release 1.0's, has no place in releases 2.0 and 2.1, which both change the bank.
-
-``compare-gds`` adds each level's GDS to ``changes.txt``, because release 2.1
-may change only the masks that a metal respin cuts. For every layer and datatype
-in either release it counts the shapes through the whole hierarchy, takes the
-XOR of the two flattened layouts in KLayout's hierarchical mode and compares the
-texts. The top is compared with its banks as they stand, so a change of the
-bank shows at both levels. Layer names come from the kit's KLayout technology
-file, from its LEF/DEF layer map first and then from its layer properties. The
-comparison fails where a layer differs that is not M1 to M9 or V0 to V9 with
-their drawing, pin and label datatypes, and when a file, the level's cell or the
-layer map cannot be read. A failed comparison leaves its report beside
-``changes.txt``. It takes about 20 s on the bank and 2.5 minutes on the top at 4
-threads. It was seen to fail on a copy of release 2.1's bank GDS with one 0.2 by
-0.1 um box added on Active (11/0), and on a missing GDS.
+obstructions, and the port timing arcs of the Liberty views at each corner
+against release 2.1's hand-off in ``build/release-2.1/tree/build/handoff``,
+with the five largest changes of each corner. ``make release-2.1`` builds that
+hand-off, and ``make handoff`` fails while it is missing or has no manifest.
+The comparison fails when a file is missing or a section cannot be read, and
+was seen to fail on a truncated Liberty view, a LEF without obstructions and a
+missing pin table. Release 3.0 is laid out anew from the RTL, so its hand-off
+has no GDS comparison. That comparison, layer by layer with only metal and via
+layers allowed to differ, is made for a metal-only release
+(``HANDOFF_METAL_ONLY``).
 
 ``make pin-order`` writes the pin tables. It fails on a port bit without a pin,
 a pin on a notch edge or two pins that overlap on one layer, and was seen to
