@@ -208,7 +208,7 @@ name = "floorplan_chain_cut_top"
 build = "tests/faults/damage cut-scan-out build/lke_top/place.def 'scan_out[3]'"
 command = "make THREADS=3 -o build/lke_top/place.done lke_top-floorplan-check"
 says = "FAIL  17 chains run from scan_in to scan_out"
-needs = ["build/lke_top/place.def", "build/lke_bank/views/lke_bank.lef"]
+needs = ["build/lke_top/place.def", "build/lke_bank/place.def", "build/lke_bank/views/lke_bank.lef"]
 
 [[fault]]
 name = "spare_moved_top"
