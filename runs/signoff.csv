@@ -35,6 +35,24 @@ lke_bank_eco,setup_slack_ns,0.043547
 lke_bank_eco,synth_cells,5867
 lke_bank_eco,timed_endpoints,8590
 lke_bank_eco,wire_length_um,58542.8
+lke_bank_fast,bench_cycles,3719
+lke_bank_fast,bench_deferred_wait_cycles,8
+lke_bank_fast,bench_first_response_cycles,9
+lke_bank_fast,bench_first_response_spread_cycles,0
+lke_bank_fast,bench_ops_per_cycle,3.22
+lke_bank_fast,bench_scoreboard_peak,28
+lke_bank_fast,cell_area_um2,1326.74
+lke_bank_fast,core_area_um2,3548.19
+lke_bank_fast,die_area_um2,3825.79
+lke_bank_fast,excepted_endpoints,0
+lke_bank_fast,exceptions,2
+lke_bank_fast,hold_slack_ns,0.010345
+lke_bank_fast,period_ns,0.833
+lke_bank_fast,power_mw,41.904
+lke_bank_fast,setup_slack_ns,0.068042
+lke_bank_fast,synth_cells,5638
+lke_bank_fast,timed_endpoints,8590
+lke_bank_fast,wire_length_um,57204.8
 lke_top,bench_cycles,3719
 lke_top,bench_deferred_wait_cycles,8
 lke_top,bench_first_response_cycles,9
@@ -73,3 +91,22 @@ lke_top_eco,setup_slack_ns,0.018672
 lke_top_eco,synth_cells,10525
 lke_top_eco,timed_endpoints,11728
 lke_top_eco,wire_length_um,137536
+lke_top_fast,bench_cycles,3719
+lke_top_fast,bench_deferred_wait_cycles,8
+lke_top_fast,bench_first_response_cycles,9
+lke_top_fast,bench_first_response_spread_cycles,0
+lke_top_fast,bench_ops_per_cycle,3.22
+lke_top_fast,bench_scoreboard_peak,28
+lke_top_fast,cell_area_um2,2084.79
+lke_top_fast,core_area_um2,50829.8
+lke_top_fast,die_area_um2,50829.8
+lke_top_fast,excepted_endpoints,16
+lke_top_fast,exceptions,10
+lke_top_fast,hold_slack_ns,0.012441
+lke_top_fast,max_delays_ns,12.499
+lke_top_fast,period_ns,0.833
+lke_top_fast,power_mw,343.817
+lke_top_fast,setup_slack_ns,0.021128
+lke_top_fast,synth_cells,10431
+lke_top_fast,timed_endpoints,11728
+lke_top_fast,wire_length_um,141329
