@@ -252,8 +252,8 @@ previous-handoff: $(PREVIOUS_TARGET)
 	@test -f $(PREVIOUS_HANDOFF)/MANIFEST.txt || { echo "handoff: no hand-off of release $(PREVIOUS_RELEASE) in" \
 		"$(PREVIOUS_HANDOFF); build it with make $(or $(PREVIOUS_TARGET),release-$(PREVIOUS_RELEASE))"; exit 1; }
 
-# Pins, outline and port timing arcs of each level against the previous release, and the GDS of a
-# metal-only release layer by layer
+# Pins, outline and every port timing arc that moved, largest first, of each level against the
+# previous release, and the GDS of a metal-only release layer by layer
 # A layer that differs fails the GDS comparison unless the layer map names it a metal or via layer.
 # The failed comparison's report stays beside changes.txt.
 compare-releases: $(HANDOFF)/changes.txt
@@ -266,7 +266,7 @@ $(HANDOFF)/changes.txt: $(foreach block,lke_top lke_bank,$(HANDOFF)/$(block)/$(b
 	@rm -f $@ $@.*
 	@for block in lke_top lke_bank; do \
 		scripts/compare-releases --top $$block $(foreach corner,$(CORNERS),--corner $(corner)) \
-			$(if $(HANDOFF_METAL_ONLY),--every-arc) --old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) \
+			--every-arc --old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) \
 			--new $(HANDOFF_RELEASE)=$(HANDOFF) --output $@.$$block > /dev/null || exit 1; \
 		$(if $(HANDOFF_METAL_ONLY),$(HANDOFF_PYTHON) scripts/compare-gds --top $$block --layer-map $(LAYER_MAP) \
 			--old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) --threads $(THREADS) \
