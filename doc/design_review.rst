@@ -471,3 +471,176 @@ reading. The reviewer reported R1 to R13, and the plan was changed as below.
      - Defined: high for the one cycle after the AR handshake, when alone the
        read data loads.
      - ``equiv`` and ``rtl``
+
+1.2 GHz grade plan
+------------------
+
+The limits and plan of the 1.2 GHz grade were first read by one reviewer
+against the requirements, hunting faults in the budgets, at the limits and at
+the mode changes, before the limits were fixed (S1 to S5). The plan in the
+specification (1.2 GHz grade) was then read once by a fresh reviewer who had
+only that section, the interface document and the requirements, before the
+first placed run. That reading gave G1 to G17, and the plan was changed as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Port budgets scaled with the period (44%, 55% and 49.5%) gave the engine
+       time that the stages outside never gave: 352, 440 and 792 ps outside
+       instead of 400, 500 and 900 ps.
+     - serious
+     - The port delays stay 400, 500 and 900 ps, and the grade is 1.2 GHz, where
+       the acquire and release inputs need about 60 ps.
+     - sign-off ``timing`` port budgets and ``slack`` of ``lke_top_fast``; the
+       class table of the run record "1.2 GHz grade closure"
+   * - S2
+     - A netlist synthesized harder for 833 ps would start above 54% in the
+       kept outline.
+     - serious
+     - The outline stays, and the bank's floorplan keeps its core and fails above
+       54%. At the default effort the netlist started at 54.04%; synthesis at
+       its highest effort starts at 53.45%.
+     - floorplan stage of the bank; ``make lke_bank-check``; final utilization
+       in the run record
+   * - S3
+     - A trunk budget of 33% of the period on every partition port fails on
+       ``u_bank3/scan_in[2]``, which takes 282 ps in shift mode.
+     - serious
+     - Budgets derived for each mode: functional ports 300 ps (36% of ``clk``,
+       see G2), scan ports 300 ps as shift mode needs.
+     - ``make check-budgets`` on every placed copy in both modes at SS and FF
+   * - S4
+     - The locked pending row ``*`` reads as a blanket waiver.
+     - not a fault
+     - The row only lets the project's list name any item of the grade. No row
+       of the project's list is a wildcard, and each has its own key, figure
+       and cause.
+     - sign-off ``lock``
+   * - S5
+     - The top's drop of 1.75% grows with the clock and the SLVT share.
+     - minor
+     - The split is 0.6% in the bank and 2.4% at the top. The grid and bump map
+       are checked again with the new power.
+     - sign-off ``ir`` of both levels, with the power beside release 2.1's
+   * - G1
+     - The levers for the acquire and release inputs were not shown to reach the
+       58 ps they need. Thresholds alone cannot give it on the 254 ps of the
+       release inputs, and a shorter tree gives 10 ps per 100 ps of insertion.
+     - serious
+     - The first placed and routed runs measured each lever. The release inputs
+       carry about 76 ps of hold buffers at SS, which the derate on a 544 ps
+       tree makes necessary, so the LVT tree (434 ps) paid both in setup and in
+       hold buffers. The lever table now gives what each lever gave.
+     - run record "1.2 GHz grade closure"; sign-off ``slack``
+   * - G2
+     - The top's trunk share was scaled with the period to 275 ps, although it
+       is a register and wire that do not scale, leaving 8.2 ps over the
+       measured 266.8 ps.
+     - serious
+     - The functional trunk budgets stay 300 ps, and the bank takes the shorter
+       period: 833 - 27 - 300 = 506 ps from pin to register.
+     - ``make check-budgets`` in both modes; bank sign-off ``timing``
+   * - G3
+     - Moving the port buffers to their pins and keeping the scoreboard loop at
+       the hub pull the same registers apart.
+     - serious
+     - Placement is left timing driven, as in the 1.1 GHz grade; no register is
+       moved by hand. The lever is dropped from the table.
+     - sign-off ``slack`` of ``lke_top_fast`` by class
+   * - G4
+     - The bank's worst pin-to-register slack was given as 394.1 and 374.5 ps.
+     - minor
+     - 374.5 ps is the request inputs' and 394.1 ps the response outputs'. Both
+       are now named.
+     - specification
+   * - G5
+     - Paths of the ``axi_clk`` domain lose 152 ps, not 76 ps, and had no row.
+     - minor
+     - Rows for the AXI4-Lite inputs, outputs and ``axi_clk`` register paths
+       with their need against 152 ps.
+     - sign-off ``slack``
+   * - G6
+     - Registered outputs, ``axi_clk`` to ``clk``, reset recovery and removal,
+       clock gate checks and the SRAM's period were left out.
+     - minor
+     - Rows added from the same sessions and from the new layouts.
+     - sign-off ``slack``, ``clocks`` and ``timing``
+   * - G7
+     - The wait list and hash compare keep +1.5 and +13.6 ps at 833 ps and were
+       marked as needing nothing.
+     - minor
+     - Every class below 20 ps at 833 ps is counted as needing work.
+     - bank sign-off ``slack``
+   * - G8
+     - FF hold, shift-mode hold and the clock skew that the levers change were
+       not planned.
+     - minor
+     - Hold rows per mode, and the bank's insertion and skew window that the
+       budgets assume, are given; hold is checked again after every run.
+     - sign-off ``slack`` in both modes; ``make check-clock-tree``;
+       ``make flat-timing``
+   * - G9
+     - The scan port budgets differ between the levels and the modes.
+     - minor
+     - Stated why: the top's scan ports keep their functional-mode budget of
+       450 ps from the 1.1 GHz grade (a chain's last flop drives its output in
+       every mode), and the bank's scan ports 300 ps as shift needs.
+     - sign-off ``timing`` port budgets
+   * - G10
+     - ``inject_parity`` and ``inject_taken`` might cross from ``axi_clk``.
+     - not a fault
+     - Both pass a ``clk`` trunk register in the spine (``trunk_inject_parity``,
+       ``trunk_inject_taken``), so the bank sees ``clk`` ports only.
+     - sign-off ``crossings``
+   * - G11
+     - The starting utilization fits by 11.5 um2 and depends on a setting that
+       picks by an estimate.
+     - minor
+     - The RTL is release 2.1's; the synthesis keeps the build that rates best
+       by its estimate of period times area. An RTL change must fit the
+       11.5 um2 that is left.
+     - floorplan stage of the bank
+   * - G12
+     - A tighter bump pitch is outside a drop-in part.
+     - minor
+     - The fallback is wider M8 and M9 straps inside the top's outline. ``make
+       lke_top-ir`` is the early check of the top level (build folder
+       ``lke_top``, level ``lke_top_fast``).
+     - sign-off ``ir``
+   * - G13
+     - The power figures did not add up, and the grade's total was missing.
+     - minor
+     - Both levels' power is taken from their sign-off runs, with the workload
+       named, and the total is given in the integration notes.
+     - sign-off ``power``
+   * - G14
+     - The spare plan's reach was not given per clock, and the ``axi_clk``
+       domain loses 152 ps.
+     - minor
+     - Reach given for each level and clock.
+     - ``make spare-reach``
+   * - G15
+     - The interface gave only 0.909 ns, and the hold limit in time shrinks.
+     - minor
+     - The interface gives both grades' clock, and the hold limit of 25.0 us
+       at 1.2 GHz. Both grades read revision 0x02, because the locked bench
+       holds the ID.
+     - interface document; bench run ``axi``
+   * - G16
+     - The arithmetic of the budgets, needs, utilization, drop and spares.
+     - not a fault
+     - none
+     - none
+   * - G17
+     - The leakage assumption was not tied to the SLVT share reached.
+     - not a fault
+     - The power table gives leakage with the SLVT share of each level.
+     - sign-off ``power``; ``make check-slvt``

@@ -15,7 +15,8 @@ Ports
 ============================  =====  =====  ===================================================
 Port                          Dir    Width  Description
 ============================  =====  =====  ===================================================
-``clk``                       in     1      core clock, 0.909 ns
+``clk``                       in     1      core clock, 0.909 ns (1.1 GHz grade) or 0.833 ns
+                                            (1.2 GHz grade)
 ``axi_clk``                   in     1      AXI4-Lite clock, ``clk`` divided by 2, rising edges aligned
                                             within +-50 ps of those of ``clk`` at the pins
 ``rst_n``                     in     1      core reset, active low, asynchronous assertion
@@ -290,6 +291,12 @@ Revision  ID          Lock hold limit (see `Lock states`_)
 0x01      0x4C4B4501  15,000 cycles; a lost way is free 16,384 cycles after R
 0x02      0x4C4B4502  30,000 cycles; a lost way is free 32,768 cycles after R
 ========  ==========  =========================================================
+
+The two speed grades behave alike cycle for cycle and both read revision 0x02,
+so software cannot tell them apart by ID. The lock hold limit is in cycles of
+``clk``, so it is 27.3 us in the 1.1 GHz grade and 25.0 us in the 1.2 GHz
+grade, and a pipeline that moves to the faster grade must release each lock
+within the shorter time.
 
 The slave answers SLVERR, with read data 0, to an address that
 is not in the table, to an address whose bits [1:0] are not zero, and to a write

@@ -1054,7 +1054,7 @@ Budgets at 833 ps
 
 The stages outside the engine do not get faster with it, so the port delays
 stay as in the 1.1 GHz grade, and the engine's share of each port path shrinks
-by the full 76 ps. Uncertainty stays 27 ps for setup and 8 ps for hold, the
+by the full 76 ps, or by 152 ps on ``axi_clk``. Uncertainty stays 27 ps for setup and 8 ps for hold, the
 derate 5% on cells and wires, and the clock phase window 50 ps on every path
 between the clocks.
 
@@ -1071,25 +1071,32 @@ top scan ports, functional mode  450 ps      period - 450 - 27               432
 shift mode, both clocks          none        10 ns less 27 ps                9,973 ps   9,973 ps
 ===============================  ==========  ==============================  =========  =========
 
-The partition's budgets are derived again for each mode. Its functional trunk
-ports keep the share of ``clk`` that the 1.1 GHz grade gave them, 300 of
-909 ps, which is 275 ps at 833 ps. On release 2.1's routed top the largest
-share that the top takes of a functional trunk path is 266.8 ps on a request
-(``u_bank1/req_ctx[1]``) and 218.8 ps on a response (``u_bank0/rsp_valid``), so
-the new budget holds them with 8.2 ps to spare before the layout is redone.
-The bank is then left 833 - 27 - 275 = 531 ps from its pins to its registers,
-against 394.1 ps of slack on its worst such path in release 2.1. The scan
-ports keep 300 ps in both modes. They are timed at the 10 ns shift clock,
-where the chains' stitching wire and hold buffers take up to 282.1 ps
-(``u_bank3/scan_in[2]``), more than 275 ps, and in functional mode scan enable
-holds them off. Shift mode keeps the functional ports' budgets, because it
-uses the same wires.
+The partition's budgets are derived again for each mode. The top's share of a
+functional trunk path is the trunk register's clock-to-output and the wire to
+the bank's pin, which do not scale with the clock, so the functional trunk
+ports keep 300 ps, now 36% of ``clk``, and the bank takes the shorter period.
+On release 2.1's routed top the largest share that the top takes is 266.8 ps
+on a request (``u_bank1/req_ctx[1]``) and 218.8 ps on a response
+(``u_bank0/rsp_valid``), so 300 ps holds them with 33.2 ps to spare before the
+layout is redone, where a third of the period (275 ps) would have left 8.2 ps.
+The bank is left 833 - 27 - 300 = 506 ps from its pins to its registers and
+from its registers to its pins, against 139 ps of data on its worst request
+input and 195 ps on its worst response output in release 2.1 (374.5 and
+394.1 ps of slack at 909 ps). The scan ports keep 300 ps in both modes. They are
+timed at the 10 ns shift clock, where the chains' stitching wire and hold
+buffers take up to 282.1 ps (``u_bank3/scan_in[2]``), and in functional mode
+scan enable holds their inputs off, while a chain's last flop drives its output
+in every mode. Shift mode keeps the functional ports' budgets, because it uses
+the same wires. ``inject_parity`` and ``inject_taken`` are ``clk`` ports like
+the others: the spine registers both on ``clk`` next to the bank
+(``trunk_inject_parity``, ``trunk_inject_taken``), though the PARITY_INJECT
+register that arms an injection is on ``axi_clk``.
 
 =================  ======================================  ===========  ===========
 Interface          Ports                                   Input (ps)   Output (ps)
 =================  ======================================  ===========  ===========
-Requests           req_*, rst_n, inject_parity, scan_en    0 to 275
-Responses          rsp_*, dfr_*, inject_taken, init_done                0 to 275
+Requests           req_*, rst_n, inject_parity, scan_en    0 to 300
+Responses          rsp_*, dfr_*, inject_taken, init_done                0 to 300
 Scan               scan_in, scan_out                       0 to 300     0 to 300
 =================  ======================================  ===========  ===========
 
@@ -1097,34 +1104,53 @@ Paths of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst path of each class in release 2.1 at SS in
-functional mode, its slack at 909 ps, and what it needs at 833 ps if nothing
-else changes. The derate's column is the slack that the 5% derate costs the
-path, timed again without it.
+functional mode, its slack at 909 ps, and its slack at 833 ps if nothing else
+changes, which is 76 ps less on ``clk`` and 152 ps less on ``axi_clk``. The
+derate's column is the slack that the 5% derate costs the path, timed again
+without it. A class that would keep less than 20 ps at 833 ps needs work, since
+a new synthesis and placement can move a 15-cell path by that much.
 
-===================================  ========  ======  ========  ==========  ========
-Class                                Slack     Cells   Data      Derate      Needs
-                                     (ps)              (ps)      (ps)        (ps)
-===================================  ========  ======  ========  ==========  ========
-top: acquire inputs                  +18.7     8       364       72.9        58
-top: release inputs                  +18.7     7       254       67.7        58
-top: port buffer count               +53.9     23      782       54.6        23
-top: scoreboard loop                 +57.9     23      777       45.9        19
-top: event counters                  +61.2     24      765       49.4        15
-top: deferred queue                  +61.8     23      759       58.8        15
-top: bank arbiter                    +66.8     22      754       58.6        10
-top: request crossbar                +69.2     19      759       58.7        7
-top: response gather                 +127.6    13      683       49.8        none
-top: trunk to the banks' pins        +359.1    2 to 5  142-280   29 to 41    none
-top: ``clk`` to ``axi_clk``          +143.4    13      628       87.5        none
-bank: period counter                 +43.5     18      796       54.9        33
-bank: prescaler into the periods     +47.9     18      788       54.5        29
-bank: compare-ahead into write data  +47.9     16      760       57.2        29
-bank: oldest-context compare         +69.0     15      748       56.6        7
-bank: wait list                      +77.5     15      750       52.9        none
-bank: hash and lock compare          +89.6     13      721       55.4        none
-bank: SRAM read                      +120.4    8       711       43.4        none
-bank: request inputs (vs. 300 ps)    +374.5    5       139       35.4        none
-===================================  ========  ======  ========  ==========  ========
+===================================  ========  ========  ======  ========  ==========
+Class                                At 909    At 833    Cells   Data      Derate
+                                     (ps)      (ps)              (ps)      (ps)
+===================================  ========  ========  ======  ========  ==========
+top: acquire inputs                  +18.7     -57.3     8       364       72.9
+top: release inputs                  +18.7     -57.3     7       254       67.7
+top: port buffer count               +53.9     -22.1     23      782       54.6
+top: scoreboard loop                 +57.9     -18.1     23      777       45.9
+top: event counters                  +61.2     -14.8     24      765       49.4
+top: deferred queue                  +61.8     -14.2     23      759       58.8
+top: bank arbiter                    +66.8     -9.2      22      754       58.6
+top: request crossbar                +69.2     -6.8      19      759       58.7
+top: release outputs                 +119.7    +43.7     3       261       12.5
+top: response gather                 +127.6    +51.6     13      683       49.8
+top: acquire outputs                 +137.3    +61.3     7       343       16.4
+top: ``clk`` to ``axi_clk``          +143.4    +67.4     13      628       87.5
+top: ``axi_clk`` to ``clk``          +145.3    +69.3     12      531       82.8
+top: trunk to the banks' pins        +359.1    +283.1    2 to 5  142-280   29 to 41
+top: AXI4-Lite inputs                +444.4    +292.4    6       302       73.7
+top: AXI4-Lite outputs               +545.6    +393.6    5       345       16.4
+bank: period counter                 +43.5     -32.5     18      796       54.9
+bank: prescaler into the periods     +47.9     -28.1     18      788       54.5
+bank: compare-ahead into write data  +47.9     -28.1     16      760       57.2
+bank: oldest-context compare         +69.0     -7.0      15      748       56.6
+bank: wait list                      +77.5     +1.5      15      750       52.9
+bank: hash and lock compare          +89.6     +13.6     13      721       55.4
+bank: SRAM read                      +120.4    +44.4     8       711       43.4
+bank: request inputs (vs. 300 ps)    +374.5    +298.5    5       139       35.4
+bank: response outputs (vs. 300 ps)  +394.1    +318.1    3       195       8.9
+===================================  ========  ========  ======  ========  ==========
+
+Hold at FF does not change with the period, but every lever below moves it.
+In release 2.1 the top's worst hold is +10.9 ps on a release input into the
+port buffer, and the bank's +13.1 ps on a scan link in the wait list. The
+crossings keep +56.6 ps (``clk`` to ``axi_clk``) and +76.0 ps (back) with the
+window's 58 ps of hold uncertainty. The bank's budgets assume its clock pin
+within the top's tree as balanced by its view, and the banks' registers within
+15 ps of the spine's mean (15.3 ps in release 2.1). The SRAM's own timing, the
+clock gates' enable checks and the resets' recovery and removal are timed by
+sign-off at 833 ps like every other check; the SRAM's view is typical only and
+carries twice the derate.
 
 On the routed top, 27 of 5,389 register endpoints and 263 of 352 acquire and
 release input endpoints have less than 76 ps of slack, and 1,127 register
@@ -1146,39 +1172,48 @@ Levers
 ~~~~~~
 
 Each class has a lever in the layout, which needs no RTL change and keeps
-every port cycle.
+every port cycle. The table gives what each lever did in the runs of the run
+record "1.2 GHz grade closure", where the flow's final stage reports setup at
+SS and hold at FF on extracted wires.
 
 ========================================  ==================================================================
-Class                                     Lever
+Class                                     Lever, and what it gave
 ========================================  ==================================================================
-acquire and release inputs                thresholds on the hash and the buffer's input logic (SLVT is
-                                          about a fifth faster than LVT and a third faster than RVT, with
-                                          the same footprint), sizing, the port buffers and hash placed
-                                          near their pins, and a shorter top-level tree, which takes 5% of
-                                          its insertion off every port path's derate
-spine register paths                      thresholds and sizing on the paths with less than 76 ps; the
-                                          synthesis at 833 ps builds them shallower
-bank period counter, compare-ahead,       thresholds and sizing; the synthesis at 833 ps at the highest
-oldest-context compare                    effort
-trunk to the farthest pair                none needed; repeaters in the channels if the share of a
-                                          functional port grows past 275 ps
-scoreboard loop                           thresholds and sizing, and the spine's registers near the hub
-SRAM read                                 none needed (+44 ps at 833 ps)
-clock trees                               the top's tree balanced to the banks' view as before; a shorter
-                                          insertion pays on every port path's derate
+every port path                           LVT buffers in both clock trees: the bank's insertion fell from
+                                          271-283 to 212-217 ps and the spine's mean from 544 to 434 ps at
+                                          SS, which takes 5% of 110 ps off each end of every port path's
+                                          derate; the top's flow went from +2.6 to +11.7 ps setup
+acquire and release inputs                thresholds and sizing by the repair stages on the key hash and the
+                                          port buffer's input logic (the top is about 15% SLVT); the input
+                                          buffers and hash stay where timing-driven placement puts them
+release inputs, hold                      a buffer in front of the XOR3 input that a port bit enters late in
+                                          the hash, where hold repair left the end short (RSZ-0064), so the
+                                          hash's late operands keep their setup
+``axi_clk`` to ``clk`` crossings          LVT delay buffers where the top pads its branches to the spine's
+                                          mean: ``axi_clk`` stays 8 ps, not 20 ps, ahead of ``clk`` at FF,
+                                          and the crossings need fewer hold buffers
+spine register paths                      synthesis at 833 ps at its highest effort, then thresholds and
+                                          sizing; none of them is among the top's worst at sign-off
+bank period counter, compare-ahead,       the same; the bank closes with over 50 ps
+oldest-context compare, wait list
+trunk to the farthest pair                none needed: the functional trunk budgets stay 300 ps
+SRAM read                                 none needed
 ========================================  ==================================================================
 
 SLVT stays at most 35% of the cells at each level (``make check-slvt``). The
 1.1 GHz grade used 1.9% in the bank and 8.1% at the top. ASAP7's thresholds
 share footprints, so a swap of threshold costs no area, and the repair stages
-choose it where a path needs it. The RTL changes only where a placed or routed
-timing report shows that the layout cannot close a path, keeps every port
-cycle, and names that report here.
+choose it where a path needs it. Placement is left timing driven, as in the
+1.1 GHz grade, and no register is placed by hand, because the port buffers'
+registers also start the scoreboard loop's paths at the hub. The RTL changes
+only where a placed or routed timing report shows that the layout cannot
+close a path, keeps every port cycle, and names that report here. No RTL
+change was needed.
 
 Starting utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-The outlines stay 44.28 by 86.40 um (3,825.8 um2) for the bank and 250.344 by
+The grade's RTL is release 2.1's. The outlines stay 44.28 by 86.40 um (3,825.8 um2) for the bank and 250.344 by
 203.04 um for the L, so the bank's floorplan keeps the 1.1 GHz grade's core of
 780 sites by 312 rows and no longer sizes it from the netlist. The free core,
 less the SRAMs and their halos, is 2,088.9 um2, and the netlist must start at
@@ -1194,34 +1229,57 @@ Netlist                                Cell area     Starting
 =====================================  ============  ==========
 
 At the default effort the faster netlist did not fit. Synthesis at its highest
-effort, which also builds at the lower ones and keeps the best by its estimate,
-starts at 53.45%, and the floorplan stage now fails above 54%. The layout's
+effort, which also builds at the lower ones and keeps the build that rates best
+by its estimate of period times area, starts at 53.45%, and the floorplan stage
+now fails above 54%. A later RTL change must fit the 11.5 um2 that are left. The layout's
 thresholds, sizing and buffers come after the start and are not counted in it.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 Dynamic power rises with the clock, by 9.1%, and leakage with the SLVT share.
-Each SRAM counts as 3.28 mW. On release 2.1's sign-off workload the top drew
-315.8 mW with its banks, and the bank 38.5 mW with 0.52 mW of leakage. The
-static drop limit of 3% per rail is split 0.6% in the bank and 2.4% at the top.
-At 1.1 GHz the bank dropped 0.30% (VDD) and 0.36% (VSS), and the top 1.75% and
-1.51%. Drop grows with current, so at 9.1% more power and leakage that
-at most doubles on a level, the bank is expected near 0.40% and the top near
-1.9%, under their shares. The grid and bump map stay as built for the 1.1 GHz
-grade (M8 and M9 mesh, bumps at the pitch of "Top-level floorplan and power
-grid"), and ``make lke_top-ir`` checks the early drop on the placed top before
-routing. If the top came within 0.2 points of its share, the bump pitch would
-be tightened first.
+Each SRAM counts as 3.28 mW. The static drop limit of 3% per rail is split 0.6%
+in the bank and 2.4% at the top. On release 2.1's sign-off workload the top
+drew 315.8 mW with its banks and dropped 1.75% (VDD) and 1.51% (VSS), and the
+bank drew 38.5 mW with 0.52 mW of leakage and dropped 0.30% and 0.36%. The two
+power figures come from different runs of the workload: the top's counts the
+eight banks with its own switching, and the bank's is one bank in the top's
+bench. Drop grows with current, so at 9.1% more power the bank was expected
+near 0.40% and the top near 1.9%, under their shares. The grid and bump map stay
+as built for the 1.1 GHz grade (M8 and M9 mesh, bumps at the pitch of
+"Top-level floorplan and power grid"), and ``make lke_top-ir`` checks the early
+drop on the placed top before routing. Were the top to come within 0.2 points of
+its share, the M8 and M9 straps inside the top's outline would be widened first;
+the bumps are the package's and stay.
+
+Sign-off of the grade measured, on the same workload:
+
+==========  ==============  ==============  ==============  ==============  ============
+Level       Power, 2.1      Power, 3.0      Leakage, 3.0    Drop VDD, 3.0   Drop VSS, 3.0
+==========  ==============  ==============  ==============  ==============  ============
+bank        38.5 mW         41.9 mW         0.52 mW         0.36%           0.41%
+top         315.8 mW        343.8 mW        0.021 mW        1.91%           1.65%
+==========  ==============  ==============  ==============  ==============  ============
+
+Power rose 8.9% at both levels. The top's leakage counts only its own cells,
+whose share of SLVT rose from 8.1% to 12.9%, and the bank's, at 5.7% SLVT,
+stayed at 0.52 mW.
 
 Spares
 ~~~~~~
 
-The grade keeps the spare plan: the same mix, clusters, places and bounds. The
-delays that a spare and its wires add, their slews and their hold margins do not
-depend on the period, so only the setup slack of a new path through a spare
-shrinks, by 76 ps: to +530 ps in the bank, +422 ps at the top and +372 ps from
-``axi_clk`` to ``clk``. A change inserted in an existing path still costs up to
-168 ps at the top's bound, so a change on an endpoint with less slack than
-that may not close in metal alone, and each endpoint's slack is in the level's
-sign-off timing reports.
+The grade keeps the spare plan: the same mix, number of clusters, placement
+rules and bounds. The delays that a spare and its wires add, their slews and
+their hold margins do not depend on the period, so only the setup slack of a
+new path through a spare shrinks. ``make spare-reach`` at 833 ps gives the
+least setup slack of such a path as +529.9 ps in the bank, +422.0 ps at the
+top and +372.0 ps from ``axi_clk`` to ``clk``, each 76 ps less than at 909 ps,
+and the largest added delay as 100.4 ps in the bank and 168.3 ps at the top. A
+path inside ``axi_clk`` has 1,666 ps and keeps more. A change inserted in an
+existing path still costs up to 168 ps at the top's bound, so a change on an
+endpoint with less slack than that may not close in metal alone, and each
+endpoint's slack is in the level's sign-off timing reports. The layout now keeps
+every register within reach of the clusters: the top's placement moves a
+register that global placement left more than 28 um outside the spine band
+back along its channel, and the centres are searched until no move brings the
+far registers closer (run record "1.2 GHz grade closure").

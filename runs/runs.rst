@@ -112,4 +112,23 @@ release_2_1, top               sign-off, PASS   +18.4 ps   0       +11.5 ps   0 
 release_2_1, bank_eco          sign-off, PASS   +43.5 ps   0       +13.0 ps   0         0       1,339 um2
 release_2_1, top_eco           sign-off, PASS   +18.7 ps   0       +10.9 ps   0         0       2,175 um2
 CI, fresh clone, de046dd       CI, 19 of 19     --         --      --         --        --      --
+grade_1_2_closure, run 1       final, both      +2.6 ps    0       +10.4 ps   0         0       RVT trees
+grade_1_2_closure, run 2       final, both      +11.7 ps   0       +11.9 ps   0         0       LVT trees
+grade_1_2_closure, run 3       sign-off         +26.0 ps   0       +12.4 ps   0         0       spares fail
+grade_1_2_closure, run 4       final, top       -101.5 ps  --      +1.0 ps    0         0       gather fence
+grade_1_2_closure, run 5       final, top       +11.9 ps   0       +12.8 ps   0         0       registers
+                                                                                                pulled
+grade_1_2_closure, run 6       final, top       +5.8 ps    0       -0.3 ps    0         0       port buffers
+                                                                                                left out
+grade_1_2_closure, run 7       final, top       +5.8 ps    0       -0.3 ps    0         0       second hold
+                                                                                                round
+grade_1_2_closure, run 8       final, top       +17.3 ps   0       +0.1 ps    0         0       hold pads
+grade_1_2_closure, run 9       final, top       +20.9 ps   0       +13.7 ps   0         0       bank spares
+                                                                                                20.3 um
+grade_1_2_closure, run 10      final, top       -2.6 ps    -5.0    +1.5 ps    0         0       crossing
+                                                                                                hold buffers
+grade_1_2_closure, run 11      final, top       +21.5 ps   0       +9.2 ps    0         0       2,085 um2
+work build, bank_fast, record  sign-off, PASS   +68.0 ps   0       +10.3 ps   0         0       1,327 um2
+work build, top_fast, record   sign-off         +21.1 ps   0       +12.4 ps   0         0       faults: one
+                                                                                                input missing
 =============================  ===============  =========  ======  =========  ========  ======  ==========
