@@ -3,31 +3,48 @@ Izumora-LKE integration notes
 
 Izumora-LKE is delivered as one hard block, ``lke_top``, for the chip's
 match-action pipeline. It is an L-shaped block in ASAP7 that holds the spine and
-eight copies of the hardened lock bank ``lke_bank``, and it runs at 1.1 GHz at
-the slow corner (SS, 0.63 V, 100 C). The notch of the L is left for the
-pipeline's action unit. What the engine does at its ports is specified in the
-Izumora-LKE interface document.
+eight copies of the hardened lock bank ``lke_bank``. The notch of the L is left
+for the pipeline's action unit. What the engine does at its ports is specified
+in the Izumora-LKE interface document.
 
-This is release 2.1, a metal-only revision of release 2.0: the lost-way expiry
-now allows a lock to be held for up to 30,000 cycles, and ID reads 0x4C4B4502.
-Release 2.0 was a new base layout of both levels with release 1.1's counter
-clear in the RTL and spare cells for metal-only changes. Pins, outline and bank
-places are those of release 1.x in both, so you swap the views and keep your
-floorplan. Release 2.1 below says what changed since release 2.0, Release 2.0
-what changed since release 1.1, and Release 1.1 what changed before. Each figure names the run or output that gave
-it, with paths in the repository's ``build/`` folder.
+This is release 3.0, the 1.2 GHz grade of the engine, which runs ``clk`` at
+833 ps at the slow corner (SS, 0.63 V, 100 C). It has release 2.1's function
+cycle for cycle, and ID still reads 0x4C4B4502. Both levels were laid out anew
+from the RTL within release 2.1's pins, pin order, outlines, bank places and
+floorplan. Release 2.1 stays the 1.1 GHz grade (``clk`` at 909 ps) with the
+same pins, outline and floorplan, and ``make release-2.1`` rebuilds it from its
+own commit. You choose the grade by the files that you merge and the clocks
+that you supply, and keep your floorplan with either.
+
+Release 2.1 was a metal-only revision of release 2.0, in which the lost-way
+expiry allows a lock to be held for up to 30,000 cycles and ID reads
+0x4C4B4502. Release 2.0 was a new base layout of both levels with release 1.1's
+counter clear in the RTL and spare cells for metal-only changes. Pins, outline
+and bank places have been those of release 1.x ever since. The sections from
+Hand-off files to The SRAM's typical view describe release 3.0. The section
+1.2 GHz grade says what changed since release 2.1, Release 2.1 what changed
+since release 2.0, Release 2.0 what changed since release 1.1, and Release 1.1
+what changed before. Each figure names the run or output that gave it, with
+paths in the repository's ``build/`` folder.
 
 Hand-off files
 --------------
 
-``make handoff`` writes release 2.1's hand-off to ``build/handoff/`` and release
-2.0's to ``build/handoff-2.0/``, and ``make release-1.1`` rebuilds release 1.1's
-and 1.0's from release 1.1's commit in ``build/release-1.1/``. It copies each file
-from the output of the target that made it, runs the checks of the views and of
-the GDS, and writes ``build/handoff/MANIFEST.txt`` last, with the MD5 sum of
-every file and the target that wrote it. The manifest is written only once
-every file is in place and both checks have passed, so a hand-off without one is
-incomplete.
+``make handoff`` writes release 3.0's hand-off to ``build/handoff/`` and
+compares it with release 2.1's, so it stops where release 2.1's hand-off is
+missing. ``make release-2.1`` builds that from release 2.1's commit in
+``build/release-2.1/tree/build/handoff/``, with release 2.0's beside it in
+``handoff-2.0/``. ``make release-1.1`` rebuilds release 1.1's and 1.0's from
+release 1.1's commit in ``build/release-1.1/``. The release sections below name
+the files as they stood when each release was current, so read release 2.1's
+and 2.0's under ``build/release-2.1/tree/build/`` and release 1.1's under
+``build/release-1.1/tree/build/``.
+
+``make handoff`` copies each file from the output of the target that made it,
+runs the checks of the views and of the GDS, and writes
+``build/handoff/MANIFEST.txt`` last, with the MD5 sum of every file and the
+target that wrote it. The manifest is written only once every file is in place
+and both checks have passed, so a hand-off without one is incomplete.
 
 =======================================  ==========================================  ====================
 File in ``build/handoff/``               Contents                                    Target
@@ -46,9 +63,9 @@ File in ``build/handoff/``               Contents                               
 ``lke_bank/lke_bank.spef``               parasitics of the routed bank               ``lke_bank-final``
 ``lke_bank/lke_bank.{func,shift}.sdc``   standalone constraints of each mode         ``handoff-sdc``
 ``lke_bank/lke_bank_pins.csv``           every pin, also in each copy in the top     ``pin-order``
-``lke_top_flat.v``                       netlists of both levels in one file         ``flat-netlist``
-``changes.txt``                          both levels' pins, outline, port arcs and   ``compare-releases``
-                                         GDS layers against release 2.0
+``lke_top_flat.v``                       netlists of both levels in one file         ``handoff-flat``
+``changes.txt``                          both levels' pins, outline and port arcs    ``compare-releases``
+                                         against release 2.1
 =======================================  ==========================================  ====================
 
 The bank's files are there for checks inside the block and for a flat run. For
@@ -141,13 +158,14 @@ top's coordinates.
 Clocks
 ------
 
-===========  ==================  ==============  ================================================
-Clock        Period (func)       Period (shift)  Source
-===========  ==================  ==============  ================================================
-``clk``      909 ps (1.1 GHz)    10 ns           the chip's clock generator
-``axi_clk``  1,818 ps (550 MHz)  10 ns           ``clk`` divided by two outside the engine, rising
-                                                 edges aligned with those of ``clk``
-===========  ==================  ==============  ================================================
+===========  ==================  ==================  ==============  ==========================================
+Clock        Func, 1.2 GHz       Func, 1.1 GHz       Shift           Source
+             (release 3.0)       (release 2.1)
+===========  ==================  ==================  ==============  ==========================================
+``clk``      833 ps (1.2 GHz)    909 ps (1.1 GHz)    10 ns           the chip's clock generator
+``axi_clk``  1,666 ps (600 MHz)  1,818 ps (550 MHz)  10 ns           ``clk`` divided by two outside the engine,
+                                                                     rising edges aligned with those of ``clk``
+===========  ==================  ==================  ==============  ==========================================
 
 Both clocks are related, and every path between them is timed as a synchronous
 path. The engine does not see the divider, so it assumes that each rising edge
@@ -167,10 +185,10 @@ own timing covers that.
 
 The views give the insertion delay of each clock pin as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the earliest and
-latest clock arrival inside the block. The table gives them for a rising edge
-at 0 ps transition, and they grow by 9 to 15 ps at a transition of 40 ps. The
-top's figures reach the registers of the spine and, through the bank's views,
-those inside the banks. The means are those that sign-off measured over each
+latest clock arrival inside the block. The table gives release 3.0's for a
+rising edge at 0 ps transition, and they grow by 5 to 12 ps at a transition of
+40 ps. The top's figures reach the registers of the spine and, through the
+bank's views, those inside the banks. The means are those that sign-off measured over each
 level's own registers, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the
 clock pin, which the views leave out. The port budgets of each level count from
 these means.
@@ -179,18 +197,20 @@ these means.
 Corner  Figure                       ``clk``, top    ``axi_clk``,    ``clk``, bank
                                      (ps)            top (ps)        (ps)
 ======  ===========================  ==============  ==============  ==============
-SS      view, earliest to latest     420.1 to 494.4  493.2 to 518.5  236.7 to 282.0
-SS      sign-off, mean               499.7           535.6           262.6
-TT      view, earliest to latest     295.5 to 345.9  341.3 to 358.7  162.9 to 195.1
-TT      sign-off, mean               346.2           367.1           183.9
-FF      view, earliest to latest     224.3 to 261.9  252.5 to 266.0  121.5 to 146.3
-FF      sign-off, mean               258.6           269.7           138.8
+SS      view, earliest to latest     345.7 to 394.8  376.7 to 395.0  190.2 to 218.5
+SS      sign-off, mean               403.6           426.6           211.1
+TT      view, earliest to latest     252.9 to 291.4  275.7 to 288.3  137.1 to 160.0
+TT      sign-off, mean               291.8           306.5           154.1
+FF      view, earliest to latest     199.4 to 231.9  216.2 to 225.7  106.3 to 126.6
+FF      sign-off, mean               227.8           236.5           121.5
 ======  ===========================  ==============  ==============  ==============
 
 The views are ``build/handoff/lke_top/lke_top_{SS,TT,FF}.lib`` and
 ``build/handoff/lke_bank/lke_bank_{SS,TT,FF}.lib`` (``make handoff``). The means
-are ``clock_arrival_*_func_*`` in ``build/signoff/lke_top/report.json`` and
-``build/signoff/lke_bank/report.json``.
+are ``clock_arrival_*_func_*`` in ``build/signoff/lke_top_fast/report.json`` and
+``build/signoff/lke_bank_fast/report.json``. In release 2.1 the clocks arrive
+153 ps (``clk``) and 169 ps (``axi_clk``) later at SS (see 1.2 GHz grade), and
+its own views and sign-off reports give its figures.
 
 Resets
 ------
@@ -225,17 +245,15 @@ The top has 17 scan chains, each within one clock domain. Chains 0 to 15 run on
 ``clk``. Each starts at its ``scan_in`` pin, passes spine flops, a bank chain,
 one spine flop, a second bank chain and one more spine flop, and ends at its
 ``scan_out`` pin, so no bank's scan pin meets a top pin or another bank. Chain
-16 holds the 79 flops of the AXI4-Lite domain on ``axi_clk``. The bank's chains
-hold 456, 456, 456 and 454 flops (``build/lke_bank/place.log``).
+16 holds the 81 flops of the AXI4-Lite domain on ``axi_clk``. The bank's chains
+hold 456, 456, 456 and 455 flops (``build/lke_bank/place.log``).
 
 =====================================  =======  =====  ================
 Chains                                 Clock    Flops  Output
 =====================================  =======  =====  ================
-5                                      clk      1,070  as shifted in
-0, 10                                  clk      1,072  as shifted in
-1, 3, 7, 9, 11, 13, 15                 clk      1,071  inverted
-2, 4, 6, 8, 12, 14                     clk      1,073  inverted
-16                                     axi_clk  79     inverted
+0, 1, 3, 5, 7, 9, 11, 13, 15           clk      1,072  as shifted in
+2, 4, 6, 8, 10, 12, 14                 clk      1,073  inverted
+16                                     axi_clk  81     inverted
 =====================================  =======  =====  ================
 
 The lengths are those that ``make scan-shift-top`` measured on the final
@@ -263,36 +281,40 @@ alternating like a chess board and none over the notch: 47 bumps, 24 for VDD
 with 6 feed points each and 23 for VSS with 9 each, where each bump's net has
 M8 and M9 straps crossing under the pad. The feed points are the power sources
 of the top's sign-off configuration (``[power]`` in
-``signoff/lke_top.toml``), as ``make lke_top-ir`` writes them to
-``build/lke_top/ir/sources.toml``. The bump list is in
+``signoff/lke_top_fast.toml``, the same in both grades), as ``make lke_top-ir``
+writes them to ``build/lke_top/ir/sources.toml``. The bump list is in
 ``build/lke_top/ir/bumps.csv`` and in the Top-level floorplan and power grid
 document, section Bump map. Your package must feed at least these points.
 
-The specification shares a static drop of 3% per rail between the levels: 2.2%
-for the top and 0.8% for the bank, because the two drops add
-(``signoff/lke_top.limits.toml``, ``signoff/lke_bank.limits.toml``). Sign-off's
-drop check reads, at the typical corner with each level's power from its
-workload run:
+The specification shares a static drop of 3% per rail between the levels,
+because the two drops add. In the 1.1 GHz grade the top takes 2.2% and the bank
+0.8% (``signoff/lke_top.limits.toml``, ``signoff/lke_bank.limits.toml``), and
+the 1.2 GHz grade moves the split to 2.4% and 0.6% (see 1.2 GHz grade, where its
+drop is given). Release 2.1's drop check reads, at the typical corner with each
+level's power from its workload run:
 
 =====  ==========  ==========  ==========  ====================================
 Level  VDD         VSS         Limit       Run
 =====  ==========  ==========  ==========  ====================================
-bank   0.30%       0.36%       0.8%        bank sign-off, ``build/signoff/lke_bank/report.json``
-top    1.75%       1.51%       2.2%        top sign-off, ``build/signoff/lke_top/report.json``
+bank   0.30%       0.36%       0.8%        release 2.1's bank sign-off,
+                                           ``signoff/lke_bank_eco/report.json``
+top    1.75%       1.51%       2.2%        release 2.1's top sign-off,
+                                           ``signoff/lke_top_eco/report.json``
 =====  ==========  ==========  ==========  ====================================
 
-The bank's figures take its supply as ideal at its 14 M5 pin shapes of each net,
-and the top's take each bank at the 38.42 mW of the bank's own workload run.
+The runs are in ``build/release-2.1/tree/build/``. The bank's figures take its
+supply as ideal at its 14 M5 pin shapes of each net, and the top's take each
+bank at the 38.47 mW of the bank's own workload run.
 
 Drop at a coarser bump pitch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 If your package needs a coarser bump array, this table gives sign-off's own
-drop check on the routed top with the bumps of the same pattern on a coarser
-square array, each with its own feed points and the rest of the configuration
-unchanged. The 30 um row is the array of the sign-off configuration above. A
-pitch can be used only where both rails stay within the top's 2.2%, because the
-bank takes the other 0.8% of the 3%.
+drop check on the routed top of the 1.1 GHz grade with the bumps of the same
+pattern on a coarser square array, each with its own feed points and the rest of
+the configuration unchanged. The 30 um row is the array of the sign-off
+configuration above. A pitch can be used only where both rails stay within the
+top's 2.2% of that grade, because the bank takes the other 0.8% of the 3%.
 
 ==========  =====  ==========  ==========  ==========================
 Bump pitch  Bumps  VDD drop    VSS drop    Run
@@ -304,7 +326,9 @@ Bump pitch  Bumps  VDD drop    VSS drop    Run
 
 At 40 um both rails still pass, with less than 0.1 point in hand, and at 50 um
 both fail. Keep the 30 um array, or a denser one, to hold the drop with margin
-(run record "Release 1.0 from a clean checkout").
+(run record "Release 1.0 from a clean checkout"). The 1.2 GHz grade was not run
+at a coarser pitch. At 30 um its top already drops 1.91% of its 2.4%, so keep
+the 30 um array for it as well.
 
 Timing views and constraints
 ----------------------------
@@ -332,8 +356,8 @@ map ignores them, so the views give them no arc.
 
 ``make check-views`` (part of ``make handoff``) times the top with its views and
 flat with both levels' netlists and parasitics, at each corner, and compares the
-slack of every port arc by interface. In release 2.0 the largest difference is
-2.6 ps (``acq0_rsp_data[7]``) against a tolerance of 5 ps, which stays below
+slack of every port arc by interface. In release 3.0 the largest difference is
+2.3 ps (``s_axi_araddr[7]``) against a tolerance of 5 ps, which stays below
 the top's smallest hold margin. The tables are in
 ``build/handoff-work/check-views/ports_{SS,TT,FF}.tsv``.
 
@@ -344,23 +368,23 @@ The other files for timing:
   and the propagated clock, and ``make handoff`` times the layout a second time
   with the written file to check that it gives the same slack. The port budgets
   are plain numbers against the clock pin of a named register at the mean clock
-  arrival (``trunk[2].u_response_register.data_out[12]$_DFF_P_/CLK`` for
-  ``clk`` and ``u_axi_slave.read_address_q[0]$_DFFE_PP_/CLK`` for ``axi_clk``
-  at the top).
+  arrival (``u_crossbar.launch_request[112]$_SDFF_PP0_/CLK`` for ``clk`` and
+  ``u_axi_slave.rdata_q[18]$_DFFE_PP_/CLK`` for ``axi_clk`` at the top in
+  release 3.0).
 - The SPEF files hold the parasitics of each routed level, one set for every
   corner, since the kit has one set of extraction rules.
 - ``lke_top_flat.v`` holds the netlists of both levels in one file
-  (``make flat-netlist``), with the SRAM as the only cell without a netlist.
+  (``make handoff-flat``), with the SRAM as the only cell without a netlist.
   Read the top's SPEF for the top and the bank's SPEF for each ``u_bankN``.
 
 Port budgets of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets are input and output delays counted from the mean clock arrival at
-the engine's registers (499.7 ps after the ``clk`` pin and 535.6 ps after the
-``axi_clk`` pin at SS, see Clocks), not from the clock pin. A chip tree that
-clocks your registers at the same time as the engine's leaves you the whole
-budget. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load
+the engine's registers (403.6 ps after the ``clk`` pin and 426.6 ps after the
+``axi_clk`` pin at SS in release 3.0, see Clocks), not from the clock pin. A
+chip tree that clocks your registers at the same time as the engine's leaves
+you the whole budget. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load
 every output with 5 fF. The budgets of ``constraints/lke_top.func.sdc`` and
 ``constraints/lke_top.shift.sdc`` are:
 
@@ -373,14 +397,16 @@ AXI4-Lite        ``s_axi_*``                        axi_clk   0 to 900          
 core scan        ``scan_in[15:0]``,                 clk       0 to 450             0 to 2,000
                  ``scan_out[15:0]``
 AXI4-Lite scan   ``scan_in[16]``, ``scan_out[16]``  axi_clk   0 to 900             0 to 2,000
-core reset       ``rst_n``                          clk       at most 909          at most 10,000
-AXI4-Lite reset  ``axi_rst_n``                      axi_clk   at most 1,818        at most 10,000
+core reset       ``rst_n``                          clk       at most 833          at most 10,000
+AXI4-Lite reset  ``axi_rst_n``                      axi_clk   at most 1,666        at most 10,000
 scan enable      ``scan_en``                        none      held at 0            held at 1
 ===============  =================================  ========  ===================  ===================
 
 Each range gives the minimum and maximum delay on both the input and the output
 side. In mode shift the pipeline and AXI4-Lite ports keep their functional
-budgets, because their outputs are still driven from registers.
+budgets, because their outputs are still driven from registers. The 1.1 GHz
+grade has the same budgets, except that its resets are bounded at 909 and
+1,818 ps.
 
 Partition budgets of the bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,14 +425,14 @@ same figures.
 ==================  =====  ====================================  ====================================
 Interface, side     Share  SS (ps)                               FF (ps)
 ==================  =====  ====================================  ====================================
-requests, input     max    246.1 (u_bank0, ``req_hash[25]``)     106.8 (u_bank1, ``req_ctx[3]``)
-requests, input     min    92.3 (u_bank6, ``req_hash[6]``)       37.5 (u_bank6, ``req_hash[6]``)
-responses, output   max    144.6 (u_bank7, ``rsp_valid``)        70.4 (u_bank7, ``rsp_valid``)
-responses, output   min    38.1 (u_bank0, ``rsp_parity_error``)  26.0 (u_bank7, ``rsp_parity_error``)
-scan, input         max    270.0 (u_bank3, ``scan_in[3]``)       121.8 (u_bank3, ``scan_in[0]``)
-scan, input         min    87.1 (u_bank6, ``scan_in[2]``)        34.9 (u_bank6, ``scan_in[2]``)
-scan, output        max    94.4 (u_bank2, ``scan_out[0]``)       50.1 (u_bank4, ``scan_out[0]``)
-scan, output        min    4.1 (u_bank2, ``scan_out[3]``)        2.0 (u_bank2, ``scan_out[3]``)
+requests, input     max    238.9 (u_bank1, ``req_hash[21]``)     105.2 (u_bank7, ``inject_parity``)
+requests, input     min    66.1 (u_bank4, ``req_hash[8]``)       31.8 (u_bank4, ``req_hash[8]``)
+responses, output   max    191.6 (u_bank1, ``rsp_valid``)        97.6 (u_bank1, ``rsp_valid``)
+responses, output   min    18.2 (u_bank4, ``rsp_release``)       10.3 (u_bank6, ``rsp_code[0]``)
+scan, input         max    266.7 (u_bank5, ``scan_in[3]``)       115.2 (u_bank5, ``scan_in[3]``)
+scan, input         min    76.8 (u_bank6, ``scan_in[3]``)        33.4 (u_bank6, ``scan_in[3]``)
+scan, output        max    92.3 (u_bank5, ``scan_out[0]``)       48.3 (u_bank5, ``scan_out[0]``)
+scan, output        min    13.9 (u_bank6, ``scan_out[3]``)       5.8 (u_bank6, ``scan_out[3]``)
 ==================  =====  ====================================  ====================================
 
 ``scan_en`` is constant in each mode, so it has no timed path. The figures are
@@ -423,14 +449,169 @@ constraints therefore derate the SRAM by twice the cells' derate, 0.90 early and
 (``constraints/lke_bank.func.sdc``). Every figure of a path through an SRAM is an
 estimate at SS and FF. That holds for the bank's sign-off slack on those paths
 (its worst setup paths at TT and FF run from an SRAM's read data to the compare
-stage, ``build/signoff/lke_bank/report.json``) and for the bank's views, which
-hold these paths inside. The bank registers every pin, so no SRAM path reaches a
+stage, ``build/signoff/lke_bank_fast/report.json``) and for the bank's views,
+which hold these paths inside. The bank registers every pin, so no SRAM path reaches a
 pin of either level.
 
 The top's constraints never name the SRAM, because the top times each bank by
 its view. Flat timing and the budget check therefore take the SRAM's derate from
 the bank's constraints. If you time ``lke_top_flat.v`` with the top's
 constraints, add that derate too.
+
+1.2 GHz grade
+-------------
+
+Release 3.0 is the 1.2 GHz grade. Its function at the ports and registers is
+release 2.1's cycle for cycle, and both levels were laid out anew from that RTL
+as the sign-off levels ``lke_bank_fast`` and ``lke_top_fast``, within release
+2.1's pins, outlines and bank places (specification, 1.2 GHz grade). Release
+3.0's figures below come from their sign-off runs,
+``build/signoff/lke_bank_fast/report.json`` and
+``build/signoff/lke_top_fast/report.json``. Release 2.1's come from its own,
+``signoff/lke_bank_eco/report.json`` and ``signoff/lke_top_eco/report.json`` in
+``build/release-2.1/tree/build/``, which ``make release-2.1`` writes.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In mode func ``clk`` runs at 833 ps, and ``axi_clk``, divided by two from
+``clk`` outside the engine, at 1,666 ps (600 MHz), both at SS, 0.63 V, 100 C.
+Mode shift runs both clocks at 10 ns as before. Each rising edge of ``axi_clk``
+must still reach its pin within +-50 ps of the rising edge of ``clk`` that it
+was divided from. The window does not shrink with the period, so the paths
+between the clocks keep 77 ps of setup and 58 ps of hold uncertainty.
+
+The pipeline's stages outside the engine keep the delays that they had in the
+1.1 GHz grade, so the port budgets are unchanged, and the 76 ps that the shorter
+period removes (152 ps on ``axi_clk``) all come out of the engine's share. Each
+budget counts from the mean clock arrival at the engine's registers. What is
+left to the engine is the period less the outside delay and the 27 ps of setup
+uncertainty:
+
+==========  ========================  ========  ========  ========  ============  ============
+Interface   Ports                     Clock     Outside,  Outside,  Engine at     Engine at
+                                                max (ps)  min (ps)  1.2 GHz (ps)  1.1 GHz (ps)
+==========  ========================  ========  ========  ========  ============  ============
+acquire     ``acq0_*``, ``acq1_*``    clk       400       0         406           482
+release     ``rel0_*``, ``rel1_*``    clk       500       0         306           382
+AXI4-Lite   ``s_axi_*``               axi_clk   900       0         739           891
+core scan   ``scan_in[15:0]``,        clk       450       0         356           432
+            ``scan_out[15:0]``
+==========  ========================  ========  ========  ========  ============  ============
+
+The core scan ports carry this budget in mode func only. The resets stay
+bounded by one period of their own clock, now 833 and 1,666 ps, and mode shift
+keeps the budgets given in Port budgets of the top.
+
+=================================  ==================  ==================
+Figure at sign-off                 Release 3.0         Release 2.1
+                                   (1.2 GHz)           (1.1 GHz)
+=================================  ==================  ==================
+bank, setup at SS                  +68.0 ps            +43.5 ps
+bank, hold at FF                   +10.3 ps            +13.0 ps
+top, setup at SS                   +21.1 ps            +18.7 ps
+top, hold at FF                    +12.4 ps            +10.9 ps
+top, mean ``clk`` arrival, SS      403.6 ps            556.4 ps
+top, mean ``axi_clk`` arrival, SS  426.6 ps            596.0 ps
+bank, mean ``clk`` arrival, SS     211.1 ps            290.2 ps
+=================================  ==================  ==================
+
+The top's worst setup path at SS runs from a release input
+(``rel0_req_data[1]``) into its port buffer, so the engine has little room on
+its port inputs (see Known weaknesses). Both clock trees are now built from LVT
+buffers, and the top's registers see each edge 153 ps sooner on ``clk`` and
+169 ps sooner on ``axi_clk`` at SS than in release 2.1. Because the budgets
+count from that arrival, a chip tree balanced to release 2.1's insertion must be
+balanced again to the figures of Clocks.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The power is that of sign-off's workload run, the bench's 3,719 cycles at TT in
+mode func, which take 3,183 ns at 833 ps against 3,473 ns at 909 ps:
+
+=======================================  ==================  ==================
+Level                                    Release 3.0         Release 2.1
+                                         (1.2 GHz)           (1.1 GHz)
+=======================================  ==================  ==================
+bank, each of eight                      41.9 mW             38.5 mW
+top's own cells, without the banks       8.6 mW              8.0 mW
+engine, the top with its eight banks     343.8 mW            315.8 mW
+=======================================  ==================  ==================
+
+The workload takes almost the same energy in less time, so the power of a bank
+and of the engine rises by 8.9%. Leakage hardly moves (0.52 mW in each bank in
+both grades), although the repair stages now use more SLVT cells, 5.7% of the bank's and 12.9% of the
+top's against 1.9% and 8.1% in release 2.1 (``make check-slvt``). The SRAM's
+power is only what its Liberty view gives, so the power and drop figures are
+estimates.
+
+The 3% static drop per rail is split 2.4% for the top and 0.6% for the bank in
+this grade (``signoff/lke_top_fast.limits.toml``,
+``signoff/lke_bank_fast.limits.toml``). With the bump map, feed points and
+power grid of Power unchanged, sign-off's drop check reads:
+
+=====  ==========  ==========  ==========
+Level  VDD         VSS         Share
+=====  ==========  ==========  ==========
+bank   0.36%       0.41%       0.6%
+top    1.91%       1.65%       2.4%
+=====  ==========  ==========  ==========
+
+The top takes each bank at the 41.9 mW of the bank's own run. Together the two
+levels drop at most 2.27% on VDD and 2.06% on VSS, and the bank keeps 0.19
+points of its share and the top 0.49.
+
+Moving between the grades
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To move a chip from the 1.1 GHz grade to the 1.2 GHz grade:
+
+- Replace every file of the hand-off with release 3.0's. The GDS, netlists,
+  SPEF, Liberty views and SDC files of both levels and the flat netlist are
+  new. Take the LEF files and pin tables too, although they are equal to
+  release 2.1's.
+- Run ``clk`` at 833 ps and ``axi_clk`` at 1,666 ps from the same divider, hold
+  the +-50 ps window at the pins, and balance your clock tree to the engine's
+  new insertion.
+- Time the engine again with the new views and constraints, with your stages
+  held to the outside delays above.
+- Make the pipeline release every lock within 30,000 cycles, which is 25.0 us
+  at 1.2 GHz against 27.3 us at 1.1 GHz (interface document, AXI4-Lite
+  registers).
+
+Nothing else changes. The floorplan, the notch, the bank places, the pins and
+their order, the bump map and the power grid are those of release 2.1.
+Software needs no change either, because both grades read ID 0x4C4B4502 and
+behave alike cycle for cycle, so software cannot tell them apart by ID.
+
+``build/handoff/changes.txt`` (``make handoff``) compares release 3.0's
+hand-off with release 2.1's:
+
+============================  ==============================================================
+Item                          Release 3.0 against release 2.1
+============================  ==============================================================
+pins and pin order            unchanged at both levels: 375 LEF pins and 373 table pins at
+                              the top, 93 and 91 in the bank
+outline and obstructions      unchanged: 250.344 by 203.04 um with the notch obstructed on
+                              all 30 layers, and the bank's 44.28 by 86.4 um
+port timing arcs              688 at the top and 182 in the bank at each corner, none added
+                              or removed, every one moved by more than 1 ps
+largest change of an arc      top: -346.7 ps at SS (-210.5 TT, -131.1 FF) on the
+                              clock-to-output of ``acq1_rsp_valid``; bank: +164.0 ps at SS
+                              (+100.6 TT, +65.2 FF) on the clock-to-output of
+                              ``scan_out[2]``
+pin capacitance               largest change -6.4 fF at the top, on ``scan_out[4]``, and +5.1
+                              to +5.2 fF in the bank, on ``scan_en``
+masks                         not compared, since every layer is new
+============================  ==============================================================
+
+At SS every clock-to-output arc of the top is earlier, by 115.6 to 346.7 ps,
+every setup arc asks for 53.1 to 214.9 ps more and every hold arc for 123.6 to
+249.7 ps less, in the same direction as the clock insertion, which fell by 153
+to 169 ps. Check hold at the registers that capture the engine's outputs as
+well as setup at its inputs. ``make check-views`` found the top's views within
+2.3 ps of flat timing (``s_axi_araddr[7]``, tolerance 5 ps).
 
 Release 2.1
 -----------
@@ -566,23 +747,24 @@ as the other write data bits, within the AXI4-Lite input budget.
 Known weaknesses
 ----------------
 
-- Hold margins are thin: 11.5 ps at the top and 13.2 ps in the bank at FF
-  (sign-off of each level), and 12.0 ps flat at FF (``make flat-timing``). A
+- Hold margins are thin: 12.4 ps at the top and 10.3 ps in the bank at FF
+  (sign-off of each level), and 14.0 ps flat at FF (``make flat-timing``). A
   later ECO has little room.
-- Setup at SS keeps 18.4 ps at the top, on the acquire and release ports' input
-  paths into the port buffers (top sign-off), so the request ports' input
-  budget of 500 ps must be held as given.
-- Every port arc of release 2.0 differs from release 1.1's, by up to 146.9 ps
-  at SS (Release 2.0 above), so a timing run with release 1.1's views says
-  nothing of release 2.0. Release 2.1 moves the AXI4-Lite handshake outputs by
-  about 26 ps at SS against release 2.0.
-- The lock hold limit of 30,000 cycles in release 2.1 is the pipeline's to
-  keep. A lock held longer can lose its lost way's protection as before, only
-  later.
-- After release 2.1, the spares nearest the bank's period counter and the
-  spine's AXI4-Lite slave are partly used: a further change there reaches the
-  nearest free spare of those kinds at 23 to 29 um in the bank and 40 to 65 um
-  in the spine.
+- Setup at SS keeps 21.1 ps at the top, on the release inputs into the port
+  buffers (top sign-off), and 9.1 ps on the same path when both levels are
+  timed flat (``make flat-timing``). The acquire and release input budgets of
+  400 and 500 ps must be held as given.
+- Every port arc of release 3.0 differs from release 2.1's, by up to 346.7 ps
+  at SS (1.2 GHz grade above), so a timing run with the 1.1 GHz grade's views
+  says nothing of the 1.2 GHz grade. The earlier releases moved arcs as their
+  sections say.
+- The lock hold limit of 30,000 cycles since release 2.1 is the pipeline's to
+  keep, 25.0 us in the 1.2 GHz grade. A lock held longer can lose its lost
+  way's protection as before, only later.
+- Release 3.0 was laid out with release 2.1's change in the RTL, so every spare
+  is free again. At 833 ps a change through a spare adds up to 168.3 ps at the
+  top and 100.4 ps in the bank (``make spare-reach``), and an endpoint with less
+  setup slack than that may not close in metal alone.
 - The SRAM has a typical view only, so every SRAM path figure is an estimate
   (see above).
 - The top's views carry no OCV derate on their clock-to-output arcs. You must
