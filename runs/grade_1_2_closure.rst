@@ -139,6 +139,22 @@ crossing's hold, with its 58 ps of uncertainty, took the rest. LVT delay buffers
    run 11: clock at FF: spine clk mean 252.0 ps, axi_clk mean 243.9 ps
    run 11: timing: setup at SS worst slack 21.5 ps TNS 0.0 ps, hold at FF worst slack 9.2 ps TNS 0.0 ps
 
+Starting utilization
+--------------------
+
+The bank's floorplan stage keeps the 1.1 GHz grade's core and fails above 54%.
+It was seen to fail on the netlist of the default synthesis effort, made again
+with the current constraints into a scratch folder and given to the floorplan
+script there:
+
+.. code-block:: text
+
+   cell area 1128.7 um2, blocked 1459.3 um2, core 42.12 x 84.24 um, starting utilization 54.03%
+   Error: floorplan.tcl, 50 the netlist starts at 54.03% of the free core, over 54%
+
+The highest effort's netlist starts at 53.45% (1,116.5 um2). The first default
+netlist, under the trunk budgets of 275 ps, had 1,128.8 um2 (54.04%).
+
 Not done
 --------
 
