@@ -6,13 +6,15 @@ chip has four pipelines with one engine each. Within one pipeline the engine
 serializes the packets of a flow at two lock points: a packet acquires the lock
 of its flow at the entry stage of a lock point and releases it at the exit
 stage, so that no two packets of one flow are between those stages at once.
-The engine is built in ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V,
-100 C), with hold closed at the fast corner too.
+The engine is built in ASAP7 in two speed grades, 1.1 GHz and 1.2 GHz at the
+slow corner (SS, 0.63 V, 100 C), with hold closed at the fast corner too.
 
 What the engine does at its ports and registers is specified in the
 Izumora-LKE interface document. This document describes how it is built: its
 units, pipeline, clocking, reset, floorplan and power, and it derives the main
-sizes and margins.
+sizes and margins. The sections up to the changes of releases 1.1 and 2.1
+derive them at 1.1 GHz, and the section "1.2 GHz grade" gives what differs at
+1.2 GHz.
 
 Structure
 ---------
