@@ -1,6 +1,7 @@
 # Faults of the RTL against the bench
 
-# Each fault is applied alone to a copy of the tracked sources under $(FAULTS). The cell and SRAM models are
+# Each fault is applied alone to a copy of the tracked sources under $(FAULTS), and the patches that
+# sign-off's faults check applies are then held to the lists. The cell and SRAM models are
 # those of checks.mk. The counter clear's faults run against the clear run, the expiry's against the expiry
 # run and the ID's against the AXI4-Lite run.
 FAULTS ?= $(BUILD)/faults
@@ -10,10 +11,6 @@ ID_FAULTS := tests/faults/release_2_1_id.toml
 
 .PHONY: faults
 faults:
-	@echo "== patches of the fault lists for sign-off's faults check"
-	@scripts/fault-patches $(CLEAR_FAULTS) --run clear --check
-	@scripts/fault-patches $(EXPIRY_FAULTS) --run expiry --check
-	@scripts/fault-patches $(ID_FAULTS) --run axi --check
 	@echo "== faults of the counter clear against the clear run, logs in $(FAULTS)"
 	@scripts/run-faults $(CLEAR_FAULTS) --cells $(CELL_MODELS) --model $(SRAM_MODEL) --run +test=clear \
 		--work $(FAULTS) --simulator "$(call check_sim_command,lke_tb)"
@@ -23,3 +20,7 @@ faults:
 	@echo "== faults of the engine ID against the AXI4-Lite run, logs in $(FAULTS)/id"
 	@scripts/run-faults $(ID_FAULTS) --cells $(CELL_MODELS) --model $(SRAM_MODEL) --run +test=axi \
 		--work $(FAULTS)/id --simulator "$(call check_sim_command,lke_tb)"
+	@echo "== patches of the fault lists for sign-off's faults check"
+	@scripts/fault-patches $(CLEAR_FAULTS) --run clear --check
+	@scripts/fault-patches $(EXPIRY_FAULTS) --run expiry --check
+	@scripts/fault-patches $(ID_FAULTS) --run axi --check
