@@ -1106,42 +1106,42 @@ Paths of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst path of each class in release 2.1 at SS in
-functional mode, its slack at 909 ps, and its slack at 833 ps if nothing else
-changes, which is 76 ps less on ``clk`` and 152 ps less on ``axi_clk``. The
+functional mode, its slack at 909 ps, its slack at 833 ps if nothing else
+changes, and the slack of the class in the grade as signed off, which is 76 ps less on ``clk`` and 152 ps less on ``axi_clk``. The
 derate's column is the slack that the 5% derate costs the path, timed again
 without it. A class that would keep less than 20 ps at 833 ps needs work, since
 a new synthesis and placement can move a 15-cell path by that much.
 
-===================================  ========  ========  ======  ========  ==========
-Class                                At 909    At 833    Cells   Data      Derate
-                                     (ps)      (ps)              (ps)      (ps)
-===================================  ========  ========  ======  ========  ==========
-top: acquire inputs                  +18.7     -57.3     8       364       72.9
-top: release inputs                  +18.7     -57.3     7       254       67.7
-top: port buffer count               +53.9     -22.1     23      782       54.6
-top: scoreboard loop                 +57.9     -18.1     23      777       45.9
-top: event counters                  +61.2     -14.8     24      765       49.4
-top: deferred queue                  +61.8     -14.2     23      759       58.8
-top: bank arbiter                    +66.8     -9.2      22      754       58.6
-top: request crossbar                +69.2     -6.8      19      759       58.7
-top: release outputs                 +119.7    +43.7     3       261       12.5
-top: response gather                 +127.6    +51.6     13      683       49.8
-top: acquire outputs                 +137.3    +61.3     7       343       16.4
-top: ``clk`` to ``axi_clk``          +143.4    +67.4     13      628       87.5
-top: ``axi_clk`` to ``clk``          +145.3    +69.3     12      531       82.8
-top: trunk to the banks' pins        +359.1    +283.1    2 to 5  142-280   29 to 41
-top: AXI4-Lite inputs                +444.4    +292.4    6       302       73.7
-top: AXI4-Lite outputs               +545.6    +393.6    5       345       16.4
-bank: period counter                 +43.5     -32.5     18      796       54.9
-bank: prescaler into the periods     +47.9     -28.1     18      788       54.5
-bank: compare-ahead into write data  +47.9     -28.1     16      760       57.2
-bank: oldest-context compare         +69.0     -7.0      15      748       56.6
-bank: wait list                      +77.5     +1.5      15      750       52.9
-bank: hash and lock compare          +89.6     +13.6     13      721       55.4
-bank: SRAM read                      +120.4    +44.4     8       711       43.4
-bank: request inputs (vs. 300 ps)    +374.5    +298.5    5       139       35.4
-bank: response outputs (vs. 300 ps)  +394.1    +318.1    3       195       8.9
-===================================  ========  ========  ======  ========  ==========
+===================================  ========  ========  ======  ========  ==========  =========
+Class                                At 909    At 833    Cells   Data      Derate      As built
+                                     (ps)      (ps)              (ps)      (ps)        (ps)
+===================================  ========  ========  ======  ========  ==========  =========
+top: acquire inputs                  +18.7     -57.3     8       364       72.9        +23.0
+top: release inputs                  +18.7     -57.3     7       254       67.7        +21.1
+top: port buffer count               +53.9     -22.1     23      782       54.6        +42.7
+top: scoreboard loop                 +57.9     -18.1     23      777       45.9        +33.0
+top: event counters                  +61.2     -14.8     24      765       49.4        +56.1
+top: deferred queue                  +61.8     -14.2     23      759       58.8        +57.4
+top: bank arbiter                    +66.8     -9.2      22      754       58.6        +74.9
+top: request crossbar                +69.2     -6.8      19      759       58.7        +66.9
+top: release outputs                 +119.7    +43.7     3       261       12.5        +83.5
+top: response gather                 +127.6    +51.6     13      683       49.8        +113.5
+top: acquire outputs                 +137.3    +61.3     7       343       16.4        +120.6
+top: ``clk`` to ``axi_clk``          +143.4    +67.4     13      628       87.5        +147.9
+top: ``axi_clk`` to ``clk``          +145.3    +69.3     12      531       82.8        +65.2
+top: trunk to the banks' pins        +359.1    +283.1    2 to 5  142-280   29 to 41    +337.4
+top: AXI4-Lite inputs                +444.4    +292.4    6       302       73.7        +357.8
+top: AXI4-Lite outputs               +545.6    +393.6    5       345       16.4        +410.2
+bank: period counter                 +43.5     -32.5     18      796       54.9        +206.0
+bank: prescaler into the periods     +47.9     -28.1     18      788       54.5        +243.2
+bank: compare-ahead into write data  +47.9     -28.1     16      760       57.2        +68.8
+bank: oldest-context compare         +69.0     -7.0      15      748       56.6        +76.7
+bank: wait list                      +77.5     +1.5      15      750       52.9        +86.4
+bank: hash and lock compare          +89.6     +13.6     13      721       55.4        +129.8
+bank: SRAM read                      +120.4    +44.4     8       711       43.4        +88.1
+bank: request inputs (vs. 300 ps)    +374.5    +298.5    5       139       35.4        +321.8
+bank: response outputs (vs. 300 ps)  +394.1    +318.1    3       195       8.9         +288.6
+===================================  ========  ========  ======  ========  ==========  =========
 
 Hold at FF does not change with the period, but every lever below moves it.
 In release 2.1 the top's worst hold is +10.9 ps on a release input into the

@@ -160,5 +160,6 @@ Not done
 
 Each layout change moved the top by up to 20 ps either way through the
 placement alone (runs 8 to 11 differ by their spare centres and pads), so no
-single change's gain is known better than that. The class tables of the
-specification come from sessions on run 3's sign-off databases.
+single change's gain is known better than that. The specification's class
+table gives release 2.1's figures from sessions on its sign-off databases and
+the grade's from sessions on run 11's.
