@@ -131,4 +131,12 @@ grade_1_2_closure, run 11      final, top       +21.5 ps   0       +9.2 ps    0 
 work build, bank_fast, record  sign-off, PASS   +68.0 ps   0       +10.3 ps   0         0       1,327 um2
 work build, top_fast, record   sign-off         +21.1 ps   0       +12.4 ps   0         0       faults: one
                                                                                                 input missing
+CI, fresh clone, 810479d       CI, 14 of 14     --         --      --         --        --      --
+release_3_0, bank_fast         sign-off, PASS   +68.0 ps   0       +10.3 ps   0         0       1,327 um2
+release_3_0, top_fast          sign-off, PASS   +21.1 ps   0       +12.4 ps   0         0       2,085 um2
+release_3_0, top_fast          --release        +21.1 ps   0       +12.4 ps   0         0       faults 32
+                                                                                                of 33
+release_3_0, top_fast, again   --release, PASS  +21.1 ps   0       +12.4 ps   0         0       2,085 um2
+release_2_1_rebuild            eight PASS       +43.8 ps   0       +13.2 ps   0         0       make
+                                                                                                release-2.1
 =============================  ===============  =========  ======  =========  ========  ======  ==========
