@@ -78,6 +78,15 @@ Sign-off copies the project for each entry, and leaves out built files over
 release 2.1's clone in its build folder; the clean clone is not. The entries
 passed in both.
 
+CI
+--
+
+``.ci/run`` in fresh clones with an empty HOME passed 14 of 14 steps at
+810479d (422 s) and at 76a182a (424 s), on 7 cores: the lock, design, bench,
+coverage and mutants of the top, the bank's bench, the RTL fault runs, both
+placements with their floorplan, equivalence and spare checks, both early
+sign-offs and the late-change mechanism.
+
 Not run
 -------
 

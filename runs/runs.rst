@@ -139,4 +139,5 @@ release_3_0, top_fast          --release        +21.1 ps   0       +12.4 ps   0 
 release_3_0, top_fast, again   --release, PASS  +21.1 ps   0       +12.4 ps   0         0       2,085 um2
 release_2_1_rebuild            eight PASS       +43.8 ps   0       +13.2 ps   0         0       make
                                                                                                 release-2.1
+CI, fresh clone, 76a182a       CI, 14 of 14     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
