@@ -364,6 +364,8 @@ reviewer who had only that section, the interface document and the section
 Spare cells. The first runs of the change stages had been made to find the
 spares and nets that the plan names; the release's clean run came after the
 reading. The reviewer reported R1 to R13, and the plan was changed as below.
+The targets named under "Covered by" are those of release 2.1's commit 8a42c7e,
+which ``make release-2.1`` runs.
 
 .. list-table::
    :header-rows: 1
