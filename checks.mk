@@ -8,7 +8,7 @@ BANK_BUILD ?= $(BUILD)/lke_bank
 TOP_NAME ?= $(notdir $(patsubst %/,%,$(TOP_BUILD)))
 CHECKS ?= $(BUILD)/checks
 FLAT_NETLIST ?= $(BUILD)/flat/$(TOP_NAME)_flat.v
-TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/lke_top_fast/report.json
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/lke_top_lp/report.json
 SOURCE_TREE ?=
 SOURCE_TREE_TARGET ?=
 

@@ -14,6 +14,6 @@ spare-reach:
 		--plan flow/common/spares.json --detour $(SPARE_DETOUR) \
 		--sdc lke_bank=constraints/lke_bank.func.sdc --sdc lke_top=constraints/lke_top.func.sdc \
 		--crossing constraints/lke_top.func.sdc \
-		--signoff lke_bank=$(BUILD)/signoff/lke_bank_fast/report.json \
-		--signoff lke_top=$(BUILD)/signoff/lke_top_fast/report.json \
+		--signoff lke_bank=$(BUILD)/signoff/lke_bank_lp/report.json \
+		--signoff lke_top=$(BUILD)/signoff/lke_top_lp/report.json \
 		--rc $(PLATFORM_DIR)/setRC.tcl --work $(CHECKS)/spare-reach --tool "$(check_timing_command)"

@@ -41,9 +41,9 @@ lke_top-ir-margin: $(BUILD)/lke_top/place.done $(BUILD)/lke_top/final.done
 		echo "== lke_top drop with bumps at $$pitch um, logs in $$folder"; \
 		$(call stage_env,lke_top,ir,place) IR_BUMP_PITCH=$$pitch IR_FOLDER=$$folder \
 			$(call run_layout,lke_top,ir_$$pitch,flow/lke_top/ir.tcl); \
-		grep -v '^sources\.' signoff/lke_top_fast.toml > $$folder/lke_top_fast.toml; \
-		sed -i "/^\[power\]/r $$folder/sources.toml" $$folder/lke_top_fast.toml; \
-		signoff run $$folder/lke_top_fast.toml --only ir -v --out $(BUILD)/signoff/ir-margin-$$pitch \
+		grep -v '^sources\.' signoff/lke_top_lp.toml > $$folder/lke_top_lp.toml; \
+		sed -i "/^\[power\]/r $$folder/sources.toml" $$folder/lke_top_lp.toml; \
+		signoff run $$folder/lke_top_lp.toml --only ir -v --out $(BUILD)/signoff/ir-margin-$$pitch \
 			> $$folder/signoff.log 2>&1 || true; \
 		grep -E "^(PASS|FAIL) +ir|drop/|^SIGNOFF" $$folder/signoff.log; \
 	done

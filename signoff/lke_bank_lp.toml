@@ -1,5 +1,5 @@
 # Lock bank partition
-include = "signoff/lke_bank_fast.limits.toml"
+include = "signoff/lke_bank_lp.limits.toml"
 design = "designs/lke_bank.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Top level with the spine and eight banks
-include = "signoff/lke_top_fast.limits.toml"
+include = "signoff/lke_top_lp.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
@@ -26,7 +26,7 @@ name = "lke_bank"
 lef = "build/lke_bank/views/lke_bank.lef"
 gds = "build/lke_bank/final.gds"
 lib = { slow = "build/lke_bank/views/lke_bank_SS.lib", fast = "build/lke_bank/views/lke_bank_FF.lib", typical = "build/lke_bank/views/lke_bank_TT.lib" }
-report = "build/signoff/lke_bank_fast/report.json"
+report = "build/signoff/lke_bank_lp/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -50,7 +50,8 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
 
-# Core scan chains in functional mode, half a period as for the other west-edge ports of clk
+# Core scan chains in functional mode keep the 450 ps of the 1.1 GHz grade, 54% of clk, which leaves the
+# top 383 ps from the west edge to each chain's first flop and from its last flop back
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
