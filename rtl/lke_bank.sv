@@ -133,6 +133,7 @@ module lke_bank (
   for (genvar way = 0; way < 4; way++) begin : gen_way
     lke_sram_128x64 u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (input_valid),
       .read_address  (input_hash[7:1]),
       .read_data     (way_word[way]),
