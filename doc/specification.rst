@@ -1285,3 +1285,221 @@ every register within reach of the clusters: the top's placement moves a
 register that global placement left more than 28 um outside the spine band
 back along its channel, and the centres are searched until no move brings the
 far registers closer (run record "1.2 GHz grade closure").
+
+
+Power recovery
+--------------
+
+Release 3.1 is the 1.2 GHz grade with its power recovered. It keeps release
+3.0's function cycle for cycle, its clocks, pins, outlines and floorplan, and
+both levels are laid out anew as ``lke_bank_lp`` and ``lke_top_lp``. The locked
+limits hold the power on the sign-off workload, over the whole run, to 26 mW for
+the bank and 220 mW for the engine. This section plans the release from release
+3.0's sign-off run of 2cb5ecf. Figures that sign-off does not report come from
+timing and power sessions on the bank's database of that run, which reproduce
+its figures.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check works at TT on the testbench's run ``test=workload``,
+3,183 ns or 3,816 cycles of 0.834 ns. The bank takes the activity of
+``u_bank0`` in the top's bench, and the top counts each bank at the bank's
+figure. Each SRAM adds a fixed 3.28 mW, the ``macro_mw`` setting of the locked
+limits. The SRAM view charges 1.345 pJ at every rising and falling edge of
+``rclk`` and ``wclk``, whether or not the port is used, so a pin that sees every
+edge draws 1.345 x 2 / 0.834 ns = 3.23 mW.
+
+===================================  ========  ========  =========
+Class                                Bank      Spine     Engine
+                                     (mW)      (mW)      (mW)
+===================================  ========  ========  =========
+SRAM clock pins, 8 in a bank         25.80               206.42
+SRAM fixed figure, 4 x 3.28 mW       13.12               104.96
+SRAM leakage                         0.52                4.12
+SRAM other pins and outputs          0.04                0.30
+clock tree and clock gates           0.71      1.76      7.46
+sequential                           0.94      3.70      11.19
+combinational                        0.78      3.12      9.36
+total                                41.90     8.58      343.82
+internal, of the total               27.26     5.24      223.35
+switching, of the total              1.00      3.33      11.30
+leakage, of the total                0.52      0.02      4.21
+===================================  ========  ========  =========
+
+The SRAM clock pins are 60.0% of the engine and the fixed figure 30.5%. The
+spine is 2.5%, and a bank's logic draws 2.43 mW.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Release 3.1 builds this lever first. The SRAM wrapper ``lke_sram_128x64`` gets
+one integrated clock gate for ``rclk``, enabled by ``read_enable``, and one for
+``wclk``, enabled by ``write_enable``, with ``scan_en`` as the test enable.
+These are the enables that the macro already samples as ``ren_in`` and
+``wen_in``, so a gate passes an edge only when its port acts on it.
+``lke_clock_gate`` gets a ``DRIVE`` parameter (1, 2 or 4, default 1). A gate
+drives one macro clock pin of 25 fF, and the kit's SS tables give, with a 30 ps
+input edge:
+
+=======  ==========  ==========  ==========  ==========  ======
+Cell     Rise delay  Rise edge   Fall delay  Fall edge   Area
+         (ps)        (ps)        (ps)        (ps)        (um2)
+=======  ==========  ==========  ==========  ==========  ======
+ICGx1    181.5       356.7       144.5       249.3       0.262
+ICGx4    72.8        95.0        65.7        68.4        0.306
+=======  ==========  ==========  ==========  ==========  ======
+
+An ICGx1 would leave the rising edge 37 ps over the slew limit of 320 ps, so the
+SRAM gates are ``ICGx4_ASAP7_75t_R``. The clock tree stage takes each SRAM
+gate's clock input off the clock net before the tree is built and places the
+gate beside its macro pin. It then hangs the gate on one of the nearest nets of
+the register tree, straight or through an LVT buffer, whichever brings the
+macro pin's clock closest to the registers' mean arrival at SS, as release 3.0
+did with one buffer for both pins of a macro. Later repairs leave the gates and
+their buffers alone.
+
+The read enable is ``input_valid``, the registered ``req_valid``, and the write
+enable ``write_way_enable[way]``, which the initialization sweep sets for all
+four ways during its 128 cycles. After the sweep a new lock takes the lowest
+free way, so way 0 takes nearly every write. The activity that sign-off
+annotated on the macros' enable pins gives the share of cycles in which each
+gate will be open, and each pin's clock power scales with it:
+
+=======  =======  =======  =============  =============
+Way      Reads    Writes   ``rclk``, 3.1  ``wclk``, 3.1
+                           (mW)           (mW)
+=======  =======  =======  =============  =============
+0        38.2%    40.5%    1.23           1.30
+1        38.2%    4.5%     1.23           0.14
+2, 3     38.2%    3.4%     1.23           0.11
+=======  =======  =======  =============  =============
+
+Ways 2 and 3 write only in the sweep. The rates depend on the function and the
+testbench alone, which release 3.1 keeps. The clock pins fall from 25.80 to
+6.59 mW a bank. By the kit's TT Liberty an ICGx4 with 25 fF draws about 21 uW
+while it passes every edge and 0.46 uW while it is closed, 0.05 mW for a bank's
+eight at these rates. The rest of the logic is taken at release 3.0's figure.
+
+=======  ===========  ===========  ======  ===========  ======
+Level    Release 3.0  SRAM clock   Gates   Release 3.1  Goal
+         (mW)         pins (mW)    (mW)    (mW)         (mW)
+=======  ===========  ===========  ======  ===========  ======
+bank     41.90        -19.21       +0.05   22.74        26
+engine   343.82       -153.68      +0.37   190.51       220
+=======  ===========  ===========  ======  ===========  ======
+
+This leaves 12.5% of the bank's goal and 13.4% of the engine's. Of the engine's
+190.5 mW, 105.0 mW is the SRAMs' fixed figure, which no lever moves.
+
+Cost of the gates
+~~~~~~~~~~~~~~~~~
+
+The eight ICGx4 add 2.45 um2 to a bank and, unlike release 3.0's SRAM clock
+buffers, count in the starting utilization. If the rest synthesizes as in
+release 3.0, the start becomes 1,116.5 + 2.45 = 1,118.9 um2, or 53.57% of the
+free core.
+
+============================  =====================  =====================
+Check                         Release 3.0            With the gates
+============================  =====================  =====================
+SRAM read, setup at SS        +88.1 ps               at most 9.5 ps less
+enables, setup at SS          +414.7 ps (read) and   about +320 ps and
+                              +489.4 ps (write) at   +395 ps at the gate
+                              the macro
+576 SRAM inputs, hold at FF   +23.1 ps               set by the pins'
+                                                     arrival at FF
+============================  =====================  =====================
+
+The view's clock-to-output is a flat 218 ps, so only the macro clock's arrival
+moves the read path, and the layout keeps it. The worst read path took 9.5 ps
+of pessimism removal from the tree that launch and capture share, which a gate
+hung higher up the tree can lose. The gate's clock input arrives about 73 ps
+ahead of the macro pin, and its enable setup at SS is about 70 ps against the
+view's 50 ps, so the enables lose about 95 ps. The view holds every input for
+50 ps at every corner, and in release 3.0 the macro pins were 4 to 9 ps ahead of
+the registers' mean at FF. An ICGx4 slows 2.02 times from FF to SS (36.1 to
+72.8 ps) and the LVT BUFx4 that drove the pins 1.82 times (35.1 to 64.0 ps), so
+a gate balanced at SS comes slightly earlier at FF, which adds to hold.
+
+In shift mode ``scan_en`` opens every gate. A stopped read port keeps its data,
+as it does today while ``ren_in`` is low, and the compare stage loads that data
+only under ``read_valid``. The sweep opens all four write gates and writes every
+word after reset, so the gates need no reset term.
+
+Other levers
+~~~~~~~~~~~~
+
+The levers after the SRAM gates give ceilings, not estimates. Each is held back
+unless sign-off with the SRAM gates comes within 5% of a goal.
+
+==================  ===========  ======================  ===============  ===============
+Lever               Engine       Timing                  Area             Test
+                    (mW)
+==================  ===========  ======================  ===============  ===============
+SRAM clock gates    -153.3       95 ps off the enables,  8 ICGx4 a bank   gates open in
+                                 up to 9.5 ps off the                     shift mode
+                                 SRAM read
+register enables    up to -6.9   new enables, kept off   a gate for each  reset in every
+                                 the worst paths         register group   new enable
+trunk data held     up to -4.1   enable from the bank    8 gates          none new
+                                 arbiter (+74.9 ps)
+downsizing          up to -9.4   spends the 20 ps guard  less             none
+==================  ===========  ======================  ===============  ===============
+
+The bank already gates most of its registers (``u_read_gate``,
+``u_compare_gate``, ``u_write_gate``, ``u_written_gate`` and the wait-list
+entries), and the spine its port buffers and trunk payloads. The 335 of the
+bank's 1,832 flip-flops that run free draw 0.52 mW and the spine's 1,667 free
+ones 2.77 mW, so register enables save less than 8 x 0.52 + 2.77 = 6.9 mW. A
+new gate goes only where the enable comes straight from a flip-flop or had
+150 ps of setup slack at SS in release 3.0, with the domain's synchronized reset
+ORed into its enable so that the registers still take their reset.
+
+The crossbar's 360 launch bits load in every cycle, so an idle bank's request
+lines fall to zeros and rise again. Holding them saves at most their 0.75 mW and
+the spine's 3.33 mW of switching. Downsizing cells with more than 20 ps of setup
+slack is bounded by the combinational power (8 x 0.78 + 3.12 mW). Leakage is no
+lever, since the logic leaks 0.008 mW in a bank and 0.02 mW in the spine.
+
+The top's clock tree keeps release 3.0's LVT buffers and insertion delay. The
+derate takes about an eighth of the insertion delay from every port path (see
+`Paths of the 1.1 GHz grade`_), and the top closes at +21.1 ps, so RVT buffers
+would cost about 14 ps of port slack for the 110 ps that LVT took off the
+spine's mean.
+
+Light-load figure
+~~~~~~~~~~~~~~~~~
+
+The testbench's run ``test=latency`` sends one request at a time, 64 requests in
+1,019 cycles. Its power is a figure of the project's own, recorded beside the
+workload's with no goal. You measure it with sign-off's power check, taking that
+run as the workload over its whole length, first at the bank and then at the
+top, where each bank counts with the bank's light-load figure. Note that the
+sweep is 12.6% of this short run.
+
+What is checked
+~~~~~~~~~~~~~~~
+
+On the first placed bank every macro clock pin must arrive within 10 ps of the
+registers' mean at SS, as release 3.0's did (205.3 to 212.3 ps against means of
+208.8 to 210.2 ps), with a rising edge under 320 ps. A pin later than the mean
+at FF has the hold of its SRAM's inputs examined before routing.
+
+=====================  ==================================================================
+Check                  Where
+=====================  ==================================================================
+setup, hold and slew   sign-off of ``lke_bank_lp`` and ``lke_top_lp``, every corner and
+                       mode, the SRAM gates' enables included
+power                  sign-off's power check at both levels, on the workload and on the
+                       run ``test=latency``
+macro clock pins       arrival and slew of the eight pins beside the register leaves at
+                       SS and FF on the first placed bank, from the clock tree stage's
+                       log and a timing report
+unknown values         ``make xcheck``, control outputs never unknown after reset in a
+                       four-state simulation
+netlist simulation     sign-off's netlist simulation of the synthesized and final
+                       netlists, from random starts and from all ones
+equivalence            ``make lke_bank-equiv``, ``make lke_top-equiv`` and sign-off's
+                       ``equiv``, the placed netlist against the RTL with ``scan_en`` low
+=====================  ==================================================================
