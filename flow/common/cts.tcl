@@ -13,25 +13,36 @@ estimate_parasitics -placement
 # Buffer the ports
 buffer_ports
 
-# Take the SRAM clock pins off their nets
-# The tree builder would give the SRAMs a macro tree of their own, clocked about 120 ps ahead of the
-# registers. They are hung on the register tree once it is built.
-set sram_clocks {}
+# Take the SRAM clock gates off the clock net
+# Each SRAM clock pin is driven by a clock gate of its own. The tree builder would give the gates a
+# macro tree of their own, clocked about 120 ps ahead of the registers, so they are hung on the register
+# tree once it is built. Each gate is moved beside the pin that it drives.
+set sram_gates {}
 foreach cell [get_cells *] {
   if {![get_property $cell is_memory]} {
     continue
   }
   set inst [$chip_block findInst [get_full_name $cell]]
   foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin is_clock]} {
-      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-      set clock [get_name [lindex [get_property $pin clocks] 0]]
-      dict lappend sram_clocks $inst [list $iterm [$iterm getNet] $clock]
-      $iterm disconnect
+    if {![get_property $pin is_clock]} {
+      continue
     }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[get_full_name $pin] is driven by [$gate getName], not by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    $gate setLocation {*}$location
+    dict set sram_gates $gate [list $gate_clock [$gate_clock getNet] $clock $pin $location]
+    $gate_clock disconnect
   }
 }
-puts "SRAM clock pins taken off: [llength [concat {*}[dict values $sram_clocks]]]"
+puts "SRAM clock gates taken off: [dict size $sram_gates]"
+detailed_placement
 
 # Build the tree with buffers only, so that every branch keeps the clock's polarity
 # LVT buffers take about a fifth off the insertion delay of RVT ones, and with it the derate's share of
@@ -52,43 +63,38 @@ proc tree_nets {net} {
   return $nets
 }
 
-# Feed an SRAM's clock pins from a net through a buffer of their own, and return the buffer
-proc hang_sram {inst iterms net buffer_cell location} {
-  set loads {}
-  foreach iterm $iterms {
-    $iterm connect $net
-    lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+# Hang a clock gate on a net, through a buffer of its own unless the buffer cell is none
+proc hang_gate {gate_clock net buffer_cell location} {
+  $gate_clock connect $net
+  if {$buffer_cell eq "none"} {
+    return {}
   }
-  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $location \
+  set load "[[$gate_clock getInst] getName]/CLK"
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $load] \
+    -location [lmap value $location {expr {$value / double([[ord::get_db] getDbuPerMicron])}}] \
     -buffer_name sram_clock -net_name sram_clock]
   [ord::get_db_block] findInst [get_full_name $buffer]
 }
 
-# Take an SRAM's clock pins and their buffer off again
-proc unhang_sram {iterms buffer} {
-  set net [[$buffer findITerm Y] getNet]
-  foreach iterm $iterms {
-    $iterm disconnect
+# Take a clock gate and its buffer off again
+proc unhang_gate {gate_clock buffer} {
+  $gate_clock disconnect
+  if {$buffer ne ""} {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
 }
 
-# Hang each SRAM on the register tree
-# Of the nearest nets of the ungated tree, and two buffer sizes, the pair is taken that brings the SRAM's
-# clock closest to the registers' mean arrival at the slow corner. The buffer is kept out of later
-# repairs, which would size it against the tree.
+# Hang each SRAM clock gate on the register tree
+# Of the nearest nets of the ungated tree, each straight or through one of two buffer sizes, the choice
+# is taken that brings the SRAM pin's clock closest to the registers' mean arrival at the slow corner.
+# The gate and its buffer are kept out of later repairs, which would size them against the tree.
 set ::clock_tree_built 1
-set dbu [[ord::get_db] getDbuPerMicron]
-dict for {inst pins} $sram_clocks {
-  set iterms [lmap pin $pins {lindex $pin 0}]
-  set root [lindex $pins 0 1]
-  set box [[lindex $iterms 0] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  set clock_pin [get_pins [$inst getName]/[[[lindex $iterms 0] getMTerm] getName]]
-  set target [mean_clock_arrival [lindex $pins 0 2] $corner]
+dict for {gate hang} $sram_gates {
+  lassign $hang gate_clock root clock pin location
+  lassign $location pin_x pin_y
+  set target [mean_clock_arrival $clock $corner]
 
   set candidates {}
   foreach net [tree_nets $root] {
@@ -104,22 +110,26 @@ dict for {inst pins} $sram_clocks {
     }
   }
   set best {}
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-    foreach buffer_cell {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
-      set buffer [hang_sram $inst $iterms [lindex $candidate 1] $buffer_cell $location]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
+    foreach buffer_cell {none BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+      set buffer [hang_gate $gate_clock [lindex $candidate 1] $buffer_cell $location]
       estimate_parasitics -placement
-      set error [expr {abs([clock_arrival $clock_pin $corner] - $target)}]
-      unhang_sram $iterms $buffer
+      set error [expr {abs([clock_arrival $pin $corner] - $target)}]
+      unhang_gate $gate_clock $buffer
       if {![llength $best] || $error < [lindex $best 0]} {
         set best [list $error [lindex $candidate 1] $buffer_cell]
       }
     }
   }
   lassign $best error net buffer_cell
-  set_dont_touch [get_cells [[hang_sram $inst $iterms $net $buffer_cell $location] getName]]
+  set buffer [hang_gate $gate_clock $net $buffer_cell $location]
+  $gate setDoNotTouch 1
+  if {$buffer ne ""} {
+    $buffer setDoNotTouch 1
+  }
   estimate_parasitics -placement
-  puts [format "%s: %s from %s, clock at %.1f ps against a mean of %.1f ps" [$inst getName] $buffer_cell \
-    [$net getName] [clock_arrival $clock_pin $corner] $target]
+  puts [format "%s: %s from %s, clock at %.1f ps against a mean of %.1f ps" [get_full_name $pin] $buffer_cell \
+    [$net getName] [clock_arrival $pin $corner] $target]
 }
 detailed_placement
 
