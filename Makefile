@@ -178,6 +178,7 @@ include spares.mk
 include releases.mk
 include handoff.mk
 include eco.mk
+include power.mk
 
 # Sign-off of every level from the RTL to GDS, with the own checks
 .PHONY: signoff
