@@ -34,9 +34,9 @@ flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_
 
 .PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains \
-	check-spares check-spares-bank check-spares-top check-slvt-bank check-spares-tests
+	check-spares check-spares-bank check-spares-top check-slvt-bank check-spares-tests check-sram-gates
 
-checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets check-spares
+checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets check-spares check-sram-gates
 
 # Scan shift through every chain of each routed netlist
 scan-shift: scan-shift-bank scan-shift-top
@@ -69,6 +69,11 @@ check-slvt:
 check-slvt-bank:
 	@echo "== SLVT share of the bank"
 	@scripts/check-slvt lke_bank=$(firstword $(wildcard $(BANK_BUILD)/final.v) $(BANK_BUILD)/place.def) --limit $(SLVT_LIMIT)
+
+# A clock gate of x4 or more for each SRAM clock pin of the bank, driving that pin alone
+check-sram-gates:
+	@echo "== SRAM clock gates of the bank"
+	@scripts/report-gating --netlist $(BANK_BUILD)/final.v --top lke_bank --check 4
 
 # Cells as placed over both levels
 check-cells:

@@ -646,3 +646,145 @@ below.
      - not a fault
      - The power table gives leakage with the SLVT share of each level.
      - sign-off ``power``; ``make check-slvt``
+
+Power recovery plan
+-------------------
+
+The plan of release 3.1 was first read by one reviewer against the
+requirements, hunting faults in ordinary operation, at the limits and at mode
+changes, and against the budgets, before the power goals were fixed (P1 to P6).
+The plan in the specification (Power recovery) was then read once by a fresh
+reviewer who had only that section, the interface document and the
+requirements, before the first clean run. That reading gave Q1 to Q10, and the
+plan and flow were changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An ICGx1 drives the register file's 25 fF clock pin in about 180 ps
+       with a 357 ps edge at SS, past the 320 ps slew limit, and the late
+       macro clock costs the SRAM read path and the hold of the SRAM inputs.
+     - serious
+     - ``lke_clock_gate`` takes a drive size, and each SRAM port has its own
+       ICGx4. The clock tree stage places each gate beside its pin and hangs
+       it on the register tree so that the pin arrives with the registers.
+     - ``make lke_bank-sram-clocks`` (arrival and edge of the eight pins
+       beside the register leaves at SS and FF, read path setup, input hold);
+       ``make check-sram-gates``; sign-off ``slack``, ``electrical`` of
+       ``lke_bank_lp``
+   * - P2
+     - Register gates chosen by activity alone would sit on the bank's worst
+       paths (wait-list slots, period counter), whose enables lose 90 to
+       180 ps at a gate.
+     - serious
+     - No register gate was added. The SRAM gates alone met both goals with
+       more than 10% in hand, and the bank already gated 81% of its
+       registers, so the lever was held back.
+     - sign-off ``power`` of both levels; ``make report-gating`` (registers
+       behind gates, the same as release 3.0)
+   * - P3
+     - A closed gate hides the synchronous reset of the registers behind it.
+     - serious
+     - No register gate was added. The SRAM gates need no reset term, because
+       the macros hold no reset state and the sweep writes every word with
+       the gates open.
+     - sign-off ``gatesim`` from random starts and all ones; ``make xcheck``
+   * - P4
+     - Weaker tree buffers at the top would lengthen its insertion delay and
+       take about 11 ps from every port path.
+     - serious
+     - The top's clock tree stage is unchanged from release 3.0, and its
+       insertion delay is given beside release 3.0's.
+     - ``make flat-timing``; ``make check-clock-tree``; the comparison table
+       of the run record "Release 3.1 power recovery"
+   * - P5
+     - The top's light-load figure needs the banks' light-load figure.
+     - minor
+     - ``make power-light`` runs the bank on ``test=latency`` first and the top
+       with each bank at that run's figure.
+     - ``make power-light``
+   * - P6
+     - Downsizing spends the slack behind the spare plan's reach.
+     - minor
+     - No cell was downsized for power. The spare reach is derived again on
+       the new layouts.
+     - ``make spare-reach``; ``make check-spares``
+   * - Q1
+     - The gates in the shared SRAM wrapper would change release 3.0's bank,
+       whose clock tree stage does not hang them.
+     - not a fault
+     - None. Release 3.0 is rebuilt from its own commit, with its own RTL and
+       scripts, in a clone of the repository.
+     - ``make release-3.0``
+   * - Q2
+     - The table of checks named targets without saying which level they run
+       on.
+     - minor
+     - The specification says that the targets keep the module names, and
+       that in this release they build and check ``lke_bank_lp`` and
+       ``lke_top_lp``.
+     - specification (Power recovery)
+   * - Q3
+     - A gate hung on the net that release 3.0's buffer used lands 9 ps later
+       than that buffer, and the plan gave no rule for a pin that no net
+       brings within 10 ps of the mean.
+     - minor
+     - The stage tries every level of the tree, straight or through a buffer,
+       and fails where the best choice is more than 10 ps from the mean.
+     - clock tree stage of the bank; ``make lke_bank-sram-clocks``
+   * - Q4
+     - "At most 9.5 ps less" on the SRAM read path did not follow from a
+       10 ps window on the pins.
+     - minor
+     - The specification gives the bound as up to 25 ps and the measured read
+       path slack.
+     - ``make lke_bank-sram-clocks``; sign-off ``slack`` at SS
+   * - Q5
+     - A gate hung higher in the tree loses common-path pessimism at FF too,
+       and the check before routing looked at arrival, not hold slack.
+     - minor
+     - The report gives the hold slack of the SRAM inputs at FF on the routed
+       bank.
+     - ``make lke_bank-sram-clocks``; sign-off ``slack`` at FF
+   * - Q6
+     - Nothing covered the claim that the gates open in shift mode.
+     - minor
+     - The gate check requires each SRAM gate's test enable to follow
+       ``scan_en`` through buffers and an even number of inverters. It was
+       seen to fail on a netlist with one gate's test enable on another net.
+     - ``make check-sram-gates``; its ``[[fault]]`` entry
+   * - Q7
+     - The trunk lever's enable, from the bank arbiter at +74.9 ps, breaks
+       the plan's own rule for a new gate's enable.
+     - minor
+     - The lever was held back and not built.
+     - none needed
+   * - Q8
+     - The power figures rest on the SRAM's typical-only view and were not
+       marked as estimates.
+     - minor
+     - The specification marks them as estimates of the view.
+     - specification (Power recovery)
+   * - Q9
+     - The period was given as 0.834 ns in the power section and 0.833 ns in
+       the interface.
+     - minor
+     - The specification says that the bench's 1 ps resolution makes each
+       half period 417 ps, so the workload runs at 834 ps, within sign-off's
+       1% of the 833 ps clock.
+     - sign-off ``power`` (``workload_ns``)
+   * - Q10
+     - The new gates' clock pins were outside the project's own measure of
+       clock slew.
+     - minor
+     - Sign-off's electrical check holds every pin, the gates' clock pins
+       included, to the slew limit at each corner and mode, and the routed
+       bank's report gives the macro pins' edges.
+     - sign-off ``electrical``; ``make lke_bank-sram-clocks``

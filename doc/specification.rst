@@ -1303,7 +1303,10 @@ Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's power check works at TT on the testbench's run ``test=workload``,
-3,183 ns or 3,816 cycles of 0.834 ns. The bank takes the activity of
+3,183 ns or 3,816 cycles of 0.834 ns. The testbench's 1 ps resolution rounds
+each half period of ``clk`` to 417 ps, so it runs 0.1% slower than 833 ps, within
+sign-off's 1%. The SRAM figures below are estimates, because the register
+file's view is typical only. The bank takes the activity of
 ``u_bank0`` in the top's bench, and the top counts each bank at the bank's
 figure. Each SRAM adds a fixed 3.28 mW, the ``macro_mw`` setting of the locked
 limits. The SRAM view charges 1.345 pJ at every rising and falling edge of
@@ -1403,7 +1406,7 @@ free core.
 ============================  =====================  =====================
 Check                         Release 3.0            With the gates
 ============================  =====================  =====================
-SRAM read, setup at SS        +88.1 ps               at most 9.5 ps less
+SRAM read, setup at SS        +88.1 ps               up to 25 ps less
 enables, setup at SS          +414.7 ps (read) and   about +320 ps and
                               +489.4 ps (write) at   +395 ps at the gate
                               the macro
@@ -1414,7 +1417,8 @@ enables, setup at SS          +414.7 ps (read) and   about +320 ps and
 The view's clock-to-output is a flat 218 ps, so only the macro clock's arrival
 moves the read path, and the layout keeps it. The worst read path took 9.5 ps
 of pessimism removal from the tree that launch and capture share, which a gate
-hung higher up the tree can lose. The gate's clock input arrives about 73 ps
+hung higher up the tree can lose. With the pins held within 10 ps of the mean,
+the read path can lose up to about 25 ps. The gate's clock input arrives about 73 ps
 ahead of the macro pin, and its enable setup at SS is about 70 ps against the
 view's 50 ps, so the enables lose about 95 ps. The view holds every input for
 50 ps at every corner, and in release 3.0 the macro pins were 4 to 9 ps ahead of
@@ -1481,10 +1485,17 @@ sweep is 12.6% of this short run.
 What is checked
 ~~~~~~~~~~~~~~~
 
+The build folders and make targets keep the module names, so ``make
+lke_bank-equiv`` and the other ``lke_bank`` and ``lke_top`` targets build and
+check ``lke_bank_lp`` and ``lke_top_lp`` in this release. The clock tree stage
+fails where no tree net brings an SRAM pin within 10 ps of the registers' mean.
+
 On the first placed bank every macro clock pin must arrive within 10 ps of the
 registers' mean at SS, as release 3.0's did (205.3 to 212.3 ps against means of
 208.8 to 210.2 ps), with a rising edge under 320 ps. A pin later than the mean
-at FF has the hold of its SRAM's inputs examined before routing.
+at FF has the hold of its SRAM's inputs examined before routing. ``make
+lke_bank-sram-clocks`` reports the pins, the read path's setup at SS and the
+SRAM inputs' hold at FF on the routed bank.
 
 =====================  ==================================================================
 Check                  Where
@@ -1495,9 +1506,11 @@ power                  sign-off's power check at both levels, on the workload an
                        run ``test=latency``
 macro clock pins       arrival and slew of the eight pins beside the register leaves at
                        SS and FF on the first placed bank, from the clock tree stage's
-                       log and a timing report
-unknown values         ``make xcheck``, control outputs never unknown after reset in a
-                       four-state simulation
+                       log and ``make lke_bank-sram-clocks``
+SRAM gates             ``make check-sram-gates``, an x4 gate of its own at each SRAM
+                       clock pin, with its test enable on ``scan_en``
+unknown values         ``make xcheck``, control outputs of the top never unknown after
+                       reset in a four-state simulation
 netlist simulation     sign-off's netlist simulation of the synthesized and final
                        netlists, from random starts and from all ones
 equivalence            ``make lke_bank-equiv``, ``make lke_top-equiv`` and sign-off's

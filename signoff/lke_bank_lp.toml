@@ -90,6 +90,13 @@ says = "FAIL  4 chains run from scan_in to scan_out"
 needs = ["build/lke_bank/place.def"]
 
 [[fault]]
+name = "sram_gate_undersized_bank"
+build = "tests/faults/damage rename-master build/lke_bank/final.v ICGx4_ASAP7_75t_R ICGx1_ASAP7_75t_R --count 1"
+command = "make THREADS=3 check-sram-gates"
+says = "SRAM clock pins without a clock gate of their own of x4 or more"
+needs = ["build/lke_bank/final.v"]
+
+[[fault]]
 name = "spare_moved_bank"
 build = "tests/faults/damage move-spare build/lke_bank/spares.csv spare_00_inv_0"
 command = "make THREADS=3 check-spares-bank"

@@ -122,6 +122,10 @@ dict for {gate hang} $sram_gates {
     }
   }
   lassign $best error net buffer_cell
+  if {$error > 10.0} {
+    error [format "%s: no tree net brings the clock within 10 ps of the registers' mean (best %.1f ps)" \
+      [get_full_name $pin] $error]
+  }
   set buffer [hang_gate $gate_clock $net $buffer_cell $location]
   $gate setDoNotTouch 1
   if {$buffer ne ""} {
