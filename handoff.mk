@@ -1,11 +1,12 @@
 # Hand-off to chip integration
 
 # Release of the hand-off, and the build folders and targets of its levels
-# Release 3.0 is the 1.2 GHz grade, laid out anew from the RTL. PREVIOUS_RELEASE names the release whose
-# hand-off, in PREVIOUS_HANDOFF, both levels' views are compared with, and PREVIOUS_TARGET the target that
-# builds it first. Release 2.1's hand-off comes from make release-2.1. HANDOFF_METAL_ONLY also compares the
-# GDS of both levels with the previous release's, where only metal and via layers may differ.
-HANDOFF_RELEASE := 3.0
+# Release 3.1 is the 1.2 GHz grade with its SRAM clocks gated, laid out anew from the RTL. PREVIOUS_RELEASE
+# names the release whose hand-off, in PREVIOUS_HANDOFF, both levels' views are compared with, and
+# PREVIOUS_TARGET the target that builds it first. Release 3.0's hand-off and sign-off reports come from
+# make release-3.0. HANDOFF_METAL_ONLY also compares the GDS of both levels with the previous release's,
+# where only metal and via layers may differ.
+HANDOFF_RELEASE := 3.1
 HANDOFF_GOAL := handoff
 HANDOFF_TOP := $(BUILD)/lke_top
 HANDOFF_TOP_TARGET := lke_top-final
@@ -13,8 +14,8 @@ HANDOFF_BANK := $(BUILD)/lke_bank
 HANDOFF_BANK_FINAL_TARGET := lke_bank-final
 HANDOFF_BANK_VIEWS_TARGET := lke_bank-views
 HANDOFF_METAL_ONLY :=
-PREVIOUS_RELEASE := 2.1
-PREVIOUS_HANDOFF := $(BUILD)/release-2.1/tree/build/handoff
+PREVIOUS_RELEASE := 3.0
+PREVIOUS_HANDOFF := $(BUILD)/release-3.0/tree/build/handoff
 PREVIOUS_TARGET :=
 PREVIOUS_OPTIONAL :=
 HANDOFF := $(BUILD)/handoff
@@ -258,20 +259,26 @@ previous-handoff: $(PREVIOUS_TARGET)
 # The failed comparison's report stays beside changes.txt.
 compare-releases: $(HANDOFF)/changes.txt
 
+# Sign-off reports whose power figures changes.txt compares
+power_report_lke_top := $(BUILD)/signoff/lke_top_lp/report.json
+power_report_lke_bank := $(BUILD)/signoff/lke_bank_lp/report.json
+previous_power_report_lke_top := $(BUILD)/release-3.0/tree/build/signoff/lke_top_fast/report.json
+previous_power_report_lke_bank := $(BUILD)/release-3.0/tree/build/signoff/lke_bank_fast/report.json
+
 $(HANDOFF)/changes.txt: $(foreach block,lke_top lke_bank,$(HANDOFF)/$(block)/$(block).lef $(HANDOFF)/$(block)/$(block)_pins.csv \
 		$(HANDOFF)/$(block)/$(block).gds $(foreach corner,$(CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib)) \
+		$(foreach block,lke_top lke_bank,$(power_report_$(block)) $(previous_power_report_$(block))) \
 		previous-handoff scripts/compare-releases scripts/compare-gds
 	@echo "== views of release $(HANDOFF_RELEASE) against release $(PREVIOUS_RELEASE) in $(PREVIOUS_HANDOFF)"
 	@$(drop_manifest)
 	@rm -f $@ $@.*
-	@for block in lke_top lke_bank; do \
-		scripts/compare-releases --top $$block $(foreach corner,$(CORNERS),--corner $(corner)) \
-			--every-arc --old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) \
-			--new $(HANDOFF_RELEASE)=$(HANDOFF) --output $@.$$block > /dev/null || exit 1; \
-		$(if $(HANDOFF_METAL_ONLY),$(HANDOFF_PYTHON) scripts/compare-gds --top $$block --layer-map $(LAYER_MAP) \
-			--old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) --threads $(THREADS) \
-			--output $@.$$block.gds || exit 1; cat $@.$$block.gds >> $@.$$block; rm $@.$$block.gds;) \
-	done
+	@$(foreach block,lke_top lke_bank,scripts/compare-releases --top $(block) $(foreach corner,$(CORNERS),--corner $(corner)) \
+		--every-arc --over 1 --old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) \
+		--power $(PREVIOUS_RELEASE)=$(previous_power_report_$(block)) --power $(HANDOFF_RELEASE)=$(power_report_$(block)) \
+		--output $@.$(block) > /dev/null && \
+		$(if $(HANDOFF_METAL_ONLY),$(HANDOFF_PYTHON) scripts/compare-gds --top $(block) --layer-map $(LAYER_MAP) \
+		--old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) --threads $(THREADS) \
+		--output $@.$(block).gds && cat $@.$(block).gds >> $@.$(block) && rm $@.$(block).gds &&) ) true
 	@cat $@.lke_top $@.lke_bank > $@
 	@rm -f $@.lke_top $@.lke_bank
 	@echo "== wrote $@"
