@@ -44,11 +44,64 @@ proc read_parasitics {} {
 read_parasitics
 puts "flat: parasitics read for [llength $env(BLOCK_INSTANCES)] block copies"
 
+# Pick the top's register nearest the mean clock arrival of the top's own registers
+# Sign-off times the top with the banks as macros, so its port budgets count from the top's registers
+# alone. Counted over the banks' registers too, the mean moves about 10 ps later and the reference with it.
+# Clock gates, dividers and macros are no sinks of the tree.
+proc top_mean_arrival {clock} {
+  global env corners
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    set name [get_full_name $cell]
+    if {[get_property $cell is_memory] || [lsearch -exact $env(BLOCK_INSTANCES) [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]]} {
+      continue
+    }
+    foreach corner $corners {
+      with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+      if {[regexp "\\([get_name [get_clocks $clock]] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        dict set arrivals $pin $corner [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  if {![dict size $arrivals]} {
+    puts "flat: error no register of the top is clocked by $clock"
+    exit 1
+  }
+  foreach corner $corners {
+    set times [lmap {pin times} $arrivals {dict get $times $corner}]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set ranked {}
+  dict for {pin times} $arrivals {
+    set off [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $times $corner] - [dict get $means $corner])}}]]
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+  puts "flat: reference $clock $name of [dict size $arrivals] top registers, mean [join [lmap corner $corners {format %.1f [dict get $means $corner]}] { }]"
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # Read the mode's constraints behind the built tree
-# The constraints set loads after the parasitics were read, so the parasitics are read once more.
+# The constraints set loads after the parasitics were read, so the parasitics are read once more. Their port
+# budgets count from the reference above.
 set ::clock_tree_built 1
-read_sdc $env(SDC_FILE)
+set channel [open $env(SDC_FILE)]
+set constraints [read $channel]
+close $channel
+set references [regsub -all {\mat_mean_arrival\M} $constraints top_mean_arrival constraints]
+set flat_sdc [file join $env(REPORT_DIR) \
+  flat.$env(MODE).[join $corners _].sdc]
+set channel [open $flat_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+puts "flat: $references port budget references taken from the top's own registers"
 
 # Derate the block's macros as the block's own constraints do
 # The top times a block by its view and never names the macros inside it, so its constraints
