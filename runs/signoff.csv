@@ -53,6 +53,24 @@ lke_bank_fast,setup_slack_ns,0.068042
 lke_bank_fast,synth_cells,5638
 lke_bank_fast,timed_endpoints,8590
 lke_bank_fast,wire_length_um,57204.8
+lke_bank_lp,bench_cycles,3719
+lke_bank_lp,bench_deferred_wait_cycles,8
+lke_bank_lp,bench_first_response_cycles,9
+lke_bank_lp,bench_first_response_spread_cycles,0
+lke_bank_lp,bench_ops_per_cycle,3.22
+lke_bank_lp,bench_scoreboard_peak,28
+lke_bank_lp,cell_area_um2,1319.85
+lke_bank_lp,core_area_um2,3548.19
+lke_bank_lp,die_area_um2,3825.79
+lke_bank_lp,excepted_endpoints,0
+lke_bank_lp,exceptions,2
+lke_bank_lp,hold_slack_ns,0.014247
+lke_bank_lp,period_ns,0.833
+lke_bank_lp,power_mw,22.5773
+lke_bank_lp,setup_slack_ns,0.036218
+lke_bank_lp,synth_cells,5654
+lke_bank_lp,timed_endpoints,8606
+lke_bank_lp,wire_length_um,56721.4
 lke_top,bench_cycles,3719
 lke_top,bench_deferred_wait_cycles,8
 lke_top,bench_first_response_cycles,9
@@ -110,3 +128,22 @@ lke_top_fast,setup_slack_ns,0.021128
 lke_top_fast,synth_cells,10431
 lke_top_fast,timed_endpoints,11728
 lke_top_fast,wire_length_um,141329
+lke_top_lp,bench_cycles,3719
+lke_top_lp,bench_deferred_wait_cycles,8
+lke_top_lp,bench_first_response_cycles,9
+lke_top_lp,bench_first_response_spread_cycles,0
+lke_top_lp,bench_ops_per_cycle,3.22
+lke_top_lp,bench_scoreboard_peak,28
+lke_top_lp,cell_area_um2,2102.01
+lke_top_lp,core_area_um2,50829.8
+lke_top_lp,die_area_um2,50829.8
+lke_top_lp,excepted_endpoints,16
+lke_top_lp,exceptions,10
+lke_top_lp,hold_slack_ns,0.014234
+lke_top_lp,max_delays_ns,12.499
+lke_top_lp,period_ns,0.833
+lke_top_lp,power_mw,189.35
+lke_top_lp,setup_slack_ns,0.011535
+lke_top_lp,synth_cells,10451
+lke_top_lp,timed_endpoints,11728
+lke_top_lp,wire_length_um,141605
