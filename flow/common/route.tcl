@@ -47,9 +47,11 @@ report_corners
 # Repair what the global routes cost, and route the changed nets again
 # Slew and load are repaired with 15% of margin, because a detailed route came out
 # long enough to take a net repaired on its global route 11% over the slew limit.
+# The top's setup margin is larger, because its port inputs end within the repair's margin and read up
+# to 5 ps lower at sign-off, and the placement moves them by up to 20 ps between runs.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [dict get {lke_bank 10 lke_top 25} $block]
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route.incremental.rpt

@@ -70,10 +70,11 @@ report_clocks
 report_banks
 
 # Delay a branch of the tree with buffers in front of its loads, one at a time, while
-# that brings its arrival at the slow corner closer to the target
+# that brings its arrival at the slow corner closer to the target, or leaves it at most late_bound
+# after it
 # The buffers are LVT like the tree's, so that a branch balanced at the slow corner stays so at the
 # fast one. RVT ones left axi_clk 20 ps ahead of clk at FF, which the crossings paid in hold buffers.
-proc pad_branch {name loads location measure target} {
+proc pad_branch {name loads location measure target {late_bound 0}} {
   set chip_block [ord::get_db_block]
   set error [expr {$target - [{*}$measure]}]
   set count 0
@@ -82,7 +83,7 @@ proc pad_branch {name loads location measure target} {
       -buffer_name ${name}_delay -net_name ${name}_delay]
     estimate_parasitics -placement
     set next [expr {$target - [{*}$measure]}]
-    if {abs($next) >= abs($error)} {
+    if {abs($next) >= abs($error) && !($next < 0 && -$next <= $late_bound)} {
       set instance [$chip_block findInst [get_full_name $buffer]]
       set input [[$instance findITerm A] getNet]
       set output [[$instance findITerm Y] getNet]
@@ -104,6 +105,9 @@ proc pad_branch {name loads location measure target} {
 }
 
 # Balance each bank's registers to the spine's mean at the slow corner
+# A buffer costs about 26 ps, so a bank can be left 13 ps early or put 13 ps late. Late is taken up to
+# the 15 ps that the banks may lie from the spine's mean, because an early bank spends its outputs'
+# hold budget at the trunk registers (a few ps), and a late one its inputs' hold budget (40 ps or more).
 set spine_mean [mean_clock_arrival clk $corner]
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7} {
   set box [[[$chip_block findInst $bank] findITerm clk] getBBox]
@@ -111,7 +115,7 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   pad_branch ${bank}_clk [list $bank/clk] $location \
     [list apply {{pin} { expr {[clock_arrival [get_pins $pin] $::corner] + [dict get $::bank_insertion $::corner]} }} $bank/clk] \
-    $spine_mean
+    $spine_mean 15.0
 }
 
 # Delay the axi_clk tree at its root to the spine's mean
