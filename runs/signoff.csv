@@ -134,16 +134,16 @@ lke_top_lp,bench_first_response_cycles,9
 lke_top_lp,bench_first_response_spread_cycles,0
 lke_top_lp,bench_ops_per_cycle,3.22
 lke_top_lp,bench_scoreboard_peak,28
-lke_top_lp,cell_area_um2,2102.01
+lke_top_lp,cell_area_um2,2089.78
 lke_top_lp,core_area_um2,50829.8
 lke_top_lp,die_area_um2,50829.8
 lke_top_lp,excepted_endpoints,16
 lke_top_lp,exceptions,10
-lke_top_lp,hold_slack_ns,0.014234
+lke_top_lp,hold_slack_ns,0.012574
 lke_top_lp,max_delays_ns,12.499
 lke_top_lp,period_ns,0.833
-lke_top_lp,power_mw,189.35
-lke_top_lp,setup_slack_ns,0.011535
+lke_top_lp,power_mw,189.289
+lke_top_lp,setup_slack_ns,0.016151
 lke_top_lp,synth_cells,10451
 lke_top_lp,timed_endpoints,11728
-lke_top_lp,wire_length_um,141605
+lke_top_lp,wire_length_um,141522
