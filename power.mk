@@ -2,10 +2,12 @@
 
 # Light load at both levels
 # The testbench's run test=latency sends one request at a time. Each level's configuration is copied
-# with that run as the power workload, and the top's copy counts each bank at the bank's light-load
-# figure. Only the power and drop checks run, each in a folder of its own.
+# with that run as the power workload, and only the power and drop checks run, each in a folder of its
+# own. Sign-off counts a bank at the top with the figure of a whole sign-off run only, so the top's copy
+# states the bank's light-load figure as the bank's macro power.
 LIGHT := $(BUILD)/power-light
 LIGHT_WORKLOAD := test=latency
+LIGHT_BANK_REPORT := $(BUILD)/signoff/light-lke_bank_lp/report.json
 
 .PHONY: power-light report-gating
 
@@ -17,13 +19,15 @@ power-light: $(BUILD)/lke_bank/final.done $(BUILD)/lke_top/final.done
 		> $(LIGHT)/lke_bank_lp.log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|^figures|^SIGNOFF" $(LIGHT)/lke_bank_lp.log
 	@grep -q '^PASS  power' $(LIGHT)/lke_bank_lp.log
 	@echo "== light-load power of lke_top_lp, log in $(LIGHT)"
-	@sed -e 's|^\[power\]$$|[power]\nworkload = "$(LIGHT_WORKLOAD)"|' \
-		-e 's|build/signoff/lke_bank_lp/report.json|build/signoff/light-lke_bank_lp/report.json|' \
-		signoff/lke_top_lp.toml > $(LIGHT)/lke_top_lp.toml
-	@test $$(grep -c 'light-lke_bank_lp/report.json\|^workload = ' $(LIGHT)/lke_top_lp.toml) -eq 2 || \
-		{ echo "power-light: the top's copy does not name the light workload and the bank's light report"; exit 1; }
+	@bank=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(LIGHT_BANK_REPORT)) || { echo "power-light: no power figure in $(LIGHT_BANK_REPORT)"; exit 1; }; \
+		sed -e "s|^\[power\]$$|[power]\nworkload = \"$(LIGHT_WORKLOAD)\"\nmacro_mw.lke_bank = $$bank|" \
+		signoff/lke_top_lp.toml > $(LIGHT)/lke_top_lp.toml; \
+		echo "each bank counts with its light-load figure of $$bank mW"
+	@test $$(grep -c '^workload = \|^macro_mw.lke_bank = ' $(LIGHT)/lke_top_lp.toml) -eq 2 || \
+		{ echo "power-light: the top's copy does not name the light workload and the bank's light-load power"; exit 1; }
 	@signoff run $(LIGHT)/lke_top_lp.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/light-lke_top_lp \
-		> $(LIGHT)/lke_top_lp.log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|^figures|^SIGNOFF" $(LIGHT)/lke_top_lp.log
+		> $(LIGHT)/lke_top_lp.log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|note: .*lke_bank|^figures|^SIGNOFF" $(LIGHT)/lke_top_lp.log
 	@grep -q '^PASS  power' $(LIGHT)/lke_top_lp.log
 
 # Registers and SRAM clock pins behind clock gates, in each level's final netlist
