@@ -1516,3 +1516,36 @@ netlist simulation     sign-off's netlist simulation of the synthesized and fina
 equivalence            ``make lke_bank-equiv``, ``make lke_top-equiv`` and sign-off's
                        ``equiv``, the placed netlist against the RTL with ``scan_en`` low
 =====================  ==================================================================
+
+As built
+~~~~~~~~
+
+The SRAM gates alone met both goals, so the other levers were not built and
+no RTL change beyond the gates was made. The figures come from release 3.1's
+sign-off runs (run record "Release 3.1 power recovery") and release 3.0's.
+
+=================================  ===========  ===========  ===========
+Figure                             Plan         Release 3.1  Release 3.0
+=================================  ===========  ===========  ===========
+bank, workload (mW)                22.74        22.58        41.90
+bank macros, workload (mW)         20.27        20.27        39.48
+engine, workload (mW)              190.51       189.29       343.82
+bank, light load (mW)              --           16.39        40.57
+engine, light load (mW)            --           136.32       see run record
+SRAM read, setup at SS (ps)        up to 25     +108.4       +88.1
+                                   less
+SRAM inputs, hold at FF (ps)       --           +23.4        +23.1
+SRAM pins from the mean at SS      within 10    -5.1 to      -7.6 to
+(ps)                                            +1.2         +1.2
+bank, setup / hold (ps)            --           +36.2 /      +68.0 /
+                                                +14.2        +10.3
+top, setup / hold (ps)             --           +16.2 /      +21.1 /
+                                                +12.6        +12.4
+starting utilization of the bank   53.57%       53.61%       53.45%
+=================================  ===========  ===========  ===========
+
+The bank's setup fell by 32 ps on paths from the write stage, whose clock gate
+now shares a leaf buffer with two SRAM gates and launches 17 ps later. The
+top's port inputs ended within the setup repair's 10 ps margin after its bank
+branches were balanced again, so the top's repair after global routing aims at
+25 ps.
