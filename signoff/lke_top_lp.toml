@@ -250,7 +250,7 @@ build = "tests/faults/damage expect-survivor tests/faults/release_2_1.toml perio
 command = "scripts/fault-patches tests/faults/counter_clear.toml --run clear --check && scripts/fault-patches tests/faults/release_2_1.toml --run expiry --check && scripts/fault-patches tests/faults/release_2_1_id.toml --run axi --check"
 says = "STALE, no longer in the list"
 
-# Longer checks, and the checks of the hand-off, which need make release-2.1 and make handoff to have run
+# Longer checks, and the checks of the hand-off, which need make release-3.0 and make handoff to have run
 [[fault]]
 name = "scan_shift_cut_top"
 build = "tests/faults/damage cut-scan-in build/lke_top/final.v"
@@ -302,11 +302,11 @@ release = true
 [[fault]]
 name = "release_view_cut"
 build = "tests/faults/damage truncate build/handoff/lke_top/lke_top_SS.lib"
-command = "scripts/compare-releases --top lke_top --corner SS --corner TT --corner FF --old 2.1=build/release-2.1/tree/build/handoff --new 3.0=build/handoff --output build/checks-fault/changes.lke_top.txt"
+command = "scripts/compare-releases --top lke_top --corner SS --corner TT --corner FF --old 3.0=build/release-3.0/tree/build/handoff --new 3.1=build/handoff --output build/checks-fault/changes.lke_top.txt"
 says = "lke_top_SS.lib: cannot read line"
 needs = ["build/handoff/lke_top/lke_top.lef", "build/handoff/lke_top/lke_top_pins.csv",
          "build/handoff/lke_top/lke_top_SS.lib", "build/handoff/lke_top/lke_top_TT.lib", "build/handoff/lke_top/lke_top_FF.lib",
-         "build/release-2.1/tree/build/handoff/lke_top/lke_top.lef", "build/release-2.1/tree/build/handoff/lke_top/lke_top_pins.csv",
-         "build/release-2.1/tree/build/handoff/lke_top/lke_top_SS.lib", "build/release-2.1/tree/build/handoff/lke_top/lke_top_TT.lib",
-         "build/release-2.1/tree/build/handoff/lke_top/lke_top_FF.lib"]
+         "build/release-3.0/tree/build/handoff/lke_top/lke_top.lef", "build/release-3.0/tree/build/handoff/lke_top/lke_top_pins.csv",
+         "build/release-3.0/tree/build/handoff/lke_top/lke_top_SS.lib", "build/release-3.0/tree/build/handoff/lke_top/lke_top_TT.lib",
+         "build/release-3.0/tree/build/handoff/lke_top/lke_top_FF.lib"]
 release = true
