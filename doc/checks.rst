@@ -5,11 +5,11 @@ The sign-off command judges function, logic, timing, layout and the decks at
 each level. The checks below cover what it does not measure: the scan chains,
 unknown values after reset on the RTL, the SLVT share, the size as placed,
 timing and clock skew across the two levels, the partition's port budgets in
-every bank copy, the spare cells, and the hand-off. Each is a script in ``scripts/``
-with a make target. It prints its progress, ends with a line that says PASS or
-FAIL, and exits with status 0 only on a pass. A check that cannot run, because
-a file, a tool or a result is missing or a line of a report cannot be read,
-fails.
+every bank copy, the spare cells, the bank's SRAM clock gates, and the
+hand-off. Each is a script in ``scripts/`` with a make target. It prints its
+progress, ends with a line that says PASS or FAIL, and exits with status 0 only
+on a pass. A check that cannot run, because a file, a tool or a result is
+missing or a line of a report cannot be read, fails.
 
 =====================  ===========================================  ==============================  ==========================
 Target                 Measures                                     Limit                           Input
@@ -41,6 +41,9 @@ Target                 Measures                                     Limit       
 ``check-spares``       each level's spares against the plan and     counts, ties and places as      final netlist and DEF, or
                        the placement's record                       planned, the plan's distance    else the placed ones,
                                                                     bound                           ``build/LEVEL/spares.csv``
+``check-sram-gates``   the cell that drives each SRAM clock pin of  a clock gate of x4 or more of   ``build/lke_bank/final.v``
+                       the bank, and that gate's test enable        its own at every pin, its test
+                                                                    enable on ``scan_en``
 =====================  ===========================================  ==============================  ==========================
 
 ``make checks`` runs them all, ``flat-netlist`` first because flat timing and
@@ -56,7 +59,9 @@ commit in ``build/release-2.1/tree`` and runs them there.
 The floorplan checks of the placed levels (``make lke_bank-check`` and
 ``make lke_top-floorplan-check``, both in CI) and the checks of the hand-off
 (``make check-views`` and ``make check-gds-blocks``, run by ``make handoff``)
-are described at the end.
+are described at the end. ``make report-gating``, ``make lke_bank-sram-clocks``
+and ``make power-light`` are reports, not checks, and are described with the
+SRAM clock gates and the light load.
 
 Scan shift
 ----------
@@ -237,6 +242,8 @@ floorplan checks                ``scan_out[3]`` cut in the placed DEF           
                                 survivor, so that its patch is stale
 ``scan-shift-bank``             the first scan input tied low                        bank   every run
 ``check-clock-tree-bank``       one clock net's parasitics removed                   bank   every run
+``check-sram-gates``            one ``ICGx4_ASAP7_75t_R`` of the bank's final        bank   every run
+                                netlist renamed ``ICGx1_ASAP7_75t_R``
 ``scan-shift-top``              the top's first scan input tied low                  top    release
 ``check-clock-tree``            one clock net's parasitics removed from the top's    top    release
                                 SPEF
@@ -287,6 +294,23 @@ constraints in their place). Paths inside a bank are timed here with the top's
 clock tree and the real wires at the bank's pins, which the top's own sign-off,
 timed by the bank's Liberty view, does not see.
 
+The top's port budgets count from the register nearest the mean clock arrival.
+Flat timing takes that mean over the top's own registers, as the top's sign-off
+does, since it reads the banks as macros. Each session prints the reference
+register of each clock with the mean, as in this line of release 3.1's run at
+SS:
+
+.. code-block:: text
+
+   func SS: reference clk u_gather.deferred_queue[0].u_queue.context_q[114]$_DFFE_PP_/CLK of 2577 top registers, mean 390.9
+
+The banks' registers are left out, because they move the mean 9.8 ps later. In
+release 3.0 they made flat timing read +9.1 ps against sign-off's +21.1 ps on
+the same release input, a path that never enters a bank. With the top's own
+registers that path reads +20.2 ps flat, and release 3.1's layouts read
++16.5 ps flat against +16.2 ps at sign-off. The clock check still takes its means over the registers of both
+levels.
+
 Partition budgets
 -----------------
 
@@ -311,6 +335,89 @@ it keeps the flat timing's common-path credit. A pin held constant in a mode
 (``scan_en``) is listed and not counted as a pass. The check writes a table of
 every pin to ``build/checks/budgets/budgets.csv`` and the worst share of each
 side per copy to ``budgets.txt``.
+
+SRAM clock gates
+----------------
+
+In release 3.1 the read and write clock of each of the bank's four SRAMs pass
+a clock gate of their own. ``check-sram-gates`` reads the bank's final netlist
+and traces each SRAM clock pin (``rclk`` and ``wclk`` of every
+``fakeregfile_128x64``) to the cell that drives it. It fails unless that cell
+is a clock gate of drive x4 or more, the gate drives that pin alone, and the
+gate's test enable follows ``scan_en`` through buffers and an even number of
+inverters. It names each pin that fails and why. ``make checks`` runs it. It
+was seen to fail on release 3.0's bank, whose SRAM clock pins are driven by
+buffers, and on a netlist in which one gate's test enable was moved to another
+net.
+
+``make report-gating`` shares the same tracing and reports, for each level's
+final netlist, the registers whose clock passes a clock gate through buffers
+and inverters, the clock gates, and the SRAM clock pins behind a gate. The
+spare flops count as registers. It fails only when a netlist cannot be read or
+holds no registers.
+
+=====  ===================================  ============  =================
+Level  Registers behind a gate              Clock gates   SRAM clock pins
+                                                          behind a gate
+=====  ===================================  ============  =================
+bank   1,488 of 1,832 (81.2%)               44            8 of 8
+top    908 of 2,678 (33.9%)                 32            none in the top
+=====  ===================================  ============  =================
+
+In release 3.0 the bank had the same registers behind gates, 36 gates and none
+of its 8 SRAM clock pins behind a gate.
+
+``make lke_bank-sram-clocks`` reports how the SRAM clock pins line up with the
+register tree on the routed bank, or on the stage that ``SRAM_CLOCK_STAGE``
+names. It times SS and FF in a session each and gives, at each corner, the
+registers' spread and mean clock arrival (the SRAMs left out), each SRAM clock
+pin's arrival against that mean with its rising edge and driver, the worst
+setup slack of the read paths from the SRAM outputs and the worst hold slack of
+the SRAM inputs. The reports are
+``build/lke_bank/reports/sram_clocks.STAGE.CORNER.rpt``, with the worst paths in
+``sram_clocks.STAGE.CORNER.paths.rpt``. It judges nothing. The clock tree stage
+itself fails where no tree net brings an SRAM pin within 10 ps of the
+registers' mean at SS. On release 3.1's routed bank it reads:
+
+=======================================  ==================  ==================
+Figure                                   SS                  FF
+=======================================  ==================  ==================
+registers' clock arrival                 203.7 to 226.1 ps,  115.6 to 126.9 ps,
+                                         mean 210.4 ps       mean 121.5 ps
+SRAM clock pins against the mean         -5.5 to -0.4 ps     -11.1 to -6.0 ps
+SRAM clock pins' rising edge             76.5 to 77.7 ps     33.6 to 34.6 ps
+=======================================  ==================  ==================
+
+The read paths keep +108.4 ps of setup at SS (release 3.0: +88.1 ps), and the
+SRAM inputs +23.4 ps of hold at FF (release 3.0: +23.1 ps).
+
+Light load
+----------
+
+``make power-light`` runs sign-off's power and drop checks on the testbench's
+run ``test=latency``, which sends one request at a time, at both levels. It
+writes a copy of each level's sign-off configuration with that run as the
+power workload to ``build/power-light/``, runs only the power and drop checks
+with it, and keeps the logs there and the reports in
+``build/signoff/light-lke_bank_lp/`` and ``build/signoff/light-lke_top_lp/``.
+The bank runs first. Sign-off counts a hardened block at the top with the
+figure of a whole sign-off run only, so the top's copy states the bank's
+light-load figure as the bank's macro power. The target fails when the top's
+copy lacks that figure or the workload, or when either level's power check
+fails.
+Without that figure the top's run counted the spine alone (5.17 mW).
+
+======  ==========  ======  ==========================
+Level   Power       Drop    Run
+======  ==========  ======  ==========================
+bank    16.39 mW    0.098%  ``light-lke_bank_lp``
+top     136.32 mW   0.746%  ``light-lke_top_lp``
+======  ==========  ======  ==========================
+
+The light-load figure is the project's own and has no limit. The power check
+passes when the run's activity covers at least 95% of the pins and the run's
+clock period matches the mode's, and the drop check holds each level to its
+share of the drop, 0.6% in the bank and 2.4% at the top, as on the workload.
 
 Floorplan checks
 ----------------
@@ -339,7 +446,7 @@ chain numbers.
 Hand-off checks
 ---------------
 
-``make handoff`` writes release 3.0's hand-off from ``build/lke_top`` and
+``make handoff`` writes release 3.1's hand-off from ``build/lke_top`` and
 ``build/lke_bank`` to ``build/handoff/``, and runs its checks before it writes
 ``MANIFEST.txt``. ``check-views`` times the top's Liberty views at SS, TT and
 FF in a wrapper, one corner a session, and compares the worst setup and hold
@@ -352,18 +459,25 @@ at every place and in every orientation that the top's DEF gives.
 FF, and ``check-gds-blocks`` on a DEF that gave ``u_bank7`` the wrong
 orientation and on a GDS whose bank cell was empty.
 
-``compare-releases`` then writes ``build/handoff/changes.txt``: for the top and
-for the bank, the pins in the LEF and in the pin table, the outline and
+``compare-releases`` then writes ``build/handoff/changes.txt``. For the top and
+for the bank it gives the pins in the LEF and in the pin table, the outline and
 obstructions, and the port timing arcs of the Liberty views at each corner
-against release 2.1's hand-off in ``build/release-2.1/tree/build/handoff``,
-with the five largest changes of each corner. ``make release-2.1`` builds that
-hand-off, and ``make handoff`` fails while it is missing or has no manifest.
-The comparison fails when a file is missing or a section cannot be read, and
-was seen to fail on a truncated Liberty view, a LEF without obstructions and a
-missing pin table. Release 3.0 is laid out anew from the RTL, so its hand-off
-has no GDS comparison. That comparison, layer by layer with only metal and via
-layers allowed to differ, is made for a metal-only release
-(``HANDOFF_METAL_ONLY``).
+against release 3.0's hand-off in ``build/release-3.0/tree/build/handoff``,
+with every arc that moved by more than 1 ps, largest first. It then sets the
+power figures of both releases' sign-off reports side by side at each level:
+the total, macro, clock, sequential, combinational, internal, switching and
+leakage power and the static drop. Release 3.1's reports are
+``build/signoff/lke_bank_lp/report.json`` and
+``build/signoff/lke_top_lp/report.json``, and release 3.0's are those of
+``build/release-3.0/tree/build/signoff/``. ``make release-3.0`` builds that
+hand-off and those reports, and ``make handoff`` fails while the hand-off is
+missing or has no manifest. The comparison fails when a file is missing, a
+section cannot be read, or a report is missing or lacks one of the power
+figures. It was seen to fail on a truncated Liberty view, a LEF without
+obstructions and a missing pin table. Release 3.1 is laid out anew from the
+RTL, so its hand-off has no GDS comparison. That comparison, layer by layer
+with only metal and via layers allowed to differ, is made for a metal-only
+release (``HANDOFF_METAL_ONLY``).
 
 ``make pin-order`` writes the pin tables. It fails on a port bit without a pin,
 a pin on a notch edge or two pins that overlap on one layer, and was seen to

@@ -7,37 +7,53 @@ eight copies of the hardened lock bank ``lke_bank``. The notch of the L is left
 for the pipeline's action unit. What the engine does at its ports is specified
 in the Izumora-LKE interface document.
 
-This is release 3.0, the 1.2 GHz grade of the engine, which runs ``clk`` at
-833 ps at the slow corner (SS, 0.63 V, 100 C). It has release 2.1's function
-cycle for cycle, and ID still reads 0x4C4B4502. Both levels were laid out anew
-from the RTL within release 2.1's pins, pin order, outlines, bank places and
-floorplan. Release 2.1 stays the 1.1 GHz grade (``clk`` at 909 ps) with the
-same pins, outline and floorplan, and ``make release-2.1`` rebuilds it from its
-own commit. You choose the grade by the files that you merge and the clocks
-that you supply, and keep your floorplan with either.
+This is release 3.1, the 1.2 GHz grade of the engine with its power recovered.
+It runs ``clk`` at 833 ps at the slow corner (SS, 0.63 V, 100 C) and has
+release 3.0's function cycle for cycle, with the same pins, pin order,
+outlines, floorplan, clocks and port budgets, and ID still reads 0x4C4B4502.
+Each SRAM port's clock now passes a clock gate of its own, and both levels were
+laid out anew from that RTL. Release 3.0 stays the 1.2 GHz grade without the
+gates, and ``make release-3.0`` rebuilds it from its own commit. Release 2.1
+stays the 1.1 GHz grade (``clk`` at 909 ps) with the same pins, outline and
+floorplan, and ``make release-2.1`` rebuilds it from its own commit. You choose
+the grade by the files that you merge and the clocks that you supply, and keep
+your floorplan with any of them.
 
+The hand-off of release 3.1 is compared with release 3.0's hand-off in
+``build/release-3.0/tree/build/handoff/``. Its ``changes.txt`` now also gives
+each level's power figures from both releases' sign-off reports and lists the
+port arcs that moved by more than 1 ps.
+
+Release 3.0 was the first 1.2 GHz grade, laid out anew from release 2.1's RTL.
 Release 2.1 was a metal-only revision of release 2.0, in which the lost-way
 expiry allows a lock to be held for up to 30,000 cycles and ID reads
 0x4C4B4502. Release 2.0 was a new base layout of both levels with release 1.1's
 counter clear in the RTL and spare cells for metal-only changes. Pins, outline
 and bank places have been those of release 1.x ever since. The sections from
-Hand-off files to The SRAM's typical view describe release 3.0. The section
-1.2 GHz grade says what changed since release 2.1, Release 2.1 what changed
-since release 2.0, Release 2.0 what changed since release 1.1, and Release 1.1
-what changed before. Each figure names the run or output that gave it, with
-paths in the repository's ``build/`` folder.
+Hand-off files to The SRAM's typical view describe what releases 3.0 and 3.1
+share, and a figure in them is release 3.0's unless release 3.1 is named. The
+section Release 3.1 says what changed since release 3.0 and gives its figures,
+1.2 GHz grade what changed since release 2.1, Release 2.1 what changed since
+release 2.0, Release 2.0 what changed since release 1.1, and Release 1.1 what
+changed before. Each figure names the run or output that gave it, with paths in
+the repository's ``build/`` folder.
 
 Hand-off files
 --------------
 
-``make handoff`` writes release 3.0's hand-off to ``build/handoff/`` and
-compares it with release 2.1's, so it stops where release 2.1's hand-off is
-missing. ``make release-2.1`` builds that from release 2.1's commit in
+``make handoff`` writes release 3.1's hand-off to ``build/handoff/`` and
+compares it with release 3.0's, so it stops where release 3.0's hand-off is
+missing. ``make release-3.0`` builds that from release 3.0's commit in
+``build/release-3.0/tree/build/handoff/``, and release 3.0's sign-off reports,
+whose power figures the comparison reads, in
+``build/release-3.0/tree/build/signoff/``. It needs release 2.1's hand-off,
+which ``make release-2.1`` builds from release 2.1's commit in
 ``build/release-2.1/tree/build/handoff/``, with release 2.0's beside it in
 ``handoff-2.0/``. ``make release-1.1`` rebuilds release 1.1's and 1.0's from
 release 1.1's commit in ``build/release-1.1/``. The release sections below name
-the files as they stood when each release was current, so read release 2.1's
-and 2.0's under ``build/release-2.1/tree/build/`` and release 1.1's under
+the files as they stood when each release was current, so read release 3.0's
+under ``build/release-3.0/tree/build/``, release 2.1's and 2.0's under
+``build/release-2.1/tree/build/`` and release 1.1's under
 ``build/release-1.1/tree/build/``.
 
 ``make handoff`` copies each file from the output of the target that made it,
@@ -64,8 +80,8 @@ File in ``build/handoff/``               Contents                               
 ``lke_bank/lke_bank.{func,shift}.sdc``   standalone constraints of each mode         ``handoff-sdc``
 ``lke_bank/lke_bank_pins.csv``           every pin, also in each copy in the top     ``pin-order``
 ``lke_top_flat.v``                       netlists of both levels in one file         ``handoff-flat``
-``changes.txt``                          both levels' pins, outline and port arcs    ``compare-releases``
-                                         against release 2.1
+``changes.txt``                          both levels' pins, outline, port arcs and   ``compare-releases``
+                                         power against release 3.0
 =======================================  ==========================================  ====================
 
 The bank's files are there for checks inside the block and for a flat run. For
@@ -160,7 +176,7 @@ Clocks
 
 ===========  ==================  ==================  ==============  ==========================================
 Clock        Func, 1.2 GHz       Func, 1.1 GHz       Shift           Source
-             (release 3.0)       (release 2.1)
+             (releases 3.x)      (release 2.1)
 ===========  ==================  ==================  ==============  ==========================================
 ``clk``      833 ps (1.2 GHz)    909 ps (1.1 GHz)    10 ns           the chip's clock generator
 ``axi_clk``  1,666 ps (600 MHz)  1,818 ps (550 MHz)  10 ns           ``clk`` divided by two outside the engine,
@@ -205,12 +221,15 @@ FF      view, earliest to latest     199.4 to 231.9  216.2 to 225.7  106.3 to 12
 FF      sign-off, mean               227.8           236.5           121.5
 ======  ===========================  ==============  ==============  ==============
 
-The views are ``build/handoff/lke_top/lke_top_{SS,TT,FF}.lib`` and
-``build/handoff/lke_bank/lke_bank_{SS,TT,FF}.lib`` (``make handoff``). The means
-are ``clock_arrival_*_func_*`` in ``build/signoff/lke_top_fast/report.json`` and
-``build/signoff/lke_bank_fast/report.json``. In release 2.1 the clocks arrive
-153 ps (``clk``) and 169 ps (``axi_clk``) later at SS (see 1.2 GHz grade), and
-its own views and sign-off reports give its figures.
+The views are release 3.0's ``lke_top/lke_top_{SS,TT,FF}.lib`` and
+``lke_bank/lke_bank_{SS,TT,FF}.lib`` in ``build/release-3.0/tree/build/handoff/``
+(``make release-3.0``). The means are ``clock_arrival_*_func_*`` in release
+3.0's sign-off reports, ``signoff/lke_top_fast/report.json`` and
+``signoff/lke_bank_fast/report.json`` in the same tree. In release 3.1 the
+clocks reach the top's registers earlier, and Release 3.1 gives its sign-off
+means. In release 2.1 the clocks arrive 153 ps (``clk``) and 169 ps
+(``axi_clk``) later at SS (see 1.2 GHz grade), and its own views and sign-off
+reports give its figures.
 
 Resets
 ------
@@ -382,9 +401,9 @@ Port budgets of the top
 
 The budgets are input and output delays counted from the mean clock arrival at
 the engine's registers (403.6 ps after the ``clk`` pin and 426.6 ps after the
-``axi_clk`` pin at SS in release 3.0, see Clocks), not from the clock pin. A
-chip tree that clocks your registers at the same time as the engine's leaves
-you the whole budget. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load
+``axi_clk`` pin at SS in release 3.0, see Clocks, and 389.7 and 408.5 ps in
+release 3.1), not from the clock pin. A chip tree that clocks your registers at
+the same time as the engine's leaves you the whole budget. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load
 every output with 5 fF. The budgets of ``constraints/lke_top.func.sdc`` and
 ``constraints/lke_top.shift.sdc`` are:
 
@@ -416,8 +435,9 @@ pin, counted from the mean clock arrival at its registers, which leaves the top
 300 ps on either side. ``make check-budgets`` times the routed top flat with
 every copy of the bank at SS and FF in both modes and measures the top's share
 of every path through every bank pin. Every timed share is within 0 to 300 ps.
-The table gives the largest and smallest share of each interface of the bank's
-constraints over the eight copies, with the copy and pin where it occurs. The
+The table gives release 3.0's largest and smallest share of each interface of
+the bank's constraints over the eight copies, with the copy and pin where it
+occurs, and Release 3.1 gives the worst share of each side in release 3.1. The
 requests are ``rst_n``, ``req_*`` and ``inject_parity``, and the responses are
 ``rsp_*``, ``dfr_*``, ``inject_taken`` and ``init_done``. Mode shift gives the
 same figures.
@@ -457,6 +477,191 @@ The top's constraints never name the SRAM, because the top times each bank by
 its view. Flat timing and the budget check therefore take the SRAM's derate from
 the bank's constraints. If you time ``lke_top_flat.v`` with the top's
 constraints, add that derate too.
+
+Release 3.1
+-----------
+
+Release 3.1 is the 1.2 GHz grade with its power recovered (specification,
+Power recovery). Each bank holds four SRAMs ``fakeregfile_128x64``, and the
+read clock ``rclk`` and write clock ``wclk`` of each now pass an
+``ICGx4_ASAP7_75t_R`` of their own. The read gate is enabled by the bank's
+registered request valid and the write gate by its way's write enable, which
+are the enables that the macro already sampled, so the SRAMs act in the same
+cycles as before. Both gates take ``scan_en`` as their test enable. Nothing
+else in the RTL changed. Both levels were laid out anew as the sign-off levels
+``lke_bank_lp`` and ``lke_top_lp``, with release 3.0's floorplan, pin
+placement, constraints and clocks. Release 3.1's figures below come from their
+sign-off runs, ``build/signoff/lke_bank_lp/report.json`` and
+``build/signoff/lke_top_lp/report.json``. Release 3.0's come from its own,
+``signoff/lke_bank_fast/report.json`` and ``signoff/lke_top_fast/report.json``
+in ``build/release-3.0/tree/build/``, which ``make release-3.0`` writes.
+
+``make handoff`` compares the new hand-off with release 3.0's in
+``build/handoff/changes.txt``. The pins, pin order, outline and LEF
+obstructions of both levels are expected to equal release 3.0's, because the
+floorplan and the pin placement did not change, and the file lists any
+difference. Every port arc may move, since both levels were laid out again, so
+the file lists each arc that moved by more than 1 ps at each corner, largest
+first. It also gives each level's power figures from both releases' sign-off
+reports side by side.
+
+=================================  ===========  ===========
+Figure at sign-off                 Release 3.1  Release 3.0
+=================================  ===========  ===========
+bank, setup at SS                  +36.2 ps     +68.0 ps
+bank, hold at FF                   +14.2 ps     +10.3 ps
+top, setup at SS                   +16.2 ps     +21.1 ps
+top, hold at FF                    +12.6 ps     +12.4 ps
+top, mean ``clk`` arrival, SS      389.7 ps     403.6 ps
+top, mean ``axi_clk`` arrival, SS  408.5 ps     426.6 ps
+bank, mean ``clk`` arrival, SS     209.6 ps     211.1 ps
+=================================  ===========  ===========
+
+The bank lost 31.8 ps of setup on paths from its write stage, whose clock gate
+now shares a leaf buffer of the tree with two SRAM gates and launches 17.0 ps
+later. The top's worst setup path is still a release input
+(``rel0_req_valid``) into its port buffer. The top's registers see each clock
+edge earlier than in release 3.0, and the port budgets count from these means.
+
+Power, light load and drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload is sign-off's, the testbench's run ``test=workload`` at TT over
+3,183 ns. The light load is the run ``test=latency``, which sends one request
+at a time over 849.5 ns. ``make power-light`` measures it with sign-off's power
+and drop checks, first at the bank and then at the top with each bank at the
+bank's light-load figure, and writes its reports to
+``build/signoff/light-lke_bank_lp/`` and ``build/signoff/light-lke_top_lp/``.
+Release 3.0's light load was measured the same way by hand in the tree that
+``make release-3.0`` builds (run record "Release 3.1 power recovery").
+
+================================  ===========  ===========  ===========  ==============
+Figure                            Bank         Bank         Engine       Engine
+                                  3.1          3.0          3.1          3.0
+================================  ===========  ===========  ===========  ==============
+workload, total (mW)              22.58        41.90        189.29       343.82
+macro (mW)                        20.27        39.48        180.62       335.23
+clock (mW)                        0.595        0.712        1.81         1.76
+sequential (mW)                   0.930        0.936        3.71         3.70
+combinational (mW)                0.786        0.780        3.15         3.12
+internal (mW)                     8.02         27.26        5.30         5.24
+switching (mW)                    0.915        0.996        3.34         3.33
+leakage (mW)                      0.520        0.524        0.024        0.021
+light load, total (mW)            16.39        40.57        136.32       329.73      
+static drop, workload             0.158%       0.407%       1.028%       1.908%
+================================  ===========  ===========  ===========  ==============
+
+The engine's figures are the top's sign-off run, which counts each bank as
+macro power at its own run's figure, so its other rows are the spine's cells
+alone. A total is the sum of macro, clock, sequential and combinational power.
+Internal, switching and leakage power split the same total another way and
+leave out the SRAMs' fixed figure (specification, Power recovery). Gating the SRAM clocks cut a bank's macro power from 39.48 to
+20.27 mW, and the logic's power hardly moved. A gate opens only in the cycles
+in which its port acts, so the saving follows the traffic, and at the light
+load a bank still draws 16.39 mW, of which 15.39 mW is its SRAMs. The SRAM's
+power is what its typical view and the fixed figure state, so every power and
+drop figure here is an estimate.
+
+Sign-off's drop check on the workload reads, against each level's share of the
+3% static drop:
+
+=====  ==========  ==========  ==========
+Level  VDD         VSS         Share
+=====  ==========  ==========  ==========
+bank   0.097%      0.158%      0.6%
+top    1.028%      0.887%      2.4%
+=====  ==========  ==========  ==========
+
+At the light load the drop is 0.098% in the bank and 0.746% at the top
+(``make power-light``).
+
+Bump map and drop margin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bump map of Power and its feed points stay as they are.
+``make lke_top-ir-margin`` ran sign-off's drop check on release 3.1's top with
+bumps of the same pattern on the coarser arrays of Drop at a coarser bump
+pitch, each with its own feed points:
+
+==========  ==========  ==========  ======  ==========================
+Bump pitch  VDD drop    VSS drop    Result  Run
+==========  ==========  ==========  ======  ==========================
+30 um       1.03%       0.89%       pass    top sign-off
+40 um       1.28%       1.24%       pass    ``make lke_top-ir-margin``
+50 um       1.68%       2.59%       fail    ``make lke_top-ir-margin``
+==========  ==========  ==========  ======  ==========================
+
+At 50 um the VSS drop is over the top's 2.4%. The 40 um array passes for
+release 3.1 alone, but release 3.0 was not run at a coarser pitch and its top
+drops 1.91% at 30 um, so keep the 30 um array of the bump map for a chip that
+may take either release.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+``make check-budgets`` passes on release 3.1's layouts in every copy and both
+modes (``make checks``). The worst share of each side over the eight copies is:
+
+==============  ====================================  ====================================
+Side            SS (ps)                               FF (ps)
+==============  ====================================  ====================================
+input, max      276.3 (u_bank5, ``scan_in[2]``)       115.6 (u_bank5, ``scan_in[2]``)
+input, min      55.9 (u_bank6, ``scan_in[2]``)        21.4 (u_bank6, ``scan_in[2]``)
+output, max     173.8 (u_bank1, ``rsp_valid``)        84.8 (u_bank1, ``rsp_valid``)
+output, min     0.5 (u_bank6, ``scan_out[3]``)        5.2 (u_bank2, ``scan_out[2]``)
+==============  ====================================  ====================================
+
+The budget is 0 to 300 ps on every side, so the hold side of ``scan_out[3]`` in
+u_bank6 passes with 0.5 ps in hand (see Known weaknesses).
+
+Moving from release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+To move a chip from release 3.0 to release 3.1:
+
+- Replace every file of the hand-off with release 3.1's. The GDS, netlists,
+  SPEF, Liberty views and SDC files of both levels and the flat netlist are
+  new. Take the LEF files and pin tables too, although they are expected to
+  equal release 3.0's.
+- Balance your clock tree to the new insertion delay. The port budgets count
+  from the mean clock arrival at the engine's registers, which is given in the
+  table above, and the new views give the earliest and latest arrival.
+- Time the engine again with the new views and constraints. At sign-off the
+  top keeps +16.2 ps of setup at SS and +12.6 ps of hold at FF.
+- Size your power grid and package for the lower power and drop above if you
+  wish. The grid inside the engine is unchanged.
+
+Nothing else changes. The floorplan, the notch, the bank places, the pins and
+their order, the clock periods and phase window, the port budgets, the bump map
+and the power grid are release 3.0's. Test needs no change either. Every SRAM
+gate takes ``scan_en`` as its test enable, so in shift mode each gate is open
+and the SRAMs are clocked on every edge as in release 3.0. The scan chains keep
+their lengths (``make scan-shift-top``). Software cannot tell the two releases
+apart, because both read ID 0x4C4B4502 and behave alike cycle for cycle.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Flat timing of both levels (``make flat-timing``) now counts the port budgets
+from the top's own registers, as the top's sign-off does. In release 3.0 it
+took the reference register from the mean over the banks' registers as well,
+and read 12 ps less than sign-off on the same release input, a path that never
+enters a bank. Both now agree on release 3.1's layouts:
+
+==========================  ==============  ==============
+Figure                      Flat timing     Top sign-off
+==========================  ==============  ==============
+setup at SS, mode func      +16.5 ps        +16.2 ps
+hold at FF, mode func       +13.5 ps        +12.6 ps
+==========================  ==============  ==============
+
+The top's sign-off and its views time each bank through the bank's Liberty
+view. Against flat timing, that view is optimistic at the bank's input pins by
+up to 27.7 ps (``u_bank1/scan_in[2]``), because its pin capacitance leaves out
+the bank's own wire, and it lies within -12.2 to +4.3 ps at the outputs. Every
+path across a bank pin keeps at least 301.7 ps of slack, so no port figure of
+the top rests on that error (run record "Release 3.1 power recovery"). In
+release 3.0 the inputs were optimistic by up to 22.5 ps.
 
 1.2 GHz grade
 -------------
@@ -747,26 +952,42 @@ as the other write data bits, within the AXI4-Lite input budget.
 Known weaknesses
 ----------------
 
-- Hold margins are thin: 12.4 ps at the top and 10.3 ps in the bank at FF
-  (sign-off of each level), and 14.0 ps flat at FF (``make flat-timing``). A
+- Hold margins are thin: 12.6 ps at the top and 14.2 ps in the bank at FF
+  (sign-off of each level), and 13.5 ps flat at FF (``make flat-timing``). A
   later ECO has little room.
-- Setup at SS keeps 21.1 ps at the top, on the release inputs into the port
-  buffers (top sign-off), and 9.1 ps on the same path when both levels are
-  timed flat (``make flat-timing``). The acquire and release input budgets of
-  400 and 500 ps must be held as given.
-- Every port arc of release 3.0 differs from release 2.1's, by up to 346.7 ps
-  at SS (1.2 GHz grade above), so a timing run with the 1.1 GHz grade's views
-  says nothing of the 1.2 GHz grade. The earlier releases moved arcs as their
-  sections say.
+- Setup at SS keeps 16.2 ps at the top, on a release input into its port
+  buffer (top sign-off). The top reached it only with its setup repair after
+  global routing aimed at a margin of 25 ps, because the port inputs end close
+  to whatever margin the repair aims at and a new placement moves them by
+  several ps. The layout before the signed-off one, repaired to 10 ps, ended
+  at +9.4 ps (run record "Release 3.1 power recovery"). The acquire and release
+  input budgets of 400 and 500 ps must be held as given.
+- The partition budgets pass with 0.5 ps in hand on the hold side of
+  ``scan_out[3]`` in u_bank6 at SS (``make check-budgets``), so a change of the
+  top's clock tree near a bank can fail them.
+- Every port arc may differ from release 3.0's, because both levels were laid
+  out again, and ``changes.txt`` lists each that moved by more than 1 ps.
+  Release 3.0's arcs differ from release 2.1's by up to 346.7 ps at SS (1.2 GHz
+  grade above). A timing run with an earlier release's views says nothing of
+  release 3.1.
+- The bank's Liberty view leaves the bank's own input wire capacitance out of
+  its pin capacitance, so the top's sign-off and views are optimistic at the
+  bank's input pins by up to 27.7 ps against flat timing. Every path across a bank pin keeps at
+  least 301.7 ps of slack, so this is listed and not fixed (see Release 3.1).
+- The SRAM has a typical view only, so every SRAM path figure and every power
+  and drop figure is an estimate (see The SRAM's typical view).
+- Both grades and both 3.x releases read ID 0x4C4B4502, so software cannot tell
+  them apart by ID.
+- The light-load figure of ``test=latency`` is a figure of the project's own,
+  recorded beside the workload's. It is not a target, and no limit holds it.
 - The lock hold limit of 30,000 cycles since release 2.1 is the pipeline's to
   keep, 25.0 us in the 1.2 GHz grade. A lock held longer can lose its lost
   way's protection as before, only later.
-- Release 3.0 was laid out with release 2.1's change in the RTL, so every spare
-  is free again. At 833 ps a change through a spare adds up to 168.3 ps at the
-  top and 100.4 ps in the bank (``make spare-reach``), and an endpoint with less
-  setup slack than that may not close in metal alone.
-- The SRAM has a typical view only, so every SRAM path figure is an estimate
-  (see above).
+- Release 3.1 was laid out anew from the RTL, so every spare is free. At
+  833 ps a change through a spare adds up to 168.3 ps at the top and 100.4 ps
+  in the bank (``make spare-reach``), and an endpoint with less setup slack
+  than that may not close in metal alone. The bank's worst setup slack is now
+  36.2 ps (release 3.0: 68.0 ps).
 - The top's views carry no OCV derate on their clock-to-output arcs. You must
   apply the func constraints' cell derates to them.
 - The phase window of +-50 ps between ``clk`` and ``axi_clk`` at the pins is an

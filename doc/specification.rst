@@ -1531,7 +1531,7 @@ bank, workload (mW)                22.74        22.58        41.90
 bank macros, workload (mW)         20.27        20.27        39.48
 engine, workload (mW)              190.51       189.29       343.82
 bank, light load (mW)              --           16.39        40.57
-engine, light load (mW)            --           136.32       see run record
+engine, light load (mW)            --           136.32       329.73
 SRAM read, setup at SS (ps)        up to 25     +108.4       +88.1
                                    less
 SRAM inputs, hold at FF (ps)       --           +23.4        +23.1
