@@ -183,3 +183,85 @@ release-2.1-verdicts:
 		echo "release 2.1: rebuilt from $(RELEASE_2_1_COMMIT), every other verdict SIGNOFF PASS"; \
 	else \
 		echo "release 2.1: the top's release run has no verdict of PASS or FAIL"; exit 1; fi
+
+# Release 3.0, rebuilt the same way from commit 5cc74bf in a clone under $(RELEASE_3_0)/tree.
+# Its `make signoff` lays out the bank and top of the 1.2 GHz grade, signs off lke_bank_fast and then
+# lke_top_fast, and runs the own checks. Its `make handoff` and the top's release fault release_view_cut
+# compare both levels' views with release 2.1's hand-off, which that commit reads from the clone's own
+# build/release-2.1/tree/build/handoff, so the one that make release-2.1 built in this tree is copied
+# there first. Each level then gets `signoff run --release`.
+
+RELEASE_3_0_COMMIT := 5cc74bf508853f815cdafed8898fd22191074fcc
+RELEASE_3_0 := $(BUILD)/release-3.0
+RELEASE_3_0_TREE := $(RELEASE_3_0)/tree
+RELEASE_3_0_LEVELS := lke_bank_fast lke_top_fast
+
+.PHONY: release-3.0 release-3.0-clone release-3.0-handoff-2.1 release-3.0-verdicts
+
+# A clone at the release commit, checked to be unmodified
+# That commit's make handoff writes doc/pin_order.rst again, with the header line it was committed with,
+# because release 3.0's levels stand in build/lke_top and build/lke_bank. The file therefore stays as
+# committed unless the pins moved, and no local change is accepted.
+release-3.0-clone:
+	@mkdir -p $(RELEASE_3_0)
+	@if [ ! -d $(RELEASE_3_0_TREE)/.git ]; then \
+		rm -rf $(RELEASE_3_0_TREE) && \
+		git clone --quiet --no-checkout "$$(git rev-parse --show-toplevel)" $(RELEASE_3_0_TREE) && \
+		git -C $(RELEASE_3_0_TREE) checkout --quiet --detach $(RELEASE_3_0_COMMIT) || \
+		{ echo "release 3.0: commit $(RELEASE_3_0_COMMIT) is not in this repository"; exit 1; }; fi
+	@test "$$(git -C $(RELEASE_3_0_TREE) rev-parse HEAD)" = $(RELEASE_3_0_COMMIT) || \
+		{ echo "release 3.0: $(RELEASE_3_0_TREE) is not at $(RELEASE_3_0_COMMIT)"; exit 1; }
+	@cd $(RELEASE_3_0_TREE) && if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+		git status --short --untracked-files=no; \
+		echo "release 3.0: $(RELEASE_3_0_TREE) has local changes"; exit 1; fi
+	@echo "== release 3.0 tree at $(RELEASE_3_0_COMMIT) in $(RELEASE_3_0_TREE)"
+
+# Release 2.1's hand-off in this tree's build, for release 3.0's comparison
+RELEASE_2_1_HANDOFF := $(abspath $(RELEASE_2_1_TREE)/build/handoff)
+
+release-3.0-handoff-2.1:
+	@test -f $(RELEASE_2_1_HANDOFF)/MANIFEST.txt || \
+		{ echo "release 3.0: no complete hand-off of release 2.1 in $(RELEASE_2_1_HANDOFF);" \
+			"make release-2.1 builds it"; exit 1; }
+	@echo "== release 2.1 hand-off in $(RELEASE_2_1_HANDOFF)"
+
+# Sign-off and hand-off of release 3.0, with the release bars of each level
+# The sign-off script runs bound to RELEASE_CORES, THREADS cores by default, because its sign-off runs
+# have no -j and take every core that the process may use.
+RELEASE_CORES ?= 0-$(shell echo $$(( $(THREADS) - 1 )))
+
+release-3.0: release-3.0-handoff-2.1 release-3.0-clone
+	@rm -rf $(RELEASE_3_0_TREE)/build/release-2.1/tree/build/handoff
+	@mkdir -p $(RELEASE_3_0_TREE)/build/release-2.1/tree/build
+	@cp -a $(RELEASE_2_1_HANDOFF) $(RELEASE_3_0_TREE)/build/release-2.1/tree/build/handoff
+	@echo "== release 3.0 sign-off, log in $(RELEASE_3_0)/signoff.log"
+	@cd $(RELEASE_3_0_TREE) && start=$$(date +%s) && \
+		THREADS=$(THREADS) taskset -c $(RELEASE_CORES) scripts/run-signoff > ../signoff.log 2>&1; \
+		status=$$?; tail -n 12 ../signoff.log; \
+		echo "-- release 3.0 sign-off ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	@echo "== release 3.0 hand-off, log in $(RELEASE_3_0)/handoff.log"
+	@cd $(RELEASE_3_0_TREE) && start=$$(date +%s) && \
+		$(MAKE) --no-print-directory THREADS=$(THREADS) handoff > ../handoff.log 2>&1; \
+		status=$$?; tail -n 12 ../handoff.log; \
+		echo "-- release 3.0 hand-off ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	@test -f $(RELEASE_3_0_TREE)/build/handoff/changes.txt || \
+		{ echo "release 3.0: its hand-off was not compared with release 2.1's"; exit 1; }
+	@echo "== release 3.0 release bars, logs in $(RELEASE_3_0)"
+	@cd $(RELEASE_3_0_TREE) && for name in $(RELEASE_3_0_LEVELS); do \
+		start=$$(date +%s); \
+		taskset -c $(RELEASE_CORES) signoff run signoff/$$name.toml --release -j $(THREADS) --out build/signoff/release-$$name \
+			> ../release-$$name.log 2>&1; \
+		status=$$?; \
+		echo "release $$name: rc=$$status after $$(( $$(date +%s) - start )) s: $$(grep '^SIGNOFF' ../release-$$name.log)"; \
+		done; true
+	@$(MAKE) --no-print-directory release-3.0-clone
+	@$(MAKE) --no-print-directory release-3.0-verdicts
+
+# Verdict lines of the four sign-off runs, every one of which must be SIGNOFF PASS
+release-3.0-verdicts:
+	@cd $(RELEASE_3_0_TREE) && for log in $(foreach level,$(RELEASE_3_0_LEVELS),build/signoff/$(level).log) \
+		$(foreach level,$(RELEASE_3_0_LEVELS),../release-$(level).log); do \
+		echo "$$log: $$(grep '^SIGNOFF' $$log || echo 'no verdict')"; done | tee ../verdicts.txt
+	@test $$(grep -c ': SIGNOFF PASS ' $(RELEASE_3_0)/verdicts.txt) -eq 4 || \
+		{ echo "release 3.0: not every verdict is SIGNOFF PASS"; exit 1; }
+	@echo "release 3.0: signed off again from $(RELEASE_3_0_COMMIT)"
