@@ -140,4 +140,14 @@ release_3_0, top_fast, again   --release, PASS  +21.1 ps   0       +12.4 ps   0 
 release_2_1_rebuild            eight PASS       +43.8 ps   0       +13.2 ps   0         0       make
                                                                                                 release-2.1
 CI, fresh clone, 76a182a       CI, 14 of 14     --         --      --         --        --      --
+power_recovery_3_1, run 1      final, both      +16.6 ps   0       +14.5 ps   0         0       bank 1,320 um2
+power_recovery_3_1, run 1      sign-off, both   +36.2 /    0       +14.2 /    0         0       22.58 /
+                                                +11.5 ps           +14.2 ps                     189.35 mW
+power_recovery_3_1, run 1      own checks       --         --      --         --        --      budgets fail
+                                                                                                u_bank0
+power_recovery_3_1, run 2      final, top       +9.4 ps    0       +10.5 ps   0         0       budgets pass
+power_recovery_3_1, run 3      final, top       +16.4 ps   0       +13.6 ps   0         0       2,090 um2
+work build, bank_lp, record    sign-off, PASS   +36.2 ps   0       +14.2 ps   0         0       22.58 mW
+work build, top_lp, record     sign-off, PASS   +16.2 ps   0       +12.6 ps   0         0       189.29 mW
+CI, fresh clone, 2049e82       CI, 14 of 14     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
