@@ -497,13 +497,17 @@ sign-off runs, ``build/signoff/lke_bank_lp/report.json`` and
 in ``build/release-3.0/tree/build/``, which ``make release-3.0`` writes.
 
 ``make handoff`` compares the new hand-off with release 3.0's in
-``build/handoff/changes.txt``. The pins, pin order, outline and LEF
-obstructions of both levels are expected to equal release 3.0's, because the
-floorplan and the pin placement did not change, and the file lists any
-difference. Every port arc may move, since both levels were laid out again, so
-the file lists each arc that moved by more than 1 ps at each corner, largest
-first. It also gives each level's power figures from both releases' sign-off
-reports side by side.
+``build/handoff/changes.txt``. In the clean run of release 3.1 (run record
+"Release 3.1 from a clean checkout") the pins (375 and 373 of the top, 93 and
+91 of the bank, in the LEF and the pin table), pin order, outline and LEF
+obstructions of both levels equalled release 3.0's, as the unchanged floorplan
+and pin placement make them. Every port arc moved, since both levels were laid
+out again: all 688 of the top and 182 of the bank changed at each corner, and
+the file lists each that moved by more than 1 ps, largest first (at SS the top's
+largest is -134.3 ps, ``clk`` to ``acq0_rsp_data[7]``, and the bank's +67.4 ps,
+``clk`` to ``scan_out[1]``). It also gives each level's power figures from both
+releases' sign-off reports side by side. The views of the top matched flat
+timing within 3.8 ps (``check-views``, tolerance 5 ps).
 
 =================================  ===========  ===========
 Figure at sign-off                 Release 3.1  Release 3.0
@@ -621,8 +625,8 @@ To move a chip from release 3.0 to release 3.1:
 
 - Replace every file of the hand-off with release 3.1's. The GDS, netlists,
   SPEF, Liberty views and SDC files of both levels and the flat netlist are
-  new. Take the LEF files and pin tables too, although they are expected to
-  equal release 3.0's.
+  new. Take the LEF files and pin tables too, although they equal release
+  3.0's.
 - Balance your clock tree to the new insertion delay. The port budgets count
   from the mean clock arrival at the engine's registers, which is given in the
   table above, and the new views give the earliest and latest arrival.

@@ -150,4 +150,10 @@ power_recovery_3_1, run 3      final, top       +16.4 ps   0       +13.6 ps   0 
 work build, bank_lp, record    sign-off, PASS   +36.2 ps   0       +14.2 ps   0         0       22.58 mW
 work build, top_lp, record     sign-off, PASS   +16.2 ps   0       +12.6 ps   0         0       189.29 mW
 CI, fresh clone, 2049e82       CI, 14 of 14     --         --      --         --        --      --
+release_3_1, bank_lp           sign-off, PASS   +36.2 ps   0       +14.2 ps   0         0       22.58 mW
+release_3_1, top_lp            sign-off, PASS   +16.2 ps   0       +12.6 ps   0         0       189.29 mW
+release_3_1, bank_lp           --release, PASS  +36.2 ps   0       +14.2 ps   0         0       9 of 9
+                                                                                                faults
+release_3_1, top_lp            --release, PASS  +16.2 ps   0       +12.6 ps   0         0       33 of 33
+                                                                                                faults
 =============================  ===============  =========  ======  =========  ========  ======  ==========
