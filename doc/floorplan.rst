@@ -237,3 +237,20 @@ The drops of the two levels add, to 2.05% on VDD and 1.87% on VSS, within the
 and 2.10% on VSS, and at 50 um it fails at 2.84% and 4.39% (``make
 lke_top-ir-margin``, run record "Release 1.0 from a clean checkout"), so the
 30 um array keeps about 0.45 point of the top's share in hand.
+
+In release 3.1, with the SRAM clocks gated, the top draws 189.3 mW on the
+workload, 180.6 mW of it in the banks, and the shares are 2.4% at the top and
+0.6% in the bank. The same bumps then give:
+
+=========  ====  ======  ======  ========================================
+level      rail  drop    limit   source
+=========  ====  ======  ======  ========================================
+lke_top    VDD   1.03%   2.4%    ``build/signoff/lke_top_lp/report.json``
+lke_top    VSS   0.89%   2.4%    ``build/signoff/lke_top_lp/report.json``
+lke_bank   VDD   0.10%   0.6%    ``build/signoff/lke_bank_lp/report.json``
+lke_bank   VSS   0.16%   0.6%    ``build/signoff/lke_bank_lp/report.json``
+=========  ====  ======  ======  ========================================
+
+``make lke_top-ir-margin`` reads 1.28% (VDD) and 1.24% (VSS) with the bumps at
+40 um, and 1.68% and 2.59% at 50 um, where VSS fails, so the 30 um array stays
+(run record "Release 3.1 power recovery").
