@@ -388,8 +388,9 @@ SRAM clock pins against the mean         -5.5 to -0.4 ps     -11.1 to -6.0 ps
 SRAM clock pins' rising edge             76.5 to 77.7 ps     33.6 to 34.6 ps
 =======================================  ==================  ==================
 
-The read paths keep +108.4 ps of setup at SS (release 3.0: +88.1 ps), and the
-SRAM inputs +23.4 ps of hold at FF (release 3.0: +23.1 ps).
+With the flow's own parasitics the read paths keep +108.4 ps of setup at SS
+(+111.3 ps at sign-off, against release 3.0's +88.1 ps), and the SRAM inputs
++23.4 ps of hold at FF (release 3.0: +23.1 ps).
 
 Light load
 ----------

@@ -1532,7 +1532,7 @@ bank macros, workload (mW)         20.27        20.27        39.48
 engine, workload (mW)              190.51       189.29       343.82
 bank, light load (mW)              --           16.39        40.57
 engine, light load (mW)            --           136.32       329.73
-SRAM read, setup at SS (ps)        up to 25     +108.4       +88.1
+SRAM read, setup at SS (ps)        up to 25     +111.3       +88.1
                                    less
 SRAM inputs, hold at FF (ps)       --           +23.4        +23.1
 SRAM pins from the mean at SS      within 10    -5.1 to      -7.6 to

@@ -42,7 +42,7 @@ moved each beside its macro pin and hung all eight straight on leaf nets
 
 Every pin lies within 5.5 ps of the registers' mean at SS and up to 11.1 ps
 ahead of it at FF, with a 77 ps edge at SS where release 3.0's buffer gave
-about 122 ps. The read paths gained 20 ps (release 3.0: +88.1 ps) and the
+about 122 ps. The read paths gained 23 ps at sign-off (+111.3 against +88.1 ps) and the
 SRAM inputs kept their hold (+23.1 ps). The bank's power fell from 41.90 to
 22.58 mW, of which the macros from 39.48 to 20.27 mW, close to the plan's
 estimate of 22.74 mW.
@@ -141,6 +141,54 @@ both sides. The bank's view is optimistic at its input pins by up to 27.7 ps in
 release 3.1 (22.5 ps in release 3.0), because its pin capacitance leaves out
 the bank's own wire, and within -12.2 to +4.3 ps at its outputs. Every crossing
 keeps at least 301.7 ps of slack, so this is listed and not fixed.
+
+Paths by class
+--------------
+
+Sessions on both releases' sign-off databases, one corner each, reproduced
+each sign-off's worst setup and hold slack to the last digit and gave the
+worst path of each class (the class table of the specification's section
+"1.2 GHz grade"). Hold at FF moved by at most 11 ps in any class.
+
+======================================  ========  ========
+Class, setup at SS (ps)                 3.1       3.0     
+======================================  ========  ========
+worst, register to register             36.2      68.0
+period counter                          166.2     206.0
+prescaler into the periods              166.2     243.2
+compare-ahead into write data           49.8      68.8
+wait list                               45.1      86.4
+oldest-context compare                  71.3      76.7
+hash and lock compare                   75.2      129.8
+SRAM read                               111.3     88.1
+SRAM clock gate enables                 316.5     --
+request inputs (vs. 300 ps)             290.0     321.8
+response outputs (vs. 300 ps)           286.3     288.6
+======================================  ========  ========
+
+======================================  ========  ========
+Class, setup at SS (ps)                 3.1       3.0     
+======================================  ========  ========
+acquire inputs                          22.6      23.0
+release inputs                          16.1      21.1
+acquire outputs                         120.8     120.6
+release outputs                         96.2      83.5
+AXI4-Lite inputs                        346.4     357.8
+AXI4-Lite outputs                       389.6     410.2
+scoreboard                              51.6      33.0
+port buffers, worst                     43.2      42.7
+request crossbar                        74.2      66.9
+response gather                         100.5     113.5
+``clk`` to ``axi_clk``                  129.5     147.9
+``axi_clk`` to ``clk``                  198.2     65.2
+trunk to the banks' pins                315.4     337.4
+======================================  ========  ========
+
+The bank lost setup on most classes, its worst paths starting at the write
+stage's registers, while the SRAM read gained 23 ps. At the top the ``axi_clk``
+to ``clk`` crossing gained from the new tree, and the release inputs stay the
+worst class. The port buffers' worst register path is
+the release 0 buffer's count (+43.2 ps).
 
 Light load and drop
 -------------------
