@@ -156,4 +156,9 @@ release_3_1, bank_lp           --release, PASS  +36.2 ps   0       +14.2 ps   0 
                                                                                                 faults
 release_3_1, top_lp            --release, PASS  +16.2 ps   0       +12.6 ps   0         0       33 of 33
                                                                                                 faults
+release_3_0_rebuild, run 1     --release, top   +21.1 ps   0       +12.4 ps   0         0       faults 32
+                                                                                                of 33
+release_3_0_rebuild, run 2     four PASS        +21.1 ps   0       +12.4 ps   0         0       make
+                                                                                                release-3.0
+CI, fresh clone, 56b4153       CI, 14 of 14     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
