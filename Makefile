@@ -43,6 +43,8 @@ SLVT_LIMIT := 35
 # block has none, reads the previous stage's database and writes build/B/S.odb and build/B/S.def.
 # B_LEFS, B_LIBS_SS, B_LIBS_FF and B_GDS add views of hardened blocks, and B_BLACK_BOXES names them for synthesis.
 # B_SCRIPTS names further scripts that the block's stages source, so that a change to them reruns the stages.
+# B_DESIGN names the RTL module where a block is another layout of one (default B), and B_FLOW the folder
+# of its stage scripts (default B). The stages get the module as BLOCK and the block as LEVEL.
 # The equivalence check, the floorplan check and the picture take the database of B_CHECK_STAGE.
 BLOCKS := lke_bank
 lke_bank_STAGES := synth floorplan place cts route eco final views
@@ -58,15 +60,16 @@ all: $(BLOCKS)
 
 # Stage inputs, stamped by content
 # $(1) block, $(2) stage, $(3) previous stage
-stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+level_design = $(or $($(1)_DESIGN),$(1))
+stage_script = $(firstword $(wildcard flow/$(or $($(1)_FLOW),$(1))/$(2).tcl) flow/common/$(2).tcl)
 stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1)_SS.lib,$(2).odb))
-stage_inputs = $(wildcard constraints/$(1).*.sdc) \
+stage_inputs = $(wildcard constraints/$(call level_design,$(1)).*.sdc) \
 	$(if $(filter synth,$(2)),tools/synth.tcl $($(1)_RTL),$(wildcard flow/common/*.tcl flow/common/*.py flow/common/*.json) \
 	$(call stage_script,$(1),$(2)) $(wildcard $(FLOW_HOOKS)/$(2).tcl) $(call stage_output,$(1),$(3))) \
 	$($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_SCRIPTS)
 stage_settings = $(VTS) $(SYNTH_DONT_USE_CELLS) $(SLVT_LIMIT) $(PLATFORM_DIR) $(CORNERS) $(HOLD_STAGES) $(HOLD_CORNER)
 
-stage_env = BLOCK=$(1) STAGE=$(2) PREV_STAGE=$(3) STAGES="$($(1)_STAGES)" BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
+stage_env = BLOCK=$(call level_design,$(1)) LEVEL=$(1) STAGE=$(2) PREV_STAGE=$(3) STAGES="$($(1)_STAGES)" BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEFS) $($(1)_LEFS)" \
 	LIBERTY_FILES="$(LIBS_$(or $(4),SS)) $($(1)_LIBS_$(or $(4),SS))" CORNER=$(or $(4),SS) \
 	$(if $(filter $(2),$(HOLD_STAGES)),HOLD_CORNER=$(HOLD_CORNER) \
@@ -125,12 +128,12 @@ $(1)-equiv: $(BUILD)/$(1)/$($(1)_CHECK_STAGE).done
 	@rm -rf $(BUILD)/$(1)/equiv
 	@mkdir -p $(BUILD)/$(1)/equiv/inputs
 	@echo "== $(1) equivalence, log in $(BUILD)/$(1)/equiv"
-	@$(call run_reference,$(1),$(BUILD)/$(1)/equiv/inputs/reference.v)
+	@$(call run_reference,$(call level_design,$(1)),$(BUILD)/$(1)/equiv/inputs/reference.v)
 	@test -f $(BUILD)/$(1)/equiv/inputs/reference.v.boxes || touch $(BUILD)/$(1)/equiv/inputs/reference.v.boxes
 	@$(call stage_env,$(1),netlist,$($(1)_CHECK_STAGE)) NETLIST_FILE=$(BUILD)/$(1)/equiv/inputs/netlist.v \
 		$(call run_layout,$(1),equiv/netlist,flow/common/netlist.tcl)
 	@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/equiv/inputs/stages
-	@sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $($(1)_LIBS_SS),'$(lib)'))|" \
+	@sed -e 's|@TOP@|$(call level_design,$(1))|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $($(1)_LIBS_SS),'$(lib)'))|" \
 		$(EQUIV_JOB) > $(BUILD)/$(1)/equiv/job.yaml
 	@$(call run_equiv,$(BUILD)/$(1)/equiv) && echo "$(1): equivalent" || { tail -5 $(BUILD)/$(1)/equiv/equiv.log 2>/dev/null; echo "$(1): equivalence FAILED"; exit 1; }
 endef

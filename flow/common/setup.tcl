@@ -1,6 +1,8 @@
 # Flow setup
 
+# A level is a layout of the module BLOCK in a build folder of its own
 set block $env(BLOCK)
+set level [expr {[info exists env(LEVEL)] ? $env(LEVEL) : $block}]
 set stage $env(STAGE)
 set block_dir $env(BLOCK_DIR)
 set report_dir $block_dir/reports

@@ -19,7 +19,7 @@ if {[catch {package require json}]} {
 set spare_channel [open flow/common/spares.json]
 set spare_plan [json::json2dict [read $spare_channel]]
 close $spare_channel
-set level_plan [dict get $spare_plan levels $block]
+set level_plan [dict get $spare_plan levels $level]
 set spare_block [ord::get_db_block]
 set spare_dbu [[ord::get_db] getDbuPerMicron]
 set spare_clusters [dict get $level_plan clusters]

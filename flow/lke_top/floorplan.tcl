@@ -15,32 +15,54 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 puts "lke_top: bank $bank_width x $bank_height um"
 
+# read the level's plan
+# Both tops take their column count, channels, notch, pin channel and bank table from one file.
+if {[catch {package require json}]} {
+  lappend auto_path {*}[glob -nocomplain /usr/share/tcltk /usr/lib/tcltk]
+  package require json
+}
+set plan_channel [open flow/lke_top/floorplans.json]
+set plan [dict get [json::json2dict [read $plan_channel]] $level]
+close $plan_channel
+set columns [dict get $plan columns]
+set channels [dict get $plan channels_um]
+set pin_channel [dict get $plan pin_channel]
+set notch_columns [dict get $plan notch_columns]
+if {[llength $channels] != $columns - 1} {
+  error "lke_top floorplan: $columns columns need [expr {$columns - 1}] channels, not [llength $channels]"
+}
+set east_columns {}
+for {set column [expr {$pin_channel + 1}]} {$column < $columns} {incr column} {
+  lappend east_columns $column
+}
+if {$notch_columns ne $east_columns} {
+  error "lke_top floorplan: the notch must take the columns east of the pin channel $pin_channel, not $notch_columns"
+}
+
 # Column origins stay on a 0.432 um grid, the common step of the site (0.054)
 # and the M3 and M5 tracks. The macro placer then puts each bank's pins on
-# track, which moves the MY copy in c4 0.018 um west of its column.
-# The channel between c2 and c3 is wider because the acquire and release pins
-# and their repeaters stand in it.
+# track, which moves an MY copy 0.018 um west of its column.
+# The pin channel is wider because the acquire and release pins and their
+# repeaters stand in it.
 set column_grid 0.432
-set channel 6.0
-set pin_channel 10.0
 set column_x {0.0}
-foreach gap [list $channel $channel $pin_channel $channel] {
+foreach gap $channels {
   set step [expr {ceil(($bank_width + $gap) / $column_grid) * $column_grid}]
   lappend column_x [expr {[lindex $column_x end] + $step}]
 }
-set die_width [expr {[lindex $column_x 4] + $bank_width}]
+set die_width [expr {[lindex $column_x end] + $bank_width}]
 
 # Rows are 0.27 um. The spine band is rounded up so that the north row ends on the die edge.
-set spine_height 30.0
+set spine_height [dict get $plan spine_um]
 set die_height [expr {ceil((2 * $bank_height + $spine_height) / 0.27) * 0.27}]
 set spine_low $bank_height
 set spine_high [expr {$die_height - $bank_height}]
 
-# The action unit's notch takes the south row of c3 and c4.
-set notch_x [lindex $column_x 3]
+# The action unit's notch takes the south row east of the pin channel.
+set notch_x [lindex $column_x [lindex $notch_columns 0]]
 set notch_y $spine_low
-puts [format "lke_top: die %.3f x %.3f um, notch from (%.3f, 0) to (%.3f, %.3f)" \
-  $die_width $die_height $notch_x $die_width $notch_y]
+puts [format "lke_top: %s, %d columns, die %.3f x %.3f um, notch from (%.3f, 0) to (%.3f, %.3f)" \
+  $level $columns $die_width $die_height $notch_x $die_width $notch_y]
 
 # draw the L
 # The rows stop one row short of the notch and 0.432 um west of it, so that no
@@ -62,19 +84,16 @@ create_blockage -region [list $notch_x 0 $die_width $notch_y]
 
 # place the banks
 # Each bank has its pins on its south edge, so the north row keeps R0 and the
-# south row is mirrored about the x axis to face the spine. Bank 7 is mirrored
-# about the y axis, so that its pin field mirrors that of bank 6 across their channel.
-set bank_plan {
-  u_bank0 0 north R0
-  u_bank1 0 south MX
-  u_bank2 1 north R0
-  u_bank3 1 south MX
-  u_bank4 2 north R0
-  u_bank5 2 south MX
-  u_bank6 3 north R0
-  u_bank7 4 north MY
-}
-foreach {name column row orientation} $bank_plan {
+# south row is mirrored about the x axis to face the spine. A bank mirrored
+# about the y axis has its pin field mirror that of its neighbour across their channel.
+foreach entry [dict get $plan banks] {
+  lassign $entry name column row orientation
+  if {$orientation ni {R0 MX MY} || ($row eq "south") != ($orientation eq "MX")} {
+    error "lke_top floorplan: $name in the $row row cannot take $orientation"
+  }
+  if {$row eq "south" && $column in $notch_columns} {
+    error "lke_top floorplan: $name would stand in the notch"
+  }
   set x [lindex $column_x $column]
   set y [expr {$row eq "north" ? $spine_high : 0.0}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -98,7 +117,7 @@ source flow/lke_top/pdn.tcl
 # place the pins
 # Each port's bits stand together in bit order, and the ports follow the data flow along
 # their edge: requests in, ready back, responses out. The acquire ports take the north end
-# and the release ports the south end of the c2/c3 channel, on every second M3 track. The
+# and the release ports the south end of the pin channel, on every second M3 track. The
 # west edge takes the AXI4-Lite slave, the clocks, the resets and scan on every second M4
 # track, with clk at the middle of the spine band, where its tree starts. Where a
 # supply via stack stands at the edge, the pin placer moves a pin three tracks
@@ -159,7 +178,7 @@ proc track_positions {count middle offset pitch} {
 }
 
 # Place the acquire and release pins, centred in the channel
-set slot_middle [expr {([lindex $column_x 2] + $bank_width + $notch_x) / 2.0}]
+set slot_middle [expr {([lindex $column_x $pin_channel] + $bank_width + $notch_x) / 2.0}]
 foreach {edge pins y} [list north $north_pins $die_height south $south_pins 0.0] {
   set positions [track_positions [llength $pins] $slot_middle 9 36]
   foreach pin $pins x $positions {

@@ -175,6 +175,14 @@ close $map
 close $toml
 puts [format "lke_top ir: %d bumps at %.1f um pitch, %d columns by %d rows" [llength $bumps] $bump_pitch $columns $rows]
 
+# find the east end of the north arm
+# It is the easternmost bank column with the spine beneath it, over the notch's east end.
+set east_x 0.0
+foreach instance [$chip_block getInsts] {
+  if {![[$instance getMaster] isBlock]} continue
+  set east_x [expr {max($east_x, [ord::dbu_to_microns [[$instance getBBox] xMin]])}]
+}
+
 # solve each rail
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $folder/$net.vsrc -voltage_file $folder/$net.voltage.csv \
@@ -182,6 +190,7 @@ foreach net {VDD VSS} {
   set reference [expr {$net eq "VDD" ? $supply : 0.0}]
   set worst 0.0
   set worst_bank 0.0
+  set worst_east 0.0
   set stream [open $folder/$net.voltage.csv]
   gets $stream
   while {[gets $stream line] >= 0} {
@@ -189,9 +198,15 @@ foreach net {VDD VSS} {
     set drop [expr {abs([lindex $fields end] - $reference)}]
     if {$drop > $worst} { set worst $drop ; set where [lrange $fields 0 4] }
     if {[string match u_bank* [lindex $fields 0]] && $drop > $worst_bank} { set worst_bank $drop }
+    if {[lindex $fields 3] >= $east_x && [lindex $fields 4] >= $notch_y1 && $drop > $worst_east} {
+      set worst_east $drop
+      set where_east [lrange $fields 0 4]
+    }
   }
   close $stream
   puts [format "lke_top ir: %s worst drop %.2f mV (%.2f%%) at %s, banks %.2f mV (%.2f%%)" $net \
     [expr {$worst * 1e3}] [expr {100 * $worst / $supply}] $where \
     [expr {$worst_bank * 1e3}] [expr {100 * $worst_bank / $supply}]]
+  puts [format "lke_top ir: %s east end of the north arm (x from %.3f um) worst drop %.2f mV (%.2f%%) at %s" $net \
+    $east_x [expr {$worst_east * 1e3}] [expr {100 * $worst_east / $supply}] $where_east]
 }

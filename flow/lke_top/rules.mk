@@ -19,57 +19,75 @@ lke_top_LIBS_FF := $(bank_views)/lke_bank_FF.lib
 lke_top_GDS := $(BUILD)/lke_bank/final.gds
 lke_top_SCRIPTS := flow/lke_top/pdn.tcl flow/lke_top/rc.tcl $(FLOW_HOOKS)/settings.tcl
 
-$(BUILD)/lke_top/synth.stamp: $(BUILD)/lke_bank/views.done
-$(BUILD)/lke_top/final.done: $(BUILD)/lke_bank/final.done
+# The six-column derivative is another layout of the same module, from the same scripts, in its own folder.
+# Each top's floorplan takes its entry of flow/lke_top/floorplans.json, and its sign-off configuration is
+# TOP_CONFIG_top.
+TOPS := lke_top lke_top_l6
+BLOCKS += lke_top_l6
+lke_top_SCRIPTS += flow/lke_top/floorplans.json
+$(foreach variable,STAGES RTL BLACK_BOXES SDC MODES CHECK_STAGE LEFS LIBS_SS LIBS_FF GDS SCRIPTS,\
+	$(eval lke_top_l6_$(variable) := $(lke_top_$(variable))))
+lke_top_l6_DESIGN := lke_top
+lke_top_l6_FLOW := lke_top
+TOP_CONFIG_lke_top := lke_top_lp
+TOP_CONFIG_lke_top_l6 := lke_top_l6
 
+$(foreach top,$(TOPS),$(eval $(BUILD)/$(top)/synth.stamp: $(BUILD)/lke_bank/views.done)\
+	$(eval $(BUILD)/$(top)/final.done: $(BUILD)/lke_bank/final.done))
+
+define top_rules
 # Early static drop on the placed top
-.PHONY: lke_top-ir
-lke_top-ir: $(BUILD)/lke_top/place.done
-	@echo "== lke_top early drop, log in $(BUILD)/lke_top"
-	@$(call stage_env,lke_top,ir,place) $(call run_layout,lke_top,ir,flow/lke_top/ir.tcl)
-	@grep "lke_top ir" $(BUILD)/lke_top/ir.log
+.PHONY: $(1)-ir
+$(1)-ir: $(BUILD)/$(1)/place.done
+	@echo "== $(1) early drop, log in $(BUILD)/$(1)"
+	@$$(call stage_env,$(1),ir,place) $(call run_layout,$(1),ir,flow/lke_top/ir.tcl)
+	@grep "lke_top ir" $(BUILD)/$(1)/ir.log
 
 # Sign-off's drop check of the routed top with the bumps on coarser pitches
 # Each pitch gets its own bump map and a copy of the top's configuration whose power
 # sources are that map's feed points, so the check reads the drop that the bump map
 # leaves in hand. Nothing else of the configuration changes.
-IR_MARGIN_PITCHES := 40 50
-.PHONY: lke_top-ir-margin
-lke_top-ir-margin: $(BUILD)/lke_top/place.done $(BUILD)/lke_top/final.done
+.PHONY: $(1)-ir-margin
+$(1)-ir-margin: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/final.done
 	@set -e; for pitch in $(IR_MARGIN_PITCHES); do \
-		folder=$(BUILD)/ir-margin/$$pitch; mkdir -p $$folder; \
-		echo "== lke_top drop with bumps at $$pitch um, logs in $$folder"; \
-		$(call stage_env,lke_top,ir,place) IR_BUMP_PITCH=$$pitch IR_FOLDER=$$folder \
-			$(call run_layout,lke_top,ir_$$pitch,flow/lke_top/ir.tcl); \
-		grep -v '^sources\.' signoff/lke_top_lp.toml > $$folder/lke_top_lp.toml; \
-		sed -i "/^\[power\]/r $$folder/sources.toml" $$folder/lke_top_lp.toml; \
-		signoff run $$folder/lke_top_lp.toml --only ir -v --out $(BUILD)/signoff/ir-margin-$$pitch \
-			> $$folder/signoff.log 2>&1 || true; \
-		grep -E "^(PASS|FAIL) +ir|drop/|^SIGNOFF" $$folder/signoff.log; \
+		folder=$(BUILD)/ir-margin-$(1)/$$$$pitch; mkdir -p $$$$folder; \
+		echo "== $(1) drop with bumps at $$$$pitch um, logs in $$$$folder"; \
+		$$(call stage_env,$(1),ir,place) IR_BUMP_PITCH=$$$$pitch IR_FOLDER=$$$$folder \
+			$(call run_layout,$(1),ir_$$$$pitch,flow/lke_top/ir.tcl); \
+		grep -v '^sources\.' signoff/$(TOP_CONFIG_$(1)).toml > $$$$folder/$(TOP_CONFIG_$(1)).toml; \
+		sed -i "/^\[power\]/r $$$$folder/sources.toml" $$$$folder/$(TOP_CONFIG_$(1)).toml; \
+		signoff run $$$$folder/$(TOP_CONFIG_$(1)).toml --only ir -v --out $(BUILD)/signoff/ir-margin-$(1)-$$$$pitch \
+			> $$$$folder/signoff.log 2>&1 || true; \
+		grep -E "^(PASS|FAIL) +ir|drop/|^SIGNOFF" $$$$folder/signoff.log; \
 	done
 
 # Floorplan targets of the placed top
-.PHONY: lke_top-floorplan-check
-lke_top-floorplan-check: $(BUILD)/lke_top/place.done
-	@echo "== lke_top floorplan check"
-	@scripts/check-top-floorplan $(BUILD)/lke_top/place.def $(foreach lef,$(LEFS) $(BUILD)/lke_bank/views/lke_bank.lef,--lef $(lef)) \
-		--rc flow/lke_top/rc.tcl
+.PHONY: $(1)-floorplan-check
+$(1)-floorplan-check: $(BUILD)/$(1)/place.done
+	@echo "== $(1) floorplan check"
+	@scripts/check-top-floorplan $(BUILD)/$(1)/place.def $(foreach lef,$(LEFS) $(BUILD)/lke_bank/views/lke_bank.lef,--lef $(lef)) \
+		--rc flow/lke_top/rc.tcl --plan flow/lke_top/floorplans.json --level $(1)
 
 # Pictures of the placed and the routed top, without the power mesh
-.PHONY: lke_top-picture lke_top-final-picture
-lke_top-picture: $(BUILD)/lke_top/place.done
-	@BLOCK_DIR=$(BUILD)/lke_top STAGE=place LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/lke_top/picture.log 2>&1
-	@echo "== wrote $(BUILD)/lke_top/place.picture.png"
+.PHONY: $(1)-picture $(1)-final-picture
+$(1)-picture: $(BUILD)/$(1)/place.done
+	@BLOCK_DIR=$(BUILD)/$(1) STAGE=place LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	@echo "== wrote $(BUILD)/$(1)/place.picture.png"
 
-lke_top-final-picture: $(BUILD)/lke_top/final.done
-	@BLOCK_DIR=$(BUILD)/lke_top STAGE=final LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/lke_top/final_picture.log 2>&1
-	@echo "== wrote $(BUILD)/lke_top/final.picture.png"
+$(1)-final-picture: $(BUILD)/$(1)/final.done
+	@BLOCK_DIR=$(BUILD)/$(1) STAGE=final LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
+	@echo "== wrote $(BUILD)/$(1)/final.picture.png"
 
 # Worst paths between clk and axi_clk on the routed top, setup at SS and hold at FF, one corner a session
-.PHONY: lke_top-crossings
-lke_top-crossings: $(BUILD)/lke_top/final.done
-	@$(call stage_env,lke_top,crossings,final,SS) $(call run_layout,lke_top,crossings_SS,scripts/crossings.tcl)
-	@$(call stage_env,lke_top,crossings,final,FF) $(call run_layout,lke_top,crossings_FF,scripts/crossings.tcl)
-	@grep -h "^crossing" $(BUILD)/lke_top/crossings_SS.log $(BUILD)/lke_top/crossings_FF.log
+.PHONY: $(1)-crossings
+$(1)-crossings: $(BUILD)/$(1)/final.done
+	@$$(call stage_env,$(1),crossings,final,SS) $(call run_layout,$(1),crossings_SS,scripts/crossings.tcl)
+	@$$(call stage_env,$(1),crossings,final,FF) $(call run_layout,$(1),crossings_FF,scripts/crossings.tcl)
+	@grep -h "^crossing" $(BUILD)/$(1)/crossings_SS.log $(BUILD)/$(1)/crossings_FF.log
+endef
+
+# Drop, floorplan, pictures and crossings of each top
+IR_MARGIN_PITCHES := 40 50
+$(foreach top,$(TOPS),$(eval $(call top_rules,$(top))))
