@@ -45,6 +45,7 @@ SLVT_LIMIT := 35
 # B_SCRIPTS names further scripts that the block's stages source, so that a change to them reruns the stages.
 # B_DESIGN names the RTL module where a block is another layout of one (default B), and B_FLOW the folder
 # of its stage scripts (default B). The stages get the module as BLOCK and the block as LEVEL.
+# B_STAGE_SDC replaces B_SDC in the stages alone, where repair needs more than the sign-off constraints.
 # The equivalence check, the floorplan check and the picture take the database of B_CHECK_STAGE.
 BLOCKS := lke_bank
 lke_bank_STAGES := synth floorplan place cts route eco final views
@@ -69,7 +70,7 @@ stage_inputs = $(wildcard constraints/$(call level_design,$(1)).*.sdc) \
 	$($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_SCRIPTS)
 stage_settings = $(VTS) $(SYNTH_DONT_USE_CELLS) $(SLVT_LIMIT) $(PLATFORM_DIR) $(CORNERS) $(HOLD_STAGES) $(HOLD_CORNER)
 
-stage_env = BLOCK=$(call level_design,$(1)) LEVEL=$(1) STAGE=$(2) PREV_STAGE=$(3) STAGES="$($(1)_STAGES)" BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
+stage_env = BLOCK=$(call level_design,$(1)) LEVEL=$(1) STAGE=$(2) PREV_STAGE=$(3) STAGES="$($(1)_STAGES)" BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$(or $($(1)_STAGE_SDC),$($(1)_SDC)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEFS) $($(1)_LEFS)" \
 	LIBERTY_FILES="$(LIBS_$(or $(4),SS)) $($(1)_LIBS_$(or $(4),SS))" CORNER=$(or $(4),SS) \
 	$(if $(filter $(2),$(HOLD_STAGES)),HOLD_CORNER=$(HOLD_CORNER) \

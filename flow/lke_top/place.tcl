@@ -77,6 +77,76 @@ foreach register [all_registers -cells] {
 }
 puts "lke_top place: $pulled_registers registers pulled to within $register_reach um of the spine band"
 
+# read the level's plan
+if {[catch {package require json}]} {
+  lappend auto_path {*}[glob -nocomplain /usr/share/tcltk /usr/lib/tcltk]
+  package require json
+}
+set plan_channel [open flow/lke_top/floorplans.json]
+set plan [dict get [json::json2dict [read $plan_channel]] $level]
+close $plan_channel
+
+# Find the cell that drives a pin
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Pull the registers that take each bank's outputs back to within reach of the bank
+# Timing-driven placement sees a bank only through its view, so it pulls the trunk's response and
+# deferred registers toward the response gather, which spends the bank's 300 ps output budget on the
+# top's wire. In the six-column L it put bank 0's response registers 100 um east of the pin channel.
+# The registers and their clock gates are moved back along the spine band to the given reach of
+# their bank's column.
+if {[dict exists $plan trunk_reach_um]} {
+  set trunk_reach [ord::microns_to_dbu [dict get $plan trunk_reach_um]]
+  set pulled_trunk 0
+  set pulled_inverters 0
+  set dropped_buffers {}
+  foreach instance [$chip_block getInsts] {
+    if {![regexp {^trunk\\?\[(\d+)\\?\]\.u_(response|deferred)_register\.} [$instance getName] -> bank]} continue
+    set box [[$chip_block findInst u_bank$bank] getBBox]
+    lassign [$instance getLocation] x y
+    set width [[$instance getMaster] getWidth]
+    set low [expr {[$box xMin] - $trunk_reach}]
+    set high [expr {[$box xMax] + $trunk_reach - $width}]
+    if {$x < $low || $x > $high} {
+      set x [expr {max($low, min($high, $x))}]
+      $instance setLocation $x $y
+      incr pulled_trunk
+
+      # Take along the inverters that placement put on the way from the bank, and drop its buffers
+      foreach iterm [$instance getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SI SE}} continue
+        set chain {}
+        set driver [driver_of $iterm]
+        while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+          lappend chain $driver
+          set driver [driver_of [$driver findITerm A]]
+        }
+        if {$driver eq "NULL" || ![[$driver getMaster] isBlock]} continue
+        foreach cell $chain {
+          if {[string match BUF* [[$cell getMaster] getName]]} {
+            lappend dropped_buffers [$cell getName]
+          } else {
+            $cell setLocation $x $y
+            incr pulled_inverters
+          }
+        }
+      }
+    }
+  }
+  if {[llength $dropped_buffers]} {
+    remove_buffers {*}[lsort -unique $dropped_buffers]
+  }
+  puts "lke_top place: $pulled_trunk trunk cells and $pulled_inverters inverters pulled to within\
+    [dict get $plan trunk_reach_um] um of their bank, [llength [lsort -unique $dropped_buffers]] buffers dropped"
+}
+
 # Stitch the scan chains by location
 # Chains 0 to 15 are on clk. Each takes a segment of the spine's clk flops, cut west to
 # east, and two of the chains of the bank nearest to it, in bank order, so that the
@@ -165,7 +235,7 @@ proc band_order {flops} {
 }
 
 # Wire one chain: scan_in, spine flops, each bank chain and a spine flop, scan_out
-proc stitch {chain flops bank_chains} {
+proc stitch {chain flops bank_chains {neighbours {}}} {
   set chip_block [ord::get_db_block]
   set scan_in [$chip_block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
@@ -174,6 +244,8 @@ proc stitch {chain flops bank_chains} {
     $scan_in connect $previous
   }
   set trailing [expr {[llength $bank_chains] / 2}]
+
+  set flops [concat $flops $neighbours]
   set leading [lrange $flops 0 end-$trailing]
   foreach flop $leading {
     join_scan [$flop findITerm SI] $previous
@@ -207,6 +279,31 @@ proc stitch {chain flops bank_chains} {
   return $length
 }
 
+# Centre of a pin, and the flop of a list nearest to a point, taken out of the list
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc nearest_flop {list_name point} {
+  upvar $list_name flops
+  lassign $point x y
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach flop $flops {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set flop [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return $flop
+}
+
 # Lengths of the bank's own chains, from its placement
 set bank_chain_length {}
 set channel [open [file dirname $block_dir]/lke_bank/place.log]
@@ -215,9 +312,34 @@ foreach {- index count} [regexp -all -inline -line {^scan chain (\d+): (\d+) flo
 }
 close $channel
 
-# Cut the clk flops into 16 segments and give each two chains of its bank
+# Take the spine flops nearest each bank chain's ends out first, where the plan asks for it
+# A bank's scan inputs have 300 ps, and the flops of a chain's own segment can lie a column away
+# from the bank whose chains it takes. The flop nearest the bank's scan input goes ahead of the
+# bank's first chain, the one nearest the middle between its two chains goes between them, and
+# the one nearest its second chain's output after it.
 set banks {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
 set chains 16
+set chain_neighbours [lrepeat $chains {}]
+if {[dict exists $plan scan_beside_banks] && [dict get $plan scan_beside_banks]} {
+  set pool [lmap flop $core_flops { lindex $flop 2 }]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set instance [$chip_block findInst [lindex $banks [expr {$chain / 2}]]]
+    set half [expr {2 * ($chain % 2)}]
+    lassign [pin_point [$instance findITerm "scan_out\[$half\]"]] x0 y0
+    lassign [pin_point [$instance findITerm "scan_in\[[expr {$half + 1}]\]"]] x1 y1
+    lset chain_neighbours $chain [list \
+      [nearest_flop pool [pin_point [$instance findITerm "scan_in\[$half\]"]]] \
+      [nearest_flop pool [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] \
+      [nearest_flop pool [pin_point [$instance findITerm "scan_out\[[expr {$half + 1}]\]"]]]]
+  }
+  set taken [concat {*}$chain_neighbours]
+  set core_flops [lmap flop $core_flops {
+    if {[lindex $flop 2] in $taken} continue
+    set flop
+  }]
+}
+
+# Cut the clk flops into 16 segments and give each two chains of its bank
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * [llength $core_flops] / $chains}]
@@ -225,7 +347,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set bank [lindex $banks [expr {$chain / 2}]]
   set half [expr {2 * ($chain % 2)}]
   lappend lengths [stitch $chain [band_order [lrange $core_flops $first $last]] \
-    [list $bank $half $bank [expr {$half + 1}]]]
+    [list $bank $half $bank [expr {$half + 1}]] [lindex $chain_neighbours $chain]]
 }
 
 # Chain 16 takes the axi_clk flops
@@ -247,14 +369,6 @@ if {$longest > 1.1 * $shortest} {
 # timing-driven placement sees the bank only through its view, so it left the register
 # of bank 7 far from it, beyond the bank's input budget. At the pin, only the pin's
 # own wire is left on the bank's side.
-proc driver_of {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return "NULL"
-}
 foreach instance [$chip_block getInsts] {
   if {![[$instance getMaster] isBlock]} continue
   foreach pin_name {rst_n inject_parity} {

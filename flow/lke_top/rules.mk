@@ -27,6 +27,8 @@ BLOCKS += lke_top_l6
 lke_top_SCRIPTS += flow/lke_top/floorplans.json
 $(foreach variable,STAGES RTL BLACK_BOXES SDC MODES CHECK_STAGE LEFS LIBS_SS LIBS_FF GDS SCRIPTS,\
 	$(eval lke_top_l6_$(variable) := $(lke_top_$(variable))))
+lke_top_l6_STAGE_SDC := constraints/lke_top_l6.repair.sdc
+lke_top_l6_SCRIPTS += $(lke_top_l6_STAGE_SDC)
 lke_top_l6_DESIGN := lke_top
 lke_top_l6_FLOW := lke_top
 TOP_CONFIG_lke_top := lke_top_lp
