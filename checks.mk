@@ -12,6 +12,10 @@ TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/lke_top_lp/report.json
 SOURCE_TREE ?=
 SOURCE_TREE_TARGET ?=
 
+# Level of the spare plan that the top's layout keeps to
+# Each top of TOPS has its own entry, and any other folder holds a layout of release 3.1's plan.
+TOP_SPARE_LEVEL ?= $(or $(filter $(TOPS),$(TOP_NAME)),lke_top)
+
 # Spare records of the placement, and the spares that a late change used with what they now do
 TOP_SPARE_RECORD ?= $(TOP_BUILD)/spares.csv
 BANK_SPARE_RECORD ?= $(BANK_BUILD)/spares.csv
@@ -32,11 +36,37 @@ CHECK_SESSIONS ?= 4
 top_layout = $(firstword $(wildcard $(TOP_BUILD)/final.$(1)) $(TOP_BUILD)/$(2))
 flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_FF)" BLOCK_SDC=constraints/lke_bank.func.sdc
 
-.PHONY: checks scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
+.PHONY: checks checks-bank checks-top scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains \
-	check-spares check-spares-bank check-spares-top check-slvt-bank check-spares-tests check-sram-gates
+	check-spares check-spares-bank check-spares-top check-slvt-bank check-slvt-top check-spares-tests check-sram-gates
 
-checks: scan-shift xcheck check-slvt check-cells check-clock-tree flat-timing check-budgets check-spares check-sram-gates
+# Checks of the bank and the RTL, run once, and the checks of one top, run on each top of TOPS
+# A top folder given on the command line, as for a late change, is checked alone.
+ifeq ($(origin TOP_BUILD),command line)
+checks: checks-bank checks-top
+else
+checks: checks-bank $(foreach top,$(TOPS),checks-top-$(top))
+endif
+checks-bank: scan-shift-bank xcheck check-slvt-bank check-spares-bank check-sram-gates
+checks-top: scan-shift-top check-slvt-top check-cells check-clock-tree flat-timing check-budgets check-scan-chains \
+	check-spares-top
+
+# Check folder of each top, CHECKS-top unless named here
+# Release 3.1's top keeps build/checks, so that its figures are rebuilt in the same place.
+CHECKS_lke_top := $(CHECKS)
+CHECKS_lke_top_l6 := $(CHECKS)-l6
+checks_folder = $(or $(CHECKS_$(1)),$(CHECKS)-$(1))
+
+# The checks of one top in a make of their own, with the top's layout, folder and sign-off report
+# Note that make passes no -o option down, so a stage stamp taken as made here is not taken so there.
+define checks_top_rules
+.PHONY: checks-top-$(1)
+checks-top-$(1):
+	@echo "== own checks of $(1), runs in $(call checks_folder,$(1))"
+	@$$(MAKE) --no-print-directory TOP_BUILD=$(BUILD)/$(1) CHECKS=$(call checks_folder,$(1)) \
+		TOP_SIGNOFF_REPORT=$(BUILD)/signoff/$(TOP_CONFIG_$(1))/report.json checks-top
+endef
+$(foreach top,$(TOPS),$(eval $(call checks_top_rules,$(top))))
 
 # Scan shift through every chain of each routed netlist
 scan-shift: scan-shift-bank scan-shift-top
@@ -69,6 +99,10 @@ check-slvt:
 check-slvt-bank:
 	@echo "== SLVT share of the bank"
 	@scripts/check-slvt lke_bank=$(firstword $(wildcard $(BANK_BUILD)/final.v) $(BANK_BUILD)/place.def) --limit $(SLVT_LIMIT)
+
+check-slvt-top:
+	@echo "== SLVT share of $(TOP_NAME)"
+	@scripts/check-slvt lke_top=$(call top_layout,v,place.def) --limit $(SLVT_LIMIT)
 
 # A clock gate of x4 or more for each SRAM clock pin of the bank, driving that pin alone
 check-sram-gates:
@@ -131,15 +165,19 @@ check-scan-chains:
 		--block-def $(firstword $(wildcard $(BANK_BUILD)/final.def) $(BANK_BUILD)/place.def) $(TOP_SCAN_CHAINS) $(used_spares)
 
 # Spare cells of each level, in its routed layout where it exists, or else in its placement
-# $(1) level, $(2) its build folder, $(3) the placement's record, $(4) the spares that a change used
+# $(1) level of the plan, $(2) its build folder, $(3) the placement's record, $(4) the spares that a change used,
+# $(5) the module where it is not named as the level
 spare_stage = $(if $(wildcard $(2)/final.def),$(2)/final,$(2)/place)
-spare_check = scripts/check-spares $(1) --def $(call spare_stage,$(1),$(2)).def --netlist $(call spare_stage,$(1),$(2)).v \
-	--csv $(3) $(if $(4),--used $(4)) --plan flow/common/spares.json $(foreach lef,$(LEFS),--lef $(lef))
+spare_check = scripts/check-spares $(1) $(if $(5),--design $(5)) --def $(call spare_stage,$(1),$(2)).def \
+	--netlist $(call spare_stage,$(1),$(2)).v --csv $(3) $(if $(4),--used $(4)) --plan flow/common/spares.json \
+	$(foreach lef,$(LEFS),--lef $(lef))
+top_module = $(if $(filter-out lke_top,$(TOP_SPARE_LEVEL)),lke_top)
+top_spare_check = $(call spare_check,$(TOP_SPARE_LEVEL),$(TOP_BUILD),$(TOP_SPARE_RECORD),$(TOP_USED_SPARES),$(top_module))
 
 check-spares:
 	@echo "== spare cells of $(notdir $(BANK_BUILD)) and $(TOP_NAME)"
 	@status=0; $(call spare_check,lke_bank,$(BANK_BUILD),$(BANK_SPARE_RECORD),$(BANK_USED_SPARES)) || status=1; \
-		$(call spare_check,lke_top,$(TOP_BUILD),$(TOP_SPARE_RECORD),$(TOP_USED_SPARES)) || status=1; exit $$status
+		$(top_spare_check) || status=1; exit $$status
 
 # The same check on one level
 check-spares-bank:
@@ -147,8 +185,8 @@ check-spares-bank:
 	@$(call spare_check,lke_bank,$(BANK_BUILD),$(BANK_SPARE_RECORD),$(BANK_USED_SPARES))
 
 check-spares-top:
-	@echo "== spare cells of $(TOP_NAME)"
-	@$(call spare_check,lke_top,$(TOP_BUILD),$(TOP_SPARE_RECORD),$(TOP_USED_SPARES))
+	@echo "== spare cells of $(TOP_NAME), against the plan of $(TOP_SPARE_LEVEL)"
+	@$(top_spare_check)
 
 # The spare check on its test layouts, every bad one of which must fail
 check-spares-tests:
@@ -162,7 +200,7 @@ define spares_picture_rules
 $(1)-spares-picture:
 	@stage=$$$$(test $(BUILD)/$(1)/final.done -nt $(BUILD)/$(1)/place.done && echo final || echo place); \
 	BLOCK_DIR=$(BUILD)/$(1) STAGE=$$$$stage RESOLUTION=$(2) QT_QPA_PLATFORM=offscreen \
-		LEF_FILES="$(LEFS) $(if $(filter lke_top,$(1)),$(BANK_BUILD)/views/lke_bank.lef)" \
+		LEF_FILES="$(LEFS) $(if $(filter $(TOPS),$(1)),$(BANK_BUILD)/views/lke_bank.lef)" \
 		openroad -no_init -no_splash -exit scripts/spares_picture.tcl > $(BUILD)/$(1)/spares_picture.log 2>&1 || \
 		{ tail -5 $(BUILD)/$(1)/spares_picture.log; exit 1; }; \
 	convert $(BUILD)/$(1)/$$$$stage.spares.png -fill none -stroke yellow -strokewidth 2 \
@@ -171,3 +209,4 @@ $(1)-spares-picture:
 endef
 $(eval $(call spares_picture_rules,lke_bank,0.05))
 $(eval $(call spares_picture_rules,lke_top,0.2))
+$(eval $(call spares_picture_rules,lke_top_l6,0.2))

@@ -12,8 +12,7 @@ spare-reach:
 	@echo "== spare reach and leakage, netlists, logs and tables in $(CHECKS)/spare-reach"
 	@LIBERTY_SS="$(LIBS_SS)" LIBERTY_TT="$(LIBS_TT)" LIBERTY_FF="$(LIBS_FF)" scripts/spare-reach \
 		--plan flow/common/spares.json --detour $(SPARE_DETOUR) \
-		--sdc lke_bank=constraints/lke_bank.func.sdc --sdc lke_top=constraints/lke_top.func.sdc \
-		--crossing constraints/lke_top.func.sdc \
-		--signoff lke_bank=$(BUILD)/signoff/lke_bank_lp/report.json \
-		--signoff lke_top=$(BUILD)/signoff/lke_top_lp/report.json \
+		--sdc lke_bank=constraints/lke_bank.func.sdc $(foreach top,$(TOPS),--sdc $(top)=$($(top)_SDC)) \
+		--crossing constraints/lke_top.func.sdc --signoff lke_bank=$(BUILD)/signoff/lke_bank_lp/report.json \
+		$(foreach top,$(TOPS),--signoff $(top)=$(BUILD)/signoff/$(TOP_CONFIG_$(top))/report.json) \
 		--rc $(PLATFORM_DIR)/setRC.tcl --work $(CHECKS)/spare-reach --tool "$(check_timing_command)"
