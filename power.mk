@@ -9,28 +9,38 @@ LIGHT := $(BUILD)/power-light
 LIGHT_WORKLOAD := test=latency
 LIGHT_BANK_REPORT := $(BUILD)/signoff/light-lke_bank_lp/report.json
 
-.PHONY: power-light report-gating
+.PHONY: power-light power-light-bank report-gating
 
-power-light: $(BUILD)/lke_bank/final.done $(BUILD)/lke_top/final.done
+power-light: power-light-bank $(foreach top,$(TOPS),power-light-$(top))
+
+power-light-bank: $(BUILD)/lke_bank/final.done
 	@mkdir -p $(LIGHT)
 	@echo "== light-load power of lke_bank_lp, log in $(LIGHT)"
 	@( cat signoff/lke_bank_lp.toml; printf '\n[power]\nworkload = "%s"\n' "$(LIGHT_WORKLOAD)" ) > $(LIGHT)/lke_bank_lp.toml
 	@signoff run $(LIGHT)/lke_bank_lp.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/light-lke_bank_lp \
 		> $(LIGHT)/lke_bank_lp.log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|^figures|^SIGNOFF" $(LIGHT)/lke_bank_lp.log
 	@grep -q '^PASS  power' $(LIGHT)/lke_bank_lp.log
-	@echo "== light-load power of lke_top_lp, log in $(LIGHT)"
-	@bank=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+
+# Light load of one top, with the bank's light-load figure
+# $(1) top, $(2) its configuration
+define light_top_rules
+.PHONY: power-light-$(1)
+power-light-$(1): $(BUILD)/$(1)/final.done power-light-bank
+	@echo "== light-load power of $(2), log in $(LIGHT)"
+	@bank=$$$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 		$(LIGHT_BANK_REPORT)) || { echo "power-light: no power figure in $(LIGHT_BANK_REPORT)"; exit 1; }; \
-		sed -e "s|^\[power\]$$|[power]\nworkload = \"$(LIGHT_WORKLOAD)\"\nmacro_mw.lke_bank = $$bank|" \
-		signoff/lke_top_lp.toml > $(LIGHT)/lke_top_lp.toml; \
-		echo "each bank counts with its light-load figure of $$bank mW"
-	@test $$(grep -c '^workload = \|^macro_mw.lke_bank = ' $(LIGHT)/lke_top_lp.toml) -eq 2 || \
+		sed -e "s|^\[power\]$$$$|[power]\nworkload = \"$(LIGHT_WORKLOAD)\"\nmacro_mw.lke_bank = $$$$bank|" \
+		signoff/$(2).toml > $(LIGHT)/$(2).toml; \
+		echo "each bank counts with its light-load figure of $$$$bank mW"
+	@test $$$$(grep -c '^workload = \|^macro_mw.lke_bank = ' $(LIGHT)/$(2).toml) -eq 2 || \
 		{ echo "power-light: the top's copy does not name the light workload and the bank's light-load power"; exit 1; }
-	@signoff run $(LIGHT)/lke_top_lp.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/light-lke_top_lp \
-		> $(LIGHT)/lke_top_lp.log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|note: .*lke_bank|^figures|^SIGNOFF" $(LIGHT)/lke_top_lp.log
-	@grep -q '^PASS  power' $(LIGHT)/lke_top_lp.log
+	@signoff run $(LIGHT)/$(2).toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/light-$(2) \
+		> $(LIGHT)/$(2).log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|note: .*lke_bank|^figures|^SIGNOFF" $(LIGHT)/$(2).log
+	@grep -q '^PASS  power' $(LIGHT)/$(2).log
+endef
+$(foreach top,$(TOPS),$(eval $(call light_top_rules,$(top),$(TOP_CONFIG_$(top)))))
 
 # Registers and SRAM clock pins behind clock gates, in each level's final netlist
-report-gating: $(BUILD)/lke_bank/final.done $(BUILD)/lke_top/final.done
+report-gating: $(BUILD)/lke_bank/final.done $(foreach top,$(TOPS),$(BUILD)/$(top)/final.done)
 	@scripts/report-gating --netlist $(BUILD)/lke_bank/final.v --top lke_bank
-	@scripts/report-gating --netlist $(BUILD)/lke_top/final.v --top lke_top
+	@$(foreach top,$(TOPS),scripts/report-gating --netlist $(BUILD)/$(top)/final.v --top lke_top &&) true
