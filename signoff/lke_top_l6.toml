@@ -94,3 +94,228 @@ output_ns = [0.0, 0.9]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+
+# Faults of the counter clear and the engine ID, made by scripts/fault-patches from the fault lists
+# The RTL is the same module as the five-column top's, so these are the same patches and bench runs.
+[[fault]]
+patch = "tests/faults/clear_clear_late.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_clear_early.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_no_clear.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_peak_not_cleared.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_peak_cleared_early.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_accept_count_kept.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_parity_bit_cleared.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_clear_seen_stuck.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_pulse_from_second_cycle.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_data_bit_ignored.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_strobe_ignored.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_address_ignored.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/clear_axi_reset_lost.patch"
+fails = "bench:run/test=clear"
+release = true
+
+[[fault]]
+patch = "tests/faults/axi_id_bit_0_old.patch"
+fails = "bench:run/test=axi"
+release = true
+
+[[fault]]
+patch = "tests/faults/axi_id_bit_1_old.patch"
+fails = "bench:run/test=axi"
+release = true
+
+# Bad inputs of the own checks of the six-column top
+# As for the five-column top, each command reads the damaged file itself, writes to build/checks-fault, remakes
+# a target with a built output (make -B) and takes the stage stamps as made (make -o). TOP_BUILD points the
+# checks at this top, whose spare plan is its own entry lke_top_l6.
+[[fault]]
+name = "slvt_top_l6"
+build = "tests/faults/damage slvt build/lke_top_l6/final.v"
+command = "make THREADS=3 TOP_BUILD=build/lke_top_l6 check-slvt-top"
+says = "FAIL  lke_top:"
+needs = ["build/lke_top_l6/final.v"]
+
+[[fault]]
+name = "cells_no_bank_l6"
+build = "tests/faults/damage rename-master build/lke_top_l6/final.v lke_bank lke_bank_unknown"
+command = "make THREADS=3 TOP_BUILD=build/lke_top_l6 check-cells"
+says = "holds no instance of lke_bank"
+needs = ["build/lke_top_l6/final.v", "build/lke_bank/final.v"]
+
+[[fault]]
+name = "flat_unknown_cell_l6"
+build = "tests/faults/damage rename-master build/lke_top_l6/final.v INVx1_ASAP7_75t_R INVx1_UNKNOWN --count 1"
+command = "make THREADS=3 TOP_BUILD=build/lke_top_l6 -B -o build/lke_top_l6/final.done -o build/lke_bank/final.done flat-netlist"
+says = "INVx1_UNKNOWN is neither defined"
+needs = ["build/lke_top_l6/final.v", "build/lke_bank/final.v"]
+
+[[fault]]
+name = "scan_chain_cut_top_l6"
+build = "tests/faults/damage cut-scan-out build/lke_top_l6/final.def 'scan_out[3]'"
+command = "make THREADS=3 TOP_BUILD=build/lke_top_l6 check-scan-chains"
+says = "FAIL  17 chains run from scan_in to scan_out"
+needs = ["build/lke_top_l6/final.def", "build/lke_bank/final.def", "build/lke_bank/views/lke_bank.lef"]
+
+[[fault]]
+name = "floorplan_chain_cut_top_l6"
+build = "tests/faults/damage cut-scan-out build/lke_top_l6/place.def 'scan_out[3]'"
+command = "make THREADS=3 -o build/lke_top_l6/place.done lke_top_l6-floorplan-check"
+says = "FAIL  17 chains run from scan_in to scan_out"
+needs = ["build/lke_top_l6/place.def", "build/lke_bank/place.def", "build/lke_bank/views/lke_bank.lef"]
+
+# The bank in c3 is planned MY, and the damage turns it to R0.
+[[fault]]
+name = "floorplan_bank_turned_l6"
+build = "tests/faults/damage turn-block build/lke_top_l6/place.def u_bank5"
+command = "make THREADS=3 -o build/lke_top_l6/place.done lke_top_l6-floorplan-check"
+says = "FAIL  u_bank5 is placed N, planned FN"
+needs = ["build/lke_top_l6/place.def", "build/lke_bank/place.def", "build/lke_bank/views/lke_bank.lef"]
+
+[[fault]]
+name = "spare_moved_top_l6"
+build = "tests/faults/damage move-spare build/lke_top_l6/spares.csv spare_00_inv_0"
+command = "make THREADS=3 TOP_BUILD=build/lke_top_l6 check-spares-top"
+says = "FAIL  DEF: every spare and tie cell FIXED at its recorded place"
+needs = ["build/lke_top_l6/final.def", "build/lke_top_l6/final.v", "build/lke_top_l6/spares.csv"]
+
+[[fault]]
+name = "pins_overlap_l6"
+build = "tests/faults/damage move-pin build/lke_top_l6/final.def 'scan_out[3]' 'scan_out[4]'"
+command = "make THREADS=3 -B -o build/lke_top_l6/final.done -o build/lke_bank/final.done HANDOFF_TOP=build/lke_top_l6 HANDOFF=build/checks-fault/handoff-4.0 PIN_ORDER_DOC=build/checks-fault/pin_order-4.0.rst pin-order"
+says = "FAIL  no two pins of lke_top overlap"
+needs = ["build/lke_top_l6/final.def", "build/lke_bank/final.def"]
+
+[[fault]]
+name = "gds_bank_turned_l6"
+build = "tests/faults/damage turn-block build/lke_top_l6/final.def u_bank7"
+command = "make THREADS=3 check-gds-blocks-layout LAYOUT_TOP=build/lke_top_l6 LAYOUT_BANK=build/lke_bank"
+says = "FAIL  u_bank7:"
+needs = ["build/lke_top_l6/final.def", "build/lke_top_l6/final.gds", "build/lke_bank/final.gds"]
+
+[[fault]]
+name = "xcheck_bvalid_unreset"
+build = "tests/faults/damage unreset rtl/lke_axi_slave.sv bvalid_q"
+command = "make THREADS=3 CHECKS=build/checks-fault xcheck"
+says = "FAIL  s_axi_bvalid unknown"
+
+[[fault]]
+name = "spare_master_unknown"
+build = "tests/faults/damage plan-master flow/common/spares.json NAND3x1_ASAP7_75t_R NAND3x9_ASAP7_75t_R"
+command = "make THREADS=3 CHECKS=build/checks-fault spare-reach"
+says = "no cell NAND3x9_ASAP7_75t_R in the SS libraries"
+
+[[fault]]
+name = "fault_patches_stale"
+build = "tests/faults/damage expect-survivor tests/faults/release_2_1.toml period_of_1024"
+command = "scripts/fault-patches tests/faults/counter_clear.toml --run clear --check && scripts/fault-patches tests/faults/release_2_1.toml --run expiry --check && scripts/fault-patches tests/faults/release_2_1_id.toml --run axi --check"
+says = "STALE, no longer in the list"
+
+# Longer checks, and the checks of the hand-off, which need make handoff to have built release 4.0's
+# hand-off in build/handoff-4.0 beside release 3.1's in build/handoff
+# Flat timing runs without the sign-off report, so that it reads no file that the run is still writing.
+[[fault]]
+name = "scan_shift_cut_top_l6"
+build = "tests/faults/damage cut-scan-in build/lke_top_l6/final.v"
+command = "make THREADS=3 TOP_BUILD=build/lke_top_l6 CHECKS=build/checks-fault/lke_top_l6 scan-shift-top"
+says = "the pattern does not arrive"
+needs = ["build/lke_top_l6/final.v", "build/lke_bank/final.v"]
+release = true
+
+[[fault]]
+name = "clock_tree_parasitics_top_l6"
+build = "tests/faults/damage drop-parasitics build/lke_top_l6/final.spef 'clknet_leaf_.*' --match"
+command = "make THREADS=3 TOP_BUILD=build/lke_top_l6 CHECKS=build/checks-fault/lke_top_l6 check-clock-tree"
+says = "loaded drivers without parasitics"
+needs = ["build/lke_top_l6/final.v", "build/lke_top_l6/final.spef", "build/lke_bank/final.v", "build/lke_bank/final.spef"]
+release = true
+
+[[fault]]
+name = "flat_timing_bank_sdc_l6"
+build = "tests/faults/damage copy constraints/lke_top.func.sdc constraints/lke_bank.func.sdc"
+command = "make THREADS=3 CHECK_SESSIONS=1 TOP_BUILD=build/lke_top_l6 CHECKS=build/checks-fault/lke_top_l6 TOP_SIGNOFF_REPORT= -B -o build/lke_top_l6/final.done -o build/lke_bank/final.done flat-timing"
+says = "derates no library cell"
+needs = ["build/lke_top_l6/final.v", "build/lke_top_l6/final.spef", "build/lke_bank/final.v", "build/lke_bank/final.spef"]
+release = true
+
+[[fault]]
+name = "budgets_tightened_l6"
+build = "tests/faults/damage tighten-budgets constraints/lke_bank.func.sdc --delay 50"
+command = "make THREADS=3 CHECK_SESSIONS=1 TOP_BUILD=build/lke_top_l6 CHECKS=build/checks-fault/lke_top_l6 -B -o build/lke_top_l6/final.done -o build/lke_bank/final.done check-budgets"
+says = "beyond 50 ps"
+needs = ["build/lke_top_l6/final.v", "build/lke_top_l6/final.spef", "build/lke_bank/final.v", "build/lke_bank/final.spef"]
+release = true
+
+[[fault]]
+name = "clear_list_wrong"
+build = "tests/faults/damage expect-survivor tests/faults/counter_clear.toml no_clear"
+command = "make THREADS=3 FAULTS=build/checks-fault/faults faults"
+says = "failed: no_clear caught"
+release = true
+
+[[fault]]
+name = "views_corner_swapped_l6"
+build = "tests/faults/damage copy build/handoff-4.0/lke_top/lke_top_SS.lib build/handoff-4.0/lke_top/lke_top_FF.lib"
+command = "make THREADS=3 HANDOFF=build/handoff-4.0 HANDOFF_TOP=build/lke_top_l6 HANDOFF_WORK=build/checks-fault/handoff-work-4.0 -o build/handoff-4.0/lke_top/lke_top_SS.lib -o build/handoff-4.0/lke_top/lke_top_TT.lib -o build/handoff-4.0/lke_top/lke_top_FF.lib -o build/lke_top_l6/final.done -o build/lke_bank/final.done check-views"
+says = "beyond 5 ps"
+needs = ["build/handoff-4.0/lke_top/lke_top_SS.lib", "build/handoff-4.0/lke_top/lke_top_TT.lib", "build/handoff-4.0/lke_top/lke_top_FF.lib",
+         "build/lke_top_l6/final.v", "build/lke_top_l6/final.spef", "build/lke_bank/final.v", "build/lke_bank/final.spef"]
+release = true
+
+[[fault]]
+name = "release_view_cut_l6"
+build = "tests/faults/damage truncate build/handoff-4.0/lke_top/lke_top_SS.lib"
+command = "scripts/compare-releases --top lke_top --corner SS --corner TT --corner FF --old 3.1=build/handoff --new 4.0=build/handoff-4.0 --output build/checks-fault/changes-4.0.lke_top.txt"
+says = "lke_top_SS.lib: cannot read line"
+needs = ["build/handoff-4.0/lke_top/lke_top.lef", "build/handoff-4.0/lke_top/lke_top_pins.csv",
+         "build/handoff-4.0/lke_top/lke_top_SS.lib", "build/handoff-4.0/lke_top/lke_top_TT.lib", "build/handoff-4.0/lke_top/lke_top_FF.lib",
+         "build/handoff/lke_top/lke_top.lef", "build/handoff/lke_top/lke_top_pins.csv",
+         "build/handoff/lke_top/lke_top_SS.lib", "build/handoff/lke_top/lke_top_TT.lib", "build/handoff/lke_top/lke_top_FF.lib"]
+release = true
