@@ -4,8 +4,9 @@
 # Release 3.1 is the 1.2 GHz grade with its SRAM clocks gated, laid out anew from the RTL. PREVIOUS_RELEASE
 # names the release whose hand-off, in PREVIOUS_HANDOFF, both levels' views are compared with, and
 # PREVIOUS_TARGET the target that builds it first. Release 3.0's hand-off and sign-off reports come from
-# make release-3.0. HANDOFF_METAL_ONLY also compares the GDS of both levels with the previous release's,
-# where only metal and via layers may differ.
+# make release-3.0, and where they are absent the comparison is left out (PREVIOUS_OPTIONAL).
+# HANDOFF_METAL_ONLY also compares the GDS of both levels with the previous release's, where only metal and
+# via layers may differ.
 HANDOFF_RELEASE := 3.1
 HANDOFF_GOAL := handoff
 HANDOFF_TOP := $(BUILD)/lke_top
@@ -17,7 +18,8 @@ HANDOFF_METAL_ONLY :=
 PREVIOUS_RELEASE := 3.0
 PREVIOUS_HANDOFF := $(BUILD)/release-3.0/tree/build/handoff
 PREVIOUS_TARGET :=
-PREVIOUS_OPTIONAL :=
+PREVIOUS_MAKE := release-3.0
+PREVIOUS_OPTIONAL := yes
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)-work
 HANDOFF_FLAT_NETLIST := $(HANDOFF_WORK)/lke_top_flat.v
@@ -31,7 +33,40 @@ HANDOFF_MODES := func shift
 # below the top's smallest hold margin at sign-off, so that a view that would hide a hold miss fails.
 VIEW_TOLERANCE := 5
 
-.PHONY: pin-order handoff handoff-views handoff-abstract handoff-sdc handoff-flat check-views check-gds-blocks
+# Sign-off reports whose power and drop figures changes.txt compares
+HANDOFF_POWER_TOP := $(BUILD)/signoff/lke_top_lp/report.json
+HANDOFF_POWER_BANK := $(BUILD)/signoff/lke_bank_lp/report.json
+PREVIOUS_POWER_TOP := $(BUILD)/release-3.0/tree/build/signoff/lke_top_fast/report.json
+PREVIOUS_POWER_BANK := $(BUILD)/release-3.0/tree/build/signoff/lke_bank_fast/report.json
+
+# Hand-off whose lke_bank folder this one's must match, as check-same-bank compares them
+HANDOFF_SAME_BANK :=
+
+.PHONY: pin-order handoff handoff-release handoff-views handoff-abstract handoff-sdc handoff-flat check-views \
+	check-gds-blocks handoff-4.0
+
+# Release 4.0, the six-column layout of the same top around the same bank
+# A second run of these rules takes release 4.0's settings after release 3.1's hand-off is complete, and
+# compares the two. Its pin tables stay in its work folder, so that the documents keep those of release 3.1.
+# Options -o are not passed down to a second make, so it is given the levels' stamps to hold. This make has
+# brought them up to date or held them itself, and the hand-off's files follow the levels' content.
+HANDOFF_FOLLOWING := handoff-4.0
+HANDOFF_4_0 := $(BUILD)/handoff-4.0
+HANDOFF_4_0_TOP := $(BUILD)/lke_top_l6
+HANDOFF_4_0_POWER_TOP := $(BUILD)/signoff/lke_top_l6/report.json
+handoff_4_0_levels := $(HANDOFF_4_0_TOP)/final.done $(HANDOFF_BANK)/final.done $(HANDOFF_BANK)/views.done
+
+handoff-4.0: handoff-release $(handoff_4_0_levels)
+	@echo "== hand-off of release 4.0 from $(HANDOFF_4_0_TOP) in $(HANDOFF_4_0)"
+	@$(MAKE) --no-print-directory handoff-release $(foreach stamp,$(handoff_4_0_levels),-o $(stamp)) \
+		HANDOFF_RELEASE=4.0 HANDOFF_GOAL=handoff HANDOFF=$(HANDOFF_4_0) HANDOFF_TOP=$(HANDOFF_4_0_TOP) \
+		HANDOFF_TOP_TARGET=$(notdir $(HANDOFF_4_0_TOP))-final HANDOFF_BANK=$(HANDOFF_BANK) \
+		HANDOFF_BANK_FINAL_TARGET=$(HANDOFF_BANK_FINAL_TARGET) HANDOFF_BANK_VIEWS_TARGET=$(HANDOFF_BANK_VIEWS_TARGET) \
+		HANDOFF_METAL_ONLY= PREVIOUS_RELEASE=$(HANDOFF_RELEASE) PREVIOUS_HANDOFF=$(HANDOFF) PREVIOUS_TARGET= \
+		PREVIOUS_MAKE=handoff PREVIOUS_OPTIONAL= HANDOFF_POWER_TOP=$(HANDOFF_4_0_POWER_TOP) \
+		HANDOFF_POWER_BANK=$(HANDOFF_POWER_BANK) PREVIOUS_POWER_TOP=$(HANDOFF_POWER_TOP) \
+		PREVIOUS_POWER_BANK=$(HANDOFF_POWER_BANK) HANDOFF_SAME_BANK=$(HANDOFF) HANDOFF_FOLLOWING= \
+		PIN_ORDER_DOC=$(HANDOFF_4_0)-work/pin_order.rst
 
 # Build folder of each level, and the bank's views that the top's sessions read
 # $(1) block
@@ -122,8 +157,10 @@ sdc_session = $(call stage_env,$(1),sdc,final) BLOCK_DIR=$(call level_build,$(1)
 $(foreach block,lke_bank lke_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rules,$(block),$(mode)))))
 
 # Abstract of the top, with the notch obstructed on every routing and cut layer
-$(HANDOFF)/lke_top/lke_top.lef: $(HANDOFF_WORK)/lke_top/lke_top.abstract.lef $(HANDOFF_TOP)/final.done \
-		scripts/complete-abstract
+$(eval $(call handoff_stamp,$(HANDOFF_WORK)/lke_top/abstract.stamp,$(HANDOFF_TOP)/final.def scripts/complete-abstract \
+	$(TECH_LEF),$(HANDOFF_TOP)/final.done))
+
+$(HANDOFF)/lke_top/lke_top.lef: $(HANDOFF_WORK)/lke_top/lke_top.abstract.lef $(HANDOFF_WORK)/lke_top/abstract.stamp
 	@echo "== lke_top abstract"
 	@mkdir -p $(@D)
 	@$(drop_manifest)
@@ -138,14 +175,14 @@ handoff_manifest += $(1),$(2),$(3),$(strip $(4))
 endef
 
 # Files copied from the flow's outputs
+# A file is copied again only where its content changed, so that a level held with make -o still
+# passes a new layout on.
 # $(1) file in the hand-off, $(2) source, $(3) target that makes the source, $(4) level, $(5) corner or mode,
 # $(6) target that wrote the source
 define handoff_file
-$(HANDOFF)/$(1): $(3)
+$(HANDOFF)/$(1): $(3) FORCE
 	@mkdir -p $$(@D)
-	@$(drop_manifest)
-	@cp $(2) $$@
-	@echo "== $$@"
+	@if ! cmp -s $(2) $$@; then $(drop_manifest) && cp $(2) $$@ && echo "== $$@"; fi
 
 $(call handoff_entry,$(1),$(4),$(5),$(6))
 endef
@@ -175,7 +212,10 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_entry,lke_top/lke_top.$(mo
 # Pin order of each level
 # The CSV files go to the hand-off, and the tables to the documents, where they are committed.
 PIN_ORDER_FILES := $(HANDOFF)/lke_top/lke_top_pins.csv $(HANDOFF)/lke_bank/lke_bank_pins.csv
-$(PIN_ORDER_FILES) &: $(HANDOFF_TOP)/final.done $(HANDOFF_BANK)/final.done scripts/pin-order rtl/lke_top.sv rtl/lke_bank.sv
+$(eval $(call handoff_stamp,$(HANDOFF_WORK)/pin_order.stamp,$(HANDOFF_TOP)/final.def $(HANDOFF_BANK)/final.def \
+	scripts/pin-order rtl/lke_top.sv rtl/lke_bank.sv,$(HANDOFF_TOP)/final.done $(HANDOFF_BANK)/final.done))
+
+$(PIN_ORDER_FILES) &: $(HANDOFF_WORK)/pin_order.stamp
 	@echo "== pin order of both levels, CSV files in $(HANDOFF)"
 	@$(drop_manifest)
 	@scripts/pin-order $(HANDOFF_TOP)/final.def --rtl rtl/lke_top.sv \
@@ -188,7 +228,10 @@ $(eval $(call handoff_entry,lke_bank/lke_bank_pins.csv,lke_bank,all,pin-order))
 handoff_files += $(PIN_ORDER_FILES)
 
 # Both levels flat, written in the work folder from the hand-off's own levels
-$(HANDOFF_FLAT_NETLIST): $(HANDOFF_TOP)/final.done $(HANDOFF_BANK)/final.done scripts/flat-netlist
+$(eval $(call handoff_stamp,$(HANDOFF_WORK)/flat.stamp,$(HANDOFF_TOP)/final.v $(HANDOFF_BANK)/final.v \
+	scripts/flat-netlist,$(HANDOFF_TOP)/final.done $(HANDOFF_BANK)/final.done))
+
+$(HANDOFF_FLAT_NETLIST): $(HANDOFF_WORK)/flat.stamp
 	@echo "== flat netlist of $(notdir $(HANDOFF_TOP)) and $(notdir $(HANDOFF_BANK))"
 	@mkdir -p $(@D)
 	@LEF_FILES="$(LEFS)" scripts/flat-netlist $(HANDOFF_TOP)/final.v $(HANDOFF_BANK)/final.v \
@@ -228,6 +271,39 @@ check-gds-blocks-layout:
 	@$(HANDOFF_PYTHON) scripts/check-gds-blocks --gds $(LAYOUT_TOP)/final.gds --top lke_top \
 		--def $(LAYOUT_TOP)/final.def --block lke_bank --block-gds $(LAYOUT_BANK)/final.gds
 
+# Levels reused from a release, against that release's hand-off by content
+# REUSE_HANDOFF names the released hand-off, REUSE_BUILD the release's build folder, which holds the
+# final DEF that the hand-off lacks, and REUSE_SIGNOFF the release's sign-off folder. The top's LEF and
+# Liberty views are written by make handoff rather than by the top's build, so they are not compared here.
+REUSE_LEVELS := lke_bank lke_top
+REUSE_VIEWS_LEVELS := lke_bank
+REUSE_HANDOFF ?=
+REUSE_BUILD ?=
+REUSE_SIGNOFF ?=
+REUSE_REPORTS ?= $(BUILD)/reuse
+reuse_config_lke_bank := lke_bank_lp
+reuse_config_lke_top := $(TOP_CONFIG_lke_top)
+
+# Comparison of one level, with its report in REUSE_REPORTS
+# $(1) level
+reuse_command = echo "== $(1) in $(BUILD)/$(1) against $(REUSE_HANDOFF)/$(1), report in $(REUSE_REPORTS)/$(1).txt" && \
+	$(HANDOFF_PYTHON) scripts/compare-reuse --level $(1) --build $(BUILD)/$(1) --handoff $(REUSE_HANDOFF) \
+	$(if $(filter $(1),$(REUSE_VIEWS_LEVELS)),--views $(BUILD)/$(1)/views $(foreach corner,$(CORNERS),--corner $(corner))) \
+	$(if $(REUSE_BUILD),--def-reference $(REUSE_BUILD)/$(1)/final.def) --report $(BUILD)/signoff/$(reuse_config_$(1))/report.json \
+	--reference-report $(REUSE_SIGNOFF)/$(reuse_config_$(1))/report.json --layer-map $(LAYER_MAP) --threads $(THREADS) \
+	--python $(HANDOFF_PYTHON) --work $(REUSE_REPORTS)/work --output $(REUSE_REPORTS)/$(1).txt
+reuse_settings = test -n "$(REUSE_HANDOFF)" -a -n "$(REUSE_SIGNOFF)" || { echo "check-reuse: FAIL, give the released" \
+	"hand-off in REUSE_HANDOFF, its build folder in REUSE_BUILD and its sign-off folder in REUSE_SIGNOFF"; exit 1; }
+
+.PHONY: check-reuse $(addprefix check-reuse-,$(REUSE_LEVELS))
+check-reuse:
+	@$(reuse_settings)
+	@status=0; $(foreach level,$(REUSE_LEVELS),$(call reuse_command,$(level)) || status=1;) exit $$status
+
+$(addprefix check-reuse-,$(REUSE_LEVELS)): check-reuse-%:
+	@$(reuse_settings)
+	@$(call reuse_command,$*)
+
 # Views of both levels against the previous release's hand-off
 handoff_checks := check-views check-gds-blocks
 ifneq ($(PREVIOUS_RELEASE),)
@@ -237,13 +313,13 @@ ifeq ($(PREVIOUS_OPTIONAL)$(wildcard $(PREVIOUS_HANDOFF)/MANIFEST.txt),yes)
 # Leave out the comparison where the previous release's hand-off is optional and absent
 previous-handoff-absent:
 	@echo "handoff: no hand-off of release $(PREVIOUS_RELEASE) in $(PREVIOUS_HANDOFF), so changes.txt is left out;" \
-		"make release-$(PREVIOUS_RELEASE) builds it"
+		"make $(PREVIOUS_MAKE) builds it"
 	@$(drop_manifest)
 	@rm -f $(HANDOFF)/changes.txt
 handoff_checks += previous-handoff-absent
 
 previous_release_note = echo; \
-	echo "This hand-off has no changes.txt. Release $(PREVIOUS_RELEASE)'s hand-off, which make release-$(PREVIOUS_RELEASE) builds,"; \
+	echo "This hand-off has no changes.txt. Release $(PREVIOUS_RELEASE)'s hand-off, which make $(PREVIOUS_MAKE) builds,"; \
 	echo "was not found in $(PREVIOUS_HANDOFF), so the views were not compared with it.";
 else
 .PHONY: compare-releases previous-handoff
@@ -251,7 +327,7 @@ else
 # The previous release's hand-off must exist and be complete
 previous-handoff: $(PREVIOUS_TARGET)
 	@test -f $(PREVIOUS_HANDOFF)/MANIFEST.txt || { echo "handoff: no hand-off of release $(PREVIOUS_RELEASE) in" \
-		"$(PREVIOUS_HANDOFF); build it with make $(or $(PREVIOUS_TARGET),release-$(PREVIOUS_RELEASE))"; exit 1; }
+		"$(PREVIOUS_HANDOFF); build it with make $(or $(PREVIOUS_TARGET),$(PREVIOUS_MAKE))"; exit 1; }
 
 # Pins, outline and every port timing arc that moved, largest first, of each level against the
 # previous release, and the GDS of a metal-only release layer by layer
@@ -259,11 +335,15 @@ previous-handoff: $(PREVIOUS_TARGET)
 # The failed comparison's report stays beside changes.txt.
 compare-releases: $(HANDOFF)/changes.txt
 
-# Sign-off reports whose power figures changes.txt compares
-power_report_lke_top := $(BUILD)/signoff/lke_top_lp/report.json
-power_report_lke_bank := $(BUILD)/signoff/lke_bank_lp/report.json
-previous_power_report_lke_top := $(BUILD)/release-3.0/tree/build/signoff/lke_top_fast/report.json
-previous_power_report_lke_bank := $(BUILD)/release-3.0/tree/build/signoff/lke_bank_fast/report.json
+# Sign-off reports of each level
+power_report_lke_top := $(HANDOFF_POWER_TOP)
+power_report_lke_bank := $(HANDOFF_POWER_BANK)
+previous_power_report_lke_top := $(PREVIOUS_POWER_TOP)
+previous_power_report_lke_bank := $(PREVIOUS_POWER_BANK)
+
+# A missing report names the sign-off run that writes it
+$(sort $(foreach block,lke_top lke_bank,$(power_report_$(block)) $(previous_power_report_$(block)))):
+	@echo "handoff: no sign-off report $@, which signoff run writes with --out $(@D)"; exit 1
 
 $(HANDOFF)/changes.txt: $(foreach block,lke_top lke_bank,$(HANDOFF)/$(block)/$(block).lef $(HANDOFF)/$(block)/$(block)_pins.csv \
 		$(HANDOFF)/$(block)/$(block).gds $(foreach corner,$(CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib)) \
@@ -288,8 +368,12 @@ $(eval $(call handoff_entry,changes.txt,both,all,compare-releases))
 # Lines of the manifest on the previous release
 previous_release_note = echo; \
 	echo "changes.txt compares the pins, outline and port timing arcs at each corner of both levels with those"; \
-	echo "of release $(PREVIOUS_RELEASE)'s hand-off, built by make $(or $(PREVIOUS_TARGET),release-$(PREVIOUS_RELEASE))$(if \
-		$(PREVIOUS_TARGET), from release $(PREVIOUS_RELEASE)'s levels in the same build, from that release's commit)."; \
+	echo "of release $(PREVIOUS_RELEASE)'s hand-off, built by make $(or $(PREVIOUS_TARGET),$(PREVIOUS_MAKE))$(if \
+		$(PREVIOUS_TARGET), from release $(PREVIOUS_RELEASE)'s levels in the same build,$(if \
+		$(filter handoff,$(PREVIOUS_MAKE)), in $(PREVIOUS_HANDOFF) just before this one, from that release's commit))."; \
+	echo "Its power and drop figures come from the sign-off reports $(PREVIOUS_POWER_TOP) and"; \
+	echo "$(PREVIOUS_POWER_BANK) of release $(PREVIOUS_RELEASE), and $(HANDOFF_POWER_TOP) and"; \
+	echo "$(HANDOFF_POWER_BANK) of release $(HANDOFF_RELEASE)."; \
 	$(metal_only_note)
 ifneq ($(HANDOFF_METAL_ONLY),)
 metal_only_note = echo "It also compares the GDS of each level with release $(PREVIOUS_RELEASE)'s layer by layer, and make handoff"; \
@@ -298,9 +382,41 @@ endif
 endif
 endif
 
+# The reused bank against the hand-off that it was released in first
+# The columns u_bankN_x_um and u_bankN_y_um of the bank's pin file place the pins of each copy in the top,
+# so they follow the top's layout and are left out of the comparison. Every other column and file must
+# be the same, byte for byte.
+ifneq ($(HANDOFF_SAME_BANK),)
+.PHONY: check-same-bank
+bank_own_columns = awk -F, '{ sub(/\r$$/, "") } NR == 1 { for (i = 1; i <= NF; i++) own[i] = $$i !~ /^u_bank[0-9]+_[xy]_um$$/ } \
+	{ line = ""; for (i = 1; i <= NF; i++) if (own[i]) line = line (line == "" ? "" : ",") $$i; print line }' $(1) > $(2)
+
+check-same-bank: $(filter $(HANDOFF)/lke_bank/%,$(handoff_files))
+	@echo "== lke_bank against $(HANDOFF_SAME_BANK)/lke_bank"
+	@test -f $(HANDOFF_SAME_BANK)/MANIFEST.txt || { echo "check-same-bank: FAIL, no complete hand-off in $(HANDOFF_SAME_BANK)"; \
+		exit 1; }
+	@diff -rq -x lke_bank_pins.csv $(HANDOFF_SAME_BANK)/lke_bank $(HANDOFF)/lke_bank || { \
+		echo "check-same-bank: FAIL, lke_bank differs from $(HANDOFF_SAME_BANK)/lke_bank"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call bank_own_columns,$(HANDOFF_SAME_BANK)/lke_bank/lke_bank_pins.csv,$(HANDOFF_WORK)/same_bank_before.csv)
+	@$(call bank_own_columns,$(HANDOFF)/lke_bank/lke_bank_pins.csv,$(HANDOFF_WORK)/same_bank_pins.csv)
+	@test -s $(HANDOFF_WORK)/same_bank_pins.csv && cmp $(HANDOFF_WORK)/same_bank_before.csv $(HANDOFF_WORK)/same_bank_pins.csv || { \
+		echo "check-same-bank: FAIL, the bank's own columns of lke_bank_pins.csv differ"; exit 1; }
+	@echo "check-same-bank: PASS, $$(ls $(HANDOFF)/lke_bank | wc -l) files the same, lke_bank_pins.csv apart from" \
+		"$$(head -1 $(HANDOFF)/lke_bank/lke_bank_pins.csv | tr -d '\r' | tr , '\n' | grep -c -E '^u_bank[0-9]+_[xy]_um$$') columns" \
+		"of the copies in the top"
+handoff_checks += check-same-bank
+
+same_bank_note = echo; \
+	echo "Every file of lke_bank/ is the same as in the hand-off in $(HANDOFF_SAME_BANK), byte for byte, apart"; \
+	echo "from the columns u_bankN_x_um and u_bankN_y_um of lke_bank_pins.csv, which place the pins of each copy"; \
+	echo "in this release's top. make handoff checks this before it writes the manifest.";
+endif
+
 # Manifest of the hand-off, written once every file is in place and checked
 $(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_checks)
 	@( echo "Izumora-LKE hand-off of release $(HANDOFF_RELEASE), written by make $(HANDOFF_GOAL)"; \
+	echo "lke_top comes from the layout in $(HANDOFF_TOP), and lke_bank from that in $(HANDOFF_BANK)."; \
 	echo "Each file was copied here from the output of the target named beside it."; \
 	echo; \
 	printf '%-28s %-9s %-12s %-17s %s\n' file level "corner/mode" target md5; \
@@ -313,8 +429,12 @@ $(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_checks)
 	echo "The SDC files stand alone: each was written by write_sdc from a session on the level's final"; \
 	echo "database with that mode's constraints and the propagated clock, so the port budgets are plain"; \
 	echo "numbers against a named register clock pin, and no other file is sourced."; \
+	$(same_bank_note) \
 	$(previous_release_note) ) > $@.new
 	@mv $@.new $@
 	@echo "== wrote $@"
 
-handoff: $(HANDOFF)/MANIFEST.txt
+# Hand-off of this make's release, and of those built after it
+handoff-release: $(HANDOFF)/MANIFEST.txt
+
+handoff: handoff-release $(HANDOFF_FOLLOWING)
