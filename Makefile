@@ -45,7 +45,7 @@ SLVT_LIMIT := 35
 # B_SCRIPTS names further scripts that the block's stages source, so that a change to them reruns the stages.
 # B_DESIGN names the RTL module where a block is another layout of one (default B), and B_FLOW the folder
 # of its stage scripts (default B). The stages get the module as BLOCK and the block as LEVEL.
-# B_STAGE_SDC replaces B_SDC in the stages alone, where repair needs more than the sign-off constraints.
+# B_STAGE_SDC replaces B_SDC in the layout stages, where repair needs more than the sign-off constraints.
 # The equivalence check, the floorplan check and the picture take the database of B_CHECK_STAGE.
 BLOCKS := lke_bank
 lke_bank_STAGES := synth floorplan place cts route eco final views
@@ -78,7 +78,7 @@ stage_env = BLOCK=$(call level_design,$(1)) LEVEL=$(1) STAGE=$(2) PREV_STAGE=$(3
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
 
 # Command of each kind of stage
-stage_command = $(if $(filter synth,$(2)),$(call stage_env,$(1),synth,none) SYNTH_LIBS="$(LIBS_SS) $($(1)_LIBS_SS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$($(1)_BLACK_BOXES)" \
+stage_command = $(if $(filter synth,$(2)),$(call stage_env,$(1),synth,none) SDC_FILE=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS) $($(1)_LIBS_SS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$($(1)_BLACK_BOXES)" \
 		RTL_FILES="$($(1)_RTL)" $(call run_synth,$(1)),\
 	$(if $(filter views,$(2)),mkdir -p $(BUILD)/$(1)/views $(foreach corner,$(CORNERS),&& \
 		$(call stage_env,$(1),views,$(3),$(corner)) $(call run_layout,$(1),views_$(corner),$(call stage_script,$(1),views))),\
