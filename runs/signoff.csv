@@ -128,6 +128,25 @@ lke_top_fast,setup_slack_ns,0.021128
 lke_top_fast,synth_cells,10431
 lke_top_fast,timed_endpoints,11728
 lke_top_fast,wire_length_um,141329
+lke_top_l6,bench_cycles,3719
+lke_top_l6,bench_deferred_wait_cycles,8
+lke_top_l6,bench_first_response_cycles,9
+lke_top_l6,bench_first_response_spread_cycles,0
+lke_top_l6,bench_ops_per_cycle,3.22
+lke_top_l6,bench_scoreboard_peak,28
+lke_top_l6,cell_area_um2,2164.27
+lke_top_l6,core_area_um2,61092.3
+lke_top_l6,die_area_um2,61092.3
+lke_top_l6,excepted_endpoints,16
+lke_top_l6,exceptions,10
+lke_top_l6,hold_slack_ns,0.009784
+lke_top_l6,max_delays_ns,12.499
+lke_top_l6,period_ns,0.833
+lke_top_l6,power_mw,189.629
+lke_top_l6,setup_slack_ns,0.018517
+lke_top_l6,synth_cells,10451
+lke_top_l6,timed_endpoints,11728
+lke_top_l6,wire_length_um,151518
 lke_top_lp,bench_cycles,3719
 lke_top_lp,bench_deferred_wait_cycles,8
 lke_top_lp,bench_first_response_cycles,9
