@@ -193,6 +193,10 @@ signoff:
 doc/images/lke_top.png: lke_top-final-picture
 	convert $(BUILD)/lke_top/final.picture.png -resize 560x $@
 
+# Layout picture of the six-column top, at the same scale as the five-column top's
+doc/images/lke_top_l6.png: lke_top_l6-final-picture
+	convert $(BUILD)/lke_top_l6/final.picture.png -resize 672x $@
+
 # Layout picture of the routed bank, scaled down for the documents
 doc/images/lke_bank.png: $(BUILD)/lke_bank/final.png
 	convert $< -resize x560 $@
