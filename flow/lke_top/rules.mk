@@ -83,11 +83,19 @@ $(1)-final-picture: $(BUILD)/$(1)/final.done
 	@echo "== wrote $(BUILD)/$(1)/final.picture.png"
 
 # Worst paths between clk and axi_clk on the routed top, setup at SS and hold at FF, one corner a session
+# These read the functional constraints, which sign-off reads, and not a top's repair constraints.
 .PHONY: $(1)-crossings
 $(1)-crossings: $(BUILD)/$(1)/final.done
-	@$$(call stage_env,$(1),crossings,final,SS) $(call run_layout,$(1),crossings_SS,scripts/crossings.tcl)
-	@$$(call stage_env,$(1),crossings,final,FF) $(call run_layout,$(1),crossings_FF,scripts/crossings.tcl)
+	@$$(call stage_env,$(1),crossings,final,SS) SDC_FILE=$($(1)_SDC) $(call run_layout,$(1),crossings_SS,scripts/crossings.tcl)
+	@$$(call stage_env,$(1),crossings,final,FF) SDC_FILE=$($(1)_SDC) $(call run_layout,$(1),crossings_FF,scripts/crossings.tcl)
 	@grep -h "^crossing" $(BUILD)/$(1)/crossings_SS.log $(BUILD)/$(1)/crossings_FF.log
+
+# Worst path of each class on the routed top, setup at SS and hold at FF, one corner a session
+.PHONY: $(1)-path-classes
+$(1)-path-classes: $(BUILD)/$(1)/final.done
+	@$$(call stage_env,$(1),classes,final,SS) SDC_FILE=$($(1)_SDC) $(call run_layout,$(1),classes_SS,scripts/path_classes.tcl)
+	@$$(call stage_env,$(1),classes,final,FF) SDC_FILE=$($(1)_SDC) $(call run_layout,$(1),classes_FF,scripts/path_classes.tcl)
+	@grep -h "^class" $(BUILD)/$(1)/classes_SS.log $(BUILD)/$(1)/classes_FF.log
 endef
 
 # Drop, floorplan, pictures and crossings of each top
