@@ -273,13 +273,14 @@ check-gds-blocks-layout:
 
 # Levels reused from a release, against that release's hand-off by content
 # REUSE_HANDOFF names the released hand-off, REUSE_BUILD the release's build folder, which holds the
-# final DEF that the hand-off lacks, and REUSE_SIGNOFF the release's sign-off folder. The top's LEF and
+# final DEF that the hand-off lacks, and REUSE_SIGNOFF the release's sign-off folder, by default those that
+# make release-3.1 builds from release 3.1's commit. The top's LEF and
 # Liberty views are written by make handoff rather than by the top's build, so they are not compared here.
 REUSE_LEVELS := lke_bank lke_top
 REUSE_VIEWS_LEVELS := lke_bank
-REUSE_HANDOFF ?=
-REUSE_BUILD ?=
-REUSE_SIGNOFF ?=
+REUSE_HANDOFF ?= $(RELEASE_3_1_TREE)/build/handoff
+REUSE_BUILD ?= $(RELEASE_3_1_TREE)/build
+REUSE_SIGNOFF ?= $(RELEASE_3_1_TREE)/build/signoff
 REUSE_REPORTS ?= $(BUILD)/reuse
 reuse_config_lke_bank := lke_bank_lp
 reuse_config_lke_top := $(TOP_CONFIG_lke_top)

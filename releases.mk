@@ -265,3 +265,56 @@ release-3.0-verdicts:
 	@test $$(grep -c ': SIGNOFF PASS ' $(RELEASE_3_0)/verdicts.txt) -eq 4 || \
 		{ echo "release 3.0: not every verdict is SIGNOFF PASS"; exit 1; }
 	@echo "release 3.0: signed off again from $(RELEASE_3_0_COMMIT)"
+
+# Release 3.1, rebuilt from commit 8290ba5 in a clone under $(RELEASE_3_1)/tree, as the reference of the
+# bank's reuse in release 4.0. Its `make signoff` lays out and signs off lke_bank_lp and lke_top_lp and runs
+# the own checks, and its `make handoff` writes release 3.1's hand-off without the comparison with release
+# 3.0, which would need make release-3.0. make check-reuse then compares this tree's bank and five-column
+# top with that build, hand-off and sign-off folder.
+
+RELEASE_3_1_COMMIT := 8290ba5970225a7c3665f3f3fd2f1e88891565e7
+RELEASE_3_1 := $(BUILD)/release-3.1
+RELEASE_3_1_TREE := $(RELEASE_3_1)/tree
+RELEASE_3_1_LEVELS := lke_bank_lp lke_top_lp
+
+.PHONY: release-3.1 release-3.1-clone release-3.1-verdicts
+
+# A clone at the release commit, checked to be unmodified
+release-3.1-clone:
+	@mkdir -p $(RELEASE_3_1)
+	@if [ ! -d $(RELEASE_3_1_TREE)/.git ]; then \
+		rm -rf $(RELEASE_3_1_TREE) && \
+		git clone --quiet --no-checkout "$$(git rev-parse --show-toplevel)" $(RELEASE_3_1_TREE) && \
+		git -C $(RELEASE_3_1_TREE) checkout --quiet --detach $(RELEASE_3_1_COMMIT) || \
+		{ echo "release 3.1: commit $(RELEASE_3_1_COMMIT) is not in this repository"; exit 1; }; fi
+	@test "$$(git -C $(RELEASE_3_1_TREE) rev-parse HEAD)" = $(RELEASE_3_1_COMMIT) || \
+		{ echo "release 3.1: $(RELEASE_3_1_TREE) is not at $(RELEASE_3_1_COMMIT)"; exit 1; }
+	@cd $(RELEASE_3_1_TREE) && if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+		git status --short --untracked-files=no; \
+		echo "release 3.1: $(RELEASE_3_1_TREE) has local changes"; exit 1; fi
+	@echo "== release 3.1 tree at $(RELEASE_3_1_COMMIT) in $(RELEASE_3_1_TREE)"
+
+# Sign-off and hand-off of release 3.1
+release-3.1: release-3.1-clone
+	@echo "== release 3.1 sign-off, log in $(RELEASE_3_1)/signoff.log"
+	@cd $(RELEASE_3_1_TREE) && start=$$(date +%s) && \
+		THREADS=$(THREADS) taskset -c $(RELEASE_CORES) scripts/run-signoff > ../signoff.log 2>&1; \
+		status=$$?; tail -n 8 ../signoff.log; \
+		echo "-- release 3.1 sign-off ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	@echo "== release 3.1 hand-off, log in $(RELEASE_3_1)/handoff.log"
+	@cd $(RELEASE_3_1_TREE) && start=$$(date +%s) && \
+		$(MAKE) --no-print-directory THREADS=$(THREADS) PREVIOUS_OPTIONAL=yes handoff > ../handoff.log 2>&1; \
+		status=$$?; tail -n 6 ../handoff.log; \
+		echo "-- release 3.1 hand-off ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	@$(MAKE) --no-print-directory release-3.1-clone
+	@$(MAKE) --no-print-directory release-3.1-verdicts
+
+# Verdict lines of both sign-off runs, each of which must be SIGNOFF PASS
+release-3.1-verdicts:
+	@cd $(RELEASE_3_1_TREE) && for level in $(RELEASE_3_1_LEVELS); do \
+		echo "build/signoff/$$level.log: $$(grep '^SIGNOFF' build/signoff/$$level.log || echo 'no verdict')"; done \
+		| tee ../verdicts.txt
+	@test $$(grep -c ': SIGNOFF PASS ' $(RELEASE_3_1)/verdicts.txt) -eq 2 || \
+		{ echo "release 3.1: not every verdict is SIGNOFF PASS"; exit 1; }
+	@test -f $(RELEASE_3_1_TREE)/build/handoff/MANIFEST.txt || { echo "release 3.1: its hand-off is incomplete"; exit 1; }
+	@echo "release 3.1: signed off and handed off again from $(RELEASE_3_1_COMMIT)"
