@@ -46,22 +46,47 @@ Target                 Measures                                     Limit       
                                                                     enable on ``scan_en``
 =====================  ===========================================  ==============================  ==========================
 
-``make checks`` runs them all, ``flat-netlist`` first because flat timing and
-the budget check read its output. ``make check-clock-tree-bank``, ``make
-check-slvt-bank``, ``make check-spares-bank`` and ``make check-spares-top`` run
-a check on one level alone, and ``make check-scan-chains`` holds the top's
-final DEF to the scan targets listed under Floorplan checks. The tool command
-lines come from ``tools/``, and the runs write to ``build/checks/`` unless
-``CHECKS`` names another folder. Release 2.1's checks of its changed levels are
-no longer in the tree. ``make release-2.1`` rebuilds that release from its
-commit in ``build/release-2.1/tree`` and runs them there.
+The engine has two tops of one RTL module around one bank: release 3.1's
+``lke_top`` in ``build/lke_top`` and release 4.0's six-column ``lke_top_l6`` in
+``build/lke_top_l6``. ``make checks`` runs the checks of the bank and of the
+RTL once (``scan-shift-bank``, ``xcheck``, ``check-slvt-bank``,
+``check-spares-bank`` and ``check-sram-gates``) and then the checks of each top
+(``scan-shift-top``, ``check-slvt-top``, ``check-cells``, ``check-clock-tree``,
+``flat-timing``, ``check-budgets``, ``check-scan-chains`` and
+``check-spares-top``), ``flat-netlist`` first because flat timing and the
+budget check read its output. Each top's checks run in a make of their own
+(``make checks-top-lke_top``, ``make checks-top-lke_top_l6``), which takes that
+top's layout, result folder, sign-off report and spare plan:
 
-The floorplan checks of the placed levels (``make lke_bank-check`` and
-``make lke_top-floorplan-check``, both in CI) and the checks of the hand-off
-(``make check-views`` and ``make check-gds-blocks``, run by ``make handoff``)
-are described at the end. ``make report-gating``, ``make lke_bank-sram-clocks``
-and ``make power-light`` are reports, not checks, and are described with the
-SRAM clock gates and the light load.
+==============  ====================  ====================  ==========================================  ==============
+Top             Layout                Results               Sign-off report beside flat timing          Spare plan
+==============  ====================  ====================  ==========================================  ==============
+``lke_top``     ``build/lke_top``     ``build/checks/``     ``build/signoff/lke_top_lp/report.json``    ``lke_top``
+``lke_top_l6``  ``build/lke_top_l6``  ``build/checks-l6/``  ``build/signoff/lke_top_l6/report.json``    ``lke_top_l6``
+==============  ====================  ====================  ==========================================  ==============
+
+The bank's results land in ``build/checks/``, and the flat netlist of each top
+in ``build/flat/TOP_flat.v``. The inputs in the table above name release 3.1's
+folders, and each top reads its own. Both tops are timed with the functional
+and shift constraints of ``lke_top``, because they are one module. A top
+folder given as ``TOP_BUILD`` on the command line, as for a late change, is
+checked alone beside the bank, in ``CHECKS``. ``make check-clock-tree-bank``,
+``make check-slvt-bank``, ``make check-spares-bank`` and ``make
+check-spares-top`` run a check on one level alone, and ``make
+check-scan-chains`` holds the top's final DEF to the scan targets listed under
+Floorplan checks. The tool command lines come from ``tools/``. Release 2.1's
+checks of its changed levels are no longer in the tree. ``make release-2.1``
+rebuilds that release from its commit in ``build/release-2.1/tree`` and runs
+them there.
+
+The floorplan checks of the placed levels (``make lke_bank-check``, ``make
+lke_top-floorplan-check`` and ``make lke_top_l6-floorplan-check``, all in CI)
+and the checks of the hand-offs (``make check-views``, ``make
+check-gds-blocks`` and ``check-same-bank``, run by ``make handoff``, and ``make
+check-reuse``) are described at the end. ``make report-gating``, ``make
+lke_bank-sram-clocks``, ``make power-light`` and the drop margins of the bump
+maps are reports, not checks, and are described with the SRAM clock gates, the
+light load and the drop.
 
 Scan shift
 ----------
@@ -260,6 +285,15 @@ floorplan checks                ``scan_out[3]`` cut in the placed DEF           
 The last two read the hand-offs, so ``make release-2.1`` and ``make handoff``
 must have run before the top's release run.
 
+The configuration of ``lke_top_l6`` holds the same bad inputs of the top's
+checks, each run on ``build/lke_top_l6`` (``TOP_BUILD``), and one of its own:
+``u_bank5``, planned MY, turned to R0 in the placed DEF, which its floorplan
+check must report. The bank's entries stay in the bank's configuration alone.
+Its release entries compare release 4.0's hand-off in ``build/handoff-4.0``
+with release 3.1's in ``build/handoff``, so ``make handoff`` must have run
+before its release run. In the sign-off of ``lke_top_l6``, each of its 12
+entries of every run made its check fail with the expected line.
+
 Clock tree and flat timing
 --------------------------
 
@@ -285,7 +319,8 @@ ports are left out, because every flop is on a scan path.
 The flat timing check times each mode and corner in a session of its own. It
 reports the worst slack and the total negative slack of setup and hold for
 each, and writes the five worst paths of each check as timing reports and a list
-of the ten worst setup and hold paths to ``build/checks/flat-timing``. Where the
+of the ten worst setup and hold paths to ``flat-timing/`` in the top's result
+folder (``build/checks/`` or ``build/checks-l6/``). Where the
 top's sign-off report holds its own slack for a mode and corner, that figure
 stands beside the flat one. The SRAMs inside the banks take the derate of the
 bank's constraints, which the top's constraints cannot name, and a session
@@ -333,8 +368,8 @@ at the corner, and the shares are:
 The required time at an output is read from the top's side of the net alone, so
 it keeps the flat timing's common-path credit. A pin held constant in a mode
 (``scan_en``) is listed and not counted as a pass. The check writes a table of
-every pin to ``build/checks/budgets/budgets.csv`` and the worst share of each
-side per copy to ``budgets.txt``.
+every pin to ``budgets/budgets.csv`` in the top's result folder and the worst
+share of each side per copy to ``budgets/budgets.txt``.
 
 SRAM clock gates
 ----------------
@@ -396,24 +431,26 @@ Light load
 ----------
 
 ``make power-light`` runs sign-off's power and drop checks on the testbench's
-run ``test=latency``, which sends one request at a time, at both levels. It
-writes a copy of each level's sign-off configuration with that run as the
-power workload to ``build/power-light/``, runs only the power and drop checks
-with it, and keeps the logs there and the reports in
-``build/signoff/light-lke_bank_lp/`` and ``build/signoff/light-lke_top_lp/``.
-The bank runs first. Sign-off counts a hardened block at the top with the
-figure of a whole sign-off run only, so the top's copy states the bank's
-light-load figure as the bank's macro power. The target fails when the top's
-copy lacks that figure or the workload, or when either level's power check
-fails.
-Without that figure the top's run counted the spine alone (5.17 mW).
+run ``test=latency``, which sends one request at a time, on the bank once and
+then on each top (``make power-light-bank``, ``make power-light-lke_top`` and
+``make power-light-lke_top_l6``). It writes a copy of each level's sign-off
+configuration with that run as the power workload to ``build/power-light/``,
+runs only the power and drop checks with it, and keeps the logs there and the
+reports in ``build/signoff/light-lke_bank_lp/``,
+``build/signoff/light-lke_top_lp/`` and ``build/signoff/light-lke_top_l6/``.
+Sign-off counts a hardened block at the top with the figure of a whole
+sign-off run only, so each top's copy states the bank's light-load figure as
+the bank's macro power. The target fails when a top's copy lacks that figure
+or the workload, or when a level's power check fails. Without that figure the
+top's run counted the spine alone (5.17 mW).
 
-======  ==========  ======  ==========================
-Level   Power       Drop    Run
-======  ==========  ======  ==========================
-bank    16.39 mW    0.098%  ``light-lke_bank_lp``
-top     136.32 mW   0.746%  ``light-lke_top_lp``
-======  ==========  ======  ==========================
+==========  ==========  ======  ==========================
+Level       Power       Drop    Run
+==========  ==========  ======  ==========================
+bank        16.39 mW    0.098%  ``light-lke_bank_lp``
+lke_top     136.32 mW   0.746%  ``light-lke_top_lp``
+lke_top_l6  136.45 mW   0.655%  ``light-lke_top_l6``
+==========  ==========  ======  ==========================
 
 The light-load figure is the project's own and has no limit. The power check
 passes when the run's activity covers at least 95% of the pins and the run's
@@ -423,10 +460,33 @@ share of the drop, 0.6% in the bank and 2.4% at the top, as on the workload.
 Floorplan checks
 ----------------
 
-``make lke_bank-check`` and ``make lke_top-floorplan-check`` hold each level's
-placed DEF to its floorplan targets. They also trace every scan chain from
-``scan_in`` to ``scan_out`` through the flops and, at the top, through the
-banks' chains, and hold it to the scan targets:
+``make lke_bank-check``, ``make lke_top-floorplan-check`` and ``make
+lke_top_l6-floorplan-check`` hold each level's placed DEF to its floorplan
+targets. The top's check reads the plan of its level from
+``flow/lke_top/floorplans.json``, the same entry that the floorplan script
+reads, and fails when the plan itself is inconsistent (two banks in one place,
+a column without a bank, a bank in the notch, or the notch not east of the pin
+channel). On the DEF it holds:
+
+- the outline to an L with one inner corner and the notch at the southeast,
+  the notch's share of the bounding box within the plan's range (14.3% to 20%
+  for ``lke_top``, 27% to 28.5% for ``lke_top_l6``), and the notch to the south
+  row of the plan's notch columns;
+- every bank to the plan's column, row and orientation, the columns in the
+  plan's order, and every channel between banks to at most 12 um;
+- the spine band to the plan's height, rounded up to whole rows;
+- the notch free of cells and wires, with every routing layer obstructed over
+  it, and no signal pin on its edges;
+- the acquire pins on the north edge and the release pins on the south edge
+  within the pin channel, and the AXI4-Lite, clock, reset and scan pins on the
+  west edge within the spine band;
+- signals and clocks on M7 and below, the supply mesh up to M9, and the cells
+  at most 60% of the L less the banks.
+
+The check of ``lke_top_l6`` was seen to fail with ``u_bank5``, planned MY,
+turned to R0 in the placed DEF. Both top checks, like the bank's, also trace
+every scan chain from ``scan_in`` to ``scan_out`` through the flops and, at
+the top, through the banks' chains, and hold it to the scan targets:
 
 - as many chains as ``scan_in`` has bits in the level's RTL, each running from
   its ``scan_in`` to its ``scan_out``;
@@ -448,8 +508,10 @@ Hand-off checks
 ---------------
 
 ``make handoff`` writes release 3.1's hand-off from ``build/lke_top`` and
-``build/lke_bank`` to ``build/handoff/``, and runs its checks before it writes
-``MANIFEST.txt``. ``check-views`` times the top's Liberty views at SS, TT and
+``build/lke_bank`` to ``build/handoff/``, and then release 4.0's from
+``build/lke_top_l6`` and the same bank to ``build/handoff-4.0/``, with its work
+files in ``build/handoff-4.0-work/``. It runs the checks of each hand-off
+before it writes that hand-off's ``MANIFEST.txt``. ``check-views`` times the top's Liberty views at SS, TT and
 FF in a wrapper, one corner a session, and compares the worst setup and hold
 slack of every port arc of each interface with flat timing. The limit is 5 ps,
 and release 2.0's hand-off came within 2.6 ps (``acq0_rsp_data[7]``).
@@ -460,7 +522,11 @@ at every place and in every orientation that the top's DEF gives.
 FF, and ``check-gds-blocks`` on a DEF that gave ``u_bank7`` the wrong
 orientation and on a GDS whose bank cell was empty.
 
-``compare-releases`` then writes ``build/handoff/changes.txt``. For the top and
+``compare-releases`` then writes ``changes.txt`` in each hand-off. Release 4.0's
+compares both levels with release 3.1's hand-off in ``build/handoff``, which
+must be complete, and takes release 3.1's power figures from the same reports
+as release 3.1's hand-off. The rest of this paragraph describes release 3.1's,
+in ``build/handoff/changes.txt``. For the top and
 for the bank it gives the pins in the LEF and in the pin table, the outline and
 obstructions, and the port timing arcs of the Liberty views at each corner
 against release 3.0's hand-off in ``build/release-3.0/tree/build/handoff``,
@@ -485,3 +551,54 @@ a pin on a notch edge or two pins that overlap on one layer, and was seen to
 fail on a DEF copy with each of these. ``make flat-netlist`` fails on a missing
 netlist, a module defined twice or a cell that is neither a kit cell, a module
 nor the SRAM, and was seen to fail on each.
+
+Reuse of a released level
+-------------------------
+
+A level that a release reuses must be the level that an earlier release
+handed off. Files that carry a date or a generating tool's line cannot be
+equal byte for byte after a rebuild, so two checks compare by content and
+name every difference.
+
+``check-same-bank`` is part of release 4.0's hand-off. It compares
+``build/handoff-4.0/lke_bank/`` with ``build/handoff/lke_bank/`` and fails
+unless release 3.1's hand-off is complete and every file is equal byte for
+byte, apart from the columns ``u_bankN_x_um`` and ``u_bankN_y_um`` of
+``lke_bank_pins.csv``, which place the pins of each copy in the release's top.
+The other columns of that file must be equal too. It prints how many files it
+found equal and how many columns it left out.
+
+``make check-reuse`` compares the built bank and the built five-column top
+with a released hand-off (``REUSE_HANDOFF``) and that release's sign-off folder
+(``REUSE_SIGNOFF``), and fails when either is not given. ``REUSE_BUILD`` names
+the release's build folder, whose final DEF the hand-off lacks. For each level
+(``make check-reuse-lke_bank``, ``make check-reuse-lke_top``),
+``scripts/compare-reuse`` compares the netlist, the final DEF, the SPEF, the
+bank's LEF and Liberty views at each corner, the GDS layer by layer and shape
+by shape through the hierarchy, and the sign-off report figure by figure. The
+top's LEF and Liberty views are written by ``make handoff`` and not by the
+top's build, so they are not compared. Date and generating-tool lines, time
+stamps in the GDS headers, and run times, item order and the report's own
+folder in the sign-off report are the only differences allowed, and each is
+named. Any other
+difference, or a file that is missing or cannot be read, fails the level. The
+reports are ``build/reuse/lke_bank.txt`` and ``build/reuse/lke_top.txt``. The
+check was seen to fail on a copy of release 3.1's bank hand-off in which one
+value of the SS view and the M2 layer of the GDS had been changed. It named the
+Liberty line with its group, the M2 layer and the first GDS record that
+differs (``build/reuse-bad/lke_bank.txt``).
+
+Drop margin of the bump maps
+----------------------------
+
+``make lke_top-ir-margin`` and ``make lke_top_l6-ir-margin`` run sign-off's
+drop check on a top's routed layout with the bumps of its map's pattern on
+coarser square arrays, 40 and 50 um. For each pitch the early drop script
+writes the bump map and its feed points to ``build/ir-margin-TOP/PITCH/``, a
+copy of the top's sign-off configuration there takes those feed points as its
+power sources, and ``signoff run --only ir`` writes its report to
+``build/signoff/ir-margin-TOP-PITCH/``. The target prints each pitch's drop
+and verdict. It is a report of the margin that the bump map leaves, and a
+failing pitch does not fail the target. The figures are given in the
+Top-level floorplan and power grid document for each top.
+

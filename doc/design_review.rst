@@ -788,3 +788,96 @@ plan and flow were changed as below.
        included, to the slew limit at each corner and mode, and the routed
        bank's report gives the macro pins' edges.
      - sign-off ``electrical``; ``make lke_bank-sram-clocks``
+
+Six-column derivative plan
+--------------------------
+
+The plan of release 4.0, the same top module laid out again as the six-column
+L ``lke_top_l6``, was read by one reviewer against the requirements before its
+limits were locked. The reviewer hunted faults in ordinary operation, at the
+limits and at mode changes, and against the budgets, and took release 3.1's
+floorplan document, integration notes, run records and floorplan script as
+facts. That reading gave D1 to D8, and the plan and flow were changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The port delays stay at 400 and 500 ps while the notch that the release
+       delay was set for doubles. The release pins stand at about x 95.8 to
+       104.0 um beside a notch 195.9 um wide, against x 146.4 to 154.5 um
+       beside 94.8 um in release 3.1, so a release stage beyond the notch has
+       about 100 um more chip wire to the pins.
+     - serious
+     - The port delays stay 400, 500 and 900 ps. The chip registers its
+       release stages' requests and takes their responses at the notch's west
+       corner, beside the pins. The integration notes of release 4.0 say so,
+       with the pin positions and the arcs of the views.
+     - Sign-off ``sdc`` and ``slack`` of ``lke_top_l6`` at 400, 500 and
+       900 ps; the worst release and acquire input paths beside release 3.1's
+       in the comparison table of the run record "Release 4.0 six-column
+       derivative"; integration notes, Release 4.0 (Stages at the pins).
+   * - D2
+     - Byte-for-byte reuse of the bank cannot hold for files that carry time
+       stamps.
+     - minor
+     - Reuse is shown by content: netlist, DEF, LEF and Liberty equal, the GDS
+       on every layer and shape, and the sign-off report on every figure, with
+       each difference named.
+     - ``make check-reuse`` against release 3.1's hand-off, in the run record
+       "Release 4.0 six-column derivative"; ``check-same-bank`` in
+       ``make handoff``.
+   * - D3
+     - The floorplan script's parameters left out the bank table and the
+       channel widths.
+     - minor
+     - ``flow/lke_top/floorplans.json`` holds the column count, channel
+       widths, notch columns, pin channel and bank table of both tops, and
+       the derivative's trunk reach and scan stitch option.
+     - Both tops built from the one floorplan script; ``make
+       lke_top-floorplan-check`` and ``make lke_top_l6-floorplan-check``.
+   * - D4
+     - Scan chains that end in c5 run about 300 um back to the west edge in
+       functional mode.
+     - minor
+     - The chain ends are chosen with the wire in view. Each chain takes its
+       own segment of the spine, and the spine flops nearest each bank
+       chain's ends are taken out first.
+     - Functional-mode scan paths at SS in sign-off ``slack`` of
+       ``lke_top_l6``; the worst ``scan_out`` path beside release 3.1's in the
+       run record "Release 4.0 six-column derivative".
+   * - D5
+     - The bank's scan inputs already took 276.3 ps of their 300 ps share in
+       release 3.1.
+     - minor
+     - The scan stitch puts the spine flop nearest each bank chain's input
+       ahead of it.
+     - ``make check-budgets`` on every copy in both modes at SS and FF, for
+       both tops (``make checks``); the thinnest share beside release 3.1's in
+       the run record "Release 4.0 six-column derivative".
+   * - D6
+     - Two tops of one RTL module need their own build folder, configuration
+       and hand-off.
+     - minor
+     - ``build/lke_top_l6``, ``signoff/lke_top_l6.toml`` and
+       ``build/handoff-4.0``.
+     - ``make signoff`` building both tops from one bank in a clean checkout.
+   * - D7
+     - The derivative's notch takes 27.7% of the box, not the sixth of the
+       requirements' L.
+     - minor
+     - The share is stated as the new chip's requirement.
+     - Top-level floorplan and power grid, Six-column L (outline table);
+       ``make lke_top_l6-floorplan-check`` (27% to 28.5% planned).
+   * - D8
+     - The number of spare clusters was not derived for the longer spine.
+     - minor
+     - 22 clusters, release 3.1's 18 scaled by the band's length
+       (300.888 / 250.344), within 40 um as before.
+     - ``make check-spares`` and ``make spare-reach`` on ``lke_top_l6``.

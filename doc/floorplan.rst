@@ -254,3 +254,271 @@ lke_bank   VSS   0.16%   0.6%    ``build/signoff/lke_bank_lp/report.json``
 ``make lke_top-ir-margin`` reads 1.28% (VDD) and 1.24% (VSS) with the bumps at
 40 um, and 1.68% and 2.59% at 50 um, where VSS fails, so the 30 um array stays
 (run record "Release 3.1 power recovery").
+
+Six-column L
+------------
+
+Release 4.0 lays out the same module ``lke_top`` again as the level
+``lke_top_l6``, in ``build/lke_top_l6``. It is an L of six bank columns (c0 to
+c5, west to east), and the action unit's notch takes the south row of c2 to
+c5. The bank is release 3.1's, unchanged, and the spine band, the row and column
+grids and the power grid are those of the five-column L. The notch takes 27.7%
+of the bounding box, where the L of the requirements gives it about a sixth.
+That share is the requirement of the new chip, and ``lke_top_l6`` is held to it
+by the plan's notch share of 27% to 28.5% in the floorplan check and by the
+locked die-area goal of 61,100 um2.
+
+Both tops are made by the same floorplan script, which reads its level's entry
+of ``flow/lke_top/floorplans.json``: the column count, the channel between each
+pair of columns, the pin channel, the notch columns with their planned share,
+the spine band and the bank table, and for ``lke_top_l6`` the trunk reach and
+the scan stitch option described below. The script rounds each column pitch up
+to the 0.432 um grid, so a channel of 6 um comes out at 6.264 um and one of
+10 um at 10.152 um. The figures below come from the floorplan check
+(``make lke_top-floorplan-check`` and ``make lke_top_l6-floorplan-check``) on
+each top's placed DEF.
+
+Outline of both tops
+~~~~~~~~~~~~~~~~~~~~
+
+=======================  ==================================  ==================================
+item                     ``lke_top`` (release 3.1)           ``lke_top_l6`` (release 4.0)
+=======================  ==================================  ==================================
+bounding box (um)        0, 0 to 250.344, 203.040            0, 0 to 300.888, 203.040
+box area (um2)           50,829.8                            61,092.3
+notch (um)               155.520, 0 to 250.344, 86.400       104.976, 0 to 300.888, 86.400
+notch share of the box   16.1% (14.3% to 20% planned)        27.7% (27% to 28.5% planned)
+bank columns             5, origins at x 0, 50.544,          6, origins at x 0, 50.544,
+                         101.088, 155.520, 206.046           104.976, 155.538, 206.064, 256.590
+channels (um)            6.264, 6.264, 10.152, 6.246         6.264, 10.152, 6.282, 6.246, 6.246
+pin channel              c2-c3, 10.152 um                    c1-c2, 10.152 um
+notch columns            c3 and c4, south row                c2 to c5, south row
+spine band               y from 86.400 to 116.640            y from 86.400 to 116.640
+=======================  ==================================  ==================================
+
+The pin channel stays at the west edge of the notch, so in ``lke_top_l6`` it
+moves one column west and the notch grows to 195.912 um, against 94.824 um in
+release 3.1. The areas are the die-area figures of the sign-off reports of
+``lke_top_lp`` and ``lke_top_l6``.
+
+Banks
+~~~~~
+
+============  =======  =======  ================  ===========
+instance      column   row      origin (um)       orientation
+============  =======  =======  ================  ===========
+u_bank0       c0       north    0, 116.640        R0
+u_bank1       c0       south    0, 0              MX
+u_bank2       c1       north    50.544, 116.640   R0
+u_bank3       c1       south    50.544, 0         MX
+u_bank4       c2       north    104.976, 116.640  R0
+u_bank5       c3       north    155.538, 116.640  MY
+u_bank6       c4       north    206.064, 116.640  R0
+u_bank7       c5       north    256.590, 116.640  MY
+============  =======  =======  ================  ===========
+
+The four banks east of the pin channel stand alone in their columns over the
+notch. They alternate R0 and MY, so that the pin fields of two neighbours
+mirror each other across their channel. The macro placer moves each MY copy
+0.018 um off its column to put its pins on track: ``u_bank5`` east of the
+155.520 um that the script asks for and ``u_bank7`` west of 256.608 um, so the
+east edge of ``u_bank7`` stands 0.018 um inside the die.
+
+Pins of the six-column L
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port keeps its edge, layer, pitch and place in the order of release 3.1
+(Pins above). The acquire and release pins move with the pin channel to the
+channel between c1 and c2, at the notch's west corner, and the west edge is
+unchanged. The spans are those of ``build/lke_top_l6/final.def``.
+
+=========================================  ======  ======  ==========  ===========================
+ports                                      edge    pins    layer,      span (um)
+                                                           pitch (um)
+=========================================  ======  ======  ==========  ===========================
+``acq0_*``, ``acq1_*``                     north   114     M3, 0.072   x from 95.841 to 103.977
+``rel0_*``, ``rel1_*``                     south   114     M3, 0.072   x from 95.841 to 103.977
+``s_axi_*``, clocks, resets, ``scan_*``    west    145     M4, 0.096   y from 91.260 to 105.084,
+                                                                       ``clk`` at 101.532
+=========================================  ======  ======  ==========  ===========================
+
+Trunk reach and scan stitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two steps of the placement run for ``lke_top_l6`` alone, turned on by its
+entry in ``flow/lke_top/floorplans.json`` (``trunk_reach_um`` and
+``scan_beside_banks``). Both keep the top's share of a bank pin within the
+bank's 300 ps budget where the spine is longer.
+
+Timing-driven placement sees a bank only through its view, so it pulls the
+trunk's response and deferred registers of a distant bank toward the response
+gather and spends the bank's output budget on the top's wire. After global
+placement, the step moves those registers and their clock gates back along
+the spine band to within 30 um of their bank's column, takes along the
+inverters on the way from the bank and removes the buffers there. On the final
+layout it moved 64 cells and removed 96 buffers
+(``build/lke_top_l6/place.log``). The later stages repair against
+``constraints/lke_top_l6.repair.sdc``, which adds to the functional constraints
+a maximum delay of 513 ps (the period less 320 ps) through every bank output,
+so that repair leaves the top's side of each bank output within budget. It
+also counts the port delays from the register nearest each corner's mean clock
+arrival, the slow corner's for maximum delays and the fast corner's for
+minimum delays, as sign-off does. Sign-off and the hand-off's SDC use the
+functional constraints.
+
+Each of the core scan chains 0 to 15 runs from its ``scan_in`` pin through a
+segment of the spine's ``clk`` flops, cut west to east, and then through two
+chains of one bank, each followed by a spine flop, to its ``scan_out`` pin.
+Before the segments are cut, three spine flops for each chain are taken out:
+the one nearest its bank's first scan input, which closes the segment, the one
+nearest the middle between the two bank chains, which stands between them, and
+the one nearest the second chain's scan output, which ends the chain. A bank's
+scan inputs are then driven from the spine flops nearest them, even where the
+chain's own segment lies a column away (Design review, D5). A chain of a bank
+over the notch ends beside that bank, and its last flop drives the wire back
+to the west edge, which mode func times against the core scan budget of 450 ps
+(Design review, D4). The chains hold 1,072 and 1,073 flops on ``clk`` and 81
+on ``axi_clk`` (floorplan check of ``lke_top_l6``).
+
+Power grid and bumps of the six-column L
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of Power grid above, over the longer L. In the abstract, VDD
+has 50 M9 shapes and VSS 51, against 41 and 43 in release 3.1
+(``build/handoff-4.0/changes.txt``).
+
+The bumps follow the pattern of Bump map: 16 um pads on a 30 um square array,
+VDD and VSS alternating like a chess board, a row along the middle of the
+spine band and none over the notch. ``make lke_top_l6-ir`` placed 49 bumps in
+10 columns and 7 rows, 25 for VDD and 24 for VSS, each with 6 feed points, and
+wrote them to ``build/lke_top_l6/ir/bumps.csv``. The 150 VDD and 144 VSS feed
+points are the power sources of the sign-off configuration of ``lke_top_l6``.
+
+.. csv-table::
+   :header: bump, net, x (um), y (um), feed points
+
+   D00, VDD, 15.444, 11.520, 6
+   D02, VDD, 75.444, 11.520, 6
+   D11, VDD, 45.444, 41.520, 6
+   D20, VDD, 15.444, 71.520, 6
+   D22, VDD, 75.444, 71.520, 6
+   D31, VDD, 45.444, 101.520, 6
+   D33, VDD, 105.444, 101.520, 6
+   D35, VDD, 165.444, 101.520, 6
+   D37, VDD, 225.444, 101.520, 6
+   D39, VDD, 285.444, 101.520, 6
+   D40, VDD, 15.444, 131.520, 6
+   D42, VDD, 75.444, 131.520, 6
+   D44, VDD, 135.444, 131.520, 6
+   D46, VDD, 195.444, 131.520, 6
+   D48, VDD, 255.444, 131.520, 6
+   D51, VDD, 45.444, 161.520, 6
+   D53, VDD, 105.444, 161.520, 6
+   D55, VDD, 165.444, 161.520, 6
+   D57, VDD, 225.444, 161.520, 6
+   D59, VDD, 285.444, 161.520, 6
+   D60, VDD, 15.444, 191.520, 6
+   D62, VDD, 75.444, 191.520, 6
+   D64, VDD, 135.444, 191.520, 6
+   D66, VDD, 195.444, 191.520, 6
+   D68, VDD, 255.444, 191.520, 6
+   S01, VSS, 45.444, 11.520, 6
+   S10, VSS, 15.444, 41.520, 6
+   S12, VSS, 75.444, 41.520, 6
+   S21, VSS, 45.444, 71.520, 6
+   S30, VSS, 15.444, 101.520, 6
+   S32, VSS, 75.444, 101.520, 6
+   S34, VSS, 135.444, 101.520, 6
+   S36, VSS, 195.444, 101.520, 6
+   S38, VSS, 255.444, 101.520, 6
+   S41, VSS, 45.444, 131.520, 6
+   S43, VSS, 105.444, 131.520, 6
+   S45, VSS, 165.444, 131.520, 6
+   S47, VSS, 225.444, 131.520, 6
+   S49, VSS, 285.444, 131.520, 6
+   S50, VSS, 15.444, 161.520, 6
+   S52, VSS, 75.444, 161.520, 6
+   S54, VSS, 135.444, 161.520, 6
+   S56, VSS, 195.444, 161.520, 6
+   S58, VSS, 255.444, 161.520, 6
+   S61, VSS, 45.444, 191.520, 6
+   S63, VSS, 105.444, 191.520, 6
+   S65, VSS, 165.444, 191.520, 6
+   S67, VSS, 225.444, 191.520, 6
+   S69, VSS, 285.444, 191.520, 6
+
+Drop of the six-column L
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lke_top_l6-ir`` solves the early estimate of Static drop estimate on the
+placed top with these bumps. It was run on an earlier placement of the same
+floorplan, not on the final one. It counted an L of 44,166 um2, 171.7 mW in
+the banks and 47.5 mW in the spine's 19,736 cells, 219.1 mW in all, and read
+1.01% on VDD, at a spine cell at (138.375, 89.370) um, and 1.13% on VSS, at a
+scoreboard register at (106.029, 96.120) um. At the east end of the north arm,
+over ``u_bank7``, it read 0.52% and 0.55% (``build/lke_top_l6/ir.log``), so
+the far end of the longer arm is not the worst point. The row of bumps along
+the spine band runs over the whole length of the L.
+
+Sign-off's drop check solves the static drop of ``lke_top_l6`` at the
+typical supply with the workload's power, 189.63 mW, of which 180.62 mW is in
+the banks, at the 150 VDD and 144 VSS feed points. The bank's figures are those
+of the sign-off of ``lke_bank_lp``, which is the same bank.
+
+=============  ====  ======  ======  ======================================
+level          rail  drop    limit   worst point
+=============  ====  ======  ======  ======================================
+lke_top_l6     VDD   0.90%   2.4%    ``u_bank1``, 6.31 mV
+lke_top_l6     VSS   0.85%   2.4%    ``u_bank7``, 5.94 mV
+lke_bank       VDD   0.10%   0.6%    an SRAM, 0.68 mV
+lke_bank       VSS   0.16%   0.6%    an SRAM clock gate, 1.11 mV
+=============  ====  ======  ======  ======================================
+
+The figures of ``lke_top_l6`` come from ``build/signoff/lke_top_l6/report.json``
+and those of the bank from ``build/signoff/lke_bank_lp/report.json``. The top
+drops less than release 3.1's five-column L (1.03% on VDD and 0.89% on VSS),
+whose banks draw the same power. The drops of the two levels add to 1.00% on
+VDD and 1.01% on VSS, within the 3% of the whole.
+
+``make lke_top_l6-ir-margin`` ran sign-off's drop check on the final layout of
+``lke_top_l6`` with the bumps of the same pattern on coarser arrays, each with
+its own feed points:
+
+==========  =====  ============  ==========  ==========  ======
+bump pitch  bumps  feed points   VDD drop    VSS drop    result
+                   VDD, VSS
+==========  =====  ============  ==========  ==========  ======
+30 um       49     150, 144      0.90%       0.85%       pass
+40 um       30     112, 107      1.17%       1.12%       pass
+50 um       14     46, 52        2.20%       2.45%       fail
+==========  =====  ============  ==========  ==========  ======
+
+The 30 um row is the sign-off of ``lke_top_l6``, and the others are in
+``build/signoff/ir-margin-lke_top_l6-40`` and ``-50``. At 50 um the VSS drop is
+over the top's 2.4%, and at 40 um both rails pass with 1.2 points in hand. The
+30 um array is kept, as for the five-column L.
+
+Spare cells of the six-column L
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine of ``lke_top_l6`` holds 22 spare clusters, release 3.1's 18 scaled
+by the length of the spine band (300.888 / 250.344) and rounded up, each of the
+17 spares and 2 tie cells of the plan (specification, Spare cells), 418 cells
+in all. The reach bound stays 40 um, and the groups are those of the
+five-column top (the level ``lke_top_l6`` of ``flow/common/spares.json``). The
+placement put the farthest functional register 30.01 um from a cluster centre
+(``build/lke_top_l6/place.log``). On the final layout ``check-spares`` passes
+(``make checks`` on ``lke_top_l6``): each of the 22 clusters holds the plan's
+mix, all 770 spare inputs are tied by a tie cell of their own cluster, and the
+farthest register from a spare of any kind is 33.26 um away
+(``port[3].u_buffer.entry[1].data_q[30]`` from ``spare_09_one_0``), within the
+40 um bound.
+
+``make spare-reach`` times each spare kind of ``lke_top_l6`` with 60 um of
+wire on each side, 1.5 times the bound, with the top's functional
+constraints. A change through a spare adds at most 168.3 ps, the least setup
+slack is 422.0 ps at SS and the least hold slack 65.1 ps at FF, the same as in
+the five-column top, since the bound and the constraints are the same. The 22
+clusters leak 45.2 nW at TT and 556.8 nW at SS with their inputs low, 0.16% of
+the leakage of the sign-off of ``lke_top_l6`` at TT
+(``build/checks/spare-reach/reach.csv`` and ``leakage.csv``).

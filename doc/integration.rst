@@ -29,10 +29,12 @@ Release 2.1 was a metal-only revision of release 2.0, in which the lost-way
 expiry allows a lock to be held for up to 30,000 cycles and ID reads
 0x4C4B4502. Release 2.0 was a new base layout of both levels with release 1.1's
 counter clear in the RTL and spare cells for metal-only changes. Pins, outline
-and bank places have been those of release 1.x ever since. The sections from
+and bank places stayed those of release 1.x up to release 3.1, and release 4.0
+is the first to change them. The sections from
 Hand-off files to The SRAM's typical view describe what releases 3.0 and 3.1
 share, and a figure in them is release 3.0's unless release 3.1 is named. The
 section Release 3.1 says what changed since release 3.0 and gives its figures,
+Release 4.0 what changes in the six-column layout of release 3.1's engine,
 1.2 GHz grade what changed since release 2.1, Release 2.1 what changed since
 release 2.0, Release 2.0 what changed since release 1.1, and Release 1.1 what
 changed before. Each figure names the run or output that gave it, with paths in
@@ -667,6 +669,244 @@ path across a bank pin keeps at least 301.7 ps of slack, so no port figure of
 the top rests on that error (run record "Release 3.1 power recovery"). In
 release 3.0 the inputs were optimistic by up to 22.5 ps.
 
+Release 4.0
+-----------
+
+Release 4.0 is release 3.1's engine laid out again as an L of six bank columns,
+for a chip whose action unit needs a larger notch (Top-level floorplan and
+power grid, section Six-column L). The RTL module is the same ``lke_top``, so
+the function, testbench, clocks, modes, resets, port names, pin order, port
+budgets and limits are release 3.1's, apart from the die-area goal of the
+larger outline (61,100 um2), and ID still reads 0x4C4B4502. The bank
+is release 3.1's bank, unchanged. Only the top was laid out again, as the
+level ``lke_top_l6``. Release 3.1 stays a product with its own hand-off, and
+you choose the release by the outline that your floorplan gives the engine.
+
+``make handoff`` builds release 3.1's hand-off in ``build/handoff/`` first and
+then release 4.0's in ``build/handoff-4.0/``, from ``build/lke_top_l6`` and the
+same bank. It holds the files of the table in Hand-off files, under the same
+names, because the cell is ``lke_top`` in both releases. Its ``changes.txt``
+compares both levels with release 3.1's hand-off, and its ``check-same-bank``
+holds every file of ``lke_bank/`` equal to release 3.1's, byte for byte, apart
+from the columns of ``lke_bank_pins.csv`` that place the pins of each copy in
+the top. The manifest is written only once both have passed.
+
+Outline and notch
+~~~~~~~~~~~~~~~~~
+
+The bounding box is 300.888 by 203.040 um (61,092.3 um2), and the action
+unit's notch takes its southeast corner from (104.976, 0) to (300.888, 86.400),
+27.7% of the box against 16.1% in release 3.1. The notch is the south row of
+columns c2 to c5, so it is 195.912 um wide against 94.824 um. The abstract
+obstructs every routing layer over the whole box and every cut layer over the
+notch, as in release 3.1 (``changes.txt``). The spine band keeps its height and
+place (y from 86.400 to 116.640 um).
+
+==========  ======  =====  ==================  ===========
+Instance    Column  Row    Origin (um)         Orientation
+==========  ======  =====  ==================  ===========
+u_bank0     c0      north  0, 116.640          R0
+u_bank1     c0      south  0, 0                MX
+u_bank2     c1      north  50.544, 116.640     R0
+u_bank3     c1      south  50.544, 0           MX
+u_bank4     c2      north  104.976, 116.640    R0
+u_bank5     c3      north  155.538, 116.640    MY
+u_bank6     c4      north  206.064, 116.640    R0
+u_bank7     c5      north  256.590, 116.640    MY
+==========  ======  =====  ==================  ===========
+
+Pins of release 4.0
+~~~~~~~~~~~~~~~~~~~
+
+Every pin keeps its edge, layer and place in the order along its edge. The
+acquire and release pins stand in the channel between c1 and c2, at the
+notch's west corner, one column west of release 3.1's. ``changes.txt`` reports
+all 373 pins of the pin table in the same order and 228 of them moved: the 114
+acquire pins on the north edge and the 114 release pins on the south edge, by
+-50.436 to
+-50.652 um in x and not in y. The west edge is unchanged.
+
+========================================  =====  =====  =========================  =========================
+Pins                                      Edge   Layer  Release 3.1 (um)           Release 4.0 (um)
+========================================  =====  =====  =========================  =========================
+``acq0_*``, then ``acq1_*``               north  M3     x 146.385 to 154.521       x 95.841 to 103.977
+``rel0_*``, then ``rel1_*``               south  M3     x 146.385 to 154.521       x 95.841 to 103.977
+``s_axi_*``, clocks, resets, ``scan_*``   west   M4     y 91.260 to 105.084        y 91.260 to 105.084
+========================================  =====  =====  =========================  =========================
+
+``build/handoff-4.0/lke_top/lke_top_pins.csv`` gives the centre of every pin.
+The pitches and the few bits on neighbouring tracks are those of Pins.
+
+Stages at the pins
+~~~~~~~~~~~~~~~~~~
+
+The port delays stay 400 ps on the acquire ports, 500 ps on the release ports
+and 900 ps on the AXI4-Lite ports, counted from the engine's mean clock
+arrival as in Port budgets of the top. They are the delays of the pipeline's
+stages outside the engine, with their wire to the pins, and they hold only
+where those stages stand as near the pins as in release 3.1. There the release
+pins stood beside a notch 94.824 um wide. In release 4.0 the notch is
+195.912 um wide and the release pins stand at its west corner, so a release
+stage left beyond the notch would have about 100 um more wire to the pins,
+which the 500 ps do not cover (Design review, D1).
+
+You must therefore register the requests of your release stages, and take
+their responses, at the notch's west corner, beside the release pins on the
+south edge (x 95.841 to 103.977 um, y 0). Place the registers of the acquire
+stages likewise at the north edge above the pin channel (x 95.841 to
+103.977 um, y 203.040 um). With these registers beside the pins, each port keeps the wire
+that its budget was set for.
+
+The views time the engine's side. Read from their tables at 0 ps transition
+on both pins and, for an output, at the constraints' load of 5 fF, the arcs at
+SS are (``lke_top/lke_top_SS.lib`` of each hand-off):
+
+=====================================  ==============  ==============
+Arc at SS                              Release 3.1     Release 4.0
+=====================================  ==============  ==============
+largest setup, acquire inputs          +0.2 ps         -23.8 ps
+largest setup, release inputs          -91.0 ps        -125.0 ps
+largest hold, acquire inputs           292.2 ps        295.5 ps
+largest hold, release inputs           296.0 ps        325.9 ps
+largest clock to output, acquire       622.0 ps        644.2 ps
+largest clock to output, release       551.8 ps        578.3 ps
+largest setup, AXI4-Lite inputs        -52.7 ps        -69.0 ps
+largest clock to output, AXI4-Lite     672.2 ps        683.1 ps
+=====================================  ==============  ==============
+
+A setup arc is counted from the edge at the clock pin, and the engine's clock
+insertion moves it earlier. A negative figure lets the data arrive that much
+after the edge at the pin. Each row is the largest over the interface's pins
+and both edges. With
+these budgets the sign-off of ``lke_top_l6`` reads:
+
+=================================  ===========  ===========
+Figure at sign-off                 Release 4.0  Release 3.1
+=================================  ===========  ===========
+top, setup at SS                   +18.5 ps     +16.2 ps
+top, hold at FF                    +9.8 ps      +12.6 ps
+top, output setup at SS            +91.7 ps     +96.2 ps
+top, mean ``clk`` arrival, SS      417.3 ps     389.7 ps
+top, mean ``axi_clk`` arrival, SS  422.8 ps     408.5 ps
+=================================  ===========  ===========
+
+The worst setup path of release 4.0 at SS runs from an acquire input
+(``acq1_req_data[12]``) into its port buffer, and its worst hold path at FF
+from a release input (``rel1_req_data[30]``) into its port buffer. The figures
+are those of ``build/signoff/lke_top_l6/report.json`` and
+``build/signoff/lke_top_lp/report.json``. The worst release and acquire input
+paths of both releases stand side by side in the run record "Release 4.0
+six-column derivative". The port budgets count from the means above, so the
+engine's registers now see each edge about 28 ps later on ``clk`` and 14 ps
+later on ``axi_clk`` than in release 3.1.
+
+Power, drop and bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+On the sign-off workload the engine draws 189.63 mW, against 189.29 mW in
+release 3.1. The eight banks draw the same 180.62 mW, and the spine's cells
+draw 9.01 mW against 8.67 mW (clock 1.88, sequential 3.77 and combinational
+3.36 mW), with 151,518 um of wire against 141,522 um. The figures come from the
+sign-off reports of ``lke_top_l6`` and ``lke_top_lp``, and ``changes.txt``
+sets them side by side. At the light load (``make power-light``) it draws
+136.45 mW and drops 0.655%, against 136.32 mW and 0.746% in release 3.1.
+
+The bump map keeps the pattern of section Power: 16 um bumps on a 30 um
+square array, VDD and VSS alternating like a chess board and none over the
+notch. Over the
+wider L it holds 49 bumps, 25 for VDD and 24 for VSS, each with 6 feed points,
+so 150 VDD and 144 VSS feed points, which are the power sources of the
+sign-off configuration of ``lke_top_l6``. ``make lke_top_l6-ir`` writes the
+list to ``build/lke_top_l6/ir/bumps.csv`` and the feed points to
+``build/lke_top_l6/ir/sources.toml``, and the Top-level floorplan and power
+grid document gives the list in section Six-column L. Your package must feed
+at least these points. In the abstract, VDD and VSS have 50 and 51 M9 straps
+over the L, against 41 and 43 in release 3.1, and none over the notch.
+
+Sign-off's drop check reads 0.90% on VDD and 0.85% on VSS at the top, against
+its share of 2.4% (release 3.1: 1.03% and 0.89%), and the bank keeps its
+0.10% and 0.16% of its 0.6%. With the bumps of the same pattern at 40 um both
+rails stay within 2.4%, and at 50 um the VSS drop fails (``make
+lke_top_l6-ir-margin``, with the figures in Top-level floorplan and power
+grid, section Six-column L), so keep the 30 um array.
+
+Partition budgets of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-budgets`` passes on release 4.0's layouts in every copy and both
+modes (``make checks``, results in ``build/checks-l6/budgets/``), and mode
+shift gives the same figures. The worst share of each side over the eight
+copies is:
+
+==============  ====================================  ====================================
+Side            SS (ps)                               FF (ps)
+==============  ====================================  ====================================
+input, max      202.3 (u_bank1, ``req_tag[5]``)       95.2 (u_bank1, ``req_hash[7]``)
+input, min      61.6 (u_bank3, ``scan_in[0]``)        32.0 (u_bank3, ``scan_in[0]``)
+output, max     193.0 (u_bank2, ``init_done``)        90.7 (u_bank0, ``rsp_valid``)
+output, min     9.6 (u_bank4, ``scan_out[3]``)        3.7 (u_bank4, ``scan_out[3]``)
+==============  ====================================  ====================================
+
+The scan stitch puts the spine flop nearest each bank chain's input ahead of
+it (Design review, D5), and the scan inputs take at most 170.5 ps at SS
+(u_bank6, ``scan_in[3]``), against 276.3 ps in release 3.1.
+
+Moving from release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+To move a chip from release 3.1 to release 4.0:
+
+- Replace the top's files with those of ``build/handoff-4.0/lke_top/``: the
+  LEF with its new outline and obstructions, the GDS, netlist, SPEF, Liberty
+  views, SDC files and pin table, and the flat netlist. The bank's files are
+  release 3.1's, and only the pin places of its copies in the pin table move.
+- Give the engine the new outline in your floorplan, and the action unit the
+  new notch.
+- Move your acquire and release connections to the new pin x positions, and
+  place your release stages' registers at the notch's west corner and your
+  acquire stages' registers above the pin channel (Stages at the pins).
+- Feed the new bump map.
+- Balance your clock tree to the new insertion delay. The port budgets count
+  from the mean clock arrivals of Stages at the pins.
+- Time the engine again with the new views. Every arc of the top moved.
+
+Nothing else changes: the RTL, the bench, the clock periods and their phase
+window, the modes, the resets, the port names, the pin order, the port delays
+and the limits other than the die area are release 3.1's. Software cannot tell the two releases apart, since
+both read ID 0x4C4B4502 and behave alike cycle for cycle.
+
+``build/handoff-4.0/changes.txt`` (``make handoff``) compares release 4.0's
+hand-off with release 3.1's:
+
+============================  ==============================================================
+Item                          Release 4.0 against release 3.1
+============================  ==============================================================
+pins and pin order            the top's 375 LEF pins and 373 table pins, none added or
+                              removed, each on its edge and in its place along it, and 228
+                              of them moved by -50.436 to -50.652 um in x. The bank's 93
+                              and 91 pins are unchanged.
+outline and obstructions      300.888 by 203.04 um (61,092.3 um2) against 250.344 by
+                              203.04 um (50,829.8 um2), with the notch obstruction from x
+                              104.976 um. The bank's 44.28 by 86.4 um is unchanged.
+supply pins                   50 M9 shapes of VDD against 41, and 51 of VSS against 43
+port timing arcs              688 at the top at each corner, none added or removed, of
+                              which 688 at SS, 686 at TT and 687 at FF moved by more than
+                              1 ps. The bank's 182 are unchanged.
+largest change of an arc      clock-to-output of ``scan_out[15]``, -125.0 ps at SS, of
+                              ``s_axi_rdata[23]``, +85.3 ps at TT, and of
+                              ``s_axi_rvalid``, +72.4 ps at FF
+pin capacitance               largest change -6.37 fF, on ``axi_rst_n``
+power and drop                189.63 mW against 189.29 mW, drop 0.90% against 1.03%, the
+                              bank's figures unchanged
+bank files                    equal to release 3.1's, with only the columns of ``u_bank4``
+                              to ``u_bank7`` changed in ``lke_bank_pins.csv``
+============================  ==============================================================
+
+``check-same-bank`` found the 10 files of ``lke_bank/`` the same as release
+3.1's, ``lke_bank_pins.csv`` apart from its 16 columns of the copies in the
+top, and ``check-views`` found the top's views within 2.5 ps of flat timing
+(``s_axi_wdata[1]`` at TT, tolerance 5 ps), both in ``make handoff``.
+
 1.2 GHz grade
 -------------
 
@@ -1002,3 +1242,8 @@ Known weaknesses
   reachable state (the waiter bit of an owner's release).
 - A release of a lock that was never held, in a set with a lost way, frees that
   way. That needs two faults at once and is not protected against.
+- Release 4.0 keeps the acquire and release budgets of 400 and 500 ps only if
+  your stages' registers stand at the pins (Release 4.0, Stages at the pins).
+  The engine cannot check where they stand.
+- Release 4.0's top keeps +9.8 ps of hold at FF, on a release input into its
+  port buffer (sign-off of ``lke_top_l6``), against +12.6 ps in release 3.1.
