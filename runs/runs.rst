@@ -161,4 +161,17 @@ release_3_0_rebuild, run 1     --release, top   +21.1 ps   0       +12.4 ps   0 
 release_3_0_rebuild, run 2     four PASS        +21.1 ps   0       +12.4 ps   0         0       make
                                                                                                 release-3.0
 CI, fresh clone, 56b4153       CI, 14 of 14     --         --      --         --        --      --
+derivative_4_0, run 1          final, l6        +14.3 ps   0       +9.2 ps    0         0       2,131 um2
+derivative_4_0, run 1          sign-off, l6     +14.4 ps   0       +9.8 ps    0         0       189.53 mW
+derivative_4_0, run 1          own checks       --         --      --         --        --      budgets fail
+                                                                                                u_bank0, 7
+derivative_4_0, run 2          final, l6        -11.2 ps   -56.6   +1.0 ps    0         0       trunk pull
+derivative_4_0, run 3          final, l6        -4.9 ps    -4.9    +11.9 ps   0         0       budgets fail
+derivative_4_0, run 4          final, l6        -11.0 ps   -104.8  +4.5 ps    0         0       budgets fail
+derivative_4_0, run 5          final, l6        +14.9 ps   0       +12.8 ps   0         0       budgets fail
+derivative_4_0, run 6          final, l6        -7.1 ps    -11.0   +12.5 ps   0         0       budgets fail
+derivative_4_0, run 7          sign-off, l6     +3.5 ps    0       +11.5 ps   0         0       budgets pass
+derivative_4_0, run 8          final, l6        +8.9 ps    0       +12.6 ps   0         0       budgets pass
+derivative_4_0, run 9          final, l6        +22.7 ps   0       +10.5 ps   0         0       budgets pass
+work build, top_l6, record     sign-off, PASS   +18.5 ps   0       +9.8 ps    0         0       189.63 mW
 =============================  ===============  =========  ======  =========  ========  ======  ==========
