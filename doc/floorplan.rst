@@ -451,13 +451,14 @@ Drop of the six-column L
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make lke_top_l6-ir`` solves the early estimate of Static drop estimate on the
-placed top with these bumps. It was run on an earlier placement of the same
-floorplan, not on the final one. It counted an L of 44,166 um2, 171.7 mW in
-the banks and 47.5 mW in the spine's 19,736 cells, 219.1 mW in all, and read
-1.01% on VDD, at a spine cell at (138.375, 89.370) um, and 1.13% on VSS, at a
-scoreboard register at (106.029, 96.120) um. At the east end of the north arm,
-over ``u_bank7``, it read 0.52% and 0.55% (``build/lke_top_l6/ir.log``), so
-the far end of the longer arm is not the worst point. The row of bumps along
+final placement with these bumps. It counted an L of 44,166 um2, 171.7 mW in
+the banks and 47.5 mW in the spine's 19,667 cells, 219.1 mW in all, and read
+1.01% on VDD, at a scoreboard register at (143.694, 94.770) um, and 1.11% on
+VSS, at a scoreboard register at (105.759, 91.800) um. At the east end of the
+north arm, east of x 256.590 um over ``u_bank7``, it read 0.52% and 0.60%
+(``build/lke_top_l6/ir.log``), so the far end of the longer arm is not the
+worst point. The bump map is the same as that of the first placement, whose
+feed points the sign-off configuration names. The row of bumps along
 the spine band runs over the whole length of the L.
 
 Sign-off's drop check solves the static drop of ``lke_top_l6`` at the
