@@ -570,23 +570,27 @@ found equal and how many columns it left out.
 
 ``make check-reuse`` compares the built bank and the built five-column top
 with a released hand-off (``REUSE_HANDOFF``) and that release's sign-off folder
-(``REUSE_SIGNOFF``), and fails when either is not given. ``REUSE_BUILD`` names
-the release's build folder, whose final DEF the hand-off lacks. For each level
+(``REUSE_SIGNOFF``). ``REUSE_BUILD`` names the release's build folder, whose
+final DEF the hand-off lacks. All three default to the clone that ``make
+release-3.1`` builds from release 3.1's commit. For each level
 (``make check-reuse-lke_bank``, ``make check-reuse-lke_top``),
 ``scripts/compare-reuse`` compares the netlist, the final DEF, the SPEF, the
 bank's LEF and Liberty views at each corner, the GDS layer by layer and shape
 by shape through the hierarchy, and the sign-off report figure by figure. The
 top's LEF and Liberty views are written by ``make handoff`` and not by the
 top's build, so they are not compared. Date and generating-tool lines, time
-stamps in the GDS headers, and run times, item order and the report's own
-folder in the sign-off report are the only differences allowed, and each is
-named. Any other
+stamps in the GDS headers, and in the sign-off report the run times, item
+order, the report's own folder, a lock check where neither run found a locked
+file missing or changed (the lock may have grown, or stood beside one run
+only), and the digest of another level's sign-off report, which that level's
+own comparison holds, are the only differences allowed, and each is named. Any other
 difference, or a file that is missing or cannot be read, fails the level. The
 reports are ``build/reuse/lke_bank.txt`` and ``build/reuse/lke_top.txt``. The
 check was seen to fail on a copy of release 3.1's bank hand-off in which one
 value of the SS view and the M2 layer of the GDS had been changed. It named the
 Liberty line with its group, the M2 layer and the first GDS record that
-differs (``build/reuse-bad/lke_bank.txt``).
+differs (``build/reuse-bad/lke_bank.txt``). It was also seen to fail on a copy
+of a bank report whose lock line counts one missing file.
 
 Drop margin of the bump maps
 ----------------------------
