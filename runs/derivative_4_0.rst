@@ -186,15 +186,15 @@ later than the reference.
 The thinnest partition budget shares (``make checks``, every copy, both
 modes):
 
-=================================  ==============================  ==============================
-Share                              3.1                             4.0
-=================================  ==============================  ==============================
-input, setup, functional pins      224.0 ps (u_bank1 req_hash[13])  202.3 ps (u_bank1 req_tag[5])
-input, setup, scan_in              276.3 ps (u_bank5 scan_in[2])    170.5 ps (u_bank6 scan_in[3])
-output, setup, functional pins     173.8 ps (u_bank1 rsp_valid)     193.0 ps (u_bank2 init_done)
-input, hold                        21.4 ps (u_bank6 scan_in[2])     32.0 ps (u_bank3 scan_in[0])
-output, hold                       0.5 ps (u_bank6 scan_out[3])     3.7 ps (u_bank4 scan_out[3])
-=================================  ==============================  ==============================
+=================================  ==================================  ==================================
+Share                              3.1                                 4.0
+=================================  ==================================  ==================================
+input, setup, functional pins      224.0 ps (u_bank1 req_hash[13])     202.3 ps (u_bank1 req_tag[5])
+input, setup, scan_in              276.3 ps (u_bank5 scan_in[2])       170.5 ps (u_bank6 scan_in[3])
+output, setup, functional pins     173.8 ps (u_bank1 rsp_valid)        193.0 ps (u_bank2 init_done)
+input, hold                        21.4 ps (u_bank6 scan_in[2])        32.0 ps (u_bank3 scan_in[0])
+output, hold                       0.5 ps (u_bank6 scan_out[3])        3.7 ps (u_bank4 scan_out[3])
+=================================  ==================================  ==================================
 
 Budgets of 300 ps a side in each mode; a setup share must stay below it and a
 hold share above 0 ps.
