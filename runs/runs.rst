@@ -174,4 +174,16 @@ derivative_4_0, run 7          sign-off, l6     +3.5 ps    0       +11.5 ps   0 
 derivative_4_0, run 8          final, l6        +8.9 ps    0       +12.6 ps   0         0       budgets pass
 derivative_4_0, run 9          final, l6        +22.7 ps   0       +10.5 ps   0         0       budgets pass
 work build, top_l6, record     sign-off, PASS   +18.5 ps   0       +9.8 ps    0         0       189.63 mW
+release_4_0, bank_lp           sign-off, PASS   +36.2 ps   0       +14.2 ps   0         0       22.58 mW
+release_4_0, top_lp            sign-off, PASS   +16.2 ps   0       +12.6 ps   0         0       189.29 mW
+release_4_0, top_l6            sign-off, PASS   +18.5 ps   0       +9.8 ps    0         0       189.63 mW
+release_4_0, bank_lp           --release, PASS  +36.2 ps   0       +14.2 ps   0         0       9 of 9
+                                                                                                faults
+release_4_0, top_l6            --release, PASS  +18.5 ps   0       +9.8 ps    0         0       34 of 34
+                                                                                                faults
+work build, top_l6             --release, PASS  +18.5 ps   0       +9.8 ps    0         0       34 of 34
+                                                                                                faults
+release_3_1 rebuild, 8290ba5   two PASS         +16.2 ps   0       +12.6 ps   0         0       make
+                                                                                                release-3.1
+CI, fresh clone, 159a8bd       CI, 18 of 18     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
