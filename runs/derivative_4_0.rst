@@ -178,6 +178,12 @@ trunk to u_bank7                 +427.3       +379.3       +55.4        +67.5
 u_bank7 to the trunk             +396.4       +416.6       +46.8        +70.1
 ===============================  ===========  ===========  ===========  ===========
 
+The hub stands at the pin channel (x 95.8 to 104.0 um): the port buffers'
+cells at a median x of 100.4 um and the scoreboard's at 121.2 um. The
+response gather went a column further east (median 161.5 um), toward the
+four banks over the notch. It was left there, because its paths keep +61.6 ps
+of setup and the trunk from u_bank0 +379.5 ps.
+
 The release inputs' hold (+6.5 ps here, +9.8 ps at sign-off) is the
 derivative's thinnest margin, 3 ps below release 3.1's. Those inputs pass the
 hash ahead of the port buffer and end on registers whose gated branch lies
