@@ -523,3 +523,182 @@ the five-column top, since the bound and the constraints are the same. The 22
 clusters leak 45.2 nW at TT and 556.8 nW at SS with their inputs low, 0.16% of
 the leakage of the sign-off of ``lke_top_l6`` at TT
 (``build/checks/spare-reach/reach.csv`` and ``leakage.csv``).
+
+Area recovery
+-------------
+
+Release 5.0 lays release 3.1's engine out again in a narrower five-column L,
+with a smaller bank, thinner halos and narrower plain channels. No layout of
+release 5.0 exists yet, so the figures of release 3.1 below are measured on
+release 3.1's clean-run databases and those of release 5.0 are the arithmetic
+of the new outline.
+
+Release 3.1 by part
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/area-by-part`` measures every part from the routed DEFs of both
+levels and the netlist's cell area from the bank's floorplan log. It also
+counts the placed cells of each channel and of the spine band by kind. You can
+rerun it on a build with:
+
+.. code-block:: text
+
+   scripts/area-by-part --bank-def build/lke_bank/final.def \
+     --bank-log build/lke_bank/floorplan.log --top-def build/lke_top/final.def \
+     --lef $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+     --lef $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+     --lef $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+     --lef $PLATFORM_DIR/lef/fakeregfile_128x64.lef
+
+The script stops with an error on a missing file, a DEF without its
+``DIEAREA``, ``UNITS``, ``ROW`` or ``COMPONENTS`` lines, a statement of those
+sections that it cannot parse, or a floorplan log without the netlist's cell
+area. The figures below are its output on release 3.1's clean run.
+
+==============================  ==========================  ==========  =======
+bank part                       size (um)                   area (um2)  share
+==============================  ==========================  ==========  =======
+die                             44.28 x 86.40               3,825.8     100%
+ring between core and die       1.08 wide                   277.6       7.3%
+SRAMs                           4 x 8.36 x 33.60            1,123.6     29.4%
+halos on the pin edges          2 x 2.16 x (67.20 + 2.16)   299.6       7.8%
+halos on the south edges        2 x 8.36 x 2.16             36.1        0.9%
+free core                       core of 42.12 x 84.24 less  2,088.9     54.6%
+                                the SRAMs and their halos
+rows as cut                     55 full rows and 257 rows   2,086.8
+                                of 21.06
+netlist at the floorplan        standard cells              1,119.9     53.61% of
+                                                                        the free core
+final cells                     taps in, 26,837 fill cells  1,338.9     64.16% of
+                                (748.0 um2) out                         the rows
+==============================  ==========================  ==========  =======
+
+The SRAMs' outer edges lie on the core edge. Their north edges stand 0.024 um
+below it, because the floorplan script puts each SRAM edge down onto the
+0.048 um M4 grid. The channel between the SRAM columns is 25.40 um wide, 21.08
+um less the halos, and its rows are 21.06 um on the site grid. The region south
+of the SRAMs is 17.016 um high, 14.856 um less the halo, and holds 55 full rows
+(14.85 um).
+
+==============================  ==================================  ==========  =======
+top part                        extent (um)                         area (um2)  share
+==============================  ==================================  ==========  =======
+bounding box                    250.344 x 203.040                   50,829.8    100%
+banks                           8 x 44.28 x 86.40                   30,606.3    60.2%
+notch                           94.824 x 86.400                     8,192.8     16.1%
+spine band                      250.344 x 30.240                    7,570.4     14.9%
+channels                        7 between banks, and 0.018 east     4,460.3     8.8%
+                                of ``u_bank7``
+L                               bounding box less notch             42,637.1    83.9%
+==============================  ==================================  ==========  =======
+
+A cell is counted in the region that holds its origin. Clock tree cells are the
+cells that drive a clock net (the tree's buffers, the clock gates and the root
+delay buffers). The last column is the cell area with taps and without fill
+over the row area of the region.
+
+==================  ==================  ==========  =====  =======  =========  =========  ======  =====  ======
+region              x (um)              rows (um2)  taps   fill     buffers,   registers  other   clock  use of
+                                                                    inverters             logic   tree   rows
+==================  ==================  ==========  =====  =======  =========  =========  ======  =====  ======
+c0-c1 north         44.280 to 50.544    363.9       640    11,492   67         15         1       2      8.0%
+c1-c2 north         94.824 to 101.088   363.9       640    10,333   89         72         110     2      17.7%
+c2-c3 north (pins)  145.368 to 155.520  699.8       640    18,772   461        156        262     22     22.6%
+c3-c4 north         199.800 to 206.046  363.9       640    11,836   0          0          0       1      5.2%
+c0-c1 south         44.280 to 50.544    363.9       640    11,246   136        4          46      21     10.0%
+c1-c2 south         94.824 to 101.088   363.9       640    11,837   1          0          0       0      5.2%
+c2-c3 south (pins)  145.368 to 155.520  751.2       640    20,027   454        175        318     25     23.3%
+spine band          0 to 250.344        7,147.7     802    187,351  4,110      2,256      5,153   145    24.4%
+==================  ==================  ==========  =====  =======  =========  =========  ======  =====  ======
+
+Besides taps and fill, the channel between c0 and c1 holds 292 cells, the one
+between c1 and c2 holds 274, the pin channel holds 1,873, and the channel
+between c3 and c4 holds one clock buffer (``clkbuf_leaf_3_clk``) on its edge
+with the spine band. No cell stands outside the channels and the spine band.
+
+What each part must hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================  =======================================================  ============  ============
+part                          what must stand there                                    release 3.1   release 5.0
+============================  =======================================================  ============  ============
+SRAM pin edge                 the SRAM's 210 M4 pins, 0.144 um apart (every third      2.16 um halo  1.08 um halo
+                              track of the 0.048 um M4 pitch), and their vias down
+                              to the cells
+SRAM south edge               no pins, only the gap between the macro and the rows     2.16 um halo  0.54 um halo
+SRAM outer and north edges    nothing, because they lie on the core edge               no halo       no halo
+macro power grid              the bank's M5 straps over each SRAM, which take its 44   over the      over the
+                              VDD and 44 VSS M4 supply bars                            SRAM          SRAM
+taps                          ``TAPCELL_ASAP7_75t_R`` every 25 um, and in the top's    6.264 um      4.32 um
+                              channels 1 um from a bank                                channels      channels
+bank ring                     nothing that the top needs, because the top keeps its    1.08 um       0.54 um
+                              own rows 1.0 um from a bank in x and 1.08 um in y
+pin slot                      114 pins on each of the north and south edges, on        10.152 um     10.368 um
+                              every second M3 track, 0.072 um each, 8.2 um in all      channel       channel
+spine band                    30.24 um (112 rows), because global routing already      30.24 um      30.24 um
+                              overflows 12 gcell edges by one track at the hub (x
+                              112.9 to 162.5 um, y 102.6 to 114.0 um)
+============================  =======================================================  ============  ============
+
+The overflow is that of the global route of release 3.1's clean run
+(``build/lke_top/reports/route.congestion.rpt``).
+
+Release 5.0 outline
+~~~~~~~~~~~~~~~~~~~
+
+The bank keeps its height, so the two rows of banks and the spine band keep the
+top's height of 203.040 um. The columns stay on the 0.432 um grid.
+
+===================================  ============================  ================================================  ================
+bank                                 release 3.1                   release 5.0                                       limit
+===================================  ============================  ================================================  ================
+die (um)                             44.28 x 86.40                 41.04 x 86.40
+die area (um2)                       3,825.8                       3,545.9                                           at most 3,546
+ring (um)                            1.08 (277.6 um2)              0.54 (136.5 um2)
+core (um)                            42.12 x 84.24                 39.96 x 85.32 (740 sites of 0.054, 316 rows
+                                     (780 sites, 312 rows)         of 0.27)
+core area (um2)                      3,548.2                       3,409.4
+halos, pin and south edge (um)       2.16, 2.16                    1.08, 0.54
+SRAMs and halos (um2)                1,459.3                       2 x (8.36 + 1.08) x (2 x 33.6 + 0.54) = 1,278.9
+free core (um2)                      2,088.9                       3,409.4 - 1,278.9 = 2,130.5
+starting utilization                 53.61%                        1,119.9 / 2,130.5 = 52.57%                        at most 54%
+rows as cut (um2)                    2,086.8                       2,123.4 (64 full rows and 252 rows of 21.06)
+channel between SRAM columns (um)    25.40 (21.08 of rows)         39.96 - 2 x 8.36 = 23.24 (21.08 of rows)
+south of the SRAMs (um)              17.016 (14.856 less halo)     85.32 - 2 x 33.6 = 18.12 (17.58 less halo)
+===================================  ============================  ================================================  ================
+
+The rows as cut of release 5.0 follow the floorplan script, which puts the
+SRAMs 0.036 um below the core's top on the M4 grid, so 17.28 um of rows remain
+south of them. The same rule gives release 3.1's 2,086.8 um2. Release 3.1's
+final cells (1,338.9 um2) would take 63.1% of these rows.
+
+============================  ============================  ================================================  ================
+top                           release 3.1                   release 5.0                                       limit
+============================  ============================  ================================================  ================
+column step (um)              50.544 and 54.432             45.36 (105 x 0.432) and 51.408 (119 x 0.432)
+plain channels (um)           6.264 (6.246 for c3-c4)       4.32, 2.32 of rows                                at most 12
+pin channel (um)              10.152                        10.368                                            at most 12
+bounding box (um)             250.344 x 203.040             5 x 41.04 + 3 x 4.32 + 10.368 = 228.528,
+                                                            2 x 86.40 + 30.24 = 203.040
+box area (um2)                50,829.8                      228.528 x 203.040 = 46,400.3                      at most 46,500
+banks (um2)                   30,606.3 (60.2%)              8 x 3,545.9 = 28,366.8 (61.1%)
+notch (um2)                   94.824 x 86.40 = 8,192.8      86.40 x 86.40 = 7,465.0 (16.1%)                   14.3% to 20%
+                              (16.1%)
+spine band (um2)              7,570.4 (14.9%)               228.528 x 30.24 = 6,910.7 (14.9%)
+channels (um2)                4,460.3 (8.8%)                (5 x 4.32 + 2 x 10.368) x 86.40 = 3,657.8 (7.9%)
+L (um2)                       42,637.1                      46,400.3 - 7,465.0 = 38,935.4                     at most 39,000
+============================  ============================  ================================================  ================
+
+The bank shrinks by 279.9 um2 (7.3%), the box by 4,429.5 um2 (8.7%) and the L
+by 3,701.7 um2 (8.7%). The notch spans c3 and c4, from x 142.128 um to the east
+edge.
+
+In release 5.0 a plain channel holds only a row of taps, 2.32 um wide between
+the 1 um halos of its banks, and placement blockages keep the cells that stood
+there in release 3.1 in the spine band. From the counts above, that moves 567
+cells (74.1 um2) into the spine band. The band is 21.816 um narrower (250.344 -
+228.528), so its rows shrink from 7,147.7 to 6,518.3 um2, which is 104 full
+rows of 228.528 um plus the rows that reach into the channels and over the
+notch. Counted the same way, release 3.1's band gives its measured 7,147.7
+um2. The spine band's cells then take (1,743.2 + 74.1) / 6,518.3 = 27.9% of
+its rows, against 24.4% in release 3.1 (taps in, fill out).
