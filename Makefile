@@ -44,8 +44,10 @@ SLVT_LIMIT := 35
 # B_LEFS, B_LIBS_SS, B_LIBS_FF and B_GDS add views of hardened blocks, and B_BLACK_BOXES names them for synthesis.
 # B_SCRIPTS names further scripts that the block's stages source, so that a change to them reruns the stages.
 # B_DESIGN names the RTL module where a block is another layout of one (default B), and B_FLOW the folder
-# of its stage scripts (default B). The stages get the module as BLOCK and the block as LEVEL.
+# of its stage scripts (default B). The stages get the module as BLOCK and the block as LEVEL, and a top's
+# stages get the build folder of its bank level B_BANK as BANK_DIR.
 # B_STAGE_SDC replaces B_SDC in the layout stages, where repair needs more than the sign-off constraints.
+# B_SYNTH_LIBS_SS replaces B_LIBS_SS in synthesis.
 # The equivalence check, the floorplan check and the picture take the database of B_CHECK_STAGE.
 BLOCKS := lke_bank
 lke_bank_STAGES := synth floorplan place cts route eco final views
@@ -67,7 +69,7 @@ stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter vie
 stage_inputs = $(wildcard constraints/$(call level_design,$(1)).*.sdc) \
 	$(if $(filter synth,$(2)),tools/synth.tcl $($(1)_RTL),$(wildcard flow/common/*.tcl flow/common/*.py flow/common/*.json) \
 	$(call stage_script,$(1),$(2)) $(wildcard $(FLOW_HOOKS)/$(2).tcl) $(call stage_output,$(1),$(3))) \
-	$($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_SCRIPTS)
+	$($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_SCRIPTS) $(if $(filter synth,$(2)),$($(1)_SYNTH_LIBS_SS))
 stage_settings = $(VTS) $(SYNTH_DONT_USE_CELLS) $(SLVT_LIMIT) $(PLATFORM_DIR) $(CORNERS) $(HOLD_STAGES) $(HOLD_CORNER)
 
 stage_env = BLOCK=$(call level_design,$(1)) LEVEL=$(1) STAGE=$(2) PREV_STAGE=$(3) STAGES="$($(1)_STAGES)" BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$(or $($(1)_STAGE_SDC),$($(1)_SDC)) \
@@ -75,10 +77,10 @@ stage_env = BLOCK=$(call level_design,$(1)) LEVEL=$(1) STAGE=$(2) PREV_STAGE=$(3
 	LIBERTY_FILES="$(LIBS_$(or $(4),SS)) $($(1)_LIBS_$(or $(4),SS))" CORNER=$(or $(4),SS) \
 	$(if $(filter $(2),$(HOLD_STAGES)),HOLD_CORNER=$(HOLD_CORNER) \
 	HOLD_LIBERTY_FILES="$(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_$(HOLD_CORNER))") \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(if $($(1)_BANK),BANK_DIR=$(BUILD)/$($(1)_BANK))
 
 # Command of each kind of stage
-stage_command = $(if $(filter synth,$(2)),$(call stage_env,$(1),synth,none) SDC_FILE=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS) $($(1)_LIBS_SS)" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$($(1)_BLACK_BOXES)" \
+stage_command = $(if $(filter synth,$(2)),$(call stage_env,$(1),synth,none) SDC_FILE=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS) $(or $($(1)_SYNTH_LIBS_SS),$($(1)_LIBS_SS))" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$($(1)_BLACK_BOXES)" \
 		RTL_FILES="$($(1)_RTL)" $(call run_synth,$(1)),\
 	$(if $(filter views,$(2)),mkdir -p $(BUILD)/$(1)/views $(foreach corner,$(CORNERS),&& \
 		$(call stage_env,$(1),views,$(3),$(corner)) $(call run_layout,$(1),views_$(corner),$(call stage_script,$(1),views))),\
@@ -147,7 +149,7 @@ define check_rules
 $(1)-check: $(BUILD)/$(1)/$($(1)_CHECK_STAGE).done
 	@echo "== $(1) floorplan check"
 	@scripts/check-floorplan $(BUILD)/$(1)/$($(1)_CHECK_STAGE).def $(foreach lef,$(LEFS),--lef $(lef)) \
-		--floorplan flow/$(1)/floorplan.tcl --rc flow/common/rc.tcl
+		--floorplan $(call stage_script,$(1),floorplan) --rc flow/common/rc.tcl $($(1)_CHECK_ARGS)
 endef
 
 # Picture of the placed layout

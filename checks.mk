@@ -6,6 +6,7 @@
 TOP_BUILD ?= $(BUILD)/lke_top
 BANK_BUILD ?= $(BUILD)/lke_bank
 TOP_NAME ?= $(notdir $(patsubst %/,%,$(TOP_BUILD)))
+BANK_LEVEL ?= $(notdir $(patsubst %/,%,$(BANK_BUILD)))
 CHECKS ?= $(BUILD)/checks
 FLAT_NETLIST ?= $(BUILD)/flat/$(TOP_NAME)_flat.v
 TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/lke_top_lp/report.json
@@ -38,24 +39,37 @@ flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_
 
 .PHONY: checks checks-bank checks-top scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains \
-	check-spares check-spares-bank check-spares-top check-slvt-bank check-slvt-top check-spares-tests check-sram-gates
+	check-spares check-spares-bank check-spares-top check-slvt-bank check-slvt-top check-spares-tests check-sram-gates \
+	check-bank-abstract
 
 # Checks of the bank and the RTL, run once, and the checks of one top, run on each top of TOPS
 # A top folder given on the command line, as for a late change, is checked alone.
 ifeq ($(origin TOP_BUILD),command line)
 checks: checks-bank checks-top
 else
-checks: checks-bank $(foreach top,$(TOPS),checks-top-$(top))
+checks: checks-bank $(foreach bank,$(filter-out lke_bank,$(BANKS)),checks-bank-$(bank)) $(foreach top,$(TOPS),checks-top-$(top))
 endif
 checks-bank: scan-shift-bank xcheck check-slvt-bank check-spares-bank check-sram-gates
 checks-top: scan-shift-top check-slvt-top check-cells check-clock-tree flat-timing check-budgets check-scan-chains \
-	check-spares-top
+	check-spares-top check-bank-abstract
 
-# Check folder of each top, CHECKS-top unless named here
-# Release 3.1's top keeps build/checks, so that its figures are rebuilt in the same place.
+# Check folder of each level, CHECKS-level unless named here
+# Release 3.1's levels keep build/checks, so that their figures are rebuilt in the same place, and the
+# area-recovered bank and top share build/checks-ar.
 CHECKS_lke_top := $(CHECKS)
 CHECKS_lke_top_l6 := $(CHECKS)-l6
+CHECKS_lke_top_ar := $(CHECKS)-ar
+CHECKS_lke_bank_ar := $(CHECKS)-ar
 checks_folder = $(or $(CHECKS_$(1)),$(CHECKS)-$(1))
+
+# The bank checks of another bank level, in a make of their own
+define checks_bank_rules
+.PHONY: checks-bank-$(1)
+checks-bank-$(1):
+	@echo "== own checks of $(1), runs in $(call checks_folder,$(1))"
+	@$$(MAKE) --no-print-directory BANK_BUILD=$(BUILD)/$(1) CHECKS=$(call checks_folder,$(1)) checks-bank
+endef
+$(foreach bank,$(filter-out lke_bank,$(BANKS)),$(eval $(call checks_bank_rules,$(bank))))
 
 # The checks of one top in a make of their own, with the top's layout, folder and sign-off report
 # Note that make passes no -o option down, so a stage stamp taken as made here is not taken so there.
@@ -63,7 +77,7 @@ define checks_top_rules
 .PHONY: checks-top-$(1)
 checks-top-$(1):
 	@echo "== own checks of $(1), runs in $(call checks_folder,$(1))"
-	@$$(MAKE) --no-print-directory TOP_BUILD=$(BUILD)/$(1) CHECKS=$(call checks_folder,$(1)) \
+	@$$(MAKE) --no-print-directory TOP_BUILD=$(BUILD)/$(1) BANK_BUILD=$(BUILD)/$(TOP_BANK_$(1)) CHECKS=$(call checks_folder,$(1)) \
 		TOP_SIGNOFF_REPORT=$(BUILD)/signoff/$(TOP_CONFIG_$(1))/report.json checks-top
 endef
 $(foreach top,$(TOPS),$(eval $(call checks_top_rules,$(top))))
@@ -108,6 +122,13 @@ check-slvt-top:
 check-sram-gates:
 	@echo "== SRAM clock gates of the bank"
 	@scripts/report-gating --netlist $(BANK_BUILD)/final.v --top lke_bank --check 4
+
+# The bank abstract that the top was placed and routed with, against the routed bank level
+# Two bank levels are the macro lke_bank with different outlines, so a top must be held to its own.
+check-bank-abstract:
+	@echo "== bank abstract of $(TOP_NAME) against $(BANK_LEVEL)"
+	@scripts/check-bank-abstract $(TOP_BUILD)/final.def --bank-def $(BANK_BUILD)/final.def \
+		--bank-lef $(BANK_BUILD)/views/lke_bank.lef
 
 # Cells as placed over both levels
 check-cells:
@@ -173,16 +194,18 @@ spare_check = scripts/check-spares $(1) $(if $(5),--design $(5)) --def $(call sp
 	$(foreach lef,$(LEFS),--lef $(lef))
 top_module = $(if $(filter-out lke_top,$(TOP_SPARE_LEVEL)),lke_top)
 top_spare_check = $(call spare_check,$(TOP_SPARE_LEVEL),$(TOP_BUILD),$(TOP_SPARE_RECORD),$(TOP_USED_SPARES),$(top_module))
+bank_spare_level = $(or $(filter $(BANKS),$(BANK_LEVEL)),lke_bank)
+bank_spare_check = $(call spare_check,$(bank_spare_level),$(BANK_BUILD),$(BANK_SPARE_RECORD),$(BANK_USED_SPARES),$(if $(filter-out lke_bank,$(bank_spare_level)),lke_bank))
 
 check-spares:
 	@echo "== spare cells of $(notdir $(BANK_BUILD)) and $(TOP_NAME)"
-	@status=0; $(call spare_check,lke_bank,$(BANK_BUILD),$(BANK_SPARE_RECORD),$(BANK_USED_SPARES)) || status=1; \
+	@status=0; $(bank_spare_check) || status=1; \
 		$(top_spare_check) || status=1; exit $$status
 
 # The same check on one level
 check-spares-bank:
 	@echo "== spare cells of $(notdir $(BANK_BUILD))"
-	@$(call spare_check,lke_bank,$(BANK_BUILD),$(BANK_SPARE_RECORD),$(BANK_USED_SPARES))
+	@$(bank_spare_check)
 
 check-spares-top:
 	@echo "== spare cells of $(TOP_NAME), against the plan of $(TOP_SPARE_LEVEL)"
@@ -210,3 +233,5 @@ endef
 $(eval $(call spares_picture_rules,lke_bank,0.05))
 $(eval $(call spares_picture_rules,lke_top,0.2))
 $(eval $(call spares_picture_rules,lke_top_l6,0.2))
+$(eval $(call spares_picture_rules,lke_bank_ar,0.05))
+$(eval $(call spares_picture_rules,lke_top_ar,0.2))

@@ -17,6 +17,24 @@ lke_bank,setup_slack_ns,0.043763
 lke_bank,synth_cells,5897
 lke_bank,timed_endpoints,8586
 lke_bank,wire_length_um,58477.2
+lke_bank_ar,bench_cycles,3719
+lke_bank_ar,bench_deferred_wait_cycles,8
+lke_bank_ar,bench_first_response_cycles,9
+lke_bank_ar,bench_first_response_spread_cycles,0
+lke_bank_ar,bench_ops_per_cycle,3.22
+lke_bank_ar,bench_scoreboard_peak,28
+lke_bank_ar,cell_area_um2,1302.2
+lke_bank_ar,core_area_um2,3409.39
+lke_bank_ar,die_area_um2,3545.86
+lke_bank_ar,excepted_endpoints,0
+lke_bank_ar,exceptions,2
+lke_bank_ar,hold_slack_ns,0.013111
+lke_bank_ar,period_ns,0.833
+lke_bank_ar,power_mw,22.6143
+lke_bank_ar,setup_slack_ns,0.048192
+lke_bank_ar,synth_cells,5654
+lke_bank_ar,timed_endpoints,8606
+lke_bank_ar,wire_length_um,56044.5
 lke_bank_eco,bench_cycles,3719
 lke_bank_eco,bench_deferred_wait_cycles,8
 lke_bank_eco,bench_first_response_cycles,9

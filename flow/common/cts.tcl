@@ -86,6 +86,30 @@ proc unhang_gate {gate_clock buffer} {
   }
 }
 
+# Read whether an SRAM gate may share a leaf with a register clock gate
+# Release 3.1's bank let it, and its write stage's gate then launched 17 ps late behind two SRAM
+# gates on one leaf. The area-recovered bank keeps them apart.
+if {[catch {package require json}]} {
+  lappend auto_path {*}[glob -nocomplain /usr/share/tcltk /usr/lib/tcltk]
+  package require json
+}
+set plan_channel [open flow/lke_bank/floorplans.json]
+set bank_plan [dict get [json::json2dict [read $plan_channel]] $level]
+close $plan_channel
+set share_gate_leaves [dict get $bank_plan sram_gates_share_gate_leaves]
+
+# Tell whether a net clocks a register clock gate
+proc clocks_register_gate {net} {
+  global sram_gates
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $sram_gates $inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Hang each SRAM clock gate on the register tree
 # Of the nearest nets of the ungated tree, each straight or through one of two buffer sizes, the choice
 # is taken that brings the SRAM pin's clock closest to the registers' mean arrival at the slow corner.
@@ -98,6 +122,9 @@ dict for {gate hang} $sram_gates {
 
   set candidates {}
   foreach net [tree_nets $root] {
+    if {!$share_gate_leaves && [clocks_register_gate $net]} {
+      continue
+    }
     set nearest {}
     foreach iterm [$net getITerms] {
       set cell [[$iterm getInst] getBBox]
@@ -134,6 +161,101 @@ dict for {gate hang} $sram_gates {
   estimate_parasitics -placement
   puts [format "%s: %s from %s, clock at %.1f ps against a mean of %.1f ps" [get_full_name $pin] $buffer_cell \
     [$net getName] [clock_arrival $pin $corner] $target]
+}
+detailed_placement
+
+# List the register clock pins behind a clock gate, through tree buffers
+proc gated_clock_pins {gate} {
+  global tree_buffers
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $tree_buffers} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Read the mean clock arrival of a list of pins
+proc mean_arrival {pins scene} {
+  set arrivals [lmap pin $pins { clock_arrival $pin $scene }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Hang the plan's register clock gates where their registers launch with the others
+# The tree builder takes a gate's clock pin for a sink and leaves the registers behind it one gate
+# later than the ungated ones. Release 3.1's write stage launched 12 ps after the compare stage that
+# it feeds, on the bank's worst paths. The gate is tried on the nearest nets of the ungated tree, as
+# the SRAM gates are, and kept where its registers' mean arrival comes closest to all registers' mean.
+set root [lindex [dict values $sram_gates] 0 1]
+set launched_gates {}
+if {[dict exists $bank_plan gates_launched_with_registers]} {
+  set launched_gates [dict get $bank_plan gates_launched_with_registers]
+}
+foreach name $launched_gates {
+  set gate [$chip_block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name to hang"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set original [$gate_clock getNet]
+  set pins [gated_clock_pins $gate]
+  set target [mean_clock_arrival clk $corner]
+  estimate_parasitics -placement
+  set best [list [expr {abs([mean_arrival $pins $corner] - $target)}] $original none]
+  puts [format "%s: %d registers at %.1f ps against a mean of %.1f ps, from %s" $name [llength $pins] \
+    [mean_arrival $pins $corner] $target [$original getName]]
+  set box [$gate getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign $location gate_x gate_y
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      lappend nearest [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $gate_x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $gate_y)}]
+    }
+    if {[llength $nearest]} {
+      lappend candidates [list [tcl::mathfunc::min {*}$nearest] $net]
+    }
+  }
+  $gate_clock disconnect
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
+    foreach buffer_cell {none BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+      set buffer [hang_gate $gate_clock [lindex $candidate 1] $buffer_cell $location]
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $pins $corner] - $target)}]
+      unhang_gate $gate_clock $buffer
+      if {$error < [lindex $best 0]} {
+        set best [list $error [lindex $candidate 1] $buffer_cell]
+      }
+    }
+  }
+  lassign $best error net buffer_cell
+  set buffer [hang_gate $gate_clock $net $buffer_cell $location]
+  $gate setDoNotTouch 1
+  if {$buffer ne ""} {
+    $buffer setDoNotTouch 1
+  }
+
+  # Remove the tree buffer that drove the gate alone
+  if {$net ne $original && [llength [$original getITerms]] == 1} {
+    set driver [[lindex [$original getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $original
+  }
+  estimate_parasitics -placement
+  puts [format "%s: %s from %s, registers at %.1f ps against a mean of %.1f ps" $name $buffer_cell \
+    [$net getName] [mean_arrival $pins $corner] [mean_clock_arrival clk $corner]]
 }
 detailed_placement
 

@@ -28,19 +28,29 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
-# Keep the core of the 1.1 GHz grade
-# The outline was sized from that grade's netlist at 54% of the core less the SRAMs and their halos,
-# and stays, so that either grade drops into the same floorplan. The netlist must start at no more
-# than that utilization in it.
+# Read the level's outline
+# Release 3.1's bank keeps the core of the 1.1 GHz grade, sized from that grade's netlist at 54% of the
+# core less the SRAMs and their halos, so that either grade drops into the same floorplan. The
+# area-recovered bank has a thinner ring and halos sized per edge. The outline is fixed, and the
+# netlist must start at no more than 54% in it.
+if {[catch {package require json}]} {
+  lappend auto_path {*}[glob -nocomplain /usr/share/tcltk /usr/lib/tcltk]
+  package require json
+}
+set plan_channel [open flow/lke_bank/floorplans.json]
+set plan [dict get [json::json2dict [read $plan_channel]] $level]
+close $plan_channel
 set utilization 0.54
-set halo 2.16
+set halo_x [dict get $plan halo_pin_edge_um]
+set halo_y [dict get $plan halo_south_edge_um]
+set ring [dict get $plan ring_um]
 set columns 2
 set per_column [expr {[llength $srams] / $columns}]
-set blocked [expr {$columns * ($sram_width + $halo) * ($per_column * $sram_height + $halo)}]
+set blocked [expr {$columns * ($sram_width + $halo_x) * ($per_column * $sram_height + $halo_y)}]
 set site_width 0.054
 set row_height 0.270
-set sites 780
-set rows 312
+set sites [dict get $plan sites]
+set rows [dict get $plan rows]
 set free_area [expr {$sites * $site_width * $rows * $row_height - $blocked}]
 set start [expr {$cell_area / $free_area}]
 puts [format "cell area %.1f um2, blocked %.1f um2, core %.2f x %.2f um, starting utilization %.2f%%" $cell_area \
@@ -48,7 +58,7 @@ puts [format "cell area %.1f um2, blocked %.1f um2, core %.2f x %.2f um, startin
 if {$start > $utilization} {
   error [format "the netlist starts at %.2f%% of the free core, over %.0f%%" [expr {100.0 * $start}] [expr {100.0 * $utilization}]]
 }
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $ring
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source flow/common/rc.tcl
 
@@ -61,9 +71,9 @@ set top [expr {double([$core yMax]) / $dbu}]
 set index 0
 foreach inst $srams {
   set column [expr {$index / $per_column}]
-  set level [expr {$index % $per_column + 1}]
+  set tier [expr {$index % $per_column + 1}]
   set x [expr {$column == 0 ? $west : $east}]
-  set y [expr {$top - $level * $sram_height}]
+  set y [expr {$top - $tier * $sram_height}]
   set orient [expr {$column == 0 ? "MY" : "R0"}]
 
   # Put the SRAM's M4 pins on the M4 tracks, or the router can't reach them
@@ -78,8 +88,10 @@ foreach inst $srams {
 }
 
 # Cut the rows around the SRAMs and insert taps
+# Each SRAM stands against the core's outer and north edges, so the x halo falls on its pin edge and
+# the y halo on its south edge.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -95,7 +107,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-define_pdn_grid -name sram -macro -cells [$sram_master getName] -halo [list $halo $halo $halo $halo]
+define_pdn_grid -name sram -macro -cells [$sram_master getName] -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 

@@ -8,3 +8,14 @@ lke_bank-sram-clocks: $(BUILD)/lke_bank/$(SRAM_CLOCK_STAGE).done
 	@$(foreach corner,SS FF,$(call stage_env,lke_bank,sram_clocks,$(SRAM_CLOCK_STAGE),$(corner)) \
 		$(call run_layout,lke_bank,sram_clocks_$(SRAM_CLOCK_STAGE)_$(corner),flow/lke_bank/sram_clocks.tcl) && \
 		cat $(BUILD)/lke_bank/reports/sram_clocks.$(SRAM_CLOCK_STAGE).$(corner).rpt &&) true
+
+# The area-recovered bank is another layout of the same module, from the same scripts, in its own folder.
+# Each bank's outline, ring and halos are its entry of flow/lke_bank/floorplans.json.
+BANKS := lke_bank lke_bank_ar
+BLOCKS += lke_bank_ar
+lke_bank_SCRIPTS += flow/lke_bank/floorplans.json
+$(foreach variable,STAGES RTL SDC CHECK_STAGE SCRIPTS,$(eval lke_bank_ar_$(variable) := $(lke_bank_$(variable))))
+lke_bank_ar_DESIGN := lke_bank
+lke_bank_ar_FLOW := lke_bank
+$(foreach bank,$(BANKS),$(eval $(bank)_CHECK_ARGS := --plan flow/lke_bank/floorplans.json --level $(bank)))
+lke_bank_ar_CHECK_ARGS += --min-halo 0.54
