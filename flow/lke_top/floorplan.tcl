@@ -44,10 +44,11 @@ if {$notch_columns ne $east_columns} {
 # track, which moves an MY copy 0.018 um west of its column.
 # The pin channel is wider because the acquire and release pins and their
 # repeaters stand in it.
+# A step that is already a whole number of grid steps is kept, despite rounding in the division.
 set column_grid 0.432
 set column_x {0.0}
 foreach gap $channels {
-  set step [expr {ceil(($bank_width + $gap) / $column_grid) * $column_grid}]
+  set step [expr {ceil(($bank_width + $gap) / $column_grid - 1e-6) * $column_grid}]
   lappend column_x [expr {[lindex $column_x end] + $step}]
 }
 set die_width [expr {[lindex $column_x end] + $bank_width}]
@@ -110,6 +111,49 @@ foreach instance [[ord::get_db_block] getInsts] {
 # Rows in the channels keep 1 um from the banks so that taps fit beside them.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.08
+
+# keep the plain channels free of logic where the plan asks for it
+# Cells that spill from the spine into a narrow channel between two banks leave the channel only a
+# tap row, so the channels beside the banks take taps alone and the logic stays in the spine band.
+if {[dict exists $plan plain_channels_blocked] && [dict get $plan plain_channels_blocked]} {
+  set bank_boxes {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    set box [$instance getBBox]
+    lappend bank_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+  set blocked_channels 0
+  foreach west $bank_boxes {
+    foreach east $bank_boxes {
+      lassign $west west_x0 west_y0 west_x1 west_y1
+      lassign $east east_x0 east_y0 east_x1 east_y1
+      if {$east_x0 <= $west_x1 || abs($east_y0 - $west_y0) > 0.01 || $east_x0 - $west_x1 > 12.0} continue
+      if {$west_x1 < $notch_x && $east_x0 >= $notch_x - $column_grid} continue
+
+      # leave the taps at the rows' ends outside the blockage, which may hold no fixed cell
+      set middle [expr {($west_x1 + $east_x0) / 2.0}]
+      set free_x0 $west_x1
+      set free_x1 $east_x0
+      foreach instance [[ord::get_db_block] getInsts] {
+        if {[[$instance getMaster] getType] ne "CORE_WELLTAP"} continue
+        set box [$instance getBBox]
+        set x0 [ord::dbu_to_microns [$box xMin]]
+        set x1 [ord::dbu_to_microns [$box xMax]]
+        set y0 [ord::dbu_to_microns [$box yMin]]
+        if {$x1 <= $west_x1 || $x0 >= $east_x0 || $y0 < $west_y0 || $y0 >= $west_y1} continue
+        if {$x0 < $middle} {
+          set free_x0 [expr {max($free_x0, $x1)}]
+        } else {
+          set free_x1 [expr {min($free_x1, $x0)}]
+        }
+      }
+      create_blockage -region [list $free_x0 $west_y0 $free_x1 $west_y1]
+      incr blocked_channels
+    }
+  }
+  puts "lke_top: $blocked_channels plain channels kept for taps"
+}
 
 # build the power grid
 source flow/lke_top/pdn.tcl

@@ -4,7 +4,6 @@
 foreach lef $env(LEF_FILES) {
   read_lef $lef
 }
-read_lef [file dirname $env(BLOCK_DIR)]/lke_bank/views/lke_bank.lef
 read_def $env(BLOCK_DIR)/$env(STAGE).def
 
 # Save the picture without the supply straps of M6 to M9

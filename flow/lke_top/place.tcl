@@ -306,7 +306,7 @@ proc nearest_flop {list_name point} {
 
 # Lengths of the bank's own chains, from its placement
 set bank_chain_length {}
-set channel [open [file dirname $block_dir]/lke_bank/place.log]
+set channel [open $env(BANK_DIR)/place.log]
 foreach {- index count} [regexp -all -inline -line {^scan chain (\d+): (\d+) flops} [read $channel]] {
   dict set bank_chain_length $index $count
 }

@@ -19,23 +19,40 @@ lke_top_LIBS_FF := $(bank_views)/lke_bank_FF.lib
 lke_top_GDS := $(BUILD)/lke_bank/final.gds
 lke_top_SCRIPTS := flow/lke_top/pdn.tcl flow/lke_top/rc.tcl $(FLOW_HOOKS)/settings.tcl
 
-# The six-column derivative is another layout of the same module, from the same scripts, in its own folder.
-# Each top's floorplan takes its entry of flow/lke_top/floorplans.json, and its sign-off configuration is
-# TOP_CONFIG_top.
-TOPS := lke_top lke_top_l6
-BLOCKS += lke_top_l6
+# The six-column derivative and the area-recovered top are other layouts of the same module, from the same
+# scripts, each in its own folder. Each top's floorplan takes its entry of flow/lke_top/floorplans.json, its
+# bank is the level TOP_BANK_top, whose views, GDS and placement it reads, and its sign-off configuration
+# is TOP_CONFIG_top.
+TOPS := lke_top lke_top_l6 lke_top_ar
+BLOCKS += lke_top_l6 lke_top_ar
 lke_top_SCRIPTS += flow/lke_top/floorplans.json
-$(foreach variable,STAGES RTL BLACK_BOXES SDC MODES CHECK_STAGE LEFS LIBS_SS LIBS_FF GDS SCRIPTS,\
-	$(eval lke_top_l6_$(variable) := $(lke_top_$(variable))))
+$(foreach top,lke_top_l6 lke_top_ar,$(foreach variable,STAGES RTL BLACK_BOXES SDC MODES CHECK_STAGE LEFS LIBS_SS LIBS_FF GDS SCRIPTS,\
+	$(eval $(top)_$(variable) := $(lke_top_$(variable))))\
+	$(eval $(top)_DESIGN := lke_top)$(eval $(top)_FLOW := lke_top))
 lke_top_l6_STAGE_SDC := constraints/lke_top_l6.repair.sdc
 lke_top_l6_SCRIPTS += $(lke_top_l6_STAGE_SDC)
-lke_top_l6_DESIGN := lke_top
-lke_top_l6_FLOW := lke_top
 TOP_CONFIG_lke_top := lke_top_lp
 TOP_CONFIG_lke_top_l6 := lke_top_l6
+TOP_CONFIG_lke_top_ar := lke_top_ar
+TOP_BANK_lke_top := lke_bank
+TOP_BANK_lke_top_l6 := lke_bank
+TOP_BANK_lke_top_ar := lke_bank_ar
 
-$(foreach top,$(TOPS),$(eval $(BUILD)/$(top)/synth.stamp: $(BUILD)/lke_bank/views.done)\
-	$(eval $(BUILD)/$(top)/final.done: $(BUILD)/lke_bank/final.done))
+# Each top reads its own bank's abstract, timing views and layout
+ar_bank_views := $(BUILD)/lke_bank_ar/views
+lke_top_ar_LEFS := $(ar_bank_views)/lke_bank.lef
+lke_top_ar_LIBS_SS := $(ar_bank_views)/lke_bank_SS.lib
+lke_top_ar_LIBS_FF := $(ar_bank_views)/lke_bank_FF.lib
+lke_top_ar_GDS := $(BUILD)/lke_bank_ar/final.gds
+$(foreach top,$(TOPS),$(eval $(top)_BANK := $(TOP_BANK_$(top))))
+
+# Synthesize the area-recovered top against release 3.1's bank view, whose arcs the synthesized netlist
+# was timed against, so that the netlist stays release 3.1's. Its layout stages read its own bank.
+lke_top_ar_SYNTH_LIBS_SS := $(bank_views)/lke_bank_SS.lib
+$(BUILD)/lke_top_ar/synth.stamp: $(BUILD)/lke_bank/views.done
+
+$(foreach top,$(TOPS),$(eval $(BUILD)/$(top)/synth.stamp: $(BUILD)/$(TOP_BANK_$(top))/views.done)\
+	$(eval $(BUILD)/$(top)/final.done: $(BUILD)/$(TOP_BANK_$(top))/final.done))
 
 define top_rules
 # Early static drop on the placed top
@@ -67,18 +84,18 @@ $(1)-ir-margin: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/final.done
 .PHONY: $(1)-floorplan-check
 $(1)-floorplan-check: $(BUILD)/$(1)/place.done
 	@echo "== $(1) floorplan check"
-	@scripts/check-top-floorplan $(BUILD)/$(1)/place.def $(foreach lef,$(LEFS) $(BUILD)/lke_bank/views/lke_bank.lef,--lef $(lef)) \
-		--rc flow/lke_top/rc.tcl --plan flow/lke_top/floorplans.json --level $(1)
+	@scripts/check-top-floorplan $(BUILD)/$(1)/place.def $(foreach lef,$(LEFS) $($(1)_LEFS),--lef $(lef)) \
+		--rc flow/lke_top/rc.tcl --plan flow/lke_top/floorplans.json --level $(1) --bank-def $(BUILD)/$(TOP_BANK_$(1))/place.def
 
 # Pictures of the placed and the routed top, without the power mesh
 .PHONY: $(1)-picture $(1)-final-picture
 $(1)-picture: $(BUILD)/$(1)/place.done
-	@BLOCK_DIR=$(BUILD)/$(1) STAGE=place LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
+	@BLOCK_DIR=$(BUILD)/$(1) STAGE=place LEF_FILES="$(LEFS) $($(1)_LEFS)" QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 	@echo "== wrote $(BUILD)/$(1)/place.picture.png"
 
 $(1)-final-picture: $(BUILD)/$(1)/final.done
-	@BLOCK_DIR=$(BUILD)/$(1) STAGE=final LEF_FILES="$(LEFS)" QT_QPA_PLATFORM=offscreen \
+	@BLOCK_DIR=$(BUILD)/$(1) STAGE=final LEF_FILES="$(LEFS) $($(1)_LEFS)" QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/lke_top/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
 	@echo "== wrote $(BUILD)/$(1)/final.picture.png"
 
