@@ -40,7 +40,7 @@ flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_
 .PHONY: checks checks-bank checks-top scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains \
 	check-spares check-spares-bank check-spares-top check-slvt-bank check-slvt-top check-spares-tests check-sram-gates \
-	check-bank-abstract
+	check-bank-abstract check-same-netlists
 
 # Checks of the bank and the RTL, run once, and the checks of one top, run on each top of TOPS
 # A top folder given on the command line, as for a late change, is checked alone.
@@ -122,6 +122,18 @@ check-slvt-top:
 check-sram-gates:
 	@echo "== SRAM clock gates of the bank"
 	@scripts/report-gating --netlist $(BANK_BUILD)/final.v --top lke_bank --check 4
+
+# The synthesized netlists of each other layout of a level against release 3.1's
+# Release 5.0 lays release 3.1's netlists out again, so each must equal the level it shares a module with.
+SAME_NETLISTS := lke_bank_ar=lke_bank lke_top_ar=lke_top
+check-same-netlists: $(foreach pair,$(SAME_NETLISTS),$(foreach level,$(subst =, ,$(pair)),$(BUILD)/$(level)/synth.done))
+	@echo "== synthesized netlists against release 3.1's"
+	@status=0; for pair in $(SAME_NETLISTS); do \
+		level=$${pair%=*}; reference=$${pair#*=}; \
+		if cmp -s $(BUILD)/$$level/synth.v $(BUILD)/$$reference/synth.v; then \
+			echo "pass  $$level/synth.v equals $$reference/synth.v"; \
+		else echo "FAIL  $$level/synth.v differs from $$reference/synth.v"; status=1; fi; \
+	done; exit $$status
 
 # The bank abstract that the top was placed and routed with, against the routed bank level
 # Two bank levels are the macro lke_bank with different outlines, so a top must be held to its own.
@@ -235,3 +247,18 @@ $(eval $(call spares_picture_rules,lke_top,0.2))
 $(eval $(call spares_picture_rules,lke_top_l6,0.2))
 $(eval $(call spares_picture_rules,lke_bank_ar,0.05))
 $(eval $(call spares_picture_rules,lke_top_ar,0.2))
+
+# Pictures of the global route's overflowing gcell edges of each level, on the routed cells
+# $(1) block, $(2) resolution in um per pixel
+define congestion_picture_rules
+.PHONY: $(1)-congestion-picture
+$(1)-congestion-picture: $(BUILD)/$(1)/final.done
+	@BLOCK_DIR=$(BUILD)/$(1) STAGE=route RESOLUTION=$(2) QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEFS) $($(1)_LEFS)" \
+		openroad -no_init -no_splash -exit scripts/congestion_picture.tcl > $(BUILD)/$(1)/congestion_picture.log 2>&1 || \
+		{ tail -5 $(BUILD)/$(1)/congestion_picture.log; exit 1; }
+	@convert $(BUILD)/$(1)/route.congestion.png -fill 'rgba(255,0,0,0.6)' -stroke red \
+		-draw "$$$$(tr '\n' ' ' < $(BUILD)/$(1)/route.congestion.boxes)" $(BUILD)/$(1)/congestion.png
+	@grep "^congestion picture" $(BUILD)/$(1)/congestion_picture.log
+	@echo "== wrote $(BUILD)/$(1)/congestion.png"
+endef
+$(foreach block,$(BLOCKS),$(eval $(call congestion_picture_rules,$(block),$(if $(filter $(TOPS),$(block)),0.2,0.05))))
