@@ -43,7 +43,7 @@ PREVIOUS_POWER_BANK := $(BUILD)/release-3.0/tree/build/signoff/lke_bank_fast/rep
 HANDOFF_SAME_BANK :=
 
 .PHONY: pin-order handoff handoff-release handoff-views handoff-abstract handoff-sdc handoff-flat check-views \
-	check-gds-blocks handoff-4.0
+	check-gds-blocks handoff-4.0 handoff-5.0
 
 # Release 4.0, the six-column layout of the same top around the same bank
 # A second run of these rules takes release 4.0's settings after release 3.1's hand-off is complete, and
@@ -67,6 +67,29 @@ handoff-4.0: handoff-release $(handoff_4_0_levels)
 		HANDOFF_POWER_BANK=$(HANDOFF_POWER_BANK) PREVIOUS_POWER_TOP=$(HANDOFF_POWER_TOP) \
 		PREVIOUS_POWER_BANK=$(HANDOFF_POWER_BANK) HANDOFF_SAME_BANK=$(HANDOFF) HANDOFF_FOLLOWING= \
 		PIN_ORDER_DOC=$(HANDOFF_4_0)-work/pin_order.rst
+
+# Release 5.0, the area recovery, with its own bank and top, compared with release 3.1
+# It follows release 4.0's hand-off in the same way, and its bank is compared with release 3.1's rather
+# than held to it.
+HANDOFF_FOLLOWING += handoff-5.0
+HANDOFF_5_0 := $(BUILD)/handoff-5.0
+HANDOFF_5_0_TOP := $(BUILD)/lke_top_ar
+HANDOFF_5_0_BANK := $(BUILD)/lke_bank_ar
+HANDOFF_5_0_POWER_TOP := $(BUILD)/signoff/lke_top_ar/report.json
+HANDOFF_5_0_POWER_BANK := $(BUILD)/signoff/lke_bank_ar/report.json
+handoff_5_0_levels := $(HANDOFF_5_0_TOP)/final.done $(HANDOFF_5_0_BANK)/final.done $(HANDOFF_5_0_BANK)/views.done
+
+handoff-5.0: handoff-release $(handoff_5_0_levels)
+	@echo "== hand-off of release 5.0 from $(HANDOFF_5_0_TOP) and $(HANDOFF_5_0_BANK) in $(HANDOFF_5_0)"
+	@$(MAKE) --no-print-directory handoff-release $(foreach stamp,$(handoff_5_0_levels),-o $(stamp)) \
+		HANDOFF_RELEASE=5.0 HANDOFF_GOAL=handoff HANDOFF=$(HANDOFF_5_0) HANDOFF_TOP=$(HANDOFF_5_0_TOP) \
+		HANDOFF_TOP_TARGET=$(notdir $(HANDOFF_5_0_TOP))-final HANDOFF_BANK=$(HANDOFF_5_0_BANK) \
+		HANDOFF_BANK_FINAL_TARGET=$(notdir $(HANDOFF_5_0_BANK))-final HANDOFF_BANK_VIEWS_TARGET=$(notdir $(HANDOFF_5_0_BANK))-views \
+		HANDOFF_METAL_ONLY= PREVIOUS_RELEASE=$(HANDOFF_RELEASE) PREVIOUS_HANDOFF=$(HANDOFF) PREVIOUS_TARGET= \
+		PREVIOUS_MAKE=handoff PREVIOUS_OPTIONAL= HANDOFF_POWER_TOP=$(HANDOFF_5_0_POWER_TOP) \
+		HANDOFF_POWER_BANK=$(HANDOFF_5_0_POWER_BANK) PREVIOUS_POWER_TOP=$(HANDOFF_POWER_TOP) \
+		PREVIOUS_POWER_BANK=$(HANDOFF_POWER_BANK) HANDOFF_SAME_BANK= HANDOFF_FOLLOWING= \
+		PIN_ORDER_DOC=$(HANDOFF_5_0)-work/pin_order.rst
 
 # Build folder of each level, and the bank's views that the top's sessions read
 # $(1) block

@@ -7,28 +7,37 @@
 # states the bank's light-load figure as the bank's macro power.
 LIGHT := $(BUILD)/power-light
 LIGHT_WORKLOAD := test=latency
-LIGHT_BANK_REPORT := $(BUILD)/signoff/light-lke_bank_lp/report.json
+BANK_CONFIG_lke_bank := lke_bank_lp
+BANK_CONFIG_lke_bank_ar := lke_bank_ar
+light_bank_report = $(BUILD)/signoff/light-$(BANK_CONFIG_$(1))/report.json
 
 .PHONY: power-light power-light-bank report-gating
 
-power-light: power-light-bank $(foreach top,$(TOPS),power-light-$(top))
+power-light: $(foreach bank,$(BANKS),power-light-$(bank)) $(foreach top,$(TOPS),power-light-$(top))
+power-light-bank: power-light-lke_bank
 
-power-light-bank: $(BUILD)/lke_bank/final.done
+# Light load of one bank
+# $(1) bank, $(2) its configuration
+define light_bank_rules
+.PHONY: power-light-$(1)
+power-light-$(1): $(BUILD)/$(1)/final.done
 	@mkdir -p $(LIGHT)
-	@echo "== light-load power of lke_bank_lp, log in $(LIGHT)"
-	@( cat signoff/lke_bank_lp.toml; printf '\n[power]\nworkload = "%s"\n' "$(LIGHT_WORKLOAD)" ) > $(LIGHT)/lke_bank_lp.toml
-	@signoff run $(LIGHT)/lke_bank_lp.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/light-lke_bank_lp \
-		> $(LIGHT)/lke_bank_lp.log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|^figures|^SIGNOFF" $(LIGHT)/lke_bank_lp.log
-	@grep -q '^PASS  power' $(LIGHT)/lke_bank_lp.log
+	@echo "== light-load power of $(2), log in $(LIGHT)"
+	@( cat signoff/$(2).toml; printf '\n[power]\nworkload = "%s"\n' "$(LIGHT_WORKLOAD)" ) > $(LIGHT)/$(2).toml
+	@signoff run $(LIGHT)/$(2).toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/light-$(2) \
+		> $(LIGHT)/$(2).log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|^figures|^SIGNOFF" $(LIGHT)/$(2).log
+	@grep -q '^PASS  power' $(LIGHT)/$(2).log
+endef
+$(foreach bank,$(BANKS),$(eval $(call light_bank_rules,$(bank),$(BANK_CONFIG_$(bank)))))
 
-# Light load of one top, with the bank's light-load figure
-# $(1) top, $(2) its configuration
+# Light load of one top, with its bank's light-load figure
+# $(1) top, $(2) its configuration, $(3) its bank
 define light_top_rules
 .PHONY: power-light-$(1)
-power-light-$(1): $(BUILD)/$(1)/final.done power-light-bank
+power-light-$(1): $(BUILD)/$(1)/final.done power-light-$(3)
 	@echo "== light-load power of $(2), log in $(LIGHT)"
 	@bank=$$$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-		$(LIGHT_BANK_REPORT)) || { echo "power-light: no power figure in $(LIGHT_BANK_REPORT)"; exit 1; }; \
+		$(call light_bank_report,$(3))) || { echo "power-light: no power figure in $(call light_bank_report,$(3))"; exit 1; }; \
 		sed -e "s|^\[power\]$$$$|[power]\nworkload = \"$(LIGHT_WORKLOAD)\"\nmacro_mw.lke_bank = $$$$bank|" \
 		signoff/$(2).toml > $(LIGHT)/$(2).toml; \
 		echo "each bank counts with its light-load figure of $$$$bank mW"
@@ -38,7 +47,7 @@ power-light-$(1): $(BUILD)/$(1)/final.done power-light-bank
 		> $(LIGHT)/$(2).log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|note: .*lke_bank|^figures|^SIGNOFF" $(LIGHT)/$(2).log
 	@grep -q '^PASS  power' $(LIGHT)/$(2).log
 endef
-$(foreach top,$(TOPS),$(eval $(call light_top_rules,$(top),$(TOP_CONFIG_$(top)))))
+$(foreach top,$(TOPS),$(eval $(call light_top_rules,$(top),$(TOP_CONFIG_$(top)),$(TOP_BANK_$(top)))))
 
 # Registers and SRAM clock pins behind clock gates, in each level's final netlist
 report-gating: $(BUILD)/lke_bank/final.done $(foreach top,$(TOPS),$(BUILD)/$(top)/final.done)

@@ -12,7 +12,8 @@ spare-reach:
 	@echo "== spare reach and leakage, netlists, logs and tables in $(CHECKS)/spare-reach"
 	@LIBERTY_SS="$(LIBS_SS)" LIBERTY_TT="$(LIBS_TT)" LIBERTY_FF="$(LIBS_FF)" scripts/spare-reach \
 		--plan flow/common/spares.json --detour $(SPARE_DETOUR) \
-		--sdc lke_bank=constraints/lke_bank.func.sdc $(foreach top,$(TOPS),--sdc $(top)=$($(top)_SDC)) \
-		--crossing constraints/lke_top.func.sdc --signoff lke_bank=$(BUILD)/signoff/lke_bank_lp/report.json \
+		$(foreach bank,$(BANKS),--sdc $(bank)=$(lke_bank_SDC)) $(foreach top,$(TOPS),--sdc $(top)=$($(top)_SDC)) \
+		--crossing constraints/lke_top.func.sdc \
+		$(foreach bank,$(BANKS),--signoff $(bank)=$(BUILD)/signoff/$(BANK_CONFIG_$(bank))/report.json) \
 		$(foreach top,$(TOPS),--signoff $(top)=$(BUILD)/signoff/$(TOP_CONFIG_$(top))/report.json) \
 		--rc $(PLATFORM_DIR)/setRC.tcl --work $(CHECKS)/spare-reach --tool "$(check_timing_command)"
