@@ -1,4 +1,4 @@
-# lke_top_l6 repair constraints
+# lke_top repair constraints
 
 source constraints/lke_top.func.sdc
 
