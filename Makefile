@@ -199,9 +199,20 @@ doc/images/lke_top.png: lke_top-final-picture
 doc/images/lke_top_l6.png: lke_top_l6-final-picture
 	convert $(BUILD)/lke_top_l6/final.picture.png -resize 672x $@
 
-# Layout picture of the routed bank, scaled down for the documents
+# Layout picture of the area-recovered top, at the same scale as the five-column top's
+doc/images/lke_top_ar.png: lke_top_ar-final-picture
+	convert $(BUILD)/lke_top_ar/final.picture.png -resize 511x $@
+
+# Layout pictures of the routed banks, scaled down for the documents, at one scale
 doc/images/lke_bank.png: $(BUILD)/lke_bank/final.png
 	convert $< -resize x560 $@
+
+doc/images/lke_bank_ar.png: $(BUILD)/lke_bank_ar/final.png
+	convert $< -resize x560 $@
+
+# Global route's overflowing gcell edges of both banks, release 3.1's left of release 5.0's
+doc/images/lke_bank_congestion.png: lke_bank-congestion-picture lke_bank_ar-congestion-picture
+	convert $(BUILD)/lke_bank/congestion.png $(BUILD)/lke_bank_ar/congestion.png -resize x500 +append +repage $@
 
 # Pictures of the spare clusters for the documents, scaled down
 doc/images/lke_top_spares.png: lke_top-spares-picture

@@ -23,18 +23,18 @@ lke_bank_ar,bench_first_response_cycles,9
 lke_bank_ar,bench_first_response_spread_cycles,0
 lke_bank_ar,bench_ops_per_cycle,3.22
 lke_bank_ar,bench_scoreboard_peak,28
-lke_bank_ar,cell_area_um2,1302.2
+lke_bank_ar,cell_area_um2,1304.3
 lke_bank_ar,core_area_um2,3409.39
 lke_bank_ar,die_area_um2,3545.86
 lke_bank_ar,excepted_endpoints,0
 lke_bank_ar,exceptions,2
-lke_bank_ar,hold_slack_ns,0.013111
+lke_bank_ar,hold_slack_ns,0.013774
 lke_bank_ar,period_ns,0.833
-lke_bank_ar,power_mw,22.6143
-lke_bank_ar,setup_slack_ns,0.048192
+lke_bank_ar,power_mw,22.6181
+lke_bank_ar,setup_slack_ns,0.0537
 lke_bank_ar,synth_cells,5654
 lke_bank_ar,timed_endpoints,8606
-lke_bank_ar,wire_length_um,56044.5
+lke_bank_ar,wire_length_um,56299.3
 lke_bank_eco,bench_cycles,3719
 lke_bank_eco,bench_deferred_wait_cycles,8
 lke_bank_eco,bench_first_response_cycles,9
@@ -108,6 +108,25 @@ lke_top,setup_slack_ns,0.018363
 lke_top,synth_cells,10451
 lke_top,timed_endpoints,11728
 lke_top,wire_length_um,137078
+lke_top_ar,bench_cycles,3719
+lke_top_ar,bench_deferred_wait_cycles,8
+lke_top_ar,bench_first_response_cycles,9
+lke_top_ar,bench_first_response_spread_cycles,0
+lke_top_ar,bench_ops_per_cycle,3.22
+lke_top_ar,bench_scoreboard_peak,28
+lke_top_ar,cell_area_um2,2105.76
+lke_top_ar,core_area_um2,46400.3
+lke_top_ar,die_area_um2,46400.3
+lke_top_ar,excepted_endpoints,16
+lke_top_ar,exceptions,10
+lke_top_ar,hold_slack_ns,0.012004
+lke_top_ar,max_delays_ns,12.499
+lke_top_ar,period_ns,0.833
+lke_top_ar,power_mw,189.558
+lke_top_ar,setup_slack_ns,0.023113
+lke_top_ar,synth_cells,10451
+lke_top_ar,timed_endpoints,11728
+lke_top_ar,wire_length_um,133993
 lke_top_eco,bench_cycles,3719
 lke_top_eco,bench_deferred_wait_cycles,8
 lke_top_eco,bench_first_response_cycles,9

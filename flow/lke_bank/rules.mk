@@ -19,3 +19,15 @@ lke_bank_ar_DESIGN := lke_bank
 lke_bank_ar_FLOW := lke_bank
 $(foreach bank,$(BANKS),$(eval $(bank)_CHECK_ARGS := --plan flow/lke_bank/floorplans.json --level $(bank)))
 lke_bank_ar_CHECK_ARGS += --min-halo 0.54
+
+# Worst path of each class of a bank, setup at SS and hold at FF, one corner a session
+# CLASS_STAGE names the database, final with its extracted wires or place with estimated ones.
+CLASS_STAGE ?= final
+define bank_class_rules
+.PHONY: $(1)-path-classes
+$(1)-path-classes: $(BUILD)/$(1)/$(CLASS_STAGE).done
+	@$$(call stage_env,$(1),classes,$(CLASS_STAGE),SS) $(call run_layout,$(1),classes_$(CLASS_STAGE)_SS,scripts/bank_path_classes.tcl)
+	@$$(call stage_env,$(1),classes,$(CLASS_STAGE),FF) $(call run_layout,$(1),classes_$(CLASS_STAGE)_FF,scripts/bank_path_classes.tcl)
+	@grep -h "^class" $(BUILD)/$(1)/classes_$(CLASS_STAGE)_SS.log $(BUILD)/$(1)/classes_$(CLASS_STAGE)_FF.log
+endef
+$(foreach bank,$(BANKS),$(eval $(call bank_class_rules,$(bank))))
