@@ -11,64 +11,77 @@ progress, ends with a line that says PASS or FAIL, and exits with status 0 only
 on a pass. A check that cannot run, because a file, a tool or a result is
 missing or a line of a report cannot be read, fails.
 
-=====================  ===========================================  ==============================  ==========================
-Target                 Measures                                     Limit                           Input
-=====================  ===========================================  ==============================  ==========================
-``scan-shift-bank``    length of each scan chain, and that every    every bit arrives, longest      ``build/lke_bank/final.v``
-                       bit of a random pattern arrives              chain of a clock at most 10%
-                                                                    above its shortest
-``scan-shift-top``     the same for the 17 chains of the top,       as above                        ``build/lke_top/final.v``
-                       through the banks' netlists                                                  and the bank's netlist
-``xcheck``             control outputs in a four-state simulation   never unknown after reset       RTL of the top and banks
-                       of the RTL from an unknown start
-``check-slvt``         SLVT share of the cells at each level        35%                             final netlist, or else the
-                                                                                                    placed DEF
-``check-cells``        cells as placed, eight banks and the top     none, the figure is reported    as above
-                                                                    beside the requirement's
-                                                                    estimate of 194,000
-``check-clock-tree``   clock insertion at the top's and the banks'  5% of the period or 30 ps       final netlists and SPEF
-                       registers, skew between the levels,          from the clock's mean, at
-                       ``axi_clk`` against ``clk``                  every register at a port
-``flat-netlist``       that the final netlists of both levels make  every module defined once and   final netlists, writes
-                       one design over the kit's cells, joined      reached, every cell a kit       ``build/flat/lke_top_flat.v``
-                       into one Verilog file                        cell, a module or the SRAM
-``flat-timing``        setup and hold of both levels flat, with     no negative slack               flat netlist and SPEF
-                       extracted parasitics, SS and FF, both
-                       modes, one session per mode and corner
-``check-budgets``      the top's share of every path through        the bank's port budgets, 0 to   flat netlist, SPEF, and
-                       every pin of every bank copy, SS and FF,     300 ps on every side            the constraints of both
-                       both modes                                                                   levels
-``check-spares``       each level's spares against the plan and     counts, ties and places as      final netlist and DEF, or
-                       the placement's record                       planned, the plan's distance    else the placed ones,
-                                                                    bound                           ``build/LEVEL/spares.csv``
-``check-sram-gates``   the cell that drives each SRAM clock pin of  a clock gate of x4 or more of   ``build/lke_bank/final.v``
-                       the bank, and that gate's test enable        its own at every pin, its test
-                                                                    enable on ``scan_en``
-=====================  ===========================================  ==============================  ==========================
+=========================  ===========================================  ==============================  ==========================
+Target                     Measures                                     Limit                           Input
+=========================  ===========================================  ==============================  ==========================
+``scan-shift-bank``        length of each scan chain, and that every    every bit arrives, longest      ``build/lke_bank/final.v``
+                           bit of a random pattern arrives              chain of a clock at most 10%
+                                                                        above its shortest
+``scan-shift-top``         the same for the 17 chains of the top,       as above                        ``build/lke_top/final.v``
+                           through the banks' netlists                                                  and the bank's netlist
+``xcheck``                 control outputs in a four-state simulation   never unknown after reset       RTL of the top and banks
+                           of the RTL from an unknown start
+``check-slvt``             SLVT share of the cells at each level        35%                             final netlist, or else the
+                                                                                                        placed DEF
+``check-cells``            cells as placed, eight banks and the top     none, the figure is reported    as above
+                                                                        beside the requirement's
+                                                                        estimate of 194,000
+``check-clock-tree``       clock insertion at the top's and the banks'  5% of the period or 30 ps       final netlists and SPEF
+                           registers, skew between the levels,          from the clock's mean, at
+                           ``axi_clk`` against ``clk``                  every register at a port
+``flat-netlist``           that the final netlists of both levels make  every module defined once and   final netlists, writes
+                           one design over the kit's cells, joined      reached, every cell a kit       ``build/flat/lke_top_flat.v``
+                           into one Verilog file                        cell, a module or the SRAM
+``flat-timing``            setup and hold of both levels flat, with     no negative slack               flat netlist and SPEF
+                           extracted parasitics, SS and FF, both
+                           modes, one session per mode and corner
+``check-budgets``          the top's share of every path through        the bank's port budgets, 0 to   flat netlist, SPEF, and
+                           every pin of every bank copy, SS and FF,     300 ps on every side            the constraints of both
+                           both modes                                                                   levels
+``check-spares``           each level's spares against the plan and     counts, ties and places as      final netlist and DEF, or
+                           the placement's record                       planned, the plan's distance    else the placed ones,
+                                                                        bound                           ``build/LEVEL/spares.csv``
+``check-sram-gates``       the cell that drives each SRAM clock pin of  a clock gate of x4 or more of   ``build/lke_bank/final.v``
+                           the bank, and that gate's test enable        its own at every pin, its test
+                                                                        enable on ``scan_en``
+``check-bank-abstract``    the bank abstract that the top was placed    every copy inside the die and   the top's and the bank
+                           and routed with: the bank level's outline    clear of the rows, every pin    level's final DEF, the
+                           at every copy, and each of its pins moved    reached by the top's wiring     bank level's LEF
+                           through the copy onto the top's wiring
+``check-same-netlists``    the synthesized netlists of release 5.0's    equal, byte for byte            ``build/LEVEL/synth.v``
+                           levels against release 3.1's
+=========================  ===========================================  ==============================  ==========================
 
-The engine has two tops of one RTL module around one bank: release 3.1's
-``lke_top`` in ``build/lke_top`` and release 4.0's six-column ``lke_top_l6`` in
-``build/lke_top_l6``. ``make checks`` runs the checks of the bank and of the
-RTL once (``scan-shift-bank``, ``xcheck``, ``check-slvt-bank``,
-``check-spares-bank`` and ``check-sram-gates``) and then the checks of each top
-(``scan-shift-top``, ``check-slvt-top``, ``check-cells``, ``check-clock-tree``,
-``flat-timing``, ``check-budgets``, ``check-scan-chains`` and
-``check-spares-top``), ``flat-netlist`` first because flat timing and the
-budget check read its output. Each top's checks run in a make of their own
-(``make checks-top-lke_top``, ``make checks-top-lke_top_l6``), which takes that
-top's layout, result folder, sign-off report and spare plan:
+The engine has three tops of one RTL module around two banks of another:
+release 3.1's ``lke_top`` in ``build/lke_top`` and release 4.0's six-column
+``lke_top_l6`` in ``build/lke_top_l6`` around ``lke_bank`` in
+``build/lke_bank``, and release 5.0's ``lke_top_ar`` in ``build/lke_top_ar``
+around the narrower ``lke_bank_ar`` in ``build/lke_bank_ar``. ``make checks``
+runs the checks of each bank and of the RTL (``scan-shift-bank``, ``xcheck``,
+``check-slvt-bank``, ``check-spares-bank`` and ``check-sram-gates``) and then
+the checks of each top (``scan-shift-top``, ``check-slvt-top``,
+``check-cells``, ``check-clock-tree``, ``flat-timing``, ``check-budgets``,
+``check-scan-chains``, ``check-spares-top`` and ``check-bank-abstract``),
+``flat-netlist`` first because flat timing and the budget check read its
+output. Each level's checks run in a make of their own (``make
+checks-bank-lke_bank_ar``, ``make checks-top-lke_top``, ``make
+checks-top-lke_top_l6``, ``make checks-top-lke_top_ar``), which takes that
+level's layout, its bank, result folder, sign-off report and spare plan:
 
-==============  ====================  ====================  ==========================================  ==============
-Top             Layout                Results               Sign-off report beside flat timing          Spare plan
-==============  ====================  ====================  ==========================================  ==============
-``lke_top``     ``build/lke_top``     ``build/checks/``     ``build/signoff/lke_top_lp/report.json``    ``lke_top``
-``lke_top_l6``  ``build/lke_top_l6``  ``build/checks-l6/``  ``build/signoff/lke_top_l6/report.json``    ``lke_top_l6``
-==============  ====================  ====================  ==========================================  ==============
+==============  ====================  ===============  ====================  ==========================================  ==============
+Top             Layout                Bank             Results               Sign-off report beside flat timing          Spare plan
+==============  ====================  ===============  ====================  ==========================================  ==============
+``lke_top``     ``build/lke_top``     ``lke_bank``     ``build/checks/``     ``build/signoff/lke_top_lp/report.json``    ``lke_top``
+``lke_top_l6``  ``build/lke_top_l6``  ``lke_bank``     ``build/checks-l6/``  ``build/signoff/lke_top_l6/report.json``    ``lke_top_l6``
+``lke_top_ar``  ``build/lke_top_ar``  ``lke_bank_ar``  ``build/checks-ar/``  ``build/signoff/lke_top_ar/report.json``    ``lke_top_ar``
+==============  ====================  ===============  ====================  ==========================================  ==============
 
-The bank's results land in ``build/checks/``, and the flat netlist of each top
+The bank's results land in ``build/checks/``, those of ``lke_bank_ar`` in
+``build/checks-ar/`` beside its top's, and the flat netlist of each top
 in ``build/flat/TOP_flat.v``. The inputs in the table above name release 3.1's
-folders, and each top reads its own. Both tops are timed with the functional
-and shift constraints of ``lke_top``, because they are one module. A top
+folders, and each top reads its own. The tops are timed with the functional
+and shift constraints of ``lke_top``, and both banks with those of
+``lke_bank``, because each level is one module. A top
 folder given as ``TOP_BUILD`` on the command line, as for a late change, is
 checked alone beside the bank, in ``CHECKS``. ``make check-clock-tree-bank``,
 ``make check-slvt-bank``, ``make check-spares-bank`` and ``make
@@ -80,7 +93,9 @@ rebuilds that release from its commit in ``build/release-2.1/tree`` and runs
 them there.
 
 The floorplan checks of the placed levels (``make lke_bank-check``, ``make
-lke_top-floorplan-check`` and ``make lke_top_l6-floorplan-check``, all in CI)
+lke_bank_ar-check``, ``make lke_top-floorplan-check``, ``make
+lke_top_l6-floorplan-check`` and ``make lke_top_ar-floorplan-check``, all in
+CI)
 and the checks of the hand-offs (``make check-views``, ``make
 check-gds-blocks`` and ``check-same-bank``, run by ``make handoff``, and ``make
 check-reuse``) are described at the end. ``make report-gating``, ``make
@@ -294,6 +309,41 @@ with release 3.1's in ``build/handoff``, so ``make handoff`` must have run
 before its release run. In the sign-off of ``lke_top_l6``, each of its 12
 entries of every run made its check fail with the expected line.
 
+The configurations of ``lke_bank_ar`` and ``lke_top_ar`` hold the bad inputs
+of ``lke_bank_lp`` and ``lke_top_l6``, each run on release 5.0's folders
+(``BANK_BUILD``, ``TOP_BUILD``), and two of their own at the top: release
+3.1's bank DEF copied over ``lke_bank_ar``'s, which ``check-bank-abstract``
+must fail (``FAIL  u_bank0: 0 of 91 connections land on the bank's pins``),
+and one cell of ``lke_top_ar``'s synthesized netlist given another master,
+which ``check-same-netlists`` must fail. The release entries of
+``lke_top_ar`` compare release 5.0's hand-off in ``build/handoff-5.0`` with
+release 3.1's.
+
+Bank abstract and netlists of release 5.0
+-----------------------------------------
+
+Release 3.1's and release 5.0's banks are both the macro ``lke_bank``, with
+outlines of 44.28 and 41.04 um, so a top that read the other bank's abstract
+would still link. ``check-bank-abstract`` reads the top's final DEF and the
+bank level's final DEF and LEF. It places the bank's outline, from the
+DIEAREA of its DEF, at every ``lke_bank`` copy, which must lie inside the top's
+die and overlap no other copy and no row of the top. It then moves each of
+the bank's signal pins through the copy's placement and orientation and looks
+for a wire or via of the top's net on the pin's layer over it. It fails on a
+pin that the wiring misses, on a copy with more than 5% of its pins without a
+net, on an abstract whose size or signal pins differ from the bank's DEF, and
+on an input that is missing or cannot be read. Release 3.1's ``lke_top`` read
+against ``lke_bank_ar`` failed with 0 of 91 connections landing in each of its
+eight copies (the nearest M3 wire 1.782 um from ``u_bank0``'s ``clk``), and
+``lke_top_ar`` against ``lke_bank`` also failed on rows overlapped and on
+``u_bank7`` outside the die. A bank narrower than the abstract only widens
+the gaps to the rows, so the pin test is the one that catches it.
+
+``check-same-netlists`` compares ``build/lke_bank_ar/synth.v`` with
+``build/lke_bank/synth.v`` and ``build/lke_top_ar/synth.v`` with
+``build/lke_top/synth.v`` byte for byte. CI runs it after the tops'
+placements.
+
 Clock tree and flat timing
 --------------------------
 
@@ -460,9 +510,15 @@ share of the drop, 0.6% in the bank and 2.4% at the top, as on the workload.
 Floorplan checks
 ----------------
 
-``make lke_bank-check``, ``make lke_top-floorplan-check`` and ``make
-lke_top_l6-floorplan-check`` hold each level's placed DEF to its floorplan
-targets. The top's check reads the plan of its level from
+``make lke_bank-check``, ``make lke_bank_ar-check``, ``make
+lke_top-floorplan-check``, ``make lke_top_l6-floorplan-check`` and ``make
+lke_top_ar-floorplan-check`` hold each level's placed DEF to its floorplan
+targets. A bank's check reads its level's entry of
+``flow/lke_bank/floorplans.json`` and holds the die to the plan's sites, rows
+and ring, and every SRAM to its halo on each edge (2.16 um on both for
+``lke_bank``, 1.08 um on the pin edge and 0.54 um on the south edge for
+``lke_bank_ar``). It was seen to fail with ``lke_bank_ar``'s plan given 760
+sites: ``FAIL  die 41.040 x 86.400 um is the plan's 42.120 x 86.400 um``. The top's check reads the plan of its level from
 ``flow/lke_top/floorplans.json``, the same entry that the floorplan script
 reads, and fails when the plan itself is inconsistent (two banks in one place,
 a column without a bank, a bank in the notch, or the notch not east of the pin
@@ -470,8 +526,10 @@ channel). On the DEF it holds:
 
 - the outline to an L with one inner corner and the notch at the southeast,
   the notch's share of the bounding box within the plan's range (14.3% to 20%
-  for ``lke_top``, 27% to 28.5% for ``lke_top_l6``), and the notch to the south
-  row of the plan's notch columns;
+  for ``lke_top`` and ``lke_top_ar``, 27% to 28.5% for ``lke_top_l6``), the
+  notch to the south row of the plan's notch columns, and, where the plan
+  gives one, the L (box less notch) to its largest area (39,000 um2 for
+  ``lke_top_ar``);
 - every bank to the plan's column, row and orientation, the columns in the
   plan's order, and every channel between banks to at most 12 um;
 - the spine band to the plan's height, rounded up to whole rows;
@@ -484,7 +542,9 @@ channel). On the DEF it holds:
   at most 60% of the L less the banks.
 
 The check of ``lke_top_l6`` was seen to fail with ``u_bank5``, planned MY,
-turned to R0 in the placed DEF. Both top checks, like the bank's, also trace
+turned to R0 in the placed DEF, and that of ``lke_top_ar`` with the plan's
+largest L lowered to 38,000 um2 (``FAIL  the L (box less notch) is 38935 um2,
+at most 38000 um2 planned``). Both top checks, like the bank's, also trace
 every scan chain from ``scan_in`` to ``scan_out`` through the flops and, at
 the top, through the banks' chains, and hold it to the scan targets:
 

@@ -881,3 +881,108 @@ facts. That reading gave D1 to D8, and the plan and flow were changed as below.
      - 22 clusters, release 3.1's 18 scaled by the band's length
        (300.888 / 250.344), within 40 um as before.
      - ``make check-spares`` and ``make spare-reach`` on ``lke_top_l6``.
+
+Area-recovery plan
+------------------
+
+The plan of release 5.0, release 3.1's engine in a narrower five-column L
+around a narrower bank (``lke_bank_ar`` and ``lke_top_ar``), was read by one
+reviewer against the requirements before its limits were locked. The reviewer
+hunted faults in ordinary operation, at the limits and at mode changes, and
+against the budgets, and took release 3.1's floorplan scripts, floorplan
+document and README as facts. That reading gave four serious findings and five
+minor ones, A1 to A9, and the plan was changed as below before the limits were
+locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A bank of the first plan's 3,560 um2 with release 3.1's channels
+       (6.264 um plain, 10.152 um pin channel) and spine band gives a box of
+       at least 47,640 um2 at any aspect ratio, against the 46,500 um2 goal.
+     - serious
+     - The bank is 41.04 by 86.40 um (3,545.9 um2), the plain channels are
+       4.32 um and hold a tap row only, and the spine band keeps 30.24 um. The
+       box is 228.528 by 203.040 um (46,400 um2) and the L 38,935 um2.
+       Placement blockages keep the plain channels for their taps, so the
+       cells that spilled there in release 3.1 stay in the spine band.
+     - ``make lke_top_ar-floorplan-check`` (outline, L at most 39,000 um2,
+       channels at most 12 um, notch share) in CI; sign-off's ``size`` of
+       both levels.
+   * - A2
+     - Part of the box was taken from the action unit's notch.
+     - serious
+     - The notch stays about a sixth of the box (86.40 by 86.40 um, 16.1%),
+       about 10% smaller than release 3.1's, and the engine's own area is
+       measured on the L. Release 3.1 stays the product for a chip that needs
+       its notch.
+     - ``make lke_top_ar-floorplan-check`` (L area, 14.3% to 20% share);
+       integration notes, Release 5.0 (Outline and notch).
+   * - A3
+     - The starting utilization could be met by a smaller netlist that
+       placement grows back.
+     - serious
+     - Both netlists are release 3.1's from the same synthesis script and
+       constraints, and the bank's outline is a fixed plan setting. The top
+       is synthesized against release 3.1's bank view, because its own bank's
+       arcs gave 10,473 cells instead of 10,451.
+     - ``make check-same-netlists`` (in CI) and the sign-off fault
+       ``netlist_changed_ar``; the bank floorplan's starting utilization
+       (52.56%, at most 54%); the final utilization of the rows beside release
+       3.1's in the run record "Release 5.0 area recovery".
+   * - A4
+     - Choosing the bank's aspect ratio for the box lengthened the release
+       inputs, the top's worst class.
+     - serious
+     - The bank keeps its height of 86.40 um, so the top's height, spine band,
+       west pins and port wire stay release 3.1's.
+     - The worst release and acquire input paths beside release 3.1's in the
+       run record "Release 5.0 area recovery"; sign-off ``slack`` of
+       ``lke_top_ar``.
+   * - A5
+     - A separate driver for the write stage's clock gate recovers 17 of the
+       32 ps at most.
+     - minor
+     - The bank's tree keeps the SRAM gates off leaves that clock a register
+       gate and hangs the write stage's gate on the tree net that brings its
+       registers to the mean arrival of all registers.
+     - The write stage's worst path and its registers' clock arrival beside
+       release 3.1's in the run record "Release 5.0 area recovery"; sign-off
+       ``slack`` of ``lke_bank_ar`` (at least +36.2 ps).
+   * - A6
+     - The halos sit only on the SRAMs' pin and south edges (300 and 36 um2).
+     - minor
+     - The halos are set per edge (1.08 um on the pin edges, 0.54 um on the
+       south edges); the outer and north edges lie on the core's edge.
+     - Top-level floorplan and power grid, section Area recovery (the bank's
+       area by part); ``make lke_bank_ar-check``.
+   * - A7
+     - Release 4.0's scan stitch and trunk reach, and release 3.1's thinnest
+       margins, in a shorter layout.
+     - minor
+     - The scan stitch of release 4.0 (the spine flops nearest each bank
+       chain's ends first) is used, because without it u_bank3's scan inputs
+       took 309.9 ps of their 300 ps. The trunk reach of release 4.0 is not.
+     - ``make check-budgets`` on every copy in both modes (``make checks``);
+       the thinnest shares beside release 3.1's in the run record.
+   * - A8
+     - Two banks are the macro ``lke_bank`` with different outlines.
+     - minor
+     - Each top reads its own bank level's LEF, Liberty and GDS, named in the
+       flow by ``TOP_BANK_top`` and in the sign-off configuration.
+     - ``make check-bank-abstract`` on every top (``make checks``), seen to
+       fail on the other bank's abstract; the sign-off fault
+       ``bank_abstract_other_bank_ar``.
+   * - A9
+     - CI must place the new bank too.
+     - minor
+     - CI lays out both banks and places the three tops, with the floorplan,
+       spare and early sign-off checks of the new levels.
+     - The CI run in the run record "Release 5.0 clean run".

@@ -358,8 +358,9 @@ the spine band to within 30 um of their bank's column, takes along the
 inverters on the way from the bank and removes the buffers there. On the final
 layout it moved 64 cells and removed 96 buffers
 (``build/lke_top_l6/place.log``). The later stages repair against
-``constraints/lke_top_l6.repair.sdc``, which adds to the functional constraints
-a maximum delay of 513 ps (the period less 320 ps) through every bank output,
+``constraints/lke_top.repair.sdc`` (named ``lke_top_l6.repair.sdc`` at release
+4.0), which adds to the functional constraints a maximum delay of 513 ps (the
+period less 320 ps) through every bank output,
 so that repair leaves the top's side of each bank output within budget. It
 also counts the port delays from the register nearest each corner's mean clock
 arrival, the slow corner's for maximum delays and the fast corner's for

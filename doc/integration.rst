@@ -35,6 +35,7 @@ Hand-off files to The SRAM's typical view describe what releases 3.0 and 3.1
 share, and a figure in them is release 3.0's unless release 3.1 is named. The
 section Release 3.1 says what changed since release 3.0 and gives its figures,
 Release 4.0 what changes in the six-column layout of release 3.1's engine,
+Release 5.0 what changes in its area-recovered layout,
 1.2 GHz grade what changed since release 2.1, Release 2.1 what changed since
 release 2.0, Release 2.0 what changed since release 1.1, and Release 1.1 what
 changed before. Each figure names the run or output that gave it, with paths in
@@ -906,6 +907,182 @@ bank files                    equal to release 3.1's, with only the columns of `
 3.1's, ``lke_bank_pins.csv`` apart from its 16 columns of the copies in the
 top, and ``check-views`` found the top's views within 2.5 ps of flat timing
 (``s_axi_wdata[1]`` at TT, tolerance 5 ps), both in ``make handoff``.
+
+Release 5.0
+-----------
+
+Release 5.0 is release 3.1's engine laid out again in less area, for a chip
+whose action unit fits a smaller notch (Top-level floorplan and power grid,
+section Area recovery). The RTL modules and their synthesized netlists are
+release 3.1's, so the function, testbench, clocks, modes, resets, port names,
+pin order, port budgets and limits are release 3.1's, apart from the die-area
+goals of the smaller outlines (3,546 um2 for the bank, 46,500 um2 for the top),
+and ID still reads 0x4C4B4502. Both levels were laid out anew, as
+``lke_bank_ar`` and ``lke_top_ar``. Releases 3.1 and 4.0 stay products with
+their own hand-offs, and you choose the release by the outline and the notch
+that your floorplan gives the engine.
+
+``make handoff`` builds release 5.0's hand-off in ``build/handoff-5.0/`` after
+release 3.1's and 4.0's, from ``build/lke_top_ar`` and ``build/lke_bank_ar``.
+It holds the files of the table in Hand-off files, under the same names,
+because the cells are ``lke_top`` and ``lke_bank`` in every release. Its
+``changes.txt`` compares both levels with release 3.1's hand-off. The bank is
+not the same as release 3.1's, so its files replace release 3.1's too.
+
+Outline and notch
+~~~~~~~~~~~~~~~~~
+
+The bounding box is 228.528 by 203.040 um (46,400.3 um2), and the action
+unit's notch takes its southeast corner from (142.128, 0) to (228.528,
+86.400). The engine's own area, the L, is 38,935.4 um2 against 42,637.1 um2
+in release 3.1. The spine band keeps its height and place (y from 86.400 to
+116.640 um), and the abstract obstructs every routing layer over the whole box
+and every cut layer over the notch, as before (``changes.txt``).
+
+===========  =========================  =====================  ==============
+Release      Bounding box (um)          Notch (um)             Notch's share
+===========  =========================  =====================  ==============
+3.1          250.344 x 203.040          94.824 x 86.400        16.1%
+4.0          300.888 x 203.040          195.912 x 86.400       27.7%
+5.0          228.528 x 203.040          86.400 x 86.400        16.1%
+===========  =========================  =====================  ==============
+
+The notch of release 5.0 is 8.424 um narrower than release 3.1's, so your
+action unit must fit 86.400 by 86.400 um. A chip whose action unit needs
+release 3.1's notch keeps release 3.1.
+
+The bank is 41.04 by 86.40 um (3,545.9 um2) against 44.28 by 86.40 um, with
+its pins on its south edge in release 3.1's order, now 0.355 um apart. Its
+copies stand as in release 3.1, in five columns 45.360 um apart with the pin
+channel 10.368 um wide between c2 and c3:
+
+==========  ======  =====  ==================  ===========
+Instance    Column  Row    Origin (um)         Orientation
+==========  ======  =====  ==================  ===========
+u_bank0     c0      north  0, 116.640          R0
+u_bank1     c0      south  0, 0                MX
+u_bank2     c1      north  45.360, 116.640     R0
+u_bank3     c1      south  45.360, 0           MX
+u_bank4     c2      north  90.720, 116.640     R0
+u_bank5     c2      south  90.720, 0           MX
+u_bank6     c3      north  142.128, 116.640    R0
+u_bank7     c4      north  187.470, 116.640    MY
+==========  ======  =====  ==================  ===========
+
+Pins of release 5.0
+~~~~~~~~~~~~~~~~~~~
+
+Every pin keeps its edge, layer and place in the order along its edge.
+``changes.txt`` reports all 373 pins of the pin table in the same order and
+228 of them moved: the 114 acquire pins on the north edge and the 114 release
+pins on the south edge, by -13.428 to -13.608 um in x and not in y, with the
+pin channel. The west edge is unchanged. The bank's 91 pins moved by -0.54 to
+-2.70 um along its narrower south edge.
+
+========================================  =====  =====  =========================  =========================
+Pins                                      Edge   Layer  Release 3.1 (um)           Release 5.0 (um)
+========================================  =====  =====  =========================  =========================
+``acq0_*``, then ``acq1_*``               north  M3     x 146.385 to 154.521       x 132.885 to 141.021
+``rel0_*``, then ``rel1_*``               south  M3     x 146.385 to 154.521       x 132.885 to 141.021
+``s_axi_*``, clocks, resets, ``scan_*``   west   M4     y 91.260 to 105.084        y 91.260 to 105.084
+========================================  =====  =====  =========================  =========================
+
+The port delays stay 400, 500 and 900 ps, counted from the engine's mean clock
+arrival as in Port budgets of the top. The pins stay at the notch's west
+corner, and the notch is narrower, so your stages keep the wire that release
+3.1's budgets were set for.
+
+Timing and budgets of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every arc of both levels moved. ``changes.txt`` lists the top's 688 port arcs,
+none added or removed, of which 688 at SS, 686 at TT and 683 at FF moved by
+more than 1 ps, the largest the clock-to-output of ``scan_out[10]`` by
+-139.5 ps at SS. Of the bank's 182 arcs, 178 at SS moved by more than 1 ps, the
+largest the setup of ``req_valid`` by -42.2 ps. Time the engine again with the
+new views. ``check-views`` found the top's views within 2.7 ps of flat timing
+(``s_axi_awaddr[4]``, tolerance 5 ps).
+
+=================================  ===========  ===========
+Figure at sign-off                 Release 5.0  Release 3.1
+=================================  ===========  ===========
+top, setup at SS                   +23.1 ps     +16.2 ps
+top, hold at FF                    +12.0 ps     +12.6 ps
+bank, setup at SS                  +53.7 ps     +36.2 ps
+bank, hold at FF                   +13.8 ps     +14.2 ps
+top, mean ``clk`` arrival, SS      376.2 ps     389.7 ps
+top, mean ``axi_clk`` arrival, SS  398.8 ps     408.5 ps
+=================================  ===========  ===========
+
+The figures are those of ``build/signoff/lke_top_ar/report.json`` and
+``build/signoff/lke_bank_ar/report.json`` beside release 3.1's. The port
+budgets count from the means above, so the engine's registers see each edge
+about 13 ps earlier on ``clk`` and 10 ps earlier on ``axi_clk`` than in
+release 3.1.
+
+``make check-budgets`` passes in every copy and both modes (``make checks``,
+results in ``build/checks-ar/budgets/``), and mode shift gives the same
+figures. The worst share of each side over the eight copies is:
+
+==============  ====================================  ====================================
+Side            SS (ps)                               FF (ps)
+==============  ====================================  ====================================
+input, max      254.3 (u_bank0, ``scan_in[3]``)       107.9 (u_bank0, ``scan_in[3]``)
+input, min      52.4 (u_bank6, ``scan_in[3]``)        23.9 (u_bank6, ``scan_in[3]``)
+output, max     177.9 (u_bank1, ``rsp_valid``)        81.6 (u_bank1, ``rsp_valid``)
+output, min     3.1 (u_bank3, ``scan_out[3]``)        3.8 (u_bank3, ``scan_out[3]``)
+==============  ====================================  ====================================
+
+The scan inputs take at most 254.3 ps at SS against 276.3 ps in release 3.1,
+and the smallest output hold share is 3.1 ps against 0.5 ps.
+
+Power, drop and bumps of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the sign-off workload the engine draws 189.56 mW against 189.29 mW in
+release 3.1: the eight banks 180.94 mW (22.62 mW each against 22.58 mW) and
+the spine's cells 8.61 mW (clock 1.72, sequential 3.70 and combinational
+3.19 mW) with 133,993 um of wire against 141,522 um. At the light load
+(``make power-light``) it draws 136.52 mW against 136.32 mW, and a bank
+16.42 mW against 16.39 mW.
+
+The bump map keeps the pattern of section Power over the narrower L: 16 um
+bumps on a 30 um square array, VDD and VSS alternating like a chess board and
+none over the notch. It holds 47 bumps in 8 columns and 7 rows, 24 for VDD and
+23 for VSS, each with 6 feed points, so 144 VDD and 138 VSS feed points, which
+are the power sources of the sign-off configuration of ``lke_top_ar``.
+``make lke_top_ar-ir`` writes the list to ``build/lke_top_ar/ir/bumps.csv``,
+and the Top-level floorplan and power grid document gives it in section Area
+recovery. Your package must feed at least these points. In the abstract, VDD
+and VSS have 38 and 39 M9 straps over the L, against 41 and 43 in release 3.1.
+
+Sign-off's drop check reads 0.92% on VDD (at ``u_bank3``) and 0.86% on VSS (at
+``u_bank6``) at the top, against its share of 2.4% (release 3.1: 1.03% and
+0.89%). The bank reads 0.13% on VDD, at an SRAM clock buffer beside the
+north-west SRAM, and 0.12% on VSS, at that SRAM, against its 0.6% (release
+3.1: 0.10% and 0.16%).
+
+Moving from release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+To move a chip from release 3.1 to release 5.0:
+
+- Replace every file of the hand-off with those of ``build/handoff-5.0/``,
+  the bank's as well as the top's: both levels were laid out anew.
+- Give the engine the new outline in your floorplan, and check that your
+  action unit fits the notch of 86.400 by 86.400 um.
+- Move your acquire and release connections 13.5 um west, to the new pin x
+  positions.
+- Feed the new bump map.
+- Balance your clock tree to the new insertion delay. The port budgets count
+  from the mean clock arrivals above.
+- Time the engine again with the new views. Every arc of both levels moved.
+
+Nothing else changes: the RTL, the bench, the clock periods and their phase
+window, the modes, the resets, the port names, the pin order, the port delays
+and the limits other than the die areas are release 3.1's. Software cannot
+tell the releases apart, since all read ID 0x4C4B4502 and behave alike cycle
+for cycle.
 
 1.2 GHz grade
 -------------
