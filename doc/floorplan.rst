@@ -703,3 +703,101 @@ rows of 228.528 um plus the rows that reach into the channels and over the
 notch. Counted the same way, release 3.1's band gives its measured 7,147.7
 um2. The spine band's cells then take (1,743.2 + 74.1) / 6,518.3 = 27.9% of
 its rows, against 24.4% in release 3.1 (taps in, fill out).
+
+Release 5.0 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The layouts of ``lke_bank_ar`` and ``lke_top_ar`` keep the outline above: the
+bank is 41.04 by 86.40 um with its SRAM columns at x 0.540 and 32.140 um, from
+y 18.624 to 85.824 um, and their halos per edge, and the top's box is 228.528 by
+203.040 um with the notch from x 142.128 um. The final rows of the bank hold
+62.34% of cells (taps in, fill out) against 64.16% in release 3.1, and the
+spine band 26.6% against 24.4%. The plain channels hold their taps alone, 640
+in each, and the pin channel 1,296 cells in its north half and 1,203 in its
+south half (``scripts/area-by-part`` on the final DEFs; run record "Release
+5.0 area recovery").
+
+The bank's M5 straps keep their width and pitch, but start 2.7 um into the
+core instead of 1.5 um, so that no VDD and VSS pair straddles an SRAM's edge:
+at 1.5 um a pair crossed the pin edge of the east SRAMs, and its vias to the
+macro's M4 bars broke the M4 spacing and width rules. The offset is a setting
+of the bank's plan.
+
+The bumps follow the pattern of Bump map over the narrower L. ``make
+lke_top_ar-ir`` placed 47 bumps in 8 columns and 7 rows, 24 for VDD and 23 for
+VSS, each with 6 feed points, and wrote them to
+``build/lke_top_ar/ir/bumps.csv``. The 144 VDD and 138 VSS feed points are the
+power sources of the sign-off configuration of ``lke_top_ar``.
+
+.. csv-table::
+   :header: bump, net, x (um), y (um), feed points
+
+   D00, VDD, 9.264, 11.520, 6
+   D02, VDD, 69.264, 11.520, 6
+   D04, VDD, 129.264, 11.520, 6
+   D11, VDD, 39.264, 41.520, 6
+   D13, VDD, 99.264, 41.520, 6
+   D20, VDD, 9.264, 71.520, 6
+   D22, VDD, 69.264, 71.520, 6
+   D24, VDD, 129.264, 71.520, 6
+   D31, VDD, 39.264, 101.520, 6
+   D33, VDD, 99.264, 101.520, 6
+   D35, VDD, 159.264, 101.520, 6
+   D37, VDD, 219.264, 101.520, 6
+   D40, VDD, 9.264, 131.520, 6
+   D42, VDD, 69.264, 131.520, 6
+   D44, VDD, 129.264, 131.520, 6
+   D46, VDD, 189.264, 131.520, 6
+   D51, VDD, 39.264, 161.520, 6
+   D53, VDD, 99.264, 161.520, 6
+   D55, VDD, 159.264, 161.520, 6
+   D57, VDD, 219.264, 161.520, 6
+   D60, VDD, 9.264, 191.520, 6
+   D62, VDD, 69.264, 191.520, 6
+   D64, VDD, 129.264, 191.520, 6
+   D66, VDD, 189.264, 191.520, 6
+   S01, VSS, 39.264, 11.520, 6
+   S03, VSS, 99.264, 11.520, 6
+   S10, VSS, 9.264, 41.520, 6
+   S12, VSS, 69.264, 41.520, 6
+   S14, VSS, 129.264, 41.520, 6
+   S21, VSS, 39.264, 71.520, 6
+   S23, VSS, 99.264, 71.520, 6
+   S30, VSS, 9.264, 101.520, 6
+   S32, VSS, 69.264, 101.520, 6
+   S34, VSS, 129.264, 101.520, 6
+   S36, VSS, 189.264, 101.520, 6
+   S41, VSS, 39.264, 131.520, 6
+   S43, VSS, 99.264, 131.520, 6
+   S45, VSS, 159.264, 131.520, 6
+   S47, VSS, 219.264, 131.520, 6
+   S50, VSS, 9.264, 161.520, 6
+   S52, VSS, 69.264, 161.520, 6
+   S54, VSS, 129.264, 161.520, 6
+   S56, VSS, 189.264, 161.520, 6
+   S61, VSS, 39.264, 191.520, 6
+   S63, VSS, 99.264, 191.520, 6
+   S65, VSS, 159.264, 191.520, 6
+   S67, VSS, 219.264, 191.520, 6
+
+Sign-off's drop check of ``lke_top_ar`` reads 0.92% on VDD, at ``u_bank3``
+(67.032, 43.200) um, and 0.86% on VSS, at ``u_bank6`` (163.224, 159.836) um,
+against 1.03% and 0.89% in release 3.1. The bank's own check reads 0.13% on
+VDD, at an SRAM clock buffer (10.287, 83.970) um beside the north-west SRAM,
+and 0.12% on VSS, at that SRAM (4.720, 68.784) um, against its 0.6%. With the
+bumps on coarser arrays (``make lke_top_ar-ir-margin``):
+
+===================  ================  ================  ============================
+Bump pitch           VDD               VSS               Release 3.1 (VDD, VSS)
+===================  ================  ================  ============================
+30 um (sign-off)     0.92%             0.86%             1.03%, 0.89%
+40 um                1.56%             1.56%             1.28%, 1.24%
+50 um                1.76%             2.53% (fails)     1.68%, 2.59% (fails)
+===================  ================  ================  ============================
+
+The spare plan keeps release 3.1's reach. The bank has 10 clusters instead of
+9, because with 9 the final layout left a register 20.47 um from its spare
+inverter; its farthest register is now 18.31 um away. The top has 17 clusters,
+release 3.1's 18 scaled by the spine band's length (228.528 / 250.344) and
+rounded up, and
+its farthest register is 36.67 um away (``make checks``).

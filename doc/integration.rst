@@ -1060,7 +1060,9 @@ Sign-off's drop check reads 0.92% on VDD (at ``u_bank3``) and 0.86% on VSS (at
 ``u_bank6``) at the top, against its share of 2.4% (release 3.1: 1.03% and
 0.89%). The bank reads 0.13% on VDD, at an SRAM clock buffer beside the
 north-west SRAM, and 0.12% on VSS, at that SRAM, against its 0.6% (release
-3.1: 0.10% and 0.16%).
+3.1: 0.10% and 0.16%). With the bumps of the same pattern at 40 um both rails
+stay within 2.4% (1.56% and 1.56%), and at 50 um the VSS drop fails (2.53%,
+``make lke_top_ar-ir-margin``), so keep the 30 um array.
 
 Moving from release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -186,4 +186,18 @@ work build, top_l6             --release, PASS  +18.5 ps   0       +9.8 ps    0 
 release_3_1 rebuild, 8290ba5   two PASS         +16.2 ps   0       +12.6 ps   0         0       make
                                                                                                 release-3.1
 CI, fresh clone, 159a8bd       CI, 18 of 18     --         --      --         --        --      --
+area_recovery_5_0, B1          sign-off, bank   +28.6 ps   0       +12.9 ps   0         0       faults fail,
+                                                                                                spare reach
+area_recovery_5_0, T2          placement, top   +41.3 ps   0       -6.4 ps    0.099     --      first placed
+                                                (est.)             (FF)                         run
+area_recovery_5_0, B2          sign-off, bank   +48.2 ps   0       +13.1 ps   0         0       22.61 mW
+area_recovery_5_0, T3          sign-off, top    +31.4 ps   0       +11.3 ps   0         drc     M4.S.2, M4.W.3
+area_recovery_5_0, B3          sign-off, bank   +53.7 ps   0       +13.8 ps   0         0       22.62 mW
+area_recovery_5_0, B3/T3       sign-off, top    +39.5 ps   0       +9.8 ps    0         0       budgets fail
+                                                                                                u_bank3
+area_recovery_5_0, T4          sign-off, top    +20.3 ps   0       +7.7 ps    0         0       budgets pass
+area_recovery_5_0, T5          sign-off, top    +34.3 ps   0       +8.8 ps    0         0       budgets pass
+area_recovery_5_0, T6          sign-off, top    +23.1 ps   0       +12.0 ps   0         0       189.56 mW
+work build, bank_ar, record    sign-off, PASS   +53.7 ps   0       +13.8 ps   0         0       22.62 mW
+work build, top_ar, record     sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       189.56 mW
 =============================  ===============  =========  ======  =========  ========  ======  ==========
