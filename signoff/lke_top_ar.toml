@@ -229,7 +229,7 @@ needs = ["build/lke_top_ar/final.def", "build/lke_top_ar/final.v", "build/lke_to
 [[fault]]
 name = "pins_overlap_ar"
 build = "tests/faults/damage move-pin build/lke_top_ar/final.def 'scan_out[3]' 'scan_out[4]'"
-command = "make THREADS=3 -B -o build/lke_top_ar/final.done -o build/lke_bank_ar/final.done HANDOFF_TOP=build/lke_top_ar HANDOFF=build/checks-fault/handoff-5.0 PIN_ORDER_DOC=build/checks-fault/pin_order-5.0.rst pin-order"
+command = "make THREADS=3 -B -o build/lke_top_ar/final.done -o build/lke_bank_ar/final.done HANDOFF_TOP=build/lke_top_ar HANDOFF_BANK=build/lke_bank_ar HANDOFF=build/checks-fault/handoff-5.0 PIN_ORDER_DOC=build/checks-fault/pin_order-5.0.rst pin-order"
 says = "FAIL  no two pins of lke_top overlap"
 needs = ["build/lke_top_ar/final.def", "build/lke_bank_ar/final.def"]
 
@@ -320,7 +320,7 @@ release = true
 [[fault]]
 name = "views_corner_swapped_ar"
 build = "tests/faults/damage copy build/handoff-5.0/lke_top/lke_top_SS.lib build/handoff-5.0/lke_top/lke_top_FF.lib"
-command = "make THREADS=3 HANDOFF=build/handoff-5.0 HANDOFF_TOP=build/lke_top_ar HANDOFF_WORK=build/checks-fault/handoff-work-5.0 -o build/handoff-5.0/lke_top/lke_top_SS.lib -o build/handoff-5.0/lke_top/lke_top_TT.lib -o build/handoff-5.0/lke_top/lke_top_FF.lib -o build/lke_top_ar/final.done -o build/lke_bank_ar/final.done check-views"
+command = "make THREADS=3 HANDOFF=build/handoff-5.0 HANDOFF_TOP=build/lke_top_ar HANDOFF_BANK=build/lke_bank_ar HANDOFF_WORK=build/checks-fault/handoff-work-5.0 -o build/handoff-5.0/lke_top/lke_top_SS.lib -o build/handoff-5.0/lke_top/lke_top_TT.lib -o build/handoff-5.0/lke_top/lke_top_FF.lib -o build/lke_top_ar/final.done -o build/lke_bank_ar/final.done check-views"
 says = "beyond 5 ps"
 needs = ["build/handoff-5.0/lke_top/lke_top_SS.lib", "build/handoff-5.0/lke_top/lke_top_TT.lib", "build/handoff-5.0/lke_top/lke_top_FF.lib",
          "build/lke_top_ar/final.v", "build/lke_top_ar/final.spef", "build/lke_bank_ar/final.v", "build/lke_bank_ar/final.spef"]
