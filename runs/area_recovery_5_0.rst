@@ -53,7 +53,7 @@ between the SRAM columns keeps its 21.08 um of rows, and the region south of
 the SRAMs grows from 14.86 to 17.58 um. The worst path of each class (``make
 lke_bank-path-classes`` and ``make lke_bank_ar-path-classes``, with
 ``CLASS_STAGE=place`` for the placements) on release 3.1's bank and on
-lke_bank_ar's placement (B1) and routed layout (B3):
+lke_bank_ar's placement and routed layout (B3):
 
 =====================================  ========  ========  ========  ========
 Bank class (setup at SS, ps)           3.1       5.0       3.1       5.0
@@ -73,12 +73,14 @@ SRAM write, hold at FF                 -1.1      -7.1      +23.4     +28.8
 =====================================  ========  ========  ========  ========
 
 The placed columns have ideal clocks, so a negative hold there is repaired by
-the tree stage. B1's placement is B3's, since only the tree and the straps
-changed after it. The SRAM read paths lost 33.7 ps against release 3.1's and
-keep +74.7 ps, the least of the routed bank's classes beside its 40.8 ps.
-The top's classes at placement (T2, ideal clocks,
-estimated wires, functional mode), against release 3.1's top at the same
-stage:
+the tree stage. The placed 5.0 column is the placement of B2, with its tenth
+spare cluster, which B3 kept. B1's own placement read +84.1 ps at SS. The
+SRAM read paths lost 33.7 ps against release 3.1's and keep +74.7 ps, the
+least of the routed bank's classes after the 40.8 ps of the write stage and
+the wait list.
+
+The top's classes at placement (T2, ideal clocks, estimated wires, functional
+mode), against release 3.1's top at the same stage:
 
 ======================================  ========  ========
 Top class at placement (ps)             3.1       5.0
