@@ -967,9 +967,11 @@ locked.
      - Release 4.0's scan stitch and trunk reach, and release 3.1's thinnest
        margins, in a shorter layout.
      - minor
-     - The scan stitch of release 4.0 (the spine flops nearest each bank
-       chain's ends first) is used, because without it u_bank3's scan inputs
-       took 309.9 ps of their 300 ps. The trunk reach of release 4.0 is not.
+     - Release 4.0's scan stitch (the spine flops nearest each bank chain's
+       ends first), because without it u_bank3's scan inputs took 309.9 ps of
+       their 300 ps; its trunk reach, which took u_bank1's ``rsp_valid`` from
+       287.1 to 259.8 ps; and its repair constraints, which brought the
+       release inputs' hold back to +10.6 ps.
      - ``make check-budgets`` on every copy in both modes (``make checks``);
        the thinnest shares beside release 3.1's in the run record.
    * - A8

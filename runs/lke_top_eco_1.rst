@@ -162,7 +162,8 @@ pulse registers without reset               survives  --
 
 The two survivors act only while ``rst_n`` holds the counters at 0, and no
 event can be counted until the readies rise 136 edges after ``rst_n`` rises, so
-no port shows them. They stand in the README as known weaknesses.
+no port shows them. They stand as known weaknesses in Release history,
+section Release 1.1.
 
 Not run here: the release bars and the clean-checkout build, which the release
 record of 1.1 gives.

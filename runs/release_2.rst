@@ -37,9 +37,9 @@ top release bars                               810 s      SIGNOFF PASS, 30 passe
    release lke_top: rc=0 after 810 s: SIGNOFF PASS lke_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Every figure of the sign-off reports, the own checks and the spares check
-equals that of the work build on which the README's table and
-``runs/signoff.csv`` were made (sign-off's ``record`` check passed at both
-levels, 21 of 21 items at the top):
+equals that of the work build on which the table of Release history, section
+Release 2.0, and ``runs/signoff.csv`` were made (sign-off's ``record`` check
+passed at both levels, 21 of 21 items at the top):
 
 .. code-block:: text
 

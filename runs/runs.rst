@@ -200,4 +200,20 @@ area_recovery_5_0, T5          sign-off, top    +34.3 ps   0       +8.8 ps    0 
 area_recovery_5_0, T6          sign-off, top    +23.1 ps   0       +12.0 ps   0         0       189.56 mW
 work build, bank_ar, record    sign-off, PASS   +53.7 ps   0       +13.8 ps   0         0       22.62 mW
 work build, top_ar, record     sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       189.56 mW
+work build, bank_ar            --release, PASS  +53.7 ps   0       +13.8 ps   0         0       9 of 9
+                                                                                                faults
+work build, top_ar, ebd7b84    --release, top   +23.1 ps   0       +12.0 ps   0         0       faults 35
+                                                                                                of 36
+work build, top_ar             --release, PASS  +23.1 ps   0       +12.0 ps   0         0       36 of 36
+                                                                                                faults
+CI, fresh clone, bcd2af6       CI, 26 of 26     --         --      --         --        --      --
+release_5_0, bank_lp           sign-off, PASS   +36.2 ps   0       +14.2 ps   0         0       22.58 mW
+release_5_0, top_lp            sign-off, PASS   +16.2 ps   0       +12.6 ps   0         0       189.29 mW
+release_5_0, top_l6            sign-off, PASS   +18.5 ps   0       +9.8 ps    0         0       189.63 mW
+release_5_0, bank_ar           sign-off, PASS   +53.7 ps   0       +13.8 ps   0         0       22.62 mW
+release_5_0, top_ar            sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       189.56 mW
+release_5_0, bank_ar           --release, PASS  +53.7 ps   0       +13.8 ps   0         0       9 of 9
+                                                                                                faults
+release_5_0, top_ar            --release, PASS  +23.1 ps   0       +12.0 ps   0         0       36 of 36
+                                                                                                faults
 =============================  ===============  =========  ======  =========  ========  ======  ==========
