@@ -109,7 +109,8 @@ commit) with an empty HOME, on cores 8 to 14 while this run held cores 0 to
 7, passed 26 of 26 steps in 656 s. Its steps lay out both banks side by side
 (55 s), place the three tops, hold each level to its floorplan, the new
 levels' netlists to release 3.1's and the spares to their plans, and run the
-early sign-off of all five levels.
+early sign-off of all five levels. A second run on 9b9e71e, the commit of this
+record, passed 26 of 26 steps in 650 s.
 
 What was not run
 ----------------

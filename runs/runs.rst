@@ -216,4 +216,5 @@ release_5_0, bank_ar           --release, PASS  +53.7 ps   0       +13.8 ps   0 
                                                                                                 faults
 release_5_0, top_ar            --release, PASS  +23.1 ps   0       +12.0 ps   0         0       36 of 36
                                                                                                 faults
+CI, fresh clone, 9b9e71e       CI, 26 of 26     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
