@@ -67,25 +67,33 @@ level_design = $(or $($(1)_DESIGN),$(1))
 stage_script = $(firstword $(wildcard flow/$(or $($(1)_FLOW),$(1))/$(2).tcl) flow/common/$(2).tcl)
 stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1)_SS.lib,$(2).odb))
 stage_inputs = $(wildcard constraints/$(call level_design,$(1)).*.sdc) \
-	$(if $(filter synth,$(2)),tools/synth.tcl $($(1)_RTL),$(wildcard flow/common/*.tcl flow/common/*.py flow/common/*.json) \
-	$(call stage_script,$(1),$(2)) $(wildcard $(FLOW_HOOKS)/$(2).tcl) $(call stage_output,$(1),$(3))) \
+	$(if $(filter synth,$(2)),tools/synth.tcl $($(1)_RTL),$(if $(filter start,$(2)),$(call start_files,$(1)),\
+	$(wildcard flow/common/*.tcl flow/common/*.py flow/common/*.json) \
+	$(call stage_script,$(1),$(2)) $(wildcard $(FLOW_HOOKS)/$(2).tcl) $(call stage_output,$(1),$(3)))) \
 	$($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_FF) $($(1)_SCRIPTS) $(if $(filter synth,$(2)),$($(1)_SYNTH_LIBS_SS))
+# A level that begins as another level's routed layout names that level in B_START. Its first stage, start,
+# copies the final database as start.odb, with the files of B_START_FILES that its checks read, and its
+# stages see the other level's stages ahead of their own, so that they time the clock tree as built.
+start_files = $(BUILD)/$($(1)_START)/final.odb $(addprefix $(BUILD)/$($(1)_START)/,$($(1)_START_FILES))
 stage_settings = $(VTS) $(SYNTH_DONT_USE_CELLS) $(SLVT_LIMIT) $(PLATFORM_DIR) $(CORNERS) $(HOLD_STAGES) $(HOLD_CORNER)
 
-stage_env = BLOCK=$(call level_design,$(1)) LEVEL=$(1) STAGE=$(2) PREV_STAGE=$(3) STAGES="$($(1)_STAGES)" BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$(or $($(1)_STAGE_SDC),$($(1)_SDC)) \
+stage_env = BLOCK=$(call level_design,$(1)) LEVEL=$(1) STAGE=$(2) PREV_STAGE=$(3) STAGES="$(strip $(if $($(1)_START),$($($(1)_START)_STAGES)) $($(1)_STAGES))" BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$(or $($(1)_STAGE_SDC),$($(1)_SDC)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEFS) $($(1)_LEFS)" \
 	LIBERTY_FILES="$(LIBS_$(or $(4),SS)) $($(1)_LIBS_$(or $(4),SS))" CORNER=$(or $(4),SS) \
 	$(if $(filter $(2),$(HOLD_STAGES)),HOLD_CORNER=$(HOLD_CORNER) \
 	HOLD_LIBERTY_FILES="$(LIBS_$(HOLD_CORNER)) $($(1)_LIBS_$(HOLD_CORNER))") \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(if $($(1)_BANK),BANK_DIR=$(BUILD)/$($(1)_BANK))
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(if $($(1)_BANK),BANK_DIR=$(BUILD)/$($(1)_BANK)) \
+	$(if $($(1)_START),START_LEVEL=$($(1)_START))
 
 # Command of each kind of stage
-stage_command = $(if $(filter synth,$(2)),$(call stage_env,$(1),synth,none) SDC_FILE=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS) $(or $($(1)_SYNTH_LIBS_SS),$($(1)_LIBS_SS))" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$($(1)_BLACK_BOXES)" \
+stage_command = $(if $(filter start,$(2)),cp $(BUILD)/$($(1)_START)/final.odb $(BUILD)/$(1)/start.odb \
+		$(foreach file,$($(1)_START_FILES),&& cp $(BUILD)/$($(1)_START)/$(file) $(BUILD)/$(1)/$(file)),\
+	$(if $(filter synth,$(2)),$(call stage_env,$(1),synth,none) SDC_FILE=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS) $(or $($(1)_SYNTH_LIBS_SS),$($(1)_LIBS_SS))" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$($(1)_BLACK_BOXES)" \
 		RTL_FILES="$($(1)_RTL)" $(call run_synth,$(1)),\
 	$(if $(filter views,$(2)),mkdir -p $(BUILD)/$(1)/views $(foreach corner,$(CORNERS),&& \
 		$(call stage_env,$(1),views,$(3),$(corner)) $(call run_layout,$(1),views_$(corner),$(call stage_script,$(1),views))),\
 	$(call stage_env,$(1),$(2),$(3)) $(call run_layout,$(1),$(2),$(call stage_script,$(1),$(2)))$(if $(filter final,$(2)), && \
-		$(call final_outputs,$(1)))))
+		$(call final_outputs,$(1))))))
 
 # GDS and picture of the final stage
 # The cells keep their own layout as instances. A cell named in GDS_ALLOW_EMPTY has no layout in the kit
@@ -187,9 +195,13 @@ include eco.mk
 include power.mk
 
 # Sign-off of every level from the RTL to GDS, with the own checks
-.PHONY: signoff
+.PHONY: signoff signoff-5.0
 signoff:
 	scripts/run-signoff
+
+# Sign-off of release 5.0's bank and top, whose own checks fail on the top's unfilled plain channels
+signoff-5.0:
+	scripts/run-signoff 5.0
 
 # Layout picture of the README, scaled down from the routed top's picture without the upper straps
 doc/images/lke_top.png: lke_top-final-picture
@@ -202,6 +214,22 @@ doc/images/lke_top_l6.png: lke_top_l6-final-picture
 # Layout picture of the area-recovered top, at the same scale as the five-column top's
 doc/images/lke_top_ar.png: lke_top_ar-final-picture
 	convert $(BUILD)/lke_top_ar/final.picture.png -resize 511x $@
+
+# Layout picture of the filled top, at the same scale as release 5.0's
+doc/images/lke_top_ar_eco.png: lke_top_ar_eco-final-picture
+	convert $(BUILD)/lke_top_ar_eco/final.picture.png -resize 511x $@
+
+# Detail of the plain channel between u_bank1 and u_bank3 where it meets the spine band, release 5.0's
+# top left of release 5.1's, with the cells and M1 only
+CHANNEL_AREA := 38 78 48.5 92
+channel_picture = BLOCK_DIR=$(BUILD)/$(1) AREA="$(CHANNEL_AREA)" RESOLUTION=0.01 PICTURE=$(BUILD)/$(1)/channel.png \
+	LEF_FILES="$(LEFS) $($(1)_LEFS)" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/channel_picture.tcl > $(BUILD)/$(1)/channel_picture.log 2>&1
+doc/images/lke_top_ar_eco_channel.png: $(BUILD)/lke_top_ar/final.done $(BUILD)/lke_top_ar_eco/final.done
+	$(call channel_picture,lke_top_ar)
+	$(call channel_picture,lke_top_ar_eco)
+	convert $(BUILD)/lke_top_ar/channel.png $(BUILD)/lke_top_ar_eco/channel.png -resize 40% \
+		-bordercolor white -border 6 +append $@
 
 # Layout pictures of the routed banks, scaled down for the documents, at one scale
 doc/images/lke_bank.png: $(BUILD)/lke_bank/final.png

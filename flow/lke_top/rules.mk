@@ -56,12 +56,16 @@ $(BUILD)/lke_top_ar/synth.stamp: $(BUILD)/lke_bank/views.done
 $(foreach top,$(TOPS),$(eval $(BUILD)/$(top)/synth.stamp: $(BUILD)/$(TOP_BANK_$(top))/views.done)\
 	$(eval $(BUILD)/$(top)/final.done: $(BUILD)/$(TOP_BANK_$(top))/final.done))
 
+# A top that starts from another's routed layout has no placement of its own, and its drop, bump map and
+# floorplan check read the stage named as its CHECK_STAGE.
+top_stage = $(if $(filter final,$($(1)_CHECK_STAGE)),final,place)
+
 define top_rules
 # Early static drop on the placed top
 .PHONY: $(1)-ir
-$(1)-ir: $(BUILD)/$(1)/place.done
+$(1)-ir: $(BUILD)/$(1)/$(call top_stage,$(1)).done
 	@echo "== $(1) early drop, log in $(BUILD)/$(1)"
-	@$$(call stage_env,$(1),ir,place) $(call run_layout,$(1),ir,flow/lke_top/ir.tcl)
+	@$$(call stage_env,$(1),ir,$(call top_stage,$(1))) $(call run_layout,$(1),ir,flow/lke_top/ir.tcl)
 	@grep "lke_top ir" $(BUILD)/$(1)/ir.log
 
 # Sign-off's drop check of the routed top with the bumps on coarser pitches
@@ -69,11 +73,11 @@ $(1)-ir: $(BUILD)/$(1)/place.done
 # sources are that map's feed points, so the check reads the drop that the bump map
 # leaves in hand. Nothing else of the configuration changes.
 .PHONY: $(1)-ir-margin
-$(1)-ir-margin: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/final.done
+$(1)-ir-margin: $(BUILD)/$(1)/$(call top_stage,$(1)).done $(BUILD)/$(1)/final.done
 	@set -e; for pitch in $(IR_MARGIN_PITCHES); do \
 		folder=$(BUILD)/ir-margin-$(1)/$$$$pitch; mkdir -p $$$$folder; \
 		echo "== $(1) drop with bumps at $$$$pitch um, logs in $$$$folder"; \
-		$$(call stage_env,$(1),ir,place) IR_BUMP_PITCH=$$$$pitch IR_FOLDER=$$$$folder \
+		$$(call stage_env,$(1),ir,$(call top_stage,$(1))) IR_BUMP_PITCH=$$$$pitch IR_FOLDER=$$$$folder \
 			$(call run_layout,$(1),ir_$$$$pitch,flow/lke_top/ir.tcl); \
 		grep -v '^sources\.' signoff/$(TOP_CONFIG_$(1)).toml > $$$$folder/$(TOP_CONFIG_$(1)).toml; \
 		sed -i "/^\[power\]/r $$$$folder/sources.toml" $$$$folder/$(TOP_CONFIG_$(1)).toml; \
@@ -84,10 +88,10 @@ $(1)-ir-margin: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/final.done
 
 # Floorplan targets of the placed top
 .PHONY: $(1)-floorplan-check
-$(1)-floorplan-check: $(BUILD)/$(1)/place.done
+$(1)-floorplan-check: $(BUILD)/$(1)/$(call top_stage,$(1)).done
 	@echo "== $(1) floorplan check"
-	@scripts/check-top-floorplan $(BUILD)/$(1)/place.def $(foreach lef,$(LEFS) $($(1)_LEFS),--lef $(lef)) \
-		--rc flow/lke_top/rc.tcl --plan flow/lke_top/floorplans.json --level $(1) --bank-def $(BUILD)/$(TOP_BANK_$(1))/place.def
+	@scripts/check-top-floorplan $(BUILD)/$(1)/$(call top_stage,$(1)).def $(foreach lef,$(LEFS) $($(1)_LEFS),--lef $(lef)) \
+		--rc flow/lke_top/rc.tcl --plan flow/lke_top/floorplans.json --level $(or $($(1)_START),$(1)) --bank-def $(BUILD)/$(TOP_BANK_$(1))/place.def
 
 # Pictures of the placed and the routed top, without the power mesh
 .PHONY: $(1)-picture $(1)-final-picture
