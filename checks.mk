@@ -15,7 +15,8 @@ SOURCE_TREE_TARGET ?=
 
 # Level of the spare plan that the top's layout keeps to
 # Each top of TOPS has its own entry, and any other folder holds a layout of release 3.1's plan.
-TOP_SPARE_LEVEL ?= $(or $(filter $(TOPS),$(TOP_NAME)),lke_top)
+# A top that starts from another's layout keeps that level's plan.
+TOP_SPARE_LEVEL ?= $(or $($(TOP_NAME)_START),$(filter $(TOPS),$(TOP_NAME)),lke_top)
 
 # Spare records of the placement, and the spares that a late change used with what they now do
 TOP_SPARE_RECORD ?= $(TOP_BUILD)/spares.csv
@@ -40,18 +41,20 @@ flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_
 .PHONY: checks checks-bank checks-top scan-shift scan-shift-bank scan-shift-top xcheck check-slvt check-cells \
 	check-clock-tree check-clock-tree-bank flat-netlist flat-timing check-budgets check-scan-chains \
 	check-spares check-spares-bank check-spares-top check-slvt-bank check-slvt-top check-spares-tests check-sram-gates \
-	check-bank-abstract check-same-netlists
+	check-bank-abstract check-same-netlists check-row-fill-bank check-row-fill-top check-row-fill-tests
 
-# Checks of the bank and the RTL, run once, and the checks of one top, run on each top of TOPS
+# Checks of the bank and the RTL, run once, and the checks of one top, run on each top that make signoff
+# signs off. Release 5.0's top, which release 5.1 replaces, is checked by make signoff-5.0.
 # A top folder given on the command line, as for a late change, is checked alone.
+CHECKED_TOPS := $(filter-out lke_top_ar,$(TOPS))
 ifeq ($(origin TOP_BUILD),command line)
 checks: checks-bank checks-top
 else
-checks: checks-bank $(foreach bank,$(filter-out lke_bank,$(BANKS)),checks-bank-$(bank)) $(foreach top,$(TOPS),checks-top-$(top))
+checks: checks-bank $(foreach bank,$(filter-out lke_bank,$(BANKS)),checks-bank-$(bank)) $(foreach top,$(CHECKED_TOPS),checks-top-$(top))
 endif
-checks-bank: scan-shift-bank xcheck check-slvt-bank check-spares-bank check-sram-gates
+checks-bank: scan-shift-bank xcheck check-slvt-bank check-spares-bank check-sram-gates check-row-fill-bank
 checks-top: scan-shift-top check-slvt-top check-cells check-clock-tree flat-timing check-budgets check-scan-chains \
-	check-spares-top check-bank-abstract
+	check-spares-top check-bank-abstract check-row-fill-top
 
 # Check folder of each level, CHECKS-level unless named here
 # Release 3.1's levels keep build/checks, so that their figures are rebuilt in the same place, and the
@@ -141,6 +144,21 @@ check-bank-abstract:
 	@echo "== bank abstract of $(TOP_NAME) against $(BANK_LEVEL)"
 	@scripts/check-bank-abstract $(TOP_BUILD)/final.def --bank-def $(BANK_BUILD)/final.def \
 		--bank-lef $(BANK_BUILD)/views/lke_bank.lef
+
+# Every site of every row covered by a cell, in each level's routed layout
+check-row-fill-bank:
+	@echo "== row fill of $(BANK_LEVEL)"
+	@scripts/check-row-fill $(BANK_BUILD)/final.def $(foreach lef,$(LEFS),--lef $(lef)) --level $(BANK_LEVEL)
+
+check-row-fill-top:
+	@echo "== row fill of $(TOP_NAME)"
+	@scripts/check-row-fill $(TOP_BUILD)/final.def $(foreach lef,$(LEFS) $(BANK_BUILD)/views/lke_bank.lef,--lef $(lef)) \
+		--level $(TOP_NAME)
+
+# The row-fill check on its test layouts, every bad one of which must fail
+check-row-fill-tests:
+	@echo "== row-fill check on its test layouts, logs in $(CHECKS)/row-fill-tests"
+	@tests/row-fill/run $(CHECKS)/row-fill-tests $(LEFS)
 
 # Cells as placed over both levels
 check-cells:
