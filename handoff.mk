@@ -43,7 +43,7 @@ PREVIOUS_POWER_BANK := $(BUILD)/release-3.0/tree/build/signoff/lke_bank_fast/rep
 HANDOFF_SAME_BANK :=
 
 .PHONY: pin-order handoff handoff-release handoff-views handoff-abstract handoff-sdc handoff-flat check-views \
-	check-gds-blocks handoff-4.0 handoff-5.0
+	check-gds-blocks handoff-4.0 handoff-5.0 handoff-5.1
 
 # Release 4.0, the six-column layout of the same top around the same bank
 # A second run of these rules takes release 4.0's settings after release 3.1's hand-off is complete, and
@@ -69,9 +69,8 @@ handoff-4.0: handoff-release $(handoff_4_0_levels)
 		PIN_ORDER_DOC=$(HANDOFF_4_0)-work/pin_order.rst
 
 # Release 5.0, the area recovery, with its own bank and top, compared with release 3.1
-# It follows release 4.0's hand-off in the same way, and its bank is compared with release 3.1's rather
-# than held to it.
-HANDOFF_FOLLOWING += handoff-5.0
+# It follows release 3.1's hand-off as release 4.0's does, and its bank is compared with release 3.1's
+# rather than held to it. Its sign-off report comes from make signoff-5.0.
 HANDOFF_5_0 := $(BUILD)/handoff-5.0
 HANDOFF_5_0_TOP := $(BUILD)/lke_top_ar
 HANDOFF_5_0_BANK := $(BUILD)/lke_bank_ar
@@ -79,7 +78,12 @@ HANDOFF_5_0_POWER_TOP := $(BUILD)/signoff/lke_top_ar/report.json
 HANDOFF_5_0_POWER_BANK := $(BUILD)/signoff/lke_bank_ar/report.json
 handoff_5_0_levels := $(HANDOFF_5_0_TOP)/final.done $(HANDOFF_5_0_BANK)/final.done $(HANDOFF_5_0_BANK)/views.done
 
-handoff-5.0: handoff-release $(handoff_5_0_levels)
+handoff-5.0: handoff-release $(handoff_5_0_levels) $(HANDOFF_5_0_POWER_TOP)
+ifeq ($(filter $(HANDOFF_5_0_POWER_TOP),$(HANDOFF_POWER_TOP) $(PREVIOUS_POWER_TOP)),)
+$(HANDOFF_5_0_POWER_TOP):
+	@echo "handoff: no sign-off report $@ of release 5.0's top, which make signoff-5.0 writes"; exit 1
+endif
+
 	@echo "== hand-off of release 5.0 from $(HANDOFF_5_0_TOP) and $(HANDOFF_5_0_BANK) in $(HANDOFF_5_0)"
 	@$(MAKE) --no-print-directory handoff-release $(foreach stamp,$(handoff_5_0_levels),-o $(stamp)) \
 		HANDOFF_RELEASE=5.0 HANDOFF_GOAL=handoff HANDOFF=$(HANDOFF_5_0) HANDOFF_TOP=$(HANDOFF_5_0_TOP) \
@@ -90,6 +94,31 @@ handoff-5.0: handoff-release $(handoff_5_0_levels)
 		HANDOFF_POWER_BANK=$(HANDOFF_5_0_POWER_BANK) PREVIOUS_POWER_TOP=$(HANDOFF_POWER_TOP) \
 		PREVIOUS_POWER_BANK=$(HANDOFF_POWER_BANK) HANDOFF_SAME_BANK= HANDOFF_FOLLOWING= \
 		PIN_ORDER_DOC=$(HANDOFF_5_0)-work/pin_order.rst
+
+# Release 5.1, release 5.0's top with its plain channels filled, compared with release 5.0
+# make handoff builds it after release 3.1's and 4.0's, with release 5.0's hand-off ahead of it, since
+# its changes.txt compares the two. The filled top's GDS is the only file that may differ, and
+# HANDOFF_FILL adds the comparison of both tops' DEF and GDS and of every other file. The flat netlist's
+# header comment names the build folders that it was written from, so that file is compared without it.
+HANDOFF_FOLLOWING += handoff-5.1
+HANDOFF_5_1 := $(BUILD)/handoff-5.1
+HANDOFF_5_1_TOP := $(BUILD)/lke_top_ar_eco
+HANDOFF_5_1_POWER_TOP := $(BUILD)/signoff/lke_top_ar_eco/report.json
+handoff_5_1_levels := $(HANDOFF_5_1_TOP)/final.done $(HANDOFF_5_0_BANK)/final.done $(HANDOFF_5_0_BANK)/views.done
+HANDOFF_FILL :=
+FILL_START_DEF := $(HANDOFF_5_0_TOP)/final.def
+
+handoff-5.1: handoff-5.0 $(handoff_5_1_levels)
+	@echo "== hand-off of release 5.1 from $(HANDOFF_5_1_TOP) and $(HANDOFF_5_0_BANK) in $(HANDOFF_5_1)"
+	@$(MAKE) --no-print-directory handoff-release $(foreach stamp,$(handoff_5_1_levels),-o $(stamp)) \
+		HANDOFF_RELEASE=5.1 HANDOFF_GOAL=handoff HANDOFF=$(HANDOFF_5_1) HANDOFF_TOP=$(HANDOFF_5_1_TOP) \
+		HANDOFF_TOP_TARGET=$(notdir $(HANDOFF_5_1_TOP))-final HANDOFF_BANK=$(HANDOFF_5_0_BANK) \
+		HANDOFF_BANK_FINAL_TARGET=$(notdir $(HANDOFF_5_0_BANK))-final HANDOFF_BANK_VIEWS_TARGET=$(notdir $(HANDOFF_5_0_BANK))-views \
+		HANDOFF_METAL_ONLY= HANDOFF_FILL=yes PREVIOUS_RELEASE=5.0 PREVIOUS_HANDOFF=$(HANDOFF_5_0) PREVIOUS_TARGET= \
+		PREVIOUS_MAKE=handoff PREVIOUS_OPTIONAL= HANDOFF_POWER_TOP=$(HANDOFF_5_1_POWER_TOP) \
+		HANDOFF_POWER_BANK=$(HANDOFF_5_0_POWER_BANK) PREVIOUS_POWER_TOP=$(HANDOFF_5_0_POWER_TOP) \
+		PREVIOUS_POWER_BANK=$(HANDOFF_5_0_POWER_BANK) HANDOFF_SAME_BANK=$(HANDOFF_5_0) HANDOFF_FOLLOWING= \
+		PIN_ORDER_DOC=$(HANDOFF_5_1)-work/pin_order.rst
 
 # Build folder of each level, and the bank's views that the top's sessions read
 # $(1) block
@@ -372,7 +401,9 @@ $(sort $(foreach block,lke_top lke_bank,$(power_report_$(block)) $(previous_powe
 $(HANDOFF)/changes.txt: $(foreach block,lke_top lke_bank,$(HANDOFF)/$(block)/$(block).lef $(HANDOFF)/$(block)/$(block)_pins.csv \
 		$(HANDOFF)/$(block)/$(block).gds $(foreach corner,$(CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib)) \
 		$(foreach block,lke_top lke_bank,$(power_report_$(block)) $(previous_power_report_$(block))) \
-		previous-handoff scripts/compare-releases scripts/compare-gds
+		previous-handoff scripts/compare-releases scripts/compare-gds \
+		$(if $(HANDOFF_FILL),scripts/compare-fill $(FILL_START_DEF) $(HANDOFF_TOP)/final.def \
+		$(filter-out %/changes.txt %/MANIFEST.txt,$(handoff_files)))
 	@echo "== views of release $(HANDOFF_RELEASE) against release $(PREVIOUS_RELEASE) in $(PREVIOUS_HANDOFF)"
 	@$(drop_manifest)
 	@rm -f $@ $@.*
@@ -383,8 +414,12 @@ $(HANDOFF)/changes.txt: $(foreach block,lke_top lke_bank,$(HANDOFF)/$(block)/$(b
 		$(if $(HANDOFF_METAL_ONLY),$(HANDOFF_PYTHON) scripts/compare-gds --top $(block) --layer-map $(LAYER_MAP) \
 		--old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) --new $(HANDOFF_RELEASE)=$(HANDOFF) --threads $(THREADS) \
 		--output $@.$(block).gds && cat $@.$(block).gds >> $@.$(block) && rm $@.$(block).gds &&) ) true
-	@cat $@.lke_top $@.lke_bank > $@
-	@rm -f $@.lke_top $@.lke_bank
+	$(if $(HANDOFF_FILL),@$(HANDOFF_PYTHON) scripts/compare-fill --top lke_top --old $(PREVIOUS_RELEASE)=$(PREVIOUS_HANDOFF) \
+		--new $(HANDOFF_RELEASE)=$(HANDOFF) --old-def $(FILL_START_DEF) --new-def $(HANDOFF_TOP)/final.def \
+		--layer-map $(LAYER_MAP) $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) --without-comments lke_top_flat.v --threads $(THREADS) \
+		--output $@.fill > $(HANDOFF_WORK)/compare-fill.log 2>&1 || { tail -20 $(HANDOFF_WORK)/compare-fill.log; exit 1; })
+	@cat $@.lke_top $@.lke_bank $(if $(HANDOFF_FILL),$@.fill) > $@
+	@rm -f $@.lke_top $@.lke_bank $@.fill
 	@echo "== wrote $@"
 
 $(eval $(call handoff_entry,changes.txt,both,all,compare-releases))
@@ -399,6 +434,11 @@ previous_release_note = echo; \
 	echo "$(PREVIOUS_POWER_BANK) of release $(PREVIOUS_RELEASE), and $(HANDOFF_POWER_TOP) and"; \
 	echo "$(HANDOFF_POWER_BANK) of release $(HANDOFF_RELEASE)."; \
 	$(metal_only_note)
+ifneq ($(HANDOFF_FILL),)
+metal_only_note = echo "It also compares release $(HANDOFF_RELEASE)'s top with release $(PREVIOUS_RELEASE)'s: both final DEFs, the GDS"; \
+	echo "layer by layer and every other file of the hand-off. make handoff fails on a change that is not a"; \
+	echo "fill cell in a plain channel, on a removed blockage that is not a channel's, and on any other file that differs.";
+endif
 ifneq ($(HANDOFF_METAL_ONLY),)
 metal_only_note = echo "It also compares the GDS of each level with release $(PREVIOUS_RELEASE)'s layer by layer, and make handoff"; \
 	echo "fails where a layer differs that is not a metal or via layer.";
