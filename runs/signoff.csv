@@ -127,6 +127,25 @@ lke_top_ar,setup_slack_ns,0.023113
 lke_top_ar,synth_cells,10451
 lke_top_ar,timed_endpoints,11728
 lke_top_ar,wire_length_um,133993
+lke_top_ar_eco,bench_cycles,3719
+lke_top_ar_eco,bench_deferred_wait_cycles,8
+lke_top_ar_eco,bench_first_response_cycles,9
+lke_top_ar_eco,bench_first_response_spread_cycles,0
+lke_top_ar_eco,bench_ops_per_cycle,3.22
+lke_top_ar_eco,bench_scoreboard_peak,28
+lke_top_ar_eco,cell_area_um2,2105.76
+lke_top_ar_eco,core_area_um2,46400.3
+lke_top_ar_eco,die_area_um2,46400.3
+lke_top_ar_eco,excepted_endpoints,16
+lke_top_ar_eco,exceptions,10
+lke_top_ar_eco,hold_slack_ns,0.012004
+lke_top_ar_eco,max_delays_ns,12.499
+lke_top_ar_eco,period_ns,0.833
+lke_top_ar_eco,power_mw,189.558
+lke_top_ar_eco,setup_slack_ns,0.023113
+lke_top_ar_eco,synth_cells,10451
+lke_top_ar_eco,timed_endpoints,11728
+lke_top_ar_eco,wire_length_um,133993
 lke_top_eco,bench_cycles,3719
 lke_top_eco,bench_deferred_wait_cycles,8
 lke_top_eco,bench_first_response_cycles,9
