@@ -50,31 +50,40 @@ Target                     Measures                                     Limit   
                            through the copy onto the top's wiring
 ``check-same-netlists``    the synthesized netlists of release 5.0's    equal, byte for byte            ``build/LEVEL/synth.v``
                            levels against release 3.1's
+``check-row-fill-bank``,   every site of every row covered by a cell,   no empty site                   the level's final DEF,
+``check-row-fill-top``     with no exemption                                                            LEF of the cells and bank
 =========================  ===========================================  ==============================  ==========================
 
-The engine has three tops of one RTL module around two banks of another:
+The engine has four tops of one RTL module around two banks of another:
 release 3.1's ``lke_top`` in ``build/lke_top`` and release 4.0's six-column
 ``lke_top_l6`` in ``build/lke_top_l6`` around ``lke_bank`` in
 ``build/lke_bank``, and release 5.0's ``lke_top_ar`` in ``build/lke_top_ar``
-around the narrower ``lke_bank_ar`` in ``build/lke_bank_ar``. ``make checks``
-runs the checks of each bank and of the RTL (``scan-shift-bank``, ``xcheck``,
-``check-slvt-bank``, ``check-spares-bank`` and ``check-sram-gates``) and then
-the checks of each top (``scan-shift-top``, ``check-slvt-top``,
-``check-cells``, ``check-clock-tree``, ``flat-timing``, ``check-budgets``,
-``check-scan-chains``, ``check-spares-top`` and ``check-bank-abstract``),
+and release 5.1's ``lke_top_ar_eco``, the same layout with its plain channels
+filled, in ``build/lke_top_ar_eco``, around the narrower ``lke_bank_ar`` in
+``build/lke_bank_ar``. ``make checks`` runs the checks of each bank and of the
+RTL (``scan-shift-bank``, ``xcheck``, ``check-slvt-bank``,
+``check-spares-bank``, ``check-sram-gates`` and ``check-row-fill-bank``) and
+then the checks of each top that ``make signoff`` signs off
+(``scan-shift-top``, ``check-slvt-top``, ``check-cells``, ``check-clock-tree``,
+``flat-timing``, ``check-budgets``, ``check-scan-chains``,
+``check-spares-top``, ``check-bank-abstract`` and ``check-row-fill-top``),
 ``flat-netlist`` first because flat timing and the budget check read its
 output. Each level's checks run in a make of their own (``make
 checks-bank-lke_bank_ar``, ``make checks-top-lke_top``, ``make
-checks-top-lke_top_l6``, ``make checks-top-lke_top_ar``), which takes that
-level's layout, its bank, result folder, sign-off report and spare plan:
+checks-top-lke_top_l6``, ``make checks-top-lke_top_ar_eco``), which takes that
+level's layout, its bank, result folder, sign-off report and spare plan.
+Release 5.0's top is left out of ``make checks``, since release 5.1 replaces
+it; ``make signoff-5.0`` runs ``make checks-top-lke_top_ar``, whose row-fill
+check fails on the 60,800 empty sites of its plain channels:
 
-==============  ====================  ===============  ====================  ==========================================  ==============
-Top             Layout                Bank             Results               Sign-off report beside flat timing          Spare plan
-==============  ====================  ===============  ====================  ==========================================  ==============
-``lke_top``     ``build/lke_top``     ``lke_bank``     ``build/checks/``     ``build/signoff/lke_top_lp/report.json``    ``lke_top``
-``lke_top_l6``  ``build/lke_top_l6``  ``lke_bank``     ``build/checks-l6/``  ``build/signoff/lke_top_l6/report.json``    ``lke_top_l6``
-``lke_top_ar``  ``build/lke_top_ar``  ``lke_bank_ar``  ``build/checks-ar/``  ``build/signoff/lke_top_ar/report.json``    ``lke_top_ar``
-==============  ====================  ===============  ====================  ==========================================  ==============
+==================  ========================  ===============  ================================  ============================================  ==============
+Top                 Layout                    Bank             Results                           Sign-off report beside flat timing            Spare plan
+==================  ========================  ===============  ================================  ============================================  ==============
+``lke_top``         ``build/lke_top``         ``lke_bank``     ``build/checks/``                 ``build/signoff/lke_top_lp/report.json``      ``lke_top``
+``lke_top_l6``      ``build/lke_top_l6``      ``lke_bank``     ``build/checks-l6/``              ``build/signoff/lke_top_l6/report.json``      ``lke_top_l6``
+``lke_top_ar``      ``build/lke_top_ar``      ``lke_bank_ar``  ``build/checks-ar/``              ``build/signoff/lke_top_ar/report.json``      ``lke_top_ar``
+``lke_top_ar_eco``  ``build/lke_top_ar_eco``  ``lke_bank_ar``  ``build/checks-lke_top_ar_eco/``  ``build/signoff/lke_top_ar_eco/report.json``  ``lke_top_ar``
+==================  ========================  ===============  ================================  ============================================  ==============
 
 The bank's results land in ``build/checks/``, those of ``lke_bank_ar`` in
 ``build/checks-ar/`` beside its top's, and the flat netlist of each top
@@ -319,6 +328,39 @@ which ``check-same-netlists`` must fail. The release entries of
 ``lke_top_ar`` compare release 5.0's hand-off in ``build/handoff-5.0`` with
 release 3.1's.
 
+The configuration of ``lke_top_ar_eco`` holds those of ``lke_top_ar``, each run
+on ``build/lke_top_ar_eco``, its floorplan entries on the final DEF since the
+level has no placement, and one of its own, ``row_fill_dropped``: the fill
+stage taken out of the level's stages (``tests/faults/damage drop-stage``), so
+that the final stage writes release 5.0's unfilled layout, which
+``check-row-fill-top`` must fail with 1,600 empty runs. Its release entries
+compare release 5.1's hand-off in ``build/handoff-5.1`` with release 5.0's.
+
+Row fill
+--------
+
+``check-row-fill`` reads a level's final DEF with the LEF of the cells (and of
+the bank, at a top), takes every row of the DEF and the placed cells that lie
+on it, macros over several rows included, and lists every run of sites that no
+cell covers, with its row, its y and its x extent. There is no exemption: the
+rows already end at the macros, their halos and the notch, so a site inside a
+row must hold a cell, a tap or a fill cell. It fails on any empty run, on a
+component that is not placed, and on a file, row, site or master that it
+cannot read. On the work build both banks and the tops of releases 3.1, 4.0
+and 5.1 pass with no empty site, and release 5.0's top fails with 1,600 runs
+of 38 sites (60,800 sites), the rows of its three plain channels. ``make
+check-row-fill-tests`` runs it on four small layouts in ``tests/row-fill/``
+(written by ``tests/row-fill/make-cases``): the filled one must pass, and one
+with a gap inside a row, one with a site left at a row's end and one with an
+unplaced cell must fail with their lines. CI runs that target.
+
+The fill stage of ``lke_top_ar_eco`` has guards of its own: it stops on a
+signal shape on M1 or M2 inside a channel, unless it deletes exactly the
+blockages of the plan's plain channels, and on any empty site after the fill.
+The first and last were seen to stop the stage once on a scratch copy, with
+the channel boxes stretched into the spine band (120 shapes) and without the
+fill command (run record "Release 5.1 row fill").
+
 Bank abstract and netlists of release 5.0
 -----------------------------------------
 
@@ -539,7 +581,12 @@ channel). On the DEF it holds:
   within the pin channel, and the AXI4-Lite, clock, reset and scan pins on the
   west edge within the spine band;
 - signals and clocks on M7 and below, the supply mesh up to M9, and the cells
-  at most 60% of the L less the banks.
+  at most 60% of the L less the banks, fill cells left out.
+
+``lke_top_ar_eco`` has no placement of its own, so ``make
+lke_top_ar_eco-floorplan-check`` holds its final DEF to the plan of
+``lke_top_ar``. Before fill cells were left out of the utilization, that check
+read 85.0% on the filled layout and failed.
 
 The check of ``lke_top_l6`` was seen to fail with ``u_bank5``, planned MY,
 turned to R0 in the placed DEF, and that of ``lke_top_ar`` with the plan's
@@ -570,7 +617,8 @@ Hand-off checks
 ``make handoff`` writes release 3.1's hand-off from ``build/lke_top`` and
 ``build/lke_bank`` to ``build/handoff/``, and then release 4.0's from
 ``build/lke_top_l6`` and the same bank to ``build/handoff-4.0/``, with its work
-files in ``build/handoff-4.0-work/``. It runs the checks of each hand-off
+files in ``build/handoff-4.0-work/``, then release 5.0's and release 5.1's
+(``build/handoff-5.0/``, ``build/handoff-5.1/``). It runs the checks of each hand-off
 before it writes that hand-off's ``MANIFEST.txt``. ``check-views`` times the top's Liberty views at SS, TT and
 FF in a wrapper, one corner a session, and compares the worst setup and hold
 slack of every port arc of each interface with flat timing. The limit is 5 ps,
@@ -605,6 +653,24 @@ obstructions and a missing pin table. Release 3.1 is laid out anew from the
 RTL, so its hand-off has no GDS comparison. That comparison, layer by layer
 with only metal and via layers allowed to differ, is made for a metal-only
 release (``HANDOFF_METAL_ONLY``).
+
+Release 5.1's ``changes.txt`` also holds ``scripts/compare-fill``
+(``HANDOFF_FILL``), since only fill cells may differ from release 5.0. It
+compares both tops' final DEFs section by section: every section but the
+components and blockages must be equal, every component of release 5.0 must
+keep its master, place, orientation and status, every added one must be a fill
+cell inside a deleted blockage and overlap no other, and only placement
+blockages may be deleted. It compares the GDS layer by layer, through the whole
+hierarchy and as an XOR of the flattened top: a layer may change only where
+the fill cells draw, and only inside the channels, with exactly the shapes of
+the added cells, and no layer may lose a shape. The one exception is the layer
+that holds the DEF's placement blockages (31/0, which the layer map leaves
+unnamed), which may lose exactly the deleted ones. It compares every other
+file of both hand-offs byte for byte, and the flat netlist without its header
+comment, which names the build folders. It was seen to fail on a cell moved by
+one site, a fill cell added in the spine band, an extra M2 shape in the GDS, a
+truncated Liberty view, a changed cell of the flat netlist, and two overlapping
+fill cells. It takes about three minutes, most of it in the XOR.
 
 ``make pin-order`` writes the pin tables. It fails on a port bit without a pin,
 a pin on a notch edge or two pins that overlap on one layer, and was seen to

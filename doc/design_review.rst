@@ -988,3 +988,88 @@ locked.
      - CI lays out both banks and places the three tops, with the floorplan,
        spare and early sign-off checks of the new levels.
      - The CI run in the run record "Release 5.0 clean run".
+
+Row-fill plan
+-------------
+
+The plan of release 5.1, release 5.0's routed top with the rows of its plain
+channels filled (``lke_top_ar_eco``), was read by one reviewer against the
+requirements and release 5.0 as built, before the work began. It gave four
+serious findings and four minor ones, F1 to F4 and the minor points below,
+and the plan was changed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The first plan kept the channel blockages and filled under them. A
+       hard placement blockage makes its sites illegal, so check_placement in
+       every later stage and sign-off's placement check would stop on about
+       30,400 fill cells inside the five blockages.
+     - serious
+     - The fill stage deletes the blockages of the blocked plain channels,
+       and only those: it finds each channel from the plan's rule, deletes
+       the blockage whose box equals it and stops unless all five were found.
+       Then it fills, once, after the last stage that places a cell. A later
+       stage that places cells redraws the blockages first
+       (``draw_channel_blockages`` in ``flow/lke_top_ar_eco/channels.tcl``).
+     - The fill stage's and the final stage's check_placement; sign-off's
+       ``placement`` of ``lke_top_ar_eco`` (legal, clean); the DEF comparison
+       of ``make handoff`` naming the five deleted blockages.
+   * - F2
+     - The ECO stage removes every filler, repairs and fills again, so fill
+       added in the route stage is lost there, and lifting the blockages in
+       that stage would let its legalization put repair buffers into the
+       channels.
+     - serious
+     - The fill is a stage of its own level, run on release 5.0's final
+       database after its ECO and final stages, never inside them.
+     - ``make check-row-fill-top`` on the final layout of ``lke_top_ar_eco``
+       (``make checks``); the sign-off fault ``row_fill_dropped``.
+   * - F3
+     - A row-fill check that excuses sites under a blockage that the
+       floorplan names passes release 5.0's 60,800 empty sites, all under
+       named blockages, and would pass a release 5.1 whose fill was lost.
+     - serious
+     - Every site of every row must be covered, with no exemption, since the
+       rows already end at the macros, halos and the notch. The fill stage
+       stops on any empty site.
+     - ``make check-row-fill-bank`` and ``check-row-fill-top`` on both banks
+       and the tops of releases 3.1, 4.0 and 5.1 (``make checks``), failing
+       on release 5.0's top (``make signoff-5.0``); the check's test layouts
+       in CI; the fill stage seen to stop without its fill command.
+   * - F4
+     - The first plan changed the flow of the signed-off ``lke_top_ar`` in
+       place, so no check of sign-off would hold placement, clock tree and
+       wiring to release 5.0's.
+     - serious
+     - Release 5.1 is the level ``lke_top_ar_eco`` in its own folder, with a
+       configuration that includes the limits of ``lke_top_ar``, a
+       ``[frozen]`` table that starts from release 5.0's final DEF and keeps
+       ports, netlist, logic, clock tree, placement, pins, pin order and
+       outline, and goals of no cell moved, removed or resized and no net
+       rerouted. Release 5.0's top stays at the head unchanged.
+     - Sign-off's ``frozen`` and ``goals`` checks of ``lke_top_ar_eco``.
+
+The minor points were the counts of the plan (the channels' x ranges hold
+1,296, 1,296 and 648 taps, of which 1,280, 1,280 and 640 stand in the blocked
+rows and the rest where the channels meet the spine band, and release 3.1's
+channel between c0 and c1 holds 292 logic cells), that the hand-off holds no DEF so the DEF comparison reads both build
+folders, that the metal-only GDS comparison of the hand-off fails on any
+base-layer change so the fill comparison allows base layers only on the fill
+cells' layers inside the channels, and that the fill stage is keyed on the
+plan of blocked channels, so releases 3.1 and 4.0 stay byte-equal. The last
+three are covered by ``make handoff`` (``changes.txt`` of release 5.1) and by
+the clean run's comparison of every layout with the work build.
+
+The reviewer found sound that no wire stands in the way of the fill: a fill
+cell's only metal is its M1 rails on the followpins, and the routed top has no
+M1 or M2 signal shape in the channel rows. The fill stage checks this on every
+run: it counts the signal shapes on M1 and M2 that reach into a channel and
+stops on any (none of 169,300 in release 5.0's top).

@@ -801,3 +801,44 @@ inverter; its farthest register is now 18.31 um away. The top has 17 clusters,
 release 3.1's 18 scaled by the spine band's length (228.528 / 250.344) and
 rounded up, and
 its farthest register is 36.67 um away (``make checks``).
+
+Row fill of release 5.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0's placement blockages kept the spilled cells out of the plain
+channels, but they kept the fill cells out too, so the channels' rows held
+their taps alone: 38 empty sites in each of the 1,600 rows between the taps,
+60,800 sites in all. Release 5.1 (``lke_top_ar_eco``) fills them on release
+5.0's final database. Its fill stage deletes the five channel blockages, fills
+every free site with the cells that the route and ECO stages use and checks the
+placement, and changes nothing else: no cell moves and no wire is touched.
+
+================================  ===========  ===========  =====================
+Channel                           Rows         Taps         Fill cells added
+================================  ===========  ===========  =====================
+c0-c1, x 42.174 to 44.226 um      640          1,280        12,160
+c1-c2, x 87.534 to 89.586 um      640          1,280        12,160
+c3-c4, x 184.302 to 186.354 um    320          640          6,080
+================================  ===========  ===========  =====================
+
+The taps are those of the channels' rows, two to a row. The plan counted 16,
+16 and 8 more, which stand where each channel meets the spine band and were
+never under a blockage. Each cell added is a ``FILLER_ASAP7_75t_R`` of two
+sites, 19 to a row. A fill
+cell draws metal only in its M1 rails, which lie on the followpins, and the
+routed top has no signal shape on M1 or M2 in the channels (the stage counts
+them and stops on any), so the wiring stays as it was.
+
+.. image:: images/lke_top_ar_eco_channel.png
+   :alt: The channel between u_bank1 and u_bank3 where it meets the spine band, with only its taps in release 5.0 (left) and filled in release 5.1 (right)
+
+The picture shows the channel between ``u_bank1`` and ``u_bank3`` where it
+meets the spine band, with the cells and their M1 rails only: release 5.0 on
+the left, with the taps at both ends of each row, and release 5.1 on the right
+(``make doc/images/lke_top_ar_eco_channel.png``).
+
+A later change that places or moves cells on release 5.1's database must keep
+them out of the channels again. It removes the fill cells, calls
+``draw_channel_blockages`` of ``flow/lke_top_ar_eco/channels.tcl``, which draws
+the blockages that the floorplan drew by the same rule, and fills again after
+its last placement, as the fill stage does.

@@ -35,7 +35,8 @@ Hand-off files to The SRAM's typical view describe what releases 3.0 and 3.1
 share, and a figure in them is release 3.0's unless release 3.1 is named. The
 section Release 3.1 says what changed since release 3.0 and gives its figures,
 Release 4.0 what changes in the six-column layout of release 3.1's engine,
-Release 5.0 what changes in its area-recovered layout,
+Release 5.0 what changes in its area-recovered layout, Release 5.1 what
+changes when its plain channels are filled,
 1.2 GHz grade what changed since release 2.1, Release 2.1 what changed since
 release 2.0, Release 2.0 what changed since release 1.1, and Release 1.1 what
 changed before. Each figure names the run or output that gave it, with paths in
@@ -1085,6 +1086,63 @@ window, the modes, the resets, the port names, the pin order, the port delays
 and the limits other than the die areas are release 3.1's. Software cannot
 tell the releases apart, since all read ID 0x4C4B4502 and behave alike cycle
 for cycle.
+
+Release 5.1
+-----------
+
+Release 5.1 is release 5.0's top with every row of its plain channels filled,
+and replaces release 5.0. Release 5.0 left the rows of the channels between
+c0 and c1, c1 and c2, and c3 and c4 empty between their taps, because the
+placement blockages that kept the spine's cells out of them kept the fill
+cells out too. A row without fill breaks the well and implant shapes from one
+tap to the next and leaves the channel's base layers empty, and a production
+block is handed off with every site filled. Release 5.1 was made on release
+5.0's routed top as an ECO that adds 30,400 fill cells in the five channels
+and deletes the five channel blockages, and nothing else: no cell moved,
+removed or resized, and no net rerouted (Top-level floorplan and power grid,
+section Row fill of release 5.1).
+
+``make handoff`` builds release 5.1's hand-off in ``build/handoff-5.1/`` from
+``build/lke_top_ar_eco`` and the bank of ``build/lke_bank_ar``, with release
+5.0's in ``build/handoff-5.0/`` ahead of it. Its ``changes.txt`` compares it
+with release 5.0's. Every file but the top's GDS is byte for byte release
+5.0's: both levels' LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of
+each mode, the pin tables, the bank's GDS, and the flat netlist but for the
+header comment that names its build folders. Pins, outline, port arcs, power
+and drop read the same. The top's GDS differs only inside the channels, on
+the layers that the fill cells draw:
+
+==========================  ===========  ===========  ========
+Layer of the top's GDS      Release 5.0  Release 5.1  Added
+==========================  ===========  ===========  ========
+well (1/0)                  515,695      546,095      +30,400
+well pin (1/251)            505,120      535,520      +30,400
+fin (2/0)                   5,159,390    5,463,390    +304,000
+P_SUB pin (3/251)           505,120      535,520      +30,400
+GATE (7/0)                  1,728,729    1,789,529    +60,800
+GCut (10/0)                 1,666,558    1,757,758    +91,200
+Nselect (12/0)              515,939      546,339      +30,400
+Pselect (13/0)              515,939      546,339      +30,400
+LIG (16/0)                  1,579,222    1,640,022    +60,800
+V0 (18/0)                   3,756,984    3,817,784    +60,800
+M1 (19/0)                   2,006,810    2,067,610    +60,800
+M1.PIN (19/251)             1,272,828    1,333,628    +60,800
+placement blockages (31/0)  6            1            -5
+BOUNDARY (100/0)            515,695      546,095      +30,400
+the other 38 layers         same         same         0
+==========================  ===========  ===========  ========
+
+The counts are of shapes through the whole hierarchy, from ``changes.txt``
+of the work build's hand-off. The fill cells' M1 lies on the followpin rails
+that were already drawn, so the top's M1 is the same as a region. The layer
+that holds the DEF's placement blockages, which no mask uses, loses the five
+channel boxes.
+
+To move a chip from release 5.0 to release 5.1, replace the top's GDS,
+``lke_top/lke_top.gds``, with release 5.1's. Every other file may stay, since
+each is equal to release 5.0's, but take the whole folder so that the
+manifest matches. Your merge, DRC and LVS then see the channels filled; your
+timing, power, floorplan and bumps do not change.
 
 1.2 GHz grade
 -------------
