@@ -217,4 +217,10 @@ release_5_0, bank_ar           --release, PASS  +53.7 ps   0       +13.8 ps   0 
 release_5_0, top_ar            --release, PASS  +23.1 ps   0       +12.0 ps   0         0       36 of 36
                                                                                                 faults
 CI, fresh clone, 9b9e71e       CI, 26 of 26     --         --      --         --        --      --
+row_fill_5_1, fill stage       fill, final      +24.9 ps   0       +11.8 ps   --        --      30,400
+                                                (stage)            (stage)                      fill cells
+row_fill_5_1, first sign-off   sign-off, top    +23.1 ps   0       +12.0 ps   0         0       faults 13
+                                                                                                of 15
+row_fill_5_1, record           sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       189.56 mW
+CI, fresh clone, 52af456       CI, 28 of 28     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
