@@ -36,6 +36,12 @@ the start database with a changed copy of the script:
 - Without its fill command, the stage stopped with the runs of empty sites
   listed (``runs of sites are left empty``).
 
+``draw_channel_blockages``, which a later change on release 5.1's database
+must call after ``remove_fillers``, was run once in a scratch session on the
+filled final database: it drew the five boxes that the fill stage had deleted,
+to the nm (``blockage 42.174 0.000 44.226 86.400`` and the others), and
+check_placement stayed clean.
+
 Row-fill check
 --------------
 
