@@ -79,11 +79,6 @@ HANDOFF_5_0_POWER_BANK := $(BUILD)/signoff/lke_bank_ar/report.json
 handoff_5_0_levels := $(HANDOFF_5_0_TOP)/final.done $(HANDOFF_5_0_BANK)/final.done $(HANDOFF_5_0_BANK)/views.done
 
 handoff-5.0: handoff-release $(handoff_5_0_levels) $(HANDOFF_5_0_POWER_TOP)
-ifeq ($(filter $(HANDOFF_5_0_POWER_TOP),$(HANDOFF_POWER_TOP) $(PREVIOUS_POWER_TOP)),)
-$(HANDOFF_5_0_POWER_TOP):
-	@echo "handoff: no sign-off report $@ of release 5.0's top, which make signoff-5.0 writes"; exit 1
-endif
-
 	@echo "== hand-off of release 5.0 from $(HANDOFF_5_0_TOP) and $(HANDOFF_5_0_BANK) in $(HANDOFF_5_0)"
 	@$(MAKE) --no-print-directory handoff-release $(foreach stamp,$(handoff_5_0_levels),-o $(stamp)) \
 		HANDOFF_RELEASE=5.0 HANDOFF_GOAL=handoff HANDOFF=$(HANDOFF_5_0) HANDOFF_TOP=$(HANDOFF_5_0_TOP) \
@@ -94,6 +89,12 @@ endif
 		HANDOFF_POWER_BANK=$(HANDOFF_5_0_POWER_BANK) PREVIOUS_POWER_TOP=$(HANDOFF_POWER_TOP) \
 		PREVIOUS_POWER_BANK=$(HANDOFF_POWER_BANK) HANDOFF_SAME_BANK= HANDOFF_FOLLOWING= \
 		PIN_ORDER_DOC=$(HANDOFF_5_0)-work/pin_order.rst
+
+# A missing report of release 5.0's top names the target that writes it
+ifeq ($(filter $(HANDOFF_5_0_POWER_TOP),$(HANDOFF_POWER_TOP) $(PREVIOUS_POWER_TOP)),)
+$(HANDOFF_5_0_POWER_TOP):
+	@echo "handoff: no sign-off report $@ of release 5.0's top, which make signoff-5.0 writes"; exit 1
+endif
 
 # Release 5.1, release 5.0's top with its plain channels filled, compared with release 5.0
 # make handoff builds it after release 3.1's and 4.0's, with release 5.0's hand-off ahead of it, since
