@@ -10,7 +10,8 @@ counter clear in the RTL and spare cells for metal-only changes, and release
 1.2 GHz grade, laid out anew from release 2.1's function, and release 3.1 is
 the same grade with its power recovered. Release 4.0 lays out release 3.1's
 engine again in an L of six bank columns, and release 5.0 puts it in a narrower
-five-column L around a narrower bank. Each earlier release is rebuilt from
+five-column L around a narrower bank. Release 5.1 fills the rows of release
+5.0's plain channels as an ECO on its routed top. Each earlier release is rebuilt from
 its own commit as the section Rebuilding earlier releases describes. The
 products that the head builds, and the commands that build them, are
 listed on the front page, Izumora-LKE (section Products).
@@ -303,6 +304,12 @@ written, and the clone's bank and five-column top byte-equal to this tree's.
 The bank and top of this tree's clean run compared equal to that build in
 every file and every report figure (run record "Release 4.0 from a clean
 checkout").
+
+Releases 4.0 and 5.0 are also built at the head as they were released: ``make
+lke_top_l6`` and ``make lke_top_ar`` give their tops byte for byte, and ``make
+lke_bank_ar`` release 5.0's bank. ``make signoff-5.0`` signs off release 5.0's
+bank and top and runs their own checks, whose row-fill check fails on the
+top's plain channels, the weakness that release 5.1 mends.
 
 Release 2.0
 -----------
@@ -1298,3 +1305,182 @@ Known weaknesses of release 5.0, beside those of release 3.1 that still hold:
   filler out too. Sign-off's drc passed on the windows that it drew.
 - Both banks are the macro ``lke_bank`` with different outlines. A chip
   must take the bank files of the release it integrates.
+
+Release 5.1, the row fill
+-------------------------
+
+.. image:: images/lke_top_ar_eco.png
+   :alt: Routed lke_top_ar_eco, release 5.0's top with its plain channels filled
+
+Release 5.1 is release 5.0's routed top with every row of its plain channels
+filled, made as an ECO on release 5.0's final top database, and nothing else.
+Release 5.0's placement blockages had kept the fill cells out of the three
+plain channels, so 60,800 sites between the taps were empty, 38 in each of
+1,600 rows. The level ``lke_top_ar_eco`` has its own build folder
+(``build/lke_top_ar_eco``) and configuration (``signoff/lke_top_ar_eco.toml``,
+which includes the locked limits of ``lke_top_ar``), reads release 5.0's bank
+``lke_bank_ar`` unchanged, and hands off in ``build/handoff-5.1``. The plan and
+its review (F1 to F4) are in the design review's section "Row-fill plan".
+Releases 3.1, 4.0 and 5.0 stay products, built byte-equal at the head.
+
+What changed
+~~~~~~~~~~~~
+
+- A level may start from another level's final database (``B_START``): its
+  ``start`` stage copies it, and its stages time the clock tree as built.
+  ``lke_top_ar_eco`` starts from ``lke_top_ar``, whose flow is unchanged.
+- Its ``fill`` stage deletes the blockages of the plan's plain channels, and
+  only those, fills every free site with the fill cells of the route and ECO
+  stages (30,400 ``FILLER_ASAP7_75t_R``), connects their rails, checks the
+  placement and saves the database. It stops on a signal shape on M1 or M2 in
+  a channel and on any empty site. A later stage that places cells on this
+  database redraws the blockages with ``draw_channel_blockages``
+  (``flow/lke_top_ar_eco/channels.tcl``) first.
+- The new row-fill check (``check-row-fill-bank``, ``check-row-fill-top``)
+  holds every routed level to rows whose every site holds a cell. ``make
+  checks`` runs it on both banks and the tops of releases 3.1, 4.0 and 5.1.
+- ``signoff/lke_top_ar_eco.toml`` freezes ports, netlist, logic, clock tree,
+  placement, pins, pin order and outline against release 5.0's final DEF,
+  with goals of no cell moved, removed or resized and no net rerouted, and
+  holds release 5.0's fault entries on its own folder, with the new
+  ``row_fill_dropped``.
+- ``make signoff`` builds release 5.0's top as the start and signs off
+  ``lke_top_ar_eco`` in its place. ``make signoff-5.0`` signs off release
+  5.0's bank and top and runs their own checks.
+- ``make handoff`` builds release 5.1's hand-off, with release 5.0's
+  (``make handoff-5.0``) ahead of it, and ``scripts/compare-fill`` adds the
+  comparison of both tops' DEF and GDS and of every other file to its
+  ``changes.txt``.
+- The top floorplan check leaves fill cells out of the utilization, so that it
+  reads a routed top as it reads a placement.
+
+Design commit
+~~~~~~~~~~~~~
+
+Release 5.1's design files are those of commit 7173a60, which gave release
+5.0's hand-off its recipe back after the clean run's first ``make handoff``
+had failed without it. Commits after it change documents and run records
+alone.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 5.1 is signed off. ``make signoff`` in a clean checkout of e817fbc
+(empty build folder, locked limits beside it, 8 threads on 8 cores) laid out
+both banks and the four tops, release 5.1's from release 5.0's final top in
+19 s, gave SIGNOFF PASS for ``lke_bank_lp``, ``lke_top_lp``, ``lke_top_l6``,
+``lke_bank_ar`` (30 passed) and ``lke_top_ar_eco`` (32 passed, its
+``frozen``, ``goals`` and ``record`` checks among them), and passed every own
+check of every level, in 66.6 minutes. Its six layouts are byte-equal to the
+work build's, and the bank and tops of releases 3.1, 4.0 and 5.0 to release
+5.0's clean run, in netlist, DEF, GDS and SPEF. ``make check-reuse`` passed
+for release 3.1's bank and top. After a fast-forward of the clone to 7173a60
+(the hand-off's fix, documents and run records), ``make signoff-5.0`` gave
+SIGNOFF PASS for ``lke_bank_ar`` and ``lke_top_ar`` and failed, as it must, on
+the row-fill check of release 5.0's top alone (1,600 empty runs, 60,800
+sites). ``make handoff`` then built the hand-offs of releases 3.1, 4.0, 5.0
+and 5.1, and ``signoff run --release`` gave SIGNOFF PASS for ``lke_bank_ar``
+and ``lke_top_ar_eco`` with nothing open (faults 9 of 9 and 37 of 37) (run
+record "Release 5.1 clean run"). CI
+(``.ci/run`` in a fresh clone of 7173a60 with an empty HOME) passed 28 of 28
+steps in 9.9 minutes. Nothing stands in the list of open items, and no check
+is waived.
+
+================================  =====================  ========================  ==================================
+Target                            Limit                  Measured                  Run
+================================  =====================  ========================  ==================================
+Every site of every row filled    no empty site          0 empty sites (release    ``make checks``
+                                                         5.0: 60,800)
+Start kept: ports, netlist,       no change              0 changes in each         ``lke_top_ar_eco`` sign-off
+logic, clock tree, placement,                                                      ``frozen``
+pins, pin order, outline
+Cells moved, removed, resized;    0                      0, 0, 0; 0                ``lke_top_ar_eco`` sign-off goals
+nets rerouted
+Hand-off against release 5.0      only the top's GDS,    only the top's GDS, on    ``make handoff`` (``changes.txt``)
+                                  on fill layers inside  13 fill layers inside
+                                  the channels           the channels
+Limits of ``lke_top_ar``          as release 5.0         as release 5.0 (table     ``lke_top_ar_eco`` sign-off
+                                                         below)
+================================  =====================  ========================  ==================================
+
+Every other target of release 5.0 is met with release 5.0's figures (Release
+5.0, Targets and results), since every sign-off figure is the same.
+
+Comparison with release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.1's top against release 5.0's, from both sign-off reports of the
+clean run, their own checks, ``make TOP-ir-margin``, ``make power-light`` and
+release 5.1's ``changes.txt``. Every sign-off figure is the same, because the
+fill cells have no timing or power view and no wire changed. The bank is
+release 5.0's.
+
+===========================================  ==================================  ==============================
+Figure                                       5.0 top (``lke_top_ar``)            5.1 top (``lke_top_ar_eco``)
+===========================================  ==================================  ==============================
+Setup, func at SS                            +23.1 ps                            +23.1 ps
+Setup, func at TT                            +104.7 ps                           +104.7 ps
+Setup, func at FF                            +148.5 ps                           +148.5 ps
+Setup, shift at SS                           +7693.4 ps                          +7693.4 ps
+Setup, shift at TT                           +7786.2 ps                          +7786.2 ps
+Setup, shift at FF                           +7839.6 ps                          +7839.6 ps
+Hold, func at SS                             +27.0 ps                            +27.0 ps
+Hold, func at TT                             +17.6 ps                            +17.6 ps
+Hold, func at FF                             +12.0 ps                            +12.0 ps
+Hold, shift at SS                            +27.0 ps                            +27.0 ps
+Hold, shift at TT                            +17.6 ps                            +17.6 ps
+Hold, shift at FF                            +12.0 ps                            +12.0 ps
+Power, workload                              189.56 mW                           189.56 mW
+Banks, clock, sequential, combinational      180.94, 1.72, 3.70, 3.19 mW         180.94, 1.72, 3.70, 3.19 mW
+Drop VDD / VSS, bumps at 30 um               0.92% / 0.86%                       0.92% / 0.86%
+Wire length                                  133,993 um                          133,993 um
+Placed cells, cell area (fill excluded)      14,300, 2105.8 um2                  14,300, 2105.8 um2
+Utilization (sign-off)                       66.00%                              66.00%
+Cells added (fill excluded)                  --                                  0
+Cells moved                                  --                                  0
+Cells removed                                --                                  0
+Cells resized                                --                                  0
+Nets rerouted                                --                                  0
+Sign-off drc                                 pass, 10.8 min                      pass, 12.1 min
+Sign-off lvs                                 pass, 3.0 min                       pass, 3.6 min
+drc markers of rules not judged              200448                              200448
+Flat timing, func: setup SS / hold FF        +23.5 / +12.6 ps                    +23.5 / +12.6 ps
+Flat timing, shift: setup SS / hold FF       +7,700.7 / +12.6 ps                 +7,700.7 / +12.6 ps
+Skew across the levels, SS / FF              9.7 / 8.6 ps                        9.7 / 8.6 ps
+Budgets: inputs, outputs, output hold        up to 254.3, 177.9 ps; from 3.1 ps  the same tables
+``clk``/``axi_clk`` crossings, setup / hold  +95.0 / +31.4 ps                    +95.0 / +31.4 ps
+Drop, bumps at 40 / 50 um (VSS)              1.56 / 2.53% (50 um fails)          1.56 / 2.53% (50 um fails)
+Power, light load                            136.52 mW                           136.52 mW
+SLVT share of the top                        16.0% (2,285 of 14,300)             16.0% (2,285 of 14,300)
+Functional cells, top / all levels           13,977 / 71,681                     13,977 / 71,681
+Fill cells in the top (GDS instances)        202,884                             233,284
+Fill cells added per channel                 --                                  6,080 in each of 5
+Empty sites of the rows                      60,800 in 1,600 runs                0
+Sign-off run, clean run                      850 s (``make signoff-5.0``)        932 s (``make signoff``)
+Layout from release 5.0's top                --                                  19 s (start, fill, final, GDS)
+===========================================  ==================================  ==============================
+
+The drc and lvs run longer on the filled top, because they read 30,400 more
+cells. The figures of ``make TOP-ir-margin``, ``make power-light``, the
+crossings and the path classes were taken on the work build, where they read
+the same for both tops line for line.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Known weaknesses of release 5.1, beside those of release 5.0 that still hold
+(all but the unfilled channels) and those of release 3.1:
+
+- Release 5.1's hand-off is compared with release 5.0's, so ``make handoff``
+  needs release 5.0's sign-off report, which ``make signoff-5.0`` writes in a
+  second sign-off run of the same top.
+- The fill stage finds the channel blockages by the floorplan's rule,
+  repeated in ``flow/lke_top_ar_eco/channels.tcl``, and stops unless exactly
+  the five that the floorplan drew match it. A change of the floorplan's rule
+  must be made in both.
+- Sign-off's drc and lvs passed on release 5.0's unfilled top as well, so they
+  do not show what the fill mends, and the row-fill check is the project's
+  own.
+- ``scripts/compare-fill`` judges a fill layer inside a 0.048 um band at a
+  channel's edge by the shape counts alone, and a text by its place, not its
+  string.

@@ -223,4 +223,18 @@ row_fill_5_1, first sign-off   sign-off, top    +23.1 ps   0       +12.0 ps   0 
                                                                                                 of 15
 row_fill_5_1, record           sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       189.56 mW
 CI, fresh clone, 52af456       CI, 28 of 28     --         --      --         --        --      --
+release_5_1, bank_lp           sign-off, PASS   +36.2 ps   0       +14.2 ps   0         0       22.58 mW
+release_5_1, top_lp            sign-off, PASS   +16.2 ps   0       +12.6 ps   0         0       189.29 mW
+release_5_1, top_l6            sign-off, PASS   +18.5 ps   0       +9.8 ps    0         0       189.63 mW
+release_5_1, bank_ar           sign-off, PASS   +53.7 ps   0       +13.8 ps   0         0       22.62 mW
+release_5_1, top_ar_eco        sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       189.56 mW
+release_5_1, top_ar, first     sign-off, top    +23.1 ps   0       +12.0 ps   0         0       faults, disk
+                                                                                                full
+release_5_1, top_ar            sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       row fill
+                                                                                                fails
+release_5_1, bank_ar           --release, PASS  +53.7 ps   0       +13.8 ps   0         0       9 of 9
+                                                                                                faults
+release_5_1, top_ar_eco        --release, PASS  +23.1 ps   0       +12.0 ps   0         0       37 of 37
+                                                                                                faults
+CI, fresh clone, 7173a60       CI, 28 of 28     --         --      --         --        --      --
 =============================  ===============  =========  ======  =========  ========  ======  ==========
