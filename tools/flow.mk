@@ -16,9 +16,9 @@ run_synth = $(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1
 run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log $(3) > /dev/null
 
 # Equivalence reference from the RTL, without the scan outputs
-# $(1) block, $(2) output file
+# $(1) block, $(2) output file, $(3) level, whose defines set the geometry
 run_reference = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(LIBS_SS) $($(1)_LIBS_SS),--lib $(lib)) \
-	$(foreach box,$($(1)_BLACK_BOXES),--blackbox $(box)) --remove-port scan_out \
+	$(foreach box,$($(1)_BLACK_BOXES),--blackbox $(box)) --remove-port scan_out $(foreach define,$($(3)_DEFINES),-D $(define)) \
 	--findings $(2).findings -o $(2) $($(1)_RTL) > $(2).log 2>&1
 
 # Equivalence check, run in the real folder of the job with its inputs one folder below

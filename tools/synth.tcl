@@ -21,7 +21,14 @@ set_design_rules -same_polarity
 foreach box $env(BLACK_BOXES) {
   read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$env(RTL_FILES)
+# A derivative's define sets its geometry
+set defines {}
+if {[info exists env(DEFINES)]} {
+  foreach define $env(DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 # Synthesize and write
