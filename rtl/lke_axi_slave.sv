@@ -1,5 +1,7 @@
 // AXI4-Lite register slave
-module lke_axi_slave (
+module lke_axi_slave #(
+  parameter int TABLE_SET_BITS = 8
+) (
   input  logic        axi_clk,
   input  logic        reset_n,
   input  logic        s_axi_awvalid,
@@ -41,7 +43,8 @@ module lke_axi_slave (
 
   localparam logic [1:0]  RESPONSE_OKAY = 2'b00;
   localparam logic [1:0]  RESPONSE_SLVERR = 2'b10;
-  localparam logic [31:0] ENGINE_ID = 32'h4C4B4502;
+  // Bits [7:4] of the revision tell the large table (1) from the table of 256 sets (0)
+  localparam logic [31:0] ENGINE_ID = TABLE_SET_BITS == 9 ? 32'h4C4B4512 : 32'h4C4B4502;
 
   localparam logic [11:0] OFFSET_ID = 12'h000;
   localparam logic [11:0] OFFSET_STATUS = 12'h004;

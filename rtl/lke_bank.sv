@@ -1,5 +1,13 @@
 // Lock bank
-module lke_bank (
+module lke_bank #(
+  // Set bits of the table: 8 for 256 sets in four SRAMs, 9 for the large table's 512 sets in two halves
+  // of four SRAMs each, chosen by s[8]
+`ifdef LKE_LARGE_TABLE
+  parameter int SET_BITS = 9
+`else
+  parameter int SET_BITS = 8
+`endif
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -26,6 +34,8 @@ module lke_bank (
   output logic        inject_taken,
   output logic        init_done
 );
+
+  localparam int HALVES = 2 ** (SET_BITS - 8);
 
   // Scan chains are stitched after placement
   assign scan_out = 4'd0;
@@ -128,20 +138,41 @@ module lke_bank (
   logic [31:0] written_data;
 
   // Read the set
+  // In the large table an operation reads only the four SRAMs of its half, and every write enable is
+  // its way's ANDed with its half's.
   logic [3:0][63:0] way_word;
+  logic [3:0][63:0] lower_word;
+  logic [3:0][63:0] upper_word;
+  logic [1:0]       write_table_half;
 
   for (genvar way = 0; way < 4; way++) begin : gen_way
     lke_sram_128x64 u_sram (
       .clk           (clk),
       .scan_en       (scan_en),
-      .read_enable   (input_valid),
+      .read_enable   (HALVES == 1 ? input_valid : input_valid && !input_hash[SET_BITS-1]),
       .read_address  (input_hash[7:1]),
-      .read_data     (way_word[way]),
-      .write_enable  (write_way_enable[way]),
+      .read_data     (lower_word[way]),
+      .write_enable  (HALVES == 1 ? write_way_enable[way] : write_way_enable[way] && write_table_half[0]),
       .write_address (write_address),
       .write_mask    ({{32{write_half[1]}}, {32{write_half[0]}}}),
       .write_data    ({write_data, write_data})
     );
+  end
+
+  if (HALVES == 2) begin : gen_upper
+    for (genvar way = 0; way < 4; way++) begin : gen_way
+      lke_sram_128x64 u_sram (
+        .clk           (clk),
+        .scan_en       (scan_en),
+        .read_enable   (input_valid && input_hash[SET_BITS-1]),
+        .read_address  (input_hash[7:1]),
+        .read_data     (upper_word[way]),
+        .write_enable  (write_way_enable[way] && write_table_half[1]),
+        .write_address (write_address),
+        .write_mask    ({{32{write_half[1]}}, {32{write_half[0]}}}),
+        .write_data    ({write_data, write_data})
+      );
+    end
   end
 
   // Read stage registers
@@ -158,6 +189,13 @@ module lke_bank (
   // Compare stage state that the read stage uses
   logic            compare_valid;
   logic [27:0]     compare_hash;
+
+  // Take the words of the half named by the registered s[8]
+  if (HALVES == 2) begin : gen_half_select
+    assign way_word = read_hash[SET_BITS-1] ? upper_word : lower_word;
+  end else begin : gen_one_half
+    assign way_word = lower_word;
+  end
 
   lke_clock_gate u_read_gate (
     .clk       (clk),
@@ -183,8 +221,9 @@ module lke_bank (
     read_context <= input_context;
     read_hash <= input_hash;
     read_tag <= input_tag;
-    read_forward_new_set <= compare_valid && (compare_hash[7:0] == input_hash[7:0]);
-    read_forward_old <= write_way_enable & {4{(write_address == input_hash[7:1]) && write_half[input_hash[0]]}};
+    read_forward_new_set <= compare_valid && (compare_hash[SET_BITS-1:0] == input_hash[SET_BITS-1:0]);
+    read_forward_old <= write_way_enable & {4{(write_address == input_hash[7:1]) && write_half[input_hash[0]]
+      && (HALVES == 1 || write_table_half[input_hash[SET_BITS-1]])}};
   end
 
   // Compare the ways
@@ -299,7 +338,7 @@ module lke_bank (
     compare_way_free <= way_free;
     compare_way_lost <= way_lost;
     compare_way_owner <= way_owner;
-    compare_ahead_same_set <= compare_valid && (compare_hash[7:0] == read_hash[7:0]);
+    compare_ahead_same_set <= compare_valid && (compare_hash[SET_BITS-1:0] == read_hash[SET_BITS-1:0]);
     compare_waiter_match <= search_match;
     compare_waiter_oldest <= search_oldest;
     compare_has_waiters <= search_match != 32'd0;
@@ -392,6 +431,19 @@ module lke_bank (
       write_data <= decide_entry;
       write_inject <= decide_inject;
     end
+  end
+
+  // Hold the half of the entry write, both halves while sweeping
+  if (HALVES == 2) begin : gen_write_half
+    always_ff @(posedge write_clk) begin
+      if (sweeping) begin
+        write_table_half <= 2'b11;
+      end else begin
+        write_table_half <= {compare_hash[SET_BITS-1], !compare_hash[SET_BITS-1]};
+      end
+    end
+  end else begin : gen_write_one_half
+    assign write_table_half = 2'b01;
   end
 
   lke_clock_gate u_written_gate (

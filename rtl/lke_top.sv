@@ -48,6 +48,13 @@ module lke_top #(
   output logic [1:0]  s_axi_rresp
 );
 
+  // Table geometry of every bank: 512 sets with the large-table define, else 256
+`ifdef LKE_LARGE_TABLE
+  localparam int BANK_SET_BITS = 9;
+`else
+  localparam int BANK_SET_BITS = 8;
+`endif
+
   localparam int REQUEST_WIDTH = 45;
   localparam int RESPONSE_WIDTH = 20;
   localparam int DEFERRED_WIDTH = 9;
@@ -264,7 +271,7 @@ module lke_top #(
   // Lock banks
   logic [7:0][3:0] bank_scan_out;
 
-  lke_bank u_bank0 (
+  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank0 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[0]),
     .scan_en           (scan_en),
@@ -292,7 +299,7 @@ module lke_top #(
     .init_done         (bank_init_done[0])
   );
 
-  lke_bank u_bank1 (
+  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank1 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[1]),
     .scan_en           (scan_en),
@@ -320,7 +327,7 @@ module lke_top #(
     .init_done         (bank_init_done[1])
   );
 
-  lke_bank u_bank2 (
+  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank2 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[2]),
     .scan_en           (scan_en),
@@ -348,7 +355,7 @@ module lke_top #(
     .init_done         (bank_init_done[2])
   );
 
-  lke_bank u_bank3 (
+  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank3 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[3]),
     .scan_en           (scan_en),
@@ -376,7 +383,7 @@ module lke_top #(
     .init_done         (bank_init_done[3])
   );
 
-  lke_bank u_bank4 (
+  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank4 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[4]),
     .scan_en           (scan_en),
@@ -404,7 +411,7 @@ module lke_top #(
     .init_done         (bank_init_done[4])
   );
 
-  lke_bank u_bank5 (
+  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank5 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[5]),
     .scan_en           (scan_en),
@@ -432,7 +439,7 @@ module lke_top #(
     .init_done         (bank_init_done[5])
   );
 
-  lke_bank u_bank6 (
+  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank6 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[6]),
     .scan_en           (scan_en),
@@ -460,7 +467,7 @@ module lke_top #(
     .init_done         (bank_init_done[6])
   );
 
-  lke_bank u_bank7 (
+  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank7 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[7]),
     .scan_en           (scan_en),
@@ -609,7 +616,7 @@ module lke_top #(
   );
 
   // Register access on the AXI clock
-  lke_axi_slave u_axi_slave (
+  lke_axi_slave #(.TABLE_SET_BITS(BANK_SET_BITS)) u_axi_slave (
     .axi_clk             (axi_clk),
     .reset_n             (axi_reset_n),
     .s_axi_awvalid       (s_axi_awvalid),
