@@ -48,6 +48,8 @@ SLVT_LIMIT := 35
 # stages get the build folder of its bank level B_BANK as BANK_DIR.
 # B_STAGE_SDC replaces B_SDC in the layout stages, where repair needs more than the sign-off constraints.
 # B_SYNTH_LIBS_SS replaces B_LIBS_SS in synthesis.
+# B_DEFINES names the defines of a level that elaborates the RTL at another geometry. Every tool that reads
+# the RTL for that level takes them.
 # The equivalence check, the floorplan check and the picture take the database of B_CHECK_STAGE.
 BLOCKS := lke_bank
 lke_bank_STAGES := synth floorplan place cts route eco final views
@@ -89,7 +91,7 @@ stage_env = BLOCK=$(call level_design,$(1)) LEVEL=$(1) STAGE=$(2) PREV_STAGE=$(3
 stage_command = $(if $(filter start,$(2)),cp $(BUILD)/$($(1)_START)/final.odb $(BUILD)/$(1)/start.odb \
 		$(foreach file,$($(1)_START_FILES),&& cp $(BUILD)/$($(1)_START)/$(file) $(BUILD)/$(1)/$(file)),\
 	$(if $(filter synth,$(2)),$(call stage_env,$(1),synth,none) SDC_FILE=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS) $(or $($(1)_SYNTH_LIBS_SS),$($(1)_LIBS_SS))" DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" SLVT_LIMIT=$(SLVT_LIMIT) BLACK_BOXES="$($(1)_BLACK_BOXES)" \
-		RTL_FILES="$($(1)_RTL)" $(call run_synth,$(1)),\
+		RTL_FILES="$($(1)_RTL)" DEFINES="$($(1)_DEFINES)" $(call run_synth,$(1)),\
 	$(if $(filter views,$(2)),mkdir -p $(BUILD)/$(1)/views $(foreach corner,$(CORNERS),&& \
 		$(call stage_env,$(1),views,$(3),$(corner)) $(call run_layout,$(1),views_$(corner),$(call stage_script,$(1),views))),\
 	$(call stage_env,$(1),$(2),$(3)) $(call run_layout,$(1),$(2),$(call stage_script,$(1),$(2)))$(if $(filter final,$(2)), && \
@@ -108,7 +110,7 @@ final_outputs = klayout -zz -r flow/common/gds.py -rd def_file=$(BUILD)/$(1)/fin
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
 	@mkdir -p $(BUILD)/$(1)
-	@( md5sum $(call stage_inputs,$(1),$(2),$(3)); echo "$(stage_settings)" | md5sum ) > $$@.new
+	@( md5sum $(call stage_inputs,$(1),$(2),$(3)); echo "$(stage_settings)$(if $($(1)_DEFINES), defines $($(1)_DEFINES))" | md5sum ) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).stamp
@@ -139,7 +141,7 @@ $(1)-equiv: $(BUILD)/$(1)/$($(1)_CHECK_STAGE).done
 	@rm -rf $(BUILD)/$(1)/equiv
 	@mkdir -p $(BUILD)/$(1)/equiv/inputs
 	@echo "== $(1) equivalence, log in $(BUILD)/$(1)/equiv"
-	@$(call run_reference,$(call level_design,$(1)),$(BUILD)/$(1)/equiv/inputs/reference.v)
+	@$(call run_reference,$(call level_design,$(1)),$(BUILD)/$(1)/equiv/inputs/reference.v,$(1))
 	@test -f $(BUILD)/$(1)/equiv/inputs/reference.v.boxes || touch $(BUILD)/$(1)/equiv/inputs/reference.v.boxes
 	@$(call stage_env,$(1),netlist,$($(1)_CHECK_STAGE)) NETLIST_FILE=$(BUILD)/$(1)/equiv/inputs/netlist.v \
 		$(call run_layout,$(1),equiv/netlist,flow/common/netlist.tcl)

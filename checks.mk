@@ -46,11 +46,14 @@ flat_libraries = LEF_FILES="$(LEFS)" LIBERTY_SS="$(LIBS_SS)" LIBERTY_FF="$(LIBS_
 # Checks of the bank and the RTL, run once, and the checks of one top, run on each top that make signoff
 # signs off. Release 5.0's top, which release 5.1 replaces, is checked by make signoff-5.0.
 # A top folder given on the command line, as for a late change, is checked alone.
-CHECKED_TOPS := $(filter-out lke_top_ar,$(TOPS))
+# The large table's levels are not yet products, and make signoff-6.0 checks them.
+PRODUCT_BANKS = $(filter-out $(LARGE_TABLE_BANKS),$(BANKS))
+PRODUCT_TOPS = $(filter-out $(LARGE_TABLE_TOPS),$(TOPS))
+CHECKED_TOPS := $(filter-out lke_top_ar,$(PRODUCT_TOPS))
 ifeq ($(origin TOP_BUILD),command line)
 checks: checks-bank checks-top
 else
-checks: checks-bank $(foreach bank,$(filter-out lke_bank,$(BANKS)),checks-bank-$(bank)) $(foreach top,$(CHECKED_TOPS),checks-top-$(top))
+checks: checks-bank $(foreach bank,$(filter-out lke_bank,$(PRODUCT_BANKS)),checks-bank-$(bank)) $(foreach top,$(CHECKED_TOPS),checks-top-$(top))
 endif
 checks-bank: scan-shift-bank xcheck check-slvt-bank check-spares-bank check-sram-gates check-row-fill-bank
 checks-top: scan-shift-top check-slvt-top check-cells check-clock-tree flat-timing check-budgets check-scan-chains \
@@ -102,9 +105,12 @@ scan-shift-top:
 		--simulator "$(call check_sim_command,scan_shift_tb)"
 
 # Control outputs known after reset, on the RTL
+# A bank level at another geometry is checked in the engine of its own design description, whose defines
+# set that geometry.
+XCHECK_DESIGN ?= $(or $(XCHECK_DESIGN_$(BANK_LEVEL)),design.json)
 xcheck: $(SOURCE_TREE_TARGET)
 	@echo "== unknown-value check of the RTL$(if $(SOURCE_TREE), in $(SOURCE_TREE)), log in $(CHECKS)/xcheck"
-	@scripts/xcheck $(if $(SOURCE_TREE),--root $(SOURCE_TREE)) --cells $(CELL_MODELS) --model $(SRAM_MODEL) \
+	@scripts/xcheck $(if $(SOURCE_TREE),--root $(SOURCE_TREE)) --design $(XCHECK_DESIGN) --cells $(CELL_MODELS) --model $(SRAM_MODEL) \
 		--work $(CHECKS)/xcheck --simulator "$(call check_sim_command,lke_xcheck_tb)"
 
 # SLVT share at each level

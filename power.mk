@@ -9,11 +9,12 @@ LIGHT := $(BUILD)/power-light
 LIGHT_WORKLOAD := test=latency
 BANK_CONFIG_lke_bank := lke_bank_lp
 BANK_CONFIG_lke_bank_ar := lke_bank_ar
+BANK_CONFIG_lke_bank_2k := lke_bank_2k
 light_bank_report = $(BUILD)/signoff/light-$(BANK_CONFIG_$(1))/report.json
 
 .PHONY: power-light power-light-bank report-gating
 
-power-light: $(foreach bank,$(BANKS),power-light-$(bank)) $(foreach top,$(TOPS),power-light-$(top))
+power-light: $(foreach bank,$(PRODUCT_BANKS),power-light-$(bank)) $(foreach top,$(PRODUCT_TOPS),power-light-$(top))
 power-light-bank: power-light-lke_bank
 
 # Light load of one bank
@@ -50,6 +51,6 @@ endef
 $(foreach top,$(TOPS),$(eval $(call light_top_rules,$(top),$(TOP_CONFIG_$(top)),$(TOP_BANK_$(top)))))
 
 # Registers and SRAM clock pins behind clock gates, in each level's final netlist
-report-gating: $(BUILD)/lke_bank/final.done $(foreach top,$(TOPS),$(BUILD)/$(top)/final.done)
+report-gating: $(BUILD)/lke_bank/final.done $(foreach top,$(PRODUCT_TOPS),$(BUILD)/$(top)/final.done)
 	@scripts/report-gating --netlist $(BUILD)/lke_bank/final.v --top lke_bank
-	@$(foreach top,$(TOPS),scripts/report-gating --netlist $(BUILD)/$(top)/final.v --top lke_top &&) true
+	@$(foreach top,$(PRODUCT_TOPS),scripts/report-gating --netlist $(BUILD)/$(top)/final.v --top lke_top &&) true

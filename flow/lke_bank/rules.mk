@@ -11,14 +11,19 @@ lke_bank-sram-clocks: $(BUILD)/lke_bank/$(SRAM_CLOCK_STAGE).done
 
 # The area-recovered bank is another layout of the same module, from the same scripts, in its own folder.
 # Each bank's outline, ring and halos are its entry of flow/lke_bank/floorplans.json.
-BANKS := lke_bank lke_bank_ar
-BLOCKS += lke_bank_ar
+# The large-table bank is the same module at the define's geometry.
+BANKS := lke_bank lke_bank_ar lke_bank_2k
+BLOCKS += lke_bank_ar lke_bank_2k
 lke_bank_SCRIPTS += flow/lke_bank/floorplans.json
-$(foreach variable,STAGES RTL SDC CHECK_STAGE SCRIPTS,$(eval lke_bank_ar_$(variable) := $(lke_bank_$(variable))))
-lke_bank_ar_DESIGN := lke_bank
-lke_bank_ar_FLOW := lke_bank
+$(foreach bank,lke_bank_ar lke_bank_2k,$(foreach variable,STAGES RTL SDC CHECK_STAGE SCRIPTS,\
+	$(eval $(bank)_$(variable) := $(lke_bank_$(variable))))$(eval $(bank)_DESIGN := lke_bank)$(eval $(bank)_FLOW := lke_bank))
+LARGE_TABLE_DEFINES := LKE_LARGE_TABLE
+LARGE_TABLE_BANKS := lke_bank_2k
+lke_bank_2k_DEFINES := $(LARGE_TABLE_DEFINES)
+XCHECK_DESIGN_lke_bank_2k := designs/lke_top_2k.json
 $(foreach bank,$(BANKS),$(eval $(bank)_CHECK_ARGS := --plan flow/lke_bank/floorplans.json --level $(bank)))
 lke_bank_ar_CHECK_ARGS += --min-halo 0.54
+lke_bank_2k_CHECK_ARGS += --min-halo 0.54
 
 # Worst path of each class of a bank, setup at SS and hold at FF, one corner a session
 # CLASS_STAGE names the database, final with its extracted wires or place with estimated ones.

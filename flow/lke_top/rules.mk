@@ -23,15 +23,15 @@ lke_top_SCRIPTS := flow/lke_top/pdn.tcl flow/lke_top/rc.tcl $(FLOW_HOOKS)/settin
 # scripts, each in its own folder. Each top's floorplan takes its entry of flow/lke_top/floorplans.json, its
 # bank is the level TOP_BANK_top, whose views, GDS and placement it reads, and its sign-off configuration
 # is TOP_CONFIG_top.
-TOPS := lke_top lke_top_l6 lke_top_ar
-BLOCKS += lke_top_l6 lke_top_ar
+TOPS := lke_top lke_top_l6 lke_top_ar lke_top_2k
+BLOCKS += lke_top_l6 lke_top_ar lke_top_2k
 lke_top_SCRIPTS += flow/lke_top/floorplans.json
-$(foreach top,lke_top_l6 lke_top_ar,$(foreach variable,STAGES RTL BLACK_BOXES SDC MODES CHECK_STAGE LEFS LIBS_SS LIBS_FF GDS SCRIPTS,\
+$(foreach top,lke_top_l6 lke_top_ar lke_top_2k,$(foreach variable,STAGES RTL BLACK_BOXES SDC MODES CHECK_STAGE LEFS LIBS_SS LIBS_FF GDS SCRIPTS,\
 	$(eval $(top)_$(variable) := $(lke_top_$(variable))))\
 	$(eval $(top)_DESIGN := lke_top)$(eval $(top)_FLOW := lke_top))
 # The six-column and the area-recovered tops repair against constraints of their own, which sign-off
 # and the views do not read.
-$(foreach top,lke_top_l6 lke_top_ar,$(eval $(top)_STAGE_SDC := constraints/lke_top.repair.sdc)\
+$(foreach top,lke_top_l6 lke_top_ar lke_top_2k,$(eval $(top)_STAGE_SDC := constraints/lke_top.repair.sdc)\
 	$(eval $(top)_SCRIPTS += constraints/lke_top.repair.sdc))
 TOP_CONFIG_lke_top := lke_top_lp
 TOP_CONFIG_lke_top_l6 := lke_top_l6
@@ -39,6 +39,8 @@ TOP_CONFIG_lke_top_ar := lke_top_ar
 TOP_BANK_lke_top := lke_bank
 TOP_BANK_lke_top_l6 := lke_bank
 TOP_BANK_lke_top_ar := lke_bank_ar
+TOP_CONFIG_lke_top_2k := lke_top_2k
+TOP_BANK_lke_top_2k := lke_bank_2k
 
 # Each top reads its own bank's abstract, timing views and layout
 ar_bank_views := $(BUILD)/lke_bank_ar/views
@@ -46,6 +48,15 @@ lke_top_ar_LEFS := $(ar_bank_views)/lke_bank.lef
 lke_top_ar_LIBS_SS := $(ar_bank_views)/lke_bank_SS.lib
 lke_top_ar_LIBS_FF := $(ar_bank_views)/lke_bank_FF.lib
 lke_top_ar_GDS := $(BUILD)/lke_bank_ar/final.gds
+
+# The large-table top reads the large-table bank, and synthesizes against its view at the define's geometry
+large_bank_views := $(BUILD)/lke_bank_2k/views
+lke_top_2k_LEFS := $(large_bank_views)/lke_bank.lef
+lke_top_2k_LIBS_SS := $(large_bank_views)/lke_bank_SS.lib
+lke_top_2k_LIBS_FF := $(large_bank_views)/lke_bank_FF.lib
+lke_top_2k_GDS := $(BUILD)/lke_bank_2k/final.gds
+lke_top_2k_DEFINES := $(LARGE_TABLE_DEFINES)
+LARGE_TABLE_TOPS := lke_top_2k
 $(foreach top,$(TOPS),$(eval $(top)_BANK := $(TOP_BANK_$(top))))
 
 # Synthesize the area-recovered top against release 3.1's bank view, whose arcs the synthesized netlist
