@@ -144,6 +144,18 @@ check-same-netlists: $(foreach pair,$(SAME_NETLISTS),$(foreach level,$(subst =, 
 		else echo "FAIL  $$level/synth.v differs from $$reference/synth.v"; status=1; fi; \
 	done; exit $$status
 
+# SRAMs of the large table: eight in its synthesized bank and 64 in its engine's flat netlist
+TABLE_BANK_NETLIST ?= $(BUILD)/lke_bank_2k/synth.v
+TABLE_FLAT_NETLIST ?= $(BUILD)/flat/lke_top_2k_flat.v
+.PHONY: check-table-srams check-table-srams-flat
+check-table-srams: $(BUILD)/lke_bank_2k/synth.done
+	@echo "== SRAMs of the large table's bank"
+	@scripts/check-table-srams $(TABLE_BANK_NETLIST) --top lke_bank --expect 8
+
+check-table-srams-flat:
+	@echo "== SRAMs of the large table's engine"
+	@scripts/check-table-srams $(TABLE_FLAT_NETLIST) --top lke_top --expect 64
+
 # The bank abstract that the top was placed and routed with, against the routed bank level
 # Two bank levels are the macro lke_bank with different outlines, so a top must be held to its own.
 check-bank-abstract:

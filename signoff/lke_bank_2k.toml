@@ -109,3 +109,11 @@ build = "tests/faults/damage drop-parasitics build/lke_bank_2k/final.spef 'clkne
 command = "make THREADS=3 BANK_BUILD=build/lke_bank_2k CHECKS=build/checks-fault check-clock-tree-bank"
 says = "loaded drivers without parasitics"
 needs = ["build/lke_bank_2k/final.v", "build/lke_bank_2k/final.spef"]
+
+# The SRAM count of the table, on release 3.1's bank in place of this one's synthesized netlist
+[[fault]]
+name = "table_srams_default_geometry"
+build = "tests/faults/damage copy build/lke_bank/synth.v build/lke_bank_2k/synth.v"
+command = "make THREADS=3 -o build/lke_bank_2k/synth.done check-table-srams"
+says = "FAIL  lke_bank holds 4 fakeregfile_128x64, expected 8"
+needs = ["build/lke_bank_2k/synth.v", "build/lke_bank/synth.v"]

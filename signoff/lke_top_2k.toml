@@ -8,7 +8,7 @@ synth = "build/lke_top_2k/synth.v"
 def = "build/lke_top_2k/final.def"
 gds = "build/lke_top_2k/final.gds"
 
-# Bump feed points on the M9 straps, from the bump map that make lke_top_2k-ir writes
+# Bump feed points on the M9 straps, from the bump map that make lke_top_2k-ir writes for this top's L
 [power]
 sources.VDD = [["M9", 16.000, 15.300], ["M9", 16.000, 9.300], ["M9", 10.000, 15.300], ["M9", 10.000, 9.300], ["M9", 4.000, 15.300], ["M9", 4.000, 9.300], ["M9", 76.000, 15.300], ["M9", 76.000, 9.300], ["M9", 70.000, 15.300], ["M9", 70.000, 9.300], ["M9", 64.000, 15.300], ["M9", 64.000, 9.300], ["M9", 136.000, 15.300], ["M9", 136.000, 9.300], ["M9", 130.000, 15.300], ["M9", 130.000, 9.300], ["M9", 124.000, 15.300], ["M9", 124.000, 9.300], ["M9", 46.000, 45.300], ["M9", 46.000, 39.300], ["M9", 40.000, 45.300], ["M9", 40.000, 39.300], ["M9", 34.000, 45.300], ["M9", 34.000, 39.300], ["M9", 106.000, 45.300], ["M9", 106.000, 39.300], ["M9", 100.000, 45.300], ["M9", 100.000, 39.300], ["M9", 94.000, 45.300], ["M9", 94.000, 39.300], ["M9", 16.000, 75.300], ["M9", 16.000, 69.300], ["M9", 10.000, 75.300], ["M9", 10.000, 69.300], ["M9", 4.000, 75.300], ["M9", 4.000, 69.300], ["M9", 76.000, 75.300], ["M9", 76.000, 69.300], ["M9", 70.000, 75.300], ["M9", 70.000, 69.300], ["M9", 64.000, 75.300], ["M9", 64.000, 69.300], ["M9", 136.000, 75.300], ["M9", 136.000, 69.300], ["M9", 130.000, 75.300], ["M9", 130.000, 69.300], ["M9", 124.000, 75.300], ["M9", 124.000, 69.300], ["M9", 46.000, 105.300], ["M9", 46.000, 99.300], ["M9", 40.000, 105.300], ["M9", 40.000, 99.300], ["M9", 34.000, 105.300], ["M9", 34.000, 99.300], ["M9", 106.000, 105.300], ["M9", 106.000, 99.300], ["M9", 100.000, 105.300], ["M9", 100.000, 99.300], ["M9", 94.000, 105.300], ["M9", 94.000, 99.300], ["M9", 166.000, 105.300], ["M9", 166.000, 99.300], ["M9", 160.000, 105.300], ["M9", 160.000, 99.300], ["M9", 154.000, 105.300], ["M9", 154.000, 99.300], ["M9", 226.000, 105.300], ["M9", 226.000, 99.300], ["M9", 220.000, 105.300], ["M9", 220.000, 99.300], ["M9", 214.000, 105.300], ["M9", 214.000, 99.300], ["M9", 16.000, 135.300], ["M9", 16.000, 129.300], ["M9", 10.000, 135.300], ["M9", 10.000, 129.300], ["M9", 4.000, 135.300], ["M9", 4.000, 129.300], ["M9", 76.000, 135.300], ["M9", 76.000, 129.300], ["M9", 70.000, 135.300], ["M9", 70.000, 129.300], ["M9", 64.000, 135.300], ["M9", 64.000, 129.300], ["M9", 136.000, 135.300], ["M9", 136.000, 129.300], ["M9", 130.000, 135.300], ["M9", 130.000, 129.300], ["M9", 124.000, 135.300], ["M9", 124.000, 129.300], ["M9", 196.000, 135.300], ["M9", 196.000, 129.300], ["M9", 190.000, 135.300], ["M9", 190.000, 129.300], ["M9", 184.000, 135.300], ["M9", 184.000, 129.300], ["M9", 46.000, 165.300], ["M9", 46.000, 159.300], ["M9", 40.000, 165.300], ["M9", 40.000, 159.300], ["M9", 34.000, 165.300], ["M9", 34.000, 159.300], ["M9", 106.000, 165.300], ["M9", 106.000, 159.300], ["M9", 100.000, 165.300], ["M9", 100.000, 159.300], ["M9", 94.000, 165.300], ["M9", 94.000, 159.300], ["M9", 166.000, 165.300], ["M9", 166.000, 159.300], ["M9", 160.000, 165.300], ["M9", 160.000, 159.300], ["M9", 154.000, 165.300], ["M9", 154.000, 159.300], ["M9", 226.000, 165.300], ["M9", 226.000, 159.300], ["M9", 220.000, 165.300], ["M9", 220.000, 159.300], ["M9", 214.000, 165.300], ["M9", 214.000, 159.300], ["M9", 16.000, 195.300], ["M9", 16.000, 189.300], ["M9", 10.000, 195.300], ["M9", 10.000, 189.300], ["M9", 4.000, 195.300], ["M9", 4.000, 189.300], ["M9", 76.000, 195.300], ["M9", 76.000, 189.300], ["M9", 70.000, 195.300], ["M9", 70.000, 189.300], ["M9", 64.000, 195.300], ["M9", 64.000, 189.300], ["M9", 136.000, 195.300], ["M9", 136.000, 189.300], ["M9", 130.000, 195.300], ["M9", 130.000, 189.300], ["M9", 124.000, 195.300], ["M9", 124.000, 189.300], ["M9", 196.000, 195.300], ["M9", 196.000, 189.300], ["M9", 190.000, 195.300], ["M9", 190.000, 189.300], ["M9", 184.000, 195.300], ["M9", 184.000, 189.300]]
 sources.VSS = [["M9", 43.000, 18.300], ["M9", 43.000, 12.300], ["M9", 43.000, 6.300], ["M9", 37.000, 18.300], ["M9", 37.000, 12.300], ["M9", 37.000, 6.300], ["M9", 103.000, 18.300], ["M9", 103.000, 12.300], ["M9", 103.000, 6.300], ["M9", 97.000, 18.300], ["M9", 97.000, 12.300], ["M9", 97.000, 6.300], ["M9", 13.000, 48.300], ["M9", 13.000, 42.300], ["M9", 13.000, 36.300], ["M9", 7.000, 48.300], ["M9", 7.000, 42.300], ["M9", 7.000, 36.300], ["M9", 73.000, 48.300], ["M9", 73.000, 42.300], ["M9", 73.000, 36.300], ["M9", 67.000, 48.300], ["M9", 67.000, 42.300], ["M9", 67.000, 36.300], ["M9", 133.000, 48.300], ["M9", 133.000, 42.300], ["M9", 133.000, 36.300], ["M9", 127.000, 48.300], ["M9", 127.000, 42.300], ["M9", 127.000, 36.300], ["M9", 43.000, 78.300], ["M9", 43.000, 72.300], ["M9", 43.000, 66.300], ["M9", 37.000, 78.300], ["M9", 37.000, 72.300], ["M9", 37.000, 66.300], ["M9", 103.000, 78.300], ["M9", 103.000, 72.300], ["M9", 103.000, 66.300], ["M9", 97.000, 78.300], ["M9", 97.000, 72.300], ["M9", 97.000, 66.300], ["M9", 13.000, 108.300], ["M9", 13.000, 102.300], ["M9", 13.000, 96.300], ["M9", 7.000, 108.300], ["M9", 7.000, 102.300], ["M9", 7.000, 96.300], ["M9", 73.000, 108.300], ["M9", 73.000, 102.300], ["M9", 73.000, 96.300], ["M9", 67.000, 108.300], ["M9", 67.000, 102.300], ["M9", 67.000, 96.300], ["M9", 133.000, 108.300], ["M9", 133.000, 102.300], ["M9", 133.000, 96.300], ["M9", 127.000, 108.300], ["M9", 127.000, 102.300], ["M9", 127.000, 96.300], ["M9", 193.000, 108.300], ["M9", 193.000, 102.300], ["M9", 193.000, 96.300], ["M9", 187.000, 108.300], ["M9", 187.000, 102.300], ["M9", 187.000, 96.300], ["M9", 43.000, 138.300], ["M9", 43.000, 132.300], ["M9", 43.000, 126.300], ["M9", 37.000, 138.300], ["M9", 37.000, 132.300], ["M9", 37.000, 126.300], ["M9", 103.000, 138.300], ["M9", 103.000, 132.300], ["M9", 103.000, 126.300], ["M9", 97.000, 138.300], ["M9", 97.000, 132.300], ["M9", 97.000, 126.300], ["M9", 163.000, 138.300], ["M9", 163.000, 132.300], ["M9", 163.000, 126.300], ["M9", 157.000, 138.300], ["M9", 157.000, 132.300], ["M9", 157.000, 126.300], ["M9", 223.000, 138.300], ["M9", 223.000, 132.300], ["M9", 223.000, 126.300], ["M9", 217.000, 138.300], ["M9", 217.000, 132.300], ["M9", 217.000, 126.300], ["M9", 13.000, 168.300], ["M9", 13.000, 162.300], ["M9", 13.000, 156.300], ["M9", 7.000, 168.300], ["M9", 7.000, 162.300], ["M9", 7.000, 156.300], ["M9", 73.000, 168.300], ["M9", 73.000, 162.300], ["M9", 73.000, 156.300], ["M9", 67.000, 168.300], ["M9", 67.000, 162.300], ["M9", 67.000, 156.300], ["M9", 133.000, 168.300], ["M9", 133.000, 162.300], ["M9", 133.000, 156.300], ["M9", 127.000, 168.300], ["M9", 127.000, 162.300], ["M9", 127.000, 156.300], ["M9", 193.000, 168.300], ["M9", 193.000, 162.300], ["M9", 193.000, 156.300], ["M9", 187.000, 168.300], ["M9", 187.000, 162.300], ["M9", 187.000, 156.300], ["M9", 43.000, 198.300], ["M9", 43.000, 192.300], ["M9", 43.000, 186.300], ["M9", 37.000, 198.300], ["M9", 37.000, 192.300], ["M9", 37.000, 186.300], ["M9", 103.000, 198.300], ["M9", 103.000, 192.300], ["M9", 103.000, 186.300], ["M9", 97.000, 198.300], ["M9", 97.000, 192.300], ["M9", 97.000, 186.300], ["M9", 163.000, 198.300], ["M9", 163.000, 192.300], ["M9", 163.000, 186.300], ["M9", 157.000, 198.300], ["M9", 157.000, 192.300], ["M9", 157.000, 186.300], ["M9", 223.000, 198.300], ["M9", 223.000, 192.300], ["M9", 223.000, 186.300], ["M9", 217.000, 198.300], ["M9", 217.000, 192.300], ["M9", 217.000, 186.300]]
@@ -96,7 +96,7 @@ load_ff = 5.0
 
 
 # Faults of the counter clear and the engine ID, made by scripts/fault-patches from the fault lists
-# The RTL is the same module as the five-column top's, so these are the same patches and bench runs.
+# The counter clear's faults are the five-column top's, and the ID's are the large table's own.
 [[fault]]
 patch = "tests/faults/clear_clear_late.patch"
 fails = "bench:run/test=clear"
@@ -163,49 +163,54 @@ fails = "bench:run/test=clear"
 release = true
 
 [[fault]]
-patch = "tests/faults/axi_id_bit_0_old.patch"
+patch = "tests/faults/large_axi_id_large_reads_default.patch"
 fails = "bench:run/test=axi"
 release = true
 
 [[fault]]
-patch = "tests/faults/axi_id_bit_1_old.patch"
+patch = "tests/faults/large_axi_id_large_revision_bit_0.patch"
 fails = "bench:run/test=axi"
 release = true
 
-# Bad inputs of the own checks of the area-recovered top
+[[fault]]
+patch = "tests/faults/large_axi_id_large_geometry_lost.patch"
+fails = "bench:run/test=axi"
+release = true
+
+# Bad inputs of the own checks of the large-table top
 # As for release 3.1's top, each command reads the damaged file itself, writes to build/checks-fault, remakes
 # a target with a built output (make -B) and takes the stage stamps as made (make -o). TOP_BUILD points the
 # checks at this top and BANK_BUILD at its own bank, and the top's spare plan is its own entry lke_top_2k.
 [[fault]]
-name = "slvt_top_ar"
+name = "slvt_top_2k"
 build = "tests/faults/damage slvt build/lke_top_2k/final.v"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k check-slvt-top"
 says = "FAIL  lke_top:"
 needs = ["build/lke_top_2k/final.v"]
 
 [[fault]]
-name = "cells_no_bank_ar"
+name = "cells_no_bank_2k"
 build = "tests/faults/damage rename-master build/lke_top_2k/final.v lke_bank lke_bank_unknown"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k check-cells"
 says = "holds no instance of lke_bank"
 needs = ["build/lke_top_2k/final.v", "build/lke_bank_2k/final.v"]
 
 [[fault]]
-name = "flat_unknown_cell_ar"
+name = "flat_unknown_cell_2k"
 build = "tests/faults/damage rename-master build/lke_top_2k/final.v INVx1_ASAP7_75t_R INVx1_UNKNOWN --count 1"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k -B -o build/lke_top_2k/final.done -o build/lke_bank_2k/final.done flat-netlist"
 says = "INVx1_UNKNOWN is neither defined"
 needs = ["build/lke_top_2k/final.v", "build/lke_bank_2k/final.v"]
 
 [[fault]]
-name = "scan_chain_cut_top_ar"
+name = "scan_chain_cut_top_2k"
 build = "tests/faults/damage cut-scan-out build/lke_top_2k/final.def 'scan_out[3]'"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k check-scan-chains"
 says = "FAIL  17 chains run from scan_in to scan_out"
 needs = ["build/lke_top_2k/final.def", "build/lke_bank_2k/final.def", "build/lke_bank_2k/views/lke_bank.lef"]
 
 [[fault]]
-name = "floorplan_chain_cut_top_ar"
+name = "floorplan_chain_cut_top_2k"
 build = "tests/faults/damage cut-scan-out build/lke_top_2k/place.def 'scan_out[3]'"
 command = "make THREADS=3 -o build/lke_top_2k/place.done lke_top_2k-floorplan-check"
 says = "FAIL  17 chains run from scan_in to scan_out"
@@ -213,28 +218,28 @@ needs = ["build/lke_top_2k/place.def", "build/lke_bank_2k/place.def", "build/lke
 
 # The bank in c4 is planned MY, and the damage turns it to R0.
 [[fault]]
-name = "floorplan_bank_turned_ar"
+name = "floorplan_bank_turned_2k"
 build = "tests/faults/damage turn-block build/lke_top_2k/place.def u_bank7"
 command = "make THREADS=3 -o build/lke_top_2k/place.done lke_top_2k-floorplan-check"
 says = "FAIL  u_bank7 is placed N, planned FN"
 needs = ["build/lke_top_2k/place.def", "build/lke_bank_2k/place.def", "build/lke_bank_2k/views/lke_bank.lef"]
 
 [[fault]]
-name = "spare_moved_top_ar"
+name = "spare_moved_top_2k"
 build = "tests/faults/damage move-spare build/lke_top_2k/spares.csv spare_00_inv_0"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k check-spares-top"
 says = "FAIL  DEF: every spare and tie cell FIXED at its recorded place"
 needs = ["build/lke_top_2k/final.def", "build/lke_top_2k/final.v", "build/lke_top_2k/spares.csv"]
 
 [[fault]]
-name = "pins_overlap_ar"
+name = "pins_overlap_2k"
 build = "tests/faults/damage move-pin build/lke_top_2k/final.def 'scan_out[3]' 'scan_out[4]'"
-command = "make THREADS=3 -B -o build/lke_top_2k/final.done -o build/lke_bank_2k/final.done HANDOFF_TOP=build/lke_top_2k HANDOFF_BANK=build/lke_bank_2k HANDOFF=build/checks-fault/handoff-5.0 PIN_ORDER_DOC=build/checks-fault/pin_order-5.0.rst pin-order"
+command = "make THREADS=3 -B -o build/lke_top_2k/final.done -o build/lke_bank_2k/final.done HANDOFF_TOP=build/lke_top_2k HANDOFF_BANK=build/lke_bank_2k HANDOFF=build/checks-fault/handoff-6.0 PIN_ORDER_DOC=build/checks-fault/pin_order-6.0.rst pin-order"
 says = "FAIL  no two pins of lke_top overlap"
 needs = ["build/lke_top_2k/final.def", "build/lke_bank_2k/final.def"]
 
 [[fault]]
-name = "gds_bank_turned_ar"
+name = "gds_bank_turned_2k"
 build = "tests/faults/damage turn-block build/lke_top_2k/final.def u_bank7"
 command = "make THREADS=3 check-gds-blocks-layout LAYOUT_TOP=build/lke_top_2k LAYOUT_BANK=build/lke_bank_2k"
 says = "FAIL  u_bank7:"
@@ -243,19 +248,11 @@ needs = ["build/lke_top_2k/final.def", "build/lke_top_2k/final.gds", "build/lke_
 # The other bank's layout in place of this top's bank: the top's wiring misses the pins of the bank's
 # outline that the damage brings in
 [[fault]]
-name = "bank_abstract_other_bank_ar"
+name = "bank_abstract_other_bank_2k"
 build = "tests/faults/damage copy build/lke_bank/final.def build/lke_bank_2k/final.def"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k check-bank-abstract"
 says = "FAIL  u_bank0: 0 of 91 connections land on the bank's pins"
 needs = ["build/lke_top_2k/final.def", "build/lke_bank_2k/final.def", "build/lke_bank_2k/views/lke_bank.lef", "build/lke_bank/final.def"]
-
-# A changed cell in this top's synthesized netlist, which must stay release 3.1's
-[[fault]]
-name = "netlist_changed_ar"
-build = "tests/faults/damage rename-master build/lke_top_2k/synth.v INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R --count 1"
-command = "make THREADS=3 -o build/lke_bank/synth.done -o build/lke_bank_2k/synth.done -o build/lke_top/synth.done -o build/lke_top_2k/synth.done check-same-netlists"
-says = "FAIL  lke_top_2k/synth.v differs from lke_top/synth.v"
-needs = ["build/lke_bank/synth.v", "build/lke_bank_2k/synth.v", "build/lke_top/synth.v", "build/lke_top_2k/synth.v"]
 
 [[fault]]
 name = "xcheck_bvalid_unreset"
@@ -275,11 +272,10 @@ build = "tests/faults/damage expect-survivor tests/faults/release_2_1.toml perio
 command = "scripts/fault-patches tests/faults/counter_clear.toml --run clear --check && scripts/fault-patches tests/faults/release_2_1.toml --run expiry --check && scripts/fault-patches tests/faults/release_2_1_id.toml --run axi --check"
 says = "STALE, no longer in the list"
 
-# Longer checks, and the checks of the hand-off, which need make handoff to have built release 5.0's
-# hand-off in build/handoff-5.0 beside release 3.1's in build/handoff
+# Longer checks, run at a release
 # Flat timing runs without the sign-off report, so that it reads no file that the run is still writing.
 [[fault]]
-name = "scan_shift_cut_top_ar"
+name = "scan_shift_cut_top_2k"
 build = "tests/faults/damage cut-scan-in build/lke_top_2k/final.v"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k CHECKS=build/checks-fault/lke_top_2k scan-shift-top"
 says = "the pattern does not arrive"
@@ -287,7 +283,7 @@ needs = ["build/lke_top_2k/final.v", "build/lke_bank_2k/final.v"]
 release = true
 
 [[fault]]
-name = "clock_tree_parasitics_top_ar"
+name = "clock_tree_parasitics_top_2k"
 build = "tests/faults/damage drop-parasitics build/lke_top_2k/final.spef 'clknet_leaf_.*' --match"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k CHECKS=build/checks-fault/lke_top_2k check-clock-tree"
 says = "loaded drivers without parasitics"
@@ -295,7 +291,7 @@ needs = ["build/lke_top_2k/final.v", "build/lke_top_2k/final.spef", "build/lke_b
 release = true
 
 [[fault]]
-name = "flat_timing_bank_sdc_ar"
+name = "flat_timing_bank_sdc_2k"
 build = "tests/faults/damage copy constraints/lke_top.func.sdc constraints/lke_bank.func.sdc"
 command = "make THREADS=3 CHECK_SESSIONS=1 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k CHECKS=build/checks-fault/lke_top_2k TOP_SIGNOFF_REPORT= -B -o build/lke_top_2k/final.done -o build/lke_bank_2k/final.done flat-timing"
 says = "derates no library cell"
@@ -303,7 +299,7 @@ needs = ["build/lke_top_2k/final.v", "build/lke_top_2k/final.spef", "build/lke_b
 release = true
 
 [[fault]]
-name = "budgets_tightened_ar"
+name = "budgets_tightened_2k"
 build = "tests/faults/damage tighten-budgets constraints/lke_bank.func.sdc --delay 50"
 command = "make THREADS=3 CHECK_SESSIONS=1 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k CHECKS=build/checks-fault/lke_top_2k -B -o build/lke_top_2k/final.done -o build/lke_bank_2k/final.done check-budgets"
 says = "beyond 50 ps"
@@ -315,24 +311,4 @@ name = "clear_list_wrong"
 build = "tests/faults/damage expect-survivor tests/faults/counter_clear.toml no_clear"
 command = "make THREADS=3 FAULTS=build/checks-fault/faults faults"
 says = "failed: no_clear caught"
-release = true
-
-[[fault]]
-name = "views_corner_swapped_ar"
-build = "tests/faults/damage copy build/handoff-5.0/lke_top/lke_top_SS.lib build/handoff-5.0/lke_top/lke_top_FF.lib"
-command = "make THREADS=3 HANDOFF=build/handoff-5.0 HANDOFF_TOP=build/lke_top_2k HANDOFF_BANK=build/lke_bank_2k HANDOFF_WORK=build/checks-fault/handoff-work-5.0 -o build/handoff-5.0/lke_top/lke_top_SS.lib -o build/handoff-5.0/lke_top/lke_top_TT.lib -o build/handoff-5.0/lke_top/lke_top_FF.lib -o build/lke_top_2k/final.done -o build/lke_bank_2k/final.done check-views"
-says = "beyond 5 ps"
-needs = ["build/handoff-5.0/lke_top/lke_top_SS.lib", "build/handoff-5.0/lke_top/lke_top_TT.lib", "build/handoff-5.0/lke_top/lke_top_FF.lib",
-         "build/lke_top_2k/final.v", "build/lke_top_2k/final.spef", "build/lke_bank_2k/final.v", "build/lke_bank_2k/final.spef"]
-release = true
-
-[[fault]]
-name = "release_view_cut_ar"
-build = "tests/faults/damage truncate build/handoff-5.0/lke_top/lke_top_SS.lib"
-command = "scripts/compare-releases --top lke_top --corner SS --corner TT --corner FF --old 3.1=build/handoff --new 5.0=build/handoff-5.0 --output build/checks-fault/changes-5.0.lke_top.txt"
-says = "lke_top_SS.lib: cannot read line"
-needs = ["build/handoff-5.0/lke_top/lke_top.lef", "build/handoff-5.0/lke_top/lke_top_pins.csv",
-         "build/handoff-5.0/lke_top/lke_top_SS.lib", "build/handoff-5.0/lke_top/lke_top_TT.lib", "build/handoff-5.0/lke_top/lke_top_FF.lib",
-         "build/handoff/lke_top/lke_top.lef", "build/handoff/lke_top/lke_top_pins.csv",
-         "build/handoff/lke_top/lke_top_SS.lib", "build/handoff/lke_top/lke_top_TT.lib", "build/handoff/lke_top/lke_top_FF.lib"]
 release = true
