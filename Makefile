@@ -44,7 +44,8 @@ SLVT_LIMIT := 35
 # B_LEFS, B_LIBS_SS, B_LIBS_FF and B_GDS add views of hardened blocks, and B_BLACK_BOXES names them for synthesis.
 # B_SCRIPTS names further scripts that the block's stages source, so that a change to them reruns the stages.
 # B_DESIGN names the RTL module where a block is another layout of one (default B), and B_FLOW the folder
-# of its stage scripts (default B). The stages get the module as BLOCK and the block as LEVEL, and a top's
+# of its stage scripts (default B). B_SCRIPT_S names the script of stage S where it stands in another
+# folder. The stages get the module as BLOCK and the block as LEVEL, and a top's
 # stages get the build folder of its bank level B_BANK as BANK_DIR.
 # B_STAGE_SDC replaces B_SDC in the layout stages, where repair needs more than the sign-off constraints.
 # B_SYNTH_LIBS_SS replaces B_LIBS_SS in synthesis.
@@ -66,7 +67,7 @@ all: $(BLOCKS)
 # Stage inputs, stamped by content
 # $(1) block, $(2) stage, $(3) previous stage
 level_design = $(or $($(1)_DESIGN),$(1))
-stage_script = $(firstword $(wildcard flow/$(or $($(1)_FLOW),$(1))/$(2).tcl) flow/common/$(2).tcl)
+stage_script = $(or $($(1)_SCRIPT_$(2)),$(firstword $(wildcard flow/$(or $($(1)_FLOW),$(1))/$(2).tcl) flow/common/$(2).tcl))
 stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1)_SS.lib,$(2).odb))
 stage_inputs = $(wildcard constraints/$(call level_design,$(1)).*.sdc) \
 	$(if $(filter synth,$(2)),tools/synth.tcl $($(1)_RTL),$(if $(filter start,$(2)),$(call start_files,$(1)),\
@@ -197,13 +198,17 @@ include eco.mk
 include power.mk
 
 # Sign-off of every level from the RTL to GDS, with the own checks
-.PHONY: signoff signoff-5.0
+.PHONY: signoff signoff-5.0 signoff-6.0
 signoff:
 	scripts/run-signoff
 
 # Sign-off of release 5.0's bank and top, whose own checks fail on the top's unfilled plain channels
 signoff-5.0:
 	scripts/run-signoff 5.0
+
+# Sign-off of the large table's bank and top, with their own checks, however far they are from closure
+signoff-6.0:
+	scripts/run-signoff 6.0
 
 # Layout picture of the README, scaled down from the routed top's picture without the upper straps
 doc/images/lke_top.png: lke_top-final-picture

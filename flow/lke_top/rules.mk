@@ -56,6 +56,11 @@ lke_top_2k_LIBS_SS := $(large_bank_views)/lke_bank_SS.lib
 lke_top_2k_LIBS_FF := $(large_bank_views)/lke_bank_FF.lib
 lke_top_2k_GDS := $(BUILD)/lke_bank_2k/final.gds
 lke_top_2k_DEFINES := $(LARGE_TABLE_DEFINES)
+
+# The large-table top fills the rows of its plain channels after its last stage that places a cell
+lke_top_2k_STAGES := synth floorplan place cts route eco fill final
+lke_top_2k_SCRIPT_fill := flow/lke_top_ar_eco/fill.tcl
+lke_top_2k_SCRIPTS += flow/lke_top_ar_eco/channels.tcl
 LARGE_TABLE_TOPS := lke_top_2k
 $(foreach top,$(TOPS),$(eval $(top)_BANK := $(TOP_BANK_$(top))))
 

@@ -4,7 +4,8 @@ source flow/common/setup.tcl
 source $rc_script
 source flow/lke_top_ar_eco/channels.tcl
 set chip_block [ord::get_db_block]
-set start_level $env(START_LEVEL)
+# The plan is the start level's where the fill is a late change, else the level's own
+set start_level [expr {[info exists env(START_LEVEL)] ? $env(START_LEVEL) : $env(LEVEL)}]
 
 # Find the channel blockages of the start level's plan
 set channel_boxes [plain_channel_boxes $chip_block $start_level]
