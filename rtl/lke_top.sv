@@ -48,7 +48,9 @@ module lke_top #(
   output logic [1:0]  s_axi_rresp
 );
 
-  // Table geometry of every bank: 512 sets with the large-table define, else 256
+  // Table geometry: 512 sets with the large-table define, else 256
+  // The banks take the same define as their parameter's default and are not overridden here, because the
+  // bank's netlist, which replaces it in gate-level runs, has no parameters.
 `ifdef LKE_LARGE_TABLE
   localparam int BANK_SET_BITS = 9;
 `else
@@ -271,7 +273,7 @@ module lke_top #(
   // Lock banks
   logic [7:0][3:0] bank_scan_out;
 
-  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank0 (
+  lke_bank u_bank0 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[0]),
     .scan_en           (scan_en),
@@ -299,7 +301,7 @@ module lke_top #(
     .init_done         (bank_init_done[0])
   );
 
-  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank1 (
+  lke_bank u_bank1 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[1]),
     .scan_en           (scan_en),
@@ -327,7 +329,7 @@ module lke_top #(
     .init_done         (bank_init_done[1])
   );
 
-  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank2 (
+  lke_bank u_bank2 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[2]),
     .scan_en           (scan_en),
@@ -355,7 +357,7 @@ module lke_top #(
     .init_done         (bank_init_done[2])
   );
 
-  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank3 (
+  lke_bank u_bank3 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[3]),
     .scan_en           (scan_en),
@@ -383,7 +385,7 @@ module lke_top #(
     .init_done         (bank_init_done[3])
   );
 
-  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank4 (
+  lke_bank u_bank4 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[4]),
     .scan_en           (scan_en),
@@ -411,7 +413,7 @@ module lke_top #(
     .init_done         (bank_init_done[4])
   );
 
-  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank5 (
+  lke_bank u_bank5 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[5]),
     .scan_en           (scan_en),
@@ -439,7 +441,7 @@ module lke_top #(
     .init_done         (bank_init_done[5])
   );
 
-  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank6 (
+  lke_bank u_bank6 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[6]),
     .scan_en           (scan_en),
@@ -467,7 +469,7 @@ module lke_top #(
     .init_done         (bank_init_done[6])
   );
 
-  lke_bank #(.SET_BITS(BANK_SET_BITS)) u_bank7 (
+  lke_bank u_bank7 (
     .clk               (clk),
     .rst_n             (trunk_reset_n[7]),
     .scan_en           (scan_en),
