@@ -343,7 +343,7 @@ reuse_config_lke_top := $(TOP_CONFIG_lke_top)
 reuse_command = echo "== $(1) in $(BUILD)/$(1) against $(REUSE_HANDOFF)/$(1), report in $(REUSE_REPORTS)/$(1).txt" && \
 	$(HANDOFF_PYTHON) scripts/compare-reuse --level $(1) --build $(BUILD)/$(1) --handoff $(REUSE_HANDOFF) \
 	$(if $(filter $(1),$(REUSE_VIEWS_LEVELS)),--views $(BUILD)/$(1)/views $(foreach corner,$(CORNERS),--corner $(corner))) \
-	$(if $(REUSE_BUILD),--def-reference $(REUSE_BUILD)/$(1)/final.def) --report $(BUILD)/signoff/$(reuse_config_$(1))/report.json \
+	$(if $(REUSE_BUILD),--def-reference $(REUSE_BUILD)/$(1)/final.def --synth $(BUILD)/$(1)/synth.v $(REUSE_BUILD)/$(1)/synth.v) --report $(BUILD)/signoff/$(reuse_config_$(1))/report.json \
 	--reference-report $(REUSE_SIGNOFF)/$(reuse_config_$(1))/report.json --layer-map $(LAYER_MAP) --threads $(THREADS) \
 	--python $(HANDOFF_PYTHON) --work $(REUSE_REPORTS)/work --output $(REUSE_REPORTS)/$(1).txt
 reuse_settings = test -n "$(REUSE_HANDOFF)" -a -n "$(REUSE_SIGNOFF)" || { echo "check-reuse: FAIL, give the released" \
