@@ -235,13 +235,15 @@ check-scan-chains:
 
 # Spare cells of each level, in its routed layout where it exists, or else in its placement
 # $(1) level of the plan, $(2) its build folder, $(3) the placement's record, $(4) the spares that a change used,
-# $(5) the module where it is not named as the level
+# $(5) the module where it is not named as the level, $(6) LEF views of its macros beyond the kit's
+# The check measures around the macros, so the top's check takes the bank's view.
 spare_stage = $(if $(wildcard $(2)/final.def),$(2)/final,$(2)/place)
 spare_check = scripts/check-spares $(1) $(if $(5),--design $(5)) --def $(call spare_stage,$(1),$(2)).def \
 	--netlist $(call spare_stage,$(1),$(2)).v --csv $(3) $(if $(4),--used $(4)) --plan flow/common/spares.json \
-	$(foreach lef,$(LEFS),--lef $(lef))
+	$(foreach lef,$(LEFS) $(6),--lef $(lef))
 top_module = $(if $(filter-out lke_top,$(TOP_SPARE_LEVEL)),lke_top)
-top_spare_check = $(call spare_check,$(TOP_SPARE_LEVEL),$(TOP_BUILD),$(TOP_SPARE_RECORD),$(TOP_USED_SPARES),$(top_module))
+top_spare_lefs = $(BANK_BUILD)/views/lke_bank.lef
+top_spare_check = $(call spare_check,$(TOP_SPARE_LEVEL),$(TOP_BUILD),$(TOP_SPARE_RECORD),$(TOP_USED_SPARES),$(top_module),$(top_spare_lefs))
 bank_spare_level = $(or $(filter $(BANKS),$(BANK_LEVEL)),lke_bank)
 bank_spare_check = $(call spare_check,$(bank_spare_level),$(BANK_BUILD),$(BANK_SPARE_RECORD),$(BANK_USED_SPARES),$(if $(filter-out lke_bank,$(bank_spare_level)),lke_bank))
 

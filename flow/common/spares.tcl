@@ -9,6 +9,11 @@
 # free site nearest to the point. Spares are fixed in place, their inputs tied low
 # and their outputs left open. Gates and tie cells get dont_touch; the flops do not, because the
 # tree builder refuses a design with a dont_touch flop, and they need none, being on no clock net.
+# Distances run in a straight line, or where the plan names the measure "around macros", along the
+# shortest path around the macros with their halos and the routing obstructions. That measure keeps
+# the clusters of one channel from serving registers behind an SRAM column. The seed "regions" puts
+# the first centres in each channel between macro blocks and in the rows south of them. Released
+# levels keep the straight measure, so that their placement does not change.
 
 # Take tcllib from the system's Tcl folders where the layout tool's own path lacks it
 if {[catch {package require json}]} {
@@ -23,6 +28,13 @@ set level_plan [dict get $spare_plan levels $level]
 set spare_block [ord::get_db_block]
 set spare_dbu [[ord::get_db] getDbuPerMicron]
 set spare_clusters [dict get $level_plan clusters]
+set spare_measure [expr {[dict exists $level_plan measure] ? [dict get $level_plan measure] : "straight"}]
+set spare_seed [expr {[dict exists $level_plan seed] ? [dict get $level_plan seed] : "groups"}]
+if {$spare_measure ni {straight "around macros"} || $spare_seed ni {groups regions} ||
+    ($spare_seed eq "regions" && $spare_measure ne "around macros")} {
+  error "spares: the plan of $level has the measure '$spare_measure' and the seed '$spare_seed'"
+}
+set spare_around [expr {$spare_measure eq "around macros"}]
 
 # Collect the functional registers by group
 set register_points {}
@@ -56,17 +68,24 @@ foreach name $group_names count $group_counts {
   puts "spares: group '$name' has $count registers"
 }
 
-proc spare_distance {point center} {
+proc straight_distance {point center} {
   expr {abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1])}
 }
 
+proc spare_distance {point center} {
+  if {!$::spare_around} {
+    return [straight_distance $point $center]
+  }
+  around_distance $point $center
+}
+
 # Index of the nearest centre and its distance
-proc nearest_center {point centers} {
+proc nearest_center {point centers {measure spare_distance}} {
   set best 0
   set best_distance inf
   set index 0
   foreach center $centers {
-    set distance [spare_distance $point $center]
+    set distance [$measure $point $center]
     if {$distance < $best_distance} {
       set best $index
       set best_distance $distance
@@ -186,6 +205,297 @@ foreach first $macros {
   }
 }
 
+# Obstacles to the reach: macros with their halos, routing obstructions and all outside the core
+# Each macro and obstruction is grown by one database unit, so that a path cannot pass between two
+# that touch. Unreachable points are 2^60 apart, which keeps every distance an integer.
+set spare_unreachable [expr {1 << 60}]
+set spare_obstacles {}
+set spare_blocks {}
+if {$spare_around} {
+  lassign [expr {[dict exists $level_plan macro_halo_um] ? [dict get $level_plan macro_halo_um] : {0 0}}] halo_x halo_y
+  set halo_x [expr {int(round($halo_x * $spare_dbu)) + 1}]
+  set halo_y [expr {int(round($halo_y * $spare_dbu)) + 1}]
+  foreach instance [$spare_block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    set box [$instance getBBox]
+    lappend spare_blocks [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+  foreach obstruction [$spare_block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend spare_blocks [list [expr {[$box xMin] - 1}] [expr {[$box yMin] - 1}] [expr {[$box xMax] + 1}] [expr {[$box yMax] + 1}]]
+  }
+  set core [$spare_block getCoreArea]
+  set far [expr {[$core dx] + [$core dy]}]
+  set spare_obstacles $spare_blocks
+  lappend spare_obstacles \
+    [list [expr {[$core xMin] - $far}] [expr {[$core yMin] - $far}] [$core xMin] [expr {[$core yMax] + $far}]] \
+    [list [$core xMax] [expr {[$core yMin] - $far}] [expr {[$core xMax] + $far}] [expr {[$core yMax] + $far}]] \
+    [list [$core xMin] [expr {[$core yMin] - $far}] [$core xMax] [$core yMin]] \
+    [list [$core xMin] [$core yMax] [$core xMax] [expr {[$core yMax] + $far}]]
+}
+
+# Obstacles whose inside meets a box, or the segment where the box is flat
+proc obstacles_in {x0 y0 x1 y1} {
+  set hits {}
+  foreach box $::spare_obstacles {
+    lassign $box ox0 oy0 ox1 oy1
+    if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+      lappend hits $box
+    }
+  }
+  return $hits
+}
+
+# Whether a point, in doubled coordinates, lies inside one of the boxes
+proc covered {boxes x2 y2} {
+  foreach box $boxes {
+    lassign $box ox0 oy0 ox1 oy1
+    if {2 * $ox0 < $x2 && $x2 < 2 * $ox1 && 2 * $oy0 < $y2 && $y2 < 2 * $oy1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a path from a to b that only moves toward b avoids every obstacle
+# The grid lines are the obstacles' edges inside the box between the points, so each grid segment is
+# wholly in or out of an obstacle and its midpoint tells which.
+proc monotone_clear {ax ay bx by} {
+  set hits [obstacles_in [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+  if {![llength $hits]} {
+    return 1
+  }
+  set xs [list $ax $bx]
+  set ys [list $ay $by]
+  foreach box $hits {
+    lassign $box ox0 oy0 ox1 oy1
+    foreach x [list $ox0 $ox1] {
+      if {$x > min($ax, $bx) && $x < max($ax, $bx)} { lappend xs $x }
+    }
+    foreach y [list $oy0 $oy1] {
+      if {$y > min($ay, $by) && $y < max($ay, $by)} { lappend ys $y }
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  if {$bx < $ax} { set xs [lreverse $xs] }
+  if {$by < $ay} { set ys [lreverse $ys] }
+  set below {}
+  set last_y {}
+  foreach y $ys {
+    set row {}
+    set last_x {}
+    set index 0
+    foreach x $xs {
+      set open 0
+      if {![covered $hits [expr {2 * $x}] [expr {2 * $y}]]} {
+        if {$last_x eq "" && $last_y eq ""} {
+          set open 1
+        } elseif {$last_x ne "" && [lindex $row end] && ![covered $hits [expr {$x + $last_x}] [expr {2 * $y}]]} {
+          set open 1
+        } elseif {$last_y ne "" && [lindex $below $index] && ![covered $hits [expr {2 * $x}] [expr {$y + $last_y}]]} {
+          set open 1
+        }
+      }
+      lappend row $open
+      set last_x $x
+      incr index
+    }
+    set below $row
+    set last_y $y
+  }
+  lindex $below end
+}
+
+# Corners of the obstacles, and the shortest paths between them
+# A shortest path around rectangles bends only at their corners, and runs straight between two
+# corners from which a path that only moves one way is clear.
+set spare_corners {}
+foreach box $spare_blocks {
+  lassign $box ox0 oy0 ox1 oy1
+  foreach {x y} [list $ox0 $oy0 $ox1 $oy0 $ox0 $oy1 $ox1 $oy1] {
+    if {![covered $spare_obstacles [expr {2 * $x}] [expr {2 * $y}]]} {
+      lappend spare_corners [list $x $y]
+    }
+  }
+}
+set spare_corners [lsort -unique $spare_corners]
+set corner_paths {}
+foreach first $spare_corners {
+  set row {}
+  foreach second $spare_corners {
+    lassign $first ax ay
+    lassign $second bx by
+    lappend row [expr {[monotone_clear $ax $ay $bx $by] ? abs($ax - $bx) + abs($ay - $by) : $spare_unreachable}]
+  }
+  lappend corner_paths $row
+}
+set corner_count [llength $spare_corners]
+for {set middle 0} {$middle < $corner_count} {incr middle} {
+  for {set first 0} {$first < $corner_count} {incr first} {
+    for {set second 0} {$second < $corner_count} {incr second} {
+      set through [expr {[lindex $corner_paths $first $middle] + [lindex $corner_paths $middle $second]}]
+      if {$through < [lindex $corner_paths $first $second]} {
+        lset corner_paths $first $second $through
+      }
+    }
+  }
+}
+if {$spare_around} {
+  puts "spares: [llength $spare_blocks] macros and obstructions, [llength $spare_corners] corners to pass"
+}
+
+# Move registers that global placement left on a macro or its halo to the nearest free point
+# Legalization takes them off, and a point inside an obstacle reaches nothing. The nearest free point
+# lies on an obstacle's edge, at the register's x or y or at a corner of two edges.
+proc free_point {x y} {
+  if {![covered $::spare_obstacles [expr {2 * $x}] [expr {2 * $y}]]} {
+    return [list $x $y]
+  }
+  set xs [list $x]
+  set ys [list $y]
+  foreach box $::spare_obstacles {
+    lassign $box ox0 oy0 ox1 oy1
+    lappend xs $ox0 $ox1
+    lappend ys $oy0 $oy1
+  }
+  set best {}
+  set best_distance inf
+  foreach free_x [lsort -integer -unique $xs] {
+    foreach free_y [lsort -integer -unique $ys] {
+      set distance [expr {abs($free_x - $x) + abs($free_y - $y)}]
+      if {$distance < $best_distance && ![covered $::spare_obstacles [expr {2 * $free_x}] [expr {2 * $free_y}]]} {
+        set best [list $free_x $free_y]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+if {$spare_around} {
+  set lifted 0
+  set register_points [lmap point $register_points {
+    lassign $point x y group_index
+    set free [free_point $x $y]
+    if {$free ne [list $x $y]} {
+      incr lifted
+    }
+    list {*}$free $group_index
+  }]
+  puts "spares: $lifted registers on a macro or its halo, measured from the nearest free point"
+}
+
+# Corners clear of a point, with their distances, kept for each point
+proc corner_links {point} {
+  lassign $point x y
+  if {[info exists ::spare_links($x,$y)]} {
+    return $::spare_links($x,$y)
+  }
+  set links {}
+  set index 0
+  foreach corner $::spare_corners {
+    lassign $corner cx cy
+    if {[monotone_clear $x $y $cx $cy]} {
+      lappend links $index [expr {abs($x - $cx) + abs($y - $cy)}]
+    }
+    incr index
+  }
+  set ::spare_links($x,$y) $links
+}
+
+# Shortest path from every corner to a centre, kept for each centre
+proc corner_reach {center} {
+  lassign $center x y
+  if {[info exists ::spare_reach($x,$y)]} {
+    return $::spare_reach($x,$y)
+  }
+  set links [corner_links $center]
+  set reach {}
+  foreach paths $::corner_paths {
+    set best $::spare_unreachable
+    foreach {index distance} $links {
+      set best [expr {min($best, [lindex $paths $index] + $distance)}]
+    }
+    lappend reach $best
+  }
+  set ::spare_reach($x,$y) $reach
+}
+
+# Shortest path from a point to a centre around the obstacles
+# Where an obstacle lies between them, a path that moves only one way, if there is one, bends at a
+# corner, so the corners give the distance in either case.
+proc around_distance {point center} {
+  lassign $point px py
+  lassign $center cx cy
+  if {![llength [obstacles_in [expr {min($px, $cx)}] [expr {min($py, $cy)}] [expr {max($px, $cx)}] [expr {max($py, $cy)}]]]} {
+    return [expr {abs($px - $cx) + abs($py - $cy)}]
+  }
+  set reach [corner_reach $center]
+  set best $::spare_unreachable
+  foreach {index distance} [corner_links $point] {
+    set best [expr {min($best, $distance + [lindex $reach $index])}]
+  }
+  return $best
+}
+
+# Region of a point: the rows south of every macro block, or the channel between two blocks
+# Macros that touch make one block.
+proc point_region {point} {
+  lassign $point x y
+  set south [lindex [lsort -integer [lmap box $::spare_blocks {lindex $box 1}]] 0]
+  if {$south eq "" || $y < $south} {
+    return "south rows"
+  }
+  set west {}
+  set east {}
+  foreach box $::spare_blocks block $::spare_block_names {
+    lassign $box ox0 oy0 ox1 oy1
+    if {$y < $oy0 || $y > $oy1} continue
+    if {$ox1 <= $x && ($west eq "" || $ox1 > [lindex $west 0])} { set west [list $ox1 $block] }
+    if {$ox0 >= $x && ($east eq "" || $ox0 < [lindex $east 0])} { set east [list $ox0 $block] }
+  }
+  if {$west eq ""} {
+    return "channel west of block [lindex $east 1]"
+  }
+  if {$east eq ""} {
+    return "channel east of block [lindex $west 1]"
+  }
+  return "channel between blocks [lindex $west 1] and [lindex $east 1]"
+}
+set spare_block_names {}
+if {$spare_seed eq "regions"} {
+  set block_names [lsearch -all $spare_blocks *]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    foreach first [lsearch -all $spare_blocks *] {
+      foreach second [lsearch -all $spare_blocks *] {
+        lassign [lindex $spare_blocks $first] ax0 ay0 ax1 ay1
+        lassign [lindex $spare_blocks $second] bx0 by0 bx1 by1
+        set low [expr {min([lindex $block_names $first], [lindex $block_names $second])}]
+        if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1 && [lindex $block_names $first] != [lindex $block_names $second]} {
+          lset block_names $first $low
+          lset block_names $second $low
+          set merged 1
+        }
+      }
+    }
+  }
+
+  # Number the blocks from the west
+  set block_west {}
+  foreach box $spare_blocks name $block_names {
+    if {![dict exists $block_west $name] || [lindex $box 0] < [dict get $block_west $name]} {
+      dict set block_west $name [lindex $box 0]
+    }
+  }
+  set order [lmap entry [lsort -integer -index 1 [lmap name [dict keys $block_west] {list $name [dict get $block_west $name]}]] {
+    lindex $entry 0
+  }]
+  set spare_block_names [lmap name $block_names {expr {[lsearch -exact $order $name] + 1}}]
+}
+
 # Free stretches of a row, snapped to its sites
 proc free_stretches {row width blocked} {
   set box [$row getBBox]
@@ -261,23 +571,39 @@ if {![llength $candidates]} {
 }
 puts "spares: [llength $candidates] candidate sites"
 
+# Free site nearest to a point in a straight line
 proc nearest_candidate {point} {
-  lindex $::candidates [lindex [nearest_center $point $::candidates] 0]
+  lindex $::candidates [lindex [nearest_center $point $::candidates straight_distance] 0]
 }
 
-# Seed a centre at the site nearest to each group's centroid
+# Seed a centre at the site nearest to each group's centroid, or to each region's
+# A centroid may fall on a macro, so the seed is the register nearest to it in a straight line.
 set centers {}
-for {set index 0} {$index < [llength $group_names]} {incr index} {
-  set members [lsearch -all -inline -integer -index 2 $register_points $index]
+if {$spare_seed eq "regions"} {
+  set seed_sets {}
+  foreach point $register_points {
+    dict lappend seed_sets [point_region $point] $point
+  }
+  foreach region [lsort [dict keys $seed_sets]] {
+    puts "spares: region '$region' has [llength [dict get $seed_sets $region]] registers"
+  }
+  set seed_sets [lmap region [lsort [dict keys $seed_sets]] {dict get $seed_sets $region}]
+} else {
+  set seed_sets {}
+  for {set index 0} {$index < [llength $group_names]} {incr index} {
+    lappend seed_sets [lsearch -all -inline -integer -index 2 $register_points $index]
+  }
+}
+foreach members $seed_sets {
   if {![llength $members]} continue
   set centroid [list [median [lmap point $members {lindex $point 0}]] [median [lmap point $members {lindex $point 1}]]]
   set seed [lindex [lsort -integer -index 3 [lmap point $members {
-    list {*}$point [spare_distance $point $centroid]
+    list {*}$point [straight_distance $point $centroid]
   }]] 0]
   lappend centers [nearest_candidate [lrange $seed 0 1]]
 }
 if {[llength $centers] > $spare_clusters} {
-  error "spares: [llength $centers] groups with registers need more than $spare_clusters clusters"
+  error "spares: [llength $centers] $spare_seed with registers need more than $spare_clusters clusters"
 }
 
 # Add centres at the sites nearest to the farthest registers
@@ -480,8 +806,9 @@ foreach center $centers group $cluster_groups {
     incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
     set x [expr {$x + [$master getWidth]}]
   }
-  puts [format "spares: cluster %s at %.3f %.3f um, %.2f um from its centre, serving the %s" $tag \
-    [expr {$best_x / double($spare_dbu)}] [expr {$y / double($spare_dbu)}] [expr {$best_distance / double($spare_dbu)}] $group]
+  puts [format "spares: cluster %s at %.3f %.3f um, %.2f um from its centre, serving the %s%s" $tag \
+    [expr {$best_x / double($spare_dbu)}] [expr {$y / double($spare_dbu)}] [expr {$best_distance / double($spare_dbu)}] $group \
+    [expr {$spare_seed eq "regions" ? ", in the [point_region $center]" : ""}]]
   incr cluster
 }
 close $manifest
