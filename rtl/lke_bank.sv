@@ -139,11 +139,17 @@ module lke_bank #(
 
   // Read the set
   // In the large table an operation reads only the four SRAMs of its half, and every write enable is
-  // its way's ANDed with its half's.
-  logic [3:0][63:0] way_word;
+  // its way's ANDed with its half's. Each half has its own way checks and copies of the read and write
+  // stage registers, so that its read, forwarding and compare stay beside its SRAMs, and the compare
+  // stage takes the way results of the half named by the registered s[8].
   logic [3:0][63:0] lower_word;
   logic [3:0][63:0] upper_word;
   logic [1:0]       write_table_half;
+  logic [3:0]       upper_write_way_enable;
+  logic [6:0]       upper_write_address;
+  logic [1:0]       upper_write_half;
+  logic [31:0]      upper_write_data;
+  logic [31:0]      upper_written_data;
 
   for (genvar way = 0; way < 4; way++) begin : gen_way
     lke_sram_128x64 u_sram (
@@ -167,10 +173,10 @@ module lke_bank #(
         .read_enable   (input_valid && input_hash[SET_BITS-1]),
         .read_address  (input_hash[7:1]),
         .read_data     (upper_word[way]),
-        .write_enable  (write_way_enable[way] && write_table_half[1]),
-        .write_address (write_address),
-        .write_mask    ({{32{write_half[1]}}, {32{write_half[0]}}}),
-        .write_data    ({write_data, write_data})
+        .write_enable  (upper_write_way_enable[way]),
+        .write_address (upper_write_address),
+        .write_mask    ({{32{upper_write_half[1]}}, {32{upper_write_half[0]}}}),
+        .write_data    ({upper_write_data, upper_write_data})
       );
     end
   end
@@ -189,13 +195,6 @@ module lke_bank #(
   // Compare stage state that the read stage uses
   logic            compare_valid;
   logic [27:0]     compare_hash;
-
-  // Take the words of the half named by the registered s[8]
-  if (HALVES == 2) begin : gen_half_select
-    assign way_word = read_hash[SET_BITS-1] ? upper_word : lower_word;
-  end else begin : gen_one_half
-    assign way_word = lower_word;
-  end
 
   lke_clock_gate u_read_gate (
     .clk       (clk),
@@ -235,10 +234,18 @@ module lke_bank #(
   logic [3:0]      way_free;
   logic [3:0]      way_lost;
   logic [3:0][7:0] way_owner;
+  logic [3:0]      lower_valid;
+  logic [3:0]      lower_waiter;
+  logic [3:0]      lower_lock_match;
+  logic [3:0]      lower_same_owner;
+  logic [3:0]      lower_parity_error;
+  logic [3:0]      lower_free;
+  logic [3:0]      lower_lost;
+  logic [3:0][7:0] lower_owner;
 
   for (genvar way = 0; way < 4; way++) begin : gen_check
     lke_bank_way u_way (
-      .read_word          (way_word[way]),
+      .read_word          (lower_word[way]),
       .upper_half         (read_hash[0]),
       .forward_new        (read_forward_new_set && write_way_enable[way]),
       .forward_old        (read_forward_old[way]),
@@ -249,15 +256,87 @@ module lke_bank #(
       .packet_context     (read_context),
       .period             (period_count),
       .period_high_before (period_high_before),
-      .entry_valid        (way_valid[way]),
-      .waiter             (way_waiter[way]),
-      .lock_match         (way_lock_match[way]),
-      .same_owner         (way_same_owner[way]),
-      .parity_error       (way_parity_error[way]),
-      .free               (way_free[way]),
-      .lost               (way_lost[way]),
-      .owner              (way_owner[way])
+      .entry_valid        (lower_valid[way]),
+      .waiter             (lower_waiter[way]),
+      .lock_match         (lower_lock_match[way]),
+      .same_owner         (lower_same_owner[way]),
+      .parity_error       (lower_parity_error[way]),
+      .free               (lower_free[way]),
+      .lost               (lower_lost[way]),
+      .owner              (lower_owner[way])
     );
+  end
+
+  if (HALVES == 2) begin : gen_upper_check
+    logic [19:0]     read_tag_field;
+    logic            read_word_half;
+    logic            read_lock_point_copy;
+    logic [7:0]      read_context_copy;
+    logic            read_forward_new_set_copy;
+    logic [3:0]      read_forward_old_copy;
+    logic [3:0]      valid;
+    logic [3:0]      waiter;
+    logic [3:0]      lock_match;
+    logic [3:0]      same_owner;
+    logic [3:0]      parity_error;
+    logic [3:0]      free;
+    logic [3:0]      lost;
+    logic [3:0][7:0] owner;
+
+    // Copy the read stage registers for the upper half
+    // A held write with a way enabled in the upper copy goes to the upper half or is the sweep.
+    always_ff @(posedge read_clk) begin
+      read_tag_field <= input_hash[27:8];
+      read_word_half <= input_hash[0];
+      read_lock_point_copy <= input_lock_point;
+      read_context_copy <= input_context;
+      read_forward_new_set_copy <= compare_valid && (compare_hash[SET_BITS-1:0] == input_hash[SET_BITS-1:0]);
+      read_forward_old_copy <= upper_write_way_enable
+        & {4{(upper_write_address == input_hash[7:1]) && upper_write_half[input_hash[0]]}};
+    end
+
+    for (genvar way = 0; way < 4; way++) begin : gen_way
+      lke_bank_way u_way (
+        .read_word          (upper_word[way]),
+        .upper_half         (read_word_half),
+        .forward_new        (read_forward_new_set_copy && upper_write_way_enable[way]),
+        .forward_old        (read_forward_old_copy[way]),
+        .new_entry          (upper_write_data),
+        .old_entry          (upper_written_data),
+        .tag                (read_tag_field),
+        .lock_point         (read_lock_point_copy),
+        .packet_context     (read_context_copy),
+        .period             (period_count),
+        .period_high_before (period_high_before),
+        .entry_valid        (valid[way]),
+        .waiter             (waiter[way]),
+        .lock_match         (lock_match[way]),
+        .same_owner         (same_owner[way]),
+        .parity_error       (parity_error[way]),
+        .free               (free[way]),
+        .lost               (lost[way]),
+        .owner              (owner[way])
+      );
+    end
+
+    // Take the way results of the half named by the registered s[8]
+    assign way_valid = read_hash[SET_BITS-1] ? valid : lower_valid;
+    assign way_waiter = read_hash[SET_BITS-1] ? waiter : lower_waiter;
+    assign way_lock_match = read_hash[SET_BITS-1] ? lock_match : lower_lock_match;
+    assign way_same_owner = read_hash[SET_BITS-1] ? same_owner : lower_same_owner;
+    assign way_parity_error = read_hash[SET_BITS-1] ? parity_error : lower_parity_error;
+    assign way_free = read_hash[SET_BITS-1] ? free : lower_free;
+    assign way_lost = read_hash[SET_BITS-1] ? lost : lower_lost;
+    assign way_owner = read_hash[SET_BITS-1] ? owner : lower_owner;
+  end else begin : gen_lower_results
+    assign way_valid = lower_valid;
+    assign way_waiter = lower_waiter;
+    assign way_lock_match = lower_lock_match;
+    assign way_same_owner = lower_same_owner;
+    assign way_parity_error = lower_parity_error;
+    assign way_free = lower_free;
+    assign way_lost = lower_lost;
+    assign way_owner = lower_owner;
   end
 
   // Search the wait list
@@ -433,14 +512,34 @@ module lke_bank #(
     end
   end
 
-  // Hold the half of the entry write, both halves while sweeping
+  // Hold the half of the entry write, both halves while sweeping, and copy the write for the upper half
   if (HALVES == 2) begin : gen_write_half
     always_ff @(posedge write_clk) begin
       if (sweeping) begin
         write_table_half <= 2'b11;
+        upper_write_address <= sweep_count[6:0];
+        upper_write_half <= 2'b11;
+        upper_write_data <= 32'd0;
       end else begin
         write_table_half <= {compare_hash[SET_BITS-1], !compare_hash[SET_BITS-1]};
+        upper_write_address <= compare_hash[7:1];
+        upper_write_half <= {compare_hash[0], !compare_hash[0]};
+        upper_write_data <= decide_entry;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        upper_write_way_enable <= 4'd0;
+      end else if (sweeping) begin
+        upper_write_way_enable <= 4'hf;
+      end else begin
+        upper_write_way_enable <= decide_way_write & {4{compare_hash[SET_BITS-1]}};
+      end
+    end
+
+    always_ff @(posedge written_clk) begin
+      upper_written_data <= upper_write_data;
     end
   end else begin : gen_write_one_half
     assign write_table_half = 2'b01;
