@@ -23,7 +23,6 @@ foreach inst [$chip_block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
@@ -31,8 +30,9 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 # Read the level's outline
 # Release 3.1's bank keeps the core of the 1.1 GHz grade, sized from that grade's netlist at 54% of the
 # core less the SRAMs and their halos, so that either grade drops into the same floorplan. The
-# area-recovered bank has a thinner ring and halos sized per edge. The outline is fixed, and the
-# netlist must start at no more than 54% in it.
+# area-recovered bank has a thinner ring and halos sized per edge. The large-table bank stands two such
+# banks side by side, one for each half of the table, with the shared logic south of the SRAMs. The
+# outline is fixed, and the netlist must start at no more than 54% in it.
 if {[catch {package require json}]} {
   lappend auto_path {*}[glob -nocomplain /usr/share/tcltk /usr/lib/tcltk]
   package require json
@@ -44,7 +44,7 @@ set utilization 0.54
 set halo_x [dict get $plan halo_pin_edge_um]
 set halo_y [dict get $plan halo_south_edge_um]
 set ring [dict get $plan ring_um]
-set columns 2
+set columns [expr {[dict exists $plan columns] ? [dict get $plan columns] : 2}]
 set per_column [expr {[llength $srams] / $columns}]
 set blocked [expr {$columns * ($sram_width + $halo_x) * ($per_column * $sram_height + $halo_y)}]
 set site_width 0.054
@@ -62,19 +62,58 @@ initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $ri
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source flow/common/rc.tcl
 
-# Place the SRAMs in two columns at the north end, pins facing the middle
-# The west column is mirrored so that its pins, on the SRAM's left edge, face east.
+# Order the SRAMs by half of the table, then by name
+# A plan without halves has one, the ways of gen_way.
+set halves [expr {[dict exists $plan halves] ? [dict get $plan halves] : {gen_way}}]
+set keyed {}
+foreach inst $srams {
+  set prefix [regsub {\\?\[\d+\\?\]\.u_sram\.u_macro$} [$inst getName] ""]
+  set half [lsearch -exact $halves $prefix]
+  if {$half < 0} {
+    error "[$inst getName] belongs to no half of the plan ($halves)"
+  }
+  lappend keyed [list $half [$inst getName] $inst]
+}
+set keyed [lsort -command {apply {{a b} {string compare [lindex $a 1] [lindex $b 1]}}} $keyed]
+set srams [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
+
+# Place the SRAMs in columns at the north end, pins facing the channels
+# Each half of the table has two columns with a channel between them, the west one mirrored so that its
+# pins, on the SRAM's left edge, face east. The halves stand back to back, and the outer columns against
+# the core's edges.
 set core [$chip_block getCoreArea]
 set west [expr {double([$core xMin]) / $dbu}]
 set east [expr {double([$core xMax]) / $dbu - $sram_width}]
 set top [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+if {[dict exists $plan channels_um]} {
+  set channels [dict get $plan channels_um]
+} else {
+  set channels [lrepeat [expr {$columns / 2}] [expr {($core_width - $columns * $sram_width) / ($columns / 2)}]]
+}
+if {[llength $channels] != $columns / 2 || $columns % 2} {
+  error "$columns SRAM columns need [expr {$columns / 2}] channels, the plan gives [llength $channels]"
+}
+if {abs([tcl::mathop::+ {*}$channels] + $columns * $sram_width - $core_width) > 1.0 / $dbu} {
+  error [format "channels of %s um and %d SRAM columns fill %.3f um of a %.3f um core" $channels $columns \
+    [expr {[tcl::mathop::+ {*}$channels] + $columns * $sram_width}] $core_width]
+}
+set column_x {}
+set x $west
+foreach channel $channels {
+  lappend column_x $x [expr {$x + $sram_width + $channel}]
+  set x [expr {$x + 2 * $sram_width + $channel}]
+}
+lset column_x 0 $west
+lset column_x end $east
+puts "SRAM columns at [lmap x $column_x {format %.3f $x}] um, channels [lmap channel $channels {format %.3f $channel}] um"
 set index 0
 foreach inst $srams {
   set column [expr {$index / $per_column}]
   set tier [expr {$index % $per_column + 1}]
-  set x [expr {$column == 0 ? $west : $east}]
+  set x [lindex $column_x $column]
   set y [expr {$top - $tier * $sram_height}]
-  set orient [expr {$column == 0 ? "MY" : "R0"}]
+  set orient [expr {$column % 2 ? "R0" : "MY"}]
 
   # Put the SRAM's M4 pins on the M4 tracks, or the router can't reach them
   # With the pins' centres 0.060 um above the edge, the edge must lie on a multiple of the 0.048 um pitch.
@@ -88,8 +127,8 @@ foreach inst $srams {
 }
 
 # Cut the rows around the SRAMs and insert taps
-# Each SRAM stands against the core's outer and north edges, so the x halo falls on its pin edge and
-# the y halo on its south edge.
+# Each SRAM stands against the core's north edge and against the core's outer edge or the SRAM behind it,
+# so the x halo falls on its pin edge and the y halo on its south edge.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo_x -halo_width_y $halo_y
 

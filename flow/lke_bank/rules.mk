@@ -36,3 +36,24 @@ $(1)-path-classes: $(BUILD)/$(1)/$(CLASS_STAGE).done
 	@grep -h "^class" $(BUILD)/$(1)/classes_$(CLASS_STAGE)_SS.log $(BUILD)/$(1)/classes_$(CLASS_STAGE)_FF.log
 endef
 $(foreach bank,$(BANKS),$(eval $(call bank_class_rules,$(bank))))
+
+# Global route of a bank's placement, with its overflow by region and a picture of it
+# The route stage needs the clock tree, so this sizes the channels before the outline is fixed. The boxes
+# are drawn a few thousand at a time, which keeps each command line within the shell's limit.
+define bank_global_route_rules
+.PHONY: $(1)-global-route
+$(1)-global-route: $(BUILD)/$(1)/place.done
+	@$$(call stage_env,$(1),global_route,place) $(call run_layout,$(1),global_route,flow/lke_bank/global_route.tcl)
+	@grep -h "GRT-9010\|^timing on\|channel:\|^overflow" $(BUILD)/$(1)/global_route.log
+	@BLOCK_DIR=$(BUILD)/$(1) STAGE=place RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEFS) $($(1)_LEFS)" \
+		openroad -no_init -no_splash -exit scripts/congestion_picture.tcl > $(BUILD)/$(1)/place_congestion_picture.log 2>&1 || \
+		{ tail -5 $(BUILD)/$(1)/place_congestion_picture.log; exit 1; }
+	@cp $(BUILD)/$(1)/place.congestion.png $(BUILD)/$(1)/place_congestion.png
+	@rm -rf $(BUILD)/$(1)/place_congestion_boxes && mkdir $(BUILD)/$(1)/place_congestion_boxes && \
+		split -l 2000 $(BUILD)/$(1)/place.congestion.boxes $(BUILD)/$(1)/place_congestion_boxes/part_ && \
+		for part in $(BUILD)/$(1)/place_congestion_boxes/part_*; do \
+			convert $(BUILD)/$(1)/place_congestion.png -fill 'rgba(255,0,0,0.6)' -stroke red \
+				-draw "$$$$(tr '\n' ' ' < $$$$part)" $(BUILD)/$(1)/place_congestion.png || exit 1; done
+	@echo "== wrote $(BUILD)/$(1)/place_congestion.png"
+endef
+$(foreach bank,$(BANKS),$(eval $(call bank_global_route_rules,$(bank))))
