@@ -42,5 +42,10 @@ tools-check:
 # $(1) top module of the testbench
 check_sim_command = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 --top $(1) -f
 
+# The same with defines, for a testbench run at another table geometry
+# $(1) top module of the testbench, $(2) defines
+check_sim_define_command = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
+	$(foreach define,$(2),-D $(define)) --top $(1) -f
+
 # Timing session of the own checks on the flat design; the check appends its script
 check_timing_command = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads 4
