@@ -196,6 +196,7 @@ include releases.mk
 include handoff.mk
 include eco.mk
 include power.mk
+include bench.mk
 
 # Sign-off of every level from the RTL to GDS, with the own checks
 .PHONY: signoff signoff-5.0 signoff-6.0

@@ -19,7 +19,12 @@ package lke_ref_pkg;
   localparam int OP_RELEASE = 2;
 
   localparam int NUM_BANKS     = 8;
-  localparam int NUM_SETS      = 256;
+`ifdef LKE_LARGE_TABLE
+  localparam int SET_BITS      = 9;
+`else
+  localparam int SET_BITS      = 8;
+`endif
+  localparam int NUM_SETS      = 2 ** SET_BITS;
   localparam int NUM_WAYS      = 4;
   localparam int WAIT_ENTRIES  = 32;
 
@@ -150,8 +155,9 @@ package lke_ref_pkg;
       return key;
     endfunction
 
+    // With nine set bits h[11] is both the set's top bit and the tag's bit 0, and the set gives it
     static function bit [31:0] key_for_lock(int bank, int set, bit [19:0] tag);
-      return key_for_hash({tag, set[7:0], bank[2:0]});
+      return key_for_hash({tag[19:SET_BITS-8], set[SET_BITS-1:0], bank[2:0]});
     endfunction
   endclass
 
@@ -204,7 +210,7 @@ package lke_ref_pkg;
     return {lock_point, opcode, context_id, key};
   endfunction
 
-  // One bank: lock table of 256 sets by 4 ways and the shared wait list
+  // One bank: lock table of NUM_SETS sets by 4 ways and the shared wait list
   class lke_bank_model;
     bit        entry_valid    [NUM_SETS][NUM_WAYS];
     bit        entry_waiter   [NUM_SETS][NUM_WAYS];
@@ -346,7 +352,7 @@ package lke_ref_pkg;
       result_t result_expired;
       bit same;
 
-      set = int'(lock_hash[7:0]);
+      set = int'(lock_hash[SET_BITS-1:0]);
       window = '0;
       for (int w = 0; w < NUM_WAYS; w++) begin
         case (lost_at(set, w, issue_edge))
@@ -428,7 +434,7 @@ package lke_ref_pkg;
       result = '0;
       result.code = CODE_GRANT;
       result.deferred_request_id = -1;
-      set = int'(lock_hash[7:0]);
+      set = int'(lock_hash[SET_BITS-1:0]);
       tag = lock_hash[27:8];
 
       // Check parity first, and restart the age of every lost way of the set on an error
@@ -521,7 +527,7 @@ package lke_ref_pkg;
     // Owner of a lock, or -1 when it has no entry
     function int owner_of(bit lock_point, bit [27:0] lock_hash);
       int set;
-      set = int'(lock_hash[7:0]);
+      set = int'(lock_hash[SET_BITS-1:0]);
       for (int w = 0; w < NUM_WAYS; w++) begin
         if (entry_valid[set][w] && entry_tag[set][w] == lock_hash[27:8] && entry_point[set][w] == lock_point)
           return int'(entry_owner[set][w]);

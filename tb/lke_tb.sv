@@ -37,7 +37,11 @@ module lke_tb;
   localparam bit [11:0] REG_PARITY_ERROR_COUNT  = 12'h038;
   localparam bit [11:0] REG_SB_PEAK             = 12'h03C;
   localparam bit [11:0] REG_ACCEPT_COUNT        = 12'h040;
+`ifdef LKE_LARGE_TABLE
+  localparam bit [31:0] ID_VALUE                = 32'h4C4B4512;
+`else
   localparam bit [31:0] ID_VALUE                = 32'h4C4B4502;
+`endif
   localparam bit [1:0]  RESP_OKAY               = 2'b00;
   localparam bit [1:0]  RESP_SLVERR             = 2'b10;
 
@@ -498,7 +502,7 @@ module lke_tb;
     if (code != result.code || context_id != req_payload[id][39:32])
       fail($sformatf("%s request %0d (op %0d key %h ctx %h bank %0d set %0d): got %s ctx %h, expected %s",
                      port_name(p), id, req_op[id], req_payload[id][31:0], req_payload[id][39:32],
-                     req_hash[id][2:0], req_hash[id][10:3], code_name(code), context_id, code_name(result.code)));
+                     req_hash[id][2:0], set_of(req_hash[id]), code_name(code), context_id, code_name(result.code)));
     req_code[id] = code;
     case (code)
       CODE_GRANT:  req_status[id] = ST_GRANT;
@@ -1594,8 +1598,13 @@ module lke_tb;
   // ------------------------------------------------------------------
   // Keys and contexts
 
+  // The large table takes the tag's bit 0 from the set, so the tag moves up a bit to keep tags one apart distinct
   function automatic bit [31:0] lock_key(int bank, int set, int tag);
-    return key_for_lock(bank, set, 20'(tag));
+    return key_for_lock(bank, set, 20'(tag << (SET_BITS - 8)));
+  endfunction
+
+  function automatic int set_of(bit [30:0] hash);
+    return int'(hash[SET_BITS+2:3]);
   endfunction
 
   int next_context [2] = '{1, 1};
@@ -1620,18 +1629,72 @@ module lke_tb;
   bit claim_sets = 1'b0;
   bit set_claimed [NUM_BANKS][NUM_SETS];
 
+  // Sets of one group of four SRAMs, which the large table has two of
+  localparam int HALF_SETS = 256;
+
+  // Sets by half of the table, by check
+  int sets_lower [string];
+  int sets_upper [string];
+
+  function automatic void note_set(string check, int set);
+    if (!sets_lower.exists(check)) begin
+      sets_lower[check] = 0;
+      sets_upper[check] = 0;
+    end
+    if (set < HALF_SETS) sets_lower[check]++;
+    else sets_upper[check]++;
+  endfunction
+
+`ifdef LKE_LARGE_TABLE
+  int half_turn [string];
+
+  // Take the halves in turn, check by check
+  function automatic int next_half(string check);
+    if (!half_turn.exists(check)) half_turn[check] = 0;
+    half_turn[check]++;
+    return (half_turn[check] - 1) % 2;
+  endfunction
+
+  // Check that every check that aims at sets reached both halves
+  function automatic void check_halves();
+    foreach (sets_lower[check]) begin
+      $display("sets of %s: %0d in the lower half, %0d in the upper half", check, sets_lower[check],
+               sets_upper[check]);
+      if (sets_lower[check] == 0 || sets_upper[check] == 0)
+        fail($sformatf("%s reached only one half of the table", check));
+    end
+  endfunction
+`endif
+
+  // A random set for a check
+  function automatic int random_set(string check);
+    int set;
+    set = random_range(0, HALF_SETS - 1);
+`ifdef LKE_LARGE_TABLE
+    set += HALF_SETS * next_half(check);
+`endif
+    note_set(check, set);
+    return set;
+  endfunction
+
   // A set of the bank with every way free in the model
-  function automatic int empty_set(int bank);
+  function automatic int empty_set(int bank, string check);
+    int half;
+    half = 0;
+`ifdef LKE_LARGE_TABLE
+    half = next_half(check);
+`endif
     for (int tries = 0; tries < 1000; tries++) begin
       int set;
       bit empty;
-      set = random_range(0, 255);
+      set = random_range(0, HALF_SETS - 1) + HALF_SETS * half;
       empty = !(claim_sets && set_claimed[bank][set]);
       for (int w = 0; w < NUM_WAYS; w++) begin
         if (banks[bank].entry_valid[set][w] || banks[bank].entry_waiter[set][w]) empty = 1'b0;
       end
       if (empty) begin
         if (claim_sets) set_claimed[bank][set] = 1'b1;
+        note_set(check, set);
         return set;
       end
     end
@@ -1685,6 +1748,7 @@ module lke_tb;
     bit [7:0] owners [$];
     bit [7:0] owner;
     owner = fresh_context(0);
+    note_set("full set", set);
     for (int n = 0; n <= count; n++) begin
       bit [31:0] key;
       key = lock_key(bank, set, fresh_tag());
@@ -1775,7 +1839,7 @@ module lke_tb;
     bit [31:0] stream_keys [$];
     bit [7:0] stream_owners [$];
     bank = random_range(0, 7);
-    key = lock_key(bank, random_range(0, 255), fresh_tag());
+    key = lock_key(bank, random_set("r3"), fresh_tag());
     owner = fresh_context(0);
     waiter_context = fresh_context(0);
     stream_context = fresh_context(0);
@@ -1793,7 +1857,7 @@ module lke_tb;
     // Release, with a new lock of another bank on acq0 in every cycle that it is ready
     release_id = send(PORT_REL0, OPCODE_RELEASE, owner, key);
     for (int n = 0; n <= 40; n++) begin
-      stream_keys.push_back(lock_key((bank + 1 + n % 7) % 8, random_range(0, 255), fresh_tag()));
+      stream_keys.push_back(lock_key((bank + 1 + n % 7) % 8, random_set("r3"), fresh_tag()));
       stream_owners.push_back(stream_context);
       void'(send(PORT_ACQ0, OPCODE_ACQUIRE, stream_context, stream_keys[n]));
     end
@@ -1822,7 +1886,7 @@ module lke_tb;
     int second;
     int third;
     bank = random_range(0, 7);
-    set = empty_set(bank);
+    set = empty_set(bank, "r1 traces");
     key_x = lock_key(bank, set, fresh_tag());
     key_y = lock_key(bank, set, fresh_tag());
     context_p = fresh_context(0);
@@ -1862,7 +1926,7 @@ module lke_tb;
     int first;
     int second;
     bank = random_range(0, 7);
-    set = empty_set(bank);
+    set = empty_set(bank, "r1 traces");
     key_x = lock_key(bank, set, fresh_tag());
     key_y = lock_key(bank, set, fresh_tag());
     context_p = fresh_context(0);
@@ -1899,7 +1963,7 @@ module lke_tb;
     int second;
     int third;
     bank = random_range(0, 7);
-    set = empty_set(bank);
+    set = empty_set(bank, "parity in way");
     key_x = lock_key(bank, set, fresh_tag());
     key_y = lock_key(bank, set, fresh_tag());
     key_z = lock_key(bank, set, fresh_tag());
@@ -1993,7 +2057,7 @@ module lke_tb;
           bit [31:0] key;
           bit [7:0] context_id;
           tag = random_range(1, 1000000);
-          key = lock_key(b, random_range(0, 255), tag);
+          key = lock_key(b, random_set("latency"), tag);
           context_id = fresh_context(p[0]);
           acquire = send(p, round == 0 ? OPCODE_ACQUIRE : OPCODE_TRY, context_id, key);
           wait_idle();
@@ -2025,6 +2089,9 @@ module lke_tb;
     $display("FIGURE first_response_cycles %0d", worst);
     $display("FIGURE first_response_spread_cycles %0d", worst - best);
     check_counters("latency");
+`ifdef LKE_LARGE_TABLE
+    run_capacity();
+`endif
   endtask
 
   // ------------------------------------------------------------------
@@ -2104,7 +2171,7 @@ module lke_tb;
     bit [31:0] key_x;
     bit [31:0] key_y;
     bank = random_range(0, 7);
-    set = random_range(0, 255);
+    set = random_set("r1 pairs");
     tags = '{};
     for (int i = 0; i < 5; i++) tags.push_back(random_range(1, 1000000));
     for (int i = 0; i < 5; i++) owners[i] = fresh_context(i[0]);
@@ -2143,7 +2210,7 @@ module lke_tb;
     lock_sets = '{};
     for (int l = 0; l < 4; l++) begin
       int set;
-      set = (avoid_set + 1 + l * 37) % 256;
+      set = (avoid_set + 1 + l * 37) % NUM_SETS;
       lock_sets.push_back(set);
       lock_tags.push_back(random_range(1, 1000000));
       void'(send(l % 2, OPCODE_ACQUIRE, fresh_context(l[0]), lock_key(bank, set, lock_tags[l])));
@@ -2169,7 +2236,7 @@ module lke_tb;
     int first;
     int second;
     bank = random_range(0, 7);
-    set = random_range(0, 255);
+    set = random_set("r1 parks");
     tag_x = random_range(1, 1000000);
     tag_y = random_range(1, 1000000);
     void'(send(0, OPCODE_ACQUIRE, fresh_context(0), lock_key(bank, set, tag_x)));
@@ -2286,9 +2353,17 @@ module lke_tb;
 
   // Walk every bit of the set and the tag, and the lock point
   task automatic r1_hash_bit_walk();
+`ifdef LKE_LARGE_TABLE
+    // Walk once in each half of the table
+    for (int half = 0; half < 2; half++)
+`endif
     for (int index = 3; index <= 31; index++) begin
       bit [30:0] hash;
       hash = 31'(random32());
+`ifdef LKE_LARGE_TABLE
+      hash[11] = half[0];
+`endif
+      note_set("hash walk", set_of(hash));
       if (index == 31) begin
         r1_lock_pair(hash, hash, 1'b0, 1'b1, "hash walk: lock point");
       end else begin
@@ -2416,6 +2491,7 @@ module lke_tb;
       keys[k] = key_for_hash({15'(random32()), low[15:3], 3'(k)});
       owners[k] = fresh_context(point);
     end
+    note_set("r2", set_of(key_hash(keys[target])));
     if (release_first) begin
       for (int k = 0; k < 7; k++) void'(send(int'(point), OPCODE_ACQUIRE, owners[k], keys[k]));
       wait_idle();
@@ -2455,6 +2531,7 @@ module lke_tb;
         bit [31:0] key;
         bit [7:0] owner;
         key = key_for_hash({15'(random32()), pattern == 0 ? 16'h0000 : 16'hFFFF});
+        note_set("r2", set_of(key_hash(key)));
         owner = fresh_context(point[0]);
         expect_code(send(point, OPCODE_ACQUIRE, owner, key), CODE_GRANT, "acquire with an extreme hash");
         expect_code(send(2 + point, OPCODE_RELEASE, owner, key), CODE_GRANT, "release with an extreme hash");
@@ -2527,7 +2604,7 @@ module lke_tb;
     // Hot locks with three waiters each
     for (int point = 0; point < 2; point++) begin
       for (int l = 0; l < 16; l++) begin
-        hot[point][l] = lock_key(l % 8, random_range(0, 255), random_range(1, 1000000));
+        hot[point][l] = lock_key(l % 8, random_set("r3"), random_range(1, 1000000));
         hot_owner[point][l] = fresh_context(point[0]);
         void'(send(point, OPCODE_ACQUIRE, hot_owner[point][l], hot[point][l]));
       end
@@ -2617,7 +2694,7 @@ module lke_tb;
     if (right_behind) finder = "right behind";
     what = $sformatf("parity in way %0d by %s, found %s", way, writer, finder);
     bank = random_range(0, 7);
-    set = empty_set(bank);
+    set = empty_set(bank, "parity in way");
     context_p = fresh_context(0);
     context_w = fresh_context(0);
     key_x = lock_key(bank, set, fresh_tag());
@@ -2680,7 +2757,7 @@ module lke_tb;
     bit [7:0] owner;
     bit [7:0] waiter_context;
     int waiter;
-    set = empty_set(bank);
+    set = empty_set(bank, "parity blocked release");
     key_x = lock_key(bank, set, fresh_tag());
     owner = fresh_context(0);
     waiter_context = fresh_context(0);
@@ -2703,6 +2780,7 @@ module lke_tb;
     foreach (filler_keys[n])
       expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, filler_owners[n], filler_keys[n]), CODE_GRANT,
                   "blocked release: filler");
+    note_set("full set", set);
 
     // The owner's release waits for a free way
     expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_RECIRC, "blocked release: release with waiters");
@@ -2749,7 +2827,7 @@ module lke_tb;
     for (int round = 0; round < NUM_BANKS; round++) begin
     // Held entry with waiters, injected on the hand-over
     bank = round;
-    set = random_range(0, 255);
+    set = random_set("parity hand-over");
     key_x = lock_key(bank, set, random_range(1, 1000000));
     key_y = lock_key(bank, set, random_range(1, 1000000));
     c1 = fresh_context(0);
@@ -2795,7 +2873,7 @@ module lke_tb;
 
     // Injection into an allocation, found by another context's try
     bank = (round + 3) % 8;
-    set = random_range(0, 255);
+    set = random_set("parity allocation");
     key_x = lock_key(bank, set, random_range(1, 1000000));
     arm_injection(bank);
     expect_code(send(1, OPCODE_ACQUIRE, c1, key_x), CODE_GRANT, "allocation with injection");
@@ -3192,7 +3270,7 @@ module lke_tb;
     bit [7:0] other_lost;
     int id;
     int found_edge;
-    set = empty_set(bank);
+    set = empty_set(bank, "expiry cases");
     key_kept = lock_key(bank, set, fresh_tag());
     key_lost = lock_key(bank, set, fresh_tag());
     key_y = lock_key(bank, set, fresh_tag());
@@ -3253,7 +3331,7 @@ module lke_tb;
     int waiter [4];
     int id;
     int found_edge;
-    set = empty_set(bank);
+    set = empty_set(bank, "expiry cases");
     key_x = lock_key(bank, set, fresh_tag());
     key_y = lock_key(bank, set, fresh_tag());
     owner = fresh_context(0);
@@ -3301,7 +3379,7 @@ module lke_tb;
     int id;
     int found_edge [2];
     for (int k = 0; k < 2; k++) begin
-      set[k] = empty_set(bank);
+      set[k] = empty_set(bank, "expiry new owner");
       key_x[k] = lock_key(bank, set[k], fresh_tag());
       owner[k] = fresh_context(0);
       newcomer[k] = fresh_context(0);
@@ -3343,53 +3421,71 @@ module lke_tb;
   endtask
 
   // A release with waiters in a set that has neither a lost nor a free way
+  // The large table runs the case in a set of each half, side by side.
+`ifdef LKE_LARGE_TABLE
+  localparam int FULL_SET_CASES = 2;
+`else
+  localparam int FULL_SET_CASES = 1;
+`endif
+
   task automatic expiry_full_set(int bank);
-    int set;
-    bit [31:0] key_x;
-    bit [31:0] filler_key [4];
-    bit [7:0] filler_owner [4];
-    bit [7:0] owner;
-    bit [7:0] waiter_context;
-    int waiter;
+    int set [FULL_SET_CASES];
+    bit [31:0] key_x [FULL_SET_CASES];
+    bit [31:0] filler_key [FULL_SET_CASES][4];
+    bit [7:0] filler_owner [FULL_SET_CASES][4];
+    bit [7:0] owner [FULL_SET_CASES];
+    bit [7:0] waiter_context [FULL_SET_CASES];
+    int waiter [FULL_SET_CASES];
     int id;
-    int found_edge;
-    set = empty_set(bank);
-    key_x = lock_key(bank, set, fresh_tag());
-    owner = fresh_context(0);
-    waiter_context = fresh_context(0);
-    for (int n = 0; n < 4; n++) begin
-      filler_key[n] = lock_key(bank, set, fresh_tag());
-      filler_owner[n] = fresh_context(n == 1);
+    int found_edge [FULL_SET_CASES];
+    for (int k = 0; k < FULL_SET_CASES; k++) begin
+      set[k] = empty_set(bank, "expiry full set");
+      key_x[k] = lock_key(bank, set[k], fresh_tag());
+      owner[k] = fresh_context(0);
+      waiter_context[k] = fresh_context(0);
+      for (int n = 0; n < 4; n++) begin
+        filler_key[k][n] = lock_key(bank, set[k], fresh_tag());
+        filler_owner[k][n] = fresh_context(n == 1);
+      end
+      expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner[k], key_x[k]), CODE_GRANT, "full set: owner");
+      lose_entry(bank, PORT_ACQ0, PORT_ACQ0, OPCODE_ACQUIRE, waiter_context[k], key_x[k], CODE_STALL,
+                 filler_key[k][1], "full set", waiter[k], found_edge[k]);
     end
-    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key_x), CODE_GRANT, "full set: owner");
-    lose_entry(bank, PORT_ACQ0, PORT_ACQ0, OPCODE_ACQUIRE, waiter_context, key_x, CODE_STALL, filler_key[1],
-               "full set", waiter, found_edge);
-    set_quiet(bank, found_edge + LOST_KEPT_BELOW - 1);
-    probe_at(PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[0], filler_key[0], found_edge + LOST_KEPT_BELOW - 1, CODE_RECIRC,
-             "full set: acquire on the last edge the way is lost", id);
+    set_quiet(bank, found_edge[0] + LOST_KEPT_BELOW - 1);
+    for (int k = 0; k < FULL_SET_CASES; k++)
+      probe_at(PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[k][0], filler_key[k][0], found_edge[k] + LOST_KEPT_BELOW - 1,
+               CODE_RECIRC, "full set: acquire on the last edge the way is lost", id);
 
     // Four new locks take every way after expiry
-    probe_at(PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[0], filler_key[0], found_edge + LOST_FREE_FROM, CODE_GRANT,
-             "full set: acquire on the first edge after expiry", id);
-    for (int n = 1; n < 4; n++)
-      expect_code(send(n == 1 ? PORT_ACQ1 : PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[n], filler_key[n]), CODE_GRANT,
-                  "full set: filler");
-    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), lock_key(bank, set, fresh_tag())), CODE_RECIRC,
-                "full set: no free way");
+    for (int k = 0; k < FULL_SET_CASES; k++)
+      probe_at(PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[k][0], filler_key[k][0], found_edge[k] + LOST_FREE_FROM,
+               CODE_GRANT, "full set: acquire on the first edge after expiry", id);
+    for (int k = 0; k < FULL_SET_CASES; k++) begin
+      for (int n = 1; n < 4; n++)
+        expect_code(send(n == 1 ? PORT_ACQ1 : PORT_ACQ0, OPCODE_ACQUIRE, filler_owner[k][n], filler_key[k][n]),
+                    CODE_GRANT, "full set: filler");
+      expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), lock_key(bank, set[k], fresh_tag())), CODE_RECIRC,
+                  "full set: no free way");
 
-    // The owner's release has nowhere to put the waiter, and is retried after a way frees
-    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_RECIRC, "full set: release with waiters");
-    wait_cycles(12);
-    expect_stalled(waiter, "full set: waiter after the recirculated release");
-    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_RECIRC, "full set: release retried too early");
-    expect_code(send(PORT_REL0, OPCODE_RELEASE, filler_owner[2], filler_key[2]), CODE_GRANT, "full set: a way frees");
-    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_x), CODE_GRANT, "full set: release retried");
-    wait_deferred(waiter, "full set: waiter");
-    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_x), CODE_RECIRC, "full set: lock held by the waiter");
-    expect_code(send(PORT_REL0, OPCODE_RELEASE, waiter_context, key_x), CODE_GRANT, "full set: waiter release");
-    give_back(PORT_REL0, '{filler_owner[0], filler_owner[3]}, '{filler_key[0], filler_key[3]}, "full set: release");
-    expect_code(send(PORT_REL1, OPCODE_RELEASE, filler_owner[1], filler_key[1]), CODE_GRANT, "full set: release");
-    expect_free_ways(bank, set, 4, "full set");
+      // The owner's release has nowhere to put the waiter, and is retried after a way frees
+      expect_code(send(PORT_REL0, OPCODE_RELEASE, owner[k], key_x[k]), CODE_RECIRC, "full set: release with waiters");
+      wait_cycles(12);
+      expect_stalled(waiter[k], "full set: waiter after the recirculated release");
+      expect_code(send(PORT_REL0, OPCODE_RELEASE, owner[k], key_x[k]), CODE_RECIRC,
+                  "full set: release retried too early");
+      expect_code(send(PORT_REL0, OPCODE_RELEASE, filler_owner[k][2], filler_key[k][2]), CODE_GRANT,
+                  "full set: a way frees");
+      expect_code(send(PORT_REL0, OPCODE_RELEASE, owner[k], key_x[k]), CODE_GRANT, "full set: release retried");
+      wait_deferred(waiter[k], "full set: waiter");
+      expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_x[k]), CODE_RECIRC,
+                  "full set: lock held by the waiter");
+      expect_code(send(PORT_REL0, OPCODE_RELEASE, waiter_context[k], key_x[k]), CODE_GRANT, "full set: waiter release");
+      give_back(PORT_REL0, '{filler_owner[k][0], filler_owner[k][3]}, '{filler_key[k][0], filler_key[k][3]},
+                "full set: release");
+      expect_code(send(PORT_REL1, OPCODE_RELEASE, filler_owner[k][1], filler_key[k][1]), CODE_GRANT,
+                  "full set: release");
+      expect_free_ways(bank, set[k], 4, "full set");
+    end
     $display("cycle %0d: full set case done", cycle);
   endtask
 
@@ -3408,7 +3504,7 @@ module lke_tb;
     int id;
     int first_edge;
     int second_edge;
-    set = empty_set(bank);
+    set = empty_set(bank, "expiry cases");
     key_x = lock_key(bank, set, fresh_tag());
     key_y = lock_key(bank, set, fresh_tag());
     key_z = lock_key(bank, set, fresh_tag());
@@ -3467,7 +3563,7 @@ module lke_tb;
     int id;
     int first_edge;
     int second_edge;
-    set = empty_set(bank);
+    set = empty_set(bank, "expiry cases");
     key_a = lock_key(bank, set, fresh_tag());
     key_b = lock_key(bank, set, fresh_tag());
     key_new = lock_key(bank, set, fresh_tag());
@@ -3526,7 +3622,7 @@ module lke_tb;
     int id;
     int first_edge;
     int second_edge;
-    set = empty_set(bank);
+    set = empty_set(bank, "expiry cases");
     key_below = lock_key(bank, set, fresh_tag());
     key_lost = lock_key(bank, set, fresh_tag());
     key_new = lock_key(bank, set, fresh_tag());
@@ -3620,7 +3716,7 @@ module lke_tb;
     int free_port;
     int free_edge;
     bit [7:0] other;
-    set = empty_set(bank);
+    set = empty_set(bank, $sformatf("expiry way %0d", way));
     key_lost = lock_key(bank, set, fresh_tag());
     key_new = lock_key(bank, set, fresh_tag());
 
@@ -3785,6 +3881,124 @@ module lke_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: capacity, a bank filled to its last way and the share of full sets at a given load
+
+  // Half of the default table's ways are held, a quarter of the large table's
+  localparam int CAPACITY_HELD   = 4096;
+  localparam int CAPACITY_PROBES = 2048;
+  localparam int CAPACITY_BATCH  = 32;
+
+  // Fill every way of every set of a bank, find each set full for a fifth lock, and release them all
+  task automatic fill_bank(int bank);
+    bit [31:0] keys [$];
+    bit [7:0] owners [2];
+    int ids [$];
+    owners[0] = fresh_context(0);
+    owners[1] = fresh_context(1);
+    for (int set = 0; set < NUM_SETS; set++) begin
+      for (int way = 0; way < NUM_WAYS; way++) begin
+        keys.push_back(lock_key(bank, set, fresh_tag()));
+        ids.push_back(send(way % 2, OPCODE_ACQUIRE, owners[way % 2], keys[keys.size() - 1]));
+      end
+    end
+    wait_idle();
+    foreach (ids[i]) expect_code(ids[i], CODE_GRANT, "bank fill: lock");
+    $display("cycle %0d: bank %0d holds %0d locks in %0d sets", cycle, bank, banks[bank].held_ways(cycle), NUM_SETS);
+    if (banks[bank].held_ways(cycle) != NUM_SETS * NUM_WAYS)
+      fail($sformatf("bank fill: bank %0d holds %0d locks, expected %0d", bank, banks[bank].held_ways(cycle),
+                     NUM_SETS * NUM_WAYS));
+
+    // A fifth lock of every set
+    ids = '{};
+    for (int set = 0; set < NUM_SETS; set++) ids.push_back(send(set % 2, OPCODE_ACQUIRE, owners[set % 2],
+                                                                lock_key(bank, set, fresh_tag())));
+    wait_idle();
+    foreach (ids[i]) expect_code(ids[i], CODE_RECIRC, "bank fill: fifth lock of a full set");
+
+    // Release in set order
+    ids = '{};
+    foreach (keys[i]) ids.push_back(send(2 + i % 2, OPCODE_RELEASE, owners[i % 2], keys[i]));
+    wait_idle();
+    foreach (ids[i]) expect_code(ids[i], CODE_GRANT, "bank fill: release");
+    if (banks[bank].held_ways(cycle) != 0) fail($sformatf("bank fill: bank %0d not empty after the releases", bank));
+    $display("cycle %0d: bank %0d filled with %0d locks, a fifth lock of each set found it full, all released", cycle,
+             bank, keys.size());
+  endtask
+
+  // A key whose hash no earlier lock of the measurement had
+  function automatic bit [31:0] unused_key(ref bit used [bit [30:0]]);
+    bit [31:0] key;
+    do key = random32(); while (used.exists(key_hash(key)));
+    used[key_hash(key)] = 1'b1;
+    return key;
+  endfunction
+
+  function automatic bit set_full(bit [30:0] hash);
+    for (int w = 0; w < NUM_WAYS; w++) if (!banks[hash[2:0]].entry_valid[set_of(hash)][w]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Hold CAPACITY_HELD locks of random keys, then count the new locks that find their set full
+  task automatic measure_full_sets();
+    bit used [bit [30:0]];
+    bit [7:0] owners [2];
+    int held;
+    int fill_recirc;
+    int probe_recirc;
+    real share;
+
+    // Restart the random sequence, so that every run that measures the figure takes the same keys
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
+    owners[0] = fresh_context(0);
+    owners[1] = fresh_context(1);
+    held = 0;
+    fill_recirc = 0;
+    while (held < CAPACITY_HELD) begin
+      int ids [$];
+      for (int n = 0; n < 2 * CAPACITY_BATCH && held + n < CAPACITY_HELD; n++)
+        ids.push_back(send(n % 2, OPCODE_ACQUIRE, owners[n % 2], unused_key(used)));
+      wait_idle();
+      foreach (ids[i]) begin
+        if (req_code[ids[i]] == CODE_GRANT) held++;
+        else fill_recirc++;
+      end
+    end
+    $display("cycle %0d: %0d locks held over %0d banks of %0d ways, %0d acquires found their set full on the way",
+             cycle, held, NUM_BANKS, NUM_SETS * NUM_WAYS, fill_recirc);
+
+    // Give each granted probe back before the next batch, so that the held count stays
+    probe_recirc = 0;
+    for (int done = 0; done < CAPACITY_PROBES; done += CAPACITY_BATCH) begin
+      int ids [$];
+      for (int n = 0; n < CAPACITY_BATCH; n++) ids.push_back(send(n % 2, OPCODE_ACQUIRE, owners[n % 2],
+                                                                 unused_key(used)));
+      wait_idle();
+      foreach (ids[i]) begin
+        if (req_code[ids[i]] == CODE_GRANT) begin
+          void'(send(2 + req_port[ids[i]], OPCODE_RELEASE, owners[req_port[ids[i]]], req_payload[ids[i]][31:0]));
+        end else begin
+          probe_recirc++;
+          if (!set_full(req_hash[ids[i]])) fail($sformatf("capacity: request %0d got RECIRC in a set with a free way",
+                                                          ids[i]));
+        end
+      end
+      wait_idle();
+    end
+    share = 100.0 * real'(probe_recirc) / real'(CAPACITY_PROBES);
+    $display("capacity: %0d of %0d new locks found their set full while %0d locks were held (%0d ways a bank)",
+             probe_recirc, CAPACITY_PROBES, held, NUM_SETS * NUM_WAYS);
+    $display("FIGURE set_full_recirc_pct %0.2f", share);
+    release_all("capacity");
+  endtask
+
+  // Fill bank 0, the bank whose instance the partition's own sign-off measures
+  task automatic run_capacity();
+    fill_bank(0);
+    measure_full_sets();
+    check_counters("capacity");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: random traffic
 
   task automatic run_random();
@@ -3798,7 +4012,11 @@ module lke_tb;
     traffic_hold_max = 25;
     for (int p = 0; p < 4; p++) idle_permille[p] = random_range(0, 300);
     // Keys that crowd a few sets
+`ifdef LKE_LARGE_TABLE
+    for (int k = 0; k < 24; k++) key_pool[k] = lock_key(k % 2, 7 + HALF_SETS * (k % 2), random_range(1, 1000000));
+`else
     for (int k = 0; k < 24; k++) key_pool[k] = lock_key(k % 2, 7, random_range(1, 1000000));
+`endif
     traffic_on = 1'b1;
     traffic_new = 1'b1;
     for (int phase = 0; phase < 6; phase++) begin
@@ -3932,7 +4150,7 @@ module lke_tb;
 
     // Corrupt the entry of a lock in the injection bank
     if (corrupt_used[w]) begin
-      corrupt_set[w] = random_range(0, 255);
+      corrupt_set[w] = random_set("clear");
       corrupt_key[w] = lock_key(clear_bank, corrupt_set[w], fresh_tag());
       corrupt_owner[w] = fresh_context(corrupt_point[w]);
       arm_injection(clear_bank);
@@ -3949,7 +4167,7 @@ module lke_tb;
         point = p[0];
         bank = slot_bank(index, p, j);
         slot_request[w][p][j] = -1;
-        slot_key[w][p][j] = lock_key(bank, random_range(0, 255), fresh_tag());
+        slot_key[w][p][j] = lock_key(bank, random_set("clear"), fresh_tag());
         slot_owner[w][p][j] = fresh_context(point);
         slot_context[w][p][j] = fresh_context(point);
         case (slot_kind[w][p][j])
@@ -4018,7 +4236,7 @@ module lke_tb;
     bit [2:0] opcode;
     bit [31:0] key;
     point = p[0];
-    key = lock_key(clear_other_banks[(p + 4 * j + index + 2) % 7], random_range(0, 255), fresh_tag());
+    key = lock_key(clear_other_banks[(p + 4 * j + index + 2) % 7], random_set("clear"), fresh_tag());
     opcode = p < 2 ? OPCODE_TRY : OPCODE_RELEASE;
     if ((index + j) % 4 == p) begin
       case ((index + j) % 3)
@@ -4116,7 +4334,7 @@ module lke_tb;
     wait_until(axi_edge_from(cycle + 1));
     axi_read(REG_ID, value);
     clear_read_latency = last_read_edge - axi_read_start_edge;
-    key = lock_key(clear_bank, random_range(0, 255), fresh_tag());
+    key = lock_key(clear_bank, random_set("clear"), fresh_tag());
     owner = fresh_context(0);
     waiter_context = fresh_context(0);
     expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key), CODE_GRANT, "calibration: owner");
@@ -4151,10 +4369,10 @@ module lke_tb;
   function automatic void clear_traffic_keys();
     for (int point = 0; point < 2; point++) begin
       for (int k = 0; k < 8; k++)
-        hot_keys[point][k] = lock_key(clear_other_banks[random_range(0, 6)], random_range(0, 255), random_range(1, 1000000));
+        hot_keys[point][k] = lock_key(clear_other_banks[random_range(0, 6)], random_set("clear"), random_range(1, 1000000));
     end
     for (int k = 0; k < 256; k++)
-      key_pool[k] = lock_key(clear_other_banks[random_range(0, 6)], random_range(0, 255), random_range(1, 1000000));
+      key_pool[k] = lock_key(clear_other_banks[random_range(0, 6)], random_set("clear"), random_range(1, 1000000));
   endfunction
 
   // Drain, compare and release
@@ -4358,7 +4576,7 @@ module lke_tb;
       foreach (offsets[i]) begin
         if (send_edge == response_edge + offsets[i] - 2)
           ids.push_back(probe(i % 4, make_request(i[0], i < 2 ? OPCODE_TRY : OPCODE_RELEASE, fresh_context(i[0]),
-                                                  lock_key(clear_other_banks[i], random_range(0, 255), fresh_tag()))));
+                                                  lock_key(clear_other_banks[i], random_set("clear"), fresh_tag()))));
       end
     end
     wait_steps();
@@ -4421,7 +4639,7 @@ module lke_tb;
     bit [31:0] key;
     bit [7:0] owner;
     wait_idle();
-    set = random_range(0, 255);
+    set = random_set("clear");
     key = lock_key(clear_bank, set, fresh_tag());
     owner = fresh_context(0);
     arm_injection(clear_bank);
@@ -4710,6 +4928,9 @@ module lke_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+`ifdef LKE_LARGE_TABLE
+    check_halves();
+`endif
     $display("run %s: %0d cycles, %0d requests, %0d responses, %0d errors", test_name, cycle, accepted_total,
              responses_total, errors);
     if (errors == 0) $display("BENCH PASS");
@@ -4789,6 +5010,12 @@ module lke_tb;
     run_done = 1'b1;
   end
 
+  initial begin : capacity_run
+    wait (run_code == 12);
+    run_capacity();
+    run_done = 1'b1;
+  end
+
   // ------------------------------------------------------------------
   // Main
 
@@ -4830,6 +5057,7 @@ module lke_tb;
       "random":   run_code = 9;
       "expiry":   run_code = 10;
       "clear":    run_code = 11;
+      "capacity": run_code = 12;
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     if (run_code > 0) wait (run_done);
