@@ -1073,3 +1073,112 @@ cell's only metal is its M1 rails on the followpins, and the routed top has no
 M1 or M2 signal shape in the channel rows. The fill stage checks this on every
 run: it counts the signal shapes on M1 and M2 that reach into a channel and
 stops on any (none of 169,300 in release 5.0's top).
+
+Large-table plan
+----------------
+
+The plan of release 6.0, release 5.1's engine with a lock table of 512 sets a
+bank in eight SRAMs (``lke_bank_2k`` and ``lke_top_2k``), was read by one
+reviewer against the requirements, the earlier plan and the project as built,
+before the work began. It gave three serious findings, T1 to T3, and four minor ones, m1 to m4,
+and the plan was changed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The middle SRAM pair cuts the bank in two. The first plan put both
+       halves of one way in one SRAM column and the decide stage between the
+       channels. In a bank 58 um wide the channels' rows run from x 9.98 to
+       19.56 um and from 38.44 to 48.02 um, with the back-to-back SRAM pair
+       between them. The SRAMs block M1 to M4 and M5 runs vertically, so no
+       wire crosses from one channel to the other above the south rows (y
+       18.6 um). The write data to the forwarding of all four ways (the
+       write-stage class, at +40.8 ps among the bank's tightest in release
+       5.0) and the way results to the decide stage would detour through those
+       rows, 57 to 99 um against about 45 um in release 5.0, an estimated 15
+       to 25 ps at SS for each crossing.
+     - serious
+     - Each channel holds one half (``s[8]``), and the shared logic stands in
+       the south rows beside the pins.
+     - The placed timing of the write-stage, compare and decide classes of the
+       first placed bank, read against release 5.0's before the outline was
+       fixed (``make lke_bank_2k-path-classes CLASS_STAGE=place``); the run
+       record of the trial.
+   * - T2
+     - A utilization floor narrows the channels. The first plan held the
+       starting utilization between 52% and 54%. With 1,200 um2 of cells that
+       allows a bank 57.1 to 58.1 um wide, with channels of 11.3 to 11.8 um
+       and 9.1 to 9.6 um of rows. Each channel faces four SRAM pin edges (840
+       pins), as release 5.0's single channel of 23.24 um did, and that
+       channel already overflowed 532 gcell edges, 2.8 times release 3.1's.
+       One more micron a channel gives 48.6%, outside the window.
+     - serious
+     - Only the ceiling of 54% stays. The channels are sized from a global
+       route of the first placed bank against release 5.0's overflow, and the
+       die-area goals are set after that.
+     - The global-route overflow by region of the first placed bank beside
+       release 5.0's, with its congestion map (the trial's run record and
+       picture).
+   * - T3
+     - A new figure breaks the reuse comparison. A capacity figure printed at
+       both geometries would add a bench figure to the sign-off reports of the
+       released levels, and the reuse comparison, which allows only run times,
+       the lock line, the report folder and another level's report digest to
+       differ, would fail. The new RTL text can also move the coverage and
+       mutant counts of the released levels.
+     - serious
+     - At the default geometry the bench output stays the same line for line,
+       and the capacity figure and the full-bank fill run under the define
+       alone. The released levels keep their netlist, DEF, GDS and every
+       figure of timing, power, drop, layout and the bench. Coverage and
+       mutant counts may differ only while the synthesized netlists are
+       byte-equal, and the reuse comparison names each such key and its cause.
+     - ``make check-reuse`` (release 3.1) and the comparisons of releases 4.0
+       and 5.1 at the head; ``make check-same-netlists``; the comparison of
+       the bench output at the default geometry (``make bench-compare``).
+   * - m1
+     - A parity repair writes every failing way, a restamp every lost way of
+       the set and the sweep all eight SRAMs, so the plan's rule that a write
+       goes to one SRAM was wrong.
+     - minor
+     - Each write enable is its way's ANDed with its half's.
+     - The bench's parity and expiry runs reaching both halves under the
+       define; the sign-off bench of ``lke_top_2k``.
+   * - m2
+     - The spare check measured reach in a straight line through the macros,
+       so a spare in one channel passed for a register in the other.
+     - minor
+     - Each channel and the south rows get clusters of their own, and reach is
+       measured around the SRAMs.
+     - The spare check's test input with a spare in the other channel (``make
+       check-spares-tests``).
+   * - m3
+     - Synthesis reads the Makefile's file list, not the design description,
+       so a define given only in the description would leave the derivative's
+       bank at the default geometry.
+     - minor
+     - The define reaches every tool, and a check counts the eight SRAMs of
+       the synthesized bank and the 64 of the flat netlist.
+     - ``make check-table-srams``, seen to fail on the default geometry.
+   * - m4
+     - CI ran the bench, coverage and mutants at the default geometry alone,
+       so a change could break the larger table unseen.
+     - minor
+     - CI runs those of the derivative too.
+     - The CI steps of ``lke_top_2k`` and ``lke_bank_2k``.
+
+The reviewer found sound the nine-bit forwarding and the registered half
+select, traced for operations one, two and three cycles behind a write, and
+the sweep's 128 cycles. The read gates' enables come from flip-flops, and shift
+mode opens the gates through ``scan_en``. The entry fields, parity and expiry
+hold with ``h[11]`` stored. The reviewer also found sound the bank of about
+5,000 um2, the box of 313.3 by 203.04 um (about 63,610 um2) with its notch at
+16.3%, the power goals (26 + 13.12 and 220 + 104.96 mW), the 1,152 SRAM inputs
+and the farthest bank at about 160 um from the hub.

@@ -89,10 +89,30 @@ of the hash (``i`` from 0 to 30) is the exclusive OR of the eight key bits
 with the same hash and lock point share one lock, which serializes their
 packets and never grants one lock twice.
 
-The hash selects the bank (``h[2:0]``), the set in that bank (``h[10:3]``) and
-the tag (``h[30:11]``). Each of the eight banks holds 256 sets of four ways, and
-a way holds one lock entry with its owner context, its lock point and a waiter
-bit. Each bank also has a wait list of 32 entries shared by all its sets.
+The hash selects the bank (``h[2:0]``), the set in that bank and the tag
+(``h[30:11]``). A way holds one lock entry with its owner context, its lock
+point and a waiter bit, and each set has four ways. The engine comes with one
+of two table geometries, which ID tells apart (see `AXI4-Lite registers`_):
+
+======================  ================  ==============  ===========  ==============
+Geometry                Set               Sets in a bank  Locks in a   Locks in the
+                                                          bank         engine
+======================  ================  ==============  ===========  ==============
+default                 ``h[10:3]``       256             1,024        8,192
+large table             ``h[11:3]``       512             2,048        16,384
+======================  ================  ==============  ===========  ==============
+
+In the large table ``h[11]`` is both a set bit and the lowest tag bit. Each bank
+also has a wait list of 32 entries shared by all its sets.
+
+A set is full when all four of its ways hold valid locks. Two locks, of either
+lock point, fall into the same set when their hashes agree in ``h[10:0]`` at the
+default geometry and in ``h[11:0]`` in the large table. An ACQUIRE or
+TRY_ACQUIRE that does not find its lock in a full set gets RECIRC and changes
+nothing (see `Lock states`_). At the default, four held locks whose hashes
+agree in ``h[10:0]`` therefore turn away a fifth, and in the large table only
+locks that also agree in ``h[11]`` compete for one set. Every other behaviour at
+the ports is the same at both geometries.
 
 Lock states
 -----------
@@ -262,7 +282,7 @@ clear`_).
 =======  ====================  ===========  ===================================================================
 Offset   Register              Access       Contents
 =======  ====================  ===========  ===================================================================
-0x000    ID                    RO           0x4C4B4502, the engine and its revision (see below)
+0x000    ID                    RO           0x4C4B4502, or 0x4C4B4512 with the large table, the engine and its revision (see below)
 0x004    STATUS                RO, W1C      [0] ready: out of reset and every bank cleared; [1] parity error seen since core reset (write 1 to clear); [2] core in reset; [3] reads 0, write 1 to clear the counters and SB_PEAK
 0x010    PARITY_INJECT         RW           [0] arm, cleared when a bank takes the injection; [6:4] bank
 0x020    GRANT_COUNT           RO           GRANT responses at the four ports
@@ -283,17 +303,21 @@ REQUEST_ERROR_COUNT a malformed one, in the cycle after the edge at which it
 transfers. Other fields read as 0.
 
 ID reads 0x4C4B45 (ASCII "LKE") in bits [31:8] and the revision in bits [7:0].
-Software can tell the revisions apart by it:
+Bits [7:4] of the revision give the table geometry (0 for the default, 1 for the
+large table) and bits [3:0] the lock timing. Software can tell the revisions
+apart by it:
 
-========  ==========  =========================================================
-Revision  ID          Lock hold limit (see `Lock states`_)
-========  ==========  =========================================================
-0x01      0x4C4B4501  15,000 cycles; a lost way is free 16,384 cycles after R
-0x02      0x4C4B4502  30,000 cycles; a lost way is free 32,768 cycles after R
-========  ==========  =========================================================
+========  ==========  ==============  =========================================================
+Revision  ID          Sets in a bank  Lock hold limit (see `Lock states`_)
+========  ==========  ==============  =========================================================
+0x01      0x4C4B4501  256             15,000 cycles; a lost way is free 16,384 cycles after R
+0x02      0x4C4B4502  256             30,000 cycles; a lost way is free 32,768 cycles after R
+0x12      0x4C4B4512  512             30,000 cycles; a lost way is free 32,768 cycles after R
+========  ==========  ==============  =========================================================
 
 The two speed grades behave alike cycle for cycle and both read revision 0x02,
-so software cannot tell them apart by ID. The lock hold limit is in cycles of
+so software cannot tell them apart by ID. The large table is built in the
+1.2 GHz grade only. The lock hold limit is in cycles of
 ``clk``, so it is 27.3 us in the 1.1 GHz grade and 25.0 us in the 1.2 GHz
 grade, and a pipeline that moves to the faster grade must release each lock
 within the shorter time.

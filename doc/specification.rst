@@ -1549,3 +1549,187 @@ now shares a leaf buffer with two SRAM gates and launches 17 ps later. The
 top's port inputs ended within the setup repair's 10 ps margin after its bank
 branches were balanced again, so the top's repair after global routing aims at
 25 ps.
+
+Large-table derivative
+----------------------
+
+Release 6.0 is release 5.1, the 1.2 GHz grade with its power and area
+recovered, with a lock table twice as large, for a NIC that keeps about twice
+as many flows in flight. It keeps every behaviour at the ports: the pins and
+protocol, the first response 9 cycles after a request at every bank, the
+stall that reaches the registered ready in the next cycle, the scoreboard of
+32 entries and at least 2.8 operations per cycle, the clocks, modes and resets,
+and the port delays, uncertainty and derate of release 5.1. Only the capacity
+of the table changes, and with it which acquires find their set full (interface
+document, section "Locks and hashing"). The levels are ``lke_bank_2k`` and
+``lke_top_2k``, and the clock stays 0.833 ns.
+
+Table geometry
+~~~~~~~~~~~~~~
+
+=======================  ======================  ==============================
+Item                     Release 5.1             Release 6.0
+=======================  ======================  ==============================
+bank number              ``h[2:0]``              ``h[2:0]``
+set ``s``                ``h[10:3]``, 256 sets   ``h[11:3]``, 512 sets
+tag field                ``h[30:11]``            ``h[30:11]``
+ways of a set            4                       4
+locks in a bank          1,024                   2,048
+SRAMs in a bank          4                       8, in two halves of 4
+SRAMs in the engine      32                      64
+=======================  ======================  ==============================
+
+Every SRAM is a ``fakeregfile_128x64``, 128 words of 64 bits with a read port
+and a write port. The tag field keeps ``h[30:11]``, so ``h[11]`` is stored even
+though the set implies it. The entry stays 32 bits with the same fields, and
+the tag compare, the parity, the lost-way stamp (the 20-bit period count in the
+tag field) and the expiry are unchanged.
+
+The table has two halves, and ``s[8]`` chooses between them. Each half is laid
+out as release 5.1's whole table:
+
+==========  ==========================================
+Field       Selects
+==========  ==========================================
+``s[8]``    the half, lower for 0 and upper for 1
+way ``w``   SRAM ``w`` of that half
+``s[7:1]``  the SRAM address
+``s[0]``    the half word, written with the word mask
+==========  ==========================================
+
+Reads and writes
+~~~~~~~~~~~~~~~~
+
+An operation reads only the four SRAMs of its half. The read clock gate of each
+SRAM, the x4 ICG in ``lke_sram_128x64``, is enabled by the read and by
+``s[8]``: ``input_valid`` AND NOT ``s[8]`` in the lower half, and
+``input_valid`` AND ``s[8]`` in the upper half. The compare stage takes the
+words of the half that the registered ``s[8]`` names (``read_hash[8]`` in the
+read stage register), so the way compare and everything after it work on four
+words as in release 5.1.
+
+Every write enable is its way's enable ANDed with its half's. The half's enable
+is the register ``write_table_half``, which loads ``{s[8], NOT s[8]}`` from the
+compare stage, or ``2'b11`` while the bank sweeps. An entry write, a parity
+repair (which writes every failing way) and a restamp of lost ways (which
+writes every lost way of a set) therefore touch only the SRAMs of the set's
+half. The initialization sweep writes all eight SRAMs together, in the same
+128 cycles as before, so ``init_done`` and the readies after a reset keep their
+timing.
+
+Forwarding
+~~~~~~~~~~
+
+The compare stage forwards the older writes as in release 5.1, but its set
+compares take nine bits. Two sets that differ only in ``s[8]`` share their
+address and half word in different SRAMs, so an eight-bit compare would forward
+a write of one half into a read of the other. ``read_forward_new_set`` and
+``compare_ahead_same_set`` compare ``s[8:0]``, and the forward of the held write
+(``read_forward_old``) also requires that the held write's half, from
+``write_table_half``, is the half of the read.
+
+ID and elaboration
+~~~~~~~~~~~~~~~~~~
+
+ID reads 0x4C4B4512 in release 6.0 and 0x4C4B4502 in release 5.1. Bits [7:4]
+of the revision are 1 for the large table, and bits [3:0] stay 2, so the lock
+hold limit and the lost-way timing of revision 0x02 hold (interface document,
+section "AXI4-Lite registers").
+
+Both geometries come from one RTL, and you select the large table with the
+define ``LKE_LARGE_TABLE``. ``lke_bank`` has the parameter ``SET_BITS``, 8 by
+default and 9 under the define.
+``lke_top`` sets ``BANK_SET_BITS`` from the same define and passes it to
+``u_bank0`` to ``u_bank7`` and, as ``TABLE_SET_BITS``, to the AXI4-Lite slave,
+which chooses the ID by it. The define must reach every tool that reads the RTL
+of a large-table level, which the level's ``DEFINES`` setting of the flow
+(``lke_bank_2k_DEFINES``, ``lke_top_2k_DEFINES``) provides. At the default the
+RTL elaborates release 5.1's logic, so the synthesized netlists of the released
+levels must stay byte-equal to theirs (``make check-same-netlists``).
+
+Floorplan of the large table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank ``lke_bank_2k`` keeps release 5.0's rules: every signal pin on the
+south edge in the same order, a height of 86.40 um, a ring of 0.54 um, halos
+set per edge (1.08 um on the pin edges, 0.54 um on the south edges), the M5
+straps' offset of 2.7 um and the top's column grid of 0.432 um (Top-level
+floorplan and power grid, Release 5.0 as built). It stands as two halves side
+by side, in four SRAM columns of two SRAMs each. The two columns around the
+west channel hold the four ways of the lower half (``s[8]`` = 0), and the two
+around the east channel those of the upper half. The middle two columns stand
+back to back. Each channel serves its own half's SRAMs. The shared logic (the
+input registers, the wait list, the decide stage's merge of the halves and of
+the operation ahead, and the response registers) stands in the rows south of
+the SRAMs, beside the pins.
+
+The top ``lke_top_2k`` keeps five columns with release 5.0's bank table, the
+pin channel between c2 and c3 with the hub beside it, and the notch on the south
+row of c3 and c4. Each plain channel is sized to what stands in it. The farthest
+bank stands about 160 um from the hub.
+
+The sizes below are the plan's. The first placed trial fixes them, and the
+channel widths come from the global route of the first placed bank, read
+against release 5.0's overflow.
+
+=========================  =====================================  ===================
+Item                       Plan                                   Limit
+=========================  =====================================  ===================
+bank outline               about 58 by 86.40 um, about 5,000 um2  set after the first
+                                                                  full pass
+bank starting utilization  from the first placed trial            at most 54%
+bank channels              from the global route of the first
+                           placed bank
+top bounding box           about 313 by 203.04 um                 set after the first
+                                                                  full pass
+notch                      about 16% of the box                   14.3% to 20%
+channels between banks     sized to what stands in them           at most 12 um
+=========================  =====================================  ===================
+
+Outlines of the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table of the measured outlines, channel widths and starting utilization of
+both levels follows the first full pass.
+
+Limits
+~~~~~~
+
+Sign-off's power check adds a fixed 3.28 mW for each SRAM instance, so the four
+more SRAMs of a bank add 13.12 mW, and the 32 more of the engine 104.96 mW,
+that no design choice saves. The power beyond the SRAMs keeps the grade's goals
+of 26 and 220 mW.
+
+========================  ============  ============  ==========================================
+Limit                     Bank          Engine        Derivation
+========================  ============  ============  ==========================================
+power, sign-off workload  39.1 mW       325 mW        26 + 13.12 = 39.12 mW and 220 + 104.96 =
+                                                      324.96 mW, rounded
+static drop per rail      0.6%          2.4% (top)    the grade's split of 3%
+cells                     12,000        21,000        the grade's ceilings
+                                        (spine)
+outline                   after the     after the     set from the first full pass
+                          first pass    first pass
+========================  ============  ============  ==========================================
+
+Risks
+~~~~~
+
+The plan names five risks of the larger bank and top, and where each shows
+first.
+
+========================================  ============================================================
+Risk                                      Where it shows
+========================================  ============================================================
+SRAM read path through the half select    the SRAM read class of the first placed bank (``make
+                                          lke_bank_2k-path-classes CLASS_STAGE=place``), against the
+                                          +74.7 ps of release 5.0 (Release history, Release 5.0)
+shared logic in the south rows, reached   the compare, decide and write-stage classes of the same run,
+from the top of each channel              against release 5.0's
+pin access and congestion in two          the global-route overflow of the first placed bank by
+channels, each facing four SRAM pin       region, beside release 5.0's 532 gcell edges
+edges
+hold at FF on 1,152 SRAM inputs           sign-off's hold at FF of ``lke_bank_2k``
+wider trunk and clock tree against the    sign-off's setup of ``lke_top_2k`` on the port paths, and
+derate on the port paths                  ``make check-budgets``
+========================================  ============================================================
