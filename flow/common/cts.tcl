@@ -97,6 +97,7 @@ set plan_channel [open flow/lke_bank/floorplans.json]
 set bank_plan [dict get [json::json2dict [read $plan_channel]] $level]
 close $plan_channel
 set share_gate_leaves [dict get $bank_plan sram_gates_share_gate_leaves]
+set gate_candidates [expr {[dict exists $bank_plan sram_gate_candidates] ? [dict get $bank_plan sram_gate_candidates] : 12}]
 
 # Tell whether a net clocks a register clock gate
 proc clocks_register_gate {net} {
@@ -111,8 +112,10 @@ proc clocks_register_gate {net} {
 }
 
 # Hang each SRAM clock gate on the register tree
-# Of the nearest nets of the ungated tree, each straight or through one of two buffer sizes, the choice
-# is taken that brings the SRAM pin's clock closest to the registers' mean arrival at the slow corner.
+# Of the plan's number of nearest nets of the ungated tree (12 unless given), each straight or through one
+# of two buffer sizes, the choice is taken that brings the SRAM pin's clock closest to the registers' mean
+# arrival at the slow corner, which must come within 10 ps. The clock port's own net is left out, since a
+# buffer on it delays the whole tree.
 # The gate and its buffer are kept out of later repairs, which would size them against the tree.
 set ::clock_tree_built 1
 dict for {gate hang} $sram_gates {
@@ -122,7 +125,7 @@ dict for {gate hang} $sram_gates {
 
   set candidates {}
   foreach net [tree_nets $root] {
-    if {!$share_gate_leaves && [clocks_register_gate $net]} {
+    if {$net eq $root || (!$share_gate_leaves && [clocks_register_gate $net])} {
       continue
     }
     set nearest {}
@@ -137,7 +140,7 @@ dict for {gate hang} $sram_gates {
     }
   }
   set best {}
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$gate_candidates - 1}]] {
     foreach buffer_cell {none BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
       set buffer [hang_gate $gate_clock [lindex $candidate 1] $buffer_cell $location]
       estimate_parasitics -placement
