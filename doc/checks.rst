@@ -5,56 +5,65 @@ The sign-off command judges function, logic, timing, layout and the decks at
 each level. The checks below cover what it does not measure: the scan chains,
 unknown values after reset on the RTL, the SLVT share, the size as placed,
 timing and clock skew across the two levels, the partition's port budgets in
-every bank copy, the spare cells, the bank's SRAM clock gates, and the
-hand-off. Each is a script in ``scripts/`` with a make target. It prints its
-progress, ends with a line that says PASS or FAIL, and exits with status 0 only
-on a pass. A check that cannot run, because a file, a tool or a result is
-missing or a line of a report cannot be read, fails.
+every bank copy, the spare cells, the bank's SRAM clock gates, the SRAM count
+and testbench output of the large table, and the hand-off. Each is a script in
+``scripts/`` with a make target. It prints its progress, ends with a line that
+says PASS or FAIL, and exits with status 0 only on a pass. A check that cannot
+run, because a file, a tool or a result is missing or a line of a report cannot
+be read, fails.
 
-=========================  ===========================================  ==============================  ==========================
-Target                     Measures                                     Limit                           Input
-=========================  ===========================================  ==============================  ==========================
-``scan-shift-bank``        length of each scan chain, and that every    every bit arrives, longest      ``build/lke_bank/final.v``
-                           bit of a random pattern arrives              chain of a clock at most 10%
-                                                                        above its shortest
-``scan-shift-top``         the same for the 17 chains of the top,       as above                        ``build/lke_top/final.v``
-                           through the banks' netlists                                                  and the bank's netlist
-``xcheck``                 control outputs in a four-state simulation   never unknown after reset       RTL of the top and banks
-                           of the RTL from an unknown start
-``check-slvt``             SLVT share of the cells at each level        35%                             final netlist, or else the
-                                                                                                        placed DEF
-``check-cells``            cells as placed, eight banks and the top     none, the figure is reported    as above
-                                                                        beside the requirement's
-                                                                        estimate of 194,000
-``check-clock-tree``       clock insertion at the top's and the banks'  5% of the period or 30 ps       final netlists and SPEF
-                           registers, skew between the levels,          from the clock's mean, at
-                           ``axi_clk`` against ``clk``                  every register at a port
-``flat-netlist``           that the final netlists of both levels make  every module defined once and   final netlists, writes
-                           one design over the kit's cells, joined      reached, every cell a kit       ``build/flat/lke_top_flat.v``
-                           into one Verilog file                        cell, a module or the SRAM
-``flat-timing``            setup and hold of both levels flat, with     no negative slack               flat netlist and SPEF
-                           extracted parasitics, SS and FF, both
-                           modes, one session per mode and corner
-``check-budgets``          the top's share of every path through        the bank's port budgets, 0 to   flat netlist, SPEF, and
-                           every pin of every bank copy, SS and FF,     300 ps on every side            the constraints of both
-                           both modes                                                                   levels
-``check-spares``           each level's spares against the plan and     counts, ties and places as      final netlist and DEF, or
-                           the placement's record                       planned, the plan's distance    else the placed ones,
-                                                                        bound                           ``build/LEVEL/spares.csv``
-``check-sram-gates``       the cell that drives each SRAM clock pin of  a clock gate of x4 or more of   ``build/lke_bank/final.v``
-                           the bank, and that gate's test enable        its own at every pin, its test
-                                                                        enable on ``scan_en``
-``check-bank-abstract``    the bank abstract that the top was placed    every copy inside the die and   the top's and the bank
-                           and routed with: the bank level's outline    clear of the rows, every pin    level's final DEF, the
-                           at every copy, and each of its pins moved    reached by the top's wiring     bank level's LEF
-                           through the copy onto the top's wiring
-``check-same-netlists``    the synthesized netlists of release 5.0's    equal, byte for byte            ``build/LEVEL/synth.v``
-                           levels against release 3.1's
-``check-row-fill-bank``,   every site of every row covered by a cell,   no empty site                   the level's final DEF,
-``check-row-fill-top``     with no exemption                                                            LEF of the cells and bank
-=========================  ===========================================  ==============================  ==========================
+==========================  ===========================================  ==============================  ==========================
+Target                      Measures                                     Limit                           Input
+==========================  ===========================================  ==============================  ==========================
+``scan-shift-bank``         length of each scan chain, and that every    every bit arrives, longest      ``build/lke_bank/final.v``
+                            bit of a random pattern arrives              chain of a clock at most 10%
+                                                                         above its shortest
+``scan-shift-top``          the same for the 17 chains of the top,       as above                        ``build/lke_top/final.v``
+                            through the banks' netlists                                                  and the bank's netlist
+``xcheck``                  control outputs in a four-state simulation   never unknown after reset       RTL of the top and banks
+                            of the RTL from an unknown start
+``check-slvt``              SLVT share of the cells at each level        35%                             final netlist, or else the
+                                                                                                         placed DEF
+``check-cells``             cells as placed, eight banks and the top     none, the figure is reported    as above
+                                                                         beside the requirement's
+                                                                         estimate of 194,000
+``check-clock-tree``        clock insertion at the top's and the banks'  5% of the period or 30 ps       final netlists and SPEF
+                            registers, skew between the levels,          from the clock's mean, at
+                            ``axi_clk`` against ``clk``                  every register at a port
+``flat-netlist``            that the final netlists of both levels make  every module defined once and   final netlists, writes
+                            one design over the kit's cells, joined      reached, every cell a kit       ``build/flat/lke_top_flat.v``
+                            into one Verilog file                        cell, a module or the SRAM
+``flat-timing``             setup and hold of both levels flat, with     no negative slack               flat netlist and SPEF
+                            extracted parasitics, SS and FF, both
+                            modes, one session per mode and corner
+``check-budgets``           the top's share of every path through        the bank's port budgets, 0 to   flat netlist, SPEF, and
+                            every pin of every bank copy, SS and FF,     300 ps on every side            the constraints of both
+                            both modes                                                                   levels
+``check-spares``            each level's spares against the plan and     counts, ties and places as      final netlist and DEF, or
+                            the placement's record                       planned, the plan's distance    else the placed ones,
+                                                                         bound                           ``build/LEVEL/spares.csv``
+``check-sram-gates``        the cell that drives each SRAM clock pin of  a clock gate of x4 or more of   ``build/lke_bank/final.v``
+                            the bank, and that gate's test enable        its own at every pin, its test
+                                                                         enable on ``scan_en``
+``check-bank-abstract``     the bank abstract that the top was placed    every copy inside the die and   the top's and the bank
+                            and routed with: the bank level's outline    clear of the rows, every pin    level's final DEF, the
+                            at every copy, and each of its pins moved    reached by the top's wiring     bank level's LEF
+                            through the copy onto the top's wiring
+``check-same-netlists``     the synthesized netlists of release 5.0's    equal, byte for byte            ``build/LEVEL/synth.v``
+                            levels against release 3.1's
+``check-table-srams``       SRAM macros under ``lke_bank`` in the large  exactly 8                       ``build/lke_bank_2k/synth.v``
+                            table's synthesized bank, through the
+                            hierarchy
+``check-table-srams-flat``  the same under ``lke_top`` in the large      exactly 64                      ``build/flat/lke_top_2k_flat.v``
+                            table's flat engine
+``bench-compare``           the lines that each run of the testbench     the same lines in every run     the testbench of the work
+                            prints at the default geometry, against                                      tree and of commit a3fe819,
+                            the testbench of commit a3fe819                                              on the work tree's RTL
+``check-row-fill-bank``,    every site of every row covered by a cell,   no empty site                   the level's final DEF,
+``check-row-fill-top``      with no exemption                                                            LEF of the cells and bank
+==========================  ===========================================  ==============================  ==========================
 
-The engine has four tops of one RTL module around two banks of another:
+The released engine has four tops of one RTL module around two banks of another:
 release 3.1's ``lke_top`` in ``build/lke_top`` and release 4.0's six-column
 ``lke_top_l6`` in ``build/lke_top_l6`` around ``lke_bank`` in
 ``build/lke_bank``, and release 5.0's ``lke_top_ar`` in ``build/lke_top_ar``
@@ -73,8 +82,13 @@ checks-bank-lke_bank_ar``, ``make checks-top-lke_top``, ``make
 checks-top-lke_top_l6``, ``make checks-top-lke_top_ar_eco``), which takes that
 level's layout, its bank, result folder, sign-off report and spare plan.
 Release 5.0's top is left out of ``make checks``, since release 5.1 replaces
-it; ``make signoff-5.0`` runs ``make checks-top-lke_top_ar``, whose row-fill
-check fails on the 60,800 empty sites of its plain channels:
+it. ``make signoff-5.0`` runs ``make checks-top-lke_top_ar``, whose row-fill
+check fails on the 60,800 empty sites of its plain channels. Release 6.0's
+large table, ``lke_bank_2k`` in ``build/lke_bank_2k`` and ``lke_top_2k`` in
+``build/lke_top_2k``, elaborates the same two modules with the define
+``LKE_LARGE_TABLE`` (see SRAMs and testbench of the large table). Its levels
+are not yet products, so they are left out of ``make checks`` too and are
+checked by ``make checks-bank-lke_bank_2k`` and ``make checks-top-lke_top_2k``:
 
 ==================  ========================  ===============  ================================  ============================================  ==============
 Top                 Layout                    Bank             Results                           Sign-off report beside flat timing            Spare plan
@@ -83,11 +97,13 @@ Top                 Layout                    Bank             Results          
 ``lke_top_l6``      ``build/lke_top_l6``      ``lke_bank``     ``build/checks-l6/``              ``build/signoff/lke_top_l6/report.json``      ``lke_top_l6``
 ``lke_top_ar``      ``build/lke_top_ar``      ``lke_bank_ar``  ``build/checks-ar/``              ``build/signoff/lke_top_ar/report.json``      ``lke_top_ar``
 ``lke_top_ar_eco``  ``build/lke_top_ar_eco``  ``lke_bank_ar``  ``build/checks-lke_top_ar_eco/``  ``build/signoff/lke_top_ar_eco/report.json``  ``lke_top_ar``
+``lke_top_2k``      ``build/lke_top_2k``      ``lke_bank_2k``  ``build/checks-lke_top_2k/``      ``build/signoff/lke_top_2k/report.json``      ``lke_top_2k``
 ==================  ========================  ===============  ================================  ============================================  ==============
 
 The bank's results land in ``build/checks/``, those of ``lke_bank_ar`` in
-``build/checks-ar/`` beside its top's, and the flat netlist of each top
-in ``build/flat/TOP_flat.v``. The inputs in the table above name release 3.1's
+``build/checks-ar/`` beside its top's, those of ``lke_bank_2k`` in
+``build/checks-lke_bank_2k/``, and the flat netlist of each top in
+``build/flat/TOP_flat.v``. The inputs in the table above name release 3.1's
 folders, and each top reads its own. The tops are timed with the functional
 and shift constraints of ``lke_top``, and both banks with those of
 ``lke_bank``, because each level is one module. A top
@@ -101,16 +117,30 @@ checks of its changed levels are no longer in the tree. ``make release-2.1``
 rebuilds that release from its commit in ``build/release-2.1/tree`` and runs
 them there.
 
+The head's aggregate targets keep to the product levels, which ``checks.mk``
+lists as ``PRODUCT_BANKS`` and ``PRODUCT_TOPS`` (every level of ``BANKS`` and
+``TOPS`` but the large table's). ``make checks``, ``make power-light``, ``make
+report-gating`` and ``make spare-reach`` take only those, and ``make signoff``
+signs off only those. ``make signoff-6.0`` runs ``scripts/run-signoff 6.0``,
+which lays out ``lke_bank_2k`` and ``lke_top_2k``, signs each off with its own
+configuration, and then runs ``check-table-srams``, the floorplan and
+equivalence checks of both levels, ``make checks-bank-lke_bank_2k``, ``make
+checks-top-lke_top_2k`` and, last, ``check-table-srams-flat`` on the flat
+netlist that the top's checks wrote. Every step runs even when an earlier one
+fails. A sign-off counts as passed only with exit status 0 and a ``SIGNOFF
+PASS`` line, and the target fails when any step fails.
+
 The floorplan checks of the placed levels (``make lke_bank-check``, ``make
-lke_bank_ar-check``, ``make lke_top-floorplan-check``, ``make
-lke_top_l6-floorplan-check`` and ``make lke_top_ar-floorplan-check``, all in
-CI)
-and the checks of the hand-offs (``make check-views``, ``make
+lke_bank_ar-check``, ``make lke_bank_2k-check``, ``make
+lke_top-floorplan-check``, ``make lke_top_l6-floorplan-check``, ``make
+lke_top_ar-floorplan-check`` and ``make lke_top_2k-floorplan-check``, all in
+CI) and the checks of the hand-offs (``make check-views``, ``make
 check-gds-blocks`` and ``check-same-bank``, run by ``make handoff``, and ``make
 check-reuse``) are described at the end. ``make report-gating``, ``make
-lke_bank-sram-clocks``, ``make power-light`` and the drop margins of the bump
-maps are reports, not checks, and are described with the SRAM clock gates, the
-light load and the drop.
+lke_bank-sram-clocks``, ``make power-light``, ``make capacity``, ``make
+BANK-global-route`` and the drop margins of the bump maps are reports, not
+checks, and are described with the SRAM clock gates, the light load, the large
+table, the floorplan checks and the drop.
 
 Scan shift
 ----------
@@ -139,6 +169,14 @@ readies, the four response valids, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are sampled between
 clock edges, and any unknown sample fails the run.
 
+The RTL and its geometry come from a design description (``XCHECK_DESIGN``,
+``design.json`` unless the bank level names one). ``lke_bank_2k`` names the
+large engine's description, ``designs/lke_top_2k.json``
+(``XCHECK_DESIGN_lke_bank_2k``), so ``make checks-bank-lke_bank_2k`` checks the
+banks inside the engine at the large table's geometry. The script writes each
+name of the description's ``defines`` as a ``+define+`` line at the head of the
+simulator's file list, and prints the defines beside the count of RTL files.
+
 Cell counts
 -----------
 
@@ -162,19 +200,50 @@ is the plan's and no other ``spare_*`` cell exists, every spare input is tied by
 a tie cell of its own cluster in both the netlist and the DEF, every output is
 open, every spare is fixed at the place, orientation and master of the record,
 and the farthest functional register (flop or latch, the banks at the top being
-macros) lies within the plan's bound of a spare of each kind, centre to centre
-and summing the x and y distances. It names the register and the spare at that
-distance and the clusters of each group. ``make check-spares-tests`` runs it on
-two good cases and 23 bad ones in ``tests/spares/``, each of which must fail on
-its own line. The placed case has 14 (an untied input in the DEF or the netlist,
-a connected output, a moved spare, a wrong master, a missing or an extra spare,
-a register too far, a spare not fixed, a tie cell driving logic or another
-cluster's inputs, and unreadable record, netlist and DEF files). The changed
-case, in which a spare flop and a spare NAND2 carry logic, has 9 (a used spare
-still tied, a used input left on a tie net, a connected spare missing from the
-used list, a used output that drives nothing, a used spare moved or of another
-master, a tie cell listed as used, a kind that does not match the name, and an
-unreadable list). CI runs both on the placed levels.
+macros) lies within the plan's bound of a spare of each kind. It names the
+register and the spare at that distance and the clusters of each group.
+
+The distance runs from centre to centre along the shortest rectilinear path
+that avoids every macro with the plan's halo (``macro_halo_um``, none unless
+given) and every routing blockage of the DEF, inside the core that the rows
+span. The macros are read from the DEF with their sizes from the LEF views, so
+the top's check also reads the bank level's LEF. A register that stands on a
+macro or its halo is measured from the nearest free point, and a note names
+it. The straight-line distance, summing the x and y distances, is printed
+beside each kind as a note and is not judged. A cell whose master has no LEF
+view, an unplaced macro, or a row whose site the LEF lacks fails the check.
+
+The plan of ``lke_bank_2k`` gives 12 clusters, seeded in each channel between
+its SRAM columns and in the rows south of them (``"seed": "regions"``), and its
+placement measures around the SRAMs too (``"measure": "around macros"``). This
+keeps a cluster in one channel from serving registers behind an SRAM column.
+The other levels are placed with the straight measure, so that their
+placements do not change. ``lke_top_2k`` takes release 5.0's top plan with 18
+clusters.
+
+``make check-spares-tests`` runs the check on three good cases and 24 bad ones
+in ``tests/spares/``, each of which must fail on its own line. The placed case
+has 14 (an untied input in the DEF or the netlist, a connected output, a moved
+spare, a wrong master, a missing or an extra spare, a register too far, a spare
+not fixed, a tie cell driving logic or another cluster's inputs, and unreadable
+record, netlist and DEF files). The changed case, in which a spare flop and a
+spare NAND2 carry logic, has 9 (a used spare still tied, a used input left on a
+tie net, a connected spare missing from the used list, a used output that
+drives nothing, a used spare moved or of another master, a tie cell listed as
+used, a kind that does not match the name, and an unreadable list). The channel
+case (``channels_case``) has an SRAM between two channels and a plan with a
+bound of 20 um, and has one bad input (``other_channel``), in which the second
+cluster stands in the channel on the other side of the SRAM. In a run of ``make
+check-spares-tests`` on the work tree, that case failed around the SRAM, where
+the straight line stays within the bound:
+
+.. code-block:: text
+
+   note  inv: in a straight line the farthest register, u_data.hold_latch, is 14.55 um from spare_01_inv_1
+   FAIL  inv: the farthest register, u_data.hold_latch, is 44.25 um from spare_00_inv_1 around the macros (bound 20 um)
+
+The target ended with ``spare check tests: 27 passed, 0 failed``. CI runs the
+check on the placed levels and runs the tests.
 
 ``make spare-reach`` is no check of the layout but of the plan: it times each
 spare kind on a test path at 1.5 times the plan's bound and fails on a negative
@@ -186,8 +255,12 @@ that the libraries lack.
 lists (see Faults judged by sign-off). It then runs the bench in four states on
 copies of the RTL with one fault each, in ``build/faults/``: the counter
 clear's faults (``tests/faults/counter_clear.toml``) against the ``clear`` run,
-the expiry's (``tests/faults/release_2_1.toml``) against the ``expiry`` run and
-the ID's (``tests/faults/release_2_1_id.toml``) against the ``axi`` run. It
+the expiry's (``tests/faults/release_2_1.toml``) against the ``expiry`` run, the
+ID's (``tests/faults/release_2_1_id.toml``) against the ``axi`` run, and the
+large table's ID faults (``tests/faults/release_6_0_id.toml``) against the
+``axi`` run at the large table's geometry. For the last list ``run-faults``
+reads ``designs/lke_top_2k.json`` and writes its defines, and those of its
+bench, as ``+define+`` lines into the file list of every copy. It
 fails if a patch is stale, a fault listed to be caught survives, a listed
 survivor is caught, or a copy cannot be built or run. With the counter clear's
 list it was seen to fail on each of the last three.
@@ -243,7 +316,7 @@ The faults that the bench must catch are patches of the RTL, which
 ``scripts/fault-patches LIST --run RUN`` writes from a fault list, so the list
 stays the one source. The run names both the bench run that must catch them
 and the start of each file name. ``--check`` reports a patch that no longer
-matches its list, and ``make faults`` runs it on all three lists. Write the
+matches its list, and ``make faults`` runs it on all four lists. Write the
 patches again after you change a list. All of these entries run only with
 ``--release``:
 
@@ -255,7 +328,15 @@ Fault list                   Entered patches                             Bench r
 ``release_2_1.toml``         ``expiry_period_of_1024``,                  ``expiry``  bank
                              ``expiry_period_short_in_one_half``,
                              ``expiry_period_of_4096``
+``release_6_0_id.toml``      ``large_axi_id_large_reads_default``,       ``axi``     top
+                             ``large_axi_id_large_revision_bit_0``,
+                             ``large_axi_id_large_geometry_lost``
 ===========================  ==========================================  ==========  =====
+
+The configuration of ``lke_top_2k`` enters the large table's ID patches in
+place of release 2.1's, and its bench runs at the geometry that its design
+description's defines set. These patches are written with ``--prefix
+large_axi``, so that their names stay apart from those of release 2.1's list.
 
 The survivors (two of the counter clear and two of the expiry) stay in their
 lists with their reason and have no patch. The expiry copy
@@ -336,6 +417,15 @@ that the final stage writes release 5.0's unfilled layout, which
 ``check-row-fill-top`` must fail with 1,600 empty runs. Its release entries
 compare release 5.1's hand-off in ``build/handoff-5.1`` with release 5.0's.
 
+The configurations of ``lke_bank_2k`` and ``lke_top_2k`` hold the bad inputs of
+``lke_bank_ar`` and ``lke_top_ar``, each run on the large table's folders, but
+for three entries that compare with earlier releases (``check-same-netlists``,
+``check-views`` and ``compare-releases``). The large-table bank's configuration
+adds one of its own, ``table_srams_default_geometry``, in every run: release
+3.1's synthesized bank copied over ``lke_bank_2k``'s, which
+``check-table-srams`` must fail with ``FAIL  lke_bank holds 4
+fakeregfile_128x64, expected 8``.
+
 Row fill
 --------
 
@@ -361,6 +451,13 @@ The first and last were seen to stop the stage once on a scratch copy, with
 the channel boxes stretched into the spine band (120 shapes) and without the
 fill command (run record "Release 5.1 row fill").
 
+``lke_top_2k`` runs the same fill stage between its ECO and final stages, which
+its level names as the script of its ``fill`` stage
+(``lke_top_2k_SCRIPT_fill``). The stage reads the plan of the level itself,
+where ``lke_top_ar_eco`` reads that of the level it starts from, so the large
+top's final layout has its plain channels filled and ``check-row-fill-top``
+holds it to every site.
+
 Bank abstract and netlists of release 5.0
 -----------------------------------------
 
@@ -385,6 +482,86 @@ the gaps to the rows, so the pin test is the one that catches it.
 ``build/lke_bank/synth.v`` and ``build/lke_top_ar/synth.v`` with
 ``build/lke_top/synth.v`` byte for byte. CI runs it after the tops'
 placements.
+
+SRAMs and testbench of the large table
+--------------------------------------
+
+Release 6.0's large table keeps twice the sets in every bank, the sets with
+s[8] = 1 in four more SRAMs. The define ``LKE_LARGE_TABLE`` sets that geometry
+in the RTL, the testbench and its reference model, and a level that elaborates
+the RTL with it names it in ``B_DEFINES`` (``lke_bank_2k_DEFINES``,
+``lke_top_2k_DEFINES``). Every tool that reads the RTL for that level takes the
+defines: synthesis, the equivalence reference, the unknown-value check, the
+fault runs and sign-off through the level's design description. The defines
+also enter the stage stamps, so a change of them lays the level out again. The
+command lines that pass them are in ``tools/``.
+
+``check-table-srams`` reads a synthesized, final or flat netlist, finds every
+module with the masters of its instances, and counts the SRAM macro
+(``fakeregfile_128x64``) under the top module through the hierarchy. It prints
+each module that holds the macro directly, and fails unless the count is
+exactly the one that the geometry needs, or when the netlist or its top module
+cannot be read. ``make check-table-srams`` counts 8 under ``lke_bank`` in
+``build/lke_bank_2k/synth.v`` (``TABLE_BANK_NETLIST``), and ``make
+check-table-srams-flat`` 64 under ``lke_top`` in
+``build/flat/lke_top_2k_flat.v`` (``TABLE_FLAT_NETLIST``), which
+``flat-netlist`` writes in the large top's checks. On the large bank's
+synthesized netlist it reads:
+
+.. code-block:: text
+
+   == SRAMs of the large table's bank
+   reading build/lke_bank_2k/synth.v
+     lke_bank: 8 fakeregfile_128x64
+   pass  lke_bank holds 8 fakeregfile_128x64, as the table needs
+   check-table-srams: PASS
+
+Given release 3.1's synthesized bank
+(``TABLE_BANK_NETLIST=build/lke_bank/synth.v``) it fails with ``FAIL lke_bank
+holds 4 fakeregfile_128x64, expected 8``, and CI runs it that way as a step
+that must fail. Until the large top has been checked,
+``check-table-srams-flat`` fails on the missing flat netlist.
+
+``make bench-compare`` holds the testbench at the default geometry to the
+released testbench of commit a3fe819 (``BENCH_REFERENCE``). It builds both
+testbenches on the work tree's RTL with the build command and options of
+sign-off's bench check, runs every run of ``design.json`` with the first
+clock's period, and compares the printed lines run by run, leaving out the
+simulator's own report lines. It fails on any difference, naming the first line
+that differs, and on a build, run or time-out that keeps a comparison from
+being made. The builds and logs are in ``build/bench/compare``
+(``BENCH_WORK``), and CI runs it. A run with ``THREADS=4`` on the work tree
+ended:
+
+.. code-block:: text
+
+   same  test=expiry: 116 lines alike, BENCH PASS
+   same  test=clear: 436 lines alike, BENCH PASS
+   new testbench: 12 runs in 8.9 s
+   PASS  all 12 runs print the same lines with the testbench of a3fe819 and of the work tree
+
+It was seen to fail on a copy of the testbench with one printed word changed,
+given with ``--new-bench`` (run record "Release 6.0 testbench at the large
+table", section Comparison at the default table).
+
+``make capacity`` is a report. It runs the testbench's capacity run
+(``+test=capacity``) with the simulator of the own checks once at each
+geometry, the large one with the define on the simulator's command line, and
+prints the figure ``set_full_recirc_pct``, the share of new acquires answered
+RECIRC because their set was full. The run is described in the run record
+"Release 6.0 testbench at the large table" (section Bank fill and the full-set
+figure). The target fails when a run does not pass, prints no figure or
+held-lock count, or times out. A run with ``THREADS=4`` on the work tree read:
+
+============================  =======  =====
+Figure                        Default  Large
+============================  =======  =====
+ways a bank                   1,024    2,048
+locks held over 8 banks       4,096    4,096
+acquires of new locks         2,048    2,048
+answered RECIRC, set full     307      59
+``set_full_recirc_pct``       14.99    2.88
+============================  =======  =====
 
 Clock tree and flat timing
 --------------------------
@@ -553,14 +730,56 @@ Floorplan checks
 ----------------
 
 ``make lke_bank-check``, ``make lke_bank_ar-check``, ``make
-lke_top-floorplan-check``, ``make lke_top_l6-floorplan-check`` and ``make
-lke_top_ar-floorplan-check`` hold each level's placed DEF to its floorplan
+lke_bank_2k-check``, ``make lke_top-floorplan-check``, ``make
+lke_top_l6-floorplan-check``, ``make lke_top_ar-floorplan-check`` and ``make
+lke_top_2k-floorplan-check`` hold each level's placed DEF to its floorplan
 targets. A bank's check reads its level's entry of
 ``flow/lke_bank/floorplans.json`` and holds the die to the plan's sites, rows
 and ring, and every SRAM to its halo on each edge (2.16 um on both for
 ``lke_bank``, 1.08 um on the pin edge and 0.54 um on the south edge for
-``lke_bank_ar``). It was seen to fail with ``lke_bank_ar``'s plan given 760
-sites: ``FAIL  die 41.040 x 86.400 um is the plan's 42.120 x 86.400 um``. The top's check reads the plan of its level from
+``lke_bank_ar`` and ``lke_bank_2k``). It was seen to fail with
+``lke_bank_ar``'s plan given 760 sites: ``FAIL  die 41.040 x 86.400 um is the
+plan's 42.120 x 86.400 um``.
+
+The bank's plan also gives its SRAM columns (two unless given) and the halves
+of the table that they hold, in order from west to east (``gen_way`` unless
+given). ``lke_bank_2k`` has four columns, the lower half's SRAMs
+(``gen_way``) in the west pair and the upper half's (``gen_upper.gen_way``)
+in the east pair. The SRAM in the west column of a pair is mirrored (FN) so
+that its pins face the pair's channel, and the check holds the macros to the
+following:
+
+- as many columns as the plan gives, the outer columns against the core's
+  edges, and every SRAM in the tiers below the core's north edge;
+- each pair of columns holding the SRAMs of its half and no other;
+- neighbouring pairs back to back, with no gap between them;
+- each channel between the pin edges of a pair at the plan's width
+  (``channels_um``), where the plan gives one;
+- the die's width a whole number of steps of the top's column grid of
+  0.432 um (``column_grid_um``), where the plan gives it;
+- no pair of M5 straps over the pin edge of an SRAM in R0, because the vias
+  from the straps to the macro's M4 bars break the M4 rules on that edge;
+- the signal pins in the order of ports that the floorplan script sets
+  (``set order``), west to east and each bus from bit 0.
+
+The check prints the width of each channel. On the placed banks of releases
+3.1 and 5.0 (two columns, one half) it read 25.400 and 23.240 um and passed.
+
+``make BANK-global-route`` is a report for sizing a bank's channels before its
+outline is fixed. It runs on the placement alone, so a channel width can be
+tried without the clock tree and the later stages. It routes the placed bank
+globally with the route stage's SRAM blockages and layer adjustments, letting
+the router go on through congestion, and prints the worst setup and hold slack
+on the global routes, the width of each channel between the SRAMs' pin edges,
+and the overflowing gcell edges of each region. The regions are each channel,
+the south rows below the SRAMs, and the area over the SRAMs, and an edge counts
+in the region that holds its centre. The report is
+``build/BANK/reports/place.congestion.rpt`` and the picture, with the
+overflowing edges boxed in red, ``build/BANK/place_congestion.png``. The
+session stops with an error when it cannot read every entry of the congestion
+report.
+
+The top's check reads the plan of its level from
 ``flow/lke_top/floorplans.json``, the same entry that the floorplan script
 reads, and fails when the plan itself is inconsistent (two banks in one place,
 a column without a bank, a bank in the notch, or the notch not east of the pin
@@ -568,10 +787,10 @@ channel). On the DEF it holds:
 
 - the outline to an L with one inner corner and the notch at the southeast,
   the notch's share of the bounding box within the plan's range (14.3% to 20%
-  for ``lke_top`` and ``lke_top_ar``, 27% to 28.5% for ``lke_top_l6``), the
-  notch to the south row of the plan's notch columns, and, where the plan
-  gives one, the L (box less notch) to its largest area (39,000 um2 for
-  ``lke_top_ar``);
+  for ``lke_top``, ``lke_top_ar`` and ``lke_top_2k``, 27% to 28.5% for
+  ``lke_top_l6``), the notch to the south row of the plan's notch columns,
+  and, where the plan gives one, the L (box less notch) to its largest area
+  (39,000 um2 for ``lke_top_ar``);
 - every bank to the plan's column, row and orientation, the columns in the
   plan's order, and every channel between banks to at most 12 um;
 - the spine band to the plan's height, rounded up to whole rows;
@@ -586,7 +805,9 @@ channel). On the DEF it holds:
 ``lke_top_ar_eco`` has no placement of its own, so ``make
 lke_top_ar_eco-floorplan-check`` holds its final DEF to the plan of
 ``lke_top_ar``. Before fill cells were left out of the utilization, that check
-read 85.0% on the filled layout and failed.
+read 85.0% on the filled layout and failed. ``lke_top_2k`` has a placement and
+a plan of its own, release 5.0's five columns with its plain channels blocked,
+so its check reads its own placed DEF.
 
 The check of ``lke_top_l6`` was seen to fail with ``u_bank5``, planned MY,
 turned to R0 in the placed DEF, and that of ``lke_top_ar`` with the plan's
@@ -709,7 +930,8 @@ stamps in the GDS headers, and in the sign-off report the run times, item
 order, the report's own folder, a lock check where neither run found a locked
 file missing or changed (the lock may have grown, or stood beside one run
 only), and the digest of another level's sign-off report, which that level's
-own comparison holds, are the only differences allowed, and each is named. Any other
+own comparison holds, are the only differences allowed, apart from those of
+a byte-equal synthesis below, and each is named. Any other
 difference, or a file that is missing or cannot be read, fails the level. The
 reports are ``build/reuse/lke_bank.txt`` and ``build/reuse/lke_top.txt``. The
 check was seen to fail on a copy of release 3.1's bank hand-off in which one
@@ -717,6 +939,18 @@ value of the SS view and the M2 layer of the GDS had been changed. It named the
 Liberty line with its group, the M2 layer and the first GDS record that
 differs (``build/reuse-bad/lke_bank.txt``). It was also seen to fail on a copy
 of a bank report whose lock line counts one missing file.
+
+Where ``REUSE_BUILD`` is given, ``compare-reuse`` also compares the level's
+synthesized netlist with the release's (``--synth``), byte for byte, and names
+the result. Where the two are equal, three more differences of the sign-off
+report are allowed, because they follow from new text of the RTL and bench that
+left the netlist unchanged. They are the digests of the RTL and bench files
+under ``inputs`` and the coverage and mutant results, and each is named with
+that cause. Where the netlists differ, these stay differences, and the netlist
+itself is one. The check was seen to fail on a synthesized netlist with one
+changed cell. Sign-off's note on the size of the build folder, which leaves its
+large files out of the fault copies and depends on what else the folder holds,
+is allowed in any case.
 
 Drop margin of the bump maps
 ----------------------------
