@@ -47,5 +47,9 @@ check_sim_command = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(T
 check_sim_define_command = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
 	$(foreach define,$(2),-D $(define)) --top $(1) -f
 
+# Two-state build of the testbench with sign-off's bench options, for comparing its output
+bench_build_command = $(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS)
+
 # Timing session of the own checks on the flat design; the check appends its script
 check_timing_command = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads 4
