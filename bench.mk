@@ -1,11 +1,10 @@
 # Testbench at both table geometries
 
-# The comparison builds both testbenches as sign-off's bench check does, with the same simulator and options,
-# and runs every run of design.json with the first clock's period last.
+# The comparison builds both testbenches in two states, as sign-off's bench check does, with the simulator's
+# compiled mode and sign-off's options, and runs every run of design.json with the first clock's period last.
 BENCH_REFERENCE ?= a3fe819
 BENCH_WORK ?= $(BUILD)/bench
-BENCH_BUILD_COMMAND = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS)
+BENCH_BUILD_COMMAND = $(bench_build_command)
 
 .PHONY: bench-compare capacity
 bench-compare:

@@ -257,7 +257,7 @@ needs = ["build/lke_top_2k/final.def", "build/lke_bank_2k/final.def", "build/lke
 [[fault]]
 name = "xcheck_bvalid_unreset"
 build = "tests/faults/damage unreset rtl/lke_axi_slave.sv bvalid_q"
-command = "make THREADS=3 CHECKS=build/checks-fault xcheck"
+command = "make THREADS=3 CHECKS=build/checks-fault XCHECK_DESIGN=designs/lke_top_2k.json xcheck"
 says = "FAIL  s_axi_bvalid unknown"
 
 [[fault]]
@@ -268,8 +268,8 @@ says = "no cell NAND3x9_ASAP7_75t_R in the SS libraries"
 
 [[fault]]
 name = "fault_patches_stale"
-build = "tests/faults/damage expect-survivor tests/faults/release_2_1.toml period_of_1024"
-command = "scripts/fault-patches tests/faults/counter_clear.toml --run clear --check && scripts/fault-patches tests/faults/release_2_1.toml --run expiry --check && scripts/fault-patches tests/faults/release_2_1_id.toml --run axi --check"
+build = "tests/faults/damage expect-survivor tests/faults/release_6_0_id.toml id_large_revision_bit_0"
+command = "scripts/fault-patches tests/faults/counter_clear.toml --run clear --check && scripts/fault-patches tests/faults/release_6_0_id.toml --run axi --prefix large_axi --check"
 says = "STALE, no longer in the list"
 
 # Longer checks, run at a release
