@@ -242,6 +242,14 @@ module lke_bank #(
   logic [3:0]      lower_free;
   logic [3:0]      lower_lost;
   logic [3:0][7:0] lower_owner;
+  logic [3:0]      upper_valid;
+  logic [3:0]      upper_waiter;
+  logic [3:0]      upper_lock_match;
+  logic [3:0]      upper_same_owner;
+  logic [3:0]      upper_parity_error;
+  logic [3:0]      upper_free;
+  logic [3:0]      upper_lost;
+  logic [3:0][7:0] upper_owner;
 
   for (genvar way = 0; way < 4; way++) begin : gen_check
     lke_bank_way u_way (
@@ -274,14 +282,6 @@ module lke_bank #(
     logic [7:0]      read_context_copy;
     logic            read_forward_new_set_copy;
     logic [3:0]      read_forward_old_copy;
-    logic [3:0]      valid;
-    logic [3:0]      waiter;
-    logic [3:0]      lock_match;
-    logic [3:0]      same_owner;
-    logic [3:0]      parity_error;
-    logic [3:0]      free;
-    logic [3:0]      lost;
-    logic [3:0][7:0] owner;
 
     // Copy the read stage registers for the upper half
     // A held write with a way enabled in the upper copy goes to the upper half or is the sweep.
@@ -308,36 +308,26 @@ module lke_bank #(
         .packet_context     (read_context_copy),
         .period             (period_count),
         .period_high_before (period_high_before),
-        .entry_valid        (valid[way]),
-        .waiter             (waiter[way]),
-        .lock_match         (lock_match[way]),
-        .same_owner         (same_owner[way]),
-        .parity_error       (parity_error[way]),
-        .free               (free[way]),
-        .lost               (lost[way]),
-        .owner              (owner[way])
+        .entry_valid        (upper_valid[way]),
+        .waiter             (upper_waiter[way]),
+        .lock_match         (upper_lock_match[way]),
+        .same_owner         (upper_same_owner[way]),
+        .parity_error       (upper_parity_error[way]),
+        .free               (upper_free[way]),
+        .lost               (upper_lost[way]),
+        .owner              (upper_owner[way])
       );
     end
-
-    // Take the way results of the half named by the registered s[8]
-    assign way_valid = read_hash[SET_BITS-1] ? valid : lower_valid;
-    assign way_waiter = read_hash[SET_BITS-1] ? waiter : lower_waiter;
-    assign way_lock_match = read_hash[SET_BITS-1] ? lock_match : lower_lock_match;
-    assign way_same_owner = read_hash[SET_BITS-1] ? same_owner : lower_same_owner;
-    assign way_parity_error = read_hash[SET_BITS-1] ? parity_error : lower_parity_error;
-    assign way_free = read_hash[SET_BITS-1] ? free : lower_free;
-    assign way_lost = read_hash[SET_BITS-1] ? lost : lower_lost;
-    assign way_owner = read_hash[SET_BITS-1] ? owner : lower_owner;
-  end else begin : gen_lower_results
-    assign way_valid = lower_valid;
-    assign way_waiter = lower_waiter;
-    assign way_lock_match = lower_lock_match;
-    assign way_same_owner = lower_same_owner;
-    assign way_parity_error = lower_parity_error;
-    assign way_free = lower_free;
-    assign way_lost = lower_lost;
-    assign way_owner = lower_owner;
   end
+
+  assign way_valid = lower_valid;
+  assign way_waiter = lower_waiter;
+  assign way_lock_match = lower_lock_match;
+  assign way_same_owner = lower_same_owner;
+  assign way_parity_error = lower_parity_error;
+  assign way_free = lower_free;
+  assign way_lost = lower_lost;
+  assign way_owner = lower_owner;
 
   // Search the wait list
   logic [31:0] search_match;
@@ -425,6 +415,58 @@ module lke_bank #(
     compare_oldest_context <= search_oldest_context;
   end
 
+  // Take the way results of the half named by the registered s[8]
+  // Each half registers its own results beside its SRAMs, so that the compare stage's paths stay in
+  // their channel and only the decide stage reaches across to the shared logic.
+  logic [3:0]      selected_way_valid;
+  logic [3:0]      selected_way_waiter;
+  logic [3:0]      selected_way_lock_match;
+  logic [3:0]      selected_way_same_owner;
+  logic [3:0]      selected_way_parity_error;
+  logic [3:0]      selected_way_free;
+  logic [3:0]      selected_way_lost;
+  logic [3:0][7:0] selected_way_owner;
+
+  if (HALVES == 2) begin : gen_upper_compare
+    logic [3:0]      valid;
+    logic [3:0]      waiter;
+    logic [3:0]      lock_match;
+    logic [3:0]      same_owner;
+    logic [3:0]      parity_error;
+    logic [3:0]      free;
+    logic [3:0]      lost;
+    logic [3:0][7:0] owner;
+
+    always_ff @(posedge compare_clk) begin
+      valid <= upper_valid;
+      waiter <= upper_waiter;
+      lock_match <= upper_lock_match;
+      same_owner <= upper_same_owner;
+      parity_error <= upper_parity_error;
+      free <= upper_free;
+      lost <= upper_lost;
+      owner <= upper_owner;
+    end
+
+    assign selected_way_valid = compare_hash[SET_BITS-1] ? valid : compare_way_valid;
+    assign selected_way_waiter = compare_hash[SET_BITS-1] ? waiter : compare_way_waiter;
+    assign selected_way_lock_match = compare_hash[SET_BITS-1] ? lock_match : compare_way_lock_match;
+    assign selected_way_same_owner = compare_hash[SET_BITS-1] ? same_owner : compare_way_same_owner;
+    assign selected_way_parity_error = compare_hash[SET_BITS-1] ? parity_error : compare_way_parity_error;
+    assign selected_way_free = compare_hash[SET_BITS-1] ? free : compare_way_free;
+    assign selected_way_lost = compare_hash[SET_BITS-1] ? lost : compare_way_lost;
+    assign selected_way_owner = compare_hash[SET_BITS-1] ? owner : compare_way_owner;
+  end else begin : gen_one_half_results
+    assign selected_way_valid = compare_way_valid;
+    assign selected_way_waiter = compare_way_waiter;
+    assign selected_way_lock_match = compare_way_lock_match;
+    assign selected_way_same_owner = compare_way_same_owner;
+    assign selected_way_parity_error = compare_way_parity_error;
+    assign selected_way_free = compare_way_free;
+    assign selected_way_lost = compare_way_lost;
+    assign selected_way_owner = compare_way_owner;
+  end
+
   // Decide the operation
   logic [1:0]  decide_code;
   logic        decide_release_error;
@@ -440,14 +482,14 @@ module lke_bank #(
     .lock_point             (compare_lock_point),
     .packet_context         (compare_context),
     .tag                    (compare_hash[27:8]),
-    .way_valid              (compare_way_valid),
-    .way_waiter             (compare_way_waiter),
-    .way_lock_match         (compare_way_lock_match),
-    .way_same_owner         (compare_way_same_owner),
-    .way_parity_error       (compare_way_parity_error),
-    .way_free               (compare_way_free),
-    .way_lost               (compare_way_lost),
-    .way_owner              (compare_way_owner),
+    .way_valid              (selected_way_valid),
+    .way_waiter             (selected_way_waiter),
+    .way_lock_match         (selected_way_lock_match),
+    .way_same_owner         (selected_way_same_owner),
+    .way_parity_error       (selected_way_parity_error),
+    .way_free               (selected_way_free),
+    .way_lost               (selected_way_lost),
+    .way_owner              (selected_way_owner),
     .way_rewritten          ({4{compare_ahead_same_set}} & write_way_enable),
     .rewritten_valid        (write_data[31]),
     .rewritten_waiter       (write_data[1]),
@@ -594,7 +636,7 @@ module lke_bank #(
   // Check the set invariants
   logic [3:0] compare_held;
 
-  assign compare_held = compare_way_valid & compare_way_lock_match & ~compare_way_parity_error;
+  assign compare_held = selected_way_valid & selected_way_lock_match & ~selected_way_parity_error;
 
   one_entry_per_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     compare_valid |-> (compare_held & (compare_held - 4'd1)) == 4'd0);
@@ -604,7 +646,7 @@ module lke_bank #(
     |-> {write_data[30:11], write_data[2]} != {compare_hash[27:8], compare_lock_point});
 
   waiter_bit_has_waiters: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
-    compare_valid && ((compare_held & compare_way_waiter & ~({4{compare_ahead_same_set}} & write_way_enable)) != 4'd0)
+    compare_valid && ((compare_held & selected_way_waiter & ~({4{compare_ahead_same_set}} & write_way_enable)) != 4'd0)
     |-> compare_has_waiters);
 
   handoff_writes_one_way: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
