@@ -73,6 +73,22 @@ source flow/common/spares.tcl
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
+
+# Repair the scan enable where the plan asks for it
+# The functional constraints hold scan_en at 0, so the repair leaves its net alone, and over a wide bank
+# its slew runs over the limit at the flops' SE pins. Its tree is repaired once with the constant lifted.
+if {[catch {package require json}]} {
+  lappend auto_path {*}[glob -nocomplain /usr/share/tcltk /usr/lib/tcltk]
+  package require json
+}
+set plan_channel [open flow/lke_bank/floorplans.json]
+set plan [dict get [json::json2dict [read $plan_channel]] $level]
+close $plan_channel
+if {[dict exists $plan repair_scan_enable] && [dict get $plan repair_scan_enable]} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 estimate_parasitics -placement
 
