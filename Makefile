@@ -227,6 +227,10 @@ doc/images/lke_top_ar.png: lke_top_ar-final-picture
 doc/images/lke_top_ar_eco.png: lke_top_ar_eco-final-picture
 	convert $(BUILD)/lke_top_ar_eco/final.picture.png -resize 511x $@
 
+# Layout picture of the large-table top, at the same scale as the five-column top's
+doc/images/lke_top_2k.png: lke_top_2k-final-picture
+	convert $(BUILD)/lke_top_2k/final.picture.png -resize 960x $@
+
 # Detail of the plain channel between u_bank1 and u_bank3 where it meets the spine band, release 5.0's
 # top left of release 5.1's, with the cells and M1 only
 CHANNEL_AREA := 38 78 48.5 92
@@ -245,6 +249,13 @@ doc/images/lke_bank.png: $(BUILD)/lke_bank/final.png
 
 doc/images/lke_bank_ar.png: $(BUILD)/lke_bank_ar/final.png
 	convert $< -resize x560 $@
+
+doc/images/lke_bank_2k.png: $(BUILD)/lke_bank_2k/final.png
+	convert $< -resize x560 $@
+
+# Global route of the placed banks by region, release 5.0's left of the large table's
+doc/images/lke_bank_2k_congestion.png: lke_bank_ar-global-route lke_bank_2k-global-route
+	convert $(BUILD)/lke_bank_ar/place_congestion.png $(BUILD)/lke_bank_2k/place_congestion.png -resize x500 +append +repage $@
 
 # Global route's overflowing gcell edges of both banks, release 3.1's left of release 5.0's
 doc/images/lke_bank_congestion.png: lke_bank-congestion-picture lke_bank_ar-congestion-picture
