@@ -409,6 +409,15 @@ source flow/common/spares.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
+
+# repair the scan enable where the plan asks for it
+# The functional constraints hold scan_en at 0, so the repair leaves its net alone, and over a wide top
+# its slew runs over the limit at the flops' SE pins. Its tree is repaired once with the constant lifted.
+if {[dict exists $plan repair_scan_enable] && [dict get $plan repair_scan_enable]} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 check_placement -verbose
 
