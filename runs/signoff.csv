@@ -17,6 +17,25 @@ lke_bank,setup_slack_ns,0.043763
 lke_bank,synth_cells,5897
 lke_bank,timed_endpoints,8586
 lke_bank,wire_length_um,58477.2
+lke_bank_2k,bench_cycles,3719
+lke_bank_2k,bench_deferred_wait_cycles,8
+lke_bank_2k,bench_first_response_cycles,9
+lke_bank_2k,bench_first_response_spread_cycles,0
+lke_bank_2k,bench_ops_per_cycle,3.22
+lke_bank_2k,bench_scoreboard_peak,28
+lke_bank_2k,bench_set_full_recirc_pct,2.88
+lke_bank_2k,cell_area_um2,1628.62
+lke_bank_2k,core_area_um2,6984.64
+lke_bank_2k,die_area_um2,7166.36
+lke_bank_2k,excepted_endpoints,0
+lke_bank_2k,exceptions,2
+lke_bank_2k,hold_slack_ns,0.011254
+lke_bank_2k,period_ns,0.833
+lke_bank_2k,power_mw,37.9014
+lke_bank_2k,setup_slack_ns,-0.159304
+lke_bank_2k,synth_cells,6846
+lke_bank_2k,timed_endpoints,10470
+lke_bank_2k,wire_length_um,114923
 lke_bank_ar,bench_cycles,3719
 lke_bank_ar,bench_deferred_wait_cycles,8
 lke_bank_ar,bench_first_response_cycles,9
@@ -108,6 +127,26 @@ lke_top,setup_slack_ns,0.018363
 lke_top,synth_cells,10451
 lke_top,timed_endpoints,11728
 lke_top,wire_length_um,137078
+lke_top_2k,bench_cycles,3719
+lke_top_2k,bench_deferred_wait_cycles,8
+lke_top_2k,bench_first_response_cycles,9
+lke_top_2k,bench_first_response_spread_cycles,0
+lke_top_2k,bench_ops_per_cycle,3.22
+lke_top_2k,bench_scoreboard_peak,28
+lke_top_2k,bench_set_full_recirc_pct,2.88
+lke_top_2k,cell_area_um2,2215.58
+lke_top_2k,core_area_um2,88941.3
+lke_top_2k,die_area_um2,88941.3
+lke_top_2k,excepted_endpoints,16
+lke_top_2k,exceptions,10
+lke_top_2k,hold_slack_ns,0.003833
+lke_top_2k,max_delays_ns,12.499
+lke_top_2k,period_ns,0.833
+lke_top_2k,power_mw,312.597
+lke_top_2k,setup_slack_ns,-0.007169
+lke_top_2k,synth_cells,10501
+lke_top_2k,timed_endpoints,11728
+lke_top_2k,wire_length_um,185540
 lke_top_ar,bench_cycles,3719
 lke_top_ar,bench_deferred_wait_cycles,8
 lke_top_ar,bench_first_response_cycles,9
