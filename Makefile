@@ -147,7 +147,7 @@ $(1)-equiv: $(BUILD)/$(1)/$($(1)_CHECK_STAGE).done
 	@$(call stage_env,$(1),netlist,$($(1)_CHECK_STAGE)) NETLIST_FILE=$(BUILD)/$(1)/equiv/inputs/netlist.v \
 		$(call run_layout,$(1),equiv/netlist,flow/common/netlist.tcl)
 	@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/equiv/inputs/stages
-	@sed -e 's|@TOP@|$(call level_design,$(1))|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $($(1)_LIBS_SS),'$(lib)'))|" \
+	@sed -e 's|@TOP@|$(call level_design,$(1))|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $($(1)_LIBS_SS),'$(abspath $(lib))'))|" \
 		$(EQUIV_JOB) > $(BUILD)/$(1)/equiv/job.yaml
 	@$(call run_equiv,$(BUILD)/$(1)/equiv) && echo "$(1): equivalent" || { tail -5 $(BUILD)/$(1)/equiv/equiv.log 2>/dev/null; echo "$(1): equivalence FAILED"; exit 1; }
 endef
