@@ -1484,3 +1484,149 @@ Known weaknesses of release 5.1, beside those of release 5.0 that still hold
 - ``scripts/compare-fill`` judges a fill layer inside a 0.048 um band at a
   channel's edge by the shape counts alone, and a text by its place, not its
   string.
+
+Release 6.0, the large-table derivative (first full pass)
+---------------------------------------------------------
+
+.. image:: images/lke_top_2k.png
+   :alt: Routed lke_top_2k, the five-column L around the wider large-table banks, with its notch at the southeast
+
+Release 6.0 is release 5.1's engine with twice the lock table: 2,048 locks a
+bank, 4 ways by 512 sets, in eight 128x64 SRAMs, 64 in the engine, for a NIC
+that keeps about twice as many flows in flight. Everything at the ports is
+release 5.1's. The levels are ``lke_bank_2k`` and ``lke_top_2k``, each in its
+own build folder, with configurations that include the locked limits of their
+names. The plan and its review (T1 to T3, m1 to m4) are in the design review's
+section "Large-table plan". This section gives the first full pass of both
+levels. It is not a release: the closure, the outline goals, the hand-off and
+the release follow, and releases 3.1, 4.0 and 5.1 stay the head's products.
+
+What changed
+~~~~~~~~~~~~
+
+- ``lke_bank`` takes the table's geometry as its parameter ``SET_BITS`` (8,
+  or 9 under the define ``LKE_LARGE_TABLE``). The large table keeps its upper
+  half (``s[8]`` = 1) in four more SRAMs, reads only the half of an operation,
+  checks each half's words beside its SRAMs from its own copies of the read
+  and write stages, registers each half's way results, and lets the decide
+  stage take the half named by the registered ``s[8]``. Write enables are the
+  way's ANDed with the half's, and forwarding compares nine set bits. The ID
+  reads 0x4C4B4512. ``lke_top`` passes the geometry to the register slave.
+  The banks take it from the define as their parameter's default, because
+  sign-off's bank-level runs place the bank's netlist, which has no
+  parameters, under ``lke_top.sv`` and refuse a bench that overrides the
+  design's parameters.
+- At the default every released level's synthesized netlist is byte-equal,
+  and releases 3.1, 4.0 and 5.1 rebuild byte-equal in netlist, DEF, GDS and
+  SPEF.
+- The define reaches synthesis, the equivalence reference, the unknown-value
+  check, the fault runs, sign-off's design description and the bench
+  (``B_DEFINES``). The scan-shift simulation reads only the routed netlists,
+  which hold the geometry, and ``make check-table-srams`` counts the eight
+  SRAMs of the synthesized bank and ``check-table-srams-flat`` the 64 of the
+  flat netlist.
+- The testbench and reference model take the geometry from the same define.
+  At the default all twelve runs print what the testbench of a3fe819 printed
+  (``make bench-compare``), and the record of the change lists every changed
+  line by kind (run record "Release 6.0 testbench at two table geometries").
+- The bank floorplan, the top floorplan, the spare plan and the spare check
+  take the large bank as parameters: four SRAM columns in two halves, spare
+  clusters in each channel and in the south rows, reach measured around the
+  SRAMs. The top fills the rows of its plain channels in its own flow.
+- ``make signoff-6.0`` builds, signs off and checks both levels, and CI runs
+  their function checks, layouts and early sign-off.
+
+Capacity
+~~~~~~~~
+
+The bench's capacity run holds 4,096 uniformly hashed locks over the eight
+banks and sends 2,048 acquires of new locks (``make capacity``):
+
+========================================  ==============  ==============
+Figure                                    Release 5.1     Release 6.0
+========================================  ==============  ==============
+acquires answered RECIRC for a full set   307 of 2,048    59 of 2,048
+``set_full_recirc_pct``                   14.99           2.88
+========================================  ==============  ==============
+
+First full pass against release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels went from RTL to GDS, scan chains, clock trees, routing, row fill
+and ``signoff run`` in both modes, with flat timing across both levels and
+every own check of release 5.1's levels, in the work build at 8 threads
+(``make signoff-6.0``, commit 8cbceb1's stage inputs, with other runs sharing
+the machine). The bank's sign-off gave SIGNOFF OPEN and the top's SIGNOFF
+FAIL, with the misses below. Release 5.0's figures are its sign-off's, as the
+head builds them.
+
+=================================  ===================================  ===================================
+Figure                             Release 6.0, first full pass         Release 5.0
+=================================  ===================================  ===================================
+bank setup at SS / hold at FF      -159.3 ps / +11.3 ps                 +53.7 ps / +13.8 ps
+top setup at SS / hold at FF       -7.2 ps / +3.8 ps                    +23.1 ps / +12.0 ps
+flat timing, setup / hold          -181.1 ps / +18.2 ps                 +23.5 ps / +12.6 ps
+bank power, workload               37.90 mW, 11.66 mW beyond its        22.62 mW, 9.50 mW beyond its
+                                   eight SRAMs (goal 39.1)              four SRAMs (goal 26)
+engine power, workload             312.6 mW, 102.7 mW beyond its 64     189.56 mW, 84.6 mW beyond its 32
+                                   SRAMs (goal 325)                     SRAMs (goal 220)
+light load, bank / engine          36.07 / 294.88 mW                    16.42 / 136.52 mW
+bank drop, VDD / VSS               0.107% at ``clkbuf_leaf_9_clk``      0.128% / 0.119%
+                                   (30.24, 23.49), 0.094% at
+                                   ``gen_way[0]``'s SRAM (4.72, 68.78)
+top drop, VDD / VSS                0.683% at ``u_bank1`` (42.63,        0.918% / 0.857%
+                                   43.20), 0.685% at ``u_bank3``
+                                   (129.32, 43.20)
+top drop with bumps at 40 um       1.06% / 1.03%                        1.56% / 1.56%
+SLVT share, bank / top             11.3% / 11.2%                        4.4% / 16.0%
+cells, bank (synthesized /         6,846 / 10,280                       5,654 / 7,403
+placed)
+cells, top (synthesized /          10,501 / 15,540                      10,451 / 14,300
+placed)
+wire length, bank / top            114,923 / 185,540 um                 56,299 / 133,993 um
+global-route overflow, bank        2,868, then 3,356 gcell edges        542, then 479
+(route stage, first /
+incremental)
+global-route overflow, top         21, then 20                          3, then 3
+sign-off run time, bank / top      6.4 / 15.9 min                       6.4 / 15.5 min (release 5.1's
+                                                                        clean run)
+=================================  ===================================  ===================================
+
+The outlines of both levels are in the specification's section
+"Large-table derivative", subsection "Outlines of the first full pass".
+Release 5.0's drop with bumps at 40 um and its light load are from its own
+runs of ``make lke_top_ar_eco-ir-margin`` and ``make power-light``.
+
+What the first pass leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sign-off miss stands in the open items of ``tb/pending``:
+
+- Bank setup -159.3 ps at SS, 20 of 5,198 endpoints (``period_count[14]``
+  to ``gen_upper_compare.lost[2]`` the worst). The bank's routes detour
+  where its channels are full: its route stage overflows 2,868 gcell edges,
+  5.3 times release 5.0's, and with the RTL as frozen the routed setup moved
+  between -31.4 and -294.6 ps with the straps' offset and the channels' widths
+  alone (run record "Release 6.0 large-table bank: placed trials and first
+  routes").
+- Bank slew over 0.32 ns on 51 pins at SS (0.6652 ns at worst) and clock slew
+  of 158.5 ps at TT on 2 clock pins, all at ``compare_way_lost[0]``, which
+  the repairs left far from its half.
+- Top setup -7.2 ps at SS at a release input (``rel0_req_data[10]``), and the
+  bank view's minimum period 181 ps short, the bank's own setup miss.
+- Top slew over 0.32 ns on 17 pins of the scan enable's tree (0.3688 ns at
+  worst). The placement's repair of the scan enable with its constant lifted
+  did not change the net.
+- The top's levels check, since its bank is not yet signed off.
+
+The own checks miss in three places: the clock tree across both levels
+spreads the port registers' clocks 46.1 ps at SS against a bound of 41.6 ps;
+flat timing repeats the bank's -181.1 ps; and the partition budget check
+finds 37 bank inputs in each mode whose share inside ``u_bank0`` exceeds its
+300 ps budget (379.8 ps at ``req_valid``), because the bank's input
+registers stand far from its pins in the wider bank. Every other own check
+passes, among them scan shift and the scan chains of both levels, the row
+fill of both, the spare cells with their reach measured around the SRAMs,
+the bank abstract, the SRAM counts (8 and 64), the floorplan checks and the
+bank's equivalence. The light load beyond the SRAMs is about three times
+release 5.0's, which the closure must read.

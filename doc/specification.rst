@@ -1603,14 +1603,24 @@ Reads and writes
 An operation reads only the four SRAMs of its half. The read clock gate of each
 SRAM, the x4 ICG in ``lke_sram_128x64``, is enabled by the read and by
 ``s[8]``: ``input_valid`` AND NOT ``s[8]`` in the lower half, and
-``input_valid`` AND ``s[8]`` in the upper half. The compare stage takes the
-words of the half that the registered ``s[8]`` names (``read_hash[8]`` in the
-read stage register), so the way compare and everything after it work on four
-words as in release 5.1.
+``input_valid`` AND ``s[8]`` in the upper half.
+
+Each half checks its own four words beside its SRAMs. The lower half's way
+checks (``gen_check``) read the shared read stage registers, and the upper
+half's (``gen_upper_check``) read copies of them loaded at the same edge: the
+tag field, the half word ``s[0]``, the lock point, the context and the two
+forwarding flags. The compare stage takes the way results of the half that
+the registered ``s[8]`` names (``read_hash[8]``), so that only the 60 bits of
+way results, and not the 256 bits of words, cross from a channel to the
+shared logic. Everything after the way checks works on four ways as in
+release 5.1.
 
 Every write enable is its way's enable ANDed with its half's. The half's enable
 is the register ``write_table_half``, which loads ``{s[8], NOT s[8]}`` from the
-compare stage, or ``2'b11`` while the bank sweeps. An entry write, a parity
+compare stage, or ``2'b11`` while the bank sweeps. The upper half's SRAMs and
+way checks take their own copies of the write stage: way enables already
+ANDed with ``s[8]`` (``upper_write_way_enable``), address, word mask, data
+and the written data. An entry write, a parity
 repair (which writes every failing way) and a restamp of lost ways (which
 writes every lost way of a set) therefore touch only the SRAMs of the set's
 half. The initialization sweep writes all eight SRAMs together, in the same
@@ -1689,8 +1699,45 @@ channels between banks     sized to what stands in them           at most 12 um
 Outlines of the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table of the measured outlines, channel widths and starting utilization of
-both levels follows the first full pass.
+The placed trials (run record "Release 6.0 large-table bank: placed trials and
+first routes") showed that channels of about 11.5 um, which the plan's 58 um
+bank leaves, overflow thousands of gcell edges, and that the routes hold only
+with channels about as wide as release 5.0's single channel. Each channel
+faces four SRAM pin edges, as that channel did. The first full pass therefore
+has a bank of 82.944 um, and the outline goals on ``die_area_um2`` are set
+from it and from the closure that follows.
+
+==============================  ===============================  ===============================
+Outline                         Release 6.0, first full pass     Release 5.0
+==============================  ===============================  ===============================
+bank die                        82.944 x 86.40 um, 7,166.4 um2   41.04 x 86.40 um, 3,545.9 um2
+bank core                       81.864 x 85.32 um                39.96 x 85.32 um
+SRAM columns (x of west edge)   0.54, 32.38, 40.74, 74.044 um    0.54, 32.14 um
+channels between pin edges      23.48 um (west), 24.944 um       23.24 um
+                                (east)
+halos                           1.08 um pin edge, 0.54 um        1.08 um pin edge, 0.54 um
+                                south edge                       south edge
+free core (core less SRAMs      4,426.7 um2                      2,130.5 um2
+and halos)
+starting utilization            29.2% of the free core           52.6%
+final utilization (sign-off)    56.0%                            71.8%
+top box                         438.048 x 203.04 um, 88,941 um2  228.528 x 203.04 um, 46,400 um2
+L (box less notch)              74,235 um2                       38,935 um2
+notch                           170.208 x 86.40 um, 16.5%        86.40 x 86.40 um, 16.1%
+channels between banks          4.32, 4.32, 10.368 (pin          4.32, 4.32, 10.368 (pin
+                                channel), 4.302 um               channel), 4.302 um
+spine band                      30.24 um                         30.24 um
+==============================  ===============================  ===============================
+
+RTL freeze
+~~~~~~~~~~
+
+The large table's RTL is frozen at commit 23d9d37. Two changes came from the
+first placed and routed banks: each half checks its own words beside its
+SRAMs, and each half registers its own way results, so that the decide stage
+alone reaches from a channel to the shared logic. The paths that the first
+full pass leaves open lie in the routes, and the closure of release 6.0 takes
+them up without changing the RTL.
 
 Limits
 ~~~~~~

@@ -237,4 +237,20 @@ release_5_1, bank_ar           --release, PASS  +53.7 ps   0       +13.8 ps   0 
 release_5_1, top_ar_eco        --release, PASS  +23.1 ps   0       +12.0 ps   0         0       37 of 37
                                                                                                 faults
 CI, fresh clone, 7173a60       CI, 28 of 28     --         --      --         --        --      --
+large_table_6_0, T1 (plan)     global route     -26.0 ps   --      --         5,746     --      5,787
+                                                (place)                       edges             cells
+large_table_6_0, halves        global route     -87.1 ps   --      --         4,396     --      6,741
+                                                (place)                       edges             cells
+large_table_6_0, 19.892 um     final            -258.4 ps  -2874   +10.2 ps   1,040     0       6,741
+                                                                              (trial)           cells
+large_table_6_0, 23.348 um     final            +23.3 ps   0       +12.4 ps   495       0       6,741
+                                                                              (trial)           cells
+large_table_6_0, results reg.  final            -31.4 ps   -55.8   +13.8 ps   --        0       6,846
+                                                                                                cells
+large_table_6_0, straps 0.86   final            -294.6 ps  -1256   +11.5 ps   --        0       6,846
+                                                                                                cells
+large_table_6_0, first pass    final            -181.1 ps  -1886   +11.5 ps   1,098     0       6,846
+                                                                              (trial)           cells
+signoff-6.0, bank_2k           sign-off, OPEN   -159.3 ps  --      +11.3 ps   2,868     0       37.90 mW
+signoff-6.0, top_2k            sign-off, FAIL   -7.2 ps    --      +3.8 ps    21        0       312.6 mW
 =============================  ===============  =========  ======  =========  ========  ======  ==========
