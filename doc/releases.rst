@@ -1578,6 +1578,7 @@ top drop, VDD / VSS                0.683% at ``u_bank1`` (42.63,        0.918% /
                                    43.20), 0.685% at ``u_bank3``
                                    (129.32, 43.20)
 top drop with bumps at 40 um       1.06% / 1.03%                        1.56% / 1.56%
+top drop with bumps at 50 um       1.11% / 2.13%                        1.76% / 2.53% (over 2.4%)
 SLVT share, bank / top             11.3% / 11.2%                        4.4% / 16.0%
 cells, bank (synthesized /         6,846 / 10,280                       5,654 / 7,403
 placed)
