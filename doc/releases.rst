@@ -1563,6 +1563,8 @@ head builds them.
 =================================  ===================================  ===================================
 Figure                             Release 6.0, first full pass         Release 5.0
 =================================  ===================================  ===================================
+placed setup at SS, estimated      bank +8.2 ps, top +54.2 ps           bank +84.9 ps, top +50.3 ps
+wires, bank / top
 bank setup at SS / hold at FF      -159.3 ps / +11.3 ps                 +53.7 ps / +13.8 ps
 top setup at SS / hold at FF       -7.2 ps / +3.8 ps                    +23.1 ps / +12.0 ps
 flat timing, setup / hold          -181.1 ps / +18.2 ps                 +23.5 ps / +12.6 ps
