@@ -53,6 +53,11 @@ testbench and ``BENCH_WORK=/var/cache/lke/hb/bench``:
    new testbench: 12 runs in 8.9 s
    PASS  all 12 runs print the same lines with the testbench of a3fe819 and of the work tree
 
+The target has since built both testbenches with the simulator's compiled
+two-state mode (``bench_build_command`` of the tools' make include), with the
+same options. On commit d69ed46 it gave the same twelve "same" lines and its
+PASS line, and CI runs it.
+
 The comparison was seen to fail on a bad input: a copy of the testbench in
 which the latency run prints "first responses" for "first response" in its
 line per bank, given with ``--new-bench``:
