@@ -253,4 +253,11 @@ large_table_6_0, first pass    final            -181.1 ps  -1886   +11.5 ps   1,
                                                                               (trial)           cells
 signoff-6.0, bank_2k           sign-off, OPEN   -159.3 ps  --      +11.3 ps   2,868     0       37.90 mW
 signoff-6.0, top_2k            sign-off, FAIL   -7.2 ps    --      +3.8 ps    21        0       312.6 mW
+CI, fresh clone, 8272047       CI, 40 of 40     --         --      --         --        --      1,629 s
+head_6_0, bank_lp              sign-off, PASS   +36.2 ps   0       +14.2 ps   0         0       22.58 mW
+head_6_0, top_lp               sign-off, PASS   +16.2 ps   0       +12.6 ps   0         0       189.29 mW
+head_6_0, top_l6               sign-off, PASS   +18.5 ps   0       +9.8 ps    0         0       189.63 mW
+head_6_0, bank_ar              sign-off, PASS   +53.7 ps   0       +13.8 ps   0         0       22.62 mW
+head_6_0, top_ar_eco           sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       189.56 mW
+CI, fresh clone, d69ed46       CI, 40 of 40     --         --      --         --        --      958 s
 =============================  ===============  =========  ======  =========  ========  ======  ==========
