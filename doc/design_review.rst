@@ -1109,8 +1109,11 @@ and the plan was changed as shown.
        the south rows beside the pins.
      - The placed timing of the write-stage, compare and decide classes of the
        first placed bank, read against release 5.0's before the outline was
-       fixed (``make lke_bank_2k-path-classes CLASS_STAGE=place``); the run
-       record of the trial.
+       fixed (``make lke_bank_2k-path-classes CLASS_STAGE=place``), run
+       record "Release 6.0 large-table bank: placed trials and first routes".
+       The first trials found the halves' way results still crossing between
+       the channels, and the RTL then gave each half its own way checks and
+       result registers.
    * - T2
      - A utilization floor narrows the channels. The first plan held the
        starting utilization between 52% and 54%. With 1,200 um2 of cells that
@@ -1124,8 +1127,10 @@ and the plan was changed as shown.
        route of the first placed bank against release 5.0's overflow, and the
        die-area goals are set after that.
      - The global-route overflow by region of the first placed bank beside
-       release 5.0's, with its congestion map (the trial's run record and
-       picture).
+       release 5.0's (``make lke_bank_2k-global-route``), with its congestion
+       map, in the same run record and in the release history's picture. The
+       channels came out at 23.48 and 24.944 um, as wide as release 5.0's,
+       and the bank starts at 29.2%.
    * - T3
      - A new figure breaks the reuse comparison. A capacity figure printed at
        both geometries would add a bench figure to the sign-off reports of the
@@ -1140,9 +1145,11 @@ and the plan was changed as shown.
        figure of timing, power, drop, layout and the bench. Coverage and
        mutant counts may differ only while the synthesized netlists are
        byte-equal, and the reuse comparison names each such key and its cause.
-     - ``make check-reuse`` (release 3.1) and the comparisons of releases 4.0
-       and 5.1 at the head; ``make check-same-netlists``; the comparison of
-       the bench output at the default geometry (``make bench-compare``).
+     - ``make check-reuse`` (release 3.1) and the byte-equal layouts of
+       releases 3.1, 4.0 and 5.1 in the clean run of commit 3142998 (run
+       record "Head products after the large table's first pass"); ``make
+       check-same-netlists``; the comparison of the bench output at the
+       default geometry (``make bench-compare``).
    * - m1
      - A parity repair writes every failing way, a restamp every lost way of
        the set and the sweep all eight SRAMs, so the plan's rule that a write

@@ -1597,6 +1597,15 @@ sign-off run time, bank / top      6.4 / 15.9 min                       6.4 / 15
 
 The outlines of both levels are in the specification's section
 "Large-table derivative", subsection "Outlines of the first full pass".
+The routed bank stands beside its placed trial's global route, release 5.0's
+bank left of it, with the overflowing gcell edges boxed in red (``make
+lke_bank_ar-global-route lke_bank_2k-global-route``):
+
+.. image:: images/lke_bank_2k.png
+   :alt: Routed lke_bank_2k, four SRAM columns at the north end with the two channels and the south rows
+
+.. image:: images/lke_bank_2k_congestion.png
+   :alt: Global route of the placed banks, release 5.0's with 17 overflowing edges left, the large table's with 1,098 right
 Release 5.0's drop with bumps at 40 um and its light load are from its own
 runs of ``make lke_top_ar_eco-ir-margin`` and ``make power-light``.
 
