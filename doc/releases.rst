@@ -1606,6 +1606,7 @@ lke_bank_ar-global-route lke_bank_2k-global-route``):
 
 .. image:: images/lke_bank_2k_congestion.png
    :alt: Global route of the placed banks, release 5.0's with 17 overflowing edges left, the large table's with 1,098 right
+
 Release 5.0's drop with bumps at 40 um and its light load are from its own
 runs of ``make lke_top_ar_eco-ir-margin`` and ``make power-light``.
 
