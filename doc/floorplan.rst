@@ -842,3 +842,31 @@ them out of the channels again. It removes the fill cells, calls
 ``draw_channel_blockages`` of ``flow/lke_top_ar_eco/channels.tcl``, which draws
 the blockages that the floorplan drew by the same rule, and fills again after
 its last placement, as the fill stage does.
+
+Large table, first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The large-table top ``lke_top_2k`` keeps release 5.0's five columns, bank
+table, channels, spine band and pin sides around a bank of 82.944 by 86.40 um,
+so its box is 438.048 by 203.04 um and its notch 170.208 by 86.40 um (16.5% of
+the box). The specification's section "Large-table derivative" gives both
+outlines beside release 5.0's. The rows of the five plain channels are
+filled in the top's own flow, after its ECO stage, by release 5.1's fill stage.
+
+The bump map is derived again over the wider L (``make lke_top_2k-ir``): 87
+bumps at a pitch of 30 um, 15 columns by 7 rows, with the sign-off drop check
+fed from their strap crossings. The early drop on the placed top and the
+sign-off drop on the routed top:
+
+================================  ===============================  =================================
+Figure                            VDD                              VSS
+================================  ===============================  =================================
+early drop, placed top            1.06% (7.41 mV), in the spine    1.11% (7.80 mV), in the response
+                                  at x 224.7 um                    gather at x 273.3 um
+sign-off drop, routed top         0.683% at ``u_bank1``            0.685% at ``u_bank3``
+sign-off drop, bumps at 40 um     1.06%                            1.03%
+sign-off drop, bumps at 50 um     1.11%                            2.13%
+================================  ===============================  =================================
+
+Every figure stays within the top's 2.4%. The bank's own drop is 0.107% (VDD)
+and 0.094% (VSS) of its 0.6%.
