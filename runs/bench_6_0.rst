@@ -271,3 +271,123 @@ The following were not run or not checked:
 - ``make bench-compare`` and ``make capacity`` were run with
   ``make -f Makefile -f bench.mk``, because the Makefile does not include
   ``bench.mk`` yet.
+
+Upper-half survivors of the large top
+-------------------------------------
+
+The sign-off of ``lke_top_2k`` in build/signoff/lke_top_2k caught 27 of 30
+mutants of all kinds and 19 of 20 of the control logic. Two of its
+survivors lay in the way checks of the upper half, which have their own copy
+of the write data (``upper_write_data``) and are reached only by sets with
+s[8] = 1:
+
+.. code-block:: text
+
+   survivor 4 (all): rtl/lke_bank_way.sv:33: u_bank5.gen_upper_check.gen_way[0].u_way.new_entry[14] stuck at 1 in 'forward_new ? new_entry : (forward_old ? old_entry : stored)', in the logic of u_bank5.gen_upper_check.gen_way[3].u_way.entry (Yosys's $mux, pin B, bit 14 of 32)
+   survivor 25 (all): rtl/lke_bank_way.sv:48: 'entry[30:15] == period_high_before' stuck at 1, in the logic of u_bank1.gen_upper_check.gen_way[3].u_way.recent
+
+Survivor 4 needs an operation two edges behind a write of way 3 of an
+upper-half set of bank 5, with bit 14 of the written entry clear. The r1
+opcode pairs take a random bank, and only the pairs whose first operation
+releases a lock in way 3 always write that bit clear, so the case was left to
+chance. Under the define the r1 run now ends with a chain in an upper-half set
+of every bank, for every way. The ways below are filled and the way holds a
+lock, then four operations issue two edges apart: the lock's release (an
+all-zero entry), a release of a lock that no one holds, an allocation of the
+way by a lock with hash bit 14 clear, and a second stray release. Each stray
+release reads the write ahead of it from the forwarding path, so a forced bit
+gives a parity error and RECIRC where GRANT is expected. The keys differ in
+h[15:12] from the key ahead on their lock point, so that the scoreboard does
+not hold them back, and the chain fails if any operation issues off its edge.
+
+Survivor 25 needs a lost way whose stamp's low four bits are above the
+period count's while its high bits are two or more below, so that the age
+compare takes the branch for a stamp of the previous group and must still
+find the way expired. The expiry run probed every lost way 29,999 and 32,768
+cycles after its error, which puts the count's low bits at or just below the
+stamp's, where that branch finds the way recent. Under the define the expiry
+run now adds a late round, which loses every way of every bank once more in
+the upper half. Its errors must be found in periods 8 to 15 of the count and
+its free probes issue in periods 35 to 39, 17 to 31 periods after the stamp.
+The case fails if either edge falls outside its window. The late round also
+probes each way on its last lost edge, as the other rounds do.
+
+Changes
+~~~~~~~
+
+Line numbers are those of tb/lke_tb.sv after the change. The reference model
+was not changed.
+
+=============  =====================================  ============================================
+Lines          Where                                  Kind
+=============  =====================================  ============================================
+1680-1713      ``empty_set_in_half`` taken out of     the same random draws at the default table,
+               ``empty_set``                          so its output does not move
+2389-2478      ``key_apart``, ``r1_upper_forward``    a check added under the define
+               and its loop over banks and ways
+2500-2502      r1 run ends with the chains            a check added under the define
+3801-3811      windows of the late round              used only by the late round
+3815-3895      ``expiry_in_way`` takes a ``late``     the label and messages are unchanged when
+               flag, for the upper half and the       the flag is clear
+               late windows
+3933-3962      ``expiry_late_round``                  a check added under the define
+4038-4046      expiry run starts and awaits the       a check added under the define
+               late round
+=============  =====================================  ============================================
+
+Results
+~~~~~~~
+
+Both sign-offs ran with ``--only lock,design,bench,coverage,mutants`` and
+``-j 4``, one at a time, and both verdicts were SIGNOFF PARTIAL with every
+check that ran passing.
+
+=========================  =======================  ==================  ==================  ====================
+Configuration              Folder                   Mutants before      Mutants after       Coverage after
+                                                    (all, control)      (all, control)      (lines, branches)
+=========================  =======================  ==================  ==================  ====================
+signoff/lke_top_2k.toml    build/signoff/hm-top2k   27 of 30, 19 of 20  29 of 30, 19 of 20  685 of 685,
+                                                                                            265 of 265
+signoff/lke_bank_2k.toml   build/signoff/hm-bank2k  29 of 30, 19 of 20  29 of 30, 19 of 20  252 of 252, 94 of 94
+=========================  =======================  ==================  ==================  ====================
+
+The top's mutant list (build/signoff/hm-top2k/mutants/mutants.csv) drew the
+same two mutants again:
+
+.. code-block:: text
+
+   4,all,caught,test=r1,"rtl/lke_bank_way.sv:33: u_bank5.gen_upper_check.gen_way[0].u_way.new_entry[14] stuck at 1 ..."
+   25,all,caught,test=expiry,"rtl/lke_bank_way.sv:48: 'entry[30:15] == period_high_before' stuck at 1, in the logic of u_bank1.gen_upper_check.gen_way[3].u_way.recent"
+
+Survivors 17 and 102 of the top and 12 and 95 of the bank remain, for the
+reasons given in the table of survivors above. The bank's draw holds neither
+of the two upper-half mutants. The r1 run grew from 12,117 to 14,991 cycles
+and the expiry run from 69,993 to 72,409. The twelve runs of the top took
+10.6 s together by the simulator's wall times, against 8.8 s before.
+
+``make THREADS=4 bench-compare`` gave the twelve "same" lines and:
+
+.. code-block:: text
+
+   PASS  all 12 runs print the same lines with the testbench of a3fe819 and of the work tree
+
+Each new check was seen to fail. With the write data of one upper way forced
+to 1 at bit 14 in a copy of the RTL, the r1 run failed for each of ways 0 to
+3. With ``entry[30:15] == period_high_before`` forced true in way 3 of the
+upper way checks, the expiry run failed at the late probe of way 3 in all
+eight banks, and a copy with way 0 forced failed in all eight banks as well. Copies of the testbench with a narrower stamp window, a
+narrower probe window, and the last chain operation sent one edge late each
+failed with their own message.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Both sign-offs ran on the testbench before its last edits, which changed
+  three comments and the text of one failure message. The comparison and the
+  large-table r1 and expiry runs were repeated on the final file and passed.
+- The chains and the late round run only in the upper half. The forced-bit
+  copies of the RTL changed every bank alike, so a check that reaches only
+  some banks was not told apart from one that reaches all of them, and the
+  loop over banks is what covers them.
+- The sign-offs of ``lke_top_lp`` and ``lke_bank_lp``, the four-state
+  testbench and the groups that ``--only`` leaves out were not run.

@@ -1677,13 +1677,9 @@ module lke_tb;
     return set;
   endfunction
 
-  // A set of the bank with every way free in the model
-  function automatic int empty_set(int bank, string check);
-    int half;
-    half = 0;
-`ifdef LKE_LARGE_TABLE
-    half = next_half(check);
-`endif
+  // A set of one half of the bank with every way free in the model
+  function automatic int empty_set_in_half(int bank, int half, output bit found);
+    found = 1'b0;
     for (int tries = 0; tries < 1000; tries++) begin
       int set;
       bit empty;
@@ -1694,12 +1690,26 @@ module lke_tb;
       end
       if (empty) begin
         if (claim_sets) set_claimed[bank][set] = 1'b1;
-        note_set(check, set);
+        found = 1'b1;
         return set;
       end
     end
     fail($sformatf("bank %0d has no empty set", bank));
     return 0;
+  endfunction
+
+  // A set of the bank with every way free in the model
+  function automatic int empty_set(int bank, string check);
+    int half;
+    int set;
+    bit found;
+    half = 0;
+`ifdef LKE_LARGE_TABLE
+    half = next_half(check);
+`endif
+    set = empty_set_in_half(bank, half, found);
+    if (found) note_set(check, set);
+    return set;
   endfunction
 
   task automatic wait_until(int edge_label);
@@ -2376,6 +2386,96 @@ module lke_tb;
     $display("cycle %0d: r1 hash bit walk done", cycle);
   endtask
 
+`ifdef LKE_LARGE_TABLE
+  // A new key of the set whose hash bits 15 to 12 differ from those of the given keys, so that the scoreboard
+  // lets it issue while they are in flight, with hash bit 14 clear if asked
+  function automatic bit [31:0] key_apart(int bank, int set, bit [31:0] others [$], bit clear_bit_14);
+    for (int tries = 0; tries < 1000; tries++) begin
+      bit [31:0] key;
+      bit [30:0] hash;
+      bit apart;
+      key = lock_key(bank, set, fresh_tag());
+      hash = key_hash(key);
+      apart = !(clear_bit_14 && hash[14]);
+      foreach (others[i]) begin
+        bit [30:0] other_hash;
+        other_hash = key_hash(others[i]);
+        if (other_hash[15:12] == hash[15:12]) apart = 1'b0;
+      end
+      if (apart) return key;
+    end
+    fail($sformatf("bank %0d set %0d: no key apart from the others", bank, set));
+    return 0;
+  endfunction
+
+  // Writes of one way of an upper-half set, each read two edges later
+  // The read takes the write from the upper half's own copy of the write data. The way is written with an
+  // all-zero entry by a release and then with a lock whose tag has hash bit 14 clear, and a release of a lock
+  // that no one holds reads each write, so that a wrong bit in the forwarded entry turns its GRANT into RECIRC.
+  task automatic r1_upper_forward(int bank, int way);
+    int set;
+    bit found;
+    string label;
+    bit [31:0] filler_keys [$];
+    bit [7:0] filler_owners [$];
+    bit [31:0] key_v;
+    bit [31:0] key_x;
+    bit [31:0] key_y [2];
+    bit [7:0] owner_v;
+    bit [7:0] owner_x;
+    int ids [4];
+    string steps [4];
+    set = empty_set_in_half(bank, 1, found);
+    label = $sformatf("upper forward bank %0d way %0d", bank, way);
+
+    // Take the ways below and the way itself
+    for (int n = 0; n < way; n++) begin
+      filler_keys.push_back(lock_key(bank, set, fresh_tag()));
+      filler_owners.push_back(fresh_context(0));
+      expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, filler_owners[n], filler_keys[n]), CODE_GRANT,
+                  {label, ": lock in a way below"});
+    end
+    key_v = key_apart(bank, set, '{}, 1'b0);
+    key_x = key_apart(bank, set, '{key_v}, 1'b1);
+    key_y[0] = key_apart(bank, set, '{}, 1'b0);
+    key_y[1] = key_apart(bank, set, '{key_y[0]}, 1'b0);
+    owner_v = fresh_context(0);
+    owner_x = fresh_context(0);
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner_v, key_v), CODE_GRANT, {label, ": lock in the way"});
+    wait_idle();
+
+    // Send a release, a stray release, an allocation and a stray release, two edges apart
+    ids[0] = send(PORT_REL0, OPCODE_RELEASE, owner_v, key_v);
+    ids[1] = send(PORT_REL1, OPCODE_RELEASE, fresh_context(1), key_y[0], 2);
+    ids[2] = send(PORT_ACQ0, OPCODE_ACQUIRE, owner_x, key_x, 4);
+    ids[3] = send(PORT_REL1, OPCODE_RELEASE, fresh_context(1), key_y[1], 6);
+    steps = '{"release that clears the way", "release of a free lock behind the cleared way",
+              "allocation of the way", "release of a free lock behind the allocation"};
+    wait_idle();
+    for (int k = 1; k < 4; k++) begin
+      if (req_issue[ids[k]] - req_issue[ids[0]] != 2 * k)
+        fail($sformatf("%s: %s issued %0d edges after the first, expected %0d", label, steps[k],
+                       req_issue[ids[k]] - req_issue[ids[0]], 2 * k));
+    end
+    for (int k = 0; k < 4; k++) expect_code(ids[k], CODE_GRANT, {label, ": ", steps[k]});
+
+    // Check that the lock stands in the way and the ways above are free
+    expect_free_ways(bank, set, NUM_WAYS - 1 - way, label);
+    filler_keys.push_back(key_x);
+    filler_owners.push_back(owner_x);
+    give_back(PORT_REL0, filler_owners, filler_keys, {label, ": release"});
+  endtask
+
+  task automatic r1_upper_forward_every_way();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int way = 0; way < NUM_WAYS; way++) r1_upper_forward(bank, way);
+    end
+    wait_idle();
+    $display("cycle %0d: r1 writes read two edges later in the upper half done, %0d banks of %0d ways", cycle,
+             NUM_BANKS, NUM_WAYS);
+  endtask
+`endif
+
   task automatic run_r1();
     int ops [3] = '{OP_ACQUIRE, OP_TRY, OP_RELEASE};
     trace_r1_back_to_back();
@@ -2397,6 +2497,9 @@ module lke_tb;
       r1_parks(5, gap);
       $display("cycle %0d: r1 back-to-back parks at gap %0d done", cycle, gap);
     end
+`ifdef LKE_LARGE_TABLE
+    r1_upper_forward_every_way();
+`endif
     check_counters("r1");
   endtask
 
@@ -3695,15 +3798,29 @@ module lke_tb;
     port = PORT_ACQ0;
   endtask
 
+  // Windows of the late round, in edges from the core reset release
+  // Each way is stamped in periods 8 to 15 of the count and probed in periods 0 to 7 of the group of sixteen
+  // after next, 17 to 31 periods later. The stamp's low bits are then above the count's and its high bits two
+  // below, so the way must be free although the age compare takes the branch meant for a stamp of the group
+  // before. The probes start at period 35 to stay clear of the other rounds' probes, and the margins cover the
+  // few edges between the reset release and the count's start.
+  localparam int LATE_STAMP_FROM = 8 * AGE_PERIOD + 256;
+  localparam int LATE_STAMP_UNTIL = 16 * AGE_PERIOD - 256;
+  localparam int LATE_PROBE_FROM = 35 * AGE_PERIOD;
+  localparam int LATE_PROBE_UNTIL = 40 * AGE_PERIOD - 256;
+
   // A lost way in the given way of a set, whose owner never releases. The ways below hold locks while the
   // corrupted entry is allocated and are then given back, so that the lost way alone keeps new locks out.
   // Build the name each time, because a string local is shared by the calls that run side by side
-  function automatic string way_label(int bank, int way);
+  function automatic string way_label(int bank, int way, bit late);
+    if (late) return $sformatf("late expiry bank %0d way %0d", bank, way);
     return $sformatf("bank %0d way %0d", bank, way);
   endfunction
 
-  task automatic expiry_in_way(int bank, int way);
+  // The late case takes a set of the upper half, and probes for expiry in the window of the late round
+  task automatic expiry_in_way(int bank, int way, bit late = 1'b0);
     int set;
+    bit found;
     bit [31:0] filler_keys [$];
     bit [7:0] filler_owners [$];
     bit [31:0] key_lost;
@@ -3716,7 +3833,8 @@ module lke_tb;
     int free_port;
     int free_edge;
     bit [7:0] other;
-    set = empty_set(bank, $sformatf("expiry way %0d", way));
+    if (late) set = empty_set_in_half(bank, 1, found);
+    else set = empty_set(bank, $sformatf("expiry way %0d", way));
     key_lost = lock_key(bank, set, fresh_tag());
     key_new = lock_key(bank, set, fresh_tag());
 
@@ -3726,39 +3844,54 @@ module lke_tb;
       filler_keys.push_back(lock_key(bank, set, fresh_tag()));
       filler_owners.push_back(fresh_context(0));
       expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, filler_owners[n], filler_keys[n]), CODE_GRANT,
-                  {way_label(bank, way), ": lock in a way below"});
+                  {way_label(bank, way, late), ": lock in a way below"});
     end
 
     // Corrupt the allocation in the way, and let a lock of the other lock point find it
     // Half of the cases send a cycle late, because the register write leaves the error on edges of one parity.
     arm_injection(bank);
     id = send(PORT_ACQ0, OPCODE_ACQUIRE, fresh_context(0), key_lost, (bank + way) % 2);
-    expect_code(id, CODE_GRANT, {way_label(bank, way), ": allocation with injection"});
+    expect_code(id, CODE_GRANT, {way_label(bank, way, late), ": allocation with injection"});
     finder = send(PORT_ACQ1, OPCODE_ACQUIRE, fresh_context(1), lock_key(bank, set, fresh_tag()));
-    expect_code(finder, CODE_RECIRC, {way_label(bank, way), ": acquire that finds the parity error"});
+    expect_code(finder, CODE_RECIRC, {way_label(bank, way, late), ": acquire that finds the parity error"});
     give_injection();
     found_edge = req_response[finder];
     note_error_phase(found_edge);
-    plan_probe(found_edge + LOST_KEPT_BELOW - 1, -1, way_label(bank, way), lost_port, lost_edge);
-    plan_probe(found_edge + LOST_FREE_FROM, 1, way_label(bank, way), free_port, free_edge);
-    $display("cycle %0d: %s lost, probes at %0d and %0d cycles", cycle, way_label(bank, way), lost_edge - found_edge,
-             free_edge - found_edge);
+    plan_probe(found_edge + LOST_KEPT_BELOW - 1, -1, way_label(bank, way, late), lost_port, lost_edge);
+    if (late) begin
+      if (found_edge - core_release_edge < LATE_STAMP_FROM || found_edge - core_release_edge > LATE_STAMP_UNTIL)
+        fail($sformatf("%s: error found %0d edges after the reset release, outside %0d to %0d",
+                       way_label(bank, way, late), found_edge - core_release_edge, LATE_STAMP_FROM,
+                       LATE_STAMP_UNTIL));
+      plan_probe(core_release_edge + LATE_PROBE_FROM, 1, way_label(bank, way, late), free_port, free_edge);
+      if (free_edge - core_release_edge > LATE_PROBE_UNTIL)
+        fail($sformatf("%s: probe %0d edges after the reset release, past %0d", way_label(bank, way, late),
+                       free_edge - core_release_edge, LATE_PROBE_UNTIL));
+    end else begin
+      plan_probe(found_edge + LOST_FREE_FROM, 1, way_label(bank, way, late), free_port, free_edge);
+    end
+    $display("cycle %0d: %s lost, probes at %0d and %0d cycles", cycle, way_label(bank, way, late),
+             lost_edge - found_edge, free_edge - found_edge);
 
     // Give back the ways below, and the set still takes no new lock
-    give_back(PORT_REL0, filler_owners, filler_keys, {way_label(bank, way), ": release of a lock below"});
+    give_back(PORT_REL0, filler_owners, filler_keys, {way_label(bank, way, late), ": release of a lock below"});
     expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_new), CODE_RECIRC,
-                {way_label(bank, way), ": new lock beside the lost way"});
+                {way_label(bank, way, late), ": new lock beside the lost way"});
 
     // Check both sides of the window
     other = fresh_context(port_lock_point(lost_port));
     probe_at(lost_port, way % 2 == 1 ? OPCODE_TRY : OPCODE_ACQUIRE, other, key_new, lost_edge, CODE_RECIRC,
-             {way_label(bank, way), ": new lock on the last edge the way is lost"}, id);
+             {way_label(bank, way, late), ": new lock on the last edge the way is lost"}, id);
     other = fresh_context(port_lock_point(free_port));
-    probe_at(free_port, OPCODE_ACQUIRE, other, key_new, free_edge, CODE_GRANT,
-             {way_label(bank, way), ": new lock on the first edge after expiry"}, id);
+    if (late)
+      probe_at(free_port, OPCODE_ACQUIRE, other, key_new, free_edge, CODE_GRANT,
+               {way_label(bank, way, late), ": new lock 17 to 31 periods after the stamp"}, id);
+    else
+      probe_at(free_port, OPCODE_ACQUIRE, other, key_new, free_edge, CODE_GRANT,
+               {way_label(bank, way, late), ": new lock on the first edge after expiry"}, id);
     expect_code(send(free_port == PORT_ACQ0 ? PORT_REL0 : PORT_REL1, OPCODE_RELEASE, other, key_new), CODE_GRANT,
-                {way_label(bank, way), ": release of the new lock"});
-    expect_free_ways(bank, set, 4, way_label(bank, way));
+                {way_label(bank, way, late), ": release of the new lock"});
+    expect_free_ways(bank, set, 4, way_label(bank, way, late));
   endtask
 
   // Every way of every bank, three times. The first round starts before edge LOST_FREE_FROM of the run and the
@@ -3796,6 +3929,36 @@ module lke_tb;
       end
     end
   endtask
+
+`ifdef LKE_LARGE_TABLE
+  // Every way of every bank once more, in the upper half, with the late round's windows
+  int late_way_done = 0;
+
+  task automatic expiry_late_round();
+    int order [NUM_BANKS * NUM_WAYS];
+    for (int k = 0; k < NUM_BANKS * NUM_WAYS; k++) order[k] = k;
+    for (int k = NUM_BANKS * NUM_WAYS - 1; k > 0; k--) begin
+      int pick;
+      int kept;
+      pick = random_range(0, k);
+      kept = order[k];
+      order[k] = order[pick];
+      order[pick] = kept;
+    end
+    for (int k = 0; k < NUM_BANKS * NUM_WAYS; k++) begin
+      automatic int bank = order[k] % NUM_BANKS;
+      automatic int way = order[k] / NUM_BANKS;
+      automatic int start = core_release_edge + LATE_STAMP_FROM + 256 + k * 64;
+      fork
+        begin
+          wait_until(start);
+          expiry_in_way(bank, way, 1'b1);
+          late_way_done++;
+        end
+      join_none
+    end
+  endtask
+`endif
 
   // The cases run side by side, each in its own bank, so that they share one wait for expiry. Their
   // starts are spread over a quarter of the expiry time each, so that the parity errors fall at different
@@ -3872,9 +4035,15 @@ module lke_tb;
     for (int k = 0; k < 7; k++) quiet_from[(expiry_first_bank + k) % 8] = cycle_limit;
     expiry_start = 1'b1;
     expiry_every_way();
+`ifdef LKE_LARGE_TABLE
+    expiry_late_round();
+`endif
     wait (expiry_done[0] && expiry_done[1] && expiry_done[2] && expiry_done[3] && expiry_done[4] && expiry_done[5] &&
           expiry_done[6]);
     wait (every_way_done == EVERY_WAY_ROUNDS * NUM_BANKS * NUM_WAYS);
+`ifdef LKE_LARGE_TABLE
+    wait (late_way_done == NUM_BANKS * NUM_WAYS);
+`endif
     check_error_phases();
     check_counters("expiry");
     release_all("expiry");
