@@ -59,7 +59,10 @@ CI
 8272047 in 1,629 s, while the clean run and ``make signoff-6.0`` shared the
 machine, 623 s of it in the bank layouts; at d69ed46, which lays the banks out
 in the background while the function checks run, in 958 s with the clean run
-sharing the machine.
+sharing the machine; and at 16b4c12, with the bench's checks of the upper
+half's survivors, in 1,048 s on an otherwise idle machine. Its sign-off of
+the large top's function caught 29 of 30 mutants and 19 of 20 in control
+logic (survivors 17 and 102, as at the released grade).
 
 Not run
 -------

@@ -260,4 +260,5 @@ head_6_0, top_l6               sign-off, PASS   +18.5 ps   0       +9.8 ps    0 
 head_6_0, bank_ar              sign-off, PASS   +53.7 ps   0       +13.8 ps   0         0       22.62 mW
 head_6_0, top_ar_eco           sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       189.56 mW
 CI, fresh clone, d69ed46       CI, 40 of 40     --         --      --         --        --      958 s
+CI, fresh clone, 16b4c12       CI, 40 of 40     --         --      --         --        --      1,048 s
 =============================  ===============  =========  ======  =========  ========  ======  ==========
