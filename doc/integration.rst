@@ -196,8 +196,9 @@ between the two clocks only: 77 ps for setup (27 + 50) and 58 ps for hold
 (8 + 50), in both directions. Paths within one clock keep 27 and 8 ps. The
 window covers the divider flop's clock-to-output across corners, the variation
 between the two branches of the chip's tree and the skew left between them once
-balanced. Its derivation is in the Izumora-LKE specification, section Clock
-phase window.
+balanced. The +-50 ps window holds when each separate branch after the divider
+has at most about 280 ps of insertion. Its derivation is in the Izumora-LKE
+specification, section Clock phase window.
 
 The window is counted at the pins. Inside the engine ``axi_clk`` reaches its
 registers later than ``clk`` does, as the table below shows, and the engine's

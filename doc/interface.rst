@@ -38,7 +38,8 @@ Port                          Dir    Width  Description
 
 Ports ``acq0`` and ``rel0`` belong to lock point 0, and ``acq1`` and ``rel1`` to
 lock point 1. A request transfers at a rising edge of ``clk`` at which
-``P_req_valid`` and ``P_req_ready`` are both high. The response channels have no
+``P_req_valid`` and ``P_req_ready`` are both high. ``P_req_valid`` may fall
+again before its request transfers. The response channels have no
 ready, because the pipeline stage always takes its response, and a response is
 sampled at the rising edge of ``clk`` that follows the cycle in which
 ``P_rsp_valid`` is high. The AXI4-Lite slave follows the AXI4-Lite protocol on
@@ -188,7 +189,11 @@ parity error and a bad release) and is not protected against.
 Parity errors can be forced for testing through PARITY_INJECT: the next entry
 write in the selected bank that leaves a valid entry (an allocation, a park,
 which rewrites the entry with its waiter bit, or an owner change) is written
-with its parity bit inverted. One write of PARITY_INJECT injects one error.
+with its parity bit inverted. One write of PARITY_INJECT injects at most one
+error, and a write replaces an arm that no bank has taken. A write applies to
+the operations that issue from edge B-1 on, where B is the edge at which its
+``s_axi_bvalid`` rises and the edges of ``clk`` are numbered from B as in
+`Counter clear`_.
 
 Order where requests meet
 -------------------------
@@ -265,12 +270,15 @@ cycles. The oldest head of a lock on a release port waits at most 7 cycles for
 the scoreboard entry of an earlier operation on its lock and 3 cycles for the
 bank arbiter, so it issues within 11 cycles. A younger head of the same lock
 issues at most 11 cycles after the older one. An acquire port also holds back
-while its deferred grants drain: it issues only while the empty issue slots of
-its last 7 cycles are at least as many as its queued DEFERREDs. Each DEFERRED
-that arrives while it holds back adds a cycle, and at most 256 waiters (32 in each of eight
-banks) can be parked on one lock point, so no request waits longer than 279
-cycles at the head of its buffer. Without parked waiters the bound is 23 cycles.
-Its first response comes 8 cycles after it issues.
+while its deferred grants drain: it issues at an edge only while, of the 7
+edges before it, those at which it issued nothing are at least as many as its
+DEFERREDs queued in the cycle that ends there. A DEFERRED is queued from the
+cycle in which its release's GRANT is valid until the cycle before its own.
+Each DEFERRED that arrives while it holds back adds a cycle, and at most 256
+waiters (32 in each of eight banks) can be parked on one lock point, so no
+request waits longer than 279 cycles at the head of its buffer. Without parked
+waiters the bound is 23 cycles. Its first response comes 8 cycles after it
+issues.
 
 AXI4-Lite registers
 -------------------
@@ -334,7 +342,9 @@ time, and the write address and write data may arrive in either order.
 PARITY_INJECT and the AXI4-Lite slave are reset by ``axi_rst_n`` only. STATUS
 and the counters are reset by ``rst_n`` only. While the core is in reset the
 slave keeps working: counters read 0, STATUS reads with bit 2 set, and a write
-to STATUS has no effect.
+to STATUS has no effect. Bits 0 and 2 of STATUS change at the first rising edge
+of ``clk`` after ``rst_n`` falls (edge R of `Resets`_). Bit 2 clears at the edge
+at which the core leaves reset, and bit 0 rises with the readies.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -345,8 +355,10 @@ else: locks, wait lists, requests in flight, STATUS and PARITY_INJECT are
 unchanged, and the write is answered OKAY like any write to STATUS.
 
 Let B be the rising edge of ``axi_clk`` at which ``s_axi_bvalid`` of the write
-rises, and number the rising edges of ``clk`` from B, which is one of them. An
-event is counted at the edge that ends its cycle, as given above.
+rises. B is the first rising edge of ``axi_clk`` after both the address and the
+data of the write have transferred. Number the rising edges of ``clk`` from B,
+which is one of them. An event is counted at the edge that ends its cycle, as
+given above.
 
 - The clear acts at edge B+2: the counters and SB_PEAK read 0 after it.
 - Events counted up to and including edge B+1, in every ``clk`` cycle of the
@@ -366,8 +378,8 @@ event is counted at the edge that ends its cycle, as given above.
   cycles of ``clk`` later at the earliest and clears at its own B+2, so two
   back-to-back clears each act once, and the events between them are counted
   and then cleared by the second.
-- A read returns the value that a counter holds after the ``clk`` edge just
-  before the edge at which ``s_axi_rvalid`` rises. A read whose
+- A read returns the value that a counter or STATUS holds after the ``clk``
+  edge just before the edge at which ``s_axi_rvalid`` rises. A read whose
   ``s_axi_rvalid`` rises at B+4 or later returns the count since the clear, one
   whose ``s_axi_rvalid`` rises at B+2 or earlier the value before it. A read
   whose address transfers after the write response is always of the first kind.
@@ -384,9 +396,10 @@ event is counted at the edge that ends its cycle, as given above.
   enters reset at the first rising edge of ``axi_clk`` after ``axi_rst_n`` falls
   (a fall within the setup and hold window of an edge takes effect at that edge
   or the next). If that edge comes before B, the write is dropped and nothing is
-  cleared. If it is B itself, ``s_axi_bvalid`` stays low, but the clear acts at
-  B+2. The first write after the slave leaves reset clears normally, also when
-  its ``s_axi_bvalid`` rises at the earliest edge that the handshakes allow.
+  cleared. If it is B itself, ``s_axi_bvalid`` stays low, but the write acts:
+  the counter clear at B+2 and the clear of bit 1 at B+1. The first write after
+  the slave leaves reset clears normally, also when its ``s_axi_bvalid`` rises
+  at the earliest edge that the handshakes allow.
 
 Resets
 ------
@@ -417,11 +430,16 @@ in 128 cycles, and the four readies rise together at the 136th rising edge of
 ``clk`` after ``rst_n`` rises. A packet that held a lock before the
 reset will release a free lock afterwards. That release gets GRANT and is
 counted as a release error, so the packet never loops.
+The reset clears an injected error with the table. An injection taken by an
+operation issued fewer than 8 cycles before edge R can stay armed, and the
+first entry write after the reset that the injection selects (see `Lock
+states`_) then takes it.
 
 During an AXI4-Lite reset alone, the request ports keep working. AWREADY, WREADY
 and ARREADY are low from the first rising edge of ``axi_clk`` after
 ``axi_rst_n`` falls until the slave leaves reset, and a transfer that was in
-progress is dropped. An armed injection is disarmed.
+progress is dropped. An armed injection is disarmed, and no operation that
+issues after the edge at which the slave enters reset takes it.
 
 Scan
 ----

@@ -261,16 +261,19 @@ Window   Contribution
 +-12 ps  clock-to-output of the divider flop (about 45 ps at SS and
          20 ps at FF), which the buffers of the ``clk`` branch track
          only in part once the branches are balanced at TT
-+-25 ps  on-chip variation between two separate branches of about
-         500 ps of chip-level insertion, at 5%
++-50 ps  on-chip variation between two separate branches of about
+         500 ps of chip-level insertion, derated by 0.95 early and
+         1.05 late as in the engine's constraints (525 - 475 ps)
 +-10 ps  residual skew between two balanced branches of a chip tree
-+-47 ps  sum
++-72 ps  sum
 =======  ==============================================================
 
 The engine assumes a window of +-50 ps, and chip integration must hold it. The
-functional and shift constraints model the window as clock uncertainty added on
-the paths between the two clocks only, in both directions: 27 + 50 = 77 ps for
-setup and 8 + 50 = 58 ps for hold. Paths inside each clock keep 27 ps and 8 ps.
++-50 ps window holds when each separate branch after the divider has at most
+about 280 ps of insertion, (50 - 12 - 10) ps / 10%. The functional and shift
+constraints model the window as clock uncertainty added on the paths between
+the two clocks only, in both directions: 27 + 50 = 77 ps for setup and 8 + 50 =
+58 ps for hold. Paths inside each clock keep 27 ps and 8 ps.
 
 Before repair, the window left the paths from ``clk`` into the AXI4-Lite slave
 40 ps short of hold at FF. On the final top, with the window, the paths between
@@ -325,12 +328,14 @@ bank chains 1 and 3 went straight to top ports with a share of 534 ps (run
 record "Partition budgets in every placed context").
 
 =====================  ==========================================  ==============================
-Chains                 Length                                      Source
+Chains                 Contents                                    Length
 =====================  ==========================================  ==============================
-bank, 0 to 3           456, 456, 456 and 454 flops                 ``build/lke_bank/place.log``
-top, 0 to 15 (clk)     1,070 to 1,073 flops, each with two bank    ``build/lke_top/place.log``
-                       chains and 160 or 161 spine flops
-top, 16 (axi_clk)      79 flops                                    ``build/lke_top/place.log``
+bank, 0 to 3           the bank's flops                            integration notes, section
+                                                                   Scan
+top, 0 to 15 (clk)     each a segment of spine flops and two bank  integration notes, section
+                       chains                                      Scan, table
+top, 16 (axi_clk)      the flops of the AXI4-Lite domain           integration notes, section
+                                                                   Scan, table
 =====================  ==========================================  ==============================
 
 Floorplan
