@@ -25,6 +25,7 @@ module lke_axi_slave #(
   input  logic        engine_ready,
   input  logic        parity_sticky,
   input  logic        inject_taken,
+  input  logic [1:0]  inject_taken_generation,
   input  logic [31:0] grant_count,
   input  logic [31:0] deferred_count,
   input  logic [31:0] stall_count,
@@ -38,7 +39,8 @@ module lke_axi_slave #(
   output logic        counter_clear,
   output logic        inject_arm,
   output logic [2:0]  inject_bank,
-  output logic        inject_acknowledge
+  output logic        inject_acknowledge,
+  output logic [1:0]  inject_generation
 );
 
   localparam logic [1:0]  RESPONSE_OKAY = 2'b00;
@@ -172,18 +174,23 @@ module lke_axi_slave #(
   end
 
   // Arm parity injection until a bank takes it
-  assign inject_clear = inject_taken && !inject_acknowledge;
+  // Each write counts a generation, and a take clears the arm only when it took the arm of the current
+  // generation, so a write that lands while an earlier arm is being taken stands. Two bits suffice,
+  // because at most two writes complete between the edge that presents an arm and the clear of its take.
+  assign inject_clear = inject_taken && !inject_acknowledge && (inject_taken_generation == inject_generation);
 
   always_ff @(posedge axi_clk) begin
     if (!reset_n) begin
       inject_arm <= 1'b0;
       inject_bank <= 3'd0;
+      inject_generation <= 2'd0;
       inject_acknowledge <= 1'b0;
     end else begin
-      inject_acknowledge <= inject_clear;
+      inject_acknowledge <= inject_taken && !inject_acknowledge;
       if (write_inject && write_byte_q) begin
         inject_arm <= write_arm_q;
         inject_bank <= write_bank_q;
+        inject_generation <= inject_generation + 2'd1;
       end else if (inject_clear) begin
         inject_arm <= 1'b0;
       end

@@ -127,6 +127,19 @@ module lke_bank #(
     end
   end
 
+  // Hold off lost-way recovery after a core reset
+  // A packet may release a lock held before the reset for up to the 30,000-cycle hold limit, and such a
+  // release must not take a lost way. The flag falls once the period count reaches 16 (32,768 cycles).
+  logic after_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      after_reset <= 1'b1;
+    end else if (period_count[4]) begin
+      after_reset <= 1'b0;
+    end
+  end
+
   // Hold the entry writes
   // write_* drives the macros' write port, so the macros take it at the next edge.
   // written_data is the write the macros took at the last edge, which the read of that edge did not see.
@@ -334,9 +347,11 @@ module lke_bank #(
   logic [31:0] search_oldest;
   logic        search_more;
   logic [7:0]  search_oldest_context;
+  logic [7:0]  search_owner;
   logic        wait_list_full;
   logic        decide_park;
   logic        decide_handoff;
+  logic [7:0]  decide_held_owner;
 
   // Compare stage registers
   logic            compare_clk;
@@ -358,6 +373,7 @@ module lke_bank #(
   logic            compare_has_waiters;
   logic            compare_more_waiters;
   logic [7:0]      compare_oldest_context;
+  logic [7:0]      compare_waiters_owner;
 
   lke_wait_list u_wait_list (
     .clk                   (clk),
@@ -368,11 +384,14 @@ module lke_bank #(
     .search_oldest         (search_oldest),
     .search_more           (search_more),
     .search_oldest_context (search_oldest_context),
+    .search_owner          (search_owner),
     .full                  (wait_list_full),
     .park                  (decide_park),
     .park_lock             ({compare_lock_point, compare_hash}),
     .park_context          (compare_context),
+    .park_owner            (decide_held_owner),
     .handoff               (decide_handoff),
+    .handoff_owner         (compare_oldest_context),
     .lock_waiters          (compare_waiter_match),
     .lock_oldest           (compare_waiter_oldest)
   );
@@ -413,6 +432,7 @@ module lke_bank #(
     compare_has_waiters <= search_match != 32'd0;
     compare_more_waiters <= search_more;
     compare_oldest_context <= search_oldest_context;
+    compare_waiters_owner <= search_owner;
   end
 
   // Take the way results of the half named by the registered s[8]
@@ -497,6 +517,8 @@ module lke_bank #(
     .has_waiters            (compare_has_waiters),
     .more_waiters           (compare_more_waiters),
     .oldest_waiter          (compare_oldest_context),
+    .waiters_owner          (compare_waiters_owner),
+    .after_reset            (after_reset),
     .wait_list_full         (wait_list_full),
     .inject_pending         (inject_level && !inject_used),
     .period                 (period_count),
@@ -505,6 +527,7 @@ module lke_bank #(
     .parity_error           (decide_parity_error),
     .park                   (decide_park),
     .handoff                (decide_handoff),
+    .held_owner             (decide_held_owner),
     .entry_write            (decide_way_write),
     .entry                  (decide_entry),
     .inject_applied         (decide_inject)

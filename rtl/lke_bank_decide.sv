@@ -20,6 +20,8 @@ module lke_bank_decide (
   input  logic            has_waiters,
   input  logic            more_waiters,
   input  logic [7:0]      oldest_waiter,
+  input  logic [7:0]      waiters_owner,
+  input  logic            after_reset,
   input  logic            wait_list_full,
   input  logic            inject_pending,
   input  logic [19:0]     period,
@@ -28,6 +30,7 @@ module lke_bank_decide (
   output logic            parity_error,
   output logic            park,
   output logic            handoff,
+  output logic [7:0]      held_owner,
   output logic [3:0]      entry_write,
   output logic [31:0]     entry,
   output logic            inject_applied
@@ -59,6 +62,7 @@ module lke_bank_decide (
   logic        allocate;
   logic        owner_release;
   logic        missing_release;
+  logic        recovery_release;
   logic        lost_release;
   logic        free_handoff;
   logic        release_blocked;
@@ -105,15 +109,20 @@ module lke_bank_decide (
   assign any_free      = free != 4'd0;
 
   // Apply the lock state table
-  // A release that finds neither its lock nor a lost way hands the lock to its waiters in a free way.
-  assign grant_again     = checked && acquire && held_same;
-  assign allocate        = checked && acquire && !held && !any_lost && any_free;
-  assign park            = checked && acquire && !try_acquire && held && !held_same && !wait_list_full;
-  assign owner_release   = checked && release_op && held_same;
-  assign missing_release = checked && release_op && !held;
-  assign lost_release    = missing_release && any_lost;
-  assign free_handoff    = missing_release && !any_lost && any_free && has_waiters;
-  assign release_blocked = missing_release && !any_lost && !any_free && has_waiters;
+  // A release that misses its lock recovers a lost way only when it can come from the lock's owner. With
+  // waiters parked it must come from the context that they wait behind. Without them it must come after
+  // the hold limit since the core reset, because a packet that held a lock before the reset may still
+  // release it. A release that finds neither its lock nor a lost way hands the lock to its waiters in a
+  // free way.
+  assign grant_again      = checked && acquire && held_same;
+  assign allocate         = checked && acquire && !held && !any_lost && any_free;
+  assign park             = checked && acquire && !try_acquire && held && !held_same && !wait_list_full;
+  assign owner_release    = checked && release_op && held_same;
+  assign missing_release  = checked && release_op && !held;
+  assign recovery_release = missing_release && (has_waiters ? (packet_context == waiters_owner) : !after_reset);
+  assign lost_release     = recovery_release && any_lost;
+  assign free_handoff     = recovery_release && !any_lost && any_free && has_waiters;
+  assign release_blocked  = recovery_release && !any_lost && !any_free && has_waiters;
   assign handoff         = ((owner_release && held_waiter) || lost_release || free_handoff) && has_waiters;
   assign release_error   = checked && release_op && !held_same;
 
@@ -153,6 +162,7 @@ module lke_bank_decide (
   // A lost entry keeps the period count in its tag field, from which it expires.
   assign entry_valid    = allocate || park || handoff;
   assign entry_owner    = handoff ? oldest_waiter : (park ? hit_owner : packet_context);
+  assign held_owner     = hit_owner;
   assign entry_waiter   = park || (handoff && more_waiters) || (allocate && has_waiters);
   assign inject_applied = inject_pending && entry_valid;
 

@@ -16,10 +16,12 @@ module lke_core_registers (
   input  logic            inject_arm,
   input  logic [2:0]      inject_bank,
   input  logic            inject_acknowledge,
+  input  logic [1:0]      inject_generation,
   output logic            engine_ready,
   output logic            parity_sticky,
   output logic [7:0]      bank_inject_parity,
   output logic            inject_taken,
+  output logic [1:0]      inject_taken_generation,
   output logic [31:0]     grant_count,
   output logic [31:0]     deferred_count,
   output logic [31:0]     stall_count,
@@ -162,13 +164,30 @@ module lke_core_registers (
 
   assign counter_reset_n = reset_n && !counter_clear_pulse;
 
+  // Delay the write generation of the arm along its path to the banks and back
+  // A take reaches bank_inject_taken five edges after bank_inject_parity presented the arm that it took
+  // (trunk, bank input, decide, bank output, trunk), so the AXI side can tell that arm from a later write.
+  logic [4:0][1:0] presented_generation;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      presented_generation <= '0;
+    end else begin
+      presented_generation <= {presented_generation[3:0], inject_generation};
+    end
+  end
+
   // Hold the bank's one-cycle taken pulse until the AXI side acknowledges it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       inject_taken <= 1'b0;
+      inject_taken_generation <= 2'd0;
       bank_inject_parity <= 8'd0;
     end else begin
       inject_taken <= (bank_inject_taken != 8'd0) || (inject_taken && !inject_acknowledge);
+      if (bank_inject_taken != 8'd0) begin
+        inject_taken_generation <= presented_generation[4];
+      end
       for (int b = 0; b < 8; b++) begin
         bank_inject_parity[b] <= inject_arm && (inject_bank == 3'(b)) && !inject_taken
                               && (bank_inject_taken == 8'd0);

@@ -569,6 +569,8 @@ module lke_top #(
   logic        inject_arm;
   logic [2:0]  inject_bank;
   logic        inject_acknowledge;
+  logic [1:0]  inject_generation;
+  logic [1:0]  inject_taken_generation;
   logic [31:0] grant_count;
   logic [31:0] deferred_count;
   logic [31:0] stall_count;
@@ -602,10 +604,12 @@ module lke_top #(
     .inject_arm          (inject_arm),
     .inject_bank         (inject_bank),
     .inject_acknowledge  (inject_acknowledge),
+    .inject_generation   (inject_generation),
     .engine_ready        (engine_ready),
     .parity_sticky       (parity_sticky),
     .bank_inject_parity  (bank_inject_parity),
     .inject_taken        (inject_taken),
+    .inject_taken_generation (inject_taken_generation),
     .grant_count         (grant_count),
     .deferred_count      (deferred_count),
     .stall_count         (stall_count),
@@ -642,6 +646,7 @@ module lke_top #(
     .engine_ready        (engine_ready),
     .parity_sticky       (parity_sticky),
     .inject_taken        (inject_taken),
+    .inject_taken_generation (inject_taken_generation),
     .grant_count         (grant_count),
     .deferred_count      (deferred_count),
     .stall_count         (stall_count),
@@ -655,7 +660,8 @@ module lke_top #(
     .counter_clear       (counter_clear),
     .inject_arm          (inject_arm),
     .inject_bank         (inject_bank),
-    .inject_acknowledge  (inject_acknowledge)
+    .inject_acknowledge  (inject_acknowledge),
+    .inject_generation   (inject_generation)
   );
 
 endmodule

@@ -8,11 +8,14 @@ module lke_wait_list (
   output logic [31:0] search_oldest,
   output logic        search_more,
   output logic [7:0]  search_oldest_context,
+  output logic [7:0]  search_owner,
   output logic        full,
   input  logic        park,
   input  logic [28:0] park_lock,
   input  logic [7:0]  park_context,
+  input  logic [7:0]  park_owner,
   input  logic        handoff,
+  input  logic [7:0]  handoff_owner,
   input  logic [31:0] lock_waiters,
   input  logic [31:0] lock_oldest
 );
@@ -33,6 +36,7 @@ module lke_wait_list (
   logic [31:0][4:0]  entry_rank;
   logic [31:0][28:0] entry_lock;
   logic [31:0][7:0]  entry_context;
+  logic [31:0][7:0]  entry_owner;
   logic [31:0]       free_slot;
   logic [31:0]       load;
   logic [31:0]       leave;
@@ -59,12 +63,14 @@ module lke_wait_list (
   always_comb begin
     search_more = 1'b0;
     search_oldest_context = '0;
+    search_owner = '0;
     for (int slot = 0; slot < 32; slot++) begin
       rank_zero[slot] = entry_rank[slot] == 5'd0;
       search_match[slot] = entry_valid[slot] && (entry_lock[slot] == search_lock);
       search_oldest[slot] = search_match[slot] && rank_zero[slot];
       search_more = search_more || (search_match[slot] && (entry_rank[slot] == 5'd1));
       search_oldest_context = search_oldest_context | ({8{search_oldest[slot]}} & entry_context[slot]);
+      search_owner = search_owner | ({8{search_oldest[slot]}} & entry_owner[slot]);
     end
   end
 
@@ -76,6 +82,7 @@ module lke_wait_list (
     logic [4:0]  rank;
     logic [28:0] lock;
     logic [7:0]  packet_context;
+    logic [7:0]  owner;
 
     lke_clock_gate u_gate (
       .clk       (clk),
@@ -107,10 +114,21 @@ module lke_wait_list (
       end
     end
 
+    // Track the owner that the waiter waits behind
+    // A release that misses its lock hands it over only when it comes from this owner.
+    always_ff @(posedge clk) begin
+      if (load[slot]) begin
+        owner <= park_owner;
+      end else if (advance[slot]) begin
+        owner <= handoff_owner;
+      end
+    end
+
     assign entry_valid[slot]   = valid;
     assign entry_rank[slot]    = rank;
     assign entry_lock[slot]    = lock;
     assign entry_context[slot] = packet_context;
+    assign entry_owner[slot]   = owner;
   end
 
   // Check the list invariants
