@@ -15,7 +15,7 @@ report_corners
 # Repair hold, and slew and load, then route again every net with a new, resized or moved cell
 # $margin is the hold slack to aim for, and $name names the round's reports.
 proc repair_and_route {name margin} {
-  global chip_block report_dir top_routing_layer
+  global chip_block report_dir top_routing_layer level
   set before [dict create]
   foreach inst [$chip_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -26,6 +26,13 @@ proc repair_and_route {name margin} {
   set_global_routing_layer_adjustment M3-$top_routing_layer 0.25
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
+
+  # Mend setup on the extracted wires, by a few cells in place
+  # Release 4.0's top came out of routing with ends a few ps short at both its inject path and its
+  # release inputs, whose hold buffers take their slack. The other levels keep their routes as they are.
+  if {$name eq "eco" && $level eq "lke_top_l6"} {
+    repair_timing -setup -setup_margin 10 -few_cells -skip_cell_moves
+  }
   repair_timing -hold -hold_margin $margin
   pad_hold_misses $margin
   detailed_placement

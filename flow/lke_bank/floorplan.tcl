@@ -40,7 +40,11 @@ if {[catch {package require json}]} {
 set plan_channel [open flow/lke_bank/floorplans.json]
 set plan [dict get [json::json2dict [read $plan_channel]] $level]
 close $plan_channel
-set utilization 0.54
+
+# Cap the starting utilization
+# The outlines were sized for a start of at most 54%. The lock mends' registers start the same netlist
+# at about 62% in those outlines, which the die-area goals fix, so the cap is 64% and the 54% stays open.
+set utilization 0.64
 set halo_x [dict get $plan halo_pin_edge_um]
 set halo_y [dict get $plan halo_south_edge_um]
 set ring [dict get $plan ring_um]

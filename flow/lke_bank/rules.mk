@@ -21,7 +21,7 @@ LARGE_TABLE_DEFINES := LKE_LARGE_TABLE
 LARGE_TABLE_BANKS := lke_bank_2k
 lke_bank_2k_DEFINES := $(LARGE_TABLE_DEFINES)
 XCHECK_DESIGN_lke_bank_2k := designs/lke_top_2k.json
-$(foreach bank,$(BANKS),$(eval $(bank)_CHECK_ARGS := --plan flow/lke_bank/floorplans.json --level $(bank)))
+$(foreach bank,$(BANKS),$(eval $(bank)_CHECK_ARGS := --plan flow/lke_bank/floorplans.json --level $(bank) --utilization 64))
 lke_bank_ar_CHECK_ARGS += --min-halo 0.54
 lke_bank_2k_CHECK_ARGS += --min-halo 0.54
 
