@@ -64,8 +64,8 @@ reason = "scan flops are swapped in and stitched by location in the layout flow,
 # The registers take only the bits that the register map defines
 [[allow]]
 what = "unread_input"
-names = ["s_axi_wdata*", "s_axi_wstrb*"]
-reason = "STATUS reads write data bit 1 and PARITY_INJECT bits 0 and 6 to 4, both in byte 0, so only wstrb[0] matters; the other bits of a write are ignored, as the register map states"
+names = ["s_axi_wdata[2]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the slave reads write data bits 0 (arm), 1 (parity bit clear), 3 (counter clear) and 6 to 4 (bank), all in byte 0, and wstrb[0]; the other bits of a write are ignored, as the register map states"
 
 [[crossing]]
 scheme = "reset"
