@@ -31,11 +31,13 @@ set requests [get_ports {rst_n req_* inject_parity}]
 set responses [get_ports {rsp_* dfr_* inject_taken init_done}]
 set_input_delay {*}$outside -max 300 $requests
 set_input_delay {*}$outside -min 0 $requests
+# Every output keeps 10 ps of its hold inside the bank, so that a short hop at the top from a bank
+# output to the spine's next register, such as the scan chains' from scan_out to the trunk, has room.
 set_output_delay {*}$outside -max 300 $responses
-set_output_delay {*}$outside -min 0 $responses
+set_output_delay {*}$outside -min -10 $responses
 
 # Scan interface
 set_input_delay {*}$outside -max 300 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -10 [get_ports scan_out*]

@@ -15,7 +15,7 @@ report_corners
 # Repair hold, and slew and load, then route again every net with a new, resized or moved cell
 # $margin is the hold slack to aim for, and $name names the round's reports.
 proc repair_and_route {name margin} {
-  global chip_block report_dir top_routing_layer level
+  global chip_block report_dir top_routing_layer block
   set before [dict create]
   foreach inst [$chip_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -27,10 +27,10 @@ proc repair_and_route {name margin} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
 
-  # Mend setup on the extracted wires, by a few cells in place
-  # Release 4.0's top came out of routing with ends a few ps short at both its inject path and its
-  # release inputs, whose hold buffers take their slack. The other levels keep their routes as they are.
-  if {$name eq "eco" && $level eq "lke_top_l6"} {
+  # Mend setup on the extracted wires of a top, by a few cells in place
+  # The tops' release inputs come out of routing a few ps either side of their budget, with hold
+  # buffers on some of their paths. The banks keep their routes as they are.
+  if {$name eq "eco" && $block eq "lke_top"} {
     repair_timing -setup -setup_margin 10 -few_cells -skip_cell_moves
   }
   repair_timing -hold -hold_margin $margin

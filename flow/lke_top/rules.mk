@@ -29,9 +29,8 @@ lke_top_SCRIPTS += flow/lke_top/floorplans.json
 $(foreach top,lke_top_l6 lke_top_ar lke_top_2k,$(foreach variable,STAGES RTL BLACK_BOXES SDC MODES CHECK_STAGE LEFS LIBS_SS LIBS_FF GDS SCRIPTS,\
 	$(eval $(top)_$(variable) := $(lke_top_$(variable))))\
 	$(eval $(top)_DESIGN := lke_top)$(eval $(top)_FLOW := lke_top))
-# The six-column and the area-recovered tops repair against constraints of their own, which sign-off
-# and the views do not read.
-$(foreach top,lke_top_l6 lke_top_ar lke_top_2k,$(eval $(top)_STAGE_SDC := constraints/lke_top.repair.sdc)\
+# The tops repair against constraints of their own, which sign-off and the views do not read.
+$(foreach top,$(TOPS),$(eval $(top)_STAGE_SDC := constraints/lke_top.repair.sdc)\
 	$(eval $(top)_SCRIPTS += constraints/lke_top.repair.sdc))
 TOP_CONFIG_lke_top := lke_top_lp
 TOP_CONFIG_lke_top_l6 := lke_top_l6
