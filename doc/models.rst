@@ -231,6 +231,12 @@ Izumora-LKE interface and specification state them.
    release with waiters that finds no lost way (lowest free way, else RECIRC)
    and the waiter bit on allocation apply only after a second fault, or a
    lock held past the limit, as the interface states (section Lock states).
+   The models leave core resets out, and with them the release of a lock held
+   before a reset, which finds neither its lock nor a lost way of its own. Such
+   a release must take no lost way, or one parity error gives a lock two
+   owners. The hold-off after a core reset and the owner that each waiter
+   waits behind keep it from taking one (interface, sections Lock states and
+   Resets).
 #. Two upsets in one set can give two owners of one lock when each lost way
    keeps its own expiry time (see ``lock_two_upsets``). Every parity error
    must therefore restart the expiry time of all lost ways of its set, for
@@ -355,6 +361,13 @@ Line                            Meaning
 ``CYCLE rsp CODE FIELD=VALUE``  expected bank response
 ``CYCLE PORT expect CODE ...``  expected response sampled at an engine port
 ``CYCLE PORT issue ctx=C``      the request leaves its port buffer
+``CYCLE core reset low=N``      a core reset, with ``rst_n`` low for N cycles
+``CYCLE core wait readies``     wait until the request readies rise after the
+                                core reset
+``R+N ...``                     at N edges after R, the first edge that samples
+                                ``rst_n`` high after the last core reset
+``E+N ...``                     at N edges after E, an edge that the trace's
+                                comments name
 ``end ...``                     check at the end (SRAM entry, counter, status
                                 bit or assertion)
 ==============================  ===============================================

@@ -32,6 +32,11 @@ package lke_ref_pkg;
   localparam int LOST_KEPT_BELOW = 30000;
   localparam int LOST_FREE_FROM  = 32768;
 
+  // First issue edge after a core reset at which a release that misses its lock may free a lost way, counted
+  // from edge R, the first clk edge that samples rst_n high. The hold-off is 16 periods of 2,048 cycles from
+  // the bank's own reset release, and this edge was measured at the ports (readies at R + 136).
+  localparam int HOLD_OFF_EDGES = 32769;
+
   // Ports in age order
   localparam int PORT_ACQ0 = 0;
   localparam int PORT_ACQ1 = 1;
@@ -48,6 +53,7 @@ package lke_ref_pkg;
     bit         lock_point;
     bit [27:0]  lock_hash;
     bit [7:0]   context_id;
+    bit [7:0]   owner;
     int         request_id;
   } waiter_t;
 
@@ -60,6 +66,7 @@ package lke_ref_pkg;
     bit [7:0]   deferred_context;
     int         deferred_request_id;
     bit         inject_taken;
+    int         inject_generation;
     bit         inconsistent;
     bit         undecided;
   } result_t;
@@ -220,10 +227,17 @@ package lke_ref_pkg;
     bit        entry_bad      [NUM_SETS][NUM_WAYS];
     int        entry_lost_edge [NUM_SETS][NUM_WAYS];
     waiter_t   waiters        [$];
+
+    // Armed injection with the write that armed it, and the edge that ends the hold-off after a core reset
     bit        inject_pending;
+    int        inject_generation;
+    int        hold_off_until;
+    bit        holding_off;
 
     function new();
       inject_pending = 1'b0;
+      inject_generation = 0;
+      hold_off_until = 0;
       clear();
     endfunction
 
@@ -301,6 +315,7 @@ package lke_ref_pkg;
       entry_bad[set][way]    = inject_pending;
       if (inject_pending) begin
         result.inject_taken = 1'b1;
+        result.inject_generation = inject_generation;
         inject_pending = 1'b0;
       end
     endfunction
@@ -321,12 +336,16 @@ package lke_ref_pkg;
       return -1;
     endfunction
 
-    // Hand the lock in a way over to its oldest waiter
+    // Hand the lock in a way over to its oldest waiter, behind whom the others now wait
     function void hand_over(int set, int way, int index, bit [19:0] tag, bit lock_point,
                             bit [27:0] lock_hash, ref result_t result);
       waiter_t next_owner;
       next_owner = waiters[index];
       waiters.delete(index);
+      foreach (waiters[i]) begin
+        if (waiters[i].lock_point == lock_point && waiters[i].lock_hash == lock_hash)
+          waiters[i].owner = next_owner.context_id;
+      end
       write_valid(set, way, tag, next_owner.context_id, lock_point,
                   count_waiters(lock_point, lock_hash) > 0, result);
       result.deferred = 1'b1;
@@ -361,6 +380,7 @@ package lke_ref_pkg;
           default: ;
         endcase
       end
+      holding_off = issue_edge < hold_off_until;
       if (window == '0) return decide(op, lock_point, context_id, lock_hash, request_id, response_edge);
 
       // Try the window's ways as still lost, then as expired
@@ -482,14 +502,16 @@ package lke_ref_pkg;
           return result;
         end
 
-        // Not found: the entry was lost, or the release is in error
+        // Not found: the entry was lost, or the release is in error. Only the owner that the waiters wait
+        // behind hands the lock over, and without waiters no release frees a lost way in the hold-off.
         result.release_error = 1'b1;
         index = oldest_waiter(lock_point, lock_hash);
         if (index >= 0) begin
+          if (waiters[index].owner != context_id) return result;
           if (lost >= 0) hand_over(set, lost, index, tag, lock_point, lock_hash, result);
           else if (free >= 0) hand_over(set, free, index, tag, lock_point, lock_hash, result);
           else result.code = CODE_RECIRC;
-        end else if (lost >= 0) begin
+        end else if (lost >= 0 && !holding_off) begin
           write_free(set, lost);
         end
         return result;
@@ -508,6 +530,7 @@ package lke_ref_pkg;
           parked.lock_point = lock_point;
           parked.lock_hash = lock_hash;
           parked.context_id = context_id;
+          parked.owner = entry_owner[set][found];
           parked.request_id = request_id;
           waiters.push_back(parked);
           write_valid(set, found, tag, entry_owner[set][found], lock_point, 1'b1, result);

@@ -145,6 +145,8 @@ module lke_tb;
   int    errors = 0;
   int    cycle = 0;
   int    cycle_limit = 40000;
+  int    ready_cycle = 0;
+  bit [63:0] ready_random_state;
   int    axi_cycle = 0;
   bit    finished = 1'b0;
   bit [63:0] random_state = 64'h9E3779B97F4A7C15;
@@ -210,6 +212,16 @@ module lke_tb;
   lke_counter_clear clear_model;
   lke_peak_register peak_model;
   bit [31:0] parity_inject_shadow = '0;
+
+  // PARITY_INJECT writes by their BVALID edge B, each applied to the operations that issue from edge B-1 on
+  typedef struct {
+    int        apply_label;
+    bit [31:0] value;
+    int        generation;
+  } inject_write_t;
+
+  inject_write_t inject_writes [$];
+  int            inject_generation = 0;
 
   // Per-edge rings for the delayed checks
   int        ring_issue_count [RING];
@@ -520,13 +532,38 @@ module lke_tb;
       counts.parity_sticky = 1'b1;
       note_event(label, EVENT_PARITY_ERROR, p);
     end
-    if (result.inject_taken) parity_inject_shadow[0] = 1'b0;
+    if (result.inject_taken && result.inject_generation == inject_generation) parity_inject_shadow[0] = 1'b0;
     if (result.deferred) begin
       expected_deferred_t entry;
       entry.context_id = result.deferred_context;
       entry.request_id = result.deferred_request_id;
       entry.release_edge = label;
       expected_deferred[result.deferred_lock_point].push_back(entry);
+    end
+  endfunction
+
+  // Take a PARITY_INJECT write whose BVALID rose at edge B. A take clears the read-back arm only when it took
+  // the arm of the last write.
+  function automatic void note_inject_write(int response_edge, bit [31:0] value);
+    inject_write_t write;
+    inject_generation++;
+    parity_inject_shadow = value & 32'h71;
+    write.apply_label = response_edge - 1 + ISSUE_TO_SAMPLE;
+    write.value = value;
+    write.generation = inject_generation;
+    inject_writes.push_back(write);
+  endfunction
+
+  // Replace the banks' arm for the operations whose responses this edge samples and later
+  function automatic void apply_inject_writes(int label);
+    while (inject_writes.size() > 0 && inject_writes[0].apply_label <= label) begin
+      inject_write_t write;
+      write = inject_writes.pop_front();
+      for (int b = 0; b < NUM_BANKS; b++) banks[b].inject_pending = 1'b0;
+      if (write.value[0]) begin
+        banks[write.value[6:4]].inject_pending = 1'b1;
+        banks[write.value[6:4]].inject_generation = write.generation;
+      end
     end
   endfunction
 
@@ -696,6 +733,7 @@ module lke_tb;
     if (rst_n && core_in_reset) begin
       core_in_reset = 1'b0;
       core_release_edge = label;
+      for (int b = 0; b < NUM_BANKS; b++) banks[b].hold_off_until = label + HOLD_OFF_EDGES;
     end
 
     // Readies during and after a core reset
@@ -780,6 +818,8 @@ module lke_tb;
         rsp_now[p] = 1'b0;
       end
     end
+
+    apply_inject_writes(label);
 
     // Immediate responses first, then deferred grants
     for (int p = 0; p < 4; p++) begin
@@ -1016,6 +1056,9 @@ module lke_tb;
         if (clear_model.status_write(label - 1, axi_write_value, axi_write_strobe, core_up_before(label - 1)))
           $display("cycle %0d: counter clear written, BVALID rose at edge %0d", cycle, label - 1);
       end
+      if (axi_write_busy && axi_write_aw_done && axi_write_w_done && axi_write_address == REG_PARITY_INJECT &&
+          axi_write_strobe[0] && bresp == RESP_OKAY)
+        note_inject_write(label - 1, axi_write_value);
     end
     bvalid_before = bvalid === 1'b1;
 
@@ -1106,6 +1149,7 @@ module lke_tb;
       axi_in_reset = 1'b1;
       axi_reset_edge = label;
       axi_release_edge = 1000000000;
+      inject_writes.delete();
       $display("cycle %0d: AXI reset asserted", cycle);
     end
     if (axi_rst_n && axi_in_reset) begin
@@ -1237,11 +1281,6 @@ module lke_tb;
     if (aborted) fail($sformatf("AXI write of %h dropped", address));
     else if (response != expected)
       fail($sformatf("AXI write of %h answered %0d, expected %0d", address, response, expected));
-    if (!aborted && address == REG_PARITY_INJECT && strobe[0] && response == RESP_OKAY) begin
-      parity_inject_shadow = value & 32'h71;
-      for (int b = 0; b < NUM_BANKS; b++) banks[b].inject_pending = 1'b0;
-      if (value[0]) banks[value[6:4]].inject_pending = 1'b1;
-    end
   endtask
 
   task automatic axi_read(input bit [11:0] address, output bit [31:0] value, input bit [1:0] expected = RESP_OKAY);
@@ -2046,6 +2085,224 @@ module lke_tb;
     expect_code(send(PORT_REL0, OPCODE_RELEASE, context_q, key), CODE_GRANT, "lost owner trace: last release");
     wait_idle();
     $display("cycle %0d: trace parity_lost_way_owner done", cycle);
+  endtask
+
+  // reset_stale_release: a release from before a core reset misses its lock in a set with a lost way
+  // L is lost right after the readies rise. Two more ways are lost well inside the hold-off, so that neither
+  // is near its expiry when the hold-off ends, and a release probes each of them on one side of that edge.
+  task automatic trace_reset_stale_release();
+    int bank;
+    int set;
+    bit [31:0] key_o;
+    bit [31:0] key_l;
+    int side_bank [2];
+    int side_set [2];
+    bit [31:0] side_key [2];
+    bit [7:0] side_owner [2] = '{8'h24, 8'h25};
+    int id;
+    int early;
+    int late;
+    int lost_edge;
+    int hold_off_end;
+    bank = random_range(0, 7);
+    set = empty_set(bank, "reset traces");
+    key_o = lock_key(bank, set, fresh_tag());
+    key_l = lock_key(bank, set, fresh_tag());
+
+    // Extend the run's cycle limit by the hold-off that this trace waits out
+    cycle_limit += HOLD_OFF_EDGES;
+
+    wait_idle();
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h10, key_o), CODE_GRANT, "stale release trace: O before the reset");
+
+    // Lose L's entry right after a core reset
+    core_reset(8);
+    wait_core_ready();
+    hold_off_end = core_release_edge + HOLD_OFF_EDGES;
+    axi_write(REG_PARITY_INJECT, 32'h1 | (bank << 4), RESP_OKAY, 4'h1);
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h21, key_l), CODE_GRANT, "stale release trace: allocation of L");
+    id = send(PORT_ACQ0, OPCODE_TRY, 8'h22, key_l);
+    expect_code(id, CODE_RECIRC, "stale release trace: try that finds the parity error");
+    lost_edge = req_response[id];
+    expect_register(REG_PARITY_ERROR_COUNT, 1, "stale release trace: PARITY_ERROR_COUNT");
+
+    // The stale release of O leaves L's way lost
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, 8'h10, key_o), CODE_GRANT, "stale release trace: release of O");
+    expect_register(REG_RELEASE_ERROR_COUNT, 1, "stale release trace: RELEASE_ERROR_COUNT");
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h23, key_l), CODE_RECIRC, "stale release trace: L after the release");
+    $display("cycle %0d: stale release trace: L lost at edge R+%0d, hold-off ends at edge R+%0d", cycle,
+             lost_edge - core_release_edge, HOLD_OFF_EDGES);
+
+    // Lose one way in each of two more sets
+    wait_until(core_release_edge + 4000);
+    for (int k = 0; k < 2; k++) begin
+      side_bank[k] = random_range(0, 7);
+      side_set[k] = empty_set(side_bank[k], "reset traces");
+      side_key[k] = lock_key(side_bank[k], side_set[k], fresh_tag());
+      arm_injection(side_bank[k]);
+      expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, side_owner[k], side_key[k]), CODE_GRANT,
+                  "stale release trace: allocation with injection");
+      expect_code(send(PORT_ACQ0, OPCODE_TRY, 8'h23, side_key[k]), CODE_RECIRC,
+                  "stale release trace: try that finds the parity error");
+    end
+
+    // Release a missing lock on the last edge of the hold-off and on the first edge after it
+    reserve_edge(PORT_REL0, hold_off_end - 1);
+    reserve_edge(PORT_REL0, hold_off_end);
+    wait_until(hold_off_end - 3);
+    early = send(PORT_REL0, OPCODE_RELEASE, 8'h10, lock_key(side_bank[0], side_set[0], fresh_tag()));
+    late = send(PORT_REL0, OPCODE_RELEASE, side_owner[1], side_key[1], 1);
+    req_probe[early] = 1'b1;
+    req_probe[late] = 1'b1;
+    expect_code(early, CODE_GRANT, "stale release trace: release on the last edge of the hold-off");
+    expect_code(late, CODE_GRANT, "stale release trace: release on the first edge after the hold-off");
+    if (req_issue[early] != hold_off_end - 1 || req_issue[late] != hold_off_end)
+      fail($sformatf("stale release trace: releases issued at edges R+%0d and R+%0d, planned for R+%0d and R+%0d",
+                     req_issue[early] - core_release_edge, req_issue[late] - core_release_edge, HOLD_OFF_EDGES - 1,
+                     HOLD_OFF_EDGES));
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, 8'h23, lock_key(side_bank[0], side_set[0], fresh_tag())), CODE_RECIRC,
+                "stale release trace: way kept by the release in the hold-off");
+    id = send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h23, lock_key(side_bank[1], side_set[1], fresh_tag()));
+    expect_code(id, CODE_GRANT, "stale release trace: way freed by the release after the hold-off");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, 8'h23, req_payload[id][31:0]), CODE_GRANT,
+                "stale release trace: release of the new lock");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, side_owner[0], side_key[0]), CODE_GRANT,
+                "stale release trace: owner release after the hold-off");
+
+    // L's way frees by expiry, and its owner's release then finds nothing
+    wait_until(lost_edge + LOST_FREE_FROM);
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, 8'h21, key_l), CODE_GRANT, "stale release trace: owner release of L");
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h23, key_l), CODE_GRANT, "stale release trace: L after expiry");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, 8'h23, key_l), CODE_GRANT, "stale release trace: release of L");
+    expect_free_ways(bank, set, 4, "stale release trace");
+    for (int k = 0; k < 2; k++) expect_free_ways(side_bank[k], side_set[k], 4, "stale release trace");
+    wait_idle();
+    $display("cycle %0d: trace reset_stale_release done", cycle);
+  endtask
+
+  // reset_stale_release_waiter: a release from before a core reset misses its lock, whose waiter parked behind
+  // the owner after the reset
+  task automatic trace_reset_stale_release_waiter();
+    int bank;
+    int set;
+    bit [31:0] key_l;
+    int waiter;
+    bank = random_range(0, 7);
+    set = empty_set(bank, "reset traces");
+    key_l = lock_key(bank, set, fresh_tag());
+    wait_idle();
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h10, key_l), CODE_GRANT, "stale waiter trace: L before the reset");
+
+    // Owner and waiter after a core reset, the park corrupted
+    core_reset(8);
+    wait_core_ready();
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h21, key_l), CODE_GRANT, "stale waiter trace: owner");
+    axi_write(REG_PARITY_INJECT, 32'h1 | (bank << 4), RESP_OKAY, 4'h1);
+    waiter = send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h22, key_l);
+    expect_code(waiter, CODE_STALL, "stale waiter trace: park with injection");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, 8'h23, key_l), CODE_RECIRC,
+                "stale waiter trace: try that finds the parity error");
+    expect_register(REG_PARITY_ERROR_COUNT, 1, "stale waiter trace: PARITY_ERROR_COUNT");
+
+    // The stale release hands nothing over
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, 8'h10, key_l), CODE_GRANT, "stale waiter trace: stale release");
+    expect_register(REG_RELEASE_ERROR_COUNT, 1, "stale waiter trace: RELEASE_ERROR_COUNT");
+    wait_cycles(2 * DEFERRED_WAIT_MAX);
+    expect_stalled(waiter, "stale waiter trace: waiter after the stale release");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, 8'h23, key_l), CODE_RECIRC, "stale waiter trace: L still lost");
+    expect_stalled(waiter, "stale waiter trace: waiter before the owner's release");
+
+    // The owner's release hands L over through the lost way
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, 8'h21, key_l), CODE_GRANT, "stale waiter trace: owner release");
+    wait_deferred(waiter, "stale waiter trace: waiter");
+    expect_register(REG_RELEASE_ERROR_COUNT, 2, "stale waiter trace: RELEASE_ERROR_COUNT");
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, 8'h23, key_l), CODE_RECIRC, "stale waiter trace: L held by the waiter");
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, 8'h22, key_l), CODE_GRANT, "stale waiter trace: waiter release");
+    expect_free_ways(bank, set, 4, "stale waiter trace");
+    wait_idle();
+    $display("cycle %0d: trace reset_stale_release_waiter done", cycle);
+  endtask
+
+  // inject_write_during_take: a PARITY_INJECT write of bank c answered at edge B while an allocation in bank b
+  // takes the arm before it. The allocation transfers at edge t0 and issues at t0 + 1, and B - t0 is the gap.
+  // A write reaches the operations that issue from edge B - 1 on, so with a gap of 2 the allocation finds the
+  // arm of bank c already in place. Odd gaps put t0 on the other phase of axi_clk.
+  task automatic inject_write_during_take(int gap);
+    int bank;
+    int other;
+    int set;
+    int other_set;
+    bit [31:0] key_l;
+    bit [31:0] key_m;
+    bit [7:0] owner;
+    bit [7:0] other_owner;
+    bit [31:0] parity_before;
+    int latency;
+    int start_edge;
+    int response_edge;
+    int t0;
+    int acquire;
+    string what;
+    what = $sformatf("inject race trace, B = t0+%0d", gap);
+    bank = random_range(0, 7);
+    other = (bank + random_range(1, 7)) % 8;
+    set = empty_set(bank, "inject race");
+    other_set = empty_set(other, "inject race");
+    key_l = lock_key(bank, set, fresh_tag());
+    key_m = lock_key(other, other_set, fresh_tag());
+    owner = fresh_context(0);
+    other_owner = fresh_context(0);
+    wait_idle();
+    axi_read(REG_PARITY_ERROR_COUNT, parity_before);
+
+    // Arm bank b, and time the write from its start to B
+    wait_until(axi_edge_from(cycle + 1));
+    axi_write(REG_PARITY_INJECT, 32'h1 | (bank << 4), RESP_OKAY, 4'h1);
+    latency = last_response_edge - axi_write_start_edge;
+    expect_register(REG_PARITY_INJECT, 32'h1 | (bank << 4), {what, ": PARITY_INJECT armed for bank b"});
+
+    // Start the write of bank c so that B falls the gap after the allocation's transfer
+    start_edge = axi_edge_from(cycle + 16);
+    t0 = start_edge + latency - gap;
+    acquire = send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key_l, t0 - 1 - cycle);
+    req_probe[acquire] = 1'b1;
+    wait_until(start_edge);
+    axi_write(REG_PARITY_INJECT, 32'h1 | (other << 4), RESP_OKAY, 4'h1);
+    response_edge = last_response_edge;
+    expect_code(acquire, CODE_GRANT, {what, ": allocation in bank b"});
+    if (req_accept[acquire] != t0 || req_issue[acquire] != t0 + 1 || response_edge != t0 + gap)
+      fail($sformatf("%s: allocation transferred at %0d and issued at %0d, BVALID rose at %0d, planned %0d, %0d, %0d",
+                     what, req_accept[acquire], req_issue[acquire], response_edge, t0, t0 + 1, t0 + gap));
+
+    // The allocation took bank b's arm unless the write of bank c came first
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_l), CODE_RECIRC, {what, ": try of L"});
+    expect_register(REG_PARITY_ERROR_COUNT, parity_before + (gap > 2 ? 1 : 0), {what, ": PARITY_ERROR_COUNT"});
+    wait_until(response_edge + 60);
+    expect_register(REG_PARITY_INJECT, 32'h1 | (other << 4), {what, ": PARITY_INJECT armed for bank c"});
+
+    // The next allocation in bank c takes the arm
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, other_owner, key_m), CODE_GRANT, {what, ": allocation in bank c"});
+    expect_code(send(PORT_ACQ0, OPCODE_TRY, fresh_context(0), key_m), CODE_RECIRC, {what, ": try of M"});
+    expect_register(REG_PARITY_ERROR_COUNT, parity_before + (gap > 2 ? 2 : 1), {what, ": PARITY_ERROR_COUNT"});
+    expect_register(REG_PARITY_INJECT, other << 4, {what, ": PARITY_INJECT after bank c took it"});
+
+    // The owners' releases free both ways
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, owner, key_l), CODE_GRANT, {what, ": release of L"});
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, other_owner, key_m), CODE_GRANT, {what, ": release of M"});
+    expect_free_ways(bank, set, 4, what);
+    expect_free_ways(other, other_set, 4, what);
+    wait_idle();
+    $display("cycle %0d: %s done, allocation at edge %0d, BVALID at edge %0d", cycle, what, t0, response_edge);
+  endtask
+
+  task automatic trace_inject_write_during_take();
+    int max_delay;
+    max_delay = axi_max_delay;
+    axi_max_delay = 0;
+    for (int gap = 2; gap <= 10; gap++) inject_write_during_take(gap);
+    axi_max_delay = max_delay;
+    check_counters("inject race trace");
+    $display("cycle %0d: trace inject_write_during_take done", cycle);
   endtask
 
   // ------------------------------------------------------------------
@@ -2899,6 +3156,68 @@ module lke_tb;
     check_counters("blocked release");
   endtask
 
+  // Fill a bank's wait list with waiters on locks whose entries are lost, the second fill with every owner bit
+  // inverted. Only a release from the owner that a waiter waits behind hands its lock over, and a release from a
+  // context one bit apart changes nothing.
+  task automatic parity_wait_list_owners(int bank, int fill);
+    int set [WAIT_ENTRIES];
+    bit [31:0] key [WAIT_ENTRIES];
+    bit [7:0] owner [WAIT_ENTRIES];
+    bit [7:0] stranger [WAIT_ENTRIES];
+    bit [7:0] waiter_context [WAIT_ENTRIES];
+    int waiter [WAIT_ENTRIES];
+    bit used [NUM_SETS];
+    int ids [$];
+    string what;
+    what = $sformatf("wait list owners, bank %0d, fill %0d", bank, fill);
+
+    // Owners with four bits set in a pattern turned by the slot, and waiters of other contexts
+    for (int s = 0; s < WAIT_ENTRIES; s++) begin
+      bit [7:0] pattern;
+      pattern = 8'hA5;
+      pattern = (pattern << (s % 8)) | (pattern >> (8 - s % 8));
+      owner[s] = fill == 0 ? pattern : ~pattern;
+      stranger[s] = owner[s] ^ (8'h1 << ((s / 8 + s) % 8));
+      do waiter_context[s] = fresh_context(0);
+      while (waiter_context[s] == owner[s] || waiter_context[s] == stranger[s]);
+      do set[s] = empty_set(bank, "wait list owners");
+      while (used[set[s]]);
+      used[set[s]] = 1'b1;
+      key[s] = lock_key(bank, set[s], fresh_tag());
+    end
+    foreach (key[s]) ids.push_back(send(PORT_ACQ0, OPCODE_ACQUIRE, owner[s], key[s]));
+    foreach (ids[i]) expect_code(ids[i], CODE_GRANT, {what, ": owner"});
+
+    // Park one waiter on each lock, each park corrupted, so that the waiters take the slots in order
+    for (int s = 0; s < WAIT_ENTRIES; s++) begin
+      axi_write(REG_PARITY_INJECT, 32'h1 | (bank << 4));
+      waiter[s] = send(PORT_ACQ0, OPCODE_ACQUIRE, waiter_context[s], key[s]);
+      expect_code(waiter[s], CODE_STALL, {what, ": park with injection"});
+    end
+    if (banks[bank].waiters.size() != WAIT_ENTRIES) fail($sformatf("%s: wait list not full", what));
+
+    // A release from another context finds the error, and once the way is lost it still hands nothing over
+    ids = '{};
+    foreach (key[s]) ids.push_back(send(PORT_REL0, OPCODE_RELEASE, stranger[s], key[s]));
+    foreach (ids[i]) expect_code(ids[i], CODE_RECIRC, {what, ": release that finds the parity error"});
+    ids = '{};
+    foreach (key[s]) ids.push_back(send(PORT_REL0, OPCODE_RELEASE, stranger[s], key[s]));
+    foreach (ids[i]) expect_code(ids[i], CODE_GRANT, {what, ": release from a context one bit apart"});
+    wait_cycles(2 * DEFERRED_WAIT_MAX);
+    foreach (waiter[s]) expect_stalled(waiter[s], {what, ": waiter after a release from another context"});
+
+    // The owners' releases hand every lock over through its lost way
+    ids = '{};
+    foreach (key[s]) ids.push_back(send(PORT_REL0, OPCODE_RELEASE, owner[s], key[s]));
+    foreach (ids[i]) expect_code(ids[i], CODE_GRANT, {what, ": owner release"});
+    foreach (waiter[s]) wait_deferred(waiter[s], {what, ": waiter"});
+    ids = '{};
+    foreach (key[s]) ids.push_back(send(PORT_REL0, OPCODE_RELEASE, waiter_context[s], key[s]));
+    foreach (ids[i]) expect_code(ids[i], CODE_GRANT, {what, ": waiter release"});
+    wait_idle();
+    check_counters(what);
+  endtask
+
   task automatic run_parity();
     int bank;
     int set;
@@ -2925,6 +3244,10 @@ module lke_tb;
     $display("cycle %0d: parity in every way done", cycle);
     for (int b = 0; b < NUM_BANKS; b++) parity_blocked_release(b);
     $display("cycle %0d: blocked releases in every bank done", cycle);
+    for (int fill = 0; fill < 2; fill++) begin
+      for (int b = 0; b < NUM_BANKS; b++) parity_wait_list_owners(b, fill);
+    end
+    $display("cycle %0d: wait list owners in every bank done", cycle);
     parity_base = counts.parity_error;
 
     for (int round = 0; round < NUM_BANKS; round++) begin
@@ -3138,6 +3461,9 @@ module lke_tb;
     check_counters("axi traffic");
     release_all("axi");
     check_counters("axi after release");
+
+    // PARITY_INJECT written while a bank takes the arm before it
+    trace_inject_write_during_take();
   endtask
 
   // ------------------------------------------------------------------
@@ -3294,6 +3620,11 @@ module lke_tb;
       check_counters("both resets in a write");
       release_all("both resets in a write");
     end
+
+    // Releases from before a core reset
+    trace_reset_stale_release();
+    trace_reset_stale_release_waiter();
+    check_counters("stale release traces");
   endtask
 
   // ------------------------------------------------------------------
@@ -3308,6 +3639,10 @@ module lke_tb;
   // them, so the edges R are spread over the phases of such a period, and the widest gap between them is checked.
   localparam int AGE_PERIOD = LOST_FREE_FROM / 16;
   localparam int PHASE_GAP_MAX = 64;
+
+  // Fixed edges of the run lie 16 periods later than the count alone needs, because the run waits out the
+  // hold-off after the power-up reset first. A shift of whole groups of sixteen keeps every phase in the count.
+  localparam int SCHEDULE_DELAY = 16 * AGE_PERIOD;
 
   int error_phases [$];
 
@@ -3799,15 +4134,15 @@ module lke_tb;
   endtask
 
   // Windows of the late round, in edges from the core reset release
-  // Each way is stamped in periods 8 to 15 of the count and probed in periods 0 to 7 of the group of sixteen
-  // after next, 17 to 31 periods later. The stamp's low bits are then above the count's and its high bits two
-  // below, so the way must be free although the age compare takes the branch meant for a stamp of the group
-  // before. The probes start at period 35 to stay clear of the other rounds' probes, and the margins cover the
-  // few edges between the reset release and the count's start.
-  localparam int LATE_STAMP_FROM = 8 * AGE_PERIOD + 256;
-  localparam int LATE_STAMP_UNTIL = 16 * AGE_PERIOD - 256;
-  localparam int LATE_PROBE_FROM = 35 * AGE_PERIOD;
-  localparam int LATE_PROBE_UNTIL = 40 * AGE_PERIOD - 256;
+  // Each way is stamped in periods 8 to 15 of a group of sixteen (periods 24 to 31 of the count) and probed in
+  // periods 0 to 7 of the group after next, 17 to 31 periods later. The stamp's low bits are then above the
+  // count's and its high bits two below, so the way must be free although the age compare takes the branch
+  // meant for a stamp of the group before. The probes start at period 51 to stay clear of the other rounds'
+  // probes, and the margins cover the few edges between the reset release and the count's start.
+  localparam int LATE_STAMP_FROM = SCHEDULE_DELAY + 8 * AGE_PERIOD + 256;
+  localparam int LATE_STAMP_UNTIL = SCHEDULE_DELAY + 16 * AGE_PERIOD - 256;
+  localparam int LATE_PROBE_FROM = SCHEDULE_DELAY + 35 * AGE_PERIOD;
+  localparam int LATE_PROBE_UNTIL = SCHEDULE_DELAY + 40 * AGE_PERIOD - 256;
 
   // A lost way in the given way of a set, whose owner never releases. The ways below hold locks while the
   // corrupted entry is allocated and are then given back, so that the lost way alone keeps new locks out.
@@ -3894,8 +4229,9 @@ module lke_tb;
     expect_free_ways(bank, set, 4, way_label(bank, way, late));
   endtask
 
-  // Every way of every bank, three times. The first round starts before edge LOST_FREE_FROM of the run and the
-  // others after it, so that an age count that wraps near that edge stamps a way differently in the rounds.
+  // Every way of every bank, three times. The first round starts before edge SCHEDULE_DELAY + LOST_FREE_FROM of
+  // the run and the others after it, so that an age count that wraps near that edge stamps a way differently in
+  // the rounds.
   // Within a round the cases start 64 cycles apart, so that a round spans one 2,048-cycle period, and the rounds
   // are offset by about a third of that step. This spreads the errors over the phase of any coarse clock that
   // measures the age of a lost way.
@@ -3918,7 +4254,7 @@ module lke_tb;
       for (int k = 0; k < NUM_BANKS * NUM_WAYS; k++) begin
         automatic int bank = order[k] % NUM_BANKS;
         automatic int way = order[k] / NUM_BANKS;
-        automatic int start = LOST_FREE_FROM + every_way_start[round] + k * 64;
+        automatic int start = SCHEDULE_DELAY + LOST_FREE_FROM + every_way_start[round] + k * 64;
         fork
           begin
             wait_until(start);
@@ -4025,7 +4361,15 @@ module lke_tb;
   end
 
   task automatic run_expiry();
-    cycle_limit = 120000;
+    // Start 16 periods after the power-up readies, with the random state of that edge
+    // The hold-off wait draws idle values on every cycle. Taking the state back gives the cases and their random
+    // offsets the phases in the count that they have without the hold-off.
+    wait_until(ready_cycle + SCHEDULE_DELAY);
+    random_state = ready_random_state;
+    wait_cycles(4);
+    $display("cycle %0d: schedule starts after the hold-off, %0d periods later than the count needs", cycle,
+             SCHEDULE_DELAY / AGE_PERIOD);
+    cycle_limit = SCHEDULE_DELAY + 120000;
     expiry_first_bank = random_range(0, 7);
     for (int k = 0; k < 4; k++) expiry_offset[k] = k * LOST_FREE_FROM / 4 + random_range(0, 1023);
     for (int k = 4; k < 6; k++) expiry_offset[k] = LOST_FREE_FROM / 8 + random_range(0, 1023);
@@ -4978,9 +5322,15 @@ module lke_tb;
     '{REG_STATUS,      32'h0000_0008, 4'hF,  0, 0, 1'b1,    2, "back-to-back clears after a core reset"}
   };
 
+  task automatic clear_case_in_traffic(clear_case_t c, inout int index);
+    clear_in_traffic(index, c.address, c.value, c.strobe, c.parity_port, c.parity_offset, c.second, c.what);
+    index += c.second ? 2 : 1;
+  endtask
+
   task automatic run_clear();
     int index;
     int other;
+    int hold_off_end;
     clear_bank = random_range(0, 7);
     other = 0;
     for (int b = 0; b < NUM_BANKS; b++) if (b != clear_bank) clear_other_banks[other++] = b;
@@ -5020,15 +5370,22 @@ module lke_tb;
     start_clear_traffic();
     wait_cycles(100);
     index = 0;
-    foreach (clear_cases[n]) begin
-      clear_case_t c;
-      c = clear_cases[n];
-      if (c.reset_offset > -100) clear_around_core_reset(c.reset_offset);
-      clear_in_traffic(index, c.address, c.value, c.strobe, c.parity_port, c.parity_offset, c.second, c.what);
-      index += c.second ? 2 : 1;
-      if (n < $size(clear_cases) - 1 && clear_cases[n + 1].reset_offset > -100 && c.reset_offset == -100)
-        $display("cycle %0d: clears in traffic done", cycle);
-    end
+    foreach (clear_cases[n]) if (clear_cases[n].reset_offset == -100) clear_case_in_traffic(clear_cases[n], index);
+    $display("cycle %0d: clears in traffic done", cycle);
+
+    // Clears around core resets, every reset first and their windows after the last reset's hold-off
+    // Each reset restarts the hold-off, in which an owner's release of a window's corrupted lock frees nothing.
+    // Waiting once, with no traffic, saves a hold-off for each reset but the last.
+    foreach (clear_cases[n])
+      if (clear_cases[n].reset_offset > -100) clear_around_core_reset(clear_cases[n].reset_offset);
+    traffic_drain();
+    hold_off_end = core_release_edge + HOLD_OFF_EDGES;
+    cycle_limit += hold_off_end - cycle;
+    $display("cycle %0d: waiting for the hold-off after the last core reset to end at edge %0d", cycle, hold_off_end);
+    wait_until(hold_off_end);
+    $display("cycle %0d: hold-off over, windows after the core resets start", cycle);
+    start_clear_traffic();
+    foreach (clear_cases[n]) if (clear_cases[n].reset_offset > -100) clear_case_in_traffic(clear_cases[n], index);
     $display("cycle %0d: clears around core resets done", cycle);
 
     // Clears around AXI4-Lite resets
@@ -5212,6 +5569,16 @@ module lke_tb;
     #(period_ns * 2.0);
     rst_n = 1'b1;
     wait_core_ready();
+    ready_cycle = cycle;
+    ready_random_state = random_state;
+
+    // Wait out the hold-off of lost-way recovery that the power-up reset starts, and count the run's cycle
+    // limit from its end
+    $display("cycle %0d: waiting for the hold-off after the power-up reset to end at edge %0d", cycle,
+             core_release_edge + HOLD_OFF_EDGES);
+    wait_until(core_release_edge + HOLD_OFF_EDGES);
+    cycle_limit += cycle;
+    $display("cycle %0d: hold-off over, run starts", cycle);
     wait_cycles(4);
 
     case (test_name)
