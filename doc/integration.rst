@@ -269,20 +269,20 @@ The top has 17 scan chains, each within one clock domain. Chains 0 to 15 run on
 ``clk``. Each starts at its ``scan_in`` pin, passes spine flops, a bank chain,
 one spine flop, a second bank chain and one more spine flop, and ends at its
 ``scan_out`` pin, so no bank's scan pin meets a top pin or another bank. Chain
-16 holds the 81 flops of the AXI4-Lite domain on ``axi_clk``. The bank's chains
-hold 456, 456, 456 and 455 flops (``build/lke_bank/place.log``).
+16 holds the 83 flops of the AXI4-Lite domain on ``axi_clk``. Each of the
+bank's four chains holds 522 flops, in both banks.
 
 =====================================  =======  =====  ================
 Chains                                 Clock    Flops  Output
 =====================================  =======  =====  ================
-0, 1, 3, 5, 7, 9, 11, 13, 15           clk      1,072  as shifted in
-2, 4, 6, 8, 10, 12, 14                 clk      1,073  inverted
-16                                     axi_clk  81     inverted
+0, 3, 6, 9, 12                         clk      1,205  inverted
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15   clk      1,206  as shifted in
+16                                     axi_clk  83     inverted
 =====================================  =======  =====  ================
 
-The lengths are those that ``make scan-shift-top`` measured on the final
-netlists, and the scan stitch of the placement reports the same
-(``build/lke_top/place.log``). The scan flop ``SDFH`` has only an inverted
+The lengths are those of the three products' tops, which ``make checks``
+measured on the final netlists (scan shift and chain check). The scan flop
+``SDFH`` has only an inverted
 output, so every stage inverts, and a chain of odd length returns its pattern
 inverted.
 
@@ -1478,8 +1478,13 @@ Known weaknesses
   registers whose every reader is gated, and a prescaler bit that only shifts the
   phase of the lost-way expiry), and one control mutant changes nothing in any
   reachable state (the waiter bit of an owner's release).
-- A release of a lock that was never held, in a set with a lost way, frees that
-  way. That needs two faults at once and is not protected against.
+- After the hold-off that follows a core reset, a release of a lock that its
+  packet does not hold, in a set with a lost way and no waiters of that lock,
+  frees that way. That needs a parity error and a release in error at once, or
+  a lock held past the hold limit, and is not protected against. During the
+  hold-off such a release frees nothing, so a lost way found in the first
+  32,768 cycles after a core reset, the power-up reset too, waits for its
+  expiry even when its owner releases it (interface, Lock states).
 - Release 4.0 keeps the acquire and release budgets of 400 and 500 ps only if
   your stages' registers stand at the pins (Release 4.0, Stages at the pins).
   The engine cannot check where they stand.

@@ -120,10 +120,14 @@ Lock states
 
 An operation finds its lock in the set when a valid way has the same tag and
 lock point. A way that failed a parity check is kept as *lost*: it holds no
-known lock, it is not free, and it belongs to the first lock of its set that is
-released without being found. A lost way that no release has recovered becomes
-free again when it has been lost longer than any packet can hold a lock (see
-below). The table gives the outcome of each operation.
+known lock, it is not free, and it belongs to the first lock of its set that its
+owner releases without finding it. A lost way that no release has recovered
+becomes free again when it has been lost longer than any packet can hold a lock
+(see below). The table gives the outcome of each operation. Each parked waiter
+waits behind one owner of its lock: the owner when it parked, and after each
+hand-over of that lock the new owner. The hold-off is the time after a core
+reset in which a packet may still release a lock that it held before the reset
+(see `Resets`_).
 
 ===================  ================================================  ==========  =================================================
 Request              State found                                       Response    Effect
@@ -138,9 +142,15 @@ TRY_ACQUIRE          held by another context                           RECIRC   
 RELEASE              held by the same context, no waiter               GRANT       entry freed
 RELEASE              held by the same context, waiter bit set          GRANT       oldest waiter becomes owner, DEFERRED to it
 RELEASE              held by another context                           GRANT       none, release error counted
-RELEASE              not found, waiters of the lock parked             GRANT       oldest waiter becomes owner of the lowest lost way, else of the lowest free way, DEFERRED to it, release error counted
-RELEASE              not found, waiters parked, no lost or free way    RECIRC      none, release error counted
-RELEASE              not found, no waiter, a lost way in the set       GRANT       lowest lost way freed, release error counted
+RELEASE              not found, waiters of the lock parked behind      GRANT       oldest waiter becomes owner of the lowest lost way, else of the lowest free way, DEFERRED to it, release error counted
+                     the context
+RELEASE              not found, waiters parked behind the context,     RECIRC      none, release error counted
+                     no lost or free way
+RELEASE              not found, waiters parked behind another context  GRANT       none, release error counted
+RELEASE              not found, no waiter, a lost way in the set,      GRANT       lowest lost way freed, release error counted
+                     after the hold-off
+RELEASE              not found, no waiter, a lost way in the set,      GRANT       none, release error counted
+                     during the hold-off
 RELEASE              not found, no waiter, no lost way                 GRANT       none, release error counted
 any                  parity error in a way of the set                  RECIRC      every failing way made lost, parity error counted
 ===================  ================================================  ==========  =================================================
@@ -153,20 +163,26 @@ When a release hands a lock over, the oldest waiter of that lock becomes its
 owner and gets DEFERRED on the acquire port of the lock point. The waiter bit
 stays set while other waiters of that lock remain.
 
-When a release does not find its lock, the lock's entry was lost or the
-release is in error. Waiters are parked only on held locks, so if waiters of the
-released lock are parked, its entry was lost: the oldest waiter becomes the
-owner of the lowest lost way (or, if the set has none, of the lowest free way)
-and gets DEFERRED, and the waiter bit is set while others remain. If no waiter
-is parked, the lowest lost way of the set is taken to have held the released
-lock and becomes free. Waiters are never dropped after a parity error: a packet
-parked on a lock whose entry was lost gets its DEFERRED when the owner's
-release arrives. A release with waiters in a set that has neither a lost nor a
-free way gets RECIRC and is retried. With a single parity error in a set, and every
-lock released within the limit below, the release always finds its lock or a
-lost way, so the hand-over to a free way and this RECIRC need a second fault or
-a lock held past the limit. Each RECIRC of such a release counts as a release
-error, and so does its final GRANT.
+When a release does not find its lock, the lock's entry was lost, or the
+release comes from a packet that held the lock before a core reset, or it is in
+error. Waiters are parked only on held locks, so if waiters of the released lock
+are parked behind the releasing context, its entry was lost: the oldest waiter
+becomes the owner of the lowest lost way (or, if the set has none, of the lowest
+free way) and gets DEFERRED, and the waiter bit is set while others remain. A
+release from any other context changes nothing. If no waiter is parked, the
+lowest lost way of the set is taken to have held the released lock and becomes
+free, but only after the hold-off. During the hold-off such a release can't be
+told from the release of a lock held before the reset, so it changes nothing
+and the lost way becomes free by expiry. Waiters are never dropped after a
+parity error: a packet parked on a lock whose entry was lost gets its DEFERRED
+when the owner's release arrives. A release with waiters in a set that has
+neither a lost nor a free way gets RECIRC and is retried. With a single parity
+error in a set, and every lock released within the limit below, the owner's
+release always finds its lock or a lost way, so the hand-over to a free way and
+this RECIRC need a second fault or a lock held past the limit. Each RECIRC of
+such a release counts as a release error, and so does its final GRANT. One
+parity error never gives a lock two owners, whatever releases of locks held
+before a core reset arrive.
 
 A lost way expires and then counts as a free way. Let R be the edge at which
 the RECIRC of the operation that found its parity error is sampled. An
@@ -182,9 +198,13 @@ modulo 2^31 cycles, so a lost way that no operation has rewritten counts as
 lost again for up to 32,768 cycles once in every 2^31 cycles. That costs
 RECIRCs and never a wrong grant. This
 rule also frees a way whose upset struck while it was free, which no release
-would ever recover. Note that a release of a lock that was never held, in a set
-that has a lost way, frees that way too. That needs two faults at once (a
-parity error and a bad release) and is not protected against.
+would ever recover.
+
+A second fault can still give a lock two owners. After the hold-off, a release
+of a lock that its packet does not hold, in a set with a lost way and no
+waiters of that lock, frees that way as if its owner had released it. That
+needs a parity error and a release in error at once, or a lock held before a
+core reset and released after the hold-off, past the limit below.
 
 Parity errors can be forced for testing through PARITY_INJECT: the next entry
 write in the selected bank that leaves a valid entry (an allocation, a park,
@@ -429,7 +449,11 @@ is sampled from R+2 on. After ``rst_n`` rises, each bank clears its lock table
 in 128 cycles, and the four readies rise together at the 136th rising edge of
 ``clk`` after ``rst_n`` rises. A packet that held a lock before the
 reset will release a free lock afterwards. That release gets GRANT and is
-counted as a release error, so the packet never loops.
+counted as a release error, so the packet never loops. Every core reset, the
+power-up reset too, starts the hold-off of `Lock states`_, which lasts longer
+than the lock hold limit. It covers the operations that issue at the first
+32,769 rising edges of ``clk`` after ``rst_n`` rises, the readies' edge being
+the 136th. A release that issues at the 32,770th edge or later is after it.
 The reset clears an injected error with the table. An injection taken by an
 operation issued fewer than 8 cycles before edge R can stay armed, and the
 first entry write after the reset that the injection selects (see `Lock

@@ -87,17 +87,23 @@ An entry is 32 bits: valid, tag[19:0], owner context[7:0], lock point, waiter
 and even parity. SRAM ``w`` holds way ``w`` of every set, with ``set[7:1]`` as
 the address and ``set[0]`` selecting the half word, written with the word mask.
 A lost way is stored as valid low and waiter high, with the bank's period
-count in its tag field. The period count advances once every 1,024 cycles, and
+count in its tag field. The period count advances once every 2,048 cycles, and
 the compare stage classes a lost way whose stamp is 16 or more periods old as
 free. It does so with two 16-bit equality compares on the high bits of the
 stamp and of a registered copy of the count less one, so the expiry is no
-deeper than the tag compare. After reset the bank writes
-zeros to all 128 addresses of its four SRAMs, which takes 128 cycles, and then
-raises ``init_done``.
+deeper than the tag compare. A core reset starts the hold-off, which ends when
+the period count reaches 16 (32,768 cycles after the bank leaves reset). While
+it lasts, a release that misses its lock and has no waiters frees no lost way,
+since it may come from a packet that held its lock before the reset. After
+reset the bank writes zeros to all 128 addresses of its four SRAMs, which takes
+128 cycles, and then raises ``init_done``.
 
-The wait list has 32 entries. Each holds the lock, the waiting context and a
-rank, the number of waiters of the same lock parked before it. The oldest
-waiter of a lock has rank 0, and a hand-over decrements the ranks of the others.
+The wait list has 32 entries. Each holds the lock, the waiting context, a rank
+(the number of waiters of the same lock parked before it) and the owner that
+the waiter waits behind. The oldest waiter of a lock has rank 0, and a
+hand-over decrements the ranks of the others and makes the new owner theirs. A
+release that misses its lock hands it over only if its context is the owner
+that the lock's waiters wait behind.
 
 Pipeline and latency
 --------------------
@@ -1103,9 +1109,14 @@ register that arms an injection is on ``axi_clk``.
 Interface          Ports                                   Input (ps)   Output (ps)
 =================  ======================================  ===========  ===========
 Requests           req_*, rst_n, inject_parity, scan_en    0 to 300
-Responses          rsp_*, dfr_*, inject_taken, init_done                0 to 300
-Scan               scan_in, scan_out                       0 to 300     0 to 300
+Responses          rsp_*, dfr_*, inject_taken, init_done                -10 to 300
+Scan               scan_in, scan_out                       0 to 300     -10 to 300
 =================  ======================================  ===========  ===========
+
+An output's minimum delay of -10 ps keeps 10 ps of its hold inside the bank,
+which its registers' clock-to-output covers. The top's side of a short hop from
+a bank output to the spine's next register, such as a scan chain's from
+``scan_out`` to the trunk, can then take up to 10 ps of hold.
 
 Paths of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
