@@ -2090,6 +2090,8 @@ module lke_tb;
   // reset_stale_release: a release from before a core reset misses its lock in a set with a lost way
   // L is lost right after the readies rise. Two more ways are lost well inside the hold-off, so that neither
   // is near its expiry when the hold-off ends, and a release probes each of them on one side of that edge.
+  // Each bank counts its own hold-off. One more way is lost in every bank and probed in the hold-off's last
+  // edges, where a bank whose period count runs ahead would already free it.
   task automatic trace_reset_stale_release();
     int bank;
     int set;
@@ -2104,6 +2106,18 @@ module lke_tb;
     int late;
     int lost_edge;
     int hold_off_end;
+    int bank_set [NUM_BANKS];
+    bit [31:0] bank_key [NUM_BANKS];
+    bit [7:0] bank_owner [NUM_BANKS];
+    int bank_lost_edge [NUM_BANKS];
+    int probe_bank [NUM_BANKS];
+    int probe_port [NUM_BANKS];
+    int probe_edge [NUM_BANKS];
+    int probe_id [NUM_BANKS];
+    int first_bank;
+    int ids [$];
+    bit [7:0] owners [$];
+    bit [31:0] keys [$];
     bank = random_range(0, 7);
     set = empty_set(bank, "reset traces");
     key_o = lock_key(bank, set, fresh_tag());
@@ -2146,9 +2160,40 @@ module lke_tb;
                   "stale release trace: try that finds the parity error");
     end
 
-    // Release a missing lock on the last edge of the hold-off and on the first edge after it
+    // Lose one way in a set of every bank
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_set[b] = empty_set(b, "reset traces");
+      bank_key[b] = lock_key(b, bank_set[b], fresh_tag());
+      bank_owner[b] = 8'h30 + 8'(b);
+      arm_injection(b);
+      expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, bank_owner[b], bank_key[b]), CODE_GRANT,
+                  $sformatf("stale release trace: allocation with injection in bank %0d", b));
+      id = send(PORT_ACQ0, OPCODE_TRY, 8'h23, bank_key[b]);
+      expect_code(id, CODE_RECIRC, $sformatf("stale release trace: try that finds the parity error in bank %0d", b));
+      bank_lost_edge[b] = req_response[id];
+    end
+    $display("cycle %0d: stale release trace: one way lost in every bank, at edges R+%0d to R+%0d", cycle,
+             bank_lost_edge[0] - core_release_edge, bank_lost_edge[NUM_BANKS - 1] - core_release_edge);
+
+    // Plan a missing lock's release into every bank, two banks an edge on both release ports, in the four edges
+    // before the last edge of the hold-off
+    first_bank = random_range(0, NUM_BANKS - 1);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      probe_bank[k] = (first_bank + k) % NUM_BANKS;
+      probe_port[k] = PORT_REL0 + k % 2;
+      probe_edge[k] = hold_off_end - 5 + k / 2;
+      reserve_edge(probe_port[k], probe_edge[k]);
+    end
+
+    // Release a missing lock in every bank, then on the last edge of the hold-off and on the first edge after it
     reserve_edge(PORT_REL0, hold_off_end - 1);
     reserve_edge(PORT_REL0, hold_off_end);
+    wait_until(hold_off_end - 7);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      probe_id[k] = send(probe_port[k], OPCODE_RELEASE, 8'h10,
+                         lock_key(probe_bank[k], bank_set[probe_bank[k]], fresh_tag()), k / 2);
+      req_probe[probe_id[k]] = 1'b1;
+    end
     wait_until(hold_off_end - 3);
     early = send(PORT_REL0, OPCODE_RELEASE, 8'h10, lock_key(side_bank[0], side_set[0], fresh_tag()));
     late = send(PORT_REL0, OPCODE_RELEASE, side_owner[1], side_key[1], 1);
@@ -2160,6 +2205,25 @@ module lke_tb;
       fail($sformatf("stale release trace: releases issued at edges R+%0d and R+%0d, planned for R+%0d and R+%0d",
                      req_issue[early] - core_release_edge, req_issue[late] - core_release_edge, HOLD_OFF_EDGES - 1,
                      HOLD_OFF_EDGES));
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      expect_code(probe_id[k], CODE_GRANT, $sformatf("stale release trace: release in the hold-off in bank %0d",
+                                                     probe_bank[k]));
+      if (req_issue[probe_id[k]] != probe_edge[k])
+        fail($sformatf("stale release trace: release in bank %0d issued at edge R+%0d, planned for R+%0d",
+                       probe_bank[k], req_issue[probe_id[k]] - core_release_edge, probe_edge[k] - core_release_edge));
+    end
+    expect_register(REG_RELEASE_ERROR_COUNT, 32'(counts.release_error),
+                    "stale release trace: RELEASE_ERROR_COUNT after the releases around the hold-off's end");
+    $display("cycle %0d: stale release trace: releases in every bank at edges R+%0d to R+%0d, RELEASE_ERROR_COUNT %0d",
+             cycle, probe_edge[0] - core_release_edge, probe_edge[NUM_BANKS - 1] - core_release_edge,
+             counts.release_error);
+
+    // Check that every bank kept its lost way through the release in the hold-off
+    for (int b = 0; b < NUM_BANKS; b++) ids.push_back(send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h23,
+                                                          lock_key(b, bank_set[b], fresh_tag())));
+    foreach (ids[b]) expect_code(ids[b], CODE_RECIRC,
+                                 $sformatf("stale release trace: bank %0d way kept by the release in the hold-off", b));
+    $display("cycle %0d: stale release trace: acquires after the hold-off checked in every bank", cycle);
     expect_code(send(PORT_ACQ0, OPCODE_TRY, 8'h23, lock_key(side_bank[0], side_set[0], fresh_tag())), CODE_RECIRC,
                 "stale release trace: way kept by the release in the hold-off");
     id = send(PORT_ACQ0, OPCODE_ACQUIRE, 8'h23, lock_key(side_bank[1], side_set[1], fresh_tag()));
@@ -2168,6 +2232,25 @@ module lke_tb;
                 "stale release trace: release of the new lock");
     expect_code(send(PORT_REL0, OPCODE_RELEASE, side_owner[0], side_key[0]), CODE_GRANT,
                 "stale release trace: owner release after the hold-off");
+
+    // Free every bank's lost way by its owner's release, and check that a new lock takes the set
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      owners.push_back(bank_owner[b]);
+      keys.push_back(bank_key[b]);
+    end
+    give_back(PORT_REL0, owners, keys, "stale release trace: owner release in every bank");
+    ids.delete();
+    owners.delete();
+    keys.delete();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      owners.push_back(8'h23);
+      keys.push_back(lock_key(b, bank_set[b], fresh_tag()));
+      ids.push_back(send(PORT_ACQ0, OPCODE_ACQUIRE, owners[b], keys[b]));
+    end
+    foreach (ids[b]) expect_code(ids[b], CODE_GRANT,
+                                 $sformatf("stale release trace: bank %0d way freed after the hold-off", b));
+    give_back(PORT_REL0, owners, keys, "stale release trace: release of a new lock in every bank");
+    $display("cycle %0d: stale release trace: owners' releases checked in every bank", cycle);
 
     // L's way frees by expiry, and its owner's release then finds nothing
     wait_until(lost_edge + LOST_FREE_FROM);
@@ -5579,6 +5662,9 @@ module lke_tb;
     wait_until(core_release_edge + HOLD_OFF_EDGES);
     cycle_limit += cycle;
     $display("cycle %0d: hold-off over, run starts", cycle);
+
+    // Mark where the run starts, from which the power of its activity is counted
+    $display("FIGURE run_start_ns %0.1f", $realtime);
     wait_cycles(4);
 
     case (test_name)
