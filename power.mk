@@ -24,7 +24,9 @@ define light_bank_rules
 power-light-$(1): $(BUILD)/$(1)/final.done
 	@mkdir -p $(LIGHT)
 	@echo "== light-load power of $(2), log in $(LIGHT)"
-	@( cat signoff/$(2).toml; printf '\n[power]\nworkload = "%s"\n' "$(LIGHT_WORKLOAD)" ) > $(LIGHT)/$(2).toml
+	@sed -e "s|^\[power\]$$$$|[power]\nworkload = \"$(LIGHT_WORKLOAD)\"|" signoff/$(2).toml > $(LIGHT)/$(2).toml
+	@test $$$$(grep -c '^workload = ' $(LIGHT)/$(2).toml) -eq 1 || \
+		{ echo "power-light: the bank's copy does not name the light workload"; exit 1; }
 	@signoff run $(LIGHT)/$(2).toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff/light-$(2) \
 		> $(LIGHT)/$(2).log 2>&1; grep -E "^(PASS|FAIL) +(power|ir)|^figures|^SIGNOFF" $(LIGHT)/$(2).log
 	@grep -q '^PASS  power' $(LIGHT)/$(2).log

@@ -7,6 +7,11 @@ synth = "build/lke_bank_ar/synth.v"
 def = "build/lke_bank_ar/final.def"
 gds = "build/lke_bank_ar/final.gds"
 
+# Count the workload's power from the run's start, after the hold-off of the power-up reset that the
+# bench waits out idle
+[power]
+from_ns = "run_start_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lke_bank.func.sdc"]

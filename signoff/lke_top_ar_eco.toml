@@ -32,7 +32,10 @@ figure = "nets_rerouted"
 max = 0
 
 # Bump feed points on the M9 straps, from the bump map that make lke_top_ar-ir writes
+# Count the workload's power from the run's start, after the hold-off of the power-up reset that the
+# bench waits out idle
 [power]
+from_ns = "run_start_ns"
 sources.VDD = [["M9", 16.000, 15.300], ["M9", 16.000, 9.300], ["M9", 10.000, 15.300], ["M9", 10.000, 9.300], ["M9", 4.000, 15.300], ["M9", 4.000, 9.300], ["M9", 76.000, 15.300], ["M9", 76.000, 9.300], ["M9", 70.000, 15.300], ["M9", 70.000, 9.300], ["M9", 64.000, 15.300], ["M9", 64.000, 9.300], ["M9", 136.000, 15.300], ["M9", 136.000, 9.300], ["M9", 130.000, 15.300], ["M9", 130.000, 9.300], ["M9", 124.000, 15.300], ["M9", 124.000, 9.300], ["M9", 46.000, 45.300], ["M9", 46.000, 39.300], ["M9", 40.000, 45.300], ["M9", 40.000, 39.300], ["M9", 34.000, 45.300], ["M9", 34.000, 39.300], ["M9", 106.000, 45.300], ["M9", 106.000, 39.300], ["M9", 100.000, 45.300], ["M9", 100.000, 39.300], ["M9", 94.000, 45.300], ["M9", 94.000, 39.300], ["M9", 16.000, 75.300], ["M9", 16.000, 69.300], ["M9", 10.000, 75.300], ["M9", 10.000, 69.300], ["M9", 4.000, 75.300], ["M9", 4.000, 69.300], ["M9", 76.000, 75.300], ["M9", 76.000, 69.300], ["M9", 70.000, 75.300], ["M9", 70.000, 69.300], ["M9", 64.000, 75.300], ["M9", 64.000, 69.300], ["M9", 136.000, 75.300], ["M9", 136.000, 69.300], ["M9", 130.000, 75.300], ["M9", 130.000, 69.300], ["M9", 124.000, 75.300], ["M9", 124.000, 69.300], ["M9", 46.000, 105.300], ["M9", 46.000, 99.300], ["M9", 40.000, 105.300], ["M9", 40.000, 99.300], ["M9", 34.000, 105.300], ["M9", 34.000, 99.300], ["M9", 106.000, 105.300], ["M9", 106.000, 99.300], ["M9", 100.000, 105.300], ["M9", 100.000, 99.300], ["M9", 94.000, 105.300], ["M9", 94.000, 99.300], ["M9", 166.000, 105.300], ["M9", 166.000, 99.300], ["M9", 160.000, 105.300], ["M9", 160.000, 99.300], ["M9", 154.000, 105.300], ["M9", 154.000, 99.300], ["M9", 226.000, 105.300], ["M9", 226.000, 99.300], ["M9", 220.000, 105.300], ["M9", 220.000, 99.300], ["M9", 214.000, 105.300], ["M9", 214.000, 99.300], ["M9", 16.000, 135.300], ["M9", 16.000, 129.300], ["M9", 10.000, 135.300], ["M9", 10.000, 129.300], ["M9", 4.000, 135.300], ["M9", 4.000, 129.300], ["M9", 76.000, 135.300], ["M9", 76.000, 129.300], ["M9", 70.000, 135.300], ["M9", 70.000, 129.300], ["M9", 64.000, 135.300], ["M9", 64.000, 129.300], ["M9", 136.000, 135.300], ["M9", 136.000, 129.300], ["M9", 130.000, 135.300], ["M9", 130.000, 129.300], ["M9", 124.000, 135.300], ["M9", 124.000, 129.300], ["M9", 196.000, 135.300], ["M9", 196.000, 129.300], ["M9", 190.000, 135.300], ["M9", 190.000, 129.300], ["M9", 184.000, 135.300], ["M9", 184.000, 129.300], ["M9", 46.000, 165.300], ["M9", 46.000, 159.300], ["M9", 40.000, 165.300], ["M9", 40.000, 159.300], ["M9", 34.000, 165.300], ["M9", 34.000, 159.300], ["M9", 106.000, 165.300], ["M9", 106.000, 159.300], ["M9", 100.000, 165.300], ["M9", 100.000, 159.300], ["M9", 94.000, 165.300], ["M9", 94.000, 159.300], ["M9", 166.000, 165.300], ["M9", 166.000, 159.300], ["M9", 160.000, 165.300], ["M9", 160.000, 159.300], ["M9", 154.000, 165.300], ["M9", 154.000, 159.300], ["M9", 226.000, 165.300], ["M9", 226.000, 159.300], ["M9", 220.000, 165.300], ["M9", 220.000, 159.300], ["M9", 214.000, 165.300], ["M9", 214.000, 159.300], ["M9", 16.000, 195.300], ["M9", 16.000, 189.300], ["M9", 10.000, 195.300], ["M9", 10.000, 189.300], ["M9", 4.000, 195.300], ["M9", 4.000, 189.300], ["M9", 76.000, 195.300], ["M9", 76.000, 189.300], ["M9", 70.000, 195.300], ["M9", 70.000, 189.300], ["M9", 64.000, 195.300], ["M9", 64.000, 189.300], ["M9", 136.000, 195.300], ["M9", 136.000, 189.300], ["M9", 130.000, 195.300], ["M9", 130.000, 189.300], ["M9", 124.000, 195.300], ["M9", 124.000, 189.300], ["M9", 196.000, 195.300], ["M9", 196.000, 189.300], ["M9", 190.000, 195.300], ["M9", 190.000, 189.300], ["M9", 184.000, 195.300], ["M9", 184.000, 189.300]]
 sources.VSS = [["M9", 43.000, 18.300], ["M9", 43.000, 12.300], ["M9", 43.000, 6.300], ["M9", 37.000, 18.300], ["M9", 37.000, 12.300], ["M9", 37.000, 6.300], ["M9", 103.000, 18.300], ["M9", 103.000, 12.300], ["M9", 103.000, 6.300], ["M9", 97.000, 18.300], ["M9", 97.000, 12.300], ["M9", 97.000, 6.300], ["M9", 13.000, 48.300], ["M9", 13.000, 42.300], ["M9", 13.000, 36.300], ["M9", 7.000, 48.300], ["M9", 7.000, 42.300], ["M9", 7.000, 36.300], ["M9", 73.000, 48.300], ["M9", 73.000, 42.300], ["M9", 73.000, 36.300], ["M9", 67.000, 48.300], ["M9", 67.000, 42.300], ["M9", 67.000, 36.300], ["M9", 133.000, 48.300], ["M9", 133.000, 42.300], ["M9", 133.000, 36.300], ["M9", 127.000, 48.300], ["M9", 127.000, 42.300], ["M9", 127.000, 36.300], ["M9", 43.000, 78.300], ["M9", 43.000, 72.300], ["M9", 43.000, 66.300], ["M9", 37.000, 78.300], ["M9", 37.000, 72.300], ["M9", 37.000, 66.300], ["M9", 103.000, 78.300], ["M9", 103.000, 72.300], ["M9", 103.000, 66.300], ["M9", 97.000, 78.300], ["M9", 97.000, 72.300], ["M9", 97.000, 66.300], ["M9", 13.000, 108.300], ["M9", 13.000, 102.300], ["M9", 13.000, 96.300], ["M9", 7.000, 108.300], ["M9", 7.000, 102.300], ["M9", 7.000, 96.300], ["M9", 73.000, 108.300], ["M9", 73.000, 102.300], ["M9", 73.000, 96.300], ["M9", 67.000, 108.300], ["M9", 67.000, 102.300], ["M9", 67.000, 96.300], ["M9", 133.000, 108.300], ["M9", 133.000, 102.300], ["M9", 133.000, 96.300], ["M9", 127.000, 108.300], ["M9", 127.000, 102.300], ["M9", 127.000, 96.300], ["M9", 193.000, 108.300], ["M9", 193.000, 102.300], ["M9", 193.000, 96.300], ["M9", 187.000, 108.300], ["M9", 187.000, 102.300], ["M9", 187.000, 96.300], ["M9", 43.000, 138.300], ["M9", 43.000, 132.300], ["M9", 43.000, 126.300], ["M9", 37.000, 138.300], ["M9", 37.000, 132.300], ["M9", 37.000, 126.300], ["M9", 103.000, 138.300], ["M9", 103.000, 132.300], ["M9", 103.000, 126.300], ["M9", 97.000, 138.300], ["M9", 97.000, 132.300], ["M9", 97.000, 126.300], ["M9", 163.000, 138.300], ["M9", 163.000, 132.300], ["M9", 163.000, 126.300], ["M9", 157.000, 138.300], ["M9", 157.000, 132.300], ["M9", 157.000, 126.300], ["M9", 223.000, 138.300], ["M9", 223.000, 132.300], ["M9", 223.000, 126.300], ["M9", 217.000, 138.300], ["M9", 217.000, 132.300], ["M9", 217.000, 126.300], ["M9", 13.000, 168.300], ["M9", 13.000, 162.300], ["M9", 13.000, 156.300], ["M9", 7.000, 168.300], ["M9", 7.000, 162.300], ["M9", 7.000, 156.300], ["M9", 73.000, 168.300], ["M9", 73.000, 162.300], ["M9", 73.000, 156.300], ["M9", 67.000, 168.300], ["M9", 67.000, 162.300], ["M9", 67.000, 156.300], ["M9", 133.000, 168.300], ["M9", 133.000, 162.300], ["M9", 133.000, 156.300], ["M9", 127.000, 168.300], ["M9", 127.000, 162.300], ["M9", 127.000, 156.300], ["M9", 193.000, 168.300], ["M9", 193.000, 162.300], ["M9", 193.000, 156.300], ["M9", 187.000, 168.300], ["M9", 187.000, 162.300], ["M9", 187.000, 156.300], ["M9", 43.000, 198.300], ["M9", 43.000, 192.300], ["M9", 43.000, 186.300], ["M9", 37.000, 198.300], ["M9", 37.000, 192.300], ["M9", 37.000, 186.300], ["M9", 103.000, 198.300], ["M9", 103.000, 192.300], ["M9", 103.000, 186.300], ["M9", 97.000, 198.300], ["M9", 97.000, 192.300], ["M9", 97.000, 186.300], ["M9", 163.000, 198.300], ["M9", 163.000, 192.300], ["M9", 163.000, 186.300], ["M9", 157.000, 198.300], ["M9", 157.000, 192.300], ["M9", 157.000, 186.300], ["M9", 223.000, 198.300], ["M9", 223.000, 192.300], ["M9", 223.000, 186.300], ["M9", 217.000, 198.300], ["M9", 217.000, 192.300], ["M9", 217.000, 186.300]]
 

@@ -9,7 +9,10 @@ def = "build/lke_top_l6/final.def"
 gds = "build/lke_top_l6/final.gds"
 
 # Bump feed points on the M9 straps, from the bump map that make lke_top_l6-ir writes
+# Count the workload's power from the run's start, after the hold-off of the power-up reset that the
+# bench waits out idle
 [power]
+from_ns = "run_start_ns"
 sources.VDD = [["M9", 22.000, 15.300], ["M9", 22.000, 9.300], ["M9", 16.000, 15.300], ["M9", 16.000, 9.300], ["M9", 10.000, 15.300], ["M9", 10.000, 9.300], ["M9", 82.000, 15.300], ["M9", 82.000, 9.300], ["M9", 76.000, 15.300], ["M9", 76.000, 9.300], ["M9", 70.000, 15.300], ["M9", 70.000, 9.300], ["M9", 52.000, 45.300], ["M9", 52.000, 39.300], ["M9", 46.000, 45.300], ["M9", 46.000, 39.300], ["M9", 40.000, 45.300], ["M9", 40.000, 39.300], ["M9", 22.000, 75.300], ["M9", 22.000, 69.300], ["M9", 16.000, 75.300], ["M9", 16.000, 69.300], ["M9", 10.000, 75.300], ["M9", 10.000, 69.300], ["M9", 82.000, 75.300], ["M9", 82.000, 69.300], ["M9", 76.000, 75.300], ["M9", 76.000, 69.300], ["M9", 70.000, 75.300], ["M9", 70.000, 69.300], ["M9", 52.000, 105.300], ["M9", 52.000, 99.300], ["M9", 46.000, 105.300], ["M9", 46.000, 99.300], ["M9", 40.000, 105.300], ["M9", 40.000, 99.300], ["M9", 112.000, 105.300], ["M9", 112.000, 99.300], ["M9", 106.000, 105.300], ["M9", 106.000, 99.300], ["M9", 100.000, 105.300], ["M9", 100.000, 99.300], ["M9", 172.000, 105.300], ["M9", 172.000, 99.300], ["M9", 166.000, 105.300], ["M9", 166.000, 99.300], ["M9", 160.000, 105.300], ["M9", 160.000, 99.300], ["M9", 232.000, 105.300], ["M9", 232.000, 99.300], ["M9", 226.000, 105.300], ["M9", 226.000, 99.300], ["M9", 220.000, 105.300], ["M9", 220.000, 99.300], ["M9", 292.000, 105.300], ["M9", 292.000, 99.300], ["M9", 286.000, 105.300], ["M9", 286.000, 99.300], ["M9", 280.000, 105.300], ["M9", 280.000, 99.300], ["M9", 22.000, 135.300], ["M9", 22.000, 129.300], ["M9", 16.000, 135.300], ["M9", 16.000, 129.300], ["M9", 10.000, 135.300], ["M9", 10.000, 129.300], ["M9", 82.000, 135.300], ["M9", 82.000, 129.300], ["M9", 76.000, 135.300], ["M9", 76.000, 129.300], ["M9", 70.000, 135.300], ["M9", 70.000, 129.300], ["M9", 142.000, 135.300], ["M9", 142.000, 129.300], ["M9", 136.000, 135.300], ["M9", 136.000, 129.300], ["M9", 130.000, 135.300], ["M9", 130.000, 129.300], ["M9", 202.000, 135.300], ["M9", 202.000, 129.300], ["M9", 196.000, 135.300], ["M9", 196.000, 129.300], ["M9", 190.000, 135.300], ["M9", 190.000, 129.300], ["M9", 262.000, 135.300], ["M9", 262.000, 129.300], ["M9", 256.000, 135.300], ["M9", 256.000, 129.300], ["M9", 250.000, 135.300], ["M9", 250.000, 129.300], ["M9", 52.000, 165.300], ["M9", 52.000, 159.300], ["M9", 46.000, 165.300], ["M9", 46.000, 159.300], ["M9", 40.000, 165.300], ["M9", 40.000, 159.300], ["M9", 112.000, 165.300], ["M9", 112.000, 159.300], ["M9", 106.000, 165.300], ["M9", 106.000, 159.300], ["M9", 100.000, 165.300], ["M9", 100.000, 159.300], ["M9", 172.000, 165.300], ["M9", 172.000, 159.300], ["M9", 166.000, 165.300], ["M9", 166.000, 159.300], ["M9", 160.000, 165.300], ["M9", 160.000, 159.300], ["M9", 232.000, 165.300], ["M9", 232.000, 159.300], ["M9", 226.000, 165.300], ["M9", 226.000, 159.300], ["M9", 220.000, 165.300], ["M9", 220.000, 159.300], ["M9", 292.000, 165.300], ["M9", 292.000, 159.300], ["M9", 286.000, 165.300], ["M9", 286.000, 159.300], ["M9", 280.000, 165.300], ["M9", 280.000, 159.300], ["M9", 22.000, 195.300], ["M9", 22.000, 189.300], ["M9", 16.000, 195.300], ["M9", 16.000, 189.300], ["M9", 10.000, 195.300], ["M9", 10.000, 189.300], ["M9", 82.000, 195.300], ["M9", 82.000, 189.300], ["M9", 76.000, 195.300], ["M9", 76.000, 189.300], ["M9", 70.000, 195.300], ["M9", 70.000, 189.300], ["M9", 142.000, 195.300], ["M9", 142.000, 189.300], ["M9", 136.000, 195.300], ["M9", 136.000, 189.300], ["M9", 130.000, 195.300], ["M9", 130.000, 189.300], ["M9", 202.000, 195.300], ["M9", 202.000, 189.300], ["M9", 196.000, 195.300], ["M9", 196.000, 189.300], ["M9", 190.000, 195.300], ["M9", 190.000, 189.300], ["M9", 262.000, 195.300], ["M9", 262.000, 189.300], ["M9", 256.000, 195.300], ["M9", 256.000, 189.300], ["M9", 250.000, 195.300], ["M9", 250.000, 189.300]]
 sources.VSS = [["M9", 49.000, 18.300], ["M9", 49.000, 12.300], ["M9", 49.000, 6.300], ["M9", 43.000, 18.300], ["M9", 43.000, 12.300], ["M9", 43.000, 6.300], ["M9", 19.000, 48.300], ["M9", 19.000, 42.300], ["M9", 19.000, 36.300], ["M9", 13.000, 48.300], ["M9", 13.000, 42.300], ["M9", 13.000, 36.300], ["M9", 79.000, 48.300], ["M9", 79.000, 42.300], ["M9", 79.000, 36.300], ["M9", 73.000, 48.300], ["M9", 73.000, 42.300], ["M9", 73.000, 36.300], ["M9", 49.000, 78.300], ["M9", 49.000, 72.300], ["M9", 49.000, 66.300], ["M9", 43.000, 78.300], ["M9", 43.000, 72.300], ["M9", 43.000, 66.300], ["M9", 19.000, 108.300], ["M9", 19.000, 102.300], ["M9", 19.000, 96.300], ["M9", 13.000, 108.300], ["M9", 13.000, 102.300], ["M9", 13.000, 96.300], ["M9", 79.000, 108.300], ["M9", 79.000, 102.300], ["M9", 79.000, 96.300], ["M9", 73.000, 108.300], ["M9", 73.000, 102.300], ["M9", 73.000, 96.300], ["M9", 139.000, 108.300], ["M9", 139.000, 102.300], ["M9", 139.000, 96.300], ["M9", 133.000, 108.300], ["M9", 133.000, 102.300], ["M9", 133.000, 96.300], ["M9", 199.000, 108.300], ["M9", 199.000, 102.300], ["M9", 199.000, 96.300], ["M9", 193.000, 108.300], ["M9", 193.000, 102.300], ["M9", 193.000, 96.300], ["M9", 259.000, 108.300], ["M9", 259.000, 102.300], ["M9", 259.000, 96.300], ["M9", 253.000, 108.300], ["M9", 253.000, 102.300], ["M9", 253.000, 96.300], ["M9", 49.000, 138.300], ["M9", 49.000, 132.300], ["M9", 49.000, 126.300], ["M9", 43.000, 138.300], ["M9", 43.000, 132.300], ["M9", 43.000, 126.300], ["M9", 109.000, 138.300], ["M9", 109.000, 132.300], ["M9", 109.000, 126.300], ["M9", 103.000, 138.300], ["M9", 103.000, 132.300], ["M9", 103.000, 126.300], ["M9", 169.000, 138.300], ["M9", 169.000, 132.300], ["M9", 169.000, 126.300], ["M9", 163.000, 138.300], ["M9", 163.000, 132.300], ["M9", 163.000, 126.300], ["M9", 229.000, 138.300], ["M9", 229.000, 132.300], ["M9", 229.000, 126.300], ["M9", 223.000, 138.300], ["M9", 223.000, 132.300], ["M9", 223.000, 126.300], ["M9", 289.000, 138.300], ["M9", 289.000, 132.300], ["M9", 289.000, 126.300], ["M9", 283.000, 138.300], ["M9", 283.000, 132.300], ["M9", 283.000, 126.300], ["M9", 19.000, 168.300], ["M9", 19.000, 162.300], ["M9", 19.000, 156.300], ["M9", 13.000, 168.300], ["M9", 13.000, 162.300], ["M9", 13.000, 156.300], ["M9", 79.000, 168.300], ["M9", 79.000, 162.300], ["M9", 79.000, 156.300], ["M9", 73.000, 168.300], ["M9", 73.000, 162.300], ["M9", 73.000, 156.300], ["M9", 139.000, 168.300], ["M9", 139.000, 162.300], ["M9", 139.000, 156.300], ["M9", 133.000, 168.300], ["M9", 133.000, 162.300], ["M9", 133.000, 156.300], ["M9", 199.000, 168.300], ["M9", 199.000, 162.300], ["M9", 199.000, 156.300], ["M9", 193.000, 168.300], ["M9", 193.000, 162.300], ["M9", 193.000, 156.300], ["M9", 259.000, 168.300], ["M9", 259.000, 162.300], ["M9", 259.000, 156.300], ["M9", 253.000, 168.300], ["M9", 253.000, 162.300], ["M9", 253.000, 156.300], ["M9", 49.000, 198.300], ["M9", 49.000, 192.300], ["M9", 49.000, 186.300], ["M9", 43.000, 198.300], ["M9", 43.000, 192.300], ["M9", 43.000, 186.300], ["M9", 109.000, 198.300], ["M9", 109.000, 192.300], ["M9", 109.000, 186.300], ["M9", 103.000, 198.300], ["M9", 103.000, 192.300], ["M9", 103.000, 186.300], ["M9", 169.000, 198.300], ["M9", 169.000, 192.300], ["M9", 169.000, 186.300], ["M9", 163.000, 198.300], ["M9", 163.000, 192.300], ["M9", 163.000, 186.300], ["M9", 229.000, 198.300], ["M9", 229.000, 192.300], ["M9", 229.000, 186.300], ["M9", 223.000, 198.300], ["M9", 223.000, 192.300], ["M9", 223.000, 186.300], ["M9", 289.000, 198.300], ["M9", 289.000, 192.300], ["M9", 289.000, 186.300], ["M9", 283.000, 198.300], ["M9", 283.000, 192.300], ["M9", 283.000, 186.300]]
 
