@@ -3301,6 +3301,89 @@ module lke_tb;
     check_counters(what);
   endtask
 
+  // Hand one lock down its 32 waiters with every hand-over's entry write corrupted. The next owner's release
+  // finds the error, then misses the lost entry, so the lock reaches the next waiter only through the owner that
+  // the previous hand-over wrote into its slot. The first waiter leaves slot 0 at a hand-over that hits, so slot 0
+  // is taken again behind a placeholder and the chain repeated over two waiters.
+  task automatic parity_wait_list_chain(int bank);
+    int set;
+    bit [31:0] key;
+    bit [7:0] owner;
+    bit [7:0] waiter_context [WAIT_ENTRIES];
+    int waiter [WAIT_ENTRIES];
+    bit [7:0] placeholder_context;
+    bit [7:0] second_context;
+    bit [7:0] last_context;
+    int placeholder;
+    int second;
+    int last;
+    int found;
+    int handover;
+    string what;
+    what = $sformatf("wait list chain, bank %0d", bank);
+    set = empty_set(bank, "wait list chain");
+    key = lock_key(bank, set, fresh_tag());
+    owner = fresh_context(0);
+    foreach (waiter_context[s]) waiter_context[s] = fresh_context(0);
+
+    // Park the waiters, which take the slots in age order
+    expect_code(send(PORT_ACQ0, OPCODE_ACQUIRE, owner, key), CODE_GRANT, {what, ": owner"});
+    foreach (waiter[s]) waiter[s] = send(PORT_ACQ0, OPCODE_ACQUIRE, waiter_context[s], key);
+    foreach (waiter[s]) expect_code(waiter[s], CODE_STALL, {what, ": park"});
+    if (banks[bank].waiters.size() != WAIT_ENTRIES) fail($sformatf("%s: wait list not full", what));
+
+    // Corrupt the owner's hand-over to slot 0
+    axi_write(REG_PARITY_INJECT, 32'h1 | (bank << 4));
+    handover = send(PORT_REL0, OPCODE_RELEASE, owner, key);
+
+    // Walk slots 1 to 31, leaving the last entry intact
+    // The release that finds the error queues right behind the hand-over, because it writes no entry. The next
+    // injection is armed only once the hand-over has been answered, so that the hand-over cannot take it.
+    for (int s = 1; s < WAIT_ENTRIES; s++) begin
+      string step;
+      step = $sformatf("%s: slot %0d", what, s);
+      found = send(PORT_REL0, OPCODE_RELEASE, waiter_context[s - 1], key);
+      expect_code(handover, CODE_GRANT, $sformatf("%s: slot %0d: release that hands the lock over", what, s - 1));
+      if (s < WAIT_ENTRIES - 1) axi_write(REG_PARITY_INJECT, 32'h1 | (bank << 4));
+      wait_deferred(waiter[s - 1], $sformatf("%s: slot %0d: waiter", what, s - 1));
+      handover = send(PORT_REL0, OPCODE_RELEASE, waiter_context[s - 1], key);
+      expect_code(found, CODE_RECIRC, {step, ": release that finds the parity error"});
+    end
+    expect_code(handover, CODE_GRANT, {what, ": slot 30: release that hands the lock over"});
+    wait_deferred(waiter[WAIT_ENTRIES - 1], {what, ": slot 31: waiter"});
+    if (banks[bank].waiters.size() != 0) fail($sformatf("%s: waiters left after the chain", what));
+
+    // Park a placeholder in slot 0 and a waiter in slot 1, then a last waiter in slot 0 once it frees
+    placeholder_context = fresh_context(0);
+    second_context = fresh_context(0);
+    last_context = fresh_context(0);
+    placeholder = send(PORT_ACQ0, OPCODE_ACQUIRE, placeholder_context, key);
+    second = send(PORT_ACQ0, OPCODE_ACQUIRE, second_context, key);
+    expect_code(placeholder, CODE_STALL, {what, ": placeholder park"});
+    expect_code(second, CODE_STALL, {what, ": second park"});
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, waiter_context[WAIT_ENTRIES - 1], key), CODE_GRANT,
+                {what, ": release to the placeholder"});
+    wait_deferred(placeholder, {what, ": placeholder"});
+    last = send(PORT_ACQ0, OPCODE_ACQUIRE, last_context, key);
+    expect_code(last, CODE_STALL, {what, ": park in slot 0 behind the second waiter"});
+
+    // Corrupt the hand-over to slot 1, so that the second waiter's release misses and reaches slot 0
+    axi_write(REG_PARITY_INJECT, 32'h1 | (bank << 4));
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, placeholder_context, key), CODE_GRANT,
+                {what, ": placeholder release"});
+    wait_deferred(second, {what, ": second waiter"});
+    found = send(PORT_REL0, OPCODE_RELEASE, second_context, key);
+    expect_code(found, CODE_RECIRC, {what, ": slot 0: release that finds the parity error"});
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, second_context, key), CODE_GRANT,
+                {what, ": slot 0: release that misses the lost entry"});
+    wait_deferred(last, {what, ": slot 0: waiter handed the lock by the missed release"});
+    expect_code(send(PORT_REL0, OPCODE_RELEASE, last_context, key), CODE_GRANT, {what, ": last release"});
+    wait_idle();
+    if (held_total() != 0) fail($sformatf("%s: locks or waiters left", what));
+    check_counters(what);
+    $display("cycle %0d: %s done", cycle, what);
+  endtask
+
   task automatic run_parity();
     int bank;
     int set;
@@ -3331,6 +3414,8 @@ module lke_tb;
       for (int b = 0; b < NUM_BANKS; b++) parity_wait_list_owners(b, fill);
     end
     $display("cycle %0d: wait list owners in every bank done", cycle);
+    for (int b = 0; b < NUM_BANKS; b++) parity_wait_list_chain(b);
+    $display("cycle %0d: wait list chains in every bank done", cycle);
     parity_base = counts.parity_error;
 
     for (int round = 0; round < NUM_BANKS; round++) begin
