@@ -17,43 +17,45 @@ lke_bank,setup_slack_ns,0.043763
 lke_bank,synth_cells,5897
 lke_bank,timed_endpoints,8586
 lke_bank,wire_length_um,58477.2
-lke_bank_2k,bench_cycles,3719
+lke_bank_2k,bench_cycles,36373
 lke_bank_2k,bench_deferred_wait_cycles,8
 lke_bank_2k,bench_first_response_cycles,9
 lke_bank_2k,bench_first_response_spread_cycles,0
-lke_bank_2k,bench_ops_per_cycle,3.22
-lke_bank_2k,bench_scoreboard_peak,28
+lke_bank_2k,bench_ops_per_cycle,3.2
+lke_bank_2k,bench_run_start_ns,27339.8
+lke_bank_2k,bench_scoreboard_peak,27
 lke_bank_2k,bench_set_full_recirc_pct,2.88
-lke_bank_2k,cell_area_um2,1628.62
+lke_bank_2k,cell_area_um2,1822.03
 lke_bank_2k,core_area_um2,6984.64
 lke_bank_2k,die_area_um2,7166.36
 lke_bank_2k,excepted_endpoints,0
 lke_bank_2k,exceptions,2
-lke_bank_2k,hold_slack_ns,0.011254
+lke_bank_2k,hold_slack_ns,0.011942
 lke_bank_2k,period_ns,0.833
-lke_bank_2k,power_mw,37.9014
-lke_bank_2k,setup_slack_ns,-0.159304
-lke_bank_2k,synth_cells,6846
-lke_bank_2k,timed_endpoints,10470
-lke_bank_2k,wire_length_um,114923
-lke_bank_ar,bench_cycles,3719
+lke_bank_2k,power_mw,37.9995
+lke_bank_2k,setup_slack_ns,-0.248232
+lke_bank_2k,synth_cells,7778
+lke_bank_2k,timed_endpoints,11530
+lke_bank_2k,wire_length_um,120892
+lke_bank_ar,bench_cycles,36373
 lke_bank_ar,bench_deferred_wait_cycles,8
 lke_bank_ar,bench_first_response_cycles,9
 lke_bank_ar,bench_first_response_spread_cycles,0
-lke_bank_ar,bench_ops_per_cycle,3.22
-lke_bank_ar,bench_scoreboard_peak,28
-lke_bank_ar,cell_area_um2,1304.3
+lke_bank_ar,bench_ops_per_cycle,3.2
+lke_bank_ar,bench_run_start_ns,27339.8
+lke_bank_ar,bench_scoreboard_peak,27
+lke_bank_ar,cell_area_um2,1512.49
 lke_bank_ar,core_area_um2,3409.39
 lke_bank_ar,die_area_um2,3545.86
 lke_bank_ar,excepted_endpoints,0
 lke_bank_ar,exceptions,2
-lke_bank_ar,hold_slack_ns,0.013774
+lke_bank_ar,hold_slack_ns,0.013127
 lke_bank_ar,period_ns,0.833
-lke_bank_ar,power_mw,22.6181
-lke_bank_ar,setup_slack_ns,0.0537
-lke_bank_ar,synth_cells,5654
-lke_bank_ar,timed_endpoints,8606
-lke_bank_ar,wire_length_um,56299.3
+lke_bank_ar,power_mw,23.1203
+lke_bank_ar,setup_slack_ns,0.037934
+lke_bank_ar,synth_cells,6613
+lke_bank_ar,timed_endpoints,9666
+lke_bank_ar,wire_length_um,64476.4
 lke_bank_eco,bench_cycles,3719
 lke_bank_eco,bench_deferred_wait_cycles,8
 lke_bank_eco,bench_first_response_cycles,9
@@ -90,24 +92,25 @@ lke_bank_fast,setup_slack_ns,0.068042
 lke_bank_fast,synth_cells,5638
 lke_bank_fast,timed_endpoints,8590
 lke_bank_fast,wire_length_um,57204.8
-lke_bank_lp,bench_cycles,3719
+lke_bank_lp,bench_cycles,36373
 lke_bank_lp,bench_deferred_wait_cycles,8
 lke_bank_lp,bench_first_response_cycles,9
 lke_bank_lp,bench_first_response_spread_cycles,0
-lke_bank_lp,bench_ops_per_cycle,3.22
-lke_bank_lp,bench_scoreboard_peak,28
-lke_bank_lp,cell_area_um2,1319.85
+lke_bank_lp,bench_ops_per_cycle,3.2
+lke_bank_lp,bench_run_start_ns,27339.8
+lke_bank_lp,bench_scoreboard_peak,27
+lke_bank_lp,cell_area_um2,1503.15
 lke_bank_lp,core_area_um2,3548.19
 lke_bank_lp,die_area_um2,3825.79
 lke_bank_lp,excepted_endpoints,0
 lke_bank_lp,exceptions,2
-lke_bank_lp,hold_slack_ns,0.014247
+lke_bank_lp,hold_slack_ns,0.013599
 lke_bank_lp,period_ns,0.833
-lke_bank_lp,power_mw,22.5773
-lke_bank_lp,setup_slack_ns,0.036218
-lke_bank_lp,synth_cells,5654
-lke_bank_lp,timed_endpoints,8606
-lke_bank_lp,wire_length_um,56721.4
+lke_bank_lp,power_mw,23.0619
+lke_bank_lp,setup_slack_ns,0.063035
+lke_bank_lp,synth_cells,6613
+lke_bank_lp,timed_endpoints,9666
+lke_bank_lp,wire_length_um,63897.5
 lke_top,bench_cycles,3719
 lke_top,bench_deferred_wait_cycles,8
 lke_top,bench_first_response_cycles,9
@@ -127,64 +130,67 @@ lke_top,setup_slack_ns,0.018363
 lke_top,synth_cells,10451
 lke_top,timed_endpoints,11728
 lke_top,wire_length_um,137078
-lke_top_2k,bench_cycles,3719
+lke_top_2k,bench_cycles,36373
 lke_top_2k,bench_deferred_wait_cycles,8
 lke_top_2k,bench_first_response_cycles,9
 lke_top_2k,bench_first_response_spread_cycles,0
-lke_top_2k,bench_ops_per_cycle,3.22
-lke_top_2k,bench_scoreboard_peak,28
+lke_top_2k,bench_ops_per_cycle,3.2
+lke_top_2k,bench_run_start_ns,27339.8
+lke_top_2k,bench_scoreboard_peak,27
 lke_top_2k,bench_set_full_recirc_pct,2.88
-lke_top_2k,cell_area_um2,2215.58
+lke_top_2k,cell_area_um2,2247.8
 lke_top_2k,core_area_um2,88941.3
 lke_top_2k,die_area_um2,88941.3
 lke_top_2k,excepted_endpoints,16
 lke_top_2k,exceptions,10
-lke_top_2k,hold_slack_ns,0.003833
+lke_top_2k,hold_slack_ns,-0.012061
 lke_top_2k,max_delays_ns,12.499
 lke_top_2k,period_ns,0.833
-lke_top_2k,power_mw,312.597
-lke_top_2k,setup_slack_ns,-0.007169
-lke_top_2k,synth_cells,10501
-lke_top_2k,timed_endpoints,11728
-lke_top_2k,wire_length_um,185540
-lke_top_ar,bench_cycles,3719
+lke_top_2k,power_mw,313.732
+lke_top_2k,setup_slack_ns,0.00319
+lke_top_2k,synth_cells,10514
+lke_top_2k,timed_endpoints,11784
+lke_top_2k,wire_length_um,188134
+lke_top_ar,bench_cycles,36373
 lke_top_ar,bench_deferred_wait_cycles,8
 lke_top_ar,bench_first_response_cycles,9
 lke_top_ar,bench_first_response_spread_cycles,0
-lke_top_ar,bench_ops_per_cycle,3.22
-lke_top_ar,bench_scoreboard_peak,28
-lke_top_ar,cell_area_um2,2105.76
+lke_top_ar,bench_ops_per_cycle,3.2
+lke_top_ar,bench_run_start_ns,27339.8
+lke_top_ar,bench_scoreboard_peak,27
+lke_top_ar,cell_area_um2,2127.13
 lke_top_ar,core_area_um2,46400.3
 lke_top_ar,die_area_um2,46400.3
 lke_top_ar,excepted_endpoints,16
 lke_top_ar,exceptions,10
-lke_top_ar,hold_slack_ns,0.012004
+lke_top_ar,hold_slack_ns,0.010265
 lke_top_ar,max_delays_ns,12.499
 lke_top_ar,period_ns,0.833
-lke_top_ar,power_mw,189.558
-lke_top_ar,setup_slack_ns,0.023113
-lke_top_ar,synth_cells,10451
-lke_top_ar,timed_endpoints,11728
-lke_top_ar,wire_length_um,133993
-lke_top_ar_eco,bench_cycles,3719
+lke_top_ar,power_mw,193.681
+lke_top_ar,setup_slack_ns,0.013132
+lke_top_ar,synth_cells,10491
+lke_top_ar,timed_endpoints,11784
+lke_top_ar,wire_length_um,132865
+lke_top_ar_eco,bench_cycles,36373
 lke_top_ar_eco,bench_deferred_wait_cycles,8
 lke_top_ar_eco,bench_first_response_cycles,9
 lke_top_ar_eco,bench_first_response_spread_cycles,0
-lke_top_ar_eco,bench_ops_per_cycle,3.22
-lke_top_ar_eco,bench_scoreboard_peak,28
-lke_top_ar_eco,cell_area_um2,2105.76
+lke_top_ar_eco,bench_ops_per_cycle,3.2
+lke_top_ar_eco,bench_run_start_ns,27339.8
+lke_top_ar_eco,bench_scoreboard_peak,27
+lke_top_ar_eco,cell_area_um2,2127.13
 lke_top_ar_eco,core_area_um2,46400.3
 lke_top_ar_eco,die_area_um2,46400.3
 lke_top_ar_eco,excepted_endpoints,16
 lke_top_ar_eco,exceptions,10
-lke_top_ar_eco,hold_slack_ns,0.012004
+lke_top_ar_eco,hold_slack_ns,0.010265
 lke_top_ar_eco,max_delays_ns,12.499
 lke_top_ar_eco,period_ns,0.833
-lke_top_ar_eco,power_mw,189.558
-lke_top_ar_eco,setup_slack_ns,0.023113
-lke_top_ar_eco,synth_cells,10451
-lke_top_ar_eco,timed_endpoints,11728
-lke_top_ar_eco,wire_length_um,133993
+lke_top_ar_eco,power_mw,193.681
+lke_top_ar_eco,setup_slack_ns,0.013132
+lke_top_ar_eco,synth_cells,10491
+lke_top_ar_eco,timed_endpoints,11784
+lke_top_ar_eco,wire_length_um,132865
 lke_top_eco,bench_cycles,3719
 lke_top_eco,bench_deferred_wait_cycles,8
 lke_top_eco,bench_first_response_cycles,9
@@ -223,41 +229,43 @@ lke_top_fast,setup_slack_ns,0.021128
 lke_top_fast,synth_cells,10431
 lke_top_fast,timed_endpoints,11728
 lke_top_fast,wire_length_um,141329
-lke_top_l6,bench_cycles,3719
+lke_top_l6,bench_cycles,36373
 lke_top_l6,bench_deferred_wait_cycles,8
 lke_top_l6,bench_first_response_cycles,9
 lke_top_l6,bench_first_response_spread_cycles,0
-lke_top_l6,bench_ops_per_cycle,3.22
-lke_top_l6,bench_scoreboard_peak,28
-lke_top_l6,cell_area_um2,2164.27
+lke_top_l6,bench_ops_per_cycle,3.2
+lke_top_l6,bench_run_start_ns,27339.8
+lke_top_l6,bench_scoreboard_peak,27
+lke_top_l6,cell_area_um2,2157.53
 lke_top_l6,core_area_um2,61092.3
 lke_top_l6,die_area_um2,61092.3
 lke_top_l6,excepted_endpoints,16
 lke_top_l6,exceptions,10
-lke_top_l6,hold_slack_ns,0.009784
+lke_top_l6,hold_slack_ns,0.009286
 lke_top_l6,max_delays_ns,12.499
 lke_top_l6,period_ns,0.833
-lke_top_l6,power_mw,189.629
-lke_top_l6,setup_slack_ns,0.018517
-lke_top_l6,synth_cells,10451
-lke_top_l6,timed_endpoints,11728
-lke_top_l6,wire_length_um,151518
-lke_top_lp,bench_cycles,3719
+lke_top_l6,power_mw,193.506
+lke_top_l6,setup_slack_ns,0.019747
+lke_top_l6,synth_cells,10491
+lke_top_l6,timed_endpoints,11784
+lke_top_l6,wire_length_um,151806
+lke_top_lp,bench_cycles,36373
 lke_top_lp,bench_deferred_wait_cycles,8
 lke_top_lp,bench_first_response_cycles,9
 lke_top_lp,bench_first_response_spread_cycles,0
-lke_top_lp,bench_ops_per_cycle,3.22
-lke_top_lp,bench_scoreboard_peak,28
-lke_top_lp,cell_area_um2,2089.78
+lke_top_lp,bench_ops_per_cycle,3.2
+lke_top_lp,bench_run_start_ns,27339.8
+lke_top_lp,bench_scoreboard_peak,27
+lke_top_lp,cell_area_um2,2138.36
 lke_top_lp,core_area_um2,50829.8
 lke_top_lp,die_area_um2,50829.8
 lke_top_lp,excepted_endpoints,16
 lke_top_lp,exceptions,10
-lke_top_lp,hold_slack_ns,0.012574
+lke_top_lp,hold_slack_ns,0.009376
 lke_top_lp,max_delays_ns,12.499
 lke_top_lp,period_ns,0.833
-lke_top_lp,power_mw,189.289
-lke_top_lp,setup_slack_ns,0.016151
-lke_top_lp,synth_cells,10451
-lke_top_lp,timed_endpoints,11728
-lke_top_lp,wire_length_um,141522
+lke_top_lp,power_mw,193.39
+lke_top_lp,setup_slack_ns,0.017923
+lke_top_lp,synth_cells,10491
+lke_top_lp,timed_endpoints,11784
+lke_top_lp,wire_length_um,139119
