@@ -739,7 +739,10 @@ and ring, and every SRAM to its halo on each edge (2.16 um on both for
 ``lke_bank``, 1.08 um on the pin edge and 0.54 um on the south edge for
 ``lke_bank_ar`` and ``lke_bank_2k``). It was seen to fail with
 ``lke_bank_ar``'s plan given 760 sites: ``FAIL  die 41.040 x 86.400 um is the
-plan's 42.120 x 86.400 um``.
+plan's 42.120 x 86.400 um``. It also holds the floorplan script's cap on the
+starting utilization to 64% and the placed cells within 5 points of it, or
+under it for ``lke_bank_2k``. The requirement's 54% is not met: the mended
+banks start at 62.44% and 61.22% (Release history, section Lock mends).
 
 The bank's plan also gives its SRAM columns (two unless given) and the halves
 of the table that they hold, in order from west to east (``gen_way`` unless

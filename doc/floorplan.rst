@@ -673,6 +673,11 @@ SRAMs 0.036 um below the core's top on the M4 grid, so 17.28 um of rows remain
 south of them. The same rule gives release 3.1's 2,086.8 um2. Release 3.1's
 final cells (1,338.9 um2) would take 63.1% of these rows.
 
+The lock mends add 257 registers to the bank, and its netlist then starts with
+1,304.3 um2 of cells: 62.44% of release 3.1's free core and 61.22% of release
+5.0's, over the 54% that sized both outlines. The outlines stay, since the
+die-area goals fix them, and the floorplan caps the start at 64%.
+
 ============================  ============================  ================================================  ================
 top                           release 3.1                   release 5.0                                       limit
 ============================  ============================  ================================================  ================

@@ -1145,6 +1145,33 @@ each is equal to release 5.0's, but take the whole folder so that the
 manifest matches. Your merge, DRC and LVS then see the channels filled; your
 timing, power, floorplan and bumps do not change.
 
+Lock mends
+----------
+
+The head's products, releases 3.1, 4.0 and 5.1, carry two mends of the RTL,
+and both levels of each were laid out again from it. Their pins, pin order,
+outlines, notches, bank places, clocks, modes and port budgets at the engine's
+pins are those of the releases as first built. What changes for the chip:
+
+- The function at the ports follows the interface's sections Lock states and
+  Resets. After every core reset, the power-up reset too, the hold-off lasts
+  until the 32,769th rising edge of ``clk`` after ``rst_n`` rises; during it a
+  release that misses its lock without waiters frees no lost way, and a lost
+  way then waits for its expiry. A release that misses its lock with waiters
+  parked hands it over only when it comes from the owner that they wait
+  behind. A write of PARITY_INJECT that lands while a bank takes an earlier
+  arm now stands.
+- Every file of the three hand-offs changes: GDS, LEF, Liberty at SS, TT and
+  FF, netlists, SPEF, the flat netlist and the bank's SDC, in which each bank
+  output has a minimum delay of -10 ps (specification, Partition budgets of
+  the 1.2 GHz grade). The pin tables stay the same.
+- The scan chains are longer (section Scan): a scan pattern set made for the
+  releases as first built does not fit.
+
+To move a chip to the mended products, take the whole hand-off folder of your
+release, run your chip's timing again with its views, and make your scan
+patterns again for the new chain lengths.
+
 1.2 GHz grade
 -------------
 

@@ -261,4 +261,18 @@ head_6_0, bank_ar              sign-off, PASS   +53.7 ps   0       +13.8 ps   0 
 head_6_0, top_ar_eco           sign-off, PASS   +23.1 ps   0       +12.0 ps   0         0       189.56 mW
 CI, fresh clone, d69ed46       CI, 40 of 40     --         --      --         --        --      958 s
 CI, fresh clone, 16b4c12       CI, 40 of 40     --         --      --         --        --      1,048 s
+lock_mends, bank_lp floorplan  floorplan        --         --      --         --        --      62.44%
+                                                                                                start
+lock_mends, top_l6, first      sign-off, slack  -1.1 ps    --      +12.1 ps   --        --      release
+                                                                                                inputs
+lock_mends, top_lp, trial      sign-off, slack  -7.9 ps    --      +9.7 ps    --        --      release
+                                                                                                inputs
+lock_mends, bank_lp            sign-off, PASS   +63.0 ps   0       +13.6 ps   0         0       23.06 mW
+lock_mends, bank_ar            sign-off, PASS   +37.9 ps   0       +13.1 ps   0         0       23.12 mW
+lock_mends, top_lp             sign-off, PASS   +17.9 ps   0       +9.4 ps    0         0       193.39 mW
+lock_mends, top_l6             sign-off, PASS   +19.7 ps   0       +9.3 ps    0         0       193.51 mW
+lock_mends, top_ar             sign-off, PASS   +13.1 ps   0       +10.3 ps   0         0       193.68 mW
+lock_mends, top_ar_eco         sign-off, PASS   +13.1 ps   0       +10.3 ps   0         0       193.68 mW
+lock_mends, bank_2k            sign-off, OPEN   -248.2 ps  --      +11.9 ps   --        0       38.00 mW
+lock_mends, top_2k             sign-off, OPEN   +3.2 ps    0       -12.1 ps   --        0       313.73 mW
 =============================  ===============  =========  ======  =========  ========  ======  ==========
