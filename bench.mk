@@ -2,7 +2,9 @@
 
 # The comparison builds both testbenches in two states, as sign-off's bench check does, with the simulator's
 # compiled mode and sign-off's options, and runs every run of design.json with the first clock's period last.
-BENCH_REFERENCE ?= a3fe819
+# The reference is the testbench of the lock mends, which changed the engine's behaviour after a core reset and
+# made every run wait out the hold-off of the power-up reset.
+BENCH_REFERENCE ?= c146672
 BENCH_WORK ?= $(BUILD)/bench
 BENCH_BUILD_COMMAND = $(bench_build_command)
 
