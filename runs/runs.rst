@@ -275,4 +275,6 @@ lock_mends, top_ar             sign-off, PASS   +13.1 ps   0       +10.3 ps   0 
 lock_mends, top_ar_eco         sign-off, PASS   +13.1 ps   0       +10.3 ps   0         0       193.68 mW
 lock_mends, bank_2k            sign-off, OPEN   -248.2 ps  --      +11.9 ps   --        0       38.00 mW
 lock_mends, top_2k             sign-off, OPEN   +3.2 ps    0       -12.1 ps   --        0       313.73 mW
+CI, fresh clone, 4169852       CI, 38 of 40     --         --      --         --        --      4,187 s
+CI, fresh clone, 5527a03       CI, 41 of 41     --         --      --         --        --      1,336 s
 =============================  ===============  =========  ======  =========  ========  ======  ==========
