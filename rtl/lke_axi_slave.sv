@@ -39,7 +39,6 @@ module lke_axi_slave #(
   output logic        counter_clear,
   output logic        inject_arm,
   output logic [2:0]  inject_bank,
-  output logic        inject_acknowledge,
   output logic [1:0]  inject_generation
 );
 
@@ -174,19 +173,18 @@ module lke_axi_slave #(
   end
 
   // Arm parity injection until a bank takes it
-  // Each write counts a generation, and a take clears the arm only when it took the arm of the current
-  // generation, so a write that lands while an earlier arm is being taken stands. Two bits suffice,
-  // because at most two writes complete between the edge that presents an arm and the clear of its take.
-  assign inject_clear = inject_taken && !inject_acknowledge && (inject_taken_generation == inject_generation);
+  // Each write counts a generation, and the core reports a take only while it names the current generation,
+  // so a take clears the arm that it took and no other, and a write that lands while an earlier arm is being
+  // taken stands. Two bits suffice, because writes complete at least six edges of clk apart and a take
+  // returns five edges after its arm was presented, so at most one write lands in between.
+  assign inject_clear = inject_taken && (inject_taken_generation == inject_generation);
 
   always_ff @(posedge axi_clk) begin
     if (!reset_n) begin
       inject_arm <= 1'b0;
       inject_bank <= 3'd0;
       inject_generation <= 2'd0;
-      inject_acknowledge <= 1'b0;
     end else begin
-      inject_acknowledge <= inject_taken && !inject_acknowledge;
       if (write_inject && write_byte_q) begin
         inject_arm <= write_arm_q;
         inject_bank <= write_bank_q;

@@ -15,7 +15,6 @@ module lke_core_registers (
   input  logic            counter_clear,
   input  logic            inject_arm,
   input  logic [2:0]      inject_bank,
-  input  logic            inject_acknowledge,
   input  logic [1:0]      inject_generation,
   output logic            engine_ready,
   output logic            parity_sticky,
@@ -177,20 +176,31 @@ module lke_core_registers (
     end
   end
 
-  // Hold the bank's one-cycle taken pulse until the AXI side acknowledges it
+  // Record the take of the current arm for the AXI side, which clears the arm when it sees it
+  // A take carries the generation that was presented with the arm it took. A take of the current generation
+  // ends the arm's level at once and stands until the AXI side writes another generation, which it sees at
+  // its next edge. A take of an arm that a later write has replaced clears nothing. If the later arm is for
+  // the bank that took, that bank's level stays high across both arms, and the bank takes once per rising
+  // level, so the level ends for one cycle.
+  logic take_of_current;
+  logic taken_current;
+
+  assign take_of_current = (bank_inject_taken != 8'd0) && (presented_generation[4] == inject_generation);
+  assign taken_current = inject_taken && (inject_taken_generation == inject_generation);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       inject_taken <= 1'b0;
       inject_taken_generation <= 2'd0;
       bank_inject_parity <= 8'd0;
     end else begin
-      inject_taken <= (bank_inject_taken != 8'd0) || (inject_taken && !inject_acknowledge);
-      if (bank_inject_taken != 8'd0) begin
+      inject_taken <= take_of_current || taken_current;
+      if (take_of_current) begin
         inject_taken_generation <= presented_generation[4];
       end
       for (int b = 0; b < 8; b++) begin
-        bank_inject_parity[b] <= inject_arm && (inject_bank == 3'(b)) && !inject_taken
-                              && (bank_inject_taken == 8'd0);
+        bank_inject_parity[b] <= inject_arm && (inject_bank == 3'(b)) && !take_of_current && !taken_current
+                              && !(bank_inject_taken[b] && (presented_generation[4] != inject_generation));
       end
     end
   end

@@ -568,7 +568,6 @@ module lke_top #(
   logic        counter_clear;
   logic        inject_arm;
   logic [2:0]  inject_bank;
-  logic        inject_acknowledge;
   logic [1:0]  inject_generation;
   logic [1:0]  inject_taken_generation;
   logic [31:0] grant_count;
@@ -603,7 +602,6 @@ module lke_top #(
     .counter_clear       (counter_clear),
     .inject_arm          (inject_arm),
     .inject_bank         (inject_bank),
-    .inject_acknowledge  (inject_acknowledge),
     .inject_generation   (inject_generation),
     .engine_ready        (engine_ready),
     .parity_sticky       (parity_sticky),
@@ -660,7 +658,6 @@ module lke_top #(
     .counter_clear       (counter_clear),
     .inject_arm          (inject_arm),
     .inject_bank         (inject_bank),
-    .inject_acknowledge  (inject_acknowledge),
     .inject_generation   (inject_generation)
   );
 
