@@ -2388,6 +2388,170 @@ module lke_tb;
     $display("cycle %0d: trace inject_write_during_take done", cycle);
   endtask
 
+  // inject_take_in_flight: an allocation in bank b issues at edge I and takes bank b's arm while a PARITY_INJECT
+  // write of bank c has its BVALID rise at edge B. Bank c allocates at every edge from B - 10 to B + 8, or, when c
+  // is b, at every edge from I to B + 8. A bank takes one arm per rising level, so with c = b and B from I + 2 to
+  // I + 6 the second arm waits for the first allocation that issues at I + 6 or later.
+  task automatic inject_take_in_flight(int offset, bit same_bank);
+    int bank;
+    int other;
+    int latency;
+    int start_edge;
+    int planned_response;
+    int response_edge;
+    int take_edge;
+    int second_take;
+    int inverted;
+    bit [31:0] parity_before;
+    int alloc_port [$];
+    int alloc_edge [$];
+    int alloc_bank [$];
+    bit [31:0] alloc_key [$];
+    bit [7:0] alloc_owner [$];
+    bit alloc_bad [$];
+    int alloc_id [$];
+    int probes [$];
+    int releases [$];
+    bit used_sets [int];
+    bit [31:0] parity_after;
+    bit [31:0] inject_value;
+    int errors_before;
+    string what;
+    string inverted_edges;
+    string found_edges;
+    string outcome;
+    errors_before = errors;
+    if (offset < 0) what = $sformatf("B = I-%0d", -offset);
+    else what = $sformatf("B = I+%0d", offset);
+    if (same_bank) what = {"take in flight trace in one bank, ", what};
+    else what = {"take in flight trace, ", what};
+    bank = random_range(0, 7);
+    other = same_bank ? bank : (bank + random_range(1, 7)) % 8;
+    wait_idle();
+    axi_read(REG_PARITY_ERROR_COUNT, parity_before);
+
+    // Arm bank b, and time the write from its start to B
+    wait_until(axi_edge_from(cycle + 1));
+    axi_write(REG_PARITY_INJECT, 32'h1 | (bank << 4), RESP_OKAY, 4'h1);
+    latency = last_response_edge - axi_write_start_edge;
+    expect_register(REG_PARITY_INJECT, 32'h1 | (bank << 4), {what, ": PARITY_INJECT armed for bank b"});
+
+    // Plan the allocations, each a new lock in a set of its own
+    start_edge = axi_edge_from(cycle + 20);
+    planned_response = start_edge + latency;
+    take_edge = planned_response - offset;
+    if (same_bank) begin
+      for (int e = take_edge; e <= planned_response + 8; e++) begin
+        alloc_port.push_back(PORT_ACQ0);
+        alloc_edge.push_back(e);
+        alloc_bank.push_back(bank);
+      end
+    end else begin
+      alloc_port.push_back(PORT_ACQ1);
+      alloc_edge.push_back(take_edge);
+      alloc_bank.push_back(bank);
+      for (int e = planned_response - 10; e <= planned_response + 8; e++) begin
+        alloc_port.push_back(PORT_ACQ0);
+        alloc_edge.push_back(e);
+        alloc_bank.push_back(other);
+      end
+    end
+
+    // Mark the entries that the two writes invert
+    if (!same_bank) second_take = planned_response - 1;
+    else if (offset <= 1) second_take = take_edge;
+    else if (offset <= 6) second_take = take_edge + INJECT_RETAKE_EDGES;
+    else second_take = planned_response - 1;
+    inverted = 0;
+    inverted_edges = "";
+    foreach (alloc_edge[k]) begin
+      bit bad;
+      if (same_bank) bad = alloc_edge[k] == take_edge || alloc_edge[k] == second_take;
+      else if (k == 0) bad = offset >= 2;
+      else bad = alloc_edge[k] == second_take;
+      alloc_bad.push_back(bad);
+      if (bad) begin
+        inverted++;
+        inverted_edges = {inverted_edges, " ", edge_from_b(alloc_edge[k] - planned_response)};
+      end
+    end
+
+    // Give each lock a set of its own
+    foreach (alloc_edge[k]) begin
+      int set;
+      do set = empty_set(alloc_bank[k], "take in flight");
+      while (used_sets.exists(alloc_bank[k] * NUM_SETS + set));
+      used_sets[alloc_bank[k] * NUM_SETS + set] = 1'b1;
+      alloc_key.push_back(lock_key(alloc_bank[k], set, fresh_tag()));
+      alloc_owner.push_back(fresh_context(port_lock_point(alloc_port[k])));
+    end
+
+    // Queue the allocations to issue back to back from their planned edges
+    foreach (alloc_edge[k]) begin
+      int id;
+      id = send(alloc_port[k], OPCODE_ACQUIRE, alloc_owner[k], alloc_key[k], alloc_edge[k] - 2 - cycle);
+      req_probe[id] = 1'b1;
+      alloc_id.push_back(id);
+    end
+    wait_until(start_edge);
+    if (cycle != start_edge) fail($sformatf("%s: write started at edge %0d, planned %0d", what, cycle, start_edge));
+    axi_write(REG_PARITY_INJECT, 32'h1 | (other << 4), RESP_OKAY, 4'h1);
+    response_edge = last_response_edge;
+    if (response_edge != planned_response)
+      fail($sformatf("%s: BVALID rose at edge %0d, planned %0d", what, response_edge, planned_response));
+    foreach (alloc_id[k]) begin
+      expect_code(alloc_id[k], CODE_GRANT, $sformatf("%s: allocation in bank %0d", what, alloc_bank[k]));
+      if (req_issue[alloc_id[k]] != alloc_edge[k])
+        fail($sformatf("%s: allocation in bank %0d issued at edge %0d, planned %0d", what, alloc_bank[k],
+                       req_issue[alloc_id[k]], alloc_edge[k]));
+    end
+
+    // Check that bank c took the last arm
+    wait_until(response_edge + 40);
+    axi_read(REG_PARITY_INJECT, inject_value);
+    if (inject_value != other << 4)
+      fail($sformatf("%s: PARITY_INJECT reads %h after the takes, expected %h", what, inject_value, other << 4));
+
+    // Find the inverted entries by each owner's second acquire
+    foreach (alloc_id[k]) probes.push_back(send(alloc_port[k], OPCODE_ACQUIRE, alloc_owner[k], alloc_key[k]));
+    found_edges = "";
+    foreach (probes[k]) begin
+      expect_code(probes[k], alloc_bad[k] ? CODE_RECIRC : CODE_GRANT,
+                  $sformatf("%s: second acquire of the allocation in bank %0d at edge %s", what, alloc_bank[k],
+                            edge_from_b(alloc_edge[k] - response_edge)));
+      if (req_code[probes[k]] == CODE_RECIRC) found_edges = {found_edges, " ", edge_from_b(alloc_edge[k] - response_edge)};
+    end
+    axi_read(REG_PARITY_ERROR_COUNT, parity_after);
+    if (parity_after != parity_before + inverted)
+      fail($sformatf("%s: PARITY_ERROR_COUNT rose by %0d, expected %0d", what, parity_after - parity_before, inverted));
+
+    // Release every lock by its owner, which frees the lost ways too
+    foreach (alloc_id[k])
+      releases.push_back(send(2 + int'(port_lock_point(alloc_port[k])), OPCODE_RELEASE, alloc_owner[k], alloc_key[k]));
+    foreach (releases[k]) expect_code(releases[k], CODE_GRANT, {what, ": owner release"});
+    wait_idle();
+    if (held_total() > 0) fail($sformatf("%s: locks left after the releases", what));
+    if (errors == errors_before) outcome = "pass";
+    else outcome = $sformatf("FAIL with %0d errors, expected inverted at%s", errors - errors_before, inverted_edges);
+    $display("cycle %0d: %s, banks %0d and %0d, I at edge %0d, B at edge %0d: inverted at%s, PARITY_INJECT %h, %s",
+             cycle, what, bank, other, take_edge, response_edge, found_edges, inject_value, outcome);
+  endtask
+
+  task automatic trace_inject_take_in_flight(bit same_bank);
+    int max_delay;
+    max_delay = axi_max_delay;
+    axi_max_delay = 0;
+    for (int offset = -6; offset <= 12; offset++) inject_take_in_flight(offset, same_bank);
+    axi_max_delay = max_delay;
+    if (same_bank) begin
+      check_counters("take in flight trace in one bank");
+      $display("cycle %0d: trace inject_take_in_flight_same_bank done", cycle);
+    end else begin
+      check_counters("take in flight trace");
+      $display("cycle %0d: trace inject_take_in_flight done", cycle);
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Run: latency
 
@@ -3632,6 +3796,8 @@ module lke_tb;
 
     // PARITY_INJECT written while a bank takes the arm before it
     trace_inject_write_during_take();
+    trace_inject_take_in_flight(1'b0);
+    trace_inject_take_in_flight(1'b1);
   endtask
 
   // ------------------------------------------------------------------
