@@ -12,6 +12,24 @@ foreach scene [lsort -unique [list $corner $hold_corner]] {
 }
 report_corners
 
+# Read the level's plan
+if {[catch {package require json}]} {
+  lappend auto_path {*}[glob -nocomplain /usr/share/tcltk /usr/lib/tcltk]
+  package require json
+}
+set plan_channel [open flow/$block/floorplans.json]
+set plan [dict get [json::json2dict [read $plan_channel]] $level]
+close $plan_channel
+
+# Tell whether the plan repairs the scan enable
+# The functional constraints hold scan_en at 0, which hides its tree's slews from the repairs, and over a
+# wide level its routed wires take some of its pins over the slew limit. Such a level lifts the constant
+# while it repairs slew.
+proc scan_enable_free {} {
+  global plan
+  expr {[dict exists $plan repair_scan_enable] && [dict get $plan repair_scan_enable]}
+}
+
 # Repair hold, and slew and load, then route again every net with a new, resized or moved cell
 # $margin is the hold slack to aim for, and $name names the round's reports.
 proc repair_and_route {name margin} {
@@ -25,7 +43,13 @@ proc repair_and_route {name margin} {
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3-$top_routing_layer 0.25
   global_route -start_incremental
+  if {[scan_enable_free]} {
+    unset_case_analysis [get_ports scan_en]
+  }
   repair_design -slew_margin 10 -cap_margin 10
+  if {[scan_enable_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 
   # Mend setup on the extracted wires of a top, by a few cells in place
   # The tops' release inputs come out of routing a few ps either side of their budget, with hold
@@ -109,19 +133,42 @@ proc pad_hold_misses {margin} {
   puts "eco: $count hold pads"
 }
 
-# Repair on the extracted wires
-# The margins cover what the new wires of a repair add, which the estimate of a repaired
-# net leaves out until it is routed and extracted again.
-set violations [repair_and_route eco 10]
+# Repair in rounds that are kept only where their new routes gain, where the plan asks for it
+# In the large-table bank's crowded channels, the new routes of a plain repair detoured and lost up to
+# 70 ps of setup. The hook repairs setup, hold, slew and load on extracted wires, routes each round,
+# extracts it again and takes back the cells of a round that loses.
+if {[dict exists $plan routed_repair] && [dict get $plan routed_repair]} {
+  set hook $env(FLOW_HOOKS)/routed_repair.tcl
+  if {![file exists $hook]} {
+    error "the plan of $level asks for the routed repair, and $hook is missing"
+  }
+  remove_fillers
+  set repair_margin 10
+  set repair_report $report_dir/eco.drc.rpt
+  if {[scan_enable_free]} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  source $hook
+  if {[scan_enable_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  set violations [count_violations $repair_report]
+  puts "router violations: $violations"
+} else {
+  # Repair on the extracted wires
+  # The margins cover what the new wires of a repair add, which the estimate of a repaired
+  # net leaves out until it is routed and extracted again.
+  set violations [repair_and_route eco 10]
 
-# Repair again what the new wires left short of hold
-# A second round on the extracted wires of the first mends the few ends that the new wires
-# took below zero, with a small margin so that setup keeps what it has.
-extract_corners $block_dir/eco_first
-set first_hold [sta::worst_slack_scene [sta::find_scene $hold_corner] min]
-puts [format "eco: hold at %s after the first round %.1f ps" $hold_corner [expr {$first_hold * 1e12}]]
-if {$first_hold < 2e-12} {
-  set violations [repair_and_route eco_second 4]
+  # Repair again what the new wires left short of hold
+  # A second round on the extracted wires of the first mends the few ends that the new wires
+  # took below zero, with a small margin so that setup keeps what it has.
+  extract_corners $block_dir/eco_first
+  set first_hold [sta::worst_slack_scene [sta::find_scene $hold_corner] min]
+  puts [format "eco: hold at %s after the first round %.1f ps" $hold_corner [expr {$first_hold * 1e12}]]
+  if {$first_hold < 2e-12} {
+    set violations [repair_and_route eco_second 4]
+  }
 }
 
 # Fill the rows again

@@ -148,8 +148,10 @@ define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # No pair of straps may straddle the pin edge of an SRAM in R0, where the vias to the macro's M4 bars
-# break the M4 spacing and width rules.
-add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.072 -pitch 2.976 -offset [dict get $plan strap_offset_um]
+# break the M4 spacing and width rules. The large-table bank spaces its pairs twice as far apart, because
+# its channels and south rows overflowed under the straps and their via stacks.
+set strap_pitch [expr {[dict exists $plan strap_pitch_um] ? [dict get $plan strap_pitch_um] : 2.976}]
+add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.072 -pitch $strap_pitch -offset [dict get $plan strap_offset_um]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name sram -macro -cells [$sram_master getName] -halo [list $halo_x $halo_y $halo_x $halo_y]
