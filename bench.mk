@@ -2,9 +2,9 @@
 
 # The comparison builds both testbenches in two states, as sign-off's bench check does, with the simulator's
 # compiled mode and sign-off's options, and runs every run of design.json with the first clock's period last.
-# The reference is the testbench of the lock mends, which changed the engine's behaviour after a core reset and
-# made every run wait out the hold-off of the power-up reset.
-BENCH_REFERENCE ?= c146672
+# The reference is the testbench with the traces of PARITY_INJECT writes that meet a take in flight, which
+# added lines to the axi run alone, against the output of the lock mends' testbench.
+BENCH_REFERENCE ?= b52153a
 BENCH_WORK ?= $(BUILD)/bench
 BENCH_BUILD_COMMAND = $(bench_build_command)
 
