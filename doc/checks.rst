@@ -523,7 +523,8 @@ that must fail. Until the large top has been checked,
 ``check-table-srams-flat`` fails on the missing flat netlist.
 
 ``make bench-compare`` holds the testbench at the default geometry to the
-released testbench of commit a3fe819 (``BENCH_REFERENCE``). It builds both
+testbench of commit b52153a (``BENCH_REFERENCE``), which added the traces of
+PARITY_INJECT writes that meet a take in flight. It builds both
 testbenches on the work tree's RTL with the build command and options of
 sign-off's bench check, runs every run of ``design.json`` with the first
 clock's period, and compares the printed lines run by run, leaving out the
@@ -531,13 +532,14 @@ simulator's own report lines. It fails on any difference, naming the first line
 that differs, and on a build, run or time-out that keeps a comparison from
 being made. The builds and logs are in ``build/bench/compare``
 (``BENCH_WORK``), and CI runs it. A run with ``THREADS=4`` on the work tree
-ended:
+at commit cf70067, with sign-off runs sharing the machine, ended:
 
 .. code-block:: text
 
-   same  test=expiry: 116 lines alike, BENCH PASS
-   same  test=clear: 436 lines alike, BENCH PASS
-   new testbench: 12 runs in 8.9 s
+   same  test=expiry: 120 lines alike, BENCH PASS
+   same  test=clear: 441 lines alike, BENCH PASS
+   new testbench: 12 runs in 40.4 s
+   PASS  all 12 runs print the same lines with the testbench of b52153a and of the work tree
    PASS  all 12 runs print the same lines with the testbench of a3fe819 and of the work tree
 
 It was seen to fail on a copy of the testbench with one printed word changed,

@@ -873,5 +873,13 @@ sign-off drop, bumps at 40 um     1.06%                            1.03%
 sign-off drop, bumps at 50 um     1.11%                            2.13%
 ================================  ===============================  =================================
 
-Every figure stays within the top's 2.4%. The bank's own drop is 0.107% (VDD)
-and 0.094% (VSS) of its 0.6%.
+Every figure stays within the top's 2.4%.
+
+The large-table bank's M5 strap pairs stand 5.952 um apart, twice release
+5.0's pitch, from the offset of 2.828 um: 14 pairs, none across the pin edge of
+an SRAM in R0. At release 5.0's pitch its channels and south rows overflowed
+under the straps and their via stacks. With half the straps the bank's own
+drop is 0.195% (VDD) and 0.248% (VSS) of its 0.6%, and the routed top's is
+1.00% and 0.95% of its 2.4% (``make signoff-6.0``, work build at commit
+6c71c4a). With bumps at 40 um the top reads 1.36% and 1.35%; at 50 um VSS
+reads 2.49%, over the 2.4% that the bump map of 30 um keeps.

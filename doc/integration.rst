@@ -269,7 +269,7 @@ The top has 17 scan chains, each within one clock domain. Chains 0 to 15 run on
 ``clk``. Each starts at its ``scan_in`` pin, passes spine flops, a bank chain,
 one spine flop, a second bank chain and one more spine flop, and ends at its
 ``scan_out`` pin, so no bank's scan pin meets a top pin or another bank. Chain
-16 holds the 83 flops of the AXI4-Lite domain on ``axi_clk``. Each of the
+16 holds the 82 flops of the AXI4-Lite domain on ``axi_clk``. Each of the
 bank's four chains holds 522 flops, in both banks.
 
 =====================================  =======  =====  ================
@@ -277,7 +277,7 @@ Chains                                 Clock    Flops  Output
 =====================================  =======  =====  ================
 0, 3, 6, 9, 12                         clk      1,205  inverted
 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15   clk      1,206  as shifted in
-16                                     axi_clk  83     inverted
+16                                     axi_clk  82     as shifted in
 =====================================  =======  =====  ================
 
 The lengths are those of the three products' tops, which ``make checks``
@@ -1159,8 +1159,10 @@ pins are those of the releases as first built. What changes for the chip:
   release that misses its lock without waiters frees no lost way, and a lost
   way then waits for its expiry. A release that misses its lock with waiters
   parked hands it over only when it comes from the owner that they wait
-  behind. A write of PARITY_INJECT that lands while a bank takes an earlier
-  arm now stands.
+  behind. A take of PARITY_INJECT clears the arm that it took and no other,
+  and a write reaches the banks from B-1 on while an earlier take is still
+  returning, except in the bank that took, which it reaches from I+6 on,
+  where I is the issue edge of the operation that took.
 - Every file of the three hand-offs changes: GDS, LEF, Liberty at SS, TT and
   FF, netlists, SPEF, the flat netlist and the bank's SDC, in which each bank
   output has a minimum delay of -10 ps (specification, Partition budgets of
@@ -1171,6 +1173,28 @@ pins are those of the releases as first built. What changes for the chip:
 To move a chip to the mended products, take the whole hand-off folder of your
 release, run your chip's timing again with its views, and make your scan
 patterns again for the new chain lengths.
+
+Injection takes
+---------------
+
+The head's products also carry a mend of the spine's PARITY_INJECT handshake,
+and their tops were laid out again from it. What changes for the chip:
+
+- A take of PARITY_INJECT clears the arm that it took and no other, so one
+  write injects at most one error, and a write reaches the banks from B-1 on
+  while an earlier take is still returning. In the bank that took, it reaches
+  them from I+6 on (interface, Lock states).
+- The banks' files of every hand-off are byte-equal to those of the lock
+  mends. Of the top's files, the LEF and the pin table are the same, and the
+  GDS, the Liberty views, the netlist, the SPEF, the SDC of each mode (whose
+  reference pins follow the layout) and the flat netlist change.
+- Chain 16 on ``axi_clk`` holds 82 flops instead of 83, since the slave lost
+  the acknowledgement's register, so it now returns its pattern as shifted in
+  (section Scan). The chains on ``clk`` keep their lengths.
+
+To move a chip from the lock mends' products, replace the top's files of your
+release's hand-off folder, run your chip's timing again with its views, and
+make the scan patterns of chain 16 again.
 
 1.2 GHz grade
 -------------

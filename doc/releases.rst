@@ -1767,3 +1767,136 @@ Known weaknesses of the mended products, beside those of releases 3.1, 4.0 and
 - The tops keep less hold than as first signed off, +9.4 ps in release 3.1's
   top (+12.6 ps before) and +9.3 ps in release 4.0's (+9.8 ps), and release
   5.1's bank keeps +37.9 ps of setup against +53.7 ps.
+
+Injection takes
+---------------
+
+The head's products, releases 3.1, 4.0 and 5.1, and release 6.0's large table
+carry a mend of the spine (commit c051fc9) on top of the lock mends, and the
+tops of all four were laid out again from it. The handshake between the banks'
+takes of a PARITY_INJECT arm and the slave held one taken flag for every take
+and withheld every arm from the banks until the slave acknowledged a take. A
+second take that reached the core during an acknowledgement was never cleared,
+so one write could inject two errors, and a write that landed in that window
+reached its bank up to three edges late. The banks' netlists do not change, so
+release 3.1's and release 5.0's banks are laid out as before; the large bank
+was laid out again for its closure.
+
+What changed
+~~~~~~~~~~~~
+
+- The core reports a take only while it names the current write generation,
+  and keeps the report until the slave's generation moves on, so a take clears
+  the arm that it took and no other, with no acknowledgement. Only the current
+  arm is withheld once it is taken, so a write reaches the banks from B-1 on
+  while an earlier take returns. A bank takes one arm each time it is selected
+  anew, so a write for the bank whose take of the earlier arm is still
+  returning reaches that bank from I+6 on (interface, Lock states). The slave
+  has one register fewer, so scan chain 16 holds 82 flops, and the spine
+  synthesizes to 10,407 cells against 10,491.
+- The testbench's axi run has two traces that meet a take in flight at every
+  offset from I-6 to I+12, one with the write for another bank and one for the
+  same bank. Both failed on the RTL before the mend, at both geometries (run
+  record "Injection takes and the large table's layout").
+- The large bank's M5 strap pairs stand 5.952 um apart instead of 2.976 um.
+  The large bank and the large top repair in their ECO stage with the layout
+  tool's routed repair, which keeps a round only where its new routes gain,
+  and a level whose plan repairs the scan enable lifts ``scan_en``'s constant
+  while it repairs slew. The products' plans set neither, and their layouts
+  repeat.
+
+Design commit
+~~~~~~~~~~~~~
+
+The design files of the head's products and of the large table are those of
+commit 6c71c4a. Later commits change documents, run records and the recorded
+figures.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean clone of commit 6c71c4a (empty build folder,
+locked limits beside it, 8 threads, other runs sharing the machine) gave
+SIGNOFF PASS for ``lke_bank_lp`` (30 passed), ``lke_top_lp`` (31),
+``lke_top_l6`` (31), ``lke_bank_ar`` (30) and ``lke_top_ar_eco`` (32, with its
+``frozen`` and ``goals`` checks against ``lke_top_ar`` as laid out again), and
+the own checks of both banks and the three tops passed. Release 5.0's top
+``lke_top_ar``, which release 5.1's hand-off is compared with, gave SIGNOFF
+PASS (31) in the same clone. Nothing stands in the list of open items of the
+products, and no check is waived. Both banks' layouts are byte-equal to those
+of the lock mends. The mutants' survivors are the known ones (17 and 28 at the
+tops, 15 and 98 at the banks).
+
+==========================================  ==================  =====================  =====================
+Figure                                      Limit               Lock mends             Injection takes
+==========================================  ==================  =====================  =====================
+release 3.1's and 4.0's bank, setup / hold  >= 0 / >= 0         +63.0 / +13.6 ps       +63.0 / +13.6 ps
+release 5.1's bank, setup / hold            >= 0 / >= 0         +37.9 / +13.1 ps       +37.9 / +13.1 ps
+release 3.1's top, setup / hold             >= 0 / >= 0         +17.9 / +9.4 ps        +16.1 / +12.3 ps
+release 4.0's top, setup / hold             >= 0 / >= 0         +19.7 / +9.3 ps        +18.7 / +12.0 ps
+release 5.1's top, setup / hold             >= 0 / >= 0         +13.1 / +10.3 ps       +15.1 / +12.8 ps
+bank power, 3.1 / 5.1                       <= 26 mW            23.06 / 23.12 mW       23.06 / 23.12 mW
+engine power, 3.1 / 4.0 / 5.1               <= 220 mW           193.39 / 193.51 /      193.27 / 193.67 /
+                                                                193.68 mW              193.67 mW
+spine, synthesized cells                    <= 21,000           10,491                 10,407
+top drop, worst rail, 3.1 / 5.1             <= 2.4%             1.05% / 0.94%          1.05% / 0.94%
+mutants caught at the top, all              >= 85%              93.3%                  93.3%
+==========================================  ==================  =====================  =====================
+
+The figures of the lock mends are from the work build's sign-off runs at
+commit c146672. Every top's worst setup and hold stay on the release inputs'
+port buffers, and the injection path from the slave's generation to the
+banks' arms, whose compare the mend adds, is the tightest crossing from
+``axi_clk`` to ``clk`` of the large top (+12.2 ps at SS, ``make
+lke_top_2k-crossings``).
+
+Release 6.0's large table (``make signoff-6.0``, work build at 6c71c4a)
+now meets what its first full pass and the lock mends left open:
+
+============================================  ======================  ======================  ======================
+Figure                                        First pass              Lock mends              Injection takes
+============================================  ======================  ======================  ======================
+``lke_bank_2k`` verdict                       OPEN                    OPEN                    SIGNOFF PASS (29)
+bank setup / hold at sign-off                 -159.3 / +11.3 ps       -248.2 / +11.9 ps       +17.7 / +10.9 ps
+bank pins over the 0.32 ns slew limit, SS     51 (0.6652 ns)          72 (0.9086 ns)          0
+bank spare reach (bound 20 um)                within                  20.03 um                19.76 um
+bank power (goal 39.1 mW)                     37.90 mW                38.00 mW                37.83 mW
+bank drop, VDD / VSS (at most 0.6%)           0.107% / 0.094%         not read                0.195% / 0.248%
+``lke_top_2k`` verdict                        FAIL                    OPEN                    SIGNOFF PASS (30)
+top setup / hold at sign-off                  -7.2 / +3.8 ps          +3.2 / -12.1 ps         +11.7 / +2.9 ps
+bank view's minimum period                    181 ps short            288.7 ps short          met
+engine power (goal 325 mW)                    312.6 mW                313.73 mW               311.77 mW
+top drop, VDD / VSS (at most 2.4%)            0.683% / 0.685%         0.69%                   1.00% / 0.95%
+drop with bumps at 40 / 50 um, worst rail     1.06% / 2.13%           not run                 1.36% / 2.49%
+light load, bank / engine                     36.07 / 294.88 mW       not run                 36.36 / 297.09 mW
+crossings, clk to axi_clk / axi_clk to clk    +41.2 / +43.1 ps        not run                 +110.7 / +12.2 ps
+clock tree across both levels (41.6 ps)       46.1 ps                 not run                 passes
+flat timing                                   -181.1 ps               not run                 passes
+bank inputs over the 300 ps budget a mode     37 (379.8 ps)           not run                 32 (405.1 ps)
+============================================  ======================  ======================  ======================
+
+The large bank's spare fault, its faults check and the top's levels check now
+run and pass. The drop with bumps at 50 um (VSS 2.494% at ``u_bank5``) is over
+the 2.4% that the real bump map meets with 1.00%, as release 5.1's 2.53% is.
+The partition budgets stay the one own check that misses: the top's share to
+``u_bank0``'s first cells takes 405.1 ps at ``req_ctx[0]``, worse by 25.3 ps
+at its worst than in the first pass, on fewer inputs. Every other own check of
+both levels passes: scan shift and the scan chains, the four-state check,
+SLVT share, spare cells and their reach, SRAM clock gates, row fill, the bank
+abstract, the SRAM counts (8 and 64), both floorplan checks and the bank's
+equivalence.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Known weaknesses of the head's products, beside those of the lock mends and of
+releases 3.1, 4.0 and 5.1 that still hold:
+
+- A write of PARITY_INJECT for the bank whose take of the earlier arm is still
+  returning reaches that bank up to four edges later than B-1, because the
+  bank's injection input is a level and the bank learns of a new arm for itself
+  only when that level falls. Meeting B-1 there needs a change of the bank's
+  ports.
+- The axi run is 5,836 cycles longer with the new traces. The twelve runs took
+  39.0 s in one sign-off bench check, close to the 40 s over which sign-off
+  warns that gate-level simulation and mutants slow down.

@@ -1678,9 +1678,9 @@ Floorplan of the large table
 
 The bank ``lke_bank_2k`` keeps release 5.0's rules: every signal pin on the
 south edge in the same order, a height of 86.40 um, a ring of 0.54 um, halos
-set per edge (1.08 um on the pin edges, 0.54 um on the south edges), the M5
-straps' offset of 2.7 um and the top's column grid of 0.432 um (Top-level
-floorplan and power grid, Release 5.0 as built). It stands as two halves side
+set per edge (1.08 um on the pin edges, 0.54 um on the south edges) and the
+top's column grid of 0.432 um (Top-level floorplan and power grid, Release 5.0
+as built). It stands as two halves side
 by side, in four SRAM columns of two SRAMs each. The two columns around the
 west channel hold the four ways of the lower half (``s[8]`` = 0), and the two
 around the east channel those of the upper half. The middle two columns stand
@@ -1688,6 +1688,13 @@ back to back. Each channel serves its own half's SRAMs. The shared logic (the
 input registers, the wait list, the decide stage's merge of the halves and of
 the operation ahead, and the response registers) stands in the rows south of
 the SRAMs, beside the pins.
+
+The bank's M5 strap pairs stand 5.952 um apart, twice release 5.0's pitch, from
+an offset of 2.828 um, so that no pair crosses the pin edge of an SRAM in R0.
+At release 5.0's pitch the channels and the south rows overflowed under the
+straps and their via stacks, and the routes detoured (run record "Injection
+takes and the large table's layout"). Its static drop stays within the bank's
+0.6% share.
 
 The top ``lke_top_2k`` keeps five columns with release 5.0's bank table, the
 pin channel between c2 and c3 with the hub beside it, and the notch on the south
@@ -1752,8 +1759,8 @@ The large table's RTL is frozen at commit 23d9d37. Two changes came from the
 first placed and routed banks: each half checks its own words beside its
 SRAMs, and each half registers its own way results, so that the decide stage
 alone reaches from a channel to the shared logic. The paths that the first
-full pass leaves open lie in the routes, and the closure of release 6.0 takes
-them up without changing the RTL.
+full pass left open lay in the routes, and changes of the layout alone closed
+them (run record "Injection takes and the large table's layout").
 
 Limits
 ~~~~~~

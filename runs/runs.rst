@@ -277,4 +277,23 @@ lock_mends, bank_2k            sign-off, OPEN   -248.2 ps  --      +11.9 ps   --
 lock_mends, top_2k             sign-off, OPEN   +3.2 ps    0       -12.1 ps   --        0       313.73 mW
 CI, fresh clone, 4169852       CI, 38 of 40     --         --      --         --        --      4,187 s
 CI, fresh clone, 5527a03       CI, 41 of 41     --         --      --         --        --      1,336 s
+injection_takes, bank_2k,      detailed route   -226.5 ps  -3,423  +6.6 ps    --        0       --
+straps 2.976 um
+injection_takes, bank_2k,      detailed route   -16.8 ps   -41.9   +10.0 ps   --        0       --
+straps 5.952 um
+injection_takes, bank_2k,      final            +10.9 ps   0       +11.3 ps   --        0       --
+routed repair
+injection_takes, top_2k,       sign-off, slack  +6.1 ps    --      -2.1 ps    --        --      --
+plain repair
+injection_takes, top_2k,       sign-off, slack  +4.6 ps    --      -10.2 ps   --        --      19 spare
+19 clusters                                                        (SS)                         clusters
+signoff-6.0, bank_2k           sign-off, PASS   +17.7 ps   0       +10.9 ps   --        0       37.83 mW
+signoff-6.0, top_2k            sign-off, PASS   +11.7 ps   0       +2.9 ps    --        0       311.77 mW
+clean 6c71c4a, bank_lp         sign-off, PASS   +63.0 ps   0       +13.6 ps   0         0       23.06 mW
+clean 6c71c4a, top_lp          sign-off, PASS   +16.1 ps   0       +12.3 ps   0         0       193.27 mW
+clean 6c71c4a, top_l6          sign-off, PASS   +18.7 ps   0       +12.0 ps   0         0       193.67 mW
+clean 6c71c4a, bank_ar         sign-off, PASS   +37.9 ps   0       +13.1 ps   0         0       23.12 mW
+clean 6c71c4a, top_ar_eco      sign-off, PASS   +15.1 ps   0       +12.8 ps   0         0       193.67 mW
+clean 6c71c4a, top_ar          sign-off, PASS   +15.1 ps   0       +12.8 ps   0         0       193.67 mW
+CI, fresh clone, 6c71c4a       CI, 41 of 41     --         --      --         --        --      3,564 s
 =============================  ===============  =========  ======  =========  ========  ======  ==========

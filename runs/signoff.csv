@@ -25,18 +25,18 @@ lke_bank_2k,bench_ops_per_cycle,3.2
 lke_bank_2k,bench_run_start_ns,27339.8
 lke_bank_2k,bench_scoreboard_peak,27
 lke_bank_2k,bench_set_full_recirc_pct,2.88
-lke_bank_2k,cell_area_um2,1822.03
+lke_bank_2k,cell_area_um2,1776.37
 lke_bank_2k,core_area_um2,6984.64
 lke_bank_2k,die_area_um2,7166.36
 lke_bank_2k,excepted_endpoints,0
 lke_bank_2k,exceptions,2
-lke_bank_2k,hold_slack_ns,0.011942
+lke_bank_2k,hold_slack_ns,0.010913
 lke_bank_2k,period_ns,0.833
-lke_bank_2k,power_mw,37.9995
-lke_bank_2k,setup_slack_ns,-0.248232
+lke_bank_2k,power_mw,37.825
+lke_bank_2k,setup_slack_ns,0.017724
 lke_bank_2k,synth_cells,7778
 lke_bank_2k,timed_endpoints,11530
-lke_bank_2k,wire_length_um,120892
+lke_bank_2k,wire_length_um,114929
 lke_bank_ar,bench_cycles,36373
 lke_bank_ar,bench_deferred_wait_cycles,8
 lke_bank_ar,bench_first_response_cycles,9
@@ -138,19 +138,19 @@ lke_top_2k,bench_ops_per_cycle,3.2
 lke_top_2k,bench_run_start_ns,27339.8
 lke_top_2k,bench_scoreboard_peak,27
 lke_top_2k,bench_set_full_recirc_pct,2.88
-lke_top_2k,cell_area_um2,2247.8
+lke_top_2k,cell_area_um2,2174.69
 lke_top_2k,core_area_um2,88941.3
 lke_top_2k,die_area_um2,88941.3
 lke_top_2k,excepted_endpoints,16
 lke_top_2k,exceptions,10
-lke_top_2k,hold_slack_ns,-0.012061
+lke_top_2k,hold_slack_ns,0.002862
 lke_top_2k,max_delays_ns,12.499
 lke_top_2k,period_ns,0.833
-lke_top_2k,power_mw,313.732
-lke_top_2k,setup_slack_ns,0.00319
-lke_top_2k,synth_cells,10514
-lke_top_2k,timed_endpoints,11784
-lke_top_2k,wire_length_um,188134
+lke_top_2k,power_mw,311.769
+lke_top_2k,setup_slack_ns,0.011693
+lke_top_2k,synth_cells,10410
+lke_top_2k,timed_endpoints,11780
+lke_top_2k,wire_length_um,181260
 lke_top_ar,bench_cycles,36373
 lke_top_ar,bench_deferred_wait_cycles,8
 lke_top_ar,bench_first_response_cycles,9
