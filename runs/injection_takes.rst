@@ -161,7 +161,14 @@ the failure being the partition budgets among the top's own checks::
    crossing SS setup from axi_clk to clk: +12.2 ps, u_axi_slave.inject_generation[0]$_DFFE_PP_/QN -> u_core_registers.bank_inject_parity[2]$_SDFF_PP0_/D
 
 The last two lines are the drop with bumps at 50 um and the tightest
-crossing, both own checks that do not fail the step. CI (``.ci/run`` in a
+crossing, both own checks that do not fail the step.
+
+The budget misses are the top's share to ``u_bank0`` and ``u_bank1``, whose far
+end is a wire-length buffer of the top. A trial in a copy of the tree pulled
+the trunk's request registers to within 30 um of their bank, as the placement
+already does for the response registers: the worst share grew to 427.1 ps
+(17 inputs a mode) and flat timing missed setup by 4.0 ps at SS, so the trial
+was not kept, and the budget miss stays listed. CI (``.ci/run`` in a
 fresh clone of 6c71c4a, empty HOME, the machine shared) passed 41 of 41 steps
 in 3,564 s.
 
