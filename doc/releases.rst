@@ -1844,11 +1844,11 @@ mutants caught at the top, all              >= 85%              93.3%           
 ==========================================  ==================  =====================  =====================
 
 The figures of the lock mends are from the work build's sign-off runs at
-commit c146672. Every top's worst setup and hold stay on the release inputs'
-port buffers, and the injection path from the slave's generation to the
-banks' arms, whose compare the mend adds, is the tightest crossing from
-``axi_clk`` to ``clk`` of the large top (+12.2 ps at SS, ``make
-lke_top_2k-crossings``).
+commit c146672. Every top's worst setup stays on a release input into its
+port buffer, and its worst hold at FF on a scan hop inside a port buffer. The
+injection path from the slave's generation to the banks' arms, whose compare
+the mend adds, is the tightest crossing from ``axi_clk`` to ``clk`` of the
+large top (+12.2 ps at SS, ``make lke_top_2k-crossings``).
 
 Release 6.0's large table (``make signoff-6.0``, work build at 6c71c4a)
 now meets what its first full pass and the lock mends left open:
@@ -1893,10 +1893,10 @@ Known weaknesses of the head's products, beside those of the lock mends and of
 releases 3.1, 4.0 and 5.1 that still hold:
 
 - A write of PARITY_INJECT for the bank whose take of the earlier arm is still
-  returning reaches that bank up to four edges later than B-1, because the
-  bank's injection input is a level and the bank learns of a new arm for itself
-  only when that level falls. Meeting B-1 there needs a change of the bank's
-  ports.
+  returning reaches that bank up to four edges later than B-1. The bank's
+  injection input is a level, and the bank takes a new arm only after the
+  spine has lowered it for a cycle, which it can do once the earlier take has
+  returned. Meeting B-1 there needs a change of the bank's ports.
 - The axi run is 5,836 cycles longer with the new traces. The twelve runs took
   39.0 s in one sign-off bench check, close to the 40 s over which sign-off
   warns that gate-level simulation and mutants slow down.
