@@ -170,7 +170,8 @@ already does for the response registers: the worst share grew to 427.1 ps
 (17 inputs a mode) and flat timing missed setup by 4.0 ps at SS, so the trial
 was not kept, and the budget miss stays listed. CI (``.ci/run`` in a
 fresh clone of 6c71c4a, empty HOME, the machine shared) passed 41 of 41 steps
-in 3,564 s.
+in 3,564 s, and in a fresh clone of fed8f5b, which changes only documents, on
+an otherwise idle machine in 911 s.
 
 Not run: ``signoff run --release`` of the products, ``make power-light`` and
 ``make check-reuse`` of the products, and the large table's hand-off.

@@ -296,4 +296,5 @@ clean 6c71c4a, bank_ar         sign-off, PASS   +37.9 ps   0       +13.1 ps   0 
 clean 6c71c4a, top_ar_eco      sign-off, PASS   +15.1 ps   0       +12.8 ps   0         0       193.67 mW
 clean 6c71c4a, top_ar          sign-off, PASS   +15.1 ps   0       +12.8 ps   0         0       193.67 mW
 CI, fresh clone, 6c71c4a       CI, 41 of 41     --         --      --         --        --      3,564 s
+CI, fresh clone, fed8f5b       CI, 41 of 41     --         --      --         --        --      911 s
 =============================  ===============  =========  ======  =========  ========  ======  ==========
