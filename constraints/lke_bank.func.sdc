@@ -22,14 +22,14 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Port environment
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n scan_en scan_in* req_* inject_parity}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n scan_en scan_in* req_* inject_parity inject_generation}]
 
 # Trunk interface
 # The spine's trunk register launches every request input and its trunk return register
 # captures every response output. The budgets are what that register and the trunk wire take
 # at the top, counted from the mean clock arrival at the bank's registers.
 set outside [at_mean_arrival clk]
-set requests [get_ports {rst_n req_* inject_parity}]
+set requests [get_ports {rst_n req_* inject_parity inject_generation}]
 set responses [get_ports {rsp_* dfr_* inject_taken init_done}]
 set_input_delay {*}$outside -max 300 $requests
 set_input_delay {*}$outside -min 0 $requests

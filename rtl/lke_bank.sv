@@ -20,6 +20,7 @@ module lke_bank #(
   input  logic [27:0] req_hash,
   input  logic [5:0]  req_tag,
   input  logic        inject_parity,
+  input  logic        inject_generation,
   output logic        rsp_valid,
   output logic [1:0]  rsp_code,
   output logic        rsp_release,
@@ -50,6 +51,7 @@ module lke_bank #(
   logic [27:0] input_hash;
   logic [5:0]  input_tag;
   logic        inject_level;
+  logic        inject_level_generation;
 
   always_ff @(posedge clk) begin
     reset_pin_n <= rst_n;
@@ -72,9 +74,11 @@ module lke_bank #(
     if (reset) begin
       input_valid <= 1'b0;
       inject_level <= 1'b0;
+      inject_level_generation <= 1'b0;
     end else begin
       input_valid <= req_valid;
       inject_level <= inject_parity;
+      inject_level_generation <= inject_generation;
     end
   end
 
@@ -495,6 +499,13 @@ module lke_bank #(
   logic [31:0] decide_entry;
   logic        decide_inject;
   logic        inject_used;
+  logic        inject_used_generation;
+  logic        inject_pending;
+
+  // Take each arm once
+  // A new write for this bank can arrive while the level stays high, so the bank keeps the generation
+  // of the arm that it took and takes again as soon as the level carries another one.
+  assign inject_pending = inject_level && !(inject_used && (inject_used_generation == inject_level_generation));
 
   lke_bank_decide u_decide (
     .valid                  (compare_valid),
@@ -520,7 +531,7 @@ module lke_bank #(
     .waiters_owner          (compare_waiters_owner),
     .after_reset            (after_reset),
     .wait_list_full         (wait_list_full),
-    .inject_pending         (inject_level && !inject_used),
+    .inject_pending         (inject_pending),
     .period                 (period_count),
     .response_code          (decide_code),
     .release_error          (decide_release_error),
@@ -533,12 +544,15 @@ module lke_bank #(
     .inject_applied         (decide_inject)
   );
 
-  // Take one injection per rising level
   always_ff @(posedge clk) begin
     if (reset || !inject_level) begin
       inject_used <= 1'b0;
+      inject_used_generation <= 1'b0;
     end else if (decide_inject) begin
       inject_used <= 1'b1;
+      inject_used_generation <= inject_level_generation;
+    end else if (inject_used_generation != inject_level_generation) begin
+      inject_used <= 1'b0;
     end
   end
 

@@ -19,6 +19,7 @@ module lke_core_registers (
   output logic            engine_ready,
   output logic            parity_sticky,
   output logic [7:0]      bank_inject_parity,
+  output logic            bank_inject_generation,
   output logic            inject_taken,
   output logic [1:0]      inject_taken_generation,
   output logic [31:0]     grant_count,
@@ -176,12 +177,13 @@ module lke_core_registers (
     end
   end
 
+  // Send the arm's generation with its level, so that a bank can tell a new arm from the one that it took
+  assign bank_inject_generation = presented_generation[0][0];
+
   // Record the take of the current arm for the AXI side, which clears the arm when it sees it
   // A take carries the generation that was presented with the arm it took. A take of the current generation
   // ends the arm's level at once and stands until the AXI side writes another generation, which it sees at
-  // its next edge. A take of an arm that a later write has replaced clears nothing. If the later arm is for
-  // the bank that took, that bank's level stays high across both arms, and the bank takes once per rising
-  // level, so the level ends for one cycle.
+  // its next edge. A take of an arm that a later write has replaced clears nothing.
   logic take_of_current;
   logic taken_current;
 
@@ -199,8 +201,7 @@ module lke_core_registers (
         inject_taken_generation <= presented_generation[4];
       end
       for (int b = 0; b < 8; b++) begin
-        bank_inject_parity[b] <= inject_arm && (inject_bank == 3'(b)) && !take_of_current && !taken_current
-                              && !(bank_inject_taken[b] && (presented_generation[4] != inject_generation));
+        bank_inject_parity[b] <= inject_arm && (inject_bank == 3'(b)) && !take_of_current && !taken_current;
       end
     end
   end

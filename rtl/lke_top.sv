@@ -211,6 +211,8 @@ module lke_top #(
   logic [7:0]                     bank_inject_taken;
   logic [7:0]                     trunk_reset_n;
   logic [7:0]                     trunk_inject_parity;
+  logic [7:0]                     trunk_inject_generation;
+  logic                           bank_inject_generation;
   logic [7:0]                     trunk_inject_taken;
 
   for (genvar b = 0; b < 8; b++) begin : trunk
@@ -260,10 +262,12 @@ module lke_top #(
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin
         trunk_inject_parity[b] <= 1'b0;
+        trunk_inject_generation[b] <= 1'b0;
         trunk_inject_taken[b] <= 1'b0;
         trunk_init_done[b] <= 1'b0;
       end else begin
         trunk_inject_parity[b] <= bank_inject_parity[b];
+        trunk_inject_generation[b] <= bank_inject_generation;
         trunk_inject_taken[b] <= bank_inject_taken[b];
         trunk_init_done[b] <= bank_init_done[b];
       end
@@ -286,6 +290,7 @@ module lke_top #(
     .req_hash          (bank_request[0][33:6]),
     .req_tag           (bank_request[0][5:0]),
     .inject_parity     (trunk_inject_parity[0]),
+    .inject_generation (trunk_inject_generation[0]),
     .rsp_valid         (bank_response_valid[0]),
     .rsp_code          (bank_response[0][19:18]),
     .rsp_release       (bank_response[0][17]),
@@ -314,6 +319,7 @@ module lke_top #(
     .req_hash          (bank_request[1][33:6]),
     .req_tag           (bank_request[1][5:0]),
     .inject_parity     (trunk_inject_parity[1]),
+    .inject_generation (trunk_inject_generation[1]),
     .rsp_valid         (bank_response_valid[1]),
     .rsp_code          (bank_response[1][19:18]),
     .rsp_release       (bank_response[1][17]),
@@ -342,6 +348,7 @@ module lke_top #(
     .req_hash          (bank_request[2][33:6]),
     .req_tag           (bank_request[2][5:0]),
     .inject_parity     (trunk_inject_parity[2]),
+    .inject_generation (trunk_inject_generation[2]),
     .rsp_valid         (bank_response_valid[2]),
     .rsp_code          (bank_response[2][19:18]),
     .rsp_release       (bank_response[2][17]),
@@ -370,6 +377,7 @@ module lke_top #(
     .req_hash          (bank_request[3][33:6]),
     .req_tag           (bank_request[3][5:0]),
     .inject_parity     (trunk_inject_parity[3]),
+    .inject_generation (trunk_inject_generation[3]),
     .rsp_valid         (bank_response_valid[3]),
     .rsp_code          (bank_response[3][19:18]),
     .rsp_release       (bank_response[3][17]),
@@ -398,6 +406,7 @@ module lke_top #(
     .req_hash          (bank_request[4][33:6]),
     .req_tag           (bank_request[4][5:0]),
     .inject_parity     (trunk_inject_parity[4]),
+    .inject_generation (trunk_inject_generation[4]),
     .rsp_valid         (bank_response_valid[4]),
     .rsp_code          (bank_response[4][19:18]),
     .rsp_release       (bank_response[4][17]),
@@ -426,6 +435,7 @@ module lke_top #(
     .req_hash          (bank_request[5][33:6]),
     .req_tag           (bank_request[5][5:0]),
     .inject_parity     (trunk_inject_parity[5]),
+    .inject_generation (trunk_inject_generation[5]),
     .rsp_valid         (bank_response_valid[5]),
     .rsp_code          (bank_response[5][19:18]),
     .rsp_release       (bank_response[5][17]),
@@ -454,6 +464,7 @@ module lke_top #(
     .req_hash          (bank_request[6][33:6]),
     .req_tag           (bank_request[6][5:0]),
     .inject_parity     (trunk_inject_parity[6]),
+    .inject_generation (trunk_inject_generation[6]),
     .rsp_valid         (bank_response_valid[6]),
     .rsp_code          (bank_response[6][19:18]),
     .rsp_release       (bank_response[6][17]),
@@ -482,6 +493,7 @@ module lke_top #(
     .req_hash          (bank_request[7][33:6]),
     .req_tag           (bank_request[7][5:0]),
     .inject_parity     (trunk_inject_parity[7]),
+    .inject_generation (trunk_inject_generation[7]),
     .rsp_valid         (bank_response_valid[7]),
     .rsp_code          (bank_response[7][19:18]),
     .rsp_release       (bank_response[7][17]),
@@ -606,6 +618,7 @@ module lke_top #(
     .engine_ready        (engine_ready),
     .parity_sticky       (parity_sticky),
     .bank_inject_parity  (bank_inject_parity),
+    .bank_inject_generation (bank_inject_generation),
     .inject_taken        (inject_taken),
     .inject_taken_generation (inject_taken_generation),
     .grant_count         (grant_count),

@@ -35,6 +35,6 @@ worst_of scan_outputs -to [get_ports scan_out*]
 
 # Trunk to and from each bank
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7} {
-  worst_of trunk_to_$bank -to [get_pins "$bank/req_* $bank/rst_n $bank/inject_parity"]
+  worst_of trunk_to_$bank -to [get_pins "$bank/req_* $bank/rst_n $bank/inject_parity $bank/inject_generation"]
   worst_of trunk_from_$bank -through [get_pins "$bank/rsp_* $bank/dfr_* $bank/inject_taken $bank/init_done"]
 }

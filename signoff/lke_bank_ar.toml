@@ -35,7 +35,7 @@ reason = "scan flops are swapped in and stitched by location in the layout flow"
 # 300 ps (36% of clk) and the bank takes the shorter period. The scan ports keep what the top's chains
 # need in shift mode.
 [[timing.port]]
-name = ["clk", "req_*", "rst_n", "inject_parity", "scan_en", "rsp_*", "dfr_*", "inject_taken", "init_done"]
+name = ["clk", "req_*", "rst_n", "inject_parity", "inject_generation", "scan_en", "rsp_*", "dfr_*", "inject_taken", "init_done"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]

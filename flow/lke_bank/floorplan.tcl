@@ -162,7 +162,7 @@ pdngen
 # Requests enter west of the clock and responses leave east of it, so that the trunk register and the
 # trunk return register of the spine each face their own half of the edge.
 set order {
-  scan_in scan_en rst_n inject_parity req_valid req_op req_lp req_tag req_ctx req_hash
+  scan_in scan_en rst_n inject_parity inject_generation req_valid req_op req_lp req_tag req_ctx req_hash
   clk
   rsp_valid rsp_code rsp_release rsp_lp rsp_tag rsp_ctx rsp_release_error rsp_parity_error
   dfr_valid dfr_lp dfr_ctx inject_taken init_done scan_out
