@@ -37,11 +37,6 @@ package lke_ref_pkg;
   // the bank's own reset release, and this edge was measured at the ports (readies at R + 136).
   localparam int HOLD_OFF_EDGES = 32769;
 
-  // A bank that takes an injection at issue edge I can take the next one from issue edge I + 6 on. Its take must
-  // first return to the core registers, which end the bank's level for a cycle when a later write for the same
-  // bank replaced the arm.
-  localparam int INJECT_RETAKE_EDGES = 6;
-
   // Ports in age order
   localparam int PORT_ACQ0 = 0;
   localparam int PORT_ACQ1 = 1;
@@ -239,10 +234,6 @@ package lke_ref_pkg;
     int        hold_off_until;
     bit        holding_off;
 
-    // Issue edge of the operation being carried out, and the first issue edge that can take an injection
-    int        issue_now;
-    int        inject_ready_from;
-
     function new();
       inject_pending = 1'b0;
       inject_generation = 0;
@@ -257,8 +248,6 @@ package lke_ref_pkg;
         end
       end
       waiters.delete();
-      issue_now = 0;
-      inject_ready_from = 0;
     endfunction
 
     function void write_free(int set, int way);
@@ -315,11 +304,11 @@ package lke_ref_pkg;
       return -1;
     endfunction
 
-    // Write a valid entry, taking a pending parity injection once the bank's last take has returned
+    // Write a valid entry, taking a pending parity injection
     function void write_valid(int set, int way, bit [19:0] tag, bit [7:0] owner, bit lock_point,
                               bit waiter, ref result_t result);
       bit take;
-      take = inject_pending && issue_now >= inject_ready_from;
+      take = inject_pending;
       entry_valid[set][way]  = 1'b1;
       entry_waiter[set][way] = waiter;
       entry_tag[set][way]    = tag;
@@ -330,7 +319,6 @@ package lke_ref_pkg;
         result.inject_taken = 1'b1;
         result.inject_generation = inject_generation;
         inject_pending = 1'b0;
-        inject_ready_from = issue_now + INJECT_RETAKE_EDGES;
       end
     endfunction
 
@@ -381,8 +369,6 @@ package lke_ref_pkg;
       waiter_t waiters_kept [$];
       bit inject_original;
       bit inject_kept;
-      int ready_original;
-      int ready_kept;
       result_t result_kept;
       result_t result_expired;
       bit same;
@@ -397,31 +383,27 @@ package lke_ref_pkg;
         endcase
       end
       holding_off = issue_edge < hold_off_until;
-      issue_now = issue_edge;
       if (window == '0) return decide(op, lock_point, context_id, lock_hash, request_id, response_edge);
 
       // Try the window's ways as still lost, then as expired
       for (int w = 0; w < NUM_WAYS; w++) original[w] = get_way(set, w);
       waiters_original = waiters;
       inject_original = inject_pending;
-      ready_original = inject_ready_from;
       result_kept = decide(op, lock_point, context_id, lock_hash, request_id, response_edge);
       for (int w = 0; w < NUM_WAYS; w++) kept[w] = get_way(set, w);
       waiters_kept = waiters;
       inject_kept = inject_pending;
-      ready_kept = inject_ready_from;
 
       for (int w = 0; w < NUM_WAYS; w++) put_way(set, w, original[w]);
       waiters = waiters_original;
       inject_pending = inject_original;
-      inject_ready_from = ready_original;
       for (int w = 0; w < NUM_WAYS; w++) if (window[w]) write_free(set, w);
       result_expired = decide(op, lock_point, context_id, lock_hash, request_id, response_edge);
       for (int w = 0; w < NUM_WAYS; w++) expired[w] = get_way(set, w);
 
       // Both give the seen code: they must leave the same locks, or the ports cannot tell them apart
       same = (result_kept == result_expired) && same_locks(kept, expired, original, window) &&
-             (inject_kept == inject_pending) && (ready_kept == inject_ready_from) &&
+             (inject_kept == inject_pending) &&
              (waiters_kept.size() == waiters.size());
       if (same) foreach (waiters[i]) if (waiters[i] != waiters_kept[i]) same = 1'b0;
       if (result_kept.code == seen_code && result_expired.code == seen_code && !same) result_expired.undecided = 1'b1;
@@ -431,7 +413,6 @@ package lke_ref_pkg;
       for (int w = 0; w < NUM_WAYS; w++) put_way(set, w, kept[w]);
       waiters = waiters_kept;
       inject_pending = inject_kept;
-      inject_ready_from = ready_kept;
       return result_kept;
     endfunction
 

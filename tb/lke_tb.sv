@@ -2390,8 +2390,8 @@ module lke_tb;
 
   // inject_take_in_flight: an allocation in bank b issues at edge I and takes bank b's arm while a PARITY_INJECT
   // write of bank c has its BVALID rise at edge B. Bank c allocates at every edge from B - 10 to B + 8, or, when c
-  // is b, at every edge from I to B + 8. A bank takes one arm per rising level, so with c = b and B from I + 2 to
-  // I + 6 the second arm waits for the first allocation that issues at I + 6 or later.
+  // is b, at every edge from I to B + 8. Bank c's allocation that issues at B - 1 takes the second arm, or, when c
+  // is b and B is I + 1 or earlier, the allocation at I does, because the write replaced the first arm before I.
   task automatic inject_take_in_flight(int offset, bit same_bank);
     int bank;
     int other;
@@ -2458,9 +2458,7 @@ module lke_tb;
     end
 
     // Mark the entries that the two writes invert
-    if (!same_bank) second_take = planned_response - 1;
-    else if (offset <= 1) second_take = take_edge;
-    else if (offset <= 6) second_take = take_edge + INJECT_RETAKE_EDGES;
+    if (same_bank && offset <= 1) second_take = take_edge;
     else second_take = planned_response - 1;
     inverted = 0;
     inverted_edges = "";
