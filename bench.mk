@@ -2,9 +2,9 @@
 
 # The comparison builds both testbenches in two states, as sign-off's bench check does, with the simulator's
 # compiled mode and sign-off's options, and runs every run of design.json with the first clock's period last.
-# The reference is the testbench with the traces of PARITY_INJECT writes that meet a take in flight, which
-# added lines to the axi run alone, against the output of the lock mends' testbench.
-BENCH_REFERENCE ?= b52153a
+# The reference is the testbench whose same-bank injection trace expects B-1, which changed only that trace's
+# lines of the axi run against the testbench before it.
+BENCH_REFERENCE ?= 8bbd617
 BENCH_WORK ?= $(BUILD)/bench
 BENCH_BUILD_COMMAND = $(bench_build_command)
 
