@@ -32,8 +32,9 @@ proc scan_enable_free {} {
 
 # Repair hold, and slew and load, then route again every net with a new, resized or moved cell
 # $margin is the hold slack to aim for, and $name names the round's reports.
-proc repair_and_route {name margin} {
-  global chip_block report_dir top_routing_layer block
+proc repair_and_route {name margin {rebalance 0}} {
+  global chip_block report_dir top_routing_layer block dropped_nets
+  set dropped_nets {}
   set before [dict create]
   foreach inst [$chip_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -57,6 +58,10 @@ proc repair_and_route {name margin} {
   if {$name eq "eco" && $block eq "lke_top"} {
     repair_timing -setup -setup_margin 10 -few_cells -skip_cell_moves
   }
+  if {$rebalance} {
+    drop_hold_buffers_on_late_paths
+    pad_hold_misses $margin
+  }
   repair_timing -hold -hold_margin $margin
   pad_hold_misses $margin
   detailed_placement
@@ -76,6 +81,12 @@ proc repair_and_route {name margin} {
       }
     }
   }
+  foreach name $dropped_nets {
+    set net [$chip_block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -91,14 +102,17 @@ proc repair_and_route {name margin} {
   return $violations
 }
 
-# Delay each end that hold repair left short of its margin, at the input of the gate that drives it
+# Delay each end that hold repair left short of its margin, on its early path
 # Hold repair can leave an end whose early path shares its gate with a late one (RSZ-0064), such as a
 # full adder whose carry comes late and whose operand comes straight from a port. A buffer in front
-# of the gate's input on the early path delays that path alone. Each pass pads every such input
-# once, and an input whose late paths keep less than 40 ps of setup is left alone.
+# of a gate's input on the early path delays that path alone. Walking back from the end's own gate, the
+# pad goes in front of the first input whose late paths keep 25 ps of setup, about what a pad costs
+# there at the slow corner, and it is taken out again if they then keep less than 5 ps. Each pass pads
+# every such end once.
 proc pad_hold_misses {margin} {
   global corner hold_corner chip_block
   set count 0
+  set tried [dict create]
   for {set pass 0} {$pass < 3} {incr pass} {
     set padded [dict create]
     set inserted 0
@@ -108,29 +122,81 @@ proc pad_hold_misses {margin} {
       if {[get_full_name [lindex $pins 0]] ne [get_full_name [$path_end pin]]} {
         set pins [lreverse $pins]
       }
-      set gate_input [lindex $pins 2]
-      if {[llength $pins] < 4 || [get_property $gate_input direction] ne "input"} continue
-      set load [get_full_name $gate_input]
-      if {[dict exists $padded $load]} continue
-      dict set padded $load 1
-      set late [find_timing_paths -path_delay max -scenes $corner -through [get_pins $load]]
-      if {[llength $late] && [[lindex $late 0] slack] < 40e-12} {
-        puts [format "eco: no hold pad in front of %s, whose late path keeps %.1f ps" $load \
-          [expr {[[lindex $late 0] slack] * 1e12}]]
-        continue
+      set end [get_full_name [$path_end pin]]
+      set end_slack [expr {[$path_end slack] * 1e12}]
+      set kept ""
+      set load ""
+      for {set index 2} {$index < [llength $pins] - 1} {incr index 2} {
+        set gate_input [lindex $pins $index]
+        if {[get_property $gate_input direction] ne "input"} break
+        set load [get_full_name $gate_input]
+        if {[dict exists $padded $load]} break
+        if {[dict exists $tried $load]} continue
+        set late [find_timing_paths -path_delay max -scenes $corner -through [get_pins $load]]
+        set late_slack [expr {[llength $late] ? [[lindex $late 0] slack] * 1e12 : 1e6}]
+        if {$late_slack < 25} {
+          lappend kept [format "%s %.1f ps" $load $late_slack]
+          continue
+        }
+
+        # Pad, and take the pad out again where the late paths lose too much
+        dict set tried $load 1
+        set instance [$chip_block findInst [get_full_name [[get_pins $load] instance]]]
+        lassign [$instance getLocation] x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_pad -net_name hold_pad
+        set pad [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load]] \
+          -filter "direction == output"]]
+        set late [find_timing_paths -path_delay max -scenes $corner -through [get_pins $load]]
+        set late_slack [expr {[llength $late] ? [[lindex $late 0] slack] * 1e12 : 1e6}]
+        if {$late_slack < 5} {
+          remove_buffers [get_full_name $pad]
+          lappend kept [format "%s %.1f ps with a pad" $load $late_slack]
+          continue
+        }
+        dict set padded $load 1
+        puts [format "eco: hold pad in front of %s, end %s at %.1f ps, late paths keep %.1f ps" $load $end \
+          $end_slack $late_slack]
+        incr count
+        incr inserted
+        break
       }
-      set instance [$chip_block findInst [get_full_name [$gate_input instance]]]
-      lassign [$instance getLocation] x y
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_pad -net_name hold_pad
-      puts [format "eco: hold pad in front of %s, end %s at %.1f ps" $load [get_full_name [$path_end pin]] \
-        [expr {[$path_end slack] * 1e12}]]
-      incr count
-      incr inserted
+      if {![dict exists $padded $load] && [llength $kept]} {
+        puts "eco: no hold pad for $end, whose early path's inputs keep [join $kept {, }] of setup"
+      }
     }
     if {!$inserted} break
   }
   puts "eco: $count hold pads"
+}
+
+# Take out the hold buffers on the paths that miss setup
+# Hold repair before routing buffers the shared end of a port's hash cone, where its early branch meets the
+# late ones, and its buffers then cost the late branches the setup that they miss after routing. The
+# buffers go, and the pads above delay the early branches alone. The nets that a buffer joined are routed
+# again.
+proc drop_hold_buffers_on_late_paths {} {
+  global corner chip_block dropped_nets
+  set buffers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes $corner -slack_max 0 -group_path_count 100 \
+      -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set instance [get_property $pin instance]
+      if {$instance eq "" || ![string match hold* [get_full_name $instance]]} continue
+      if {![string match BUF* [get_property $instance ref_name]]} continue
+      dict set buffers [get_full_name $instance] 1
+    }
+  }
+  foreach name [dict keys $buffers] {
+    set instance [$chip_block findInst $name]
+    foreach pin {A Y} {
+      lappend dropped_nets [[[$instance findITerm $pin] getNet] getName]
+    }
+  }
+  if {[dict size $buffers]} {
+    remove_buffers {*}[dict keys $buffers]
+  }
+  puts "eco: [dict size $buffers] hold buffers taken off paths that miss setup"
 }
 
 # Repair in rounds that are kept only where their new routes gain, where the plan asks for it
@@ -154,6 +220,19 @@ if {[dict exists $plan routed_repair] && [dict get $plan routed_repair]} {
   }
   set violations [count_violations $repair_report]
   puts "router violations: $violations"
+
+  # Pad what the routed repair left short of hold
+  # It sizes and buffers at the ends, and a port path whose early and late branches meet at a full adder
+  # can keep a few ps of hold that only a pad on the early branch mends.
+  extract_corners $block_dir/eco_first
+  set first_hold [sta::worst_slack_scene [sta::find_scene $hold_corner] min]
+  puts [format "eco: hold at %s after the routed repair %.1f ps" $hold_corner [expr {$first_hold * 1e12}]]
+  set first_setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+  set rebalance [expr {[dict exists $plan hold_off_late_paths] && [dict get $plan hold_off_late_paths] \
+    && $first_setup < 0}]
+  if {$first_hold < 2e-12 || $rebalance} {
+    incr violations [repair_and_route eco_second 4 $rebalance]
+  }
 } else {
   # Repair on the extracted wires
   # The margins cover what the new wires of a repair add, which the estimate of a repaired

@@ -42,6 +42,31 @@ foreach lib [concat $env(LIBERTY_FILES) [expr {[info exists env(HOLD_LIBERTY_FIL
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L {*}[tool_options clock_tree_synthesis]
 
+# Give the port buffers plain clock gates where the plan asks for it
+# Each entry's gate takes its enable straight from a request port, after 500 ps outside on a release
+# port. The builder sized some of these gates to DC variants, which need about 107 ps of enable setup at
+# SS against 60 ps for a plain gate of the same footprint family, and in the large-table top that left
+# the release ports' enables 9 ps short. The largest plain gate drives the few tree buffers behind it.
+if {[catch {package require json}]} {
+  lappend auto_path {*}[glob -nocomplain /usr/share/tcltk /usr/lib/tcltk]
+  package require json
+}
+set plan_channel [open flow/lke_top/floorplans.json]
+set plan [dict get [json::json2dict [read $plan_channel]] $level]
+close $plan_channel
+if {[dict exists $plan plain_port_gates] && [dict get $plan plain_port_gates]} {
+  set plain {ICGx2p67DC ICGx3 ICGx4DC ICGx4 ICGx5p33DC ICGx5 ICGx6p67DC ICGx5 ICGx8DC ICGx5}
+  set swapped 0
+  foreach gate [get_cells -hierarchical {port*.u_buffer.entry*.u_clock_gate.*}] {
+    if {![regexp {^(ICG\w+)_ASAP7_75t_R$} [get_property $gate ref_name] -> kind]} continue
+    if {![dict exists $plain $kind]} continue
+    replace_cell $gate [get_lib_cells [dict get $plain $kind]_ASAP7_75t_R]
+    set_dont_touch $gate
+    incr swapped
+  }
+  puts "lke_top cts: $swapped port buffer clock gates made plain"
+}
+
 # Time the tree, and the port budgets that follow it
 set ::clock_tree_built 1
 read_constraints $env(SDC_FILE)

@@ -147,6 +147,64 @@ if {[dict exists $plan trunk_reach_um]} {
     [dict get $plan trunk_reach_um] um of their bank, [llength [lsort -unique $dropped_buffers]] buffers dropped"
 }
 
+# Place the register that drives a bank's input pin, and the inverters between them, at the pin
+# The flops have QN only, so an inverter usually stands between.
+proc place_at_pin {instance pin_name} {
+  global spine_low spine_high
+  set pin [$instance findITerm $pin_name]
+  set cells {}
+  set driver [driver_of $pin]
+  while {$driver ne "NULL" && [$driver findITerm CLK] eq "NULL" && [$driver findITerm A] ne "NULL" \
+      && [llength [$driver getITerms]] <= 4 && [llength $cells] < 8} {
+    lappend cells $driver
+    set driver [driver_of [$driver findITerm A]]
+  }
+  if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
+    error "lke_top place: [$instance getName]/$pin_name is not driven by a register"
+  }
+  lappend cells $driver
+
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {max(min(([$box yMin] + [$box yMax]) / 2, [ord::microns_to_dbu [expr {$spine_high - 1.5}]]), \
+    [ord::microns_to_dbu [expr {$spine_low + 0.3}]])}]
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  return $cells
+}
+
+# Place each bank's request trunk register at the bank's request pins, where the plan asks for it
+# In the large-table top, placement left bank 0's request register 150 um east of its pins, next to
+# the hub, and the top's wire then took more than the bank's 300 ps input budget. The launch register
+# of the hub has the whole next cycle to reach the trunk. The register's clock gate goes to the middle
+# of its flops, so that the gated tree stays short.
+if {[dict exists $plan request_registers_at_pins] && [dict get $plan request_registers_at_pins]} {
+  foreach instance [$chip_block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    set bank [string range [$instance getName] [string length u_bank] end]
+    set x_sum 0
+    set y_sum 0
+    set flops 0
+    foreach iterm [$instance getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![string match req_* $pin_name]} continue
+      lassign [[lindex [place_at_pin $instance $pin_name] end] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+      incr flops
+    }
+    foreach cell [$chip_block getInsts] {
+      if {![regexp {^trunk\\?\[(\d+)\\?\]\.u_request_register\.u_clock_gate\.} [$cell getName] -> number] \
+          || $number != $bank} continue
+      $cell setLocation [expr {$x_sum / $flops}] [expr {$y_sum / $flops}]
+      $cell setPlacementStatus PLACED
+    }
+    puts "lke_top place: $flops request flops of [$instance getName] and their clock gate at its pins"
+  }
+}
+
 # Stitch the scan chains by location
 # Chains 0 to 15 are on clk. Each takes a segment of the spine's clk flops, cut west to
 # east, and two of the chains of the bank nearest to it, in bank order, so that the
@@ -371,31 +429,8 @@ if {$longest > 1.1 * $shortest} {
 # own wire is left on the bank's side.
 foreach instance [$chip_block getInsts] {
   if {![[$instance getMaster] isBlock]} continue
-  foreach pin_name {rst_n inject_parity} {
-    set pin [$instance findITerm $pin_name]
-
-    # Take the register and the inverters between it and the pin
-    # The flops have QN only, so an inverter usually stands between.
-    set cells {}
-    set driver [driver_of $pin]
-    while {$driver ne "NULL" && [$driver findITerm CLK] eq "NULL" && [$driver findITerm A] ne "NULL" \
-        && [llength [$driver getITerms]] <= 4 && [llength $cells] < 8} {
-      lappend cells $driver
-      set driver [driver_of [$driver findITerm A]]
-    }
-    if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
-      error "lke_top place: [$instance getName]/$pin_name is not driven by a register"
-    }
-    lappend cells $driver
-
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {max(min(([$box yMin] + [$box yMax]) / 2, [ord::microns_to_dbu [expr {$spine_high - 1.5}]]), \
-      [ord::microns_to_dbu [expr {$spine_low + 0.3}]])}]
-    foreach cell $cells {
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-    }
+  foreach pin_name {rst_n inject_parity inject_generation} {
+    set cells [place_at_pin $instance $pin_name]
     puts "lke_top place: [lmap cell $cells {$cell getName}] at [$instance getName]/$pin_name"
   }
 }
