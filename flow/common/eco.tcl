@@ -33,8 +33,9 @@ proc scan_enable_free {} {
 # Repair hold, and slew and load, then route again every net with a new, resized or moved cell
 # $margin is the hold slack to aim for, and $name names the round's reports.
 proc repair_and_route {name margin {rebalance 0}} {
-  global chip_block report_dir top_routing_layer block dropped_nets
+  global chip_block report_dir top_routing_layer block dropped_nets slowed
   set dropped_nets {}
+  set slowed [dict create]
   set before [dict create]
   foreach inst [$chip_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -64,6 +65,9 @@ proc repair_and_route {name margin {rebalance 0}} {
   }
   repair_timing -hold -hold_margin $margin
   pad_hold_misses $margin
+  if {$rebalance} {
+    slow_early_cells $margin
+  }
   detailed_placement
 
   # Take the wires off every net with a new, resized or moved cell
@@ -72,6 +76,9 @@ proc repair_and_route {name margin {rebalance 0}} {
     set name_now [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name_now] && [dict get $before $name_now] eq $now} {
+      continue
+    }
+    if {[dict exists $slowed $name_now]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -132,7 +139,7 @@ proc pad_hold_misses {margin} {
         set load [get_full_name $gate_input]
         if {[dict exists $padded $load]} break
         if {[dict exists $tried $load]} continue
-        set late [find_timing_paths -path_delay max -scenes $corner -through [get_pins $load]]
+        set late [find_timing_paths -path_delay max -scenes $corner -through $gate_input]
         set late_slack [expr {[llength $late] ? [[lindex $late 0] slack] * 1e12 : 1e6}]
         if {$late_slack < 25} {
           lappend kept [format "%s %.1f ps" $load $late_slack]
@@ -141,13 +148,13 @@ proc pad_hold_misses {margin} {
 
         # Pad, and take the pad out again where the late paths lose too much
         dict set tried $load 1
-        set instance [$chip_block findInst [get_full_name [[get_pins $load] instance]]]
+        set instance [$chip_block findInst [get_full_name [get_property $gate_input instance]]]
         lassign [$instance getLocation] x y
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_pad -net_name hold_pad
-        set pad [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load]] \
+        set pad [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $gate_input] \
           -filter "direction == output"]]
-        set late [find_timing_paths -path_delay max -scenes $corner -through [get_pins $load]]
+        set late [find_timing_paths -path_delay max -scenes $corner -through $gate_input]
         set late_slack [expr {[llength $late] ? [[lindex $late 0] slack] * 1e12 : 1e6}]
         if {$late_slack < 5} {
           remove_buffers [get_full_name $pad]
@@ -168,6 +175,55 @@ proc pad_hold_misses {margin} {
     if {!$inserted} break
   }
   puts "eco: $count hold pads"
+}
+
+# Slow the gates of the early paths that pads cannot mend, by a threshold voltage
+# Where every input of an early path also carries a late path with less setup than a pad costs, a gate
+# of the early path takes the next slower threshold voltage of the same footprint (SLVT to LVT to RVT),
+# which delays it by a few ps and needs no new route. A swap stays only where the end's hold gains and
+# the gate's late paths keep 5 ps of setup.
+proc slow_early_cells {margin} {
+  global corner hold_corner chip_block slowed
+  set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+  set count 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay min -scenes $hold_corner -slack_max [expr {$margin * 1e-12}] \
+        -group_path_count 50 -endpoint_path_count 1] {
+      set end_pin [$path_end pin]
+      set end [get_full_name $end_pin]
+      set pins [[$path_end path] pins]
+      if {[get_full_name [lindex $pins 0]] ne $end} {
+        set pins [lreverse $pins]
+      }
+      for {set index 1} {$index < [llength $pins] - 1} {incr index 2} {
+        set output [lindex $pins $index]
+        set cell [get_property $output instance]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*)(_ASAP7_75t_(?:SL|L))$} $master -> base flavour] || [string match *DFF* $base] \
+            || [string match SDF* $base] || [string match ICG* $base]} continue
+        set target $base[dict get $slower $flavour]
+        if {![llength [get_lib_cells -quiet $target]]} continue
+        set before [get_property $end_pin slack_min]
+        replace_cell $cell $target
+        set after [get_property $end_pin slack_min]
+        set late [find_timing_paths -path_delay max -scenes $corner -through $output]
+        set late_slack [expr {[llength $late] ? [[lindex $late 0] slack] : 1.0}]
+        if {$after <= $before || $late_slack < 5e-12} {
+          replace_cell $cell $master
+          continue
+        }
+        dict set slowed [get_full_name $cell] 1
+        puts [format "eco: %s from %s to %s, end %s at %.1f ps, late paths keep %.1f ps" [get_full_name $cell] \
+          $master $target $end $after [expr {$late_slack * 1e12}]]
+        incr count
+        incr swapped
+        break
+      }
+    }
+    if {!$swapped} break
+  }
+  puts "eco: $count gates of early paths slowed"
 }
 
 # Take out the hold buffers on the paths that miss setup
