@@ -403,7 +403,7 @@ The configurations of ``lke_bank_ar`` and ``lke_top_ar`` hold the bad inputs
 of ``lke_bank_lp`` and ``lke_top_l6``, each run on release 5.0's folders
 (``BANK_BUILD``, ``TOP_BUILD``), and two of their own at the top: release
 3.1's bank DEF copied over ``lke_bank_ar``'s, which ``check-bank-abstract``
-must fail (``FAIL  u_bank0: 0 of 91 connections land on the bank's pins``),
+must fail (``FAIL  u_bank0: 0 of 92 connections land on the bank's pins``),
 and one cell of ``lke_top_ar``'s synthesized netlist given another master,
 which ``check-same-netlists`` must fail. The release entries of
 ``lke_top_ar`` compare release 5.0's hand-off in ``build/handoff-5.0`` with

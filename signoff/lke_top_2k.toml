@@ -254,7 +254,7 @@ needs = ["build/lke_top_2k/final.def", "build/lke_top_2k/final.gds", "build/lke_
 name = "bank_abstract_other_bank_2k"
 build = "tests/faults/damage copy build/lke_bank/final.def build/lke_bank_2k/final.def"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_2k BANK_BUILD=build/lke_bank_2k check-bank-abstract"
-says = "FAIL  u_bank0: 0 of 91 connections land on the bank's pins"
+says = "FAIL  u_bank0: 0 of 92 connections land on the bank's pins"
 needs = ["build/lke_top_2k/final.def", "build/lke_bank_2k/final.def", "build/lke_bank_2k/views/lke_bank.lef", "build/lke_bank/final.def"]
 
 [[fault]]

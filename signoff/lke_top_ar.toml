@@ -249,7 +249,7 @@ needs = ["build/lke_top_ar/final.def", "build/lke_top_ar/final.gds", "build/lke_
 name = "bank_abstract_other_bank_ar"
 build = "tests/faults/damage copy build/lke_bank/final.def build/lke_bank_ar/final.def"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_ar BANK_BUILD=build/lke_bank_ar check-bank-abstract"
-says = "FAIL  u_bank0: 0 of 91 connections land on the bank's pins"
+says = "FAIL  u_bank0: 0 of 92 connections land on the bank's pins"
 needs = ["build/lke_top_ar/final.def", "build/lke_bank_ar/final.def", "build/lke_bank_ar/views/lke_bank.lef", "build/lke_bank/final.def"]
 
 # A changed cell in this top's synthesized netlist, which must stay release 3.1's

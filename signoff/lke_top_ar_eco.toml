@@ -272,7 +272,7 @@ needs = ["build/lke_top_ar_eco/final.def", "build/lke_top_ar_eco/final.gds", "bu
 name = "bank_abstract_other_bank_ar_eco"
 build = "tests/faults/damage copy build/lke_bank/final.def build/lke_bank_ar/final.def"
 command = "make THREADS=3 TOP_BUILD=build/lke_top_ar_eco BANK_BUILD=build/lke_bank_ar check-bank-abstract"
-says = "FAIL  u_bank0: 0 of 91 connections land on the bank's pins"
+says = "FAIL  u_bank0: 0 of 92 connections land on the bank's pins"
 needs = ["build/lke_top_ar_eco/final.def", "build/lke_bank_ar/final.def", "build/lke_bank_ar/views/lke_bank.lef", "build/lke_bank/final.def"]
 
 # The level without its fill stage: the final layout is then release 5.0's, whose plain channels hold
