@@ -89,10 +89,11 @@ the middle of c3 was tried and dropped, because its cells piled against the
 region's edges and left route violations there (run record "lke_top, routing and
 GDS").
 
-The registers that drive each bank's ``rst_n`` and ``inject_parity`` pins, with
-the inverters between them and the pin, are placed at the pin before
-legalization. Timing-driven placement sees the bank only through its view, and
-it left the register of bank 7 far beyond the bank's input budget.
+The registers that drive each bank's ``rst_n``, ``inject_parity`` and
+``inject_generation`` pins, with the inverters between them and the pin, are
+placed at the pin before legalization. Timing-driven placement sees the bank
+only through its view, and it left the register of bank 7 far beyond the bank's
+input budget.
 
 Power grid
 ----------
@@ -800,9 +801,12 @@ Bump pitch           VDD               VSS               Release 3.1 (VDD, VSS)
 50 um                1.76%             2.53% (fails)     1.68%, 2.59% (fails)
 ===================  ================  ================  ============================
 
-The spare plan keeps release 3.1's reach. The bank has 10 clusters instead of
-9, because with 9 the final layout left a register 20.47 um from its spare
-inverter; its farthest register is now 18.31 um away. The top has 17 clusters,
+The spare plan keeps release 3.1's reach. The bank has 11 clusters instead of
+9. With 9 the first layout left a register 20.47 um from its spare inverter,
+and with 10 the layout of the injection mends left one 21.06 um from its
+inverter around the macros, since a cluster's row puts its end cells up to
+3.7 um beyond the centre that placement measures to. With 11 the farthest
+register is 17.17 um away (a copy of the tree at the injection mends). The top has 17 clusters,
 release 3.1's 18 scaled by the spine band's length (228.528 / 250.344) and
 rounded up, and
 its farthest register is 36.67 um away (``make checks``).
@@ -857,6 +861,16 @@ so its box is 438.048 by 203.04 um and its notch 170.208 by 86.40 um (16.5% of
 the box). The specification's section "Large-table derivative" gives both
 outlines beside release 5.0's. The rows of the five plain channels are
 filled in the top's own flow, after its ECO stage, by release 5.1's fill stage.
+
+The large top also places each bank's request trunk register at the bank's
+``req_*`` pins, one flop at each pin, with the register's clock gate at the
+middle of its flops. Left to timing-driven placement, bank 0's request register
+stood next to the hub, 150 um east of its pins, and the top's share of those
+paths took up to 405.1 ps of the bank's 300 ps input budget. At the pins the
+worst request input takes 181.0 ps (``u_bank1``, ``req_ctx[3]``) and the worst
+input of any kind 240.8 ps (``u_bank7``, ``inject_parity``), from ``make
+checks-top-lke_top_2k`` on the work build at commit 00adcf9. The launch
+register in the hub has the next whole cycle to reach the trunk.
 
 The bump map is derived again over the wider L (``make lke_top_2k-ir``): 87
 bumps at a pitch of 30 um, 15 columns by 7 rows, with the sign-off drop check
