@@ -25,18 +25,18 @@ lke_bank_2k,bench_ops_per_cycle,3.2
 lke_bank_2k,bench_run_start_ns,27339.8
 lke_bank_2k,bench_scoreboard_peak,27
 lke_bank_2k,bench_set_full_recirc_pct,2.88
-lke_bank_2k,cell_area_um2,1776.37
+lke_bank_2k,cell_area_um2,1791.42
 lke_bank_2k,core_area_um2,6984.64
 lke_bank_2k,die_area_um2,7166.36
 lke_bank_2k,excepted_endpoints,0
 lke_bank_2k,exceptions,2
-lke_bank_2k,hold_slack_ns,0.010913
+lke_bank_2k,hold_slack_ns,0.00948
 lke_bank_2k,period_ns,0.833
-lke_bank_2k,power_mw,37.825
-lke_bank_2k,setup_slack_ns,0.017724
-lke_bank_2k,synth_cells,7778
-lke_bank_2k,timed_endpoints,11530
-lke_bank_2k,wire_length_um,114929
+lke_bank_2k,power_mw,37.9167
+lke_bank_2k,setup_slack_ns,0.023119
+lke_bank_2k,synth_cells,7769
+lke_bank_2k,timed_endpoints,11538
+lke_bank_2k,wire_length_um,114457
 lke_bank_ar,bench_cycles,36373
 lke_bank_ar,bench_deferred_wait_cycles,8
 lke_bank_ar,bench_first_response_cycles,9
@@ -44,18 +44,18 @@ lke_bank_ar,bench_first_response_spread_cycles,0
 lke_bank_ar,bench_ops_per_cycle,3.2
 lke_bank_ar,bench_run_start_ns,27339.8
 lke_bank_ar,bench_scoreboard_peak,27
-lke_bank_ar,cell_area_um2,1512.49
+lke_bank_ar,cell_area_um2,1526.23
 lke_bank_ar,core_area_um2,3409.39
 lke_bank_ar,die_area_um2,3545.86
 lke_bank_ar,excepted_endpoints,0
 lke_bank_ar,exceptions,2
-lke_bank_ar,hold_slack_ns,0.013127
+lke_bank_ar,hold_slack_ns,0.012905
 lke_bank_ar,period_ns,0.833
-lke_bank_ar,power_mw,23.1203
-lke_bank_ar,setup_slack_ns,0.037934
-lke_bank_ar,synth_cells,6613
-lke_bank_ar,timed_endpoints,9666
-lke_bank_ar,wire_length_um,64476.4
+lke_bank_ar,power_mw,23.1633
+lke_bank_ar,setup_slack_ns,0.071392
+lke_bank_ar,synth_cells,6620
+lke_bank_ar,timed_endpoints,9674
+lke_bank_ar,wire_length_um,63912.6
 lke_bank_eco,bench_cycles,3719
 lke_bank_eco,bench_deferred_wait_cycles,8
 lke_bank_eco,bench_first_response_cycles,9
@@ -99,18 +99,18 @@ lke_bank_lp,bench_first_response_spread_cycles,0
 lke_bank_lp,bench_ops_per_cycle,3.2
 lke_bank_lp,bench_run_start_ns,27339.8
 lke_bank_lp,bench_scoreboard_peak,27
-lke_bank_lp,cell_area_um2,1503.15
+lke_bank_lp,cell_area_um2,1506.55
 lke_bank_lp,core_area_um2,3548.19
 lke_bank_lp,die_area_um2,3825.79
 lke_bank_lp,excepted_endpoints,0
 lke_bank_lp,exceptions,2
-lke_bank_lp,hold_slack_ns,0.013599
+lke_bank_lp,hold_slack_ns,0.011826
 lke_bank_lp,period_ns,0.833
-lke_bank_lp,power_mw,23.0619
-lke_bank_lp,setup_slack_ns,0.063035
-lke_bank_lp,synth_cells,6613
-lke_bank_lp,timed_endpoints,9666
-lke_bank_lp,wire_length_um,63897.5
+lke_bank_lp,power_mw,23.1288
+lke_bank_lp,setup_slack_ns,0.062334
+lke_bank_lp,synth_cells,6620
+lke_bank_lp,timed_endpoints,9674
+lke_bank_lp,wire_length_um,64572.8
 lke_top,bench_cycles,3719
 lke_top,bench_deferred_wait_cycles,8
 lke_top,bench_first_response_cycles,9
@@ -138,19 +138,19 @@ lke_top_2k,bench_ops_per_cycle,3.2
 lke_top_2k,bench_run_start_ns,27339.8
 lke_top_2k,bench_scoreboard_peak,27
 lke_top_2k,bench_set_full_recirc_pct,2.88
-lke_top_2k,cell_area_um2,2174.69
+lke_top_2k,cell_area_um2,2234.28
 lke_top_2k,core_area_um2,88941.3
 lke_top_2k,die_area_um2,88941.3
 lke_top_2k,excepted_endpoints,16
 lke_top_2k,exceptions,10
-lke_top_2k,hold_slack_ns,0.002862
+lke_top_2k,hold_slack_ns,0.007285
 lke_top_2k,max_delays_ns,12.499
 lke_top_2k,period_ns,0.833
-lke_top_2k,power_mw,311.769
-lke_top_2k,setup_slack_ns,0.011693
-lke_top_2k,synth_cells,10410
-lke_top_2k,timed_endpoints,11780
-lke_top_2k,wire_length_um,181260
+lke_top_2k,power_mw,313.118
+lke_top_2k,setup_slack_ns,0.001566
+lke_top_2k,synth_cells,10453
+lke_top_2k,timed_endpoints,11828
+lke_top_2k,wire_length_um,188308
 lke_top_ar,bench_cycles,36373
 lke_top_ar,bench_deferred_wait_cycles,8
 lke_top_ar,bench_first_response_cycles,9
@@ -158,19 +158,19 @@ lke_top_ar,bench_first_response_spread_cycles,0
 lke_top_ar,bench_ops_per_cycle,3.2
 lke_top_ar,bench_run_start_ns,27339.8
 lke_top_ar,bench_scoreboard_peak,27
-lke_top_ar,cell_area_um2,2127.13
+lke_top_ar,cell_area_um2,2115.66
 lke_top_ar,core_area_um2,46400.3
 lke_top_ar,die_area_um2,46400.3
 lke_top_ar,excepted_endpoints,16
 lke_top_ar,exceptions,10
-lke_top_ar,hold_slack_ns,0.010265
+lke_top_ar,hold_slack_ns,0.012345
 lke_top_ar,max_delays_ns,12.499
 lke_top_ar,period_ns,0.833
-lke_top_ar,power_mw,193.681
-lke_top_ar,setup_slack_ns,0.013132
-lke_top_ar,synth_cells,10491
-lke_top_ar,timed_endpoints,11784
-lke_top_ar,wire_length_um,132865
+lke_top_ar,power_mw,193.926
+lke_top_ar,setup_slack_ns,0.018432
+lke_top_ar,synth_cells,10422
+lke_top_ar,timed_endpoints,11828
+lke_top_ar,wire_length_um,133706
 lke_top_ar_eco,bench_cycles,36373
 lke_top_ar_eco,bench_deferred_wait_cycles,8
 lke_top_ar_eco,bench_first_response_cycles,9
@@ -178,19 +178,19 @@ lke_top_ar_eco,bench_first_response_spread_cycles,0
 lke_top_ar_eco,bench_ops_per_cycle,3.2
 lke_top_ar_eco,bench_run_start_ns,27339.8
 lke_top_ar_eco,bench_scoreboard_peak,27
-lke_top_ar_eco,cell_area_um2,2127.13
+lke_top_ar_eco,cell_area_um2,2115.66
 lke_top_ar_eco,core_area_um2,46400.3
 lke_top_ar_eco,die_area_um2,46400.3
 lke_top_ar_eco,excepted_endpoints,16
 lke_top_ar_eco,exceptions,10
-lke_top_ar_eco,hold_slack_ns,0.010265
+lke_top_ar_eco,hold_slack_ns,0.012345
 lke_top_ar_eco,max_delays_ns,12.499
 lke_top_ar_eco,period_ns,0.833
-lke_top_ar_eco,power_mw,193.681
-lke_top_ar_eco,setup_slack_ns,0.013132
-lke_top_ar_eco,synth_cells,10491
-lke_top_ar_eco,timed_endpoints,11784
-lke_top_ar_eco,wire_length_um,132865
+lke_top_ar_eco,power_mw,193.926
+lke_top_ar_eco,setup_slack_ns,0.018432
+lke_top_ar_eco,synth_cells,10422
+lke_top_ar_eco,timed_endpoints,11828
+lke_top_ar_eco,wire_length_um,133706
 lke_top_eco,bench_cycles,3719
 lke_top_eco,bench_deferred_wait_cycles,8
 lke_top_eco,bench_first_response_cycles,9
@@ -236,19 +236,19 @@ lke_top_l6,bench_first_response_spread_cycles,0
 lke_top_l6,bench_ops_per_cycle,3.2
 lke_top_l6,bench_run_start_ns,27339.8
 lke_top_l6,bench_scoreboard_peak,27
-lke_top_l6,cell_area_um2,2157.53
+lke_top_l6,cell_area_um2,2202.8
 lke_top_l6,core_area_um2,61092.3
 lke_top_l6,die_area_um2,61092.3
 lke_top_l6,excepted_endpoints,16
 lke_top_l6,exceptions,10
-lke_top_l6,hold_slack_ns,0.009286
+lke_top_l6,hold_slack_ns,0.011587
 lke_top_l6,max_delays_ns,12.499
 lke_top_l6,period_ns,0.833
-lke_top_l6,power_mw,193.506
-lke_top_l6,setup_slack_ns,0.019747
-lke_top_l6,synth_cells,10491
-lke_top_l6,timed_endpoints,11784
-lke_top_l6,wire_length_um,151806
+lke_top_l6,power_mw,194.189
+lke_top_l6,setup_slack_ns,0.009686
+lke_top_l6,synth_cells,10422
+lke_top_l6,timed_endpoints,11828
+lke_top_l6,wire_length_um,153686
 lke_top_lp,bench_cycles,36373
 lke_top_lp,bench_deferred_wait_cycles,8
 lke_top_lp,bench_first_response_cycles,9
@@ -256,16 +256,16 @@ lke_top_lp,bench_first_response_spread_cycles,0
 lke_top_lp,bench_ops_per_cycle,3.2
 lke_top_lp,bench_run_start_ns,27339.8
 lke_top_lp,bench_scoreboard_peak,27
-lke_top_lp,cell_area_um2,2138.36
+lke_top_lp,cell_area_um2,2163.88
 lke_top_lp,core_area_um2,50829.8
 lke_top_lp,die_area_um2,50829.8
 lke_top_lp,excepted_endpoints,16
 lke_top_lp,exceptions,10
-lke_top_lp,hold_slack_ns,0.009376
+lke_top_lp,hold_slack_ns,0.011445
 lke_top_lp,max_delays_ns,12.499
 lke_top_lp,period_ns,0.833
-lke_top_lp,power_mw,193.39
-lke_top_lp,setup_slack_ns,0.017923
-lke_top_lp,synth_cells,10491
-lke_top_lp,timed_endpoints,11784
-lke_top_lp,wire_length_um,139119
+lke_top_lp,power_mw,193.98
+lke_top_lp,setup_slack_ns,0.017116
+lke_top_lp,synth_cells,10422
+lke_top_lp,timed_endpoints,11828
+lke_top_lp,wire_length_um,142453
