@@ -269,14 +269,16 @@ The top has 17 scan chains, each within one clock domain. Chains 0 to 15 run on
 ``clk``. Each starts at its ``scan_in`` pin, passes spine flops, a bank chain,
 one spine flop, a second bank chain and one more spine flop, and ends at its
 ``scan_out`` pin, so no bank's scan pin meets a top pin or another bank. Chain
-16 holds the 82 flops of the AXI4-Lite domain on ``axi_clk``. Each of the
-bank's four chains holds 522 flops, in both banks.
+16 holds the 82 flops of the AXI4-Lite domain on ``axi_clk``. The bank's four
+chains hold 523, 523, 523 and 521 flops, in both banks.
 
 =====================================  =======  =====  ================
 Chains                                 Clock    Flops  Output
 =====================================  =======  =====  ================
-0, 3, 6, 9, 12                         clk      1,205  inverted
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15   clk      1,206  as shifted in
+0, 2, 4, 6, 8, 12, 14                  clk      1,208  as shifted in
+1, 3, 7, 9, 11, 13                     clk      1,206  as shifted in
+5, 15                                  clk      1,207  inverted
+10                                     clk      1,209  inverted
 16                                     axi_clk  82     as shifted in
 =====================================  =======  =====  ================
 
@@ -443,7 +445,8 @@ of every path through every bank pin. Every timed share is within 0 to 300 ps.
 The table gives release 3.0's largest and smallest share of each interface of
 the bank's constraints over the eight copies, with the copy and pin where it
 occurs, and Release 3.1 gives the worst share of each side in release 3.1. The
-requests are ``rst_n``, ``req_*`` and ``inject_parity``, and the responses are
+requests are ``rst_n``, ``req_*``, ``inject_parity`` and, since the injection
+mends, ``inject_generation``, and the responses are
 ``rsp_*``, ``dfr_*``, ``inject_taken`` and ``init_done``. Mode shift gives the
 same figures.
 
@@ -1159,10 +1162,7 @@ pins are those of the releases as first built. What changes for the chip:
   release that misses its lock without waiters frees no lost way, and a lost
   way then waits for its expiry. A release that misses its lock with waiters
   parked hands it over only when it comes from the owner that they wait
-  behind. A take of PARITY_INJECT clears the arm that it took and no other,
-  and a write reaches the banks from B-1 on while an earlier take is still
-  returning, except in the bank that took, which it reaches from I+6 on,
-  where I is the issue edge of the operation that took.
+  behind.
 - Every file of the three hand-offs changes: GDS, LEF, Liberty at SS, TT and
   FF, netlists, SPEF, the flat netlist and the bank's SDC, in which each bank
   output has a minimum delay of -10 ps (specification, Partition budgets of
@@ -1174,27 +1174,29 @@ To move a chip to the mended products, take the whole hand-off folder of your
 release, run your chip's timing again with its views, and make your scan
 patterns again for the new chain lengths.
 
-Injection takes
+Injection mends
 ---------------
 
-The head's products also carry a mend of the spine's PARITY_INJECT handshake,
-and their tops were laid out again from it. What changes for the chip:
+The head's products also carry two mends of PARITY_INJECT, and both levels of
+each were laid out again from them. What changes for the chip:
 
 - A take of PARITY_INJECT clears the arm that it took and no other, so one
-  write injects at most one error, and a write reaches the banks from B-1 on
-  while an earlier take is still returning. In the bank that took, it reaches
-  them from I+6 on (interface, Lock states).
-- The banks' files of every hand-off are byte-equal to those of the lock
-  mends. Of the top's files, the LEF and the pin table are the same, and the
-  GDS, the Liberty views, the netlist, the SPEF, the SDC of each mode (whose
-  reference pins follow the layout) and the flat netlist change.
-- Chain 16 on ``axi_clk`` holds 82 flops instead of 83, since the slave lost
-  the acknowledgement's register, so it now returns its pattern as shifted in
-  (section Scan). The chains on ``clk`` keep their lengths.
+  write injects at most one error in a bank, and a write applies to the
+  operations that issue from B-1 on in every bank, the bank whose take of an
+  earlier arm is still returning too (interface, Lock states).
+- The bank has one more input pin, ``inject_generation``, next to
+  ``inject_parity`` on its south edge, which the top drives from a register
+  beside each bank. The bank's pin table changes; the top's pins and pin order
+  do not.
+- Every file of the bank changes, its LEF and pin table with the new pin.
+  The top keeps its pins and pin order, and its GDS, Liberty views, netlist,
+  SPEF, the SDC of each mode and the flat netlist change.
+- Chain 16 on ``axi_clk`` holds 82 flops, and the chains on ``clk`` are longer
+  by the bank's two new registers and the spine's eight (section Scan).
 
-To move a chip from the lock mends' products, replace the top's files of your
-release's hand-off folder, run your chip's timing again with its views, and
-make the scan patterns of chain 16 again.
+To move a chip from the lock mends' products, take the whole hand-off folder
+of your release, run your chip's timing again with its views, and make your
+scan patterns again for the new chain lengths.
 
 1.2 GHz grade
 -------------

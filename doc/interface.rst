@@ -215,13 +215,6 @@ arm that it took and no other. A write applies to the operations that issue
 from edge B-1 on, where B is the edge at which its ``s_axi_bvalid`` rises and
 the edges of ``clk`` are numbered from B as in `Counter clear`_.
 
-A bank takes one arm each time it is selected anew, so a write that selects
-the bank whose take of the earlier arm is still on its way back can reach that
-bank later. If the earlier arm was taken by an operation of that bank that
-issued at edge I, and B lies from I+2 to I+6, the new arm is taken by the first
-entry write of an operation that issues at I+6 or later. For any other B, and
-in every other bank, the write applies from B-1 on.
-
 Order where requests meet
 -------------------------
 

@@ -1788,10 +1788,8 @@ What changed
 - The core reports a take only while it names the current write generation,
   and keeps the report until the slave's generation moves on, so a take clears
   the arm that it took and no other, with no acknowledgement. Only the current
-  arm is withheld once it is taken, so a write reaches the banks from B-1 on
-  while an earlier take returns. A bank takes one arm each time it is selected
-  anew, so a write for the bank whose take of the earlier arm is still
-  returning reaches that bank from I+6 on (interface, Lock states). The slave
+  arm is withheld once it is taken, so a write reaches the other banks from
+  B-1 on while an earlier take returns. The slave
   has one register fewer, so scan chain 16 holds 82 flops, and the spine
   synthesizes to 10,407 cells against 10,491.
 - The testbench's axi run has two traces that meet a take in flight at every
@@ -1892,11 +1890,122 @@ Known weaknesses
 Known weaknesses of the head's products, beside those of the lock mends and of
 releases 3.1, 4.0 and 5.1 that still hold:
 
-- A write of PARITY_INJECT for the bank whose take of the earlier arm is still
-  returning reaches that bank up to four edges later than B-1. The bank's
-  injection input is a level, and the bank takes a new arm only after the
-  spine has lowered it for a cycle, which it can do once the earlier take has
-  returned. Meeting B-1 there needs a change of the bank's ports.
 - The axi run is 5,836 cycles longer with the new traces. The twelve runs took
   39.0 s in one sign-off bench check, close to the 40 s over which sign-off
   warns that gate-level simulation and mutants slow down.
+
+Injection generation
+--------------------
+
+The head's products, releases 3.1, 4.0 and 5.1, and release 6.0's large table
+carry a mend of the bank and the spine (commit 6a884f1) on top of the
+injection takes, and both levels of each were laid out again from it. A bank
+took one PARITY_INJECT arm each time its injection level rose, and the spine
+kept a bank's level high across two arms for that bank, so a write for the
+bank whose take of the earlier arm was still returning reached that bank only
+from I+6 on, up to four edges after B-1. The large top's partition budgets,
+which the lock mends had left worse than in its first pass, now hold.
+
+What changed
+~~~~~~~~~~~~
+
+- The core sends the low bit of each arm's write generation to every bank
+  beside its level, on a new bank input ``inject_generation`` next to
+  ``inject_parity``, registered at the trunk and at the bank's pins. A bank
+  keeps the generation that it took and takes again as soon as its level
+  carries another, so a write applies to the operations that issue from B-1
+  on in every bank (interface, Lock states). The bank has 92 signal pins and
+  two registers more, and its chains hold 523, 523, 523 and 521 flops; the
+  spine has eight trunk registers more.
+- The reference model and the axi run's same-bank trace expect B-1. The trace
+  failed on the RTL before the mend at B = I+2 to I+6, at both geometries
+  (run record "Injection generation and the large top's budgets").
+- The large top places each bank's request trunk register at the bank's
+  request pins, gives its port buffers plain clock gates, and has a second
+  ECO round for release-port windows that the routed repair leaves short,
+  which its final layout did not need.
+- The large bank has 15 spare clusters and release 5.0's bank 11, because
+  their own spare checks failed by up to 1.06 um with 12 and 10.
+
+Design commit
+~~~~~~~~~~~~~
+
+The design files of the head's products are those of commit f802eba, whose
+last change records the sign-off figures; the large table's are the same from
+commit 94ad1c9 on. Later commits change documents, run records and pictures.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean clone of commit f802eba (empty build folder,
+locked limits beside it, 8 threads) took 3,012 s and gave SIGNOFF PASS for
+``lke_bank_lp`` (30 passed), ``lke_top_lp`` (31), ``lke_top_l6`` (31),
+``lke_bank_ar`` (30) and ``lke_top_ar_eco`` (32, with its ``frozen`` and
+``goals`` checks against ``lke_top_ar`` as laid out again), and the own checks
+of both banks and the three tops passed. Release 5.0's top ``lke_top_ar``
+gave SIGNOFF PASS (31) in the same clone. Nothing stands in the list of open
+items of the products, and no check is waived. The mutants' survivors are the
+known ones: 17 and 28 at the tops, and at the banks ``sweeping`` held at 1
+(now mutant 16, since the new input register adds a mutant ahead of it) and 98
+(93.3% caught at the tops, 96.7% at the banks).
+
+==========================================  ==================  =====================  =====================
+Figure                                      Limit               Injection takes        Injection generation
+==========================================  ==================  =====================  =====================
+release 3.1's and 4.0's bank, setup / hold  >= 0 / >= 0         +63.0 / +13.6 ps       +62.3 / +11.8 ps
+release 5.1's bank, setup / hold            >= 0 / >= 0         +37.9 / +13.1 ps       +71.4 / +12.9 ps
+release 3.1's top, setup / hold             >= 0 / >= 0         +16.1 / +12.3 ps       +17.1 / +11.4 ps
+release 4.0's top, setup / hold             >= 0 / >= 0         +18.7 / +12.0 ps       +9.7 / +11.6 ps
+release 5.1's top, setup / hold             >= 0 / >= 0         +15.1 / +12.8 ps       +18.4 / +12.3 ps
+bank power, 3.1 / 5.1                       <= 26 mW            23.06 / 23.12 mW       23.13 / 23.16 mW
+engine power, 3.1 / 4.0 / 5.1               <= 220 mW           193.27 / 193.67 /      193.98 / 194.19 /
+                                                                193.67 mW              193.93 mW
+bank, synthesized cells                     <= 12,000           6,613                  6,620
+spine, synthesized cells                    <= 21,000           10,407                 10,422
+top drop, worst rail, 3.1 / 4.0 / 5.1       <= 2.4%             1.05% / -- / 0.94%     1.05% / 0.92% / 0.94%
+==========================================  ==================  =====================  =====================
+
+Every top's worst setup stays on a release input into its port buffer. The
+worst hold at FF lies on ``s_axi_arvalid`` in release 3.1's top, on a scan hop
+inside a port buffer in release 4.0's and on a release input in release
+5.1's.
+
+Release 6.0's large table (``make signoff-6.0``, work build at
+commit 94ad1c9):
+
+============================================  ======================  ======================
+Figure                                        Injection takes         Injection generation
+============================================  ======================  ======================
+``lke_bank_2k`` verdict                       SIGNOFF PASS (29)       SIGNOFF PASS (29)
+bank setup / hold at sign-off                 +17.7 / +10.9 ps        +23.1 / +9.5 ps
+bank power (goal 39.1 mW)                     37.83 mW                37.92 mW
+``lke_top_2k`` verdict                        SIGNOFF PASS (30)       SIGNOFF PASS (30)
+top setup / hold at sign-off                  +11.7 / +2.9 ps         +1.6 / +7.3 ps
+engine power (goal 325 mW)                    311.77 mW               313.12 mW
+bank inputs over the 300 ps budget a mode     32 (405.1 ps)           none (212.1 ps at worst)
+============================================  ======================  ======================
+
+Every own check of both levels passes, 17 steps of ``make signoff-6.0``:
+the partition budgets put every bank input within 212.1 ps of its 300 ps
+(``u_bank7``, ``inject_parity``) and every request input within 203.0 ps,
+where 32 inputs a mode had missed. The bank's drop is 0.308% of its 0.6%, the
+top's 1.006% of its 2.4%. On the light load the bank takes 36.48 mW and the
+engine 298.41 mW. With bumps at 40 um the top's drop reads 1.37% and 1.36%; at
+50 um VSS reads 2.508% (``u_bank5``), over the 2.4% that the real bump map of
+30 um meets, as before (2.494%). The tightest crossings are +108.2 ps setup
+from ``axi_clk`` to ``clk`` and +11.4 ps hold from ``clk`` to ``axi_clk``.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Known weaknesses of the head's products, beside those of the earlier sections
+that still hold:
+
+- The large top keeps +1.6 ps of setup at SS, on a release input into its
+  port buffer (``rel1_req_data[13]``), against +11.7 ps before. Its release
+  inputs' hold is +7.3 ps at FF. A trial that took the hold buffers off every
+  path within 10 ps of setup gave +6.2 / +1.6 ps in the flow's timing, so the
+  window is shared, not lost.
+- The large top's second ECO round ran only on an earlier layout of this
+  change, where sign-off's timing then passed at +2.26 / +2.56 ps.
+- Release 4.0's top keeps +9.7 ps of setup, against +18.7 ps before.

@@ -105,6 +105,15 @@ hand-over decrements the ranks of the others and makes the new owner theirs. A
 release that misses its lock hands it over only if its context is the owner
 that the lock's waiters wait behind.
 
+An armed PARITY_INJECT reaches a bank as a level on ``inject_parity`` with the
+low bit of the write's generation on ``inject_generation``. While the level is
+high, the first entry write that leaves a valid entry is written with its
+parity inverted and reported on ``inject_taken``. The bank keeps the generation
+that it took, so a later write for the same bank is taken by the first such
+entry write after the new generation arrives, even while the spine still holds
+the level high for the earlier take. The spine clears the arm only on a take
+that returns with the current generation.
+
 Pipeline and latency
 --------------------
 
@@ -215,8 +224,9 @@ pair, and every bank has the same depth, so the latency is the same for every
 bank.
 
 The bank's reset and injection signals have trunk registers too. Each bank gets
-its own register for ``rst_n`` (``trunk_reset_n``) and ``inject_parity``
-(``trunk_inject_parity``), and its ``inject_taken`` and ``init_done`` are
+its own register for ``rst_n`` (``trunk_reset_n``), ``inject_parity``
+(``trunk_inject_parity``) and ``inject_generation``
+(``trunk_inject_generation``), and its ``inject_taken`` and ``init_done`` are
 registered beside it (``trunk_inject_taken``, ``trunk_init_done``) before they
 reach the status logic. Before, the central reset and status registers drove and
 read these pins directly, and the top's share of those paths was far over the
@@ -1100,18 +1110,20 @@ timed at the 10 ns shift clock, where the chains' stitching wire and hold
 buffers take up to 282.1 ps (``u_bank3/scan_in[2]``), and in functional mode
 scan enable holds their inputs off, while a chain's last flop drives its output
 in every mode. Shift mode keeps the functional ports' budgets, because it uses
-the same wires. ``inject_parity`` and ``inject_taken`` are ``clk`` ports like
-the others: the spine registers both on ``clk`` next to the bank
-(``trunk_inject_parity``, ``trunk_inject_taken``), though the PARITY_INJECT
+the same wires. ``inject_parity``, ``inject_generation`` and ``inject_taken``
+are ``clk`` ports like the others: the spine registers them on ``clk`` next to
+the bank (``trunk_inject_parity``, ``trunk_inject_generation``,
+``trunk_inject_taken``), though the PARITY_INJECT
 register that arms an injection is on ``axi_clk``.
 
-=================  ======================================  ===========  ===========
-Interface          Ports                                   Input (ps)   Output (ps)
-=================  ======================================  ===========  ===========
-Requests           req_*, rst_n, inject_parity, scan_en    0 to 300
-Responses          rsp_*, dfr_*, inject_taken, init_done                -10 to 300
-Scan               scan_in, scan_out                       0 to 300     -10 to 300
-=================  ======================================  ===========  ===========
+=================  =================================================  ===========  ===========
+Interface          Ports                                              Input (ps)   Output (ps)
+=================  =================================================  ===========  ===========
+Requests           req_*, rst_n, inject_parity, inject_generation,    0 to 300
+                   scan_en
+Responses          rsp_*, dfr_*, inject_taken, init_done                           -10 to 300
+Scan               scan_in, scan_out                                  0 to 300     -10 to 300
+=================  =================================================  ===========  ===========
 
 An output's minimum delay of -10 ps keeps 10 ps of its hold inside the bank,
 which its registers' clock-to-output covers. The top's side of a short hop from
@@ -1699,7 +1711,12 @@ takes and the large table's layout"). Its static drop stays within the bank's
 The top ``lke_top_2k`` keeps five columns with release 5.0's bank table, the
 pin channel between c2 and c3 with the hub beside it, and the notch on the south
 row of c3 and c4. Each plain channel is sized to what stands in it. The farthest
-bank stands about 160 um from the hub.
+bank stands about 160 um from the hub, so each bank's request trunk register
+stands at the bank's request pins, where the top's share of the path is a
+register and a short wire, and the hub's launch register has the next whole
+cycle to reach it. The port buffers' clock gates are plain ICGs rather than the
+DC variants, whose enable needs about 47 ps more setup at SS, because each
+enable comes straight from a request port.
 
 The sizes below are the plan's. The first placed trial fixes them, and the
 channel widths come from the global route of the first placed bank, read
@@ -1755,7 +1772,9 @@ spine band                      30.24 um                         30.24 um
 RTL freeze
 ~~~~~~~~~~
 
-The large table's RTL is frozen at commit 23d9d37. Two changes came from the
+The large table's own RTL, the geometry under ``LKE_LARGE_TABLE``, is frozen
+at commit 23d9d37; the later mends of the shared RTL apply at both geometries.
+Two changes came from the
 first placed and routed banks: each half checks its own words beside its
 SRAMs, and each half registers its own way results, so that the decide stage
 alone reaches from a channel to the shared logic. The paths that the first

@@ -297,4 +297,25 @@ clean 6c71c4a, top_ar_eco      sign-off, PASS   +15.1 ps   0       +12.8 ps   0 
 clean 6c71c4a, top_ar          sign-off, PASS   +15.1 ps   0       +12.8 ps   0         0       193.67 mW
 CI, fresh clone, 6c71c4a       CI, 41 of 41     --         --      --         --        --      3,564 s
 CI, fresh clone, fed8f5b       CI, 41 of 41     --         --      --         --        --      911 s
+inj_generation, top_2k,        eco (flow)       -9.4 ps    -50.0   -5.0 ps    --        0       --
+requests at pins
+inj_generation, top_2k,        eco (flow)       -16.6 ps   -74.4   -2.0 ps    --        0       --
+plain port gates
+inj_generation, top_2k,        eco (flow)       +1.4 ps    0       -1.2 ps    --        0       --
+second ECO round
+inj_generation, top_2k,        sign-off, slack  +2.3 ps    --      +2.6 ps    --        --      --
+second ECO round
+signoff-6.0, bank_2k           sign-off, PASS   +23.1 ps   0       +9.5 ps    --        0       37.92 mW
+signoff-6.0, top_2k            sign-off, PASS   +1.6 ps    0       +7.3 ps    --        0       313.12 mW
+clean 5d475f7, top_lp          sign-off, FAIL   +17.1 ps   0       +11.4 ps   0         0       193.98 mW
+(record)
+clean 5d475f7, top_l6          sign-off, FAIL   +9.7 ps    0       +11.6 ps   0         0       194.19 mW
+(record)
+clean f802eba, bank_lp         sign-off, PASS   +62.3 ps   0       +11.8 ps   0         0       23.13 mW
+clean f802eba, top_lp          sign-off, PASS   +17.1 ps   0       +11.4 ps   0         0       193.98 mW
+clean f802eba, top_l6          sign-off, PASS   +9.7 ps    0       +11.6 ps   0         0       194.19 mW
+clean f802eba, bank_ar         sign-off, PASS   +71.4 ps   0       +12.9 ps   0         0       23.16 mW
+clean f802eba, top_ar_eco      sign-off, PASS   +18.4 ps   0       +12.3 ps   0         0       193.93 mW
+clean f802eba, top_ar          sign-off, PASS   +18.4 ps   0       +12.3 ps   0         0       193.93 mW
+CI, fresh clone, f802eba       CI, 41 of 41     --         --      --         --        --      1,066 s
 =============================  ===============  =========  ======  =========  ========  ======  ==========
