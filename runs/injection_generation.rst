@@ -101,17 +101,17 @@ them::
 Placement measures to a cluster's centre, and a cluster's 7.5 um row puts its
 end cells up to 3.7 um beyond it. Copies of the tree gave:
 
-==============  ========  ==========================  ============================
-Level           Clusters  Farthest, placement centre  Farthest in the check
-==============  ========  ==========================  ============================
-``lke_bank_2k`` 12        17.25 um                    20.20 um (fails)
-``lke_bank_2k`` 13        16.57 um                    20.20 um (fails)
-``lke_bank_2k`` 15        15.86 um                    19.55 um
-``lke_bank_ar`` 10        17.72 um                    21.06 um (fails)
-``lke_bank_ar`` 11        13.72 um                    17.17 um
-``lke_bank_ar`` 12        14.28 um                    passes
-``lke_bank_ar`` 13        13.78 um                    passes
-==============  ========  ==========================  ============================
+================  ========  ==========================  ============================
+Level             Clusters  Farthest, placement centre  Farthest in the check
+================  ========  ==========================  ============================
+``lke_bank_2k``   12        17.25 um                    20.20 um (fails)
+``lke_bank_2k``   13        16.57 um                    20.20 um (fails)
+``lke_bank_2k``   15        15.86 um                    19.55 um
+``lke_bank_ar``   10        17.72 um                    21.06 um (fails)
+``lke_bank_ar``   11        13.72 um                    17.17 um
+``lke_bank_ar``   12        14.28 um                    passes
+``lke_bank_ar``   13        13.78 um                    passes
+================  ========  ==========================  ============================
 
 The plan takes 15 and 11. With the large bank laid out again, the large top's
 routed repair left +2.8 ps setup and +6.7 ps hold, so its second ECO round did
@@ -161,4 +161,18 @@ connections. The products' figures were then recorded again from the work
 build, whose layouts of releases 3.1 and 4.0 were byte-equal to that clean
 run's.
 
-FIGURE_NOTRUN
+``make handoff`` in the same clone built the four hand-offs in 531 s
+(check-views, check-gds-blocks and check-same-bank passed); the bank's pin
+table gains ``inject_generation``, and the tops keep their pins and order.
+``make power-light`` there gave 15.33 and 15.39 mW for the banks and 127.94,
+128.15 and 128.22 mW for the tops of releases 3.1, 4.0 and 5.0 on the light
+load; release 5.1's top was stopped before it ended, to leave the machine to CI.
+
+``signoff run --release`` in the same clone gave SIGNOFF PASS for both banks
+and failed release 3.1's and 4.0's tops on their faults check: in each, 15
+fault runs hit the 60-minute time-out of their testbench build while three
+release runs and the light-load runs shared the machine, and release 3.1's
+``release_view_cut`` failed without the fault, because its comparison needs
+release 3.0's hand-off (``make release-3.0``), which the clone did not build.
+Release 5.1's top was stopped before its bars were judged. These are not
+passes and stay open. ``make check-reuse`` was not run.
