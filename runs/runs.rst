@@ -318,4 +318,5 @@ clean f802eba, bank_ar         sign-off, PASS   +71.4 ps   0       +12.9 ps   0 
 clean f802eba, top_ar_eco      sign-off, PASS   +18.4 ps   0       +12.3 ps   0         0       193.93 mW
 clean f802eba, top_ar          sign-off, PASS   +18.4 ps   0       +12.3 ps   0         0       193.93 mW
 CI, fresh clone, f802eba       CI, 41 of 41     --         --      --         --        --      1,066 s
+CI, fresh clone, 359e655       CI, 41 of 41     --         --      --         --        --      931 s
 =============================  ===============  =========  ======  =========  ========  ======  ==========
